@@ -1,0 +1,27 @@
+# Okeechobee-FCX
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export BUILD := build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+SIGNOFF_CONFIG := signoff/fcx.toml
+
+.PHONY: help test lock design-check signoff ci
+
+help:
+	@echo "make test      bench, early sign-off of the constraints and the placed design (what CI runs)"
+	@echo "make bench     every testbench run in the simulator"
+	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
+	@echo "make place     synthesis through detailed placement"
+	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off"
+
+# check the locked limits and the bench through the sign-off command
+design-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+test: design-check flow-ci
