@@ -1,0 +1,94 @@
+# Okeechobee-FCX functional mode
+
+# fc_clk
+create_clock -name fc_clk -period 941.176 -waveform {0 470.588} [get_ports fc_clk]
+set_clock_uncertainty -setup 28.24 [get_clocks fc_clk]
+set_clock_uncertainty -hold 8 [get_clocks fc_clk]
+
+# fc_clk2
+# fc_clk2 comes from the same PLL as fc_clk with its rising edges on every other fc_clk edge. Both clocks
+# start at 0 on their own ports, so the timer times the 2:1 crossings in both directions as synchronous paths.
+create_clock -name fc_clk2 -period 1882.352 -waveform {0 941.176} [get_ports fc_clk2]
+set_clock_uncertainty -setup 56.48 [get_clocks fc_clk2]
+set_clock_uncertainty -hold 8 [get_clocks fc_clk2]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test controls
+# Functional mode holds every scan clock mux on its functional clock and every clock gate's test enable low.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays carry twice the margin of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set fc_clk_ports [at_mean_arrival fc_clk]
+set fc_clk2_ports [at_mean_arrival fc_clk2]
+set ring_clk_ports [at_mean_arrival ring_clk]
+
+# west, ingress ports
+set west_inputs [get_ports {rx*_valid rx*_start rx*_end rx*_error rx*_data[*] rx*_byte_en[*]}]
+set west_outputs [get_ports {rx*_rrdy_req}]
+set_input_delay {*}$fc_clk_ports -max 380 $west_inputs
+set_input_delay {*}$fc_clk_ports -min 0 $west_inputs
+set_output_delay {*}$fc_clk_ports -max 380 $west_outputs
+set_output_delay {*}$fc_clk_ports -min 0 $west_outputs
+
+# east, write cache
+set east_inputs [get_ports {wc_ready}]
+set east_outputs [get_ports {wc_valid wc_addr[*] wc_data[*] wc_byte_en[*]}]
+set_input_delay {*}$fc_clk_ports -max 470 $east_inputs
+set_input_delay {*}$fc_clk_ports -min 0 $east_inputs
+set_output_delay {*}$fc_clk_ports -max 470 $east_outputs
+set_output_delay {*}$fc_clk_ports -min 0 $east_outputs
+
+# north, event queue
+set north_inputs [get_ports {evt_ready}]
+set north_outputs [get_ports {evt_valid evt_data[*]}]
+set_input_delay {*}$fc_clk2_ports -max 750 $north_inputs
+set_input_delay {*}$fc_clk2_ports -min 0 $north_inputs
+set_output_delay {*}$fc_clk2_ports -max 750 $north_outputs
+set_output_delay {*}$fc_clk2_ports -min 0 $north_outputs
+
+# south, register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_clk_ports -max 4000 $ring_inputs
+set_input_delay {*}$ring_clk_ports -min 0 $ring_inputs
+set_output_delay {*}$ring_clk_ports -max 4000 $ring_outputs
+set_output_delay {*}$ring_clk_ports -min 0 $ring_outputs
+
+# ring crossings
+# ring_clk is asynchronous to the fast clocks, and every signal between them passes a two-flop fcx_sync or
+# the data of a handshake that such a synchronizer qualifies. The wires are bounded to one fc_clk period, and
+# hold is left to the synchronizers.
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {fc_clk fc_clk2}]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks {fc_clk fc_clk2}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {fc_clk fc_clk2}]
+set_false_path -hold -from [get_clocks {fc_clk fc_clk2}] -to [get_clocks ring_clk]
+
+# asynchronous resets
+# The resets are asserted asynchronously at the clear pins of fcx_reset_sync and released through its flops.
+# Their wires are bounded to one fc_clk period, and hold has no meaning for an asynchronous assertion.
+set reset_inputs [get_ports {fc_rst_n fc2_rst_n ring_rst_n}]
+set_max_delay 941.176 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
