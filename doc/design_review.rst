@@ -1,0 +1,185 @@
+=====================
+Design review results
+=====================
+
+The plan of Okeechobee-FCX was reviewed before design work by working
+concrete cases through it, and every fault that could be shown with a failing
+case was fixed in the plan. DR-1 to DR-9 are the findings of that review.
+DR-10 to DR-14 come from a second reading of the plan, and their fixes are
+part of the specification and the interface. No requirement was eased.
+
+Each finding names the testbench runs and flow stages that cover it. The
+testbench runs are workload, latency, errors, limits, ring, resets and
+review, where review holds the directed cases of these findings. The flow
+stages are floorplan, place, route and signoff. Every covering run is
+planned until the testbench lands, and the status column is then filled in
+from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Both ports stream full-size frames. An egress reader that steps
+       through the banks in line order falls into step with a writing port
+       and reads only every other cycle, about 68 Gbit/s against 108.8.
+     - high
+     - The read sequencer reads up to two lines ahead in banks that are not
+       being written, and the prefetch FIFO restores line order.
+     - workload (payload rate), review (write phase held on the reader's
+       bank), route
+     - planned
+   * - DR-2
+     - A 24-byte payload on port 0 in the even phase. Line 1 still waits for
+       its write slot when the egress reads it, so stale data leave with a
+       correct address and the exchange completes. A three-beat payload also
+       needed 9 cycles, not the 7 that were claimed.
+     - high
+     - A line is read only after it has left its port's write buffer, and a
+       read that finds its line in the pair's write register takes it from
+       there. Each port has a three-line write buffer.
+     - latency (one to five beats, both phases, data checked), review
+     - planned
+   * - DR-3
+     - The event queue is held full while errored shortest frames arrive.
+       Each frame freed its slot at once, so requests grew without bound, and
+       a reused slot took the host address of an old pending LOOKUP.
+     - high
+     - A discarded frame keeps its slot until its LOOKUP result is back and
+       its ERROR has entered the context pipeline. The egress starts a frame
+       only with an ACCOUNT entry reserved.
+     - errors, limits (event queue full with errored and good frames), review
+     - planned
+   * - DR-4
+     - A 2,112-byte data field is 132 lines. Lines 128 to 131 land in the
+       next slot, and slot 15 wraps onto slot 0, before the length check at
+       the end can act.
+     - high
+     - The line counter stops at 128, later lines are not written, and the
+       frame is discarded as too long.
+     - limits (2,049 and 2,112 bytes with the next slot holding a queued
+       frame), review
+     - planned
+   * - DR-5
+     - fc2_rst_n falls while a shortest frame's LOOKUP is in flight. The
+       frame waits for a result that never comes and the slots fill. Frames
+       queued across the reset also keep host addresses from before it.
+     - high
+     - Each frame carries the fc_clk2 epoch of its LOOKUP. A frame of an
+       earlier epoch that has not started egress is discarded and its slot
+       freed with an R_RDY.
+     - resets (fc2_rst_n in each cycle of a LOOKUP, frames held behind a low
+       wc_ready, then a re-arm), review
+     - planned
+   * - DR-6
+     - A ring access times out while waiting for the fc_clk2 side, and the
+       late acknowledge is taken for the next access, so every later READ
+       returns the previous result. ring_rst_n alone does the same.
+     - high
+     - Each handshake carries the far side's synchronized reset status. An
+       access ends in error only while the far side is in reset, never on a
+       time-out. Context commands are posted and polled.
+     - ring, resets (each reset in every cycle of a ring access), review
+     - planned
+   * - DR-7
+     - Shortest frames on both ports with RX_IDs of one parity need 160% of
+       a context bank's SRAM cycles, and two such headers in one fc_clk2
+       cycle lost a LOOKUP. A pending write-back also delayed the shortest
+       frame's first beat to cycle 10.
+     - medium
+     - Each port has an eight-entry LOOKUP queue, and a LOOKUP takes the SRAM
+       port before a write-back. The sustained rate of a bank is stated in
+       the specification.
+     - limits (shortest frames, one parity), latency (write-back in the same
+       bank), review
+     - planned
+   * - DR-8
+     - The processor pops one event and waits for a ring READ, but an
+       ACCOUNT refills the event queue and stalls the pipeline, so the READ
+       never runs.
+     - medium
+     - An operation that raises an event enters the pipeline only with an
+       entry reserved, so LOOKUP, ARM, READ and ABORT keep flowing.
+     - ring (evt_ready low, READs and ARMs must finish), review
+     - planned
+   * - DR-9
+     - A gated flop gets no clock edge during reset while its functional
+       enable is low, so it keeps X at power-up or old state after a reset
+       of one domain, such as a stale free-list entry or evt_valid high.
+     - medium
+     - Each clock gate takes its domain's synchronized reset into its
+       enable, and each minimum reset length counts the gate's latch cycle.
+     - resets (each reset alone from a random start state), the four-state
+       reset simulation, signoff
+     - planned
+   * - DR-10
+     - An ABORT finishes while a frame of the old exchange is in egress or
+       its ACCOUNT waits behind a full event queue. The RX_ID is armed again
+       at once, and the old ACCOUNT adds its bytes to the new exchange.
+     - high
+     - ABORT invalidates the context and then sweeps the frames that have
+       not started egress. ABORT_DONE follows every ACCOUNT and ERROR of the
+       old frames, and only then is the ABORTED event raised. An ACCOUNT for
+       an invalid context is dropped and counted. The RX_ID may be armed
+       again only after ABORTED.
+     - ring (ABORT with frames in flight, then a re-arm), errors, review
+     - planned
+   * - DR-11
+     - A reset is asserted asynchronously, and its synchronizer output, used
+       directly as a synchronous reset, changes at any point of the clock
+       cycle. Some flops take it at one edge and others at the next, which
+       leaves inconsistent state, such as a free list that disagrees with
+       the slot count.
+     - high
+     - Two plain flops follow each reset synchronizer, and only their output
+       is used as synchronous reset, clock-gate enable and reset status. The
+       minimum reset length of 50 ns counts them.
+     - resets (assertion in every cycle phase), signoff
+     - planned
+   * - DR-12
+     - Two ACCOUNTs to one context follow each other and a LOOKUP arrives.
+       The LOOKUP holds the first write-back in W after the second ACCOUNT
+       has read the SRAM. The second count is then right only if forwarding
+       catches the held write in every cycle that it waits, and one miss
+       drops the first count.
+     - high
+     - An operation that writes enters the pipeline only when neither D nor
+       W holds another write, so it reads the SRAM after the previous write
+       has landed. Only a LOOKUP passes a write that waits in W, and it takes
+       that write's data by forwarding.
+     - review, workload, the context pipeline model
+     - planned
+   * - DR-13
+     - A frame with a MAC error carries a damaged header. Its RX_ID and
+       offset are trusted, and an offset error sets the error flag of a
+       healthy exchange, which then discards all its later frames.
+     - medium
+     - A frame with rxN_error raises a PORT_ERROR event of code 1 and reads
+       or writes no context.
+     - errors, review
+     - planned
+   * - DR-14
+     - fc2_rst_n falls in the cycle in which the frame at the head of the
+       egress queue waits for its LOOKUP result. The result is lost with the
+       reset, the head waits for ever, and the queue and then every slot
+       fill.
+     - high
+     - A frame has started egress only when its first beat is loaded into
+       the output register, with an ACCOUNT entry reserved in the same cycle.
+       A frame that has not started is discarded on the epoch change and its
+       slot is freed once. A started frame finishes and its ACCOUNT is dropped.
+     - resets (fc2_rst_n in each cycle around the start of egress), review
+     - planned
+
+Cases that the review did not reach are settled elsewhere. Duplicate frames,
+zero-length payloads and fill bytes are specified in the interface, under
+Counting and Classification. The return from shift mode is given under Scan
+in the interface. Clock insertion, IR drop, the 50,000-cell estimate and the
+scan chains are derived in the specification, and hold-buffer area is
+measured by the flow from place to signoff.

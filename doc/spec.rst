@@ -1,0 +1,922 @@
+=============================
+Okeechobee-FCX specification
+=============================
+
+Okeechobee-FCX (``fcx``) is the receive exchange engine for one port pair of
+a 64GFC storage front-end controller, and the controller holds four of them.
+It takes CRC-checked FC-2 frames from two MAC ports, stores each frame in an
+on-chip frame buffer, checks it against the context of its exchange and
+writes the payload of FCP_DATA frames of target write exchanges to the write
+cache, aligned to host addresses. Completions and errors go to the exchange
+processors through an event queue. Contexts are set up, and status is read,
+over a daisy-chained register ring.
+
+The block is built in ASAP7 and hardened flat as one level named ``fcx``. It
+holds about 50,000 placed cells and ten ``fakeram_256x128`` SRAMs (16.72 x
+84.0 um, single port, one typical Liberty view, 218 ps clock to output, 50 ps
+setup and hold, every pin on the left edge on M4). Every timing figure in
+this document that passes through an SRAM rests on that typical-only model
+and is an estimate.
+
+What you see at the pins and in the registers is given in the interface.
+This document describes how the block produces it and
+derives the sizes, budgets and margins of the implementation.
+
+Data flow
+=========
+
+A frame enters on its port's 64-bit stream and passes the input register.
+The ingress port parses the 24-byte header, decides whether the frame is
+kept, and packs the data field into 16-byte lines. Its slot manager gives it
+one of the port's eight slots, and the lines are written into the frame
+buffer. When bytes 16 to 23 of the header leave the input register, the port
+sends a LOOKUP for the frame's RX_ID to the context pipeline.
+
+At the frame's last word the port finishes its length and error checks and
+the frame joins the egress queue, one queue for both ports. The egress reads
+the frame's lines from the buffer, waits at the formatter for the LOOKUP
+result, rotates the payload to its host address and sends 128-bit beats to
+the write cache. When the last beat is accepted, the slot is freed, its
+credit goes back to the MAC as an R_RDY request, and an ACCOUNT adds the
+payload length to the context. The ACCOUNT that completes the burst raises a
+COMPLETE event.
+
+A frame that fails a check is discarded. It sends an ERROR operation, which
+raises an ERROR event and may set the context's error flag, and its slot is
+freed once that operation has entered the context pipeline.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Logic
+   * - fc_clk
+     - 941.176 ps
+     - 28.24 ps
+     - Ingress ports, slot managers, bank arbiter, frame buffer, egress,
+       ``fcx_regs_fc``, the ``fc_clk`` side of ``fcx_ctx_pipe``
+   * - fc_clk2
+     - 1882.352 ps
+     - 56.48 ps
+     - Context pipeline, context SRAMs, event queue, ``fcx_regs_fc2``
+   * - ring_clk
+     - 10 ns
+     - 300 ps
+     - Ring node and its halves of the register handshakes
+   * - scan_clk
+     - 10 ns
+     - 300 ps
+     - Every scan flop, in shift mode only
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. The
+timer derates cells and nets by 5% early and late, and the SRAMs by 10%
+because they have only a typical view.
+
+fc_clk2 comes from the same PLL as fc_clk and its rising edges coincide with
+every other rising edge of fc_clk at the pins. The constraints give it
+exactly twice fc_clk's period, so the timer sees the 2:1 relation and times
+every path between the two clocks, in both directions, with no exception. A
+path between them gets one fc_clk period. ring_clk is asynchronous to both.
+
+There are two modes. In ``func`` the constraints hold ``scan_mode`` and
+``scan_en`` at 0 and create fc_clk, fc_clk2 and ring_clk. In ``shift`` they
+hold both at 1 and create scan_clk alone. Each functional clock passes a
+clock mux (``fcx_clock_mux``) at its entry, which selects scan_clk when
+``scan_mode`` is high. Clock gates are ICG cells behind ``fcx_clock_gate``,
+with ``scan_en`` on their test enable.
+
+Units
+=====
+
+Every unit is one module in rtl/. SRAMs, clock gates, clock muxes and
+synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 10 54
+
+   * - Unit
+     - Module
+     - Domain
+     - Function and interfaces
+   * - Ingress port (2)
+     - ``fcx_rx_port``
+     - fc_clk
+     - Input register, header parser and filter, line assembler, length and
+       error checks. Sends lines and write requests to the bank arbiter,
+       LOOKUPs to the context pipeline and finished frames to the egress
+       queue. Counts its frames for ``fcx_regs_fc``.
+   * - Slot manager (2)
+     - ``fcx_slot_mgr``
+     - fc_clk
+     - Free list of the port's eight slots and the R_RDY pulse counter. Takes
+       slot releases from the egress and from discards.
+   * - Bank arbiter
+     - ``fcx_buf_arbiter``
+     - fc_clk
+     - Write phase per port, read grants, bank addresses, the write bus root
+   * - Bank pair (4)
+     - ``fcx_buf_pair``
+     - fc_clk
+     - Two frame buffer banks with their write, address and read registers,
+       placed in the channel between the two SRAMs
+   * - SRAM wrapper
+     - ``fcx_sram_256x128``
+     - any
+     - The only module that names ``fakeram_256x128``
+   * - Egress
+     - ``fcx_egress``
+     - fc_clk
+     - Frame queue, read sequencer, prefetch FIFO, formatter and the
+       ``wc_*`` output registers. Reserves ACCOUNT entries, sends ACCOUNTs
+       and frees slots.
+   * - Context pipeline
+     - ``fcx_ctx_pipe``
+     - both
+     - The fc_clk to fc_clk2 crossing, the LOOKUP, account and error queues,
+       one pipeline for each context bank, forwarding and the sweep. See
+       `Context pipeline`_.
+   * - Event queue
+     - ``fcx_evq``
+     - fc_clk2
+     - EVQ_DEPTH entries in flops, reserved by the context pipeline and
+       drained on ``evt_*``
+   * - Ring node
+     - ``fcx_ring_node``
+     - ring_clk
+     - Packet framing, forwarding, RING_DROPS, and one register handshake
+       to each register bank
+   * - Register banks
+     - ``fcx_regs_fc``, ``fcx_regs_fc2``
+     - own
+     - Configuration and status, each in the domain that it controls.
+       ``fcx_regs_fc2`` posts context commands to the context pipeline.
+   * - Wrappers
+     - ``fcx_sync``, ``fcx_handshake``, ``fcx_reset_sync``,
+       ``fcx_clock_gate``, ``fcx_clock_mux``
+     -
+     - Two-flop synchronizer, four-phase register handshake, reset
+       synchronizer, clock gate, scan clock mux
+
+Memories
+========
+
+Frame buffer
+------------
+
+The frame buffer is eight banks of 256 x 128 bits, 32 KiB in all. Port p,
+slot s is slot k = 8p + s, so there are 16 slots of 2,048 bytes, each of 128
+lines of 16 bytes. Line i of slot k is stored in bank (i mod 8) at address
+16k + (i div 8). Every frame therefore stripes across all eight banks, and
+each bank holds 16 lines of each slot.
+
+Port 0 may write only in even cycles and port 1 only in odd cycles of a
+free-running phase bit. There is at most one write in a cycle, so one 128-bit
+write bus is broadcast to all banks. Each port fills a line in two cycles at
+most (16 bytes at 8 bytes a cycle), so its write slot every other cycle is
+enough. A line can wait up to two cycles for its phase and its pair's write
+register, so each port keeps a write buffer of three lines. Writes never wait
+for reads, because the ingress has no backpressure.
+
+The egress reads at most one line a cycle over one 128-bit read bus, from any
+bank that is not written in that cycle. A reader that stepped through the
+banks in line order would lock onto a port that writes the same sequence and
+get only every other cycle. So when the next line's bank is being written,
+the read sequencer reads up to two lines ahead in other banks, and the
+prefetch FIFO puts the lines back in order. A line may be read only once it
+has left its port's write buffer. A read that finds its line in the pair's
+write register takes it from there, so no payload, however short, is read
+before it is written.
+
+A data field of up to 2,112 bytes is legal on the link, but a slot holds
+2,048. The line counter stops at 128 lines, no later line is written, and
+the frame is discarded as too long, so no frame spills into the next slot.
+
+Context store
+-------------
+
+The context store is two banks of 256 x 128 bits, one word for each of the
+512 RX_IDs. RX_ID bit 0 selects the bank and bits 8:1 the address, so the two
+banks serve consecutive exchanges side by side. The word layout is given in
+the interface.
+
+Context pipeline
+================
+
+Stages
+------
+
+Each context bank has its own pipeline of three fc_clk2 stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - R
+     - The operation presents its address to the SRAM, which takes it at the
+       end of the cycle.
+   * - D
+     - The SRAM's read data are registered at the end of the cycle.
+   * - W
+     - The updated word is formed from the registered read data and written
+       back at the end of the cycle. The update takes exactly one fc_clk2
+       cycle.
+
+The SRAM port is used in R for a read and in W for a write. When both want it
+in one cycle, a LOOKUP in R goes first, then the write in W, then any other
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Operation
+     - SRAM cycles
+     - Writes
+     - Raises
+   * - LOOKUP
+     - 1 read
+     - no
+     - a result to the fc_clk side
+   * - ACCOUNT
+     - read, write
+     - yes
+     - COMPLETE or ERROR (code 6), or nothing
+   * - ERROR, codes 4, 5, 7
+     - read, write
+     - yes
+     - ERROR
+   * - ERROR, codes 3, 8, 9
+     - 1 read
+     - no
+     - ERROR
+   * - PORT_ERROR
+     - none
+     - no
+     - PORT_ERROR
+   * - ARM
+     - 1 write
+     - yes
+     - command done
+   * - READ
+     - 1 read
+     - no
+     - command done, word to CTX_DATA
+   * - ABORT
+     - read, write
+     - yes
+     - command done, sweep to the fc_clk side
+   * - ABORT_DONE
+     - 1 read
+     - no
+     - ABORTED
+
+Stalls and bypasses
+-------------------
+
+These are the only stalls and bypasses.
+
+1. A waiting LOOKUP takes the SRAM port before a write-back, which then
+   waits in W. This keeps the shortest frame within its latency budget.
+2. Any other operation that reads waits while W holds a write.
+3. An operation that writes (ACCOUNT, ERROR with a flag, ARM, ABORT) enters R
+   only when neither D nor W holds another operation that writes.
+4. An operation in D whose address equals that in W takes W's write data in
+   place of the SRAM's.
+5. An operation that raises an event (ACCOUNT, ERROR, PORT_ERROR,
+   ABORT_DONE) enters R only with an event queue entry reserved. LOOKUP, ARM,
+   READ and ABORT therefore keep flowing while the queue is full. An ACCOUNT
+   that raises no event gives its entry back.
+
+Rule 3 keeps the writes to one bank strictly one after another, so a writing
+operation reads the SRAM only after the previous write to its bank has
+landed. Without it, two ACCOUNTs to one context with a LOOKUP holding the
+first write-back in W would be correct only if forwarding caught the held
+write in every cycle that the second ACCOUNT waits. With it, forwarding
+serves only a LOOKUP that passes a write waiting in W. A READ may pass such a
+write as well, but the design lets it wait. That delays a ring command only
+by the LOOKUPs queued ahead of the write, and keeps the rule set that the
+pipeline model checks.
+
+Queues and ordering
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Queue
+     - Entries
+     - Bound
+   * - LOOKUP queue, each port
+     - 8
+     - One a slot. When both ports have a LOOKUP waiting for one bank, port
+       0's goes first.
+   * - Account queue
+     - 4
+     - The egress reserves an entry before it starts a frame.
+   * - Error queue
+     - 16
+     - One a slot, since a slot holds at most one discarded frame.
+   * - ABORT_DONE
+     - 1
+     - One ring command at a time.
+
+Every request from the fc_clk side is bounded by the 16 slots, so no queue
+can overflow. A discarded frame keeps its slot until its LOOKUP result has
+returned and its ERROR has entered the pipeline. A full event queue therefore
+holds the event-raising operations, then the slots, then the link's credit,
+and no event or request is dropped.
+
+LOOKUP results and sweeps leave ``fcx_ctx_pipe`` in one ordered stream, so a
+sweep is never overtaken by a result that the pipeline produced before the
+ABORT, nor the reverse. ABORT_DONE enters R only after every ACCOUNT and
+ERROR that was queued before it, so the ABORTED event follows every event of
+the frames that the ABORT ended. If the fc_clk domain is in reset while an
+ABORT waits for its ABORT_DONE, or before its sweep has been sent, the
+pipeline raises the ABORTED event without it, because the reset has already
+freed every frame of that RX_ID.
+
+After its reset the fc_clk2 domain writes the all-zero word to address 0 to
+255 of both banks, one address a cycle, which takes 256 fc_clk2 cycles. It
+accepts no request until the sweep has ended.
+
+The fc_clk and fc_clk2 boundary
+===============================
+
+The two clocks are synchronous, so the boundary has no synchronizers. The
+fc_clk2 side keeps a toggle flop (``fc2_toggle``) that inverts every fc_clk2
+cycle, also in reset. The fc_clk side registers it twice (``tog_q``,
+``tog_qq``) and derives ``fc2_edge_next = tog_q ^ tog_qq``, which is high in
+the fc_clk cycle that ends on an fc_clk2 edge.
+
+* A register that carries data from fc_clk to fc_clk2 is loaded only in a
+  cycle in which ``fc2_edge_next`` is 0. The fc_clk2 side samples it at its
+  next edge.
+* Data from fc_clk2 to fc_clk are taken once in every fc_clk2 cycle, in the
+  fc_clk cycle with ``fc2_edge_next`` = 0, which is the first after an
+  fc_clk2 edge.
+
+The whole crossing lives inside ``fcx_ctx_pipe``. The fc_clk units see plain
+one-cycle fc_clk pulses at its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port (fc_clk side)
+     - Dir
+     - Width
+     - Meaning
+   * - ``lkp_valid``
+     - in
+     - 2
+     - One pulse per LOOKUP, one bit a port
+   * - ``lkp_rx_id``, ``lkp_slot``, ``lkp_ro``
+     - in
+     - 2 x 9, 2 x 4, 2 x 24
+     - RX_ID bits 8:0, slot k, RO bits 23:0. RX_ID above 511 and RO of
+       2\ :sup:`24` or more are caught before the LOOKUP.
+   * - ``res_valid``, ``res_slot``
+     - out
+     - 1, 4
+     - A LOOKUP result for slot ``res_slot``
+   * - ``res_code``
+     - out
+     - 4
+     - 0, or error code 3, 4, 5, 8 or 9
+   * - ``res_host_addr``, ``res_room``
+     - out
+     - 64, 24
+     - host_addr + RO, and burst_len - RO
+   * - ``acct_space``, ``acct_reserve``
+     - out, in
+     - 1, 1
+     - An ACCOUNT entry can be reserved, and the egress reserves one in the
+       cycle in which it loads a frame's first beat
+   * - ``op_valid``, ``op_kind``
+     - in
+     - 1, 2
+     - Push ACCOUNT (0), ERROR (1), PORT_ERROR (2) or ABORT_DONE (3)
+   * - ``op_rx_id``, ``op_port``, ``op_len``, ``op_code``, ``op_seq_id``,
+       ``op_slot``
+     - in
+     - 16, 1, 12, 4, 8, 4
+     - The operation's fields
+   * - ``err_done_valid``, ``err_done_slot``
+     - out
+     - 1, 4
+     - The ERROR or PORT_ERROR of the slot has entered the pipeline, or was
+       dropped by a reset, and the slot may be freed
+   * - ``sweep_valid``, ``sweep_rx_id``
+     - out
+     - 1, 9
+     - An ABORT has invalidated the context. Discard its frames that have not
+       started egress, then send ABORT_DONE.
+   * - ``fc2_up``
+     - out
+     - 1
+     - The fc_clk2 domain is out of reset and its sweep has ended. A fall
+       starts a new epoch on the fc_clk side.
+
+On its fc_clk2 side ``fcx_ctx_pipe`` takes ring context commands from
+``fcx_regs_fc2`` on a valid and ready pair and reports ``cmd_done`` with the
+read data, and it reserves and writes event queue entries. The two context
+SRAMs are inside it (``u_ctx_bank0``, ``u_ctx_bank1``).
+
+The crossing registers stand beside the context pair's channel, where both
+clock trees are measured against each other. A path across the boundary has
+941.176 ps less 28.24 ps of setup uncertainty, less the skew between the two
+trees at those registers.
+
+The register ring crosses into the fast domains only through
+``fcx_handshake``, a four-phase handshake whose request and acknowledge pass
+two-flop synchronizers (``fcx_sync``) and whose address and data are held
+stable while they cross. Each handshake carries the far side's synchronized
+reset status.
+
+Resets
+======
+
+Structure
+---------
+
+Each of ``fc_rst_n``, ``fc2_rst_n`` and ``ring_rst_n`` is asserted
+asynchronously and released through ``fcx_reset_sync`` in its domain. The
+synchronizer has two flops with asynchronous clear, the only flops that are
+not on a scan chain. Two plain flops follow it, and only their output
+(``fc_rst_q``, ``fc2_rst_q``, ``ring_rst_q``, active high) is used, as the
+synchronous reset of every other flop, as a term of every clock-gate enable
+and as reset status. ASAP7's scan flops have no asynchronous reset, which is
+why every other flop is reset synchronously.
+
+``fc_rst_q`` and ``fc2_rst_q`` cross between the two fast domains as timed
+synchronous signals. ``ring_rst_q`` reaches the fast domains, and the fast
+resets reach ring_clk, only through ``fcx_sync``.
+
+Each clock gate takes its domain's ``*_rst_q`` into its enable, so a gated
+register is clocked during reset. Otherwise a gated register whose functional
+enable is low would keep X at power-up, or old state after a reset of one
+domain alone.
+
+Minimum length
+--------------
+
+A reset must stay asserted until its slowest observer has acted on it. The
+longest chain is a fast reset seen by the ring node, because the node must
+see the far side in reset before that side comes out of it, or a late
+acknowledge could be taken for the next access. With the periods
+T1 = 0.941 ns (fc_clk), T2 = 1.882 ns (fc_clk2) and TR = 10 ns (ring_clk):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - fc2_rst_n
+     - ring_rst_n
+   * - Two extra flops after the reset synchronizer, in the reset's own
+       domain (the synchronizer itself clears at once)
+     - 2 x T2 = 3.76 ns
+     - 2 x TR = 20 ns
+   * - Two-flop synchronizer in the observing domain (ring_clk for a fast
+       reset, fc_clk2 for the ring reset)
+     - 2 x TR = 20 ns
+     - 2 x T2 = 3.76 ns
+   * - Clock gate's latch, one cycle of the observing domain
+     - TR = 10 ns
+     - T2 = 1.88 ns
+   * - One edge at which the observer acts
+     - TR = 10 ns
+     - T2 = 1.88 ns
+   * - Total
+     - 43.8 ns
+     - 27.5 ns
+
+The ring domain's own gated flops are reset at its third edge, 30 ns at most
+after ``ring_rst_n`` falls, and ``fc_rst_n`` gives 1.88 + 40 = 41.9 ns. The
+longest chain is therefore 43.8 ns, and the minimum length of every reset is
+set at 50 ns. The 6.2 ns left cover clock insertion and the reset input's own
+path. A synchronizer whose first flop resolves late adds one period of the
+observer (53.8 ns for the ring node). That case is covered too, because a
+fast reset's status stays high for at least three more fc_clk2 edges after
+the input rises, until 55.6 ns or later, so the ring node still samples it.
+
+A reset of one domain alone
+---------------------------
+
+The outcome at the pins is given in the interface. It comes about as follows.
+
+* ``fc_rst_n``. The fc_clk units clear. Every slot returns to the free list,
+  and the R_RDY counters clear, so no credit is returned for them. While
+  ``fc_rst_q`` is high, ``fcx_ctx_pipe`` drops everything queued from the
+  fc_clk side and sends no result or sweep. The fc_clk2 domain, its contexts
+  and its events are untouched.
+* ``fc2_rst_n``. The event queue and the context pipeline clear, and after
+  release the sweep runs. ``fc2_up`` falls as soon as ``fc2_rst_q`` is high,
+  and each fall starts a new epoch on the fc_clk side. Every frame carries
+  the epoch in which its LOOKUP was issued. A frame of an earlier epoch that
+  has not started egress is discarded, whether its result is pending or not,
+  and its slot is freed with an R_RDY. While ``fc2_up`` is low, headers issue
+  no LOOKUP and their frames are discarded the same way. A frame already in
+  egress finishes, and its ACCOUNT is dropped inside ``fcx_ctx_pipe``.
+* ``ring_rst_n``. The ring node forwards nothing and its halves of both
+  handshakes return to idle. The register banks see the synchronized ring
+  reset and return their halves to idle too. Posted context commands run on.
+
+The ring node ends an access with an error response only while it sees the
+far side in reset, never on a time-out, so a late acknowledge can never be
+taken for the next access.
+
+Throughput
+==========
+
+Egress
+------
+
+The egress moves one 128-bit beat a cycle, 128 bits x 1.0625 GHz = 136
+Gbit/s, against the payload of both links, 2 x 54.4 = 108.8 Gbit/s, which
+uses 80% of it. A full frame of 2,048 bytes takes 128 beats, or 129 when its
+host address is not 16-byte aligned. The read-ahead of up to two lines keeps
+the read side at one line a cycle while a port writes, because only one bank
+is written in any cycle.
+
+Each port writes at most one line every other cycle, 8 bytes a cycle, which
+is 68 Gbit/s and above the link's 54.4 Gbit/s. A link carries 6.4 bytes in
+each fc_clk cycle (54.4 Gbit/s / 8 / 1.0625 GHz).
+
+Context banks
+-------------
+
+Each context bank has one SRAM port at fc_clk2, 531.25 million cycles a
+second. A delivered frame needs three of them (LOOKUP one read, ACCOUNT a
+read and a write), and so does a discarded one (LOOKUP, and an ERROR with a
+read and a write). Rule 3 also spaces writing operations three cycles apart,
+and a LOOKUP fits in the cycle in which an ACCOUNT is in D.
+
+A bank therefore keeps up with 531.25 / 3 = 177.1 million frames a second.
+The shortest frame (48 bytes on the link) arrives every 7.5 fc_clk cycles, or
+3.75 fc_clk2 cycles, a port, 141.7 million frames a second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Traffic of shortest frames
+     - Offered to a bank
+     - SRAM use
+     - Sustained
+   * - Both ports, RX_IDs spread over both banks
+     - 141.7 M/s
+     - 80%
+     - all
+   * - One port, one bank
+     - 141.7 M/s
+     - 80%
+     - all
+   * - Both ports, one bank (RX_IDs of one parity)
+     - 283.3 M/s
+     - 160%
+     - 177.1 M/s
+
+Both ports can share one bank without loss when each sends a frame at most
+every 12 fc_clk cycles (six fc_clk2 cycles for two frames), which is a frame
+of 77 bytes or more on the link. Faster traffic on one bank is not lost.
+LOOKUPs take the SRAM port first, so every frame is checked promptly and the
+LOOKUP queues (eight entries a port, one a slot) absorb bursts. ACCOUNTs fall
+behind, the account queue fills, the egress starts no new frame, slots stay
+taken and the MAC runs out of credit. The link is then throttled to the
+bank's 177.1 million frames a second.
+
+Latency
+=======
+
+Frame latency
+-------------
+
+Cycle n means that a register's output is valid in fc_clk cycle n. The last
+word of the frame is at the west pins in cycle 0, and the first beat must be
+valid at the east pins by cycle 9. Without contention the payload takes this
+path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Input register at the west edge
+   * - 2
+     - Last line assembled, length and end checks done, frame in the egress
+       queue, read of line 0 requested
+   * - 3
+     - Pair address register in the channel of line 0's bank
+   * - 4
+     - SRAM read data
+   * - 5
+     - Pair read register
+   * - 6
+     - Read bus register at the egress, after a crossing of about 250 um
+   * - 7
+     - Output register after the formatter (rotate by host address bits 3:0,
+       byte enables). ``wc_valid`` is high at the east pins.
+   * - 8, 9
+     - Spare, for what the floorplan adds, such as a register between the
+       ingress and the egress queue
+
+Short payloads (one to five beats, in either write phase) meet the same
+bound, because a line that is still in the pair's write register is read
+from there.
+
+The LOOKUP runs beside the payload, and the formatter is the only stage that
+waits for it. For the shortest frame (three header words and one payload
+word) header word 2 is in the input register in cycle 0. In the table,
+phase A has fc_clk2 edges at the start of even cycles and phase B at the
+start of odd cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Phase B
+     - Phase A
+     - LOOKUP stage
+   * - 1
+     - 2
+     - Request in the crossing register, loaded in the first cycle with
+       ``fc2_edge_next`` = 0. Stage R.
+   * - 3
+     - 4
+     - The SRAM has taken the address and reads. Stage D.
+   * - 5
+     - 6
+     - Registered read data
+   * - 6
+     - 7
+     - Checked result in the fc_clk result register, at the formatter
+   * - 7
+     - 8
+     - Output register, ``wc_valid`` high
+
+The first beat is therefore valid by cycle 8 in the worse phase, with one
+cycle to spare. A LOOKUP that waited behind a write-back would lose a whole
+fc_clk2 cycle and reach cycle 10, which is why a LOOKUP takes the SRAM port
+first.
+
+R_RDY latency
+-------------
+
+The budget runs from the cycle in which the last beat is accepted
+(``wc_valid`` and ``wc_ready`` high) to ``rxN_rrdy_req`` at the west pins in
+at most 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Last beat accepted at the east pins
+   * - 1
+     - ``wc_ready`` in its input register. The egress marks the frame done.
+   * - 2
+     - Release of the slot in the register stage for the crossing back to the
+       west
+   * - 3
+     - Slot manager frees the slot and counts one credit
+   * - 4
+     - ``rxN_rrdy_req`` output register, high at the west pins
+   * - 5
+     - Spare
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle, long side west to east, sized so that the
+scan-mapped netlist and the SRAMs fill 53% of the core at the start of
+placement:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 10 \times 16.72 \times 84.0}{0.53},
+   \qquad W = \sqrt{2 A_{core}}, \qquad H = W / 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Planned
+     - First synthesis
+   * - Standard cells, scan-mapped (um\ :sup:`2`)
+     - 7,400
+     - to be filled from the first synthesis
+   * - SRAMs, 10 x 16.72 x 84.0 (um\ :sup:`2`)
+     - 14,044.8
+     - 14,044.8
+   * - Core area at 53% (um\ :sup:`2`)
+     - 40,462
+     - from the row above
+   * - Core width x height (um)
+     - 284.5 x 142.2
+     - from the row above
+
+The planned cell area is replaced by the scan-mapped area of the first
+synthesis, and the flow rounds the result to whole rows (0.27 um) and sites
+(0.054 um). The outline is frozen with the RTL.
+
+Placement
+---------
+
+The ten SRAMs stand upright in one row along the south edge of the core, as
+five face-to-face pairs with a 10 um channel between the two pin edges. The
+left SRAM of a pair is mirrored (MY) so that its pins face the channel, and
+the right one is in R0. From west to east the pairs are frame buffer banks 0
+and 1, banks 2 and 3, the two context banks, banks 4 and 5, and banks 6 and
+7. The row is 10 x 16.72 + 5 x 10 = 217.2 um wide, which leaves 67.3 um of
+the planned width for the west and east strips and the gaps between pairs.
+
+Each channel holds its pair's write, address and read registers. The SRAMs
+block M1 to M4 only, so the 128-bit write and read buses run west to east
+over the row on M6, with repeaters in the channels. The context pair sits in
+the middle, under the context pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Region
+     - Contents
+   * - West strip, and north band west third
+     - Ingress ports (port 0 north, port 1 south), slot managers, write bus
+       root
+   * - North band, centre
+     - Context pipeline, the crossing registers beside the context pair's
+       channel, event queue at the north edge, clock entry and clock muxes
+   * - North band east third, and east strip
+     - Egress queue, prefetch FIFO, formatter, output registers along the
+       east edge
+   * - South strips
+     - Ring node and reset synchronizers at the west end, scan ports at the
+       east end
+
+The north band is 142.2 - 84.0 = 58.2 um high. The free area is
+40,462 - 14,045 = 26,417 um\ :sup:`2`, of which the planned cells take 28%,
+so the channels and the band keep room for repeaters and hold buffers.
+
+Pins
+----
+
+Pins are placed by script from their prefixes, one interface on each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch (planned)
+   * - West
+     - ``rx0_*``, ``rx1_*`` (77 each)
+     - 154
+     - 0.92 um
+   * - East
+     - ``wc_*``
+     - 210
+     - 0.68 um
+   * - North
+     - ``evt_*``, and fc_clk and fc_clk2 side by side at the centre
+     - 68
+     - 4.2 um
+   * - South
+     - ``ring_*``, ring_clk and the three resets at the west end, ``scan_*``
+       at the east end
+     - 41
+     - grouped at the ends
+
+Drivers and loads
+-----------------
+
+The sign-off limits set no driver or load for this block. The constraints
+assume a BUFx2-class cell (``BUFx2_ASAP7_75t_R``) driving every input and
+about 10 fF on every output, on every edge. The MAC abuts the west edge, and
+the write cache is across the die from the east edge. The wire to it lies in
+the controller and is covered by the 470 ps budget of that edge, not by the
+load. These figures are the planned assumptions and are confirmed in the
+constraints.
+
+Clock plan
+==========
+
+fc_clk and fc_clk2 enter side by side at the north centre, so that both
+trees start from one point, and pass their clock muxes there. Both are built
+to one insertion target of at most 350 ps, with skew within 80 ps in each
+domain. fc_clk reaches the whole die, up to about 285 um from its entry to
+the south-west and south-east corners, while fc_clk2 serves the centre. The
+fc_clk2 tree is balanced to the fc_clk arrival at the crossing registers
+beside the context pair's channel, so the two trees agree where data cross
+between them.
+
+The SRAM clock pins hang on the register trees, not on a separate macro tree,
+so the crossing registers and the SRAMs see one arrival. ring_clk has a small
+tree at the south-west, and scan_clk reaches every tree through the clock
+muxes. The project's own script measures insertion and skew of each domain
+at every corner, SRAM clock pins included, and the skew between fc_clk and
+fc_clk2 at the crossing registers.
+
+Power plan
+==========
+
+The supplies are VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps,
+sparse M7 straps, and M8 and M9 straps that carry power only. Signals route
+on M1 to M7. Each SRAM gets M5 straps over its M4 supply pins.
+
+The grid is fed from a bump array on M9, given to sign-off as the power
+sources. Static drop must stay within 3% of the supply on each rail, 21 mV at
+the typical corner's 0.70 V. The limit counts from the bumps, and the drop
+above them belongs to the controller. The bump pitch is derived here from an
+estimate of the power, which the workload's power from sign-off replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (estimate)
+     - Value
+   * - SRAMs at full load, 10 x 2.5 mW
+     - 25 mW
+   * - Standard cells at 1.0625 GHz (about 8,500 flops, clock trees, logic,
+       leakage)
+     - 25 mW
+   * - Total P, and current I = P / 0.70 V
+     - 50 mW, 71 mA
+   * - Mean current density J = I / 40,462 um\ :sup:`2`
+     - 1.77 uA/um\ :sup:`2`
+
+The M8 and M9 straps of each net are 1.6 um wide at a 10 um pitch, one layer
+in each direction. At about 0.36 ohm a square, from the kit's extraction
+rules, each net's mesh acts as a sheet of Rs = 0.36 x 10 / 1.6 = 2.25 ohm a
+square. Each bump of a net feeds a square tile of side p, with
+I\ :sub:`b` = J p\ :sup:`2`. Treated as a disc of the same area around a feed
+of radius r\ :sub:`0` = 0.8 um (a point on one strap), the largest drop in
+the tile is
+
+.. math::
+
+   \Delta V = \frac{R_s I_b}{2 \pi}
+              \left( \ln \frac{p}{\sqrt{\pi} \, r_0} - \frac{1}{2} \right)
+
+Half of the 21 mV is given to this spreading in M8 and M9, and the rest to
+the straps and vias down to the rails and to the error of the estimate. That
+gives p = 70 um (8.7 mA a bump, 10.5 mV). The planned core divides into
+4 x 2 tiles of 71.1 um, which gives 10.9 mV (1.6%), so each net gets eight
+bumps at the tile centres, with the VDD and VSS bumps of a tile 10 um apart.
+A tile covered by SRAMs draws up to 1.44 times the mean density (25 mW over
+14,045 um\ :sup:`2` against 50 mW over the core), and its drop is about
+15.7 mV (2.2%), which still leaves 5 mV for the lower grid. The pitch is
+derived again from the frozen outline.
+
+Scan plan
+=========
+
+Every flop except the two of each reset synchronizer is a scan flop. The
+flops are stitched into 8 chains of balanced length by location after the
+first global placement, from ``scan_in`` to ``scan_out`` at the east end of
+the south edge. ``scan_out`` is tied low in the RTL until then.
+
+Chains are ordered by domain, so a chain changes domain as few times as its
+balance allows. A lockup latch (DLLx1) sits at each change of domain within a
+chain, because in shift mode all domains run on scan_clk through different
+trees, and the latch gives the receiving flop half a cycle of hold. No chain
+ends on the first stage of a synchronizer, whose output must drive only the
+second stage. Shift hold is closed at the FF corner, and the hold buffers
+that it needs stay out of the SRAM channels. ``scan_en`` gets its own buffer
+tree.
+
+Sizing
+======
+
+EVQ_DEPTH is the sizing parameter. It is 16 as planned, and any value from 8
+to 32 is accepted, with throughput unchanged. It is set at the first
+synthesis to the value that brings the placed cell count nearest to 50,000,
+and the outline is derived at that value.
+
+A rough count of the units gives nearer 30,000 cells, and each event queue
+entry adds about 150 cells, so 32 entries add only about 2,400 cells to the
+count at 16. If the count stays far from 50,000 with EVQ_DEPTH at its limit,
+this document corrects the planned size to the measured count, and nothing
+is added to reach it.
