@@ -77,6 +77,17 @@ set_input_delay {*}$ring_clk_ports -min 0 $ring_inputs
 set_output_delay {*}$ring_clk_ports -max 4000 $ring_outputs
 set_output_delay {*}$ring_clk_ports -min 0 $ring_outputs
 
+# scan ports
+# In functional mode the scan ports carry nothing, because scan_en holds every scan flop on its functional
+# input and scan_mode keeps scan_clk out of the clock muxes. They get a fifth of the fc_clk period, so that the
+# ends of the chains stay constrained.
+set scan_inputs [get_ports {scan_clk scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$fc_clk_ports -max 188 $scan_inputs
+set_input_delay {*}$fc_clk_ports -min 0 $scan_inputs
+set_output_delay {*}$fc_clk_ports -max 188 $scan_outputs
+set_output_delay {*}$fc_clk_ports -min 0 $scan_outputs
+
 # ring crossings
 # ring_clk is asynchronous to the fast clocks, and every signal between them passes a two-flop fcx_sync or
 # the data of a handshake that such a synchronizer qualifies. The wires are bounded to one fc_clk period, and

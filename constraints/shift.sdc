@@ -39,8 +39,8 @@ set_output_delay {*}$scan_clk_ports -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 # Every register runs on scan_clk while shifting, so the functional ports are timed against it with the
-# scan budget. The tester holds the inputs and ignores the outputs.
-set functional_inputs [get_ports {rx*_valid rx*_start rx*_end rx*_error rx*_data[*] rx*_byte_en[*] wc_ready evt_ready ring_in_valid ring_in_data[*]}]
+# scan budget. The tester holds the inputs, the functional clocks among them, and ignores the outputs.
+set functional_inputs [get_ports {fc_clk fc_clk2 ring_clk rx*_valid rx*_start rx*_end rx*_error rx*_data[*] rx*_byte_en[*] wc_ready evt_ready ring_in_valid ring_in_data[*]}]
 set functional_outputs [get_ports {rx*_rrdy_req wc_valid wc_addr[*] wc_data[*] wc_byte_en[*] evt_valid evt_data[*] ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$scan_clk_ports -max 2000 $functional_inputs
 set_input_delay {*}$scan_clk_ports -min 0 $functional_inputs
