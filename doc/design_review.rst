@@ -151,8 +151,7 @@ from the runs.
      - high
      - An operation that writes enters the pipeline only when neither D nor
        W holds another write, so it reads the SRAM after the previous write
-       has landed. Only a LOOKUP passes a write that waits in W, and it takes
-       that write's data by forwarding.
+       has landed, and forwarding serves only operations that read.
      - review, workload, the context pipeline model
      - planned
    * - DR-13

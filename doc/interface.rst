@@ -391,7 +391,7 @@ Latency
 Count ``fc_clk`` cycles from the cycle in which ``rxN_valid`` and
 ``rxN_end`` of a kept frame are high at the pins (cycle 0). Its first beat is
 valid at the pins (``wc_valid`` high) in cycle 9 at the latest. This holds for
-every payload length from 1 byte to 2,048 bytes, in both ports, when there is
+every payload length from 1 byte to 2,048 bytes, on both ports, when there is
 no contention, that is, when the frame is the only frame in the block from its
 first word until its first beat, ``wc_ready`` is high, and no ring command
 (ARM, READ, ABORT) is running.
@@ -642,8 +642,8 @@ The order of events of different exchanges is free. For one exchange, each
 COMPLETE or ERROR event of code 6 follows the ACCOUNT that raised it, and the
 ABORTED event follows every event of the frames that the ABORT ended.
 
-No event is ever dropped while the ``fc_clk2`` domain is running. When the
-queue is full because ``evt_ready`` stays low, the block behaves as follows.
+Outside resets no event is ever dropped. When the queue is full because
+``evt_ready`` stays low, the block behaves as follows.
 
 * ACCOUNT, ERROR and PORT_ERROR operations wait for a free entry.
 * LOOKUP, ARM, READ and ABORT go on, so ring commands finish and frames are
@@ -737,8 +737,10 @@ Rules
 * While the ``ring_clk`` domain is in reset, ``ring_out_valid`` is 0 and
   nothing is passed on.
 
-A request to a register whose domain is in reset ends with 0xC1 or 0xC2. A
-request that is running when that domain enters reset ends either normally or
+Addresses 0x0000 to 0x00FF belong to the ``fc_clk`` domain and 0x0100 to
+0x01FF to the ``fc_clk2`` domain. While a domain is in reset, a request to
+any address of its range ends with 0xC1 or 0xC2, whether the address is
+mapped or not. A request that is running when that domain enters reset ends either normally or
 with the error response, and a WRITE that ends with the error response may or
 may not have taken effect. The node learns the state of the other domains
 through two-flop synchronizers, so a request that starts within 3 ring_clk
@@ -862,8 +864,9 @@ of the domain that it lives in.
      - RING_DROPS
      - RO
      - 0
-     - Packets dropped because they arrived while the node was answering.
-       Answered by the node itself, whatever the state of the other domains.
+     - Bits 15:0 count packets dropped because they arrived while the node
+       was answering. Answered by the node itself, whatever the state of the
+       other domains.
 
 Context commands
 ----------------

@@ -230,9 +230,8 @@ Each context bank has its own pipeline of three fc_clk2 stages.
        back at the end of the cycle. The update takes exactly one fc_clk2
        cycle.
 
-The SRAM port is used in R for a read and in W for a write. When both want it
-in one cycle, a LOOKUP in R goes first, then the write in W, then any other
-read.
+The SRAM port is used in R for a read and in W for a write. When a LOOKUP in
+R and a write in W want it in the same cycle, the LOOKUP goes first.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +285,8 @@ These are the only stalls and bypasses.
 
 1. A waiting LOOKUP takes the SRAM port before a write-back, which then
    waits in W. This keeps the shortest frame within its latency budget.
-2. Any other operation that reads waits while W holds a write.
+2. Any other operation that reads enters R only in a cycle in which W holds
+   no write.
 3. An operation that writes (ACCOUNT, ERROR with a flag, ARM, ABORT) enters R
    only when neither D nor W holds another operation that writes.
 4. An operation in D whose address equals that in W takes W's write data in
@@ -296,15 +296,15 @@ These are the only stalls and bypasses.
    READ and ABORT therefore keep flowing while the queue is full. An ACCOUNT
    that raises no event gives its entry back.
 
-Rule 3 keeps the writes to one bank strictly one after another, so a writing
-operation reads the SRAM only after the previous write to its bank has
-landed. Without it, two ACCOUNTs to one context with a LOOKUP holding the
-first write-back in W would be correct only if forwarding caught the held
-write in every cycle that the second ACCOUNT waits. With it, forwarding
-serves only a LOOKUP that passes a write waiting in W. A READ may pass such a
-write as well, but the design lets it wait. That delays a ring command only
-by the LOOKUPs queued ahead of the write, and keeps the rule set that the
-pipeline model checks.
+Rule 3 keeps the writes to one bank strictly one after another, so an
+operation that writes reads the SRAM only after the previous write to its
+bank has landed, and forwarding serves only operations that read. Without
+it, two ACCOUNTs to one context with a LOOKUP holding the first write-back in
+W would be correct only if forwarding caught the held write in every cycle
+that the second ACCOUNT waits. Rule 2 applies to READ too, although a READ
+could pass a waiting write as safely as a LOOKUP does. That delays a ring
+command only by the LOOKUPs queued ahead of the write, and keeps the rule set
+that the pipeline model checks.
 
 Queues and ordering
 -------------------
@@ -906,6 +906,52 @@ ends on the first stage of a synchronizer, whose output must drive only the
 second stage. Shift hold is closed at the FF corner, and the hold buffers
 that it needs stay out of the SRAM channels. ``scan_en`` gets its own buffer
 tree.
+
+Integration
+===========
+
+The controller places four copies of the block as hard macros. Each copy is
+handed over as GDS, LEF, Liberty at each corner, netlist, SPEF and the
+constraints of both modes, all built by make from the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Edge
+     - Interface
+     - Budget
+     - Note
+   * - West
+     - ``rx0_*``, ``rx1_*``
+     - 380 ps
+     - The MAC abuts this edge.
+   * - East
+     - ``wc_*``
+     - 470 ps
+     - The write cache is across the die. The wire lies in the controller
+       and within this budget.
+   * - North
+     - ``evt_*``
+     - 750 ps
+     - fc_clk2. fc_clk and fc_clk2 enter at the centre of this edge.
+   * - South
+     - ``ring_*``
+     - 4 ns
+     - Ring and resets at the west end, scan at the east end
+
+Budgets are input and output delays each way, counted from the mean clock
+arrival at the block's registers, with a minimum delay of 0.
+
+You must deliver fc_clk and fc_clk2 from one PLL, edge-aligned at the two
+clock pins, and hold each reset low for its minimum length (see `Minimum
+length`_) with its clock running. The block uses every routing layer up to M9, M8 and M9 for power
+only, so the controller routes no signal over it. Its supply comes from the
+bump array of the power plan, and its 3% drop counts from those bumps.
+
+In shift mode the eight chains run at scan_clk from ``scan_in`` to
+``scan_out``. In functional mode ``scan_mode`` and ``scan_en`` must be held
+at 0.
 
 Sizing
 ======
