@@ -812,12 +812,11 @@ Drivers and loads
 -----------------
 
 The sign-off limits set no driver or load for this block. The constraints
-assume a BUFx2-class cell (``BUFx2_ASAP7_75t_R``) driving every input and
-about 10 fF on every output, on every edge. The MAC abuts the west edge, and
-the write cache is across the die from the east edge. The wire to it lies in
-the controller and is covered by the 470 ps budget of that edge, not by the
-load. These figures are the planned assumptions and are confirmed in the
-constraints.
+drive every input, clocks and resets included, from a BUFx2 cell
+(``BUFx2_ASAP7_75t_R``) and load every output with 3 fF, about three gate
+inputs and a short wire. The controller buffers its own long wires, such as
+the one from the east edge to the write cache, and that wire is covered by
+the 470 ps budget of the edge, not by the load.
 
 Clock plan
 ==========
@@ -906,6 +905,15 @@ ends on the first stage of a synchronizer, whose output must drive only the
 second stage. Shift hold is closed at the FF corner, and the hold buffers
 that it needs stay out of the SRAM channels. ``scan_en`` gets its own buffer
 tree.
+
+Protocol models
+===============
+
+Murphi models check the ordering rules of the exchange and the stalls and
+bypasses of the context pipeline, the latter cycle by cycle with the rules
+given above and no others. ``make model`` runs them. What each model covers
+and leaves out, their results, and the counterexamples of the variants that
+break a rule are given in the protocol models document.
 
 Integration
 ===========
