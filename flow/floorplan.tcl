@@ -1,0 +1,156 @@
+# Floorplan
+
+source $::env(FLOW_DIR)/common.tcl
+open_stage $::env(STAGE_IN)
+read_constraints
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# cell area with scan flops
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set twin_master [$db findMaster $twin]
+        set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / 1e6}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+puts [format "cells %.1f um2 with scan flops, SRAMs %.1f um2 in %d macros" $cell_area $macro_area [llength $macros]]
+
+# core outline
+# The core is twice as wide as high and holds the cells and SRAMs at the starting utilization.
+set utilization $::env(CORE_UTILIZATION)
+set site_width 0.054
+set row_height 0.270
+set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil(2.0 * $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set margin $::env(CORE_MARGIN)
+set die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+set core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
+source $platform/openRoad/make_tracks.tcl
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / 1000.0}]
+set core_ly [expr {[$core yMin] / 1000.0}]
+set core_ux [expr {[$core xMax] / 1000.0}]
+set core_uy [expr {[$core yMax] / 1000.0}]
+puts [format "core %.3f x %.3f um, %d rows of %d sites, utilization %.1f%%" $core_width $core_height $rows $sites \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# SRAM order
+# Frame buffer banks sort by their pair and bank numbers; the two context banks go in the middle pair.
+set context {}
+set frame {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[string match $::env(CONTEXT_BANKS) $name]} {
+        lappend context $name
+    } else {
+        lappend frame $name
+    }
+}
+set context [lsort -dictionary $context]
+set frame [lsort -dictionary $frame]
+if {[llength $context] != 2 || [llength $frame] != 8} {
+    error "expected 2 context banks and 8 frame buffer banks, found [llength $context] and [llength $frame]"
+}
+set order [concat [lrange $frame 0 3] $context [lrange $frame 4 7]]
+
+# SRAM pairs along the south edge
+# The left SRAM of each pair is mirrored so that both pin edges face the channel between them. The outer pairs
+# sit on the core's corners and the gaps between pairs are equal.
+set sram_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
+set channel $::env(SRAM_CHANNEL)
+set pair_width [expr {2 * $sram_width + $channel}]
+set gap [expr {($core_width - 5 * $pair_width - 4 * $site_width) / 4.0}]
+if {$gap < 0} {
+    error "the core is too narrow for five SRAM pairs"
+}
+set pair_x {}
+for {set pair 0} {$pair < 5} {incr pair} {
+    set x [expr {$core_lx + floor($pair * ($pair_width + $gap) / $site_width) * $site_width}]
+    set right_x [expr {$core_lx + ceil(($x - $core_lx + $sram_width + $channel) / $site_width) * $site_width}]
+    lappend pair_x $x
+    set left [lindex $order [expr {2 * $pair}]]
+    set right [lindex $order [expr {2 * $pair + 1}]]
+    place_macro -macro_name $left -location [list $x $core_ly] -orientation MY
+    place_macro -macro_name $right -location [list $right_x $core_ly] -orientation R0
+    puts [format "pair %d at x %.3f: %s (MY), %s (R0) at x %.3f" $pair $x $left $right $right_x]
+}
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+}
+
+# taps and row cuts around the SRAMs
+set halo_x $::env(MACRO_HALO_X)
+set halo_y $::env(MACRO_HALO_Y)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pins by interface
+# Each port goes to the edge of its interface, found by its name. A port that no rule names stops the run.
+set pin_rules {
+    left   {rx0_* rx1_*}
+    right  {wc_*}
+    top    {evt_*}
+    ring   {ring_* fc_rst_n fc2_rst_n ring_rst_n}
+    scan   {scan_*}
+    clocks {fc_clk fc_clk2}
+}
+set groups [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set found ""
+    foreach {group patterns} $pin_rules {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set found $group
+                break
+            }
+        }
+        if {$found ne ""} break
+    }
+    if {$found eq ""} {
+        error "port $name matches no pin rule"
+    }
+    dict lappend groups $found $name
+}
+
+# Put both functional clocks side by side at the north centre, so that their trees start from one point.
+set die [$block getDieArea]
+set die_ux [expr {[$die xMax] / 1000.0}]
+set die_uy [expr {[$die yMax] / 1000.0}]
+set centre [expr {round($die_ux / 2.0 / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name fc_clk -layer M5 -location [list [expr {$centre - 0.480}] $die_uy] -force_to_die_boundary
+place_pin -pin_name fc_clk2 -layer M5 -location [list [expr {$centre + 0.480}] $die_uy] -force_to_die_boundary
+
+# Put the ring, its clock and the resets into the first gap between SRAM pairs at the west end of the south
+# edge, and the scan ports into the last gap at the east end.
+set first_gap_lx [expr {[lindex $pair_x 0] + $pair_width + $halo_x}]
+set first_gap_ux [expr {[lindex $pair_x 1] - $halo_x}]
+set last_gap_lx [expr {[lindex $pair_x 3] + $pair_width + $halo_x}]
+set last_gap_ux [expr {[lindex $pair_x 4] - $halo_x}]
+set_io_pin_constraint -pin_names [dict get $groups left] -region left:*
+set_io_pin_constraint -pin_names [dict get $groups right] -region right:*
+set_io_pin_constraint -pin_names [dict get $groups top] -region top:*
+set_io_pin_constraint -pin_names [dict get $groups ring] -region [format "bottom:%.3f-%.3f" $first_gap_lx $first_gap_ux]
+set_io_pin_constraint -pin_names [dict get $groups scan] -region [format "bottom:%.3f-%.3f" $last_gap_lx $last_gap_ux]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+
+# layers
+set_layers
+
+save_stage floorplan

@@ -1,0 +1,194 @@
+# Layout flow, from synthesis through detailed placement
+
+FLOW_DIR := flow
+FLOW_BUILD ?= build/fcx
+FLOW_THREADS ?= 8
+FLOW_CPUS ?= 0-7
+DESIGN_TOP := fcx
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/fcx.toml
+PINNED = taskset -c $(FLOW_CPUS)
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+VT_TAGS := L R SL
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(KIT_LIB)/fakeram_256x128.lib
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram_256x128.lef
+
+# synthesis settings
+# The kit's weak cells stay barred as in its own flow. Flops without a scan twin, scan flops, latches and
+# clock gates are barred too, so that every flop can be swapped for a scan flop after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+SYNTH_RESETS := fc_rst_n fc2_rst_n ring_rst_n
+
+# floorplan settings
+CORE_UTILIZATION ?= 0.53
+CORE_MARGIN := 2.16
+SRAM_CHANNEL := 10.0
+MACRO_HALO_X := 1.08
+MACRO_HALO_Y := 2.16
+TAP_CELL := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+CONTEXT_BANKS := *u_ctx_bank*
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+
+# scan settings
+SCAN_CHAINS := 8
+SCAN_BAND := 10.0
+SCAN_DOMAINS := fc_clk2 fc_clk ring_clk
+LOCKUP_CELL := DLLx1_ASAP7_75t_R
+
+# placement settings
+PLACE_DENSITY ?= 0.62
+PLACED_UTILIZATION_MAX := 0.70
+PLACE_SETUP_MARGIN ?= 0
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
+
+export PLATFORM_DIR DESIGN_TOP FUNC_SDC SHIFT_SDC FLOW_DIR STAGE_HOOKS
+export CORE_UTILIZATION CORE_MARGIN SRAM_CHANNEL MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
+export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BAND SCAN_DOMAINS LOCKUP_CELL PLACE_DENSITY PLACE_SETUP_MARGIN LAYOUT_DONT_USE PLACED_UTILIZATION_MAX
+export LAYOUT_LIBS = $(SLOW_LIBS)
+export CELL_LEFS
+
+# Hash a stage's input files and settings, and touch the hash file only when they change, so that a stage is
+# redone when the content of its inputs changes and not when only their dates do.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+# Run one layout stage: $(1) stage name, $(2) input database or netlist.
+define layout_stage
+	@echo "flow: $(1) from $(2)"
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@start=$$(date +%s); \
+	STAGE_IN=$(2) STAGE_OUT=$(FLOW_BUILD)/$(1) $(PINNED) $(PNR_RUN) $(FLOW_DIR)/$(1).tcl \
+		> $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check FORCE
+FORCE:
+
+# synthesis
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_EFFORT) $(SLOW_LIBS)
+$(FLOW_BUILD)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS))
+
+$(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/synth/inputs.sha
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
+	@start=$$(date +%s); \
+	SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_TOP=$(DESIGN_TOP) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="$(SYNTH_RESETS)" \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(FUNC_SDC)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(PINNED) $(SYNTH_RUN) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/synth/synth.log; exit 1; }; \
+	echo "flow: synthesis done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^(cells|registers|area|worst slack)' $(FLOW_BUILD)/synth/synth.log
+
+synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+
+# floorplan, scan flops and power grid
+LAYOUT_COMMON := $(FLOW_DIR)/common.tcl $(FUNC_SDC)
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(SRAM_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(CONTEXT_BANKS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CELL_LEFS) $(SLOW_LIBS)
+$(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
+	$(call layout_stage,floorplan,$(FLOW_BUILD)/synth/$(DESIGN_TOP).v)
+
+$(FLOW_BUILD)/scan_swap/inputs.sha: $(FLOW_BUILD)/floorplan/floorplan.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_BUILD)/scan_swap/scan_swap.odb: $(FLOW_BUILD)/scan_swap/inputs.sha
+	$(call layout_stage,scan_swap,$(FLOW_BUILD)/floorplan/floorplan.odb)
+
+$(FLOW_BUILD)/pdn/inputs.sha: $(FLOW_BUILD)/scan_swap/scan_swap.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/pdn.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
+	$(call layout_stage,pdn,$(FLOW_BUILD)/scan_swap/scan_swap.odb)
+
+floorplan: $(FLOW_BUILD)/pdn/pdn.odb
+
+# placement
+PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(LAYOUT_DONT_USE) $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_DOMAINS) $(LOCKUP_CELL)
+$(FLOW_BUILD)/global_place/inputs.sha: $(FLOW_BUILD)/pdn/pdn.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/global_place.tcl $(LAYOUT_COMMON) $(wildcard $(STAGE_HOOKS)/global_place*.tcl),$(PLACE_SETTINGS))
+
+$(FLOW_BUILD)/global_place/global_place.odb: $(FLOW_BUILD)/global_place/inputs.sha
+	$(call layout_stage,global_place,$(FLOW_BUILD)/pdn/pdn.odb)
+
+$(FLOW_BUILD)/scan_stitch/inputs.sha: $(FLOW_BUILD)/global_place/global_place.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/scan_stitch.tcl $(LAYOUT_COMMON),$(PLACE_SETTINGS))
+
+$(FLOW_BUILD)/scan_stitch/scan_stitch.odb: $(FLOW_BUILD)/scan_stitch/inputs.sha
+	$(call layout_stage,scan_stitch,$(FLOW_BUILD)/global_place/global_place.odb)
+
+$(FLOW_BUILD)/detail_place/inputs.sha: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/detail_place.tcl $(LAYOUT_COMMON) $(wildcard $(STAGE_HOOKS)/detail_place*.tcl),$(PLACE_SETTINGS))
+
+$(FLOW_BUILD)/detail_place/detail_place.odb: $(FLOW_BUILD)/detail_place/inputs.sha
+	$(call layout_stage,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+
+place: $(FLOW_BUILD)/detail_place/detail_place.odb
+
+# picture of the placed design
+$(FLOW_BUILD)/detail_place/placed.png: $(FLOW_BUILD)/detail_place/detail_place.odb
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_BUILD)/detail_place/detail_place.def PICTURE=$@ \
+		$(PINNED) openroad -exit -no_splash -threads 2 $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/detail_place/picture.log 2>&1
+
+picture: $(FLOW_BUILD)/detail_place/placed.png
+
+# checks
+early: $(FLOW_BUILD)/detail_place/detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/detail_place/detail_place.def --out $(FLOW_BUILD)/early -j $(FLOW_THREADS)
+
+check-floorplan: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@CHECK_DEF=$(FLOW_BUILD)/detail_place/detail_place.def $(PINNED) openroad -exit -no_splash -threads 1 \
+		scripts/check_floorplan.tcl > $(FLOW_BUILD)/detail_place/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/detail_place/check_floorplan.log; exit $$status
+
+equiv: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@EQUIV_TOP=$(DESIGN_TOP) EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_RTL="$(RTL_FILES)" EQUIV_STAGES=$(FLOW_BUILD)/synth/stages \
+	EQUIV_THREADS=$(FLOW_THREADS) $(PINNED) $(EQUIV_RUN) $(FLOW_BUILD)/detail_place/detail_place.v $(FLOW_BUILD)/equiv
+
+# Check the stage reports that CI holds the flow to.
+flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@CHECK_DEF=$(FLOW_BUILD)/detail_place/detail_place.def $(PINNED) openroad -exit -no_splash -threads 1 \
+		$(FLOW_DIR)/flow_check.tcl > $(FLOW_BUILD)/detail_place/flow_check.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|flow check|Error)' $(FLOW_BUILD)/detail_place/flow_check.log; \
+	if grep -E 'STA-[0-9]+\].*(not found|matches nothing)' $(FLOW_BUILD)/detail_place/flow_check.log; then \
+		echo "flow check: a constraint matches nothing"; exit 1; fi; \
+	exit $$status
+
+flow-ci: flow-check
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+# Show that the floorplan check fails on a damaged copy of the placed design.
+check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@GOOD_DEF=$(FLOW_BUILD)/detail_place/detail_place.def BAD_DEF=$(FLOW_BUILD)/check_bad/bad.def \
+		$(PINNED) openroad -exit -no_splash -threads 1 tests/cases/check_floorplan_bad.tcl > $(FLOW_BUILD)/check_bad/damage.log 2>&1
+	@if CHECK_DEF=$(FLOW_BUILD)/check_bad/bad.def $(PINNED) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl \
+			> $(FLOW_BUILD)/check_bad/check.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
+	@for expected in 'is R0, expected MY' 'rx0_valid is on the east edge' 'chain 0 does not reach'; do \
+		grep -q "$$expected" $(FLOW_BUILD)/check_bad/check.log || { echo "check-floorplan-bad: no failure for '$$expected'"; exit 1; }; \
+	done
+	@grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log
+	@echo "check-floorplan-bad: the check found every damage"
