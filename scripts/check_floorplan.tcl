@@ -1,0 +1,334 @@
+# Floorplan and scan check
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+
+proc pass {text} {
+    puts "pass $text"
+}
+
+proc um {dbu} {
+    expr {$dbu / 1000.0}
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 2.0) > 0.02} {
+    fail [format "outline: core %.1f x %.1f um is %.3f:1, not 2:1 west to east" $core_width $core_height $aspect]
+} else {
+    pass [format "outline: core %.1f x %.1f um, %.3f:1 west to east" $core_width $core_height $aspect]
+}
+
+# utilization
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set least $::env(CORE_UTILIZATION)
+set most $::env(PLACED_UTILIZATION_MAX)
+if {$utilization < $least - 0.005 || $utilization > $most} {
+    fail [format "utilization %.1f%% lies outside %.1f%% to %.1f%%" [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $most}]]
+} else {
+    pass [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+}
+
+# SRAM row
+set expected_count 10
+if {[llength $macros] != $expected_count} {
+    fail "SRAMs: [llength $macros] found, $expected_count expected"
+}
+set context {}
+set frame {}
+foreach inst $macros {
+    if {[string match $::env(CONTEXT_BANKS) [$inst getName]]} {
+        lappend context [$inst getName]
+    } else {
+        lappend frame [$inst getName]
+    }
+}
+set frame [lsort -dictionary $frame]
+set context [lsort -dictionary $context]
+set expected [concat [lrange $frame 0 3] $context [lrange $frame 4 end]]
+set by_x [lmap inst [lsort -integer -index 0 [lmap inst $macros {list [lindex [$inst getLocation] 0] $inst}]] {lindex $inst 1}]
+set found [lmap inst $by_x {$inst getName}]
+if {$found ne $expected} {
+    fail "SRAM order west to east is $found, expected $expected"
+} else {
+    pass "SRAM order west to east: frame buffer banks 0 to 3, context banks, frame buffer banks 4 to 7"
+}
+set index 0
+foreach inst $by_x {
+    set want [expr {$index % 2 ? "R0" : "MY"}]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $want} {
+        fail "[$inst getName] is [$inst getOrient], expected $want"
+    }
+    if {[$box yMin] != [$core yMin]} {
+        fail "[$inst getName] is not on the south edge of the core"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "[$inst getName] lies outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {$index % 2} {
+        set western [[lindex $by_x [expr {$index - 1}]] getBBox]
+        set channel [um [expr {[$box xMin] - [$western xMax]}]]
+        if {$channel < $::env(SRAM_CHANNEL) || $channel > $::env(SRAM_CHANNEL) + 0.2} {
+            fail [format "channel of pair %d is %.3f um, expected %s um" [expr {$index / 2}] $channel $::env(SRAM_CHANNEL)]
+        }
+    } elseif {$index > 0} {
+        set previous [[lindex $by_x [expr {$index - 1}]] getBBox]
+        if {[$box xMin] < [$previous xMax]} {
+            fail "[$inst getName] overlaps its western neighbour"
+        }
+    }
+    incr index
+}
+pass "SRAM orientations, south edge and channels checked"
+
+# halos
+set halo_x [expr {int($::env(MACRO_HALO_X) * 1000) - 1}]
+set halo_y [expr {int($::env(MACRO_HALO_Y) * 1000) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+                [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+            if {$intruders < 5} {
+                puts "  [$inst getName] lies within the halo of [$macro getName]"
+            }
+            incr intruders
+        }
+    }
+}
+if {$intruders} {
+    fail "$intruders cells lie within the SRAM halos"
+} else {
+    pass "no cell within the SRAM halos ($::env(MACRO_HALO_X) um beside, $::env(MACRO_HALO_Y) um above)"
+}
+
+# pins
+set die_lx [$die xMin]
+set die_ly [$die yMin]
+set die_ux [$die xMax]
+set die_uy [$die yMax]
+proc edge_of {bterm} {
+    global die_lx die_ly die_ux die_uy
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$box eq ""} {
+        return none
+    }
+    if {[$box xMin] == $die_lx} { return west }
+    if {[$box xMax] == $die_ux} { return east }
+    if {[$box yMax] == $die_uy} { return north }
+    if {[$box yMin] == $die_ly} { return south }
+    return inside
+}
+set pin_rules {
+    west  {rx0_* rx1_*}
+    east  {wc_*}
+    north {evt_* fc_clk fc_clk2}
+    south {ring_* fc_rst_n fc2_rst_n ring_rst_n scan_*}
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want ""
+    foreach {edge patterns} $pin_rules {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set want $edge
+                break
+            }
+        }
+        if {$want ne ""} break
+    }
+    set edge [edge_of $bterm]
+    if {$want eq ""} {
+        fail "pin $name matches no edge rule"
+        incr misplaced
+    } elseif {$edge ne $want} {
+        fail "pin $name is on the $edge edge, expected $want"
+        incr misplaced
+    }
+}
+if {!$misplaced} {
+    pass "every pin on the edge of its prefix"
+}
+set centre [expr {($die_lx + $die_ux) / 2}]
+set clock_x {}
+foreach name {fc_clk fc_clk2} {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    lappend clock_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set spread [um [expr {abs([lindex $clock_x 0] - [lindex $clock_x 1])}]]
+set offset [um [expr {abs(([lindex $clock_x 0] + [lindex $clock_x 1]) / 2 - $centre)}]]
+if {$spread > 2.0 || $offset > 5.0} {
+    fail [format "fc_clk and fc_clk2 stand %.2f um apart and %.2f um off the north centre" $spread $offset]
+} else {
+    pass [format "fc_clk and fc_clk2 side by side (%.2f um apart) at the north centre" $spread]
+}
+
+# scan chains
+# Follow each chain from its scan input through scan flops, lockup latches and any buffers or inverters on
+# the way, to its scan output.
+proc next_in_chain {net port {depth 0}} {
+    foreach out [$net getBTerms] {
+        if {[$out getName] eq $port} {
+            return port
+        }
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $cell])} {
+            return $iterm
+        }
+        if {[regexp {^(BUF|INV|HB)} $cell]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {$depth < 6} {
+        foreach buffer $buffers {
+            set out [[$buffer findITerm Y] getNet]
+            if {$out eq "NULL"} continue
+            set found [next_in_chain $out $port [expr {$depth + 1}]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+set chain_lengths {}
+set in_chain [dict create]
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "scan_in\[$index\] is missing or unconnected"
+        lappend chain_lengths 0
+        continue
+    }
+    set net [$bterm getNet]
+    set flops 0
+    set ended ""
+    while {$ended eq ""} {
+        set next [next_in_chain $net "scan_out\[$index\]"]
+        if {$next eq "port"} {
+            set ended yes
+            break
+        }
+        if {$next eq ""} {
+            set ended "broken at net [$net getName]"
+            break
+        }
+        set inst [$next getInst]
+        set cell [[$inst getMaster] getName]
+        if {[dict exists $in_chain [$inst getName]]} {
+            set ended "looped at [$inst getName]"
+            break
+        }
+        dict set in_chain [$inst getName] $index
+        if {[string match SDF* $cell]} {
+            incr flops
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$net eq "NULL"} {
+            set ended "broken at [$inst getName]"
+        }
+    }
+    if {$ended ne "yes"} {
+        fail "chain $index does not reach scan_out\[$index\]: $ended after $flops flops"
+    }
+    lappend chain_lengths $flops
+}
+set scan_flops 0
+set outside {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+        if {![dict exists $in_chain [$inst getName]]} {
+            lappend outside [$inst getName]
+        }
+    }
+}
+if {[llength $outside]} {
+    fail "[llength $outside] scan flops are in no chain, such as [lrange $outside 0 4]"
+}
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+if {[llength $chain_lengths] != $::env(SCAN_CHAINS) || $shortest == 0 || $longest - $shortest > 1} {
+    fail "scan chains of [join $chain_lengths {, }] flops are not balanced"
+} else {
+    pass "[llength $chain_lengths] scan chains of $shortest to $longest flops hold all $scan_flops scan flops"
+}
+
+# routing layers
+set signal_top [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+set clock_top [lindex [split $::env(CLOCK_LAYERS) -] 1]
+if {$signal_top ne "M7" || $clock_top ne "M7"} {
+    fail "signals and clocks are routed up to $signal_top and $clock_top, not M7"
+} else {
+    pass "signals and clocks are routed up to M7"
+}
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} {
+                dict set supply_layers [$layer getName] 1
+            }
+        }
+    }
+}
+foreach layer {M8 M9} {
+    if {![dict exists $supply_layers $layer]} {
+        fail "the supply grid has no straps on $layer"
+    }
+}
+pass "supply layers: [lsort [dict keys $supply_layers]]"
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,41 @@
+# Damaged floorplan for the floorplan check
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(GOOD_DEF)
+set block [ord::get_db_block]
+
+# Turn the westmost SRAM so that its pins face away from its channel.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set west [lindex [lsort -integer -index 0 $macros] 0 1]
+$west setPlacementStatus PLACED
+$west setOrient R0
+puts "turned [$west getName] to R0"
+
+# Move an ingress pin to the east edge.
+set pin [lindex [[$block findBTerm rx0_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set die [$block getDieArea]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] 20000 [$die xMax] 20100
+puts "moved rx0_valid to the east edge"
+
+# Cut the first link of scan chain 0.
+set link [[$block findBTerm "scan_in\[0\]"] getNet]
+foreach iterm [$link getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        puts "cut scan_in\[0\] from [[$iterm getInst] getName]"
+    }
+}
+
+write_def $::env(BAD_DEF)
