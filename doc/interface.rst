@@ -738,14 +738,14 @@ Rules
   nothing is passed on.
 
 Addresses 0x0000 to 0x00FF belong to the ``fc_clk`` domain and 0x0100 to
-0x01FF to the ``fc_clk2`` domain. While a domain is in reset, a request to
-any address of its range ends with 0xC1 or 0xC2, whether the address is
-mapped or not. A request that is running when that domain enters reset ends either normally or
-with the error response, and a WRITE that ends with the error response may or
-may not have taken effect. The node learns the state of the other domains
-through two-flop synchronizers, so a request that starts within 3 ring_clk
-cycles after a domain leaves reset can also end either way. The node never
-ends a request on a time-out.
+0x01FF to the ``fc_clk2`` domain. While a domain is in reset, a request to any
+address of its range ends with 0xC1 or 0xC2, whether the address is mapped or
+not. A request that is running when that domain enters reset ends either
+normally or with the error response, and a WRITE that ends with the error
+response may or may not have taken effect. The node learns the state of the
+other domains through two-flop synchronizers, so a request that starts within
+3 ring_clk cycles after a domain leaves reset can also end either way. The
+node never ends a request on a time-out.
 
 Registers
 =========
@@ -999,8 +999,9 @@ one given here, or the order is free.
        it the new word. ACCOUNTs entering after the ARM apply to the new
        word (see `Abort`_).
    * - ABORT against frames in flight
-     - As in `Abort`_. Not started: discarded silently. Started: delivered,
-       ACCOUNT dropped. LOOKUP after the ABORT: code 3. ABORTED comes last.
+     - As in `Abort`_. A frame that has not started egress is discarded
+       silently, a started one is delivered and its ACCOUNT dropped, and a
+       frame whose LOOKUP follows the ABORT gets code 3. ABORTED comes last.
    * - READ against ACCOUNT of one context
      - The READ returns the word either before or after the ACCOUNT, by
        which of the two entered the context pipeline first. From the pins the

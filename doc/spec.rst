@@ -953,9 +953,10 @@ arrival at the block's registers, with a minimum delay of 0.
 
 You must deliver fc_clk and fc_clk2 from one PLL, edge-aligned at the two
 clock pins, and hold each reset low for its minimum length (see `Minimum
-length`_) with its clock running. The block uses every routing layer up to M9, M8 and M9 for power
-only, so the controller routes no signal over it. Its supply comes from the
-bump array of the power plan, and its 3% drop counts from those bumps.
+length`_) with its clock running. The block uses every routing layer up to M9,
+M8 and M9 for power only, so the controller routes no signal over it. Its
+supply comes from the bump array of the power plan, and its 3% drop counts
+from those bumps.
 
 In shift mode the eight chains run at scan_clk from ``scan_in`` to
 ``scan_out``. In functional mode ``scan_mode`` and ``scan_en`` must be held
