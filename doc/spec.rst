@@ -746,8 +746,9 @@ five face-to-face pairs with a 10 um channel between the two pin edges. The
 left SRAM of a pair is mirrored (MY) so that its pins face the channel, and
 the right one is in R0. From west to east the pairs are frame buffer banks 0
 and 1, banks 2 and 3, the two context banks, banks 4 and 5, and banks 6 and
-7. The row is 10 x 16.72 + 5 x 10 = 217.2 um wide, which leaves 67.3 um of
-the planned width for the west and east strips and the gaps between pairs.
+7. The row is 10 x 16.72 + 5 x 10 = 217.2 um wide. The outer pairs sit on
+the south-west and south-east corners of the core, and the 67.3 um left of
+the planned width make four equal gaps of about 16.8 um between the pairs.
 
 Each channel holds its pair's write, address and read registers. The SRAMs
 block M1 to M4 only, so the 128-bit write and read buses run west to east
@@ -760,18 +761,18 @@ the middle, under the context pipeline.
 
    * - Region
      - Contents
-   * - West strip, and north band west third
+   * - North band, west third, along the west edge
      - Ingress ports (port 0 north, port 1 south), slot managers, write bus
        root
    * - North band, centre
      - Context pipeline, the crossing registers beside the context pair's
        channel, event queue at the north edge, clock entry and clock muxes
-   * - North band east third, and east strip
+   * - North band, east third, along the east edge
      - Egress queue, prefetch FIFO, formatter, output registers along the
        east edge
-   * - South strips
-     - Ring node and reset synchronizers at the west end, scan ports at the
-       east end
+   * - Gaps of the SRAM row
+     - Ring node and reset synchronizers in the western gap, scan ports in
+       the eastern gap, repeaters of the buses
 
 The north band is 142.2 - 84.0 = 58.2 um high. The free area is
 40,462 - 14,045 = 26,417 um\ :sup:`2`, of which the planned cells take 28%,
@@ -803,10 +804,10 @@ Pins are placed by script from their prefixes, one interface on each edge.
      - 68
      - 4.2 um
    * - South
-     - ``ring_*``, ring_clk and the three resets at the west end, ``scan_*``
-       at the east end
+     - ``ring_*``, ring_clk and the three resets in the gap between the
+       first two SRAM pairs, ``scan_*`` in the gap between the last two
      - 41
-     - grouped at the ends
+     - within the gaps
 
 Drivers and loads
 -----------------
@@ -832,7 +833,7 @@ between them.
 
 The SRAM clock pins hang on the register trees, not on a separate macro tree,
 so the crossing registers and the SRAMs see one arrival. ring_clk has a small
-tree at the south-west, and scan_clk reaches every tree through the clock
+tree in the western gap of the SRAM row, and scan_clk reaches every tree through the clock
 muxes. The project's own script measures insertion and skew of each domain
 at every corner, SRAM clock pins included, and the skew between fc_clk and
 fc_clk2 at the crossing registers.
@@ -866,13 +867,13 @@ estimate of the power, which the workload's power from sign-off replaces.
    * - Mean current density J = I / 40,462 um\ :sup:`2`
      - 1.77 uA/um\ :sup:`2`
 
-The M8 and M9 straps of each net are 1.6 um wide at a 10 um pitch, one layer
-in each direction. At about 0.36 ohm a square, from the kit's extraction
-rules, each net's mesh acts as a sheet of Rs = 0.36 x 10 / 1.6 = 2.25 ohm a
-square. Each bump of a net feeds a square tile of side p, with
-I\ :sub:`b` = J p\ :sup:`2`. Treated as a disc of the same area around a feed
-of radius r\ :sub:`0` = 0.8 um (a point on one strap), the largest drop in
-the tile is
+The M8 and M9 straps of each net are 1.6 um wide, one every 21.6 um, one
+layer in each direction. At about 0.36 ohm a square, from the kit's
+extraction rules, each net's mesh acts as a sheet of
+Rs = 0.36 x 21.6 / 1.6 = 4.86 ohm a square. Each bump of a net feeds a square
+tile of side p, with I\ :sub:`b` = J p\ :sup:`2`. Treated as a disc of the
+same area around a feed of radius r\ :sub:`0` = 0.8 um (a point on one
+strap), the largest drop in the tile is
 
 .. math::
 
@@ -881,21 +882,21 @@ the tile is
 
 Half of the 21 mV is given to this spreading in M8 and M9, and the rest to
 the straps and vias down to the rails and to the error of the estimate. That
-gives p = 70 um (8.7 mA a bump, 10.5 mV). The planned core divides into
-4 x 2 tiles of 71.1 um, which gives 10.9 mV (1.6%), so each net gets eight
-bumps at the tile centres, with the VDD and VSS bumps of a tile 10 um apart.
+gives p = 50 um (4.4 mA a bump, 10.5 mV). The planned core divides into
+6 x 3 tiles of 47.4 um, which gives 9.2 mV (1.3%). Each net therefore gets 18
+bumps, one on the crossing of its M8 and M9 straps nearest each tile centre.
 A tile covered by SRAMs draws up to 1.44 times the mean density (25 mW over
 14,045 um\ :sup:`2` against 50 mW over the core), and its drop is about
-15.7 mV (2.2%), which still leaves 5 mV for the lower grid. The pitch is
-derived again from the frozen outline.
+13.3 mV (1.9%), which leaves 7.7 mV for the lower grid. The pitch is derived
+again from the frozen outline and the workload's power.
 
 Scan plan
 =========
 
-Every flop except the two of each reset synchronizer is a scan flop. The
-flops are stitched into 8 chains of balanced length by location after the
-first global placement, from ``scan_in`` to ``scan_out`` at the east end of
-the south edge. ``scan_out`` is tied low in the RTL until then.
+Every flop except the two of each reset synchronizer is a scan flop. The flops
+are stitched into 8 chains of balanced length by location after the first
+global placement, from ``scan_in`` to ``scan_out`` on the south edge, in the
+eastern gap of the SRAM row. ``scan_out`` is tied low in the RTL until then.
 
 Chains are ordered by domain, so a chain changes domain as few times as its
 balance allows. A lockup latch (DLLx1) sits at each change of domain within a
@@ -946,7 +947,8 @@ constraints of both modes, all built by make from the repository.
    * - South
      - ``ring_*``
      - 4 ns
-     - Ring and resets at the west end, scan at the east end
+     - Ring and resets in the western gap of the SRAM row, scan in the
+       eastern gap
 
 Budgets are input and output delays each way, counted from the mean clock
 arrival at the block's registers, with a minimum delay of 0.
