@@ -1,0 +1,707 @@
+// Context pipeline
+
+module fcx_ctx_pipe (
+  // fc_clk side
+  input  logic             fc_clk,
+  input  logic             fc_rst_q,
+  input  logic             scan_en,
+  input  logic [1:0]       lkp_valid,
+  input  logic [1:0][8:0]  lkp_rx_id,
+  input  logic [1:0][3:0]  lkp_slot,
+  input  logic [1:0][23:0] lkp_ro,
+  output logic             res_valid,
+  output logic [3:0]       res_slot,
+  output logic [3:0]       res_code,
+  output logic [63:0]      res_host_addr,
+  output logic [23:0]      res_room,
+  output logic             acct_space,
+  input  logic             acct_reserve,
+  input  logic             op_valid,
+  input  logic [1:0]       op_kind,
+  input  logic [15:0]      op_rx_id,
+  input  logic             op_port,
+  input  logic [11:0]      op_len,
+  input  logic [3:0]       op_code,
+  input  logic [7:0]       op_seq_id,
+  input  logic [3:0]       op_slot,
+  output logic             err_done_valid,
+  output logic [3:0]       err_done_slot,
+  output logic             sweep_valid,
+  output logic [8:0]       sweep_rx_id,
+  output logic             fc2_up,
+
+  // fc_clk2 side
+  input  logic             fc_clk2,
+  input  logic             fc2_rst_q,
+  input  logic             cmd_valid,
+  output logic             cmd_ready,
+  input  logic [1:0]       cmd_op,
+  input  logic [8:0]       cmd_rx_id,
+  input  logic [127:0]     cmd_wdata,
+  output logic             cmd_done,
+  output logic [127:0]     cmd_rdata,
+  output logic             evq_reserve,
+  output logic             evq_release,
+  input  logic             evq_space,
+  output logic             evq_push,
+  output logic [63:0]      evq_data,
+  output logic             sweeping,
+  output logic             account_drop
+);
+
+  localparam logic [1:0] OP_ACCOUNT    = 2'd0;
+  localparam logic [1:0] OP_ERROR      = 2'd1;
+  localparam logic [1:0] OP_PORT_ERROR = 2'd2;
+  localparam logic [1:0] OP_ABORT_DONE = 2'd3;
+
+  localparam logic [1:0] CMD_ARM   = 2'd1;
+  localparam logic [1:0] CMD_READ  = 2'd2;
+  localparam logic [1:0] CMD_ABORT = 2'd3;
+
+  localparam logic [3:0] K_LOOKUP     = 4'd0;
+  localparam logic [3:0] K_READ       = 4'd1;
+  localparam logic [3:0] K_ARM        = 4'd2;
+  localparam logic [3:0] K_ABORT      = 4'd3;
+  localparam logic [3:0] K_ACCOUNT    = 4'd4;
+  localparam logic [3:0] K_ERR_FLAG   = 4'd5;
+  localparam logic [3:0] K_ERR_READ   = 4'd6;
+  localparam logic [3:0] K_PORT_ERROR = 4'd7;
+  localparam logic [3:0] K_ABORT_DONE = 4'd8;
+
+  localparam int LOOKUP_WIDTH  = 37;
+  localparam int ERROR_WIDTH   = 26;
+  localparam int ACCOUNT_WIDTH = 30;
+
+  // fc_clk2 edge as seen from fc_clk
+
+  // The toggle keeps running through an fc_clk2 reset, so the fc_clk side
+  // keeps its phase. It stops only while the fc_clk side is in reset and
+  // does not look at it.
+  logic fc2_toggle;
+  logic tog_q;
+  logic tog_qq;
+  logic fc2_edge_next;
+  logic take;
+
+  always_ff @(posedge fc_clk2) begin
+    if (fc_rst_q) begin
+      fc2_toggle <= 1'b0;
+    end else begin
+      fc2_toggle <= !fc2_toggle;
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_q) begin
+      tog_q  <= 1'b0;
+      tog_qq <= 1'b0;
+    end else begin
+      tog_q  <= fc2_toggle;
+      tog_qq <= tog_q;
+    end
+  end
+
+  // Take data from fc_clk2 in the first fc_clk cycle after its edge
+  assign fc2_edge_next = tog_q ^ tog_qq;
+  assign take          = !fc2_edge_next;
+
+  // fc_clk2 pipeline state, set on the fc_clk2 side below
+  logic       pipe_up;
+  logic [1:0] lookup_pop_q;
+  logic       error_pop_q;
+  logic       account_pop_q;
+  logic       abort_pop_q;
+
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_q) begin
+      fc2_up <= 1'b0;
+    end else if (take) begin
+      fc2_up <= pipe_up;
+    end
+  end
+
+  // Everything queued is dropped while either side is down
+  logic flush;
+
+  assign flush = fc_rst_q || !fc2_up;
+
+  // LOOKUP queues, one a port
+
+  logic [1:0]                   lookup_push;
+  logic [1:0]                   lookup_pop;
+  logic [1:0]                   lookup_head_valid;
+  logic [1:0][LOOKUP_WIDTH-1:0] lookup_head;
+  // A slot holds at most one LOOKUP, so no one reads the fill count.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][3:0]              lookup_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                   bypass_taken;
+  logic                         bypass_open;
+  logic                         first_valid;
+  logic                         first_bank;
+
+  // A LOOKUP that arrives in the cycle ending on an fc_clk2 edge, with its
+  // queue empty, goes straight into R. This saves an fc_clk2 cycle of the
+  // frame's latency. The fc_clk2 side makes the same choice from the same
+  // flops, so the LOOKUP is either taken there or queued here.
+  assign bypass_open  = fc2_edge_next && fc2_up && !fc_rst_q;
+  assign first_valid  = lookup_head_valid[0] || lkp_valid[0];
+  assign first_bank   = lookup_head_valid[0] ? lookup_head[0][28] : lkp_rx_id[0][0];
+
+  assign bypass_taken[0] = bypass_open && lkp_valid[0] && !lookup_head_valid[0];
+  assign bypass_taken[1] = bypass_open && lkp_valid[1] && !lookup_head_valid[1]
+                           && !(first_valid && first_bank == lkp_rx_id[1][0]);
+
+  for (genvar p = 0; p < 2; p++) begin : g_lookup
+    assign lookup_push[p] = lkp_valid[p] && fc2_up && !bypass_taken[p];
+    assign lookup_pop[p]  = take && lookup_pop_q[p];
+
+    fcx_ctx_queue #(
+      .WIDTH (LOOKUP_WIDTH),
+      .DEPTH (8)
+    ) u_queue (
+      .clk        (fc_clk),
+      .flush      (flush),
+      .scan_en    (scan_en),
+      .push       (lookup_push[p]),
+      .push_data  ({lkp_rx_id[p], lkp_slot[p], lkp_ro[p]}),
+      .pop        (lookup_pop[p]),
+      .head_valid (lookup_head_valid[p]),
+      .head_data  (lookup_head[p]),
+      .count      (lookup_count[p])
+    );
+  end
+
+  // Error queue, one entry a slot
+
+  logic                   error_push;
+  logic                   error_pop;
+  logic                   error_head_valid;
+  logic [ERROR_WIDTH-1:0] error_head;
+  logic [4:0]             error_count;
+
+  assign error_push = op_valid && (op_kind == OP_ERROR || op_kind == OP_PORT_ERROR) && fc2_up;
+  assign error_pop  = take && error_pop_q;
+
+  fcx_ctx_queue #(
+    .WIDTH (ERROR_WIDTH),
+    .DEPTH (16)
+  ) u_error_queue (
+    .clk        (fc_clk),
+    .flush      (flush),
+    .scan_en    (scan_en),
+    .push       (error_push),
+    .push_data  ({op_kind == OP_PORT_ERROR, op_rx_id, op_port, op_code, op_slot}),
+    .pop        (error_pop),
+    .head_valid (error_head_valid),
+    .head_data  (error_head),
+    .count      (error_count)
+  );
+
+  always_ff @(posedge fc_clk) begin
+    if (flush) begin
+      err_done_valid <= 1'b0;
+    end else begin
+      err_done_valid <= error_pop;
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (error_pop) begin
+      err_done_slot <= error_head[3:0];
+    end
+  end
+
+  // Account queue and its reservations
+
+  logic                     account_offer;
+  logic                     account_push;
+  logic                     account_pop;
+  logic                     account_head_valid;
+  logic [ACCOUNT_WIDTH-1:0] account_head;
+  logic [2:0]               account_count;
+  logic [2:0]               reserved;
+  logic [2:0]               reserved_next;
+  logic [2:0]               stale;
+
+  // Reservations still open when fc_clk2 goes down belong to frames of the
+  // old epoch. Their ACCOUNTs arrive in reservation order and are dropped.
+  assign account_offer = op_valid && op_kind == OP_ACCOUNT;
+  assign account_push  = account_offer && fc2_up && (stale == 3'd0);
+  assign account_pop   = take && account_pop_q;
+  assign reserved_next = reserved + {2'd0, acct_reserve} - {2'd0, account_offer};
+  assign acct_space    = ({1'b0, reserved} + {1'b0, account_count}) < 4'd4;
+
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_q) begin
+      reserved <= 3'd0;
+      stale    <= 3'd0;
+    end else begin
+      reserved <= reserved_next;
+      if (!fc2_up) begin
+        stale <= reserved_next;
+      end else if (account_offer && stale != 3'd0) begin
+        stale <= stale - 3'd1;
+      end
+    end
+  end
+
+  fcx_ctx_queue #(
+    .WIDTH (ACCOUNT_WIDTH),
+    .DEPTH (4)
+  ) u_account_queue (
+    .clk        (fc_clk),
+    .flush      (flush),
+    .scan_en    (scan_en),
+    .push       (account_push),
+    .push_data  ({op_rx_id[8:0], op_port, op_len, op_seq_id}),
+    .pop        (account_pop),
+    .head_valid (account_head_valid),
+    .head_data  (account_head),
+    .count      (account_count)
+  );
+
+  // ABORT_DONE, behind every ACCOUNT and ERROR queued before it
+
+  logic       abort_push;
+  logic       abort_valid;
+  logic [8:0] abort_rx_id;
+  logic [2:0] account_ahead;
+  logic [4:0] error_ahead;
+  logic       abort_ready;
+
+  assign abort_push  = op_valid && op_kind == OP_ABORT_DONE && fc2_up;
+  assign abort_ready = abort_valid && account_ahead == 3'd0 && error_ahead == 5'd0;
+
+  always_ff @(posedge fc_clk) begin
+    if (flush) begin
+      abort_valid   <= 1'b0;
+      account_ahead <= 3'd0;
+      error_ahead   <= 5'd0;
+    end else if (abort_push) begin
+      abort_valid   <= 1'b1;
+      account_ahead <= account_count - {2'd0, account_pop};
+      error_ahead   <= error_count - {4'd0, error_pop};
+    end else begin
+      if (take && abort_pop_q) begin
+        abort_valid <= 1'b0;
+      end
+      if (account_pop && account_ahead != 3'd0) begin
+        account_ahead <= account_ahead - 3'd1;
+      end
+      if (error_pop && error_ahead != 5'd0) begin
+        error_ahead <= error_ahead - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (abort_push) begin
+      abort_rx_id <= op_rx_id[8:0];
+    end
+  end
+
+  // Results and sweeps back to fc_clk
+
+  logic [1:0]       rec_valid;
+  logic [1:0]       rec_sweep;
+  logic [1:0][3:0]  rec_slot;
+  logic [1:0][3:0]  rec_code;
+  logic [1:0][63:0] rec_host_addr;
+  logic [1:0][23:0] rec_room;
+  logic [1:0][8:0]  rec_rx_id;
+  logic             pick;
+  logic             pick_result;
+  logic             pick_sweep;
+  logic             second_sent;
+
+  // A record leaves in the first fc_clk cycle of the fc_clk2 cycle that
+  // carries it. When both banks have one, bank 0's goes first and bank 1's
+  // follows in the second fc_clk cycle, so the stream keeps pipeline order.
+  assign pick        = fc2_edge_next || !rec_valid[0];
+  assign pick_result = rec_valid[pick] && !rec_sweep[pick] && !(fc2_edge_next && second_sent);
+  assign pick_sweep  = rec_valid[pick] && rec_sweep[pick] && !(fc2_edge_next && second_sent);
+
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_q) begin
+      second_sent <= 1'b0;
+    end else begin
+      second_sent <= !fc2_edge_next && !rec_valid[0] && rec_valid[1];
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_q) begin
+      res_valid   <= 1'b0;
+      sweep_valid <= 1'b0;
+    end else begin
+      res_valid   <= pick_result;
+      sweep_valid <= pick_sweep;
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (pick_result) begin
+      res_slot      <= rec_slot[pick];
+      res_code      <= rec_code[pick];
+      res_host_addr <= rec_host_addr[pick];
+      res_room      <= rec_room[pick];
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (pick_sweep) begin
+      sweep_rx_id <= rec_rx_id[pick];
+    end
+  end
+
+  // Sweep after an fc_clk2 reset
+
+  logic [7:0] sweep_addr;
+
+  always_ff @(posedge fc_clk2) begin
+    if (fc2_rst_q) begin
+      sweeping   <= 1'b1;
+      sweep_addr <= 8'd0;
+    end else if (sweeping) begin
+      sweep_addr <= sweep_addr + 8'd1;
+      if (sweep_addr == 8'd255) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge fc_clk2) begin
+    if (fc2_rst_q) begin
+      pipe_up <= 1'b0;
+    end else begin
+      pipe_up <= !sweeping;
+    end
+  end
+
+  // Candidates for stage R
+
+  logic accept;
+  logic from_fc;
+
+  assign accept  = pipe_up && !fc2_rst_q;
+  assign from_fc = accept && fc2_up && !fc_rst_q;
+
+  // LOOKUPs, from the queue head or straight from the port
+  logic [1:0]       lookup_valid;
+  logic [1:0][8:0]  lookup_rx_id;
+  logic [1:0][3:0]  lookup_slot;
+  logic [1:0][23:0] lookup_ro;
+
+  for (genvar p = 0; p < 2; p++) begin : g_lookup_source
+    assign lookup_valid[p] = from_fc && (lookup_head_valid[p] || lkp_valid[p]);
+    assign lookup_rx_id[p] = lookup_head_valid[p] ? lookup_head[p][36:28] : lkp_rx_id[p];
+    assign lookup_slot[p]  = lookup_head_valid[p] ? lookup_head[p][27:24] : lkp_slot[p];
+    assign lookup_ro[p]    = lookup_head_valid[p] ? lookup_head[p][23:0] : lkp_ro[p];
+  end
+
+  // ERROR and PORT_ERROR
+  logic        error_valid;
+  logic        error_is_port;
+  logic [15:0] error_rx_id;
+  logic        error_port;
+  logic [3:0]  error_code;
+  logic [3:0]  error_slot;
+  logic        error_flags;
+  logic [3:0]  error_kind;
+
+  assign error_valid   = from_fc && error_head_valid;
+  assign error_is_port = error_head[25];
+  assign error_rx_id   = error_head[24:9];
+  assign error_port    = error_head[8];
+  assign error_code    = error_head[7:4];
+  assign error_slot    = error_head[3:0];
+  assign error_flags   = !error_is_port && error_code >= 4'd4 && error_code <= 4'd7;
+
+  always_comb begin
+    if (error_is_port) begin
+      error_kind = K_PORT_ERROR;
+    end else if (error_flags) begin
+      error_kind = K_ERR_FLAG;
+    end else begin
+      error_kind = K_ERR_READ;
+    end
+  end
+
+  // ACCOUNT
+  logic account_valid;
+
+  assign account_valid = from_fc && account_head_valid;
+
+  // ABORT_DONE, from the fc_clk side or raised here after an fc_clk reset
+  logic       abort_pending;
+  logic       abort_self;
+  logic [8:0] abort_pending_rx_id;
+  logic       fc_rst_seen;
+  logic       done_valid;
+  logic [8:0] done_rx_id;
+  logic       done_discard;
+
+  assign done_valid   = accept && (abort_self || (abort_pending && from_fc && abort_ready));
+  assign done_rx_id   = abort_self ? abort_pending_rx_id : abort_rx_id;
+  assign done_discard = from_fc && abort_ready && !abort_pending;
+
+  // Ring command
+  logic command_valid;
+  logic command_reads;
+  logic command_writes;
+  logic [3:0] command_kind;
+
+  assign command_valid  = accept && cmd_valid && !(cmd_op == CMD_ABORT && abort_pending);
+  assign command_reads  = (cmd_op != CMD_ARM);
+  assign command_writes = (cmd_op != CMD_READ);
+
+  always_comb begin
+    case (cmd_op)
+      CMD_ARM:  command_kind = K_ARM;
+      CMD_READ: command_kind = K_READ;
+      default:  command_kind = K_ABORT;
+    endcase
+  end
+
+  // Issue into R, bank by bank
+
+  // A LOOKUP goes first, port 0 before port 1. Other operations follow the
+  // stall rules. Only one event-raising operation enters R in a cycle, bank
+  // 0 first, so events leave the two banks in different cycles.
+  logic [1:0]       w_writer_next;
+  logic [1:0]       d_writer_next;
+  logic [1:0]       take_lookup0;
+  logic [1:0]       take_lookup1;
+  logic [1:0]       take_done;
+  logic [1:0]       take_account;
+  logic [1:0]       take_error;
+  logic [1:0]       take_command;
+  logic [1:0]       event_room;
+  logic [1:0]       issue_valid;
+  logic [1:0][3:0]  issue_kind;
+  logic [1:0][15:0] issue_rx_id;
+  logic [1:0]       issue_port;
+  logic [1:0][3:0]  issue_slot;
+  logic [1:0][23:0] issue_arg;
+
+  assign event_room[0] = evq_space;
+  assign event_room[1] = evq_space && !(take_done[0] || take_account[0] || take_error[0]);
+
+  for (genvar b = 0; b < 2; b++) begin : g_issue
+    logic lookup0_here;
+    logic lookup1_here;
+    logic done_ok;
+    logic account_ok;
+    logic error_ok;
+    logic command_ok;
+    logic write_blocked;
+
+    assign write_blocked = w_writer_next[b] || d_writer_next[b];
+    assign lookup0_here  = lookup_valid[0] && lookup_rx_id[0][0] == 1'(b);
+    assign lookup1_here  = lookup_valid[1] && lookup_rx_id[1][0] == 1'(b);
+    assign done_ok       = done_valid && done_rx_id[0] == 1'(b) && !w_writer_next[b] && event_room[b];
+    assign account_ok    = account_valid && account_head[21] == 1'(b) && !write_blocked && event_room[b];
+    assign error_ok      = error_valid && error_rx_id[0] == 1'(b) && event_room[b]
+                           && (error_is_port || (!w_writer_next[b] && !(error_flags && d_writer_next[b])));
+    assign command_ok    = command_valid && cmd_rx_id[0] == 1'(b)
+                           && !(command_reads && w_writer_next[b]) && !(command_writes && write_blocked);
+
+    assign take_lookup0[b] = lookup0_here;
+    assign take_lookup1[b] = !lookup0_here && lookup1_here;
+    assign take_done[b]    = !lookup0_here && !lookup1_here && done_ok;
+    assign take_account[b] = !lookup0_here && !lookup1_here && !done_ok && account_ok;
+    assign take_error[b]   = !lookup0_here && !lookup1_here && !done_ok && !account_ok && error_ok;
+    assign take_command[b] = !lookup0_here && !lookup1_here && !done_ok && !account_ok && !error_ok && command_ok;
+
+    assign issue_valid[b] = lookup0_here || lookup1_here || done_ok || account_ok || error_ok || command_ok;
+
+    always_comb begin
+      issue_kind[b]  = command_kind;
+      issue_rx_id[b] = {7'd0, cmd_rx_id};
+      issue_port[b]  = 1'b0;
+      issue_slot[b]  = 4'd0;
+      issue_arg[b]   = 24'd0;
+      if (take_lookup0[b] || take_lookup1[b]) begin
+        issue_kind[b]  = K_LOOKUP;
+        issue_rx_id[b] = {7'd0, lookup_rx_id[take_lookup1[b]]};
+        issue_port[b]  = take_lookup1[b];
+        issue_slot[b]  = lookup_slot[take_lookup1[b]];
+        issue_arg[b]   = lookup_ro[take_lookup1[b]];
+      end else if (take_done[b]) begin
+        issue_kind[b]  = K_ABORT_DONE;
+        issue_rx_id[b] = {7'd0, done_rx_id};
+      end else if (take_account[b]) begin
+        issue_kind[b]  = K_ACCOUNT;
+        issue_rx_id[b] = {7'd0, account_head[29:21]};
+        issue_port[b]  = account_head[20];
+        issue_arg[b]   = {account_head[19:8], account_head[7:0], 4'd0};
+      end else if (take_error[b]) begin
+        issue_kind[b]  = error_kind;
+        issue_rx_id[b] = error_rx_id;
+        issue_port[b]  = error_port;
+        issue_slot[b]  = error_slot;
+        issue_arg[b]   = {20'd0, error_code};
+      end
+    end
+  end
+
+  assign cmd_ready   = |take_command;
+  assign evq_reserve = |(take_done | take_account | take_error);
+
+  // Pops, taken by the fc_clk side once in the next fc_clk2 cycle
+  always_ff @(posedge fc_clk2) begin
+    if (fc2_rst_q) begin
+      lookup_pop_q  <= 2'b00;
+      error_pop_q   <= 1'b0;
+      account_pop_q <= 1'b0;
+      abort_pop_q   <= 1'b0;
+    end else begin
+      lookup_pop_q[0] <= |take_lookup0 && lookup_head_valid[0];
+      lookup_pop_q[1] <= |take_lookup1 && lookup_head_valid[1];
+      error_pop_q     <= |take_error;
+      account_pop_q   <= |take_account;
+      abort_pop_q     <= (|take_done && !abort_self) || done_discard;
+    end
+  end
+
+  // One ABORT outstanding until its ABORT_DONE enters R
+  always_ff @(posedge fc_clk2) begin
+    fc_rst_seen <= fc_rst_q;
+  end
+
+  always_ff @(posedge fc_clk2) begin
+    if (fc2_rst_q) begin
+      abort_pending <= 1'b0;
+      abort_self    <= 1'b0;
+    end else if (|take_done) begin
+      abort_pending <= 1'b0;
+      abort_self    <= 1'b0;
+    end else if (|take_command && cmd_op == CMD_ABORT) begin
+      abort_pending <= 1'b1;
+    end else if (abort_pending && fc_rst_seen) begin
+      abort_self <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fc_clk2) begin
+    if (|take_command && cmd_op == CMD_ABORT) begin
+      abort_pending_rx_id <= cmd_rx_id;
+    end
+  end
+
+  // Bank pipelines and their SRAMs
+
+  logic [1:0]        sram_ce;
+  logic [1:0]        sram_we;
+  logic [1:0][7:0]   sram_addr;
+  logic [1:0][127:0] sram_wdata;
+  logic [1:0][127:0] sram_rdata;
+  logic [1:0]        bank_event_valid;
+  logic [1:0][63:0]  bank_event_data;
+  logic [1:0]        bank_event_release;
+  logic [1:0]        bank_cmd_done;
+  logic [1:0][127:0] bank_cmd_rdata;
+  logic [1:0]        bank_account_drop;
+
+  fcx_ctx_bank u_bank_pipe0 (
+    .clk           (fc_clk2),
+    .rst_q         (fc2_rst_q),
+    .sweeping      (sweeping),
+    .sweep_addr    (sweep_addr),
+    .issue_valid   (issue_valid[0]),
+    .issue_kind    (issue_kind[0]),
+    .issue_rx_id   (issue_rx_id[0]),
+    .issue_port    (issue_port[0]),
+    .issue_slot    (issue_slot[0]),
+    .issue_arg     (issue_arg[0]),
+    .arm_word      (cmd_wdata),
+    .w_writer_next (w_writer_next[0]),
+    .d_writer_next (d_writer_next[0]),
+    .sram_ce       (sram_ce[0]),
+    .sram_we       (sram_we[0]),
+    .sram_addr     (sram_addr[0]),
+    .sram_wdata    (sram_wdata[0]),
+    .sram_rdata    (sram_rdata[0]),
+    .rec_valid     (rec_valid[0]),
+    .rec_sweep     (rec_sweep[0]),
+    .rec_slot      (rec_slot[0]),
+    .rec_code      (rec_code[0]),
+    .rec_host_addr (rec_host_addr[0]),
+    .rec_room      (rec_room[0]),
+    .rec_rx_id     (rec_rx_id[0]),
+    .event_valid   (bank_event_valid[0]),
+    .event_data    (bank_event_data[0]),
+    .event_release (bank_event_release[0]),
+    .cmd_done      (bank_cmd_done[0]),
+    .cmd_rdata     (bank_cmd_rdata[0]),
+    .account_drop  (bank_account_drop[0])
+  );
+
+  fcx_ctx_bank u_bank_pipe1 (
+    .clk           (fc_clk2),
+    .rst_q         (fc2_rst_q),
+    .sweeping      (sweeping),
+    .sweep_addr    (sweep_addr),
+    .issue_valid   (issue_valid[1]),
+    .issue_kind    (issue_kind[1]),
+    .issue_rx_id   (issue_rx_id[1]),
+    .issue_port    (issue_port[1]),
+    .issue_slot    (issue_slot[1]),
+    .issue_arg     (issue_arg[1]),
+    .arm_word      (cmd_wdata),
+    .w_writer_next (w_writer_next[1]),
+    .d_writer_next (d_writer_next[1]),
+    .sram_ce       (sram_ce[1]),
+    .sram_we       (sram_we[1]),
+    .sram_addr     (sram_addr[1]),
+    .sram_wdata    (sram_wdata[1]),
+    .sram_rdata    (sram_rdata[1]),
+    .rec_valid     (rec_valid[1]),
+    .rec_sweep     (rec_sweep[1]),
+    .rec_slot      (rec_slot[1]),
+    .rec_code      (rec_code[1]),
+    .rec_host_addr (rec_host_addr[1]),
+    .rec_room      (rec_room[1]),
+    .rec_rx_id     (rec_rx_id[1]),
+    .event_valid   (bank_event_valid[1]),
+    .event_data    (bank_event_data[1]),
+    .event_release (bank_event_release[1]),
+    .cmd_done      (bank_cmd_done[1]),
+    .cmd_rdata     (bank_cmd_rdata[1]),
+    .account_drop  (bank_account_drop[1])
+  );
+
+  fcx_sram_256x128 u_ctx_bank0 (
+    .clk          (fc_clk2),
+    .chip_enable  (sram_ce[0]),
+    .write_enable (sram_we[0]),
+    .addr         (sram_addr[0]),
+    .write_data   (sram_wdata[0]),
+    .read_data    (sram_rdata[0])
+  );
+
+  fcx_sram_256x128 u_ctx_bank1 (
+    .clk          (fc_clk2),
+    .chip_enable  (sram_ce[1]),
+    .write_enable (sram_we[1]),
+    .addr         (sram_addr[1]),
+    .write_data   (sram_wdata[1]),
+    .read_data    (sram_rdata[1])
+  );
+
+  // Events, command completion and drops
+
+  // Event-raising operations enter R one a cycle, so at most one bank has an
+  // event here in any cycle.
+  assign evq_push     = |bank_event_valid;
+  assign evq_data     = bank_event_valid[0] ? bank_event_data[0] : bank_event_data[1];
+  assign evq_release  = |bank_event_release;
+  assign cmd_done     = |bank_cmd_done;
+  assign cmd_rdata    = bank_cmd_done[0] ? bank_cmd_rdata[0] : bank_cmd_rdata[1];
+  assign account_drop = |bank_account_drop;
+
+  one_event: assert property (@(posedge fc_clk2) disable iff (fc2_rst_q)
+    !(bank_event_valid[0] && bank_event_valid[1]));
+
+endmodule
