@@ -843,7 +843,7 @@ Power plan
 
 The supplies are VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps,
 sparse M7 straps, and M8 and M9 straps that carry power only. Signals route
-on M1 to M7. Each SRAM gets M5 straps over its M4 supply pins.
+on M7 and below. Each SRAM gets M5 straps over its M4 supply pins.
 
 The grid is fed from a bump array on M9, given to sign-off as the power
 sources. Static drop must stay within 3% of the supply on each rail, 21 mV at
@@ -859,13 +859,13 @@ estimate of the power, which the workload's power from sign-off replaces.
      - Value
    * - SRAMs at full load, 10 x 2.5 mW
      - 25 mW
-   * - Standard cells at 1.0625 GHz (about 8,500 flops, clock trees, logic,
+   * - Standard cells at 1.0625 GHz (about 12,000 flops, clock trees, logic,
        leakage)
-     - 25 mW
+     - 30 mW
    * - Total P, and current I = P / 0.70 V
-     - 50 mW, 71 mA
+     - 55 mW, 79 mA
    * - Mean current density J = I / 40,462 um\ :sup:`2`
-     - 1.77 uA/um\ :sup:`2`
+     - 1.94 uA/um\ :sup:`2`
 
 The M8 and M9 straps of each net are 1.6 um wide, one every 21.6 um, one
 layer in each direction. At about 0.36 ohm a square, from the kit's
@@ -882,12 +882,12 @@ strap), the largest drop in the tile is
 
 Half of the 21 mV is given to this spreading in M8 and M9, and the rest to
 the straps and vias down to the rails and to the error of the estimate. That
-gives p = 50 um (4.4 mA a bump, 10.5 mV). The planned core divides into
-6 x 3 tiles of 47.4 um, which gives 9.2 mV (1.3%). Each net therefore gets 18
-bumps, one on the crossing of its M8 and M9 straps nearest each tile centre.
-A tile covered by SRAMs draws up to 1.44 times the mean density (25 mW over
-14,045 um\ :sup:`2` against 50 mW over the core), and its drop is about
-13.3 mV (1.9%), which leaves 7.7 mV for the lower grid. The pitch is derived
+gives p = 48 um (4.5 mA a bump, 10.5 mV). The planned core divides into
+6 x 3 tiles of 47.4 um, which gives 10.2 mV (1.5%). Each net therefore gets
+18 bumps, one on the crossing of its M8 and M9 straps nearest each tile
+centre. A tile covered by SRAMs draws up to 1.31 times the mean density
+(25 mW over 14,045 um\ :sup:`2` against 55 mW over the core), and its drop
+is about 13.3 mV (1.9%), which leaves 7.7 mV for the lower grid. The pitch is derived
 again from the frozen outline and the workload's power.
 
 Scan plan
