@@ -51,3 +51,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the clock domains of a scan chain"
+
+# Bumps land on the M9 straps in an array of 43.2 x 36 um for each rail, the two rails 21.6 um apart.
+[power]
+sources.VDD = [
+    ["M9", 9.36, 20.0], ["M9", 9.36, 56.0], ["M9", 9.36, 92.0], ["M9", 9.36, 128.0],
+    ["M9", 52.56, 20.0], ["M9", 52.56, 56.0], ["M9", 52.56, 92.0], ["M9", 52.56, 128.0],
+    ["M9", 95.76, 20.0], ["M9", 95.76, 56.0], ["M9", 95.76, 92.0], ["M9", 95.76, 128.0],
+    ["M9", 138.96, 20.0], ["M9", 138.96, 56.0], ["M9", 138.96, 92.0], ["M9", 138.96, 128.0],
+    ["M9", 182.16, 20.0], ["M9", 182.16, 56.0], ["M9", 182.16, 92.0], ["M9", 182.16, 128.0],
+    ["M9", 225.36, 20.0], ["M9", 225.36, 56.0], ["M9", 225.36, 92.0], ["M9", 225.36, 128.0],
+    ["M9", 268.56, 20.0], ["M9", 268.56, 56.0], ["M9", 268.56, 92.0], ["M9", 268.56, 128.0],
+]
+sources.VSS = [
+    ["M9", 27.76, 20.0], ["M9", 27.76, 56.0], ["M9", 27.76, 92.0], ["M9", 27.76, 128.0],
+    ["M9", 70.96, 20.0], ["M9", 70.96, 56.0], ["M9", 70.96, 92.0], ["M9", 70.96, 128.0],
+    ["M9", 114.16, 20.0], ["M9", 114.16, 56.0], ["M9", 114.16, 92.0], ["M9", 114.16, 128.0],
+    ["M9", 157.36, 20.0], ["M9", 157.36, 56.0], ["M9", 157.36, 92.0], ["M9", 157.36, 128.0],
+    ["M9", 200.56, 20.0], ["M9", 200.56, 56.0], ["M9", 200.56, 92.0], ["M9", 200.56, 128.0],
+    ["M9", 243.76, 20.0], ["M9", 243.76, 56.0], ["M9", 243.76, 92.0], ["M9", 243.76, 128.0],
+]
