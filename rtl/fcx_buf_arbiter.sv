@@ -1,0 +1,91 @@
+// Frame buffer bank arbiter
+
+module fcx_buf_arbiter (
+  input  logic         clk,
+  input  logic         rst_q,
+
+  // heads of the port write buffers
+  input  logic [1:0]         head_valid,
+  input  logic [1:0][2:0]    head_slot,
+  input  logic [1:0][6:0]    head_line,
+  input  logic [1:0][127:0]  head_data,
+  output logic [1:0]         head_pop,
+
+  // write granted this cycle, lands in the bank next cycle
+  output logic         grant_valid,
+  output logic [3:0]   grant_slot,
+  output logic [6:0]   grant_line,
+
+  // read request from the egress sequencer
+  input  logic         read_req,
+  input  logic [2:0]   read_bank,
+  input  logic [7:0]   read_addr,
+  input  logic         read_bypass,
+
+  // bank pairs
+  output logic [3:0]   pair_write_load,
+  output logic         pair_write_bank,
+  output logic [7:0]   pair_write_addr,
+  output logic [127:0] pair_write_data,
+  output logic [3:0]   pair_read_load,
+  output logic         pair_read_bank,
+  output logic [7:0]   pair_read_addr,
+  output logic         pair_read_bypass,
+  input  logic [3:0]         pair_read_valid,
+  input  logic [3:0][127:0]  pair_read_data,
+
+  // read bus
+  output logic         bus_valid,
+  output logic [127:0] bus_data
+);
+
+  logic phase_q;
+
+  // write phase
+  // Port 0 writes in even cycles and port 1 in odd cycles, so one write bus
+  // serves both ports.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= ~phase_q;
+    end
+  end
+
+  assign head_pop[0] = head_valid[0] & ~phase_q;
+  assign head_pop[1] = head_valid[1] & phase_q;
+
+  assign grant_valid = |head_pop;
+  assign grant_slot  = {phase_q, head_slot[phase_q]};
+  assign grant_line  = head_line[phase_q];
+
+  // write bus
+  // Line i of slot k goes to bank i mod 8, word 16k + i div 8.
+  for (genvar p = 0; p < 4; p++) begin : g_write
+    assign pair_write_load[p] = grant_valid & (grant_line[2:1] == p[1:0]);
+  end
+
+  assign pair_write_bank = grant_line[0];
+  assign pair_write_addr = {grant_slot, grant_line[6:3]};
+  assign pair_write_data = head_data[phase_q];
+
+  // read request
+  for (genvar p = 0; p < 4; p++) begin : g_read
+    assign pair_read_load[p] = read_req & (read_bank[2:1] == p[1:0]);
+  end
+
+  assign pair_read_bank   = read_bank[0];
+  assign pair_read_addr   = read_addr;
+  assign pair_read_bypass = read_bypass;
+
+  // read bus
+  always_comb begin
+    bus_data = '0;
+    for (int p = 0; p < 4; p++) begin
+      bus_data = bus_data | ({128{pair_read_valid[p]}} & pair_read_data[p]);
+    end
+  end
+
+  assign bus_valid = |pair_read_valid;
+
+endmodule

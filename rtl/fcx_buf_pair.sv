@@ -1,0 +1,171 @@
+// Frame buffer bank pair
+
+module fcx_buf_pair (
+  input  logic         clk,
+  input  logic         rst_q,
+  input  logic         scan_en,
+
+  // write bus, one line a cycle for the whole buffer
+  input  logic         write_load,
+  input  logic         write_bank,
+  input  logic [7:0]   write_addr,
+  input  logic [127:0] write_data,
+
+  // read request
+  input  logic         read_load,
+  input  logic         read_bank,
+  input  logic [7:0]   read_addr,
+  input  logic         read_bypass,
+
+  // read register
+  output logic         read_valid,
+  output logic [127:0] read_data
+);
+
+  logic         write_valid_q;
+  logic         write_bank_q;
+  logic [7:0]   write_addr_q;
+  logic [127:0] write_data_q;
+  logic         write_clk;
+
+  logic         addr_valid_q;
+  logic         addr_bank_q;
+  logic [7:0]   addr_q;
+  logic         addr_bypass_q;
+
+  logic         sram_valid_q;
+  logic         sram_bank_q;
+  logic         sram_bypass_q;
+  logic [127:0] bypass_data_q;
+  logic         bypass_clk;
+  logic         bypass_load;
+
+  logic [1:0]   bank_write;
+  logic [1:0]   bank_enable;
+  logic [7:0]   bank_addr [2];
+  logic [127:0] bank_data [2];
+
+  logic         read_clk;
+
+  // write register
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= write_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_bank_q <= write_bank;
+      write_addr_q <= write_addr;
+    end
+  end
+
+  fcx_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_data;
+  end
+
+  // address register
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      addr_valid_q <= 1'b0;
+    end else begin
+      addr_valid_q <= read_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      addr_bank_q   <= read_bank;
+      addr_q        <= read_addr;
+      addr_bypass_q <= read_bypass;
+    end
+  end
+
+  // bank ports
+  // Chip enables are held off in shift, so that scan patterns never write
+  // the banks.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_write[b]  = write_valid_q & (write_bank_q == b[0]);
+    assign bank_enable[b] = ~scan_en & (bank_write[b] | (addr_valid_q & ~addr_bypass_q & (addr_bank_q == b[0])));
+    assign bank_addr[b]   = bank_write[b] ? write_addr_q : addr_q;
+
+    fcx_sram_256x128 u_sram (
+      .clk          (clk),
+      .chip_enable  (bank_enable[b]),
+      .write_enable (bank_write[b]),
+      .addr         (bank_addr[b]),
+      .write_data   (write_data_q),
+      .read_data    (bank_data[b])
+    );
+  end
+
+  // bypass from the write register
+  // A line read in the cycle in which it sits in the write register is held
+  // here, because the bank cannot read it and the write register may be
+  // loaded again at the next edge.
+  assign bypass_load = addr_valid_q & addr_bypass_q;
+
+  fcx_clock_gate u_bypass_gate (
+    .clk       (clk),
+    .enable    (bypass_load),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_data_q <= write_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      sram_valid_q <= 1'b0;
+    end else begin
+      sram_valid_q <= addr_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (addr_valid_q) begin
+      sram_bank_q   <= addr_bank_q;
+      sram_bypass_q <= addr_bypass_q;
+    end
+  end
+
+  // read register
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= sram_valid_q;
+    end
+  end
+
+  fcx_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (sram_valid_q),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (sram_bypass_q) begin
+      read_data <= bypass_data_q;
+    end else begin
+      read_data <= bank_data[sram_bank_q];
+    end
+  end
+
+endmodule
