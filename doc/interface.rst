@@ -242,8 +242,10 @@ header. Byte i of a frame is in word i div 8, in lane i mod 8 (bits
   a run of ones from lane 0 (0x01, 0x03 and so on up to 0xFF).
 * ``rxN_error`` is read only on the word with ``rxN_end``.
 
-The MAC must end every frame with ``rxN_end`` before it starts the next one.
-A word without ``rxN_start`` outside a frame is ignored.
+The MAC must end every frame with ``rxN_end`` before it starts the next one,
+and the next frame may start in the following cycle. A start inside a frame
+is not allowed, and its outcome is free until ``fc_rst_n``. A word without
+``rxN_start`` outside a frame is ignored.
 
 Header
 ------
