@@ -22,7 +22,7 @@ from the runs.
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Fix, or reason for none
      - Covered by
      - Status
    * - DR-1
