@@ -12,6 +12,8 @@
     "rtl/fcx_buf_arbiter.sv",
     "rtl/fcx_buf_pair.sv",
     "rtl/fcx_egress.sv",
+    "rtl/fcx_ctx_queue.sv",
+    "rtl/fcx_ctx_bank.sv",
     "rtl/fcx_ctx_pipe.sv",
     "rtl/fcx_evq.sv",
     "rtl/fcx_ring_node.sv",
@@ -21,29 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fc_clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "fc_clk2", "period_ns": 1.882352, "target_ns": 1.882352},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "fc_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "fc_clk2",
+      "period_ns": 1.882352,
+      "target_ns": 1.882352
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "fc_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "fc_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fc2_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fc2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcx_tb",
-    "files": ["tb/fcx_tb.sv"],
+    "files": [
+      "tb/fcx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_payload_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
