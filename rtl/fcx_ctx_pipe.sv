@@ -125,6 +125,37 @@ module fcx_ctx_pipe (
 
   assign flush = fc_rst_q || !fc2_up;
 
+  // Operations from the egress, registered on entry because they arrive
+  // from the far side of the die and fan out to three queues
+  logic        op_q_valid;
+  logic [1:0]  op_q_kind;
+  logic [15:0] op_q_rx_id;
+  logic        op_q_port;
+  logic [11:0] op_q_len;
+  logic [3:0]  op_q_code;
+  logic [7:0]  op_q_seq_id;
+  logic [3:0]  op_q_slot;
+
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_q) begin
+      op_q_valid <= 1'b0;
+    end else begin
+      op_q_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (op_valid) begin
+      op_q_kind   <= op_kind;
+      op_q_rx_id  <= op_rx_id;
+      op_q_port   <= op_port;
+      op_q_len    <= op_len;
+      op_q_code   <= op_code;
+      op_q_seq_id <= op_seq_id;
+      op_q_slot   <= op_slot;
+    end
+  end
+
   // LOOKUP queues, one a port
 
   logic [1:0]                   lookup_push;
@@ -144,7 +175,7 @@ module fcx_ctx_pipe (
   // queue empty, goes straight into R. This saves an fc_clk2 cycle of the
   // frame's latency. The fc_clk2 side makes the same choice from the same
   // flops, so the LOOKUP is either taken there or queued here.
-  assign bypass_open  = fc2_edge_next && fc2_up && !fc_rst_q;
+  assign bypass_open  = fc2_edge_next && fc2_up;
   assign first_valid  = lookup_head_valid[0] || lkp_valid[0];
   assign first_bank   = lookup_head_valid[0] ? lookup_head[0][28] : lkp_rx_id[0][0];
 
@@ -180,7 +211,7 @@ module fcx_ctx_pipe (
   logic [ERROR_WIDTH-1:0] error_head;
   logic [4:0]             error_count;
 
-  assign error_push = op_valid && (op_kind == OP_ERROR || op_kind == OP_PORT_ERROR) && fc2_up;
+  assign error_push = op_q_valid && (op_q_kind == OP_ERROR || op_q_kind == OP_PORT_ERROR) && fc2_up;
   assign error_pop  = take && error_pop_q;
 
   fcx_ctx_queue #(
@@ -191,7 +222,7 @@ module fcx_ctx_pipe (
     .flush      (flush),
     .scan_en    (scan_en),
     .push       (error_push),
-    .push_data  ({op_kind == OP_PORT_ERROR, op_rx_id, op_port, op_code, op_slot}),
+    .push_data  ({op_q_kind == OP_PORT_ERROR, op_q_rx_id, op_q_port, op_q_code, op_q_slot}),
     .pop        (error_pop),
     .head_valid (error_head_valid),
     .head_data  (error_head),
@@ -226,7 +257,7 @@ module fcx_ctx_pipe (
 
   // Reservations still open when fc_clk2 goes down belong to frames of the
   // old epoch. Their ACCOUNTs arrive in reservation order and are dropped.
-  assign account_offer = op_valid && op_kind == OP_ACCOUNT;
+  assign account_offer = op_q_valid && op_q_kind == OP_ACCOUNT;
   assign account_push  = account_offer && fc2_up && (stale == 3'd0);
   assign account_pop   = take && account_pop_q;
   assign reserved_next = reserved + {2'd0, acct_reserve} - {2'd0, account_offer};
@@ -254,7 +285,7 @@ module fcx_ctx_pipe (
     .flush      (flush),
     .scan_en    (scan_en),
     .push       (account_push),
-    .push_data  ({op_rx_id[8:0], op_port, op_len, op_seq_id}),
+    .push_data  ({op_q_rx_id[8:0], op_q_port, op_q_len, op_q_seq_id}),
     .pop        (account_pop),
     .head_valid (account_head_valid),
     .head_data  (account_head),
@@ -270,7 +301,7 @@ module fcx_ctx_pipe (
   logic [4:0] error_ahead;
   logic       abort_ready;
 
-  assign abort_push  = op_valid && op_kind == OP_ABORT_DONE && fc2_up;
+  assign abort_push  = op_q_valid && op_q_kind == OP_ABORT_DONE && fc2_up;
   assign abort_ready = abort_valid && account_ahead == 3'd0 && error_ahead == 5'd0;
 
   always_ff @(posedge fc_clk) begin
@@ -297,7 +328,7 @@ module fcx_ctx_pipe (
 
   always_ff @(posedge fc_clk) begin
     if (abort_push) begin
-      abort_rx_id <= op_rx_id[8:0];
+      abort_rx_id <= op_q_rx_id[8:0];
     end
   end
 
@@ -385,7 +416,7 @@ module fcx_ctx_pipe (
   logic from_fc;
 
   assign accept  = pipe_up && !fc2_rst_q;
-  assign from_fc = accept && fc2_up && !fc_rst_q;
+  assign from_fc = accept && fc2_up;
 
   // LOOKUPs, from the queue head or straight from the port
   logic [1:0]       lookup_valid;
@@ -466,18 +497,33 @@ module fcx_ctx_pipe (
 
   // Issue into R, bank by bank
 
-  // A LOOKUP goes first, port 0 before port 1. Other operations follow the
-  // stall rules. Only one event-raising operation enters R in a cycle, bank
-  // 0 first, so events leave the two banks in different cycles.
+  // A LOOKUP goes first, port 0 before port 1. One event-raising operation
+  // a cycle is chosen over both banks (ABORT_DONE, then ACCOUNT, then ERROR),
+  // so events leave the two banks in different cycles. A ring command takes
+  // what is left.
   logic [1:0]       w_writer_next;
   logic [1:0]       d_writer_next;
+  logic [1:0]       write_blocked;
+  logic [1:0]       lookup0_here;
+  logic [1:0]       lookup1_here;
+  logic [1:0]       lookup_here;
+  logic             done_ok;
+  logic             account_ok;
+  logic             error_ok;
+  logic             done_bank;
+  logic             account_bank;
+  logic             error_bank;
+  logic             event_bank;
+  logic             pick_done;
+  logic             pick_account;
+  logic             pick_error;
+  logic             pick_event;
   logic [1:0]       take_lookup0;
   logic [1:0]       take_lookup1;
   logic [1:0]       take_done;
   logic [1:0]       take_account;
   logic [1:0]       take_error;
   logic [1:0]       take_command;
-  logic [1:0]       event_room;
   logic [1:0]       issue_valid;
   logic [1:0][3:0]  issue_kind;
   logic [1:0][15:0] issue_rx_id;
@@ -485,36 +531,45 @@ module fcx_ctx_pipe (
   logic [1:0][3:0]  issue_slot;
   logic [1:0][23:0] issue_arg;
 
-  assign event_room[0] = evq_space;
-  assign event_room[1] = evq_space && !(take_done[0] || take_account[0] || take_error[0]);
+  for (genvar b = 0; b < 2; b++) begin : g_bank_state
+    assign write_blocked[b] = w_writer_next[b] || d_writer_next[b];
+    assign lookup0_here[b]  = lookup_valid[0] && lookup_rx_id[0][0] == 1'(b);
+    assign lookup1_here[b]  = lookup_valid[1] && lookup_rx_id[1][0] == 1'(b);
+    assign lookup_here[b]   = lookup0_here[b] || lookup1_here[b];
+  end
+
+  // Event-raising operation of this cycle
+  assign done_bank    = done_rx_id[0];
+  assign account_bank = account_head[21];
+  assign error_bank   = error_rx_id[0];
+
+  assign done_ok    = done_valid && evq_space && !lookup_here[done_bank] && !w_writer_next[done_bank];
+  assign account_ok = account_valid && evq_space && !lookup_here[account_bank] && !write_blocked[account_bank];
+  assign error_ok   = error_valid && evq_space && !lookup_here[error_bank]
+                      && (error_is_port || (!w_writer_next[error_bank] && !(error_flags && d_writer_next[error_bank])));
+
+  assign pick_done    = done_ok;
+  assign pick_account = !done_ok && account_ok;
+  assign pick_error   = !done_ok && !account_ok && error_ok;
+  assign pick_event   = done_ok || account_ok || error_ok;
+  assign event_bank   = done_ok ? done_bank : (account_ok ? account_bank : error_bank);
 
   for (genvar b = 0; b < 2; b++) begin : g_issue
-    logic lookup0_here;
-    logic lookup1_here;
-    logic done_ok;
-    logic account_ok;
-    logic error_ok;
+    logic event_here;
     logic command_ok;
-    logic write_blocked;
 
-    assign write_blocked = w_writer_next[b] || d_writer_next[b];
-    assign lookup0_here  = lookup_valid[0] && lookup_rx_id[0][0] == 1'(b);
-    assign lookup1_here  = lookup_valid[1] && lookup_rx_id[1][0] == 1'(b);
-    assign done_ok       = done_valid && done_rx_id[0] == 1'(b) && !w_writer_next[b] && event_room[b];
-    assign account_ok    = account_valid && account_head[21] == 1'(b) && !write_blocked && event_room[b];
-    assign error_ok      = error_valid && error_rx_id[0] == 1'(b) && event_room[b]
-                           && (error_is_port || (!w_writer_next[b] && !(error_flags && d_writer_next[b])));
-    assign command_ok    = command_valid && cmd_rx_id[0] == 1'(b)
-                           && !(command_reads && w_writer_next[b]) && !(command_writes && write_blocked);
+    assign event_here = pick_event && event_bank == 1'(b);
+    assign command_ok = command_valid && cmd_rx_id[0] == 1'(b) && !lookup_here[b] && !event_here
+                        && !(command_reads && w_writer_next[b]) && !(command_writes && write_blocked[b]);
 
-    assign take_lookup0[b] = lookup0_here;
-    assign take_lookup1[b] = !lookup0_here && lookup1_here;
-    assign take_done[b]    = !lookup0_here && !lookup1_here && done_ok;
-    assign take_account[b] = !lookup0_here && !lookup1_here && !done_ok && account_ok;
-    assign take_error[b]   = !lookup0_here && !lookup1_here && !done_ok && !account_ok && error_ok;
-    assign take_command[b] = !lookup0_here && !lookup1_here && !done_ok && !account_ok && !error_ok && command_ok;
+    assign take_lookup0[b] = lookup0_here[b];
+    assign take_lookup1[b] = !lookup0_here[b] && lookup1_here[b];
+    assign take_done[b]    = pick_done && done_bank == 1'(b);
+    assign take_account[b] = pick_account && account_bank == 1'(b);
+    assign take_error[b]   = pick_error && error_bank == 1'(b);
+    assign take_command[b] = command_ok;
 
-    assign issue_valid[b] = lookup0_here || lookup1_here || done_ok || account_ok || error_ok || command_ok;
+    assign issue_valid[b] = lookup_here[b] || event_here || command_ok;
 
     always_comb begin
       issue_kind[b]  = command_kind;
@@ -522,21 +577,21 @@ module fcx_ctx_pipe (
       issue_port[b]  = 1'b0;
       issue_slot[b]  = 4'd0;
       issue_arg[b]   = 24'd0;
-      if (take_lookup0[b] || take_lookup1[b]) begin
+      if (lookup_here[b]) begin
         issue_kind[b]  = K_LOOKUP;
         issue_rx_id[b] = {7'd0, lookup_rx_id[take_lookup1[b]]};
         issue_port[b]  = take_lookup1[b];
         issue_slot[b]  = lookup_slot[take_lookup1[b]];
         issue_arg[b]   = lookup_ro[take_lookup1[b]];
-      end else if (take_done[b]) begin
+      end else if (event_here && pick_done) begin
         issue_kind[b]  = K_ABORT_DONE;
         issue_rx_id[b] = {7'd0, done_rx_id};
-      end else if (take_account[b]) begin
+      end else if (event_here && pick_account) begin
         issue_kind[b]  = K_ACCOUNT;
         issue_rx_id[b] = {7'd0, account_head[29:21]};
         issue_port[b]  = account_head[20];
         issue_arg[b]   = {account_head[19:8], account_head[7:0], 4'd0};
-      end else if (take_error[b]) begin
+      end else if (event_here) begin
         issue_kind[b]  = error_kind;
         issue_rx_id[b] = error_rx_id;
         issue_port[b]  = error_port;
@@ -547,7 +602,7 @@ module fcx_ctx_pipe (
   end
 
   assign cmd_ready   = |take_command;
-  assign evq_reserve = |(take_done | take_account | take_error);
+  assign evq_reserve = pick_event;
 
   // Pops, taken by the fc_clk side once in the next fc_clk2 cycle
   always_ff @(posedge fc_clk2) begin

@@ -27,10 +27,11 @@ module fcx_ctx_queue #(
   logic [POINTER_WIDTH-1:0] read_index;
   logic [COUNT_WIDTH-1:0]   stored;
 
-  logic load_head;
-  logic array_empty;
-  logic array_read;
-  logic array_write;
+  logic [WIDTH-1:0] array_head;
+  logic             load_head;
+  logic             array_empty;
+  logic             array_read;
+  logic             array_write;
 
   assign load_head   = !head_valid || pop;
   assign array_empty = (stored == '0);
@@ -81,6 +82,16 @@ module fcx_ctx_queue #(
     assign entry[i] = entry_data;
   end
 
+  // Oldest array entry
+  always_comb begin
+    array_head = '0;
+    for (int i = 0; i < ARRAY_DEPTH; i++) begin
+      if (read_index == POINTER_WIDTH'(i)) begin
+        array_head = entry[i];
+      end
+    end
+  end
+
   // Head register
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -92,7 +103,7 @@ module fcx_ctx_queue #(
 
   always_ff @(posedge clk) begin
     if (load_head && (push || !array_empty)) begin
-      head_data <= array_empty ? push_data : entry[read_index];
+      head_data <= array_empty ? push_data : array_head;
     end
   end
 

@@ -28,11 +28,12 @@ module fcx_evq #(
   logic [5:0]               stored;
   logic [5:0]               used;
 
-  logic pop;
-  logic load_output;
-  logic array_empty;
-  logic array_read;
-  logic array_write;
+  logic [63:0] array_head;
+  logic        pop;
+  logic        load_output;
+  logic        array_empty;
+  logic        array_read;
+  logic        array_write;
 
   assign pop         = evt_valid && evt_ready;
   assign load_output = !evt_valid || evt_ready;
@@ -96,6 +97,16 @@ module fcx_evq #(
     assign entry[i] = entry_data;
   end
 
+  // Oldest array entry
+  always_comb begin
+    array_head = '0;
+    for (int i = 0; i < ARRAY_DEPTH; i++) begin
+      if (read_index == POINTER_WIDTH'(i)) begin
+        array_head = entry[i];
+      end
+    end
+  end
+
   // Output register
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -107,7 +118,7 @@ module fcx_evq #(
 
   always_ff @(posedge clk) begin
     if (load_output && (push || !array_empty)) begin
-      evt_data <= array_empty ? push_data : entry[read_index];
+      evt_data <= array_empty ? push_data : array_head;
     end
   end
 
