@@ -109,4 +109,8 @@ module fcx_ctx_queue #(
 
   assign count = stored + COUNT_WIDTH'(head_valid);
 
+  // The writer keeps to DEPTH entries
+  no_overflow: assert property (@(posedge clk) disable iff (flush)
+    !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+
 endmodule
