@@ -183,6 +183,13 @@ module fcx_egress (
   logic [127:0] beat_data;
   logic         out_clk;
   logic         wc_last_q;
+  logic         skid_valid_q;
+  logic         skid_last_q;
+  logic [59:0]  skid_addr_q;
+  logic [127:0] skid_data_q;
+  logic [15:0]  skid_be_q;
+  logic         skid_clk;
+  logic         beat_room;
   logic         fmt_pop;
   logic         drain_done;
 
@@ -471,10 +478,11 @@ module fcx_egress (
 
   // beat
   assign out_free   = ~wc_valid | wc_ready;
+  assign beat_room  = ~skid_valid_q;
   assign beat_first = (fmt_state_q == FMT_WAIT) & prep_q & ok_q & ~(look_ok_q & look_dead_q) & ~doomed_q & ~sweep_hit &
-                      fc2_up & acct_space & out_free & rob_head_valid;
+                      fc2_up & acct_space & beat_room & rob_head_valid;
   assign beat       = beat_first |
-                      ((fmt_state_q == FMT_SEND) & out_free & (rob_head_valid | (lines_left_q == 8'd0)));
+                      ((fmt_state_q == FMT_SEND) & beat_room & (rob_head_valid | (lines_left_q == 8'd0)));
   assign beat_last  = beat & (beats_left_q == 9'd1);
   assign drain_done = (fmt_state_q == FMT_DRAIN) & rob_head_valid & (lines_left_q == 8'd1);
   assign consume    = (beat & (lines_left_q != 8'd0)) | ((fmt_state_q == FMT_DRAIN) & rob_head_valid);
@@ -565,20 +573,43 @@ module fcx_egress (
     prev_q <= rob_head;
   end
 
-  // output register
+  // output register and skid register
+  // wc_ready only loads the output register. The formatter stops on the
+  // registered skid state, so the late ready from the east edge drives no
+  // other logic.
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      wc_valid  <= 1'b0;
-      wc_last_q <= 1'b0;
+      wc_valid     <= 1'b0;
+      wc_last_q    <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q  <= 1'b0;
     end else if (out_free) begin
-      wc_valid  <= beat;
-      wc_last_q <= beat_last;
+      wc_valid     <= skid_valid_q | beat;
+      wc_last_q    <= skid_valid_q ? skid_last_q : beat_last;
+      skid_valid_q <= 1'b0;
+    end else if (beat) begin
+      skid_valid_q <= 1'b1;
+      skid_last_q  <= beat_last;
     end
+  end
+
+  fcx_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (beat & ~out_free),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_addr_q <= beat_addr_q;
+    skid_data_q <= beat_data;
+    skid_be_q   <= beat_be;
   end
 
   fcx_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (beat & out_free),
+    .enable    (out_free & (skid_valid_q | beat)),
     .rst_q     (rst_q),
     .test_en   (scan_en),
     .gated_clk (out_clk)
@@ -589,6 +620,10 @@ module fcx_egress (
       wc_addr    <= 64'd0;
       wc_data    <= 128'd0;
       wc_byte_en <= 16'd0;
+    end else if (skid_valid_q) begin
+      wc_addr    <= {skid_addr_q, 4'd0};
+      wc_data    <= skid_data_q;
+      wc_byte_en <= skid_be_q;
     end else begin
       wc_addr    <= {beat_addr_q, 4'd0};
       wc_data    <= beat_data;
