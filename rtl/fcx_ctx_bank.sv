@@ -165,7 +165,7 @@ module fcx_ctx_bank (
     end
   end
 
-  // Word seen in D, with the write waiting in W forwarded
+  // Forward the write waiting in W to D
   logic [127:0] word;
   logic [63:0]  host_addr;
   logic [23:0]  burst_len;
@@ -195,7 +195,7 @@ module fcx_ctx_bank (
   assign seq_id = d_arg[11:4];
   assign code   = d_arg[3:0];
 
-  // LOOKUP checks, lowest code first
+  // Check a LOOKUP, lowest code first
   logic [3:0] lookup_code;
 
   always_comb begin
@@ -214,7 +214,7 @@ module fcx_ctx_bank (
     end
   end
 
-  // ACCOUNT rules
+  // Apply the ACCOUNT rules
   logic [24:0] new_bytes;
   logic        overrun;
   logic        completes;
@@ -225,7 +225,7 @@ module fcx_ctx_bank (
   assign completes      = new_bytes == {1'b0, burst_len};
   assign account_counts = ctx_valid && !ctx_error;
 
-  // Updated word
+  // Form the updated word
   logic [127:0] new_word;
 
   always_comb begin
@@ -253,7 +253,7 @@ module fcx_ctx_bank (
     endcase
   end
 
-  // Event of the operation leaving D
+  // Form the event of the operation leaving D
   logic        raise;
   logic [3:0]  event_kind;
   logic [3:0]  event_code;
@@ -308,7 +308,7 @@ module fcx_ctx_bank (
     end
   end
 
-  // Results, events and command completion
+  // Register results, events and command completion
   logic d_result;
   logic d_event;
 

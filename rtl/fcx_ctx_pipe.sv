@@ -72,7 +72,7 @@ module fcx_ctx_pipe (
   localparam int ERROR_WIDTH   = 26;
   localparam int ACCOUNT_WIDTH = 30;
 
-  // fc_clk2 edge as seen from fc_clk
+  // Track the fc_clk2 edge from fc_clk
 
   // The toggle keeps running through an fc_clk2 reset, so the fc_clk side
   // keeps its phase. It stops only while the fc_clk side is in reset and
@@ -120,13 +120,13 @@ module fcx_ctx_pipe (
     end
   end
 
-  // Everything queued is dropped while either side is down
+  // Drop everything queued while either side is down
   logic flush;
 
   assign flush = fc_rst_q || !fc2_up;
 
-  // Operations from the egress, registered on entry because they arrive
-  // from the far side of the die and fan out to three queues
+  // Register the egress operations on entry. They come from the far side
+  // of the die and fan out to three queues.
   logic        op_q_valid;
   logic [1:0]  op_q_kind;
   logic [15:0] op_q_rx_id;
@@ -332,7 +332,7 @@ module fcx_ctx_pipe (
     end
   end
 
-  // Results and sweeps back to fc_clk
+  // Return results and sweeps to fc_clk
 
   logic [1:0]       rec_valid;
   logic [1:0]       rec_sweep;
@@ -386,7 +386,7 @@ module fcx_ctx_pipe (
     end
   end
 
-  // Sweep after an fc_clk2 reset
+  // Sweep both SRAMs after an fc_clk2 reset
 
   logic [7:0] sweep_addr;
 
@@ -538,7 +538,7 @@ module fcx_ctx_pipe (
     assign lookup_here[b]   = lookup0_here[b] || lookup1_here[b];
   end
 
-  // Event-raising operation of this cycle
+  // Choose this cycle's event-raising operation
   assign done_bank    = done_rx_id[0];
   assign account_bank = account_head[21];
   assign error_bank   = error_rx_id[0];
@@ -604,7 +604,7 @@ module fcx_ctx_pipe (
   assign cmd_ready   = |take_command;
   assign evq_reserve = pick_event;
 
-  // Pops, taken by the fc_clk side once in the next fc_clk2 cycle
+  // Send the pops, which the fc_clk side applies once
   always_ff @(posedge fc_clk2) begin
     if (fc2_rst_q) begin
       lookup_pop_q  <= 2'b00;
@@ -620,7 +620,7 @@ module fcx_ctx_pipe (
     end
   end
 
-  // One ABORT outstanding until its ABORT_DONE enters R
+  // Keep one ABORT outstanding until its ABORT_DONE enters R
   always_ff @(posedge fc_clk2) begin
     fc_rst_seen <= fc_rst_q;
   end
@@ -745,7 +745,7 @@ module fcx_ctx_pipe (
     .read_data    (sram_rdata[1])
   );
 
-  // Events, command completion and drops
+  // Merge events, command completion and drops
 
   // Event-raising operations enter R one a cycle, so at most one bank has an
   // event here in any cycle.

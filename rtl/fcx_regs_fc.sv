@@ -42,7 +42,7 @@ module fcx_regs_fc (
     end
   end
 
-  // Frame counters
+  // Count frames
   for (genvar p = 0; p < 2; p++) begin : g_port
     always_ff @(posedge clk) begin
       if (rst_q) begin
@@ -71,7 +71,7 @@ module fcx_regs_fc (
     end
   end
 
-  // Read decode
+  // Decode reads
   always_comb begin
     acc_rdata    = 32'd0;
     acc_unmapped = 1'b0;

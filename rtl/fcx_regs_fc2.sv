@@ -39,7 +39,7 @@ module fcx_regs_fc2 (
   // A command of 0 is no command, and is neither started nor refused.
   assign command_write = acc_valid && acc_write && acc_addr == 8'h00 && acc_wdata[1:0] != 2'd0;
 
-  // Command register
+  // Post and finish commands
   always_ff @(posedge clk) begin
     if (rst_q) begin
       cmd_valid <= 1'b0;
@@ -84,7 +84,7 @@ module fcx_regs_fc2 (
 
   assign cmd_wdata = context_data;
 
-  // Dropped ACCOUNT operations
+  // Count dropped ACCOUNTs
   always_ff @(posedge clk) begin
     if (rst_q) begin
       account_drops <= '0;
@@ -93,7 +93,7 @@ module fcx_regs_fc2 (
     end
   end
 
-  // Read decode
+  // Decode reads
   always_comb begin
     acc_rdata    = 32'd0;
     acc_unmapped = 1'b0;

@@ -112,7 +112,7 @@ module fcx_ring_node (
     end
   end
 
-  // Dropped packets
+  // Count dropped packets
   logic [15:0] drops;
 
   always_ff @(posedge clk) begin
@@ -143,7 +143,7 @@ module fcx_ring_node (
     end
   end
 
-  // Register access
+  // Access the register banks
   logic        known_command;
   logic        is_write;
   logic        to_fc;
@@ -223,7 +223,7 @@ module fcx_ring_node (
   assign link_unmapped = fc_done ? fc_done_unmapped : fc2_done_unmapped;
   assign link_rdata    = fc_done ? fc_done_rdata : fc2_done_rdata;
 
-  // Response
+  // Build the response
   logic [7:0]  response_code;
   logic [31:0] response_data;
   logic [2:0]  send_index;
@@ -289,7 +289,7 @@ module fcx_ring_node (
     end
   end
 
-  // Output register: a response or a forwarded byte
+  // Send a response byte or pass a byte on
   logic [7:0] response_byte;
 
   always_comb begin
