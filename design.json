@@ -64,13 +64,24 @@
   "bench": {
     "top": "fcx_tb",
     "files": [
+      "tb/fcx_bench_pkg.sv",
+      "tb/fcx_ref_model.sv",
       "tb/fcx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=errors",
+      "+test=limits",
+      "+test=ring",
+      "+test=resets",
+      "+test=crossings",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

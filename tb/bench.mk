@@ -1,0 +1,16 @@
+# Testbench
+
+BENCH_BUILD := $(BUILD)/tb
+BENCH_THREADS ?= 3
+BENCH_ONLY ?=
+
+.PHONY: bench bench-sim
+
+# every run in Verilator, as sign-off runs it
+bench:
+	python3 tb/bench.py --build $(BENCH_BUILD) --threads $(BENCH_THREADS) --only "$(BENCH_ONLY)"
+
+# the same runs in the simulator named in tools/
+bench-sim:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	python3 tb/bench.py --build $(BENCH_BUILD)/sim --simulator "$(SIM_RUN)" --only "$(BENCH_ONLY)"

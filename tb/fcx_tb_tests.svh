@@ -1,0 +1,980 @@
+// Bench runs
+
+  // ---------------------------------------------------------------------------------------------
+  // Frame helpers
+
+  function automatic fcx_frame data_frame(int port, int rx_id, longint offset, int length, int gap = 0,
+                                          string label = "", int seq_id = -1);
+    fcx_frame frame;
+    if (seq_id < 0)
+      seq_id = fcx_random::range(0, 255);
+    frame = fcx_frame::data_frame(port, rx_id, 32'(offset), length, seq_id);
+    frame.gap = gap;
+    frame.label = label;
+    return frame;
+  endfunction
+
+  function automatic void send_data(int port, int rx_id, longint offset, int length, int gap = 0,
+                                    string label = "");
+    send(data_frame(port, rx_id, offset, length, gap, label));
+  endfunction
+
+  // Send a whole exchange as frames of one size, in order
+  function automatic void send_exchange(int port, int rx_id, int frame_length, int frames, int gap = 0);
+    for (int i = 0; i < frames; i++)
+      send_data(port, rx_id, longint'(i) * frame_length, frame_length, gap);
+  endfunction
+
+  function automatic void set_ready(ready_mode_t mode, int percent = 100);
+    wc_mode = mode;
+    wc_percent = percent;
+  endfunction
+
+  function automatic void set_event_ready(ready_mode_t mode, int percent = 100);
+    evt_mode = mode;
+    evt_percent = percent;
+  endfunction
+
+  task automatic wait_mac_idle(int extra = 0);
+    while (!mac_idle_now())
+      @(posedge fc_clk);
+    wait_fc(extra);
+  endtask
+
+  // Payload rate from the frames that follow the first sixteen
+  function automatic real payload_rate(int skip);
+    int     last = model.done_cycle.size() - 1;
+    longint bytes = 0;
+    longint cycles;
+    if (last <= skip)
+      return 0.0;
+    for (int i = skip + 1; i <= last; i++)
+      bytes += model.done_bytes[i];
+    cycles = model.done_cycle[last] - model.done_cycle[skip];
+    return real'(bytes) * 8.0 / (real'(cycles) * period_ns);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // workload: both ports stream full frames against credit
+
+  task automatic stream_full_frames(int first_rx_id, int contexts, int frames_per_context);
+    phase($sformatf("arm %0d exchanges on each port with random host alignment", contexts));
+    for (int c = 0; c < contexts; c++)
+      for (int p = 0; p < 2; p++)
+        arm(first_rx_id + c + contexts * p, p, frames_per_context * SLOT_BYTES);
+    phase("stream full-size frames back to back on both ports");
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int i = 0; i < frames_per_context; i++)
+      for (int c = 0; c < contexts; c++)
+        for (int p = 0; p < 2; p++)
+          send_data(p, first_rx_id + c + contexts * p, longint'(i) * SLOT_BYTES, SLOT_BYTES);
+    drain("full-frame stream", 200000);
+  endtask
+
+  task automatic test_workload();
+    real rate;
+
+    model.measure_rrdy_latency = 1;
+    stream_full_frames(100, 4, 16);
+    rate = payload_rate(15);
+    phase($sformatf("%0d frames delivered, %0.2f Gbit/s of payload after the first 16", model.done_cycle.size(), rate));
+    if (model.done_cycle.size() < 116)
+      fcx_log::error($sformatf("only %0d frames delivered", model.done_cycle.size()));
+    if (rate < 108.8)
+      fcx_log::error($sformatf("payload rate %0.2f Gbit/s is below 108.8", rate));
+    figure("bench_payload_gbps", rate);
+    figure("payload_gbps", rate);
+    figure_int("rrdy_latency_cycles", model.max_rrdy_latency);
+    model.measure_rrdy_latency = 0;
+
+    phase("check counters and two contexts");
+    check_counters();
+    ctx_check(100);
+    ctx_check(107);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // latency: one frame at a time
+
+  // Send one frame alone, starting in the chosen parity of fc_clk, and wait until its credit is back
+  task automatic lone_frame(fcx_frame frame, int parity);
+    while ((fc_cycle % 2) != parity)
+      @(posedge fc_clk);
+    send(frame);
+    wait_frames_out(4000);
+    wait_fc(2);
+  endtask
+
+  task automatic short_payload_sweep(int rx_id_base, bit both_ports);
+    int lengths[] = '{1, 2, 4, 7, 8, 9, 12, 15, 16, 17, 23, 24, 25, 31, 32, 33, 39, 40, 41, 48, 56, 63, 64, 65, 72, 80};
+    longint offset[2] = '{0, 0};
+
+    foreach (lengths[l])
+      for (int alignment = 0; alignment < 16; alignment++) begin
+        int port = both_ports ? (alignment + l) % 2 : 0;
+        int parity = (alignment / 2 + l) % 2;
+        lone_frame(data_frame(port, rx_id_base + port, offset[port] + alignment, lengths[l]), parity);
+        offset[port] += 128;
+      end
+  endtask
+
+  task automatic test_latency();
+    longint offset;
+
+    phase("arm one exchange on each port and a second in the same bank");
+    for (int p = 0; p < 2; p++) begin
+      ctx_arm(200 + p, new_context(p, random_host(0), 24'hff_ffff));
+      ctx_arm(202 + p, new_context(p, random_host(0), 24'hff_ffff));
+    end
+    model.measure_frame_latency = 1;
+    model.measure_rrdy_latency = 1;
+    set_ready(READY_ALWAYS);
+
+    phase("payloads of 1 to 80 bytes, every host alignment, both ports and write phases");
+    short_payload_sweep(200, 1);
+
+    phase("full-size frames at every host alignment on both ports");
+    offset = 1 << 20;
+    for (int alignment = 0; alignment < 16; alignment++)
+      for (int p = 0; p < 2; p++) begin
+        lone_frame(data_frame(p, 200 + p, offset + alignment, SLOT_BYTES), alignment % 2);
+        offset += 4096;
+      end
+
+    phase("shortest frame whose LOOKUP meets the write-back of the frame before");
+    offset = 2 << 20;
+    for (int delay = 0; delay < 12; delay++)
+      for (int same = 0; same < 2; same++) begin
+        send_data(0, 200, offset, 48);
+        wait_frames_out(2000);
+        wait_fc(delay);
+        send_data(delay % 2, same ? 200 + delay % 2 : 202 + delay % 2, offset + 64, 8);
+        wait_frames_out(2000);
+        wait_fc(2);
+        offset += 128;
+      end
+
+    phase($sformatf("frame latency %0d to %0d cycles, R_RDY latency up to %0d cycles",
+                    model.min_frame_latency, model.max_frame_latency, model.max_rrdy_latency));
+    figure_int("frame_latency_cycles", model.max_frame_latency);
+    figure_int("rrdy_latency_cycles", model.max_rrdy_latency);
+    model.measure_frame_latency = 0;
+    model.measure_rrdy_latency = 0;
+    drain("latency frames");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // errors: every way a frame can fail
+
+  function automatic fcx_frame header_variant(int port, int rx_id, string what);
+    fcx_frame frame = data_frame(port, rx_id, 0, 32, 0, what);
+    bit [23:0] control = frame.f_ctl();
+    case (what)
+      "R_CTL 0x06":        frame.set_byte(0, 8'h06);
+      "R_CTL 0x22":        frame.set_byte(0, 8'h22);
+      "TYPE 0x01":         frame.set_byte(8, 8'h01);
+      "TYPE 0x05":         frame.set_byte(8, 8'h05);
+      "exchange context":  frame.set_f_ctl(control | 24'h80_0000);
+      "no offset":         frame.set_f_ctl(control & ~24'h8);
+      "DF_CTL 0x40":       frame.set_byte(13, 8'h40);
+      default:             ;
+    endcase
+    return frame;
+  endfunction
+
+  function automatic fcx_frame raw_frame(int port, int size, string label);
+    fcx_frame frame = data_frame(port, 20, 0, 64, 0, label);
+    while (frame.bytes.size() > size)
+      void'(frame.bytes.pop_back());
+    return frame;
+  endfunction
+
+  task automatic test_errors();
+    fcx_frame frame;
+    string    variants[] = '{"R_CTL 0x06", "R_CTL 0x22", "TYPE 0x01", "TYPE 0x05", "exchange context", "no offset",
+                             "DF_CTL 0x40"};
+    int       runt_sizes[] = '{1, 8, 16, 23};
+    int       order[] = '{4, 2, 0, 3, 1};
+    int       checked[] = '{20, 22, 24, 26, 28, 30, 32, 34};
+
+    phase("arm the exchanges of the error cases");
+    arm(20, 0, 4096);
+    arm(22, 0, 1000);
+    arm(24, 1, 1 << 20);
+    arm(26, 0, 100);
+    arm(28, 1, 2560);
+    arm(30, 0, 768);
+    arm(32, 1, 300);
+    arm(34, 0, 1 << 20);
+    arm(35, 1, 1 << 20);
+    set_ready(READY_RANDOM, 70);
+    set_event_ready(READY_RANDOM, 60);
+    idle_noise = 1;
+
+    phase("MAC errors, whatever the header says");
+    frame = data_frame(0, 20, 0, 64, 0, "MAC error");
+    frame.mac_error = 1;
+    send(frame);
+    frame = data_frame(1, 24, 0, 200, 0, "MAC error");
+    frame.mac_error = 1;
+    send(frame);
+    frame = header_variant(1, 24, "R_CTL 0x22");
+    frame.mac_error = 1;
+    send(frame);
+    frame = data_frame(0, 700, 0, 8, 0, "MAC error, unknown RX_ID");
+    frame.mac_error = 1;
+    send(frame);
+    drain("MAC errors");
+
+    phase("frames that are not kept");
+    foreach (variants[i])
+      for (int p = 0; p < 2; p++)
+        send(header_variant(p, p ? 24 : 20, variants[i]));
+    drain("frames not kept");
+
+    phase("runts");
+    foreach (runt_sizes[i])
+      send(raw_frame(i % 2, runt_sizes[i], "runt"));
+    drain("runts");
+
+    phase("empty payloads");
+    send(data_frame(0, 20, 0, 0, 0, "no data field"));
+    frame = fcx_frame::data_frame(1, 24, 0, 0, 1, 3);
+    frame.label = "three fill bytes only";
+    send(frame);
+    frame = fcx_frame::data_frame(0, 20, 0, 0, 1, 3);
+    void'(frame.bytes.pop_back());
+    frame.label = "fill longer than the data field";
+    send(frame);
+    drain("empty payloads");
+
+    phase("unknown and unarmed RX_IDs");
+    send_data(0, 512, 0, 16, 0, "RX_ID 512");
+    send_data(1, 16'hffff, 0, 16, 0, "RX_ID 0xffff");
+    send_data(1, 16'h8000, 0, 16, 0, "RX_ID 0x8000");
+    send_data(0, 300, 0, 16, 0, "never armed");
+    send_data(1, 511, 0, 16, 0, "never armed");
+    drain("unknown and unarmed RX_IDs");
+
+    phase("port mismatch");
+    send_data(1, 20, 0, 64, 0, "wrong port");
+    wait_events(20);
+    send_data(0, 20, 64, 64, 0, "right port after the error");
+    wait_events(20);
+    send_data(1, 20, 128, 64, 0, "wrong port again");
+    drain("port mismatch");
+
+    phase("offsets outside the burst");
+    send_data(0, 22, 990, 20, 0, "past the end");
+    wait_events(22);
+    send_data(0, 22, 1 << 24, 8, 0, "offset of 2^24");
+    send_data(0, 22, 1000, 1, 0, "offset at burst_len");
+    send_data(0, 22, 32'hffff_fff0, 8, 0, "offset near 2^32");
+    wait_events(22);
+    send_data(0, 22, 0, 10, 0, "good offset, context in error");
+    drain("offsets");
+
+    phase("data field over 2,048 bytes");
+    send_data(1, 24, 0, 2049, 0, "2,049-byte payload");
+    frame = fcx_frame::data_frame(1, 24, 0, 2046, 1, 3);
+    frame.label = "2,046-byte payload in a 2,049-byte data field";
+    wait_events(24);
+    send(frame);
+    send_data(1, 24, 4096, 64, 0, "good frame, context in error");
+    drain("too long");
+
+    phase("frames after completion");
+    send_data(0, 26, 0, 60);
+    send_data(0, 26, 60, 40);
+    wait_events(26);
+    send_data(0, 26, 0, 10, 0, "after completion");
+    drain("after completion");
+
+    phase("out-of-order frames");
+    foreach (order[i])
+      send_data(1, 28, order[i] * 512, 512, 0, "out of order");
+    drain("out of order");
+
+    phase("duplicate frames");
+    send_data(0, 30, 0, 256, 0, "first copy");
+    send_data(0, 30, 0, 256, 0, "duplicate");
+    send_data(0, 30, 256, 256);
+    wait_events(30);
+    send_data(0, 30, 512, 256, 0, "last frame after early completion");
+    send_data(1, 32, 0, 200, 0, "first copy");
+    send_data(1, 32, 0, 200, 0, "duplicate past burst_len");
+    wait_events(32);
+    send_data(1, 32, 200, 100, 0, "after overrun");
+    drain("duplicates");
+
+    phase("frames on a disabled port");
+    port_enable_write(2'b10);
+    send_exchange(0, 34, 128, 3);
+    send_data(1, 35, 0, 128);
+    drain("disabled port 0");
+    port_enable_write(2'b01);
+    send_data(1, 35, 128, 128);
+    send_data(0, 34, 0, 128);
+    drain("disabled port 1");
+    port_enable_write(2'b11);
+
+    phase("a frame against no credit");
+    set_ready(READY_LOW);
+    for (int i = 0; i < SLOTS_PER_PORT; i++)
+      send_data(0, 34, 1024 + i * 64, 64);
+    wait_mac_idle(40);
+    frame = data_frame(0, 34, 8192, 64, 0, "no credit");
+    frame.over_credit = 1;
+    send(frame);
+    wait_mac_idle(200);
+    reg_expect(REG_SLOTS_FREE, 32'h0000_0800, 32'h0000_0f0f);
+    set_ready(READY_RANDOM, 70);
+    drain("frame against no credit");
+
+    phase("check counters and contexts");
+    idle_noise = 0;
+    set_event_ready(READY_ALWAYS);
+    check_counters();
+    foreach (checked[i])
+      ctx_check(checked[i]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // limits
+
+  // Fill each port with queued frames behind a write cache that is not ready, then send a
+  // frame whose data field is longer than a slot into the last free slot
+  task automatic long_frame_beside_queued(int length, int rx_id_base);
+    set_ready(READY_LOW);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < SLOTS_PER_PORT - 1; i++)
+        send_data(p, rx_id_base + p, i * 512, 512, 0, "queued");
+      send_data(p, rx_id_base + p, 8192, length, 0, $sformatf("%0d-byte payload", length));
+    end
+    wait_mac_idle(60);
+    wait_events(rx_id_base);
+    wait_events(rx_id_base + 1);
+    set_ready(READY_ALWAYS);
+    drain($sformatf("%0d-byte payloads", length));
+  endtask
+
+  task automatic test_limits();
+    bit [31:0] value;
+    bit [127:0] word;
+
+    phase("2,049-byte payloads while the next slots hold queued frames");
+    arm(40, 0, 1 << 20);
+    arm(41, 1, 1 << 20);
+    long_frame_beside_queued(2049, 40);
+
+    phase("2,112-byte payloads while the next slots hold queued frames");
+    arm(42, 0, 1 << 20);
+    arm(43, 1, 1 << 20);
+    long_frame_beside_queued(2112, 42);
+    ctx_check(40);
+    ctx_check(43);
+
+    phase("event queue held full while errored and good frames arrive");
+    arm(44, 0, 2 * 256);
+    arm(45, 1, 2 * 256);
+    arm(46, 0, 1 << 20);
+    arm(47, 1, 1 << 20);
+    set_ready(READY_RANDOM, 80);
+    set_event_ready(READY_LOW);
+    send_exchange(0, 44, 256, 2);
+    send_exchange(1, 45, 256, 2);
+    for (int i = 0; i < 24; i++) begin
+      fcx_frame frame = data_frame(0, 46, 0, 8, 0, "MAC error");
+      frame.mac_error = 1;
+      send(frame);
+      send_data(0, 46, i * 64, 64);
+      send_data(1, 600 + i, 0, 8, 0, "unknown RX_ID");
+      send_data(1, 47, i * 64, 64);
+    end
+    wait_fc(3000);
+    phase("ring commands while the event queue is full");
+    reg_read(REG_EVQ_COUNT, value);
+    if (value < 8 || value > 32)
+      fcx_log::error($sformatf("EVQ_COUNT reads %0d with the queue held full", value));
+    arm(48, 1, 4096);
+    ctx_read(46, word);
+    ctx_check(48);
+    if (credit[0] != 0 && credit[1] != 0)
+      fcx_log::error($sformatf("credit did not stop with the event queue full (%0d and %0d left)", credit[0], credit[1]));
+    set_event_ready(READY_RANDOM, 50);
+    drain("event queue full", 60000);
+    set_event_ready(READY_ALWAYS);
+
+    phase("write cache not ready for 4,000 cycles");
+    arm(50, 0, 1 << 22);
+    arm(51, 1, 1 << 22);
+    set_ready(READY_LOW);
+    for (int i = 0; i < 12; i++)
+      for (int p = 0; p < 2; p++)
+        send_data(p, 50 + p, i * 2048 + fcx_random::range(0, 15), fcx_random::range(1, 2000));
+    wait_fc(4000);
+    set_ready(READY_BURSTS);
+    drain("write cache held off", 60000);
+
+    phase("all sixteen slots busy");
+    set_ready(READY_LOW);
+    for (int i = 0; i < SLOTS_PER_PORT; i++)
+      for (int p = 0; p < 2; p++)
+        send_data(p, 50 + p, 65536 + i * 256, 200);
+    wait_mac_idle(200);
+    reg_expect(REG_SLOTS_FREE, 32'h0000_0000, 32'h0000_0f0f);
+    if (credit[0] != 0 || credit[1] != 0)
+      fcx_log::error("credits left with every slot busy");
+    set_ready(READY_ALWAYS);
+    drain("sixteen slots busy");
+    reg_check(REG_SLOTS_FREE);
+
+    phase("minimum-size frames on both ports, every RX_ID even, at the link rate");
+    arm(60, 0, 8 * 60);
+    arm(62, 0, 1 << 20);
+    arm(64, 1, 8 * 60);
+    arm(66, 1, 1 << 20);
+    set_event_ready(READY_RANDOM, 70);
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < 2; p++) begin
+        send_data(p, 60 + 4 * p, i * 8, 8, 3 + i % 2);
+        send_data(p, 62 + 4 * p, i * 8, 8, 3 + (i + 1) % 2);
+      end
+    drain("minimum frames at the link rate");
+
+    phase("minimum-size frames on both ports, every RX_ID even, back to back");
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < 2; p++)
+        send_data(p, 62 + 4 * p, 4096 + i * 8, 8, 0);
+    drain("minimum frames back to back");
+
+    phase("check counters and contexts");
+    set_event_ready(READY_ALWAYS);
+    check_counters();
+    ctx_check(60);
+    ctx_check(66);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // ring: register access and context commands
+
+  task automatic expect_response(bit [7:0] command, bit [15:0] address, bit [7:0] want);
+    bit [7:0]  response;
+    bit [31:0] data;
+    ring_access(command, address, 32'h1234_5678, response, data);
+    if (response != want)
+      fcx_log::error($sformatf("command %h at %h answered %h, expected %h", command, address, response, want));
+  endtask
+
+  // Send a packet for another node and check that it comes out as it should, two cycles later
+  task automatic expect_forward(bit [63:0] packet);
+    bit [63:0] want = packet;
+    bit [63:0] seen;
+    longint    sent;
+    longint    cycle;
+    bit        found;
+    if (!packet[55])
+      want[63:56] = packet[63:56] - 8'd1;
+    ring_send(packet, sent);
+    ring_receive(20, seen, cycle, found);
+    if (!found)
+      fcx_log::error($sformatf("packet %h was not passed on", packet));
+    else if (seen != want || cycle != sent + 2)
+      fcx_log::error($sformatf("packet %h came out as %h after %0d cycles, expected %h after 2", packet, seen,
+                               cycle - sent, want));
+  endtask
+
+  task automatic test_ring();
+    bit [31:0]  value;
+    bit [127:0] word;
+    bit [63:0]  packet;
+    longint     cycle;
+    bit         found;
+    bit [1:0]   enables[] = '{2'b01, 2'b10, 2'b00, 2'b11};
+    bit [15:0]  addresses[] = '{16'h0008, 16'h0002, 16'h0034, 16'h0108, 16'h0128, 16'h0204, 16'h0300, 16'hfffc};
+
+    phase("register access");
+    reg_check(REG_ID);
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID);
+    reg_expect(REG_CTX_CMD, 32'h0);
+    foreach (enables[i]) begin
+      port_enable_write(enables[i]);
+      reg_check(REG_PORT_ENABLE);
+    end
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_CTX_DATA + 16'(4*i), 32'hc0de_0000 + i);
+    for (int i = 0; i < 4; i++)
+      reg_expect(REG_CTX_DATA + 16'(4*i), 32'hc0de_0000 + i);
+    ctx_data_known = 0;
+    reg_expect(16'h0200, 32'h0);
+
+    phase("unmapped addresses and unknown commands");
+    foreach (addresses[i]) begin
+      expect_response(RING_READ, addresses[i], RING_UNMAPPED);
+      expect_response(RING_WRITE, addresses[i], RING_UNMAPPED);
+    end
+    expect_response(8'h05, REG_ID, RING_UNMAPPED);
+    expect_response(8'h00, REG_ID, RING_UNMAPPED);
+    expect_response(8'h7f, REG_PORT_ENABLE, RING_UNMAPPED);
+    reg_check(REG_PORT_ENABLE);
+
+    phase("packets for other nodes");
+    expect_forward({8'h01, RING_READ, REG_ID, 32'h0});
+    expect_forward({8'h03, RING_WRITE, REG_PORT_ENABLE, 32'h0});
+    expect_forward({8'h07, RING_READ_RESP, 16'h0010, 32'hdead_beef});
+    expect_forward({8'h00, RING_UNMAPPED, 16'h0300, 32'h0});
+    expect_forward({8'hff, 8'h02, 16'hbeef, 32'h1357_9bdf});
+    reg_check(REG_PORT_ENABLE);
+
+    phase("two packets back to back for other nodes");
+    ring_queue({8'h02, RING_READ, REG_ID, 32'h0});
+    ring_queue({8'h05, RING_READ_RESP, REG_ID, ID_VALUE});
+    ring_receive(30, packet, cycle, found);
+    if (!found || packet != {8'h01, RING_READ, REG_ID, 32'h0})
+      fcx_log::error($sformatf("first of two packets came out as %h", packet));
+    ring_receive(30, packet, cycle, found);
+    if (!found || packet != {8'h05, RING_READ_RESP, REG_ID, ID_VALUE})
+      fcx_log::error($sformatf("second of two packets came out as %h", packet));
+
+    phase("a packet that arrives while the node answers is dropped");
+    ring_queue({8'h00, RING_READ, REG_ID, 32'h0});
+    ring_queue({8'h02, RING_READ, REG_PORT_ENABLE, 32'h0});
+    ring_receive(40, packet, cycle, found);
+    if (!found || packet != {8'h00, RING_READ_RESP, REG_ID, ID_VALUE})
+      fcx_log::error($sformatf("response came out as %h", packet));
+    ring_receive(30, packet, cycle, found);
+    if (found)
+      fcx_log::error($sformatf("packet %h arrived while the node answered and was passed on", packet));
+    reg_expect(16'h0200, 32'h1);
+
+    phase("context commands while frames flow");
+    arm(80, 0, 48 * 512);
+    arm(81, 1, 48 * 512);
+    arm(82, 0, 1 << 20);
+    set_ready(READY_RANDOM, 80);
+    set_event_ready(READY_RANDOM, 70);
+    send_exchange(0, 80, 512, 48);
+    send_exchange(1, 81, 512, 48);
+    arm(84, 1, 4096);
+    ctx_check(82);
+    ctx_check(84);
+
+    phase("READ against ACCOUNT of the same context");
+    model.read_race_rx_id = 80;
+    model.read_race_bytes.delete();
+    model.read_race_bytes.push_back(int'(model.ctx[80].bytes_rcvd));
+    for (int i = 0; i < 6; i++)
+      ctx_read(80, word);
+    drain("frames under ring commands", 60000);
+    model.read_race_rx_id = -1;
+    ctx_check(80);
+    ctx_check(81);
+
+    phase("ABORT while frames flow");
+    arm(86, 1, 1 << 20);
+    send_exchange(1, 86, 256, 40);
+    send_exchange(0, 82, 256, 20);
+    wait_fc(1500);
+    ctx_abort(86);
+    for (int i = 0; i < 3; i++)
+      send_data(1, 86, 16384 + i * 256, 256, 0, "after abort");
+    drain("abort while frames flow", 60000);
+    check_account_drops();
+    ctx_check(86);
+
+    phase("abort then re-arm on the other port");
+    arm(86, 0, 4 * 256);
+    send_exchange(0, 86, 256, 4);
+    drain("re-armed exchange");
+    ctx_check(86);
+
+    phase("ABORT of a context that was never armed");
+    ctx_abort(90);
+    drain("abort of an idle context");
+    ctx_check(90);
+
+    phase("ARM a context while the MAC sends to another in the same bank");
+    arm(92, 0, 32 * 256);
+    send_exchange(0, 92, 256, 32);
+    arm(94, 0, 8 * 256);
+    send_exchange(0, 94, 256, 8);
+    drain("arm beside traffic");
+    ctx_check(92);
+    ctx_check(94);
+
+    phase("check counters");
+    set_event_ready(READY_ALWAYS);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic background_traffic(int rx_id_base, int frames);
+    for (int i = 0; i < frames; i++)
+      for (int p = 0; p < 2; p++)
+        send_data(p, rx_id_base + p, fcx_random::range(0, 1 << 19), fcx_random::range(1, 2048),
+                  fcx_random::range(0, 3));
+  endtask
+
+  function automatic void drop_queued_frames();
+    mac_queue[0].delete();
+    mac_queue[1].delete();
+  endfunction
+
+  task automatic rearm_pair(int rx_id_base);
+    arm(rx_id_base, 0, 1 << 20);
+    arm(rx_id_base + 1, 1, 1 << 20);
+  endtask
+
+  task automatic test_resets();
+    bit [7:0]  response;
+    bit [31:0] value;
+
+    phase("arm two exchanges and start traffic");
+    rearm_pair(120);
+    set_ready(READY_RANDOM, 80);
+    set_event_ready(READY_RANDOM, 70);
+
+    phase("fc_rst_n alone in mid-traffic, at its minimum length");
+    port_enable_write(2'b11);
+    reg_write(REG_CTX_DATA, 32'h0000_5a5a);
+    model.ctx_data[0] = 32'h0000_5a5a;
+    background_traffic(120, 20);
+    wait_fc(fcx_random::range(1500, 2500));
+    #(real'(fcx_random::range(0, 900)) / 1000.0);
+    pulse_resets(1, 0, 0);
+    phase("frame offered at the first edge after fc_rst_n at which the port must take it");
+    drop_queued_frames();
+    send_data(0, 120, (1 << 20) - 4096, 40, 0, "first after reset");
+    send_data(1, 121, (1 << 20) - 4096, 40, 0, "first after reset");
+    drain("traffic after fc_rst_n");
+    check_counters();
+    reg_check(REG_PORT_ENABLE);
+    reg_check(REG_CTX_DATA);
+    ctx_check(120);
+
+    phase("fc2_rst_n alone in mid-traffic, at its minimum length");
+    rearm_pair(122);
+    background_traffic(122, 20);
+    wait_fc(fcx_random::range(1500, 2500));
+    #(real'(fcx_random::range(0, 900)) / 1000.0);
+    pulse_resets(0, 1, 0);
+    phase("ring access in the first cycles after fc2_rst_n, then frames during the sweep");
+    ring_access(RING_READ, REG_CTX_STATUS, 32'h0, response, value, 1);
+    if (response != RING_READ_RESP && response != RING_READ_ERR)
+      fcx_log::error($sformatf("CTX_STATUS after fc2_rst_n answered %h", response));
+    drop_queued_frames();
+    for (int p = 0; p < 2; p++)
+      send_data(p, 122 + p, 0, 64, 0, "during the sweep");
+    wait_fc2_up();
+    drain("traffic across fc2_rst_n");
+    reg_check(REG_CTX_DATA);
+    ctx_check(122);
+    rearm_pair(122);
+    send_exchange(0, 122, 512, 4);
+    send_exchange(1, 123, 512, 4);
+    drain("traffic after fc2_rst_n");
+    check_counters();
+
+    phase("context command posted during the sweep, and a second one refused");
+    pulse_resets(0, 1, 0);
+    while (fc2_edges() < 40)
+      @(posedge fc_clk2);
+    reg_write(REG_CTX_CMD, {7'b0, 9'd122, 14'b0, 2'(CMD_READ)});
+    reg_expect(REG_CTX_STATUS, 32'h3, 32'h7);
+    reg_write(REG_CTX_CMD, {7'b0, 9'd123, 14'b0, 2'(CMD_READ)});
+    reg_expect(REG_CTX_STATUS, 32'h7, 32'h7);
+    wait_fc2_up(0);
+    reg_expect(REG_CTX_STATUS, 32'h4, 32'h7);
+    ctx_check(123);
+    reg_expect(REG_CTX_STATUS, 32'h0, 32'h7);
+
+    phase("ring_rst_n alone in mid-access, at its minimum length");
+    rearm_pair(124);
+    background_traffic(124, 10);
+    fork
+      ring_access(RING_READ, REG_FRAMES, 32'h0, response, value, 1);
+      begin
+        while (ring_send_valid.size() > 4)
+          @(posedge ring_clk);
+        #(real'(fcx_random::range(0, 9000)) / 1000.0);
+        pulse_resets(0, 0, 1);
+      end
+    join
+    phase("ring access at the first edge after ring_rst_n at which the node must take it");
+    reg_check(REG_ID);
+    reg_check(REG_PORT_ENABLE);
+    drain("traffic across ring_rst_n");
+    check_counters();
+
+    phase("a packet sent during ring_rst_n is lost");
+    set_ring_reset(1'b0);
+    ring_cut_allowed = 1;
+    while (ring_edges() < 4)
+      @(posedge ring_clk);
+    ring_send_in_reset = 1;
+    ring_queue({8'h01, RING_READ, REG_ID, 32'h0});
+    while (ring_send_valid.size() > 0)
+      @(posedge ring_clk);
+    ring_send_in_reset = 0;
+    #(50.0);
+    set_ring_reset(1'b1);
+    while (ring_edges() < 20)
+      @(posedge ring_clk);
+    ring_cut_allowed = 0;
+    if (ring_packets.size() != 0)
+      fcx_log::error("a packet sent during ring_rst_n came out");
+    reg_check(REG_ID);
+
+    phase("all three resets together at their minimum length, from traffic");
+    background_traffic(124, 10);
+    wait_fc(fcx_random::range(800, 1600));
+    #(real'(fcx_random::range(0, 900)) / 1000.0);
+    pulse_resets(1, 1, 1);
+    drop_queued_frames();
+    wait_fc2_up();
+    reg_check(REG_ID);
+    rearm_pair(126);
+    send_exchange(0, 126, 1024, 4);
+    send_exchange(1, 127, 1024, 4);
+    drain("traffic after all resets");
+    check_counters();
+
+    phase("each reset alone from a random state, with random offsets between them");
+    for (int round = 0; round < 3; round++) begin
+      rearm_pair(128);
+      background_traffic(128, 6);
+      wait_fc(fcx_random::range(100, 1200));
+      #(real'(fcx_random::range(0, 900)) / 1000.0);
+      case (round)
+        0: pulse_resets(1, 0, 0);
+        1: pulse_resets(0, 1, 0);
+        default: pulse_resets(0, 0, 1);
+      endcase
+      if (round == 1)
+        wait_fc2_up();
+      drop_queued_frames();
+      drain($sformatf("recovery from reset %0d", round));
+      check_counters();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // crossings: a reset in each cycle of a transfer between clocks
+
+  // Start a short frame and drop a reset a given number of cycles after its header
+  task automatic reset_during_lookup(bit fc, int delay, int rx_id);
+    int port = delay % 2;
+    send_data(port, rx_id, 0, 8, 0, "crossing");
+    while (mac_frame[port] == null)
+      @(posedge fc_clk);
+    wait_fc(2 + delay);
+    pulse_resets(fc, !fc, 0);
+    if (!fc)
+      wait_fc2_up();
+    send_data(port, rx_id, 0, 8, 0, "after the reset");
+    drain($sformatf("reset %0d cycles after a header", delay));
+  endtask
+
+  // Run a ring access and drop one reset a given number of ring_clk cycles after its first byte
+  task automatic reset_during_access(int which, int delay);
+    bit [7:0]  response;
+    bit [31:0] value;
+    bit [15:0] target = which == 1 ? REG_FRAMES : which == 2 ? REG_EVQ_COUNT : REG_CTX_DATA + 4;
+
+    fork
+      ring_access(RING_READ, target, 32'h0, response, value, 1);
+      begin
+        while (ring_send_valid.size() == 8 || ring_send_valid.size() == 0)
+          @(posedge ring_clk);
+        repeat (delay)
+          @(posedge ring_clk);
+        #(real'(fcx_random::range(0, 9000)) / 1000.0);
+        pulse_resets(which == 1, which == 2, which == 0);
+      end
+    join
+    if (response != RING_READ_RESP && response != RING_READ_ERR && response != 8'h00)
+      fcx_log::error($sformatf("access cut by a reset answered %h", response));
+    if (which == 2)
+      wait_fc2_up(0);
+    while (ring_packets.size() > 0 || ring_bytes.size() > 0) begin
+      fcx_log::note("late response to the access cut by the reset, taken");
+      ring_packets.delete();
+      ring_packet_cycle.delete();
+      repeat (20)
+        @(posedge ring_clk);
+    end
+
+    // every later READ must return its own register
+    reg_write(REG_CTX_DATA, 32'h5100_0000 + delay);
+    model.ctx_data[0] = 32'h5100_0000 + delay;
+    reg_check(REG_ID);
+    reg_check(REG_CTX_DATA);
+    reg_check(REG_PORT_ENABLE);
+  endtask
+
+  task automatic test_crossings();
+    phase("fc2_rst_n in each cycle of a LOOKUP and its result");
+    set_event_ready(READY_ALWAYS);
+    set_ready(READY_ALWAYS);
+    for (int delay = 0; delay < 16; delay++)
+      reset_during_lookup(0, delay, 130);
+    check_counters();
+
+    phase("fc_rst_n in each cycle of a LOOKUP and its error event");
+    for (int delay = 0; delay < 16; delay++)
+      reset_during_lookup(1, delay, 131);
+    check_counters();
+
+    phase("ring_rst_n in each cycle of a ring access");
+    for (int delay = 0; delay < 28; delay++)
+      reset_during_access(0, delay);
+
+    phase("fc_rst_n in each cycle of a ring access to an fc_clk register");
+    port_enable_write(2'b01);
+    for (int delay = 0; delay < 28; delay++) begin
+      reset_during_access(1, delay);
+      model.port_enable = 2'b11;
+    end
+
+    phase("fc2_rst_n in each cycle of a ring access to an fc_clk2 register");
+    for (int delay = 0; delay < 28; delay += 2)
+      reset_during_access(2, delay);
+
+    phase("frames after the crossings");
+    rearm_pair(132);
+    send_exchange(0, 132, 2048, 3);
+    send_exchange(1, 133, 2048, 3);
+    drain("frames after the crossings");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // review: one case for each review finding and model counterexample
+
+  task automatic finding(string name, string text);
+    $display("[%0t] case %s: %s", $realtime, name, text);
+  endtask
+
+  task automatic test_review();
+    bit [127:0] word;
+    bit [31:0]  value;
+    real        rate;
+
+    finding("DR-1", "both ports stream full frames, so a write phase sits on the reader's bank");
+    stream_full_frames(140, 2, 10);
+    rate = payload_rate(15);
+    $display("DR-1 payload rate %0.2f Gbit/s", rate);
+    if (rate < 108.8)
+      fcx_log::error($sformatf("DR-1: payload rate %0.2f Gbit/s is below 108.8", rate));
+
+    finding("DR-2", "payloads of one to five beats in both write phases, data checked");
+    ctx_arm(150, new_context(0, random_host(0), 24'hff_ffff));
+    ctx_arm(151, new_context(1, random_host(0), 24'hff_ffff));
+    model.measure_frame_latency = 1;
+    for (int length = 8; length <= 40; length += 8)
+      for (int parity = 0; parity < 2; parity++)
+        for (int p = 0; p < 2; p++)
+          lone_frame(data_frame(p, 150 + p, length * 64 + parity * 16 + p, length), parity);
+    model.measure_frame_latency = 0;
+
+    finding("DR-3", "event queue full while errored and good frames arrive");
+    set_event_ready(READY_LOW);
+    for (int i = 0; i < 12; i++) begin
+      fcx_frame frame = data_frame(0, 150, (1 << 16) + 2048 + i * 64, 8, 0, "MAC error");
+      frame.mac_error = 1;
+      send(frame);
+      send_data(0, 150, (1 << 16) + i * 64, 32);
+      send_data(1, 700, 0, 8, 0, "unknown RX_ID");
+      send_data(1, 151, (1 << 16) + i * 64, 32);
+    end
+    wait_fc(2000);
+    set_event_ready(READY_ALWAYS);
+    drain("DR-3", 40000);
+
+    finding("DR-4", "2,112-byte payload while the next slots hold queued frames");
+    arm(152, 0, 1 << 20);
+    arm(153, 1, 1 << 20);
+    long_frame_beside_queued(2112, 152);
+
+    finding("DR-5", "fc2_rst_n with a LOOKUP in flight and frames queued behind wc_ready, then re-arm");
+    arm(154, 0, 1 << 20);
+    set_ready(READY_LOW);
+    send_exchange(0, 154, 256, 4);
+    wait_mac_idle(30);
+    send_data(1, 154, 0, 8, 0, "LOOKUP in flight");
+    while (mac_frame[1] == null)
+      @(posedge fc_clk);
+    wait_fc(3);
+    pulse_resets(0, 1, 0);
+    wait_fc(20);
+    set_ready(READY_ALWAYS);
+    wait_fc2_up();
+    arm(154, 0, 4 * 256);
+    send_exchange(0, 154, 256, 4);
+    drain("DR-5");
+    ctx_check(154);
+
+    finding("DR-6", "each reset during a ring access, then READs that must return their own registers");
+    reset_during_access(0, 9);
+    reset_during_access(1, 14);
+    reset_during_access(2, 18);
+
+    finding("DR-7", "minimum frames with same-parity RX_IDs on both ports, and LOOKUP against a write-back");
+    arm(156, 0, 1 << 20);
+    arm(158, 1, 1 << 20);
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < 2; p++)
+        send_data(p, 156 + 2 * p, i * 8, 8, 3);
+    drain("DR-7 minimum frames");
+    model.measure_frame_latency = 1;
+    for (int delay = 0; delay < 10; delay++) begin
+      send_data(0, 156, 4096 + delay * 128, 48);
+      wait_frames_out(2000);
+      wait_fc(delay);
+      send_data(0, 156, 4096 + delay * 128 + 64, 8);
+      wait_frames_out(2000);
+    end
+    model.measure_frame_latency = 0;
+
+    finding("DR-8", "event queue full, and a READ and an ARM must still finish");
+    arm(160, 0, 256);
+    arm(161, 1, 256);
+    set_event_ready(READY_LOW);
+    for (int i = 0; i < 24; i++)
+      send_data(i % 2, 600 + i, 0, 8, 0, "unknown RX_ID");
+    send_data(0, 160, 0, 256);
+    send_data(1, 161, 0, 256);
+    wait_fc(2000);
+    ctx_read(156, word);
+    arm(162, 0, 512);
+    ctx_check(162);
+    set_event_ready(READY_ALWAYS);
+    drain("DR-8", 40000);
+
+    finding("DR-9", "each reset alone from a random state, then the credit count and outputs");
+    for (int round = 0; round < 3; round++) begin
+      arm(164, 0, 1 << 20);
+      arm(165, 1, 1 << 20);
+      background_traffic(164, 5);
+      wait_fc(fcx_random::range(100, 900));
+      #(real'(fcx_random::range(0, 900)) / 1000.0);
+      case (round)
+        0: pulse_resets(1, 0, 0);
+        1: pulse_resets(0, 1, 0);
+        default: pulse_resets(0, 0, 1);
+      endcase
+      if (round == 1)
+        wait_fc2_up();
+      drop_queued_frames();
+      drain($sformatf("DR-9 round %0d", round));
+      reg_check(REG_SLOTS_FREE);
+    end
+
+    phase("check counters");
+    check_counters();
+  endtask
