@@ -143,16 +143,17 @@ from the runs.
      - resets (assertion in every cycle phase), signoff
      - planned
    * - DR-12
-     - Two ACCOUNTs to one context follow each other and a LOOKUP arrives.
-       The LOOKUP holds the first write-back in W after the second ACCOUNT
-       has read the SRAM. The second count is then right only if forwarding
-       catches the held write in every cycle that it waits, and one miss
-       drops the first count.
+     - Two ACCOUNTs to one RX_ID enter the context pipeline in consecutive
+       cycles, and a LOOKUP to the same bank follows. The first ACCOUNT waits
+       in W behind the LOOKUP, the second leaves D and overwrites it in W,
+       and the first count never lands. With two RX_IDs of one bank the first
+       context loses its update entirely.
      - high
      - An operation that writes enters the pipeline only when neither D nor
        W holds another write, so it reads the SRAM after the previous write
        has landed, and forwarding serves only operations that read.
-     - review, workload, the context pipeline model
+     - review (two ACCOUNTs then a LOOKUP, on one RX_ID and on two RX_IDs
+       of one bank), the context pipeline model
      - planned
    * - DR-13
      - A frame with a MAC error carries a damaged header. Its RX_ID and

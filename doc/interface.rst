@@ -587,16 +587,22 @@ Abort
 ABORT ends an exchange so that you can arm its RX_ID again. It runs as
 follows.
 
-1. The context's valid bit is cleared. CTX_STATUS shows the command finished.
-2. Frames of that RX_ID whose LOOKUP entered the context pipeline before the
-   ABORT, and that have not started egress, are discarded without an event
-   and counted in DISCARDS. Each returns its credit.
+1. The context's valid bit is cleared, and CTX_STATUS shows the command
+   finished.
+2. Every frame of that RX_ID that holds a slot and has not started egress is
+   discarded without an event and counted in DISCARDS, and returns its
+   credit. This includes frames whose LOOKUP result is still on its way, even
+   when that LOOKUP came after the ABORT.
 3. Frames of that RX_ID that had started egress are delivered in full. Their
    ACCOUNTs are dropped and counted in ACCOUNT_DROPS.
-4. Frames whose LOOKUP comes after the ABORT are discarded with code 3.
-5. Once no slot holds a frame of that RX_ID whose LOOKUP came before the
-   ABORT, the ABORTED event is raised. It comes after every event raised by
-   those frames.
+4. Once no frame of that RX_ID is in egress, the ABORTED event is raised. It
+   comes after every event raised by the frames that the ABORT ended.
+
+From the pins, each frame of that RX_ID that is in the block around the
+ABORT is either delivered (with its ACCOUNT dropped) or discarded without an
+event, and which of the two is free. A frame whose first word arrives after
+CTX_STATUS has shown the ABORT finished is discarded with code 3 until you arm
+the RX_ID again.
 
 After the ABORTED event nothing of the old exchange changes the context, so
 you can arm the RX_ID again. An ABORT of a context that is not valid runs the
@@ -1003,7 +1009,8 @@ one given here, or the order is free.
    * - ABORT against frames in flight
      - As in `Abort`_. A frame that has not started egress is discarded
        silently, a started one is delivered and its ACCOUNT dropped, and a
-       frame whose LOOKUP follows the ABORT gets code 3. ABORTED comes last.
+       frame that arrives after the ABORT has finished gets code 3. ABORTED
+       comes last.
    * - READ against ACCOUNT of one context
      - The READ returns the word either before or after the ACCOUNT, by
        which of the two entered the context pipeline first. From the pins the

@@ -230,8 +230,11 @@ Each context bank has its own pipeline of three fc_clk2 stages.
        back at the end of the cycle. The update takes exactly one fc_clk2
        cycle.
 
-The SRAM port is used in R for a read and in W for a write. When a LOOKUP in
-R and a write in W want it in the same cycle, the LOOKUP goes first.
+An operation spends exactly one cycle in R and one in D. Operations that
+only read leave the pipeline after D, and only those that write go on to W,
+which is the only stage that can wait. The SRAM port is used in R for a read
+and in W for a write. When a LOOKUP in R and a write in W want it in the same
+cycle, the LOOKUP goes first.
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +300,15 @@ These are the only stalls and bypasses.
    that raises no event gives its entry back.
 
 Rule 3 keeps the writes to one bank strictly one after another, so an
-operation that writes reads the SRAM only after the previous write to its
-bank has landed, and forwarding serves only operations that read. Without
-it, two ACCOUNTs to one context with a LOOKUP holding the first write-back in
-W would be correct only if forwarding caught the held write in every cycle
-that the second ACCOUNT waits. Rule 2 applies to READ too, although a READ
-could pass a waiting write as safely as a LOOKUP does. That delays a ring
-command only by the LOOKUPs queued ahead of the write, and keeps the rule set
-that the pipeline model checks.
+operation that writes reads the SRAM only after the previous write to its bank
+has landed, and forwarding serves only operations that read. Without it, two
+ACCOUNTs that enter R in consecutive cycles, followed by a LOOKUP to the same
+bank, lose an update. The first ACCOUNT waits in W behind the LOOKUP, the
+second leaves D, which never waits, and overwrites it in W, so the first write
+never lands. Rule 2 applies to READ too, although a READ could pass a waiting
+write as safely as a LOOKUP does. That delays a ring command only by the
+LOOKUPs queued ahead of the write. The Protocol models guide gives these rules
+cycle by cycle, with the counterexample of each rule that is switched off.
 
 Queues and ordering
 -------------------
@@ -887,8 +891,8 @@ gives p = 48 um (4.5 mA a bump, 10.5 mV). The planned core divides into
 18 bumps, one on the crossing of its M8 and M9 straps nearest each tile
 centre. A tile covered by SRAMs draws up to 1.31 times the mean density
 (25 mW over 14,045 um\ :sup:`2` against 55 mW over the core), and its drop
-is about 13.3 mV (1.9%), which leaves 7.7 mV for the lower grid. The pitch is derived
-again from the frozen outline and the workload's power.
+is about 13.3 mV (1.9%), which leaves 7.7 mV for the lower grid. The pitch
+is derived again from the frozen outline and the workload's power.
 
 Scan plan
 =========
@@ -914,7 +918,7 @@ Murphi models check the ordering rules of the exchange and the stalls and
 bypasses of the context pipeline, the latter cycle by cycle with the rules
 given above and no others. ``make model`` runs them. What each model covers
 and leaves out, their results, and the counterexamples of the variants that
-break a rule are given in the protocol models document.
+break a rule are given in the Protocol models guide.
 
 Integration
 ===========
