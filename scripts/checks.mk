@@ -1,0 +1,108 @@
+# Project checks beyond sign-off
+
+CHECKS_DIR := scripts
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_CPUS ?= 13-14
+CHECK_PINNED = taskset -c $(CHECK_CPUS)
+FLOW_BUILD ?= $(BUILD)/fcx
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# inputs, the final layout unless given
+CHECK_DEF ?= $(FLOW_BUILD)/final/fcx.def
+CHECK_SPEF ?= $(FLOW_BUILD)/final/fcx.spef
+CHECK_NETLIST ?= $(FLOW_BUILD)/final/fcx.v
+RESET_X_NETLIST ?= $(FLOW_BUILD)/synth/fcx.v
+
+# kit views
+CHECK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+check_libs = $(foreach vt,LVT RVT SLVT,\
+	$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CHECK_SRAM_LIB := $(CHECK_LIB_DIR)/fakeram_256x128.lib
+CHECK_SRAM_MODEL := tb/cells/fakeram_256x128.sv
+export CHECK_LEFS
+
+# limits of the specification
+SLVT_SHARE_MAX := 0.35
+# The specification sets 53% only at the start of placement. The placed and final layouts are held to the
+# flow's own ceiling.
+UTILIZATION_MAX ?= $(or $(PLACED_UTILIZATION_MAX),0.70)
+
+.PHONY: checks checks-bad cell-report cell-report-bad scan-shift scan-shift-bad reset-x reset-x-netlist reset-x-bad
+
+checks: cell-report scan-shift reset-x reset-x-netlist
+checks-bad: cell-report-bad scan-shift-bad reset-x-bad
+
+cell-report cell-report-bad: FLOW_THREADS = $(CHECK_THREADS)
+
+# utilization and SLVT share
+define cell_report
+mkdir -p $(2); \
+CHECK_DEF=$(1) CHECK_OUT=$(2) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	$(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/cell_report.tcl > $(2)/cell_report.log 2>&1; \
+status=$$?; grep -E '^(cell report|FAIL)' $(2)/cell_report.log; \
+grep -qE '^cell report: (PASS|FAIL)' $(2)/cell_report.log || { tail -5 $(2)/cell_report.log; echo "cell report: FAIL, no verdict"; exit 1; }; \
+exit $$status
+endef
+
+cell-report:
+	@$(call cell_report,$(CHECK_DEF),$(CHECKS_BUILD)/cells)
+
+cell-report-bad:
+	@if ( $(call cell_report,tests/cases/cell_report_bad/slvt_heavy.def,$(CHECKS_BUILD)/bad/cells) ); then \
+		echo "cell-report-bad: the check passed a layout with 60% SLVT"; exit 1; fi
+	@grep -q 'SLVT share 60.00% is over 35%' $(CHECKS_BUILD)/bad/cells/cell_report.log || \
+		{ echo "cell-report-bad: the check failed for another reason"; exit 1; }
+	@echo "cell-report-bad: the check rejected the bad layout"
+
+# scan shift through every chain
+SCAN_CHAIN_COUNT ?= 8
+define scan_shift
+SCAN_NETLIST=$(1) SCAN_OUT=$(2) SCAN_CHAINS=$(SCAN_CHAIN_COUNT) SCAN_LIBERTY="$(call check_libs,TT)" \
+	SCAN_SRAM_MODEL=$(CHECK_SRAM_MODEL) SIM_RUN="$(SIM_RUN)" $(CHECK_PINNED) $(CHECKS_DIR)/scan_shift/run_scan_shift.sh
+endef
+
+scan-shift:
+	@$(call scan_shift,$(CHECK_NETLIST),$(CHECKS_BUILD)/scan_shift)
+
+scan-shift-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@if $(call scan_shift,tests/cases/scan_shift_bad/fcx.v,$(CHECKS_BUILD)/bad/scan_shift) > $(CHECKS_BUILD)/bad/scan_shift.log 2>&1; then \
+		cat $(CHECKS_BUILD)/bad/scan_shift.log; echo "scan-shift-bad: the check passed two broken chains"; exit 1; fi
+	@grep -E '^scan shift: (chain|FAIL)' $(CHECKS_BUILD)/bad/scan_shift.log | head -6
+	@for chain in 2 5; do \
+		grep -q "^scan shift: chain $$chain after" $(CHECKS_BUILD)/bad/scan_shift.log || \
+			{ echo "scan-shift-bad: no failure for chain $$chain"; exit 1; }; \
+	done
+	@echo "scan-shift-bad: the check rejected both broken chains"
+
+# four-state reset
+RESET_X_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(wildcard tb/cells/*.sv)
+define reset_x
+RESET_X_OUT=$(2) RESET_X_SOURCES="$(1)" SIM_RUN="$(SIM_RUN)" $(CHECK_PINNED) $(CHECKS_DIR)/reset_x/run_reset_x.sh
+endef
+
+reset-x:
+	@$(call reset_x,$(RESET_X_RTL),$(CHECKS_BUILD)/reset_x)
+
+reset-x-netlist:
+	@mkdir -p $(CHECKS_BUILD)/reset_x_netlist
+	@test -r $(RESET_X_NETLIST) || { echo "reset-x: FAIL, no netlist at $(RESET_X_NETLIST)"; exit 1; }
+	@python3 $(CHECKS_DIR)/scan_shift/cell_models.py --netlist $(RESET_X_NETLIST) \
+		--out $(CHECKS_BUILD)/reset_x_netlist/cells.v $(call check_libs,TT)
+	@$(call reset_x,$(CHECKS_BUILD)/reset_x_netlist/cells.v $(CHECK_SRAM_MODEL) $(RESET_X_NETLIST),$(CHECKS_BUILD)/reset_x_netlist)
+
+reset-x-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	@if $(call reset_x,tests/cases/reset_x_bad/fcx.sv,$(CHECKS_BUILD)/bad/reset_x) > $(CHECKS_BUILD)/bad/reset_x.log 2>&1; then \
+		cat $(CHECKS_BUILD)/bad/reset_x.log; echo "reset-x-bad: the check passed an unreset wc_valid"; exit 1; fi
+	@grep -E '^reset-x: ' $(CHECKS_BUILD)/bad/reset_x.log | head -4
+	@grep -q 'wc_valid is x' $(CHECKS_BUILD)/bad/reset_x.log || { echo "reset-x-bad: no failure for wc_valid"; exit 1; }
+	@echo "reset-x-bad: the check rejected the unreset wc_valid"
