@@ -93,6 +93,7 @@ module fcx (
   logic [1:0][3:0]    lkp_slot;
   logic [1:0][23:0]   lkp_ro;
   logic [1:0]         end_valid;
+  logic [1:0]         end_queue;
   logic [1:0][2:0]    end_slot;
   logic [1:0][2:0]    end_kind;
   logic [1:0][3:0]    end_code;
@@ -112,16 +113,19 @@ module fcx (
   logic [1:0][6:0]    head_line;
   logic [1:0][127:0]  head_data;
   logic [1:0]         head_pop;
+  logic [1:0]         next_head_valid;
+  logic [1:0][2:0]    next_head_bank;
   logic [1:0][2:0]         tag_valid;
   logic [1:0][2:0][2:0]    tag_slot;
   logic [1:0][2:0][6:0]    tag_line;
   logic               grant_valid;
   logic [3:0]         grant_slot;
   logic [6:0]         grant_line;
+  logic               grant_next_valid;
+  logic [2:0]         grant_next_bank;
   logic               read_req;
   logic [2:0]         read_bank;
   logic [7:0]         read_addr;
-  logic               read_bypass;
   logic [3:0]         pair_write_load;
   logic               pair_write_bank;
   logic [7:0]         pair_write_addr;
@@ -129,7 +133,6 @@ module fcx (
   logic [3:0]         pair_read_load;
   logic               pair_read_bank;
   logic [7:0]         pair_read_addr;
-  logic               pair_read_bypass;
   logic [3:0]         pair_read_valid;
   logic [3:0][127:0]  pair_read_data;
   logic               bus_valid;
@@ -149,13 +152,13 @@ module fcx (
   logic [3:0]         done_slot;
   logic               drop_valid;
   logic [3:0]         drop_slot;
-  logic [1:0]         err_req;
+  logic [1:0]         err_push;
   logic [1:0]         err_port_error;
   logic [1:0][3:0]    err_code;
   logic [1:0][15:0]   err_rx_id;
   logic [1:0][7:0]    err_seq_id;
   logic [1:0][2:0]    err_slot;
-  logic [1:0]         err_grant;
+  logic [1:0]         err_credit;
 
   // context pipeline
   logic               res_valid;
@@ -303,6 +306,7 @@ module fcx (
       .lkp_rx_id      (lkp_rx_id[p]),
       .lkp_ro         (lkp_ro[p]),
       .end_valid      (end_valid[p]),
+      .end_queue      (end_queue[p]),
       .end_slot       (end_slot[p]),
       .end_kind       (end_kind[p]),
       .end_code       (end_code[p]),
@@ -316,6 +320,8 @@ module fcx (
       .head_line      (head_line[p]),
       .head_data      (head_data[p]),
       .head_pop       (head_pop[p]),
+      .next_head_valid (next_head_valid[p]),
+      .next_head_bank (next_head_bank[p]),
       .tag_valid      (tag_valid[p]),
       .tag_slot       (tag_slot[p]),
       .tag_line       (tag_line[p])
@@ -351,13 +357,13 @@ module fcx (
       .sweep_rx_id    (sweep_rx_id),
       .err_done_valid (err_done_valid),
       .err_done_slot  (err_done_slot),
-      .err_req        (err_req[p]),
+      .err_push       (err_push[p]),
       .err_port_error (err_port_error[p]),
       .err_code       (err_code[p]),
       .err_rx_id      (err_rx_id[p]),
       .err_seq_id     (err_seq_id[p]),
       .err_slot       (err_slot[p]),
-      .err_grant      (err_grant[p]),
+      .err_credit     (err_credit[p]),
       .start_valid    (start_valid),
       .start_slot     (start_slot),
       .done_valid     (done_valid),
@@ -387,13 +393,16 @@ module fcx (
     .head_line        (head_line),
     .head_data        (head_data),
     .head_pop         (head_pop),
+    .next_head_valid  (next_head_valid),
+    .next_head_bank   (next_head_bank),
     .grant_valid      (grant_valid),
     .grant_slot       (grant_slot),
     .grant_line       (grant_line),
+    .grant_next_valid (grant_next_valid),
+    .grant_next_bank  (grant_next_bank),
     .read_req         (read_req),
     .read_bank        (read_bank),
     .read_addr        (read_addr),
-    .read_bypass      (read_bypass),
     .pair_write_load  (pair_write_load),
     .pair_write_bank  (pair_write_bank),
     .pair_write_addr  (pair_write_addr),
@@ -401,7 +410,6 @@ module fcx (
     .pair_read_load   (pair_read_load),
     .pair_read_bank   (pair_read_bank),
     .pair_read_addr   (pair_read_addr),
-    .pair_read_bypass (pair_read_bypass),
     .pair_read_valid  (pair_read_valid),
     .pair_read_data   (pair_read_data),
     .bus_valid        (bus_valid),
@@ -420,7 +428,6 @@ module fcx (
       .read_load   (pair_read_load[b]),
       .read_bank   (pair_read_bank),
       .read_addr   (pair_read_addr),
-      .read_bypass (pair_read_bypass),
       .read_valid  (pair_read_valid[b]),
       .read_data   (pair_read_data[b])
     );
@@ -432,9 +439,8 @@ module fcx (
     .rst_q          (fc_rst_q),
     .scan_en        (scan_en),
     .fc2_up         (fc2_up),
-    .end_valid      (end_valid),
+    .end_queue      (end_queue),
     .end_slot       (end_slot),
-    .end_kind       (end_kind),
     .end_len        (end_len),
     .end_lines      (end_lines),
     .end_rx_id      (hdr_rx_id),
@@ -445,10 +451,11 @@ module fcx (
     .grant_valid    (grant_valid),
     .grant_slot     (grant_slot),
     .grant_line     (grant_line),
+    .grant_next_valid (grant_next_valid),
+    .grant_next_bank (grant_next_bank),
     .read_req       (read_req),
     .read_bank      (read_bank),
     .read_addr      (read_addr),
-    .read_bypass    (read_bypass),
     .bus_valid      (bus_valid),
     .bus_data       (bus_data),
     .look_slot      (look_slot),
@@ -464,13 +471,13 @@ module fcx (
     .done_slot      (done_slot),
     .drop_valid     (drop_valid),
     .drop_slot      (drop_slot),
-    .err_req        (err_req),
+    .err_push       (err_push),
     .err_port_error (err_port_error),
     .err_code       (err_code),
     .err_rx_id      (err_rx_id),
     .err_seq_id     (err_seq_id),
     .err_slot       (err_slot),
-    .err_grant      (err_grant),
+    .err_credit     (err_credit),
     .res_valid      (res_valid),
     .res_slot       (res_slot),
     .res_code       (res_code),

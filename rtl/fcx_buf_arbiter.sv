@@ -10,17 +10,20 @@ module fcx_buf_arbiter (
   input  logic [1:0][6:0]    head_line,
   input  logic [1:0][127:0]  head_data,
   output logic [1:0]         head_pop,
+  input  logic [1:0]         next_head_valid,
+  input  logic [1:0][2:0]    next_head_bank,
 
-  // write granted this cycle, lands in the bank next cycle
+  // write granted this cycle, and the bank that the next grant writes
   output logic         grant_valid,
   output logic [3:0]   grant_slot,
   output logic [6:0]   grant_line,
+  output logic         grant_next_valid,
+  output logic [2:0]   grant_next_bank,
 
   // read request from the egress sequencer
   input  logic         read_req,
   input  logic [2:0]   read_bank,
   input  logic [7:0]   read_addr,
-  input  logic         read_bypass,
 
   // bank pairs
   output logic [3:0]   pair_write_load,
@@ -30,7 +33,6 @@ module fcx_buf_arbiter (
   output logic [3:0]   pair_read_load,
   output logic         pair_read_bank,
   output logic [7:0]   pair_read_addr,
-  output logic         pair_read_bypass,
   input  logic [3:0]         pair_read_valid,
   input  logic [3:0][127:0]  pair_read_data,
 
@@ -59,6 +61,11 @@ module fcx_buf_arbiter (
   assign grant_slot  = {phase_q, head_slot[phase_q]};
   assign grant_line  = head_line[phase_q];
 
+  // The other port writes next cycle. It pops nothing in this one, so its
+  // next write is its head or the line that it takes in now.
+  assign grant_next_valid = next_head_valid[~phase_q];
+  assign grant_next_bank  = next_head_bank[~phase_q];
+
   // write bus
   // Line i of slot k goes to bank i mod 8, word 16k + i div 8.
   for (genvar p = 0; p < 4; p++) begin : g_write
@@ -74,9 +81,8 @@ module fcx_buf_arbiter (
     assign pair_read_load[p] = read_req & (read_bank[2:1] == p[1:0]);
   end
 
-  assign pair_read_bank   = read_bank[0];
-  assign pair_read_addr   = read_addr;
-  assign pair_read_bypass = read_bypass;
+  assign pair_read_bank = read_bank[0];
+  assign pair_read_addr = read_addr;
 
   // read bus
   always_comb begin

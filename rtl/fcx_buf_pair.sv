@@ -15,7 +15,6 @@ module fcx_buf_pair (
   input  logic         read_load,
   input  logic         read_bank,
   input  logic [7:0]   read_addr,
-  input  logic         read_bypass,
 
   // read register
   output logic         read_valid,
@@ -31,14 +30,9 @@ module fcx_buf_pair (
   logic         addr_valid_q;
   logic         addr_bank_q;
   logic [7:0]   addr_q;
-  logic         addr_bypass_q;
 
   logic         sram_valid_q;
   logic         sram_bank_q;
-  logic         sram_bypass_q;
-  logic [127:0] bypass_data_q;
-  logic         bypass_clk;
-  logic         bypass_load;
 
   logic [1:0]   bank_write;
   logic [1:0]   bank_enable;
@@ -86,9 +80,8 @@ module fcx_buf_pair (
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      addr_bank_q   <= read_bank;
-      addr_q        <= read_addr;
-      addr_bypass_q <= read_bypass;
+      addr_bank_q <= read_bank;
+      addr_q      <= read_addr;
     end
   end
 
@@ -97,7 +90,7 @@ module fcx_buf_pair (
   // the banks.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_write[b]  = write_valid_q & (write_bank_q == b[0]);
-    assign bank_enable[b] = ~scan_en & (bank_write[b] | (addr_valid_q & ~addr_bypass_q & (addr_bank_q == b[0])));
+    assign bank_enable[b] = ~scan_en & (bank_write[b] | (addr_valid_q & (addr_bank_q == b[0])));
     assign bank_addr[b]   = bank_write[b] ? write_addr_q : addr_q;
 
     fcx_sram_256x128 u_sram (
@@ -110,24 +103,6 @@ module fcx_buf_pair (
     );
   end
 
-  // bypass from the write register
-  // A line read in the cycle in which it sits in the write register is held
-  // here, because the bank cannot read it and the write register may be
-  // loaded again at the next edge.
-  assign bypass_load = addr_valid_q & addr_bypass_q;
-
-  fcx_clock_gate u_bypass_gate (
-    .clk       (clk),
-    .enable    (bypass_load),
-    .rst_q     (rst_q),
-    .test_en   (scan_en),
-    .gated_clk (bypass_clk)
-  );
-
-  always_ff @(posedge bypass_clk) begin
-    bypass_data_q <= write_data_q;
-  end
-
   always_ff @(posedge clk) begin
     if (rst_q) begin
       sram_valid_q <= 1'b0;
@@ -138,8 +113,7 @@ module fcx_buf_pair (
 
   always_ff @(posedge clk) begin
     if (addr_valid_q) begin
-      sram_bank_q   <= addr_bank_q;
-      sram_bypass_q <= addr_bypass_q;
+      sram_bank_q <= addr_bank_q;
     end
   end
 
@@ -161,11 +135,7 @@ module fcx_buf_pair (
   );
 
   always_ff @(posedge read_clk) begin
-    if (sram_bypass_q) begin
-      read_data <= bypass_data_q;
-    end else begin
-      read_data <= bank_data[sram_bank_q];
-    end
+    read_data <= bank_data[sram_bank_q];
   end
 
 endmodule

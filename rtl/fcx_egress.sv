@@ -6,10 +6,9 @@ module fcx_egress (
   input  logic         scan_en,
   input  logic         fc2_up,
 
-  // frame ends from the ingress ports
-  input  logic [1:0]         end_valid,
+  // frames ended on the ingress ports and ready for egress
+  input  logic [1:0]         end_queue,
   input  logic [1:0][2:0]    end_slot,
-  input  logic [1:0][2:0]    end_kind,
   input  logic [1:0][12:0]   end_len,
   input  logic [1:0][7:0]    end_lines,
   input  logic [1:0][15:0]   end_rx_id,
@@ -22,12 +21,13 @@ module fcx_egress (
   input  logic         grant_valid,
   input  logic [3:0]   grant_slot,
   input  logic [6:0]   grant_line,
+  input  logic         grant_next_valid,
+  input  logic [2:0]   grant_next_bank,
 
   // bank reads
   output logic         read_req,
   output logic [2:0]   read_bank,
   output logic [7:0]   read_addr,
-  output logic         read_bypass,
   input  logic         bus_valid,
   input  logic [127:0] bus_data,
 
@@ -45,13 +45,13 @@ module fcx_egress (
   output logic [3:0]   done_slot,
   output logic         drop_valid,
   output logic [3:0]   drop_slot,
-  input  logic [1:0]         err_req,
+  input  logic [1:0]         err_push,
   input  logic [1:0]         err_port_error,
   input  logic [1:0][3:0]    err_code,
   input  logic [1:0][15:0]   err_rx_id,
   input  logic [1:0][7:0]    err_seq_id,
   input  logic [1:0][2:0]    err_slot,
-  output logic [1:0]         err_grant,
+  output logic [1:0]         err_credit,
 
   // context pipeline
   input  logic         res_valid,
@@ -80,8 +80,6 @@ module fcx_egress (
   output logic [15:0]  wc_byte_en
 );
 
-  localparam logic [2:0] END_QUEUE = 3'd0;
-
   localparam logic [1:0] OP_ACCOUNT    = 2'd0;
   localparam logic [1:0] OP_ERROR      = 2'd1;
   localparam logic [1:0] OP_PORT_ERROR = 2'd2;
@@ -92,7 +90,6 @@ module fcx_egress (
   localparam logic [1:0] FMT_SEND  = 2'd2;
   localparam logic [1:0] FMT_DRAIN = 2'd3;
 
-  // frame queue entry: slot, length, lines, RX_ID, SEQ_ID
   typedef struct packed {
     logic [3:0]  slot;
     logic [11:0] len;
@@ -101,52 +98,64 @@ module fcx_egress (
     logic [7:0]  seq_id;
   } frame_t;
 
+  typedef struct packed {
+    logic [3:0]  slot;
+    logic [11:0] len;
+    logic [8:0]  rx_id;
+    logic [7:0]  seq_id;
+  } retire_t;
+
+  // frame queue
   frame_t       queue_q [16];
-  logic [4:0]   queue_wr_q;
-  logic [4:0]   queue_seq_q;
-  logic [4:0]   queue_fmt_q;
-  logic [1:0]   push;
+  logic [15:0]  queue_wr_q;
+  logic [3:0]   queue_seq_q;
+  logic [3:0]   queue_fmt_q;
+  logic [4:0]   seq_count_q;
+  logic [4:0]   fmt_count_q;
   frame_t       push_frame [2];
   frame_t       arriving;
   logic         arriving_valid;
+  logic [3:0]   seq_stored_slot;
+  logic [7:0]   seq_stored_lines;
+  frame_t       fmt_stored;
 
+  // sequencer
   logic         seq_active_q;
   logic [3:0]   seq_slot_q;
-  logic [7:0]   seq_lines_q;
-  logic [7:0]   seq_line_q [3];
+  logic [7:0]   seq_left_q;
+  logic [6:0]   seq_line_q [3];
   logic [1:0]   seq_ahead_q;
   logic [3:0]   seq_rob_q;
+  logic [3:0]   rob_free_q;
+  logic [3:0]   rob_free_next [4];
   logic         seq_load_stored;
   logic         seq_load_arriving;
-  logic         seq_issue_ok;
-  logic [3:0]   seq_slot;
-  logic [7:0]   seq_lines;
-  logic [7:0]   seq_line [3];
-  logic [1:0]   seq_ahead;
-  logic [2:0]   cand_ok;
-  logic [2:0]   cand_bypass;
-  logic [3:0]   rob_used;
+  logic [2:0]   active_ok;
+  logic         arriving_ok;
   logic [1:0]   pick;
   logic         issue;
   logic [2:0]   issued_mask;
   logic [1:0]   step;
   logic [1:0]   ahead_next;
-  logic [7:0]   line_next [3];
+  logic [6:0]   line_plus [6];
+  logic [6:0]   line_next [3];
+  logic [7:0]   left_minus [4];
+  logic [7:0]   left_next;
 
-  logic [2:0]   tag_d_q [3];
-  logic [2:0]   tag_valid_d_q;
-
+  // prefetch FIFO
+  logic [2:0]   tag_d_q [4];
+  logic [3:0]   tag_valid_d_q;
   logic [7:0]   rob_valid_q;
   logic [127:0] rob_data [8];
-  logic [3:0]   rob_cons_q;
+  logic [7:0]   rob_cons_q;
   logic         rob_head_valid;
   logic [127:0] rob_head;
   logic         consume;
 
+  // formatter
   logic [1:0]   fmt_state_q;
   frame_t       fmt_q;
   logic         fmt_load;
-  frame_t       fmt_frame;
   logic         look_ok_q;
   logic         look_dead_q;
   logic         look_res_done_q;
@@ -158,22 +167,26 @@ module fcx_egress (
   logic         snoop;
   logic         prep_q;
   logic         ok_q;
+  logic         extra_q;
   logic [3:0]   shift_q;
   logic [15:0]  first_mask_q;
   logic [15:0]  last_mask_q;
+  logic [15:0]  res_last_mask;
+  logic [15:0]  look_last_mask;
   logic [59:0]  beat_addr_q;
-  logic [8:0]   beats_left_q;
   logic [7:0]   lines_left_q;
   logic         first_q;
   logic [63:0]  prep_host;
   logic [23:0]  prep_room;
   logic [3:0]   prep_code;
-  logic [12:0]  prep_end;
-  logic [8:0]   prep_beats;
+  logic [4:0]   prep_tail;
+  logic [3:0]   res_end;
+  logic [3:0]   look_end;
   logic [127:0] prev_q;
   logic         prev_clk;
 
   logic         out_free;
+  logic         beat_room;
   logic         beat;
   logic         beat_first;
   logic         beat_last;
@@ -189,31 +202,35 @@ module fcx_egress (
   logic [127:0] skid_data_q;
   logic [15:0]  skid_be_q;
   logic         skid_clk;
-  logic         beat_room;
   logic         fmt_pop;
   logic         drain_done;
+  logic         accepted_last;
 
-  logic [3:0]   retire_slot_q;
-  logic [11:0]  retire_len_q;
-  logic [8:0]   retire_rx_id_q;
-  logic [7:0]   retire_seq_id_q;
+  retire_t      fmt_retire;
+  retire_t      wc_retire_q;
+  retire_t      skid_retire_q;
 
+  // operations
   logic         acct_req_q;
-  logic [3:0]   acct_slot_q;
-  logic [11:0]  acct_len_q;
-  logic [8:0]   acct_rx_id_q;
-  logic [7:0]   acct_seq_id_q;
+  retire_t      acct_retire_q;
   logic         abort_pend_q;
+  logic [1:0]   abort_age_q;
   logic [8:0]   abort_rx_id_q;
   logic         abort_ready;
+  logic [1:0]   err_valid_q;
+  logic [1:0]   err_port_error_q;
+  logic [3:0]   err_code_q [2];
+  logic [15:0]  err_rx_id_q [2];
+  logic [7:0]   err_seq_id_q [2];
+  logic [2:0]   err_slot_q [2];
   logic         grant_acct;
   logic         grant_abort;
+  logic [1:0]   grant_err;
 
   // frame queue
-  // Frames enter in the order of their last words, port 0 first.
-  assign push[0] = end_valid[0] & (end_kind[0] == END_QUEUE);
-  assign push[1] = end_valid[1] & (end_kind[1] == END_QUEUE);
-
+  // Frames enter in the order of their last words, port 0 first. The write
+  // pointer is one-hot so that two frames can be written in one cycle
+  // without an adder on the write enables.
   for (genvar p = 0; p < 2; p++) begin : g_push
     assign push_frame[p].slot   = {p[0], end_slot[p]};
     assign push_frame[p].len    = end_len[p][11:0];
@@ -222,37 +239,68 @@ module fcx_egress (
     assign push_frame[p].seq_id = end_seq_id[p];
   end
 
-  always_ff @(posedge clk) begin
-    if (push[0]) begin
-      queue_q[queue_wr_q[3:0]] <= push_frame[0];
+  for (genvar i = 0; i < 16; i++) begin : g_queue
+    logic write_first;
+    logic write_second;
+
+    assign write_first  = end_queue[0] & queue_wr_q[i];
+    assign write_second = end_queue[1] & (end_queue[0] ? queue_wr_q[(i + 15) % 16] : queue_wr_q[i]);
+
+    always_ff @(posedge clk) begin
+      if (write_first) begin
+        queue_q[i] <= push_frame[0];
+      end else if (write_second) begin
+        queue_q[i] <= push_frame[1];
+      end
     end
-    if (push[1]) begin
-      queue_q[4'(queue_wr_q[3:0] + {3'd0, push[0]})] <= push_frame[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      queue_wr_q <= 16'd1;
+    end else if (end_queue == 2'b11) begin
+      queue_wr_q <= {queue_wr_q[13:0], queue_wr_q[15:14]};
+    end else if (end_queue != 2'b00) begin
+      queue_wr_q <= {queue_wr_q[14:0], queue_wr_q[15]};
     end
   end
 
   // A frame that arrives at an empty queue goes straight to the sequencer
   // and the formatter, which saves a cycle of latency.
-  assign arriving       = push[0] ? push_frame[0] : push_frame[1];
-  assign arriving_valid = |push;
+  assign arriving       = end_queue[0] ? push_frame[0] : push_frame[1];
+  assign arriving_valid = |end_queue;
+  assign seq_stored_slot  = queue_q[queue_seq_q].slot;
+  assign seq_stored_lines = queue_q[queue_seq_q].lines;
+  assign fmt_stored     = queue_q[queue_fmt_q];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      queue_seq_q <= 4'd0;
+      queue_fmt_q <= 4'd0;
+      seq_count_q <= 5'd0;
+      fmt_count_q <= 5'd0;
+    end else begin
+      if (seq_load_stored || seq_load_arriving) begin
+        queue_seq_q <= queue_seq_q + 4'd1;
+      end
+      if (fmt_pop) begin
+        queue_fmt_q <= queue_fmt_q + 4'd1;
+      end
+      seq_count_q <= seq_count_q + {4'd0, end_queue[0]} + {4'd0, end_queue[1]} - {4'd0, seq_load_stored | seq_load_arriving};
+      fmt_count_q <= fmt_count_q + {4'd0, end_queue[0]} + {4'd0, end_queue[1]} - {4'd0, fmt_pop};
+    end
+  end
 
   // read sequencer
-  assign seq_load_arriving = ~seq_active_q & (queue_seq_q == queue_wr_q) & arriving_valid;
-  assign seq_load_stored   = ~seq_active_q & (queue_seq_q != queue_wr_q);
-  assign seq_issue_ok      = seq_active_q | seq_load_arriving;
+  // A read chosen in this cycle reaches its bank two cycles later, through
+  // the request register here and the address register at the pair. So a
+  // line is read only once it has left its port's write buffer, in this
+  // cycle at the latest, and no read goes to the bank that the next cycle's
+  // grant writes.
+  assign seq_load_stored   = ~seq_active_q & (seq_count_q != 5'd0);
+  assign seq_load_arriving = ~seq_active_q & (seq_count_q == 5'd0) & arriving_valid;
 
-  assign seq_slot     = seq_active_q ? seq_slot_q : arriving.slot;
-  assign seq_lines    = seq_active_q ? seq_lines_q : arriving.lines;
-  assign seq_line[0]  = seq_active_q ? seq_line_q[0] : 8'd0;
-  assign seq_line[1]  = seq_active_q ? seq_line_q[1] : 8'd1;
-  assign seq_line[2]  = seq_active_q ? seq_line_q[2] : 8'd2;
-  assign seq_ahead    = seq_active_q ? seq_ahead_q : 2'b00;
-  assign rob_used     = seq_rob_q - rob_cons_q;
-
-  // A line is read only after it has left its port's write buffer. A line
-  // leaving in this cycle is taken from the pair's write register, and no
-  // other read goes to the bank that it is written to.
-  for (genvar d = 0; d < 3; d++) begin : g_cand
+  for (genvar d = 0; d < 3; d++) begin : g_active
     logic in_buffer;
     logic granted;
     logic bank_busy;
@@ -260,41 +308,64 @@ module fcx_egress (
     always_comb begin
       in_buffer = 1'b0;
       for (int e = 0; e < 3; e++) begin
-        if (tag_valid[seq_slot[3]][e] && tag_slot[seq_slot[3]][e] == seq_slot[2:0] && tag_line[seq_slot[3]][e] == seq_line[d][6:0]) begin
+        if (tag_valid[seq_slot_q[3]][e] && tag_slot[seq_slot_q[3]][e] == seq_slot_q[2:0] && tag_line[seq_slot_q[3]][e] == seq_line_q[d]) begin
           in_buffer = 1'b1;
         end
       end
     end
 
-    assign granted   = grant_valid & (grant_slot == seq_slot) & (grant_line == seq_line[d][6:0]);
-    assign bank_busy = grant_valid & (grant_line[2:0] == seq_line[d][2:0]);
+    assign granted   = grant_valid & (grant_slot == seq_slot_q) & (grant_line == seq_line_q[d]);
+    assign bank_busy = grant_next_valid & (grant_next_bank == seq_line_q[d][2:0]);
 
-    assign cand_bypass[d] = granted;
-    assign cand_ok[d]     = seq_issue_ok & (seq_line[d] < seq_lines) & (~in_buffer | granted) & (~bank_busy | granted) &
-                            ({1'b0, rob_used} + 5'(d) < 5'd8);
+    assign active_ok[d] = seq_active_q & (seq_left_q > 8'(d)) & (rob_free_q > 4'(d)) & (~in_buffer | granted) & ~bank_busy;
+  end
+
+  always_comb begin
+    logic in_buffer;
+    logic granted;
+    in_buffer = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      if (tag_valid[arriving.slot[3]][e] && tag_slot[arriving.slot[3]][e] == arriving.slot[2:0] && tag_line[arriving.slot[3]][e] == 7'd0) begin
+        in_buffer = 1'b1;
+      end
+    end
+    granted     = grant_valid & (grant_slot == arriving.slot) & (grant_line == 7'd0);
+    arriving_ok = seq_load_arriving & (rob_free_q != 4'd0) & (~in_buffer | granted) &
+                  ~(grant_next_valid & (grant_next_bank == 3'd0));
   end
 
   always_comb begin
     issue = 1'b1;
     pick  = 2'd0;
-    if (cand_ok[0]) begin
+    if (active_ok[0] || arriving_ok) begin
       pick = 2'd0;
-    end else if (cand_ok[1] && !seq_ahead[0]) begin
+    end else if (active_ok[1] && !seq_ahead_q[0]) begin
       pick = 2'd1;
-    end else if (cand_ok[2] && !seq_ahead[1] && !seq_load_arriving) begin
+    end else if (active_ok[2] && !seq_ahead_q[1]) begin
       pick = 2'd2;
     end else begin
       issue = 1'b0;
     end
   end
 
-  assign read_req    = issue;
-  assign read_bank   = seq_line[pick][2:0];
-  assign read_addr   = {seq_slot, seq_line[pick][6:3]};
-  assign read_bypass = cand_bypass[pick];
+  // read request register
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_req <= 1'b0;
+    end else begin
+      read_req <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_bank <= seq_active_q ? seq_line_q[pick][2:0] : 3'd0;
+      read_addr <= seq_active_q ? {seq_slot_q, seq_line_q[pick][6:3]} : {arriving.slot, 4'd0};
+    end
+  end
 
   // advance past every issued line
-  assign issued_mask = {seq_ahead, 1'b0} | ({2'b00, issue} << pick);
+  assign issued_mask = {(seq_active_q ? seq_ahead_q : 2'b00), 1'b0} | ({2'b00, issue} << pick);
 
   always_comb begin
     if (!issued_mask[0]) begin
@@ -312,35 +383,55 @@ module fcx_egress (
     end
   end
 
+  // The next line numbers and counts are chosen from sums formed in
+  // parallel, to keep the adders out of the issue path.
+  for (genvar k = 0; k < 6; k++) begin : g_line_plus
+    assign line_plus[k] = (seq_active_q ? seq_line_q[0] : 7'd0) + 7'(k);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_left_minus
+    assign left_minus[k] = (seq_active_q ? seq_left_q : arriving.lines) - 8'(k);
+  end
+
   for (genvar d = 0; d < 3; d++) begin : g_line_next
-    assign line_next[d] = seq_line[d] + 8'(step);
+    assign line_next[d] = line_plus[d + 32'(step)];
+  end
+
+  assign left_next = left_minus[step];
+
+  for (genvar k = 0; k < 4; k++) begin : g_rob_free
+    assign rob_free_next[k] = rob_free_q + {3'd0, consume} - 4'(k);
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       seq_active_q <= 1'b0;
       seq_rob_q    <= 4'd0;
+      rob_free_q   <= 4'd8;
     end else begin
-      seq_rob_q <= seq_rob_q + 4'(step);
+      seq_rob_q  <= seq_rob_q + 4'(step);
+      rob_free_q <= rob_free_next[step];
       if (seq_load_stored) begin
         seq_active_q <= 1'b1;
-      end else if (seq_issue_ok) begin
-        seq_active_q <= line_next[0] < seq_lines;
+      end else if (seq_active_q || seq_load_arriving) begin
+        seq_active_q <= left_next != 8'd0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (seq_load_stored) begin
-      seq_slot_q    <= queue_q[queue_seq_q[3:0]].slot;
-      seq_lines_q   <= queue_q[queue_seq_q[3:0]].lines;
-      seq_line_q[0] <= 8'd0;
-      seq_line_q[1] <= 8'd1;
-      seq_line_q[2] <= 8'd2;
+      seq_slot_q    <= seq_stored_slot;
+      seq_left_q    <= seq_stored_lines;
+      seq_line_q[0] <= 7'd0;
+      seq_line_q[1] <= 7'd1;
+      seq_line_q[2] <= 7'd2;
       seq_ahead_q   <= 2'b00;
-    end else if (seq_issue_ok) begin
-      seq_slot_q    <= seq_slot;
-      seq_lines_q   <= seq_lines;
+    end else if (seq_active_q || seq_load_arriving) begin
+      if (seq_load_arriving) begin
+        seq_slot_q <= arriving.slot;
+      end
+      seq_left_q    <= left_next;
       seq_line_q[0] <= line_next[0];
       seq_line_q[1] <= line_next[1];
       seq_line_q[2] <= line_next[2];
@@ -348,12 +439,12 @@ module fcx_egress (
     end
   end
 
-  // read tags, matched to the read bus four cycles later
+  // read tags, matched to the read bus five cycles later
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      tag_valid_d_q <= 3'b000;
+      tag_valid_d_q <= 4'b0000;
     end else begin
-      tag_valid_d_q <= {tag_valid_d_q[1:0], issue};
+      tag_valid_d_q <= {tag_valid_d_q[2:0], issue};
     end
   end
 
@@ -361,6 +452,7 @@ module fcx_egress (
     tag_d_q[0] <= 3'(seq_rob_q + 4'(pick));
     tag_d_q[1] <= tag_d_q[0];
     tag_d_q[2] <= tag_d_q[1];
+    tag_d_q[3] <= tag_d_q[2];
   end
 
   // prefetch FIFO
@@ -370,7 +462,7 @@ module fcx_egress (
     logic         entry_clk;
     logic [127:0] data_q;
 
-    assign load = tag_valid_d_q[2] & bus_valid & (tag_d_q[2] == 3'(i));
+    assign load = tag_valid_d_q[3] & bus_valid & (tag_d_q[3] == 3'(i));
 
     fcx_clock_gate u_gate (
       .clk       (clk),
@@ -391,49 +483,36 @@ module fcx_egress (
         rob_valid_q[i] <= 1'b0;
       end else if (load) begin
         rob_valid_q[i] <= 1'b1;
-      end else if (consume && rob_cons_q[2:0] == 3'(i)) begin
+      end else if (consume && rob_cons_q[i]) begin
         rob_valid_q[i] <= 1'b0;
       end
     end
   end
 
-  assign rob_head_valid = rob_valid_q[rob_cons_q[2:0]];
-  assign rob_head       = rob_data[rob_cons_q[2:0]];
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      rob_cons_q <= 4'd0;
-    end else if (consume) begin
-      rob_cons_q <= rob_cons_q + 4'd1;
+  // The read pointer is one-hot, so the head is an AND-OR of the entries.
+  always_comb begin
+    rob_head_valid = |(rob_valid_q & rob_cons_q);
+    rob_head       = '0;
+    for (int i = 0; i < 8; i++) begin
+      rob_head = rob_head | ({128{rob_cons_q[i]}} & rob_data[i]);
     end
   end
 
-  // queue pointers
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      queue_wr_q  <= 5'd0;
-      queue_seq_q <= 5'd0;
-      queue_fmt_q <= 5'd0;
-    end else begin
-      queue_wr_q <= queue_wr_q + {4'd0, push[0]} + {4'd0, push[1]};
-      if (seq_load_stored || seq_load_arriving) begin
-        queue_seq_q <= queue_seq_q + 5'd1;
-      end
-      if (fmt_pop) begin
-        queue_fmt_q <= queue_fmt_q + 5'd1;
-      end
+      rob_cons_q <= 8'd1;
+    end else if (consume) begin
+      rob_cons_q <= {rob_cons_q[6:0], rob_cons_q[7]};
     end
   end
 
   // formatter frame
-  assign fmt_load  = (fmt_state_q == FMT_IDLE) & ((queue_fmt_q != queue_wr_q) | arriving_valid);
-  assign fmt_frame = (queue_fmt_q != queue_wr_q) ? queue_q[queue_fmt_q[3:0]] : arriving;
-
+  assign fmt_load  = (fmt_state_q == FMT_IDLE) & ((fmt_count_q != 5'd0) | arriving_valid);
   assign look_slot = fmt_q.slot[2:0];
 
   always_ff @(posedge clk) begin
     if (fmt_load) begin
-      fmt_q <= fmt_frame;
+      fmt_q <= (fmt_count_q != 5'd0) ? fmt_stored : arriving;
     end
   end
 
@@ -456,12 +535,18 @@ module fcx_egress (
   end
 
   // LOOKUP result, from the pipeline as it arrives or from the slot manager
+  // The frame needs one beat more than lines when its tail line spills over
+  // a 16-byte boundary of the host.
   assign snoop     = res_valid & fc2_up & (res_slot == fmt_q.slot);
   assign prep_host = snoop ? res_host_addr : look_host_q;
   assign prep_room = snoop ? res_room : look_room_q;
   assign prep_code = snoop ? res_code : look_code_q;
-  assign prep_end  = {9'd0, prep_host[3:0]} + {1'b0, fmt_q.len};
-  assign prep_beats = 9'((prep_end + 13'd15) >> 4);
+  assign prep_tail = {1'b0, prep_host[3:0]} + {(fmt_q.len[3:0] == 4'd0), fmt_q.len[3:0]};
+  assign res_end   = res_host_addr[3:0] + fmt_q.len[3:0];
+  assign look_end  = look_host_q[3:0] + fmt_q.len[3:0];
+
+  assign res_last_mask  = (res_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << res_end);
+  assign look_last_mask = (look_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << look_end);
 
   // An ABORT that catches this frame, or a reset of the fc_clk2 domain,
   // stops it from starting, and the slot manager then discards it. A frame
@@ -483,17 +568,22 @@ module fcx_egress (
                       fc2_up & acct_space & beat_room & rob_head_valid;
   assign beat       = beat_first |
                       ((fmt_state_q == FMT_SEND) & beat_room & (rob_head_valid | (lines_left_q == 8'd0)));
-  assign beat_last  = beat & (beats_left_q == 9'd1);
+  assign beat_last  = beat & (extra_q ? (lines_left_q == 8'd0) : (lines_left_q == 8'd1));
   assign drain_done = (fmt_state_q == FMT_DRAIN) & rob_head_valid & (lines_left_q == 8'd1);
   assign consume    = (beat & (lines_left_q != 8'd0)) | ((fmt_state_q == FMT_DRAIN) & rob_head_valid);
   assign fmt_pop    = beat_last | drain_done;
 
   assign acct_reserve = beat_first;
 
+  assign fmt_retire.slot   = fmt_q.slot;
+  assign fmt_retire.len    = fmt_q.len;
+  assign fmt_retire.rx_id  = fmt_q.rx_id;
+  assign fmt_retire.seq_id = fmt_q.seq_id;
+
   // rotate to the host address
   assign beat_pair    = {rob_head, prev_q};
   assign beat_shifted = beat_pair << {shift_q, 3'b000};
-  assign beat_be      = (first_q ? first_mask_q : 16'hFFFF) & (beats_left_q == 9'd1 ? last_mask_q : 16'hFFFF);
+  assign beat_be      = (first_q ? first_mask_q : 16'hFFFF) & (beat_last ? last_mask_q : 16'hFFFF);
 
   always_comb begin
     for (int l = 0; l < 16; l++) begin
@@ -540,20 +630,19 @@ module fcx_egress (
   always_ff @(posedge clk) begin
     if (fmt_state_q == FMT_WAIT && !prep_q) begin
       ok_q         <= (prep_code == 4'd0) & ({12'd0, fmt_q.len} <= prep_room);
+      extra_q      <= prep_tail > 5'd16;
       shift_q      <= prep_host[3:0];
       first_mask_q <= 16'hFFFF << prep_host[3:0];
-      last_mask_q  <= (prep_end[3:0] == 4'd0) ? 16'hFFFF : ~(16'hFFFF << prep_end[3:0]);
+      last_mask_q  <= snoop ? res_last_mask : look_last_mask;
       beat_addr_q  <= prep_host[63:4];
-      beats_left_q <= prep_beats;
       lines_left_q <= fmt_q.lines;
       first_q      <= 1'b1;
     end else if (fmt_state_q == FMT_WAIT && look_ok_q && look_dead_q) begin
       lines_left_q <= fmt_q.lines;
     end else begin
       if (beat) begin
-        beat_addr_q  <= beat_addr_q + 60'd1;
-        beats_left_q <= beats_left_q - 9'd1;
-        first_q      <= 1'b0;
+        beat_addr_q <= beat_addr_q + 60'd1;
+        first_q     <= 1'b0;
       end
       if (consume) begin
         lines_left_q <= lines_left_q - 8'd1;
@@ -580,16 +669,12 @@ module fcx_egress (
   always_ff @(posedge clk) begin
     if (rst_q) begin
       wc_valid     <= 1'b0;
-      wc_last_q    <= 1'b0;
       skid_valid_q <= 1'b0;
-      skid_last_q  <= 1'b0;
     end else if (out_free) begin
       wc_valid     <= skid_valid_q | beat;
-      wc_last_q    <= skid_valid_q ? skid_last_q : beat_last;
       skid_valid_q <= 1'b0;
     end else if (beat) begin
       skid_valid_q <= 1'b1;
-      skid_last_q  <= beat_last;
     end
   end
 
@@ -601,10 +686,14 @@ module fcx_egress (
     .gated_clk (skid_clk)
   );
 
+  // The frame's fields travel with each beat, so that the beat that is
+  // accepted last retires the right frame.
   always_ff @(posedge skid_clk) begin
-    skid_addr_q <= beat_addr_q;
-    skid_data_q <= beat_data;
-    skid_be_q   <= beat_be;
+    skid_addr_q   <= beat_addr_q;
+    skid_data_q   <= beat_data;
+    skid_be_q     <= beat_be;
+    skid_last_q   <= beat_last;
+    skid_retire_q <= fmt_retire;
   end
 
   fcx_clock_gate u_out_gate (
@@ -620,18 +709,25 @@ module fcx_egress (
       wc_addr    <= 64'd0;
       wc_data    <= 128'd0;
       wc_byte_en <= 16'd0;
+      wc_last_q  <= 1'b0;
     end else if (skid_valid_q) begin
       wc_addr    <= {skid_addr_q, 4'd0};
       wc_data    <= skid_data_q;
       wc_byte_en <= skid_be_q;
+      wc_last_q   <= skid_last_q;
+      wc_retire_q <= skid_retire_q;
     end else begin
       wc_addr    <= {beat_addr_q, 4'd0};
       wc_data    <= beat_data;
       wc_byte_en <= beat_be;
+      wc_last_q   <= beat_last;
+      wc_retire_q <= fmt_retire;
     end
   end
 
   // slot manager pulses
+  assign accepted_last = wc_valid & wc_ready & wc_last_q;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       start_valid <= 1'b0;
@@ -640,32 +736,50 @@ module fcx_egress (
     end else begin
       start_valid <= beat_first;
       drop_valid  <= drain_done;
-      done_valid  <= wc_valid & wc_ready & wc_last_q;
+      done_valid  <= accepted_last;
     end
   end
 
   always_ff @(posedge clk) begin
     start_slot <= fmt_q.slot;
     drop_slot  <= fmt_q.slot;
-    done_slot  <= retire_slot_q;
-    if (beat_last) begin
-      retire_slot_q   <= fmt_q.slot;
-      retire_len_q    <= fmt_q.len;
-      retire_rx_id_q  <= fmt_q.rx_id;
-      retire_seq_id_q <= fmt_q.seq_id;
+    done_slot  <= wc_retire_q.slot;
+  end
+
+  // ACCOUNT after the last beat is accepted
+  // ACCOUNT always wins the arbiter, so the request lasts one cycle and its
+  // fields are plain copies of the output stage, kept free of wc_ready.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      acct_req_q <= 1'b0;
+    end else begin
+      acct_req_q <= accepted_last & fc2_up;
     end
   end
 
-  // ABORT_DONE waits until no slot holds a frame that the ABORT caught
-  assign abort_ready = abort_pend_q & ~abort_member[0] & ~abort_member[1];
+  always_ff @(posedge clk) begin
+    acct_retire_q <= wc_retire_q;
+  end
+
+  // ABORT_DONE waits until no slot holds a frame that the ABORT caught. The
+  // slot managers mark those frames and report them two cycles after the
+  // sweep, so the check waits as long.
+  assign abort_ready = abort_pend_q & (abort_age_q == 2'd0) & ~abort_member[0] & ~abort_member[1];
 
   always_ff @(posedge clk) begin
     if (rst_q || !fc2_up) begin
       abort_pend_q <= 1'b0;
+      abort_age_q  <= 2'd0;
     end else if (sweep_valid) begin
       abort_pend_q <= 1'b1;
-    end else if (grant_abort) begin
-      abort_pend_q <= 1'b0;
+      abort_age_q  <= 2'd2;
+    end else begin
+      if (grant_abort) begin
+        abort_pend_q <= 1'b0;
+      end
+      if (abort_age_q != 2'd0) begin
+        abort_age_q <= abort_age_q - 2'd1;
+      end
     end
   end
 
@@ -675,51 +789,60 @@ module fcx_egress (
     end
   end
 
-  // ACCOUNT after the last beat is accepted
-  always_ff @(posedge clk) begin
-    if (rst_q || !fc2_up) begin
-      acct_req_q <= 1'b0;
-    end else if (wc_valid && wc_ready && wc_last_q) begin
-      acct_req_q <= 1'b1;
-    end else if (grant_acct) begin
-      acct_req_q <= 1'b0;
+  // error operations from the slot managers
+  // Each slot manager holds one credit for its entry here, so that no
+  // grant has to travel back to the west edge within a cycle.
+  for (genvar p = 0; p < 2; p++) begin : g_err
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        err_valid_q[p] <= 1'b0;
+        err_credit[p]  <= 1'b0;
+      end else begin
+        err_credit[p] <= err_valid_q[p] & (grant_err[p] | ~fc2_up);
+        if (err_push[p]) begin
+          err_valid_q[p] <= 1'b1;
+        end else if (grant_err[p] || !fc2_up) begin
+          err_valid_q[p] <= 1'b0;
+        end
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (wc_valid && wc_ready && wc_last_q) begin
-      acct_slot_q   <= retire_slot_q;
-      acct_len_q    <= retire_len_q;
-      acct_rx_id_q  <= retire_rx_id_q;
-      acct_seq_id_q <= retire_seq_id_q;
+    always_ff @(posedge clk) begin
+      if (err_push[p]) begin
+        err_port_error_q[p] <= err_port_error[p];
+        err_code_q[p]       <= err_code[p];
+        err_rx_id_q[p]      <= err_rx_id[p];
+        err_seq_id_q[p]     <= err_seq_id[p];
+        err_slot_q[p]       <= err_slot[p];
+      end
     end
   end
 
   // operation arbiter
   // ACCOUNT goes first, so that it always precedes the ABORT_DONE of its
-  // RX_ID. ABORT_DONE precedes the error requests.
-  assign grant_acct   = acct_req_q;
-  assign grant_abort  = ~acct_req_q & abort_ready;
-  assign err_grant[0] = ~acct_req_q & ~abort_ready & err_req[0];
-  assign err_grant[1] = ~acct_req_q & ~abort_ready & ~err_req[0] & err_req[1];
+  // RX_ID. ABORT_DONE precedes the error operations.
+  assign grant_acct   = acct_req_q & fc2_up;
+  assign grant_abort  = ~acct_req_q & abort_ready & fc2_up;
+  assign grant_err[0] = ~acct_req_q & ~abort_ready & err_valid_q[0] & fc2_up;
+  assign grant_err[1] = ~acct_req_q & ~abort_ready & ~err_valid_q[0] & err_valid_q[1] & fc2_up;
 
   always_ff @(posedge clk) begin
-    if (rst_q || !fc2_up) begin
+    if (rst_q) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= grant_acct | grant_abort | (|err_grant);
+      op_valid <= grant_acct | grant_abort | (|grant_err);
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_acct) begin
       op_kind   <= OP_ACCOUNT;
-      op_rx_id  <= {7'd0, acct_rx_id_q};
-      op_port   <= acct_slot_q[3];
-      op_len    <= acct_len_q;
+      op_rx_id  <= {7'd0, acct_retire_q.rx_id};
+      op_port   <= acct_retire_q.slot[3];
+      op_len    <= acct_retire_q.len;
       op_code   <= 4'd0;
-      op_seq_id <= acct_seq_id_q;
-      op_slot   <= acct_slot_q;
+      op_seq_id <= acct_retire_q.seq_id;
+      op_slot   <= acct_retire_q.slot;
     end else if (grant_abort) begin
       op_kind   <= OP_ABORT_DONE;
       op_rx_id  <= {7'd0, abort_rx_id_q};
@@ -729,13 +852,13 @@ module fcx_egress (
       op_seq_id <= 8'd0;
       op_slot   <= 4'd0;
     end else begin
-      op_kind   <= err_grant[1] ? (err_port_error[1] ? OP_PORT_ERROR : OP_ERROR) : (err_port_error[0] ? OP_PORT_ERROR : OP_ERROR);
-      op_rx_id  <= err_grant[1] ? err_rx_id[1] : err_rx_id[0];
-      op_port   <= err_grant[1];
+      op_kind   <= err_port_error_q[grant_err[1]] ? OP_PORT_ERROR : OP_ERROR;
+      op_rx_id  <= err_rx_id_q[grant_err[1]];
+      op_port   <= grant_err[1];
       op_len    <= 12'd0;
-      op_code   <= err_grant[1] ? err_code[1] : err_code[0];
-      op_seq_id <= err_grant[1] ? err_seq_id[1] : err_seq_id[0];
-      op_slot   <= err_grant[1] ? {1'b1, err_slot[1]} : {1'b0, err_slot[0]};
+      op_code   <= err_code_q[grant_err[1]];
+      op_seq_id <= err_seq_id_q[grant_err[1]];
+      op_slot   <= {grant_err[1], err_slot_q[grant_err[1]]};
     end
   end
 

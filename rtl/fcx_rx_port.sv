@@ -33,6 +33,7 @@ module fcx_rx_port (
 
   // frame end
   output logic         end_valid,
+  output logic         end_queue,
   output logic [2:0]   end_slot,
   output logic [2:0]   end_kind,
   output logic [3:0]   end_code,
@@ -50,6 +51,8 @@ module fcx_rx_port (
   output logic [6:0]   head_line,
   output logic [127:0] head_data,
   input  logic         head_pop,
+  output logic         next_head_valid,
+  output logic [2:0]   next_head_bank,
   output logic [2:0]        tag_valid,
   output logic [2:0][2:0]   tag_slot,
   output logic [2:0][6:0]   tag_line
@@ -102,7 +105,6 @@ module fcx_rx_port (
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [13:0] lines_end;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [12:0]  data_end;
 
   logic         half_q;
   logic [63:0]  low_q;
@@ -242,7 +244,6 @@ module fcx_rx_port (
 
   assign len_end   = len_acc_q + 14'(lanes);
   assign lines_end = lines_acc_q + 14'(lanes);
-  assign data_end  = data_acc_q + 13'(lanes);
 
   // line assembler
   assign writing = own_q & enable_q & kept_q & ~line_q[7];
@@ -334,19 +335,27 @@ module fcx_rx_port (
   assign head_line  = buf_line_q[rd_ptr_q];
   assign head_data  = buf_data[rd_ptr_q];
 
+  assign next_head_valid = head_valid | push;
+  assign next_head_bank  = head_valid ? head_line[2:0] : line_q[2:0];
+
   // frame end checks
+  // The data field before the last word is a multiple of 8, so it alone
+  // decides the length limit, and only a frame whose last word is its first
+  // payload word can come out empty.
   assign runt     = (word != 2'd3) & ~((word == 2'd2) & (in_be_q == 8'hFF));
-  assign empty    = (word != 2'd3) | (len_end <= 14'sd0);
-  assign too_long = data_end > 13'd2048;
+  assign empty    = (word != 2'd3) | ((data_acc_q == 13'd0) & ({2'd0, fill_q} >= lanes));
+  assign too_long = data_acc_q[12:11] != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       end_valid      <= 1'b0;
+      end_queue      <= 1'b0;
       count_not_kept <= 1'b0;
       count_empty    <= 1'b0;
       count_runt     <= 1'b0;
     end else begin
       end_valid      <= frame_end & own;
+      end_queue      <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & ~empty & ~id_big_q & lookup_q & ~ro_big_q & ~too_long;
       count_not_kept <= (in_valid_q & in_start_q & ~slot_free) |
                         (frame_end & own & (~enable_now | (~runt & ~in_error_q & ~kept_q)));
       count_empty    <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & empty;

@@ -33,14 +33,14 @@ module fcx_slot_mgr #(
   input  logic         err_done_valid,
   input  logic [3:0]   err_done_slot,
 
-  // ERROR and PORT_ERROR requests
-  output logic         err_req,
+  // ERROR and PORT_ERROR operations
+  output logic         err_push,
   output logic         err_port_error,
   output logic [3:0]   err_code,
   output logic [15:0]  err_rx_id,
   output logic [7:0]   err_seq_id,
   output logic [2:0]   err_slot,
-  input  logic         err_grant,
+  input  logic         err_credit,
 
   // egress
   input  logic         start_valid,
@@ -82,6 +82,8 @@ module fcx_slot_mgr #(
   logic [7:0]   err_wait_q;
   logic [7:0]   member_q;
   logic [7:0]   checked_q;
+  logic [7:0]   checked2_q;
+  logic [3:0]   code_low_q  [8];
   logic [7:0]   room_ok_q;
   logic [7:0]   verdict_wait_q;
   logic [7:0]   port_error_q;
@@ -98,6 +100,9 @@ module fcx_slot_mgr #(
   logic         fc2_fall;
   logic [7:0]   free_now;
   logic [7:0]   discard_new;
+  logic [7:0]   discard_new_q;
+  logic         credit_q;
+  logic         err_take;
   logic [3:0]   verdict_code [8];
   logic [7:0]   verdict_bad;
   logic [2:0]   err_pick;
@@ -157,7 +162,7 @@ module fcx_slot_mgr #(
     assign start    = start_valid & (start_slot == {PORT, 3'(e)});
     assign done     = done_valid & (done_slot == {PORT, 3'(e)});
     assign drop     = drop_valid & (drop_slot == {PORT, 3'(e)});
-    assign grant    = err_grant & (err_pick == 3'(e));
+    assign grant    = err_take & (err_pick == 3'(e));
     assign err_done = err_done_valid & (err_done_slot == {PORT, 3'(e)}) & err_wait_q[e] & fc2_up;
     assign sweep    = sweep_valid & busy_q[e] & res_done_q[e] & (rx_id_q[e][15:9] == 7'd0) & (rx_id_q[e][8:0] == sweep_rx_id);
     assign stale    = fc2_fall & busy_q[e] & (lookup_sent_q[e] | (hdr & hdr_lookup)) & ~started_q[e] & ~start;
@@ -177,8 +182,10 @@ module fcx_slot_mgr #(
       end
     end
 
-    assign verdict_code[e] = code_low;
-    assign verdict_bad[e]  = busy_q[e] & checked_q[e] & verdict_wait_q[e] & ~discard_q[e] & ~started_q[e] & ~start & (code_low != 4'd15);
+    // The check runs two cycles after the frame's end and its LOOKUP result
+    // are both in, with the room comparison and the lowest code registered.
+    assign verdict_code[e] = code_low_q[e];
+    assign verdict_bad[e]  = busy_q[e] & checked2_q[e] & verdict_wait_q[e] & ~discard_q[e] & ~started_q[e] & ~start & (code_low_q[e] != 4'd15);
 
     // A slot is held until its frame has ended, left the egress, had its
     // LOOKUP answered and its error operation taken.
@@ -205,6 +212,7 @@ module fcx_slot_mgr #(
         err_wait_q[e]     <= 1'b0;
         member_q[e]       <= 1'b0;
         checked_q[e]      <= 1'b0;
+        checked2_q[e]     <= 1'b0;
         verdict_wait_q[e] <= 1'b0;
         port_error_q[e]   <= 1'b0;
       end else if (take) begin
@@ -221,10 +229,12 @@ module fcx_slot_mgr #(
         err_wait_q[e]     <= 1'b0;
         member_q[e]       <= 1'b0;
         checked_q[e]      <= 1'b0;
+        checked2_q[e]     <= 1'b0;
         verdict_wait_q[e] <= 1'b0;
         port_error_q[e]   <= 1'b0;
       end else begin
-        checked_q[e] <= busy_q[e] & ended_q[e] & res_done_q[e];
+        checked_q[e]  <= busy_q[e] & ended_q[e] & res_done_q[e];
+        checked2_q[e] <= checked_q[e];
 
         if (free_now[e]) begin
           busy_q[e]   <= 1'b0;
@@ -317,37 +327,33 @@ module fcx_slot_mgr #(
 
     // frame fields
     always_ff @(posedge clk) begin
-      if (take) begin
-        rx_id_q[e]    <= 16'd0;
-        seq_id_q[e]   <= 8'd0;
-        end_code_q[e] <= 4'd0;
-        res_code_q[e] <= 4'd0;
-      end else begin
-        if (hdr) begin
-          rx_id_q[e]  <= hdr_rx_id;
-          seq_id_q[e] <= hdr_seq_id;
-        end
-        if (fin) begin
-          end_code_q[e] <= end_code;
-          len_q[e]      <= end_len;
-        end
-        if (res) begin
-          res_code_q[e]  <= res_code;
-          host_addr_q[e] <= res_host_addr;
-          room_q[e]      <= res_room;
-        end
+      if (hdr) begin
+        rx_id_q[e]  <= hdr_rx_id;
+        seq_id_q[e] <= hdr_seq_id;
+      end
+      if (fin) begin
+        end_code_q[e] <= end_code;
+        len_q[e]      <= end_len;
+      end
+      if (res) begin
+        res_code_q[e]  <= res_code;
+        host_addr_q[e] <= res_host_addr;
+        room_q[e]      <= res_room;
       end
     end
 
     always_ff @(posedge clk) begin
-      room_ok_q[e] <= {11'd0, len_q[e]} <= room_q[e];
+      room_ok_q[e]  <= {11'd0, len_q[e]} <= room_q[e];
+      code_low_q[e] <= code_low;
       if (verdict_bad[e] || (fin && end_kind == END_PORTERR)) begin
         err_code_q[e] <= fin ? end_code : verdict_code[e];
       end
     end
   end
 
-  // error requests, lowest slot first
+  // error operations, lowest slot first
+  // One operation at a time is handed to the egress, which returns the
+  // credit once the operation has left for the context pipeline.
   always_comb begin
     err_pick = 3'd0;
     for (int e = 7; e >= 0; e--) begin
@@ -357,12 +363,31 @@ module fcx_slot_mgr #(
     end
   end
 
-  assign err_req        = |err_need_q & fc2_up;
-  assign err_port_error = port_error_q[err_pick];
-  assign err_code       = err_code_q[err_pick];
-  assign err_rx_id      = rx_id_q[err_pick];
-  assign err_seq_id     = seq_id_q[err_pick];
-  assign err_slot       = err_pick;
+  assign err_take = credit_q & (|err_need_q) & fc2_up;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      credit_q <= 1'b1;
+      err_push <= 1'b0;
+    end else begin
+      err_push <= err_take;
+      if (err_take) begin
+        credit_q <= 1'b0;
+      end else if (err_credit) begin
+        credit_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (err_take) begin
+      err_port_error <= port_error_q[err_pick];
+      err_code       <= err_code_q[err_pick];
+      err_rx_id      <= rx_id_q[err_pick];
+      err_seq_id     <= seq_id_q[err_pick];
+      err_slot       <= err_pick;
+    end
+  end
 
   // egress view of one slot
   assign look_dead      = discard_q[look_slot];
@@ -370,7 +395,6 @@ module fcx_slot_mgr #(
   assign look_host_addr = host_addr_q[look_slot];
   assign look_room      = room_q[look_slot];
   assign look_code      = res_code_q[look_slot];
-  assign abort_member   = |member_q;
 
   // R_RDY, one pulse a cycle for each freed slot
   assign rrdy_pending = {1'b0, rrdy_count_q} + 5'($countones(free_now));
@@ -386,15 +410,19 @@ module fcx_slot_mgr #(
   end
 
   // counters
-  assign discard_pending = {1'b0, discard_count_q} + 5'($countones(discard_new));
+  assign discard_pending = {1'b0, discard_count_q} + 5'($countones(discard_new_q));
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      discard_new_q   <= 8'd0;
       discard_count_q <= 4'd0;
       count_discards  <= 1'b0;
       count_frames    <= 1'b0;
       slots_free      <= 4'd8;
+      abort_member    <= 1'b0;
     end else begin
+      discard_new_q   <= discard_new;
+      abort_member    <= |member_q;
       count_discards  <= discard_pending != 5'd0;
       discard_count_q <= (discard_pending != 5'd0) ? 4'(discard_pending - 5'd1) : 4'd0;
       count_frames    <= done_valid & (done_slot[3] == PORT);
