@@ -194,14 +194,12 @@ module fcx_egress (
   logic [255:0] beat_shifted;
   logic [15:0]  beat_be;
   logic [127:0] beat_data;
-  logic         out_clk;
   logic         wc_last_q;
   logic         skid_valid_q;
   logic         skid_last_q;
   logic [59:0]  skid_addr_q;
   logic [127:0] skid_data_q;
   logic [15:0]  skid_be_q;
-  logic         skid_clk;
   logic         fmt_pop;
   logic         drain_done;
   logic         accepted_last;
@@ -305,13 +303,18 @@ module fcx_egress (
     logic granted;
     logic bank_busy;
 
+    // compare with both ports' buffers, then take the frame's own port
     always_comb begin
-      in_buffer = 1'b0;
-      for (int e = 0; e < 3; e++) begin
-        if (tag_valid[seq_slot_q[3]][e] && tag_slot[seq_slot_q[3]][e] == seq_slot_q[2:0] && tag_line[seq_slot_q[3]][e] == seq_line_q[d]) begin
-          in_buffer = 1'b1;
+      logic [1:0] in_port;
+      in_port = 2'b00;
+      for (int p = 0; p < 2; p++) begin
+        for (int e = 0; e < 3; e++) begin
+          if (tag_valid[p][e] && tag_slot[p][e] == seq_slot_q[2:0] && tag_line[p][e] == seq_line_q[d]) begin
+            in_port[p] = 1'b1;
+          end
         end
       end
+      in_buffer = in_port[seq_slot_q[3]];
     end
 
     assign granted   = grant_valid & (grant_slot == seq_slot_q) & (grant_line == seq_line_q[d]);
@@ -678,48 +681,36 @@ module fcx_egress (
     end
   end
 
-  fcx_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (beat & ~out_free),
-    .rst_q     (rst_q),
-    .test_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
   // The frame's fields travel with each beat, so that the beat that is
-  // accepted last retires the right frame.
-  always_ff @(posedge skid_clk) begin
-    skid_addr_q   <= beat_addr_q;
-    skid_data_q   <= beat_data;
-    skid_be_q     <= beat_be;
-    skid_last_q   <= beat_last;
-    skid_retire_q <= fmt_retire;
+  // accepted last retires the right frame. These registers take plain load
+  // enables, not clock gates, because wc_ready arrives late in the cycle
+  // from the east edge.
+  always_ff @(posedge clk) begin
+    if (beat && !out_free) begin
+      skid_addr_q   <= beat_addr_q;
+      skid_data_q   <= beat_data;
+      skid_be_q     <= beat_be;
+      skid_last_q   <= beat_last;
+      skid_retire_q <= fmt_retire;
+    end
   end
 
-  fcx_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_free & (skid_valid_q | beat)),
-    .rst_q     (rst_q),
-    .test_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge clk) begin
     if (rst_q) begin
-      wc_addr    <= 64'd0;
-      wc_data    <= 128'd0;
-      wc_byte_en <= 16'd0;
-      wc_last_q  <= 1'b0;
-    end else if (skid_valid_q) begin
-      wc_addr    <= {skid_addr_q, 4'd0};
-      wc_data    <= skid_data_q;
-      wc_byte_en <= skid_be_q;
+      wc_addr     <= 64'd0;
+      wc_data     <= 128'd0;
+      wc_byte_en  <= 16'd0;
+      wc_last_q   <= 1'b0;
+    end else if (out_free && skid_valid_q) begin
+      wc_addr     <= {skid_addr_q, 4'd0};
+      wc_data     <= skid_data_q;
+      wc_byte_en  <= skid_be_q;
       wc_last_q   <= skid_last_q;
       wc_retire_q <= skid_retire_q;
-    end else begin
-      wc_addr    <= {beat_addr_q, 4'd0};
-      wc_data    <= beat_data;
-      wc_byte_en <= beat_be;
+    end else if (out_free && beat) begin
+      wc_addr     <= {beat_addr_q, 4'd0};
+      wc_data     <= beat_data;
+      wc_byte_en  <= beat_be;
       wc_last_q   <= beat_last;
       wc_retire_q <= fmt_retire;
     end
