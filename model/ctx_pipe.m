@@ -543,3 +543,13 @@ liveness "LOOKUP, READ and ARM go on with the consumer stopped"
   | (lkq_count[0] = 0 & lkq_count[1] = 0 & !cmd_busy
      & !(r_stage.busy & (r_stage.kind = LOOKUP | r_stage.kind = READ))
      & !(d_stage.busy & (d_stage.kind = LOOKUP | d_stage.kind = READ)));
+
+cover "write waits in W behind a LOOKUP"
+  writer_in(w_stage) & r_stage.busy & r_stage.kind = LOOKUP;
+
+cover "LOOKUP in D takes the word from W"
+  writer_in(w_stage) & d_stage.busy & d_stage.kind = LOOKUP
+  & d_stage.addr = w_stage.addr;
+
+cover "event queue full with an ACCOUNT waiting"
+  evq_count = EVQ_DEPTH & acq_count > 0;
