@@ -10,7 +10,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # inputs, the final layout unless given
 CHECK_DEF ?= $(FLOW_BUILD)/final/fcx.def
-CHECK_SPEF ?= $(FLOW_BUILD)/final/fcx.spef
+# parasitics from the SPEF beside the layout, where there is one
+CHECK_SPEF ?= $(basename $(CHECK_DEF)).spef
 CHECK_NETLIST ?= $(FLOW_BUILD)/final/fcx.v
 RESET_X_NETLIST ?= $(FLOW_BUILD)/synth/fcx.v
 
@@ -31,16 +32,26 @@ export CHECK_LEFS
 
 # limits of the specification
 SLVT_SHARE_MAX := 0.35
+HOLD_BUFFER_SHARE_MAX := 0.09
+CLOCK_INSERTION_MAX := 350
+CLOCK_SKEW_MAX := 80
 # The specification sets 53% only at the start of placement. The placed and final layouts are held to the
 # flow's own ceiling.
 UTILIZATION_MAX ?= $(or $(PLACED_UTILIZATION_MAX),0.70)
 
-.PHONY: checks checks-bad cell-report cell-report-bad scan-shift scan-shift-bad reset-x reset-x-netlist reset-x-bad
+# Hold buffers are the cells that hold repair inserts, found by the name that it gives them.
+HOLD_BUFFER_PATTERN ?= hold*
+# A built tree leaves no net with more clock pins than this. The tree builder's leaves here drive about 55.
+CLOCK_LEAF_MAX ?= 100
+CHECK_CORNERS := SS TT FF
 
-checks: cell-report scan-shift reset-x reset-x-netlist
-checks-bad: cell-report-bad scan-shift-bad reset-x-bad
+.PHONY: checks checks-bad cell-report cell-report-bad scan-shift scan-shift-bad reset-x reset-x-netlist reset-x-bad \
+	hold-report hold-report-bad clock-report clock-report-bad
 
-cell-report cell-report-bad: FLOW_THREADS = $(CHECK_THREADS)
+checks: cell-report scan-shift reset-x reset-x-netlist hold-report clock-report
+checks-bad: cell-report-bad scan-shift-bad reset-x-bad hold-report-bad clock-report-bad
+
+cell-report cell-report-bad hold-report hold-report-bad clock-report clock-report-bad: FLOW_THREADS = $(CHECK_THREADS)
 
 # utilization and SLVT share
 define cell_report
@@ -106,3 +117,69 @@ reset-x-bad:
 	@grep -E '^reset-x: ' $(CHECKS_BUILD)/bad/reset_x.log | head -4
 	@grep -q 'wc_valid is x' $(CHECKS_BUILD)/bad/reset_x.log || { echo "reset-x-bad: no failure for wc_valid"; exit 1; }
 	@echo "reset-x-bad: the check rejected the unreset wc_valid"
+
+# Timing sessions: $(1) script, $(2) name, $(3) mode, $(4) corner, $(5) layout, $(6) output folder. Each loads one
+# corner of the cells, with the SRAM's single view at every corner.
+define timing_session
+CHECK_NAME="$(2)" CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_DEF=$(5) CHECK_OUT=$(6) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_SDC=$$(if [ $(3) = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
+	CHECK_CLOCKS="$$(if [ $(3) = func ]; then echo fc_clk fc_clk2 ring_clk; else echo scan_clk; fi)" \
+	CHECK_LIBS="$(call check_libs,$(4)) $(CHECK_SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLOCK_LEAF_MAX=$(CLOCK_LEAF_MAX) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+	HOLD_BUFFER_SHARE_MAX=$(HOLD_BUFFER_SHARE_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+	CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) $(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/$(1) > $(6)/$(3)_$(4).log 2>&1
+endef
+
+# Run a report in both modes at every corner, and join the tables: $(1) script, $(2) name, $(3) folder,
+# $(4) layout, $(5) table header.
+define timing_report
+mkdir -p $(3); rm -f $(3)/*.csv $(3)/*.log; failed=0; \
+for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	echo "$(2): $$mode at $$corner"; \
+	$(call timing_session,$(1),$(2),$${mode},$${corner},$(4),$(3)) || failed=1; \
+	grep -E '^$(2): .*(FAIL|,)' $(3)/$${mode}_$$corner.log | grep -v ': FAIL ([0-9]*)$$'; \
+	grep -qE '^$(2): (PASS|FAIL)' $(3)/$${mode}_$$corner.log || { tail -5 $(3)/$${mode}_$$corner.log; failed=1; }; \
+done; done; \
+{ echo "$(5)"; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	cat $(3)/*_$${mode}_$${corner}.csv 2>/dev/null; done; done; } > $(3)/$(notdir $(3)).csv; \
+echo "$(2): table in $(3)/$(notdir $(3)).csv"; \
+if [ $$failed -ne 0 ]; then echo "$(2): FAIL"; exit 1; fi; \
+echo "$(2): PASS"
+endef
+
+# hold by path class
+HOLD_HEADER := corner,mode,class,worst_hold_slack_ps,endpoints_below_0,hold_buffers,note
+
+hold-report:
+	@$(call timing_report,hold_report.tcl,hold report,$(CHECKS_BUILD)/hold,$(CHECK_DEF),$(HOLD_HEADER))
+
+hold-report-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad/hold
+	@test -r $(CHECK_DEF) || { echo "hold-report-bad: FAIL, no layout at $(CHECK_DEF) to damage"; exit 1; }
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/remove_hold_buffers.tcl > $(CHECKS_BUILD)/bad/hold/damage.log 2>&1
+	@grep '^removed' $(CHECKS_BUILD)/bad/hold/damage.log
+	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def,$(CHECKS_BUILD)/bad/hold); then \
+		echo "hold-report-bad: the check passed a layout without hold buffers"; exit 1; fi
+	@grep -E '^hold report: ' $(CHECKS_BUILD)/bad/hold/func_FF.log
+	@grep -q 'worst hold slack -' $(CHECKS_BUILD)/bad/hold/func_FF.log || { echo "hold-report-bad: no hold violation reported"; exit 1; }
+	@echo "hold-report-bad: the check rejected the layout without hold buffers"
+
+# clock insertion and skew
+CLOCK_HEADER := corner,mode,clock,clock_pins,sram_pins,earliest_ps,latest_ps,skew_ps,note
+
+clock-report:
+	@$(call timing_report,clock_report.tcl,clock report,$(CHECKS_BUILD)/clock,$(CHECK_DEF),$(CLOCK_HEADER))
+
+clock-report-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad/clock
+	@test -r $(CHECK_DEF) || { echo "clock-report-bad: FAIL, no layout at $(CHECK_DEF) to damage"; exit 1; }
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/clock/damaged_trees.def \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/clock_report_bad/damage_trees.tcl > $(CHECKS_BUILD)/bad/clock/damage.log 2>&1
+	@grep '^moved' $(CHECKS_BUILD)/bad/clock/damage.log
+	@if $(call timing_session,clock_report.tcl,clock report,func,FF,$(CHECKS_BUILD)/bad/clock/damaged_trees.def,$(CHECKS_BUILD)/bad/clock); then \
+		echo "clock-report-bad: the check passed the damaged trees"; exit 1; fi
+	@grep -E '^clock report: ' $(CHECKS_BUILD)/bad/clock/func_FF.log
+	@grep -q 'no clock tree for ring_clk' $(CHECKS_BUILD)/bad/clock/func_FF.log || { echo "clock-report-bad: no missing tree reported"; exit 1; }
+	@grep -q 'fc_clk2 at FF: skew' $(CHECKS_BUILD)/bad/clock/func_FF.log || { echo "clock-report-bad: no fc_clk2 skew reported"; exit 1; }
+	@echo "clock-report-bad: the check rejected the damaged trees"
