@@ -154,7 +154,8 @@ module fcx_egress (
 
   // formatter
   logic [1:0]   fmt_state_q;
-  frame_t       fmt_q;
+  retire_t      fmt_q;
+  frame_t       fmt_frame;
   logic         fmt_load;
   logic         look_ok_q;
   logic         look_dead_q;
@@ -181,6 +182,13 @@ module fcx_egress (
   logic [3:0]   prep_code;
   logic [4:0]   prep_tail;
   logic [3:0]   res_end;
+  logic         res_ok;
+  logic         cur_ok;
+  logic         cur_extra;
+  logic [3:0]   cur_shift;
+  logic [15:0]  cur_first;
+  logic [15:0]  cur_last;
+  logic [59:0]  cur_addr;
   logic [3:0]   look_end;
   logic [127:0] prev_q;
   logic         prev_clk;
@@ -204,7 +212,6 @@ module fcx_egress (
   logic         drain_done;
   logic         accepted_last;
 
-  retire_t      fmt_retire;
   retire_t      wc_retire_q;
   retire_t      skid_retire_q;
 
@@ -511,11 +518,15 @@ module fcx_egress (
 
   // formatter frame
   assign fmt_load  = (fmt_state_q == FMT_IDLE) & ((fmt_count_q != 5'd0) | arriving_valid);
+  assign fmt_frame = (fmt_count_q != 5'd0) ? fmt_stored : arriving;
   assign look_slot = fmt_q.slot[2:0];
 
   always_ff @(posedge clk) begin
     if (fmt_load) begin
-      fmt_q <= (fmt_count_q != 5'd0) ? fmt_stored : arriving;
+      fmt_q.slot   <= fmt_frame.slot;
+      fmt_q.len    <= fmt_frame.len;
+      fmt_q.rx_id  <= fmt_frame.rx_id;
+      fmt_q.seq_id <= fmt_frame.seq_id;
     end
   end
 
@@ -540,7 +551,7 @@ module fcx_egress (
   // LOOKUP result, from the pipeline as it arrives or from the slot manager
   // The frame needs one beat more than lines when its tail line spills over
   // a 16-byte boundary of the host.
-  assign snoop     = res_valid & fc2_up & (res_slot == fmt_q.slot);
+  assign snoop     = res_valid & fc2_up & (res_slot == fmt_q.slot) & ~prep_q;
   assign prep_host = snoop ? res_host_addr : look_host_q;
   assign prep_room = snoop ? res_room : look_room_q;
   assign prep_code = snoop ? res_code : look_code_q;
@@ -550,6 +561,17 @@ module fcx_egress (
 
   assign res_last_mask  = (res_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << res_end);
   assign look_last_mask = (look_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << look_end);
+
+  // A result that arrives for the waiting frame is used in the same cycle,
+  // so that the shortest frames meet their latency. Later beats use the
+  // registered copy.
+  assign res_ok       = (res_code == 4'd0) & ({12'd0, fmt_q.len} <= res_room);
+  assign cur_ok       = prep_q ? ok_q : (snoop & res_ok);
+  assign cur_extra    = prep_q ? extra_q : (prep_tail > 5'd16);
+  assign cur_shift    = prep_q ? shift_q : res_host_addr[3:0];
+  assign cur_first    = prep_q ? first_mask_q : (16'hFFFF << res_host_addr[3:0]);
+  assign cur_last     = prep_q ? last_mask_q : res_last_mask;
+  assign cur_addr     = prep_q ? beat_addr_q : res_host_addr[63:4];
 
   // An ABORT that catches this frame, or a reset of the fc_clk2 domain,
   // stops it from starting, and the slot manager then discards it. A frame
@@ -567,26 +589,21 @@ module fcx_egress (
   // beat
   assign out_free   = ~wc_valid | wc_ready;
   assign beat_room  = ~skid_valid_q;
-  assign beat_first = (fmt_state_q == FMT_WAIT) & prep_q & ok_q & ~(look_ok_q & look_dead_q) & ~doomed_q & ~sweep_hit &
+  assign beat_first = (fmt_state_q == FMT_WAIT) & cur_ok & ~(look_ok_q & look_dead_q) & ~doomed_q & ~sweep_hit &
                       fc2_up & acct_space & beat_room & rob_head_valid;
   assign beat       = beat_first |
                       ((fmt_state_q == FMT_SEND) & beat_room & (rob_head_valid | (lines_left_q == 8'd0)));
-  assign beat_last  = beat & (extra_q ? (lines_left_q == 8'd0) : (lines_left_q == 8'd1));
+  assign beat_last  = beat & (cur_extra ? (lines_left_q == 8'd0) : (lines_left_q == 8'd1));
   assign drain_done = (fmt_state_q == FMT_DRAIN) & rob_head_valid & (lines_left_q == 8'd1);
   assign consume    = (beat & (lines_left_q != 8'd0)) | ((fmt_state_q == FMT_DRAIN) & rob_head_valid);
   assign fmt_pop    = beat_last | drain_done;
 
   assign acct_reserve = beat_first;
 
-  assign fmt_retire.slot   = fmt_q.slot;
-  assign fmt_retire.len    = fmt_q.len;
-  assign fmt_retire.rx_id  = fmt_q.rx_id;
-  assign fmt_retire.seq_id = fmt_q.seq_id;
-
   // rotate to the host address
   assign beat_pair    = {rob_head, prev_q};
-  assign beat_shifted = beat_pair << {shift_q, 3'b000};
-  assign beat_be      = (first_q ? first_mask_q : 16'hFFFF) & (beat_last ? last_mask_q : 16'hFFFF);
+  assign beat_shifted = beat_pair << {cur_shift, 3'b000};
+  assign beat_be      = (first_q ? cur_first : 16'hFFFF) & (beat_last ? cur_last : 16'hFFFF);
 
   always_comb begin
     for (int l = 0; l < 16; l++) begin
@@ -612,7 +629,8 @@ module fcx_egress (
             fmt_state_q <= FMT_DRAIN;
           end else if (beat_first) begin
             fmt_state_q <= beat_last ? FMT_IDLE : FMT_SEND;
-          end else if (!prep_q && (snoop || (look_ok_q && look_res_done_q))) begin
+            prep_q      <= 1'b1;
+          end else if (snoop || (look_ok_q && look_res_done_q)) begin
             prep_q <= 1'b1;
           end
         end
@@ -637,19 +655,28 @@ module fcx_egress (
       shift_q      <= prep_host[3:0];
       first_mask_q <= 16'hFFFF << prep_host[3:0];
       last_mask_q  <= snoop ? res_last_mask : look_last_mask;
-      beat_addr_q  <= prep_host[63:4];
-      lines_left_q <= fmt_q.lines;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fmt_load) begin
+      lines_left_q <= fmt_frame.lines;
       first_q      <= 1'b1;
-    end else if (fmt_state_q == FMT_WAIT && look_ok_q && look_dead_q) begin
-      lines_left_q <= fmt_q.lines;
     end else begin
       if (beat) begin
-        beat_addr_q <= beat_addr_q + 60'd1;
-        first_q     <= 1'b0;
+        first_q <= 1'b0;
       end
       if (consume) begin
         lines_left_q <= lines_left_q - 8'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      beat_addr_q <= cur_addr + 60'd1;
+    end else if (fmt_state_q == FMT_WAIT && !prep_q) begin
+      beat_addr_q <= prep_host[63:4];
     end
   end
 
@@ -687,11 +714,11 @@ module fcx_egress (
   // from the east edge.
   always_ff @(posedge clk) begin
     if (beat && !out_free) begin
-      skid_addr_q   <= beat_addr_q;
+      skid_addr_q   <= cur_addr;
       skid_data_q   <= beat_data;
       skid_be_q     <= beat_be;
       skid_last_q   <= beat_last;
-      skid_retire_q <= fmt_retire;
+      skid_retire_q <= fmt_q;
     end
   end
 
@@ -708,11 +735,11 @@ module fcx_egress (
       wc_last_q   <= skid_last_q;
       wc_retire_q <= skid_retire_q;
     end else if (out_free && beat) begin
-      wc_addr     <= {beat_addr_q, 4'd0};
+      wc_addr     <= {cur_addr, 4'd0};
       wc_data     <= beat_data;
       wc_byte_en  <= beat_be;
       wc_last_q   <= beat_last;
-      wc_retire_q <= fmt_retire;
+      wc_retire_q <= fmt_q;
     end
   end
 
@@ -740,11 +767,13 @@ module fcx_egress (
   // ACCOUNT after the last beat is accepted
   // ACCOUNT always wins the arbiter, so the request lasts one cycle and its
   // fields are plain copies of the output stage, kept free of wc_ready.
+  // Every reserved entry gets its ACCOUNT, also while fc2_up is low, because
+  // the context pipeline pairs them to drop those of an earlier epoch.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       acct_req_q <= 1'b0;
     end else begin
-      acct_req_q <= accepted_last & fc2_up;
+      acct_req_q <= accepted_last;
     end
   end
 
@@ -812,7 +841,7 @@ module fcx_egress (
   // operation arbiter
   // ACCOUNT goes first, so that it always precedes the ABORT_DONE of its
   // RX_ID. ABORT_DONE precedes the error operations.
-  assign grant_acct   = acct_req_q & fc2_up;
+  assign grant_acct   = acct_req_q;
   assign grant_abort  = ~acct_req_q & abort_ready & fc2_up;
   assign grant_err[0] = ~acct_req_q & ~abort_ready & err_valid_q[0] & fc2_up;
   assign grant_err[1] = ~acct_req_q & ~abort_ready & ~err_valid_q[0] & err_valid_q[1] & fc2_up;
