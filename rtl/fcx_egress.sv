@@ -189,6 +189,8 @@ module fcx_egress (
   logic [15:0]  cur_first;
   logic [15:0]  cur_last;
   logic [59:0]  cur_addr;
+  logic [59:0]  addr_next_reg;
+  logic [59:0]  addr_next_res;
   logic [3:0]   look_end;
   logic [127:0] prev_q;
   logic         prev_clk;
@@ -672,9 +674,14 @@ module fcx_egress (
     end
   end
 
+  // Both increments start from registers, so the adder never follows the
+  // choice between them.
+  assign addr_next_reg = beat_addr_q + 60'd1;
+  assign addr_next_res = res_host_addr[63:4] + 60'd1;
+
   always_ff @(posedge clk) begin
     if (beat) begin
-      beat_addr_q <= cur_addr + 60'd1;
+      beat_addr_q <= prep_q ? addr_next_reg : addr_next_res;
     end else if (fmt_state_q == FMT_WAIT && !prep_q) begin
       beat_addr_q <= prep_host[63:4];
     end
