@@ -641,6 +641,11 @@ Short payloads (one to five beats, in either write phase) meet the same
 bound, because a line that is still in the pair's write register is read
 from there.
 
+The table is the budget. Where the floorplan needs a register, such as the
+read request register between the read sequencer and the pair, a stage moves
+a cycle later and uses one of the spare cycles. The latency run of the
+testbench measures every payload length against the bound of 9 cycles.
+
 The LOOKUP runs beside the payload, and the formatter is the only stage that
 waits for it. For the shortest frame (three header words and one payload
 word) header word 2 is in the input register in cycle 0. In the table,
@@ -692,7 +697,8 @@ at most 5 cycles.
    * - 0
      - Last beat accepted at the east pins
    * - 1
-     - ``wc_ready`` in its input register. The egress marks the frame done.
+     - The acceptance is registered at the east edge, and the egress marks
+       the frame done.
    * - 2
      - Release of the slot in the register stage for the crossing back to the
        west
