@@ -114,7 +114,8 @@ module fcx (
   logic [1:0][127:0]  head_data;
   logic [1:0]         head_pop;
   logic [1:0]         next_head_valid;
-  logic [1:0][2:0]    next_head_bank;
+  logic [1:0][2:0]    next_head_slot;
+  logic [1:0][6:0]    next_head_line;
   logic [1:0][2:0]         tag_valid;
   logic [1:0][2:0][2:0]    tag_slot;
   logic [1:0][2:0][6:0]    tag_line;
@@ -321,7 +322,8 @@ module fcx (
       .head_data      (head_data[p]),
       .head_pop       (head_pop[p]),
       .next_head_valid (next_head_valid[p]),
-      .next_head_bank (next_head_bank[p]),
+      .next_head_slot (next_head_slot[p]),
+      .next_head_line (next_head_line[p]),
       .tag_valid      (tag_valid[p]),
       .tag_slot       (tag_slot[p]),
       .tag_line       (tag_line[p])
@@ -394,10 +396,11 @@ module fcx (
     .head_data        (head_data),
     .head_pop         (head_pop),
     .next_head_valid  (next_head_valid),
-    .next_head_bank   (next_head_bank),
-    .grant_valid      (grant_valid),
-    .grant_slot       (grant_slot),
-    .grant_line       (grant_line),
+    .next_head_slot   (next_head_slot),
+    .next_head_line   (next_head_line),
+    .grant_valid_q    (grant_valid),
+    .grant_slot_q     (grant_slot),
+    .grant_line_q     (grant_line),
     .grant_next_valid (grant_next_valid),
     .grant_next_bank  (grant_next_bank),
     .read_req         (read_req),

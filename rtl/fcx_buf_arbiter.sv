@@ -11,12 +11,13 @@ module fcx_buf_arbiter (
   input  logic [1:0][127:0]  head_data,
   output logic [1:0]         head_pop,
   input  logic [1:0]         next_head_valid,
-  input  logic [1:0][2:0]    next_head_bank,
+  input  logic [1:0][2:0]    next_head_slot,
+  input  logic [1:0][6:0]    next_head_line,
 
   // write granted this cycle, and the bank that the next grant writes
-  output logic         grant_valid,
-  output logic [3:0]   grant_slot,
-  output logic [6:0]   grant_line,
+  output logic         grant_valid_q,
+  output logic [3:0]   grant_slot_q,
+  output logic [6:0]   grant_line_q,
   output logic         grant_next_valid,
   output logic [2:0]   grant_next_bank,
 
@@ -41,7 +42,10 @@ module fcx_buf_arbiter (
   output logic [127:0] bus_data
 );
 
-  logic phase_q;
+  logic       phase_q;
+  logic       grant_valid;
+  logic [3:0] grant_slot;
+  logic [6:0] grant_line;
 
   // write phase
   // Port 0 writes in even cycles and port 1 in odd cycles, so one write bus
@@ -61,10 +65,25 @@ module fcx_buf_arbiter (
   assign grant_slot  = {phase_q, head_slot[phase_q]};
   assign grant_line  = head_line[phase_q];
 
+  // next grant
   // The other port writes next cycle. It pops nothing in this one, so its
-  // next write is its head or the line that it takes in now.
+  // next write is its head or the line that it takes in now. The egress
+  // sees the grant from this register rather than from the buffer heads.
   assign grant_next_valid = next_head_valid[~phase_q];
-  assign grant_next_bank  = next_head_bank[~phase_q];
+  assign grant_next_bank  = next_head_line[~phase_q][2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      grant_valid_q <= 1'b0;
+    end else begin
+      grant_valid_q <= grant_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_slot_q <= {~phase_q, next_head_slot[~phase_q]};
+    grant_line_q <= next_head_line[~phase_q];
+  end
 
   // write bus
   // Line i of slot k goes to bank i mod 8, word 16k + i div 8.

@@ -52,7 +52,8 @@ module fcx_rx_port (
   output logic [127:0] head_data,
   input  logic         head_pop,
   output logic         next_head_valid,
-  output logic [2:0]   next_head_bank,
+  output logic [2:0]   next_head_slot,
+  output logic [6:0]   next_head_line,
   output logic [2:0]        tag_valid,
   output logic [2:0][2:0]   tag_slot,
   output logic [2:0][6:0]   tag_line
@@ -336,7 +337,8 @@ module fcx_rx_port (
   assign head_data  = buf_data[rd_ptr_q];
 
   assign next_head_valid = head_valid | push;
-  assign next_head_bank  = head_valid ? head_line[2:0] : line_q[2:0];
+  assign next_head_slot  = head_valid ? head_slot : slot_q;
+  assign next_head_line  = head_valid ? head_line : line_q[6:0];
 
   // frame end checks
   // The data field before the last word is a multiple of 8, so it alone
