@@ -418,8 +418,9 @@ one-cycle fc_clk pulses at its ports.
    * - ``err_done_valid``, ``err_done_slot``
      - out
      - 1, 4
-     - The ERROR or PORT_ERROR of the slot has entered the pipeline, or was
-       dropped by a reset, and the slot may be freed
+     - The ERROR or PORT_ERROR of the slot has entered the pipeline, and the
+       slot may be freed. None is sent for an operation that an fc_clk2
+       reset dropped, because the epoch change has already freed its slot.
    * - ``sweep_valid``, ``sweep_rx_id``
      - out
      - 1, 9
