@@ -287,9 +287,15 @@ package fcx_bench_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("frame %0d%s port %0d rx_id %0d ro %0d payload %0d bytes%s", serial,
-                       label == "" ? "" : {" (", label, ")"}, port, rx_id(), offset(),
-                       payload_length(), mac_error ? " with MAC error" : "");
+      string text;
+      text = $sformatf("frame %0d", serial);
+      if (label != "")
+        text = {text, " (", label, ")"};
+      text = {text, $sformatf(" port %0d rx_id %0d ro %0d payload %0d bytes", port, rx_id(), offset(),
+                              payload_length())};
+      if (mac_error)
+        text = {text, " with MAC error"};
+      return text;
     endfunction
   endclass
 

@@ -517,34 +517,71 @@ module fcx_tb;
     end
   endtask
 
-  // One request to this node and its response. With loose set, a missing or error response is
-  // taken without complaint, because a reset is racing with the access.
-  task automatic ring_access(bit [7:0] command, bit [15:0] address, bit [31:0] data,
-                             output bit [7:0] response, output bit [31:0] response_data, input bit loose = 0);
+  // One request to this node and its response, served by one process so that every access shares
+  // one copy of the code. With loose set, a missing or error response is taken without complaint,
+  // because a reset is racing with the access.
+  bit [7:0]  request_command[$];
+  bit [15:0] request_address[$];
+  bit [31:0] request_data[$];
+  bit        request_loose[$];
+  bit [7:0]  reply_command;
+  bit [31:0] reply_data;
+  int        requests_made = 0;
+  int        requests_done = 0;
+
+  initial begin : ring_server
     bit [63:0] packet;
+    bit [7:0]  command;
+    bit [15:0] address;
+    bit        loose;
     longint    sent;
     longint    seen;
     bit        found;
 
-    ring_send({8'h00, command, address, data}, sent);
-    ring_receive(40, packet, seen, found);
-    response = 8'h00;
-    response_data = '0;
-    if (!found) begin
-      ring_timeouts++;
-      if (!loose)
-        fcx_log::error($sformatf("no ring response to command %h at %h", command, address));
-      return;
+    forever begin
+      @(posedge ring_clk);
+      if (request_command.size() > 0) begin
+        command = request_command.pop_front();
+        address = request_address.pop_front();
+        loose = request_loose.pop_front();
+        ring_send({8'h00, command, address, request_data.pop_front()}, sent);
+        ring_receive(40, packet, seen, found);
+        reply_command = 8'h00;
+        reply_data = '0;
+        if (!found) begin
+          ring_timeouts++;
+          if (!loose)
+            fcx_log::error($sformatf("no ring response to command %h at %h", command, address));
+        end
+        else begin
+          reply_command = packet[55:48];
+          reply_data = packet[31:0];
+          if (packet[63:56] != 8'h00 || packet[47:32] != address)
+            fcx_log::error($sformatf("ring response %h does not answer command %h at %h", packet, command, address));
+          if (!loose && seen - ring_last_sent > 12)
+            fcx_log::error($sformatf("ring response to %h came %0d ring_clk cycles after the request", address,
+                                     seen - ring_last_sent));
+          if (reply_command != 8'h81 && reply_data != 0)
+            fcx_log::error($sformatf("ring response %h carries data %h", reply_command, reply_data));
+        end
+        requests_done++;
+      end
     end
-    response = packet[55:48];
-    response_data = packet[31:0];
-    if (packet[63:56] != 8'h00 || packet[47:32] != address)
-      fcx_log::error($sformatf("ring response %h does not answer command %h at %h", packet, command, address));
-    if (!loose && seen - ring_last_sent > 12)
-      fcx_log::error($sformatf("ring response to %h came %0d ring_clk cycles after the request", address,
-                               seen - ring_last_sent));
-    if (response != 8'h81 && response_data != 0)
-      fcx_log::error($sformatf("ring response %h carries data %h", response, response_data));
+  end
+
+  task automatic ring_access(bit [7:0] command, bit [15:0] address, bit [31:0] data,
+                             output bit [7:0] response, output bit [31:0] response_data, input bit loose = 0);
+    int ticket;
+    request_command.push_back(command);
+    request_address.push_back(address);
+    request_data.push_back(data);
+    request_loose.push_back(loose);
+    requests_made++;
+    ticket = requests_made;
+    while (requests_done < ticket)
+      @(posedge ring_clk);
+    response = reply_command;
+    response_data = reply_data;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -552,32 +589,66 @@ module fcx_tb;
 
   bit ctx_data_known = 1;
 
+  // Register and context operations run in one process, and the tasks that tests call only queue
+  // them. Every call site of a task is expanded in place, so this keeps the compiled bench small.
+  typedef enum int {OP_READ, OP_WRITE, OP_EXPECT, OP_CHECK, OP_ARM, OP_CTX_READ, OP_ABORT} operation_t;
+
+  operation_t  operation_kind[$];
+  bit [15:0]   operation_address[$];
+  bit [31:0]   operation_value[$];
+  bit [31:0]   operation_mask[$];
+  bit [127:0]  operation_word[$];
+  bit [31:0]   operation_result;
+  bit [127:0]  operation_result_word;
+  int          operations_made = 0;
+  int          operations_done = 0;
+
+  task automatic operate(operation_t kind, bit [15:0] address, bit [31:0] value = 0, bit [31:0] mask = '1,
+                         bit [127:0] word = '0);
+    int ticket;
+    operation_kind.push_back(kind);
+    operation_address.push_back(address);
+    operation_value.push_back(value);
+    operation_mask.push_back(mask);
+    operation_word.push_back(word);
+    operations_made++;
+    ticket = operations_made;
+    while (operations_done < ticket)
+      @(posedge ring_clk);
+  endtask
+
   task automatic reg_read(bit [15:0] address, output bit [31:0] value);
-    bit [7:0] response;
-    ring_access(RING_READ, address, 32'h0, response, value);
-    if (response != RING_READ_RESP)
-      fcx_log::error($sformatf("READ of %h answered %h", address, response));
+    operate(OP_READ, address);
+    value = operation_result;
   endtask
 
   task automatic reg_write(bit [15:0] address, bit [31:0] value);
-    bit [7:0]  response;
-    bit [31:0] data;
-    ring_access(RING_WRITE, address, value, response, data);
-    if (response != RING_WRITE_RESP)
-      fcx_log::error($sformatf("WRITE of %h answered %h", address, response));
+    operate(OP_WRITE, address, value);
   endtask
 
   task automatic reg_expect(bit [15:0] address, bit [31:0] want, bit [31:0] mask = 32'hffff_ffff);
-    bit [31:0] value;
-    reg_read(address, value);
-    if ((value & mask) !== (want & mask))
-      fcx_log::error($sformatf("register %h reads %h, expected %h (mask %h)", address, value, want, mask));
+    operate(OP_EXPECT, address, want, mask);
   endtask
 
   task automatic reg_check(bit [15:0] address);
-    bit [31:0] mask;
-    bit [31:0] want = model.register_value(address, mask);
-    reg_expect(address, want, mask);
+    operate(OP_CHECK, address);
+  endtask
+
+  task automatic ctx_arm(int rx_id, context_t word);
+    operate(OP_ARM, 16'(rx_id), 0, '1, word);
+  endtask
+
+  task automatic ctx_read(int rx_id, output bit [127:0] word);
+    operate(OP_CTX_READ, 16'(rx_id));
+    word = operation_result_word;
+  endtask
+
+  task automatic ctx_check(int rx_id);
+    operate(OP_CTX_READ, 16'(rx_id));
+  endtask
+
+  task automatic ctx_abort(int rx_id);
+    operate(OP_ABORT, 16'(rx_id));
   endtask
 
   task automatic port_enable_write(bit [1:0] value);
@@ -585,12 +656,27 @@ module fcx_tb;
     model.port_enable = value;
   endtask
 
+  task automatic server_read(bit [15:0] address, output bit [31:0] value);
+    bit [7:0] response;
+    ring_access(RING_READ, address, 32'h0, response, value);
+    if (response != RING_READ_RESP)
+      fcx_log::error($sformatf("READ of %h answered %h", address, response));
+  endtask
+
+  task automatic server_write(bit [15:0] address, bit [31:0] value);
+    bit [7:0]  response;
+    bit [31:0] data;
+    ring_access(RING_WRITE, address, value, response, data);
+    if (response != RING_WRITE_RESP)
+      fcx_log::error($sformatf("WRITE of %h answered %h", address, response));
+  endtask
+
   // Post a context command and poll until it has finished
-  task automatic ctx_command(int op, int rx_id);
+  task automatic server_command(int op, int rx_id);
     bit [31:0] status;
-    reg_write(REG_CTX_CMD, {7'b0, 9'(rx_id), 14'b0, 2'(op)});
+    server_write(REG_CTX_CMD, {7'b0, 9'(rx_id), 14'b0, 2'(op)});
     for (int i = 0; i < 50; i++) begin
-      reg_read(REG_CTX_STATUS, status);
+      server_read(REG_CTX_STATUS, status);
       if (!status[0])
         break;
     end
@@ -600,46 +686,75 @@ module fcx_tb;
       fcx_log::error($sformatf("context command %0d on rx_id %0d was refused", op, rx_id));
   endtask
 
-  task automatic ctx_arm(int rx_id, context_t word);
-    for (int i = 0; i < 4; i++)
-      if (!ctx_data_known || model.ctx_data[i] != word[32*i +: 32]) begin
-        reg_write(REG_CTX_DATA + 16'(4*i), word[32*i +: 32]);
-        model.ctx_data[i] = word[32*i +: 32];
-      end
-    ctx_data_known = 1;
-    ctx_command(CMD_ARM, rx_id);
-    model.arm(rx_id, word);
-  endtask
-
-  task automatic ctx_read(int rx_id, output bit [127:0] word);
-    ctx_command(CMD_READ, rx_id);
-    for (int i = 0; i < 4; i++) begin
-      bit [31:0] value;
-      reg_read(REG_CTX_DATA + 16'(4*i), value);
-      word[32*i +: 32] = value;
-      model.ctx_data[i] = value;
-    end
-    model.check_context(rx_id, word);
-  endtask
-
-  task automatic ctx_check(int rx_id);
+  initial begin : operation_server
+    operation_t kind;
+    bit [15:0]  address;
+    bit [31:0]  value;
+    bit [31:0]  mask;
     bit [127:0] word;
-    ctx_read(rx_id, word);
-  endtask
+    bit [31:0]  seen;
+    int         rx_id;
 
-  task automatic ctx_abort(int rx_id);
-    model.abort_begin(rx_id);
-    for (int p = 0; p < 2; p++) begin
-      if (mac_frame[p] != null && int'(mac_frame[p].rx_id()) == rx_id)
-        model.abort_in_flight(rx_id);
-      foreach (mac_queue[p][i])
-        if (int'(mac_queue[p][i].rx_id()) == rx_id)
-          model.abort_in_flight(rx_id);
+    forever begin
+      @(posedge ring_clk);
+      if (operation_kind.size() > 0) begin
+        kind = operation_kind.pop_front();
+        address = operation_address.pop_front();
+        value = operation_value.pop_front();
+        mask = operation_mask.pop_front();
+        word = operation_word.pop_front();
+        rx_id = int'(address);
+        case (kind)
+          OP_READ:
+            server_read(address, operation_result);
+          OP_WRITE:
+            server_write(address, value);
+          OP_EXPECT, OP_CHECK: begin
+            if (kind == OP_CHECK)
+              value = model.register_value(address, mask);
+            server_read(address, seen);
+            if ((seen & mask) !== (value & mask))
+              fcx_log::error($sformatf("register %h reads %h, expected %h (mask %h)", address, seen, value, mask));
+            operation_result = seen;
+          end
+          OP_ARM: begin
+            for (int i = 0; i < 4; i++)
+              if (!ctx_data_known || model.ctx_data[i] != word[32*i +: 32]) begin
+                server_write(REG_CTX_DATA + 16'(4*i), word[32*i +: 32]);
+                model.ctx_data[i] = word[32*i +: 32];
+              end
+            ctx_data_known = 1;
+            server_command(CMD_ARM, rx_id);
+            model.arm(rx_id, word);
+          end
+          OP_CTX_READ: begin
+            server_command(CMD_READ, rx_id);
+            for (int i = 0; i < 4; i++) begin
+              server_read(REG_CTX_DATA + 16'(4*i), seen);
+              word[32*i +: 32] = seen;
+              model.ctx_data[i] = seen;
+            end
+            model.check_context(rx_id, word);
+            operation_result_word = word;
+          end
+          default: begin
+            model.abort_begin(rx_id);
+            for (int p = 0; p < 2; p++) begin
+              if (mac_frame[p] != null && int'(mac_frame[p].rx_id()) == rx_id)
+                model.abort_in_flight(rx_id);
+              foreach (mac_queue[p][i])
+                if (int'(mac_queue[p][i].rx_id()) == rx_id)
+                  model.abort_in_flight(rx_id);
+            end
+            model.expect_aborted(rx_id);
+            server_command(CMD_ABORT, rx_id);
+            model.abort_done(rx_id);
+          end
+        endcase
+        operations_done++;
+      end
     end
-    model.expect_aborted(rx_id);
-    ctx_command(CMD_ABORT, rx_id);
-    model.abort_done(rx_id);
-  endtask
+  end
 
   function automatic context_t new_context(int port, bit [63:0] host, int burst);
     context_t word = '0;
@@ -695,15 +810,17 @@ module fcx_tb;
     model.settle();
   endtask
 
-  // Wait for the events of one exchange, so that later frames see its flags
-  task automatic wait_events(int rx_id, int max_cycles = 20000);
+  // Wait until the frames of one exchange are out and its events are through, so that later
+  // frames see its flags
+  task automatic wait_events(int rx_id, bit with_frames = 1, int max_cycles = 20000);
     int waited = 0;
-    while ((model.events_pending_for(rx_id) != 0 || !mac_idle_now()) && waited < max_cycles) begin
+    while ((model.events_pending_for(rx_id) != 0 || !mac_idle_now() || (with_frames && model.frames_pending() != 0)) &&
+           waited < max_cycles) begin
       @(posedge fc_clk);
       waited++;
     end
-    if (model.events_pending_for(rx_id) != 0)
-      fcx_log::error($sformatf("events of rx_id %0d did not come in %0d cycles", rx_id, max_cycles));
+    if (model.events_pending_for(rx_id) != 0 || (with_frames && model.frames_pending() != 0))
+      fcx_log::error($sformatf("frames and events of rx_id %0d did not come in %0d cycles", rx_id, max_cycles));
     wait_fc(8);
   endtask
 
@@ -865,6 +982,12 @@ module fcx_tb;
   end
 
   function automatic void finish_run();
+    if (model.frame_latency_misses > 0)
+      fcx_log::error($sformatf("%0d frames had their first beat later than cycle %0d after rx_end, the worst at %0d",
+                               model.frame_latency_misses, model.frame_latency_limit, model.max_frame_latency));
+    if (model.rrdy_latency_misses > 0)
+      fcx_log::error($sformatf("%0d credits came later than %0d cycles after the last beat, the worst at %0d",
+                               model.rrdy_latency_misses, model.rrdy_latency_limit, model.max_rrdy_latency));
     $display("run %s, seed %0d: %0d fc_clk cycles, %0d frames delivered, %0d events, %0d mismatches",
              test_name, seed, fc_cycle, model.delivered_frames, model.events_seen, fcx_log::errors);
     if (fcx_log::errors == 0)
@@ -889,6 +1012,7 @@ module fcx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("max_errors=%d", fcx_log::max_errors));
     fcx_random::seed(seed);
     model = new();
     $display("run %s, seed %0d, fc_clk period %0.6f ns", test_name, seed, period_ns);
