@@ -63,7 +63,7 @@ stage, for example::
    * - ``clock-report``
      - Insertion and skew of each clock domain at every corner, skew at the
        fc_clk and fc_clk2 crossing registers
-     - Insertion at most 350 ps, skew at most 80 ps
+     - Insertion of fc_clk and fc_clk2 at most 350 ps, skew at most 80 ps
    * - ``scan-shift``
      - A random pattern through each of the 8 chains in shift mode
      - Every bit leaves ``scan_out`` after exactly the chain length
@@ -145,11 +145,14 @@ Clock report
 ``scripts/clock_report.tcl`` runs the same six sessions. For each clock it
 takes the clock pins of every register, latch and SRAM, and the late rising
 arrival at each. Insertion is the latest arrival, and skew is the latest
-less the earliest, both with the same derate. In shift mode scan_clk reaches
-the registers through the clock mux of each functional tree, so each tree
-(``scan_clk via u_fc_clk_mux`` and so on) is judged on its own. The spread
-over all of scan_clk is printed but not judged, because the lockup latches
-cover skew between the trees.
+less the earliest, both with the same derate. The insertion limit is set
+for fc_clk and fc_clk2 (``CLOCK_INSERTION_CLOCKS``). The ring_clk and
+scan_clk insertions are printed, and every tree is held to the skew limit.
+
+In shift mode scan_clk reaches the registers through the clock mux of each
+functional tree, so each tree (``scan_clk via u_fc_clk_mux`` and so on) is
+judged on its own. The spread over all of scan_clk is printed but not
+judged, because the lockup latches cover skew between the trees.
 
 The crossing registers are the fc_clk registers of ``u_ctx_pipe`` that
 capture from or launch to fc_clk2 registers, found through the fan-in of
@@ -247,7 +250,8 @@ What the checks leave out
   lies beside the layout. Before routing they rest on placement estimates.
   Every SRAM figure rests on its typical-only model and is an estimate.
 * The clock report judges rising edges and late arrivals only. It does not
-  judge the skew between the scan_clk trees in shift mode.
+  judge the skew between the scan_clk trees in shift mode, nor the insertion
+  of ring_clk and scan_clk.
 * The scan shift simulation has no delays, so it shows the chains' order,
   polarity and clocking but no shift-mode timing. It does not simulate
   capture. The balance of the chains is the floorplan check's part, and no

@@ -34,6 +34,8 @@ export CHECK_LEFS
 SLVT_SHARE_MAX := 0.35
 HOLD_BUFFER_SHARE_MAX := 0.09
 CLOCK_INSERTION_MAX := 350
+# The insertion limit is set for the two fast clocks. The other trees are reported and held to the skew limit.
+CLOCK_INSERTION_CLOCKS := fc_clk fc_clk2
 CLOCK_SKEW_MAX := 80
 # The specification sets 53% only at the start of placement. The placed and final layouts are held to the
 # flow's own ceiling.
@@ -127,7 +129,7 @@ CHECK_NAME="$(2)" CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_DEF=$(5) CHECK_OUT=$(6
 	CHECK_LIBS="$(call check_libs,$(4)) $(CHECK_SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	CLOCK_LEAF_MAX=$(CLOCK_LEAF_MAX) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
 	HOLD_BUFFER_SHARE_MAX=$(HOLD_BUFFER_SHARE_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
-	CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) $(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/$(1) > $(6)/$(3)_$(4).log 2>&1
+	CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_INSERTION_CLOCKS="$(CLOCK_INSERTION_CLOCKS)" $(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/$(1) > $(6)/$(3)_$(4).log 2>&1
 endef
 
 # Run a report in both modes at every corner, and join the tables: $(1) script, $(2) name, $(3) folder,

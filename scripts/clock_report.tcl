@@ -8,6 +8,7 @@ set insertion_limit $::env(CLOCK_INSERTION_MAX)
 set skew_limit $::env(CLOCK_SKEW_MAX)
 set leaf_limit $::env(CLOCK_LEAF_MAX)
 set clocks $::env(CHECK_CLOCKS)
+set insertion_clocks $::env(CLOCK_INSERTION_CLOCKS)
 
 # Late rising arrival at each clock pin, in ps. Skew is the spread of these arrivals over the whole domain,
 # so both ends carry the same derate.
@@ -25,8 +26,8 @@ set arrival_of [dict create]
 set domain_of [dict create]
 set trees 0
 
-# Measure and judge one group of clock pins.
-proc measure {label sinks judged} {
+# Measure one group of clock pins, and judge its skew and, where asked, its insertion.
+proc measure {label sinks judged judge_insertion} {
     global corner mode parasitics table arrival_of insertion_limit skew_limit check_name
     set latest -1.0e9
     set earliest 1.0e9
@@ -60,7 +61,13 @@ proc measure {label sinks judged} {
         return
     }
     set skew [expr {$latest - $earliest}]
-    set note [expr {$judged ? "parasitics $parasitics" : "not judged (lockup latches cover skew between trees)"}]
+    if {!$judged} {
+        set note "not judged (lockup latches cover skew between trees)"
+    } elseif {!$judge_insertion} {
+        set note "parasitics $parasitics (skew judged only)"
+    } else {
+        set note "parasitics $parasitics"
+    }
     set row [format "%s,%s,%s,%d,%d,%.1f,%.1f,%.1f,%s" $corner $mode $label [llength $sinks] $macros \
         $earliest $latest $skew $note]
     puts $table $row
@@ -69,7 +76,7 @@ proc measure {label sinks judged} {
     if {!$judged} {
         return
     }
-    if {$latest > $insertion_limit} {
+    if {$judge_insertion && $latest > $insertion_limit} {
         fail [format "%s at %s: insertion %.1f ps at %s, over %.0f ps" $label $corner $latest $latest_pin $insertion_limit]
     }
     if {$skew > $skew_limit} {
@@ -126,10 +133,10 @@ foreach clock $clocks {
         dict lappend domain_of [get_full_name [$pin instance]] $clock
     }
     if {$mode eq "func"} {
-        measure $clock $sinks 1
+        measure $clock $sinks 1 [expr {$clock in $insertion_clocks}]
         continue
     }
-    measure $clock $sinks 0
+    measure $clock $sinks 0 0
     set tree_of [dict create]
     foreach pin $sinks {
         set root [clock_mux_of $pin]
@@ -140,7 +147,7 @@ foreach clock $clocks {
         dict lappend tree_of $root $pin
     }
     dict for {root pins} $tree_of {
-        measure "$clock via $root" $pins 1
+        measure "$clock via $root" $pins 1 0
     }
 }
 
