@@ -7,6 +7,8 @@ CHECK_CPUS ?= 13-14
 CHECK_PINNED = taskset -c $(CHECK_CPUS)
 FLOW_BUILD ?= $(BUILD)/fcx
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 # inputs, the final layout unless given
 CHECK_DEF ?= $(FLOW_BUILD)/final/fcx.def
@@ -120,10 +122,10 @@ reset-x-bad:
 	@grep -q 'wc_valid is x' $(CHECKS_BUILD)/bad/reset_x.log || { echo "reset-x-bad: no failure for wc_valid"; exit 1; }
 	@echo "reset-x-bad: the check rejected the unreset wc_valid"
 
-# Timing sessions: $(1) script, $(2) name, $(3) mode, $(4) corner, $(5) layout, $(6) output folder. Each loads one
-# corner of the cells, with the SRAM's single view at every corner.
+# Timing sessions: $(1) script, $(2) name, $(3) mode, $(4) corner, $(5) layout, $(6) output folder, $(7) SPEF.
+# Each loads one corner of the cells, with the SRAM's single view at every corner.
 define timing_session
-CHECK_NAME="$(2)" CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_DEF=$(5) CHECK_OUT=$(6) CHECK_SPEF=$(CHECK_SPEF) \
+CHECK_NAME="$(2)" CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_DEF=$(5) CHECK_OUT=$(6) CHECK_SPEF=$(7) \
 	CHECK_SDC=$$(if [ $(3) = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
 	CHECK_CLOCKS="$$(if [ $(3) = func ]; then echo fc_clk fc_clk2 ring_clk; else echo scan_clk; fi)" \
 	CHECK_LIBS="$(call check_libs,$(4)) $(CHECK_SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -138,7 +140,7 @@ define timing_report
 mkdir -p $(3); rm -f $(3)/*.csv $(3)/*.log; failed=0; \
 for mode in func shift; do for corner in $(CHECK_CORNERS); do \
 	echo "$(2): $$mode at $$corner"; \
-	$(call timing_session,$(1),$(2),$${mode},$${corner},$(4),$(3)) || failed=1; \
+	$(call timing_session,$(1),$(2),$${mode},$${corner},$(4),$(3),$(CHECK_SPEF)) || failed=1; \
 	grep -E '^$(2): .*(FAIL|,)' $(3)/$${mode}_$$corner.log | grep -v ': FAIL ([0-9]*)$$'; \
 	grep -qE '^$(2): (PASS|FAIL)' $(3)/$${mode}_$$corner.log || { tail -5 $(3)/$${mode}_$$corner.log; failed=1; }; \
 done; done; \
@@ -161,7 +163,7 @@ hold-report-bad:
 	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
 		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/remove_hold_buffers.tcl > $(CHECKS_BUILD)/bad/hold/damage.log 2>&1
 	@grep '^removed' $(CHECKS_BUILD)/bad/hold/damage.log
-	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def,$(CHECKS_BUILD)/bad/hold); then \
+	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def,$(CHECKS_BUILD)/bad/hold,none); then \
 		echo "hold-report-bad: the check passed a layout without hold buffers"; exit 1; fi
 	@grep -E '^hold report: ' $(CHECKS_BUILD)/bad/hold/func_FF.log
 	@grep -q 'worst hold slack -' $(CHECKS_BUILD)/bad/hold/func_FF.log || { echo "hold-report-bad: no hold violation reported"; exit 1; }
@@ -179,7 +181,7 @@ clock-report-bad:
 	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/clock/damaged_trees.def \
 		$(CHECK_PINNED) $(PNR_RUN) tests/cases/clock_report_bad/damage_trees.tcl > $(CHECKS_BUILD)/bad/clock/damage.log 2>&1
 	@grep '^moved' $(CHECKS_BUILD)/bad/clock/damage.log
-	@if $(call timing_session,clock_report.tcl,clock report,func,FF,$(CHECKS_BUILD)/bad/clock/damaged_trees.def,$(CHECKS_BUILD)/bad/clock); then \
+	@if $(call timing_session,clock_report.tcl,clock report,func,FF,$(CHECKS_BUILD)/bad/clock/damaged_trees.def,$(CHECKS_BUILD)/bad/clock,none); then \
 		echo "clock-report-bad: the check passed the damaged trees"; exit 1; fi
 	@grep -E '^clock report: ' $(CHECKS_BUILD)/bad/clock/func_FF.log
 	@grep -q 'no clock tree for ring_clk' $(CHECKS_BUILD)/bad/clock/func_FF.log || { echo "clock-report-bad: no missing tree reported"; exit 1; }
