@@ -211,9 +211,10 @@ module fcx (
   logic [31:0]        fc2_acc_rdata;
   logic               fc2_acc_unmapped;
 
+  // tie off the scan outputs
   assign scan_out = 8'd0;
 
-  // clock muxes
+  // select the scan clock in shift
   fcx_clock_mux u_fc_clk_mux (
     .func_clk  (fc_clk),
     .scan_clk  (scan_clk),
@@ -235,7 +236,7 @@ module fcx (
     .clk_out   (ring_core_clk)
   );
 
-  // resets
+  // synchronize the resets
   // Two plain flops follow each synchronizer, and only their output is used
   // as a synchronous reset.
   fcx_reset_sync u_fc_rst_sync (
@@ -271,7 +272,7 @@ module fcx (
     ring_rst_q <= ring_rst_d;
   end
 
-  // ingress ports
+  // gather the ports
   assign rx_valid   = {rx1_valid, rx0_valid};
   assign rx_start   = {rx1_start, rx0_start};
   assign rx_end     = {rx1_end, rx0_end};
@@ -282,6 +283,7 @@ module fcx (
   assign rx0_rrdy_req = rrdy_req[0];
   assign rx1_rrdy_req = rrdy_req[1];
 
+  // ingress ports and slot managers
   for (genvar p = 0; p < 2; p++) begin : g_port
     fcx_rx_port u_rx_port (
       .clk            (fc_core_clk),
@@ -386,7 +388,7 @@ module fcx (
     );
   end
 
-  // frame buffer
+  // share the frame buffer
   fcx_buf_arbiter u_buf_arbiter (
     .clk              (fc_core_clk),
     .rst_q            (fc_rst_q),
@@ -436,7 +438,7 @@ module fcx (
     );
   end
 
-  // egress
+  // format for the write cache
   fcx_egress u_egress (
     .clk            (fc_core_clk),
     .rst_q          (fc_rst_q),
@@ -505,7 +507,7 @@ module fcx (
     .wc_byte_en     (wc_byte_en)
   );
 
-  // context pipeline
+  // check against the contexts
   fcx_ctx_pipe u_ctx_pipe (
     .fc_clk         (fc_core_clk),
     .fc_rst_q       (fc_rst_q),
@@ -552,7 +554,7 @@ module fcx (
     .account_drop   (account_drop)
   );
 
-  // event queue
+  // queue the events
   fcx_evq u_evq (
     .clk           (fc2_core_clk),
     .rst_q         (fc2_rst_q),
@@ -568,7 +570,7 @@ module fcx (
     .count         (evq_count)
   );
 
-  // register ring
+  // serve the register ring
   fcx_ring_node u_ring_node (
     .clk              (ring_core_clk),
     .rst_q            (ring_rst_q),

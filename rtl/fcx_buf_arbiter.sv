@@ -47,7 +47,7 @@ module fcx_buf_arbiter (
   logic [3:0] grant_slot;
   logic [6:0] grant_line;
 
-  // write phase
+  // alternate the write phase
   // Port 0 writes in even cycles and port 1 in odd cycles, so one write bus
   // serves both ports.
   always_ff @(posedge clk) begin
@@ -58,6 +58,7 @@ module fcx_buf_arbiter (
     end
   end
 
+  // grant the port of this phase
   assign head_pop[0] = head_valid[0] & ~phase_q;
   assign head_pop[1] = head_valid[1] & phase_q;
 
@@ -65,10 +66,9 @@ module fcx_buf_arbiter (
   assign grant_slot  = {phase_q, head_slot[phase_q]};
   assign grant_line  = head_line[phase_q];
 
-  // next grant
+  // predict the next grant
   // The other port writes next cycle. It pops nothing in this one, so its
-  // next write is its head or the line that it takes in now. The egress
-  // sees the grant from this register rather than from the buffer heads.
+  // next write is its head or the line that it takes in now.
   assign grant_next_valid = next_head_valid[~phase_q];
   assign grant_next_bank  = next_head_line[~phase_q][2:0];
 
@@ -85,7 +85,7 @@ module fcx_buf_arbiter (
     grant_line_q <= next_head_line[~phase_q];
   end
 
-  // write bus
+  // drive the write bus
   // Line i of slot k goes to bank i mod 8, word 16k + i div 8.
   for (genvar p = 0; p < 4; p++) begin : g_write
     assign pair_write_load[p] = grant_valid & (grant_line[2:1] == p[1:0]);
@@ -95,7 +95,7 @@ module fcx_buf_arbiter (
   assign pair_write_addr = {grant_slot, grant_line[6:3]};
   assign pair_write_data = head_data[phase_q];
 
-  // read request
+  // steer the read request
   for (genvar p = 0; p < 4; p++) begin : g_read
     assign pair_read_load[p] = read_req & (read_bank[2:1] == p[1:0]);
   end
@@ -103,7 +103,7 @@ module fcx_buf_arbiter (
   assign pair_read_bank = read_bank[0];
   assign pair_read_addr = read_addr;
 
-  // read bus
+  // merge the read registers
   always_comb begin
     bus_data = '0;
     for (int p = 0; p < 4; p++) begin

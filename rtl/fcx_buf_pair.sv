@@ -41,7 +41,7 @@ module fcx_buf_pair (
 
   logic         read_clk;
 
-  // write register
+  // hold the line to be written
   always_ff @(posedge clk) begin
     if (rst_q) begin
       write_valid_q <= 1'b0;
@@ -69,7 +69,7 @@ module fcx_buf_pair (
     write_data_q <= write_data;
   end
 
-  // address register
+  // hold the read address
   always_ff @(posedge clk) begin
     if (rst_q) begin
       addr_valid_q <= 1'b0;
@@ -85,7 +85,7 @@ module fcx_buf_pair (
     end
   end
 
-  // bank ports
+  // drive the bank ports
   // Chip enables are held off in shift, so that scan patterns never write
   // the banks.
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -103,6 +103,11 @@ module fcx_buf_pair (
     );
   end
 
+  // The sequencer keeps reads off the bank that is being written.
+  no_collision: assert property (@(posedge clk) disable iff (rst_q)
+    !(write_valid_q && addr_valid_q && (write_bank_q == addr_bank_q)));
+
+  // track the bank read
   always_ff @(posedge clk) begin
     if (rst_q) begin
       sram_valid_q <= 1'b0;
@@ -117,7 +122,7 @@ module fcx_buf_pair (
     end
   end
 
-  // read register
+  // mark the read register
   always_ff @(posedge clk) begin
     if (rst_q) begin
       read_valid <= 1'b0;
@@ -134,6 +139,7 @@ module fcx_buf_pair (
     .gated_clk (read_clk)
   );
 
+  // capture the read data
   always_ff @(posedge read_clk) begin
     read_data <= bank_data[sram_bank_q];
   end

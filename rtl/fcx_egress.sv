@@ -234,7 +234,7 @@ module fcx_egress (
   logic         grant_abort;
   logic [1:0]   grant_err;
 
-  // frame queue
+  // queue the frames
   // Frames enter in the order of their last words, port 0 first. The write
   // pointer is one-hot so that two frames can be written in one cycle
   // without an adder on the write enables.
@@ -272,6 +272,7 @@ module fcx_egress (
     end
   end
 
+  // pass a frame that finds the queue empty
   // A frame that arrives at an empty queue goes straight to the sequencer
   // and the formatter, which saves a cycle of latency.
   assign arriving       = end_queue[0] ? push_frame[0] : push_frame[1];
@@ -298,7 +299,7 @@ module fcx_egress (
     end
   end
 
-  // read sequencer
+  // choose the next read
   // A read chosen in this cycle reaches its bank two cycles later, through
   // the request register here and the address register at the pair. So a
   // line is read only once it has left its port's write buffer, in this
@@ -312,7 +313,7 @@ module fcx_egress (
     logic granted;
     logic bank_busy;
 
-    // compare with both ports' buffers, then take the frame's own port
+    // search both write buffers
     always_comb begin
       logic [1:0] in_port;
       in_port = 2'b00;
@@ -360,7 +361,7 @@ module fcx_egress (
     end
   end
 
-  // read request register
+  // register the read request
   always_ff @(posedge clk) begin
     if (rst_q) begin
       read_req <= 1'b0;
@@ -376,7 +377,7 @@ module fcx_egress (
     end
   end
 
-  // advance past every issued line
+  // advance past the issued lines
   assign issued_mask = {(seq_active_q ? seq_ahead_q : 2'b00), 1'b0} | ({2'b00, issue} << pick);
 
   always_comb begin
@@ -395,8 +396,9 @@ module fcx_egress (
     end
   end
 
-  // The next line numbers and counts are chosen from sums formed in
-  // parallel, to keep the adders out of the issue path.
+  // step the line numbers and counts
+  // They are chosen from sums formed in parallel, to keep the adders out of
+  // the issue path.
   for (genvar k = 0; k < 6; k++) begin : g_line_plus
     assign line_plus[k] = (seq_active_q ? seq_line_q[0] : 7'd0) + 7'(k);
   end
@@ -451,7 +453,7 @@ module fcx_egress (
     end
   end
 
-  // read tags, matched to the read bus five cycles later
+  // delay the read tags to the read bus
   always_ff @(posedge clk) begin
     if (rst_q) begin
       tag_valid_d_q <= 4'b0000;
@@ -467,7 +469,7 @@ module fcx_egress (
     tag_d_q[3] <= tag_d_q[2];
   end
 
-  // prefetch FIFO
+  // reorder the lines
   // Lines may arrive out of order and are taken out in line order.
   for (genvar i = 0; i < 8; i++) begin : g_rob
     logic         load;
@@ -501,7 +503,7 @@ module fcx_egress (
     end
   end
 
-  // The read pointer is one-hot, so the head is an AND-OR of the entries.
+  // select the head line
   always_comb begin
     rob_head_valid = |(rob_valid_q & rob_cons_q);
     rob_head       = '0;
@@ -518,7 +520,7 @@ module fcx_egress (
     end
   end
 
-  // formatter frame
+  // load the formatter frame
   assign fmt_load  = (fmt_state_q == FMT_IDLE) & ((fmt_count_q != 5'd0) | arriving_valid);
   assign fmt_frame = (fmt_count_q != 5'd0) ? fmt_stored : arriving;
   assign look_slot = fmt_q.slot[2:0];
@@ -532,6 +534,7 @@ module fcx_egress (
     end
   end
 
+  // register the slot manager's view
   // The slot managers sit at the west edge, so their view of the frame is
   // registered here and trusted one cycle after the slot changes.
   always_ff @(posedge clk) begin
@@ -550,7 +553,7 @@ module fcx_egress (
     end
   end
 
-  // LOOKUP result, from the pipeline as it arrives or from the slot manager
+  // prepare from the LOOKUP result
   // The frame needs one beat more than lines when its tail line spills over
   // a 16-byte boundary of the host.
   assign snoop     = res_valid & fc2_up & (res_slot == fmt_q.slot) & ~prep_q;
@@ -564,9 +567,9 @@ module fcx_egress (
   assign res_last_mask  = (res_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << res_end);
   assign look_last_mask = (look_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << look_end);
 
-  // A result that arrives for the waiting frame is used in the same cycle,
-  // so that the shortest frames meet their latency. Later beats use the
-  // registered copy.
+  // use a result in the cycle it arrives
+  // The shortest frames need this to meet their latency. Later beats use
+  // the registered copy.
   assign res_ok       = (res_code == 4'd0) & ({12'd0, fmt_q.len} <= res_room);
   assign cur_ok       = prep_q ? ok_q : (snoop & res_ok);
   assign cur_extra    = prep_q ? extra_q : (prep_tail > 5'd16);
@@ -575,9 +578,9 @@ module fcx_egress (
   assign cur_last     = prep_q ? last_mask_q : res_last_mask;
   assign cur_addr     = prep_q ? beat_addr_q : res_host_addr[63:4];
 
-  // An ABORT that catches this frame, or a reset of the fc_clk2 domain,
-  // stops it from starting, and the slot manager then discards it. A frame
-  // whose LOOKUP result is still to come is not caught.
+  // hold back a frame that an ABORT catches
+  // The slot manager discards it a few cycles later. A frame whose LOOKUP
+  // result is still to come is not caught.
   assign sweep_hit = sweep_valid & (sweep_rx_id == fmt_q.rx_id);
 
   always_ff @(posedge clk) begin
@@ -588,7 +591,7 @@ module fcx_egress (
     end
   end
 
-  // beat
+  // issue a beat
   assign out_free   = ~wc_valid | wc_ready;
   assign beat_room  = ~skid_valid_q;
   assign beat_first = (fmt_state_q == FMT_WAIT) & cur_ok & ~(look_ok_q & look_dead_q) & ~doomed_q & ~sweep_hit &
@@ -613,7 +616,7 @@ module fcx_egress (
     end
   end
 
-  // formatter state
+  // step the formatter
   always_ff @(posedge clk) begin
     if (rst_q) begin
       fmt_state_q <= FMT_IDLE;
@@ -674,6 +677,7 @@ module fcx_egress (
     end
   end
 
+  // count the beat address
   // Both increments start from registers, so the adder never follows the
   // choice between them.
   assign addr_next_reg = beat_addr_q + 60'd1;
@@ -699,7 +703,7 @@ module fcx_egress (
     prev_q <= rob_head;
   end
 
-  // output register and skid register
+  // load the output and skid registers
   // wc_ready only loads the output register. The formatter stops on the
   // registered skid state, so the late ready from the east edge drives no
   // other logic.
@@ -715,10 +719,9 @@ module fcx_egress (
     end
   end
 
-  // The frame's fields travel with each beat, so that the beat that is
-  // accepted last retires the right frame. These registers take plain load
-  // enables, not clock gates, because wc_ready arrives late in the cycle
-  // from the east edge.
+  // These registers take load enables, not clock gates, because wc_ready
+  // arrives late from the east edge. The frame's fields travel with each
+  // beat, so that the last beat accepted retires the right frame.
   always_ff @(posedge clk) begin
     if (beat && !out_free) begin
       skid_addr_q   <= cur_addr;
@@ -750,7 +753,7 @@ module fcx_egress (
     end
   end
 
-  // slot manager pulses
+  // report to the slot managers
   assign accepted_last = wc_valid & wc_ready & wc_last_q;
 
   always_ff @(posedge clk) begin
@@ -771,11 +774,10 @@ module fcx_egress (
     done_slot  <= wc_retire_q.slot;
   end
 
-  // ACCOUNT after the last beat is accepted
-  // ACCOUNT always wins the arbiter, so the request lasts one cycle and its
-  // fields are plain copies of the output stage, kept free of wc_ready.
-  // Every reserved entry gets its ACCOUNT, also while fc2_up is low, because
-  // the context pipeline pairs them to drop those of an earlier epoch.
+  // request the ACCOUNT
+  // ACCOUNT always wins the arbiter, so the request lasts one cycle. Every
+  // reserved entry gets its ACCOUNT, also while fc2_up is low, because the
+  // context pipeline pairs them to drop those of an earlier epoch.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       acct_req_q <= 1'b0;
@@ -788,9 +790,9 @@ module fcx_egress (
     acct_retire_q <= wc_retire_q;
   end
 
+  // finish the ABORT
   // ABORT_DONE waits until no slot holds a frame that the ABORT caught. The
-  // slot managers mark those frames and report them two cycles after the
-  // sweep, so the check waits as long.
+  // slot managers report those frames two cycles after the sweep.
   assign abort_ready = abort_pend_q & (abort_age_q == 2'd0) & ~abort_member[0] & ~abort_member[1];
 
   always_ff @(posedge clk) begin
@@ -816,7 +818,7 @@ module fcx_egress (
     end
   end
 
-  // error operations from the slot managers
+  // take the error operations
   // Each slot manager holds one credit for its entry here, so that no
   // grant has to travel back to the west edge within a cycle.
   for (genvar p = 0; p < 2; p++) begin : g_err
@@ -845,9 +847,9 @@ module fcx_egress (
     end
   end
 
-  // operation arbiter
+  // arbitrate the operations
   // ACCOUNT goes first, so that it always precedes the ABORT_DONE of its
-  // RX_ID. ABORT_DONE precedes the error operations.
+  // RX_ID.
   assign grant_acct   = acct_req_q;
   assign grant_abort  = ~acct_req_q & abort_ready & fc2_up;
   assign grant_err[0] = ~acct_req_q & ~abort_ready & err_valid_q[0] & fc2_up;

@@ -128,7 +128,7 @@ module fcx_rx_port (
   logic         empty;
   logic         too_long;
 
-  // input register
+  // register the inputs
   always_ff @(posedge clk) begin
     if (rst_q) begin
       in_valid_q <= 1'b0;
@@ -145,7 +145,7 @@ module fcx_rx_port (
     in_be_q    <= rx_byte_en;
   end
 
-  // word position
+  // count the words
   // Words 0 to 2 are the header and word 3 stands for every payload word.
   assign word_take = in_valid_q & (in_start_q | in_frame_q);
   assign word      = in_start_q ? 2'd0 : word_q;
@@ -161,13 +161,13 @@ module fcx_rx_port (
     end
   end
 
-  // slot of the frame
+  // take a slot
   assign slot_take  = in_valid_q & in_start_q & slot_free;
   assign own        = (word == 2'd0) ? slot_free : own_q;
   assign slot       = (word == 2'd0) ? slot_next : slot_q;
   assign enable_now = (word == 2'd0) ? port_enable : enable_q;
 
-  // header fields
+  // parse the header
   assign rx_id = {in_data_q[23:16], in_data_q[31:24]};
   assign ro    = {in_data_q[39:32], in_data_q[47:40], in_data_q[55:48], in_data_q[63:56]};
 
@@ -188,9 +188,8 @@ module fcx_rx_port (
     end
   end
 
-  // LOOKUP request
-  // The request leaves with the word that holds RX_ID and RO. A header that
-  // ends the frame has no payload, so it issues none.
+  // request the LOOKUP
+  // A header that ends the frame has no payload, so it issues none.
   assign lookup_go = word_take & (word == 2'd2) & ~in_end_q & own_q & enable_q & kept_q & (rx_id[15:9] == 7'd0) & fc2_up;
 
   always_ff @(posedge clk) begin
@@ -217,7 +216,7 @@ module fcx_rx_port (
     end
   end
 
-  // length accounting
+  // count the payload
   // The payload and line counts carry the fill bytes from word 2 on, so the
   // last word only adds its own lanes.
   always_comb begin
@@ -246,7 +245,7 @@ module fcx_rx_port (
   assign len_end   = len_acc_q + 14'(lanes);
   assign lines_end = lines_acc_q + 14'(lanes);
 
-  // line assembler
+  // assemble the lines
   assign writing = own_q & enable_q & kept_q & ~line_q[7];
   assign push    = word_take & (word == 2'd3) & writing & (half_q | in_end_q);
 
@@ -276,7 +275,7 @@ module fcx_rx_port (
 
   assign push_data = half_q ? {in_data_q, low_q} : {64'd0, in_data_q};
 
-  // write buffer
+  // buffer the lines
   // Three lines cover the wait for the port's write phase.
   for (genvar e = 0; e < 3; e++) begin : g_buf
     fcx_clock_gate u_buf_gate (
@@ -317,6 +316,10 @@ module fcx_rx_port (
     assign tag_line[e]  = buf_line_q[e];
   end
 
+  // A frame's last half line can follow a full line at once, and the third
+  // entry takes it.
+  no_overflow: assert property (@(posedge clk) disable iff (rst_q) !(push && buf_valid_q[wr_ptr_q]));
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       wr_ptr_q <= 2'd0;
@@ -331,6 +334,7 @@ module fcx_rx_port (
     end
   end
 
+  // show the head and the next head
   assign head_valid = buf_valid_q[rd_ptr_q];
   assign head_slot  = buf_slot_q[rd_ptr_q];
   assign head_line  = buf_line_q[rd_ptr_q];
@@ -340,7 +344,7 @@ module fcx_rx_port (
   assign next_head_slot  = head_valid ? head_slot : slot_q;
   assign next_head_line  = head_valid ? head_line : line_q[6:0];
 
-  // frame end checks
+  // classify the frame
   // The data field before the last word is a multiple of 8, so it alone
   // decides the length limit, and only a frame whose last word is its first
   // payload word can come out empty.

@@ -112,7 +112,7 @@ module fcx_slot_mgr #(
   logic [3:0]   discard_count_q;
   logic [4:0]   discard_pending;
 
-  // epoch
+  // watch for a new epoch
   // A fall of fc2_up starts a new epoch. Frames whose LOOKUP was issued in
   // the old one and that have not started egress are discarded.
   always_ff @(posedge clk) begin
@@ -125,7 +125,7 @@ module fcx_slot_mgr #(
 
   assign fc2_fall = fc2_up_q & ~fc2_up;
 
-  // slot allocation
+  // offer the lowest free slot
   always_comb begin
     slot_free = 1'b0;
     slot_next = 3'd0;
@@ -137,7 +137,7 @@ module fcx_slot_mgr #(
     end
   end
 
-  // frame table
+  // keep the frame table
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic take;
     logic hdr;
@@ -167,7 +167,7 @@ module fcx_slot_mgr #(
     assign sweep    = sweep_valid & busy_q[e] & res_done_q[e] & (rx_id_q[e][15:9] == 7'd0) & (rx_id_q[e][8:0] == sweep_rx_id);
     assign stale    = fc2_fall & busy_q[e] & (lookup_sent_q[e] | (hdr & hdr_lookup)) & ~started_q[e] & ~start;
 
-    // lowest code of the frame
+    // take the lowest code
     assign code_res  = (res_code_q[e] != 4'd0) ? res_code_q[e] : 4'd15;
     assign code_room = room_ok_q[e] ? 4'd15 : 4'd5;
     assign code_end  = (end_code_q[e] != 4'd0) ? end_code_q[e] : 4'd15;
@@ -196,7 +196,7 @@ module fcx_slot_mgr #(
                             (verdict_bad[e] | stale | (sweep & ~started_q[e] & ~start) |
                              (fin & ((end_kind == END_PORTERR) | (end_kind == END_DISCARD))));
 
-    // state flags
+    // update the state flags
     always_ff @(posedge clk) begin
       if (rst_q) begin
         busy_q[e]         <= 1'b0;
@@ -260,7 +260,7 @@ module fcx_slot_mgr #(
           queued_q[e] <= 1'b0;
         end
 
-        // frame end
+        // note the frame end
         if (fin) begin
           ended_q[e] <= 1'b1;
           case (end_kind)
@@ -285,13 +285,13 @@ module fcx_slot_mgr #(
           endcase
         end
 
-        // check against the context
+        // discard on a failed check
         if (verdict_bad[e]) begin
           discard_q[e]  <= 1'b1;
           err_need_q[e] <= ~silent_q[e] & fc2_up;
         end
 
-        // abort sweep
+        // discard on an abort
         if (sweep) begin
           member_q[e] <= 1'b1;
           if (!started_q[e] && !start) begin
@@ -325,7 +325,7 @@ module fcx_slot_mgr #(
       end
     end
 
-    // frame fields
+    // store the frame fields
     always_ff @(posedge clk) begin
       if (hdr) begin
         rx_id_q[e]  <= hdr_rx_id;
@@ -351,7 +351,7 @@ module fcx_slot_mgr #(
     end
   end
 
-  // error operations, lowest slot first
+  // hand over the error operations
   // One operation at a time is handed to the egress, which returns the
   // credit once the operation has left for the context pipeline.
   always_comb begin
@@ -389,14 +389,14 @@ module fcx_slot_mgr #(
     end
   end
 
-  // egress view of one slot
+  // show one slot to the egress
   assign look_dead      = discard_q[look_slot];
   assign look_res_done  = res_done_q[look_slot];
   assign look_host_addr = host_addr_q[look_slot];
   assign look_room      = room_q[look_slot];
   assign look_code      = res_code_q[look_slot];
 
-  // R_RDY, one pulse a cycle for each freed slot
+  // return one credit a cycle
   assign rrdy_pending = {1'b0, rrdy_count_q} + 5'($countones(free_now));
 
   always_ff @(posedge clk) begin
@@ -409,7 +409,7 @@ module fcx_slot_mgr #(
     end
   end
 
-  // counters
+  // pulse the counters
   assign discard_pending = {1'b0, discard_count_q} + 5'($countones(discard_new_q));
 
   always_ff @(posedge clk) begin
