@@ -22,10 +22,13 @@ You run both models from the repository root::
    make model
 
 The target translates each model with ``rumur``, compiles the verifier with
-``cc -O2 -mcx16`` and runs it with two threads. Everything it writes goes to
+``cc -O2 -mcx16`` and runs it with two threads (``MODEL_THREADS``). The
+whole target takes about 4.5 minutes, and each run has a limit of five
+minutes. Everything it writes goes to
 ``build/model``, one log for each run. It prints a line for every step and
 stops with an error on the first run that reports an error, an invariant or
-assertion violation, a failed liveness property, or that does not finish.
+assertion violation, a failed liveness property or an unreached cover goal,
+or that does not finish within its limit.
 The same target also builds the broken variants listed in `Broken variants`_
 and fails if any of them passes.
 
@@ -120,14 +123,16 @@ ACCOUNT that ends without an event (the count has not reached burst_len, or
 the context is not valid or has its error flag set) gives its entry back
 when it leaves D. No entry is lost or used twice.
 
-P6. Every event leaves D a fixed two cycles after its operation entered R,
-since D never waits. When at most one event-raising operation enters R in a
-cycle over both banks, the two banks never push an event in the same cycle,
-so one push port on the event queue is enough.
+P6. Every event is formed as its operation leaves D, at the end of the
+cycle after the one in which it entered R, since D never waits. When at most
+one event-raising operation enters R in a cycle over both banks, the two
+banks never push an event in the same cycle, so one push port on the event
+queue is enough.
 
-P7. A write that waits in W is held back only by LOOKUPs. The LOOKUP queues
-hold one entry a slot, so the wait ends at the latest when the slots stop
-issuing LOOKUPs. This bounds the wait without a counter.
+P7. A write that waits in W is held back only by LOOKUPs, and only while
+the LOOKUP queues of its bank are not empty. LOOKUPs arrive at most twice
+in 3.75 fc_clk2 cycles (the shortest frame on both ports) and leave at one
+a cycle, so the queues empty and the write lands without a counter.
 
 P6 is not checked by the model, which has one bank. It follows from P1 and
 from choosing one event-raising operation a cycle over both banks.
@@ -162,6 +167,10 @@ Properties
      - From every state in which the consumer has stopped, a state can be
        reached in which no LOOKUP or ring command waits or is in R or D.
 
+Three cover goals make sure that the run reaches a write waiting in W behind
+a LOOKUP, a LOOKUP in D taking W's word, and a full event queue with an
+ACCOUNT waiting. A goal that is never reached fails the run.
+
 Results
 -------
 
@@ -176,11 +185,11 @@ Results
    * - Design, 4 requests
      - 738,027
      - 2,179,313
-     - 18 s
+     - 19 s
    * - Design, 5 requests
-     - 5,993,652
-     - 20,707,743
-     - 180 s
+     - 5,777,974
+     - 20,092,835
+     - 162 s
 
 Times are wall-clock times with two threads. Two thirds of each run is the
 liveness proof. ``make model`` runs four requests. The five-request run was
@@ -205,8 +214,7 @@ variant's log in ``build/model``.
      - Two ACCOUNTs to one RX_ID enter R in consecutive cycles, and a LOOKUP
        to the same bank enters R in the next cycle. The first ACCOUNT waits
        in W behind the LOOKUP while the second leaves D and overwrites it in
-       W, so the first write never lands. With two RX_IDs of one bank the
-       first context loses its update entirely.
+       W, so the first write never lands.
    * - ``FORWARD`` false (no rule 4)
      - ctx_account_then_error
      - An ACCOUNT is followed one cycle later by an ERROR of code 3, 8 or 9
@@ -219,13 +227,22 @@ variant's log in ``build/model``.
        context reach D while the queue has room for two events. The third
        event finds the queue full and is lost.
 
-For the testbench, ctx_two_accounts_then_lookup also needs the variant with
-two RX_IDs that differ only in bits 8:1 (for example 4 and 6), whose two
-contexts must both be counted.
+The same variant was also run once with the requests restricted by hand to
+an ACCOUNT on one address and an ERROR with a flag on the other. The ERROR
+overwrites the ACCOUNT's waiting write, so the ACCOUNT is lost, and the
+LOOKUP that follows reads bytes_rcvd from before it. The testbench should
+therefore also run case ctx_account_error_same_bank_then_lookup: an ACCOUNT
+for one RX_ID, an ERROR of code 4 for another RX_ID of the same bank (for
+example 4 and 6) one fc_clk2 cycle later, and a LOOKUP of the first RX_ID
+in the next cycle. Both contexts must show their update.
 
-The variants ``LOOKUP_FIRST`` false and ``READ_WAITS`` false pass. Rule 1 of
-the specification is there for latency, and rule 2 is kept for READ although
-the model shows that a READ could pass a waiting write as safely as a LOOKUP.
+Two further variants find nothing. With ``READ_WAITS`` false the model
+passes, so rule 2 is kept for READ only to keep the rule set small, and a
+READ could pass a waiting write as safely as a LOOKUP. With ``LOOKUP_FIRST``
+false no invariant or assertion fails, and the run stops only because its
+cover goal (a write waiting in W behind a LOOKUP) can no longer be reached.
+Rumur skips the liveness proof in that run. Rule 1 of the specification is
+there for latency, which the model does not measure.
 
 What the model leaves out
 -------------------------
@@ -242,57 +259,282 @@ What the model leaves out
 * Starvation. The liveness properties ask that some order of service drains
   the queues, not that the fixed priority of the RTL does.
 
+
 Exchange model
 ==============
 
 Contents
 --------
 
-The exchange model follows frames of two RX_IDs on two ports with one slot
-each. A frame arrives as a header and, later, an end with or without a MAC
+The exchange model follows frames of two RX_IDs on two ports, one slot a
+port. A frame arrives as a header and, later, an end with or without a MAC
 error. Its header issues a LOOKUP, its end runs the end checks, the egress
 starts it with an account entry reserved and later accepts its last beat,
-its slot is freed and its credit returned. The context pipeline serves one
-request at a time: LOOKUP, ACCOUNT, ERROR, PORT_ERROR, ABORT_DONE, and ARM,
-READ and ABORT from the ring. ABORT sends a sweep on the ordered result
-stream. The fc_clk2 domain can be reset once, which starts a new epoch on
-the fc_clk side. Software arms an RX_ID, may abort it, and arms it again
-after its ABORTED or COMPLETE event.
+and its slot is freed with one credit. The context pipeline serves one
+request at a time: LOOKUP, ACCOUNT, ERROR, PORT_ERROR and ABORT_DONE from the
+fc_clk side, ARM and ABORT from the ring. An ABORT sends a sweep on the
+ordered result stream. The fc_clk2 domain may be reset once, at any point,
+and its sweep ends later, which starts a new epoch on the fc_clk side.
 
-Every message is checked against the state of its receiver, and a message
-that the receiver does not expect stops the run with an error.
+Software arms an RX_ID on the port given by its bit 0, may abort it, and
+arms it again only after its ABORTED event or an fc_clk2 reset, as the
+interface requires (section Abort). The initiator of an armed exchange sends
+each of its two relative offsets once, on the right port, and may go on
+while the ABORT runs. One further frame may arrive on the wrong port, or for
+an RX_ID that is not armed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - In the model
+     - In the design
+   * - RX_IDs
+     - 2
+     - 512
+   * - Slots
+     - 1 a port
+     - 8 a port
+   * - burst_len, in frames of one payload unit
+     - 2
+     - up to 2\ :sup:`24` - 1 bytes
+   * - Account queue
+     - 1
+     - 4
+   * - Event queue
+     - 1
+     - 16
+   * - Frames per run
+     - 3, of which 1 on the wrong port or unarmed, 1 with a MAC error
+     - unbounded
+   * - Ring commands per run
+     - 2 ARMs, 1 ABORT
+     - unbounded
+   * - fc_clk2 resets per run
+     - 1
+     - unbounded
+
+Every message is checked against the state of its receiver. A LOOKUP
+result, sweep or ``err_done`` that reaches a slot which does not wait for
+it, a credit for a slot that holds a frame, and an event that software does
+not expect each stop the run with an error. A slot carries a tag that
+changes with every frame, so a result meant for an earlier frame of the
+slot is caught as well.
 
 Rules for the RTL
 -----------------
 
-E1. A discarded frame keeps its slot until three things have happened: its
-last word has arrived, its LOOKUP result has returned if a LOOKUP was
-issued, and ``err_done`` has been received for its ERROR or PORT_ERROR if
-one was sent. Only then is the slot freed, once, with one R_RDY. This holds
-for every reason of discard, including a sweep.
+E1. A discarded frame keeps its slot until its last word has arrived, its
+LOOKUP result has returned if a LOOKUP was issued, and ``err_done`` has
+been received for its ERROR or PORT_ERROR if one was sent. Only then is the
+slot freed, once, with one R_RDY.
 
 E2. When ``fc2_up`` falls, every frame that has not started egress is
-discarded, whatever it still waits for. Its slot is freed once, after its
-last word. In the same cycle, ``fcx_ctx_pipe`` drops every LOOKUP result,
-sweep and ``err_done`` that has not yet been delivered, and it never sends
-``err_done`` for an ERROR that the reset dropped. Otherwise a late message
-would reach a slot that the epoch change has already freed or given to a
-new frame.
+discarded, whatever it still waits for, and its slot is freed once after
+its last word. In the same cycle ``fcx_ctx_pipe`` drops every LOOKUP result,
+sweep and ``err_done`` that it has not yet delivered, and it never sends
+``err_done`` for an ERROR or PORT_ERROR that the reset dropped. A late
+message would otherwise reach a slot that the new epoch has freed or given
+to another frame.
 
 E3. An ACCOUNT whose entry was reserved before the last fall of ``fc2_up``
 is dropped on the fc_clk side of ``fcx_ctx_pipe``, whether the context is
-valid or not. The invalid context after the sweep is not enough, because
-software may arm the RX_ID again before the frame's last beat is accepted,
-and ``wc_ready`` may be held low for as long as it likes.
+valid or not. The invalid context that the sweep leaves is not enough,
+because software may arm the RX_ID again before the frame's last beat is
+accepted, and ``wc_ready`` may stay low for as long as the write cache
+likes.
 
-E4. A sweep discards every frame of its RX_ID that has not started egress,
-including frames whose LOOKUP result is still pending. Such a frame sends no
-ERROR when its result (code 3) arrives.
+E4. A sweep discards, silently, the frames of its RX_ID that have their
+LOOKUP result and have not started egress. A frame whose result is still
+pending was looked up after the ABORT, so its result carries code 3 and it
+is discarded with an ERROR.
 
-E5. ABORT_DONE is pushed only when no frame of that RX_ID is in egress, and
+E5. ABORT_DONE is pushed only when no frame of its RX_ID is in egress, and
 it enters the context pipeline only after every ACCOUNT and ERROR queued
-before it. An ACCOUNT that the ABORT_DONE overtook could reach the context
-after software has armed it again.
+before it. Waiting longer (until no frame of the RX_ID holds a slot) is
+also safe.
 
-E6. A frame with ``rxN_error`` sends one PORT_ERROR if ``fc2_up`` is high at
-its end, and nothing otherwise, whatever its LOOKUP result.
+E6. A frame with ``rxN_error`` sends one PORT_ERROR, unless a sweep or an
+epoch change has already discarded it.
+
+E7. ACCOUNT, ERROR, PORT_ERROR and ABORT_DONE wait for a free event entry.
+LOOKUP, ARM and ABORT never do.
+
+The model also rests on one assumption about timing, A1. A ring command
+that software issues after a header has arrived reaches the context
+pipeline after that header's LOOKUP. One ring packet takes 80 ns at
+ring_clk, while rule 1 of the specification (section Stalls and bypasses)
+serves the LOOKUP queues of a bank at one LOOKUP an fc_clk2 cycle, so 16
+queued LOOKUPs wait about 30 ns. If the ring were ever faster than that, a
+frame that arrived before the ARM could be taken as a frame of the new
+exchange (see the last counterexample below).
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - How it is checked
+   * - A slot is freed exactly once
+     - Freeing a free slot is an error, and the link's credit plus the
+       port's taken slots is always one.
+   * - A slot is not reused while its LOOKUP is pending
+     - A result whose tag differs from the slot's, or that reaches a slot
+       that does not wait for a result, is an error.
+   * - No byte of an earlier arming is credited to a new arming
+     - Every frame carries the arming that software had made when it
+       arrived. An ACCOUNT that changes a valid context of another arming is
+       an error, and so is an ERROR that sets the flag of one.
+   * - bytes_rcvd is the sum of the accepted payloads
+     - For a valid context of the current arming, bytes_rcvd plus the
+       queued ACCOUNTs equals the payload whose last beat has been accepted.
+   * - COMPLETE exactly at burst_len
+     - complete is set exactly when bytes_rcvd equals burst_len. Software
+       checks on every COMPLETE that the whole burst has been accepted.
+   * - ABORTED after the last ACCOUNT
+     - While an ABORTED event is queued, no frame of its RX_ID is in egress
+       and no ACCOUNT of it is queued. Software accepts ABORTED only after
+       its own ABORT.
+   * - No deadlock
+     - From every state, a state with every slot free and every queue empty
+       can be reached while the consumer reads (liveness).
+   * - LOOKUP, ARM and ABORT go on with the event queue full
+     - From every state in which the consumer has stopped, a state can be
+       reached in which no LOOKUP and no ring command waits.
+
+Six cover goals make sure that the run reaches a COMPLETE and an ABORTED
+event, a frame in egress across an fc_clk2 reset, a discarded frame waiting
+for ``err_done``, a delivered frame of a second arming, and both slots taken
+with the event queue full. A goal that is never reached fails the run.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+   * - Design
+     - 8,580,786
+     - 31,655,504
+     - 170 s
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Variant
+     - Bench case
+     - What happens
+   * - ``KEEP_SLOT`` false (no E1)
+     - exch_mac_error_lookup_pending
+     - A frame with ``rxN_error`` ends while its LOOKUP is still queued. Its
+       slot is freed at once, and the LOOKUP result then reaches a free
+       slot, or the next frame in that slot.
+   * - ``FLUSH_AT_FALL`` false (no E2)
+     - exch_fc2_reset_result_in_flight
+     - A LOOKUP is served and ``fc2_rst_n`` falls before its result reaches
+       the fc_clk side. The epoch change has already discarded the frame and
+       stopped waiting, so the slot can be freed and taken again before the
+       old result arrives.
+   * - ``DROP_STALE_ACCOUNT`` false (no E3)
+     - exch_fc2_reset_during_egress_rearm
+     - A frame starts egress and ``wc_ready`` is held low. ``fc2_rst_n``
+       pulses, the sweep ends and software arms the same RX_ID again. When
+       the last beat is accepted, the ACCOUNT adds the old frame's bytes to
+       the new arming.
+   * - ``DONE_AFTER_EGRESS`` false (no E5, first half)
+     - exch_abort_during_egress
+     - A frame of the RX_ID is in egress when the ABORT's sweep arrives.
+       ABORTED is raised before its last beat is accepted, so software may
+       arm again and receive its ACCOUNT.
+   * - ``DONE_AFTER_QUEUES`` false (no E5, second half)
+     - exch_abort_behind_queued_account
+     - A frame's ACCOUNT waits in the account queue (for example behind a
+       full event queue) when the ABORT runs. ABORT_DONE overtakes it, and
+       ABORTED comes before the ACCOUNT.
+   * - ``RING_AFTER_LOOKUP`` false (no A1)
+     - exch_wrong_port_header_then_arm
+     - A frame on the wrong port arrives for an RX_ID that is not armed,
+       and software arms that RX_ID at once. Its LOOKUP comes after the
+       ARM, finds a port mismatch, and the ERROR sets the error flag of the
+       new arming. The bench case checks that with a real ring the frame
+       gets code 3 instead.
+
+What the model leaves out
+-------------------------
+
+* Several slots on one port, and so the order of frames of one port, the
+  LOOKUP queue's order and the credit pulses of slots freed in one cycle.
+* Payload lengths, relative offsets beyond two units, the offset and length
+  checks (codes 5 and 7), duplicate frames and code 8. A frame of a valid
+  exchange never overruns it in the model.
+* READ, which changes no state at the message level. The context pipeline
+  model covers it.
+* ``fc_rst_n`` and ``ring_rst_n``, and the reset of fc_clk2 while ``fc2_up``
+  is already low. The fall of ``fc2_up`` is modelled as part of the reset.
+* The cycle timing of the crossing and of the context pipeline, which the
+  context pipeline model covers for one bank.
+
+Broken variants
+===============
+
+Each rule above has a constant in its model. ``make model`` builds a copy of
+the model with one constant set to false in ``build/model`` and checks that
+the run fails with the message of the property that the rule protects. A
+variant that passes, or fails for another reason, fails ``make model``. You
+can run one variant by hand, for example::
+
+   bash model/check.sh --name ctx_pipe_no_one_writer --set ONE_WRITER=false \
+     --expect "a write landed before an earlier write to its address" \
+     model/ctx_pipe.m
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Variant
+     - Message
+     - Outcome
+   * - ``ctx_pipe``, ``ONE_WRITER`` false
+     - a write landed before an earlier write to its address
+     - fails after 394,915 states
+   * - ``ctx_pipe``, ``FORWARD`` false
+     - operation read a stale context
+     - fails after 93,656 states
+   * - ``ctx_pipe``, ``RESERVE_EVENT`` false
+     - event dropped at a full queue
+     - fails after 338,097 states
+   * - ``exchange``, ``KEEP_SLOT`` false
+     - LOOKUP result for a slot that does not expect it
+     - fails after 174 states
+   * - ``exchange``, ``FLUSH_AT_FALL`` false
+     - LOOKUP result for a slot that does not expect it
+     - fails after 218 states
+   * - ``exchange``, ``DROP_STALE_ACCOUNT`` false
+     - bytes of an earlier arming credited to a new arming
+     - fails after 395,219 states
+   * - ``exchange``, ``DONE_AFTER_EGRESS`` false
+     - ABORTED only after the last ACCOUNT of the exchange
+     - fails after 258,009 states
+   * - ``exchange``, ``DONE_AFTER_QUEUES`` false
+     - ABORTED only after the last ACCOUNT of the exchange
+     - fails after 392,875 states
+
+With two threads, the number of states at which a failing run stops changes
+a little from run to run.
+
+The assumption ``RING_AFTER_LOOKUP`` is not a rule of the design and is not
+part of ``make model``. Set to false by hand, it fails with "error flag of
+an earlier arming set on a new arming" after about 10,000 states.

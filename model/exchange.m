@@ -19,9 +19,14 @@ const
   -- Rule switches. Every one is true in the design; a false one builds a
   -- broken variant whose counterexample is recorded in the user guide.
   KEEP_SLOT: true;
+  FLUSH_AT_FALL: true;
   DROP_STALE_ACCOUNT: true;
   DONE_AFTER_EGRESS: true;
   DONE_AFTER_QUEUES: true;
+
+  -- Timing assumption, not a rule: a ring command issued after a header
+  -- reaches the context pipeline after that header's LOOKUP.
+  RING_AFTER_LOOKUP: true;
 
 type
   rx_t: 0..RXIDS-1;
@@ -723,7 +728,8 @@ end;
 ruleset r: rx_t do
   rule "software arms"
     sw[r] = SW_IDLE & !command_busy & arms_left > 0 & fc2_up
-    & !exists k: slot_t do lookup_queue[k].busy & lookup_queue[k].rx = r end
+    & (RING_AFTER_LOOKUP
+       -> !exists k: slot_t do lookup_queue[k].busy & lookup_queue[k].rx = r end)
   ==>
   begin
     arms_left := arms_left - 1;
@@ -791,10 +797,12 @@ begin
   undefine done_rx;
   undefine done_account_ahead;
   undefine done_error_ahead;
-  undefine results;
-  result_count := 0;
-  undefine err_done;
-  err_done_count := 0;
+  if FLUSH_AT_FALL then
+    undefine results;
+    result_count := 0;
+    undefine err_done;
+    err_done_count := 0;
+  end;
   undefine evq;
   evq_count := 0;
   command_busy := false;

@@ -27,6 +27,8 @@ model-broken:
 	  --expect "event dropped at a full queue" model/ctx_pipe.m
 	$(MODEL_CHECK) --name exchange_free_at_discard --set KEEP_SLOT=false \
 	  --expect "LOOKUP result for a slot that does not expect it" model/exchange.m
+	$(MODEL_CHECK) --name exchange_no_flush --set FLUSH_AT_FALL=false \
+	  --expect "LOOKUP result for a slot that does not expect it" model/exchange.m
 	$(MODEL_CHECK) --name exchange_keep_stale_account --set DROP_STALE_ACCOUNT=false \
 	  --expect "bytes of an earlier arming credited to a new arming" model/exchange.m
 	$(MODEL_CHECK) --name exchange_done_during_egress --set DONE_AFTER_EGRESS=false \
