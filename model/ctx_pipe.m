@@ -9,8 +9,8 @@ const
   BURST: 1;
   OPS: 4;
 
-  -- Rule switches. Every one is true in the design; a false one builds a
-  -- broken variant whose counterexample is recorded in the user guide.
+  -- Rule switches. Every one is true in the design, and make model checks
+  -- that a copy with one of them false fails.
   LOOKUP_FIRST: true;
   READ_WAITS: true;
   FORWARD: true;
@@ -488,7 +488,7 @@ ruleset src: source_t do
       end;
     end;
 
-    -- R to D with the registered read data
+    -- move R to D with the registered read data
     if r_old.busy then
       d_stage := r_old;
       if reads_sram(r_old.kind) then

@@ -16,8 +16,8 @@ const
   READS: 0;
   RESETS: 1;
 
-  -- Rule switches. Every one is true in the design; a false one builds a
-  -- broken variant whose counterexample is recorded in the user guide.
+  -- Rule switches. Every one is true in the design, and make model checks
+  -- that a copy with one of them false fails.
   KEEP_SLOT: true;
   FLUSH_AT_FALL: true;
   DROP_STALE_ACCOUNT: true;
@@ -382,7 +382,7 @@ ruleset k: slot_t; r: rx_t; o: ro_t; stray: boolean do
     slot[k].stale := false;
     undefine slot[k].code;
 
-    -- LOOKUP at the header, or discard while fc_clk2 is down
+    -- issue the LOOKUP, or discard while fc_clk2 is down
     if fc2_up then
       assert !lookup_queue[k].busy "LOOKUP queue overflow";
       lookup_queue[k].busy := true;
@@ -406,7 +406,7 @@ ruleset k: slot_t; mac: boolean do
       mac_left := mac_left - 1;
     end;
 
-    -- end checks, lowest code first
+    -- run the end checks, lowest code first
     if slot[k].discarded then
       try_free(k);
     elsif mac then
@@ -523,7 +523,7 @@ begin
     accepted[r] := accepted[r] + 1;
   end;
 
-  -- ACCOUNT goes out on the reserved entry
+  -- send the ACCOUNT on the reserved entry
   acct_reserved := acct_reserved - 1;
   if !(stale & DROP_STALE_ACCOUNT) then
     if fc2_up then
@@ -608,7 +608,7 @@ begin
     done_account_ahead := done_account_ahead - 1;
   end;
 
-  -- counting rules, first that applies
+  -- apply the first counting rule that holds
   if context[a.rx].valid & !context[a.rx].flagged then
     assert a.gen = context[a.rx].gen
       "bytes of an earlier arming credited to a new arming";
@@ -776,7 +776,7 @@ begin
   resets_left := resets_left - 1;
   fc2_up := false;
 
-  -- fc_clk2 state and everything in flight towards fc_clk
+  -- clear the fc_clk2 state and everything in flight towards fc_clk
   for r: rx_t do
     context[r].valid := false;
     context[r].bytes := 0;
@@ -809,7 +809,7 @@ begin
   undefine command;
   undefine command_rx;
 
-  -- new epoch on the fc_clk side
+  -- start a new epoch on the fc_clk side
   for k: slot_t do
     if slot[k].busy then
       if slot[k].started then
