@@ -19,6 +19,7 @@ package fcx_ref_model_pkg;
     int          next_beat;
     bit          maybe;
     bit          account_sure;
+    bit          account_lost;
     longint      end_cycle;
     longint      first_valid_cycle;
 
@@ -31,6 +32,7 @@ package fcx_ref_model_pkg;
       next_beat = 0;
       maybe = 0;
       account_sure = 1;
+      account_lost = 0;
       end_cycle = cycle;
       first_valid_cycle = -1;
       build_beats();
@@ -146,6 +148,7 @@ package fcx_ref_model_pkg;
     int          done_bytes[$];
     int          events_seen;
     event_t      seen_log[$];
+    longint      seen_cycle[$];
 
     // reads that race with ACCOUNTs of the same context
     int          read_race_rx_id;
@@ -232,6 +235,7 @@ package fcx_ref_model_pkg;
     // Frames of the exchange that the MAC is still sending make the outcome loose too
     function void abort_in_flight(int rx_id);
       ctx_loose[rx_id] = 1;
+      account_drops_high += 4;
     endfunction
 
     function void abort_done(int rx_id);
@@ -370,6 +374,8 @@ package fcx_ref_model_pkg;
       int rx_id = item.rx_id;
       context_t word = ctx[rx_id];
 
+      if (item.account_lost)
+        return;
       if (!item.account_sure || ctx_loose[rx_id]) begin
         ctx_loose[rx_id] = 1;
         if (ctx[rx_id].valid && int'(ctx[rx_id].bytes_rcvd) + item.length == int'(ctx[rx_id].burst_len))
@@ -521,9 +527,10 @@ package fcx_ref_model_pkg;
 
     // Events seen on evt_*
 
-    function void event_seen(event_t seen);
+    function void event_seen(event_t seen, longint cycle);
       events_seen++;
       seen_log.push_back(seen);
+      seen_cycle.push_back(cycle);
       foreach (events[i])
         if (events[i].agrees(seen)) begin
           for (int j = 0; j < i; j++)
@@ -594,10 +601,10 @@ package fcx_ref_model_pkg;
     function void fc2_reset();
       foreach (egress[i]) begin
         egress[i].maybe = 1;
-        egress[i].account_sure = 0;
+        egress[i].account_lost = 1;
       end
       if (current != null)
-        current.account_sure = 0;
+        current.account_lost = 1;
       foreach (events[i])
         events[i].optional = 1;
       for (int i = 0; i < CONTEXTS; i++) begin

@@ -113,6 +113,20 @@ module fcx_tb;
     end
   end
 
+  // Run scan_clk in every run but the workload, where it would only add to the power figure. The
+  // scan muxes must ignore it while scan_mode is low.
+  initial begin
+    #1.5;
+    while (test_name == "workload" || test_name == "")
+      #1000.0;
+    forever begin
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+      #5.0;
+    end
+  end
+
   initial begin
     #3.217;
     forever begin
@@ -405,7 +419,7 @@ module fcx_tb;
       if (evt_waiting && evt_data !== evt_held)
         fcx_log::error($sformatf("event changed from %h to %h while it waited for evt_ready", evt_held, evt_data));
       if (evt_ready) begin
-        model.event_seen(evt_data);
+        model.event_seen(evt_data, fc_cycle);
         evt_waiting = 0;
       end
       else begin
@@ -739,6 +753,11 @@ module fcx_tb;
           end
           default: begin
             model.abort_begin(rx_id);
+
+            // ACCOUNTs of frames already out may still wait for event entries
+            if (evt_mode != READY_ALWAYS || model.done_cycle.size() > 0 &&
+                fc_cycle - model.done_cycle[model.done_cycle.size() - 1] < 200)
+              model.abort_in_flight(rx_id);
             for (int p = 0; p < 2; p++) begin
               if (mac_frame[p] != null && int'(mac_frame[p].rx_id()) == rx_id)
                 model.abort_in_flight(rx_id);

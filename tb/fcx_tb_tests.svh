@@ -965,6 +965,111 @@
     end
   endtask
 
+  // Counterexamples of the exchange model
+  task automatic exchange_cases();
+    bit [127:0] word;
+    bit [31:0]  value;
+    event_t     found;
+    longint     last_beat;
+
+    finding("exch_mac_error_lookup_pending", "a MAC error frame ends while its LOOKUP waits behind a flood of LOOKUPs");
+    arm(170, 0, 1 << 20);
+    arm(172, 1, 1 << 20);
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < 2; p++) begin
+        fcx_frame frame;
+        send_data(p, 170 + 2 * p, i * 32, 8, 0);
+        if (i % 3 == p) begin
+          frame = data_frame(p, 170 + 2 * p, 65536 + i * 32, 8, 0, "MAC error behind queued LOOKUPs");
+          frame.mac_error = 1;
+          send(frame);
+        end
+      end
+    drain("MAC errors behind LOOKUPs");
+
+    finding("exch_fc2_reset_result_in_flight", "fc2_rst_n between a LOOKUP and its result, then the slot's next frame");
+    for (int delay = 0; delay < 8; delay++) begin
+      arm(174, 0, 1 << 20);
+      send_data(0, 174, 0, 8, 0, "LOOKUP at the reset");
+      while (mac_frame[0] == null)
+        @(posedge fc_clk);
+      wait_fc(2 + delay);
+      pulse_resets(0, 1, 0);
+      wait_fc2_up();
+      arm(174, 0, 1 << 20);
+      for (int i = 0; i < SLOTS_PER_PORT + 1; i++)
+        send_data(0, 174, 4096 + i * 64, 16, 0, "after the reset");
+      drain($sformatf("result in flight, reset %0d cycles after the header", delay));
+    end
+
+    finding("exch_fc2_reset_during_egress_rearm", "a started frame held by wc_ready across fc2_rst_n and a new ARM");
+    arm(176, 1, 1 << 20);
+    set_ready(READY_LOW);
+    send_data(1, 176, 0, 512, 0, "started before the reset");
+    wait_mac_idle(40);
+    pulse_resets(0, 1, 0);
+    wait_fc2_up();
+    arm(176, 1, 3 * 256);
+    wait_fc(100);
+    set_ready(READY_ALWAYS);
+    wait_frames_out(4000);
+    send_exchange(1, 176, 256, 3);
+    drain("stale ACCOUNT after re-arm");
+    ctx_check(176);
+    check_account_drops();
+
+    finding("exch_abort_during_egress", "ABORT while a started frame waits for wc_ready");
+    arm(178, 0, 1 << 20);
+    set_ready(READY_LOW);
+    send_data(0, 178, 0, 1024, 0, "in egress at the abort");
+    wait_mac_idle(40);
+    ctx_abort(178);
+    wait_fc(1500);
+    if (last_event(178, EVT_ABORTED, 0, found))
+      fcx_log::error("ABORTED came while a frame of the exchange was still in egress");
+    set_ready(READY_ALWAYS);
+    drain("abort during egress");
+    last_beat = model.done_cycle[model.done_cycle.size() - 1];
+    foreach (model.seen_log[i])
+      if (int'(model.seen_log[i].rx_id) == 178 && int'(model.seen_log[i].kind) == EVT_ABORTED &&
+          model.seen_cycle[i] < last_beat)
+        fcx_log::error("ABORTED came before the last beat of a frame that had started egress");
+    arm(178, 0, 2 * 512);
+    send_exchange(0, 178, 512, 2);
+    drain("re-arm after abort during egress");
+    ctx_check(178);
+
+    finding("exch_abort_behind_queued_account", "ABORT while the exchange's ACCOUNT waits behind a full event queue");
+    arm(180, 1, 1 << 20);
+    set_event_ready(READY_LOW);
+    for (int i = 0; i < 40; i++)
+      send_data(0, 1100 + i, 0, 8, 0, "unknown RX_ID");
+    wait_fc(600);
+    send_data(1, 180, 0, 64, 0, "ACCOUNT behind full queue");
+    wait_fc(800);
+    ctx_abort(180);
+    set_event_ready(READY_ALWAYS);
+    drain("abort behind queued ACCOUNT", 20000);
+    reg_read(REG_ACCOUNT_DROPS, value);
+    if (value == 0)
+      fcx_log::error("the ACCOUNT that waited behind the abort was not dropped");
+    arm(180, 1, 2 * 64);
+    send_exchange(1, 180, 64, 2);
+    drain("re-arm after abort behind ACCOUNT");
+    ctx_check(180);
+
+    finding("exch_wrong_port_header_then_arm", "a frame on the wrong port for an unarmed RX_ID, then an ARM at once");
+    send_data(1, 182, 0, 8, 0, "wrong port, not armed");
+    arm(182, 0, 2 * 64);
+    drain("wrong port before arm");
+    ctx_check(182);
+    send_exchange(0, 182, 64, 2);
+    drain("frames after the arm");
+    ctx_check(182);
+  endtask
+
   task automatic test_review();
     bit [127:0] word;
     bit [31:0]  value;
@@ -1081,6 +1186,7 @@
     end
 
     model_cases();
+    exchange_cases();
 
     phase("check counters");
     check_counters();
