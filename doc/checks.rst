@@ -98,8 +98,9 @@ sessions in all, because generated clock latencies mix corners when
 several are loaded. A session reads the kit's SS, TT or FF Liberty files of
 the three Vt flavours and the SRAM's single view, which serves every corner.
 It reads the mode's constraints with propagated clocks, then the SPEF beside
-the layout. Without a SPEF it estimates parasitics from placement and says
-so in every row. The table goes to ``build/checks/hold/hold.csv``.
+the layout. Without a SPEF it extracts a routed layout with the kit's rules,
+and estimates parasitics of a placed one, and every row says which. The
+table goes to ``build/checks/hold/hold.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +111,10 @@ so in every row. The table goes to ``build/checks/hold/hold.csv``.
      - Paths
    * - ``fc_clk_to_fc_clk2``
      - func
-     - Launched by fc_clk, captured by fc_clk2
+     - Launched by an fc_clk register, captured by fc_clk2
    * - ``fc_clk2_to_fc_clk``
      - func
-     - Launched by fc_clk2, captured by fc_clk
+     - Launched by an fc_clk2 register, captured by fc_clk
    * - ``sram_pins``
      - func
      - Ending at any SRAM input other than its clock
@@ -246,9 +247,10 @@ copy of it in ``build/checks/bad``.
 What the checks leave out
 =========================
 
-* The hold and clock reports read parasitics from a SPEF only where one
-  lies beside the layout. Before routing they rest on placement estimates.
+* Before routing the hold and clock reports rest on placement estimates.
   Every SRAM figure rests on its typical-only model and is an estimate.
+* Paths from ports are not in the crossing classes. Port budgets are the
+  sign-off command's part.
 * The clock report judges rising edges and late arrivals only. It does not
   judge the skew between the scan_clk trees in shift mode, nor the insertion
   of ring_clk and scan_clk.

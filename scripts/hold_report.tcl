@@ -44,9 +44,13 @@ if {$mode eq "func"} {
     if {![llength $first_stages]} {
         fail "no synchronizer first stages (*sync_meta*) found"
     }
+    # The crossing classes start at registers, so that a port timed against one clock (scan_in in functional
+    # mode) does not count as a crossing.
+    set fc_registers [all_registers -clock [get_clocks fc_clk] -cells]
+    set fc2_registers [all_registers -clock [get_clocks fc_clk2] -cells]
     set classes [list \
-        fc_clk_to_fc_clk2 [list -from [get_clocks fc_clk] -to [get_clocks fc_clk2]] \
-        fc_clk2_to_fc_clk [list -from [get_clocks fc_clk2] -to [get_clocks fc_clk]] \
+        fc_clk_to_fc_clk2 [list -from $fc_registers -to [get_clocks fc_clk2]] \
+        fc_clk2_to_fc_clk [list -from $fc2_registers -to [get_clocks fc_clk]] \
         sram_pins [list -to $sram_pins] \
         ring_sync_first_stage [list -from $first_stages]]
 } elseif {$mode eq "shift"} {

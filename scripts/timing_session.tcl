@@ -48,8 +48,21 @@ proc open_corner {} {
         read_spef $::env(CHECK_SPEF)
         return "extracted"
     }
-    puts "$check_name: no SPEF, parasitics estimated from placement"
+    # Extract a routed layout that has no SPEF with the kit's rules, and estimate a placed one. The kit's layer
+    # values go in first, because its LEF gives no resistance.
     source $::env(PLATFORM_DIR)/setRC.tcl
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            puts "$check_name: no SPEF, parasitics extracted from the routed layout"
+            extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+            set spef $::env(CHECK_OUT)/extracted_$::env(CHECK_MODE)_$corner.spef
+            file mkdir $::env(CHECK_OUT)
+            write_spef $spef
+            read_spef $spef
+            return "extracted from the routed layout"
+        }
+    }
+    puts "$check_name: no SPEF, parasitics estimated from placement"
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     return "estimated from placement"
