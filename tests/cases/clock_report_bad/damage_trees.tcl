@@ -58,4 +58,11 @@ foreach name {u_ctx_pipe.u_ctx_bank0.u_ram u_ctx_pipe.u_ctx_bank1.u_ram} {
     }
     $pin connect $net
 }
+
+# Drop the wires, which no longer reach every pin, so that the damaged copy is timed from placement.
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 write_def $::env(BAD_DEF)

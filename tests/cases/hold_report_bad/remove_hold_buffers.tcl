@@ -35,4 +35,11 @@ foreach inst [$block getInsts] {
     incr removed
 }
 puts "removed $removed hold buffers"
+
+# Drop the wires, which no longer reach every pin, so that the damaged copy is timed from placement.
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 write_def $::env(BAD_DEF)
