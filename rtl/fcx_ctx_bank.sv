@@ -40,9 +40,10 @@ module fcx_ctx_bank (
   output logic [63:0]  event_data,
   output logic         event_release,
 
-  // ring command finished
+  // ring command finished, and the word of a READ while it is in D
   output logic         cmd_done,
-  output logic [127:0] cmd_rdata,
+  output logic         read_now,
+  output logic [127:0] read_word,
   output logic         account_drop
 );
 
@@ -342,17 +343,26 @@ module fcx_ctx_bank (
     end
   end
 
+  // Register only the defined event fields
+  logic [3:0]  event_kind_q;
+  logic [3:0]  event_code_q;
+  logic        event_port_q;
+  logic [15:0] event_rx_id_q;
+  logic [23:0] event_bytes_q;
+
   always_ff @(posedge clk) begin
     if (d_event) begin
-      event_data <= {event_kind, event_code, event_port, 7'd0, d_rx_id, 8'd0, event_bytes};
+      event_kind_q  <= event_kind;
+      event_code_q  <= event_code;
+      event_port_q  <= event_port;
+      event_rx_id_q <= d_rx_id;
+      event_bytes_q <= event_bytes;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_valid && d_kind == K_READ) begin
-      cmd_rdata <= word;
-    end
-  end
+  assign event_data = {event_kind_q, event_code_q, event_port_q, 7'd0, event_rx_id_q, 8'd0, event_bytes_q};
+  assign read_now   = d_valid && d_kind == K_READ;
+  assign read_word  = word;
 
   // Rule 2 leaves at most one writer in D and W
   one_writer: assert property (@(posedge clk) disable iff (rst_q)

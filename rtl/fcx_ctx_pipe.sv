@@ -656,7 +656,8 @@ module fcx_ctx_pipe (
   logic [1:0][63:0]  bank_event_data;
   logic [1:0]        bank_event_release;
   logic [1:0]        bank_cmd_done;
-  logic [1:0][127:0] bank_cmd_rdata;
+  logic [1:0]        bank_read_now;
+  logic [1:0][127:0] bank_read_word;
   logic [1:0]        bank_account_drop;
 
   fcx_ctx_bank u_bank_pipe0 (
@@ -689,7 +690,8 @@ module fcx_ctx_pipe (
     .event_data    (bank_event_data[0]),
     .event_release (bank_event_release[0]),
     .cmd_done      (bank_cmd_done[0]),
-    .cmd_rdata     (bank_cmd_rdata[0]),
+    .read_now      (bank_read_now[0]),
+    .read_word     (bank_read_word[0]),
     .account_drop  (bank_account_drop[0])
   );
 
@@ -723,7 +725,8 @@ module fcx_ctx_pipe (
     .event_data    (bank_event_data[1]),
     .event_release (bank_event_release[1]),
     .cmd_done      (bank_cmd_done[1]),
-    .cmd_rdata     (bank_cmd_rdata[1]),
+    .read_now      (bank_read_now[1]),
+    .read_word     (bank_read_word[1]),
     .account_drop  (bank_account_drop[1])
   );
 
@@ -753,8 +756,15 @@ module fcx_ctx_pipe (
   assign evq_data     = bank_event_valid[0] ? bank_event_data[0] : bank_event_data[1];
   assign evq_release  = |bank_event_release;
   assign cmd_done     = |bank_cmd_done;
-  assign cmd_rdata    = bank_cmd_done[0] ? bank_cmd_rdata[0] : bank_cmd_rdata[1];
   assign account_drop = |bank_account_drop;
+
+  // Hold a READ's word in one register for both banks, since one ring
+  // command runs at a time
+  always_ff @(posedge fc_clk2) begin
+    if (|bank_read_now) begin
+      cmd_rdata <= bank_read_now[0] ? bank_read_word[0] : bank_read_word[1];
+    end
+  end
 
   one_event: assert property (@(posedge fc_clk2) disable iff (fc2_rst_q)
     !(bank_event_valid[0] && bank_event_valid[1]));

@@ -10,31 +10,41 @@ module fcx_evq #(
   input  logic        release_entry,
   output logic        space,
   input  logic        push,
+  // Bits 54:48 and 31:24 of an event are always 0.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] push_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        evt_valid,
   input  logic        evt_ready,
   output logic [63:0] evt_data,
   output logic [5:0]  count
 );
 
+  // Store only the defined fields of an event (kind, code, port, RX_ID and
+  // bytes_rcvd)
+  localparam int FIELD_WIDTH = 49;
+
   // The output register holds one entry, the array the rest.
   localparam int ARRAY_DEPTH = DEPTH - 1;
   localparam int POINTER_WIDTH = $clog2(ARRAY_DEPTH);
   localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(ARRAY_DEPTH - 1);
 
-  logic [63:0]              entry [ARRAY_DEPTH];
+  logic [FIELD_WIDTH-1:0]   entry [ARRAY_DEPTH];
   logic [POINTER_WIDTH-1:0] write_index;
   logic [POINTER_WIDTH-1:0] read_index;
   logic [5:0]               stored;
   logic [5:0]               used;
 
-  logic [63:0] array_head;
-  logic        pop;
-  logic        load_output;
-  logic        array_empty;
-  logic        array_read;
-  logic        array_write;
+  logic [FIELD_WIDTH-1:0] push_fields;
+  logic [FIELD_WIDTH-1:0] array_head;
+  logic [FIELD_WIDTH-1:0] out_fields;
+  logic                   pop;
+  logic                   load_output;
+  logic                   array_empty;
+  logic                   array_read;
+  logic                   array_write;
 
+  assign push_fields = {push_data[63:55], push_data[47:32], push_data[23:0]};
   assign pop         = evt_valid && evt_ready;
   assign load_output = !evt_valid || evt_ready;
   assign array_empty = (stored == 6'd0);
@@ -76,9 +86,9 @@ module fcx_evq #(
 
   // Array entries, each on its own gated clock
   for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_entry
-    logic        entry_clk;
-    logic        entry_load;
-    logic [63:0] entry_data;
+    logic                   entry_clk;
+    logic                   entry_load;
+    logic [FIELD_WIDTH-1:0] entry_data;
 
     assign entry_load = array_write && (write_index == POINTER_WIDTH'(i));
 
@@ -91,7 +101,7 @@ module fcx_evq #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= push_data;
+      entry_data <= push_fields;
     end
 
     assign entry[i] = entry_data;
@@ -118,10 +128,11 @@ module fcx_evq #(
 
   always_ff @(posedge clk) begin
     if (load_output && (push || !array_empty)) begin
-      evt_data <= array_empty ? push_data : array_head;
+      out_fields <= array_empty ? push_fields : array_head;
     end
   end
 
-  assign count = used;
+  assign evt_data = {out_fields[48:40], 7'd0, out_fields[39:24], 8'd0, out_fields[23:0]};
+  assign count    = used;
 
 endmodule
