@@ -204,6 +204,10 @@ outputs. For 3 us after the release the testbench samples, at the falling
 edge of each output's clock, ``rx0_rrdy_req``, ``rx1_rrdy_req``,
 ``wc_valid``, ``evt_valid`` and ``ring_out_valid``, and the data of
 ``wc_*``, ``evt_data`` and ``ring_out_data`` while their valid is high.
+Once the context sweep is over it reads the ID register (fc_clk) and
+EVQ_COUNT (fc_clk2) over the ring, and the check fails unless both
+responses (16 bytes) come back, so that the data check has something to
+judge.
 
 Assertions are held off while the resets are low, because their disable
 terms are themselves unknown until each reset pipeline has filled, and are
@@ -258,6 +262,8 @@ What the checks leave out
   polarity and clocking but no shift-mode timing. It does not simulate
   capture. The balance of the chains is the floorplan check's part, and no
   check here looks for a lockup latch at each change of domain.
-* The four-state run releases the three resets together with idle inputs.
+* The four-state run releases the three resets together, with idle frame
+  inputs and two ring reads. No frame or event passes, so ``wc_*`` and
+  ``evt_data`` are judged only for their valids.
   Each reset alone, mid-traffic and from a random start is the testbench's
   part. ``reset-x-netlist`` runs the synthesized netlist, not the final one.

@@ -117,6 +117,7 @@ module reset_x_tb;
   bit checking = 1'b0;
   int failures = 0;
   int samples = 0;
+  int ring_bytes = 0;
 
   task automatic flag(string what);
     failures++;
@@ -149,11 +150,26 @@ module reset_x_tb;
   always @(negedge ring_clk) begin
     if (checking) begin
       if ($isunknown(ring_out_valid)) flag($sformatf("ring_out_valid is %b", ring_out_valid));
-      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) begin
-        flag("ring_out_data is unknown while ring_out_valid is high");
+      if (ring_out_valid === 1'b1) begin
+        ring_bytes++;
+        if ($isunknown(ring_out_data)) flag("ring_out_data is unknown while ring_out_valid is high");
       end
     end
   end
+
+  // Send one register read request on the ring, a byte a cycle.
+  task automatic ring_read(logic [15:0] address);
+    logic [7:0] packet [8];
+    packet = '{8'h00, 8'h01, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00};
+    foreach (packet[index]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[index];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 'x;
+  endtask
 
   // reset sequence
   // Assertions are held off while the resets are low, because their disable
@@ -169,11 +185,21 @@ module reset_x_tb;
     checking = 1'b1;
     $asserton(0, dut);
     $display("reset-x: resets released at %t, checking the outputs for %0.0f ns", $realtime, RUN_AFTER / 1000.0);
-    #(RUN_AFTER);
+
+    // Read the ID register (fc_clk) and EVQ_COUNT (fc_clk2) once the context sweep is over, so that the data
+    // check sees ring_out_valid high.
+    #(1000000.0);
+    ring_read(16'h0000);
+    #(300000.0);
+    ring_read(16'h0120);
+    #(RUN_AFTER - 1300000.0 - 20 * 2 * RING_HALF);
     checking = 1'b0;
-    $display("reset-x: %0d fc_clk samples, %0d unknown outputs", samples, failures);
+    $display("reset-x: %0d fc_clk samples, %0d ring response bytes, %0d unknown outputs", samples, ring_bytes,
+             failures);
     if (samples == 0) begin
       $error("reset-x: FAIL, no output was sampled");
+    end else if (ring_bytes < 16) begin
+      $error("reset-x: FAIL, %0d ring response bytes, expected two responses of 8", ring_bytes);
     end else if (failures != 0) begin
       $error("reset-x: FAIL");
     end else begin
