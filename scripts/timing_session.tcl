@@ -68,20 +68,6 @@ proc open_corner {} {
     return "estimated from placement"
 }
 
-# Clock pins of the registers and SRAMs of a clock, as timer pins.
-proc clock_sinks {clock} {
-    set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
-    foreach pin [get_pins -quiet -hierarchical */clk -filter "direction == input"] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock] && [llength [get_clocks -quiet -of_objects $pin]] > 0} {
-            if {$clock in [get_property [get_clocks -of_objects $pin] name]} {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
-}
-
 # A built tree leaves no net that drives more than a leaf's worth of clock pins. Before the tree, the clock
 # mux or a clock gate drives hundreds of them on one net.
 proc has_clock_tree {clock sinks limit} {
