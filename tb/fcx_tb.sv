@@ -12,9 +12,9 @@ module fcx_tb;
   logic fc_clk2 = 1'b0;
   logic ring_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic fc_rst_n = 1'b0;
-  logic fc2_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic fc_rst_n = 1'b1;
+  logic fc2_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -761,7 +761,7 @@ module fcx_tb;
             for (int p = 0; p < 2; p++) begin
               if (mac_frame[p] != null && int'(mac_frame[p].rx_id()) == rx_id)
                 model.abort_in_flight(rx_id);
-              foreach (mac_queue[p][i])
+              for (int i = 0; i < mac_queue[p].size(); i++)
                 if (int'(mac_queue[p][i].rx_id()) == rx_id)
                   model.abort_in_flight(rx_id);
             end
@@ -962,6 +962,9 @@ module fcx_tb;
     model.reset_all();
     model.fc2_up = 0;
     model.fc2_epoch = 1;
+
+    // Drop the resets after time 0, so that the synchronizers see a falling edge as at power-up.
+    #0.2;
     set_fc_reset(1'b0);
     set_fc2_reset(1'b0);
     set_ring_reset(1'b0);
