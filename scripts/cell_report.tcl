@@ -8,7 +8,7 @@ set failures 0
 
 proc fail {text} {
     global failures
-    puts "FAIL $text"
+    puts "cell report: FAIL $text"
     incr failures
 }
 

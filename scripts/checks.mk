@@ -62,7 +62,7 @@ define cell_report
 mkdir -p $(2); \
 CHECK_DEF=$(1) CHECK_OUT=$(2) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX) \
 	$(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/cell_report.tcl > $(2)/cell_report.log 2>&1; \
-status=$$?; grep -E '^(cell report|FAIL)' $(2)/cell_report.log; \
+status=$$?; grep '^cell report' $(2)/cell_report.log; \
 grep -qE '^cell report: (PASS|FAIL)' $(2)/cell_report.log || { tail -5 $(2)/cell_report.log; echo "cell report: FAIL, no verdict"; exit 1; }; \
 exit $$status
 endef
