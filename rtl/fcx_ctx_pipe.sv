@@ -209,7 +209,10 @@ module fcx_ctx_pipe (
   logic                   error_pop;
   logic                   error_head_valid;
   logic [ERROR_WIDTH-1:0] error_head;
+  // ABORT_DONE follows push and pop counts, so no one reads the fill count.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]             error_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign error_push = op_q_valid && (op_q_kind == OP_ERROR || op_q_kind == OP_PORT_ERROR) && fc2_up;
   assign error_pop  = take && error_pop_q;
@@ -293,42 +296,51 @@ module fcx_ctx_pipe (
   );
 
   // ABORT_DONE, behind every ACCOUNT and ERROR queued before it
-
+  // Count pushes and pops of both queues and note the push counts when
+  // ABORT_DONE arrives. It may leave once the pops have caught up.
   logic       abort_push;
   logic       abort_valid;
   logic [8:0] abort_rx_id;
-  logic [2:0] account_ahead;
-  logic [4:0] error_ahead;
+  logic [2:0] account_pushes;
+  logic [2:0] account_pops;
+  logic [2:0] account_mark;
+  logic [4:0] error_pushes;
+  logic [4:0] error_pops;
+  logic [4:0] error_mark;
   logic       abort_ready;
 
   assign abort_push  = op_q_valid && op_q_kind == OP_ABORT_DONE && fc2_up;
-  assign abort_ready = abort_valid && account_ahead == 3'd0 && error_ahead == 5'd0;
+  assign abort_ready = abort_valid && account_pops == account_mark && error_pops == error_mark;
 
   always_ff @(posedge fc_clk) begin
     if (flush) begin
-      abort_valid   <= 1'b0;
-      account_ahead <= 3'd0;
-      error_ahead   <= 5'd0;
-    end else if (abort_push) begin
-      abort_valid   <= 1'b1;
-      account_ahead <= account_count - {2'd0, account_pop};
-      error_ahead   <= error_count - {4'd0, error_pop};
+      account_pushes <= 3'd0;
+      account_pops   <= 3'd0;
+      error_pushes   <= 5'd0;
+      error_pops     <= 5'd0;
     end else begin
-      if (take && abort_pop_q) begin
-        abort_valid <= 1'b0;
-      end
-      if (account_pop && account_ahead != 3'd0) begin
-        account_ahead <= account_ahead - 3'd1;
-      end
-      if (error_pop && error_ahead != 5'd0) begin
-        error_ahead <= error_ahead - 5'd1;
-      end
+      account_pushes <= account_pushes + {2'd0, account_push};
+      account_pops   <= account_pops + {2'd0, account_pop};
+      error_pushes   <= error_pushes + {4'd0, error_push};
+      error_pops     <= error_pops + {4'd0, error_pop};
+    end
+  end
+
+  always_ff @(posedge fc_clk) begin
+    if (flush) begin
+      abort_valid <= 1'b0;
+    end else if (abort_push) begin
+      abort_valid <= 1'b1;
+    end else if (take && abort_pop_q) begin
+      abort_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge fc_clk) begin
     if (abort_push) begin
-      abort_rx_id <= op_q_rx_id[8:0];
+      abort_rx_id  <= op_q_rx_id[8:0];
+      account_mark <= account_pushes;
+      error_mark   <= error_pushes;
     end
   end
 
