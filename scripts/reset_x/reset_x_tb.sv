@@ -16,9 +16,9 @@ module reset_x_tb;
   logic fc_clk2 = 1'b0;
   logic ring_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic fc_rst_n = 1'b0;
-  logic fc2_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic fc_rst_n = 1'bx;
+  logic fc2_rst_n = 1'bx;
+  logic ring_rst_n = 1'bx;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -178,6 +178,12 @@ module reset_x_tb;
     $timeformat(-9, 3, " ns", 0);
     $assertoff(0, dut);
     $display("reset-x: all three resets low for %0.0f ns from an unknown state", RESET_LENGTH / 1000.0);
+
+    // Assert the resets just after time 0, so that the reset synchronizers see a falling edge.
+    #1;
+    fc_rst_n = 1'b0;
+    fc2_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     #(RESET_LENGTH);
     fc_rst_n = 1'b1;
     fc2_rst_n = 1'b1;
