@@ -8,6 +8,8 @@ export BUILD := build
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/fcx.toml
 
