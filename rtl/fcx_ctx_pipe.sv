@@ -73,10 +73,9 @@ module fcx_ctx_pipe (
   localparam int ACCOUNT_WIDTH = 30;
 
   // Track the fc_clk2 edge from fc_clk
-
   // The toggle keeps running through an fc_clk2 reset, so the fc_clk side
-  // keeps its phase. It stops only while the fc_clk side is in reset and
-  // does not look at it.
+  // keeps its phase. It stops only while the fc_clk side is in reset, and
+  // everything that crosses is ignored until fc2_up is set again.
   logic fc2_toggle;
   logic tog_q;
   logic tog_qq;
