@@ -589,6 +589,24 @@
     check_account_drops();
     ctx_check(86);
 
+    phase("ABORT with frames queued behind the write cache");
+    begin
+      int unsigned frames_before = model.frames[0];
+      int unsigned discards_before = model.discards[0];
+      arm(88, 0, 1 << 20);
+      set_ready(READY_LOW);
+      send_exchange(0, 88, 512, 4);
+      wait_mac_idle(60);
+      ctx_abort(88);
+      wait_fc(200);
+      set_ready(READY_RANDOM, 80);
+      drain("abort with queued frames");
+      if (model.frames[0] - frames_before != 1 || model.discards[0] - discards_before != 3)
+        fcx_log::error($sformatf("abort with four queued frames delivered %0d and discarded %0d, expected 1 and 3",
+                                 model.frames[0] - frames_before, model.discards[0] - discards_before));
+      ctx_check(88);
+    end
+
     phase("abort then re-arm on the other port");
     arm(86, 0, 4 * 256);
     send_exchange(0, 86, 256, 4);
@@ -740,6 +758,32 @@
     if (ring_packets.size() != 0)
       fcx_log::error("a packet sent during ring_rst_n came out");
     reg_check(REG_ID);
+
+    phase("requests to register domains held in reset");
+    fork
+      pulse_resets(1, 0, 0, 1500.0);
+      begin
+        #(150.0);
+        expect_response(RING_READ, REG_ID, RING_READ_ERR);
+        expect_response(RING_WRITE, REG_PORT_ENABLE, RING_WRITE_ERR);
+        reg_expect(REG_CTX_DATA + 4, 32'h0, 32'h0);
+        reg_expect(16'h0200, 32'h0, 32'h0);
+      end
+    join
+    reg_check(REG_ID);
+    reg_check(REG_PORT_ENABLE);
+    fork
+      pulse_resets(0, 1, 0, 1500.0);
+      begin
+        #(150.0);
+        expect_response(RING_READ, REG_CTX_STATUS, RING_READ_ERR);
+        expect_response(RING_WRITE, REG_CTX_DATA, RING_WRITE_ERR);
+        reg_check(REG_ID);
+        reg_check(REG_FRAMES);
+      end
+    join
+    wait_fc2_up(0);
+    reg_check(REG_CTX_DATA);
 
     phase("all three resets together at their minimum length, from traffic");
     background_traffic(124, 10);
