@@ -1,0 +1,123 @@
+# Layout flow, from the clock tree to GDS and sign-off
+
+BACKEND_BUILD ?= $(FLOW_BUILD)
+PLACED_DB ?= $(FLOW_BUILD)/detail_place/detail_place.odb
+BACKEND_THREADS ?= 4
+BACKEND_CPUS ?= 8-11
+SIGNOFF_OUT ?= build/signoff/fcx-full
+SIGNOFF_JOBS ?= 8
+
+# other corners
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# clock tree settings
+# Times are in ps, the unit of the kit's Liberty.
+CTS_BUFFER := BUFx12_ASAP7_75t_SL
+CTS_MAX_SKEW := 40
+CTS_DELAY_CELL := BUFx4_ASAP7_75t_R
+BALANCED_CLOCKS := fc_clk fc_clk2
+SRAM_CLOCK_PIN := clk
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
+
+# routing settings
+# Global routing sees a quarter less room on every signal layer than there is, as the kit's own flow does.
+ROUTE_ADJUSTMENT := 0.25
+
+# repair on the routed design
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 5
+
+# fillers and cells without a layout of their own
+# The decap cells serve as the large fillers, since the plain ones are one and two sites wide.
+FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(vt)))
+GDS_ALLOW_EMPTY := fakeram_*
+
+export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SRAM_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN
+export ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+
+BACKEND_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+BACKEND_SETTINGS = $(PLACE_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS)
+
+# Run one later stage: $(1) script, $(2) input database, $(3) output folder.
+define backend_stage
+	@echo "flow: $(1) from $(2)"
+	@mkdir -p $(3)
+	@start=$$(date +%s); \
+	STAGE_IN=$(2) STAGE_OUT=$(3) taskset -c $(BACKEND_CPUS) $(PNR) -exit -no_splash -threads $(BACKEND_THREADS) \
+		$(FLOW_DIR)/$(1).tcl > $(3)/$(1).log 2>&1 || { tail -30 $(3)/$(1).log; exit 1; }; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: cts route final eco gds routed-picture signoff
+
+# clock tree
+CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SRAM_CLOCK_PIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+$(BACKEND_BUILD)/cts/inputs.sha: $(PLACED_DB) FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/cts.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/cts*.tcl),$(CTS_SETTINGS))
+
+$(BACKEND_BUILD)/cts/cts.odb: $(BACKEND_BUILD)/cts/inputs.sha
+	$(call backend_stage,cts,$(PLACED_DB),$(BACKEND_BUILD)/cts)
+
+cts: $(BACKEND_BUILD)/cts/cts.odb
+
+# global routing
+ROUTE_SETTINGS = $(CTS_SETTINGS) $(ROUTE_ADJUSTMENT)
+$(BACKEND_BUILD)/global_route/inputs.sha: $(BACKEND_BUILD)/cts/cts.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/global_route.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/global_route*.tcl),$(ROUTE_SETTINGS))
+
+$(BACKEND_BUILD)/global_route/global_route.odb: $(BACKEND_BUILD)/global_route/inputs.sha
+	$(call backend_stage,global_route,$(BACKEND_BUILD)/cts/cts.odb,$(BACKEND_BUILD)/global_route)
+
+# detailed routing
+$(BACKEND_BUILD)/detail_route/inputs.sha: $(BACKEND_BUILD)/global_route/global_route.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/detail_route.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/detail_route*.tcl),$(ROUTE_SETTINGS))
+
+$(BACKEND_BUILD)/detail_route/detail_route.odb: $(BACKEND_BUILD)/detail_route/inputs.sha
+	$(call backend_stage,detail_route,$(BACKEND_BUILD)/global_route/global_route.odb,$(BACKEND_BUILD)/detail_route)
+
+route: $(BACKEND_BUILD)/detail_route/detail_route.odb
+
+# repair on the routed design
+ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+$(BACKEND_BUILD)/eco/inputs.sha: $(BACKEND_BUILD)/detail_route/detail_route.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/eco*.tcl),$(ECO_SETTINGS))
+
+$(BACKEND_BUILD)/eco/eco.odb: $(BACKEND_BUILD)/eco/inputs.sha
+	$(call backend_stage,eco,$(BACKEND_BUILD)/detail_route/detail_route.odb,$(BACKEND_BUILD)/eco)
+
+eco: $(BACKEND_BUILD)/eco/eco.odb
+
+# fillers and the final database and DEF
+$(BACKEND_BUILD)/final/inputs.sha: $(BACKEND_BUILD)/eco/eco.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/common.tcl $(wildcard $(STAGE_HOOKS)/finish*.tcl),$(FILL_CELLS))
+
+$(BACKEND_BUILD)/final/$(DESIGN_TOP).def: $(BACKEND_BUILD)/final/inputs.sha
+	$(call backend_stage,finish,$(BACKEND_BUILD)/eco/eco.odb,$(BACKEND_BUILD)/final)
+
+final: $(BACKEND_BUILD)/final/$(DESIGN_TOP).def
+
+# GDS
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BACKEND_BUILD)/final/$(DESIGN_TOP).gds: $(BACKEND_BUILD)/final/$(DESIGN_TOP).def $(FLOW_DIR)/gds.py
+	@echo "flow: GDS from $<"
+	@taskset -c $(BACKEND_CPUS) python3 $(FLOW_DIR)/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) \
+		--allow-empty $(GDS_ALLOW_EMPTY) --out $@ > $(BACKEND_BUILD)/final/gds.log 2>&1 \
+		|| { tail -20 $(BACKEND_BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BACKEND_BUILD)/final/gds.log
+
+gds: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
+
+# picture of the routed design
+$(BACKEND_BUILD)/final/routed.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).def $(FLOW_DIR)/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PICTURE=$@ PICTURE_WIDTH=800 taskset -c $(BACKEND_CPUS) \
+		openroad -exit -no_splash -threads 2 $(FLOW_DIR)/routed_picture.tcl > $(BACKEND_BUILD)/final/picture.log 2>&1
+
+routed-picture: $(BACKEND_BUILD)/final/routed.png
+
+# whole sign-off
+signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
