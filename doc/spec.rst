@@ -358,7 +358,8 @@ The fc_clk and fc_clk2 boundary
 
 The two clocks are synchronous, so the boundary has no synchronizers. The
 fc_clk2 side keeps a toggle flop (``fc2_toggle``) that inverts every fc_clk2
-cycle, also in reset. The fc_clk side registers it twice (``tog_q``,
+cycle, also through an fc_clk2 reset, so the fc_clk side keeps its phase. It
+stops only while the fc_clk side is in reset and ignores it. The fc_clk side registers it twice (``tog_q``,
 ``tog_qq``) and derives ``fc2_edge_next = tog_q ^ tog_qq``, which is high in
 the fc_clk cycle that ends on an fc_clk2 edge.
 
