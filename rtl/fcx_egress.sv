@@ -172,8 +172,7 @@ module fcx_egress (
   logic [3:0]   shift_q;
   logic [15:0]  first_mask_q;
   logic [15:0]  last_mask_q;
-  logic [15:0]  res_last_mask;
-  logic [15:0]  look_last_mask;
+
   logic [59:0]  beat_addr_q;
   logic [7:0]   lines_left_q;
   logic         first_q;
@@ -181,8 +180,11 @@ module fcx_egress (
   logic [23:0]  prep_room;
   logic [3:0]   prep_code;
   logic [4:0]   prep_tail;
-  logic [3:0]   res_end;
-  logic         res_ok;
+  logic         look_ready;
+  logic         prep_ok;
+  logic [3:0]   prep_end;
+  logic [15:0]  prep_first;
+  logic [15:0]  prep_last;
   logic         cur_ok;
   logic         cur_extra;
   logic [3:0]   cur_shift;
@@ -190,8 +192,7 @@ module fcx_egress (
   logic [15:0]  cur_last;
   logic [59:0]  cur_addr;
   logic [59:0]  addr_next_reg;
-  logic [59:0]  addr_next_res;
-  logic [3:0]   look_end;
+  logic [59:0]  addr_next_prep;
   logic [127:0] prev_q;
   logic         prev_clk;
 
@@ -554,29 +555,30 @@ module fcx_egress (
   end
 
   // prepare from the LOOKUP result
+  // A result already held by the slot manager takes precedence. Otherwise
+  // the one on the bus is used in the cycle it arrives, because the
+  // shortest frames need that to meet their latency. Later beats use the
+  // registered copy.
+  assign look_ready = look_ok_q & look_res_done_q & ~prep_q;
+  assign snoop      = res_valid & fc2_up & (res_slot == fmt_q.slot) & ~prep_q;
+  assign prep_host  = look_ready ? look_host_q : res_host_addr;
+  assign prep_room  = look_ready ? look_room_q : res_room;
+  assign prep_code  = look_ready ? look_code_q : res_code;
+  assign prep_ok    = (prep_code == 4'd0) & ({12'd0, fmt_q.len} <= prep_room);
+  assign prep_end   = prep_host[3:0] + fmt_q.len[3:0];
+
   // The frame needs one beat more than lines when its tail line spills over
   // a 16-byte boundary of the host.
-  assign snoop     = res_valid & fc2_up & (res_slot == fmt_q.slot) & ~prep_q;
-  assign prep_host = snoop ? res_host_addr : look_host_q;
-  assign prep_room = snoop ? res_room : look_room_q;
-  assign prep_code = snoop ? res_code : look_code_q;
-  assign prep_tail = {1'b0, prep_host[3:0]} + {(fmt_q.len[3:0] == 4'd0), fmt_q.len[3:0]};
-  assign res_end   = res_host_addr[3:0] + fmt_q.len[3:0];
-  assign look_end  = look_host_q[3:0] + fmt_q.len[3:0];
+  assign prep_tail  = {1'b0, prep_host[3:0]} + {(fmt_q.len[3:0] == 4'd0), fmt_q.len[3:0]};
+  assign prep_first = 16'hFFFF << prep_host[3:0];
+  assign prep_last  = (prep_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << prep_end);
 
-  assign res_last_mask  = (res_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << res_end);
-  assign look_last_mask = (look_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << look_end);
-
-  // use a result in the cycle it arrives
-  // The shortest frames need this to meet their latency. Later beats use
-  // the registered copy.
-  assign res_ok       = (res_code == 4'd0) & ({12'd0, fmt_q.len} <= res_room);
-  assign cur_ok       = prep_q ? ok_q : (snoop & res_ok);
-  assign cur_extra    = prep_q ? extra_q : (prep_tail > 5'd16);
-  assign cur_shift    = prep_q ? shift_q : res_host_addr[3:0];
-  assign cur_first    = prep_q ? first_mask_q : (16'hFFFF << res_host_addr[3:0]);
-  assign cur_last     = prep_q ? last_mask_q : res_last_mask;
-  assign cur_addr     = prep_q ? beat_addr_q : res_host_addr[63:4];
+  assign cur_ok    = prep_q ? ok_q : ((look_ready | snoop) & prep_ok);
+  assign cur_extra = prep_q ? extra_q : (prep_tail > 5'd16);
+  assign cur_shift = prep_q ? shift_q : prep_host[3:0];
+  assign cur_first = prep_q ? first_mask_q : prep_first;
+  assign cur_last  = prep_q ? last_mask_q : prep_last;
+  assign cur_addr  = prep_q ? beat_addr_q : prep_host[63:4];
 
   // hold back a frame that an ABORT catches
   // The slot manager discards it a few cycles later. A frame whose LOOKUP
@@ -635,7 +637,7 @@ module fcx_egress (
           end else if (beat_first) begin
             fmt_state_q <= beat_last ? FMT_IDLE : FMT_SEND;
             prep_q      <= 1'b1;
-          end else if (snoop || (look_ok_q && look_res_done_q)) begin
+          end else if (snoop || look_ready) begin
             prep_q <= 1'b1;
           end
         end
@@ -655,11 +657,11 @@ module fcx_egress (
 
   always_ff @(posedge clk) begin
     if (fmt_state_q == FMT_WAIT && !prep_q) begin
-      ok_q         <= (prep_code == 4'd0) & ({12'd0, fmt_q.len} <= prep_room);
+      ok_q         <= prep_ok;
       extra_q      <= prep_tail > 5'd16;
       shift_q      <= prep_host[3:0];
-      first_mask_q <= 16'hFFFF << prep_host[3:0];
-      last_mask_q  <= snoop ? res_last_mask : look_last_mask;
+      first_mask_q <= prep_first;
+      last_mask_q  <= prep_last;
     end
   end
 
@@ -681,11 +683,11 @@ module fcx_egress (
   // Both increments start from registers, so the adder never follows the
   // choice between them.
   assign addr_next_reg = beat_addr_q + 60'd1;
-  assign addr_next_res = res_host_addr[63:4] + 60'd1;
+  assign addr_next_prep = prep_host[63:4] + 60'd1;
 
   always_ff @(posedge clk) begin
     if (beat) begin
-      beat_addr_q <= prep_q ? addr_next_reg : addr_next_res;
+      beat_addr_q <= prep_q ? addr_next_reg : addr_next_prep;
     end else if (fmt_state_q == FMT_WAIT && !prep_q) begin
       beat_addr_q <= prep_host[63:4];
     end
