@@ -81,7 +81,9 @@
       "+test=ring",
       "+test=resets",
       "+test=crossings",
-      "+test=review"
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1047,6 +1047,7 @@ module fcx_tb;
       "ring":      test_ring();
       "resets":    test_resets();
       "crossings": test_crossings();
+      "random":    test_random();
       "review":    test_review();
       default:     fcx_log::error($sformatf("no run named %s", test_name));
     endcase

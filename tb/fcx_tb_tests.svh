@@ -909,6 +909,80 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // random: whole exchanges with their frames out of order, and faulty frames between them
+
+  function automatic fcx_frame noise_frame(int port);
+    fcx_frame frame;
+    case (fcx_random::range(0, 5))
+      0: begin
+        frame = data_frame(port, fcx_random::range(0, 65535), fcx_random::next(), fcx_random::range(1, 256), 0,
+                           "MAC error");
+        frame.mac_error = 1;
+      end
+      1: frame = header_variant(port, fcx_random::range(0, 511), "TYPE 0x05");
+      2: frame = raw_frame(port, fcx_random::range(1, 23), "runt");
+      3: frame = data_frame(port, fcx_random::range(0, 511), 0, 0, 0, "empty");
+      4: frame = data_frame(port, fcx_random::range(512, 65535), 0, fcx_random::range(1, 128), 0, "unknown RX_ID");
+      default: frame = data_frame(port, fcx_random::range(480, 511), 0, fcx_random::range(1, 512), 0, "never armed");
+    endcase
+    frame.gap = fcx_random::range(0, 3);
+    return frame;
+  endfunction
+
+  task automatic test_random();
+    int used[int];
+
+    set_ready(READY_RANDOM, fcx_random::range(60, 95));
+    set_event_ready(READY_RANDOM, fcx_random::range(40, 95));
+    idle_noise = 1;
+    phase($sformatf("random exchanges, write cache ready %0d%%, events ready %0d%%", wc_percent, evt_percent));
+    for (int x = 0; x < 28; x++) begin
+      int       port = fcx_random::range(0, 1);
+      int       rx_id;
+      int       count = fcx_random::range(1, 6);
+      int       sizes[$];
+      int       offsets[$];
+      int       burst = 0;
+      fcx_frame frames[$];
+
+      do
+        rx_id = fcx_random::range(0, 479);
+      while (used.exists(rx_id));
+      used[rx_id] = 1;
+      for (int i = 0; i < count; i++) begin
+        sizes.push_back(fcx_random::chance(30) ? SLOT_BYTES : fcx_random::range(1, SLOT_BYTES));
+        offsets.push_back(burst);
+        burst += sizes[i];
+      end
+      arm(rx_id, port, burst);
+      for (int i = 0; i < count; i++) begin
+        fcx_frame frame = data_frame(port, rx_id, offsets[i], sizes[i], fcx_random::range(0, 3));
+        frame.hole_percent = fcx_random::chance(30) ? fcx_random::range(1, 20) : 0;
+        frames.insert(fcx_random::range(0, frames.size()), frame);
+      end
+      foreach (frames[i]) begin
+        send(frames[i]);
+        if (fcx_random::chance(30))
+          send(noise_frame(fcx_random::range(0, 1)));
+      end
+      if (x % 7 == 6) begin
+        phase($sformatf("%0d exchanges sent, %0d frames delivered", x + 1, model.delivered_frames));
+        set_ready(READY_RANDOM, fcx_random::range(30, 100));
+        set_event_ready(READY_RANDOM, fcx_random::range(20, 100));
+      end
+    end
+    drain("random exchanges", 200000);
+
+    phase("check counters and some of the contexts");
+    idle_noise = 0;
+    set_event_ready(READY_ALWAYS);
+    check_counters();
+    foreach (used[rx_id])
+      if (fcx_random::chance(12))
+        ctx_check(rx_id);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // review: one case for each review finding and model counterexample
 
   task automatic finding(string name, string text);
