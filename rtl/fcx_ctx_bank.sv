@@ -3,6 +3,7 @@
 module fcx_ctx_bank (
   input  logic         clk,
   input  logic         rst_q,
+  input  logic         scan_en,
   input  logic         sweeping,
   input  logic [7:0]   sweep_addr,
 
@@ -291,31 +292,61 @@ module fcx_ctx_bank (
     endcase
   end
 
+  // Classify the operation leaving D
+  logic d_write;
+  logic d_result;
+  logic d_event;
+
+  assign d_write  = d_valid && writes_sram(d_kind);
+  assign d_result = d_valid && (d_kind == K_LOOKUP || d_kind == K_ABORT);
+  assign d_event  = d_valid && raises_event(d_kind);
+
   // W: the updated word waits here until the port is free
   always_ff @(posedge clk) begin
     if (rst_q) begin
       w_valid <= 1'b0;
-    end else if (d_valid && writes_sram(d_kind)) begin
+    end else if (d_write) begin
       w_valid <= 1'b1;
     end else if (w_writes) begin
       w_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_valid && writes_sram(d_kind)) begin
-      w_addr <= d_rx_id[8:1];
-      w_word <= new_word;
-    end
+  // Clock the wide registers only when they load
+  logic w_clk;
+  logic rec_clk;
+  logic event_clk;
+
+  fcx_clock_gate u_w_gate (
+    .clk       (clk),
+    .enable    (d_write),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (w_clk)
+  );
+
+  fcx_clock_gate u_rec_gate (
+    .clk       (clk),
+    .enable    (d_result),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (rec_clk)
+  );
+
+  fcx_clock_gate u_event_gate (
+    .clk       (clk),
+    .enable    (d_event),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_addr <= d_rx_id[8:1];
+    w_word <= new_word;
   end
 
   // Register results, events and command completion
-  logic d_result;
-  logic d_event;
-
-  assign d_result = d_valid && (d_kind == K_LOOKUP || d_kind == K_ABORT);
-  assign d_event  = d_valid && raises_event(d_kind);
-
   always_ff @(posedge clk) begin
     if (rst_q) begin
       rec_valid     <= 1'b0;
@@ -332,15 +363,13 @@ module fcx_ctx_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_result) begin
-      rec_sweep     <= (d_kind == K_ABORT);
-      rec_slot      <= d_slot;
-      rec_code      <= lookup_code;
-      rec_host_addr <= host_addr + {40'd0, ro};
-      rec_room      <= burst_len - ro;
-      rec_rx_id     <= d_rx_id[8:0];
-    end
+  always_ff @(posedge rec_clk) begin
+    rec_sweep     <= (d_kind == K_ABORT);
+    rec_slot      <= d_slot;
+    rec_code      <= lookup_code;
+    rec_host_addr <= host_addr + {40'd0, ro};
+    rec_room      <= burst_len - ro;
+    rec_rx_id     <= d_rx_id[8:0];
   end
 
   // Register only the defined event fields
@@ -350,14 +379,12 @@ module fcx_ctx_bank (
   logic [15:0] event_rx_id_q;
   logic [23:0] event_bytes_q;
 
-  always_ff @(posedge clk) begin
-    if (d_event) begin
-      event_kind_q  <= event_kind;
-      event_code_q  <= event_code;
-      event_port_q  <= event_port;
-      event_rx_id_q <= d_rx_id;
-      event_bytes_q <= event_bytes;
-    end
+  always_ff @(posedge event_clk) begin
+    event_kind_q  <= event_kind;
+    event_code_q  <= event_code;
+    event_port_q  <= event_port;
+    event_rx_id_q <= d_rx_id;
+    event_bytes_q <= event_bytes;
   end
 
   assign event_data = {event_kind_q, event_code_q, event_port_q, 7'd0, event_rx_id_q, 8'd0, event_bytes_q};

@@ -674,6 +674,7 @@ module fcx_ctx_pipe (
   fcx_ctx_bank u_bank_pipe0 (
     .clk           (fc_clk2),
     .rst_q         (fc2_rst_q),
+    .scan_en       (scan_en),
     .sweeping      (sweeping),
     .sweep_addr    (sweep_addr),
     .issue_valid   (issue_valid[0]),
@@ -709,6 +710,7 @@ module fcx_ctx_pipe (
   fcx_ctx_bank u_bank_pipe1 (
     .clk           (fc_clk2),
     .rst_q         (fc2_rst_q),
+    .scan_en       (scan_en),
     .sweeping      (sweeping),
     .sweep_addr    (sweep_addr),
     .issue_valid   (issue_valid[1]),
@@ -771,10 +773,18 @@ module fcx_ctx_pipe (
 
   // Hold a READ's word in one register for both banks, since one ring
   // command runs at a time
-  always_ff @(posedge fc_clk2) begin
-    if (|bank_read_now) begin
-      cmd_rdata <= bank_read_now[0] ? bank_read_word[0] : bank_read_word[1];
-    end
+  logic read_clk;
+
+  fcx_clock_gate u_read_gate (
+    .clk       (fc_clk2),
+    .enable    (|bank_read_now),
+    .rst_q     (fc2_rst_q),
+    .test_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    cmd_rdata <= bank_read_now[0] ? bank_read_word[0] : bank_read_word[1];
   end
 
   // The egress keeps to its reservations and to one ABORT_DONE at a time
