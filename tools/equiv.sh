@@ -1,6 +1,7 @@
 #!/bin/sh
 # Equivalence of a layout netlist with the RTL
-# usage: equiv.sh NETLIST OUTDIR, with EQUIV_TOP, EQUIV_LIBS, EQUIV_RTL, EQUIV_STAGES and EQUIV_THREADS set
+# usage: equiv.sh NETLIST OUTDIR, with EQUIV_TOP, EQUIV_LIBS, EQUIV_RTL, EQUIV_STAGES, EQUIV_RESETS,
+# EQUIV_RESET_CYCLES and EQUIV_THREADS set
 set -e
 netlist=$1
 out=$2
@@ -29,6 +30,14 @@ open(sys.argv[2], "w").write(head + sep + body)
 PY
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
+# An x in the RTL (a read past the end of an array, say) may stand for any value in the netlist, as the
+# reference's findings list it.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+fi
+resets=$(for reset in $EQUIV_RESETS; do printf '%s: 0, ' "$reset"; done)
+
 # job
 libs=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
@@ -39,11 +48,13 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['fc_clk', 'fc_clk2', 'ring_clk', 'scan_clk']
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
+reset: {${resets%, }}
+reset_cycles: $EQUIV_RESET_CYCLES
 hints: ['in/stages']
 threads: $EQUIV_THREADS
 budget_wall_s: 3000
