@@ -1,7 +1,8 @@
 # Layout flow, from synthesis through detailed placement
 
 FLOW_DIR := flow
-FLOW_BUILD ?= build/fcx
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/fcx
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
 DESIGN_TOP := fcx
@@ -31,6 +32,11 @@ CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.
 # clock gates are barred too, so that every flop can be swapped for a scan flop after the floorplan.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 SYNTH_RESETS := fc_rst_n fc2_rst_n ring_rst_n
+
+# equivalence settings
+# Each reset passes two synchronizer flops and two plain flops before it clears the registers, and a gated
+# register needs one more edge for its clock gate; eight cycles cover that.
+EQUIV_RESET_CYCLES := 8
 
 # floorplan settings
 CORE_UTILIZATION ?= 0.53
@@ -163,7 +169,7 @@ check-floorplan: $(FLOW_BUILD)/detail_place/detail_place.odb
 
 equiv: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@EQUIV_TOP=$(DESIGN_TOP) EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_RTL="$(RTL_FILES)" EQUIV_STAGES=$(FLOW_BUILD)/synth/stages \
-	EQUIV_THREADS=$(FLOW_THREADS) $(PINNED) $(EQUIV_RUN) $(FLOW_BUILD)/detail_place/detail_place.v $(FLOW_BUILD)/equiv
+	EQUIV_RESETS="$(SYNTH_RESETS)" EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) EQUIV_THREADS=$(FLOW_THREADS) $(PINNED) $(EQUIV_RUN) $(FLOW_BUILD)/detail_place/detail_place.v $(FLOW_BUILD)/equiv
 
 # Check the stage reports that CI holds the flow to.
 flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
