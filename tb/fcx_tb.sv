@@ -87,7 +87,6 @@ module fcx_tb;
     .ring_out_data  (ring_out_data)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // Run settings
 
   string  test_name = "workload";
@@ -97,7 +96,6 @@ module fcx_tb;
   fcx_ref_model model;
 
 
-  // ---------------------------------------------------------------------------------------------
   // Clocks
 
   // Toggle both fast clocks from one process, so that every fc_clk2 edge falls in the same time
@@ -196,7 +194,6 @@ module fcx_tb;
     ring_reset_mark = ring_cycle;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // MAC of each port
 
   fcx_frame mac_queue [2][$];
@@ -329,7 +326,6 @@ module fcx_tb;
     return mac_queue[0].size() == 0 && mac_queue[1].size() == 0 && mac_frame[0] == null && mac_frame[1] == null;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Write cache
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_BURSTS} ready_mode_t;
@@ -400,7 +396,6 @@ module fcx_tb;
     wc_ready <= next_ready(wc_mode, wc_percent, wc_burst_count);
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Exchange processor taking events
 
   ready_mode_t evt_mode = READY_ALWAYS;
@@ -436,7 +431,6 @@ module fcx_tb;
     evt_ready <= next_ready(evt_mode, evt_percent, evt_burst_count);
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Ring controller
 
   bit          ring_send_valid[$];
@@ -598,7 +592,6 @@ module fcx_tb;
     response_data = reply_data;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Registers and context commands
 
   bit ctx_data_known = 1;
@@ -797,7 +790,6 @@ module fcx_tb;
     ctx_arm(rx_id, new_context(port, random_host(alignment), burst));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Waiting and checking
 
   task automatic wait_fc(int cycles);
@@ -874,7 +866,6 @@ module fcx_tb;
                                model.account_drops_high));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
 
   // Drop the chosen resets for a length of time and raise them again, telling the model and the
@@ -989,7 +980,6 @@ module fcx_tb;
     reg_check(REG_ID);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Watchdog and verdict
 
   always @(posedge fc_clk) begin

@@ -1,6 +1,5 @@
 // Bench runs
 
-  // ---------------------------------------------------------------------------------------------
   // Frame helpers
 
   function automatic fcx_frame data_frame(int port, int rx_id, longint offset, int length, int gap = 0,
@@ -54,7 +53,6 @@
     return real'(bytes) * 8.0 / (real'(cycles) * period_ns);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // workload: both ports stream full frames against credit
 
   task automatic stream_full_frames(int first_rx_id, int contexts, int frames_per_context);
@@ -94,7 +92,6 @@
     ctx_check(107);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // latency: one frame at a time
 
   // Send one frame alone, starting in the chosen parity of fc_clk, and wait until its credit is back
@@ -165,7 +162,6 @@
     check_counters();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // errors: every way a frame can fail
 
   function automatic fcx_frame header_variant(int port, int rx_id, string what);
@@ -341,7 +337,6 @@
       ctx_check(checked[i]);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // limits
 
   // Fill each port with queued frames behind a write cache that is not ready, then send a
@@ -461,7 +456,6 @@
     ctx_check(66);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // ring: register access and context commands
 
   task automatic expect_response(bit [7:0] command, bit [15:0] address, bit [7:0] want);
@@ -632,7 +626,6 @@
     check_counters();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   task automatic background_traffic(int rx_id_base, int frames);
@@ -818,7 +811,6 @@
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // crossings: a reset in each cycle of a transfer between clocks
 
   // Start a short frame and drop a reset a given number of cycles after its header
@@ -908,7 +900,6 @@
     check_counters();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // random: whole exchanges with their frames out of order, and faulty frames between them
 
   function automatic fcx_frame noise_frame(int port);
@@ -982,7 +973,6 @@
         ctx_check(rx_id);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // review: one case for each review finding and model counterexample
 
   task automatic finding(string name, string text);
