@@ -156,7 +156,6 @@ module fcx_ctx_pipe (
   end
 
   // LOOKUP queues, one a port
-
   logic [1:0]                   lookup_push;
   logic [1:0]                   lookup_pop;
   logic [1:0]                   lookup_head_valid;
@@ -203,7 +202,6 @@ module fcx_ctx_pipe (
   end
 
   // Error queue, one entry a slot
-
   logic                   error_push;
   logic                   error_pop;
   logic                   error_head_valid;
@@ -246,7 +244,6 @@ module fcx_ctx_pipe (
   end
 
   // Account queue and its reservations
-
   logic                     account_offer;
   logic                     account_push;
   logic                     account_pop;
@@ -344,7 +341,6 @@ module fcx_ctx_pipe (
   end
 
   // Return results and sweeps to fc_clk
-
   logic [1:0]       rec_valid;
   logic [1:0]       rec_sweep;
   logic [1:0][3:0]  rec_slot;
@@ -398,7 +394,6 @@ module fcx_ctx_pipe (
   end
 
   // Sweep both SRAMs after an fc_clk2 reset
-
   logic [7:0] sweep_addr;
 
   always_ff @(posedge fc_clk2) begin
@@ -422,7 +417,6 @@ module fcx_ctx_pipe (
   end
 
   // Candidates for stage R
-
   logic accept;
   logic from_fc;
 
@@ -657,7 +651,6 @@ module fcx_ctx_pipe (
   end
 
   // Bank pipelines and their SRAMs
-
   logic [1:0]        sram_ce;
   logic [1:0]        sram_we;
   logic [1:0][7:0]   sram_addr;
