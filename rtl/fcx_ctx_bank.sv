@@ -147,24 +147,20 @@ module fcx_ctx_bank (
     end
   end
 
+  // Load the fields every cycle, so that the issue choice drives only the
+  // field muxes and not an enable on every R flop. r_valid and d_valid
+  // qualify them.
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      r_kind  <= issue_kind;
-      r_rx_id <= issue_rx_id;
-      r_port  <= issue_port;
-      r_slot  <= issue_slot;
-      r_arg   <= issue_arg;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (r_valid) begin
-      d_kind  <= r_kind;
-      d_rx_id <= r_rx_id;
-      d_port  <= r_port;
-      d_slot  <= r_slot;
-      d_arg   <= r_arg;
-    end
+    r_kind  <= issue_kind;
+    r_rx_id <= issue_rx_id;
+    r_port  <= issue_port;
+    r_slot  <= issue_slot;
+    r_arg   <= issue_arg;
+    d_kind  <= r_kind;
+    d_rx_id <= r_rx_id;
+    d_port  <= r_port;
+    d_slot  <= r_slot;
+    d_arg   <= r_arg;
   end
 
   // Forward the write waiting in W to D
