@@ -338,6 +338,7 @@ module fcx (
     ) u_slot_mgr (
       .clk            (fc_core_clk),
       .rst_q          (fc_rst_q),
+      .scan_en        (scan_en),
       .fc2_up         (fc2_up),
       .slot_free      (slot_free[p]),
       .slot_next      (slot_next[p]),

@@ -5,6 +5,7 @@ module fcx_slot_mgr #(
 ) (
   input  logic         clk,
   input  logic         rst_q,
+  input  logic         scan_en,
   input  logic         fc2_up,
 
   // ingress port
@@ -335,12 +336,32 @@ module fcx_slot_mgr #(
         end_code_q[e] <= end_code;
         len_q[e]      <= end_len;
       end
-      if (res) begin
-        res_code_q[e]  <= res_code;
-        host_addr_q[e] <= res_host_addr;
-        room_q[e]      <= res_room;
-      end
     end
+
+    // The LOOKUP result is the widest part of the entry, so it is written
+    // through a clock gate.
+    logic        result_clk;
+    logic [3:0]  result_code_q;
+    logic [63:0] result_host_q;
+    logic [23:0] result_room_q;
+
+    fcx_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (res),
+      .rst_q     (rst_q),
+      .test_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result_code_q <= res_code;
+      result_host_q <= res_host_addr;
+      result_room_q <= res_room;
+    end
+
+    assign res_code_q[e]  = result_code_q;
+    assign host_addr_q[e] = result_host_q;
+    assign room_q[e]      = result_room_q;
 
     always_ff @(posedge clk) begin
       room_ok_q[e]  <= {11'd0, len_q[e]} <= room_q[e];
