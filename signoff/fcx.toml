@@ -2,6 +2,9 @@ include = "signoff/fcx.limits.toml"
 design = "design.json"
 patience = 3
 
+# fc_clk2 rises on every other fc_clk edge from one PLL, and the two are timed against each other.
+related_clocks = [["fc_clk", "fc_clk2"]]
+
 [files]
 synth = "build/fcx/synth/fcx.v"
 def = "build/fcx/final/fcx.def"
@@ -51,6 +54,29 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the clock domains of a scan chain"
+
+# ring handshakes
+# Each access to the register banks is a four-phase handshake of levels, and each side sees the other's
+# level and the other domain's reset status through a two-flop fcx_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_fc_link.req_level", "u_ring_node.u_fc_link.ack_level", "u_ring_node.u_fc2_link.req_level", "u_ring_node.u_fc2_link.ack_level", "fc_rst_q", "fc2_rst_q", "ring_rst_q"]
+reason = "request and acknowledge levels and the synchronized resets pass two-flop synchronizers"
+
+# The address, write data and write flag stay still from the request until the acknowledge, and the far
+# side loads them when its synchronized request level changes. The read data and the unmapped flag come
+# back the same way behind the acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_fc_link.req_addr", "u_ring_node.u_fc_link.req_wdata", "u_ring_node.u_fc_link.req_write", "u_ring_node.u_fc2_link.req_addr", "u_ring_node.u_fc2_link.req_wdata", "u_ring_node.u_fc2_link.req_write", "u_ring_node.u_fc_link.ack_rdata", "u_ring_node.u_fc_link.ack_unmapped", "u_ring_node.u_fc2_link.ack_rdata", "u_ring_node.u_fc2_link.ack_unmapped"]
+reason = "handshake data held while the synchronized request or acknowledge is pending"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["fc_rst_n", "fc2_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through fcx_reset_sync in its own domain"
 
 # Bumps land on the M9 straps in an array of 43.2 x 36 um for each rail, the two rails 21.6 um apart.
 [power]
