@@ -53,7 +53,9 @@ CLOCK_LAYERS := M4-M7
 # scan settings
 SCAN_CHAINS := 8
 SCAN_BAND := 10.0
-SCAN_DOMAINS := fc_clk2 fc_clk ring_clk
+# Chains run from the ring domain to fc_clk, so that every scan output comes from a register of fc_clk,
+# against which the functional constraints time it.
+SCAN_DOMAINS := ring_clk fc_clk2 fc_clk
 LOCKUP_CELL := DLLx1_ASAP7_75t_R
 
 # placement settings
