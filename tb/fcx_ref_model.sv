@@ -527,21 +527,29 @@ package fcx_ref_model_pkg;
 
     // Events seen on evt_*
 
+    // An event that matches both an optional and a required expectation with the same fields is
+    // taken as the required one, because either may be the one that the pins show.
     function void event_seen(event_t seen, longint cycle);
+      int chosen = -1;
       events_seen++;
       seen_log.push_back(seen);
       seen_cycle.push_back(cycle);
       foreach (events[i])
-        if (events[i].agrees(seen)) begin
-          for (int j = 0; j < i; j++)
-            if (!events[j].optional && events[j].value.rx_id == seen.rx_id &&
-                events[j].value.kind != EVT_PORT_ERROR && seen.kind != EVT_PORT_ERROR)
-              fcx_log::error($sformatf("event %h came before the earlier expected %s", seen, events[j].describe()));
-          events.delete(i);
-          return;
-        end
-      fcx_log::error($sformatf("unexpected event %h: kind %0d code %0d port %0d rx_id %0d bytes %0d", seen,
-                               seen.kind, seen.code, seen.port, seen.rx_id, seen.bytes_rcvd));
+        if (chosen < 0 && !events[i].optional && events[i].agrees(seen))
+          chosen = i;
+      foreach (events[i])
+        if (chosen < 0 && events[i].agrees(seen))
+          chosen = i;
+      if (chosen < 0) begin
+        fcx_log::error($sformatf("unexpected event %h: kind %0d code %0d port %0d rx_id %0d bytes %0d", seen,
+                                 seen.kind, seen.code, seen.port, seen.rx_id, seen.bytes_rcvd));
+        return;
+      end
+      for (int j = 0; j < chosen; j++)
+        if (!events[j].optional && events[j].value.rx_id == seen.rx_id &&
+            events[j].value.kind != EVT_PORT_ERROR && seen.kind != EVT_PORT_ERROR)
+          fcx_log::error($sformatf("event %h came before the earlier expected %s", seen, events[j].describe()));
+      events.delete(chosen);
     endfunction
 
     // R_RDY pulses seen at the west pins
@@ -617,6 +625,14 @@ package fcx_ref_model_pkg;
       ctx_data = '{default: '0};
       fc2_up = 0;
       fc2_epoch++;
+    endfunction
+
+    // Events from before an fc_clk2 reset can no longer come once the sweep is over
+    function void fc2_came_up();
+      fc2_up = 1;
+      for (int i = events.size() - 1; i >= 0; i--)
+        if (events[i].optional)
+          events.delete(i);
     endfunction
 
     // Registers

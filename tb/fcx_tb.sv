@@ -941,7 +941,7 @@ module fcx_tb;
     end
     if (!done)
       fcx_log::error("the context sweep did not end");
-    model.fc2_up = 1;
+    model.fc2_came_up();
     if (hold_frames) begin
       mac_hold[0] = 0;
       mac_hold[1] = 0;
