@@ -473,7 +473,7 @@ module fcx_ctx_pipe (
   logic       abort_pending;
   logic       abort_self;
   logic [8:0] abort_pending_rx_id;
-  logic       fc_rst_seen;
+  logic       fc_side_down;
   logic       done_valid;
   logic [8:0] done_rx_id;
   logic       done_discard;
@@ -488,7 +488,9 @@ module fcx_ctx_pipe (
   logic command_writes;
   logic [3:0] command_kind;
 
-  assign command_valid  = accept && cmd_valid && !(cmd_op == CMD_ABORT && abort_pending);
+  // An ABORT also waits while the fc_clk side is down, since that side must
+  // take its sweep and answer with ABORT_DONE.
+  assign command_valid  = accept && cmd_valid && !(cmd_op == CMD_ABORT && (abort_pending || fc_side_down));
   assign command_reads  = (cmd_op != CMD_ARM);
   assign command_writes = (cmd_op != CMD_READ);
 
@@ -625,9 +627,11 @@ module fcx_ctx_pipe (
     end
   end
 
-  // Keep one ABORT outstanding until its ABORT_DONE enters R
+  // Keep one ABORT outstanding until its ABORT_DONE enters R. If the fc_clk
+  // side goes down meanwhile, it has freed every frame of that RX_ID and
+  // will send no ABORT_DONE, so raise it here.
   always_ff @(posedge fc_clk2) begin
-    fc_rst_seen <= fc_rst_q;
+    fc_side_down <= fc_rst_q || !fc2_up;
   end
 
   always_ff @(posedge fc_clk2) begin
@@ -639,7 +643,7 @@ module fcx_ctx_pipe (
       abort_self    <= 1'b0;
     end else if (|take_command && cmd_op == CMD_ABORT) begin
       abort_pending <= 1'b1;
-    end else if (abort_pending && fc_rst_seen) begin
+    end else if (abort_pending && fc_side_down) begin
       abort_self <= 1'b1;
     end
   end
