@@ -20,6 +20,7 @@ package fcx_ref_model_pkg;
     bit          maybe;
     bit          account_sure;
     bit          account_lost;
+    longint      fc2_fall_cycle;
     longint      end_cycle;
     longint      first_valid_cycle;
 
@@ -33,6 +34,7 @@ package fcx_ref_model_pkg;
       maybe = 0;
       account_sure = 1;
       account_lost = 0;
+      fc2_fall_cycle = -1;
       end_cycle = cycle;
       first_valid_cycle = -1;
       build_beats();
@@ -415,6 +417,9 @@ package fcx_ref_model_pkg;
             current = head;
             void'(egress.pop_front());
             current.first_valid_cycle = valid_since;
+            if (head.fc2_fall_cycle >= 0 && valid_since - head.fc2_fall_cycle > 10 && !fc2_up)
+              fcx_log::error($sformatf("%s started egress %0d cycles after fc2_rst_n fell, during the sweep",
+                                       head.frame.describe(), valid_since - head.fc2_fall_cycle));
             frame_started(current);
             break;
           end
@@ -576,7 +581,10 @@ package fcx_ref_model_pkg;
     // The ops that the fc_clk side had sent may be lost from the moment fc_rst_n falls
     function void fc_reset_begin();
       foreach (events[i])
-        events[i].optional = 1;
+        if (events[i].value.kind == EVT_ABORTED)
+          events[i].check_bytes = 0;
+        else
+          events[i].optional = 1;
       foreach (egress[i])
         ctx_loose[egress[i].rx_id] = 1;
       if (current != null)
@@ -606,10 +614,11 @@ package fcx_ref_model_pkg;
     endfunction
 
     // Frames not yet in egress are discarded, and every context is swept to zero
-    function void fc2_reset();
+    function void fc2_reset(longint cycle);
       foreach (egress[i]) begin
         egress[i].maybe = 1;
         egress[i].account_lost = 1;
+        egress[i].fc2_fall_cycle = cycle;
       end
       if (current != null)
         current.account_lost = 1;

@@ -884,7 +884,7 @@ module fcx_tb;
     end
     if (fc2) begin
       set_fc2_reset(1'b0);
-      model.fc2_reset();
+      model.fc2_reset(fc_cycle);
       ctx_data_known = 1;
     end
     if (ring) begin

@@ -752,6 +752,17 @@
       fcx_log::error("a packet sent during ring_rst_n came out");
     reg_check(REG_ID);
 
+    phase("fc_rst_n while an ABORT waits for its discards, which must still end with ABORTED");
+    arm(118, 0, 1 << 20);
+    set_ready(READY_LOW);
+    send_exchange(0, 118, 256, 3);
+    wait_mac_idle(60);
+    ctx_abort(118);
+    pulse_resets(1, 0, 0);
+    set_ready(READY_RANDOM, 80);
+    drain("abort cut by fc_rst_n");
+    check_counters();
+
     phase("requests to register domains held in reset");
     fork
       pulse_resets(1, 0, 0, 1500.0);
