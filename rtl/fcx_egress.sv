@@ -141,6 +141,9 @@ module fcx_egress (
   logic [6:0]   line_next [3];
   logic [7:0]   left_minus [4];
   logic [7:0]   left_next;
+  logic [7:0]   arriving_left;
+  logic         arriving_more;
+  logic [1:0]   rob_step;
 
   // prefetch FIFO
   logic [2:0]   tag_d_q [4];
@@ -159,7 +162,6 @@ module fcx_egress (
   logic         fmt_load;
   logic         look_ok_q;
   logic         look_dead_q;
-  logic         look_res_done_q;
   logic [63:0]  look_host_q;
   logic [23:0]  look_room_q;
   logic [3:0]   look_code_q;
@@ -181,6 +183,7 @@ module fcx_egress (
   logic [3:0]   prep_code;
   logic [4:0]   prep_tail;
   logic         look_ready;
+  logic         look_sel_q;
   logic         prep_ok;
   logic [3:0]   prep_end;
   logic [15:0]  prep_first;
@@ -193,6 +196,8 @@ module fcx_egress (
   logic [59:0]  cur_addr;
   logic [59:0]  addr_next_reg;
   logic [59:0]  addr_next_prep;
+  logic [59:0]  addr_next_look;
+  logic [59:0]  addr_next_res;
   logic [127:0] prev_q;
   logic         prev_clk;
 
@@ -379,7 +384,9 @@ module fcx_egress (
   end
 
   // advance past the issued lines
-  assign issued_mask = {(seq_active_q ? seq_ahead_q : 2'b00), 1'b0} | ({2'b00, issue} << pick);
+  // An arriving frame can only have its line 0 issued, so its next state
+  // is chosen by arriving_ok alone and not by the general step.
+  assign issued_mask = {seq_ahead_q, 1'b0} | ({2'b00, issue & seq_active_q} << pick);
 
   always_comb begin
     if (!issued_mask[0]) begin
@@ -397,22 +404,26 @@ module fcx_egress (
     end
   end
 
+  assign rob_step = seq_active_q ? step : {1'b0, arriving_ok};
+
   // step the line numbers and counts
   // They are chosen from sums formed in parallel, to keep the adders out of
   // the issue path.
   for (genvar k = 0; k < 6; k++) begin : g_line_plus
-    assign line_plus[k] = (seq_active_q ? seq_line_q[0] : 7'd0) + 7'(k);
+    assign line_plus[k] = seq_line_q[0] + 7'(k);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_left_minus
-    assign left_minus[k] = (seq_active_q ? seq_left_q : arriving.lines) - 8'(k);
+    assign left_minus[k] = seq_left_q - 8'(k);
   end
 
   for (genvar d = 0; d < 3; d++) begin : g_line_next
     assign line_next[d] = line_plus[d + 32'(step)];
   end
 
-  assign left_next = left_minus[step];
+  assign left_next     = left_minus[step];
+  assign arriving_left = arriving_ok ? arriving.lines - 8'd1 : arriving.lines;
+  assign arriving_more = ~arriving_ok | (arriving.lines != 8'd1);
 
   for (genvar k = 0; k < 4; k++) begin : g_rob_free
     assign rob_free_next[k] = rob_free_q + {3'd0, consume} - 4'(k);
@@ -424,11 +435,13 @@ module fcx_egress (
       seq_rob_q    <= 4'd0;
       rob_free_q   <= 4'd8;
     end else begin
-      seq_rob_q  <= seq_rob_q + 4'(step);
-      rob_free_q <= rob_free_next[step];
+      seq_rob_q  <= seq_rob_q + 4'(rob_step);
+      rob_free_q <= rob_free_next[rob_step];
       if (seq_load_stored) begin
         seq_active_q <= 1'b1;
-      end else if (seq_active_q || seq_load_arriving) begin
+      end else if (seq_load_arriving) begin
+        seq_active_q <= arriving_more;
+      end else if (seq_active_q) begin
         seq_active_q <= left_next != 8'd0;
       end
     end
@@ -442,10 +455,14 @@ module fcx_egress (
       seq_line_q[1] <= 7'd1;
       seq_line_q[2] <= 7'd2;
       seq_ahead_q   <= 2'b00;
-    end else if (seq_active_q || seq_load_arriving) begin
-      if (seq_load_arriving) begin
-        seq_slot_q <= arriving.slot;
-      end
+    end else if (seq_load_arriving) begin
+      seq_slot_q    <= arriving.slot;
+      seq_left_q    <= arriving_left;
+      seq_line_q[0] <= {6'd0, arriving_ok};
+      seq_line_q[1] <= arriving_ok ? 7'd2 : 7'd1;
+      seq_line_q[2] <= arriving_ok ? 7'd3 : 7'd2;
+      seq_ahead_q   <= 2'b00;
+    end else if (seq_active_q) begin
       seq_left_q    <= left_next;
       seq_line_q[0] <= line_next[0];
       seq_line_q[1] <= line_next[1];
@@ -540,7 +557,6 @@ module fcx_egress (
   // registered here and trusted one cycle after the slot changes.
   always_ff @(posedge clk) begin
     look_dead_q     <= look_dead[fmt_q.slot[3]];
-    look_res_done_q <= look_res_done[fmt_q.slot[3]];
     look_host_q     <= look_host_addr[fmt_q.slot[3]];
     look_room_q     <= look_room[fmt_q.slot[3]];
     look_code_q     <= look_code[fmt_q.slot[3]];
@@ -548,9 +564,11 @@ module fcx_egress (
 
   always_ff @(posedge clk) begin
     if (rst_q || fmt_load) begin
-      look_ok_q <= 1'b0;
+      look_ok_q  <= 1'b0;
+      look_sel_q <= 1'b0;
     end else begin
-      look_ok_q <= 1'b1;
+      look_ok_q  <= 1'b1;
+      look_sel_q <= look_res_done[fmt_q.slot[3]];
     end
   end
 
@@ -559,11 +577,11 @@ module fcx_egress (
   // the one on the bus is used in the cycle it arrives, because the
   // shortest frames need that to meet their latency. Later beats use the
   // registered copy.
-  assign look_ready = look_ok_q & look_res_done_q & ~prep_q;
+  assign look_ready = look_sel_q & ~prep_q;
   assign snoop      = res_valid & fc2_up & (res_slot == fmt_q.slot) & ~prep_q;
-  assign prep_host  = look_ready ? look_host_q : res_host_addr;
-  assign prep_room  = look_ready ? look_room_q : res_room;
-  assign prep_code  = look_ready ? look_code_q : res_code;
+  assign prep_host  = look_sel_q ? look_host_q : res_host_addr;
+  assign prep_room  = look_sel_q ? look_room_q : res_room;
+  assign prep_code  = look_sel_q ? look_code_q : res_code;
   assign prep_ok    = (prep_code == 4'd0) & ({12'd0, fmt_q.len} <= prep_room);
   assign prep_end   = prep_host[3:0] + fmt_q.len[3:0];
 
@@ -588,7 +606,7 @@ module fcx_egress (
   always_ff @(posedge clk) begin
     if (rst_q || fmt_load) begin
       doomed_q <= 1'b0;
-    end else if (sweep_hit && (prep_q || (look_ok_q && look_res_done_q))) begin
+    end else if (sweep_hit && (prep_q || look_sel_q)) begin
       doomed_q <= 1'b1;
     end
   end
@@ -680,10 +698,12 @@ module fcx_egress (
   end
 
   // count the beat address
-  // Both increments start from registers, so the adder never follows the
-  // choice between them.
-  assign addr_next_reg = beat_addr_q + 60'd1;
-  assign addr_next_prep = prep_host[63:4] + 60'd1;
+  // Every increment starts from a register, so no adder follows a choice
+  // between sources.
+  assign addr_next_reg  = beat_addr_q + 60'd1;
+  assign addr_next_look = look_host_q[63:4] + 60'd1;
+  assign addr_next_res  = res_host_addr[63:4] + 60'd1;
+  assign addr_next_prep = look_sel_q ? addr_next_look : addr_next_res;
 
   always_ff @(posedge clk) begin
     if (beat) begin
