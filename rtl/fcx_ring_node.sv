@@ -113,13 +113,13 @@ module fcx_ring_node (
   end
 
   // Count dropped packets
-  logic [15:0] drops;
+  logic [31:0] drops;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       drops <= '0;
     end else if (first_byte && busy) begin
-      drops <= drops + 16'd1;
+      drops <= drops + 32'd1;
     end
   end
 
@@ -270,7 +270,7 @@ module fcx_ring_node (
     if (node_state == NODE_ACCESS && !to_fc && !to_fc2) begin
       if (to_drops) begin
         response_code <= 8'h80 | request_command;
-        response_data <= is_write ? 32'd0 : {16'd0, drops};
+        response_data <= is_write ? 32'd0 : drops;
       end else begin
         response_code <= RSP_UNMAPPED;
         response_data <= 32'd0;
