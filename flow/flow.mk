@@ -59,7 +59,9 @@ SCAN_DOMAINS := ring_clk fc_clk2 fc_clk
 LOCKUP_CELL := DLLx1_ASAP7_75t_R
 
 # placement settings
-PLACE_DENSITY ?= 0.62
+# The logic fills about a third of the room beside the SRAMs; a low target spreads it over the north band
+# and leaves room for the clock tree, repair and hold buffers.
+PLACE_DENSITY ?= 0.45
 PLACED_UTILIZATION_MAX := 0.70
 PLACE_SETUP_MARGIN ?= 0
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
