@@ -378,19 +378,14 @@ module fcx_ctx_pipe (
     end
   end
 
+  // Load the fields every cycle, since res_valid and sweep_valid qualify
+  // them, so the pick drives the field muxes and no enable tree
   always_ff @(posedge fc_clk) begin
-    if (pick_result) begin
-      res_slot      <= rec_slot[pick];
-      res_code      <= rec_code[pick];
-      res_host_addr <= rec_host_addr[pick];
-      res_room      <= rec_room[pick];
-    end
-  end
-
-  always_ff @(posedge fc_clk) begin
-    if (pick_sweep) begin
-      sweep_rx_id <= rec_rx_id[pick];
-    end
+    res_slot      <= rec_slot[pick];
+    res_code      <= rec_code[pick];
+    res_host_addr <= rec_host_addr[pick];
+    res_room      <= rec_room[pick];
+    sweep_rx_id   <= rec_rx_id[pick];
   end
 
   // Sweep both SRAMs after an fc_clk2 reset
