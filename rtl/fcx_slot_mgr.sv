@@ -109,6 +109,9 @@ module fcx_slot_mgr #(
   logic [2:0]   err_pick;
 
   logic [3:0]   rrdy_count_q;
+  logic [3:0]   freed_count;
+  logic [3:0]   discarded_count;
+  logic [3:0]   idle_count;
   logic [4:0]   rrdy_pending;
   logic [3:0]   discard_count_q;
   logic [4:0]   discard_pending;
@@ -417,8 +420,20 @@ module fcx_slot_mgr #(
   assign look_room      = room_q[look_slot];
   assign look_code      = res_code_q[look_slot];
 
+  // count the freed, discarded and idle slots
+  always_comb begin
+    freed_count     = 4'd0;
+    discarded_count = 4'd0;
+    idle_count      = 4'd0;
+    for (int e = 0; e < 8; e++) begin
+      freed_count     = freed_count + {3'd0, free_now[e]};
+      discarded_count = discarded_count + {3'd0, discard_new_q[e]};
+      idle_count      = idle_count + {3'd0, ~busy_q[e]};
+    end
+  end
+
   // return one credit a cycle
-  assign rrdy_pending = {1'b0, rrdy_count_q} + 5'($countones(free_now));
+  assign rrdy_pending = {1'b0, rrdy_count_q} + {1'b0, freed_count};
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -431,7 +446,7 @@ module fcx_slot_mgr #(
   end
 
   // pulse the counters
-  assign discard_pending = {1'b0, discard_count_q} + 5'($countones(discard_new_q));
+  assign discard_pending = {1'b0, discard_count_q} + {1'b0, discarded_count};
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -447,7 +462,7 @@ module fcx_slot_mgr #(
       count_discards  <= discard_pending != 5'd0;
       discard_count_q <= (discard_pending != 5'd0) ? 4'(discard_pending - 5'd1) : 4'd0;
       count_frames    <= done_valid & (done_slot[3] == PORT);
-      slots_free      <= 4'($countones(~busy_q));
+      slots_free      <= idle_count;
     end
   end
 
