@@ -872,9 +872,9 @@ of the domain that it lives in.
      - RING_DROPS
      - RO
      - 0
-     - Bits 15:0 count packets dropped because they arrived while the node
-       was answering. Answered by the node itself, whatever the state of the
-       other domains.
+     - Packets dropped because they arrived while the node was answering.
+       Answered by the node itself, whatever the state of the other
+       domains.
 
 Context commands
 ----------------
@@ -930,8 +930,9 @@ before edge 4 is ignored. At edges 4 and 5 the outcome is free.
   before the reset whose ACCOUNT was dropped are never counted.
 * Events already in the event queue are kept, contexts are kept, and the
   ``fc_clk`` registers return to their reset values.
-* An ABORT whose discard step or ABORT_DONE step is cut off by the reset
-  still ends with its ABORTED event.
+* An ABORT that is running when the reset comes still ends with its ABORTED
+  event. An ABORT written while the domain is in reset waits, with
+  CTX_STATUS busy, until the domain has left reset.
 
 ``fc2_rst_n`` alone
 -------------------
