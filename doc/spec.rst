@@ -344,10 +344,11 @@ LOOKUP results and sweeps leave ``fcx_ctx_pipe`` in one ordered stream, so a
 sweep is never overtaken by a result that the pipeline produced before the
 ABORT, nor the reverse. ABORT_DONE enters R only after every ACCOUNT and
 ERROR that was queued before it, so the ABORTED event follows every event of
-the frames that the ABORT ended. If the fc_clk domain is in reset while an
-ABORT waits for its ABORT_DONE, or before its sweep has been sent, the
-pipeline raises the ABORTED event without it, because the reset has already
-freed every frame of that RX_ID.
+the frames that the ABORT ended. An ABORT starts only while the fc_clk side
+is up (out of reset, with ``fc2_up`` set), since that side must take its
+sweep and answer with ABORT_DONE. If the fc_clk side goes down while an ABORT
+waits for its ABORT_DONE, the pipeline raises the ABORTED event itself,
+because that side has already freed every frame of that RX_ID.
 
 After its reset the fc_clk2 domain writes the all-zero word to address 0 to
 255 of both banks, one address a cycle, which takes 256 fc_clk2 cycles. It
