@@ -547,6 +547,8 @@
     if (found)
       fcx_log::error($sformatf("packet %h arrived while the node answered and was passed on", packet));
     reg_expect(16'h0200, 32'h1);
+    reg_write(16'h0200, 32'h0);
+    reg_expect(16'h0200, 32'h1);
 
     phase("context commands while frames flow");
     arm(80, 0, 48 * 512);
