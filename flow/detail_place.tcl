@@ -30,6 +30,33 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+# cell count and threshold voltage shares, without taps
+set counts [dict create L 0 R 0 SL 0]
+set cells 0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+set summary [open $reports/summary.txt w]
+puts $summary [format "placed cells %d (no taps or SRAMs), area %.1f um2" $cells $cell_area]
+dict for {flavour count} $counts {
+    puts $summary [format "%sVT cells %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+foreach clock {fc_clk fc_clk2 ring_clk} {
+    set paths [find_timing_paths -path_group $clock -path_delay max]
+    if {[llength $paths]} {
+        puts $summary [format "worst setup slack %s %.1f ps" $clock [get_property [lindex $paths 0] slack]]
+    }
+}
+close $summary
+puts [read [open $reports/summary.txt]]
+
 # supplies of the new cells
 global_connect
 
