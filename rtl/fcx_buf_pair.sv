@@ -104,7 +104,7 @@ module fcx_buf_pair (
   end
 
   // The sequencer keeps reads off the bank that is being written.
-  no_collision: assert property (@(posedge clk) disable iff (rst_q)
+  no_collision: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     !(write_valid_q && addr_valid_q && (write_bank_q == addr_bank_q)));
 
   // track the bank read

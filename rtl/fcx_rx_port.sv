@@ -318,7 +318,7 @@ module fcx_rx_port (
 
   // A frame's last half line can follow a full line at once, and the third
   // entry takes it.
-  no_overflow: assert property (@(posedge clk) disable iff (rst_q) !(push && buf_valid_q[wr_ptr_q]));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(push && buf_valid_q[wr_ptr_q]));
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
