@@ -387,8 +387,12 @@ module fcx_ctx_bank (
   assign read_now   = d_valid && d_kind == K_READ;
   assign read_word  = word;
 
-  // Rule 2 leaves at most one writer in D and W
+  // Rule 2 leaves at most one writer in R, D and W
   one_writer: assert property (@(posedge clk) disable iff (rst_q)
     !(d_valid && writes_sram(d_kind) && w_valid && !w_writes));
+  writer_in_r_alone: assert property (@(posedge clk) disable iff (rst_q)
+    !(r_valid && writes_sram(r_kind) && (w_valid || (d_valid && writes_sram(d_kind)))));
+  writer_in_d_alone: assert property (@(posedge clk) disable iff (rst_q)
+    !(d_valid && writes_sram(d_kind) && w_valid));
 
 endmodule
