@@ -13,8 +13,11 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
 STAGE_HOOKS := $(TOOLS_DIR)/hooks
 
 # simulation
+# SIM_RUN takes source files, -f, -I, --top and plusargs. The testbench runs on one thread; a later
+# SIM_THREADS_OPTION on the same command line overrides that.
 SIM := poppy
-SIM_OPTIONS ?=
+SIM_THREADS_OPTION = --threads $(1)
+SIM_OPTIONS ?= $(call SIM_THREADS_OPTION,1)
 SIM_RUN = $(SIM) sim $(SIM_OPTIONS)
 
 # equivalence
