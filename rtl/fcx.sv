@@ -123,10 +123,12 @@ module fcx (
   logic [3:0]         grant_slot;
   logic [6:0]         grant_line;
   logic               grant_next_valid;
-  logic [2:0]         grant_next_bank;
+  logic [3:0]         grant_next_slot;
+  logic [6:0]         grant_next_line;
   logic               read_req;
   logic [2:0]         read_bank;
   logic [7:0]         read_addr;
+  logic               read_bypass;
   logic [3:0]         pair_write_load;
   logic               pair_write_bank;
   logic [7:0]         pair_write_addr;
@@ -134,6 +136,7 @@ module fcx (
   logic [3:0]         pair_read_load;
   logic               pair_read_bank;
   logic [7:0]         pair_read_addr;
+  logic               pair_read_bypass;
   logic [3:0]         pair_read_valid;
   logic [3:0][127:0]  pair_read_data;
   logic               bus_valid;
@@ -405,10 +408,12 @@ module fcx (
     .grant_slot_q     (grant_slot),
     .grant_line_q     (grant_line),
     .grant_next_valid (grant_next_valid),
-    .grant_next_bank  (grant_next_bank),
+    .grant_next_slot  (grant_next_slot),
+    .grant_next_line  (grant_next_line),
     .read_req         (read_req),
     .read_bank        (read_bank),
     .read_addr        (read_addr),
+    .read_bypass      (read_bypass),
     .pair_write_load  (pair_write_load),
     .pair_write_bank  (pair_write_bank),
     .pair_write_addr  (pair_write_addr),
@@ -416,6 +421,7 @@ module fcx (
     .pair_read_load   (pair_read_load),
     .pair_read_bank   (pair_read_bank),
     .pair_read_addr   (pair_read_addr),
+    .pair_read_bypass (pair_read_bypass),
     .pair_read_valid  (pair_read_valid),
     .pair_read_data   (pair_read_data),
     .bus_valid        (bus_valid),
@@ -424,18 +430,19 @@ module fcx (
 
   for (genvar b = 0; b < 4; b++) begin : g_pair
     fcx_buf_pair u_buf_pair (
-      .clk        (fc_core_clk),
-      .rst_q      (fc_rst_q),
-      .scan_en    (scan_en),
-      .write_load (pair_write_load[b]),
-      .write_bank (pair_write_bank),
-      .write_addr (pair_write_addr),
-      .write_data (pair_write_data),
-      .read_load  (pair_read_load[b]),
-      .read_bank  (pair_read_bank),
-      .read_addr  (pair_read_addr),
-      .read_valid (pair_read_valid[b]),
-      .read_data  (pair_read_data[b])
+      .clk         (fc_core_clk),
+      .rst_q       (fc_rst_q),
+      .scan_en     (scan_en),
+      .write_load  (pair_write_load[b]),
+      .write_bank  (pair_write_bank),
+      .write_addr  (pair_write_addr),
+      .write_data  (pair_write_data),
+      .read_load   (pair_read_load[b]),
+      .read_bank   (pair_read_bank),
+      .read_addr   (pair_read_addr),
+      .read_bypass (pair_read_bypass),
+      .read_valid  (pair_read_valid[b]),
+      .read_data   (pair_read_data[b])
     );
   end
 
@@ -458,10 +465,12 @@ module fcx (
     .grant_slot       (grant_slot),
     .grant_line       (grant_line),
     .grant_next_valid (grant_next_valid),
-    .grant_next_bank  (grant_next_bank),
+    .grant_next_slot  (grant_next_slot),
+    .grant_next_line  (grant_next_line),
     .read_req         (read_req),
     .read_bank        (read_bank),
     .read_addr        (read_addr),
+    .read_bypass      (read_bypass),
     .bus_valid        (bus_valid),
     .bus_data         (bus_data),
     .look_slot        (look_slot),

@@ -19,12 +19,14 @@ module fcx_buf_arbiter (
   output logic [3:0]   grant_slot_q,
   output logic [6:0]   grant_line_q,
   output logic         grant_next_valid,
-  output logic [2:0]   grant_next_bank,
+  output logic [3:0]   grant_next_slot,
+  output logic [6:0]   grant_next_line,
 
   // read request from the egress sequencer
   input  logic         read_req,
   input  logic [2:0]   read_bank,
   input  logic [7:0]   read_addr,
+  input  logic         read_bypass,
 
   // bank pairs
   output logic [3:0]   pair_write_load,
@@ -34,6 +36,7 @@ module fcx_buf_arbiter (
   output logic [3:0]   pair_read_load,
   output logic         pair_read_bank,
   output logic [7:0]   pair_read_addr,
+  output logic         pair_read_bypass,
   input  logic [3:0]         pair_read_valid,
   input  logic [3:0][127:0]  pair_read_data,
 
@@ -70,7 +73,8 @@ module fcx_buf_arbiter (
   // The other port writes next cycle. It pops nothing in this one, so its
   // next write is its head or the line that it takes in now.
   assign grant_next_valid = next_head_valid[~phase_q];
-  assign grant_next_bank  = next_head_line[~phase_q][2:0];
+  assign grant_next_slot  = {~phase_q, next_head_slot[~phase_q]};
+  assign grant_next_line  = next_head_line[~phase_q];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -81,8 +85,8 @@ module fcx_buf_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    grant_slot_q <= {~phase_q, next_head_slot[~phase_q]};
-    grant_line_q <= next_head_line[~phase_q];
+    grant_slot_q <= grant_next_slot;
+    grant_line_q <= grant_next_line;
   end
 
   // drive the write bus
@@ -100,8 +104,9 @@ module fcx_buf_arbiter (
     assign pair_read_load[p] = read_req & (read_bank[2:1] == p[1:0]);
   end
 
-  assign pair_read_bank = read_bank[0];
-  assign pair_read_addr = read_addr;
+  assign pair_read_bank   = read_bank[0];
+  assign pair_read_addr   = read_addr;
+  assign pair_read_bypass = read_bypass;
 
   // merge the read registers
   always_comb begin

@@ -15,6 +15,7 @@ module fcx_buf_pair (
   input  logic         read_load,
   input  logic         read_bank,
   input  logic [7:0]   read_addr,
+  input  logic         read_bypass,
 
   // read register
   output logic         read_valid,
@@ -30,9 +31,13 @@ module fcx_buf_pair (
   logic         addr_valid_q;
   logic         addr_bank_q;
   logic [7:0]   addr_q;
+  logic         addr_bypass_q;
 
   logic         sram_valid_q;
   logic         sram_bank_q;
+  logic         sram_bypass_q;
+  logic [127:0] bypass_data_q;
+  logic         bypass_clk;
 
   logic [1:0]   bank_write;
   logic [1:0]   bank_enable;
@@ -80,8 +85,9 @@ module fcx_buf_pair (
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      addr_bank_q <= read_bank;
-      addr_q      <= read_addr;
+      addr_bank_q   <= read_bank;
+      addr_q        <= read_addr;
+      addr_bypass_q <= read_bypass;
     end
   end
 
@@ -90,7 +96,7 @@ module fcx_buf_pair (
   // the banks.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_write[b]  = write_valid_q & (write_bank_q == b[0]);
-    assign bank_enable[b] = ~scan_en & (bank_write[b] | (addr_valid_q & (addr_bank_q == b[0])));
+    assign bank_enable[b] = ~scan_en & (bank_write[b] | (addr_valid_q & ~addr_bypass_q & (addr_bank_q == b[0])));
     assign bank_addr[b]   = bank_write[b] ? write_addr_q : addr_q;
 
     fcx_sram_256x128 u_sram (
@@ -103,9 +109,26 @@ module fcx_buf_pair (
     );
   end
 
-  // The sequencer keeps reads off the bank that is being written.
+  // The sequencer keeps reads off the bank that is being written, except
+  // the read of the line that is being written, which takes it from the
+  // write register.
   no_collision: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
-    !(write_valid_q && addr_valid_q && (write_bank_q == addr_bank_q)));
+    !(write_valid_q && addr_valid_q && (write_bank_q == addr_bank_q) && !(addr_bypass_q && (write_addr_q == addr_q))));
+
+  // hold a line read from the write register
+  // The write register can be loaded again at the next edge, so the line
+  // waits here for the cycle in which a bank would deliver it.
+  fcx_clock_gate u_bypass_gate (
+    .clk       (clk),
+    .enable    (addr_valid_q & addr_bypass_q),
+    .rst_q     (rst_q),
+    .test_en   (scan_en),
+    .gated_clk (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_data_q <= write_data_q;
+  end
 
   // track the bank read
   always_ff @(posedge clk) begin
@@ -118,7 +141,8 @@ module fcx_buf_pair (
 
   always_ff @(posedge clk) begin
     if (addr_valid_q) begin
-      sram_bank_q <= addr_bank_q;
+      sram_bank_q   <= addr_bank_q;
+      sram_bypass_q <= addr_bypass_q;
     end
   end
 
@@ -141,7 +165,7 @@ module fcx_buf_pair (
 
   // capture the read data
   always_ff @(posedge read_clk) begin
-    read_data <= bank_data[sram_bank_q];
+    read_data <= sram_bypass_q ? bypass_data_q : bank_data[sram_bank_q];
   end
 
 endmodule

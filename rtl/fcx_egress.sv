@@ -22,12 +22,14 @@ module fcx_egress (
   input  logic [3:0]   grant_slot,
   input  logic [6:0]   grant_line,
   input  logic         grant_next_valid,
-  input  logic [2:0]   grant_next_bank,
+  input  logic [3:0]   grant_next_slot,
+  input  logic [6:0]   grant_next_line,
 
   // bank reads
   output logic         read_req,
   output logic [2:0]   read_bank,
   output logic [7:0]   read_addr,
+  output logic         read_bypass,
   input  logic         bus_valid,
   input  logic [127:0] bus_data,
 
@@ -131,7 +133,9 @@ module fcx_egress (
   logic         seq_load_stored;
   logic         seq_load_arriving;
   logic [2:0]   active_ok;
+  logic [2:0]   active_bypass;
   logic         arriving_ok;
+  logic         arriving_bypass;
   logic [1:0]   pick;
   logic         issue;
   logic [2:0]   issued_mask;
@@ -308,15 +312,17 @@ module fcx_egress (
   // choose the next read
   // A read chosen in this cycle reaches its bank two cycles later, through
   // the request register here and the address register at the pair. So a
-  // line is read only once it has left its port's write buffer, in this
-  // cycle at the latest, and no read goes to the bank that the next cycle's
-  // grant writes.
+  // line is read once it leaves its port's write buffer in this cycle or
+  // the next. No read goes to the bank that the next cycle's grant writes,
+  // except that of the granted line, which the pair takes from its write
+  // register.
   assign seq_load_stored   = ~seq_active_q & (seq_count_q != 5'd0);
   assign seq_load_arriving = ~seq_active_q & (seq_count_q == 5'd0) & arriving_valid;
 
   for (genvar d = 0; d < 3; d++) begin : g_active
     logic in_buffer;
     logic granted;
+    logic next_hit;
     logic bank_busy;
 
     // search both write buffers
@@ -334,9 +340,12 @@ module fcx_egress (
     end
 
     assign granted   = grant_valid & (grant_slot == seq_slot_q) & (grant_line == seq_line_q[d]);
-    assign bank_busy = grant_next_valid & (grant_next_bank == seq_line_q[d][2:0]);
+    assign next_hit  = grant_next_valid & (grant_next_slot == seq_slot_q) & (grant_next_line == seq_line_q[d]);
+    assign bank_busy = grant_next_valid & (grant_next_line[2:0] == seq_line_q[d][2:0]) & ~next_hit;
 
-    assign active_ok[d] = seq_active_q & (seq_left_q > 8'(d)) & (rob_free_q > 4'(d)) & (~in_buffer | granted) & ~bank_busy;
+    assign active_bypass[d] = next_hit;
+    assign active_ok[d]     = seq_active_q & (seq_left_q > 8'(d)) & (rob_free_q > 4'(d)) &
+                              (~in_buffer | granted | next_hit) & ~bank_busy;
   end
 
   always_comb begin
@@ -348,9 +357,10 @@ module fcx_egress (
         in_buffer = 1'b1;
       end
     end
-    granted     = grant_valid & (grant_slot == arriving.slot) & (grant_line == 7'd0);
-    arriving_ok = seq_load_arriving & (rob_free_q != 4'd0) & (~in_buffer | granted) &
-                  ~(grant_next_valid & (grant_next_bank == 3'd0));
+    granted         = grant_valid & (grant_slot == arriving.slot) & (grant_line == 7'd0);
+    arriving_bypass = grant_next_valid & (grant_next_slot == arriving.slot) & (grant_next_line == 7'd0);
+    arriving_ok     = seq_load_arriving & (rob_free_q != 4'd0) & (~in_buffer | granted | arriving_bypass) &
+                      ~(grant_next_valid & (grant_next_line[2:0] == 3'd0) & ~arriving_bypass);
   end
 
   always_comb begin
@@ -378,8 +388,9 @@ module fcx_egress (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_bank <= seq_active_q ? seq_line_q[pick][2:0] : 3'd0;
-      read_addr <= seq_active_q ? {seq_slot_q, seq_line_q[pick][6:3]} : {arriving.slot, 4'd0};
+      read_bank   <= seq_active_q ? seq_line_q[pick][2:0] : 3'd0;
+      read_addr   <= seq_active_q ? {seq_slot_q, seq_line_q[pick][6:3]} : {arriving.slot, 4'd0};
+      read_bypass <= seq_active_q ? active_bypass[pick] : arriving_bypass;
     end
   end
 
