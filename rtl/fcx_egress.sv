@@ -127,9 +127,9 @@ module fcx_egress (
   logic [7:0]   seq_left_q;
   logic [6:0]   seq_line_q [3];
   logic [1:0]   seq_ahead_q;
-  logic [3:0]   seq_rob_q;
-  logic [3:0]   rob_free_q;
-  logic [3:0]   rob_free_next [4];
+  logic [3:0]   seq_tag_q;
+  logic [3:0]   fifo_free_q;
+  logic [3:0]   fifo_free_next [4];
   logic         seq_load_stored;
   logic         seq_load_arriving;
   logic [2:0]   active_ok;
@@ -147,16 +147,16 @@ module fcx_egress (
   logic [7:0]   left_next;
   logic [7:0]   arriving_left;
   logic         arriving_more;
-  logic [1:0]   rob_step;
+  logic [1:0]   fifo_step;
 
   // prefetch FIFO
   logic [2:0]   tag_d_q [4];
   logic [3:0]   tag_valid_d_q;
-  logic [7:0]   rob_valid_q;
-  logic [127:0] rob_data [8];
-  logic [7:0]   rob_cons_q;
-  logic         rob_head_valid;
-  logic [127:0] rob_head;
+  logic [7:0]   fifo_valid_q;
+  logic [127:0] fifo_data [8];
+  logic [7:0]   fifo_read_q;
+  logic         fifo_head_valid;
+  logic [127:0] fifo_head;
   logic         consume;
 
   // formatter
@@ -178,7 +178,6 @@ module fcx_egress (
   logic [3:0]   shift_q;
   logic [15:0]  first_mask_q;
   logic [15:0]  last_mask_q;
-
   logic [59:0]  beat_addr_q;
   logic [7:0]   lines_left_q;
   logic         first_q;
@@ -344,7 +343,7 @@ module fcx_egress (
     assign bank_busy = grant_next_valid & (grant_next_line[2:0] == seq_line_q[d][2:0]) & ~next_hit;
 
     assign active_bypass[d] = next_hit;
-    assign active_ok[d]     = seq_active_q & (seq_left_q > 8'(d)) & (rob_free_q > 4'(d)) &
+    assign active_ok[d]     = seq_active_q & (seq_left_q > 8'(d)) & (fifo_free_q > 4'(d)) &
                               (~in_buffer | granted | next_hit) & ~bank_busy;
   end
 
@@ -359,7 +358,7 @@ module fcx_egress (
     end
     granted         = grant_valid & (grant_slot == arriving.slot) & (grant_line == 7'd0);
     arriving_bypass = grant_next_valid & (grant_next_slot == arriving.slot) & (grant_next_line == 7'd0);
-    arriving_ok     = seq_load_arriving & (rob_free_q != 4'd0) & (~in_buffer | granted | arriving_bypass) &
+    arriving_ok     = seq_load_arriving & (fifo_free_q != 4'd0) & (~in_buffer | granted | arriving_bypass) &
                       ~(grant_next_valid & (grant_next_line[2:0] == 3'd0) & ~arriving_bypass);
   end
 
@@ -415,7 +414,7 @@ module fcx_egress (
     end
   end
 
-  assign rob_step = seq_active_q ? step : {1'b0, arriving_ok};
+  assign fifo_step = seq_active_q ? step : {1'b0, arriving_ok};
 
   // step the line numbers and counts
   // They are chosen from sums formed in parallel, to keep the adders out of
@@ -436,18 +435,18 @@ module fcx_egress (
   assign arriving_left = arriving_ok ? arriving.lines - 8'd1 : arriving.lines;
   assign arriving_more = ~arriving_ok | (arriving.lines != 8'd1);
 
-  for (genvar k = 0; k < 4; k++) begin : g_rob_free
-    assign rob_free_next[k] = rob_free_q + {3'd0, consume} - 4'(k);
+  for (genvar k = 0; k < 4; k++) begin : g_fifo_free
+    assign fifo_free_next[k] = fifo_free_q + {3'd0, consume} - 4'(k);
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       seq_active_q <= 1'b0;
-      seq_rob_q    <= 4'd0;
-      rob_free_q   <= 4'd8;
+      seq_tag_q    <= 4'd0;
+      fifo_free_q   <= 4'd8;
     end else begin
-      seq_rob_q  <= seq_rob_q + 4'(rob_step);
-      rob_free_q <= rob_free_next[rob_step];
+      seq_tag_q  <= seq_tag_q + 4'(fifo_step);
+      fifo_free_q <= fifo_free_next[fifo_step];
       if (seq_load_stored) begin
         seq_active_q <= 1'b1;
       end else if (seq_load_arriving) begin
@@ -492,7 +491,7 @@ module fcx_egress (
   end
 
   always_ff @(posedge clk) begin
-    tag_d_q[0] <= 3'(seq_rob_q + 4'(pick));
+    tag_d_q[0] <= 3'(seq_tag_q + 4'(pick));
     tag_d_q[1] <= tag_d_q[0];
     tag_d_q[2] <= tag_d_q[1];
     tag_d_q[3] <= tag_d_q[2];
@@ -500,7 +499,7 @@ module fcx_egress (
 
   // reorder the lines
   // Lines may arrive out of order and are taken out in line order.
-  for (genvar i = 0; i < 8; i++) begin : g_rob
+  for (genvar i = 0; i < 8; i++) begin : g_fifo
     logic         load;
     logic         entry_clk;
     logic [127:0] data_q;
@@ -519,33 +518,33 @@ module fcx_egress (
       data_q <= bus_data;
     end
 
-    assign rob_data[i] = data_q;
+    assign fifo_data[i] = data_q;
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
-        rob_valid_q[i] <= 1'b0;
+        fifo_valid_q[i] <= 1'b0;
       end else if (load) begin
-        rob_valid_q[i] <= 1'b1;
-      end else if (consume && rob_cons_q[i]) begin
-        rob_valid_q[i] <= 1'b0;
+        fifo_valid_q[i] <= 1'b1;
+      end else if (consume && fifo_read_q[i]) begin
+        fifo_valid_q[i] <= 1'b0;
       end
     end
   end
 
   // select the head line
   always_comb begin
-    rob_head_valid = |(rob_valid_q & rob_cons_q);
-    rob_head       = '0;
+    fifo_head_valid = |(fifo_valid_q & fifo_read_q);
+    fifo_head       = '0;
     for (int i = 0; i < 8; i++) begin
-      rob_head = rob_head | ({128{rob_cons_q[i]}} & rob_data[i]);
+      fifo_head = fifo_head | ({128{fifo_read_q[i]}} & fifo_data[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      rob_cons_q <= 8'd1;
+      fifo_read_q <= 8'd1;
     end else if (consume) begin
-      rob_cons_q <= {rob_cons_q[6:0], rob_cons_q[7]};
+      fifo_read_q <= {fifo_read_q[6:0], fifo_read_q[7]};
     end
   end
 
@@ -626,18 +625,18 @@ module fcx_egress (
   assign out_free   = ~wc_valid | wc_ready;
   assign beat_room  = ~skid_valid_q;
   assign beat_first = (fmt_state_q == FMT_WAIT) & cur_ok & ~(look_ok_q & look_dead_q) & ~doomed_q & ~sweep_hit &
-                      fc2_up & acct_space & beat_room & rob_head_valid;
+                      fc2_up & acct_space & beat_room & fifo_head_valid;
   assign beat       = beat_first |
-                      ((fmt_state_q == FMT_SEND) & beat_room & (rob_head_valid | (lines_left_q == 8'd0)));
+                      ((fmt_state_q == FMT_SEND) & beat_room & (fifo_head_valid | (lines_left_q == 8'd0)));
   assign beat_last  = beat & (cur_extra ? (lines_left_q == 8'd0) : (lines_left_q == 8'd1));
-  assign drain_done = (fmt_state_q == FMT_DRAIN) & rob_head_valid & (lines_left_q == 8'd1);
-  assign consume    = (beat & (lines_left_q != 8'd0)) | ((fmt_state_q == FMT_DRAIN) & rob_head_valid);
+  assign drain_done = (fmt_state_q == FMT_DRAIN) & fifo_head_valid & (lines_left_q == 8'd1);
+  assign consume    = (beat & (lines_left_q != 8'd0)) | ((fmt_state_q == FMT_DRAIN) & fifo_head_valid);
   assign fmt_pop    = beat_last | drain_done;
 
   assign acct_reserve = beat_first;
 
   // rotate to the host address
-  assign beat_pair    = {rob_head, prev_q};
+  assign beat_pair    = {fifo_head, prev_q};
   assign beat_shifted = beat_pair << {cur_shift, 3'b000};
   assign beat_be      = (first_q ? cur_first : 16'hFFFF) & (beat_last ? cur_last : 16'hFFFF);
 
@@ -733,7 +732,7 @@ module fcx_egress (
   );
 
   always_ff @(posedge prev_clk) begin
-    prev_q <= rob_head;
+    prev_q <= fifo_head;
   end
 
   // load the output and skid registers
