@@ -284,16 +284,20 @@ package fcx_ref_model_pkg;
 
     // First word at the pins
     function void frame_first_word(fcx_frame frame, longint cycle);
+      int rx_id = int'(frame.rx_id());
       frame.port_enabled = port_enable[frame.port];
       frame.start_cycle = cycle;
+      if (rx_id < CONTEXTS) begin
+        frame.abort_count = abort_count[rx_id];
+        frame.racy = abort_pending[rx_id];
+      end
     endfunction
 
     // Word 2, which holds RX_ID and the offset, at the pins
     function void frame_header(fcx_frame frame);
       int rx_id = int'(frame.rx_id());
       frame.epoch = fc2_up ? fc2_epoch : -1;
-      frame.racy = outcome_window || (rx_id < CONTEXTS && abort_pending[rx_id]);
-      frame.abort_count = rx_id < CONTEXTS ? abort_count[rx_id] : 0;
+      frame.racy |= outcome_window || (rx_id < CONTEXTS && abort_pending[rx_id]);
     endfunction
 
     // Predict what becomes of a frame at its last word, and return its error code, or -1 when it is
@@ -417,8 +421,8 @@ package fcx_ref_model_pkg;
             current = head;
             void'(egress.pop_front());
             current.first_valid_cycle = valid_since;
-            if (head.fc2_fall_cycle >= 0 && valid_since - head.fc2_fall_cycle > 10 && !fc2_up)
-              fcx_log::error($sformatf("%s started egress %0d cycles after fc2_rst_n fell, during the sweep",
+            if (head.fc2_fall_cycle >= 0 && valid_since - head.fc2_fall_cycle > 10)
+              fcx_log::error($sformatf("%s, queued before fc2_rst_n fell, started egress %0d cycles after the fall",
                                        head.frame.describe(), valid_since - head.fc2_fall_cycle));
             frame_started(current);
             break;

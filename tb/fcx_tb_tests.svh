@@ -316,16 +316,20 @@
     drain("disabled port 1");
     port_enable_write(2'b11);
 
-    phase("a frame against no credit");
+    phase("a frame against no credit on each port");
     set_ready(READY_LOW);
-    for (int i = 0; i < SLOTS_PER_PORT; i++)
+    for (int i = 0; i < SLOTS_PER_PORT; i++) begin
       send_data(0, 34, 1024 + i * 64, 64);
+      send_data(1, 35, 1024 + i * 64, 64);
+    end
     wait_mac_idle(40);
-    frame = data_frame(0, 34, 8192, 64, 0, "no credit");
-    frame.over_credit = 1;
-    send(frame);
+    for (int p = 0; p < 2; p++) begin
+      frame = data_frame(p, 34 + p, 8192, 64, 0, "no credit");
+      frame.over_credit = 1;
+      send(frame);
+    end
     wait_mac_idle(200);
-    reg_expect(REG_SLOTS_FREE, 32'h0000_0800, 32'h0000_0f0f);
+    reg_expect(REG_SLOTS_FREE, 32'h0000_0000, 32'h0000_0f0f);
     set_ready(READY_RANDOM, 70);
     drain("frame against no credit");
 
@@ -590,15 +594,19 @@
       int unsigned frames_before = model.frames[0];
       int unsigned discards_before = model.discards[0];
       arm(88, 0, 1 << 20);
+      arm(89, 0, 1 << 20);
       set_ready(READY_LOW);
-      send_exchange(0, 88, 512, 4);
+      for (int i = 0; i < 4; i++) begin
+        send_data(0, 88, i * 512, 512);
+        send_data(0, 89, i * 512, 512, 0, "other exchange");
+      end
       wait_mac_idle(60);
       ctx_abort(88);
       wait_fc(200);
       set_ready(READY_RANDOM, 80);
       drain("abort with queued frames");
-      if (model.frames[0] - frames_before != 1 || model.discards[0] - discards_before != 3)
-        fcx_log::error($sformatf("abort with four queued frames delivered %0d and discarded %0d, expected 1 and 3",
+      if (model.frames[0] - frames_before != 5 || model.discards[0] - discards_before != 3)
+        fcx_log::error($sformatf("abort with eight queued frames delivered %0d and discarded %0d, expected 5 and 3",
                                  model.frames[0] - frames_before, model.discards[0] - discards_before));
       ctx_check(88);
     end
@@ -697,6 +705,26 @@
     drain("traffic after fc2_rst_n");
     check_counters();
 
+    phase("fc2_rst_n with every slot holding a queued frame");
+    rearm_pair(116);
+    set_ready(READY_LOW);
+    send_exchange(0, 116, 128, SLOTS_PER_PORT);
+    send_exchange(1, 117, 128, SLOTS_PER_PORT);
+    wait_mac_idle(60);
+    begin
+      int unsigned discards_before = model.discards[0] + model.discards[1];
+      int unsigned frames_before = model.frames[0] + model.frames[1];
+      pulse_resets(0, 1, 0);
+      wait_fc(100);
+      set_ready(READY_ALWAYS);
+      wait_fc2_up();
+      drain("slots queued across fc2_rst_n");
+      if (model.discards[0] + model.discards[1] - discards_before < 2 * SLOTS_PER_PORT - 2)
+        fcx_log::error($sformatf("fc2_rst_n discarded %0d of %0d queued frames", model.discards[0] + model.discards[1] -
+                                 discards_before, 2 * SLOTS_PER_PORT));
+      check_counters();
+    end
+
     phase("context command posted during the sweep, and a second one refused");
     pulse_resets(0, 1, 0);
     #(50.0);
@@ -765,27 +793,46 @@
     drain("abort cut by fc_rst_n");
     check_counters();
 
-    phase("requests to register domains held in reset");
+    phase("requests to register domains held in reset, and an ABORT that waits for fc_clk logic");
     fork
-      pulse_resets(1, 0, 0, 1500.0);
+      pulse_resets(1, 0, 0, 2500.0);
       begin
+        bit [31:0] status;
         #(150.0);
         expect_response(RING_READ, REG_ID, RING_READ_ERR);
         expect_response(RING_WRITE, REG_PORT_ENABLE, RING_WRITE_ERR);
+        expect_response(RING_READ, 16'h0008, RING_READ_ERR);
         reg_expect(REG_CTX_DATA + 4, 32'h0, 32'h0);
         reg_expect(16'h0200, 32'h0, 32'h0);
+        model.abort_begin(119);
+        model.expect_aborted(119);
+        reg_write(REG_CTX_CMD, {7'b0, 9'd119, 14'b0, 2'(CMD_ABORT)});
+        reg_expect(REG_CTX_STATUS, 32'h1, 32'h7);
+        reg_write(REG_CTX_CMD, {7'b0, 9'd118, 14'b0, 2'(CMD_READ)});
+        reg_expect(REG_CTX_STATUS, 32'h5, 32'h7);
       end
     join
+    for (int i = 0; i < 20; i++) begin
+      reg_read(REG_CTX_STATUS, value);
+      if (!value[0])
+        break;
+    end
+    if (value[0])
+      fcx_log::error("the ABORT written during fc_rst_n did not finish after it");
+    if (value[2:0] != 3'b100)
+      fcx_log::error($sformatf("CTX_STATUS reads %h after the ABORT, expected the refused bit alone", value));
+    model.abort_done(119);
     reg_check(REG_ID);
     reg_check(REG_PORT_ENABLE);
+    drain("ABORT after fc_rst_n");
     fork
       pulse_resets(0, 1, 0, 1500.0);
       begin
         #(150.0);
         expect_response(RING_READ, REG_CTX_STATUS, RING_READ_ERR);
         expect_response(RING_WRITE, REG_CTX_DATA, RING_WRITE_ERR);
+        expect_response(RING_WRITE, 16'h0108, RING_WRITE_ERR);
         reg_check(REG_ID);
-        reg_check(REG_FRAMES);
       end
     join
     wait_fc2_up(0);
@@ -1038,6 +1085,26 @@
     drain("two ACCOUNTs then a LOOKUP");
     ctx_check(4);
     ctx_check(6);
+
+    finding("ctx_two_accounts_then_lookup", "bursts of one-beat ACCOUNTs while the other port floods the same bank with LOOKUPs");
+    ctx_arm(36, new_context(0, random_host(0), 40 * 16));
+    ctx_arm(38, new_context(0, random_host(0), 40 * 16));
+    ctx_arm(40, new_context(1, random_host(0), 1 << 20));
+    for (int round = 0; round < 10; round++) begin
+      set_ready(READY_LOW);
+      for (int i = 0; i < SLOTS_PER_PORT; i++)
+        send_data(0, i % 2 ? 38 : 36, (round * 4 + i / 2) * 16, 16);
+      wait_mac_idle(30);
+      for (int j = 0; j < 24; j++)
+        send_data(1, 40, (round * 24 + j) * 16, 1 + j % 8);
+      wait_fc(10 + 2 * round);
+      set_ready(READY_ALWAYS);
+      wait_frames_out(4000);
+    end
+    drain("ACCOUNT bursts against LOOKUPs");
+    ctx_check(36);
+    ctx_check(38);
+    ctx_check(40);
 
     finding("ctx_account_then_error", "an ACCOUNT and, a cycle either side, an ERROR of the same RX_ID");
     for (int delay = -4; delay < 8; delay++) begin
