@@ -137,6 +137,8 @@ module fcx_egress (
   logic         arriving_ok;
   logic         arriving_bypass;
   logic [1:0]   pick;
+  logic [6:0]   pick_line;
+  logic         pick_bypass;
   logic         issue;
   logic [2:0]   issued_mask;
   logic [1:0]   step;
@@ -385,11 +387,28 @@ module fcx_egress (
     end
   end
 
+  always_comb begin
+    case (pick)
+      2'd1: begin
+        pick_line   = seq_line_q[1];
+        pick_bypass = active_bypass[1];
+      end
+      2'd2: begin
+        pick_line   = seq_line_q[2];
+        pick_bypass = active_bypass[2];
+      end
+      default: begin
+        pick_line   = seq_line_q[0];
+        pick_bypass = active_bypass[0];
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_bank   <= seq_active_q ? seq_line_q[pick][2:0] : 3'd0;
-      read_addr   <= seq_active_q ? {seq_slot_q, seq_line_q[pick][6:3]} : {arriving.slot, 4'd0};
-      read_bypass <= seq_active_q ? active_bypass[pick] : arriving_bypass;
+      read_bank   <= seq_active_q ? pick_line[2:0] : 3'd0;
+      read_addr   <= seq_active_q ? {seq_slot_q, pick_line[6:3]} : {arriving.slot, 4'd0};
+      read_bypass <= seq_active_q ? pick_bypass : arriving_bypass;
     end
   end
 

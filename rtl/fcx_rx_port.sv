@@ -335,10 +335,28 @@ module fcx_rx_port (
   end
 
   // show the head and the next head
-  assign head_valid = buf_valid_q[rd_ptr_q];
-  assign head_slot  = buf_slot_q[rd_ptr_q];
-  assign head_line  = buf_line_q[rd_ptr_q];
-  assign head_data  = buf_data[rd_ptr_q];
+  always_comb begin
+    case (rd_ptr_q)
+      2'd1: begin
+        head_valid = buf_valid_q[1];
+        head_slot  = buf_slot_q[1];
+        head_line  = buf_line_q[1];
+        head_data  = buf_data[1];
+      end
+      2'd2: begin
+        head_valid = buf_valid_q[2];
+        head_slot  = buf_slot_q[2];
+        head_line  = buf_line_q[2];
+        head_data  = buf_data[2];
+      end
+      default: begin
+        head_valid = buf_valid_q[0];
+        head_slot  = buf_slot_q[0];
+        head_line  = buf_line_q[0];
+        head_data  = buf_data[0];
+      end
+    endcase
+  end
 
   assign next_head_valid = head_valid | push;
   assign next_head_slot  = head_valid ? head_slot : slot_q;
