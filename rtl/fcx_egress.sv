@@ -354,7 +354,8 @@ module fcx_egress (
     logic granted;
     in_buffer = 1'b0;
     for (int e = 0; e < 3; e++) begin
-      if (tag_valid[arriving.slot[3]][e] && tag_slot[arriving.slot[3]][e] == arriving.slot[2:0] && tag_line[arriving.slot[3]][e] == 7'd0) begin
+      if (tag_valid[arriving.slot[3]][e] && tag_slot[arriving.slot[3]][e] == arriving.slot[2:0] &&
+          tag_line[arriving.slot[3]][e] == 7'd0) begin
         in_buffer = 1'b1;
       end
     end

@@ -379,7 +379,8 @@ module fcx_rx_port (
       count_runt     <= 1'b0;
     end else begin
       end_valid      <= frame_end & own;
-      end_queue      <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & ~empty & ~id_big_q & lookup_q & ~ro_big_q & ~too_long;
+      end_queue      <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & ~empty &
+                        ~id_big_q & lookup_q & ~ro_big_q & ~too_long;
       count_not_kept <= (in_valid_q & in_start_q & ~slot_free) |
                         (frame_end & own & (~enable_now | (~runt & ~in_error_q & ~kept_q)));
       count_empty    <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & empty;

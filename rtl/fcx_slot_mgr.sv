@@ -189,7 +189,8 @@ module fcx_slot_mgr #(
     // The check runs two cycles after the frame's end and its LOOKUP result
     // are both in, with the room comparison and the lowest code registered.
     assign verdict_code[e] = code_low_q[e];
-    assign verdict_bad[e]  = busy_q[e] & checked2_q[e] & verdict_wait_q[e] & ~discard_q[e] & ~started_q[e] & ~start & (code_low_q[e] != 4'd15);
+    assign verdict_bad[e]  = busy_q[e] & checked2_q[e] & verdict_wait_q[e] & ~discard_q[e] & ~started_q[e] & ~start &
+                             (code_low_q[e] != 4'd15);
 
     // A slot is held until its frame has ended, left the egress, had its
     // LOOKUP answered and its error operation taken.
