@@ -90,7 +90,7 @@ define layout_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
 FORCE:
 
 # synthesis
@@ -185,9 +185,11 @@ flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
 	exit $$status
 
 flow-ci: flow-check
+	$(MAKE) --no-print-directory flow-check-bad
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
 
 # Show that the floorplan check fails on a damaged copy of the placed design.
 check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
@@ -202,3 +204,17 @@ check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	done
 	@grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log
 	@echo "check-floorplan-bad: the check found every damage"
+
+# Show that the flow checks fail on a damaged copy of the placed design and a constraint that matches nothing.
+flow-check-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@GOOD_DEF=$(FLOW_BUILD)/detail_place/detail_place.def BAD_DEF=$(FLOW_BUILD)/check_bad/flow_bad.def \
+		$(PINNED) openroad -exit -no_splash -threads 1 tests/cases/flow_check_bad.tcl > $(FLOW_BUILD)/check_bad/flow_damage.log 2>&1
+	@CHECK_DEF=$(FLOW_BUILD)/check_bad/flow_bad.def FUNC_SDC=tests/cases/flow_check_bad.sdc $(PINNED) \
+		openroad -exit -no_splash -threads 1 $(FLOW_DIR)/flow_check.tcl > $(FLOW_BUILD)/check_bad/flow_check.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "flow-check-bad: the checks passed a damaged design"; exit 1; fi
+	@for expected in 'FAIL 2 unconstrained endpoints' 'FAIL 1 unclocked register' 'overlap' 'supply pins unconnected' "port 'rx2_valid' not found"; do \
+		grep -q "$$expected" $(FLOW_BUILD)/check_bad/flow_check.log || { echo "flow-check-bad: no failure for '$$expected'"; exit 1; }; \
+	done
+	@grep -E '^FAIL|not found' $(FLOW_BUILD)/check_bad/flow_check.log | head -20
+	@echo "flow-check-bad: the checks found every damage"

@@ -17,13 +17,21 @@ set failures 0
 # recipe looks for in this log.
 puts "flow check: reading $::env(FUNC_SDC)"
 read_sdc $::env(FUNC_SDC)
-with_output_to_variable setup { check_setup -unconstrained_endpoints -verbose }
-if {[regexp {There are ([0-9]+) unconstrained endpoints} $setup -> count]} {
+with_output_to_variable setup { check_setup -unconstrained_endpoints -no_clock -verbose }
+if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup -> count]} {
     puts "FAIL $count unconstrained endpoints"
-    puts $setup
     incr failures
 } else {
     puts "pass no unconstrained endpoint"
+}
+if {[regexp {There (?:is|are) ([0-9]+) unclocked register} $setup -> count]} {
+    puts "FAIL $count unclocked register or latch pins"
+    incr failures
+} else {
+    puts "pass every register clocked"
+}
+if {$failures} {
+    puts $setup
 }
 
 # macros
