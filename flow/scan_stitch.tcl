@@ -45,9 +45,21 @@ proc serpentine {insts band} {
     }
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
+# Run each later domain's serpentine from the end nearer the previous domain's last flop, so that the step
+# across the lockup latch stays short.
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
 set order {}
 foreach clock $domains {
-    lappend order {*}[serpentine [dict get $members $clock] $band]
+    set path [serpentine [dict get $members $clock] $band]
+    if {[llength $order] && [llength $path] &&
+            [distance [lindex $order end] [lindex $path end]] < [distance [lindex $order end] [lindex $path 0]]} {
+        set path [lreverse $path]
+    }
+    lappend order {*}$path
 }
 
 # A flop that samples another domain's register is the first stage of a synchronizer, and must never end a
