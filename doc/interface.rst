@@ -941,8 +941,9 @@ before edge 4 is ignored. At edges 4 and 5 the outcome is free.
   on their way are lost. A running context command is abandoned, and the
   ``fc_clk2`` registers return to their reset values.
 * After release the block writes the all-zero word to every context. The
-  sweep takes 256 ``fc_clk2`` cycles plus a few, and CTX_STATUS shows
-  sweeping meanwhile. Context commands wait until it ends.
+  sweep takes 256 ``fc_clk2`` cycles from the cycle in which the domain
+  leaves reset, and CTX_STATUS shows sweeping meanwhile. Context commands
+  wait until it ends.
 * Frames whose header arrived before the ``fc_clk2`` domain came up again,
   and that have not started egress, are discarded without an event and
   counted in DISCARDS. Each returns its credit. This includes frames whose
