@@ -222,7 +222,7 @@ proc next_in_chain {net port {depth 0}} {
             lappend buffers [$iterm getInst]
         }
     }
-    if {$depth < 6} {
+    if {$depth < 20} {
         foreach buffer $buffers {
             set out [[$buffer findITerm Y] getNet]
             if {$out eq "NULL"} continue
