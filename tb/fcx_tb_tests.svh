@@ -1087,24 +1087,25 @@
     ctx_check(6);
 
     finding("ctx_two_accounts_then_lookup", "bursts of one-beat ACCOUNTs while the other port floods the same bank with LOOKUPs");
-    ctx_arm(36, new_context(0, random_host(0), 40 * 16));
-    ctx_arm(38, new_context(0, random_host(0), 40 * 16));
-    ctx_arm(40, new_context(1, random_host(0), 1 << 20));
-    for (int round = 0; round < 10; round++) begin
-      set_ready(READY_LOW);
-      for (int i = 0; i < SLOTS_PER_PORT; i++)
-        send_data(0, i % 2 ? 38 : 36, (round * 4 + i / 2) * 16, 16);
-      wait_mac_idle(30);
-      for (int j = 0; j < 24; j++)
-        send_data(1, 40, (round * 24 + j) * 16, 1 + j % 8);
-      wait_fc(10 + 2 * round);
-      set_ready(READY_ALWAYS);
-      wait_frames_out(4000);
+    for (int bank = 0; bank < 2; bank++) begin
+      ctx_arm(36 + bank, new_context(0, random_host(0), 40 * 16));
+      ctx_arm(38 + bank, new_context(0, random_host(0), 40 * 16));
+      ctx_arm(40 + bank, new_context(1, random_host(0), 1 << 20));
+      for (int round = 0; round < 10; round++) begin
+        set_ready(READY_LOW);
+        for (int i = 0; i < SLOTS_PER_PORT; i++)
+          send_data(0, (i % 2 ? 38 : 36) + bank, (round * 4 + i / 2) * 16, 16);
+        wait_mac_idle(30);
+        for (int j = 0; j < 24; j++)
+          send_data(1, 40 + bank, (round * 24 + j) * 16, 1 + j % 8);
+        wait_fc(10 + 2 * round);
+        set_ready(READY_ALWAYS);
+        wait_frames_out(4000);
+      end
     end
     drain("ACCOUNT bursts against LOOKUPs");
-    ctx_check(36);
-    ctx_check(38);
-    ctx_check(40);
+    for (int rx_id = 36; rx_id < 42; rx_id++)
+      ctx_check(rx_id);
 
     finding("ctx_account_then_error", "an ACCOUNT and, a cycle either side, an ERROR of the same RX_ID");
     for (int delay = -4; delay < 8; delay++) begin
