@@ -18,11 +18,18 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
+
+# Repair again on global routes, whose detours the placement estimate misses on the buses that cross the die.
+global_route
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 # reports
 set reports $::env(STAGE_OUT)
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 1 -format end > $reports/setup_by_clock.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
