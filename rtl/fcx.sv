@@ -90,6 +90,7 @@ module fcx (
   logic [1:0]         hdr_lookup;
   logic [1:0]         lkp_valid;
   logic [1:0][8:0]    lkp_rx_id;
+  logic [1:0][2:0]    lkp_port_slot;
   logic [1:0][3:0]    lkp_slot;
   logic [1:0][23:0]   lkp_ro;
   logic [1:0]         end_valid;
@@ -310,6 +311,7 @@ module fcx (
       .hdr_lookup      (hdr_lookup[p]),
       .lkp_valid       (lkp_valid[p]),
       .lkp_rx_id       (lkp_rx_id[p]),
+      .lkp_slot        (lkp_port_slot[p]),
       .lkp_ro          (lkp_ro[p]),
       .end_valid       (end_valid[p]),
       .end_queue       (end_queue[p]),
@@ -334,7 +336,7 @@ module fcx (
       .tag_line        (tag_line[p])
     );
 
-    assign lkp_slot[p] = {p[0], hdr_slot[p]};
+    assign lkp_slot[p] = {p[0], lkp_port_slot[p]};
 
     fcx_slot_mgr #(
       .PORT (p[0])

@@ -29,6 +29,7 @@ module fcx_rx_port (
   output logic         hdr_lookup,
   output logic         lkp_valid,
   output logic [8:0]   lkp_rx_id,
+  output logic [2:0]   lkp_slot,
   output logic [23:0]  lkp_ro,
 
   // frame end
@@ -189,23 +190,27 @@ module fcx_rx_port (
   end
 
   // request the LOOKUP
-  // A header that ends the frame has no payload, so it issues none.
+  // The request goes out from the input register itself, because the
+  // shortest frames need its result a cycle sooner than a further register
+  // would allow. A header that ends the frame has no payload, so it issues
+  // none.
   assign lookup_go = word_take & (word == 2'd2) & ~in_end_q & own_q & enable_q & kept_q & (rx_id[15:9] == 7'd0) & fc2_up;
+  assign lkp_valid = lookup_go;
+  assign lkp_rx_id = rx_id[8:0];
+  assign lkp_slot  = slot_q;
+  assign lkp_ro    = ro[23:0];
 
+  // note the header
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      lkp_valid <= 1'b0;
       hdr_valid <= 1'b0;
     end else begin
-      lkp_valid <= lookup_go;
       hdr_valid <= word_take & (word == 2'd2) & own_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_take && word == 2'd2) begin
-      lkp_rx_id  <= rx_id[8:0];
-      lkp_ro     <= ro[23:0];
       hdr_slot   <= slot_q;
       hdr_rx_id  <= rx_id;
       hdr_seq_id <= seq_id_q;
