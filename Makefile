@@ -16,14 +16,14 @@ SIGNOFF_CONFIG := signoff/fcx.toml
 .PHONY: help test lock design-check signoff ci
 
 help:
-	@echo "make test      bench, early sign-off of the constraints and the placed design (what CI runs)"
+	@echo "make test      bench with coverage and mutants, early sign-off of the constraints and the placed design (what CI runs)"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
 	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off"
 
-# check the locked limits and the bench through the sign-off command
+# check the locked limits, the bench, its coverage and its mutants through the sign-off command
 design-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 test: design-check flow-ci

@@ -13,7 +13,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, then the layout flow through detailed placement
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, then the layout flow through detailed placement
 with its equivalence proof, the early sign-off of the constraints and the floorplan check. `make bench` runs
 the testbench alone, `make model` the protocol models, and `make signoff` builds every stage to GDS and runs
 the whole sign-off. The tools that each step needs, and their versions, are listed in [tools/README.rst](tools/README.rst).
