@@ -137,14 +137,19 @@ set centre [expr {round($die_ux / 2.0 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name fc_clk -layer M5 -location [list [expr {$centre - 0.480}] $die_uy] -force_to_die_boundary
 place_pin -pin_name fc_clk2 -layer M5 -location [list [expr {$centre + 0.480}] $die_uy] -force_to_die_boundary
 
+# Keep the west and east pins beside the north band, above the SRAM row and its halo, so that no pin faces
+# an SRAM that blocks M1 to M4.
+set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
+set band_ly [expr {$core_ly + $sram_height + $halo_y}]
+
 # Put the ring, its clock and the resets into the first gap between SRAM pairs at the west end of the south
 # edge, and the scan ports into the last gap at the east end.
 set first_gap_lx [expr {[lindex $pair_x 0] + $pair_width + $halo_x}]
 set first_gap_ux [expr {[lindex $pair_x 1] - $halo_x}]
 set last_gap_lx [expr {[lindex $pair_x 3] + $pair_width + $halo_x}]
 set last_gap_ux [expr {[lindex $pair_x 4] - $halo_x}]
-set_io_pin_constraint -pin_names [dict get $groups left] -region left:*
-set_io_pin_constraint -pin_names [dict get $groups right] -region right:*
+set_io_pin_constraint -pin_names [dict get $groups left] -region [format "left:%.3f-%.3f" $band_ly $die_uy]
+set_io_pin_constraint -pin_names [dict get $groups right] -region [format "right:%.3f-%.3f" $band_ly $die_uy]
 set_io_pin_constraint -pin_names [dict get $groups top] -region top:*
 set_io_pin_constraint -pin_names [dict get $groups ring] -region [format "bottom:%.3f-%.3f" $first_gap_lx $first_gap_ux]
 set_io_pin_constraint -pin_names [dict get $groups scan] -region [format "bottom:%.3f-%.3f" $last_gap_lx $last_gap_ux]
