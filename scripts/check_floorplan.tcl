@@ -161,6 +161,11 @@ set pin_rules {
     north {evt_* fc_clk fc_clk2}
     south {ring_* fc_rst_n fc2_rst_n ring_rst_n scan_*}
 }
+# West and east pins stand beside the north band, above the SRAMs and their halo.
+set band_ly 0
+foreach macro $macros {
+    set band_ly [expr {max($band_ly, [[$macro getBBox] yMax] + $halo_y)}]
+}
 set misplaced 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -176,6 +181,10 @@ foreach bterm [$block getBTerms] {
         if {$want ne ""} break
     }
     set edge [edge_of $bterm]
+    if {$edge in {west east} && [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMin] < $band_ly} {
+        fail "pin $name on the $edge edge faces the SRAM row"
+        incr misplaced
+    }
     if {$want eq ""} {
         fail "pin $name matches no edge rule"
         incr misplaced
@@ -218,7 +227,7 @@ proc next_in_chain {net port {depth 0}} {
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $cell])} {
             return $iterm
         }
-        if {[regexp {^(BUF|INV|HB)} $cell]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $cell]} {
             lappend buffers [$iterm getInst]
         }
     }
