@@ -164,7 +164,7 @@ picture: $(FLOW_BUILD)/detail_place/placed.png
 
 # checks
 early: $(FLOW_BUILD)/detail_place/detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/detail_place/detail_place.def --out $(FLOW_BUILD)/early -j $(FLOW_THREADS)
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/detail_place/detail_place.def --out $(FLOW_BUILD)/early -j $(FLOW_THREADS)
 
 check-floorplan: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@CHECK_DEF=$(FLOW_BUILD)/detail_place/detail_place.def $(PINNED) openroad -exit -no_splash -threads 1 \
