@@ -179,6 +179,24 @@ module fcx_tb;
     return ring_rst_n == 1'b0 && ring_edges() > 3;
   endfunction
 
+  // Outputs are judged only once each domain's power-up reset has acted, because a netlist may
+  // start from any state.
+  bit fc_judged = 0;
+  bit fc2_judged = 0;
+  bit ring_judged = 0;
+
+  always @(posedge fc_clk)
+    if (fc_in_reset())
+      fc_judged = 1;
+
+  always @(posedge fc_clk2)
+    if (fc2_in_reset())
+      fc2_judged = 1;
+
+  always @(posedge ring_clk)
+    if (ring_in_reset())
+      ring_judged = 1;
+
   task automatic set_fc_reset(bit value);
     fc_rst_n = value;
     fc_reset_mark = fc_cycle;
@@ -370,7 +388,7 @@ module fcx_tb;
     if (fc_rst_n === 1'b1 && fc_edges() > 8 && $isunknown(wc_valid))
       fcx_log::error("wc_valid is unknown after reset");
 
-    if (wc_valid === 1'b1 && !fc_in_reset()) begin
+    if (wc_valid === 1'b1 && fc_judged && !fc_in_reset()) begin
       if (!wc_waiting)
         wc_valid_since = cycle;
       else if (wc_addr !== wc_held_addr || wc_data !== wc_held_data || wc_byte_en !== wc_held_enable)
@@ -410,7 +428,7 @@ module fcx_tb;
     if (fc2_rst_n === 1'b1 && fc2_edges() > 8 && $isunknown(evt_valid))
       fcx_log::error("evt_valid is unknown after reset");
 
-    if (evt_valid === 1'b1 && !fc2_in_reset()) begin
+    if (evt_valid === 1'b1 && fc2_judged && !fc2_in_reset()) begin
       if (evt_waiting && evt_data !== evt_held)
         fcx_log::error($sformatf("event changed from %h to %h while it waited for evt_ready", evt_held, evt_data));
       if (evt_ready) begin
@@ -458,7 +476,7 @@ module fcx_tb;
       fcx_log::error($sformatf("ring_out_valid is %b while ring_clk logic is in reset", ring_out_valid));
     if (ring_rst_n === 1'b1 && ring_edges() > 8 && $isunknown(ring_out_valid))
       fcx_log::error("ring_out_valid is unknown after reset");
-    if (ring_out_valid === 1'b1) begin
+    if (ring_out_valid === 1'b1 && ring_judged) begin
       if (ring_bytes.size() == 0)
         ring_byte_cycle = cycle;
       ring_bytes.push_back(ring_out_data);
@@ -473,7 +491,7 @@ module fcx_tb;
       end
     end
     else if (ring_bytes.size() != 0) begin
-      if (!ring_cut_allowed)
+      if (!ring_cut_allowed && ring_judged)
         fcx_log::error($sformatf("ring_out packet broken after %0d bytes", ring_bytes.size()));
       ring_bytes.delete();
     end
