@@ -180,7 +180,10 @@ module fcx_egress (
   logic [3:0]   shift_q;
   logic [15:0]  first_mask_q;
   logic [15:0]  last_mask_q;
-  logic [59:0]  beat_addr_q;
+  logic [51:0]  addr_high_q;
+  logic [51:0]  addr_high_next_q;
+  logic [7:0]   addr_low_q;
+  logic         addr_step_q;
   logic [7:0]   lines_left_q;
   logic         first_q;
   logic [63:0]  prep_host;
@@ -199,10 +202,6 @@ module fcx_egress (
   logic [15:0]  cur_first;
   logic [15:0]  cur_last;
   logic [59:0]  cur_addr;
-  logic [59:0]  addr_next_reg;
-  logic [59:0]  addr_next_prep;
-  logic [59:0]  addr_next_look;
-  logic [59:0]  addr_next_res;
   logic [127:0] prev_q;
   logic         prev_clk;
 
@@ -621,12 +620,14 @@ module fcx_egress (
   assign prep_first = 16'hFFFF << prep_host[3:0];
   assign prep_last  = (prep_end == 4'd0) ? 16'hFFFF : ~(16'hFFFF << prep_end);
 
-  assign cur_ok    = prep_q ? ok_q : ((look_ready | snoop) & prep_ok);
+  // A first beat at the last line of a 4 KB page takes the registered copy,
+  // because the page number after it is formed from a register.
+  assign cur_ok    = prep_q ? ok_q : ((look_ready | snoop) & prep_ok & (prep_host[11:4] != 8'hFF));
   assign cur_extra = prep_q ? extra_q : (prep_tail > 5'd16);
   assign cur_shift = prep_q ? shift_q : prep_host[3:0];
   assign cur_first = prep_q ? first_mask_q : prep_first;
   assign cur_last  = prep_q ? last_mask_q : prep_last;
-  assign cur_addr  = prep_q ? beat_addr_q : prep_host[63:4];
+  assign cur_addr  = prep_q ? {(addr_step_q ? addr_high_next_q : addr_high_q), addr_low_q} : prep_host[63:4];
 
   // hold back a frame that an ABORT catches
   // The slot manager discards it a few cycles later. A frame whose LOOKUP
@@ -728,19 +729,36 @@ module fcx_egress (
   end
 
   // count the beat address
-  // Every increment starts from a register, so no adder follows a choice
-  // between sources.
-  assign addr_next_reg  = beat_addr_q + 60'd1;
-  assign addr_next_look = look_host_q[63:4] + 60'd1;
-  assign addr_next_res  = res_host_addr[63:4] + 60'd1;
-  assign addr_next_prep = look_sel_q ? addr_next_look : addr_next_res;
-
+  // The line within the 4 KB page counts on its own. A beat that leaves
+  // the page marks the step, and the page number takes its successor in the
+  // next cycle, from a register formed by then, so no wide adder lies on the
+  // path of a beat.
   always_ff @(posedge clk) begin
     if (beat) begin
-      beat_addr_q <= prep_q ? addr_next_reg : addr_next_prep;
+      addr_low_q <= cur_addr[7:0] + 8'd1;
     end else if (fmt_state_q == FMT_WAIT && !prep_q) begin
-      beat_addr_q <= prep_host[63:4];
+      addr_low_q <= prep_host[11:4];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fmt_state_q == FMT_WAIT && !prep_q) begin
+      addr_high_q <= prep_host[63:12];
+    end else if (addr_step_q) begin
+      addr_high_q <= addr_high_next_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      addr_step_q <= 1'b0;
+    end else begin
+      addr_step_q <= beat & (cur_addr[7:0] == 8'hFF);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_high_next_q <= addr_high_q + 52'd1;
   end
 
   fcx_clock_gate u_prev_gate (
