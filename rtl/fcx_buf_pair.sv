@@ -113,7 +113,11 @@ module fcx_buf_pair (
   // the read of the line that is being written, which takes it from the
   // write register.
   no_collision: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
-    !(write_valid_q && addr_valid_q && (write_bank_q == addr_bank_q) && !(addr_bypass_q && (write_addr_q == addr_q))));
+    !(write_valid_q && addr_valid_q && (write_bank_q == addr_bank_q) && !addr_bypass_q));
+
+  // A read from the write register finds its line there.
+  bypass_hit: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+    !(addr_valid_q && addr_bypass_q) || (write_valid_q && (write_bank_q == addr_bank_q) && (write_addr_q == addr_q)));
 
   // hold a line read from the write register
   // The write register can be loaded again at the next edge, so the line
