@@ -360,9 +360,9 @@ The fc_clk and fc_clk2 boundary
 The two clocks are synchronous, so the boundary has no synchronizers. The
 fc_clk2 side keeps a toggle flop (``fc2_toggle``) that inverts every fc_clk2
 cycle, also through an fc_clk2 reset, so the fc_clk side keeps its phase. It
-stops only while the fc_clk side is in reset and ignores it. The fc_clk side registers it twice (``tog_q``,
-``tog_qq``) and derives ``fc2_edge_next = tog_q ^ tog_qq``, which is high in
-the fc_clk cycle that ends on an fc_clk2 edge.
+stops only while the fc_clk side is in reset and ignores it. The fc_clk side
+registers it twice (``tog_q``, ``tog_qq``) and derives ``fc2_edge_next = tog_q
+^ tog_qq``, which is high in the fc_clk cycle that ends on an fc_clk2 edge.
 
 * A register that carries data from fc_clk to fc_clk2 is loaded only in a
   cycle in which ``fc2_edge_next`` is 0. The fc_clk2 side samples it at its
@@ -736,20 +736,23 @@ placement:
      - First synthesis
    * - Standard cells, scan-mapped (um\ :sup:`2`)
      - 7,400
-     - to be filled from the first synthesis
+     - 6,968
    * - SRAMs, 10 x 16.72 x 84.0 (um\ :sup:`2`)
      - 14,044.8
      - 14,044.8
    * - Core area at 53% (um\ :sup:`2`)
      - 40,462
-     - from the row above
-   * - Core width x height (um)
+     - 39,647
+   * - Core width x height, rounded to rows and sites (um)
      - 284.5 x 142.2
-     - from the row above
+     - 281.880 x 140.940
 
 The planned cell area is replaced by the scan-mapped area of the first
-synthesis, and the flow rounds the result to whole rows (0.27 um) and sites
-(0.054 um). The outline is frozen with the RTL.
+synthesis, with each flop counted at the area of its scan twin. The flow
+rounds the outline up to whole rows (0.27 um) and sites (0.054 um), which
+gives 522 rows of 5,220 sites at 52.9%, and adds a margin of 2.16 um on each
+side for the die (286.200 x 145.260 um). The figures of the first synthesis
+move with the RTL until the outline is frozen with it.
 
 Placement
 ---------
@@ -759,9 +762,10 @@ five face-to-face pairs with a 10 um channel between the two pin edges. The
 left SRAM of a pair is mirrored (MY) so that its pins face the channel, and
 the right one is in R0. From west to east the pairs are frame buffer banks 0
 and 1, banks 2 and 3, the two context banks, banks 4 and 5, and banks 6 and
-7. The row is 10 x 16.72 + 5 x 10 = 217.2 um wide. The outer pairs sit on
-the south-west and south-east corners of the core, and the 67.3 um left of
-the planned width make four equal gaps of about 16.8 um between the pairs.
+7. The row is 10 x 16.72 + 5 x 10 = 217.2 um wide. The outer pairs sit flush
+with the core's west and east edges, and the rest of the width makes four
+equal gaps between the pairs, about 16 um each at the first synthesis's
+outline. SRAMs keep a halo of 1.08 um at their sides and 2.16 um above.
 
 Each channel holds its pair's write, address and read registers. The SRAMs
 block M1 to M4 only, so the 128-bit write and read buses run west to east
@@ -787,14 +791,18 @@ the middle, under the context pipeline.
      - Ring node and reset synchronizers in the western gap, scan ports in
        the eastern gap, repeaters of the buses
 
-The north band is 142.2 - 84.0 = 58.2 um high. The free area is
-40,462 - 14,045 = 26,417 um\ :sup:`2`, of which the planned cells take 28%,
-so the channels and the band keep room for repeaters and hold buffers.
+The north band is 140.9 - 84.0 = 56.9 um high at the first synthesis's
+outline. The free area is 39,728 - 14,045 = 25,683 um\ :sup:`2`, of which the
+cells take 27%, so the channels and the band keep room for repeaters and hold
+buffers.
 
 Pins
 ----
 
 Pins are placed by script from their prefixes, one interface on each edge.
+The west and east pins stand only beside the north band, above the SRAM halo,
+because an SRAM blocks M1 to M4 and the wires of a pin facing it would have
+to go around it.
 
 .. list-table::
    :header-rows: 1
@@ -803,15 +811,15 @@ Pins are placed by script from their prefixes, one interface on each edge.
    * - Edge
      - Ports
      - Pins
-     - Mean pitch (planned)
+     - Mean pitch
    * - West
      - ``rx0_*``, ``rx1_*`` (77 each)
      - 154
-     - 0.92 um
+     - 0.37 um over 56.9 um
    * - East
      - ``wc_*``
      - 210
-     - 0.68 um
+     - 0.27 um over 56.9 um
    * - North
      - ``evt_*``, and fc_clk and fc_clk2 side by side at the centre
      - 68
@@ -895,13 +903,19 @@ strap), the largest drop in the tile is
 
 Half of the 21 mV is given to this spreading in M8 and M9, and the rest to
 the straps and vias down to the rails and to the error of the estimate. That
-gives p = 48 um (4.5 mA a bump, 10.5 mV). The planned core divides into
-6 x 3 tiles of 47.4 um, which gives 10.2 mV (1.5%). Each net therefore gets
-18 bumps, one on the crossing of its M8 and M9 straps nearest each tile
-centre. A tile covered by SRAMs draws up to 1.31 times the mean density
-(25 mW over 14,045 um\ :sup:`2` against 55 mW over the core), and its drop
-is about 13.3 mV (1.9%), which leaves 7.7 mV for the lower grid. The pitch
-is derived again from the frozen outline and the workload's power.
+gives p = 48 um (4.5 mA a bump, 10.5 mV), so each net needs a bump at least
+every 48 um in both directions. A tile covered by SRAMs draws up to 1.31
+times the mean density (25 mW over 14,045 um\ :sup:`2` against 55 mW over
+the core), so at that pitch its drop would be about 13.8 mV (2.0%).
+
+The array that the sign-off configuration gives as power sources is finer.
+Each net has a bump on its M9 straps every 43.2 um west to east (two strap
+pitches, VDD and VSS offset by 18.4 um) and every 36 um south to north, 7 x 4
+= 28 bumps a net. Its tile of 43.2 x 36 um has the area of a square of
+39.4 um, which gives 6.7 mV (1.0%) at the mean density and 8.6 mV (1.2%) over
+the SRAMs, and leaves more than half of the limit to the lower grid. The
+figures are estimates until sign-off measures the drop at the workload's
+power.
 
 Scan plan
 =========
@@ -919,6 +933,14 @@ ends on the first stage of a synchronizer, whose output must drive only the
 second stage. Shift hold is closed at the FF corner, and the hold buffers
 that it needs stay out of the SRAM channels. ``scan_en`` gets its own buffer
 tree.
+
+At the first placement the design has 12,505 registers, of which the 6
+reset synchronizer flops stay off the chains, so each chain holds 1,562 or
+1,563 flops. The chains are stitched in serpentine bands 10 um high and
+ordered ring_clk, fc_clk2, fc_clk, so every chain ends on an fc_clk flop and
+the whole order changes domain twice. Each lockup latch is clocked by the
+launching domain. ASAP7's scan flop (SDFH) has only an inverted output, so
+the data are inverted at every flop of a chain.
 
 Protocol models
 ===============
@@ -985,8 +1007,12 @@ to 32 is accepted, with throughput unchanged. It is set at the first
 synthesis to the value that brings the placed cell count nearest to 50,000,
 and the outline is derived at that value.
 
-A rough count of the units gives nearer 30,000 cells, and each event queue
-entry adds about 150 cells, so 32 entries add only about 2,400 cells to the
-count at 16. If the count stays far from 50,000 with EVQ_DEPTH at its limit,
-this document corrects the planned size to the measured count, and nothing
-is added to reach it.
+Each event queue entry adds about 150 cells, so 32 entries add only about
+2,400 cells to the count at 16. If the count stays far from 50,000 with
+EVQ_DEPTH at its limit, this document corrects the planned size to the
+measured count, and nothing is added to reach it.
+
+The first placement, with 16 entries, holds 41,242 cells without taps
+(7,382 um\ :sup:`2`). No depth within the range reaches 50,000, so the rule
+sets EVQ_DEPTH to 32, about 43,600 cells, and the planned size becomes the
+count measured at that depth.
