@@ -184,6 +184,7 @@ module fcx_egress (
   logic [51:0]  addr_high_next_q;
   logic [7:0]   addr_low_q;
   logic         addr_step_q;
+  logic [51:0]  addr_ones;
   logic [7:0]   lines_left_q;
   logic         first_q;
   logic [63:0]  prep_host;
@@ -757,8 +758,19 @@ module fcx_egress (
     end
   end
 
+  // Form the successor with a prefix of AND terms, six gates deep, because
+  // a ripple over 52 bits would fill the cycle.
+  always_comb begin
+    addr_ones = addr_high_q;
+    for (int level = 1; level < 64; level = level * 2) begin
+      for (int i = 51; i >= level; i--) begin
+        addr_ones[i] = addr_ones[i] & addr_ones[i - level];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    addr_high_next_q <= addr_high_q + 52'd1;
+    addr_high_next_q <= addr_high_q ^ {addr_ones[50:0], 1'b1};
   end
 
   fcx_clock_gate u_prev_gate (
