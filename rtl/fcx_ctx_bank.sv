@@ -388,11 +388,11 @@ module fcx_ctx_bank (
   assign read_word  = word;
 
   // Rule 2 leaves at most one writer in R, D and W
-  one_writer: assert property (@(posedge clk) disable iff (rst_q)
+  one_writer: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     !(d_valid && writes_sram(d_kind) && w_valid && !w_writes));
-  writer_in_r_alone: assert property (@(posedge clk) disable iff (rst_q)
+  writer_in_r_alone: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     !(r_valid && writes_sram(r_kind) && (w_valid || (d_valid && writes_sram(d_kind)))));
-  writer_in_d_alone: assert property (@(posedge clk) disable iff (rst_q)
+  writer_in_d_alone: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
     !(d_valid && writes_sram(d_kind) && w_valid));
 
 endmodule

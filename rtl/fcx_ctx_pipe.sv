@@ -780,12 +780,12 @@ module fcx_ctx_pipe (
   end
 
   // The egress keeps to its reservations and to one ABORT_DONE at a time
-  account_reserved: assert property (@(posedge fc_clk) disable iff (fc_rst_q)
+  account_reserved: assert property (@(posedge fc_clk) disable iff (fc_rst_q !== 1'b0)
     !(account_offer && reserved == 3'd0 && !acct_reserve));
-  one_abort_done: assert property (@(posedge fc_clk) disable iff (flush)
+  one_abort_done: assert property (@(posedge fc_clk) disable iff (flush !== 1'b0)
     !(abort_push && abort_valid && !(take && abort_pop_q)));
 
-  one_event: assert property (@(posedge fc_clk2) disable iff (fc2_rst_q)
+  one_event: assert property (@(posedge fc_clk2) disable iff (fc2_rst_q !== 1'b0)
     !(bank_event_valid[0] && bank_event_valid[1]));
 
 endmodule

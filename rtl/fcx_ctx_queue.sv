@@ -110,7 +110,7 @@ module fcx_ctx_queue #(
   assign count = stored + COUNT_WIDTH'(head_valid);
 
   // The writer keeps to DEPTH entries
-  no_overflow: assert property (@(posedge clk) disable iff (flush)
+  no_overflow: assert property (@(posedge clk) disable iff (flush !== 1'b0)
     !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
 
 endmodule
