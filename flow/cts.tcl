@@ -41,6 +41,39 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# strengthen the scan clock's way to the clock muxes
+# Placement repair leaves small buffers and inverters between the scan clock port and the three clock muxes,
+# which put nearly 300 ps ahead of every tree in shift mode. Each is swapped for the tree's buffer or a
+# strong inverter of the same function. They and the muxes are kept from the tree builder, which would copy
+# the muxes, and from later repairs, because the functional constraints time the scan clock port as data.
+set nets [list [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]]
+set scan_clock_cells {}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set name [[$inst getMaster] getName]
+        if {![$load isInputSignal]} continue
+        lappend scan_clock_cells [$inst getName]
+        if {[string match BUF* $name]} {
+            set strong $::env(CTS_BUFFER)
+        } elseif {[string match INV* $name]} {
+            set strong $::env(SCAN_CLOCK_INVERTER)
+        } else {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $strong]
+        puts "scan clock cell [$inst getName]: $name to $strong"
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+                lappend nets [$pin getNet]
+            }
+        }
+    }
+}
+set_dont_touch [get_cells $scan_clock_cells]
+
 # build the clock trees
 set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $::env(CTS_MAX_SKEW)
@@ -65,33 +98,57 @@ reread_mode func $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_arrivals tree func_ss $::env(BALANCED_CLOCKS)
 
-# balance the fast clocks
-# fc_clk and fc_clk2 are timed against each other in both directions, but each tree is built alone, and the
-# smaller one comes out earlier. Buffers go in at the root of the earlier tree, behind its clock mux, until
-# the mean arrivals at the slow corner differ by less than half a buffer.
-lassign $::env(BALANCED_CLOCKS) first second
-set gap [expr {[mean_clock_arrival $first func_ss] - [mean_clock_arrival $second func_ss]}]
-set early [expr {$gap > 0 ? $second : $first}]
-set late [expr {$gap > 0 ? $first : $second}]
-set mux [[lindex [[[$block findBTerm $early] getNet] getITerms] 0] getInst]
-foreach pin [$mux getITerms] {
-    if {[$pin isOutputSignal]} {
-        set root [[$pin getNet] getName]
+# balance the clocks
+# The trees are built one by one, and the smaller ones come out earlier. fc_clk and fc_clk2 are timed
+# against each other in both directions, and in shift mode scan_clk reaches every register through all
+# three trees. Buffers go in at the root of each earlier tree, behind its clock mux, until its mean arrival
+# at the slow corner is within half a buffer of the latest tree's.
+proc output_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
     }
 }
-set inserted 0
-while {1} {
-    set before [mean_clock_arrival $early func_ss]
-    set gap [expr {[mean_clock_arrival $late func_ss] - $before}]
-    if {$inserted && $gap < $step / 2.0} break
-    insert_buffer -net $root -buffer_cell $::env(CTS_DELAY_CELL) -buffer_name ${early}_delay -net_name ${early}_delay
-    incr inserted
-    estimate_parasitics -placement
-    set step [expr {[mean_clock_arrival $early func_ss] - $before}]
-    puts [format "delay buffer %d on %s: gap %.1f ps, step %.1f ps" $inserted $early $gap $step]
-    if {$inserted >= 20} {
-        error "the fast clocks are still [format %.1f $gap] ps apart after 20 delay buffers"
+
+proc delay_root {clock target} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock] getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                set mux [$pin getInst]
+            }
+        }
+        if {![regexp {^(BUF|INV)} [[$mux getMaster] getName]]} break
+        set net [output_net $mux]
     }
+    set root [[output_net $mux] getName]
+    set inserted 0
+    while {1} {
+        set before [mean_clock_arrival $clock func_ss]
+        set gap [expr {$target - $before}]
+        if {($inserted && $gap < $step / 2.0) || $gap <= 0} break
+        set loads [lmap pin [[$block findNet $root] getITerms] {
+            if {![$pin isInputSignal]} continue
+            get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        }]
+        insert_buffer -load_pins $loads -buffer_cell $::env(CTS_DELAY_CELL) -buffer_name ${clock}_delay -net_name ${clock}_delay
+        incr inserted
+        estimate_parasitics -placement
+        set step [expr {[mean_clock_arrival $clock func_ss] - $before}]
+        puts [format "delay buffer %d on %s: gap %.1f ps, step %.1f ps" $inserted $clock $gap $step]
+        if {$inserted >= 20} {
+            error "$clock is still [format %.1f $gap] ps early after 20 delay buffers"
+        }
+    }
+}
+set target 0.0
+foreach clock $::env(BALANCED_CLOCKS) {
+    set target [expr {max($target, [mean_clock_arrival $clock func_ss])}]
+}
+foreach clock $::env(BALANCED_CLOCKS) {
+    delay_root $clock $target
 }
 report_arrivals balanced func_ss $::env(BALANCED_CLOCKS)
 report_trees $reports/trees.rpt

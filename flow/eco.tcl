@@ -46,6 +46,7 @@ proc route_changes {reports round} {
 global_route -start_incremental
 set held [hold_cells]
 repair_design
+repair_scan_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

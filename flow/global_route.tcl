@@ -19,6 +19,7 @@ report_scenes routed
 # Repairs run inside an incremental session, so that the nets they change are routed again at its end.
 global_route -start_incremental
 repair_design
+repair_scan_controls
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

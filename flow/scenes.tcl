@@ -196,3 +196,13 @@ proc extract_wires {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# Repair the nets of the scan control ports. Both modes hold these ports by case analysis, so the timer gives
+# their nets no slew and the repair passes them by, while sign-off still holds them to the slew limit. The
+# case analysis is lifted for this one repair.
+proc repair_scan_controls {} {
+    set ports [get_ports $::env(SCAN_CONTROL_PORTS)]
+    unset_case_analysis $ports
+    repair_design
+    set_case_analysis 0 $ports
+}
