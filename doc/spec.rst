@@ -853,9 +853,10 @@ beside the context pair's channel, so the two trees agree where data cross
 between them.
 
 The SRAM clock pins hang on the register trees, not on a separate macro tree,
-so the crossing registers and the SRAMs see one arrival. ring_clk has a small
-tree in the western gap of the SRAM row, and scan_clk reaches every tree
-through the clock muxes. The project's own script measures insertion and skew
+so the crossing registers and the SRAMs see one arrival. scan_clk reaches
+every tree through the clock muxes, and the ring_clk tree behind its mux is
+balanced with the fast clocks, so in shift mode scan_clk has one insertion on
+all three trees. The project's own script measures insertion and skew
 of each domain at every corner, SRAM clock pins included, and the skew between
 fc_clk and fc_clk2 at the crossing registers.
 
