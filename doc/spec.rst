@@ -1003,8 +1003,8 @@ at 0.
 Sizing
 ======
 
-EVQ_DEPTH is the sizing parameter. It is 16 as planned, and any value from 8
-to 32 is accepted, with throughput unchanged. It is set at the first
+EVQ_DEPTH is the sizing parameter. It was planned at 16, and any value from
+8 to 32 is accepted, with throughput unchanged. It is set at the first
 synthesis to the value that brings the placed cell count nearest to 50,000,
 and the outline is derived at that value.
 
@@ -1016,4 +1016,5 @@ measured count, and nothing is added to reach it.
 The first placement, with 16 entries, holds 41,242 cells without taps
 (7,382 um\ :sup:`2`). No depth within the range reaches 50,000, so the rule
 sets EVQ_DEPTH to 32, about 43,600 cells, and the planned size becomes the
-count measured at that depth.
+count measured at that depth. The first synthesis figures of the outline
+table were taken at 16 entries, and the outline is derived again at 32.
