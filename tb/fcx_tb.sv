@@ -388,6 +388,11 @@ module fcx_tb;
     if (fc_rst_n === 1'b1 && fc_edges() > 8 && $isunknown(wc_valid))
       fcx_log::error("wc_valid is unknown after reset");
 
+    // a beat on the pins carries a whole aligned address and some lanes
+    if (wc_valid === 1'b1 && fc_judged && (wc_addr[3:0] !== 4'h0 || $isunknown(wc_addr) || $isunknown(wc_byte_en) ||
+                                          wc_byte_en == 16'h0))
+      fcx_log::error($sformatf("partial beat on wc_*: addr %h be %h", wc_addr, wc_byte_en));
+
     if (wc_valid === 1'b1 && fc_judged && !fc_in_reset()) begin
       if (!wc_waiting)
         wc_valid_since = cycle;

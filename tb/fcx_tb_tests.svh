@@ -655,6 +655,48 @@
     arm(rx_id_base + 1, 1, 1 << 20);
   endtask
 
+  // Drop one reset at a fixed fraction of its clock's period after a rising edge, while beats
+  // wait on wc_* and ACCOUNTs wait behind a slow event queue
+  task automatic reset_at_offset(int which, real fraction);
+    bit [7:0]  response;
+    bit [31:0] value;
+    real       period = which == 0 ? period_ns : which == 1 ? 2.0 * period_ns : 10.0;
+
+    rearm_pair(110);
+    set_ready(READY_RANDOM, 50);
+    set_event_ready(READY_RANDOM, 25);
+    background_traffic(110, 4);
+    wait_fc(fcx_random::range(300, 700));
+    fork
+      if (which == 2)
+        ring_access(RING_READ, REG_FRAMES, 32'h0, response, value, 1);
+      begin
+        case (which)
+          0: @(posedge fc_clk);
+          1: @(posedge fc_clk2);
+          default: begin
+            while (ring_send_valid.size() > 5 || ring_send_valid.size() == 0)
+              @(posedge ring_clk);
+            @(posedge ring_clk);
+          end
+        endcase
+        #(fraction * period);
+        pulse_resets(which == 0, which == 1, which == 2);
+      end
+    join
+    if (which == 1)
+      wait_fc2_up();
+    if (which == 2) begin
+      repeat (40)
+        @(posedge ring_clk);
+      ring_packets.delete();
+      ring_packet_cycle.delete();
+    end
+    drop_queued_frames();
+    drain($sformatf("DR-11 reset %0d at %0.2f of its period", which, fraction));
+    reg_check(REG_SLOTS_FREE);
+  endtask
+
   task automatic test_resets();
     bit [7:0]  response;
     bit [31:0] value;
@@ -852,6 +894,18 @@
     drain("traffic after all resets");
     check_counters();
 
+    finding("DR-11", "each reset asserted at five offsets within its clock cycle, with beats and ACCOUNTs in flight");
+    fcx_log::note("DR-11: RTL simulation cannot show the reset race itself, because every flop takes the reset at the same edge; the structure is covered by timing of the synchronous reset nets");
+    begin
+      real fractions[] = '{0.05, 0.3, 0.5, 0.7, 0.95};
+      for (int which = 0; which < 3; which++)
+        foreach (fractions[i])
+          reset_at_offset(which, fractions[i]);
+    end
+    set_ready(READY_RANDOM, 80);
+    set_event_ready(READY_RANDOM, 70);
+    check_counters();
+
     phase("each reset alone from a random state, with random offsets between them");
     for (int round = 0; round < 3; round++) begin
       rearm_pair(128);
@@ -924,6 +978,43 @@
     reg_check(REG_PORT_ENABLE);
   endtask
 
+  // Drop fc2_rst_n a number of fc_clk cycles after the rx_end of the frame at the head of the
+  // egress queue, counted from its last word at the pins
+  task automatic reset_around_egress_start(int delay, int length);
+    int          port = (delay + 2) % 2;
+    int          rx_id = 134 + port;
+    int unsigned settled_before;
+    int unsigned delivered_before;
+    fcx_frame    head;
+
+    rearm_pair(134);
+    settled_before = model.frames[port] + model.discards[port];
+    delivered_before = model.frames[port];
+    head = data_frame(port, rx_id, 0, length, 0, "head at the reset");
+    send(head);
+    while (head.end_cycle < 0 && (delay >= 0 || head.start_cycle < 0))
+      @(posedge fc_clk);
+    if (delay < 0)
+      wait_fc(head.words() - 1 + delay - int'(fc_cycle - head.start_cycle));
+    else
+      wait_fc(delay - int'(fc_cycle - head.end_cycle));
+    pulse_resets(0, 1, 0);
+    wait_fc2_up();
+    drain($sformatf("DR-14 head frame, reset %0d cycles after its rx_end", delay));
+    if (model.frames[port] + model.discards[port] - settled_before != 1)
+      fcx_log::error($sformatf("DR-14: the head frame was delivered or discarded %0d times",
+                               model.frames[port] + model.discards[port] - settled_before));
+    else
+      fcx_log::note($sformatf("DR-14: reset %0d cycles after rx_end, %0d-byte head frame %0s", delay, length,
+                              model.frames[port] != delivered_before ? "delivered" : "discarded"));
+
+    // every later frame is delivered
+    rearm_pair(134);
+    for (int p = 0; p < 2; p++)
+      send_exchange(p, 134 + p, 128, 3);
+    drain($sformatf("DR-14 frames after the reset at %0d", delay));
+  endtask
+
   task automatic test_crossings();
     phase("fc2_rst_n in each cycle of a LOOKUP and its result");
     set_event_ready(READY_ALWAYS);
@@ -951,6 +1042,13 @@
     phase("fc2_rst_n in each cycle of a ring access to an fc_clk2 register");
     for (int delay = 0; delay < 28; delay += 2)
       reset_during_access(2, delay);
+
+    finding("DR-14", "fc2_rst_n in each fc_clk cycle from the head frame's rx_end to its first beat");
+    for (int delay = -2; delay < 12; delay++) begin
+      reset_around_egress_start(delay, 8);
+      reset_around_egress_start(delay, 64);
+    end
+    check_counters();
 
     phase("frames after the crossings");
     rearm_pair(132);
@@ -1259,6 +1357,166 @@
     ctx_check(182);
   endtask
 
+  // Findings of the second reading of the plan
+
+  // Count the events seen for an exchange with a given kind and code
+  function automatic int events_of(int rx_id, int kind, int code);
+    int count = 0;
+    foreach (model.seen_log[i])
+      if (int'(model.seen_log[i].rx_id) == rx_id && int'(model.seen_log[i].kind) == kind &&
+          int'(model.seen_log[i].code) == code)
+        count++;
+    return count;
+  endfunction
+
+  // Abort an exchange whose frame in slot 1 is in egress behind a low wc_ready while a second frame
+  // of it waits in the queue, then arm the RX_ID again with a new base and burst
+  task automatic abort_in_egress_then_rearm(int port, int rx_id);
+    bit [31:0]   drops_before;
+    bit [31:0]   drops_after;
+    event_t      found;
+    int          waited;
+    int unsigned frames_before;
+    int unsigned discards_before;
+
+    arm(rx_id, port, 1 << 20);
+    arm(rx_id + 2, port, 1 << 20);
+    reg_read(REG_ACCOUNT_DROPS, drops_before);
+    frames_before = model.frames[port];
+    discards_before = model.discards[port];
+
+    // hold slot 0 with another exchange, so that the old frame takes slot 1
+    set_ready(READY_LOW);
+    send_data(port, rx_id + 2, 0, 16, 0, "ahead of the old exchange");
+    send_data(port, rx_id, 0, 1024, 0, "in egress at the abort");
+    send_data(port, rx_id, 1024, 512, 0, "queued at the abort");
+    wait_mac_idle(40);
+
+    // let the first frame out and stop the write cache once the old frame has started
+    set_ready(READY_ALWAYS);
+    while (model.frames[port] == frames_before)
+      @(posedge fc_clk);
+    set_ready(READY_LOW);
+    wait_fc(40);
+
+    ctx_abort(rx_id);
+    wait_fc(1500);
+    if (last_event(rx_id, EVT_ABORTED, 0, found))
+      fcx_log::error("DR-10: ABORTED came while the old frame still waited in egress");
+
+    // ABORTED must follow the old frame's last beat
+    set_ready(READY_ALWAYS);
+    waited = 0;
+    while (!last_event(rx_id, EVT_ABORTED, 0, found) && waited < 8000) begin
+      @(posedge fc_clk);
+      waited++;
+      if (last_event(rx_id, EVT_ABORTED, 0, found) && model.frames[port] - frames_before != 2)
+        fcx_log::error($sformatf("DR-10: ABORTED came after %0d of the 2 frames that had to leave",
+                                 model.frames[port] - frames_before));
+    end
+    if (waited >= 8000)
+      fcx_log::error("DR-10: no ABORTED event after the old frame left");
+    drain("DR-10 abort");
+
+    if (model.frames[port] - frames_before != 2 || model.discards[port] - discards_before != 1)
+      fcx_log::error($sformatf("DR-10: %0d frames delivered and %0d discarded, expected 2 and 1",
+                               model.frames[port] - frames_before, model.discards[port] - discards_before));
+    reg_read(REG_ACCOUNT_DROPS, drops_after);
+    if (drops_after - drops_before != 1)
+      fcx_log::error($sformatf("DR-10: ACCOUNT_DROPS rose by %0d, expected 1 for the frame that was in egress",
+                               drops_after - drops_before));
+    model.account_drops_low = drops_after;
+    model.account_drops_high = drops_after;
+
+    // the new arming completes on its own frames alone
+    arm(rx_id, port, 3 * 320);
+    send_exchange(port, rx_id, 320, 3);
+    drain("DR-10 re-armed exchange");
+    ctx_check(rx_id);
+    if (events_of(rx_id, EVT_COMPLETE, 0) != 1)
+      fcx_log::error($sformatf("DR-10: %0d COMPLETE events for rx_id %0d, expected 1", events_of(rx_id, EVT_COMPLETE, 0),
+                               rx_id));
+  endtask
+
+  // Two ACCOUNTs queued back to back in the account queue, then a LOOKUP on the same bank. The
+  // bursts are exact, so a lost count leaves the exchange without its COMPLETE.
+  task automatic accounts_then_lookup(int bank);
+    int first = 240 + bank;
+    int other = 244 + bank;
+    int probe = 248 + bank;
+    int rounds = 8;
+
+    ctx_arm(first, new_context(0, random_host(0), 3 * 16 * rounds));
+    ctx_arm(other, new_context(0, random_host(0), 16 * rounds));
+    ctx_arm(probe, new_context(1, random_host(0), 1 << 20));
+    for (int round = 0; round < rounds; round++) begin
+      set_ready(READY_LOW);
+      send_data(0, first, (2 * round) * 16, 16, 0, "first ACCOUNT");
+      send_data(0, first, (2 * round + 1) * 16, 16, 0, "second ACCOUNT, same RX_ID");
+      wait_mac_idle(30);
+      while ((fc_cycle % 2) != (round % 2))
+        @(posedge fc_clk);
+      set_ready(READY_ALWAYS);
+      wait_fc(round / 2);
+      send_data(1, probe, round * 64, 8, 0, "LOOKUP on the same bank");
+      wait_frames_out(2000);
+
+      set_ready(READY_LOW);
+      send_data(0, first, (2 * rounds + round) * 16, 16, 0, "first ACCOUNT");
+      send_data(0, other, round * 16, 16, 0, "second ACCOUNT, other RX_ID of the bank");
+      wait_mac_idle(30);
+      while ((fc_cycle % 2) != (round % 2))
+        @(posedge fc_clk);
+      set_ready(READY_ALWAYS);
+      wait_fc(round / 2);
+      send_data(1, probe, round * 64 + 32, 8, 0, "LOOKUP on the same bank");
+      wait_frames_out(2000);
+    end
+    drain($sformatf("DR-12 bank %0d", bank));
+    ctx_check(first);
+    ctx_check(other);
+    if (events_of(first, EVT_COMPLETE, 0) != 1 || events_of(other, EVT_COMPLETE, 0) != 1)
+      fcx_log::error($sformatf("DR-12: bank %0d exchanges completed %0d and %0d times, expected once each", bank,
+                               events_of(first, EVT_COMPLETE, 0), events_of(other, EVT_COMPLETE, 0)));
+  endtask
+
+  task automatic second_reading_cases();
+    fcx_frame frame;
+
+    finding("DR-10", "ABORT with a frame in egress behind a low wc_ready and another queued, then a re-arm");
+    set_event_ready(READY_ALWAYS);
+    abort_in_egress_then_rearm(0, 184);
+    abort_in_egress_then_rearm(1, 189);
+
+    finding("DR-12", "two ACCOUNTs in consecutive fc_clk2 cycles, then a LOOKUP on the same bank");
+    accounts_then_lookup(0);
+    accounts_then_lookup(1);
+
+    finding("DR-13", "MAC error frames whose headers name a healthy armed exchange");
+    arm(192, 0, 4 * 256);
+    send_data(0, 192, 0, 256);
+    frame = data_frame(0, 192, 4 * 256, 64, 0, "MAC error, offset past burst_len");
+    frame.mac_error = 1;
+    send(frame);
+    frame = data_frame(1, 192, 256, 64, 0, "MAC error on the other port");
+    frame.mac_error = 1;
+    send(frame);
+    frame = data_frame(0, 192, 256, 256, 0, "MAC error, offset of the next good frame");
+    frame.mac_error = 1;
+    send(frame);
+    wait_events(192);
+    for (int i = 1; i < 4; i++)
+      send_data(0, 192, i * 256, 256);
+    drain("DR-13");
+    ctx_check(192);
+    if (events_of(192, EVT_PORT_ERROR, ERR_MAC) != 3 || events_of(192, EVT_COMPLETE, 0) != 1)
+      fcx_log::error($sformatf("DR-13: %0d PORT_ERROR events of code 1 and %0d COMPLETE, expected 3 and 1",
+                               events_of(192, EVT_PORT_ERROR, ERR_MAC), events_of(192, EVT_COMPLETE, 0)));
+    foreach (model.seen_log[i])
+      if (int'(model.seen_log[i].rx_id) == 192 && int'(model.seen_log[i].kind) == EVT_ERROR)
+        fcx_log::error($sformatf("DR-13: ERROR event %h for the healthy exchange", model.seen_log[i]));
+  endtask
+
   task automatic test_review();
     bit [127:0] word;
     bit [31:0]  value;
@@ -1376,6 +1634,7 @@
 
     model_cases();
     exchange_cases();
+    second_reading_cases();
 
     phase("check counters");
     check_counters();
