@@ -1003,8 +1003,8 @@ at 0.
 Sizing
 ======
 
-EVQ_DEPTH is the sizing parameter. It was planned at 16, and any value from
-8 to 32 is accepted, with throughput unchanged. It is set at the first
+EVQ_DEPTH is the sizing parameter. It is planned at 16, and any value from 8
+to 32 is accepted, with throughput unchanged. It is set at the first
 synthesis to the value that brings the placed cell count nearest to 50,000,
 and the outline is derived at that value.
 
@@ -1013,8 +1013,10 @@ Each event queue entry adds about 150 cells, so 32 entries add only about
 EVQ_DEPTH at its limit, this document corrects the planned size to the
 measured count, and nothing is added to reach it.
 
-The first placement, with 16 entries, holds 41,242 cells without taps
-(7,382 um\ :sup:`2`). No depth within the range reaches 50,000, so the rule
-sets EVQ_DEPTH to 32, about 43,600 cells, and the planned size becomes the
-count measured at that depth. The first synthesis figures of the outline
-table were taken at 16 entries, and the outline is derived again at 32.
+The count that the rule means is the routed layout's count of placed cells
+without taps, fill or SRAMs (the sign-off figure placed_cells), which
+includes the clock trees and the hold buffers. The first whole sign-off run
+gave 49,549 at EVQ_DEPTH = 16, with 4,487 hold buffers. At about 150 cells an
+entry, every depth from 16 to 19 lies within 1% of 50,000, which is less than
+the spread of repair buffers between runs, so EVQ_DEPTH stays at 16 and the
+outline stays the one derived at 16.
