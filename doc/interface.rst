@@ -47,7 +47,8 @@ Ports
 
 Every output comes from a flop, except ``scan_out``. Every input other than
 the clocks, the resets and the scan controls goes first into a flop of its own
-clock. The prefix of a port gives its interface and its edge of the block.
+clock, except ``wc_ready`` and ``evt_ready``, which act only on the load
+enables of their output registers in the same cycle. The prefix of a port gives its interface and its edge of the block.
 
 .. list-table::
    :header-rows: 1
