@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 # the muxes, and from later repairs, because the functional constraints time the scan clock port as data.
 set nets [list [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]]
 set scan_clock_cells {}
+set scan_mux_pins {}
 while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -61,6 +62,7 @@ while {[llength $nets]} {
         } elseif {[string match INV* $name]} {
             set strong $::env(SCAN_CLOCK_INVERTER)
         } else {
+            lappend scan_mux_pins "[$inst getName]/[[$load getMTerm] getName]"
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster $strong]
@@ -165,9 +167,48 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 set func_hold [new_instances $before]
 
-# repair shift hold at both corners
+# balance the scan clock at the muxes
+# In shift mode the trees behind the muxes are as balanced as in functional mode, but the scan clock reaches
+# the ring mux near the port well before the two fast muxes at the north edge. Buffers go in ahead of each
+# earlier mux input until it is within half a buffer of the latest.
 load_mode shift $::env(SHIFT_SDC) {ss ff}
 estimate_parasitics -placement
+proc scan_arrival {pin} {
+    with_output_to_variable text {
+        report_arrival -scene shift_ss -digits 3 [get_pins $pin]
+    }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising scan clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+set latest 0.0
+foreach pin $scan_mux_pins {
+    set latest [expr {max($latest, [scan_arrival $pin])}]
+}
+unset_dont_touch [get_cells $scan_clock_cells]
+foreach pin $scan_mux_pins {
+    set inserted 0
+    while {1} {
+        set before [scan_arrival $pin]
+        set gap [expr {$latest - $before}]
+        if {($inserted && $gap < $step / 2.0) || (!$inserted && $gap < 10.0)} break
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(CTS_DELAY_CELL) -buffer_name scan_clock_delay \
+            -net_name scan_clock_delay
+        incr inserted
+        estimate_parasitics -placement
+        set step [expr {[scan_arrival $pin] - $before}]
+        puts [format "scan clock delay %d at %s: gap %.1f ps, step %.1f ps" $inserted $pin $gap $step]
+        if {$inserted >= 10} {
+            error "$pin is still [format %.1f $gap] ps early after 10 delay buffers"
+        }
+    }
+}
+set_dont_touch [get_cells $scan_clock_cells]
+detailed_placement
+estimate_parasitics -placement
+
+# repair shift hold at both corners
 report_scenes shift
 set shift_hold [repair_shift_hold $::env(HOLD_MARGIN)]
 check_placement -verbose

@@ -12,3 +12,7 @@ check_placement -verbose
 
 # write the final database, DEF and netlist
 save_stage $::top
+
+# Extract the final wires once the database is written, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::env(STAGE_OUT)/$::top.spef
