@@ -133,6 +133,8 @@ package fcx_ref_model_pkg;
     fcx_expected_frame current;
     fcx_expected_event events[$];
     longint      freed[2][$];
+    int          freed_ahead[2][$];
+    longint      rrdy_cycles[2][$];
 
     // figures
     bit          measure_frame_latency;
@@ -140,6 +142,7 @@ package fcx_ref_model_pkg;
     int          min_frame_latency;
     int          max_frame_latency;
     int          max_rrdy_latency;
+    int          max_rrdy_miss;
     int          frame_latency_limit;
     int          rrdy_latency_limit;
     int          frame_latency_misses;
@@ -163,6 +166,7 @@ package fcx_ref_model_pkg;
       min_frame_latency = 1 << 30;
       max_frame_latency = -1;
       max_rrdy_latency = -1;
+      max_rrdy_miss = -1;
       frame_latency_limit = 9;
       rrdy_latency_limit = 5;
       frame_latency_misses = 0;
@@ -192,6 +196,8 @@ package fcx_ref_model_pkg;
       events.delete();
       freed[0].delete();
       freed[1].delete();
+      freed_ahead[0].delete();
+      freed_ahead[1].delete();
     endfunction
 
     function void reset_fc_counters();
@@ -479,6 +485,7 @@ package fcx_ref_model_pkg;
       delivered_frames++;
       done_cycle.push_back(cycle);
       done_bytes.push_back(item.length);
+      freed_ahead[item.port].push_back(freed[item.port].size());
       freed[item.port].push_back(cycle);
       account(item);
     endfunction
@@ -563,20 +570,27 @@ package fcx_ref_model_pkg;
 
     // R_RDY pulses seen at the west pins
 
+    // Each pulse pays the oldest delivered frame still owed a credit. Pulses for discarded frames,
+    // whose slots free at no stated time, can only make a delivered frame's credit look earlier, so
+    // a frame is late only when it waited more than the limit plus one cycle for each delivered
+    // frame ahead of it.
     function void rrdy_seen(int port, longint cycle);
       int latency;
+      int ahead;
+      rrdy_cycles[port].push_back(cycle);
       if (freed[port].size() == 0)
         return;
       latency = int'(cycle - freed[port].pop_front());
-      if (!measure_rrdy_latency)
-        return;
-      if (latency > max_rrdy_latency)
+      ahead = freed_ahead[port].pop_front();
+      if (measure_rrdy_latency && latency > max_rrdy_latency)
         max_rrdy_latency = latency;
-      if (latency > rrdy_latency_limit) begin
+      if (latency > rrdy_latency_limit + ahead) begin
         rrdy_latency_misses++;
+        if (latency > max_rrdy_miss)
+          max_rrdy_miss = latency;
         if (rrdy_latency_misses <= 4)
-          fcx_log::note($sformatf("port %0d R_RDY came %0d cycles after its last beat, over %0d", port,
-                                  latency, rrdy_latency_limit));
+          fcx_log::note($sformatf("port %0d R_RDY came %0d cycles after its last beat, over %0d with %0d credits ahead",
+                                  port, latency, rrdy_latency_limit + ahead, ahead));
       end
     endfunction
 
@@ -613,6 +627,8 @@ package fcx_ref_model_pkg;
       current = null;
       freed[0].delete();
       freed[1].delete();
+      freed_ahead[0].delete();
+      freed_ahead[1].delete();
       reset_fc_counters();
       account_drops_high += 2 * SLOTS_PER_PORT;
     endfunction

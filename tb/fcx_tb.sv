@@ -47,11 +47,18 @@ module fcx_tb;
   wire          ring_out_valid;
   wire  [7:0]   ring_out_data;
 
+  // In the scan phase the bench's ring clock reaches the block through scan_clk, and the three
+  // functional clock pins stand still
+  bit  fast_clocks_stopped = 0;
+  bit  ring_through_scan = 0;
+  wire ring_clk_pin = ring_clk & ~ring_through_scan;
+  wire scan_clk_pin = ring_through_scan ? ring_clk : scan_clk;
+
   fcx dut (
     .fc_clk         (fc_clk),
     .fc_clk2        (fc_clk2),
-    .ring_clk       (ring_clk),
-    .scan_clk       (scan_clk),
+    .ring_clk       (ring_clk_pin),
+    .scan_clk       (scan_clk_pin),
     .fc_rst_n       (fc_rst_n),
     .fc2_rst_n      (fc2_rst_n),
     .ring_rst_n     (ring_rst_n),
@@ -103,6 +110,8 @@ module fcx_tb;
   initial begin
     #(period_ns / 2.0);
     forever begin
+      // stop only with both fast clocks low
+      wait (!fast_clocks_stopped || fc_clk2);
       fc_clk = 1'b1;
       fc_clk2 = ~fc_clk2;
       #(period_ns / 2.0);
@@ -1021,8 +1030,8 @@ module fcx_tb;
       fcx_log::error($sformatf("%0d frames had their first beat later than cycle %0d after rx_end, the worst at %0d",
                                model.frame_latency_misses, model.frame_latency_limit, model.max_frame_latency));
     if (model.rrdy_latency_misses > 0)
-      fcx_log::error($sformatf("%0d credits came later than %0d cycles after the last beat, the worst at %0d",
-                               model.rrdy_latency_misses, model.rrdy_latency_limit, model.max_rrdy_latency));
+      fcx_log::error($sformatf("%0d credits came later than %0d cycles, plus one for each credit ahead, after the last beat, the worst at %0d",
+                               model.rrdy_latency_misses, model.rrdy_latency_limit, model.max_rrdy_miss));
     $display("run %s, seed %0d: %0d fc_clk cycles, %0d frames delivered, %0d events, %0d mismatches",
              test_name, seed, fc_cycle, model.delivered_frames, model.events_seen, fcx_log::errors);
     if (fcx_log::errors == 0)

@@ -697,6 +697,58 @@
     reg_check(REG_SLOTS_FREE);
   endtask
 
+  // One ring access while scan_clk clocks the block, with its response checked here, because the
+  // response time in this mode follows scan_clk and not the functional clocks
+  task automatic scan_access(bit [7:0] command, bit [15:0] address, bit [31:0] data, bit [7:0] want,
+                             bit [31:0] want_data = 32'h0);
+    bit [7:0]  response;
+    bit [31:0] value;
+    ring_access(command, address, data, response, value, 1);
+    if (response != want || value != want_data)
+      fcx_log::error($sformatf("scan_mode: command %h at %h answered %h with %h, expected %h with %h", command,
+                               address, response, value, want, want_data));
+  endtask
+
+  task automatic scan_clock_phase();
+    phase("scan_mode high with fc_clk, fc_clk2 and ring_clk stopped, and ring accesses clocked by scan_clk");
+    drain("traffic before the scan phase");
+    mac_hold[0] = 1;
+    mac_hold[1] = 1;
+    fast_clocks_stopped = 1;
+    #(6.0 * period_ns);
+
+    // switch while every clock at the pins is low
+    @(negedge ring_clk);
+    #0.5;
+    scan_mode = 1'b1;
+    ring_through_scan = 1'b1;
+    scan_access(RING_READ, REG_ID, 32'h0, RING_READ_RESP, ID_VALUE);
+    scan_access(RING_WRITE, REG_PORT_ENABLE, 32'h1, RING_WRITE_RESP);
+    scan_access(RING_READ, REG_PORT_ENABLE, 32'h0, RING_READ_RESP, 32'h1);
+    scan_access(RING_WRITE, REG_CTX_DATA + 8, 32'h5ca9_0123, RING_WRITE_RESP);
+    scan_access(RING_READ, REG_CTX_DATA + 8, 32'h0, RING_READ_RESP, 32'h5ca9_0123);
+    scan_access(RING_READ, 16'h0200, 32'h0, RING_READ_RESP, 32'h0);
+    @(negedge ring_clk);
+    #0.5;
+    scan_mode = 1'b0;
+    ring_through_scan = 1'b0;
+    fast_clocks_stopped = 0;
+
+    phase("all three resets after the scan phase, then traffic");
+    pulse_resets(1, 1, 1);
+    wait_fc2_up();
+    reg_check(REG_ID);
+    reg_check(REG_PORT_ENABLE);
+    reg_check(REG_CTX_DATA + 8);
+    reg_check(REG_SLOTS_FREE);
+    rearm_pair(112);
+    send_exchange(0, 112, 512, 3);
+    send_exchange(1, 113, 512, 3);
+    drain("traffic after the scan phase");
+    check_counters();
+    ctx_check(112);
+  endtask
+
   task automatic test_resets();
     bit [7:0]  response;
     bit [31:0] value;
@@ -923,6 +975,8 @@
       drain($sformatf("recovery from reset %0d", round));
       check_counters();
     end
+
+    scan_clock_phase();
   endtask
 
   // crossings: a reset in each cycle of a transfer between clocks
@@ -1359,10 +1413,10 @@
 
   // Findings of the second reading of the plan
 
-  // Count the events seen for an exchange with a given kind and code
-  function automatic int events_of(int rx_id, int kind, int code);
+  // Count the events seen for an exchange with a given kind and code, from an index of the log on
+  function automatic int events_of(int rx_id, int kind, int code, int from = 0);
     int count = 0;
-    foreach (model.seen_log[i])
+    for (int i = from; i < model.seen_log.size(); i++)
       if (int'(model.seen_log[i].rx_id) == rx_id && int'(model.seen_log[i].kind) == kind &&
           int'(model.seen_log[i].code) == code)
         count++;
@@ -1370,11 +1424,15 @@
   endfunction
 
   // Abort an exchange whose frame in slot 1 is in egress behind a low wc_ready while a second frame
-  // of it waits in the queue, then arm the RX_ID again with a new base and burst
-  task automatic abort_in_egress_then_rearm(int port, int rx_id);
+  // waits in the queue, then arm the RX_ID again with a new base and burst. With queued_same clear
+  // the queued frame belongs to another exchange, so that the frame in egress is the only one that
+  // holds the ABORT back.
+  task automatic abort_in_egress_then_rearm(int port, int rx_id, bit queued_same);
+    int          queued_rx_id = queued_same ? rx_id : rx_id + 2;
+    int          discarded = queued_same ? 1 : 0;
+    int          mark = model.seen_log.size();
     bit [31:0]   drops_before;
     bit [31:0]   drops_after;
-    event_t      found;
     int          waited;
     int unsigned frames_before;
     int unsigned discards_before;
@@ -1389,7 +1447,7 @@
     set_ready(READY_LOW);
     send_data(port, rx_id + 2, 0, 16, 0, "ahead of the old exchange");
     send_data(port, rx_id, 0, 1024, 0, "in egress at the abort");
-    send_data(port, rx_id, 1024, 512, 0, "queued at the abort");
+    send_data(port, queued_rx_id, 1024, 512, 0, "queued at the abort");
     wait_mac_idle(40);
 
     // let the first frame out and stop the write cache once the old frame has started
@@ -1401,26 +1459,27 @@
 
     ctx_abort(rx_id);
     wait_fc(1500);
-    if (last_event(rx_id, EVT_ABORTED, 0, found))
+    if (events_of(rx_id, EVT_ABORTED, 0, mark) != 0)
       fcx_log::error("DR-10: ABORTED came while the old frame still waited in egress");
 
     // ABORTED must follow the old frame's last beat
     set_ready(READY_ALWAYS);
     waited = 0;
-    while (!last_event(rx_id, EVT_ABORTED, 0, found) && waited < 8000) begin
+    while (events_of(rx_id, EVT_ABORTED, 0, mark) == 0 && waited < 8000) begin
       @(posedge fc_clk);
       waited++;
-      if (last_event(rx_id, EVT_ABORTED, 0, found) && model.frames[port] - frames_before != 2)
-        fcx_log::error($sformatf("DR-10: ABORTED came after %0d of the 2 frames that had to leave",
+      if (events_of(rx_id, EVT_ABORTED, 0, mark) != 0 && model.frames[port] - frames_before < 2)
+        fcx_log::error($sformatf("DR-10: ABORTED came after %0d of the 2 frames ahead of it",
                                  model.frames[port] - frames_before));
     end
     if (waited >= 8000)
       fcx_log::error("DR-10: no ABORTED event after the old frame left");
     drain("DR-10 abort");
 
-    if (model.frames[port] - frames_before != 2 || model.discards[port] - discards_before != 1)
-      fcx_log::error($sformatf("DR-10: %0d frames delivered and %0d discarded, expected 2 and 1",
-                               model.frames[port] - frames_before, model.discards[port] - discards_before));
+    if (model.frames[port] - frames_before != 3 - discarded || model.discards[port] - discards_before != discarded)
+      fcx_log::error($sformatf("DR-10: %0d frames delivered and %0d discarded, expected %0d and %0d",
+                               model.frames[port] - frames_before, model.discards[port] - discards_before,
+                               3 - discarded, discarded));
     reg_read(REG_ACCOUNT_DROPS, drops_after);
     if (drops_after - drops_before != 1)
       fcx_log::error($sformatf("DR-10: ACCOUNT_DROPS rose by %0d, expected 1 for the frame that was in egress",
@@ -1433,8 +1492,8 @@
     send_exchange(port, rx_id, 320, 3);
     drain("DR-10 re-armed exchange");
     ctx_check(rx_id);
-    if (events_of(rx_id, EVT_COMPLETE, 0) != 1)
-      fcx_log::error($sformatf("DR-10: %0d COMPLETE events for rx_id %0d, expected 1", events_of(rx_id, EVT_COMPLETE, 0),
+    if (events_of(rx_id, EVT_COMPLETE, 0, mark) != 1)
+      fcx_log::error($sformatf("DR-10: %0d COMPLETE events for rx_id %0d, expected 1", events_of(rx_id, EVT_COMPLETE, 0, mark),
                                rx_id));
   endtask
 
@@ -1485,8 +1544,9 @@
 
     finding("DR-10", "ABORT with a frame in egress behind a low wc_ready and another queued, then a re-arm");
     set_event_ready(READY_ALWAYS);
-    abort_in_egress_then_rearm(0, 184);
-    abort_in_egress_then_rearm(1, 189);
+    abort_in_egress_then_rearm(0, 184, 1);
+    abort_in_egress_then_rearm(1, 189, 1);
+    abort_in_egress_then_rearm(0, 184, 0);
 
     finding("DR-12", "two ACCOUNTs in consecutive fc_clk2 cycles, then a LOOKUP on the same bank");
     accounts_then_lookup(0);
