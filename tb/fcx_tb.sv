@@ -206,17 +206,22 @@ module fcx_tb;
     if (ring_in_reset())
       ring_judged = 1;
 
+  // Move a reset input 1 ps after the present time, so that it never shares a time step with an
+  // edge of its clock, whose order against the move the simulator may choose either way.
   task automatic set_fc_reset(bit value);
+    #0.001;
     fc_rst_n = value;
     fc_reset_mark = fc_cycle;
   endtask
 
   task automatic set_fc2_reset(bit value);
+    #0.001;
     fc2_rst_n = value;
     fc2_reset_mark = fc2_cycle;
   endtask
 
   task automatic set_ring_reset(bit value);
+    #0.001;
     ring_rst_n = value;
     ring_reset_mark = ring_cycle;
   endtask
@@ -232,6 +237,7 @@ module fcx_tb;
   bit       mac_hold [2];
   bit       mac_resume = 0;
   bit       idle_noise = 0;
+  bit       outcome_free = 0;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -310,17 +316,18 @@ module fcx_tb;
       end
       else if (frame != null && !(mac_word[p] > 0 && fcx_random::chance(frame.hole_percent))) begin
         valid = 1'b1;
-        start = mac_word[p] == 0;
+        start = (mac_word[p] == 0 && !frame.no_start) || mac_word[p] == frame.restart_word;
         last = mac_word[p] == frame.words() - 1;
         data = frame.word(mac_word[p]);
         enable = last ? frame.byte_enable(mac_word[p]) : 8'hff;
         error = last && frame.mac_error;
-        if (start)
+        if (mac_word[p] == 0 && !frame.unmodelled)
           model.frame_first_word(frame, fc_cycle);
-        if (mac_word[p] == 2)
+        if (mac_word[p] == 2 && !frame.unmodelled)
           model.frame_header(frame);
         if (last) begin
-          void'(model.frame_ended(frame, fc_cycle));
+          if (!frame.unmodelled)
+            void'(model.frame_ended(frame, fc_cycle));
           mac_frame[p] = null;
           mac_idle[p] = 0;
         end
@@ -408,7 +415,8 @@ module fcx_tb;
       else if (wc_addr !== wc_held_addr || wc_data !== wc_held_data || wc_byte_en !== wc_held_enable)
         fcx_log::error($sformatf("wc beat changed while it waited for wc_ready: addr %h to %h", wc_held_addr, wc_addr));
       if (wc_ready) begin
-        model.beat(wc_addr, wc_data, wc_byte_en, cycle, wc_valid_since);
+        if (!outcome_free)
+          model.beat(wc_addr, wc_data, wc_byte_en, cycle, wc_valid_since);
         beats_taken++;
         wc_waiting = 0;
       end
@@ -446,7 +454,8 @@ module fcx_tb;
       if (evt_waiting && evt_data !== evt_held)
         fcx_log::error($sformatf("event changed from %h to %h while it waited for evt_ready", evt_held, evt_data));
       if (evt_ready) begin
-        model.event_seen(evt_data, fc_cycle);
+        if (!outcome_free)
+          model.event_seen(evt_data, fc_cycle);
         evt_waiting = 0;
       end
       else begin

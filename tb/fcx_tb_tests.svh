@@ -316,6 +316,42 @@
     drain("disabled port 1");
     port_enable_write(2'b11);
 
+    phase("PORT_ENABLE written while a long frame arrives on each port");
+    begin
+      fcx_frame long_frame[2];
+      longint   written;
+      for (int p = 0; p < 2; p++) begin
+        long_frame[p] = data_frame(p, 34 + p, 16384, SLOT_BYTES, 0, "arriving at the PORT_ENABLE write");
+        long_frame[p].hole_percent = 40;
+        send(long_frame[p]);
+      end
+      while (long_frame[0].start_cycle < 0 || long_frame[1].start_cycle < 0)
+        @(posedge fc_clk);
+      mac_hold[0] = 1;
+      mac_hold[1] = 1;
+      for (int i = 0; i < 3; i++)
+        for (int p = 0; p < 2; p++)
+          send_data(p, 34 + p, 20480 + i * 256, 256, 0, "after the PORT_ENABLE write");
+      port_enable_write(2'b01);
+      written = fc_cycle;
+      if (long_frame[0].end_cycle >= 0 && long_frame[0].end_cycle < written ||
+          long_frame[1].end_cycle >= 0 && long_frame[1].end_cycle < written)
+        fcx_log::error("a long frame ended before its PORT_ENABLE write was answered, so the case did not run");
+      mac_hold[0] = 0;
+      mac_hold[1] = 0;
+      drain("PORT_ENABLE changed under frames in flight");
+      long_frame[1] = data_frame(1, 35, 24576, SLOT_BYTES, 0, "arriving while port 1 is enabled again");
+      long_frame[1].hole_percent = 40;
+      send(long_frame[1]);
+      while (long_frame[1].start_cycle < 0)
+        @(posedge fc_clk);
+      mac_hold[1] = 1;
+      send_data(1, 35, 28672, 256, 0, "after port 1 is enabled again");
+      port_enable_write(2'b11);
+      mac_hold[1] = 0;
+      drain("port 1 enabled under a frame in flight");
+    end
+
     phase("a frame against no credit on each port");
     set_ready(READY_LOW);
     for (int i = 0; i < SLOTS_PER_PORT; i++) begin
@@ -817,6 +853,82 @@
         fcx_log::error($sformatf("fc2_rst_n discarded %0d of %0d queued frames", model.discards[0] + model.discards[1] -
                                  discards_before, 2 * SLOTS_PER_PORT));
       check_counters();
+    end
+
+    phase("eight slots freed by one fc2_rst_n return eight credits on consecutive cycles");
+    begin
+      int first;
+      set_ready(READY_ALWAYS);
+      set_event_ready(READY_LOW);
+      for (int i = 0; i < 40; i++)
+        send_data(1, 1200 + i, 0, 8, 0, "unknown RX_ID");
+      wait_fc(600);
+      for (int i = 0; i < SLOTS_PER_PORT; i++) begin
+        fcx_frame frame = data_frame(0, 116, 4096 + i * 64, 8, 0, "MAC error behind a full event queue");
+        frame.mac_error = 1;
+        send(frame);
+      end
+      while (mac_queue[0].size() > 0 || mac_frame[0] != null)
+        @(posedge fc_clk);
+      wait_fc(200);
+      if (credit[0] != 0)
+        fcx_log::error($sformatf("port 0 kept %0d credits with its slots held by a full event queue", credit[0]));
+      first = model.rrdy_cycles[0].size();
+      pulse_resets(0, 1, 0);
+      wait_fc(60);
+      if (model.rrdy_cycles[0].size() - first != SLOTS_PER_PORT)
+        fcx_log::error($sformatf("fc2_rst_n freed eight slots of port 0 and returned %0d credits",
+                                 model.rrdy_cycles[0].size() - first));
+      for (int i = first + 1; i < model.rrdy_cycles[0].size(); i++)
+        if (model.rrdy_cycles[0][i] != model.rrdy_cycles[0][i - 1] + 1)
+          fcx_log::error($sformatf("credits freed together came with a gap of %0d cycles",
+                                   model.rrdy_cycles[0][i] - model.rrdy_cycles[0][i - 1]));
+      set_event_ready(READY_ALWAYS);
+      drop_queued_frames();
+      wait_fc2_up();
+      drain("slots freed together");
+    end
+
+    phase("words without rxN_start between frames are ignored");
+    rearm_pair(114);
+    for (int i = 0; i < 6; i++)
+      for (int p = 0; p < 2; p++) begin
+        fcx_frame stray = data_frame(p, 114 + p, 8192 + i * 64, 64, 2, "words without a start");
+        stray.no_start = 1;
+        stray.unmodelled = 1;
+        stray.over_credit = 1;
+        send_data(p, 114 + p, i * 64, 64, 1);
+        send(stray);
+      end
+    drain("frames between words without a start");
+    check_counters();
+
+    phase("a start inside a frame, whose outcome is free until fc_rst_n");
+    begin
+      fcx_frame broken;
+      outcome_free = 1;
+      credit_track[0] = 0;
+      credit_track[1] = 0;
+      for (int p = 0; p < 2; p++) begin
+        broken = data_frame(p, 114 + p, 16384, 256, 0, "a start inside the frame");
+        broken.restart_word = 6 + 3 * p;
+        broken.unmodelled = 1;
+        send(broken);
+        broken = data_frame(p, 114 + p, 20480, 64, 0, "after the broken frame");
+        broken.unmodelled = 1;
+        send(broken);
+      end
+      wait_mac_idle(2000);
+      pulse_resets(1, 1, 0);
+      wait_fc2_up();
+      outcome_free = 0;
+      rearm_pair(114);
+      send_exchange(0, 114, 256, 4);
+      send_exchange(1, 115, 256, 4);
+      drain("traffic after the start inside a frame");
+      check_counters();
+      ctx_check(114);
+      ctx_check(115);
     end
 
     phase("context command posted during the sweep, and a second one refused");
