@@ -63,7 +63,8 @@ LOCKUP_CELL := DLLx1_ASAP7_75t_R
 # and leaves room for the clock tree, repair and hold buffers.
 PLACE_DENSITY ?= 0.45
 PLACED_UTILIZATION_MAX := 0.70
-PLACE_SETUP_MARGIN ?= 0
+# Setup repair keeps 40 ps (about 4% of fc_clk) in hand for the skew of the clock tree still to come.
+PLACE_SETUP_MARGIN ?= 40
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 CLOCK_MUX_CELLS := *_clk_mux.u_select*
 
