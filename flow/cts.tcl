@@ -170,7 +170,8 @@ set func_hold [new_instances $before]
 # balance the scan clock at the muxes
 # In shift mode the trees behind the muxes are as balanced as in functional mode, but the scan clock reaches
 # the ring mux near the port well before the two fast muxes at the north edge. Buffers go in ahead of each
-# earlier mux input until it is within half a buffer of the latest.
+# earlier mux input until it is within half a buffer of the latest, and a first one only for a gap of over
+# 10 ps.
 load_mode shift $::env(SHIFT_SDC) {ss ff}
 estimate_parasitics -placement
 proc scan_arrival {pin} {
