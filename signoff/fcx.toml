@@ -55,6 +55,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between the clock domains of a scan chain"
 
+# The event word has two fields that the interface fixes at 0.
+[[allow]]
+what = "constant_output"
+names = ["evt_data[24]", "evt_data[25]", "evt_data[26]", "evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]", "evt_data[48]", "evt_data[49]", "evt_data[50]", "evt_data[51]", "evt_data[52]", "evt_data[53]", "evt_data[54]"]
+reason = "bits 31:24 and 54:48 of every event are 0 by the interface"
+
 # ring handshakes
 # Each access to the register banks is a four-phase handshake of levels, and each side sees the other's
 # level and the other domain's reset status through a two-flop fcx_sync.
