@@ -691,6 +691,43 @@
     arm(rx_id_base + 1, 1, 1 << 20);
   endtask
 
+  // Drop fc2_rst_n a number of fc_clk cycles after the rx_end of the frame at the head of the
+  // egress queue, counted from its last word at the pins
+  task automatic reset_around_egress_start(int delay, int length);
+    int          port = (delay + 2) % 2;
+    int          rx_id = 134 + port;
+    int unsigned settled_before;
+    int unsigned delivered_before;
+    fcx_frame    head;
+
+    rearm_pair(134);
+    settled_before = model.frames[port] + model.discards[port];
+    delivered_before = model.frames[port];
+    head = data_frame(port, rx_id, 0, length, 0, "head at the reset");
+    send(head);
+    while (head.end_cycle < 0 && (delay >= 0 || head.start_cycle < 0))
+      @(posedge fc_clk);
+    if (delay < 0)
+      wait_fc(head.words() - 1 + delay - int'(fc_cycle - head.start_cycle));
+    else
+      wait_fc(delay - int'(fc_cycle - head.end_cycle));
+    pulse_resets(0, 1, 0);
+    wait_fc2_up();
+    drain($sformatf("DR-14 head frame, reset %0d cycles after its rx_end", delay));
+    if (model.frames[port] + model.discards[port] - settled_before != 1)
+      fcx_log::error($sformatf("DR-14: the head frame was delivered or discarded %0d times",
+                               model.frames[port] + model.discards[port] - settled_before));
+    else
+      fcx_log::note($sformatf("DR-14: reset %0d cycles after rx_end, %0d-byte head frame %0s", delay, length,
+                              model.frames[port] != delivered_before ? "delivered" : "discarded"));
+
+    // every later frame is delivered
+    rearm_pair(134);
+    for (int p = 0; p < 2; p++)
+      send_exchange(p, 134 + p, 128, 3);
+    drain($sformatf("DR-14 frames after the reset at %0d", delay));
+  endtask
+
   // Drop one reset at a fixed fraction of its clock's period after a rising edge, while beats
   // wait on wc_* and ACCOUNTs wait behind a slow event queue
   task automatic reset_at_offset(int which, real fraction);
@@ -1070,6 +1107,13 @@
     set_event_ready(READY_RANDOM, 70);
     check_counters();
 
+    finding("DR-14", "fc2_rst_n in each fc_clk cycle from the head frame's rx_end to its first beat");
+    for (int delay = -2; delay < 12; delay++) begin
+      reset_around_egress_start(delay, 8);
+      reset_around_egress_start(delay, 64);
+    end
+    check_counters();
+
     phase("each reset alone from a random state, with random offsets between them");
     for (int round = 0; round < 3; round++) begin
       rearm_pair(128);
@@ -1144,43 +1188,6 @@
     reg_check(REG_PORT_ENABLE);
   endtask
 
-  // Drop fc2_rst_n a number of fc_clk cycles after the rx_end of the frame at the head of the
-  // egress queue, counted from its last word at the pins
-  task automatic reset_around_egress_start(int delay, int length);
-    int          port = (delay + 2) % 2;
-    int          rx_id = 134 + port;
-    int unsigned settled_before;
-    int unsigned delivered_before;
-    fcx_frame    head;
-
-    rearm_pair(134);
-    settled_before = model.frames[port] + model.discards[port];
-    delivered_before = model.frames[port];
-    head = data_frame(port, rx_id, 0, length, 0, "head at the reset");
-    send(head);
-    while (head.end_cycle < 0 && (delay >= 0 || head.start_cycle < 0))
-      @(posedge fc_clk);
-    if (delay < 0)
-      wait_fc(head.words() - 1 + delay - int'(fc_cycle - head.start_cycle));
-    else
-      wait_fc(delay - int'(fc_cycle - head.end_cycle));
-    pulse_resets(0, 1, 0);
-    wait_fc2_up();
-    drain($sformatf("DR-14 head frame, reset %0d cycles after its rx_end", delay));
-    if (model.frames[port] + model.discards[port] - settled_before != 1)
-      fcx_log::error($sformatf("DR-14: the head frame was delivered or discarded %0d times",
-                               model.frames[port] + model.discards[port] - settled_before));
-    else
-      fcx_log::note($sformatf("DR-14: reset %0d cycles after rx_end, %0d-byte head frame %0s", delay, length,
-                              model.frames[port] != delivered_before ? "delivered" : "discarded"));
-
-    // every later frame is delivered
-    rearm_pair(134);
-    for (int p = 0; p < 2; p++)
-      send_exchange(p, 134 + p, 128, 3);
-    drain($sformatf("DR-14 frames after the reset at %0d", delay));
-  endtask
-
   task automatic test_crossings();
     phase("fc2_rst_n in each cycle of a LOOKUP and its result");
     set_event_ready(READY_ALWAYS);
@@ -1208,13 +1215,6 @@
     phase("fc2_rst_n in each cycle of a ring access to an fc_clk2 register");
     for (int delay = 0; delay < 28; delay += 2)
       reset_during_access(2, delay);
-
-    finding("DR-14", "fc2_rst_n in each fc_clk cycle from the head frame's rx_end to its first beat");
-    for (int delay = -2; delay < 12; delay++) begin
-      reset_around_egress_start(delay, 8);
-      reset_around_egress_start(delay, 64);
-    end
-    check_counters();
 
     phase("frames after the crossings");
     rearm_pair(132);
