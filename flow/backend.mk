@@ -30,8 +30,12 @@ SCAN_CONTROL_PORTS := scan_en scan_mode
 # Global routing sees a quarter less room on every signal layer than there is, as the kit's own flow does.
 ROUTE_ADJUSTMENT := 0.25
 
+# extraction
+# Resistance of one cut in ohms, the platform's figures, which the technology LEF lacks.
+VIA_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
 # repair on the routed design
-ECO_SETUP_MARGIN := 0
+ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN := 5
 
 # fillers and cells without a layout of their own
@@ -41,7 +45,7 @@ FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)
 GDS_ALLOW_EMPTY := fakeram_*
 
 export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN
-export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT VIA_RESISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
 BACKEND_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 BACKEND_SETTINGS = $(PLACE_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS)
@@ -69,7 +73,7 @@ $(BACKEND_BUILD)/cts/cts.odb: $(BACKEND_BUILD)/cts/inputs.sha
 cts: $(BACKEND_BUILD)/cts/cts.odb
 
 # global routing
-ROUTE_SETTINGS = $(CTS_SETTINGS) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT)
+ROUTE_SETTINGS = $(CTS_SETTINGS) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT) $(VIA_RESISTANCE)
 $(BACKEND_BUILD)/global_route/inputs.sha: $(BACKEND_BUILD)/cts/cts.odb FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/global_route.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/global_route*.tcl),$(ROUTE_SETTINGS))
 
@@ -97,7 +101,7 @@ eco: $(BACKEND_BUILD)/eco/eco.odb
 
 # fillers and the final database and DEF
 $(BACKEND_BUILD)/final/inputs.sha: $(BACKEND_BUILD)/eco/eco.odb FORCE
-	$(call hash_inputs,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/common.tcl $(wildcard $(STAGE_HOOKS)/finish*.tcl),$(FILL_CELLS))
+	$(call hash_inputs,$< $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/finish*.tcl),$(FILL_CELLS) $(VIA_RESISTANCE))
 
 $(BACKEND_BUILD)/final/$(DESIGN_TOP).def: $(BACKEND_BUILD)/final/inputs.sha
 	$(call backend_stage,finish,$(BACKEND_BUILD)/eco/eco.odb,$(BACKEND_BUILD)/final)

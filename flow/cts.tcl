@@ -42,16 +42,23 @@ foreach inst [$block getInsts] {
 }
 
 # strengthen the scan clock's way to the clock muxes
-# Placement repair leaves small buffers and inverters between the scan clock port and the three clock muxes,
-# which put nearly 300 ps ahead of every tree in shift mode. Each is swapped for the tree's buffer or a
-# strong inverter of the same function. They and the muxes are kept from the tree builder, which would copy
-# the muxes, and from later repairs, because the functional constraints time the scan clock port as data.
-set nets [list [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]]
+# The scan clock port reaches the three clock muxes with no tree of its own, since it clocks nothing in
+# functional mode. A buffer of the tree's size goes in behind the port, and any buffers or inverters on the
+# way are swapped for the tree's buffer or a strong inverter of the same function. The way and the muxes are
+# then kept from the tree builder, which would copy the muxes, and from later repairs, because the
+# functional constraints time the scan clock port as data.
+set scan_net [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]
+unset_dont_touch [get_nets [$scan_net getName]]
+insert_buffer -net [$scan_net getName] -buffer_cell $::env(CTS_BUFFER) -buffer_name scan_clock_root \
+    -net_name scan_clock_root
+set nets [list $scan_net]
+set scan_clock_nets {}
 set scan_clock_cells {}
 set scan_mux_pins {}
 while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    lappend scan_clock_nets [$net getName]
     foreach load [$net getITerms] {
         set inst [$load getInst]
         set name [[$inst getMaster] getName]
@@ -65,8 +72,10 @@ while {[llength $nets]} {
             lappend scan_mux_pins "[$inst getName]/[[$load getMTerm] getName]"
             continue
         }
-        $inst swapMaster [[ord::get_db] findMaster $strong]
-        puts "scan clock cell [$inst getName]: $name to $strong"
+        if {$name ne $strong} {
+            $inst swapMaster [[ord::get_db] findMaster $strong]
+            puts "scan clock cell [$inst getName]: $name to $strong"
+        }
         foreach pin [$inst getITerms] {
             if {[$pin isOutputSignal]} {
                 lappend nets [$pin getNet]
@@ -75,6 +84,7 @@ while {[llength $nets]} {
     }
 }
 set_dont_touch [get_cells $scan_clock_cells]
+set_dont_touch [get_nets $scan_clock_nets]
 
 # build the clock trees
 set buffer $::env(CTS_BUFFER)
@@ -188,24 +198,34 @@ foreach pin $scan_mux_pins {
     set latest [expr {max($latest, [scan_arrival $pin])}]
 }
 unset_dont_touch [get_cells $scan_clock_cells]
+unset_dont_touch [get_nets $scan_clock_nets]
 foreach pin $scan_mux_pins {
     set inserted 0
     while {1} {
         set before [scan_arrival $pin]
         set gap [expr {$latest - $before}]
         if {($inserted && $gap < $step / 2.0) || (!$inserted && $gap < 10.0)} break
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(CTS_DELAY_CELL) -buffer_name scan_clock_delay \
-            -net_name scan_clock_delay
+        set mux [$block findInst [file dirname $pin]]
+        lassign [[$mux findITerm [file tail $pin]] getAvgXY] found x y
+        set delay [insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(CTS_DELAY_CELL) \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name scan_clock_delay -net_name scan_clock_delay]
         incr inserted
         estimate_parasitics -placement
         set step [expr {[scan_arrival $pin] - $before}]
         puts [format "scan clock delay %d at %s: gap %.1f ps, step %.1f ps" $inserted $pin $gap $step]
+        if {abs($gap - $step) > $gap} {
+            remove_buffers [list $delay]
+            estimate_parasitics -placement
+            puts "scan clock delay $inserted at $pin taken out again, since it overshoots"
+            break
+        }
         if {$inserted >= 10} {
             error "$pin is still [format %.1f $gap] ps early after 10 delay buffers"
         }
     }
 }
 set_dont_touch [get_cells $scan_clock_cells]
+set_dont_touch [get_nets $scan_clock_nets]
 detailed_placement
 estimate_parasitics -placement
 

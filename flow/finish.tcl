@@ -1,6 +1,7 @@
 # Fillers and the final views
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scenes.tcl
 open_stage $::env(STAGE_IN)
 stage_hook finish
 
@@ -14,5 +15,4 @@ check_placement -verbose
 save_stage $::top
 
 # Extract the final wires once the database is written, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $::env(STAGE_OUT)/$::top.spef
+extract_spef $::env(STAGE_OUT)/$::top.spef

@@ -190,10 +190,19 @@ proc report_hold_buffers {stage} {
         [expr {100.0 * $area / $standard_area}] $standard_area]
 }
 
-# Extract the routed wires with the kit's rules and give them to the timer at every scene.
-proc extract_wires {spef} {
+# Extract the routed wires with the kit's rules into a SPEF file. The technology LEF gives the cuts no
+# resistance, so they get the platform's figures first, as sign-off's extraction does.
+proc extract_spef {spef} {
+    foreach {layer ohms} $::env(VIA_RESISTANCE) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
+}
+
+# Extract the routed wires and give them to the timer at every scene.
+proc extract_wires {spef} {
+    extract_spef $spef
     read_spef $spef
 }
 
