@@ -9,6 +9,7 @@ export BUILD := build
 -include tb/bench.mk
 -include model/model.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/fcx.toml
