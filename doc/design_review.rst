@@ -9,11 +9,12 @@ DR-10 to DR-14 come from a second reading of the plan, and their fixes are
 part of the specification and the interface. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
-testbench runs are workload, latency, errors, limits, ring, resets and
-review, where review holds the directed cases of these findings. The flow
-stages are floorplan, place, route and signoff. Every covering run is
-planned until the testbench lands, and the status column is then filled in
-from the runs.
+testbench runs are those of the testbench guide (workload, latency, errors,
+limits, ring, resets, crossings, review and random), and every directed case
+appears in the run's log as ``case DR-1`` to ``case DR-14``. The flow stages
+are floorplan, place, route and signoff. The status column gives the result
+of ``make bench`` at the RTL freeze and of the whole sign-off runs recorded in
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ from the runs.
        being written, and the prefetch FIFO restores line order.
      - workload (payload rate), review (write phase held on the reader's
        bank), route
-     - planned
+     - passes
    * - DR-2
      - A 24-byte payload on port 0 in the even phase. Line 1 still waits for
        its write slot when the egress reads it, so stale data leave with a
@@ -45,7 +46,7 @@ from the runs.
        read that finds its line in the pair's write register takes it from
        there. Each port has a three-line write buffer.
      - latency (one to five beats, both phases, data checked), review
-     - planned
+     - passes
    * - DR-3
      - The event queue is held full while errored shortest frames arrive.
        Each frame freed its slot at once, so requests grew without bound, and
@@ -55,7 +56,7 @@ from the runs.
        its ERROR has entered the context pipeline. The egress starts a frame
        only with an ACCOUNT entry reserved.
      - errors, limits (event queue full with errored and good frames), review
-     - planned
+     - passes
    * - DR-4
      - A 2,112-byte data field is 132 lines. Lines 128 to 131 land in the
        next slot, and slot 15 wraps onto slot 0, before the length check at
@@ -65,7 +66,7 @@ from the runs.
        frame is discarded as too long.
      - limits (2,049 and 2,112 bytes with the next slot holding a queued
        frame), review
-     - planned
+     - passes
    * - DR-5
      - fc2_rst_n falls while a shortest frame's LOOKUP is in flight. The
        frame waits for a result that never comes and the slots fill. Frames
@@ -74,9 +75,9 @@ from the runs.
      - Each frame carries the fc_clk2 epoch of its LOOKUP. A frame of an
        earlier epoch that has not started egress is discarded and its slot
        freed with an R_RDY.
-     - resets (fc2_rst_n in each cycle of a LOOKUP, frames held behind a low
-       wc_ready, then a re-arm), review
-     - planned
+     - crossings (fc2_rst_n in each cycle of a LOOKUP), resets (frames held
+       behind a low wc_ready, then a re-arm), review
+     - passes
    * - DR-6
      - A ring access times out while waiting for the fc_clk2 side, and the
        late acknowledge is taken for the next access, so every later READ
@@ -85,8 +86,8 @@ from the runs.
      - Each handshake carries the far side's synchronized reset status. An
        access ends in error only while the far side is in reset, never on a
        time-out. Context commands are posted and polled.
-     - ring, resets (each reset in every cycle of a ring access), review
-     - planned
+     - ring, crossings (each reset in every cycle of a ring access), review
+     - passes
    * - DR-7
      - Shortest frames on both ports with RX_IDs of one parity need 160% of
        a context bank's SRAM cycles, and two such headers in one fc_clk2
@@ -98,7 +99,7 @@ from the runs.
        the specification.
      - limits (shortest frames, one parity), latency (write-back in the same
        bank), review
-     - planned
+     - passes
    * - DR-8
      - The processor pops one event and waits for a ring READ, but an
        ACCOUNT refills the event queue and stalls the pipeline, so the READ
@@ -107,7 +108,7 @@ from the runs.
      - An operation that raises an event enters the pipeline only with an
        entry reserved, so LOOKUP, ARM, READ and ABORT keep flowing.
      - ring (evt_ready low, READs and ARMs must finish), review
-     - planned
+     - passes
    * - DR-9
      - A gated flop gets no clock edge during reset while its functional
        enable is low, so it keeps X at power-up or old state after a reset
@@ -117,7 +118,7 @@ from the runs.
        enable, and each minimum reset length counts the gate's latch cycle.
      - resets (each reset alone from a random start state), the four-state
        reset simulation, signoff
-     - planned
+     - passes
    * - DR-10
      - An ABORT finishes while a frame of the old exchange is in egress or
        its ACCOUNT waits behind a full event queue. The RX_ID is armed again
@@ -129,7 +130,7 @@ from the runs.
        an invalid context is dropped and counted. The RX_ID may be armed
        again only after ABORTED.
      - ring (ABORT with frames in flight, then a re-arm), errors, review
-     - planned
+     - passes
    * - DR-11
      - A reset is asserted asynchronously, and its synchronizer output, used
        directly as a synchronous reset, changes at any point of the clock
@@ -140,8 +141,9 @@ from the runs.
      - Two plain flops follow each reset synchronizer, and only their output
        is used as synchronous reset, clock-gate enable and reset status. The
        minimum reset length of 50 ns counts them.
-     - resets (assertion in every cycle phase), signoff
-     - planned
+     - resets (case DR-11, each reset at five offsets in its cycle), signoff
+       (slack of the synchronous reset nets)
+     - passes
    * - DR-12
      - Two ACCOUNTs to one RX_ID enter the context pipeline in consecutive
        cycles, and a LOOKUP to the same bank follows. The first ACCOUNT waits
@@ -154,7 +156,7 @@ from the runs.
        has landed, and forwarding serves only operations that read.
      - review (two ACCOUNTs then a LOOKUP, on one RX_ID and on two RX_IDs
        of one bank), the context pipeline model
-     - planned
+     - passes
    * - DR-13
      - A frame with a MAC error carries a damaged header. Its RX_ID and
        offset are trusted, and an offset error sets the error flag of a
@@ -163,7 +165,7 @@ from the runs.
      - A frame with rxN_error raises a PORT_ERROR event of code 1 and reads
        or writes no context.
      - errors, review
-     - planned
+     - passes
    * - DR-14
      - fc2_rst_n falls in the cycle in which the frame at the head of the
        egress queue waits for its LOOKUP result. The result is lost with the
@@ -175,7 +177,7 @@ from the runs.
        A frame that has not started is discarded on the epoch change and its
        slot is freed once. A started frame finishes and its ACCOUNT is dropped.
      - resets (fc2_rst_n in each cycle around the start of egress), review
-     - planned
+     - passes
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under
