@@ -90,6 +90,24 @@ set_dont_touch [get_nets $scan_clock_nets]
 set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $::env(CTS_MAX_SKEW)
 
+# buffer the input ports that meet logic
+# Sign-off wants a buffer between every switching input port and its logic. Placement repair can take a port
+# buffer out again, so an input that reaches anything but buffers gets one back here.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    set direct 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_buffer
+        puts "input [$bterm getName] gets a buffer"
+    }
+}
+
 # hang the SRAM clock pins on the register tree
 # An SRAM clock pin loads a net like forty register clock pins, so each SRAM gets a buffer of its own beside
 # the pin, of the leaf buffer's size and fed from the same net as the leaf of the register next to it.
