@@ -733,16 +733,16 @@ placement:
 
    * - Figure
      - Planned
-     - First synthesis
+     - Frozen netlist
    * - Standard cells, scan-mapped (um\ :sup:`2`)
      - 7,400
-     - 6,968
+     - 6,941.5
    * - SRAMs, 10 x 16.72 x 84.0 (um\ :sup:`2`)
      - 14,044.8
      - 14,044.8
    * - Core area at 53% (um\ :sup:`2`)
      - 40,462
-     - 39,647
+     - 39,597
    * - Core width x height, rounded to rows and sites (um)
      - 284.5 x 142.2
      - 281.880 x 140.940
@@ -751,8 +751,8 @@ The planned cell area is replaced by the scan-mapped area of the first
 synthesis, with each flop counted at the area of its scan twin. The flow
 rounds the outline up to whole rows (0.27 um) and sites (0.054 um), which
 gives 522 rows of 5,220 sites at 52.9%, and adds a margin of 2.16 um on each
-side for the die (286.200 x 145.260 um). The figures of the first synthesis
-move with the RTL until the outline is frozen with it.
+side for the die (286.200 x 145.260 um). The outline is frozen with the RTL
+(see RTL freeze): die_area_um2 is 41,573.4 and core_area_um2 is 39,728.2.
 
 Placement
 ---------
@@ -1000,6 +1000,28 @@ In shift mode the eight chains run at scan_clk from ``scan_in`` to
 ``scan_out``. In functional mode ``scan_mode`` and ``scan_en`` must be held
 at 0.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit d3d93b7. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit states that
+reason. The frozen outline is derived above from the scan-mapped area of the
+frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Size
+     - Area (um\ :sup:`2`)
+   * - Die
+     - 286.200 x 145.260 um
+     - 41,573.4
+   * - Core
+     - 281.880 x 140.940 um
+     - 39,728.2
+
 Sizing
 ======
 
@@ -1016,7 +1038,10 @@ measured count, and nothing is added to reach it.
 The count that the rule means is the routed layout's count of placed cells
 without taps, fill or SRAMs (the sign-off figure placed_cells), which
 includes the clock trees and the hold buffers. The first whole sign-off run
-gave 49,549 at EVQ_DEPTH = 16, with 4,487 hold buffers. At about 150 cells an
-entry, every depth from 16 to 19 lies within 1% of 50,000, which is less than
-the spread of repair buffers between runs, so EVQ_DEPTH stays at 16 and the
-outline stays the one derived at 16.
+gave 49,549 at EVQ_DEPTH = 16, but its netlist came from RTL that was still
+being reworked. Once the datapath was pipelined and trimmed, the third run
+gave 46,409 at 16 (36,217 logic cells and 5,191 hold buffers). At about 150
+cells an entry, 32 entries bring the count nearest to 50,000, so EVQ_DEPTH is
+32 (``rtl/fcx.sv``), and the outline is derived at 32. The count measured at
+32 stands in the README, and it replaces the planned 50,000 as the block's
+size.

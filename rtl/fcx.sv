@@ -56,6 +56,9 @@ module fcx (
   output logic [7:0]   ring_out_data
 );
 
+  // event queue depth, 8 to 32 accepted
+  localparam int EVQ_DEPTH = 32;
+
   logic fc_core_clk;
   logic fc2_core_clk;
   logic ring_core_clk;
@@ -567,7 +570,9 @@ module fcx (
   );
 
   // queue the events
-  fcx_evq u_evq (
+  fcx_evq #(
+    .DEPTH (EVQ_DEPTH)
+  ) u_evq (
     .clk           (fc2_core_clk),
     .rst_q         (fc2_rst_q),
     .scan_en       (scan_en),
