@@ -1003,7 +1003,7 @@ at 0.
 RTL freeze
 ==========
 
-The RTL is frozen at commit d3d93b7. From then on an RTL change needs a
+The RTL is frozen at commit b59039a. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit states that
 reason. The frozen outline is derived above from the scan-mapped area of the
 frozen netlist.
