@@ -621,8 +621,8 @@ Events
 ======
 
 Events leave on ``evt_*`` in the order in which they were raised. The queue
-holds EVQ_DEPTH events. EVQ_DEPTH is fixed at synthesis between 8 and 32 (16
-is planned), so a testbench must not depend on its value. EVQ_COUNT shows how
+holds EVQ_DEPTH events. EVQ_DEPTH is fixed at synthesis between 8 and 32 (this
+block has 32), so a testbench must not depend on its value. EVQ_COUNT shows how
 many entries are in use.
 
 .. list-table::
