@@ -91,8 +91,8 @@ set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $::env(CTS_MAX_SKEW)
 
 # buffer the input ports that meet logic
-# Sign-off wants a buffer between every switching input port and its logic. Placement repair can take a port
-# buffer out again, so an input that reaches anything but buffers gets one back here.
+# Sign-off wants a buffer between every switching input port and its logic. Repair can take a port buffer out
+# again, so an input that reaches anything but buffers gets one here, and it is kept from later repairs.
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
@@ -103,7 +103,9 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$direct} {
-        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer -net_name port_buffer
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer \
+            -net_name port_buffer]
+        set_dont_touch $buffer
         puts "input [$bterm getName] gets a buffer"
     }
 }
