@@ -128,6 +128,12 @@ $(BACKEND_BUILD)/final/routed.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).def $(FL
 
 routed-picture: $(BACKEND_BUILD)/final/routed.png
 
-# whole sign-off
+# whole sign-off, then the project's own checks and the hand-off views
+# The checks and views run whatever the verdict, and the target fails if any of the three failed.
+SIGNOFF_FLAGS ?=
 signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
