@@ -736,23 +736,23 @@ placement:
      - Frozen netlist
    * - Standard cells, scan-mapped (um\ :sup:`2`)
      - 7,400
-     - 6,941.5
+     - 7,301.7
    * - SRAMs, 10 x 16.72 x 84.0 (um\ :sup:`2`)
      - 14,044.8
      - 14,044.8
    * - Core area at 53% (um\ :sup:`2`)
      - 40,462
-     - 39,597
+     - 40,276
    * - Core width x height, rounded to rows and sites (um)
      - 284.5 x 142.2
-     - 281.880 x 140.940
+     - 284.040 x 142.020
 
-The planned cell area is replaced by the scan-mapped area of the first
-synthesis, with each flop counted at the area of its scan twin. The flow
+The planned cell area is replaced by the scan-mapped area of the frozen
+netlist, with each flop counted at the area of its scan twin. The flow
 rounds the outline up to whole rows (0.27 um) and sites (0.054 um), which
-gives 522 rows of 5,220 sites at 52.9%, and adds a margin of 2.16 um on each
-side for the die (286.200 x 145.260 um). The outline is frozen with the RTL
-(see RTL freeze): die_area_um2 is 41,573.4 and core_area_um2 is 39,728.2.
+gives 526 rows of 5,260 sites at 52.9%, and adds a margin of 2.16 um on each
+side for the die (288.360 x 146.340 um). The outline is frozen with the RTL
+(see RTL freeze): die_area_um2 is 42,198.6 and core_area_um2 is 40,339.4.
 
 Placement
 ---------
@@ -764,8 +764,8 @@ the right one is in R0. From west to east the pairs are frame buffer banks 0
 and 1, banks 2 and 3, the two context banks, banks 4 and 5, and banks 6 and
 7. The row is 10 x 16.72 + 5 x 10 = 217.2 um wide. The outer pairs sit flush
 with the core's west and east edges, and the rest of the width makes four
-equal gaps between the pairs, about 16 um each at the first synthesis's
-outline. SRAMs keep a halo of 1.08 um at their sides and 2.16 um above.
+equal gaps between the pairs, (284.04 - 217.2) / 4 = 16.7 um each in the
+frozen outline. SRAMs keep a halo of 1.08 um at their sides and 2.16 um above.
 
 Each channel holds its pair's write, address and read registers. The SRAMs
 block M1 to M4 only, so the 128-bit write and read buses run west to east
@@ -791,9 +791,9 @@ the middle, under the context pipeline.
      - Ring node and reset synchronizers in the western gap, scan ports in
        the eastern gap, repeaters of the buses
 
-The north band is 140.9 - 84.0 = 56.9 um high at the first synthesis's
-outline. The free area is 39,728 - 14,045 = 25,683 um\ :sup:`2`, of which the
-cells take 27%, so the channels and the band keep room for repeaters and hold
+The north band is 142.0 - 84.0 = 58.0 um high in the frozen outline. The
+free area is 40,339 - 14,045 = 26,294 um\ :sup:`2`, of which the scan-mapped
+cells take 28%, so the channels and the band keep room for repeaters and hold
 buffers.
 
 Pins
@@ -1016,11 +1016,11 @@ frozen netlist.
      - Size
      - Area (um\ :sup:`2`)
    * - Die
-     - 286.200 x 145.260 um
-     - 41,573.4
+     - 288.360 x 146.340 um
+     - 42,198.6
    * - Core
-     - 281.880 x 140.940 um
-     - 39,728.2
+     - 284.040 x 142.020 um
+     - 40,339.4
 
 Sizing
 ======
