@@ -1,0 +1,18 @@
+name,figure,value
+fcx,bench_bench_payload_gbps,132.8
+fcx,bench_frame_latency_cycles,8
+fcx,bench_payload_gbps,132.8
+fcx,bench_rrdy_latency_cycles,2
+fcx,cell_area_um2,8378.38
+fcx,core_area_um2,40339.4
+fcx,die_area_um2,42198.6
+fcx,excepted_endpoints,280
+fcx,exceptions,12
+fcx,hold_slack_ns,0.010005
+fcx,max_delays_ns,0.941176
+fcx,period_ns,0.941176
+fcx,power_mw,66.6097
+fcx,setup_slack_ns,0.033912
+fcx,synth_cells,37523
+fcx,timed_endpoints,56880
+fcx,wire_length_um,529620
