@@ -1,0 +1,100 @@
+====
+Runs
+====
+
+Every run that decided something, with the stage it reached. Setup is the
+worst functional slack at SS and hold the worst slack over both modes at FF,
+as the sign-off command reported them (placement rows give the flow's own
+slack with ideal clocks). Overflow is that of the last global route, DRC the
+router's markers and the KLayout deck's markers beyond those of stock blocks,
+and area the standard-cell area without taps and fill. Each run's record is
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 14 9 5 9 8 8 9 21
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Verdict, record
+   * - 0
+     - working tree, 03:45
+     - detailed placement
+     - +50.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,708
+     - trial netlist, EVQ_DEPTH 16
+   * - 1
+     - placement of 03:50
+     - whole sign-off
+     - +107.9
+     - 0
+     - +9.0
+     - 0
+     - 0 / 0
+     - 8,174
+     - FAIL, first-full-pass.rst
+   * - 2
+     - placement of 05:45
+     - whole sign-off
+     - +5.9
+     - 0
+     - +12.2
+     - 0
+     - 0 / 0
+     - 7,928
+     - FAIL, first-full-pass.rst
+   * - 3
+     - placement of 05:45
+     - whole sign-off
+     - +5.7
+     - 0
+     - +12.5
+     - 0
+     - 0 / 0
+     - 7,918
+     - FAIL, first-full-pass.rst
+   * - 4
+     - placement of 06:36
+     - whole sign-off
+     - +74.2
+     - 0
+     - +11.6
+     - 0
+     - 0 / 0
+     - 7,922
+     - FAIL, first-full-pass.rst
+   * - 5
+     - 2b9b45c, clean checkout
+     - whole sign-off, checks, hand-off
+     - +33.9
+     - 0
+     - +10.0
+     - 0
+     - 0 / 0
+     - 8,378
+     - FAIL on the record row alone, clean-checkout.rst
+   * - 6
+     - 0b6ae6e, layout of run 5
+     - whole sign-off, checks, hand-off
+     - +33.9
+     - 0
+     - +10.0
+     - 0
+     - 0 / 0
+     - 8,378
+     - SIGNOFF PASS, clean-checkout.rst
+
+Runs 0 to 4 have the event queue at 16 entries, runs 5 and 6 at 32 (the RTL
+freeze). ``runs/signoff.csv`` holds the figures of run 5, which the
+sign-off command's record check compares later runs against.
