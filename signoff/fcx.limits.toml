@@ -87,3 +87,8 @@ max = 9
 [[goal]]
 figure = "bench_max_rrdy_latency_cycles"
 max = 5
+
+# frozen outline: die 288.360 x 146.340 um around the 2:1 core of 284.040 x 142.020 um, 53% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 42198.7
