@@ -1,0 +1,468 @@
+===========================
+Okeechobee-FCX integration
+===========================
+
+The controller places four copies of ``fcx`` as hard macros, one for each
+port pair. Every copy is the same flat ASAP7 layout, a die of 288.360 x
+146.340 um with ten ``fakeram_256x128`` SRAMs in a row along its south edge
+and the logic in the band above them. This guide is written for you as the
+owner of the controller's top level.
+
+Coordinates are in um from the lower-left corner of the block as drawn in
+its LEF (orientation N). Figures marked run 6 come from the sign-off run of
+that number (see the run record "Sign-off from a clean checkout") and will
+be refreshed with each release.
+
+Hand-off views
+==============
+
+``make handoff`` writes every view from the routed layout into
+``build/fcx/handoff/``, and builds the layout first if it is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - File
+     - Contents
+     - Make target
+   * - ``fcx.gds``
+     - Merged GDS of the routed block with the kit's cell layouts. The kit
+       has no layout for ``fakeram_256x128``, so its ten instances stay LEF
+       abstracts in this file.
+     - ``handoff`` (from ``gds``)
+   * - ``fcx.lef``
+     - Abstract with the pins, the VDD and VSS straps on M9 and the
+       block's own shapes on M1 to M9 as obstructions
+     - ``handoff``
+   * - ``fcx_ss.lib``, ``fcx_tt.lib``, ``fcx_ff.lib``
+     - Timing views of functional mode, one corner each
+     - ``handoff``
+   * - ``fcx.v``
+     - Routed netlist with the scan chains, clock trees and hold buffers
+     - ``handoff``
+   * - ``fcx.spef``
+     - Parasitics extracted from the routed layout
+     - ``handoff``
+   * - ``fcx_func.sdc``, ``fcx_shift.sdc``
+     - The constraints of each mode as the timer writes them from the routed
+       session. Port delays are resolved to numbers, so the files need
+       nothing outside themselves.
+     - ``handoff``
+   * - ``hold.csv``, ``hold_report.rst``
+     - Hold report. Worst hold slack of each path class (fc_clk to fc_clk2
+       and back, SRAM pins, ring synchronizers, scan shift) at each corner,
+       hold-buffer count and the hold-buffer share of cell area.
+     - ``hold-report``, which ``handoff`` runs
+
+Each Liberty view is written in a session of its own with only that
+corner's libraries loaded, from the functional constraints without their
+driving cells, because your own cells drive the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - View
+     - Corner
+     - Supply
+     - Temperature
+   * - ``fcx_ss.lib``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``fcx_tt.lib``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fcx_ff.lib``
+     - FF
+     - 0.77 V
+     - 0 C
+
+``make handoff`` ends with ``make handoff-check``. It reads the written
+constraints with the netlist and SPEF in a session that has no access to
+the sign-off installation, and compares the worst setup and hold slack with
+those of the project's own constraints at SS and FF in both modes. The check
+fails when any of them differs by more than 1 ps. The TT corner is not
+compared.
+
+Timing at the ports
+===================
+
+Every interface is timed against one clock, and its budget is the part of
+the period that the block leaves to your logic and wires outside it. The
+same budget applies to inputs and outputs. Budgets count from the mean clock
+arrival at the block's registers, and the minimum input and output delay is
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget
+   * - ``rx0_*``, ``rx1_*``
+     - West
+     - fc_clk
+     - 380 ps
+   * - ``wc_*``
+     - East
+     - fc_clk
+     - 470 ps
+   * - ``evt_*``
+     - North
+     - fc_clk2
+     - 750 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - South
+     - ring_clk
+     - 4 ns
+   * - ``scan_clk``, ``scan_in``, ``scan_out``
+     - South
+     - fc_clk
+     - 188 ps, only to keep the chain ends timed
+
+The block was closed with every input driven by a ``BUFx2_ASAP7_75t_R`` and
+every output loaded with 3 fF. Drive the inputs at least that strongly, and
+place a buffer of your own near an output whose wire is long. The wire from
+the east edge to the write cache lies in the top and within the 470 ps of
+that edge.
+
+Shift mode
+----------
+
+The Liberty views model functional mode only. For shift mode you have two
+choices:
+
+* Time the block flat from ``fcx.v`` and ``fcx.spef`` with
+  ``fcx_shift.sdc`` read at the top. This is the complete check.
+* Treat the scan ports by their shift budgets. In shift mode scan_clk runs
+  at 100 MHz, and every port, ``scan_in`` and ``scan_out`` included, has a
+  budget of 2 ns against it.
+
+In functional mode you must hold ``scan_mode`` and ``scan_en`` at 0, as
+the Liberty views and ``fcx_func.sdc`` assume.
+
+Pins
+====
+
+Pins are placed by script, one interface to an edge. The positions below
+are pin centres read from the routed layout of run 6, and ``fcx.lef`` gives
+the exact shapes. The west and east pins stand above y = 88.32 um, clear of
+the SRAM row and its halo, because the SRAMs block M1 to M4. The pitch is
+the distance between neighbouring pin centres, and 0.096 um is two routing
+tracks of M4 or M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 8 24 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - ``rx0_*``, ``rx1_*``, interleaved
+     - 154
+     - M4
+     - y 88.332 to 135.660
+     - 0.096 at least, 0.31 mean
+   * - East
+     - ``wc_*``
+     - 210
+     - M4
+     - y 88.332 to 108.396
+     - 0.096
+   * - North
+     - ``evt_*``
+     - 66
+     - M5
+     - x 147.948 to 192.684
+     - 0.096 at least, 0.69 mean
+   * - North
+     - ``fc_clk``, ``fc_clk2``
+     - 2
+     - M5
+     - x 143.724 and 144.684
+     - 0.96
+   * - South
+     - ``ring_*``, ``ring_clk``, ``fc_rst_n``, ``fc2_rst_n``,
+       ``ring_rst_n``
+     - 22
+     - M5
+     - x 59.052 to 61.068
+     - 0.096
+   * - South
+     - ``scan_*``
+     - 19
+     - M5
+     - x 226.956 to 241.356
+     - 0.096 at least
+
+The ring pins stand in the gap between the first two SRAM pairs from the
+west, and the scan pins in the gap between the last two. The scan pins form
+two groups: ``scan_clk``, ``scan_mode``, ``scan_out[7:0]`` and ``scan_en``
+at x 226.956 to 227.916, and ``scan_in[7:0]`` at x 240.108 to 241.356.
+
+Clocks
+======
+
+You must deliver fc_clk and fc_clk2 from one PLL, with every rising edge of
+fc_clk2 on a rising edge of fc_clk at the two clock pins. The block times
+the paths between the two clocks as synchronous, so any skew between them
+at the pins comes straight off those paths. ring_clk is asynchronous to
+both. scan_clk is used in shift mode only.
+
+Inside the block each clock tree runs from its pin to the clock pins of the
+registers, latches and SRAMs. Give your tree builder this insertion at each
+clock pin, so that your registers that exchange data with the block see the
+same arrival as the block's own registers. The port budgets count from the
+mean arrival, which lies between the earliest and latest figures below.
+The figures are late rising
+arrivals with extracted parasitics, from the clock report of run 6. scan_clk
+is measured in shift mode across all three trees that it drives through the
+clock muxes, and its figures will change in the next run, which balances the
+scan clock on its sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 20 24
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - fc_clk
+     - SS
+     - 274.4
+     - 310.0
+     - 35.5
+   * - fc_clk
+     - TT
+     - 207.0
+     - 236.0
+     - 29.0
+   * - fc_clk
+     - FF
+     - 170.0
+     - 195.7
+     - 25.6
+   * - fc_clk2
+     - SS
+     - 293.6
+     - 316.2
+     - 22.6
+   * - fc_clk2
+     - TT
+     - 217.4
+     - 236.2
+     - 18.7
+   * - fc_clk2
+     - FF
+     - 175.2
+     - 191.5
+     - 16.4
+   * - ring_clk
+     - SS
+     - 274.0
+     - 284.1
+     - 10.1
+   * - ring_clk
+     - TT
+     - 201.2
+     - 209.3
+     - 8.0
+   * - ring_clk
+     - FF
+     - 160.2
+     - 167.3
+     - 7.0
+   * - scan_clk (shift)
+     - SS
+     - 330.1
+     - 411.2
+     - 81.1
+   * - scan_clk (shift)
+     - TT
+     - 250.6
+     - 319.5
+     - 68.9
+   * - scan_clk (shift)
+     - FF
+     - 203.0
+     - 268.3
+     - 65.3
+
+Routing and power
+=================
+
+The block is a hard macro. Its signals route on M1 to M7 (run 6 used M2 to
+M7), and M8 and M9 carry only the VDD and VSS straps. You must route no
+signal over the block, and connect to its pins at the edges only. The LEF
+obstructions are the block's own shapes, not a cover of the outline, so a
+router that reads the LEF alone will use the free tracks over the block.
+Place a routing blockage on M1 to M9 over the outline of each copy.
+
+The supplies are VDD and VSS. Each net has 13 straps on M9, 1.6 um wide and
+21.6 um apart, running south to north from y 2.151 to 144.189. The VDD
+straps are centred at x 9.36 + 21.6 k and the VSS straps at x 6.16 + 21.6 k
+(k = 0 to 12). These straps are the supply pins of the LEF.
+
+The grid is fed from a bump array on the M9 straps. Your package must give
+each copy bumps at these places, because the static drop was signed off
+with them as the only sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bump array
+     - VDD
+     - VSS
+   * - Columns (x, um)
+     - 9.36 to 268.56, 7 columns
+     - 27.76 to 243.76, 6 columns
+   * - Rows (y of the pad centre, um)
+     - 20, 56, 92, 128
+     - 20, 56, 92, 128
+   * - Pitch
+     - 43.2 um west to east, 36 um south to north
+     - 43.2 um west to east, 36 um south to north
+   * - Bumps
+     - 28
+     - 24
+   * - Pad
+     - 16 um, centred on one M9 strap
+     - 16 um, centred on one M9 strap
+
+The VDD and VSS columns are offset by 18.4 um. Sign-off models each pad as
+five feed points 4 um apart along its strap.
+
+The block's share of the static drop is 3% of the supply on each rail,
+21 mV at the TT corner's 0.70 V, counted from these bumps. The drop from
+your supply to the bumps belongs to the top and adds to the block's.
+Budget your own drop on each rail as the chip's limit less 3%. Run 6 read
+1.95% (13.7 mV) on VSS and 1.65% (11.6 mV) on VDD at 66.6 mW of workload
+power. Plan with the full 3% all the same, because that figure is an
+estimate (see `Estimates`_).
+
+Resets
+======
+
+Each reset is active low and asserted asynchronously, and each domain
+releases its own through a synchronizer. Every reset must stay low for at
+least 50 ns. The resets can be asserted and released in any order.
+
+All three functional clocks must run through every reset. Every flop other
+than the reset synchronizers is reset synchronously, and the minimum length
+counts edges of the domains that observe the reset as well as edges of its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 30 18 18
+
+   * - Reset
+     - Own clock
+     - Observed by
+     - Longest chain
+     - Minimum length
+   * - ``fc_rst_n``
+     - fc_clk
+     - fc_clk2, ring_clk
+     - 41.9 ns
+     - 50 ns
+   * - ``fc2_rst_n``
+     - fc_clk2
+     - fc_clk, ring_clk
+     - 43.8 ns
+     - 50 ns
+   * - ``ring_rst_n``
+     - ring_clk
+     - fc_clk, fc_clk2
+     - 27.5 ns
+     - 50 ns
+
+The chain lengths are derived in the specification (section Minimum
+length). Hold ``scan_mode`` and ``scan_en`` at 0 during every reset.
+
+Scan
+====
+
+Every flop except the two of each reset synchronizer is on one of 8 scan
+chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by
+location after the first global placement, in serpentine bands 10 um high
+and ordered by domain (ring_clk, fc_clk2, fc_clk). Only chains 0 and 1
+change domain. A lockup latch (``DLLx1_ASAP7_75t_R``) sits at each change, clocked
+by the launching domain's tree. It adds no shift cycle.
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1 and run scan_clk at
+100 MHz. The clock muxes then select scan_clk, and the shift constraints
+assume that you hold the functional clock inputs still. ASAP7's scan flop has
+only an inverted output, so a chain with an odd number of flops delivers
+its data inverted at ``scan_out``. After shifting, assert all three resets
+with ``scan_mode`` and ``scan_en`` at 0, because the contents of every flop
+and SRAM are undefined.
+
+The lengths below come from the stitching log of run 6 and agree with the
+chains traced from the final netlist by the scan shift check of the same
+run (13,338 scan flops in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 18 18
+
+   * - Chain
+     - Flops
+     - Domains, from ``scan_in``
+     - Lockup latch
+     - Inverted at ``scan_out``
+   * - 0
+     - 1,667
+     - 291 ring_clk, 1,376 fc_clk2
+     - ``scan_lockup_0_0``
+     - yes
+   * - 1
+     - 1,667
+     - 1,422 fc_clk2, 245 fc_clk
+     - ``scan_lockup_1_1``
+     - yes
+   * - 2 to 5
+     - 1,667
+     - fc_clk
+     - none
+     - yes
+   * - 6, 7
+     - 1,668
+     - fc_clk
+     - none
+     - no
+
+Estimates
+=========
+
+The kit's ``fakeram_256x128`` has a typical Liberty view only, and it is
+used at every corner. These figures rest on it and are estimates:
+
+* Every path that starts or ends at an SRAM pin, in setup and hold at every
+  corner, including the SRAM pin class of the hold report.
+* The 10% early and late derate on the SRAMs, which stands in for their
+  missing corners and doubles the 5% of the cells.
+* The power of the SRAMs, which the specification sets at 2.5 mW each at
+  full load. The 66.6 mW of run 6 therefore is an estimate too.
+* The static drop, which follows from that power.
+
+What was not checked
+====================
+
+The kit's density rules were not run on the block. The scan clock's skew
+across its three trees in shift mode, 81.1 ps at SS in run 6, is open
+against the 80 ps limit of a domain, with a lockup latch at every change of
+tree. Flat timing of shift mode across the top level is left to you, since
+no view covers it.
