@@ -62,7 +62,7 @@ proc measure {label sinks judged judge_insertion} {
     }
     set skew [expr {$latest - $earliest}]
     if {!$judged} {
-        set note "not judged (lockup latches cover skew between trees)"
+        set note "information (the domain as a whole is judged)"
     } elseif {!$judge_insertion} {
         set note "parasitics $parasitics (skew judged only)"
     } else {
@@ -115,8 +115,8 @@ proc clock_mux_of {pin} {
 }
 
 # each domain
-# In shift mode scan_clk reaches the registers through the clock mux of each functional tree, and each tree
-# is judged on its own.
+# In shift mode scan_clk reaches the registers through the clock mux of each functional tree. The skew limit
+# holds across the whole domain, and the rows of each tree are given for information.
 foreach clock $clocks {
     if {![llength [get_clocks -quiet $clock]]} {
         fail "$clock is not a clock of mode $mode"
@@ -136,7 +136,7 @@ foreach clock $clocks {
         measure $clock $sinks 1 [expr {$clock in $insertion_clocks}]
         continue
     }
-    measure $clock $sinks 0 0
+    measure $clock $sinks 1 0
     set tree_of [dict create]
     foreach pin $sinks {
         set root [clock_mux_of $pin]
@@ -147,7 +147,7 @@ foreach clock $clocks {
         dict lappend tree_of $root $pin
     }
     dict for {root pins} $tree_of {
-        measure "$clock via $root" $pins 1 0
+        measure "$clock via $root" $pins 0 0
     }
 }
 
