@@ -10,6 +10,8 @@ every chain, and a four-state reset simulation. Each is a make target in
 ``scripts/checks.mk``, prints its progress, and ends with a line that says
 PASS or FAIL. A check that fails, or that can't run because an input, a tool
 or a report section is missing, exits non-zero. Nothing is skipped silently.
+A sixth target, ``path-report``, lists the worst setup and hold paths for
+information and judges no slack.
 
 Running the checks
 ==================
@@ -28,11 +30,14 @@ point it at another stage with the variables below. Every run writes into
      - Used by
      - Default
    * - ``CHECK_DEF``
-     - ``cell-report``, ``hold-report``, ``clock-report``
+     - ``cell-report``, ``hold-report``, ``clock-report``, ``path-report``
      - ``build/fcx/final/fcx.def``
    * - ``CHECK_SPEF``
-     - ``hold-report``, ``clock-report``
+     - ``hold-report``, ``clock-report``, ``path-report``
      - the SPEF beside ``CHECK_DEF``, with the same name
+   * - ``RUN_NAME``
+     - ``hold-report``, to name the run in its document
+     - ``unnamed``
    * - ``CHECK_NETLIST``
      - ``scan-shift``
      - ``build/fcx/final/fcx.v``
@@ -57,9 +62,11 @@ stage, for example::
      - Utilization and SLVT share of the layout
      - SLVT at most 35% of cells, utilization at most 70%
    * - ``hold-report``
-     - Worst hold slack of each path class at SS, TT and FF, hold buffers
-       and their area
-     - Slack at least 0, hold buffers at most 9% of standard-cell area
+     - Worst hold slack of each path class and of all paths at SS, TT and
+       FF, the hold buffers of each class and their area, shift hold
+       buffers by place
+     - Slack at least 0, hold buffers at most 9% of standard-cell area, no
+       shift hold buffer in an SRAM channel
    * - ``clock-report``
      - Insertion and skew of each clock domain at every corner, skew at the
        fc_clk and fc_clk2 crossing registers
@@ -70,6 +77,10 @@ stage, for example::
    * - ``reset-x``, ``reset-x-netlist``
      - Control outputs after all three resets, from an unknown state
      - No X or Z on a control output, no X on data while its valid is high
+   * - ``path-report``
+     - The five worst setup paths at SS in func mode and the five worst
+       hold paths at FF in each mode, one for each endpoint
+     - None
 
 The insertion and skew limits are those of the specification (section
 Clock plan), the 50 ns reset length is its minimum (section Minimum length),
@@ -99,8 +110,7 @@ several are loaded. A session reads the kit's SS, TT or FF Liberty files of
 the three Vt flavours and the SRAM's single view, which serves every corner.
 It reads the mode's constraints with propagated clocks, then the SPEF beside
 the layout. Without a SPEF it extracts a routed layout with the kit's rules,
-and estimates parasitics of a placed one, and every row says which. The
-table goes to ``build/checks/hold/hold.csv``.
+and estimates parasitics of a placed one, and every row says which.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +141,82 @@ the first stage to the second.
 
 Hold buffers are the cells that hold repair inserts, found by the name that
 it gives them (``hold`` and a number, ``HOLD_BUFFER_PATTERN``). A cell of
-that name that is not a buffer fails the check. A buffer counts in a class
-when a register of the launching side is in its fan-in and an endpoint of
-the class is in its fan-out, so one buffer can count in two classes, and
-buffers on other functional paths count in the total only. The share is
-their area over the area of every standard cell except fill and decap.
+that name that is not a buffer fails the check. Each buffer is attributed
+to the classes of the endpoints that it serves. From the buffer's output
+the check follows each net through buffers and inverters to the first
+register, latch, SRAM pin or output port. Where such a chain meets other
+logic instead, every endpoint in the fan-out of that logic is served too.
+The endpoints of a functional class are those at which the session times a
+hold path of that class. The endpoints of ``scan_shift`` are the scan
+inputs, lockup latch inputs and scan outputs themselves, so the functional
+sessions know them as well. A buffer that serves several classes counts in
+each of them and once in the total, so the class rows can add up to more
+than the total. A buffer that serves no class is counted in the row
+``other`` of the functional sessions. Every count comes with the buffers'
+area and its share of the standard-cell area, which is the area of every
+standard cell except fill and decap.
+
+Shift hold buffers by place
+---------------------------
+
+In shift mode the buffers of ``scan_shift`` are also counted by place. The
+SRAMs are found in the layout as its block instances, sorted from west to
+east. From a mirrored (MY) SRAM to the next SRAM on its right lies a
+channel, and from an unmirrored SRAM to the next a gap, each over the
+height of the SRAM row. The row must give five channels and four gaps. A
+buffer whose cell overlaps one of these boxes counts there, and every other
+buffer counts in the logic band. The specification keeps shift hold buffers
+out of the channels (section Scan plan), so a single one in a channel fails
+the check, and the log names each of them with its location. Note that the
+flow's blockages keep only the shift hold repair out of the channels. A
+buffer that functional hold repair puts on a path to a scan input lies on a
+shift path too, and counts in its channel.
+
+Results
+-------
+
+The check fails on a negative worst hold slack in any class or over all
+paths of a mode, on hold buffers over 9% of the standard-cell area, on a
+shift hold buffer in a channel, and on a class without a timed hold path.
+Each session writes its rows, and make joins them into
+``build/checks/hold/hold.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Column
+     - Content
+   * - ``corner``, ``mode``
+     - The session
+   * - ``class``
+     - A class above, ``other`` for buffers in no class, or ``all``
+   * - ``place``
+     - ``all``, or for ``scan_shift`` in shift mode ``channel_1`` to
+       ``channel_5``, ``gap_1`` to ``gap_4`` and ``logic_band``, numbered
+       from west to east
+   * - ``worst_hold_slack_ps``
+     - Worst hold slack of the class, or of all paths in the row ``all``
+   * - ``endpoints_below_0``
+     - Endpoints whose worst hold slack is negative
+   * - ``hold_buffers``, ``buffer_area_um2``, ``buffer_share_pct``
+     - Hold buffers attributed to the row, their area and its share of the
+       standard-cell area
+   * - ``note``
+     - Parasitics, the SRAMs on either side of a channel or gap, or the
+       limit and the standard-cell area
+
+``scripts/hold_report_rst.py`` then writes a short document,
+``hold_report.rst``, beside the table, whether the check passed or not. It
+names the layout, the commit (``git rev-parse --short HEAD``, with
+uncommitted changes where ``git status --porcelain`` lists any) and the run,
+which you name with ``RUN_NAME``. It lists the failures, then gives the
+class rows, the shift hold buffers by place and the totals against the 9%
+limit. A table that lacks a row or has a line that can't be parsed, and a
+failed git command, fail the target and leave no document. The hand-off
+takes ``hold.csv`` and ``hold_report.rst`` as the block's hold report::
+
+   make hold-report RUN_NAME=run6
 
 The report needs a clock tree, and refuses a layout without one in the same
 way as the clock report.
@@ -215,6 +296,39 @@ turned on at the release. ``reset-x`` runs the RTL of ``design.json`` with
 the testbench's cell models, and ``reset-x-netlist`` runs the synthesized
 netlist with the Liberty cell models of the scan shift check.
 
+Path report
+===========
+
+``make path-report`` runs ``scripts/path_report.tcl`` in three sessions of
+the same kind as the hold report's: setup at SS in func mode, and hold at FF
+in func and in shift mode. Each session takes the worst path to each
+endpoint in every path group and keeps the five worst, so no endpoint
+appears twice. For each path it writes the startpoint, endpoint, class,
+slack, the times at which the data leave, arrive and are required, and the
+four largest steps, which are the delays that single cells or wires add to
+the arrival. The class is one of the hold report's classes where the path
+matches its selection, and otherwise names the launch and capture clocks
+(for example ``other: fc_clk to fc_clk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File in ``build/checks/paths``
+     - Content
+   * - ``setup_func_SS.txt``, ``hold_func_FF.txt``, ``hold_shift_FF.txt``
+     - The five paths of each group
+   * - ``paths.csv``
+     - One row for each path: group, rank, startpoint, endpoint, class,
+       slack and the largest steps
+
+The report judges no slack and is not part of ``make checks``. It fails
+only when a group can't be made: no layout, no clock tree, or fewer than
+five timed endpoints. It has no bad input of its own, because a damaged
+layout would fail it only in these ways. Given a layout that does not
+exist, each session prints ``path report: FAIL no layout at`` and the path,
+and the target exits non-zero.
+
 Bad inputs
 ==========
 
@@ -234,8 +348,11 @@ copy of it in ``build/checks/bad``.
      - SLVT share 60% over 35%
    * - ``hold-report-bad``
      - ``hold_report_bad/remove_hold_buffers.tcl`` bypasses every hold
-       buffer
-     - Negative hold slack at FF
+       buffer. ``hold_report_bad/move_into_channel.tcl`` moves the first
+       hold buffer that drives a scan input into the easternmost SRAM
+       channel.
+     - Negative hold slack at FF in func mode. The moved buffer named in a
+       channel at FF in shift mode.
    * - ``clock-report-bad``
      - ``clock_report_bad/damage_trees.tcl`` collapses the ring_clk tree
        onto its root and delays the context SRAMs' clocks by eight buffers
@@ -255,6 +372,11 @@ What the checks leave out
   Every SRAM figure rests on its typical-only model and is an estimate.
 * Paths from ports are not in the crossing classes. Port budgets are the
   sign-off command's part.
+* A hold buffer is attributed to a class by the endpoints that it reaches,
+  not by the path that needed it, so a buffer on a shared endpoint counts
+  for every class that ends there.
+* The path report's slacks are those of the project's own sessions and can
+  differ from the sign-off command's by a few picoseconds.
 * The clock report judges rising edges and late arrivals only. It does not
   judge the skew between the scan_clk trees in shift mode, nor the insertion
   of ring_clk and scan_clk.

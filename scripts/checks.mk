@@ -50,12 +50,12 @@ CLOCK_LEAF_MAX ?= 100
 CHECK_CORNERS := SS TT FF
 
 .PHONY: checks checks-bad cell-report cell-report-bad scan-shift scan-shift-bad reset-x reset-x-netlist reset-x-bad \
-	hold-report hold-report-bad clock-report clock-report-bad
+	hold-report hold-report-bad clock-report clock-report-bad path-report
 
 checks: cell-report scan-shift reset-x reset-x-netlist hold-report clock-report
 checks-bad: cell-report-bad scan-shift-bad reset-x-bad hold-report-bad clock-report-bad
 
-cell-report cell-report-bad hold-report hold-report-bad clock-report clock-report-bad: FLOW_THREADS = $(CHECK_THREADS)
+cell-report cell-report-bad hold-report hold-report-bad clock-report clock-report-bad path-report: FLOW_THREADS = $(CHECK_THREADS)
 
 # utilization and SLVT share
 define cell_report
@@ -152,10 +152,16 @@ echo "$(2): PASS"
 endef
 
 # hold by path class
-HOLD_HEADER := corner,mode,class,worst_hold_slack_ps,endpoints_below_0,hold_buffers,note
+HOLD_HEADER := corner,mode,class,place,worst_hold_slack_ps,endpoints_below_0,hold_buffers,buffer_area_um2,buffer_share_pct,note
+# names the run in the hold report's document
+RUN_NAME ?= unnamed
 
 hold-report:
-	@$(call timing_report,hold_report.tcl,hold report,$(CHECKS_BUILD)/hold,$(CHECK_DEF),$(HOLD_HEADER))
+	@rm -f $(CHECKS_BUILD)/hold/hold_report.rst
+	@( $(call timing_report,hold_report.tcl,hold report,$(CHECKS_BUILD)/hold,$(CHECK_DEF),$(HOLD_HEADER)) ); status=$$?; \
+	python3 $(CHECKS_DIR)/hold_report_rst.py --folder $(CHECKS_BUILD)/hold --layout $(CHECK_DEF) --spef $(CHECK_SPEF) \
+		--run "$(RUN_NAME)" --status $$status --corners "$(CHECK_CORNERS)" --limit $(HOLD_BUFFER_SHARE_MAX) || status=1; \
+	exit $$status
 
 hold-report-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad/hold
@@ -165,9 +171,39 @@ hold-report-bad:
 	@grep '^removed' $(CHECKS_BUILD)/bad/hold/damage.log
 	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def,$(CHECKS_BUILD)/bad/hold,none); then \
 		echo "hold-report-bad: the check passed a layout without hold buffers"; exit 1; fi
-	@grep -E '^hold report: ' $(CHECKS_BUILD)/bad/hold/func_FF.log
+	@grep -E '^hold report: FAIL' $(CHECKS_BUILD)/bad/hold/func_FF.log
 	@grep -q 'worst hold slack -' $(CHECKS_BUILD)/bad/hold/func_FF.log || { echo "hold-report-bad: no hold violation reported"; exit 1; }
 	@echo "hold-report-bad: the check rejected the layout without hold buffers"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/hold/buffer_in_channel.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/move_into_channel.tcl > $(CHECKS_BUILD)/bad/hold/move.log 2>&1
+	@grep '^moved' $(CHECKS_BUILD)/bad/hold/move.log || { tail -5 $(CHECKS_BUILD)/bad/hold/move.log; exit 1; }
+	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(CHECKS_BUILD)/bad/hold/buffer_in_channel.def,$(CHECKS_BUILD)/bad/hold,none); then \
+		echo "hold-report-bad: the check passed a shift hold buffer in a channel"; exit 1; fi
+	@grep -E '^hold report: FAIL' $(CHECKS_BUILD)/bad/hold/shift_FF.log
+	@# Look for the moved buffer by name, because the source layout may already hold others in channels.
+	@moved=$$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(CHECKS_BUILD)/bad/hold/move.log); \
+	grep -q "^hold report: shift hold buffer $$moved .* in channel_" $(CHECKS_BUILD)/bad/hold/shift_FF.log || \
+		{ echo "hold-report-bad: $$moved not reported in a channel"; exit 1; }
+	@echo "hold-report-bad: the check rejected the shift hold buffer in a channel"
+
+# worst setup paths at SS and hold paths at FF, for information
+PATH_HEADER := group,rank,startpoint,endpoint,class,slack_ps,largest_steps
+PATH_SESSIONS := max:func:SS min:func:FF min:shift:FF
+
+path-report:
+	@mkdir -p $(CHECKS_BUILD)/paths; rm -f $(CHECKS_BUILD)/paths/*.csv $(CHECKS_BUILD)/paths/*.txt $(CHECKS_BUILD)/paths/*.log; \
+	failed=0; for session in $(PATH_SESSIONS); do \
+		IFS=: read delay mode corner <<< "$$session"; \
+		echo "path report: $$delay delay, $$mode at $$corner"; \
+		PATH_DELAY=$$delay PATH_COUNT=5 PATH_STAGES=4 \
+			$(call timing_session,path_report.tcl,path report,$${mode},$${corner},$(CHECK_DEF),$(CHECKS_BUILD)/paths,$(CHECK_SPEF)) || failed=1; \
+		grep -E '^path report: .*(FAIL|,)' $(CHECKS_BUILD)/paths/$${mode}_$$corner.log | grep -v ': FAIL ([0-9]*)$$'; \
+		grep -qE '^path report: (PASS|FAIL)' $(CHECKS_BUILD)/paths/$${mode}_$$corner.log || { tail -5 $(CHECKS_BUILD)/paths/$${mode}_$$corner.log; failed=1; }; \
+	done; \
+	{ echo "$(PATH_HEADER)"; cat $(CHECKS_BUILD)/paths/paths_setup_*.csv $(CHECKS_BUILD)/paths/paths_hold_*.csv 2>/dev/null; } > $(CHECKS_BUILD)/paths/paths.csv; \
+	echo "path report: table in $(CHECKS_BUILD)/paths/paths.csv"; \
+	if [ $$failed -ne 0 ]; then echo "path report: FAIL"; exit 1; fi; \
+	echo "path report: PASS"
 
 # clock insertion and skew
 CLOCK_HEADER := corner,mode,clock,clock_pins,sram_pins,earliest_ps,latest_ps,skew_ps,note

@@ -93,3 +93,114 @@ proc has_clock_tree {clock sinks limit} {
     }
     return 1
 }
+
+# Find the path classes of the mode and the objects that define them. Sets the lookups that classes_of_path
+# uses, and returns each class with its selection for find_timing_paths.
+# Paths into a synchronizer's first stage come from an asynchronous clock and have no hold check, so that
+# class is the path from the first stage to the second. The crossing classes start at registers, so that a
+# port timed against one clock (scan_in in functional mode) does not count as a crossing.
+proc load_path_classes {mode} {
+    global class_lookup
+    set sram_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == input"] {
+            if {![get_property $pin is_register_clock]} {
+                lappend sram_pins $pin
+            }
+        }
+    }
+    set first_stages [get_cells -quiet *sync_meta*]
+    set shift_ends [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D] [get_ports -quiet scan_out*]]
+
+    # name lookups
+    set class_lookup [dict create sram_pins {} scan_shift {} first_stages {} fc_clk {} fc_clk2 {}]
+    foreach pin $sram_pins {
+        dict set class_lookup sram_pins [get_full_name $pin] 1
+    }
+    foreach pin $shift_ends {
+        dict set class_lookup scan_shift [get_full_name $pin] 1
+    }
+    foreach cell $first_stages {
+        dict set class_lookup first_stages [get_full_name $cell] 1
+    }
+
+    if {$mode eq "func"} {
+        if {![llength $sram_pins]} {
+            fail "no SRAM input pins found"
+        }
+        if {![llength $first_stages]} {
+            fail "no synchronizer first stages (*sync_meta*) found"
+        }
+        foreach clock {fc_clk fc_clk2} {
+            set registers($clock) [all_registers -clock [get_clocks $clock] -cells]
+            foreach cell $registers($clock) {
+                dict set class_lookup $clock [get_full_name $cell] 1
+            }
+        }
+        return [list \
+            fc_clk_to_fc_clk2 [list -from $registers(fc_clk) -to [get_clocks fc_clk2]] \
+            fc_clk2_to_fc_clk [list -from $registers(fc_clk2) -to [get_clocks fc_clk]] \
+            sram_pins [list -to $sram_pins] \
+            ring_sync_first_stage [list -from $first_stages]]
+    }
+    if {$mode eq "shift"} {
+        if {![llength $shift_ends]} {
+            fail "no scan inputs, lockup latches or scan outputs found"
+        }
+        return [list scan_shift [list -to $shift_ends]]
+    }
+    fail "unknown mode $mode"
+    return {}
+}
+
+# Name the classes of a path found by find_timing_paths, by the same rules as their selections. A path in no
+# class is named by its launch and capture clocks.
+proc classes_of_path {mode path} {
+    global class_lookup
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_cell ""
+    if {![sta::Pin_is_top_level_port $start]} {
+        set start_cell [get_full_name [$start instance]]
+    }
+    set end_name [get_full_name $end]
+    set capture ""
+    if {[set clock [get_property $path endpoint_clock]] ne ""} {
+        set capture [get_property $clock name]
+    }
+    set classes {}
+    if {$mode eq "func"} {
+        if {[dict exists $class_lookup fc_clk $start_cell] && $capture eq "fc_clk2"} {
+            lappend classes fc_clk_to_fc_clk2
+        }
+        if {[dict exists $class_lookup fc_clk2 $start_cell] && $capture eq "fc_clk"} {
+            lappend classes fc_clk2_to_fc_clk
+        }
+        if {[dict exists $class_lookup sram_pins $end_name]} {
+            lappend classes sram_pins
+        }
+        if {[dict exists $class_lookup first_stages $start_cell]} {
+            lappend classes ring_sync_first_stage
+        }
+    } elseif {[dict exists $class_lookup scan_shift $end_name]} {
+        lappend classes scan_shift
+    }
+    if {[llength $classes]} {
+        return [join $classes " "]
+    }
+    set launch "port"
+    if {[set clock [get_property $path startpoint_clock]] ne ""} {
+        set launch [get_property $clock name]
+    }
+    if {$start_cell eq ""} {
+        set launch "input port ($launch)"
+    }
+    if {$capture eq ""} {
+        set capture "unclocked"
+    }
+    if {[sta::Pin_is_top_level_port $end]} {
+        set capture "output port ($capture)"
+    }
+    return "other: $launch to $capture"
+}
