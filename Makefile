@@ -10,6 +10,7 @@ export BUILD := build
 -include model/model.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include scripts/handoff_check.mk
 -include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/fcx.toml

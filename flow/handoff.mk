@@ -1,23 +1,54 @@
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both modes
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, both modes' constraints and the hold report
 
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 HANDOFF_CPUS ?= 0-3
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS)
 FINAL_DIR := $(FLOW_BUILD)/final
+
+# One session of flow/handoff.tcl on the routed design: $(1) corner, $(2) its Liberty files, $(3) constraints,
+# $(4) log, $(5) further settings.
+define handoff_session
+HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" \
+	HANDOFF_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef HANDOFF_SDC=$(3) $(5) \
+	$(HANDOFF_RUN) $(FLOW_DIR)/handoff.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
 
 .PHONY: handoff
 
-# Write the functional constraints without their driving cells, then each corner's view in a session of its own.
+# The constraints of each mode are written by the timer from the routed design at SS, where the sign-off
+# installation's sdc.tcl has put every port delay on the clock pin of a register. The written files
+# (fcx_func.sdc, fcx_shift.sdc) source nothing. The project's files in constraints/ need the sign-off installation, so they are kept out of this
+# folder. The Liberty views model functional mode alone, from fcx_func.sdc without its driving cells.
+# handoff-check then times the routed design with both sets of files, and the hold report of the routed
+# layout is copied in last. The target fails if either check failed, after handing over what they wrote.
+# work/ holds the logs and intermediate files and is not handed over.
 handoff: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	@mkdir -p $(HANDOFF_DIR)
-	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
+	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	@for mode in $(HANDOFF_MODES); do \
+		echo "handoff: $$mode constraints at ss"; \
+		sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
+		$(call handoff_session,ss,$(SLOW_LIBS),$$sdc,$(HANDOFF_WORK)/$${mode}_sdc.log,HANDOFF_MODE=$$mode); \
+		{ echo "# $(DESIGN_TOP), $$mode mode, written by the timer from the routed design at SS"; \
+		  echo "# Each port delay counts from the clock pin of the register nearest the mean clock arrival at SS."; \
+		  cat $(HANDOFF_WORK)/$(DESIGN_TOP)_$$mode.written.sdc; } > $(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc; \
+	done
+	@grep -v '^set_driving_cell' $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_WORK)/views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 		case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
 		echo "handoff: $$corner view"; \
-		HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb \
-		HANDOFF_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
-		taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_splash -threads 4 $(FLOW_DIR)/handoff.tcl \
-			> $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+		$(call handoff_session,$$corner,$$libs,$(HANDOFF_WORK)/views.sdc,$(HANDOFF_WORK)/$$corner.log); \
 	done
-	@cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).spef $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	@cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/
+	@failed=; \
+	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \
+	$(MAKE) --no-print-directory hold-report CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def || failed="$$failed hold-report"; \
+	for file in hold.csv hold_report.rst; do \
+		test -r $(CHECKS_BUILD)/hold/$$file || { echo "handoff: FAIL, no $(CHECKS_BUILD)/hold/$$file to hand over"; exit 1; }; \
+		cp $(CHECKS_BUILD)/hold/$$file $(HANDOFF_DIR)/; \
+	done; \
+	ls -l $(HANDOFF_DIR); \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL in$$failed"; exit 1; fi

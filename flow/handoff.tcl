@@ -20,19 +20,34 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
-# functional constraints on the built tree
-# The copy has no set_driving_cell lines, since the driving cell's delay would count into every arc of the
-# view and the level above drives the ports with its own cells.
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# one mode's constraints as the timer holds them
+# The project's constraints count each port budget from the register nearest the mean clock arrival, which
+# the sign-off installation's sdc.tcl finds. On the built tree the timer holds that register's clock pin as
+# the delay's reference pin, so the written file needs nothing from that installation.
+if {[info exists ::env(HANDOFF_MODE)]} {
+    set mode $::env(HANDOFF_MODE)
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    # write_sdc keeps every kind of constraint that the project's files set, the SRAM's derate on its lib cell
+    # and the propagated clocks among them. It leaves out the tree flag and the mean-arrival procedures,
+    # which set_propagated_clock and the reference pins replace, so nothing is added back.
+    set written $::env(HANDOFF_WORK)/${top}_$mode.written.sdc
+    write_sdc -digits 6 $written
+    puts "handoff: wrote $written from $::env(HANDOFF_SDC) at $corner"
+} else {
+    # functional constraints as handed over, without their driving cells
+    # The views model functional mode alone. The level above drives the ports with its own cells, and a
+    # driving cell's delay would count into every arc of the view.
+    read_sdc $::env(HANDOFF_SDC)
 
-# timing view of this corner
-write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
-puts "handoff: wrote $out/${top}_$corner.lib"
+    # timing view of this corner
+    write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+    puts "handoff: wrote $out/${top}_$corner.lib"
 
-# abstract and netlist, once
-if {$corner eq "ss"} {
-    write_abstract_lef $out/$top.lef
-    write_verilog $out/$top.v
-    puts "handoff: wrote $out/$top.lef and $out/$top.v"
+    # abstract and netlist, once
+    if {$corner eq "ss"} {
+        write_abstract_lef $out/$top.lef
+        write_verilog $out/$top.v
+        puts "handoff: wrote $out/$top.lef and $out/$top.v"
+    }
 }
