@@ -231,10 +231,10 @@ less the earliest, both with the same derate. The insertion limit is set
 for fc_clk and fc_clk2 (``CLOCK_INSERTION_CLOCKS``). The ring_clk and
 scan_clk insertions are printed, and every tree is held to the skew limit.
 
-In shift mode scan_clk reaches the registers through the clock mux of each
-functional tree, so each tree (``scan_clk via u_fc_clk_mux`` and so on) is
-judged on its own. The spread over all of scan_clk is printed but not
-judged, because the lockup latches cover skew between the trees.
+In shift mode scan_clk is one domain that reaches the registers through the
+clock mux of each functional tree. The skew limit holds over every clock pin
+of that domain, across all three trees. The rows of each tree
+(``scan_clk via u_fc_clk_mux`` and so on) are printed for information.
 
 The crossing registers are the fc_clk registers of ``u_ctx_pipe`` that
 capture from or launch to fc_clk2 registers, found through the fan-in of
@@ -378,8 +378,7 @@ What the checks leave out
 * The path report's slacks are those of the project's own sessions and can
   differ from the sign-off command's by a few picoseconds.
 * The clock report judges rising edges and late arrivals only. It does not
-  judge the skew between the scan_clk trees in shift mode, nor the insertion
-  of ring_clk and scan_clk.
+  judge the insertion of ring_clk and scan_clk.
 * The scan shift simulation has no delays, so it shows the chains' order,
   polarity and clocking but no shift-mode timing. It does not simulate
   capture. The balance of the chains is the floorplan check's part, and no
