@@ -17,6 +17,19 @@ def sources(design):
     return cells + design["files"] + bench["files"]
 
 
+# Take every design file from another folder, for a changed copy of the RTL. A file missing there
+# stops the run, so that the bench never mixes the copy with the checked-in RTL.
+def move_design(design, folder):
+    moved = []
+    for path in design["files"]:
+        other = os.path.join(folder, os.path.basename(path))
+        if not os.path.isfile(other):
+            print("%s is not in %s" % (os.path.basename(path), folder))
+            sys.exit(1)
+        moved.append(other)
+    design["files"] = moved
+
+
 def include_dirs(design):
     return design.get("inc", []) + design["bench"].get("inc", [])
 
@@ -64,10 +77,14 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--only", default="", help="run only the runs whose name holds this text")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--rtl", default="", help="folder that holds every design file in place of design.json's")
     options = parser.parse_args()
 
     with open(options.design) as handle:
         design = json.load(handle)
+    if options.rtl:
+        move_design(design, options.rtl)
+        print("design files from %s" % options.rtl, flush=True)
     period = design["clocks"][0]["period_ns"]
     logs = os.path.join(options.build, "logs")
     os.makedirs(logs, exist_ok=True)

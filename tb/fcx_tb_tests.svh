@@ -187,6 +187,76 @@
     return frame;
   endfunction
 
+  // Hold none to seven frames of each port behind a low wc_ready, then send a frame that fails its
+  // check, so that the failing frame is judged in each slot of each port while the frames ahead of it
+  // wait. The three failures are caught on the context's valid bit, on its burst length and on the
+  // frame's own length.
+  task automatic failed_check_behind_queued();
+    string    kinds[] = '{"never armed", "past the end of the burst", "2,049-byte payload"};
+    int       codes[] = '{ERR_NOT_ARMED, ERR_OFFSET, ERR_TOO_LONG};
+    longint   offset[2] = '{0, 0};
+    fcx_frame frame;
+
+    finding("slot_failed_check_behind_queued",
+            "a frame that fails its check behind none to seven frames held by wc_ready, on both ports");
+    for (int p = 0; p < 2; p++) begin
+      arm(36 + p, p, 1 << 20);
+      arm(38 + p, p, 1000);
+      arm(40 + p, p, 1 << 20);
+    end
+
+    foreach (kinds[kind])
+      for (int held = 0; held < SLOTS_PER_PORT; held++) begin
+        int mark = model.seen_log.size();
+        int rx_id[2];
+
+        phase($sformatf("%s, behind %0d held frames on each port", kinds[kind], held));
+        set_ready(READY_LOW);
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < held; i++) begin
+            send_data(p, 36 + p, offset[p], 32, 0, "held by wc_ready");
+            offset[p] += 32;
+          end
+          case (kind)
+            0: begin
+              rx_id[p] = 302 + p;
+              frame = data_frame(p, rx_id[p], 0, 32, 0, kinds[kind]);
+            end
+            1: begin
+              rx_id[p] = 38 + p;
+              frame = data_frame(p, rx_id[p], 990, 20, 0, kinds[kind]);
+            end
+            default: begin
+              rx_id[p] = 40 + p;
+              frame = data_frame(p, rx_id[p], 0, 2049, 0, kinds[kind]);
+            end
+          endcase
+          send(frame);
+        end
+
+        // let both failing frames be judged while the frames ahead still wait
+        wait_mac_idle(100);
+        set_ready(READY_RANDOM, 70);
+        for (int p = 0; p < 2; p++) begin
+          send_data(p, 36 + p, offset[p], 32, 0, "behind the failed frame");
+          offset[p] += 32;
+        end
+        drain($sformatf("%s behind %0d held frames", kinds[kind], held), 8000);
+
+        for (int p = 0; p < 2; p++)
+          if (events_of(rx_id[p], EVT_ERROR, codes[kind], mark) != 1)
+            fcx_log::error($sformatf("port %0d, %s behind %0d held frames: %0d ERROR events of code %0d, expected 1",
+                                     p, kinds[kind], held, events_of(rx_id[p], EVT_ERROR, codes[kind], mark),
+                                     codes[kind]));
+      end
+
+    for (int p = 0; p < 2; p++) begin
+      ctx_check(36 + p);
+      ctx_check(38 + p);
+      ctx_check(40 + p);
+    end
+  endtask
+
   task automatic test_errors();
     fcx_frame frame;
     string    variants[] = '{"R_CTL 0x06", "R_CTL 0x22", "TYPE 0x01", "TYPE 0x05", "exchange context", "no offset",
@@ -368,6 +438,8 @@
     reg_expect(REG_SLOTS_FREE, 32'h0000_0000, 32'h0000_0f0f);
     set_ready(READY_RANDOM, 70);
     drain("frame against no credit");
+
+    failed_check_behind_queued();
 
     phase("check counters and contexts");
     idle_noise = 0;
