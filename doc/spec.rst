@@ -811,19 +811,19 @@ to go around it.
    * - Edge
      - Ports
      - Pins
-     - Mean pitch
+     - Mean pitch, as placed
    * - West
      - ``rx0_*``, ``rx1_*`` (77 each)
      - 154
-     - 0.37 um over 56.9 um
+     - 0.31 um over 47.3 um
    * - East
      - ``wc_*``
      - 210
-     - 0.27 um over 56.9 um
+     - 0.096 um over 20.1 um
    * - North
      - ``evt_*``, and fc_clk and fc_clk2 side by side at the centre
      - 68
-     - 4.2 um
+     - 0.69 um over 44.7 um
    * - South
      - ``ring_*``, ring_clk and the three resets in the gap between the
        first two SRAM pairs, ``scan_*`` in the gap between the last two
@@ -853,12 +853,22 @@ beside the context pair's channel, so the two trees agree where data cross
 between them.
 
 The SRAM clock pins hang on the register trees, not on a separate macro tree,
-so the crossing registers and the SRAMs see one arrival. scan_clk reaches
-every tree through the clock muxes, and the ring_clk tree behind its mux is
-balanced with the fast clocks, so in shift mode scan_clk has one insertion on
-all three trees. The project's own script measures insertion and skew
-of each domain at every corner, SRAM clock pins included, and the skew between
-fc_clk and fc_clk2 at the crossing registers.
+so the crossing registers and the SRAMs see one arrival. The project's own
+script measures insertion and skew of each domain at every corner, SRAM clock
+pins included, and the skew between fc_clk and fc_clk2 at the crossing
+registers.
+
+In shift mode scan_clk is one domain that reaches every register through the
+three clock muxes, so the 80 ps skew limit holds across all three trees. The
+trees differ in insertion behind their muxes (the ring_clk tree has about 300
+sinks against 10,000 on fc_clk), so equal arrivals at the mux inputs would
+leave the ring_clk registers about 60 ps early. The scan clock is therefore
+balanced on the sinks. Delay buffers go in ahead of the mux input of each
+earlier tree until the midpoint of its sink arrivals at SS is within half a
+buffer of the latest tree's, which leaves the widest tree as the domain's
+skew. The scan clock's way from its port to the muxes is routed and estimated
+as a clock net, because as a signal net its estimate was 60 ps later than
+the extracted wire.
 
 Power plan
 ==========
@@ -911,8 +921,9 @@ the core), so at that pitch its drop would be about 13.8 mV (2.0%).
 
 The array that the sign-off configuration gives as power sources is finer.
 Each net has a bump on its M9 straps every 43.2 um west to east (two strap
-pitches, VDD and VSS offset by 18.4 um) and every 36 um south to north, 7 x 4
-= 28 bumps a net. Its tile of 43.2 x 36 um has the area of a square of
+pitches, VDD and VSS offset by 18.4 um) and every 36 um south to north. That
+gives 7 x 4 = 28 bumps on VDD and 6 x 4 = 24 on VSS, because a seventh VSS
+column would fall east of the last VSS strap. Its tile of 43.2 x 36 um has the area of a square of
 39.4 um, which gives 6.7 mV (1.0%) at the mean density and 8.6 mV (1.2%) over
 the SRAMs, and leaves more than half of the limit to the lower grid. The
 figures are estimates until sign-off measures the drop at the workload's
@@ -932,14 +943,21 @@ chain, because in shift mode all domains run on scan_clk through different
 trees, and the latch gives the receiving flop half a cycle of hold. No chain
 ends on the first stage of a synchronizer, whose output must drive only the
 second stage. Shift hold is closed at the FF corner, and the hold buffers
-that it needs stay out of the SRAM channels. ``scan_en`` gets its own buffer
+that it needs stay out of the SRAM channels. Functional mode times the scan
+inputs as well, so functional hold repair, which must reach the SRAM pins in
+the channels, also buffers scan-input paths there. Before each shift hold
+repair the flow takes out the hold buffers in a channel whose output reaches
+scan inputs alone, and the repair, with the channels blocked, mends those
+paths outside them. The hold report counts the shift hold buffers in each
+channel, each gap between pairs and the logic band. ``scan_en`` gets its own buffer
 tree.
 
-At the first placement the design has 12,505 registers, of which the 6
-reset synchronizer flops stay off the chains, so each chain holds 1,562 or
-1,563 flops. The chains are stitched in serpentine bands 10 um high and
-ordered ring_clk, fc_clk2, fc_clk, so every chain ends on an fc_clk flop and
-the whole order changes domain twice. Each lockup latch is clocked by the
+The frozen netlist has 13,338 scan flops beside the 6 reset synchronizer
+flops (291 on ring_clk, 2,798 on fc_clk2 and 10,249 on fc_clk), so each chain
+holds 1,667 or 1,668 flops. The chains are stitched in serpentine bands 10 um high and
+ordered ring_clk, fc_clk2, fc_clk, so the whole order changes domain twice
+and two chains hold a lockup latch (chain 0 from ring_clk to fc_clk2, chain 1
+from fc_clk2 to fc_clk). Each lockup latch is clocked by the
 launching domain. ASAP7's scan flop (SDFH) has only an inverted output, so
 the data are inverted at every flop of a chain.
 

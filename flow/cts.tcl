@@ -86,6 +86,14 @@ while {[llength $nets]} {
 set_dont_touch [get_cells $scan_clock_cells]
 set_dont_touch [get_nets $scan_clock_nets]
 
+# mark the scan clock's way as clock nets
+# The functional constraints make these nets data, so they would be estimated and routed as signals. As
+# signals, their estimate at the slow corner was 60 ps later than the routed and extracted wires, which
+# made the scan clock balancing below miss by that much. As clock nets they take the clock layers.
+foreach name $scan_clock_nets {
+    [$block findNet $name] setSigType CLOCK
+}
+
 # build the clock trees
 set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $::env(CTS_MAX_SKEW)
@@ -195,46 +203,131 @@ detailed_placement
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-set func_hold [new_instances $before]
+set func_hold [lmap inst [new_instances $before] {$inst getName}]
 
-# balance the scan clock at the muxes
-# In shift mode the trees behind the muxes are as balanced as in functional mode, but the scan clock reaches
-# the ring mux near the port well before the two fast muxes at the north edge. Buffers go in ahead of each
-# earlier mux input until it is within half a buffer of the latest, and a first one only for a gap of over
-# 10 ps.
+# balance the scan clock on the tree sinks
+# In shift mode scan_clk reaches the registers through all three trees, and the skew limit holds across the
+# whole domain. The trees differ in insertion behind their muxes, since the ring tree is far smaller, so
+# the arrival at the mux inputs is no measure. Delay buffers go in ahead of the mux input of each earlier
+# tree until the midpoint of its sinks' arrivals at the slow corner is within half a buffer of the latest
+# tree's midpoint, and a first one only for a gap of over 10 ps. Aligning the midpoints leaves the widest
+# tree as the domain's skew.
 load_mode shift $::env(SHIFT_SDC) {ss ff}
 estimate_parasitics -placement
-proc scan_arrival {pin} {
+
+proc scan_arrival {pin {scene shift_ss}} {
     with_output_to_variable text {
-        report_arrival -scene shift_ss -digits 3 [get_pins $pin]
+        report_arrival -scene $scene -digits 3 [get_pins $pin]
     }
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising scan clock arrival at $pin"
     }
-    expr {($early + $late) / 2.0}
+    return $late
 }
-set latest 0.0
+
+# Clock pins of the registers and SRAMs behind a clock mux, through buffers, inverters and clock gates.
+proc tree_sinks {mux} {
+    set sinks {}
+    set nets {}
+    foreach pin [$mux getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend nets [$pin getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend nets [$pin getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Earliest and latest late arrival over a list of clock pins at a scene.
+proc sink_range {sinks scene} {
+    set earliest 1e9
+    set latest -1e9
+    foreach sink $sinks {
+        set arrival [scan_arrival $sink $scene]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    list $earliest $latest
+}
+
+# Print each tree's sinks and the skew over the whole domain at a scene.
+proc report_scan_trees {stage scene} {
+    global scan_mux_pins tree_of
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $scan_mux_pins {
+        lassign [sink_range [dict get $tree_of $pin] $scene] low high
+        puts [format "%s %s scan clock behind %s: %d sinks, %.1f to %.1f ps, midpoint %.1f" $stage $scene \
+            [file dirname $pin] [llength [dict get $tree_of $pin]] $low $high [expr {($low + $high) / 2.0}]]
+        set earliest [expr {min($earliest, $low)}]
+        set latest [expr {max($latest, $high)}]
+    }
+    puts [format "%s %s scan clock domain: %.1f to %.1f ps, skew %.1f ps" $stage $scene $earliest $latest \
+        [expr {$latest - $earliest}]]
+}
+
+# Midpoint of a tree's sink arrivals at the slow corner. A delay buffer also sharpens the slew at its mux
+# input and so speeds up the mux, which is why the sinks are measured and not the mux input.
+proc tree_midpoint {pin} {
+    lassign [sink_range [dict get $::tree_of $pin] shift_ss] low high
+    expr {($low + $high) / 2.0}
+}
+
+# find the latest tree
+set tree_of [dict create]
+set latest_midpoint 0.0
 foreach pin $scan_mux_pins {
-    set latest [expr {max($latest, [scan_arrival $pin])}]
+    set sinks [tree_sinks [$block findInst [file dirname $pin]]]
+    if {![llength $sinks]} {
+        error "no clock pins behind [file dirname $pin]"
+    }
+    dict set tree_of $pin $sinks
+    set latest_midpoint [expr {max($latest_midpoint, [tree_midpoint $pin])}]
 }
+report_scan_trees tree shift_ss
+
+# Insert the delay buffers ahead of each earlier mux.
 unset_dont_touch [get_cells $scan_clock_cells]
 unset_dont_touch [get_nets $scan_clock_nets]
 foreach pin $scan_mux_pins {
     set inserted 0
     while {1} {
-        set before [scan_arrival $pin]
-        set gap [expr {$latest - $before}]
+        set before [tree_midpoint $pin]
+        set gap [expr {$latest_midpoint - $before}]
         if {($inserted && $gap < $step / 2.0) || (!$inserted && $gap < 10.0)} break
         set mux [$block findInst [file dirname $pin]]
         lassign [[$mux findITerm [file tail $pin]] getAvgXY] found x y
         set delay [insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(CTS_DELAY_CELL) \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name scan_clock_delay -net_name scan_clock_delay]
+        set delay_net [[$mux findITerm [file tail $pin]] getNet]
+        $delay_net setSigType CLOCK
+        lappend scan_clock_nets [$delay_net getName]
+        lappend scan_clock_cells [[[$delay_net getFirstOutput] getInst] getName]
         incr inserted
         estimate_parasitics -placement
-        set step [expr {[scan_arrival $pin] - $before}]
+        set step [expr {[tree_midpoint $pin] - $before}]
         puts [format "scan clock delay %d at %s: gap %.1f ps, step %.1f ps" $inserted $pin $gap $step]
         if {abs($gap - $step) > $gap} {
             remove_buffers [list $delay]
+            set scan_clock_cells [lrange $scan_clock_cells 0 end-1]
+            set scan_clock_nets [lrange $scan_clock_nets 0 end-1]
             estimate_parasitics -placement
             puts "scan clock delay $inserted at $pin taken out again, since it overshoots"
             break
@@ -248,6 +341,8 @@ set_dont_touch [get_cells $scan_clock_cells]
 set_dont_touch [get_nets $scan_clock_nets]
 detailed_placement
 estimate_parasitics -placement
+report_scan_trees balanced shift_ss
+report_scan_trees balanced shift_ff
 
 # repair shift hold at both corners
 report_scenes shift
@@ -258,6 +353,11 @@ check_placement -verbose
 estimate_parasitics -placement
 report_scenes repaired
 report_trees $reports/trees_repaired.rpt
+set func_hold [lmap name $func_hold {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set inst
+}]
 report_buffers "functional hold" $func_hold $standard_area
 report_buffers "shift hold" $shift_hold $standard_area
 report_checks -path_delay max -scene func_ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt

@@ -137,6 +137,17 @@ proc sram_channels {} {
     return $channels
 }
 
+# The channels grown by one row height at the top and bottom. The SRAM's height is no whole number of rows,
+# so the row at its top edge reaches 0.03 um into the channel, and a cell in that row counts as in the
+# channel.
+proc channel_rows {} {
+    set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    lmap channel [sram_channels] {
+        lassign $channel left bottom right top
+        list $left [expr {$bottom - $height}] $right [expr {$top + $height}]
+    }
+}
+
 # Read a mode with the tree built. Its scenes must exist before the port budgets can find the registers'
 # mean arrival, so its constraints are read once more after them.
 proc load_mode {mode sdc corners} {
@@ -146,11 +157,62 @@ proc load_mode {mode sdc corners} {
     read_sdc -mode $mode $sdc
 }
 
+# Hold buffers inside the SRAM channels whose output reaches scan inputs alone (scan flop SI pins and lockup
+# latch inputs), through buffers and inverters.
+proc channel_scan_buffers {} {
+    set channels [channel_rows]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach channel $channels {
+            lassign $channel left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                set inside 1
+            }
+        }
+        if {!$inside} continue
+        set scan_only 1
+        set cells [list $inst]
+        while {[llength $cells] && $scan_only} {
+            set cell [lindex $cells 0]
+            set cells [lrange $cells 1 end]
+            foreach pin [$cell getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+                foreach load [[$pin getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set load_inst [$load getInst]
+                    if {[regexp {^(BUF|INV|HB)} [[$load_inst getMaster] getName]]} {
+                        lappend cells $load_inst
+                    } elseif {[[$load getMTerm] getName] ne "SI" && ![string match scan_lockup_* [$load_inst getName]]} {
+                        set scan_only 0
+                    }
+                }
+            }
+        }
+        if {$scan_only} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
 # Repair shift-mode hold with the SRAM channels blocked, and return the buffers added. The channels keep
 # their room for the SRAM pins' own hold buffers. Every placed cell is held in place meanwhile, so that only
 # the new buffers are legalized and the channel registers stay where they are.
+# Functional mode times the scan inputs too, so functional hold repair, which must reach the SRAM pins in
+# the channels, also buffers scan-input paths there. Those buffers are taken out first, and this repair
+# puts their paths right again outside the channels.
 proc repair_shift_hold {margin} {
     set block [ord::get_db_block]
+    set scan_buffers [channel_scan_buffers]
+    puts "[llength $scan_buffers] hold buffers on scan-input paths in the SRAM channels taken out"
+    if {[llength $scan_buffers]} {
+        remove_buffers [get_cells $scan_buffers]
+    }
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -159,7 +221,7 @@ proc repair_shift_hold {margin} {
         }
     }
     set blockages {}
-    foreach box [sram_channels] {
+    foreach box [channel_rows] {
         lappend blockages [odb::dbBlockage_create $block {*}$box]
     }
     set before [instance_names]
