@@ -45,8 +45,10 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     puts "handoff: wrote $out/${top}_$corner.lib"
 
     # abstract and netlist, once
+    # Every layer in use is blocked over the whole die, because the level above may route no signal over the
+    # block, and an abstract of the block's own shapes would leave its free tracks open to that router.
     if {$corner eq "ss"} {
-        write_abstract_lef $out/$top.lef
+        write_abstract_lef -bloat_occupied_layers $out/$top.lef
         write_verilog $out/$top.v
         puts "handoff: wrote $out/$top.lef and $out/$top.v"
     }
