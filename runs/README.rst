@@ -94,7 +94,17 @@ named in the last column.
      - 0 / 0
      - 8,378
      - SIGNOFF PASS, clean-checkout.rst
+   * - 7
+     - 4d1968c, clean checkout
+     - whole sign-off, checks, hand-off
+     - +44.5
+     - 0
+     - +11.0
+     - 0
+     - 0 / 0
+     - 8,366
+     - SIGNOFF PASS, scan-clock.rst, worst-paths.rst
 
-Runs 0 to 4 have the event queue at 16 entries, runs 5 and 6 at 32 (the RTL
-freeze). ``runs/signoff.csv`` holds the figures of run 5, which the
+Runs 0 to 4 have the event queue at 16 entries, runs 5 to 7 at 32 (the RTL
+freeze). ``runs/signoff.csv`` holds the figures of run 7, which the
 sign-off command's record check compares later runs against.
