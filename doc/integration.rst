@@ -9,9 +9,9 @@ and the logic in the band above them. This guide is written for you as the
 owner of the controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
-its LEF (orientation N). Figures marked run 6 come from the sign-off run of
-that number (see the run record "Sign-off from a clean checkout") and will
-be refreshed with each release.
+its LEF (orientation N). Figures marked run 7 come from the sign-off run of
+that number (see the run record "Scan clock skew and the SRAM channels").
+The release run rebuilt the same layout from a clean checkout.
 
 Hand-off views
 ==============
@@ -32,8 +32,8 @@ Hand-off views
        abstracts in this file.
      - ``handoff`` (from ``gds``)
    * - ``fcx.lef``
-     - Abstract with the pins, the VDD and VSS straps on M9 and the
-       block's own shapes on M1 to M9 as obstructions
+     - Abstract with the pins, the VDD and VSS straps on M9, and every
+       layer that the block uses (M1 to M9) blocked over the whole die
      - ``handoff``
    * - ``fcx_ss.lib``, ``fcx_tt.lib``, ``fcx_ff.lib``
      - Timing views of functional mode, one corner each
@@ -52,8 +52,14 @@ Hand-off views
    * - ``hold.csv``, ``hold_report.rst``
      - Hold report. Worst hold slack of each path class (fc_clk to fc_clk2
        and back, SRAM pins, ring synchronizers, scan shift) at each corner,
-       hold-buffer count and the hold-buffer share of cell area.
+       endpoints below 0, the hold buffers of each class with their area and
+       share of cell area, and the shift hold buffers in each SRAM channel,
+       each gap between pairs and the logic band
      - ``hold-report``, which ``handoff`` runs
+   * - ``fcx_sdc_check.csv``
+     - Worst setup and hold slack at SS and FF in both modes with the
+       project's constraints and with the handed-over files
+     - ``handoff-check``, which ``handoff`` runs
 
 Each Liberty view is written in a session of its own with only that
 corner's libraries loaded, from the functional constraints without their
@@ -150,7 +156,7 @@ Pins
 ====
 
 Pins are placed by script, one interface to an edge. The positions below
-are pin centres read from the routed layout of run 6, and ``fcx.lef`` gives
+are pin centres read from the routed layout of run 7, and ``fcx.lef`` gives
 the exact shapes. The west and east pins stand above y = 88.32 um, clear of
 the SRAM row and its halo, because the SRAMs block M1 to M4. The pitch is
 the distance between neighbouring pin centres, and 0.096 um is two routing
@@ -224,10 +230,9 @@ clock pin, so that your registers that exchange data with the block see the
 same arrival as the block's own registers. The port budgets count from the
 mean arrival, which lies between the earliest and latest figures below.
 The figures are late rising
-arrivals with extracted parasitics, from the clock report of run 6. scan_clk
+arrivals with extracted parasitics, from the clock report of run 7. scan_clk
 is measured in shift mode across all three trees that it drives through the
-clock muxes, and its figures will change in the next run, which balances the
-scan clock on its sinks.
+clock muxes.
 
 .. list-table::
    :header-rows: 1
@@ -240,74 +245,73 @@ scan clock on its sinks.
      - Skew (ps)
    * - fc_clk
      - SS
-     - 274.4
-     - 310.0
-     - 35.5
+     - 274.2
+     - 310.5
+     - 36.4
    * - fc_clk
      - TT
-     - 207.0
-     - 236.0
-     - 29.0
+     - 206.8
+     - 236.2
+     - 29.5
    * - fc_clk
      - FF
-     - 170.0
-     - 195.7
-     - 25.6
+     - 169.8
+     - 195.8
+     - 26.0
    * - fc_clk2
      - SS
-     - 293.6
-     - 316.2
-     - 22.6
+     - 293.4
+     - 317.8
+     - 24.4
    * - fc_clk2
      - TT
-     - 217.4
-     - 236.2
-     - 18.7
+     - 217.3
+     - 237.3
+     - 19.9
    * - fc_clk2
      - FF
-     - 175.2
-     - 191.5
-     - 16.4
+     - 175.0
+     - 192.5
+     - 17.5
    * - ring_clk
      - SS
-     - 274.0
-     - 284.1
+     - 274.8
+     - 284.9
      - 10.1
    * - ring_clk
      - TT
-     - 201.2
-     - 209.3
-     - 8.0
+     - 202.0
+     - 210.1
+     - 8.1
    * - ring_clk
      - FF
-     - 160.2
-     - 167.3
+     - 160.9
+     - 167.9
      - 7.0
    * - scan_clk (shift)
      - SS
-     - 330.1
-     - 411.2
-     - 81.1
+     - 351.2
+     - 403.2
+     - 52.1
    * - scan_clk (shift)
      - TT
-     - 250.6
-     - 319.5
-     - 68.9
+     - 274.1
+     - 304.8
+     - 30.7
    * - scan_clk (shift)
      - FF
-     - 203.0
-     - 268.3
-     - 65.3
+     - 228.7
+     - 254.6
+     - 26.0
 
 Routing and power
 =================
 
-The block is a hard macro. Its signals route on M1 to M7 (run 6 used M2 to
+The block is a hard macro. Its signals route on M1 to M7 (run 7 used M2 to
 M7), and M8 and M9 carry only the VDD and VSS straps. You must route no
 signal over the block, and connect to its pins at the edges only. The LEF
-obstructions are the block's own shapes, not a cover of the outline, so a
-router that reads the LEF alone will use the free tracks over the block.
-Place a routing blockage on M1 to M9 over the outline of each copy.
+blocks every layer from M1 to M9 over the whole die, so a router that reads
+it keeps off the block.
 
 The supplies are VDD and VSS. Each net has 13 straps on M9, 1.6 um wide and
 21.6 um apart, running south to north from y 2.151 to 144.189. The VDD
@@ -347,8 +351,8 @@ five feed points 4 um apart along its strap.
 The block's share of the static drop is 3% of the supply on each rail,
 21 mV at the TT corner's 0.70 V, counted from these bumps. The drop from
 your supply to the bumps belongs to the top and adds to the block's.
-Budget your own drop on each rail as the chip's limit less 3%. Run 6 read
-1.95% (13.7 mV) on VSS and 1.65% (11.6 mV) on VDD at 66.6 mW of workload
+Budget your own drop on each rail as the chip's limit less 3%. Run 7 read
+1.95% (13.7 mV) on VSS and 1.65% (11.6 mV) on VDD at 66.7 mW of workload
 power. Plan with the full 3% all the same, because that figure is an
 estimate (see `Estimates`_).
 
@@ -410,7 +414,7 @@ its data inverted at ``scan_out``. After shifting, assert all three resets
 with ``scan_mode`` and ``scan_en`` at 0, because the contents of every flop
 and SRAM are undefined.
 
-The lengths below come from the stitching log of run 6 and agree with the
+The lengths below come from the stitching log of run 7 and agree with the
 chains traced from the final netlist by the scan shift check of the same
 run (13,338 scan flops in all).
 
@@ -455,14 +459,14 @@ used at every corner. These figures rest on it and are estimates:
 * The 10% early and late derate on the SRAMs, which stands in for their
   missing corners and doubles the 5% of the cells.
 * The power of the SRAMs, which the specification sets at 2.5 mW each at
-  full load. The 66.6 mW of run 6 therefore is an estimate too.
+  full load. The 66.7 mW of run 7 therefore is an estimate too.
 * The static drop, which follows from that power.
 
 What was not checked
 ====================
 
-The kit's density rules were not run on the block. The scan clock's skew
-across its three trees in shift mode, 81.1 ps at SS in run 6, is open
-against the 80 ps limit of a domain, with a lockup latch at every change of
-tree. Flat timing of shift mode across the top level is left to you, since
-no view covers it.
+The kit's density rules were not run on the block. Flat timing of shift
+mode across the top level is left to you, since no view covers it. The
+timing views leave out the path exceptions that have ``-through`` or
+``-to`` (the timer warns of this when it writes them), so a view can be
+tighter than the block's own timing on those paths.
