@@ -329,6 +329,32 @@ layout would fail it only in these ways. Given a layout that does not
 exist, each session prints ``path report: FAIL no layout at`` and the path,
 and the target exits non-zero.
 
+Handed-over constraints
+=======================
+
+``make handoff`` writes each mode's constraints as the timer writes them
+from the routed session at SS (``fcx_func.sdc``, ``fcx_shift.sdc``), with
+every port delay resolved to a number on its reference pin, so that they
+need no file of the sign-off installation. ``make handoff-check``
+(``scripts/handoff_check.sh`` and ``scripts/handoff_check.tcl``) then shows
+that they time the block as the project's own constraints do:
+
+* It fails if a written file sources or includes another file, or names
+  the sign-off installation.
+* It times the routed database with the final SPEF in both modes at SS and
+  FF, one mode and corner a session: once with ``constraints/*.sdc`` and
+  once with the written files. Each session with the written files runs in
+  a mount namespace of its own with an empty file system over the sign-off
+  installation, and fails if anything there is still visible.
+* It fails when the worst setup or hold slack of a pair of sessions differs
+  by more than 1 ps, or when a session ends without a number.
+
+The table goes to ``fcx_sdc_check.csv`` in the hand-off folder. At FF the
+project's constraints pick their reference registers again, as the sign-off
+installation does at every corner, while the written files keep those of
+SS. On run 7 that moved the functional setup slack at FF by 0.45 ps, within
+the 1 ps. TT is not compared.
+
 Bad inputs
 ==========
 
@@ -364,6 +390,13 @@ copy of it in ``build/checks/bad``.
    * - ``reset-x-bad``
      - ``reset_x_bad/fcx.sv``, a top whose ``wc_valid`` is never reset
      - ``wc_valid`` is X after the release
+   * - ``handoff-check-bad``
+     - The written functional file without the setup uncertainty of fc_clk
+       (``handoff_check_bad/drop_uncertainty.sed``), and the written shift
+       file with a line that sources the sign-off installation
+       (``handoff_check_bad/source_line.sdc``)
+     - Slack differs by 28 ps at SS in func mode. The shift file reads
+       another file and names the sign-off installation.
 
 What the checks leave out
 =========================
