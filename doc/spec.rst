@@ -976,7 +976,7 @@ Integration
 The controller places four copies of the block as hard macros. Each copy is
 handed over as GDS, LEF, Liberty at each corner, netlist, SPEF, the
 constraints of both modes and the hold report, all built by make from the
-repository. The integration guide (doc/integration.rst) gives the level
+repository. The guide "Okeechobee-FCX integration" gives the level
 above what it needs from these.
 
 .. list-table::
