@@ -104,7 +104,17 @@ named in the last column.
      - 0 / 0
      - 8,366
      - SIGNOFF PASS, scan-clock.rst, worst-paths.rst
+   * - 8
+     - ff47144 (v1.0), clean checkout
+     - whole sign-off with the release bars, checks, hand-off
+     - +44.5
+     - 0
+     - +11.0
+     - 0
+     - 0 / 0
+     - 8,366
+     - SIGNOFF PASS, release-1.0.rst, hold-report.rst
 
-Runs 0 to 4 have the event queue at 16 entries, runs 5 to 7 at 32 (the RTL
-freeze). ``runs/signoff.csv`` holds the figures of run 7, which the
+Runs 0 to 4 have the event queue at 16 entries, runs 5 to 8 at 32 (the RTL
+freeze). Run 8 rebuilt the layout of run 7 byte for byte. ``runs/signoff.csv`` holds the figures of run 7, which the
 sign-off command's record check compares later runs against.

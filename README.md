@@ -11,8 +11,13 @@ are set up over a daisy-chained register ring.
 
 ## Status
 
+This is release 1.0: commit ff47144, tagged `v1.0`. Run 8, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit, ended `SIGNOFF PASS` with nothing open, every own check passed, and
+`make handoff` wrote every view with the hold report ([runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/hold-report.rst](runs/hold-report.rst)). Later commits change documents and run records only.
+
 The RTL is frozen at commit b59039a. The figures below come from run 7 in [runs/](runs/README.rst), a
-`make signoff` from a clean checkout of commit 4d1968c. It ended `SIGNOFF PASS`: every check of the
+`make signoff` from a clean checkout of commit 4d1968c, whose layout run 8 rebuilt byte for byte. It ended `SIGNOFF PASS`: every check of the
 sign-off command passed in both modes (func, shift) at every corner, the project's own checks passed,
 signoff/pending is empty, and the hand-off views were written with their own checks.
 
