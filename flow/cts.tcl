@@ -133,6 +133,26 @@ foreach {pin register_pin} $sram_leaves {
         -location $location -buffer_name sram_clock -net_name sram_clock
 }
 
+# hang the lockup latches one level up their trees
+# A lockup latch opens on the falling clock edge, and at the slow corner the falling edge leaves the tree
+# about 50 ps after the rising one. On a leaf, the latch's falling edge stood 39 ps behind the latest
+# register's rising edge in shift mode, which put the domain's skew at 84 ps. One leaf buffer earlier it
+# lands among the registers. The latch holds its data until the rising edge, which also comes earlier.
+# Placement repair may have resized a latch, so any drive of the lockup cell counts.
+regsub {x[0-9]+_.*$} $::env(LOCKUP_CELL) {x*} lockup_cells
+foreach inst [$block getInsts] {
+    if {![string match $lockup_cells [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set leaf [[$pin getNet] getFirstOutput]
+    if {![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+        error "lockup latch [$inst getName] is not on a leaf buffer"
+    }
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    $pin disconnect
+    $pin connect $parent
+    puts "lockup latch [$inst getName] moves from [[$leaf getNet] getName] to [$parent getName]"
+}
+
 # propagate the clocks and count the port budgets from them
 reread_mode func $::env(FUNC_SDC)
 estimate_parasitics -placement

@@ -10,14 +10,30 @@ set leaf_limit $::env(CLOCK_LEAF_MAX)
 set clocks $::env(CHECK_CLOCKS)
 set insertion_clocks $::env(CLOCK_INSERTION_CLOCKS)
 
-# Late rising arrival at each clock pin, in ps. Skew is the spread of these arrivals over the whole domain,
-# so both ends carry the same derate.
-proc arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
+# Late arrival of the edge that each clock pin acts on, in ps, less that edge's time in the waveform. That is
+# the rising edge for a flop or an SRAM and the falling edge, which opens it, for a lockup latch. Skew is the
+# spread of these arrivals over the whole domain, so both ends carry the same derate.
+proc active_edge {pin} {
+    set edge rise
+    set vertex [lindex [$pin vertices] 0]
+    set arcs [$vertex out_edge_iterator]
+    while {[$arcs has_next]} {
+        set arc [$arcs next]
+        if {[$arc role] eq "Latch En to Q"} {
+            set edge [[lindex [$arc timing_arcs] 0] from_edge_name]
+        }
+    }
+    $arcs finish
+    return $edge
+}
+
+proc arrival {pin clock} {
+    set edge [active_edge $pin]
+    set value [get_property $pin arrival_max_$edge]
     if {$value eq "" || abs($value) > 1.0e9} {
         return ""
     }
-    return $value
+    return [expr {$value - [[sta::find_clock $clock] time $edge] * 1e12}]
 }
 
 file mkdir $::env(CHECK_OUT)
@@ -27,7 +43,7 @@ set domain_of [dict create]
 set trees 0
 
 # Measure one group of clock pins, and judge its skew and, where asked, its insertion.
-proc measure {label sinks judged judge_insertion} {
+proc measure {clock label sinks judged judge_insertion} {
     global corner mode parasitics table arrival_of insertion_limit skew_limit check_name
     set latest -1.0e9
     set earliest 1.0e9
@@ -35,7 +51,7 @@ proc measure {label sinks judged judge_insertion} {
     set unclocked 0
     foreach pin $sinks {
         set cell [$pin instance]
-        set value [arrival $pin]
+        set value [arrival $pin $clock]
         if {$value eq ""} {
             incr unclocked
             continue
@@ -133,10 +149,10 @@ foreach clock $clocks {
         dict lappend domain_of [get_full_name [$pin instance]] $clock
     }
     if {$mode eq "func"} {
-        measure $clock $sinks 1 [expr {$clock in $insertion_clocks}]
+        measure $clock $clock $sinks 1 [expr {$clock in $insertion_clocks}]
         continue
     }
-    measure $clock $sinks 1 0
+    measure $clock $clock $sinks 1 0
     set tree_of [dict create]
     foreach pin $sinks {
         set root [clock_mux_of $pin]
@@ -147,7 +163,7 @@ foreach clock $clocks {
         dict lappend tree_of $root $pin
     }
     dict for {root pins} $tree_of {
-        measure "$clock via $root" $pins 0 0
+        measure $clock "$clock via $root" $pins 0 0
     }
 }
 
