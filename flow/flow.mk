@@ -68,11 +68,27 @@ PLACE_SETUP_MARGIN ?= 40
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
 CLOCK_MUX_CELLS := *_clk_mux.u_select*
 
+# spare cell settings
+# One cluster of each mix per grid cell of about the pitch over the north band and the gaps between SRAM
+# pairs. The mix takes the netlist's commonest functions in the drives it uses most, the hold buffer and the
+# design's scan flop, and comes to about 2% of the standard-cell area over all clusters.
+# Each master is followed by its count in one cluster.
+SPARE_VT := _ASAP7_75t_R
+SPARE_CELLS := INVx1$(SPARE_VT) 6 NAND2x1$(SPARE_VT) 3 NOR2x1$(SPARE_VT) 3 AND2x2$(SPARE_VT) 2 OR2x2$(SPARE_VT) 2 \
+	AO32x1$(SPARE_VT) 3 OA332x1$(SPARE_VT) 2 AO332x1$(SPARE_VT) 1 AO21x1$(SPARE_VT) 2 OAI22x1$(SPARE_VT) 2 \
+	AND3x1$(SPARE_VT) 1 XOR2x2$(SPARE_VT) 1 BUFx2$(SPARE_VT) 3 SDFHx1$(SPARE_VT) 6
+SPARE_TIE_CELL := TIELOx1_ASAP7_75t_R
+SPARE_TIE_FANOUT := 24
+SPARE_PITCH := 30
+SPARE_ROWS := 4
+SPARE_REACH := 25
+
 export PLATFORM_DIR DESIGN_TOP FUNC_SDC SHIFT_SDC FLOW_DIR STAGE_HOOKS
 export CORE_UTILIZATION CORE_MARGIN SRAM_CHANNEL MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BAND SCAN_DOMAINS LOCKUP_CELL PLACE_DENSITY PLACE_SETUP_MARGIN LAYOUT_DONT_USE PLACED_UTILIZATION_MAX CLOCK_MUX_CELLS
 export LAYOUT_LIBS = $(SLOW_LIBS)
 export CELL_LEFS
+export SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT SPARE_PITCH SPARE_ROWS SPARE_REACH
 
 # Hash a stage's input files and settings, and touch the hash file only when they change, so that a stage is
 # redone when the content of its inputs changes and not when only their dates do.
@@ -149,11 +165,18 @@ $(FLOW_BUILD)/scan_stitch/inputs.sha: $(FLOW_BUILD)/global_place/global_place.od
 $(FLOW_BUILD)/scan_stitch/scan_stitch.odb: $(FLOW_BUILD)/scan_stitch/inputs.sha
 	$(call layout_stage,scan_stitch,$(FLOW_BUILD)/global_place/global_place.odb)
 
-$(FLOW_BUILD)/detail_place/inputs.sha: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb FORCE
+SPARE_SETTINGS = $(PLACE_SETTINGS) $(SPARE_CELLS) $(SPARE_TIE_CELL) $(SPARE_TIE_FANOUT) $(SPARE_PITCH) $(SPARE_ROWS) $(SPARE_REACH)
+$(FLOW_BUILD)/spares/inputs.sha: $(FLOW_BUILD)/scan_stitch/scan_stitch.odb FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/spares.tcl $(LAYOUT_COMMON),$(SPARE_SETTINGS))
+
+$(FLOW_BUILD)/spares/spares.odb: $(FLOW_BUILD)/spares/inputs.sha
+	$(call layout_stage,spares,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+
+$(FLOW_BUILD)/detail_place/inputs.sha: $(FLOW_BUILD)/spares/spares.odb FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/detail_place.tcl $(LAYOUT_COMMON) $(wildcard $(STAGE_HOOKS)/detail_place*.tcl),$(PLACE_SETTINGS))
 
 $(FLOW_BUILD)/detail_place/detail_place.odb: $(FLOW_BUILD)/detail_place/inputs.sha
-	$(call layout_stage,detail_place,$(FLOW_BUILD)/scan_stitch/scan_stitch.odb)
+	$(call layout_stage,detail_place,$(FLOW_BUILD)/spares/spares.odb)
 
 place: $(FLOW_BUILD)/detail_place/detail_place.odb
 
@@ -201,7 +224,7 @@ check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@if CHECK_DEF=$(FLOW_BUILD)/check_bad/bad.def $(PINNED) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl \
 			> $(FLOW_BUILD)/check_bad/check.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
-	@for expected in 'is R0, expected MY' 'rx0_valid is on the east edge' 'chain 0 does not reach'; do \
+	@for expected in 'is R0, expected MY' 'rx0_valid is on the east edge' 'chain 0 does not reach' 'spare cells stand in SRAM channels'; do \
 		grep -q "$$expected" $(FLOW_BUILD)/check_bad/check.log || { echo "check-floorplan-bad: no failure for '$$expected'"; exit 1; }; \
 	done
 	@grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log

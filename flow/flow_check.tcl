@@ -24,11 +24,24 @@ if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup -> count]}
 } else {
     puts "pass no unconstrained endpoint"
 }
-if {[regexp {There (?:is|are) ([0-9]+) unclocked register} $setup -> count]} {
-    puts "FAIL $count unclocked register or latch pins"
+# Spare flops have their clock pins tied low until an ECO uses them, so they are counted apart.
+set unclocked 0
+set spare_flops 0
+if {[regexp {There (?:is|are) [0-9]+ unclocked register[^\n]*\n((?:  \S+\n?)*)} $setup -> pins]} {
+    foreach pin $pins {
+        if {[regexp {^spare_[0-9]+_[0-9]+/CLK$} $pin] && [[[$block findInst [file dirname $pin]] findITerm CLK] getNet] ne "NULL" &&
+                [string match tie_spare_* [[[[$block findInst [file dirname $pin]] findITerm CLK] getNet] getName]]} {
+            incr spare_flops
+        } else {
+            incr unclocked
+        }
+    }
+}
+if {$unclocked} {
+    puts "FAIL $unclocked unclocked register or latch pins"
     incr failures
 } else {
-    puts "pass every register clocked"
+    puts "pass every register clocked but the $spare_flops spare flops, which are tied off"
 }
 if {$failures} {
     puts $setup

@@ -291,7 +291,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
 set scan_flops 0
 set outside {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
         if {![dict exists $in_chain [$inst getName]]} {
             lappend outside [$inst getName]
@@ -307,6 +307,93 @@ if {[llength $chain_lengths] != $::env(SCAN_CHAINS) || $shortest == 0 || $longes
     fail "scan chains of [join $chain_lengths {, }] flops are not balanced"
 } else {
     pass "[llength $chain_lengths] scan chains of $shortest to $longest flops hold all $scan_flops scan flops"
+}
+
+# spare cells
+# Spares stand fixed in the north band and the gaps between SRAM pairs, never in a channel, with every input
+# on a tie net and every output open, and their clusters reach every register there.
+set spares {}
+set clusters [dict create]
+set channels {}
+for {set pair 0} {$pair < [llength $by_x] / 2} {incr pair} {
+    set west [[lindex $by_x [expr {2 * $pair}]] getBBox]
+    set east [[lindex $by_x [expr {2 * $pair + 1}]] getBBox]
+    lappend channels [list [$west xMax] [$east xMin] [expr {[$west yMax] + $halo_y}]]
+}
+set misplaced 0
+set wired 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_[0-9]+$} [$inst getName] -> cluster]} continue
+    lappend spares $inst
+    set box [$inst getBBox]
+    dict lappend clusters $cluster $box
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    foreach channel $channels {
+        lassign $channel lx ux uy
+        if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMin] < $uy} {
+            if {$misplaced < 5} {
+                puts "  spare [$inst getName] stands in the channel at x [um $lx] to [um $ux] um"
+            }
+            incr misplaced
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] ? $net ne "NULL" : ($net eq "NULL" || ![string match tie_spare_* [$net getName]])} {
+            if {$wired < 5} {
+                puts "  spare pin [$inst getName]/[[$iterm getMTerm] getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+            }
+            incr wired
+        }
+    }
+}
+if {![llength $spares]} {
+    fail "no spare cells"
+} elseif {$misplaced || $wired} {
+    fail "$misplaced spare cells stand in SRAM channels, and $wired spare pins are not as placed"
+} else {
+    pass "[llength $spares] spare cells in [dict size $clusters] clusters, none in a channel, inputs tied and outputs open"
+}
+
+# Every register in the north band or a gap must lie within the reach of a cluster's centre.
+set centres [dict values [dict map {cluster boxes} $clusters {
+    set lx [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set ux [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set ly [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set uy [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]
+}]]
+set farthest 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match SDF* [$master getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set in_channel 0
+    foreach channel $channels {
+        lassign $channel lx ux uy
+        if {$x > $lx && $x < $ux && $y < $band_ly} {
+            set in_channel 1
+        }
+    }
+    if {$in_channel || ![llength $centres]} continue
+    set nearest [tcl::mathfunc::min {*}[lmap centre $centres {
+        lassign $centre centre_x centre_y
+        expr {hypot($x - $centre_x, $y - $centre_y)}
+    }]]
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set far_flop [$inst getName]
+    }
+}
+if {[um $farthest] > $::env(SPARE_REACH)} {
+    fail [format "register %s is %.1f um from the nearest spare cluster, over %s um" $far_flop [um $farthest] $::env(SPARE_REACH)]
+} else {
+    pass [format "every register outside the channels within %.1f um of a spare cluster (limit %s um)" [um $farthest] $::env(SPARE_REACH)]
 }
 
 # routing layers

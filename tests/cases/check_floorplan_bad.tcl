@@ -38,4 +38,13 @@ foreach iterm [$link getITerms] {
     }
 }
 
+# Move a spare cell into the channel of the second SRAM pair.
+set pair [lsort -integer -index 0 $macros]
+set west_sram [lindex $pair 2 1]
+set spare [$block findInst spare_0_0]
+$spare setPlacementStatus PLACED
+$spare setLocation [expr {[[$west_sram getBBox] xMax] + 2160}] [[$west_sram getBBox] yMin]
+$spare setPlacementStatus FIRM
+puts "moved spare_0_0 into the channel beside [$west_sram getName]"
+
 write_def $::env(BAD_DEF)
