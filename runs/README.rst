@@ -105,7 +105,7 @@ named in the last column.
      - 8,366
      - SIGNOFF PASS, scan-clock.rst, worst-paths.rst
    * - 8
-     - ff47144 (v1.0), clean checkout
+     - ff47144 (release 1.0), clean checkout
      - whole sign-off with the release bars, checks, hand-off
      - +44.5
      - 0

@@ -2,7 +2,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ff47144, tagged ``v1.0``. Run 8 built it from a fresh
+Release 1.0 is commit ff47144. Run 8 built it from a fresh
 clone with an empty build folder and an empty home folder::
 
     make signoff SIGNOFF_FLAGS=--release RUN_NAME="run 8"
