@@ -100,14 +100,24 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer -max_skew $::env(CTS_MA
 
 # buffer the input ports that meet logic
 # Sign-off wants a buffer between every switching input port and its logic. Repair can take a port buffer out
-# again, so an input that reaches anything but buffers gets one here, and it is kept from later repairs.
+# again, so an input that reaches anything but buffers gets one here, and the buffers at every input are kept
+# from later repairs.
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
     set direct 0
+    set buffers {}
     foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && ![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        if {![$pin isInputSignal]} continue
+        if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            lappend buffers [$pin getInst]
+        } else {
             set direct 1
+        }
+    }
+    if {!$direct} {
+        foreach buffer $buffers {
+            $buffer setDoNotTouch 1
         }
     }
     if {$direct} {

@@ -225,10 +225,9 @@ foreach target $targets {
                 set iterm
             }]
             if {$tie eq "" || $tie_loads + [llength $inputs] > $tie_fanout} {
-                set name tie_spare_${index}_$tie_index
+                set tie [odb::dbInst_create $block $tie_master tie_spare_${index}_$tie_index]
+                set tie_net [odb::dbNet_create $block tie_spare_low_${index}_$tie_index]
                 incr tie_index
-                set tie [odb::dbInst_create $block $tie_master $name]
-                set tie_net [odb::dbNet_create $block $name]
                 [$tie findITerm $tie_pin] connect $tie_net
                 lappend kept $tie $tie_net
                 lappend cells $tie
