@@ -103,7 +103,7 @@ named in the last column.
      - 0
      - 0 / 0
      - 8,366
-     - SIGNOFF PASS, scan-clock.rst, worst-paths.rst
+     - SIGNOFF PASS, scan-clock.rst, worst-paths.rst, scan-hold-buffers.rst
    * - 8
      - ff47144 (release 1.0), clean checkout
      - whole sign-off with the release bars, checks, hand-off
