@@ -26,38 +26,60 @@ if {$failures} {
 set path_limit 1000000
 set class_timed [dict create]
 set class_slack [dict create]
-dict for {class selection} $classes {
+dict for {class selections} $classes {
     set ends [dict create]
-    set paths [find_timing_paths -path_delay min {*}$selection -group_path_count $path_limit -endpoint_path_count 1]
-    if {[llength $paths] >= $path_limit} {
-        fail "$class at $corner: more than $path_limit endpoints, so the count is cut short"
-    }
     set worst ""
-    foreach path $paths {
-        set slack [get_property $path slack]
-        set end [get_full_name [get_property $path endpoint]]
-        if {![dict exists $ends $end] || $slack < [dict get $ends $end]} {
-            dict set ends $end $slack
+    foreach selection $selections {
+        set paths [find_timing_paths -path_delay min {*}$selection -group_path_count $path_limit -endpoint_path_count 1]
+        if {[llength $paths] >= $path_limit} {
+            fail "$class at $corner: more than $path_limit endpoints, so the count is cut short"
         }
-        if {$worst eq "" || $slack < [lindex $worst 0]} {
-            set worst [list $slack $path]
+        foreach path $paths {
+            if {$class ni [classes_of_path $mode $path]} continue
+            set slack [get_property $path slack]
+            set end [get_full_name [get_property $path endpoint]]
+            if {![dict exists $ends $end] || $slack < [dict get $ends $end]} {
+                dict set ends $end $slack
+            }
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] $end]
+            }
         }
     }
     dict set class_timed $class $ends
     dict set class_slack $class $worst
 }
+set attributed [dict keys $class_timed]
 
-# Take the endpoints of each class for the hold buffers. The shift class is defined by its end pins alone,
-# so its members are those pins in both modes, and the functional session knows them too, to tell which
-# buffers are in no class at all.
-set class_ends $class_timed
-dict set class_ends scan_shift [dict get $class_lookup scan_shift]
-set attributed [dict keys $class_ends]
+# Name the class of the worst hold path to every timed endpoint. One that has none fails, so that every hold
+# path of the mode lies in some class. The totals take their worst slack and endpoints below 0 from here.
+set all_paths [find_timing_paths -path_delay min -group_path_count $path_limit -endpoint_path_count 1]
+set unclassed [dict create]
+set all_worst ""
+set negative [dict create]
+foreach path $all_paths {
+    set slack [get_property $path slack]
+    set end [get_full_name [get_property $path endpoint]]
+    if {$all_worst eq "" || $slack < [lindex $all_worst 0]} {
+        set all_worst [list $slack [get_full_name [get_property $path startpoint]] $end]
+    }
+    if {$slack < 0} {
+        dict set negative $end 1
+    }
+    set names [classes_of_path $mode $path]
+    if {[string match other:* $names]} {
+        dict lappend unclassed $names [format "%s to %s" [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+dict for {names ends} $unclassed {
+    fail "[llength $ends] timed hold endpoints at $corner in no class ($names), for example [lindex $ends 0]"
+}
 
 # Follow each hold buffer to the endpoints that it serves and sort it into their classes. A buffer belongs
 # to every class that has an endpoint which its output reaches through buffers and inverters alone. Where
 # that chain meets other logic instead, every endpoint in the fan-out of that logic counts as reached. A
-# buffer in several classes counts in each of them and once in the totals. A buffer in none is "other".
+# buffer in several classes counts in each of them and once in the totals.
 proc served_endpoints {cell} {
     set reached {}
     set logic_pins {}
@@ -99,12 +121,18 @@ proc served_endpoints {cell} {
     return $reached
 }
 
+# Spare cells are never hold buffers, whatever the pattern.
 set pattern $::env(HOLD_BUFFER_PATTERN)
-set hold_buffers [get_cells -quiet $pattern]
+set hold_buffers {}
+foreach cell [get_cells -quiet $pattern] {
+    if {![string match spare_* [get_full_name $cell]]} {
+        lappend hold_buffers $cell
+    }
+}
 set buffer_area 0.0
 set odd {}
 set buffer_classes [dict create]
-foreach class [concat $attributed other] {
+foreach class $attributed {
     dict set class_count $class 0
     dict set class_area $class 0.0
 }
@@ -122,15 +150,12 @@ foreach cell $hold_buffers {
     set served {}
     foreach end [served_endpoints $cell] {
         foreach class $attributed {
-            if {$class ni $served && [dict exists [dict get $class_ends $class] $end]} {
+            if {$class ni $served && [dict exists [dict get $class_timed $class] $end]} {
                 lappend served $class
             }
         }
     }
-    if {![llength $served]} {
-        set served other
-    }
-    dict set buffer_classes $name [list [sta::sta_to_db_inst $cell] $served]
+    dict set buffer_classes $name [list [sta::sta_to_db_inst $cell] $served $area]
     foreach class $served {
         dict incr class_count $class
         dict set class_area $class [expr {[dict get $class_area $class] + $area}]
@@ -139,6 +164,15 @@ foreach cell $hold_buffers {
 if {[llength $odd]} {
     fail "[llength $odd] cells named $pattern are not buffers, for example [lindex $odd 0]"
 }
+
+# Write the classes of each buffer in this mode. The shift session of the same corner joins both modes.
+file mkdir $::env(CHECK_OUT)
+set listing [open $::env(CHECK_OUT)/hold_buffers_${mode}_$corner.txt w]
+foreach name [lsort -dictionary [dict keys $buffer_classes]] {
+    set served [lindex [dict get $buffer_classes $name] 1]
+    puts $listing "$name [expr {[llength $served] ? [join $served " "] : "none"}]"
+}
+close $listing
 
 # standard-cell area, fill left out
 set cell_area 0.0
@@ -156,7 +190,6 @@ if {$cell_area <= 0} {
 }
 
 # Write one row: place, slack, endpoints below 0, buffer count and area, and a note.
-file mkdir $::env(CHECK_OUT)
 set table [open $::env(CHECK_OUT)/hold_${mode}_$corner.csv w]
 proc write_row {class place slack below count area note} {
     global table corner mode cell_area check_name
@@ -168,7 +201,7 @@ proc write_row {class place slack below count area note} {
 }
 
 # class rows
-dict for {class selection} $classes {
+foreach class $attributed {
     set worst [dict get $class_slack $class]
     set count [dict get $class_count $class]
     set area [dict get $class_area $class]
@@ -177,9 +210,9 @@ dict for {class selection} $classes {
         write_row $class all "" "" $count $area "no timed path"
         continue
     }
-    lassign $worst slack path
+    lassign $worst slack start end
     set below 0
-    dict for {end end_slack} [dict get $class_timed $class] {
+    foreach end_slack [dict values [dict get $class_timed $class]] {
         if {$end_slack < 0} {
             incr below
         }
@@ -187,7 +220,7 @@ dict for {class selection} $classes {
     write_row $class all $slack $below $count $area "parasitics $parasitics"
     if {$slack < 0} {
         fail [format "%s at %s: worst hold slack %.1f ps, %d endpoints below 0 (from %s to %s)" $class $corner \
-            $slack $below [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            $slack $below $start $end]
     }
 }
 
@@ -262,34 +295,60 @@ if {$mode eq "shift"} {
     }
 }
 
-# Buffers in no class of either mode are counted in the functional session, which also knows the shift
-# endpoints.
-if {$mode eq "func"} {
-    write_row other all "" "" [dict get $class_count other] [dict get $class_area other] "hold buffers in no class"
+# Join the classes of both modes. The functional session of this corner must have run, and a buffer that
+# serves a class in neither mode fails the check.
+if {$mode eq "shift"} {
+    set func_listing $::env(CHECK_OUT)/hold_buffers_func_$corner.txt
+    set unserved {}
+    set unserved_area 0.0
+    if {![file readable $func_listing]} {
+        fail "no functional classes of the hold buffers at $corner ($func_listing)"
+    } else {
+        set func_classes [dict create]
+        set source [open $func_listing]
+        while {[gets $source line] >= 0} {
+            dict set func_classes [lindex $line 0] [lrange $line 1 end]
+        }
+        close $source
+        if {[dict size $func_classes] != [dict size $buffer_classes]} {
+            fail "the functional session at $corner found [dict size $func_classes] hold buffers, this one [dict size $buffer_classes]"
+        }
+        dict for {name entry} $buffer_classes {
+            lassign $entry inst served area
+            if {![dict exists $func_classes $name]} {
+                fail "hold buffer $name is missing from the functional session at $corner"
+                continue
+            }
+            if {![llength $served] && [dict get $func_classes $name] eq "none"} {
+                lappend unserved $name
+                set unserved_area [expr {$unserved_area + $area}]
+            }
+        }
+    }
+    write_row other all "" "" [llength $unserved] $unserved_area "hold buffers in no class of either mode (limit 0)"
+    foreach name [lrange $unserved 0 9] {
+        lassign [[lindex [dict get $buffer_classes $name] 0] getLocation] x y
+        puts [format "%s: hold buffer in no class %s at x %.3f y %.3f" $check_name $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    if {[llength $unserved]} {
+        fail "[llength $unserved] hold buffers serve no class in either mode, for example [lindex $unserved 0]"
+    }
 }
 
 # worst hold slack of all paths, and the totals
-set paths [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1]
-if {![llength $paths]} {
+if {$all_worst eq ""} {
     fail "no timed hold path at $corner in $mode mode"
     finish
 }
-set worst ""
-foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack $path]
-    }
-}
-lassign $worst slack path
-set below [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count $path_limit -endpoint_path_count 1]]
+set below [dict size $negative]
+lassign $all_worst slack start end
 set share [expr {$buffer_area / $cell_area}]
 write_row all all $slack $below [llength $hold_buffers] $buffer_area \
     [format "limit %.0f%% of %.1f um2 of standard cells" [expr {100 * $::env(HOLD_BUFFER_SHARE_MAX)}] $cell_area]
 close $table
 if {$slack < 0} {
     fail [format "all paths at %s: worst hold slack %.1f ps, %d endpoints below 0 (from %s to %s)" $corner $slack \
-        $below [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        $below $start $end]
 }
 if {$share > $::env(HOLD_BUFFER_SHARE_MAX)} {
     fail [format "hold buffers are %.2f%% of standard-cell area, over %.0f%%" [expr {100 * $share}] \

@@ -94,11 +94,33 @@ proc has_clock_tree {clock sinks limit} {
     return 1
 }
 
+# Interface of a port by its name: west, east, north, south or scan, and clock for the functional clocks.
+# In shift mode the functional clocks are held as data, and reach only the clock muxes.
+proc port_interface {name} {
+    foreach {interface patterns} {
+        clock {fc_clk fc_clk2 ring_clk}
+        west {rx0_* rx1_*}
+        east {wc_*}
+        north {evt_*}
+        south {ring_in_* ring_out_* fc_rst_n fc2_rst_n ring_rst_n}
+        scan {scan_*}
+    } {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $interface
+            }
+        }
+    }
+    return ""
+}
+
 # Find the path classes of the mode and the objects that define them. Sets the lookups that classes_of_path
-# uses, and returns each class with its selection for find_timing_paths.
+# uses, and returns each class with its selections for find_timing_paths. A class may have several
+# selections. A path found by them belongs to the class where classes_of_path names the class.
 # Paths into a synchronizer's first stage come from an asynchronous clock and have no hold check, so that
-# class is the path from the first stage to the second. The crossing classes start at registers, so that a
-# port timed against one clock (scan_in in functional mode) does not count as a crossing.
+# class is the path from the first stage to the second. The register classes start at registers, so that a
+# port timed against a clock counts in its interface class and in no register class.
+# Spare cells are tied off and clocked by nothing, and are left out of every class.
 proc load_path_classes {mode} {
     global class_lookup
     set sram_pins {}
@@ -111,10 +133,15 @@ proc load_path_classes {mode} {
         }
     }
     set first_stages [get_cells -quiet *sync_meta*]
-    set shift_ends [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D] [get_ports -quiet scan_out*]]
+    set shift_ends {}
+    foreach pin [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D] [get_ports -quiet scan_out*]] {
+        if {![string match spare_* [get_full_name $pin]]} {
+            lappend shift_ends $pin
+        }
+    }
 
     # name lookups
-    set class_lookup [dict create sram_pins {} scan_shift {} first_stages {} fc_clk {} fc_clk2 {}]
+    set class_lookup [dict create sram_pins {} scan_shift {} first_stages {}]
     foreach pin $sram_pins {
         dict set class_lookup sram_pins [get_full_name $pin] 1
     }
@@ -125,6 +152,37 @@ proc load_path_classes {mode} {
         dict set class_lookup first_stages [get_full_name $cell] 1
     }
 
+    # ports by interface
+    set unknown {}
+    foreach interface {west east north south scan} {
+        set inputs($interface) {}
+        set outputs($interface) {}
+    }
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_sources || [get_property $port direction] ni {input output}} continue
+        set interface [port_interface $name]
+        if {$interface eq "clock"} continue
+        if {$interface eq ""} {
+            lappend unknown $name
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs($interface) $port
+        } else {
+            lappend outputs($interface) $port
+        }
+    }
+    if {[llength $unknown]} {
+        fail "[llength $unknown] ports in no interface, for example [lindex $unknown 0]"
+    }
+
     if {$mode eq "func"} {
         if {![llength $sram_pins]} {
             fail "no SRAM input pins found"
@@ -132,23 +190,40 @@ proc load_path_classes {mode} {
         if {![llength $first_stages]} {
             fail "no synchronizer first stages (*sync_meta*) found"
         }
-        foreach clock {fc_clk fc_clk2} {
+        foreach clock {fc_clk fc_clk2 ring_clk} {
             set registers($clock) [all_registers -clock [get_clocks $clock] -cells]
+            dict set class_lookup $clock {}
             foreach cell $registers($clock) {
                 dict set class_lookup $clock [get_full_name $cell] 1
             }
         }
-        return [list \
-            fc_clk_to_fc_clk2 [list -from $registers(fc_clk) -to [get_clocks fc_clk2]] \
-            fc_clk2_to_fc_clk [list -from $registers(fc_clk2) -to [get_clocks fc_clk]] \
-            sram_pins [list -to $sram_pins] \
-            ring_sync_first_stage [list -from $first_stages]]
+        set classes [list \
+            fc_clk_to_fc_clk [list [list -from $registers(fc_clk) -to [get_clocks fc_clk]]] \
+            fc_clk2_to_fc_clk2 [list [list -from $registers(fc_clk2) -to [get_clocks fc_clk2]]] \
+            ring_clk_to_ring_clk [list [list -from $registers(ring_clk) -to [get_clocks ring_clk]]] \
+            fc_clk_to_fc_clk2 [list [list -from $registers(fc_clk) -to [get_clocks fc_clk2]]] \
+            fc_clk2_to_fc_clk [list [list -from $registers(fc_clk2) -to [get_clocks fc_clk]]] \
+            sram_pins [list [list -to $sram_pins]] \
+            ring_sync_first_stage [list [list -from $first_stages]]]
+        foreach interface {west east north south scan} {
+            set selections {}
+            if {[llength $inputs($interface)]} {
+                lappend selections [list -from $inputs($interface)]
+            }
+            if {[llength $outputs($interface)]} {
+                lappend selections [list -to $outputs($interface)]
+            }
+            lappend classes ${interface}_ports $selections
+        }
+        return $classes
     }
     if {$mode eq "shift"} {
         if {![llength $shift_ends]} {
             fail "no scan inputs, lockup latches or scan outputs found"
         }
-        return [list scan_shift [list -to $shift_ends]]
+        # Every other hold path of the mode ends at a functional end: a data or enable input of a register, latch,
+        # clock gate or SRAM, or a functional output.
+        return [list scan_shift [list [list -to $shift_ends]] shift_functional [list [list -to [get_clocks scan_clk]]]]
     }
     fail "unknown mode $mode"
     return {}
@@ -161,7 +236,10 @@ proc classes_of_path {mode path} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set start_cell ""
-    if {![sta::Pin_is_top_level_port $start]} {
+    set start_port ""
+    if {[sta::Pin_is_top_level_port $start]} {
+        set start_port [get_full_name $start]
+    } else {
         set start_cell [get_full_name [$start instance]]
     }
     set end_name [get_full_name $end]
@@ -171,11 +249,16 @@ proc classes_of_path {mode path} {
     }
     set classes {}
     if {$mode eq "func"} {
-        if {[dict exists $class_lookup fc_clk $start_cell] && $capture eq "fc_clk2"} {
-            lappend classes fc_clk_to_fc_clk2
-        }
-        if {[dict exists $class_lookup fc_clk2 $start_cell] && $capture eq "fc_clk"} {
-            lappend classes fc_clk2_to_fc_clk
+        foreach {launch_clock capture_clock class} {
+            fc_clk fc_clk fc_clk_to_fc_clk
+            fc_clk2 fc_clk2 fc_clk2_to_fc_clk2
+            ring_clk ring_clk ring_clk_to_ring_clk
+            fc_clk fc_clk2 fc_clk_to_fc_clk2
+            fc_clk2 fc_clk fc_clk2_to_fc_clk
+        } {
+            if {[dict exists $class_lookup $launch_clock $start_cell] && $capture eq $capture_clock} {
+                lappend classes $class
+            }
         }
         if {[dict exists $class_lookup sram_pins $end_name]} {
             lappend classes sram_pins
@@ -183,8 +266,22 @@ proc classes_of_path {mode path} {
         if {[dict exists $class_lookup first_stages $start_cell]} {
             lappend classes ring_sync_first_stage
         }
+        set port_classes {}
+        if {$start_port ne "" && [port_interface $start_port] ni {"" clock}} {
+            lappend port_classes [port_interface $start_port]_ports
+        }
+        if {[sta::Pin_is_top_level_port $end] && [port_interface $end_name] ni {"" clock}} {
+            lappend port_classes [port_interface $end_name]_ports
+        }
+        foreach class $port_classes {
+            if {$class ni $classes} {
+                lappend classes $class
+            }
+        }
     } elseif {[dict exists $class_lookup scan_shift $end_name]} {
         lappend classes scan_shift
+    } elseif {$capture eq "scan_clk"} {
+        lappend classes shift_functional
     }
     if {[llength $classes]} {
         return [join $classes " "]
