@@ -156,35 +156,57 @@ HOLD_HEADER := corner,mode,class,place,worst_hold_slack_ps,endpoints_below_0,hol
 # names the run in the hold report's document
 RUN_NAME ?= unnamed
 
+# Stale buffer classes are removed first, because a shift session reads the functional session's file.
 hold-report:
-	@rm -f $(CHECKS_BUILD)/hold/hold_report.rst
+	@rm -f $(CHECKS_BUILD)/hold/hold_report.rst $(CHECKS_BUILD)/hold/hold_buffers_*.txt
 	@( $(call timing_report,hold_report.tcl,hold report,$(CHECKS_BUILD)/hold,$(CHECK_DEF),$(HOLD_HEADER)) ); status=$$?; \
 	python3 $(CHECKS_DIR)/hold_report_rst.py --folder $(CHECKS_BUILD)/hold --layout $(CHECK_DEF) --spef $(CHECK_SPEF) \
 		--run "$(RUN_NAME)" --status $$status --corners "$(CHECK_CORNERS)" --limit $(HOLD_BUFFER_SHARE_MAX) || status=1; \
 	exit $$status
 
+# Each bad layout has a folder of its own, because a shift session reads the functional session's buffer
+# classes beside it.
+HOLD_BAD := $(CHECKS_BUILD)/bad/hold
+
 hold-report-bad:
-	@mkdir -p $(CHECKS_BUILD)/bad/hold
+	@mkdir -p $(HOLD_BAD)/no_buffers $(HOLD_BAD)/channel $(HOLD_BAD)/unserved
+	@rm -f $(HOLD_BAD)/*/hold_buffers_*.txt
 	@test -r $(CHECK_DEF) || { echo "hold-report-bad: FAIL, no layout at $(CHECK_DEF) to damage"; exit 1; }
-	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
-		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/remove_hold_buffers.tcl > $(CHECKS_BUILD)/bad/hold/damage.log 2>&1
-	@grep '^removed' $(CHECKS_BUILD)/bad/hold/damage.log
-	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(CHECKS_BUILD)/bad/hold/no_hold_buffers.def,$(CHECKS_BUILD)/bad/hold,none); then \
+	@echo "hold-report-bad: layout without hold buffers"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/no_buffers/no_hold_buffers.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/remove_hold_buffers.tcl > $(HOLD_BAD)/no_buffers/damage.log 2>&1
+	@grep '^removed' $(HOLD_BAD)/no_buffers/damage.log
+	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(HOLD_BAD)/no_buffers/no_hold_buffers.def,$(HOLD_BAD)/no_buffers,none); then \
 		echo "hold-report-bad: the check passed a layout without hold buffers"; exit 1; fi
-	@grep -E '^hold report: FAIL' $(CHECKS_BUILD)/bad/hold/func_FF.log
-	@grep -q 'worst hold slack -' $(CHECKS_BUILD)/bad/hold/func_FF.log || { echo "hold-report-bad: no hold violation reported"; exit 1; }
+	@grep -E '^hold report: FAIL' $(HOLD_BAD)/no_buffers/func_FF.log
+	@grep -q 'worst hold slack -' $(HOLD_BAD)/no_buffers/func_FF.log || { echo "hold-report-bad: no hold violation reported"; exit 1; }
 	@echo "hold-report-bad: the check rejected the layout without hold buffers"
-	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(CHECKS_BUILD)/bad/hold/buffer_in_channel.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
-		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/move_into_channel.tcl > $(CHECKS_BUILD)/bad/hold/move.log 2>&1
-	@grep '^moved' $(CHECKS_BUILD)/bad/hold/move.log || { tail -5 $(CHECKS_BUILD)/bad/hold/move.log; exit 1; }
-	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(CHECKS_BUILD)/bad/hold/buffer_in_channel.def,$(CHECKS_BUILD)/bad/hold,none); then \
+	@echo "hold-report-bad: layout with a shift hold buffer in a channel"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/channel/buffer_in_channel.def HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/move_into_channel.tcl > $(HOLD_BAD)/channel/move.log 2>&1
+	@grep '^moved' $(HOLD_BAD)/channel/move.log || { tail -5 $(HOLD_BAD)/channel/move.log; exit 1; }
+	@$(call timing_session,hold_report.tcl,hold report,func,FF,$(HOLD_BAD)/channel/buffer_in_channel.def,$(HOLD_BAD)/channel,none) || true
+	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(HOLD_BAD)/channel/buffer_in_channel.def,$(HOLD_BAD)/channel,none); then \
 		echo "hold-report-bad: the check passed a shift hold buffer in a channel"; exit 1; fi
-	@grep -E '^hold report: FAIL' $(CHECKS_BUILD)/bad/hold/shift_FF.log
+	@grep -E '^hold report: FAIL' $(HOLD_BAD)/channel/shift_FF.log
 	@# Look for the moved buffer by name, because the source layout may already hold others in channels.
-	@moved=$$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(CHECKS_BUILD)/bad/hold/move.log); \
-	grep -q "^hold report: shift hold buffer $$moved .* in channel_" $(CHECKS_BUILD)/bad/hold/shift_FF.log || \
+	@moved=$$(sed -n 's/^moved \([^ ]*\) .*/\1/p' $(HOLD_BAD)/channel/move.log); \
+	grep -q "^hold report: shift hold buffer $$moved .* in channel_" $(HOLD_BAD)/channel/shift_FF.log || \
 		{ echo "hold-report-bad: $$moved not reported in a channel"; exit 1; }
 	@echo "hold-report-bad: the check rejected the shift hold buffer in a channel"
+	@echo "hold-report-bad: layout with a hold buffer on the fc_rst_n reset"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/unserved/unserved_buffer.def \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/add_unserved_buffer.tcl > $(HOLD_BAD)/unserved/add.log 2>&1
+	@grep '^added' $(HOLD_BAD)/unserved/add.log || { tail -5 $(HOLD_BAD)/unserved/add.log; exit 1; }
+	@$(call timing_session,hold_report.tcl,hold report,func,FF,$(HOLD_BAD)/unserved/unserved_buffer.def,$(HOLD_BAD)/unserved,none) || true
+	@grep -q '^hold_unserved_reset none$$' $(HOLD_BAD)/unserved/hold_buffers_func_FF.txt || \
+		{ echo "hold-report-bad: the functional session gave the reset buffer a class"; exit 1; }
+	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(HOLD_BAD)/unserved/unserved_buffer.def,$(HOLD_BAD)/unserved,none); then \
+		echo "hold-report-bad: the check passed a hold buffer in no class"; exit 1; fi
+	@grep -E '^hold report: (FAIL|hold buffer in no class)' $(HOLD_BAD)/unserved/shift_FF.log
+	@grep -q '^hold report: hold buffer in no class hold_unserved_reset ' $(HOLD_BAD)/unserved/shift_FF.log || \
+		{ echo "hold-report-bad: hold_unserved_reset not reported in no class"; exit 1; }
+	@echo "hold-report-bad: the check rejected the hold buffer in no class"
 
 # worst setup paths at SS and hold paths at FF, for information
 PATH_HEADER := group,rank,startpoint,endpoint,class,slack_ps,largest_steps
