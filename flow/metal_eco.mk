@@ -9,6 +9,8 @@ ECO_SIGNOFF_CONFIG := signoff/fcx-eco.toml
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
 ECO_SIGNOFF_FLAGS ?=
 ECO_BAD_CASES := tests/cases/metal_eco_bad
+# The router may move other nets to make way for the patch's. None may move unless this is raised.
+ECO_OTHER_NETS_MAX ?= 0
 
 # start layout
 # By default the start is this checkout's own final layout. With ECO_RELEASE the commit is extracted into a
@@ -31,7 +33,7 @@ METAL_ECO_OUT := $(ECO_LAYOUT_BUILD)/metal_eco
 ECO_CLEAN_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TMPDIR=/tmp FLOW_HOME="$$FLOW_HOME" \
 	PDK_ROOT="$$PDK_ROOT" PYENV_ROOT="$$PYENV_ROOT"
 
-export ECO_PATCH ECO_START_SPEF
+export ECO_PATCH ECO_START_SPEF ECO_OTHER_NETS_MAX
 
 .PHONY: metal-eco metal-eco-start metal-eco-check metal-eco-bad metal-eco-signoff metal-eco-spares
 
