@@ -106,11 +106,21 @@ Hold report
 
 ``scripts/hold_report.tcl`` runs once for each mode at each corner, six
 sessions in all, because generated clock latencies mix corners when
-several are loaded. A session reads the kit's SS, TT or FF Liberty files of
-the three Vt flavours and the SRAM's single view, which serves every corner.
-It reads the mode's constraints with propagated clocks, then the SPEF beside
-the layout. Without a SPEF it extracts a routed layout with the kit's rules,
-and estimates parasitics of a placed one, and every row says which.
+several are loaded. The functional sessions run first. A session reads the
+kit's SS, TT or FF Liberty files of the three Vt flavours and the SRAM's
+single view, which serves every corner. It reads the mode's constraints
+with propagated clocks, then the SPEF beside the layout. Without a SPEF it
+extracts a routed layout with the kit's rules, and estimates parasitics of
+a placed one, and every row says which.
+
+Path classes
+------------
+
+Every timed hold path belongs to at least one class of its mode. The
+register classes hold the paths between registers by launch and capture
+clock, and the port classes hold the paths from the input ports and to the
+output ports of one interface. The other classes overlap with these, so a
+path to an SRAM pin also counts in the class of its clocks.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +129,15 @@ and estimates parasitics of a placed one, and every row says which.
    * - Class
      - Mode
      - Paths
+   * - ``fc_clk_to_fc_clk``
+     - func
+     - Launched by an fc_clk register, captured by fc_clk
+   * - ``fc_clk2_to_fc_clk2``
+     - func
+     - Launched by an fc_clk2 register, captured by fc_clk2
+   * - ``ring_clk_to_ring_clk``
+     - func
+     - Launched by a ring_clk register, captured by ring_clk
    * - ``fc_clk_to_fc_clk2``
      - func
      - Launched by an fc_clk register, captured by fc_clk2
@@ -131,30 +150,71 @@ and estimates parasitics of a placed one, and every row says which.
    * - ``ring_sync_first_stage``
      - func
      - Starting at the first stage (``sync_meta``) of a ring synchronizer
+   * - ``west_ports``
+     - func
+     - From ``rx0_*`` and ``rx1_*`` inputs, or to ``rx0_rrdy_req`` and
+       ``rx1_rrdy_req``
+   * - ``east_ports``
+     - func
+     - From ``wc_ready``, or to the other ``wc_*`` outputs
+   * - ``north_ports``
+     - func
+     - From ``evt_ready``, or to ``evt_valid`` and ``evt_data``
+   * - ``south_ports``
+     - func
+     - From ``ring_in_*`` and the three resets, or to ``ring_out_*``
+   * - ``scan_ports``
+     - func
+     - From ``scan_in``, ``scan_clk``, ``scan_en`` and ``scan_mode``, or to
+       ``scan_out``
    * - ``scan_shift``
      - shift
      - Ending at a scan input (SI), a lockup latch or ``scan_out``
+   * - ``shift_functional``
+     - shift
+     - Every other path in shift mode, which ends at a data or enable input
+       of a register, clock gate or SRAM, or at a functional output
 
 Paths into a synchronizer's first stage come from an asynchronous clock and
 the constraints give them no hold check, so that class holds the path from
-the first stage to the second.
+the first stage to the second. The resets have no hold check either, so the
+south ports are timed through ``ring_in_*`` and ``ring_out_*`` alone. Note
+that the kit's scan flops keep a hold check on D that does not depend on
+the scan enable, so shift mode times every functional path again on
+scan_clk, and ``shift_functional`` holds those paths.
+
+A port whose name fits no interface fails the check, and so does a timed
+endpoint whose worst hold path falls in no class. The clock ports of the
+mode are left out, and the functional clocks are left out in shift mode,
+where they reach only the clock muxes.
+
+Hold buffers
+------------
 
 Hold buffers are the cells that hold repair inserts, found by the name that
-it gives them (``hold`` and a number, ``HOLD_BUFFER_PATTERN``). A cell of
-that name that is not a buffer fails the check. Each buffer is attributed
-to the classes of the endpoints that it serves. From the buffer's output
-the check follows each net through buffers and inverters to the first
-register, latch, SRAM pin or output port. Where such a chain meets other
-logic instead, every endpoint in the fan-out of that logic is served too.
-The endpoints of a functional class are those at which the session times a
-hold path of that class. The endpoints of ``scan_shift`` are the scan
-inputs, lockup latch inputs and scan outputs themselves, so the functional
-sessions know them as well. A buffer that serves several classes counts in
-each of them and once in the total, so the class rows can add up to more
-than the total. A buffer that serves no class is counted in the row
-``other`` of the functional sessions. Every count comes with the buffers'
-area and its share of the standard-cell area, which is the area of every
-standard cell except fill and decap.
+it gives them (``hold`` and a number, ``HOLD_BUFFER_PATTERN``). Spare cells
+(``spare_*``) are never counted, whatever the pattern. A cell of that name
+that is not a buffer fails the check.
+
+Each buffer is attributed to the classes of the endpoints that it serves.
+From the buffer's output the check follows each net through buffers and
+inverters to the first register, latch, SRAM pin or output port. Where such
+a chain meets other logic instead, every endpoint in the fan-out of that
+logic is served too. The endpoints of a class are those at which the
+session times a hold path of that class. A buffer that serves several
+classes counts in each of them and once in the total, so the class rows can
+add up to more than the total. Every count comes with the buffers' area and
+its share of the standard-cell area, which is the area of every standard
+cell except fill and decap.
+
+Each session writes the classes of every buffer in its mode to
+``hold_buffers_MODE_CORNER.txt``, one buffer on a line, with ``none`` for a
+buffer in no class. The shift session of a corner then reads the
+functional one's file. A buffer in no class of either mode serves no timed
+hold path, for example one on a reset or on a crossing whose hold is
+false. It is counted in the row ``other``, the log names up to ten of them
+with their locations, and a single one fails the check. A shift session
+fails too when the functional file is missing or lists other buffers.
 
 Shift hold buffers by place
 ---------------------------
@@ -177,9 +237,9 @@ Results
 
 The check fails on a negative worst hold slack in any class or over all
 paths of a mode, on hold buffers over 9% of the standard-cell area, on a
-shift hold buffer in a channel, and on a class without a timed hold path.
-Each session writes its rows, and make joins them into
-``build/checks/hold/hold.csv``.
+shift hold buffer in a channel, on a hold buffer in no class, and on a
+class without a timed hold path. Each session writes its rows, and make
+joins them into ``build/checks/hold/hold.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +250,8 @@ Each session writes its rows, and make joins them into
    * - ``corner``, ``mode``
      - The session
    * - ``class``
-     - A class above, ``other`` for buffers in no class, or ``all``
+     - A class above, ``other`` for buffers in no class of either mode (in
+       the shift sessions), or ``all``
    * - ``place``
      - ``all``, or for ``scan_shift`` in shift mode ``channel_1`` to
        ``channel_5``, ``gap_1`` to ``gap_4`` and ``logic_band``, numbered
@@ -211,9 +272,10 @@ Each session writes its rows, and make joins them into
 names the layout, the commit (``git rev-parse --short HEAD``, with
 uncommitted changes where ``git status --porcelain`` lists any) and the run,
 which you name with ``RUN_NAME``. It lists the failures, then gives the
-class rows, the shift hold buffers by place and the totals against the 9%
-limit. A table that lacks a row or has a line that can't be parsed, and a
-failed git command, fail the target and leave no document. The hand-off
+worst slack and hold buffers of every class at each corner, the shift hold
+buffers by place, and the totals against the 9% limit with the buffers in
+no class. A table that lacks a row or has a line that can't be parsed, and
+a failed git command, fail the target and leave no document. The hand-off
 takes ``hold.csv`` and ``hold_report.rst`` as the block's hold report::
 
    make hold-report RUN_NAME=run6
@@ -308,7 +370,7 @@ slack, the times at which the data leave, arrive and are required, and the
 four largest steps, which are the delays that single cells or wires add to
 the arrival. The class is one of the hold report's classes where the path
 matches its selection, and otherwise names the launch and capture clocks
-(for example ``other: fc_clk to fc_clk``).
+(for example ``other: ring_clk to fc_clk`` for a setup path).
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +438,12 @@ copy of it in ``build/checks/bad``.
      - ``hold_report_bad/remove_hold_buffers.tcl`` bypasses every hold
        buffer. ``hold_report_bad/move_into_channel.tcl`` moves the first
        hold buffer that drives a scan input into the easternmost SRAM
-       channel.
+       channel. ``hold_report_bad/add_unserved_buffer.tcl`` puts a buffer
+       named ``hold_unserved_reset`` between the fc_rst_n port buffers and
+       the reset synchronizer. Each copy is timed in a folder of its own.
      - Negative hold slack at FF in func mode. The moved buffer named in a
-       channel at FF in shift mode.
+       channel at FF in shift mode. ``hold_unserved_reset`` named in no
+       class at FF in shift mode.
    * - ``clock-report-bad``
      - ``clock_report_bad/damage_trees.tcl`` collapses the ring_clk tree
        onto its root and delays the context SRAMs' clocks by eight buffers
@@ -403,8 +468,9 @@ What the checks leave out
 
 * Before routing the hold and clock reports rest on placement estimates.
   Every SRAM figure rests on its typical-only model and is an estimate.
-* Paths from ports are not in the crossing classes. Port budgets are the
-  sign-off command's part.
+* Paths from ports are not in the crossing classes. The port classes time
+  hold against the constraints' port budgets, and the budgets themselves
+  are the sign-off command's part.
 * A hold buffer is attributed to a class by the endpoints that it reaches,
   not by the path that needed it, so a buffer on a shared endpoint counts
   for every class that ends there.
