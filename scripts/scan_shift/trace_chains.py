@@ -116,7 +116,12 @@ def main():
         if needed not in port_names:
             fail(f"the netlist has no port {needed}")
 
-    scan_flops = {name for name, master in master_of.items() if master.startswith("SDF")}
+    # Spare flops wait for a metal fix with their clock tied low, on no chain.
+    tie_nets = {root(pins["L"]) for name, pins in pins_of.items() if master_of[name].startswith("TIELO") and "L" in pins}
+    spare_flops = {name for name, master in master_of.items()
+                   if master.startswith("SDF") and name.startswith("spare_") and root(pins_of[name].get("CLK", "")) in tie_nets}
+    print(f"scan trace: {len(spare_flops)} spare flops with their clock tied low are left out")
+    scan_flops = {name for name, master in master_of.items() if master.startswith("SDF")} - spare_flops
     if not scan_flops:
         fail("the netlist has no scan flops")
     out_port_of = {root(f"scan_out[{index}]"): index for index in range(arguments.chains)}
