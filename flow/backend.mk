@@ -61,7 +61,7 @@ define backend_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts route final eco gds routed-picture signoff
+.PHONY: cts route final eco gds routed-picture spares-picture signoff
 
 # clock tree
 CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
@@ -127,6 +127,14 @@ $(BACKEND_BUILD)/final/routed.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).def $(FL
 		openroad -exit -no_splash -threads 2 $(FLOW_DIR)/routed_picture.tcl > $(BACKEND_BUILD)/final/picture.log 2>&1
 
 routed-picture: $(BACKEND_BUILD)/final/routed.png
+
+# picture of the spare-cell clusters over the signal wires
+$(BACKEND_BUILD)/final/spares.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(FLOW_DIR)/spares_picture.py
+	taskset -c $(BACKEND_CPUS) python3 $(FLOW_DIR)/spares_picture.py --gds $< --def $(BACKEND_BUILD)/final/$(DESIGN_TOP).def \
+		--out $@ --width 1000 > $(BACKEND_BUILD)/final/spares_picture.log 2>&1 || { cat $(BACKEND_BUILD)/final/spares_picture.log; exit 1; }
+	@tail -1 $(BACKEND_BUILD)/final/spares_picture.log
+
+spares-picture: $(BACKEND_BUILD)/final/spares.png
 
 # whole sign-off, then the project's own checks and the hand-off views
 # The checks and views run whatever the verdict, and the target fails if any of the three failed.
