@@ -870,6 +870,14 @@ skew. The scan clock's way from its port to the muxes is routed and estimated
 as a clock net, because as a signal net its estimate was 60 ps later than
 the extracted wire.
 
+A lockup latch opens on the falling edge of its clock, so its arrival is
+that of the falling edge. Through the tree at SS the falling edge comes out
+about 48 ps after the rising one, and on a leaf of its own tree the latch
+stood 39 ps behind the latest register, which set the shift domain's spread
+at 84 ps. Each lockup latch is therefore hung one level up its tree, on the
+net that feeds its leaf buffer. The clock report takes every clock pin at
+the edge that it acts on.
+
 Power plan
 ==========
 
@@ -960,6 +968,120 @@ and two chains hold a lockup latch (chain 0 from ring_clk to fc_clk2, chain 1
 from fc_clk2 to fc_clk). Each lockup latch is clocked by the
 launching domain. ASAP7's scan flop (SDFH) has only an inverted output, so
 the data are inverted at every flop of a chain.
+
+Spare cells
+===========
+
+The base layers hold spare cells, so that a later fix can be made in the
+metal layers alone. They stand in 32 clusters on a grid of about 30 um over
+the north band (10 x 2 cells of 28.4 x 27.9 um) and the four gaps between SRAM
+pairs (3 cells of 14.5 x 28.7 um each). The SRAM channels get none, because
+their rows are kept for the hold buffers at the SRAM pins. A cluster stands at
+the centroid of the registers in its grid cell, in four rows of about 6 um,
+so every register outside the channels lies within 25 um of a cluster's
+centre (20.0 um at most in the placed design). The spare stage places them
+after scan stitching and fixes them, before detailed placement legalizes the
+rest around them.
+
+The mix follows the synthesized netlist of the frozen RTL (36,242 cells),
+whose commonest logic functions are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 24 26
+
+   * - Function
+     - Cells
+     - Share
+     - Drive used most
+     - Spares in a cluster
+   * - INV
+     - 7,403
+     - 20.4%
+     - INVx1 (98%)
+     - 6 INVx1
+   * - AO32
+     - 3,912
+     - 10.8%
+     - AO32x1
+     - 3 AO32x1
+   * - OA332
+     - 2,488
+     - 6.9%
+     - OA332x1
+     - 2 OA332x1
+   * - AO332
+     - 1,250
+     - 3.4%
+     - AO332x1
+     - 1 AO332x1
+   * - AND2
+     - 932
+     - 2.6%
+     - AND2x2
+     - 2 AND2x2
+   * - AO21
+     - 705
+     - 1.9%
+     - AO21x1
+     - 2 AO21x1
+   * - OR2
+     - 622
+     - 1.7%
+     - OR2x2
+     - 2 OR2x2
+   * - NOR2
+     - 616
+     - 1.7%
+     - NOR2x1
+     - 3 NOR2x1
+   * - NAND2
+     - 512
+     - 1.4%
+     - NAND2x1
+     - 3 NAND2x1
+   * - OAI22
+     - 475
+     - 1.3%
+     - OAI22x1
+     - 2 OAI22x1
+   * - AND3
+     - 437
+     - 1.2%
+     - AND3x1
+     - 1 AND3x1
+   * - XOR2
+     - 111
+     - 0.3%
+     - XOR2x2
+     - 1 XOR2x2
+
+NAND2 and NOR2 get three each because any function can be built from them.
+XOR2 is rare but costs several gates to build otherwise. Each cluster also
+holds 3 BUFx2, the cell that hold repair uses, and 6 SDFHx1, the design's
+scan flop (12,552 flops in the netlist), so that a fix can add a register
+or a pipeline stage. All spares are RVT. A cluster of 37 spares takes
+5.09 um\ :sup:`2`, and 32 clusters take 162.8 um\ :sup:`2`, 2.1% of the
+7,686 um\ :sup:`2` of cells at placement. The spare stage prints the counts by
+function of its own input netlist as a record.
+
+Every spare input is tied low through a TIELOx1 that serves up to 24 pins of
+its cluster, and every output is left open. Spares are named
+``spare_<cluster>_<slot>`` and their tie cells ``tie_spare_<cluster>_<n>``,
+on nets ``tie_spare_low_<cluster>_<n>``. Spare gates, tie cells and tie nets
+are kept from repair (dont_touch). Spare flops are not, because the tree
+builder stops on a kept flop, and none of them is on a clock tree or a scan
+chain.
+
+A fix that uses a spare flop takes its CLK pin off the tie net and puts it on
+the nearest leaf net of its clock's tree (a net driven by a leaf buffer of
+that tree). The leaf then drives one more clock pin, which adds well under
+1 ps to it. The clock report counts the flop as one more sink of its domain,
+and the hold report puts its paths in the class of their clocks. Its SE pin
+stays tied low, so the flop is not scanned unless the fix also stitches it
+into a chain. A spare buffer used to mend hold keeps its ``spare_`` name, so
+the hold report never counts it among the hold buffers. The guide
+"Okeechobee-FCX metal-only ECO" describes the stage that makes such fixes.
 
 Protocol models
 ===============
