@@ -1,0 +1,365 @@
+==============================
+Okeechobee-FCX metal-only ECO
+==============================
+
+The base layers of ``fcx`` hold 32 clusters of spare cells, each cell with
+its inputs tied low and its output open (see the specification, section
+Spare cells). A metal-only fix connects some of those spares into the logic
+and changes nothing but wires and vias. Every cell of the released layout,
+fill included, keeps its master, place and orientation, so the masks of
+the base layers stay as released.
+
+The metal ECO stage makes such a fix from a patch file on the routed layout
+of a release. It routes only the nets that the patch changes and writes the
+patched layout into a folder of its own, so that the release's layout is
+never touched. This guide is written for you as the engineer who makes the
+fix.
+
+Running the stage
+=================
+
+The stage needs a start layout, which make always builds from committed
+files. By default the start is this checkout's own final layout
+(``build/fcx/final/fcx.odb``), which ``make final`` builds if it is missing
+or out of date::
+
+   make metal-eco ECO_PATCH=eco/neutral_inverter_pair.eco
+
+To patch a release, name its commit. Make extracts that commit with
+``git archive`` into ``build/eco/release-<commit>/``, runs its own flow there
+with ``make final`` in a clean environment, so that no setting of your
+checkout leaks into it, and patches the result::
+
+   make metal-eco ECO_RELEASE=<commit>
+
+The commit must hold the spare stage, which release 1.1 is the first to
+have. Note that the stage itself, the patch and the sign-off configuration
+come from your checkout, while the start layout comes from the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``ECO_PATCH``
+     - The patch file
+     - ``eco/neutral_inverter_pair.eco``
+   * - ``ECO_RELEASE``
+     - A commit whose flow builds the start layout
+     - none, this checkout
+   * - ``ECO_CPUS``, ``ECO_THREADS``
+     - CPUs and threads of the stage, and of the release's flow
+     - ``BACKEND_CPUS``, ``BACKEND_THREADS``
+   * - ``ECO_OTHER_NETS_MAX``
+     - Nets outside the patch that the router may move
+     - 0
+   * - ``ECO_CLUSTER``, ``ECO_RADIUS``
+     - Cluster and radius in um for ``metal-eco-spares``
+     - none, 15
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - What it does
+   * - ``metal-eco-start``
+     - Builds the start layout only
+   * - ``metal-eco-check``
+     - Reads the patch against the start layout and lists its edits,
+       without changing anything
+   * - ``metal-eco``
+     - Patches, routes and checks the layout, then writes its GDS
+   * - ``metal-eco-spares``
+     - Lists the free spares of every cluster, and with ``ECO_CLUSTER`` the
+       inputs around that cluster with their slack
+   * - ``metal-eco-bad``
+     - Shows that the patch reader rejects every bad patch in
+       ``tests/cases/metal_eco_bad``
+   * - ``metal-eco-signoff``
+     - Runs the sign-off of the patched layout (``signoff/fcx-eco.toml``)
+       into ``build/eco/signoff``
+
+The patched layout goes to ``metal_eco/`` beside the start's ``final/``
+folder, which is ``build/fcx/metal_eco/`` by default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``fcx.odb``, ``fcx.def``, ``fcx.v``
+     - Patched database, its DEF and its netlist
+   * - ``fcx.spef``, ``fcx.gds``
+     - Parasitics extracted from the patched wires, and the merged GDS
+   * - ``metal_eco.log``
+     - The stage's log, with the slack of every scene before and after
+   * - ``patch_setup.rpt``, ``patch_hold.rpt``
+     - The worst setup path at SS and hold path at FF through each changed
+       net
+   * - ``drc.rpt``, ``antenna.rpt``, ``electrical.rpt``
+     - Router markers, antenna violations and slew, capacitance and fanout
+       violators, each empty when there are none
+
+What the stage does
+===================
+
+The stage runs in the layout tool on the start database, in this order:
+
+#. It reads the whole patch and checks it against the start layout. A patch
+   that fails stops the stage before the first edit, and nothing is written.
+#. It times the start with the start's own SPEF, in both modes at every
+   corner, and records the place of every cell and every shape of every
+   routed net.
+#. It opens an incremental routing session and makes the edits. The spares
+   that the patch takes, and their tie nets, are kept from repair in the
+   release, so that is lifted for the edits and set again after them.
+#. Every net that gained or lost a pin loses its whole wire. That includes
+   the tie net of each spare taken, because its old wire still reaches the
+   pin that is now on another net.
+#. It closes the session, which routes those nets globally, and then routes
+   them in detail on M2 to M7.
+#. It fails if any cell was added, removed, moved, resized or changed its
+   status, if the router left a marker, or if more nets outside the patch
+   were rerouted than ``ECO_OTHER_NETS_MAX`` allows.
+#. It writes the database, DEF and netlist, extracts the new wires and times
+   the patched layout again.
+
+The router loads every sound wire of the design and routes only the nets
+without one, but it may move other wires to make way. The stage compares
+every net's shapes before and after the route, so you see each net that
+moved. On the neutral patch the four changed nets were routed in 3 s on
+three threads and no other net moved, and a trial with a spare flop on a
+ring_clk leaf moved none either. The stage therefore routes in the full
+database and needs no separate session in which the other nets are held as
+fixed wires. If a larger fix moves other nets, look at them in the
+log, and raise ``ECO_OTHER_NETS_MAX`` only if you accept that their masks
+change too.
+
+Patch files
+===========
+
+A patch is a plain text file in ``eco/``. Each line holds one command, and
+``#`` starts a comment that runs to the end of the line. Names are written
+exactly as the layout's DEF and netlist give them, so a bracket in an
+instance name keeps its backslash
+(``u_ring_node.u_fc_link.done_rdata\[15\]$_DFFE_PP_``). A pin is written as
+the instance name, a slash and the pin name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - Meaning
+   * - ``spare INSTANCE MASTER``
+     - Takes a spare cell for the fix. The master is written in full
+       (``INVx1_ASAP7_75t_R``) and must be the spare's own.
+   * - ``net NAME``
+     - Makes a new net. The name takes letters, digits and ``_`` only.
+   * - ``cut INSTANCE/PIN``
+     - Takes a pin off its net
+   * - ``connect INSTANCE/PIN NET``
+     - Puts a pin on a net. A spare's input leaves its tie net by this
+       command alone.
+
+The edits are made in the order of the lines, and each line is checked on
+the connections that the lines before it leave. The neutral patch puts two
+spare inverters in front of one input:
+
+.. code-block:: text
+
+   spare spare_25_0 INVx1_ASAP7_75t_R
+   spare spare_25_1 INVx1_ASAP7_75t_R
+   net eco_pair_inverted
+   net eco_pair_restored
+   connect spare_25_0/A _17350_
+   connect spare_25_0/Y eco_pair_inverted
+   connect spare_25_1/A eco_pair_inverted
+   connect spare_25_1/Y eco_pair_restored
+   cut _41576_/A1
+   connect _41576_/A1 eco_pair_restored
+
+Write a comment above each group of lines that says what it does, and at the
+head of the file what the fix is for and how its spares and nets were
+chosen.
+
+Rules of the reader
+-------------------
+
+The reader rejects a patch for any of these faults, and names the file, the
+line and the reason:
+
+* an unknown command, or a command with the wrong number of words
+* an instance, pin or net that does not exist, or a supply pin or net
+* a ``spare`` line that names a cell that is not a spare (``spare_<cluster>_<slot>``),
+  a spare of another master, a spare already in use in the start layout, or
+  a spare taken on an earlier line
+* a ``connect`` on a spare that no ``spare`` line takes, on a pin that is
+  still on a net (cut it first), or of an output to a net that already has a
+  driver
+* a ``cut`` of a pin that is on no net, or of a spare's tied input
+* a ``net`` line whose name is already in use
+
+Once every line is read, it also rejects a patch that changes nothing, a cut
+input that is not connected again, a taken spare with an input that no
+``connect`` line names or an output that drives nothing, a net left with
+loads and no driver, and a new net without loads. A spare counts as in use
+once any of its pins is on a net other than a tie net. A tie net is the net
+of a tie cell (``tie_spare_*``), so the tie cells themselves are not spares.
+
+``make metal-eco-bad`` runs the reader on each bad patch in
+``tests/cases/metal_eco_bad`` and fails unless every one is rejected with the
+message that ``expected.txt`` gives for it. The patch ``spare_in_use.eco``
+comes with ``spare_in_use.tcl``, which puts that spare's input on a net of
+the start layout first, as an earlier fix would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bad patch
+     - Rejected because
+   * - ``not_a_spare.eco``
+     - A register of the ring node is taken as a spare
+   * - ``wrong_master.eco``
+     - ``spare_25_6`` is a NAND2, not an inverter
+   * - ``spare_in_use.eco``
+     - ``spare_25_2`` is in use in the start layout
+   * - ``spare_taken_twice.eco``
+     - ``spare_25_0`` is taken on two lines
+   * - ``no_such_pin.eco``
+     - An inverter has no pin B
+   * - ``no_such_net.eco``
+     - A net is used without a ``net`` line
+   * - ``unknown_command.eco``
+     - ``swap`` is no command
+   * - ``second_driver.eco``
+     - A spare output is put on a net that an input port drives
+   * - ``floating_input.eco``
+     - A register input is cut and left open
+
+Choosing spares
+===============
+
+``make metal-eco-spares`` lists every cluster with its centre and the
+spares that are still free in it. Take the spares of the cluster nearest to
+the logic that you change, because every spare has a drive of x1 or x2 and a
+long wire costs it slew and delay. Every register outside the SRAM channels
+lies within 25 um of a cluster's centre. With ``ECO_CLUSTER`` the target
+also lists the data inputs of logic cells within ``ECO_RADIUS`` of that
+cluster, on nets that a cell within the same radius drives, each with its
+worst setup slack at SS and hold slack at FF, best first by the smaller of
+the two. Clock, scan and tie pins, SRAM pins and kept nets are left out.
+
+Use a spare of the function that you need where the cluster has one. NAND2
+and NOR2 serve for any function that the others lack, and a BUFx2 serves as
+a delay where a fix must mend hold, since a metal-only fix can add no cell.
+An input that the fix does not need must still be named. Connect it to the
+tie net of its cluster (``tie_spare_low_<cluster>_<n>``), which keeps it low
+and shows the reader that it was decided.
+
+A fix with a spare flop
+=======================
+
+Each cluster holds six SDFHx1 spare flops. Their CLK, D, SE and SI pins are
+tied low, they are on no clock tree and no scan chain, and they are not
+kept from repair, because the tree builder refuses a kept flop. A fix that
+uses one moves its CLK pin from the tie net to the nearest leaf net of the
+right clock's tree, that is a net driven by a leaf buffer
+(``clkbuf_leaf_*``) of that tree. A leaf net of another clock or a net
+higher up the tree would give the flop an arrival that the tree was not
+balanced for. Its SE and SI pins are connected to the tie net again, so that
+the flop takes D in both modes. The flop has only an inverted output (QN),
+which the fix must allow for.
+
+.. code-block:: text
+
+   spare spare_25_31 SDFHx1_ASAP7_75t_R
+   connect spare_25_31/CLK LEAF_NET        # nearest leaf of the right clock
+   connect spare_25_31/D DATA_NET
+   connect spare_25_31/SE tie_spare_low_25_4
+   connect spare_25_31/SI tie_spare_low_25_4
+   connect spare_25_31/QN NEW_NET
+
+Like every net that the patch changes, the leaf net loses its wire and is
+routed again whole, so its other sinks get new wire too. The leaf buffer
+then drives one more clock pin, which delays those sinks a little. The clock report counts the flop as one more sink of its
+clock, in the insertion and skew of that domain at every corner, and in
+shift mode as a sink of scan_clk through that tree's clock mux. The hold
+report puts the flop's paths in the register class of their clocks (for
+example ``fc_clk_to_fc_clk``), since those classes take every register that
+the clock reaches. Its tied SI pin stays out of the class ``scan_shift``,
+and in shift mode its D path counts under ``shift_functional``. The flop is
+on no scan chain, so scan coverage loses it, and the scan shift check must
+leave ``spare_*`` flops out of its chains. Its hold is mended only with
+spare cells, and a spare BUFx2 used so keeps its ``spare_`` name, so the
+hold report does not count it among the hold buffers.
+
+The sign-off check ``frozen`` counts the added clock pin as a change of the
+clock tree. List the flop under ``except`` of the ``[frozen]`` table, with
+the reason, rather than dropping ``clock_tree`` from ``keep``.
+
+Sign-off of a patched layout
+============================
+
+``make metal-eco-signoff`` runs the sign-off command with
+``signoff/fcx-eco.toml`` on the patched layout. The configuration includes
+the block's locked limits, repeats every setting of the block's own
+configuration, and points its files at the patched layout. The start's
+synthesized netlist stands as the reference of the equivalence check,
+because a metal-only fix that changes no function needs no new synthesis.
+A functional fix brings its changed RTL as a patch in ``eco/``, and the
+synthesized netlist of that RTL becomes the reference. The variable
+``layout`` of the configuration names the start's build folder, and make
+passes it (``-D layout=...``), so the same file serves ``ECO_RELEASE``.
+
+The ``[frozen]`` table compares the patched layout with the start's DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Item
+     - Kept
+     - Reason
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - yes
+     - A metal fix changes neither the block's ports nor its abstract.
+   * - ``placement``, ``base_layers``
+     - yes
+     - No cell is added, moved or removed, fill included. This is what makes
+       the fix metal-only.
+   * - ``logic``
+     - yes
+     - An inverter pair is one of the changes that this item allows.
+   * - ``clock_tree``
+     - yes
+     - The neutral patch touches no clock net. A fix with a spare flop lists
+       the flop under ``except``.
+   * - ``netlist``
+     - no
+     - The patch moves pins between nets by design. Kept, it fails on every
+       cell whose pins moved (three on the neutral patch).
+   * - ``layers``
+     - V4 to M9
+     - The neutral patch routes on M1 to M4 and their cuts V1 to V3, so the
+       masks from V4 up are kept. A fix that needs more layers removes them
+       from the list.
+
+Goals of the configuration hold ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at the
+count of nets that the patch changes (4 for the neutral patch: the old net,
+the two new nets and the tie net that the spares leave). A new patch sets
+that goal and the ``layers`` list to its own figures.
+
+On the neutral patch the sign-off groups frozen, equiv and timing passed,
+and every figure of the timing checks equalled the start layout's (worst
+setup slack +30.8 ps at SS, worst hold slack +11.0 ps at FF). The
+equivalence check proved 285 outputs, the next state of 13,345 registers
+and 1,390 SRAM inputs equal to the start's synthesized netlist, with
+``scan_en`` held at 0 and the scan outputs not compared. The path through
+the pair has 9,117 ps of setup slack at SS and 195 ps of hold slack at FF.
