@@ -53,3 +53,10 @@ set_output_delay {*}$scan_clk_ports -min 0 $functional_outputs
 set reset_inputs [get_ports {fc_rst_n fc2_rst_n ring_rst_n}]
 set_max_delay 941.176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# synchronizer first stages
+# Shift mode holds scan_en high, so every scan flop takes SI and its D input captures nothing. The kit's scan
+# flop still checks hold on D, and a first stage is the only D input whose functional hold is false, so this
+# check alone put 12 hold buffers on them. The hold report proves that scan_en reaches each of these flops'
+# SE pins as a constant 1 in this mode.
+set_false_path -hold -to [get_pins {*sync_meta*/D}]

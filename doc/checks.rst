@@ -66,7 +66,7 @@ stage, for example::
        FF, the hold buffers of each class and their area, shift hold
        buffers by place
      - Slack at least 0, hold buffers at most 9% of standard-cell area, no
-       shift hold buffer in an SRAM channel
+       hold buffer in no class, no shift hold buffer in an SRAM channel
    * - ``clock-report``
      - Insertion and skew of each clock domain at every corner, skew at the
        fc_clk and fc_clk2 crossing registers
@@ -181,7 +181,12 @@ the first stage to the second. The resets have no hold check either, so the
 south ports are timed through ``ring_in_*`` and ``ring_out_*`` alone. Note
 that the kit's scan flops keep a hold check on D that does not depend on
 the scan enable, so shift mode times every functional path again on
-scan_clk, and ``shift_functional`` holds those paths.
+scan_clk, and ``shift_functional`` holds those paths. The one exception is
+the D pin of a first stage, whose functional hold is false. The shift
+constraints take hold off it, and each shift session proves the exception:
+every such flop's SE pin must stand at a constant 1 under the mode's case
+analysis, so that the flop takes SI. A first stage whose SE is at any other
+value fails the check.
 
 A port whose name fits no interface fails the check, and so does a timed
 endpoint whose worst hold path falls in no class. The clock ports of the
@@ -440,10 +445,13 @@ copy of it in ``build/checks/bad``.
        hold buffer that drives a scan input into the easternmost SRAM
        channel. ``hold_report_bad/add_unserved_buffer.tcl`` puts a buffer
        named ``hold_unserved_reset`` between the fc_rst_n port buffers and
-       the reset synchronizer. Each copy is timed in a folder of its own.
+       the reset synchronizer. ``hold_report_bad/untie_first_stage.tcl``
+       ties the SE pin of a synchronizer first stage low. Each copy is
+       timed in a folder of its own.
      - Negative hold slack at FF in func mode. The moved buffer named in a
        channel at FF in shift mode. ``hold_unserved_reset`` named in no
-       class at FF in shift mode.
+       class at FF in shift mode. The first stage named with SE at 0 at FF
+       in shift mode.
    * - ``clock-report-bad``
      - ``clock_report_bad/damage_trees.tcl`` collapses the ring_clk tree
        onto its root and delays the context SRAMs' clocks by eight buffers

@@ -207,6 +207,18 @@ hold-report-bad:
 	@grep -q '^hold report: hold buffer in no class hold_unserved_reset ' $(HOLD_BAD)/unserved/shift_FF.log || \
 		{ echo "hold-report-bad: hold_unserved_reset not reported in no class"; exit 1; }
 	@echo "hold-report-bad: the check rejected the hold buffer in no class"
+	@echo "hold-report-bad: layout with a synchronizer first stage that takes D in shift mode"
+	@# The tie cell has no wires, so the session reads the good layout's parasitics, which its extraction would refuse.
+	@mkdir -p $(HOLD_BAD)/first_stage
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/first_stage/untied_first_stage.def \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/untie_first_stage.tcl > $(HOLD_BAD)/first_stage/untie.log 2>&1
+	@grep '^tied' $(HOLD_BAD)/first_stage/untie.log || { tail -5 $(HOLD_BAD)/first_stage/untie.log; exit 1; }
+	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(HOLD_BAD)/first_stage/untied_first_stage.def,$(HOLD_BAD)/first_stage,$(CHECK_SPEF)); then \
+		echo "hold-report-bad: the check passed a first stage that takes D in shift mode"; exit 1; fi
+	@grep -q '^hold report: FAIL first stage .* has SE at 0 in shift mode' $(HOLD_BAD)/first_stage/shift_FF.log || \
+		{ echo "hold-report-bad: the untied first stage was not reported"; exit 1; }
+	@grep -E '^hold report: FAIL first stage' $(HOLD_BAD)/first_stage/shift_FF.log
+	@echo "hold-report-bad: the check rejected the first stage that takes D in shift mode"
 
 # worst setup paths at SS and hold paths at FF, for information
 PATH_HEADER := group,rank,startpoint,endpoint,class,slack_ps,largest_steps

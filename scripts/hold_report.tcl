@@ -16,6 +16,32 @@ if {$failures} {
     finish
 }
 
+# proof of the shift-mode exception on the synchronizer first stages
+# The shift constraints take hold off the D pins of the first stages, because scan_en selects SI there. Each
+# such flop's SE pin must stand at a constant 1 under the mode's case analysis.
+if {$mode eq "shift"} {
+    set first_stages [get_pins -quiet {*sync_meta*/D}]
+    if {![llength $first_stages]} {
+        fail "no synchronizer first stage matches *sync_meta*/D"
+    }
+    set proved 0
+    foreach pin $first_stages {
+        set cell [get_full_name [$pin instance]]
+        set select [get_pins -quiet $cell/SE]
+        if {![llength $select]} {
+            fail "first stage $cell has no SE pin, so its D hold exception is not proved"
+            continue
+        }
+        set value [sta::pin_sim_logic_value $select]
+        if {$value ne "1"} {
+            fail "first stage $cell has SE at $value in shift mode, so its D hold exception is not proved"
+            continue
+        }
+        incr proved
+    }
+    puts "$check_name: $proved synchronizer first stages take SI in shift mode, which proves their D hold exception"
+}
+
 # path classes of the mode
 set classes [load_path_classes $mode]
 if {$failures} {
