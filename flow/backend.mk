@@ -136,12 +136,14 @@ $(BACKEND_BUILD)/final/spares.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(FL
 
 spares-picture: $(BACKEND_BUILD)/final/spares.png
 
-# whole sign-off, then the project's own checks and the hand-off views
-# The checks and views run whatever the verdict, and the target fails if any of the three failed.
+# whole sign-off, then the project's own checks, the hand-off views and the metal-only ECO stage on its neutral
+# patch and its bad patches
+# These run whatever the verdict, and the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
 signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory metal-eco metal-eco-bad || status=1; \
 	exit $$status
