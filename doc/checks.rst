@@ -400,7 +400,8 @@ Handed-over constraints
 =======================
 
 ``make handoff`` writes each mode's constraints as the timer writes them
-from the routed session at SS (``fcx_func.sdc``, ``fcx_shift.sdc``), with
+from the routed session of each corner (``fcx_func_ss.sdc`` to
+``fcx_shift_ff.sdc``), with
 every port delay resolved to a number on its reference pin, so that they
 need no file of the sign-off installation. ``make handoff-check``
 (``scripts/handoff_check.sh`` and ``scripts/handoff_check.tcl``) then shows
@@ -416,11 +417,12 @@ that they time the block as the project's own constraints do:
 * It fails when the worst setup or hold slack of a pair of sessions differs
   by more than 1 ps, or when a session ends without a number.
 
-The table goes to ``fcx_sdc_check.csv`` in the hand-off folder. At FF the
-project's constraints pick their reference registers again, as the sign-off
-installation does at every corner, while the written files keep those of
-SS. On run 7 that moved the functional setup slack at FF by 0.45 ps, within
-the 1 ps. TT is not compared.
+The table goes to ``fcx_sdc_check.csv`` in the hand-off folder. The
+project's constraints pick their reference registers again at every corner,
+as the sign-off installation does, so each corner's files are written in
+that corner's session. Release 1.0 handed over the files of SS alone, and
+on run 9's layout those moved the functional setup slack at FF by 4.0 ps,
+over the 1 ps. TT is not compared.
 
 Bad inputs
 ==========

@@ -44,14 +44,19 @@ Hand-off views
    * - ``fcx.spef``
      - Parasitics extracted from the routed layout
      - ``handoff``
-   * - ``fcx_func.sdc``, ``fcx_shift.sdc``
+   * - ``fcx_func_ss.sdc``, ``fcx_func_tt.sdc``, ``fcx_func_ff.sdc``,
+       ``fcx_shift_ss.sdc``, ``fcx_shift_tt.sdc``, ``fcx_shift_ff.sdc``
      - The constraints of each mode as the timer writes them from the routed
-       session. Port delays are resolved to numbers, so the files need
-       nothing outside themselves.
+       session of each corner. Port delays are resolved to numbers, so the
+       files need nothing outside themselves. Use each corner's file at that
+       corner, because each port budget counts from the register nearest
+       that corner's mean clock arrival, which is not the same register at
+       every corner.
      - ``handoff``
    * - ``hold.csv``, ``hold_report.rst``
-     - Hold report. Worst hold slack of each path class (fc_clk to fc_clk2
-       and back, SRAM pins, ring synchronizers, scan shift) at each corner,
+     - Hold report. Worst hold slack of each path class (each clock within
+       its domain, fc_clk to fc_clk2 and back, SRAM pins, ring
+       synchronizers, the ports of each interface, scan shift) at each corner,
        endpoints below 0, the hold buffers of each class with their area and
        share of cell area, and the shift hold buffers in each SRAM channel,
        each gap between pairs and the logic band
@@ -62,8 +67,8 @@ Hand-off views
      - ``handoff-check``, which ``handoff`` runs
 
 Each Liberty view is written in a session of its own with only that
-corner's libraries loaded, from the functional constraints without their
-driving cells, because your own cells drive the ports.
+corner's libraries loaded, from that corner's functional constraints without
+their driving cells, because your own cells drive the ports.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +149,14 @@ The Liberty views model functional mode only. For shift mode you have two
 choices:
 
 * Time the block flat from ``fcx.v`` and ``fcx.spef`` with
-  ``fcx_shift.sdc`` read at the top. This is the complete check.
+  the ``fcx_shift`` file of each corner read at the top. This is the
+  complete check.
 * Treat the scan ports by their shift budgets. In shift mode scan_clk runs
   at 100 MHz, and every port, ``scan_in`` and ``scan_out`` included, has a
   budget of 2 ns against it.
 
 In functional mode you must hold ``scan_mode`` and ``scan_en`` at 0, as
-the Liberty views and ``fcx_func.sdc`` assume.
+the Liberty views and the ``fcx_func`` files assume.
 
 Pins
 ====

@@ -19,28 +19,30 @@ endef
 
 .PHONY: handoff
 
-# The constraints of each mode are written by the timer from the routed design at SS, where the sign-off
-# installation's sdc.tcl has put every port delay on the clock pin of a register. The written files
-# (fcx_func.sdc, fcx_shift.sdc) source nothing. The project's files in constraints/ need the sign-off installation, so they are kept out of this
-# folder. The Liberty views model functional mode alone, from fcx_func.sdc without its driving cells.
-# handoff-check then times the routed design with both sets of files, and the hold report of the routed
-# layout is copied in last. The target fails if either check failed, after handing over what they wrote.
-# work/ holds the logs and intermediate files and is not handed over.
+# The constraints of each mode are written by the timer from the routed design at each corner, where the sign-off
+# installation's sdc.tcl has put every port delay on the clock pin of the register nearest that corner's mean
+# clock arrival. That register is not the same at every corner, so each corner gets its own files
+# (fcx_func_ss.sdc, fcx_shift_ff.sdc and so on), which source nothing. The project's files in constraints/ need
+# the sign-off installation, so they are kept out of this folder. The Liberty views model functional mode
+# alone, each from its corner's functional file without its driving cells. handoff-check then times the
+# routed design with both sets of files, and the hold report of the routed layout is copied in last. The
+# target fails if either check failed, after handing over what they wrote. work/ holds the logs and
+# intermediate files and is not handed over.
 handoff: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
-	@for mode in $(HANDOFF_MODES); do \
-		echo "handoff: $$mode constraints at ss"; \
-		sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
-		$(call handoff_session,ss,$(SLOW_LIBS),$$sdc,$(HANDOFF_WORK)/$${mode}_sdc.log,HANDOFF_MODE=$$mode); \
-		{ echo "# $(DESIGN_TOP), $$mode mode, written by the timer from the routed design at SS"; \
-		  echo "# Each port delay counts from the clock pin of the register nearest the mean clock arrival at SS."; \
-		  cat $(HANDOFF_WORK)/$(DESIGN_TOP)_$$mode.written.sdc; } > $(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc; \
-	done
-	@grep -v '^set_driving_cell' $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_WORK)/views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 		case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+		for mode in $(HANDOFF_MODES); do \
+			echo "handoff: $$mode constraints at $$corner"; \
+			sdc=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi); \
+			$(call handoff_session,$$corner,$$libs,$$sdc,$(HANDOFF_WORK)/$${mode}_$${corner}_sdc.log,HANDOFF_MODE=$$mode); \
+			{ echo "# $(DESIGN_TOP), $$mode mode, written by the timer from the routed design at $$corner"; \
+			  echo "# Each port delay counts from the clock pin of the register nearest the mean clock arrival at $$corner."; \
+			  cat $(HANDOFF_WORK)/$(DESIGN_TOP)_$${mode}_$$corner.written.sdc; } > $(HANDOFF_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.sdc; \
+		done; \
+		grep -v '^set_driving_cell' $(HANDOFF_DIR)/$(DESIGN_TOP)_func_$$corner.sdc > $(HANDOFF_WORK)/views_$$corner.sdc; \
 		echo "handoff: $$corner view"; \
-		$(call handoff_session,$$corner,$$libs,$(HANDOFF_WORK)/views.sdc,$(HANDOFF_WORK)/$$corner.log); \
+		$(call handoff_session,$$corner,$$libs,$(HANDOFF_WORK)/views_$$corner.sdc,$(HANDOFF_WORK)/$$corner.log); \
 	done
 	@cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/
 	@failed=; \

@@ -31,7 +31,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     # write_sdc keeps every kind of constraint that the project's files set, the SRAM's derate on its lib cell
     # and the propagated clocks among them. It leaves out the tree flag and the mean-arrival procedures,
     # which set_propagated_clock and the reference pins replace, so nothing is added back.
-    set written $::env(HANDOFF_WORK)/${top}_$mode.written.sdc
+    set written $::env(HANDOFF_WORK)/${top}_${mode}_$corner.written.sdc
     write_sdc -digits 6 $written
     puts "handoff: wrote $written from $::env(HANDOFF_SDC) at $corner"
 } else {

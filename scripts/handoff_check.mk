@@ -27,13 +27,13 @@ HANDOFF_BAD_CASES := tests/cases/handoff_check_bad
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 handoff-check-bad:
-	@for mode in func shift; do \
-		test -r $(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc || { echo "handoff-check-bad: FAIL, no $(HANDOFF_DIR)/$(DESIGN_TOP)_$$mode.sdc to damage"; exit 1; }; \
-	done
+	@for mode in func shift; do for corner in ss ff; do \
+		test -r $(HANDOFF_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.sdc || { echo "handoff-check-bad: FAIL, no $(HANDOFF_DIR)/$(DESIGN_TOP)_$${mode}_$$corner.sdc to damage"; exit 1; }; \
+	done; done
 	@mkdir -p $(HANDOFF_BAD)/uncertainty $(HANDOFF_BAD)/source
-	@sed -f $(HANDOFF_BAD_CASES)/drop_uncertainty.sed $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc > $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_func.sdc
-	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc $(HANDOFF_BAD)/uncertainty/
-	@if cmp -s $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_func.sdc; then \
+	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_*.sdc $(HANDOFF_BAD)/uncertainty/
+	@sed -f $(HANDOFF_BAD_CASES)/drop_uncertainty.sed $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss.sdc > $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_func_ss.sdc
+	@if cmp -s $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss.sdc $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_func_ss.sdc; then \
 		echo "handoff-check-bad: FAIL, the damage changed nothing"; exit 1; fi
 	@echo "handoff-check-bad: functional constraints without the setup uncertainty of fc_clk"
 	@if $(call handoff_check,$(HANDOFF_BAD)/uncertainty,$(HANDOFF_BAD)/uncertainty,$(HANDOFF_BAD)/uncertainty/check.csv) \
@@ -42,13 +42,13 @@ handoff-check-bad:
 	@grep -E '^handoff check: FAIL' $(HANDOFF_BAD)/uncertainty.log
 	@grep -q '^handoff check: FAIL func SS: the slack differs by' $(HANDOFF_BAD)/uncertainty.log || \
 		{ echo "handoff-check-bad: no slack difference reported for func at SS"; exit 1; }
-	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_BAD)/source/
-	@cat $(HANDOFF_BAD_CASES)/source_line.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc > $(HANDOFF_BAD)/source/$(DESIGN_TOP)_shift.sdc
+	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_*.sdc $(HANDOFF_BAD)/source/
+	@cat $(HANDOFF_BAD_CASES)/source_line.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift_ss.sdc > $(HANDOFF_BAD)/source/$(DESIGN_TOP)_shift_ss.sdc
 	@echo "handoff-check-bad: shift constraints that source the sign-off installation"
 	@if $(call handoff_check,$(HANDOFF_BAD)/source,$(HANDOFF_BAD)/source,$(HANDOFF_BAD)/source/check.csv) \
 		> $(HANDOFF_BAD)/source.log 2>&1; then \
 		cat $(HANDOFF_BAD)/source.log; echo "handoff-check-bad: the check passed a file that sources the sign-off installation"; exit 1; fi
 	@grep -E '^handoff check: FAIL' $(HANDOFF_BAD)/source.log
-	@grep -q "_shift.sdc reads another file" $(HANDOFF_BAD)/source.log || \
+	@grep -q "_shift_ss.sdc reads another file" $(HANDOFF_BAD)/source.log || \
 		{ echo "handoff-check-bad: no failure for the source line"; exit 1; }
 	@echo "handoff-check-bad: the check rejected both damaged sets"

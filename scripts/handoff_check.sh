@@ -15,7 +15,8 @@ rm -f "$CHECK_OUT"/*.log "$CHECK_TABLE"
 
 # Check that each handed-over file is there and reads nothing else.
 for mode in func shift; do
-    file=$CHECK_SDC_DIR/${top}_$mode.sdc
+  for corner in $CHECK_CORNERS; do
+    file=$CHECK_SDC_DIR/${top}_${mode}_${corner,,}.sdc
     if [ ! -r "$file" ]; then
         say "FAIL no $file"
         failed=1
@@ -29,6 +30,7 @@ for mode in func shift; do
         say "FAIL $file names the sign-off installation"
         failed=1
     fi
+  done
 done
 if [ $failed -ne 0 ]; then
     say FAIL
@@ -84,7 +86,7 @@ for mode in func shift; do
         fi
         say "$mode at $corner"
         read -r setup_ref hold_ref < <(session reference $mode $corner "$project" "$libs")
-        read -r setup_handed hold_handed < <(session handed $mode $corner "$CHECK_SDC_DIR/${top}_$mode.sdc" "$libs")
+        read -r setup_handed hold_handed < <(session handed $mode $corner "$CHECK_SDC_DIR/${top}_${mode}_${corner,,}.sdc" "$libs")
         if [ -z "${setup_ref:-}" ] || [ -z "${setup_handed:-}" ]; then
             say "FAIL $mode $corner: a session gave no slack"
             echo "$mode,$corner,${setup_ref:-none},${setup_handed:-none},${hold_ref:-none},${hold_handed:-none},none" >> "$CHECK_TABLE"
