@@ -960,6 +960,14 @@ paths outside them. The hold report counts the shift hold buffers in each
 channel, each gap between pairs and the logic band. ``scan_en`` gets its own buffer
 tree.
 
+The kit's scan flop checks hold on D whatever its scan enable, so shift
+mode times every functional path again on scan_clk. Functional hold repair
+covers those paths, except at the D pin of a synchronizer's first stage,
+whose functional hold is false. The shift constraints therefore take hold
+off those pins, because scan_en selects SI there while shifting, and the
+hold report proves that each first stage's SE is a constant 1 in shift
+mode.
+
 The frozen netlist has 13,338 scan flops beside the 6 reset synchronizer
 flops (291 on ring_clk, 2,798 on fc_clk2 and 10,249 on fc_clk), so each chain
 holds 1,667 or 1,668 flops. The chains are stitched in serpentine bands 10 um high and
