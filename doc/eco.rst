@@ -345,10 +345,11 @@ The ``[frozen]`` table compares the patched layout with the start's DEF:
      - The patch moves pins between nets by design. Kept, it fails on every
        cell whose pins moved (three on the neutral patch).
    * - ``layers``
-     - V4 to M9
-     - The neutral patch routes on M1 to M4 and their cuts V1 to V3, so the
-       masks from V4 up are kept. A fix that needs more layers removes them
-       from the list.
+     - V7 to M9
+     - Signals route up to M7, so a patch may change any mask up to V6 and
+       M7, while the supply layers M8 and M9 and the cuts below them stay
+       as they are. On run 9's layout the neutral patch took one V4 via up
+       to M5, which a list from V4 up refused.
 
 Goals of the configuration hold ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at the
@@ -356,10 +357,5 @@ count of nets that the patch changes (4 for the neutral patch: the old net,
 the two new nets and the tie net that the spares leave). A new patch sets
 that goal and the ``layers`` list to its own figures.
 
-On the neutral patch the sign-off groups frozen, equiv and timing passed,
-and every figure of the timing checks equalled the start layout's (worst
-setup slack +30.8 ps at SS, worst hold slack +11.0 ps at FF). The
-equivalence check proved 285 outputs, the next state of 13,345 registers
-and 1,390 SRAM inputs equal to the start's synthesized netlist, with
-``scan_en`` held at 0 and the scan outputs not compared. The path through
-the pair has 9,117 ps of setup slack at SS and 195 ps of hold slack at FF.
+The run record "Release 1.1" gives the verdict of the sign-off on the
+neutral patch, its figures and what the equivalence check compared.

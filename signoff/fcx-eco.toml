@@ -11,12 +11,12 @@ synth = "$layout/synth/fcx.v"
 def = "$layout/metal_eco/fcx.def"
 gds = "$layout/metal_eco/fcx.gds"
 
-# The netlist is left out of keep, because the patch moves pins between nets. The patch routes on M1 to M4
-# and the cuts between them, so the masks from V4 up stay as they are.
+# The netlist is left out of keep, because the patch moves pins between nets. A patch may route on any
+# signal layer up to M7, so only the supply layers M8 and M9 and the cuts below them are held as they are.
 [frozen]
 start = "$layout/final/fcx.def"
 keep = ["ports", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "metal-only fix on spare cells that the base layers of the release hold"
 
 # metal only: no cell of the start is added, removed, moved or resized
