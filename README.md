@@ -11,12 +11,10 @@ are set up over a daisy-chained register ring.
 
 ## Status
 
-This is release 1.1, a layout release on the RTL of release 1.0, which is frozen at commit b59039a. Release
-1.1 is commit RELEASE11_COMMIT. Run 11, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that
-commit, ended `SIGNOFF PASS` with nothing open, every own check passed, `make handoff` wrote every view with
-the hold report, and the metal-only ECO stage applied its neutral patch and rejected its bad patches
-([runs/release-1.1.rst](runs/release-1.1.rst), [runs/hold-report.rst](runs/hold-report.rst)). Later commits
-change documents and run records only. Release 1.0 is commit ff47144 ([runs/release-1.0.rst](runs/release-1.0.rst)).
+This is release 1.1, a layout release on the RTL of release 1.0, which is frozen at commit b59039a. The run
+of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that signs it off is recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst), with the hold report in [runs/hold-report.rst](runs/hold-report.rst).
+Release 1.0 is commit ff47144 ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 What changed from 1.0, and why:
 
@@ -24,8 +22,8 @@ What changed from 1.0, and why:
   flop) stand in the base layers, 162.8 um2 or about 2% of the cells, so that a later fix needs new metal
   masks only (doc/spec.rst, section Spare cells).
 - A metal-only ECO stage takes a release's routed layout and a patch file, connects spares, routes only the
-  changed nets and writes a layout of its own ([doc/eco.rst](doc/eco.rst)). Run 10 signed off its neutral
-  patch with the base layers frozen.
+  changed nets and writes a layout of its own ([doc/eco.rst](doc/eco.rst)), and its neutral patch is signed
+  off with the base layers frozen.
 - The lockup latches hang one level up their clock trees. They act on the falling clock edge, which had put
   the shift domain's spread of sink arrivals at 83.9 ps in the sign-off figure clock_skew_ns, over the 80 ps
   limit. The clock report now judges every clock pin at the edge it acts on.
@@ -34,8 +32,7 @@ What changed from 1.0, and why:
   stages, whose shift-mode check alone had put 12 buffers there, and the hold report proves that exception.
 - Repair keeps the buffers at every input port, after one rebuild had hung two gates on `wc_ready`.
 
-The figures below come from run 9, a `make signoff` from a clean checkout of commit RUN9_COMMIT, whose layout
-run 11 rebuilt byte for byte. It ended `SIGNOFF PASS`: every check of the sign-off command passed in both
+The figures below come from run 9, a `make signoff` from a clean checkout of commit d740111. It ended `SIGNOFF PASS`: every check of the sign-off command passed in both
 modes (func, shift) at every corner, the project's own checks passed, signoff/pending is empty, and the
 hand-off views were written with their own checks. [runs/release-1.1.rst](runs/release-1.1.rst) compares
 each figure with release 1.0's run 7.
@@ -79,8 +76,7 @@ not signed off.
 ### Building either release
 
 Check out the release's commit, make `build/` a link to an empty folder, and run `make signoff`
-(`SIGNOFF_FLAGS=--release` for the release bars). Release 1.0 is commit ff47144 and has no spare cells.
-Release 1.1 is commit RELEASE11_COMMIT. To patch a release's layout with the metal-only ECO stage, run
+(`SIGNOFF_FLAGS=--release` for the release bars). Release 1.0 is commit ff47144 and has no spare cells. To patch a release's layout with the metal-only ECO stage, run
 `make metal-eco ECO_RELEASE=<commit> ECO_PATCH=<patch>` from any later checkout.
 
 ## Running
