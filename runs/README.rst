@@ -134,9 +134,29 @@ named in the last column.
      - 0 / 0
      - 8,510
      - frozen failed on V4 and M5, stopped, release-1.1.rst
+   * - 11
+     - 1db2396 (release 1.1), clean checkout
+     - whole sign-off with the release bars, checks, hand-off, metal-only ECO stage
+     - +52.1
+     - 0
+     - +11.6
+     - 0
+     - 0 / 0
+     - 8,510
+     - SIGNOFF PASS, release-1.1.rst, hold-report.rst
+   * - 12
+     - 1db2396, layout of run 11
+     - sign-off of the neutral metal-only patch, base layers frozen
+     - +52.1
+     - 0
+     - +11.6
+     - 0
+     - 0 / 0
+     - 8,510
+     - SIGNOFF PASS, release-1.1.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
 run 9. Runs 9 to 11 hold the spare cells. ``runs/signoff.csv`` holds the
-figures of run 9 for the block and of run 10 for the patched layout, which
+figures of run 9 for the block and of run 12 for the patched layout, which
 the sign-off command's record check compares later runs against.

@@ -14,8 +14,10 @@ folder:
 * Run 10, ``make metal-eco-signoff ECO_SIGNOFF_FLAGS=--record`` on the
   layout of run 9: the neutral patch with the base layers frozen. It failed,
   and was stopped (see below).
-* Run 11, ``make signoff SIGNOFF_FLAGS=--release`` on the release commit,
-  and run 12, the sign-off of the neutral patch on run 11's layout.
+* Run 11, commit 1db2396, ``make signoff SIGNOFF_FLAGS=--release``: the
+  release.
+* Run 12, the sign-off of the neutral patch on run 11's layout, recorded
+  in runs/signoff.csv.
 
 What the spares cost
 ====================
@@ -211,6 +213,25 @@ the cuts below them. Every other check that had ended by then passed
 bench, LVS), and the run was stopped, to be repeated on the release layout
 as run 12.
 
+Run 12 is ``make metal-eco-signoff ECO_SIGNOFF_FLAGS=--record`` in the clone
+of run 11, after ``make signoff`` there had patched the release layout::
+
+    PASS  frozen       12 of 12 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 654 s
+    PASS  gatesim      20 of 20 items passed, 711 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fcx-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures are cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 4. Setup (+52.1 ps at SS), hold (+11.6 ps
+at FF) and clock_skew_ns (61.0 ps) equal those of the release. The
+equivalence check compared the patched netlist with the synthesized netlist
+of the release, with scan_en held at 0 and the scan outputs left out: 285
+of 285 outputs, the next states of 13,345 registers, the clocks and resets
+of 13,344 registers and 1,390 SRAM inputs were proved equal. The bench ran
+on the patched netlist too (gatesim, 20 of 20).
+
 The frozen comparison keeps ports, logic, placement, base layers, pins, pin
 order, outline, clock tree and the supply masks. The netlist is left out of
 it, because the patch moves pins between nets by design. The patched
@@ -232,6 +253,38 @@ writes each mode's constraints at every corner, and each Liberty view comes
 from its own corner's file. On run 9's layout the check then read 0.0 ps at
 SS and FF in both modes. The layout does not change, so the figures of run
 9 stand for the release.
+
+Release 1.1 is commit 1db2396. Run 11 built it from a fresh clone with an
+empty build folder and an empty home folder, in 29 minutes of wall time::
+
+    make signoff SIGNOFF_FLAGS=--release RUN_NAME="run 11"
+
+The final DEF is byte for byte that of run 9. With ``--release`` an open
+item fails, and signoff/pending was empty::
+
+    PASS  bench        16 of 16 items passed, 363 s
+    PASS  clocks       16 of 16 items passed, 797 s
+    PASS  mutants      2 of 2 items passed, 1190 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed (cell report, scan shift through all 8 chains, the
+four-state reset run on the RTL and the synthesized netlist, the hold
+report, generated in this run as runs/hold-report.rst, and the clock
+report). ``make handoff`` wrote fcx.gds, fcx.lef, fcx_ss.lib, fcx_tt.lib,
+fcx_ff.lib, fcx.v, fcx.spef, the constraints of both modes at SS, TT and FF,
+hold.csv, hold_report.rst and fcx_sdc_check.csv, and its check gave::
+
+    mode   corner  setup_ref_ps  setup_handed_ps  hold_ref_ps  hold_handed_ps  difference_ps
+    func   SS      87.3717       87.3717          31.0272      31.0272         0.0000
+    func   FF      244.3467      244.3467         12.2427      12.2427         0.0000
+    shift  SS      842.9924      842.9924         31.0272      31.0272         0.0000
+    shift  FF      891.2239      891.2239         12.2427      12.2427         0.0000
+
+These are the project's own sessions on the flow's SPEF. The sign-off
+command read +52.1 ps of setup at SS and +11.6 ps of hold at FF. The
+metal-only ECO stage applied the neutral patch to the release layout, and
+its patch reader rejected all nine bad patches.
 
 Left unchecked
 ==============

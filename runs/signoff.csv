@@ -16,3 +16,20 @@ fcx,setup_slack_ns,0.052123
 fcx,synth_cells,37523
 fcx,timed_endpoints,56880
 fcx,wire_length_um,537472
+fcx-eco,bench_bench_payload_gbps,132.8
+fcx-eco,bench_frame_latency_cycles,8
+fcx-eco,bench_payload_gbps,132.8
+fcx-eco,bench_rrdy_latency_cycles,2
+fcx-eco,cell_area_um2,8509.75
+fcx-eco,core_area_um2,40339.4
+fcx-eco,die_area_um2,42198.6
+fcx-eco,excepted_endpoints,288
+fcx-eco,exceptions,13
+fcx-eco,hold_slack_ns,0.011609
+fcx-eco,max_delays_ns,0.941176
+fcx-eco,period_ns,0.941176
+fcx-eco,power_mw,66.7229
+fcx-eco,setup_slack_ns,0.052123
+fcx-eco,synth_cells,37523
+fcx-eco,timed_endpoints,56880
+fcx-eco,wire_length_um,537497

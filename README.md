@@ -11,10 +11,14 @@ are set up over a daisy-chained register ring.
 
 ## Status
 
-This is release 1.1, a layout release on the RTL of release 1.0, which is frozen at commit b59039a. The run
-of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that signs it off is recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst), with the hold report in [runs/hold-report.rst](runs/hold-report.rst).
-Release 1.0 is commit ff47144 ([runs/release-1.0.rst](runs/release-1.0.rst)).
+This is release 1.1, a layout release on the RTL of release 1.0, which is frozen at commit b59039a. Release
+1.1 is commit 1db2396. Run 11, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
+ended `SIGNOFF PASS` with nothing open, every own check passed, `make handoff` wrote every view with the
+hold report, and the metal-only ECO stage applied its neutral patch and rejected its bad patches
+([runs/release-1.1.rst](runs/release-1.1.rst), [runs/hold-report.rst](runs/hold-report.rst)). Run 12 signed off the neutral patch of the ECO stage on run 11's layout, with
+the base layers frozen: `SIGNOFF PASS`, no cell added, removed, resized or moved, and 4 nets rerouted.
+Later commits change documents and run records only. Release 1.0 is commit ff47144
+([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 What changed from 1.0, and why:
 
@@ -32,10 +36,12 @@ What changed from 1.0, and why:
   stages, whose shift-mode check alone had put 12 buffers there, and the hold report proves that exception.
 - Repair keeps the buffers at every input port, after one rebuild had hung two gates on `wc_ready`.
 
-The figures below come from run 9, a `make signoff` from a clean checkout of commit d740111. It ended `SIGNOFF PASS`: every check of the sign-off command passed in both
-modes (func, shift) at every corner, the project's own checks passed, signoff/pending is empty, and the
-hand-off views were written with their own checks. [runs/release-1.1.rst](runs/release-1.1.rst) compares
-each figure with release 1.0's run 7.
+The figures below come from run 9, a `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+d740111, whose layout run 11 rebuilt byte for byte. It ended `SIGNOFF PASS`: every check of the sign-off
+command passed in both modes (func, shift) at every corner, and the project's own checks passed. Its
+hand-off check failed, at 4.0 ps between the constraints handed over at SS and the project's own at FF,
+and the release hands over each corner's constraints, which run 11 checked at 0.0 ps.
+[runs/release-1.1.rst](runs/release-1.1.rst) compares each figure with release 1.0's run 7.
 
 | Target | Required | Measured (run 9) |
 |---|---|---|
@@ -76,7 +82,8 @@ not signed off.
 ### Building either release
 
 Check out the release's commit, make `build/` a link to an empty folder, and run `make signoff`
-(`SIGNOFF_FLAGS=--release` for the release bars). Release 1.0 is commit ff47144 and has no spare cells. To patch a release's layout with the metal-only ECO stage, run
+(`SIGNOFF_FLAGS=--release` for the release bars). Release 1.0 is commit ff47144 and has no spare cells.
+Release 1.1 is commit 1db2396. To patch a release's layout with the metal-only ECO stage, run
 `make metal-eco ECO_RELEASE=<commit> ECO_PATCH=<patch>` from any later checkout.
 
 ## Running
