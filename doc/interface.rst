@@ -347,7 +347,10 @@ is freed as follows, and each freed slot returns exactly one credit on
   for as long as the queue stays full.
 
 A frame that starts while its port has no free slot breaks the credit rule.
-It is dropped, counted in NOT_KEPT and returns no credit.
+It is dropped, counted in NOT_KEPT and returns no credit. It also sets the
+port's CREDIT_OVERRUN bit in SLOTS_FREE, whatever PORT_ENABLE holds, so that
+you can tell a link partner that overruns its credit from a disabled port
+(see `Credit overrun`_).
 
 Egress
 ======
@@ -812,9 +815,53 @@ of the domain that it lives in.
      - Bits 15:0 count empty frames, bits 31:16 runts
    * - 0x0030
      - SLOTS_FREE
-     - RO
-     - 0x0808
-     - Bits 3:0 free slots of port 0, bits 11:8 free slots of port 1
+     - RW
+     - 0x80000808
+     - Bits 3:0 free slots of port 0, bits 11:8 free slots of port 1 (read
+       only). Bit 16 + p is CREDIT_OVERRUN_p, cleared by writing 1 to it.
+       Bit 31 reads 1. Every other bit reads 0.
+
+Credit overrun
+--------------
+
+CREDIT_OVERRUN_p (SLOTS_FREE bit 16 + p) records that a frame started on
+port p while the port had no free slot. The bit is set whether PORT_ENABLE
+has the port enabled or not, and a frame that PORT_ENABLE drops while the port
+has a free slot does not set it. NOT_KEPT_p counts every such frame as before,
+so the bit tells you that an overrun happened and NOT_KEPT_p does not tell you
+which kind of drop it was. The bit stays set until you clear it, and only a
+WRITE to 0x0030 with bit 16 + p at 1, or ``fc_rst_n``, clears it. A WRITE to
+0x0030 changes nothing else, so writing 0 leaves both bits as they are, and
+writing 0x00030000 clears both.
+
+Timing is counted in ``fc_clk`` cycles. A register access acts on the
+register in one ``fc_clk`` cycle, its access cycle. A READ returns the
+register as it stands in its access cycle, and a WRITE changes it from the
+next cycle on. A READ and a WRITE of 0x0030 whose request packets are sent
+alike, at the same point of ``ring_clk`` against ``fc_clk``, have the same
+access cycle.
+
+* A frame whose first word is at the pins in cycle c sets the bit from cycle
+  c + 2. A READ whose access cycle is c + 1 or earlier does not see it, and
+  a READ whose access cycle is c + 2 or later does.
+* A WRITE with access cycle n that clears the bit leaves it 0 from cycle
+  n + 1, for every frame whose first word was at the pins in cycle n - 2 or
+  earlier.
+* If the set and the clear fall in one cycle, the bit stays set, so no
+  overrun is lost. This is the frame whose first word is at the pins in cycle
+  n - 1. Later frames set the bit again in the usual way.
+
+So the first frame offset that a READ misses is also the first one that a
+clearing WRITE with the same access cycle leaves set.
+
+Inputs are ignored while the ``fc_clk`` domain is in reset, and every slot is
+free when it leaves reset, so no frame sets the bit in the reset's last cycle
+or in the cycles that follow. SLOTS_FREE reads 0x80000808 after every
+``fc_rst_n``, after a shift-mode phase and its resets too.
+
+Bit 31 of SLOTS_FREE tells parts apart: it reads 1 on parts that have the
+CREDIT_OVERRUN bits (release 1.2 on), and 0 on earlier parts, where bits 31:12
+all read 0 and a WRITE to 0x0030 changes nothing.
 
 ``fc_clk2`` domain
 ------------------
@@ -1029,6 +1076,11 @@ one given here, or the order is free.
      - Leave in arrival order.
    * - Slots of one port freed in one cycle
      - One credit per cycle, on consecutive cycles.
+   * - A credit overrun and a WRITE that clears its CREDIT_OVERRUN bit in
+       one cycle
+     - The bit stays set (see `Credit overrun`_).
+   * - Overruns on both ports in one cycle
+     - Both bits are set.
    * - Packets arriving while the node answers
      - Dropped and counted in RING_DROPS.
    * - Event queue full
