@@ -65,7 +65,10 @@ def main():
         print(f"gds: expected one top cell, found {names}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # Write no dates into BGNLIB and BGNSTR, so that the same DEF gives the same GDS byte for byte.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out}, top cell {top.name}, {len(used)} cells in use")
     return 0
 

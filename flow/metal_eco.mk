@@ -29,6 +29,7 @@ endif
 ECO_START := $(ECO_LAYOUT_BUILD)/final/$(DESIGN_TOP).odb
 ECO_START_DEF := $(ECO_LAYOUT_BUILD)/final/$(DESIGN_TOP).def
 ECO_START_SPEF := $(ECO_LAYOUT_BUILD)/final/$(DESIGN_TOP).spef
+ECO_START_GDS := $(ECO_LAYOUT_BUILD)/final/$(DESIGN_TOP).gds
 METAL_ECO_OUT := $(ECO_LAYOUT_BUILD)/metal_eco
 ECO_CLEAN_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TMPDIR=/tmp FLOW_HOME="$$FLOW_HOME" \
 	PDK_ROOT="$$PDK_ROOT" PYENV_ROOT="$$PYENV_ROOT"
@@ -36,6 +37,21 @@ ECO_CLEAN_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TMPDIR=/tmp FLO
 export ECO_PATCH ECO_START_SPEF ECO_OTHER_NETS_MAX
 
 .PHONY: metal-eco metal-eco-start metal-eco-check metal-eco-bad metal-eco-signoff metal-eco-spares
+.PHONY: metal-eco-start-check metal-eco-start-bad
+
+# start digests
+# A release's start is checked against the digest file in eco/ that names its commit, unless ECO_START_DIGESTS
+# names another file. ECO_START_DIGESTS=none patches a start that no file describes, and says so.
+ECO_START_BAD_CASES := tests/cases/metal_eco_start_bad
+ECO_START_BAD_OUT ?= $(ECO_BUILD)/start_bad
+ifeq ($(origin ECO_START_DIGESTS),undefined)
+ifneq ($(ECO_RELEASE),)
+ECO_START_DIGESTS := $(firstword $(shell grep -lE '^commit +$(ECO_RELEASE_COMMIT)' eco/*.digests 2>/dev/null))
+endif
+endif
+ifneq ($(filter-out none,$(ECO_START_DIGESTS)),)
+ECO_START_CHECK := $(METAL_ECO_OUT)/start_check.log
+endif
 
 ifneq ($(ECO_RELEASE),)
 $(ECO_RELEASE_DIR)/Makefile:
@@ -47,9 +63,42 @@ $(ECO_START_DEF): $(ECO_RELEASE_DIR)/Makefile
 	@echo "metal eco: building the final layout of $(ECO_RELEASE_COMMIT) in $(ECO_RELEASE_DIR)"
 	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory final \
 		FLOW_CPUS=$(ECO_CPUS) BACKEND_CPUS=$(ECO_CPUS) FLOW_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(ECO_THREADS)
+
+$(ECO_START_GDS): $(ECO_START_DEF)
+	@echo "metal eco: writing the GDS of $(ECO_RELEASE_COMMIT) in $(ECO_RELEASE_DIR)"
+	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory gds \
+		FLOW_CPUS=$(ECO_CPUS) BACKEND_CPUS=$(ECO_CPUS) FLOW_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(ECO_THREADS)
 endif
 
 metal-eco-start: $(ECO_START_DEF)
+
+# Check the start's DEF and GDS against the digests of the release before any patch is applied.
+ifneq ($(ECO_START_CHECK),)
+$(ECO_START_CHECK): $(ECO_START_DEF) $(ECO_START_GDS) $(ECO_START_DIGESTS) $(FLOW_DIR)/metal_eco_start.py
+	@mkdir -p $(@D)
+	@taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/metal_eco_start.py check --digests $(ECO_START_DIGESTS) \
+		--def $(ECO_START_DEF) --gds $(ECO_START_GDS) $(if $(ECO_RELEASE),--commit $(ECO_RELEASE_COMMIT)) > $@.part; \
+	status=$$?; cat $@.part; [ $$status -eq 0 ] || { rm -f $@.part; exit 1; }; mv $@.part $@
+endif
+
+metal-eco-start-check: $(ECO_START_CHECK) | metal-eco-start-unchecked
+ifneq ($(ECO_START_CHECK),)
+	@tail -1 $(ECO_START_CHECK)
+endif
+
+metal-eco-start-unchecked:
+ifeq ($(ECO_START_CHECK),)
+ifneq ($(ECO_RELEASE),)
+ifeq ($(ECO_START_DIGESTS),none)
+	@echo "metal eco start: not checked, because ECO_START_DIGESTS=none"
+else
+	@echo "metal eco start: FAIL no digest file in eco/ names commit $(ECO_RELEASE_COMMIT). Give ECO_START_DIGESTS=FILE," \
+		"or ECO_START_DIGESTS=none to patch a start that is not checked"; exit 1
+endif
+else
+	@echo "metal eco start: not checked, the start is this checkout's own layout and no ECO_START_DIGESTS is given"
+endif
+endif
 
 # Check the patch against the start layout, without changing it.
 metal-eco-check: $(ECO_START_DEF)
@@ -57,7 +106,8 @@ metal-eco-check: $(ECO_START_DEF)
 		2>&1 | grep -E '^(metal eco|  )'; exit $${PIPESTATUS[0]}
 
 # the patched layout: database, DEF, netlist and SPEF, then GDS
-$(METAL_ECO_OUT)/$(DESIGN_TOP).def: $(ECO_START_DEF) $(ECO_PATCH) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/metal_eco_patch.tcl
+$(METAL_ECO_OUT)/$(DESIGN_TOP).def: $(ECO_START_DEF) $(ECO_START_CHECK) $(ECO_PATCH) $(FLOW_DIR)/metal_eco.tcl \
+		$(FLOW_DIR)/metal_eco_patch.tcl | metal-eco-start-unchecked
 	@echo "metal eco: $(ECO_PATCH) on $(ECO_START)"
 	@mkdir -p $(METAL_ECO_OUT)
 	@rm -f $(METAL_ECO_OUT)/*.rpt $(METAL_ECO_OUT)/$(DESIGN_TOP).*
@@ -112,3 +162,33 @@ metal-eco-spares: $(ECO_START_DEF)
 	@ECO_START=$(ECO_START) ECO_CLUSTER=$(ECO_CLUSTER) ECO_RADIUS=$(ECO_RADIUS) taskset -c $(ECO_CPUS) \
 		$(PNR) -exit -no_splash -threads $(ECO_THREADS) $(FLOW_DIR)/metal_eco_spares.tcl > $(ECO_BUILD)/spares.log 2>&1; \
 	status=$$?; grep -E '^(metal eco|  )' $(ECO_BUILD)/spares.log; exit $$status
+
+# Show that the start check rejects every bad start, each with its own reason, and passes the real one. The
+# bad copies are made from the real start, and a case names the real file as "start" and the release's
+# digest file as "release".
+metal-eco-start-bad: $(ECO_START_DEF) $(ECO_START_GDS) $(filter-out none,$(ECO_START_DIGESTS))
+	@[ -f "$(ECO_START_DIGESTS)" ] || { echo "metal-eco-start-bad: FAIL needs the release's digest file, ECO_START_DIGESTS=$(ECO_START_DIGESTS)"; exit 1; }
+	@taskset -c $(ECO_CPUS) python3 $(ECO_START_BAD_CASES)/make_cases.py --def $(ECO_START_DEF) --gds $(ECO_START_GDS) \
+		--out $(ECO_START_BAD_OUT)
+	@commit=$$(awk '$$1 == "commit" { print $$2 }' $(ECO_START_DIGESTS)); failures=0; \
+	while IFS='|' read -r name def gds digests expected; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		[ "$$def" = start ] && def=$(ECO_START_DEF) || def=$(ECO_START_BAD_OUT)/$$def; \
+		[ "$$gds" = start ] && gds=$(ECO_START_GDS) || gds=$(ECO_START_BAD_OUT)/$$gds; \
+		[ "$$digests" = release ] && digests=$(ECO_START_DIGESTS) || digests=$(ECO_START_BAD_CASES)/$$digests; \
+		verdict=$$(taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/metal_eco_start.py check --digests $$digests \
+			--def $$def --gds $$gds --commit $$commit | tail -1); \
+		if ! echo "$$verdict" | grep -qF -- "$$expected"; then \
+			echo "metal-eco-start-bad: $$name gave another verdict: $${verdict:-none}"; failures=$$((failures + 1)); \
+		elif echo "$$verdict" | grep -q 'PASS'; then \
+			echo "metal-eco-start-bad: $$name accepted as expected: $${verdict#metal eco start: }"; \
+		else \
+			echo "metal-eco-start-bad: $$name rejected: $${verdict#metal eco start: FAIL }"; \
+		fi; \
+	done < $(ECO_START_BAD_CASES)/expected.txt; \
+	verdict=$$(taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/metal_eco_start.py check --digests $(ECO_START_DIGESTS) \
+		--def $(ECO_START_DEF) --gds $(ECO_START_GDS) --commit $$commit | tail -1); \
+	case "$$verdict" in *PASS*) echo "metal-eco-start-bad: the real start passes";; \
+		*) echo "metal-eco-start-bad: the real start failed: $$verdict"; failures=$$((failures + 1));; esac; \
+	if [ $$failures -ne 0 ]; then echo "metal-eco-start-bad: FAIL $$failures cases"; exit 1; fi; \
+	echo "metal-eco-start-bad: every bad start was rejected"

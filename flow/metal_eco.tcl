@@ -48,6 +48,24 @@ proc net_wires {} {
     return $wires
 }
 
+# Sum the routed wire length in um, each segment along its longer side.
+proc wire_length {} {
+    set total 0
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} {
+                incr total [expr {max([$shape getDX], [$shape getDY])}]
+            }
+        }
+    }
+    return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # time the start layout with its own parasitics
 load_mode func $::env(FUNC_SDC) {ss tt ff}
 load_mode shift $::env(SHIFT_SDC) {ss ff}
@@ -55,6 +73,7 @@ read_spef $::env(ECO_START_SPEF)
 report_scenes start
 set places [cell_places]
 set wires [net_wires]
+set start_length [wire_length]
 puts "metal eco: start has [dict size $places] cells and [dict size $wires] routed nets"
 
 # make the edits
@@ -165,6 +184,9 @@ foreach name [lsort [dict keys $rerouted]] {
     }
 }
 puts "metal eco: [dict size $rerouted] nets rerouted, [llength $others] of them not changed by the patch"
+set patched_length [wire_length]
+puts [format "metal eco: signal wire %.1f um at the start, %.1f um patched, %.1f um added" $start_length \
+    $patched_length [expr {$patched_length - $start_length}]]
 foreach name $others {
     puts "metal eco: rerouted beside the patch: $name"
 }
