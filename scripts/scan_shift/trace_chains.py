@@ -121,7 +121,14 @@ def main():
     spare_flops = {name for name, master in master_of.items()
                    if master.startswith("SDF") and name.startswith("spare_") and root(pins_of[name].get("CLK", "")) in tie_nets}
     print(f"scan trace: {len(spare_flops)} spare flops with their clock tied low are left out")
-    scan_flops = {name for name, master in master_of.items() if master.startswith("SDF")} - spare_flops
+
+    # A metal fix may clock a spare flop and leave it out of scan, with SE and SI still on their tie nets.
+    unscanned = {name for name, master in master_of.items()
+                 if master.startswith("SDF") and name.startswith("spare_") and name not in spare_flops
+                 and root(pins_of[name].get("SE", "")) in tie_nets and root(pins_of[name].get("SI", "")) in tie_nets}
+    print(f"scan trace: {len(unscanned)} spare flops in use are left out of scan, with SE and SI tied low: "
+          + (" ".join(sorted(unscanned)) if unscanned else "none"))
+    scan_flops = {name for name, master in master_of.items() if master.startswith("SDF")} - spare_flops - unscanned
     if not scan_flops:
         fail("the netlist has no scan flops")
     out_port_of = {root(f"scan_out[{index}]"): index for index in range(arguments.chains)}
