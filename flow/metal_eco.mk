@@ -37,7 +37,7 @@ ECO_CLEAN_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TMPDIR=/tmp FLO
 export ECO_PATCH ECO_START_SPEF ECO_OTHER_NETS_MAX
 
 .PHONY: metal-eco metal-eco-start metal-eco-check metal-eco-bad metal-eco-signoff metal-eco-spares
-.PHONY: metal-eco-start-check metal-eco-start-bad
+.PHONY: metal-eco-start-check metal-eco-start-bad metal-eco-masks metal-eco-masks-bad
 
 # start digests
 # A release's start is checked against the digest file in eco/ that names its commit, unless ECO_START_DIGESTS
@@ -192,3 +192,37 @@ metal-eco-start-bad: $(ECO_START_DEF) $(ECO_START_GDS) $(filter-out none,$(ECO_S
 		*) echo "metal-eco-start-bad: the real start failed: $$verdict"; failures=$$((failures + 1));; esac; \
 	if [ $$failures -ne 0 ]; then echo "metal-eco-start-bad: FAIL $$failures cases"; exit 1; fi; \
 	echo "metal-eco-start-bad: every bad start was rejected"
+
+# masks of the patched layout against the start's, layer by layer
+ECO_MASK_THREADS ?= $(ECO_THREADS)
+ECO_MASKS_REPORT ?= $(METAL_ECO_OUT)/masks.rpt
+ECO_MASKS_BAD_CASES := tests/cases/mask_compare_bad
+ECO_MASKS_BAD_OUT ?= $(ECO_BUILD)/masks_bad
+ECO_LAYER_FILES := --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(ECO_MASKS_REPORT): $(ECO_START_GDS) $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_DIR)/mask_compare.py
+	@mkdir -p $(@D)
+	@taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/mask_compare.py --before $(ECO_START_GDS) \
+		--after $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(ECO_LAYER_FILES) --threads $(ECO_MASK_THREADS) --metal-only \
+		--out $@.part | grep -E '^mask compare: .*(differ|PASS|FAIL)'; \
+	status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || { echo "metal eco masks: see $@.part"; exit 1; }; mv $@.part $@
+
+metal-eco-masks: $(ECO_MASKS_REPORT)
+
+# Show that the comparison finds no change in the start itself, and finds or refuses each bad copy.
+metal-eco-masks-bad: $(ECO_START_GDS)
+	@taskset -c $(ECO_CPUS) python3 $(ECO_MASKS_BAD_CASES)/make_cases.py --gds $(ECO_START_GDS) --out $(ECO_MASKS_BAD_OUT)
+	@failures=0; \
+	while IFS='|' read -r name gds expected; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		[ "$$gds" = start ] && gds=$(ECO_START_GDS) || gds=$(ECO_MASKS_BAD_OUT)/$$gds; \
+		output=$$(taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/mask_compare.py --before $(ECO_START_GDS) --after $$gds \
+			$(ECO_LAYER_FILES) --threads $(ECO_MASK_THREADS) --metal-only --out $(ECO_MASKS_BAD_OUT)/$$name.rpt 2>&1); \
+		if echo "$$output" | grep -qF -- "$$expected"; then \
+			echo "metal-eco-masks-bad: $$name: $$(echo "$$output" | grep -F -- "$$expected" | head -1 | sed 's/^mask compare: //')"; \
+		else \
+			echo "metal-eco-masks-bad: $$name gave another result: $$(echo "$$output" | tail -1)"; failures=$$((failures + 1)); \
+		fi; \
+	done < $(ECO_MASKS_BAD_CASES)/expected.txt; \
+	if [ $$failures -ne 0 ]; then echo "metal-eco-masks-bad: FAIL $$failures cases"; exit 1; fi; \
+	echo "metal-eco-masks-bad: every case gave its expected result"
