@@ -37,7 +37,7 @@ ECO_CLEAN_ENV := env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TMPDIR=/tmp FLO
 export ECO_PATCH ECO_START_SPEF ECO_OTHER_NETS_MAX
 
 .PHONY: metal-eco metal-eco-start metal-eco-check metal-eco-bad metal-eco-signoff metal-eco-spares
-.PHONY: metal-eco-start-check metal-eco-start-bad metal-eco-masks metal-eco-masks-bad
+.PHONY: metal-eco-start-check metal-eco-start-bad metal-eco-masks metal-eco-masks-bad metal-eco-spares-picture
 
 # start digests
 # A release's start is checked against the digest file in eco/ that names its commit, unless ECO_START_DIGESTS
@@ -226,3 +226,14 @@ metal-eco-masks-bad: $(ECO_START_GDS)
 	done < $(ECO_MASKS_BAD_CASES)/expected.txt; \
 	if [ $$failures -ne 0 ]; then echo "metal-eco-masks-bad: FAIL $$failures cases"; exit 1; fi; \
 	echo "metal-eco-masks-bad: every case gave its expected result"
+
+# picture of the patched layout with the spares in use marked
+ECO_SPARES_PICTURE ?= runs/fcx-spares-1.2.png
+$(ECO_SPARES_PICTURE): $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).def $(ECO_START_DEF) $(FLOW_DIR)/spares_picture.py
+	@mkdir -p $(ECO_BUILD)
+	@taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/spares_picture.py --gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds --def $(ECO_START_DEF) \
+		--patched-def $(METAL_ECO_OUT)/$(DESIGN_TOP).def --out $@ --width 1000 > $(ECO_BUILD)/spares_picture.log 2>&1 \
+		|| { cat $(ECO_BUILD)/spares_picture.log; exit 1; }
+	@grep -E 'spares (taken|in use)|wrote' $(ECO_BUILD)/spares_picture.log
+
+metal-eco-spares-picture: $(ECO_SPARES_PICTURE)
