@@ -55,8 +55,5 @@ set_max_delay 941.176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # synchronizer first stages
-# Shift mode holds scan_en high, so every scan flop takes SI and its D input captures nothing. The kit's scan
-# flop still checks hold on D, and a first stage is the only D input whose functional hold is false, so this
-# check alone put 12 hold buffers on them. The hold report proves that scan_en reaches each of these flops'
-# SE pins as a constant 1 in this mode.
-set_false_path -hold -to [get_pins {*sync_meta*/D}]
+# The D pins of the first stages keep their hold check. No session holds scan_en low, so this check stands
+# in for capture hold, and in capture every domain runs on scan_clk, where these paths are synchronous.

@@ -181,12 +181,15 @@ the first stage to the second. The resets have no hold check either, so the
 south ports are timed through ``ring_in_*`` and ``ring_out_*`` alone. Note
 that the kit's scan flops keep a hold check on D that does not depend on
 the scan enable, so shift mode times every functional path again on
-scan_clk, and ``shift_functional`` holds those paths. The one exception is
-the D pin of a first stage, whose functional hold is false. The shift
-constraints take hold off it, and each shift session proves the exception:
-every such flop's SE pin must stand at a constant 1 under the mode's case
-analysis, so that the flop takes SI. A first stage whose SE is at any other
-value fails the check.
+scan_clk, and ``shift_functional`` holds those paths, the D pins of the
+first stages among them.
+
+These shift-mode checks on D stand in for capture hold, because no session
+holds scan_en at 0 on scan_clk. In capture every domain runs on scan_clk,
+so the paths into a first stage are synchronous there, and their hold
+counts like any other. A miss on a first stage's D pin in shift mode fails
+the check, and is mended by hold repair in the flow or by spare buffers in
+a metal-only fix.
 
 A port whose name fits no interface fails the check, and so does a timed
 endpoint whose worst hold path falls in no class. The clock ports of the
@@ -197,9 +200,18 @@ Hold buffers
 ------------
 
 Hold buffers are the cells that hold repair inserts, found by the name that
-it gives them (``hold`` and a number, ``HOLD_BUFFER_PATTERN``). Spare cells
-(``spare_*``) are never counted, whatever the pattern. A cell of that name
-that is not a buffer fails the check.
+it gives them (``hold`` and a number, ``HOLD_BUFFER_PATTERN``), and the
+spare buffers in use. A spare (``spare_*``) of a buffer master (``BUF*``)
+is in use once its input is on a net other than a spare tie net
+(``tie_spare_low_*``). A spare buffer can only serve a fix as a delay, so
+it is attributed, listed and counted in the area share like the other hold
+buffers. Each session's log names the spare hold buffers apart
+(``spare hold buffers: N``) and lists every spare in use with its master.
+Only buffer spares count. Spares of other masters in use are the gates and
+flops of a functional fix, and a pair of spare inverters is not counted
+even where it serves as a delay, so a fix that mends hold should take
+buffer spares. A spare is never counted by the name pattern, and a cell of
+that name that is not a buffer fails the check.
 
 Each buffer is attributed to the classes of the endpoints that it serves.
 From the buffer's output the check follows each net through buffers and
@@ -243,8 +255,9 @@ Results
 The check fails on a negative worst hold slack in any class or over all
 paths of a mode, on hold buffers over 9% of the standard-cell area, on a
 shift hold buffer in a channel, on a hold buffer in no class, and on a
-class without a timed hold path. Each session writes its rows, and make
-joins them into ``build/checks/hold/hold.csv``.
+class without a timed hold path. The log of each session names the twenty
+worst endpoints below 0 with their slack and startpoint. Each session
+writes its rows, and make joins them into ``build/checks/hold/hold.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +291,13 @@ names the layout, the commit (``git rev-parse --short HEAD``, with
 uncommitted changes where ``git status --porcelain`` lists any) and the run,
 which you name with ``RUN_NAME``. It lists the failures, then gives the
 worst slack and hold buffers of every class at each corner, the shift hold
-buffers by place, and the totals against the 9% limit with the buffers in
-no class. A table that lacks a row or has a line that can't be parsed, and
-a failed git command, fail the target and leave no document. The hand-off
-takes ``hold.csv`` and ``hold_report.rst`` as the block's hold report::
+buffers by place, the spare hold buffers with their classes at FF, and the
+totals against the 9% limit with the spare buffers among them and the
+buffers in no class. A table that lacks a row or has a line that can't be
+parsed, a session log without its count of spare hold buffers, counts that
+differ between sessions, and a failed git command fail the target and
+leave no document. The hand-off takes ``hold.csv`` and ``hold_report.rst``
+as the block's hold report::
 
    make hold-report RUN_NAME=run6
 
@@ -447,13 +463,15 @@ copy of it in ``build/checks/bad``.
        hold buffer that drives a scan input into the easternmost SRAM
        channel. ``hold_report_bad/add_unserved_buffer.tcl`` puts a buffer
        named ``hold_unserved_reset`` between the fc_rst_n port buffers and
-       the reset synchronizer. ``hold_report_bad/untie_first_stage.tcl``
-       ties the SE pin of a synchronizer first stage low. Each copy is
-       timed in a folder of its own.
+       the reset synchronizer. ``hold_report_bad/use_spare_buffers.tcl``
+       puts the first free spare buffer by name in front of the D pin of
+       the nearest register, and moves the input of the second onto the
+       fc_rst_n port with its output open. Each copy is timed in a folder of its own.
      - Negative hold slack at FF in func mode. The moved buffer named in a
        channel at FF in shift mode. ``hold_unserved_reset`` named in no
-       class at FF in shift mode. The first stage named with SE at 0 at FF
-       in shift mode.
+       class at FF in shift mode. Two spare hold buffers at FF, the first
+       listed with a class in both modes, the second listed and named in
+       no class.
    * - ``clock-report-bad``
      - ``clock_report_bad/damage_trees.tcl`` collapses the ring_clk tree
        onto its root and delays the context SRAMs' clocks by eight buffers

@@ -169,7 +169,7 @@ hold-report:
 HOLD_BAD := $(CHECKS_BUILD)/bad/hold
 
 hold-report-bad:
-	@mkdir -p $(HOLD_BAD)/no_buffers $(HOLD_BAD)/channel $(HOLD_BAD)/unserved
+	@mkdir -p $(HOLD_BAD)/no_buffers $(HOLD_BAD)/channel $(HOLD_BAD)/unserved $(HOLD_BAD)/spare
 	@rm -f $(HOLD_BAD)/*/hold_buffers_*.txt
 	@test -r $(CHECK_DEF) || { echo "hold-report-bad: FAIL, no layout at $(CHECK_DEF) to damage"; exit 1; }
 	@echo "hold-report-bad: layout without hold buffers"
@@ -207,18 +207,33 @@ hold-report-bad:
 	@grep -q '^hold report: hold buffer in no class hold_unserved_reset ' $(HOLD_BAD)/unserved/shift_FF.log || \
 		{ echo "hold-report-bad: hold_unserved_reset not reported in no class"; exit 1; }
 	@echo "hold-report-bad: the check rejected the hold buffer in no class"
-	@echo "hold-report-bad: layout with a synchronizer first stage that takes D in shift mode"
-	@# The tie cell has no wires, so the session reads the good layout's parasitics, which its extraction would refuse.
-	@mkdir -p $(HOLD_BAD)/first_stage
-	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/first_stage/untied_first_stage.def \
-		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/untie_first_stage.tcl > $(HOLD_BAD)/first_stage/untie.log 2>&1
-	@grep '^tied' $(HOLD_BAD)/first_stage/untie.log || { tail -5 $(HOLD_BAD)/first_stage/untie.log; exit 1; }
-	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(HOLD_BAD)/first_stage/untied_first_stage.def,$(HOLD_BAD)/first_stage,$(CHECK_SPEF)); then \
-		echo "hold-report-bad: the check passed a first stage that takes D in shift mode"; exit 1; fi
-	@grep -q '^hold report: FAIL first stage .* has SE at 0 in shift mode' $(HOLD_BAD)/first_stage/shift_FF.log || \
-		{ echo "hold-report-bad: the untied first stage was not reported"; exit 1; }
-	@grep -E '^hold report: FAIL first stage' $(HOLD_BAD)/first_stage/shift_FF.log
-	@echo "hold-report-bad: the check rejected the first stage that takes D in shift mode"
+	@echo "hold-report-bad: layout with a spare buffer in front of a D pin and one with its output open"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/spare/spare_buffers.def \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/use_spare_buffers.tcl > $(HOLD_BAD)/spare/use.log 2>&1
+	@grep -E '^(delayed|strayed)' $(HOLD_BAD)/spare/use.log || { tail -5 $(HOLD_BAD)/spare/use.log; exit 1; }
+	@$(call timing_session,hold_report.tcl,hold report,func,FF,$(HOLD_BAD)/spare/spare_buffers.def,$(HOLD_BAD)/spare,none) || true
+	@if $(call timing_session,hold_report.tcl,hold report,shift,FF,$(HOLD_BAD)/spare/spare_buffers.def,$(HOLD_BAD)/spare,none); then \
+		echo "hold-report-bad: the check passed a spare buffer in no class"; exit 1; fi
+	@grep -E '^hold report: (FAIL|hold buffer in no class|spare hold buffers)' $(HOLD_BAD)/spare/shift_FF.log
+	@delay=$$(sed -n 's/^delayed .* through \([^ ,]*\).*/\1/p' $(HOLD_BAD)/spare/use.log); \
+	stray=$$(sed -n 's/^strayed \([^/]*\)\/.*/\1/p' $(HOLD_BAD)/spare/use.log); \
+	test -n "$$delay" -a -n "$$stray" || { echo "hold-report-bad: no spare names in $(HOLD_BAD)/spare/use.log"; exit 1; }; \
+	for mode in func shift; do \
+		grep -E "^$$delay " $(HOLD_BAD)/spare/hold_buffers_$${mode}_FF.txt | sed "s/^/hold-report-bad: $$mode classes of /"; \
+		grep -qE "^$$delay [a-z]" $(HOLD_BAD)/spare/hold_buffers_$${mode}_FF.txt && \
+			! grep -qE "^$$delay none$$" $(HOLD_BAD)/spare/hold_buffers_$${mode}_FF.txt || \
+			{ echo "hold-report-bad: $$delay is not listed with a class in $$mode mode"; exit 1; }; \
+		grep -qE "^$$stray none$$" $(HOLD_BAD)/spare/hold_buffers_$${mode}_FF.txt || \
+			{ echo "hold-report-bad: $$stray is not listed in no class in $$mode mode"; exit 1; }; \
+	done; \
+	counted=$$(sed -n 's/^hold report: spare hold buffers: [0-9]* (\(.*\))$$/ \1 /p' $(HOLD_BAD)/spare/shift_FF.log); \
+	case "$$counted" in *" $$delay "*) ;; *) echo "hold-report-bad: $$delay is not counted as a hold buffer"; exit 1;; esac; \
+	case "$$counted" in *" $$stray "*) ;; *) echo "hold-report-bad: $$stray is not counted as a hold buffer"; exit 1;; esac; \
+	grep -q "^hold report: hold buffer in no class $$stray " $(HOLD_BAD)/spare/shift_FF.log || \
+		{ echo "hold-report-bad: $$stray not reported in no class"; exit 1; }; \
+	! grep -q "^hold report: hold buffer in no class $$delay " $(HOLD_BAD)/spare/shift_FF.log || \
+		{ echo "hold-report-bad: $$delay reported in no class"; exit 1; }
+	@echo "hold-report-bad: the check counted the spare in front of the D pin and rejected the one in no class"
 
 # worst setup paths at SS and hold paths at FF, for information
 PATH_HEADER := group,rank,startpoint,endpoint,class,slack_ps,largest_steps

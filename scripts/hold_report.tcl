@@ -16,32 +16,6 @@ if {$failures} {
     finish
 }
 
-# proof of the shift-mode exception on the synchronizer first stages
-# The shift constraints take hold off the D pins of the first stages, because scan_en selects SI there. Each
-# such flop's SE pin must stand at a constant 1 under the mode's case analysis.
-if {$mode eq "shift"} {
-    set first_stages [get_pins -quiet {*sync_meta*/D}]
-    if {![llength $first_stages]} {
-        fail "no synchronizer first stage matches *sync_meta*/D"
-    }
-    set proved 0
-    foreach pin $first_stages {
-        set cell [get_full_name [$pin instance]]
-        set select [get_pins -quiet $cell/SE]
-        if {![llength $select]} {
-            fail "first stage $cell has no SE pin, so its D hold exception is not proved"
-            continue
-        }
-        set value [sta::pin_sim_logic_value $select]
-        if {$value ne "1"} {
-            fail "first stage $cell has SE at $value in shift mode, so its D hold exception is not proved"
-            continue
-        }
-        incr proved
-    }
-    puts "$check_name: $proved synchronizer first stages take SI in shift mode, which proves their D hold exception"
-}
-
 # path classes of the mode
 set classes [load_path_classes $mode]
 if {$failures} {
@@ -90,7 +64,7 @@ foreach path $all_paths {
         set all_worst [list $slack [get_full_name [get_property $path startpoint]] $end]
     }
     if {$slack < 0} {
-        dict set negative $end 1
+        dict set negative $end [list $slack [get_full_name [get_property $path startpoint]]]
     }
     set names [classes_of_path $mode $path]
     if {[string match other:* $names]} {
@@ -147,7 +121,7 @@ proc served_endpoints {cell} {
     return $reached
 }
 
-# Spare cells are never hold buffers, whatever the pattern.
+# hold buffers of the repair, by name
 set pattern $::env(HOLD_BUFFER_PATTERN)
 set hold_buffers {}
 foreach cell [get_cells -quiet $pattern] {
@@ -155,6 +129,41 @@ foreach cell [get_cells -quiet $pattern] {
         lappend hold_buffers $cell
     }
 }
+
+# Add the spare buffers in use. A spare is in use once one of its pins is on a net other than a spare tie net,
+# and a spare buffer whose input is on such a net can only serve as a delay. Spares of other masters are the
+# gates and flops of a functional patch, and spare inverters are left out even in pairs.
+set spare_count 0
+set spares_used {}
+set spare_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spare_count
+    set master [[$inst getMaster] getName]
+    set used 0
+    set input_used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {![string match tie_spare_low_* [[$iterm getNet] getName]]} {
+            set used 1
+            if {[$iterm isInputSignal]} {
+                set input_used 1
+            }
+        }
+    }
+    if {!$used} continue
+    lappend spares_used "[$inst getName] $master"
+    if {[string match BUF* $master] && $input_used} {
+        lappend spare_buffers [$inst getName]
+        lappend hold_buffers [sta::db_to_sta_inst $inst]
+    }
+}
+puts "$check_name: spares in use: [llength $spares_used] of $spare_count"
+foreach entry $spares_used {
+    puts "$check_name: spare in use [lindex $entry 0] ([lindex $entry 1])"
+}
+puts "$check_name: spare hold buffers: [llength $spare_buffers] ([join $spare_buffers " "])"
+
 set buffer_area 0.0
 set odd {}
 set buffer_classes [dict create]
@@ -367,6 +376,17 @@ if {$all_worst eq ""} {
     finish
 }
 set below [dict size $negative]
+
+# name the twenty worst endpoints below 0
+set misses {}
+dict for {end entry} $negative {
+    lappend misses [list {*}$entry $end]
+}
+foreach miss [lrange [lsort -real -index 0 $misses] 0 19] {
+    lassign $miss miss_slack miss_start miss_end
+    puts [format "%s: below 0 at %s in %s mode: %.1f ps, from %s to %s" $check_name $corner $mode $miss_slack \
+        $miss_start $miss_end]
+}
 lassign $all_worst slack start end
 set share [expr {$buffer_area / $cell_area}]
 write_row all all $slack $below [llength $hold_buffers] $buffer_area \

@@ -117,6 +117,24 @@ def main():
                 found = re.match(r"hold report: FAIL (.*)", line.rstrip())
                 if found and not re.fullmatch(r"\(\d+\)", found.group(1)):
                     failures.append(f"{os.path.basename(log)[:-4].replace('_', ' at ')}: {found.group(1)}")
+    spare_lists = set()
+    for mode in ("func", "shift"):
+        for corner in corners:
+            log = os.path.join(arguments.folder, f"{mode}_{corner}.log")
+            found = None
+            if os.path.isfile(log):
+                with open(log) as text:
+                    found = re.search(r"^hold report: spare hold buffers: (\d+) \(([^)]*)\)$", text.read(), re.M)
+            if not found:
+                fail(f"no count of spare hold buffers in {log}")
+            names = tuple(found.group(2).split())
+            if len(names) != int(found.group(1)):
+                fail(f"{log} counts {found.group(1)} spare hold buffers but names {len(names)}")
+            spare_lists.add(names)
+    if len(spare_lists) != 1:
+        fail("the spare hold buffers differ between sessions")
+    spares = spare_lists.pop()
+    print(f"hold report: spare hold buffers: {len(spares)} ({' '.join(spares)})")
     if arguments.status == 0 and failures:
         fail("the sessions printed failures, but the check passed")
     if arguments.status != 0 and not failures:
@@ -193,6 +211,30 @@ def main():
                       limit])
     lines += [simple_table(["Place", "Between", "Hold buffers", "Area (um2)", "Limit"], table), ""]
 
+    # spare buffers in use
+    spare_classes = {}
+    for mode in ("func", "shift"):
+        listing = os.path.join(arguments.folder, f"hold_buffers_{mode}_{reference}.txt")
+        if not os.path.isfile(listing):
+            fail(f"no listing of the hold buffers at {listing}")
+        with open(listing) as text:
+            for line in text:
+                fields = line.split()
+                if fields and fields[0] in spares:
+                    spare_classes[(fields[0], mode)] = ", ".join(CLASS_TITLES.get(name, name) for name in fields[1:])
+    lines += [heading("Spare hold buffers", "="), ""]
+    if spares:
+        lines += ["Spare buffers whose input is on a net other than a spare tie net count as hold buffers, in",
+                  f"their classes and in the totals. Their classes are those of the sessions at {reference}.", ""]
+        table = []
+        for name in spares:
+            if (name, "func") not in spare_classes or (name, "shift") not in spare_classes:
+                fail(f"spare hold buffer {name} is missing from the listings at {reference}")
+            table.append([name, spare_classes[(name, "func")], spare_classes[(name, "shift")]])
+        lines += [simple_table(["Spare", "Functional classes", "Shift classes"], table), ""]
+    else:
+        lines += ["No spare buffer is in use in this layout.", ""]
+
     # totals
     totals = {rows[(corner, mode, "all", "all")]["hold_buffers"] + "," + rows[(corner, mode, "all", "all")]["buffer_area_um2"]
               for corner in corners for mode in ("func", "shift")}
@@ -211,6 +253,7 @@ def main():
     table = [
         ["Hold buffers", total["hold_buffers"]],
         ["Hold buffer area (um2)", total["buffer_area_um2"]],
+        ["Spare buffers among them", str(len(spares))],
         ["Hold buffers in no class (limit 0)", unserved],
         ["Standard-cell area without fill (um2)", cell_area.group(1)],
         ["Share of standard-cell area (%)", total["buffer_share_pct"]],
