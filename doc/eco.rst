@@ -139,6 +139,243 @@ fixed wires. If a larger fix moves other nets, look at them in the
 log, and raise ``ECO_OTHER_NETS_MAX`` only if you accept that their masks
 change too.
 
+Checking the start
+==================
+
+With ``ECO_RELEASE`` the stage patches a layout that make has just rebuilt
+from the release's commit. Before the patch is read, the rebuilt
+``final/fcx.def`` and ``final/fcx.gds`` are compared with the digests that
+were recorded for the release, so that no patch is made on a layout that
+differs from the one that was released. If the start has no GDS yet,
+make writes it first with ``make gds`` in the release's folder.
+
+The DEF is compared by its sha256, because the flow writes the same DEF on
+every rebuild. The GDS writer of release 1.1 stamps the time of writing
+into the BGNLIB record and into every BGNSTR record, so two rebuilds of the
+same layout differ in those bytes alone. The GDS is therefore compared by
+its content sha256, which is taken over the record stream up to ENDLIB
+with the twelve date words of each of those records set to zero. The check
+reads every record, and it fails on a truncated file, a record of a bad
+length or type, or anything but zero padding after ENDLIB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - File of release 1.1
+     - sha256
+     - Content sha256
+   * - ``fcx.def``, run 9 and run 11
+     - ``ecc13936f569...``
+     -
+   * - ``fcx.gds``, run 9
+     - ``88cd7fc988aa...``
+     - ``8c92d09b5468...``
+   * - ``fcx.gds``, run 11
+     - ``a733cabfc794...``
+     - ``8c92d09b5468...``
+   * - ``fcx.gds``, rebuilt for the ECO
+     - ``61ab7bb6857d...``
+     - ``8c92d09b5468...``
+
+The flow now writes GDS without dates. The same DEF then gives the same
+GDS byte for byte, and its sha256 equals its content sha256 (the release
+1.1 DEF written so gives ``8c92d09b5468...`` for both). The content sha256
+stays the check, so that starts written either way compare alike.
+
+Make takes the digest file in ``eco/`` whose ``commit`` line names the
+release, which is ``eco/release-1.1.digests`` for ``ECO_RELEASE=1db2396``.
+You can name another file with ``ECO_START_DIGESTS``. If no file names the
+commit, the stage stops before the patch and says so. Give
+``ECO_START_DIGESTS=none`` to patch such a start anyway, and the stage will
+report that the start was not checked. Without ``ECO_RELEASE`` the start is
+your checkout's own layout, which is checked only if you give a digest
+file. The result goes to ``start_check.log`` in ``metal_eco/``, and the
+check runs again only when the start, the digest file or the script
+changes.
+
+A digest file holds three lines, each a key and a value, and ``#`` starts a
+comment:
+
+.. code-block:: text
+
+   commit 1db23960c516b5b800ce07879de494d4d118818f
+   def_sha256 ecc13936f569c57b944d31e007fb2e942baad34222b94da56d31e4ec9babd799
+   gds_content_sha256 8c92d09b5468afdd7c60bf8883d4452f76655f02c897c08fb513895a1ad6036c
+
+To record a new release, print both digests of its final layout and write
+them with the full commit::
+
+   python3 flow/metal_eco_start.py digest build/fcx/final/fcx.def build/fcx/final/fcx.gds
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - What it does
+   * - ``metal-eco-start-check``
+     - Builds the start if needed and checks it against its digests
+   * - ``metal-eco-start-bad``
+     - Shows that the check rejects every bad start in
+       ``tests/cases/metal_eco_start_bad`` with the reason that
+       ``expected.txt`` gives, and that it passes the real start
+
+The bad DEF and GDS files are copies of the real start, which
+``make_cases.py`` writes into ``ECO_START_BAD_OUT`` (``build/eco/start_bad``
+by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Expected result
+   * - ``moved_instance``
+     - Rejected, because ``spare_25_0`` is one site to the right in the DEF
+   * - ``moved_shape``
+     - Rejected, because the last boundary of the GDS is moved by 4 database
+       units
+   * - ``truncated_gds``
+     - Rejected, because the GDS ends inside a record
+   * - ``missing_gds``
+     - Rejected, because there is no GDS
+   * - ``other_layout``
+     - Rejected, because the digest file gives the patched layout of the
+       neutral patch
+   * - ``other_commit``
+     - Rejected, because the digest file names the commit of release 1.0
+   * - ``no_gds_digest``
+     - Rejected, because the digest file has no GDS line
+   * - ``redated_gds``
+     - Accepted, because only the dates of the GDS differ
+
+Comparing the masks
+===================
+
+``make metal-eco-masks`` compares the start's GDS with the patched GDS
+layer by layer and writes ``masks.rpt`` in ``metal_eco/``. The top cell
+holds the kit's cells and the vias as instances, so the shapes of each layer
+are flattened and compared by an XOR in KLayout's hierarchical mode, which
+keeps identical cells as cells. Labels are compared as text and place.
+Every layer is named from the platform's KLayout files. The DEF layer map
+of ``asap7.lyt`` gives the router's names (``M2``, ``V1``, ``M2.PIN``), and
+``asap7.lyp`` names the rest (``Active drawing``). A layer that neither
+names stops the comparison, as does a file that cannot be read.
+
+The metal and via layers of the layer map, in every datatype, are in the
+class ``metal``, and every other layer is in the class ``base``. The
+comparison fails if a base layer differs, because a metal-only fix must
+leave those masks as released. The sign-off check ``frozen`` compares DEF
+files, which hold none of the layers inside the kit's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Column
+     - Meaning
+   * - ``layer``, ``gds``
+     - The layer's name and its GDS layer and datatype
+   * - ``class``
+     - ``metal`` or ``base``
+   * - ``result``
+     - ``same`` or ``differs``
+   * - ``xor_polygons``, ``xor_area_um2``
+     - Polygons and area of the XOR of the two flattened layers
+   * - ``texts_differing``
+     - Labels found in one file only
+
+On the neutral patch on the layout of run 11, 8 of the 42 layers differ and
+no base layer does. Two runs of the comparison on three threads took
+139 s and 158 s, in 0.9 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Layer
+     - GDS
+     - XOR polygons
+     - XOR area (um2)
+     - Class
+   * - M2
+     - 20/0
+     - 154
+     - 0.2590
+     - metal
+   * - M3
+     - 30/0
+     - 61
+     - 0.6420
+     - metal
+   * - M4
+     - 40/0
+     - 32
+     - 0.1721
+     - metal
+   * - M5
+     - 50/0
+     - 3
+     - 0.0576
+     - metal
+   * - V1
+     - 21/0
+     - 58
+     - 0.0188
+     - metal
+   * - V2
+     - 25/0
+     - 31
+     - 0.0100
+     - metal
+   * - V3
+     - 35/0
+     - 17
+     - 0.0073
+     - metal
+   * - V4
+     - 45/0
+     - 2
+     - 0.0012
+     - metal
+
+``make metal-eco-masks-bad`` compares the start's GDS with itself and with
+copies that ``tests/cases/mask_compare_bad/make_cases.py`` writes into
+``ECO_MASKS_BAD_OUT`` (``build/eco/masks_bad`` by default). It fails unless
+each case gives the result that ``expected.txt`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Expected result
+   * - ``itself``
+     - No layer differs
+   * - ``added_metal``
+     - M6 alone differs, by a square of 1 um at the centre of the die
+   * - ``added_base``
+     - Fails, because the same square on the active layer changes a base
+       layer
+   * - ``unnamed_layer``
+     - Fails, because layer 255/0 has no name in the layer map
+   * - ``truncated``
+     - Fails, because the file cannot be read
+
+Picture of the spares in use
+============================
+
+``make metal-eco-spares-picture`` draws the signal wires of the patched
+GDS (M2 to M7) with every spare cluster in red, each spare that is already
+in use in the start in orange, and each spare that the patch takes in
+white, with a legend below the die. A spare is in use once any of its pins
+is on a net other than a tie net, which the script reads from the nets of
+the start's DEF and the patched DEF. The log lists the spares taken. The
+picture goes to ``runs/fcx-spares-1.2.png`` unless you set
+``ECO_SPARES_PICTURE``. On the neutral patch it marks ``spare_25_0`` and
+``spare_25_1``.
+
 Patch files
 ===========
 
