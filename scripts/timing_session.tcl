@@ -120,7 +120,8 @@ proc port_interface {name} {
 # Paths into a synchronizer's first stage come from an asynchronous clock and have no hold check, so that
 # class is the path from the first stage to the second. The register classes start at registers, so that a
 # port timed against a clock counts in its interface class and in no register class.
-# Spare cells are tied off and clocked by nothing, and are left out of every class.
+# The SI pins of spare flops stay tied, so they are no shift endpoints. A spare flop that a metal fix clocks
+# is a register of its clock and joins that clock's class.
 proc load_path_classes {mode} {
     global class_lookup
     set sram_pins {}
