@@ -286,6 +286,28 @@ command read +52.1 ps of setup at SS and +11.6 ps of hold at FF. The
 metal-only ECO stage applied the neutral patch to the release layout, and
 its patch reader rejected all nine bad patches.
 
+Digests of the release layout
+=============================
+
+A metal fix on release 1.1 starts from this layout, rebuilt from commit
+1db2396, and the ECO stage checks the rebuilt start against these digests
+before it applies a patch (eco/release-1.1.digests). The DEF is compared byte
+for byte. The GDS writer of that commit stamps dates into the library and
+structure headers, so the GDS is compared by the sha256 of its records with
+those dates set to zero. Run 9, run 11 and a rebuild on 2026-12-23 gave the
+same two values, while their raw GDS sha256 all differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - sha256
+   * - fcx.def
+     - ecc13936f569c57b944d31e007fb2e942baad34222b94da56d31e4ec9babd799
+   * - fcx.gds (content, dates set to zero)
+     - 8c92d09b5468afdd7c60bf8883d4452f76655f02c897c08fb513895a1ad6036c
+
 Left unchecked
 ==============
 
