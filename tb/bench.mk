@@ -15,3 +15,4 @@ bench:
 bench-sim:
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
 	python3 tb/bench.py --build $(BENCH_BUILD)/sim --simulator "$(SIM_RUN)" --only "$(BENCH_ONLY)" --rtl "$(BENCH_RTL)"
+

@@ -75,7 +75,7 @@ def main():
     parser.add_argument("--build", default="build/tb")
     parser.add_argument("--simulator", default="", help="simulator command; Verilator when empty")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--only", default="", help="run only the runs whose name holds this text")
+    parser.add_argument("--only", default="", help="run only the runs whose name holds one of these words")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--rtl", default="", help="folder that holds every design file in place of design.json's")
     options = parser.parse_args()
@@ -99,7 +99,7 @@ def main():
     total = 0.0
     for plusargs in design["bench"]["plusargs"]:
         name = run_name(plusargs)
-        if options.only and options.only not in name:
+        if options.only and not any(word in name for word in options.only.split()):
             continue
         command = prefix + plusargs.split() + ["+period_ns=%s" % period]
         print("run %s" % name, flush=True)

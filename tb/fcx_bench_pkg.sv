@@ -138,6 +138,7 @@ package fcx_bench_pkg;
     int          gap;
     int          hole_percent;
     string       label;
+    longint      start_at;
 
     // what the bench saw when the frame crossed the pins
     bit          port_enabled;
@@ -168,6 +169,7 @@ package fcx_bench_pkg;
       abort_count = 0;
       start_cycle = -1;
       end_cycle = -1;
+      start_at = -1;
     endfunction
 
     function int words();

@@ -123,6 +123,7 @@ package fcx_ref_model_pkg;
     int unsigned discards_loose[2];
     int unsigned empty[2];
     int unsigned runt[2];
+    bit [1:0]    overrun;
     int unsigned account_drops_low;
     int unsigned account_drops_high;
     bit [31:0]   ctx_data[4];
@@ -210,6 +211,7 @@ package fcx_ref_model_pkg;
         empty[p] = 0;
         runt[p] = 0;
       end
+      overrun = 2'b00;
     endfunction
 
     // Contexts, as the ring writes them
@@ -293,6 +295,8 @@ package fcx_ref_model_pkg;
       int rx_id = int'(frame.rx_id());
       frame.port_enabled = port_enable[frame.port];
       frame.start_cycle = cycle;
+      if (frame.over_credit)
+        overrun[frame.port] = 1'b1;
       if (rx_id < CONTEXTS) begin
         frame.abort_count = abort_count[rx_id];
         frame.racy = abort_pending[rx_id];
@@ -679,7 +683,7 @@ package fcx_ref_model_pkg;
         REG_DISCARDS + 4:      return discards[1];
         REG_EMPTY_RUNT:        return {runt[0][15:0], empty[0][15:0]};
         REG_EMPTY_RUNT + 4:    return {runt[1][15:0], empty[1][15:0]};
-        REG_SLOTS_FREE:        return 32'h0000_0808;
+        REG_SLOTS_FREE:        return slots_free(SLOTS_PER_PORT, SLOTS_PER_PORT);
         REG_CTX_CMD:           return 32'h0;
         REG_CTX_STATUS:        return 32'h0;
         REG_CTX_DATA:          return ctx_data[0];
@@ -692,6 +696,16 @@ package fcx_ref_model_pkg;
           return '0;
         end
       endcase
+    endfunction
+
+    // SLOTS_FREE with the given free slots and the overrun bits as the model holds them
+    function bit [31:0] slots_free(int free0, int free1);
+      return {1'b1, 13'b0, overrun, 4'h0, 4'(free1), 4'h0, 4'(free0)};
+    endfunction
+
+    // A WRITE of SLOTS_FREE clears the overrun bits written as 1 and nothing else
+    function void slots_free_written(bit [31:0] value);
+      overrun &= ~value[17:16];
     endfunction
 
     // Compare a READ result with the model

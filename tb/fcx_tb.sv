@@ -99,7 +99,7 @@ module fcx_tb;
   string  test_name = "workload";
   int     seed = 1;
   real    period_ns = 0.941176;
-  longint cycle_limit = 400000;
+  longint cycle_limit = 500000;
   fcx_ref_model model;
 
 
@@ -156,6 +156,23 @@ module fcx_tb;
 
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
+
+  // Time of the last fc_clk edge, for the phase of ring_clk against fc_clk
+  longint fc_edge_ps = 0;
+
+  // Take $realtime into a variable first, because the simulator converts it wrongly inside a
+  // longer expression
+  function automatic longint now_ps();
+    real now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  always @(posedge fc_clk)
+    fc_edge_ps = now_ps();
+
+  function automatic int fc_phase_ps();
+    return int'(now_ps() - fc_edge_ps);
+  endfunction
 
   // Count clock edges since each reset input last moved. Inside a process woken by an edge, the
   // edge counted 1 is the first one after the move.
@@ -237,6 +254,9 @@ module fcx_tb;
   bit       mac_hold [2];
   bit       mac_resume = 0;
   bit       idle_noise = 0;
+  bit [1:0] mac_flood = '0;
+  bit       flood_reset_seen = 0;
+  bit       credit_untracked = 0;
   bit       outcome_free = 0;
 
   initial begin
@@ -263,10 +283,19 @@ module fcx_tb;
       mac_resume = 0;
       for (int p = 0; p < 2; p++) begin
         credit[p] = SLOTS_PER_PORT;
-        credit_track[p] = 1;
+        credit_track[p] = !credit_untracked;
         mac_idle[p] = 1000;
         mac_hold[p] = 0;
       end
+    end
+
+    // A flood of one-word frames runs until edge 5 after the next fc_rst_n release, so that the
+    // last one is offered at edge 6
+    if (mac_flood != 0 && fc_rst_n === 1'b0)
+      flood_reset_seen = 1;
+    if (flood_reset_seen && fc_rst_n === 1'b1 && fc_edges() > 5) begin
+      mac_flood = '0;
+      flood_reset_seen = 0;
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -299,7 +328,8 @@ module fcx_tb;
 
       // start the next frame when it has credit
       if (mac_frame[p] == null && !mac_hold[p] && !junk && mac_queue[p].size() > 0)
-        if (mac_idle[p] >= mac_queue[p][0].gap && (credit[p] > 0 || mac_queue[p][0].over_credit)) begin
+        if (mac_idle[p] >= mac_queue[p][0].gap && (credit[p] > 0 || mac_queue[p][0].over_credit) &&
+            fc_cycle >= mac_queue[p][0].start_at) begin
           mac_frame[p] = mac_queue[p].pop_front();
           mac_word[p] = 0;
           if (!mac_frame[p].over_credit)
@@ -308,7 +338,13 @@ module fcx_tb;
 
       // drive one word
       frame = mac_frame[p];
-      if (junk) begin
+      if (mac_flood[p]) begin
+        valid = 1'b1;
+        start = 1'b1;
+        last = 1'b1;
+        enable = 8'hff;
+      end
+      else if (junk) begin
         valid = fcx_random::chance(60);
         start = fcx_random::chance(25);
         last = fcx_random::chance(25);
@@ -487,6 +523,9 @@ module fcx_tb;
   bit          ring_cut_allowed = 0;
   bit          ring_send_in_reset = 0;
   int          ring_timeouts = 0;
+  int          ring_launch_phase = -1;
+  int          ring_launches = 0;
+  longint      ring_first_sent_fc = 0;
 
   always @(posedge ring_clk) begin
     longint cycle;
@@ -522,11 +561,18 @@ module fcx_tb;
     // Drive ring_in from edge 5 after release, so that the first byte is offered at edge 6.
     sending = ring_send_valid.size() > 0 &&
               (ring_send_in_reset || (ring_rst_n === 1'b1 && ring_edges() >= 5));
+
+    // hold a packet's first byte for a ring_clk edge at the chosen point of the fc_clk cycle
+    if (sending && ring_launch_phase >= 0 && ring_send_first[0] && fc_phase_ps() != ring_launch_phase)
+      sending = 0;
     if (sending) begin
       ring_in_valid <= ring_send_valid.pop_front();
       ring_in_data <= ring_send_data.pop_front();
-      if (ring_send_first.pop_front())
+      if (ring_send_first.pop_front()) begin
         ring_first_sent = ring_cycle;
+        ring_first_sent_fc = fc_cycle;
+        ring_launches++;
+      end
       if (ring_send_last.pop_front())
         ring_last_sent = ring_cycle;
     end
@@ -755,8 +801,11 @@ module fcx_tb;
         case (kind)
           OP_READ:
             server_read(address, operation_result);
-          OP_WRITE:
+          OP_WRITE: begin
             server_write(address, value);
+            if (address == REG_SLOTS_FREE)
+              model.slots_free_written(value);
+          end
           OP_EXPECT, OP_CHECK: begin
             if (kind == OP_CHECK)
               value = model.register_value(address, mask);

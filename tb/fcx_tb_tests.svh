@@ -257,6 +257,328 @@
     end
   endtask
 
+  // credit overrun: CREDIT_OVERRUN_p in SLOTS_FREE
+
+  longint overrun_offset[2] = '{131072, 131072};
+  int     overrun_phase = -1;
+
+  // Check every bit of SLOTS_FREE against the given free slots and the model's overrun bits
+  task automatic slots_expect(int free0, int free1);
+    reg_expect(REG_SLOTS_FREE, model.slots_free(free0, free1));
+  endtask
+
+  task automatic overrun_clear(bit [1:0] bits);
+    reg_write(REG_SLOTS_FREE, {14'b0, bits, 16'b0});
+  endtask
+
+  // Hold every slot of the chosen ports behind a low wc_ready, so that the next frame there has no
+  // credit
+  task automatic hold_slots(bit [1:0] ports);
+    set_ready(READY_LOW);
+    for (int p = 0; p < 2; p++)
+      if (ports[p])
+        for (int i = 0; i < SLOTS_PER_PORT; i++) begin
+          send_data(p, 34 + p, overrun_offset[p], 64, 0, "holding a slot");
+          overrun_offset[p] += 64;
+        end
+    wait_mac_idle(40);
+  endtask
+
+  // Send one frame against no credit on each chosen port, starting in the same cycle, with
+  // PORT_ENABLE set to the given value meanwhile, and read SLOTS_FREE while the slots are held
+  task automatic overrun_frames(bit [1:0] ports, bit keep_held = 0, bit [1:0] enable = 2'b11);
+    fcx_frame frame[2];
+
+    hold_slots(ports);
+    if (enable != model.port_enable)
+      port_enable_write(enable);
+    for (int p = 0; p < 2; p++)
+      if (ports[p]) begin
+        frame[p] = data_frame(p, 34 + p, 8192, 64, 0, "no credit");
+        frame[p].over_credit = 1;
+        send(frame[p]);
+      end
+    wait_mac_idle(60);
+    if (ports == 2'b11 && frame[0].start_cycle != frame[1].start_cycle)
+      fcx_log::error($sformatf("the overrun frames started in cycles %0d and %0d, not in one cycle",
+                               frame[0].start_cycle, frame[1].start_cycle));
+    slots_expect(ports[0] ? 0 : SLOTS_PER_PORT, ports[1] ? 0 : SLOTS_PER_PORT);
+    if (enable != 2'b11)
+      port_enable_write(2'b11);
+    if (!keep_held) begin
+      set_ready(READY_RANDOM, 70);
+      drain("frames that held the slots for an overrun");
+    end
+  endtask
+
+  task automatic release_slots(string what);
+    set_ready(READY_RANDOM, 70);
+    drain(what);
+  endtask
+
+  // Wait for a ring_clk edge well inside an fc_clk cycle, and keep its place in the cycle for every
+  // probe. The phase repeats exactly only every few hundred ring_clk cycles, because both periods
+  // are whole picoseconds.
+  task automatic choose_ring_phase();
+    for (int i = 0; i < 100 && overrun_phase < 0; i++) begin
+      @(posedge ring_clk);
+      if (fc_phase_ps() >= 200 && fc_phase_ps() <= int'(period_ns * 1000.0) - 250)
+        overrun_phase = fc_phase_ps();
+    end
+    if (overrun_phase < 0)
+      fcx_log::error("no ring_clk edge fell inside an fc_clk cycle");
+    else
+      fcx_log::note($sformatf("overrun probes start on ring_clk edges %0d ps after an fc_clk edge", overrun_phase));
+  endtask
+
+  // Send a READ, or a WRITE of 0x00010000, to SLOTS_FREE with its first byte on a ring_clk edge at
+  // the chosen phase, and start a frame against no credit on port 0 a number of fc_clk cycles
+  // after that edge. Return bit 16 as the READ returned it, or as a READ after the WRITE finds it.
+  task automatic overrun_probe(bit write, int delay, output bit set);
+    bit [7:0]  response;
+    bit [31:0] value;
+    int        launches;
+    longint    start;
+    fcx_frame  frame = data_frame(0, 34, 8192, 16, 0, "overrun probe");
+
+    frame.over_credit = 1;
+    set = 0;
+    overrun_clear(2'b01);
+    launches = ring_launches;
+    ring_launch_phase = overrun_phase;
+    fork
+      ring_access(write ? RING_WRITE : RING_READ, REG_SLOTS_FREE, write ? 32'h0001_0000 : 32'h0, response, value);
+      begin
+        for (int i = 0; i < 1000 && ring_launches == launches; i++)
+          @(posedge ring_clk);
+        ring_launch_phase = -1;
+        if (ring_launches == launches)
+          fcx_log::error($sformatf("no ring_clk edge came %0d ps after an fc_clk edge in 1,000 cycles", overrun_phase));
+        start = ring_first_sent_fc + delay;
+        frame.start_at = start;
+        send(frame);
+      end
+    join
+    if (response != (write ? RING_WRITE_RESP : RING_READ_RESP))
+      fcx_log::error($sformatf("overrun probe %s answered %h", write ? "WRITE" : "READ", response));
+    for (int i = 0; i < 1000 && frame.start_cycle < 0; i++)
+      @(posedge fc_clk);
+    wait_fc(8);
+    if (frame.start_cycle != start)
+      fcx_log::error($sformatf("overrun probe frame started in cycle %0d, not %0d", frame.start_cycle, start));
+    if (write)
+      reg_read(REG_SLOTS_FREE, value);
+    set = value[16];
+  endtask
+
+  // Find the first frame offset that a READ misses, and the first that a clearing WRITE sent alike
+  // leaves set. A binary search on READs finds the place, and a window around it is swept with
+  // both accesses, so that each boundary is seen between two neighbouring offsets.
+  task automatic overrun_race();
+    int low = 24;
+    int high = 260;
+    bit seen;
+    bit read_set[int];
+    bit write_set[int];
+    int read_first = -1;
+    int write_first = -1;
+    bit read_order = 1;
+    bit write_order = 1;
+    bit ends_found = 0;
+
+    finding("overrun_set_clear_race",
+            "a frame against no credit swept over fc_clk offsets against a READ and a clearing WRITE sent alike");
+    hold_slots(2'b01);
+    choose_ring_phase();
+    overrun_probe(0, low, seen);
+    if (!seen)
+      fcx_log::error($sformatf("a READ missed an overrun frame that started %0d cycles after its first byte", low));
+    else begin
+      overrun_probe(0, high, seen);
+      if (seen)
+        fcx_log::error($sformatf("a READ saw an overrun frame that started %0d cycles after its first byte", high));
+      else
+        ends_found = 1;
+    end
+    if (ends_found) begin
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        overrun_probe(0, middle, seen);
+        if (seen)
+          low = middle;
+        else
+          high = middle;
+      end
+
+      phase($sformatf("sweep offsets %0d to %0d with a READ and a clearing WRITE at each", high - 3, high + 3));
+      for (int delay = high - 3; delay <= high + 3; delay++) begin
+        overrun_probe(0, delay, read_set[delay]);
+        overrun_probe(1, delay, write_set[delay]);
+        fcx_log::note($sformatf("offset %0d: the READ returns bit 16 as %0d, and the WRITE leaves it %0d", delay,
+                                read_set[delay], write_set[delay]));
+      end
+
+      // each outcome must change once inside the window
+      for (int delay = high - 3; delay <= high + 3; delay++) begin
+        if (!read_set[delay] && read_first < 0)
+          read_first = delay;
+        if (read_first >= 0 && read_set[delay])
+          read_order = 0;
+        if (write_set[delay] && write_first < 0)
+          write_first = delay;
+        if (write_first >= 0 && !write_set[delay])
+          write_order = 0;
+      end
+      if (read_first <= high - 3 || !read_order)
+        fcx_log::error($sformatf("the READ sweep from offset %0d to %0d shows no single boundary", high - 3, high + 3));
+      else if (write_first <= high - 3 || !write_order)
+        fcx_log::error($sformatf("the WRITE sweep from offset %0d to %0d shows no single boundary", high - 3, high + 3));
+      else if (read_first != write_first)
+        fcx_log::error($sformatf("a READ misses the overrun from offset %0d, but a clearing WRITE leaves it set from offset %0d",
+                                 read_first, write_first));
+      else
+        fcx_log::note($sformatf("a READ misses the overrun and a clearing WRITE leaves it set from offset %0d",
+                                read_first));
+    end
+    overrun_clear(2'b11);
+    release_slots("frames held for the overrun sweep");
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+    reg_check(REG_NOT_KEPT);
+  endtask
+
+  task automatic credit_overrun_cases();
+    finding("overrun_write_clear",
+            "each CREDIT_OVERRUN bit cleared alone by its WRITE, both by 0x00030000, and WRITEs that change nothing");
+    overrun_frames(2'b11, 1);
+    reg_write(REG_SLOTS_FREE, 32'h0000_0000);
+    slots_expect(0, 0);
+    reg_write(REG_SLOTS_FREE, 32'hfffc_ffff);
+    slots_expect(0, 0);
+    reg_write(REG_ID, 32'h0003_0000);
+    reg_write(REG_FRAMES + 4, 32'h0003_0000);
+    slots_expect(0, 0);
+    overrun_clear(2'b11);
+    slots_expect(0, 0);
+    release_slots("slots held for the WRITE cases");
+    reg_check(REG_ID);
+    reg_check(REG_FRAMES + 4);
+    overrun_frames(2'b11, 1);
+    overrun_clear(2'b01);
+    slots_expect(0, 0);
+    overrun_clear(2'b10);
+    slots_expect(0, 0);
+    release_slots("slots held for the WRITE cases");
+    overrun_frames(2'b11, 1);
+    overrun_clear(2'b10);
+    slots_expect(0, 0);
+    overrun_clear(2'b01);
+    slots_expect(0, 0);
+    release_slots("slots held for the WRITE cases");
+
+    for (int p = 0; p < 2; p++) begin
+      finding($sformatf("overrun_port%0d", p),
+              $sformatf("a frame against no credit on port %0d sets its bit alone and counts in NOT_KEPT_%0d", p, p));
+      overrun_frames(2'(1 << p));
+      reg_check(REG_NOT_KEPT + 16'(4*p));
+      overrun_clear(2'(1 << p));
+      slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+      for (int i = 0; i < SLOTS_PER_PORT + 4; i++) begin
+        send_data(p, 34 + p, overrun_offset[p], 200, 0, "after the overrun");
+        overrun_offset[p] += 200;
+      end
+      drain("frames after an overrun");
+      slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+      reg_check(REG_FRAMES + 16'(4*p));
+    end
+
+    finding("overrun_both_ports_one_cycle", "frames against no credit on both ports in one cycle set both bits");
+    overrun_frames(2'b11);
+    overrun_clear(2'b11);
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+
+    finding("overrun_disabled_port",
+            "frames that PORT_ENABLE drops with slots free leave the bits, and frames against no credit on disabled ports set them");
+    port_enable_write(2'b00);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < SLOTS_PER_PORT + 2; i++)
+        send_data(p, 34 + p, 8192, 64, 0, "dropped by PORT_ENABLE");
+    drain("frames on disabled ports");
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+    port_enable_write(2'b11);
+    overrun_frames(2'b11, 0, 2'b00);
+    reg_check(REG_NOT_KEPT);
+    reg_check(REG_NOT_KEPT + 4);
+    overrun_clear(2'b11);
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+
+    overrun_race();
+  endtask
+
+  // fc_rst_n clears both bits, and frames offered across it set neither
+  task automatic overrun_reset_cases();
+    bit [7:0]  response;
+    bit [31:0] value;
+    bit        answered = 0;
+
+    finding("overrun_fc_reset", "fc_rst_n with both CREDIT_OVERRUN bits set and every slot held");
+    arm(34, 0, 1 << 20);
+    arm(35, 1, 1 << 20);
+    overrun_frames(2'b11, 1);
+    pulse_resets(1, 0, 0);
+    wait_fc(60);
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+    release_slots("traffic after fc_rst_n with both overrun bits set");
+
+    finding("overrun_across_fc_reset",
+            "a frame start on each port in every cycle from before fc_rst_n falls to edge 6 after it rises, every slot busy before");
+    overrun_frames(2'b11, 1);
+    credit_untracked = 1;
+    mac_flood = 2'b11;
+    wait_fc(20);
+    pulse_resets(1, 0, 0);
+
+    // first READ after the release, which the node may still answer with an error
+    for (int i = 0; i < 8 && !answered; i++) begin
+      ring_access(RING_READ, REG_SLOTS_FREE, 32'h0, response, value, 1);
+      if (response == RING_READ_RESP) begin
+        answered = 1;
+        if ((value & 32'hffff_f0f0) != 32'h8000_0000)
+          fcx_log::error($sformatf("SLOTS_FREE reads %h in the first READ after fc_rst_n, expected 8000x0x0", value));
+      end
+      else if (response != RING_READ_ERR)
+        fcx_log::error($sformatf("READ of SLOTS_FREE after fc_rst_n answered %h", response));
+    end
+    if (!answered)
+      fcx_log::error("SLOTS_FREE did not answer after fc_rst_n");
+
+    // One-word frames offered at edges 4 and 5 may be taken and edge 6 must be, each as a runt
+    // with a free slot. Their credits come back untracked.
+    set_ready(READY_RANDOM, 80);
+    wait_fc(400);
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
+    for (int p = 0; p < 2; p++) begin
+      reg_read(REG_EMPTY_RUNT + 16'(4*p), value);
+      if (value[31:16] < 1 || value[31:16] > 3 || value[15:0] != 0)
+        fcx_log::error($sformatf("EMPTY_RUNT_%0d reads %h after frames offered at edges 4 to 6, expected 1 to 3 runts",
+                                 p, value));
+      else
+        fcx_log::note($sformatf("port %0d took %0d of the frames offered at edges 4 to 6 after the release", p,
+                                value[31:16]));
+      model.runt[p] = value[31:16];
+    end
+    wait_fc(64);
+    credit_untracked = 0;
+    for (int p = 0; p < 2; p++) begin
+      credit[p] = SLOTS_PER_PORT;
+      credit_track[p] = 1;
+    end
+    rearm_pair(120);
+    for (int p = 0; p < 2; p++)
+      send_exchange(p, 120 + p, 256, 3);
+    drain("traffic after frames offered across fc_rst_n");
+    check_counters();
+  endtask
+
   task automatic test_errors();
     fcx_frame frame;
     string    variants[] = '{"R_CTL 0x06", "R_CTL 0x22", "TYPE 0x01", "TYPE 0x05", "exchange context", "no offset",
@@ -264,6 +586,9 @@
     int       runt_sizes[] = '{1, 8, 16, 23};
     int       order[] = '{4, 2, 0, 3, 1};
     int       checked[] = '{20, 22, 24, 26, 28, 30, 32, 34};
+
+    finding("overrun_part_bit", "SLOTS_FREE reads 0x80000808 after power-up");
+    reg_expect(REG_SLOTS_FREE, 32'h8000_0808);
 
     phase("arm the exchanges of the error cases");
     arm(20, 0, 4096);
@@ -435,10 +760,12 @@
       send(frame);
     end
     wait_mac_idle(200);
-    reg_expect(REG_SLOTS_FREE, 32'h0000_0000, 32'h0000_0f0f);
+    slots_expect(0, 0);
     set_ready(READY_RANDOM, 70);
     drain("frame against no credit");
+    slots_expect(SLOTS_PER_PORT, SLOTS_PER_PORT);
 
+    credit_overrun_cases();
     failed_check_behind_queued();
 
     phase("check counters and contexts");
@@ -535,7 +862,7 @@
       for (int p = 0; p < 2; p++)
         send_data(p, 50 + p, 65536 + i * 256, 200);
     wait_mac_idle(200);
-    reg_expect(REG_SLOTS_FREE, 32'h0000_0000, 32'h0000_0f0f);
+    slots_expect(0, 0);
     if (credit[0] != 0 || credit[1] != 0)
       fcx_log::error("credits left with every slot busy");
     set_ready(READY_ALWAYS);
@@ -855,6 +1182,9 @@
   endtask
 
   task automatic scan_clock_phase();
+    finding("overrun_after_shift_mode", "both CREDIT_OVERRUN bits set before the scan phase, and 0x80000808 after its resets");
+    overrun_frames(2'b11);
+
     phase("scan_mode high with fc_clk, fc_clk2 and ring_clk stopped, and ring accesses clocked by scan_clk");
     drain("traffic before the scan phase");
     mac_hold[0] = 1;
@@ -873,6 +1203,7 @@
     scan_access(RING_WRITE, REG_CTX_DATA + 8, 32'h5ca9_0123, RING_WRITE_RESP);
     scan_access(RING_READ, REG_CTX_DATA + 8, 32'h0, RING_READ_RESP, 32'h5ca9_0123);
     scan_access(RING_READ, 16'h0200, 32'h0, RING_READ_RESP, 32'h0);
+    scan_access(RING_READ, REG_SLOTS_FREE, 32'h0, RING_READ_RESP, 32'h8003_0808);
     @(negedge ring_clk);
     #0.5;
     scan_mode = 1'b0;
@@ -885,7 +1216,7 @@
     reg_check(REG_ID);
     reg_check(REG_PORT_ENABLE);
     reg_check(REG_CTX_DATA + 8);
-    reg_check(REG_SLOTS_FREE);
+    reg_expect(REG_SLOTS_FREE, 32'h8000_0808);
     rearm_pair(112);
     send_exchange(0, 112, 512, 3);
     send_exchange(1, 113, 512, 3);
@@ -1204,6 +1535,7 @@
       check_counters();
     end
 
+    overrun_reset_cases();
     scan_clock_phase();
   endtask
 
