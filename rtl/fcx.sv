@@ -105,6 +105,7 @@ module fcx (
   logic [1:0][7:0]    end_lines;
   logic [1:0]         count_frames;
   logic [1:0]         count_not_kept;
+  logic [1:0]         credit_overrun;
   logic [1:0]         count_discards;
   logic [1:0]         count_empty;
   logic [1:0]         count_runt;
@@ -307,6 +308,7 @@ module fcx (
       .slot_free       (slot_free[p]),
       .slot_next       (slot_next[p]),
       .slot_take       (slot_take[p]),
+      .credit_overrun  (credit_overrun[p]),
       .hdr_valid       (hdr_valid[p]),
       .hdr_slot        (hdr_slot[p]),
       .hdr_rx_id       (hdr_rx_id[p]),
@@ -625,6 +627,7 @@ module fcx (
     .port_enable    (port_enable),
     .count_frames   (count_frames),
     .count_not_kept (count_not_kept),
+    .credit_overrun (credit_overrun),
     .count_discards (count_discards),
     .count_empty    (count_empty),
     .count_runt     (count_runt),

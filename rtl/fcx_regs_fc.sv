@@ -8,7 +8,7 @@ module fcx_regs_fc (
   input  logic            acc_valid,
   input  logic            acc_write,
   input  logic [7:0]      acc_addr,
-  // Only PORT_ENABLE is writable, and it takes bits 1:0.
+  // PORT_ENABLE takes bits 1:0 and SLOTS_FREE bits 17:16.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]     acc_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -19,6 +19,7 @@ module fcx_regs_fc (
   output logic [1:0]      port_enable,
   input  logic [1:0]      count_frames,
   input  logic [1:0]      count_not_kept,
+  input  logic [1:0]      credit_overrun,
   input  logic [1:0]      count_discards,
   input  logic [1:0]      count_empty,
   input  logic [1:0]      count_runt,
@@ -32,6 +33,8 @@ module fcx_regs_fc (
   logic [1:0][31:0] discards;
   logic [1:0][15:0] empty;
   logic [1:0][15:0] runt;
+  logic [1:0]       overrun_clear;
+  logic [1:0]       overrun_seen;
 
   // Port enable
   always_ff @(posedge clk) begin
@@ -39,6 +42,18 @@ module fcx_regs_fc (
       port_enable <= 2'b11;
     end else if (acc_valid && acc_write && acc_addr == 8'h04) begin
       port_enable <= acc_wdata[1:0];
+    end
+  end
+
+  // Credit overrun status
+  // A set wins over a clear in the same cycle, so that no overrun is lost.
+  assign overrun_clear = (acc_valid && acc_write && acc_addr == 8'h30) ? acc_wdata[17:16] : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      overrun_seen <= 2'b00;
+    end else begin
+      overrun_seen <= credit_overrun | (overrun_seen & ~overrun_clear);
     end
   end
 
@@ -86,7 +101,7 @@ module fcx_regs_fc (
       8'h24: acc_rdata = discards[1];
       8'h28: acc_rdata = {runt[0], empty[0]};
       8'h2c: acc_rdata = {runt[1], empty[1]};
-      8'h30: acc_rdata = {20'd0, slots_free[1], 4'd0, slots_free[0]};
+      8'h30: acc_rdata = {1'b1, 13'd0, overrun_seen, 4'd0, slots_free[1], 4'd0, slots_free[0]};
       default: acc_unmapped = 1'b1;
     endcase
   end

@@ -20,6 +20,7 @@ module fcx_rx_port (
   input  logic         slot_free,
   input  logic [2:0]   slot_next,
   output logic         slot_take,
+  output logic         credit_overrun,
 
   // header seen, and LOOKUP request
   output logic         hdr_valid,
@@ -163,7 +164,8 @@ module fcx_rx_port (
   end
 
   // take a slot
-  assign slot_take  = in_valid_q & in_start_q & slot_free;
+  assign slot_take      = in_valid_q & in_start_q & slot_free;
+  assign credit_overrun = in_valid_q & in_start_q & ~slot_free;
   assign own        = (word == 2'd0) ? slot_free : own_q;
   assign slot       = (word == 2'd0) ? slot_next : slot_q;
   assign enable_now = (word == 2'd0) ? port_enable : enable_q;
@@ -386,7 +388,7 @@ module fcx_rx_port (
       end_valid      <= frame_end & own;
       end_queue      <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & ~empty &
                         ~id_big_q & lookup_q & ~ro_big_q & ~too_long;
-      count_not_kept <= (in_valid_q & in_start_q & ~slot_free) |
+      count_not_kept <= credit_overrun |
                         (frame_end & own & (~enable_now | (~runt & ~in_error_q & ~kept_q)));
       count_empty    <= frame_end & own & enable_now & ~runt & ~in_error_q & kept_q & empty;
       count_runt     <= frame_end & own & enable_now & runt;
