@@ -23,10 +23,11 @@ help:
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off"
+	@echo "make signoff   release 1.2: release 1.1 rebuilt, patched in metal, signed off, checked and handed over"
+	@echo "make signoff-respin  this checkout's own layout to GDS, then its full sign-off, checks and hand-off"
 
 # check the locked limits, the bench, its coverage and its mutants through the sign-off command
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-test: design-check flow-ci
+test: design-check prove flow-ci
