@@ -61,7 +61,7 @@ define backend_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts route final eco gds routed-picture spares-picture signoff
+.PHONY: cts route final eco gds routed-picture spares-picture signoff-respin
 
 # clock tree
 CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
@@ -136,14 +136,12 @@ $(BACKEND_BUILD)/final/spares.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(FL
 
 spares-picture: $(BACKEND_BUILD)/final/spares.png
 
-# whole sign-off, then the project's own checks, the hand-off views and the metal-only ECO stage on its neutral
-# patch and its bad patches
-# These run whatever the verdict, and the target fails if any of them failed.
+# A respin: this checkout's own layout with new base layers, its whole sign-off, then the project's own checks
+# and the hand-off views. These run whatever the verdict, and the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
-signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
+signoff-respin: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory metal-eco metal-eco-bad || status=1; \
 	exit $$status

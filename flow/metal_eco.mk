@@ -1,11 +1,13 @@
 # Metal-only ECO on a routed release
 
-ECO_PATCH ?= eco/neutral_inverter_pair.eco
-ECO_RELEASE ?=
+# Release 1.2 is release 1.1's base layers with the credit overrun patch. ECO_RELEASE= (empty) patches this
+# checkout's own layout.
+ECO_PATCH ?= eco/credit_overrun.eco
+ECO_RELEASE ?= 1db2396
 ECO_BUILD ?= $(BUILD)/eco
 ECO_CPUS ?= $(BACKEND_CPUS)
 ECO_THREADS ?= $(BACKEND_THREADS)
-ECO_SIGNOFF_CONFIG := signoff/fcx-eco.toml
+ECO_SIGNOFF_CONFIG ?= signoff/fcx-overrun.toml
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
 ECO_SIGNOFF_FLAGS ?=
 ECO_BAD_CASES := tests/cases/metal_eco_bad
@@ -150,9 +152,22 @@ metal-eco-bad: $(ECO_START_DEF)
 	if [ $$failures -ne 0 ]; then echo "metal-eco-bad: FAIL $$failures cases"; exit 1; fi; \
 	echo "metal-eco-bad: every bad patch was rejected"
 
-# sign-off of the patched layout, with the start as the frozen reference
-metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds
+# sign-off of the patched layout, with the start as the frozen reference and this checkout's synthesis
+metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(ECO_THREADS) $(ECO_SIGNOFF_FLAGS)
+
+# Release 1.2, whole: the patched layout's sign-off, the project's own checks on it, its hand-off views and the
+# ECO stage's own checks. These run whatever the verdict, and the target fails if any of them failed.
+RELEASE_SIGNOFF_OUT ?= build/signoff/fcx-overrun
+signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(RELEASE_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(METAL_ECO_OUT)/$(DESIGN_TOP).def \
+		CHECK_NETLIST=$(METAL_ECO_OUT)/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory handoff FINAL_DIR=$(METAL_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory metal-eco-bad metal-eco-start-bad metal-eco-masks metal-eco-masks-bad || status=1; \
+	exit $$status
 
 # free spares by cluster, and around one cluster the nets with their slack
 ECO_CLUSTER ?=
