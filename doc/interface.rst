@@ -307,7 +307,10 @@ Classification
 --------------
 
 Every frame is classified at its last word by the first rule that applies.
-The counters named here are registers of the ``fc_clk`` domain.
+The counters named here are registers of the ``fc_clk`` domain. A frame that
+starts while its port has no free slot is not classified by these rules. It
+is dropped and counted in NOT_KEPT alone, whatever its length (see `Slots and
+credits`_).
 
 1. The port's PORT_ENABLE bit was 0 when the frame's first word arrived. The
    frame is dropped and counted in NOT_KEPT.
@@ -756,8 +759,9 @@ not. A request that is running when that domain enters reset ends either
 normally or with the error response, and a WRITE that ends with the error
 response may or may not have taken effect. The node learns the state of the
 other domains through two-flop synchronizers, so a request that starts within
-3 ring_clk cycles after a domain leaves reset can also end either way. The
-node never ends a request on a time-out.
+3 ring_clk cycles after a domain leaves reset can also end either way. Such a
+request that ends with the error response has not taken effect. The node
+never ends a request on a time-out.
 
 Registers
 =========
@@ -815,11 +819,11 @@ of the domain that it lives in.
      - Bits 15:0 count empty frames, bits 31:16 runts
    * - 0x0030
      - SLOTS_FREE
-     - RW
+     - RO, W1C
      - 0x80000808
-     - Bits 3:0 free slots of port 0, bits 11:8 free slots of port 1 (read
-       only). Bit 16 + p is CREDIT_OVERRUN_p, cleared by writing 1 to it.
-       Bit 31 reads 1. Every other bit reads 0.
+     - Bits 3:0 free slots of port 0 and bits 11:8 free slots of port 1,
+       both read only. Bit 16 + p is CREDIT_OVERRUN_p, cleared by writing 1
+       to it. Bit 31 reads 1. Every other bit reads 0.
 
 Credit overrun
 --------------
@@ -827,19 +831,29 @@ Credit overrun
 CREDIT_OVERRUN_p (SLOTS_FREE bit 16 + p) records that a frame started on
 port p while the port had no free slot. The bit is set whether PORT_ENABLE
 has the port enabled or not, and a frame that PORT_ENABLE drops while the port
-has a free slot does not set it. NOT_KEPT_p counts every such frame as before,
-so the bit tells you that an overrun happened and NOT_KEPT_p does not tell you
-which kind of drop it was. The bit stays set until you clear it, and only a
-WRITE to 0x0030 with bit 16 + p at 1, or ``fc_rst_n``, clears it. A WRITE to
-0x0030 changes nothing else, so writing 0 leaves both bits as they are, and
-writing 0x00030000 clears both.
+has a free slot does not set it. NOT_KEPT_p counts both kinds of dropped frame
+as before, so the bit tells you which kind of drop happened. The bit stays set
+until you clear it, and only a WRITE to 0x0030 with bit 16 + p at 1, or
+``fc_rst_n``, clears it. A WRITE to 0x0030 changes nothing else, so writing 0
+leaves both bits as they are, and writing 0x00030000 clears both.
+
+The bit flags frames that found every slot taken. A link partner that sends
+without credit while slots are still free is not flagged, for example after
+``fc_rst_n`` and before login, or while freed slots still have credits
+waiting on ``rxN_rrdy_req``. A partner that keeps to its credit never sets
+the bit.
 
 Timing is counted in ``fc_clk`` cycles. A register access acts on the
-register in one ``fc_clk`` cycle, its access cycle. A READ returns the
-register as it stands in its access cycle, and a WRITE changes it from the
-next cycle on. A READ and a WRITE of 0x0030 whose request packets are sent
-alike, at the same point of ``ring_clk`` against ``fc_clk``, have the same
-access cycle.
+register in one ``fc_clk`` cycle, its access cycle, which lies between the
+request's last byte on ``ring_in_*`` and the first byte of its response. A
+READ returns the register as it stands in its access cycle, and a WRITE
+changes it from the next cycle on. A READ and a WRITE of 0x0030 whose request
+packets are sent alike, at the same point of ``ring_clk`` against
+``fc_clk``, have their access cycles at the same offset from their requests.
+The request reaches ``fc_clk`` through a two-flop synchronizer, so on silicon
+that offset can differ by one cycle where the request lands in the first
+flop's resolution window. The cycles below are exact only relative to one
+another.
 
 * A frame whose first word is at the pins in cycle c sets the bit from cycle
   c + 2. A READ whose access cycle is c + 1 or earlier does not see it, and
@@ -851,17 +865,23 @@ access cycle.
   overrun is lost. This is the frame whose first word is at the pins in cycle
   n - 1. Later frames set the bit again in the usual way.
 
-So the first frame offset that a READ misses is also the first one that a
-clearing WRITE with the same access cycle leaves set.
+So a WRITE that clears CREDIT_OVERRUN_p clears exactly the overruns that a
+READ sent alike would have returned, and every later overrun leaves the bit
+set. The first frame offset that a READ misses is also the first one that the
+clearing WRITE leaves set. The pins show only this relation. The rule that a
+set wins over a clear in the same cycle is the one that produces it in the
+block, and the specification gives it.
 
 Inputs are ignored while the ``fc_clk`` domain is in reset, and every slot is
-free when it leaves reset, so no frame sets the bit in the reset's last cycle
-or in the cycles that follow. SLOTS_FREE reads 0x80000808 after every
-``fc_rst_n``, after a shift-mode phase and its resets too.
+free when it leaves reset, so no frame sets the bit in the reset's last cycle,
+and the bit stays 0 at least until eight frames have taken slots on the port.
+SLOTS_FREE reads 0x80000808 after every ``fc_rst_n`` until then, after a
+shift-mode phase and its resets too.
 
-Bit 31 of SLOTS_FREE tells parts apart: it reads 1 on parts that have the
-CREDIT_OVERRUN bits (release 1.2 on), and 0 on earlier parts, where bits 31:12
-all read 0 and a WRITE to 0x0030 changes nothing.
+Bit 31 of a READ of 0x0030 that is answered with 0x81 tells parts apart: it
+reads 1 on parts that have the CREDIT_OVERRUN bits (release 1.2 on), and 0 on
+earlier parts, where bits 31:12 all read 0 and a WRITE to 0x0030 changes
+nothing. An error response carries data 0 and tells nothing.
 
 ``fc_clk2`` domain
 ------------------
