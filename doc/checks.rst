@@ -337,7 +337,10 @@ Scan shift
 each ``scan_in`` through buffers and inverters to a scan input, from the
 flop's QN onward, and through each lockup latch, until it reaches the
 ``scan_out`` of the same chain. A chain that stops, branches, loops or ends
-on another chain's output fails, and so does a scan flop on no chain. ASAP7's
+on another chain's output fails, and so does a scan flop on no chain. Spare
+flops with their clock tied low are left out, and so are spare flops that a
+metal fix clocks but keeps out of scan with SE and SI on their tie nets,
+which the tracer lists by name (six in release 1.2). ASAP7's
 scan flop has only a QN output, so the chain inverts at each flop. The
 tracer counts the inversions and writes each chain's length and polarity for
 the testbench.
@@ -355,6 +358,20 @@ one chain length earlier, with the chain's polarity. The simulation is
 without delays and starts from X, so a flop that is not clocked or not
 shifting shows as a wrong or unknown bit. Shift hold is the hold report's
 part.
+
+Credit overrun proof
+====================
+
+``make prove`` checks the CREDIT_OVERRUN bits of ``fcx_regs_fc`` with a
+bounded model check from reset, eight cycles deep
+(``tb/formal/credit_overrun.sby``). A model of the interface's rules runs
+beside the registers, and every read of SLOTS_FREE must return bit 31 at 1,
+bits 30:18 at 0 and bits 17:16 as the model holds them, with a set winning
+over a clear in the same cycle. The two bits take every value within two
+cycles of reset, so the depth covers every state of them. The target then
+runs the same proof on the mutant in which the clear wins
+(``tests/cases/credit_overrun_mutants/clear_wins.diff``) and fails unless
+the proof rejects it. ``make test`` runs it.
 
 Four-state reset
 ================
@@ -483,6 +500,13 @@ copy of it in ``build/checks/bad``.
    * - ``reset-x-bad``
      - ``reset_x_bad/fcx.sv``, a top whose ``wc_valid`` is never reset
      - ``wc_valid`` is X after the release
+   * - ``prove``
+     - ``credit_overrun_mutants/clear_wins.diff``, a clear that wins over a
+       set in the same cycle
+     - A failed assertion on bits 17:16 within the bound
+   * - ``bench-mutants``
+     - The nine diffs in ``credit_overrun_mutants``
+     - Each fails the errors or the resets run of the testbench
    * - ``handoff-check-bad``
      - The written functional file without the setup uncertainty of fc_clk
        (``handoff_check_bad/drop_uncertainty.sed``), and the written shift

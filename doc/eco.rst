@@ -19,18 +19,20 @@ Running the stage
 =================
 
 The stage needs a start layout, which make always builds from committed
-files. By default the start is this checkout's own final layout
-(``build/fcx/final/fcx.odb``), which ``make final`` builds if it is missing
-or out of date::
+files. By default the start is release 1.1 (commit 1db2396) and the patch is
+the credit overrun patch of release 1.2, so this builds release 1.2::
 
-   make metal-eco ECO_PATCH=eco/neutral_inverter_pair.eco
+   make metal-eco
 
-To patch a release, name its commit. Make extracts that commit with
-``git archive`` into ``build/eco/release-<commit>/``, runs its own flow there
-with ``make final`` in a clean environment, so that no setting of your
-checkout leaks into it, and patches the result::
+Make extracts the release's commit with ``git archive`` into
+``build/eco/release-<commit>/``, runs its own flow there with ``make final``
+in a clean environment, so that no setting of your checkout leaks into it,
+checks the result against the release's digests and patches it. To patch
+another release, name its commit, and with an empty ``ECO_RELEASE`` the
+start is this checkout's own final layout (``build/fcx/final/fcx.odb``)::
 
-   make metal-eco ECO_RELEASE=<commit>
+   make metal-eco ECO_RELEASE=<commit> ECO_PATCH=<patch>
+   make metal-eco ECO_RELEASE= ECO_PATCH=eco/neutral_inverter_pair.eco
 
 The commit must hold the spare stage, which release 1.1 is the first to
 have. Note that the stage itself, the patch and the sign-off configuration
@@ -45,10 +47,17 @@ come from your checkout, while the start layout comes from the release.
      - Default
    * - ``ECO_PATCH``
      - The patch file
-     - ``eco/neutral_inverter_pair.eco``
+     - ``eco/credit_overrun.eco``
    * - ``ECO_RELEASE``
-     - A commit whose flow builds the start layout
-     - none, this checkout
+     - A commit whose flow builds the start layout, or empty for this
+       checkout
+     - ``1db2396`` (release 1.1)
+   * - ``ECO_START_DIGESTS``
+     - The digest file of the start, or ``none``
+     - the file in ``eco/`` that names the release's commit
+   * - ``ECO_SIGNOFF_CONFIG``
+     - The sign-off configuration of the patched layout
+     - ``signoff/fcx-overrun.toml``
    * - ``ECO_CPUS``, ``ECO_THREADS``
      - CPUs and threads of the stage, and of the release's flow
      - ``BACKEND_CPUS``, ``BACKEND_THREADS``
@@ -79,8 +88,20 @@ come from your checkout, while the start layout comes from the release.
      - Shows that the patch reader rejects every bad patch in
        ``tests/cases/metal_eco_bad``
    * - ``metal-eco-signoff``
-     - Runs the sign-off of the patched layout (``signoff/fcx-eco.toml``)
+     - Runs the sign-off of the patched layout (``ECO_SIGNOFF_CONFIG``)
        into ``build/eco/signoff``
+   * - ``metal-eco-start-check``, ``metal-eco-start-bad``
+     - Checks the start against its digests, and shows that the check
+       rejects every bad start in ``tests/cases/metal_eco_start_bad``
+   * - ``metal-eco-masks``, ``metal-eco-masks-bad``
+     - Compares the start's GDS with the patched GDS layer by layer, and
+       shows the comparison on its bad cases
+   * - ``metal-eco-spares-picture``
+     - Draws the spares picture with the spares that the patch takes
+   * - ``signoff``
+     - Release 1.2 whole: the sign-off of the patched layout, the project's
+       own checks and the hand-off views on it, and the ECO stage's bad
+       cases and mask comparison
 
 The patched layout goes to ``metal_eco/`` beside the start's ``final/``
 folder, which is ``build/fcx/metal_eco/`` by default.
@@ -540,25 +561,150 @@ The sign-off check ``frozen`` counts the added clock pin as a change of the
 clock tree. List the flop under ``except`` of the ``[frozen]`` table, with
 the reason, rather than dropping ``clock_tree`` from ``keep``.
 
+The credit overrun patch of release 1.2
+=======================================
+
+Release 1.2 adds CREDIT_OVERRUN_0 and CREDIT_OVERRUN_1 to SLOTS_FREE and
+makes bit 31 read 1 (see the interface, Credit overrun). It is built from
+the base layers of release 1.1 by ``eco/credit_overrun.eco``, which takes 30
+spares of clusters 3, 24 and 25. The patch file gives each step with its
+reason. This section says how the patch was derived.
+
+Deriving the patch
+------------------
+
+No tool computes a functional patch here. The patch was derived by hand
+from the changed RTL and the start's netlist, and the sign-off command's
+equiv check then proves the patched netlist equal to the synthesized netlist
+of the changed RTL (see `Sign-off of a patched layout`_).
+
+1. Synthesize the changed RTL and list the registers that are new against
+   the start. Besides the two status bits, the changed RTL has bits 17:16 of
+   ``u_ring_node.u_fc_link.req_wdata`` and ``acc_wdata``. Synthesis of
+   release 1.1 had dropped them, because PORT_ENABLE was the only writable
+   register of the fc_clk domain and it takes bits 1:0 alone.
+2. Find, in the start's netlist, the nets that the new logic can tap. The
+   netlist of the start is ``build/eco/release-<commit>/build/fcx/final/fcx.v``,
+   and ``make metal-eco-spares`` lists free spares around a cluster.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 70
+
+      * - Function
+        - Nets of the start
+      * - No free slot at a frame's first word
+        - The A inputs of the AO32 that forms ``count_not_kept`` of each
+          port: ``net2471`` and ``net2472`` (valid start word), ``_37519_``
+          and ``_37513_`` (no free slot)
+      * - Reset
+        - ``net4701``, a buffer of the inverted ``fc_rst_q``
+      * - Access and address decode
+        - ``_17565_`` (not the access cycle), ``_17593_`` (not address
+          0x30, the select of the SLOTS_FREE fields in the read
+          multiplexer), ``_12857_`` (QN of ``acc_write``)
+      * - Load and hold selects of the handshake registers
+        - ``_17551_`` and ``_17560_`` on the ring_clk side, ``_16764_`` and
+          ``_16765_`` on the fc_clk side
+      * - Write data source
+        - ``_20823_`` and ``_20825_``, bits 16 and 17 of the ring node's
+          request data
+      * - Read data
+        - ``_17680_`` and ``_17685_``, the B inputs of the OAI21 gates in
+          front of ``ack_rdata[16]`` and ``ack_rdata[17]``, and ``_17755_``,
+          the A1 input of the AO32 in front of ``ack_rdata[31]``
+
+3. Build what the start lacks from the spares, in the start's own forms. The
+   start builds every register with a load enable as an AO32 with the new
+   value on two A inputs and its own value on B1, so the four write-data
+   registers are built the same way. The status bit is
+   ``next = (start & no_slot & not_reset) | (bit & ~clear & not_reset)`` on
+   one AO32, so that a set wins over a clear in the same cycle, as in the RTL.
+   Every spare flop has QN only, so the patch uses QN where the logic wants
+   the inverse and an inverter elsewhere.
+4. Tie every spare input that the function does not use to its tie net by
+   name, because the reader wants every input of a taken spare named.
+5. Run ``make metal-eco-check`` until the reader accepts the patch, then the
+   stage, then the sign-off command's equiv and rtl checks alone with an
+   ``--out`` of your own. The first version of the patch took the reset of
+   port 1 from ``net4722``, and the router then moved a neighbour net
+   (``_17944_``). Port 1 now takes ``net4701`` as port 0 does, and no net
+   moves beside the patch.
+
+Clock leaves
+------------
+
+Each new register is a spare SDFHx1 whose CLK goes onto the leaf net that
+clocks the start's register of the same kind beside it. None of these leaves
+has a clock gate, as none of the RTL's registers has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Registers
+     - Leaf net
+     - Why that leaf
+   * - ``req_wdata[17:16]`` (cluster 24)
+     - ``clknet_leaf_3__14625_``
+     - ring_clk leaf of ``req_wdata[0]``, so the new bits load at the same
+       edge
+   * - ``acc_wdata[17:16]`` (cluster 25)
+     - ``clknet_leaf_58__14626_``
+     - fc_clk leaf of ``acc_wdata[0]``
+   * - CREDIT_OVERRUN_1:0 (cluster 3)
+     - ``clknet_leaf_56__14626_``
+     - fc_clk leaf of PORT_ENABLE and ``ack_rdata[16]``, the registers that
+       the status bits are read and cleared with
+
+Scan
+----
+
+The six flops are left out of scan. Their SE and SI stay on their tie nets,
+so the chains, their lengths and the scan shift check's expected patterns
+are those of release 1.1. The scan shift check lists them as spare flops in
+use that are left out of scan. The cost is test coverage. The faults of the
+new logic are neither loaded nor unloaded by the chains, and the two scan
+cells that capture from the status bits (``ack_rdata[16]`` and
+``ack_rdata[17]``) capture an unknown value whenever the access selects
+0x30, so the pattern generator must mask them then (see the specification,
+Scan plan). Stitching the flops in by metal would need a cut in a chain
+near each cluster, a connection to a ``scan_en`` leaf and new expected
+patterns, and was not done.
+
+Hold
+----
+
+The new paths meet hold at every corner with the start's wires and cells,
+and need no buffer. The patch also mends, with four spare BUFx2, the three
+synchronizer first stages whose capture hold release 1.2 times again (see
+the specification, Scan plan). The hold report counts those spares among the
+hold buffers.
+
 Sign-off of a patched layout
 ============================
 
-``make metal-eco-signoff`` runs the sign-off command with
-``signoff/fcx-eco.toml`` on the patched layout. The configuration includes
-the block's locked limits, repeats every setting of the block's own
-configuration, and points its files at the patched layout. The start's
-synthesized netlist stands as the reference of the equivalence check,
-because a metal-only fix that changes no function needs no new synthesis.
-A functional fix brings its changed RTL as a patch in ``eco/``, and the
-synthesized netlist of that RTL becomes the reference. The variable
-``layout`` of the configuration names the start's build folder, and make
-passes it (``-D layout=...``), so the same file serves ``ECO_RELEASE``.
+``make metal-eco-signoff`` runs the sign-off command on the patched layout
+with ``ECO_SIGNOFF_CONFIG``, and ``make signoff`` does it for release 1.2
+together with the project's own checks and the hand-off. Each configuration
+includes the block's locked limits, shares the block's settings
+(``signoff/fcx.common.toml``) and points its files at the patched layout.
+The variable ``layout`` of the configuration names the start's build folder,
+and make passes it (``-D layout=...``).
+
+The reference of the equivalence check depends on the fix. A fix that
+changes no function, such as the neutral patch (``signoff/fcx-eco.toml``),
+is compared with the start's own synthesized netlist. A functional fix is
+compared with this checkout's synthesis of the changed RTL
+(``build/fcx/synth/fcx.v``), and the rtl check reads the changed RTL, so
+release 1.2 (``signoff/fcx-overrun.toml``) is proved equal to both. The
+testbench, its new cases included, runs on the patched netlist in gatesim.
 
 The ``[frozen]`` table compares the patched layout with the start's DEF:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 70
+   :widths: 20 16 64
 
    * - Item
      - Kept
@@ -571,12 +717,13 @@ The ``[frozen]`` table compares the patched layout with the start's DEF:
      - No cell is added, moved or removed, fill included. This is what makes
        the fix metal-only.
    * - ``logic``
-     - yes
-     - An inverter pair is one of the changes that this item allows.
+     - neutral patch only
+     - An inverter pair is one of the changes that this item allows. A
+       functional fix changes the logic, so release 1.2 leaves it out.
    * - ``clock_tree``
      - yes
-     - The neutral patch touches no clock net. A fix with a spare flop lists
-       the flop under ``except``.
+     - The neutral patch touches no clock net. Release 1.2 lists its six
+       spare flops under ``except``, because they join three leaf nets.
    * - ``netlist``
      - no
      - The patch moves pins between nets by design. Kept, it fails on every
@@ -590,9 +737,11 @@ The ``[frozen]`` table compares the patched layout with the start's DEF:
 
 Goals of the configuration hold ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at the
-count of nets that the patch changes (4 for the neutral patch: the old net,
-the two new nets and the tie net that the spares leave). A new patch sets
-that goal and the ``layers`` list to its own figures.
+count of nets that the patch changes (4 for the neutral patch, 66 for
+release 1.2). A new patch sets that goal and the ``layers`` list to its own
+figures. A functional fix that builds registers in spare flops also lists
+them in a ``[[crossing]]`` entry where they hold data that crosses clocks,
+because they keep their spare names.
 
-The run record "Release 1.1" gives the verdict of the sign-off on the
-neutral patch, its figures and what the equivalence check compared.
+The run records "Release 1.1" and "Release 1.2" give the verdicts, the
+figures and what each check compared.

@@ -420,9 +420,26 @@ its data inverted at ``scan_out``. After shifting, assert all three resets
 with ``scan_mode`` and ``scan_en`` at 0, because the contents of every flop
 and SRAM are undefined.
 
+Capture hold is timed on every scan flop, the first stages of the
+synchronizers included, because in capture every domain runs on scan_clk and
+the paths into those first stages are synchronous. The shift constraints
+time it through the scan flops' D checks, since no session holds
+``scan_en`` at 0 on scan_clk. Your patterns therefore need no mask on the
+first stages' captured bits. Release 1.1 had taken hold off those D pins, so
+capture into them was untimed there, and on a release 1.1 part you must mask
+the captured bits of every ``*sync_meta*`` flop.
+
+Release 1.2 has six flops outside the chains, in spare cells that its metal
+fix uses: ``spare_3_31`` and ``spare_3_32`` (CREDIT_OVERRUN_0 and 1),
+``spare_25_31`` and ``spare_25_32`` (bits 16 and 17 of the fc_clk
+handshake's write data) and ``spare_24_31`` and ``spare_24_32`` (the same
+bits on the ring_clk side). Model them as non-scan flops that hold an
+unknown value, and mask ``u_ring_node.u_fc_link.ack_rdata[16]`` and
+``ack_rdata[17]`` wherever they capture from them.
+
 The lengths below come from the stitching log of run 7 and agree with the
 chains traced from the final netlist by the scan shift check of the same
-run (13,338 scan flops in all).
+run (13,338 scan flops in all). Release 1.2 keeps them.
 
 .. list-table::
    :header-rows: 1

@@ -960,13 +960,26 @@ paths outside them. The hold report counts the shift hold buffers in each
 channel, each gap between pairs and the logic band. ``scan_en`` gets its own buffer
 tree.
 
-The kit's scan flop checks hold on D whatever its scan enable, so shift
-mode times every functional path again on scan_clk. Functional hold repair
-covers those paths, except at the D pin of a synchronizer's first stage,
-whose functional hold is false. The shift constraints therefore take hold
-off those pins, because scan_en selects SI there while shifting, and the
-hold report proves that each first stage's SE is a constant 1 in shift
-mode.
+The kit's scan flop checks hold on D whatever its scan enable, so the shift
+sessions also time capture, in which ``scan_en`` is low and every domain runs
+on scan_clk. No timing session holds ``scan_en`` at 0 on scan_clk, so these
+D checks are the only capture hold checks. In capture the paths into a
+synchronizer's first stage are synchronous, so their hold is timed like any
+other, and the flow's shift hold repair mends them. Release 1.1 took hold off
+those D pins in shift mode and left capture into them untimed. Release 1.2
+times them again, and its patch mends the three first stages that then missed
+hold on the base layers of release 1.1 with spare buffers (see Spare cells).
+The test patterns therefore need no mask on the first stages' captured bits.
+
+Release 1.2 adds six flops in spare cells (the two CREDIT_OVERRUN bits and
+bits 17:16 of the fc_clk handshake's write data on both sides), and leaves
+them out of the chains, with SE and SI tied low. They are the only non-scan
+flops besides the reset synchronizers. In shift mode they take their
+functional D, so their contents are unknown after shifting and in capture.
+Only ``ack_rdata[16]`` and ``ack_rdata[17]`` of the fc_clk handshake capture
+from them, so the pattern generator must model the six as non-scan flops that
+hold X and mask those two scan cells wherever they capture an X. The chain
+lengths and flop counts below are those of release 1.1 and do not change.
 
 The frozen netlist has 13,338 scan flops beside the 6 reset synchronizer
 flops (291 on ring_clk, 2,798 on fc_clk2 and 10,249 on fc_clk), so each chain
@@ -1087,9 +1100,14 @@ that tree). The leaf then drives one more clock pin, which adds well under
 1 ps to it. The clock report counts the flop as one more sink of its domain,
 and the hold report puts its paths in the class of their clocks. Its SE pin
 stays tied low, so the flop is not scanned unless the fix also stitches it
-into a chain. A spare buffer used to mend hold keeps its ``spare_`` name, so
-the hold report never counts it among the hold buffers. The guide
+into a chain. A spare buffer (BUFx2) used to mend hold keeps its ``spare_``
+name, and the hold report counts it among the hold buffers once its input is
+on a net other than a tie net, in its class and in the area share. The guide
 "Okeechobee-FCX metal-only ECO" describes the stage that makes such fixes.
+
+Release 1.2 uses 30 spares of clusters 3, 24 and 25 for the credit overrun
+status and the capture hold of three first stages. The guide gives the patch
+step by step.
 
 Protocol models
 ===============
@@ -1157,6 +1175,19 @@ The RTL is frozen at commit b59039a. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit states that
 reason. The frozen outline is derived above from the scan-mapped area of the
 frozen netlist.
+
+Release 1.2 makes the first change since the freeze: CREDIT_OVERRUN_0 and
+CREDIT_OVERRUN_1 in SLOTS_FREE, with bit 31 reading 1 (see the interface,
+Credit overrun). The reason is the case that the interface gives under Slots
+and credits: NOT_KEPT_p counts both the frames that break the credit rule and
+those that PORT_ENABLE drops, so software could not tell a link partner that
+overruns its credit from a disabled port. The testbench cases of the change
+fail on the RTL of release 1.1. ``fcx_rx_port`` passes its credit overrun term
+(the frame's first word in the input register while the port has no free
+slot) to ``fcx_regs_fc``, which holds one bit a port. A set wins over a clear
+in the same cycle, so no overrun is lost. Release 1.2 is built from release
+1.1's base layers by a metal-only patch, and a full layout of the changed RTL
+is a respin with new base layers.
 
 .. list-table::
    :header-rows: 1
