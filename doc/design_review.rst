@@ -6,7 +6,10 @@ The plan of Okeechobee-FCX was reviewed before design work by working
 concrete cases through it, and every fault that could be shown with a failing
 case was fixed in the plan. DR-1 to DR-9 are the findings of that review.
 DR-10 to DR-14 come from a second reading of the plan, and their fixes are
-part of the specification and the interface. No requirement was eased.
+part of the specification and the interface. DR-15 to DR-18 cover the
+change of release 1.2, the CREDIT_OVERRUN bits of SLOTS_FREE: DR-15 is the
+case that asked for it, and DR-16 to DR-18 come from a paper review of its
+text, made without the RTL or the testbench. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
@@ -177,6 +180,62 @@ runs/.
        A frame that has not started is discarded on the epoch change and its
        slot is freed once. A started frame finishes and its ACCOUNT is dropped.
      - resets (fc2_rst_n in each cycle around the start of egress), review
+     - passes
+
+   * - DR-15
+     - A link partner overruns its credit on port 0 while port 1 is
+       disabled by PORT_ENABLE. Both kinds of dropped frame count only in
+       NOT_KEPT, so software cannot tell the faulty link from the disabled
+       port. The new status bit must also hold at its edges: a set in the
+       last cycle of fc_rst_n, a set and a clear in one cycle, both ports at
+       once, a WRITE of 0, and shift mode with the resets after it.
+     - medium
+     - CREDIT_OVERRUN_p in SLOTS_FREE bit 16 + p, set whatever PORT_ENABLE
+       holds, cleared by a WRITE of 1 or fc_rst_n, with a set winning over
+       a clear in one cycle, and bit 31 reading 1. Inputs are ignored in
+       reset and every slot is free after it, so no frame sets the bit in
+       the reset's last cycle. A WRITE of 0 changes nothing. After shift
+       mode the resets clear the bit.
+     - errors (cases overrun_port0, overrun_port1,
+       overrun_both_ports_one_cycle, overrun_write_clear,
+       overrun_disabled_port, overrun_set_clear_race, overrun_part_bit),
+       resets (overrun_fc_reset, overrun_across_fc_reset,
+       overrun_after_shift_mode), make prove, make bench-mutants, signoff
+       of the patched layout
+     - passes
+   * - DR-16
+     - A design whose READ acts one cycle after its WRITE and whose clear
+       wins over a set shows at the pins exactly what the text's design
+       shows, so the cycle rules of the text cannot be checked from the
+       pins alone.
+     - medium
+     - The interface states the pin-level relation (a clearing WRITE clears
+       exactly the overruns that a READ sent alike would have returned) and
+       leaves the rule that a set wins to the specification. A bounded
+       proof on fcx_regs_fc checks that rule, and rejects the mutant in
+       which the clear wins.
+     - make prove, errors (overrun_set_clear_race)
+     - passes
+   * - DR-17
+     - The metal fix builds the bits from spare flops, which the scan plan
+       did not cover. Left out of the chains, they hold unknown values in
+       capture and feed two scan cells.
+     - low
+     - The scan plan and the integration guide list the six flops as
+       non-scan and name the two scan cells that the patterns must mask
+       when they capture from them.
+     - scan shift check on the patched layout
+     - passes
+   * - DR-18
+     - Wording that a register test or a driver would misread: SLOTS_FREE
+       given as RW, bit 31 read from an error response, a claim without an
+       end on frames after fc_rst_n, an error response after a reset with
+       no stated effect, and a partner that sends without credit while
+       slots are free, which the bit does not flag.
+     - low
+     - Each sentence was corrected in the interface, under Registers,
+       Credit overrun and Register ring.
+     - errors, resets
      - passes
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,

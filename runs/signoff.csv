@@ -33,3 +33,20 @@ fcx-eco,setup_slack_ns,0.052123
 fcx-eco,synth_cells,37523
 fcx-eco,timed_endpoints,56880
 fcx-eco,wire_length_um,537497
+fcx-overrun,bench_bench_payload_gbps,132.8
+fcx-overrun,bench_frame_latency_cycles,8
+fcx-overrun,bench_payload_gbps,132.8
+fcx-overrun,bench_rrdy_latency_cycles,2
+fcx-overrun,cell_area_um2,8509.75
+fcx-overrun,core_area_um2,40339.4
+fcx-overrun,die_area_um2,42198.6
+fcx-overrun,excepted_endpoints,284
+fcx-overrun,exceptions,12
+fcx-overrun,hold_slack_ns,0.009488
+fcx-overrun,max_delays_ns,0.941176
+fcx-overrun,period_ns,0.941176
+fcx-overrun,power_mw,66.7297
+fcx-overrun,setup_slack_ns,0.052125
+fcx-overrun,synth_cells,37674
+fcx-overrun,timed_endpoints,56892
+fcx-overrun,wire_length_um,537934
