@@ -11,13 +11,19 @@ owner of the controller's top level.
 Coordinates are in um from the lower-left corner of the block as drawn in
 its LEF (orientation N). Figures marked run 7 come from the sign-off run of
 that number (see the run record "Scan clock skew and the SRAM channels").
-The release run rebuilt the same layout from a clean checkout.
+Releases 1.1 and 1.2 keep its floorplan, pins and clock trees, and their
+run records give their own figures.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view from the routed layout into
-``build/fcx/handoff/``, and builds the layout first if it is missing.
+``build/fcx/handoff/``, and builds the layout first if it is missing. For
+release 1.2, ``make signoff`` runs it on the patched layout
+(``FINAL_DIR`` set to the ECO stage's ``metal_eco/`` folder), so the views
+are those of release 1.1's base layers with the credit overrun patch. The
+abstract and the pins are those of release 1.1, because the patch moves no
+pin and adds no cell.
 
 .. list-table::
    :header-rows: 1

@@ -155,8 +155,31 @@ named in the last column.
      - 8,510
      - SIGNOFF PASS, release-1.1.rst
 
+   * - 13
+     - 819fa8d with document changes, layout of 1db2396 patched
+     - whole sign-off of release 1.2, checks, hand-off, ECO stage checks
+     - +52.1
+     - 0
+     - +9.5
+     - 0
+     - 0 / 0
+     - 8,510
+     - SIGNOFF PASS, release-1.2.rst
+   * - 14
+     - 9b3b32d (release 1.2), clean checkout
+     - whole sign-off with the release bars, checks, hand-off, ECO stage checks
+     - +52.1
+     - 0
+     - +9.5
+     - 0
+     - 0 / 0
+     - 8,510
+     - SIGNOFF PASS, release-1.2.rst, hold-report.rst
+
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
-run 9. Runs 9 to 11 hold the spare cells. ``runs/signoff.csv`` holds the
-figures of run 9 for the block and of run 12 for the patched layout, which
-the sign-off command's record check compares later runs against.
+run 9. Runs 9 to 14 hold the spare cells, and runs 13 and 14 are release
+1.1's layout with the metal-only patch of release 1.2. ``runs/signoff.csv``
+holds the figures of run 9 for the block, of run 12 for the neutral patch
+and of run 13 for release 1.2, which the sign-off command's record check
+compares later runs against.
