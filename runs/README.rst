@@ -176,10 +176,21 @@ named in the last column.
      - 8,510
      - SIGNOFF PASS, release-1.2.rst, hold-report.rst
 
+   * - 15
+     - 5523001, working checkout
+     - respin of the release 1.2 RTL with new base layers, whole sign-off, checks, hand-off
+     - +55.7
+     - 0
+     - +12.1
+     - 0
+     - 0 / 0
+     - 8,524
+     - SIGNOFF PASS, release-1.2.rst
+
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
 run 9. Runs 9 to 14 hold the spare cells, and runs 13 and 14 are release
 1.1's layout with the metal-only patch of release 1.2. ``runs/signoff.csv``
-holds the figures of run 9 for the block, of run 12 for the neutral patch
-and of run 13 for release 1.2, which the sign-off command's record check
+holds the figures of run 15 for the block's own layout, of run 12 for the
+neutral patch and of run 13 for release 1.2, which the sign-off command's record check
 compares later runs against.

@@ -229,6 +229,17 @@ start check's seven bad starts and the mask comparison's bad cases passed,
 in 34 minutes. ``runs/hold-report.rst`` is the hold report that it
 generated.
 
+A respin
+========
+
+Run 15 built this RTL's own layout with new base layers (``make
+signoff-respin SIGNOFF_FLAGS=--record``, working checkout at commit 5523001)
+and ended ``SIGNOFF PASS fcx: 28 passed``, with setup +55.7 ps at SS, hold
++12.1 ps, 49,230 placed cells and 5,132 hold buffers (4.67%). The own checks
+and the hand-off check passed. The flow's hold repair mends the capture hold
+of the first stages there. The respin is not a release, because it would
+need every mask.
+
 Left unchecked
 ==============
 

@@ -3,19 +3,19 @@ fcx,bench_bench_payload_gbps,132.8
 fcx,bench_frame_latency_cycles,8
 fcx,bench_payload_gbps,132.8
 fcx,bench_rrdy_latency_cycles,2
-fcx,cell_area_um2,8509.75
+fcx,cell_area_um2,8523.96
 fcx,core_area_um2,40339.4
 fcx,die_area_um2,42198.6
-fcx,excepted_endpoints,288
-fcx,exceptions,13
-fcx,hold_slack_ns,0.011609
+fcx,excepted_endpoints,284
+fcx,exceptions,12
+fcx,hold_slack_ns,0.012065
 fcx,max_delays_ns,0.941176
 fcx,period_ns,0.941176
-fcx,power_mw,66.7229
-fcx,setup_slack_ns,0.052123
-fcx,synth_cells,37523
-fcx,timed_endpoints,56880
-fcx,wire_length_um,537472
+fcx,power_mw,66.769
+fcx,setup_slack_ns,0.055694
+fcx,synth_cells,37674
+fcx,timed_endpoints,56904
+fcx,wire_length_um,539435
 fcx-eco,bench_bench_payload_gbps,132.8
 fcx-eco,bench_frame_latency_cycles,8
 fcx-eco,bench_payload_gbps,132.8
