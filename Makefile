@@ -12,6 +12,7 @@ export BUILD := build
 -include flow/handoff.mk
 -include scripts/handoff_check.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 -include flow/metal_eco.mk
 
 SIGNOFF_CONFIG := signoff/fcx.toml

@@ -34,7 +34,9 @@ export CHECK_LEFS
 
 # limits of the specification
 SLVT_SHARE_MAX := 0.35
-HOLD_BUFFER_SHARE_MAX := 0.09
+# Hold buffers are held to 2.5% of the standard-cell area, and those on scan shift hops to a count.
+HOLD_BUFFER_SHARE_MAX := 0.025
+SCAN_HOP_BUFFERS_MAX := 200
 CLOCK_INSERTION_MAX := 350
 # The insertion limit is set for the two fast clocks. The other trees are reported and held to the skew limit.
 CLOCK_INSERTION_CLOCKS := fc_clk fc_clk2
@@ -130,7 +132,8 @@ CHECK_NAME="$(2)" CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_DEF=$(5) CHECK_OUT=$(6
 	CHECK_CLOCKS="$$(if [ $(3) = func ]; then echo fc_clk fc_clk2 ring_clk; else echo scan_clk; fi)" \
 	CHECK_LIBS="$(call check_libs,$(4)) $(CHECK_SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	CLOCK_LEAF_MAX=$(CLOCK_LEAF_MAX) HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
-	HOLD_BUFFER_SHARE_MAX=$(HOLD_BUFFER_SHARE_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
+	HOLD_BUFFER_SHARE_MAX=$(HOLD_BUFFER_SHARE_MAX) SCAN_HOP_BUFFERS_MAX=$(SCAN_HOP_BUFFERS_MAX) \
+	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
 	CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_INSERTION_CLOCKS="$(CLOCK_INSERTION_CLOCKS)" $(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/$(1) > $(6)/$(3)_$(4).log 2>&1
 endef
 
@@ -161,7 +164,8 @@ hold-report:
 	@rm -f $(CHECKS_BUILD)/hold/hold_report.rst $(CHECKS_BUILD)/hold/hold_buffers_*.txt
 	@( $(call timing_report,hold_report.tcl,hold report,$(CHECKS_BUILD)/hold,$(CHECK_DEF),$(HOLD_HEADER)) ); status=$$?; \
 	python3 $(CHECKS_DIR)/hold_report_rst.py --folder $(CHECKS_BUILD)/hold --layout $(CHECK_DEF) --spef $(CHECK_SPEF) \
-		--run "$(RUN_NAME)" --status $$status --corners "$(CHECK_CORNERS)" --limit $(HOLD_BUFFER_SHARE_MAX) || status=1; \
+		--run "$(RUN_NAME)" --status $$status --corners "$(CHECK_CORNERS)" --limit $(HOLD_BUFFER_SHARE_MAX) \
+		--scan-hop-limit $(SCAN_HOP_BUFFERS_MAX) || status=1; \
 	exit $$status
 
 # Each bad layout has a folder of its own, because a shift session reads the functional session's buffer
@@ -169,7 +173,8 @@ hold-report:
 HOLD_BAD := $(CHECKS_BUILD)/bad/hold
 
 hold-report-bad:
-	@mkdir -p $(HOLD_BAD)/no_buffers $(HOLD_BAD)/channel $(HOLD_BAD)/unserved $(HOLD_BAD)/spare
+	@mkdir -p $(HOLD_BAD)/no_buffers $(HOLD_BAD)/channel $(HOLD_BAD)/unserved $(HOLD_BAD)/spare $(HOLD_BAD)/share \
+		$(HOLD_BAD)/scan_hops
 	@rm -f $(HOLD_BAD)/*/hold_buffers_*.txt
 	@test -r $(CHECK_DEF) || { echo "hold-report-bad: FAIL, no layout at $(CHECK_DEF) to damage"; exit 1; }
 	@echo "hold-report-bad: layout without hold buffers"
@@ -234,6 +239,30 @@ hold-report-bad:
 	! grep -q "^hold report: hold buffer in no class $$delay " $(HOLD_BAD)/spare/shift_FF.log || \
 		{ echo "hold-report-bad: $$delay reported in no class"; exit 1; }
 	@echo "hold-report-bad: the check counted the spare in front of the D pin and rejected the one in no class"
+	@echo "hold-report-bad: layout with hold buffers over the area share"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/share/share_over.def HOLD_BUFFER_SHARE_MAX=$(HOLD_BUFFER_SHARE_MAX) \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/add_data_buffers.tcl > $(HOLD_BAD)/share/add.log 2>&1
+	@grep '^added' $(HOLD_BAD)/share/add.log || { tail -5 $(HOLD_BAD)/share/add.log; exit 1; }
+	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(HOLD_BAD)/share/share_over.def,$(HOLD_BAD)/share,none); then \
+		echo "hold-report-bad: the check passed hold buffers over the area share"; exit 1; fi
+	@grep -E '^hold report: FAIL' $(HOLD_BAD)/share/func_FF.log
+	@grep -q 'hold buffers are [0-9.]*% of standard-cell area, over ' $(HOLD_BAD)/share/func_FF.log || \
+		{ echo "hold-report-bad: no share failure reported"; exit 1; }
+	@echo "hold-report-bad: the check rejected the hold buffers over the area share"
+	@echo "hold-report-bad: layout with hold buffers on scan shift hops over the count"
+	@GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(HOLD_BAD)/scan_hops/scan_hops_over.def SCAN_HOP_BUFFERS_MAX=$(SCAN_HOP_BUFFERS_MAX) \
+		$(CHECK_PINNED) $(PNR_RUN) tests/cases/hold_report_bad/add_scan_hop_buffers.tcl > $(HOLD_BAD)/scan_hops/add.log 2>&1
+	@grep '^added' $(HOLD_BAD)/scan_hops/add.log || { tail -5 $(HOLD_BAD)/scan_hops/add.log; exit 1; }
+	@if $(call timing_session,hold_report.tcl,hold report,func,FF,$(HOLD_BAD)/scan_hops/scan_hops_over.def,$(HOLD_BAD)/scan_hops,none); then \
+		echo "hold-report-bad: the check passed hold buffers on scan shift hops over the count"; exit 1; fi
+	@grep -E '^hold report: (FAIL|hold buffers on scan shift hops)' $(HOLD_BAD)/scan_hops/func_FF.log
+	@added=$$(sed -n 's/^added \([0-9]*\) .*/\1/p' $(HOLD_BAD)/scan_hops/add.log); \
+	counted=$$(sed -n 's/^hold report: hold buffers on scan shift hops: \([0-9]*\) .*/\1/p' $(HOLD_BAD)/scan_hops/func_FF.log); \
+	test -n "$$added" -a -n "$$counted" && [ $$counted -ge $$added ] || \
+		{ echo "hold-report-bad: $$added buffers added on scan shift hops, $$counted counted"; exit 1; }
+	@grep -q 'hold buffers stand on scan shift hops, over $(SCAN_HOP_BUFFERS_MAX)' $(HOLD_BAD)/scan_hops/func_FF.log || \
+		{ echo "hold-report-bad: no scan shift hop failure reported"; exit 1; }
+	@echo "hold-report-bad: the check rejected the hold buffers on scan shift hops"
 
 # worst setup paths at SS and hold paths at FF, for information
 PATH_HEADER := group,rank,startpoint,endpoint,class,slack_ps,largest_steps

@@ -200,6 +200,56 @@ if {[llength $odd]} {
     fail "[llength $odd] cells named $pattern are not buffers, for example [lindex $odd 0]"
 }
 
+# Count the hold buffers on scan shift hops. Such a buffer reaches, through buffers alone, only SI pins of scan
+# flops and D pins of lockup latches. One that also reaches a port, logic or another pin is left out.
+proc on_scan_hop {cell} {
+    set reached 0
+    set front [get_pins -of_objects $cell -filter "direction == output"]
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            set net [get_nets -quiet -of_objects $driver]
+            if {$net eq ""} {
+                return 0
+            }
+            if {[llength [get_ports -quiet -of_objects $net]]} {
+                return 0
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_name [get_full_name $load]
+                if {[dict exists $seen $load_name]} continue
+                dict set seen $load_name 1
+                set load_cell [$load instance]
+                set lib_cell [get_lib_cells -quiet -of_objects $load_cell]
+                set pin_name [[[sta::sta_to_db_pin $load] getMTerm] getName]
+                if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+                    lappend next {*}[get_pins -of_objects $load_cell -filter "direction == output"]
+                } elseif {$pin_name eq "SI" && [get_property $load_cell is_sequential]} {
+                    incr reached
+                } elseif {$pin_name eq "D" && [string match scan_lockup_* [get_full_name $load_cell]]} {
+                    incr reached
+                } else {
+                    return 0
+                }
+            }
+        }
+        set front $next
+    }
+    return [expr {$reached > 0}]
+}
+
+set scan_hop_count 0
+set scan_hop_area 0.0
+foreach name [dict keys $buffer_classes] {
+    lassign [dict get $buffer_classes $name] inst served area
+    if {[on_scan_hop [sta::db_to_sta_inst $inst]]} {
+        incr scan_hop_count
+        set scan_hop_area [expr {$scan_hop_area + $area}]
+    }
+}
+puts "$check_name: hold buffers on scan shift hops: $scan_hop_count of [llength $hold_buffers]"
+
 # Write the classes of each buffer in this mode. The shift session of the same corner joins both modes.
 file mkdir $::env(CHECK_OUT)
 set listing [open $::env(CHECK_OUT)/hold_buffers_${mode}_$corner.txt w]
@@ -370,6 +420,13 @@ if {$mode eq "shift"} {
     }
 }
 
+# scan shift hops, against their own limit
+set scan_hop_max $::env(SCAN_HOP_BUFFERS_MAX)
+write_row scan_hops all "" "" $scan_hop_count $scan_hop_area "hold buffers on scan shift hops (limit $scan_hop_max)"
+if {$scan_hop_count > $scan_hop_max} {
+    fail "$scan_hop_count hold buffers stand on scan shift hops, over $scan_hop_max"
+}
+
 # worst hold slack of all paths, and the totals
 if {$all_worst eq ""} {
     fail "no timed hold path at $corner in $mode mode"
@@ -390,14 +447,14 @@ foreach miss [lrange [lsort -real -index 0 $misses] 0 19] {
 lassign $all_worst slack start end
 set share [expr {$buffer_area / $cell_area}]
 write_row all all $slack $below [llength $hold_buffers] $buffer_area \
-    [format "limit %.0f%% of %.1f um2 of standard cells" [expr {100 * $::env(HOLD_BUFFER_SHARE_MAX)}] $cell_area]
+    [format "limit %g%% of %.1f um2 of standard cells" [expr {100 * $::env(HOLD_BUFFER_SHARE_MAX)}] $cell_area]
 close $table
 if {$slack < 0} {
     fail [format "all paths at %s: worst hold slack %.1f ps, %d endpoints below 0 (from %s to %s)" $corner $slack \
         $below $start $end]
 }
 if {$share > $::env(HOLD_BUFFER_SHARE_MAX)} {
-    fail [format "hold buffers are %.2f%% of standard-cell area, over %.0f%%" [expr {100 * $share}] \
+    fail [format "hold buffers are %.2f%% of standard-cell area, over %g%%" [expr {100 * $share}] \
         [expr {100 * $::env(HOLD_BUFFER_SHARE_MAX)}]]
 }
 finish
