@@ -23,3 +23,8 @@ SIM_RUN = $(SIM) sim $(SIM_OPTIONS)
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
+
+# Hold repair pads the ends that already meet the margin unless told not to. With the padding, one stage
+# put in 21 buffers for every end below its margin.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+export HOLD_REPAIR_OPTIONS
