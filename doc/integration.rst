@@ -412,11 +412,25 @@ Scan
 ====
 
 Every flop except the two of each reset synchronizer is on one of 8 scan
-chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by
-location after the first global placement, in serpentine bands 10 um high
-and ordered by domain (ring_clk, fc_clk2, fc_clk). Only chains 0 and 1
-change domain. A lockup latch (``DLLx1_ASAP7_75t_R``) sits at each change, clocked
-by the launching domain's tree. It adds no shift cycle.
+chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are ordered by
+domain (ring_clk, fc_clk2, fc_clk), and only chains 0 and 1 change domain.
+A lockup latch (``DLLx1_ASAP7_75t_R``) sits at each change, clocked by the
+launching domain's tree. It adds no shift cycle.
+
+The flow stitches the chains twice. After the first global placement they
+are stitched by location, in serpentine bands 10 um high, so that placement
+sees the scan wires. Once the clock trees are built, and before any hold
+repair, the clock tree stage stitches each domain again by clock leaf. The
+leaves are visited in a serpentine of 20 um bands by their centres, and the
+flops of each leaf in a serpentine of 5 um bands. Neighbours in a chain then
+share a leaf nearly everywhere, so the shift hops need few hold buffers. The
+cut into chains, the lockup latches and the flops that feed them are kept
+from the first stitch. The stage writes the final order to
+``build/fcx/cts/chains.txt``, one line for each flop or latch with its chain
+and domain, and the later stages do not change it.
+
+Release 1.2 is a metal fix of a layout that was stitched by location alone,
+so its chains keep that order and the lengths below.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and run scan_clk at
 100 MHz. The clock muxes then select scan_clk, and the shift constraints

@@ -24,6 +24,12 @@ PORT_BUFFER := BUFx4_ASAP7_75t_R
 SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 
+# scan restitch settings
+# Heights in um of the serpentine bands in which the chains visit the clock leaves, by their centres, and the
+# flops of each leaf.
+SCAN_LEAF_BAND := 20.0
+SCAN_FLOP_BAND := 5.0
+
 # scan enable and scan mode, which the constraints hold constant in both modes
 SCAN_CONTROL_PORTS := scan_en scan_mode
 
@@ -46,6 +52,7 @@ FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)
 GDS_ALLOW_EMPTY := fakeram_*
 
 export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN PORT_BUFFER SETUP_MARGIN HOLD_MARGIN
+export SCAN_LEAF_BAND SCAN_FLOP_BAND
 export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT VIA_RESISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
 BACKEND_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -61,17 +68,41 @@ define backend_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts route final eco gds routed-picture spares-picture signoff-respin
+.PHONY: cts check-floorplan-cts check-floorplan-cts-bad route final eco gds routed-picture spares-picture signoff-respin
 
 # clock tree
-CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	$(SCAN_LEAF_BAND) $(SCAN_FLOP_BAND)
 $(BACKEND_BUILD)/cts/inputs.sha: $(PLACED_DB) FORCE
-	$(call hash_inputs,$< $(FLOW_DIR)/cts.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/cts*.tcl),$(CTS_SETTINGS))
+	$(call hash_inputs,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/cts*.tcl),$(CTS_SETTINGS))
 
 $(BACKEND_BUILD)/cts/cts.odb: $(BACKEND_BUILD)/cts/inputs.sha
 	$(call backend_stage,cts,$(PLACED_DB),$(BACKEND_BUILD)/cts)
 
 cts: $(BACKEND_BUILD)/cts/cts.odb
+
+# The clock tree stage makes the final scan order, so its output gets the floorplan and scan check too.
+check-floorplan-cts: $(BACKEND_BUILD)/cts/cts.odb
+	@CHECK_DEF=$(BACKEND_BUILD)/cts/cts.def $(PINNED) openroad -exit -no_splash -threads 1 \
+		scripts/check_floorplan.tcl > $(BACKEND_BUILD)/cts/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' $(BACKEND_BUILD)/cts/check_floorplan.log; exit $$status
+
+# Show that the check fails on damaged chains in a copy of the clock tree stage's design.
+check-floorplan-cts-bad: $(BACKEND_BUILD)/cts/cts.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@GOOD_DEF=$(BACKEND_BUILD)/cts/cts.def BAD_DEF=$(FLOW_BUILD)/check_bad/cts_bad.def $(PINNED) \
+		openroad -exit -no_splash -threads 1 tests/cases/check_floorplan_cts_bad.tcl > $(FLOW_BUILD)/check_bad/cts_damage.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/check_bad/cts_damage.log; exit 1; }
+	@grep -E '^(moved|added|swapped)' $(FLOW_BUILD)/check_bad/cts_damage.log
+	@if CHECK_DEF=$(FLOW_BUILD)/check_bad/cts_bad.def $(PINNED) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl \
+			> $(FLOW_BUILD)/check_bad/cts_check.log 2>&1; then \
+		echo "check-floorplan-cts-bad: the check passed damaged chains"; exit 1; fi
+	@for expected in 'are not balanced' 'scan_lockup_stray in chain 5 stands within one clock tree' "chain 6 ends a run on .*first stage" \
+			'changes clock tree .* without a lockup latch'; do \
+		grep -qE "$$expected" $(FLOW_BUILD)/check_bad/cts_check.log || { echo "check-floorplan-cts-bad: no failure for '$$expected'"; exit 1; }; \
+	done
+	@grep '^FAIL' $(FLOW_BUILD)/check_bad/cts_check.log
+	@echo "check-floorplan-cts-bad: the check found every damage"
 
 # global routing
 ROUTE_SETTINGS = $(CTS_SETTINGS) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT) $(VIA_RESISTANCE)

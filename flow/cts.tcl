@@ -163,6 +163,10 @@ foreach inst [$block getInsts] {
     puts "lockup latch [$inst getName] moves from [[$leaf getNet] getName] to [$parent getName]"
 }
 
+# restitch the scan chains by clock leaf
+# This must come before any hold repair, which would otherwise pad hops that the new order no longer has.
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # propagate the clocks and count the port budgets from them
 reread_mode func $::env(FUNC_SDC)
 estimate_parasitics -placement

@@ -215,6 +215,8 @@ flow-ci: flow-check
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan-cts
+	$(MAKE) --no-print-directory check-floorplan-cts-bad
 
 # Show that the floorplan check fails on a damaged copy of the placed design.
 check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb

@@ -245,6 +245,7 @@ proc next_in_chain {net port {depth 0}} {
 }
 
 set chain_lengths {}
+set chain_cells {}
 set in_chain [dict create]
 for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -255,6 +256,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     }
     set net [$bterm getNet]
     set flops 0
+    set cells {}
     set ended ""
     while {$ended eq ""} {
         set next [next_in_chain $net "scan_out\[$index\]"]
@@ -273,6 +275,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
             break
         }
         dict set in_chain [$inst getName] $index
+        lappend cells $inst
         if {[string match SDF* $cell]} {
             incr flops
             set net [[$inst findITerm QN] getNet]
@@ -287,6 +290,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
         fail "chain $index does not reach scan_out\[$index\]: $ended after $flops flops"
     }
     lappend chain_lengths $flops
+    lappend chain_cells $cells
 }
 set scan_flops 0
 set outside {}
@@ -307,6 +311,105 @@ if {[llength $chain_lengths] != $::env(SCAN_CHAINS) || $shortest == 0 || $longes
     fail "scan chains of [join $chain_lengths {, }] flops are not balanced"
 } else {
     pass "[llength $chain_lengths] scan chains of $shortest to $longest flops hold all $scan_flops scan flops"
+}
+
+# Name the clock mux at the root of a clock net, up through buffers, inverters and clock gates.
+set roots [dict create]
+proc clock_root {net} {
+    global roots
+    set name [$net getName]
+    if {![dict exists $roots $name]} {
+        set root $name
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set root [$inst getName]
+            if {[string match $::env(CLOCK_MUX_CELLS) $root]} break
+            set input [$inst findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm A]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set net [$input getNet]
+        }
+        dict set roots $name $root
+    }
+    dict get $roots $name
+}
+
+# A flop whose D comes through buffers from a register on another tree is a synchronizer's first stage.
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            return [expr {[clock_root [[$source findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]}]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
+# lockup latches and chain ends
+# A chain may change clock tree only through a lockup latch, and a latch stands only at such a change. The
+# flop before a latch or a scan output must not be a synchronizer's first stage.
+set misplaced 0
+set index 0
+foreach cells $chain_cells {
+    set flops [lsearch -all -inline -glob [lmap inst $cells {list [[$inst getMaster] getName] $inst}] SDF*]
+    set ends {}
+    if {[llength $flops]} {
+        lappend ends [lindex $flops end 1]
+    }
+    set previous ""
+    set latch ""
+    foreach inst $cells {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            if {$previous eq "" || $latch ne ""} {
+                fail "lockup latch [$inst getName] in chain $index follows no scan flop"
+                incr misplaced
+            } else {
+                lappend ends $previous
+            }
+            set latch $inst
+            continue
+        }
+        if {$previous ne ""} {
+            set changes [expr {[clock_root [[$previous findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]}]
+            if {$changes && $latch eq ""} {
+                fail "chain $index changes clock tree from [$previous getName] to [$inst getName] without a lockup latch"
+                incr misplaced
+            } elseif {!$changes && $latch ne ""} {
+                fail "lockup latch [$latch getName] in chain $index stands within one clock tree"
+                incr misplaced
+            }
+        }
+        set previous $inst
+        set latch ""
+    }
+    if {$latch ne ""} {
+        fail "lockup latch [$latch getName] ends chain $index"
+        incr misplaced
+    }
+    foreach inst $ends {
+        if {[first_stage $inst]} {
+            fail "chain $index ends a run on [$inst getName], a synchronizer's first stage"
+            incr misplaced
+        }
+    }
+    incr index
+}
+if {!$misplaced} {
+    pass "lockup latches only at changes of clock tree, and no run ends on a synchronizer's first stage"
 }
 
 # spare cells
