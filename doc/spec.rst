@@ -878,6 +878,113 @@ at 84 ps. Each lockup latch is therefore hung one level up its tree, on the
 net that feeds its leaf buffer. The clock report takes every clock pin at
 the edge that it acts on.
 
+Hold margins
+============
+
+Hold repair runs at three stages of the layout, each on its own view of the
+wires: the clock tree stage on the placement estimate, the global route stage
+on the global routes, and the ECO stage on the flow's own extraction of the
+routed wires. Each stage repairs to a margin above the 8 ps of hold
+uncertainty that the constraints already hold. The margins are derived here
+from the layout of run 15, rebuilt as run 16, whose final design was timed at
+FF with each view of its wires in turn, one corner a session as sign-off
+times it (``make hold-margins``). The error of a view is its worst hold slack at
+an endpoint less the slack that sign-off's own extraction gives there, over
+the endpoints that sign-off puts below 20 ps. A positive error means that the
+view sees more slack than sign-off does. The error takes in both the clock
+skew and the data wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - View, mode (2,957 and 2,968 endpoints)
+     - 0.1%
+     - 5%
+     - Median
+     - 99%
+     - 99.9%
+   * - Placement estimate, func
+     - -5.9 ps
+     - -2.2 ps
+     - +0.2 ps
+     - +5.1 ps
+     - +9.2 ps
+   * - Placement estimate, shift
+     - -8.6 ps
+     - -2.3 ps
+     - +0.2 ps
+     - +5.1 ps
+     - +9.2 ps
+   * - Global route estimate, func
+     - -3.5 ps
+     - -1.8 ps
+     - +0.2 ps
+     - +4.6 ps
+     - +7.2 ps
+   * - Global route estimate, shift
+     - -5.6 ps
+     - -2.6 ps
+     - 0.0 ps
+     - +5.7 ps
+     - +9.8 ps
+   * - Flow extraction, func
+     - -1.0 ps
+     - 0.0 ps
+     - +0.4 ps
+     - +1.7 ps
+     - +2.4 ps
+   * - Flow extraction, shift
+     - -1.0 ps
+     - 0.0 ps
+     - +0.4 ps
+     - +1.8 ps
+     - +2.5 ps
+
+The last stage's margin is what the routed design must keep on the flow's
+extraction, and it covers two things that the flow cannot see:
+
+* The gap between the flow's extraction and sign-off's, which reads one FF
+  file for all three corners. The flow sees 0.4 ps more slack at the median
+  and up to 2.5 ps more at the 99.9th percentile, so 2.5 ps is set aside for
+  it. Run 7 shows the same offset on the scan hops, where sign-off found
+  1,700 hops short of 10 ps against 1,586 on the flow's SPEF.
+* A reserve of 2 ps for the reroutes of a later metal fix. The patch of
+  release 1.2 rerouted 66 nets and hung six spare flops on clock leaves, and
+  changed no domain's skew by more than 0.7 ps (ring_clk went from 2.4 to
+  3.1 ps). A later patch may load a leaf more heavily, so the reserve is about
+  three times that.
+
+Together with 0.5 ps of rounding, that gives the final margin of 5 ps
+(``ECO_HOLD_MARGIN``). The final need, against which the hold repair is
+judged, is the buffers that the final wires call for to keep every hold
+endpoint at 5 ps or more on the flow's extraction.
+
+The global route estimate is unbiased within 0.2 ps at the median, and 90%
+of its errors lie within -2.6 and +3.3 ps. A repair to the final margin on
+that view therefore buffers about as many endpoints that the final wires
+would leave above 5 ps as it misses endpoints that they would leave below,
+and the ECO stage mends the second kind on the final wires. A higher margin
+only adds buffers that the final wires do not need, so the global route
+stage repairs to 5 ps as well (``ROUTE_HOLD_MARGIN``).
+
+The placement estimate has tails of -6 to -9 ps at the 0.1% point. A buffer
+put in at the clock tree stage is certain to be needed only where the
+estimate lies below the final margin by more than that tail, which is about
+-1 ps in functional mode. The clock tree stage therefore repairs only
+endpoints that miss hold outright (``CTS_HOLD_MARGIN`` of 0 ps). These are
+mostly the SRAM inputs, whose 50 ps hold time needs several buffers each,
+and they are best placed while every cell can still move. The global route
+stage does the rest.
+
+By default the layout tool's hold repair also pads endpoints that already
+meet the margin. At the global route stage of run 17 it found 83 endpoints
+below 5 ps and put in 1,772 buffers, and over the three stages it placed
+5,127, as many as at the earlier margins of 10, 10 and 5 ps. That padding,
+and not the estimates, is why the stages had placed 1.87 times the buffers
+that the final wires call for. The flow turns it off (see tools/README.rst),
+so each stage buffers only the endpoints below its margin.
+
 Power plan
 ==========
 

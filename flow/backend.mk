@@ -22,7 +22,9 @@ SCAN_CLOCK_INVERTER := INVx8_ASAP7_75t_SL
 SRAM_CLOCK_PIN := clk
 PORT_BUFFER := BUFx4_ASAP7_75t_R
 SETUP_MARGIN := 10
-HOLD_MARGIN := 10
+# Hold margins of each stage, derived in the specification (section Hold margins)
+CTS_HOLD_MARGIN := 0
+ROUTE_HOLD_MARGIN := 5
 
 # scan restitch settings
 # Heights in um of the serpentine bands in which the chains visit the clock leaves, by their centres, and the
@@ -51,7 +53,7 @@ FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(vt)))
 GDS_ALLOW_EMPTY := fakeram_*
 
-export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN PORT_BUFFER SETUP_MARGIN HOLD_MARGIN
+export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN PORT_BUFFER SETUP_MARGIN CTS_HOLD_MARGIN ROUTE_HOLD_MARGIN
 export SCAN_LEAF_BAND SCAN_FLOP_BAND
 export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT VIA_RESISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
@@ -71,7 +73,7 @@ endef
 .PHONY: cts check-floorplan-cts check-floorplan-cts-bad route final eco gds routed-picture spares-picture signoff-respin
 
 # clock tree
-CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS) \
 	$(SCAN_LEAF_BAND) $(SCAN_FLOP_BAND)
 $(BACKEND_BUILD)/cts/inputs.sha: $(PLACED_DB) FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/cts*.tcl),$(CTS_SETTINGS))
@@ -105,7 +107,7 @@ check-floorplan-cts-bad: $(BACKEND_BUILD)/cts/cts.odb
 	@echo "check-floorplan-cts-bad: the check found every damage"
 
 # global routing
-ROUTE_SETTINGS = $(CTS_SETTINGS) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT) $(VIA_RESISTANCE)
+ROUTE_SETTINGS = $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT) $(VIA_RESISTANCE)
 $(BACKEND_BUILD)/global_route/inputs.sha: $(BACKEND_BUILD)/cts/cts.odb FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/global_route.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/global_route*.tcl),$(ROUTE_SETTINGS))
 

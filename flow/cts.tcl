@@ -235,7 +235,7 @@ detailed_placement
 
 # repair functional hold at every corner
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 set func_hold [lmap inst [new_instances $before] {$inst getName}]
 
@@ -380,7 +380,7 @@ report_scan_trees balanced shift_ff
 
 # repair shift hold at both corners
 report_scenes shift
-set shift_hold [repair_shift_hold $::env(HOLD_MARGIN)]
+set shift_hold [repair_shift_hold $::env(CTS_HOLD_MARGIN)]
 check_placement -verbose
 
 # write the reports

@@ -21,7 +21,7 @@ global_route -start_incremental
 repair_design
 repair_scan_controls
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -31,7 +31,7 @@ report_scenes repaired
 load_mode shift $::env(SHIFT_SDC) {ss ff}
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_shift_hold $::env(HOLD_MARGIN)
+repair_shift_hold $::env(ROUTE_HOLD_MARGIN)
 global_route -end_incremental -congestion_report_file $reports/congestion_shift.rpt
 check_placement -verbose
 

@@ -225,7 +225,7 @@ proc repair_shift_hold {margin} {
         lappend blockages [odb::dbBlockage_create $block {*}$box]
     }
     set before [instance_names]
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
     detailed_placement
     set added [new_instances $before]
     foreach blockage $blockages {

@@ -301,3 +301,43 @@ clock-report-bad:
 	@grep -q 'no clock tree for ring_clk' $(CHECKS_BUILD)/bad/clock/func_FF.log || { echo "clock-report-bad: no missing tree reported"; exit 1; }
 	@grep -q 'fc_clk2 at FF: skew' $(CHECKS_BUILD)/bad/clock/func_FF.log || { echo "clock-report-bad: no fc_clk2 skew reported"; exit 1; }
 	@echo "clock-report-bad: the check rejected the damaged trees"
+
+# hold slack of the final layout by the view of its wires that each stage repairs on, against sign-off's
+# extraction, at FF in both modes
+MARGIN_SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+MARGIN_SLACK_MAX := 40
+MARGIN_BUILD := $(CHECKS_BUILD)/hold_margins
+
+define margin_session
+CHECK_NAME="hold margins" CHECK_MODE=$(1) CHECK_CORNER=FF CHECK_DEF=$(CHECK_DEF) CHECK_OUT=$(MARGIN_BUILD) \
+	CHECK_SPEF=$(3) MARGIN_SOURCE=$(2) MARGIN_SLACK_MAX=$(MARGIN_SLACK_MAX) \
+	CHECK_SDC=$$(if [ $(1) = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
+	CHECK_LIBS="$(call check_libs,FF) $(CHECK_SRAM_LIB)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(CHECK_PINNED) $(PNR_RUN) $(CHECKS_DIR)/hold_margins.tcl > $(MARGIN_BUILD)/$(1)_$(2).log 2>&1 || \
+	{ tail -5 $(MARGIN_BUILD)/$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: hold-margins hold-margins-bad
+hold-margins: FLOW_THREADS = $(CHECK_THREADS)
+hold-margins:
+	@mkdir -p $(MARGIN_BUILD)
+	@for mode in func shift; do \
+		echo "hold margins: $$mode"; \
+		$(call margin_session,$${mode},placement,none); \
+		$(call margin_session,$${mode},global_route,none); \
+		$(call margin_session,$${mode},flow,$(CHECK_SPEF)); \
+		$(call margin_session,$${mode},signoff,$(MARGIN_SIGNOFF_SPEF)); \
+	done
+	@python3 $(CHECKS_DIR)/hold_margins.py --folder $(MARGIN_BUILD)
+
+# Show that the summary fails on a table with a line cut short.
+hold-margins-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad/hold_margins
+	@cp tests/cases/hold_margins_bad/*.csv $(CHECKS_BUILD)/bad/hold_margins/
+	@if python3 $(CHECKS_DIR)/hold_margins.py --folder $(CHECKS_BUILD)/bad/hold_margins --modes func \
+			> $(CHECKS_BUILD)/bad/hold_margins/summary.log 2>&1; then \
+		echo "hold-margins-bad: the summary passed a table with a line cut short"; exit 1; fi
+	@grep -q 'line 4 does not parse' $(CHECKS_BUILD)/bad/hold_margins/summary.log || \
+		{ cat $(CHECKS_BUILD)/bad/hold_margins/summary.log; echo "hold-margins-bad: failed for another reason"; exit 1; }
+	@cat $(CHECKS_BUILD)/bad/hold_margins/summary.log
+	@echo "hold-margins-bad: the summary rejected the table"
