@@ -13,6 +13,7 @@ export BUILD := build
 -include scripts/handoff_check.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/hold_cell_trial/trial.mk
 -include flow/metal_eco.mk
 
 SIGNOFF_CONFIG := signoff/fcx.toml

@@ -235,7 +235,7 @@ detailed_placement
 
 # repair functional hold at every corner
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+repair_hold $::env(CTS_HOLD_MARGIN)
 detailed_placement
 set func_hold [lmap inst [new_instances $before] {$inst getName}]
 

@@ -48,7 +48,7 @@ set held [hold_cells]
 repair_design
 repair_scan_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+repair_hold $::env(ECO_HOLD_MARGIN)
 detailed_placement
 release_cells $held
 route_changes $reports functional

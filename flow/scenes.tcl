@@ -200,6 +200,13 @@ proc channel_scan_buffers {} {
     return $found
 }
 
+# Repair hold to a margin, with the hold cells let through for this repair alone.
+proc repair_hold {margin} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
+    set_dont_use $::env(HOLD_CELLS)
+}
+
 # Repair shift-mode hold with the SRAM channels blocked, and return the buffers added. The channels keep
 # their room for the SRAM pins' own hold buffers. Every placed cell is held in place meanwhile, so that only
 # the new buffers are legalized and the channel registers stay where they are.
@@ -225,7 +232,7 @@ proc repair_shift_hold {margin} {
         lappend blockages [odb::dbBlockage_create $block {*}$box]
     }
     set before [instance_names]
-    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
+    repair_hold $margin
     detailed_placement
     set added [new_instances $before]
     foreach blockage $blockages {
