@@ -258,19 +258,31 @@ module fcx_egress (
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_queue
-    logic write_first;
-    logic write_second;
+    logic   write_first;
+    logic   write_second;
+    logic   entry_clk;
+    frame_t entry_q;
 
     assign write_first  = end_queue[0] & queue_wr_q[i];
     assign write_second = end_queue[1] & (end_queue[0] ? queue_wr_q[(i + 15) % 16] : queue_wr_q[i]);
 
-    always_ff @(posedge clk) begin
+    fcx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_first | write_second),
+      .rst_q     (rst_q),
+      .test_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (write_first) begin
-        queue_q[i] <= push_frame[0];
-      end else if (write_second) begin
-        queue_q[i] <= push_frame[1];
+        entry_q <= push_frame[0];
+      end else begin
+        entry_q <= push_frame[1];
       end
     end
+
+    assign queue_q[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin

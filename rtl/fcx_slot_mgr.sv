@@ -331,19 +331,47 @@ module fcx_slot_mgr #(
     end
 
     // store the frame fields
-    always_ff @(posedge clk) begin
-      if (hdr) begin
-        rx_id_q[e]  <= hdr_rx_id;
-        seq_id_q[e] <= hdr_seq_id;
-      end
-      if (fin) begin
-        end_code_q[e] <= end_code;
-        len_q[e]      <= end_len;
-      end
+    // The header fields and the end fields have separate clock gates,
+    // because they are written in different cycles of a frame.
+    logic        hdr_clk;
+    logic        fin_clk;
+    logic [15:0] hdr_rx_id_q;
+    logic [7:0]  hdr_seq_id_q;
+    logic [3:0]  fin_code_q;
+    logic [12:0] fin_len_q;
+
+    fcx_clock_gate u_hdr_gate (
+      .clk       (clk),
+      .enable    (hdr),
+      .rst_q     (rst_q),
+      .test_en   (scan_en),
+      .gated_clk (hdr_clk)
+    );
+
+    always_ff @(posedge hdr_clk) begin
+      hdr_rx_id_q  <= hdr_rx_id;
+      hdr_seq_id_q <= hdr_seq_id;
     end
 
-    // The LOOKUP result is the widest part of the entry, so it is written
-    // through a clock gate.
+    fcx_clock_gate u_fin_gate (
+      .clk       (clk),
+      .enable    (fin),
+      .rst_q     (rst_q),
+      .test_en   (scan_en),
+      .gated_clk (fin_clk)
+    );
+
+    always_ff @(posedge fin_clk) begin
+      fin_code_q <= end_code;
+      fin_len_q  <= end_len;
+    end
+
+    assign rx_id_q[e]    = hdr_rx_id_q;
+    assign seq_id_q[e]   = hdr_seq_id_q;
+    assign end_code_q[e] = fin_code_q;
+    assign len_q[e]      = fin_len_q;
+
+    // store the LOOKUP result
     logic        result_clk;
     logic [3:0]  result_code_q;
     logic [63:0] result_host_q;
