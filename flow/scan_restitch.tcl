@@ -20,7 +20,7 @@ proc next_scan_input {net port {depth 0}} {
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
             return $iterm
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             lappend cells [$iterm getInst]
         }
     }
@@ -357,7 +357,7 @@ while {[llength $left_nets]} {
     set driver [$net getFirstOutput]
     if {$loads || $driver eq "NULL"} continue
     set cell [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] || [$cell isDoNotTouch]} continue
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$cell getMaster] getName]] || [$cell isDoNotTouch]} continue
     set input_net [[$cell findITerm A] getNet]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $net

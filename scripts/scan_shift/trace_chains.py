@@ -148,9 +148,9 @@ def main():
                 stops.append(("port", out_port_of[current], parity))
             for inst, pin in loads[current]:
                 master = master_of[inst]
-                if master.startswith(("BUF", "HB")) and pin == "A" and "Y" in pins_of[inst]:
+                if master.startswith(("BUF", "HB", "CKBUF")) and pin == "A" and "Y" in pins_of[inst]:
                     work.append((root(pins_of[inst]["Y"]), parity))
-                elif master.startswith("INV") and pin == "A" and "Y" in pins_of[inst]:
+                elif master.startswith(("INV", "CKINV")) and pin == "A" and "Y" in pins_of[inst]:
                     work.append((root(pins_of[inst]["Y"]), parity ^ 1))
                 elif master.startswith("SDF") and pin == "SI":
                     stops.append(("flop", inst, parity))
