@@ -91,6 +91,17 @@ clock mux (``fcx_clock_mux``) at its entry, which selects scan_clk when
 ``scan_mode`` is high. Clock gates are ICG cells behind ``fcx_clock_gate``,
 with ``scan_en`` on their test enable.
 
+A register bank that loads at most once a frame is written through a clock
+gate, because its clock pins would otherwise draw power in every cycle. That
+covers the entries of the context request queues, the event queue and the
+egress prefetch FIFO, the slot managers' LOOKUP results, and from release 1.3 the egress frame queue (one gate
+an entry, 16 entries of 41 bits) and the frame fields of each slot of both
+slot managers (two gates a slot, one for RX_ID and SEQ_ID, written when the
+header arrives, and one for the length and end code, written at the frame's
+end). In the workload of run 16 those 1,312 registers were the largest
+ungated load on fc_clk. The write cache output registers (``wc_*``) stay
+ungated, because the east port's budget counts from their clock arrival.
+
 Units
 =====
 
@@ -1051,6 +1062,19 @@ Every flop except the two of each reset synchronizer is a scan flop. The flops
 are stitched into 8 chains of balanced length by location after the first
 global placement, from ``scan_in`` to ``scan_out`` on the south edge, in the
 eastern gap of the SRAM row. ``scan_out`` is tied low in the RTL until then.
+
+The clock tree stage stitches the chains again by clock leaf, once the tree
+stands and before any hold repair. A hop between two flops of one leaf sees
+at most a few picoseconds of skew and needs no hold buffer, while a hop
+between leaves carries their skew, which hold repair pads. In the order by
+location two hops in three changed leaf. The new order takes each domain's
+leaves in a serpentine of 20 um bands by their centres, and each leaf's flops
+in a serpentine of 5 um bands, entered from the end nearer the flop before.
+Each domain run that feeds a lockup latch still ends on the flop that fed it
+before, so the latch keeps its clock one level up that flop's tree. The
+spare flops are left out, and the order is cut into 8 chains by the same
+rule as before. Only the scan inputs change. The chain listing of the final
+order is ``cts/chains.txt``, which the hand-off carries.
 
 Chains are ordered by domain, so a chain changes domain as few times as its
 balance allows. A lockup latch (DLLx1) sits at each change of domain within a

@@ -45,6 +45,9 @@ handoff: $(FINAL_DIR)/$(DESIGN_TOP).gds
 		$(call handoff_session,$$corner,$$libs,$(HANDOFF_WORK)/views_$$corner.sdc,$(HANDOFF_WORK)/$$corner.log); \
 	done
 	@cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/
+	@# The clock tree stage makes the final scan order and lists it, one flop or lockup latch a line.
+	@test -r $(FINAL_DIR)/../cts/chains.txt || { echo "handoff: FAIL, no chain listing at $(FINAL_DIR)/../cts/chains.txt"; exit 1; }
+	@cp $(FINAL_DIR)/../cts/chains.txt $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_chains.txt
 	@failed=; \
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory hold-report CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def || failed="$$failed hold-report"; \
