@@ -28,14 +28,13 @@ foreach inst [$block getInsts] {
 puts [format "cells %.1f um2 with scan flops, SRAMs %.1f um2 in %d macros" $cell_area $macro_area [llength $macros]]
 
 # core outline
-# The core is twice as wide as high and holds the cells and SRAMs at the starting utilization.
-set utilization $::env(CORE_UTILIZATION)
+# The outline was derived at the RTL freeze, from the frozen netlist at the starting utilization, and has
+# stayed since. A later netlist fills it to a little more or less.
 set site_width 0.054
 set row_height 0.270
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / 2.0)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil(2.0 * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set margin $::env(CORE_MARGIN)
 set die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
