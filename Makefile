@@ -15,6 +15,7 @@ export BUILD := build
 -include scripts/power.mk
 -include scripts/hold_cell_trial/trial.mk
 -include flow/metal_eco.mk
+-include formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/fcx.toml
 
@@ -25,11 +26,11 @@ help:
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   release 1.2: release 1.1 rebuilt, patched in metal, signed off, checked and handed over"
-	@echo "make signoff-respin  this checkout's own layout to GDS, then its full sign-off, checks and hand-off"
+	@echo "make signoff   release 1.3: the layout to GDS, its sign-off, checks and hand-off, and the neutral metal patch on it signed off"
+	@echo "make signoff-respin  the layout to GDS, then its sign-off, checks and hand-off alone"
 
 # check the locked limits, the bench, its coverage and its mutants through the sign-off command
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-test: design-check prove flow-ci
+test: design-check prove prove-lookup flow-ci

@@ -1064,9 +1064,9 @@ one given here, or the order is free.
        code 4, which sets the error flag. Later frames from either port are
        discarded (code 4 or 9).
    * - Two LOOKUPs on one context bank in one ``fc_clk2`` cycle
-     - Both are queued and both are served. Each port queues up to eight
-       LOOKUPs in arrival order. When both ports have a LOOKUP waiting for the
-       same bank, port 0's goes first. LOOKUPs on different banks go side by
+     - Both are queued and both are served, in arrival order for each port.
+       When both ports have a LOOKUP waiting for the same bank, port 0's goes
+       first. LOOKUPs on different banks go side by
        side. The order of service changes only latency, never the egress
        order.
    * - LOOKUP and ring command on one bank in one cycle

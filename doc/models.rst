@@ -62,7 +62,7 @@ run, and each may arrive in any cycle.
      - 256 per bank
    * - LOOKUP queue, each port
      - 2
-     - 8
+     - 1 on port 0 and 2 on port 1 (8 when the models were written)
    * - Account queue
      - 2
      - 4

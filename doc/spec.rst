@@ -331,10 +331,14 @@ Queues and ordering
    * - Queue
      - Entries
      - Bound
-   * - LOOKUP queue, each port
-     - 8
-     - One a slot. When both ports have a LOOKUP waiting for one bank, port
-       0's goes first.
+   * - LOOKUP queue, port 0
+     - 1
+     - Proved (see LOOKUP queue depths). Port 0's LOOKUP goes first on a
+       shared bank.
+   * - LOOKUP queue, port 1
+     - 2
+     - Proved (see LOOKUP queue depths). Port 1 waits behind port 0 on a
+       shared bank.
    * - Account queue
      - 4
      - The egress reserves an entry before it starts a frame.
@@ -345,8 +349,8 @@ Queues and ordering
      - 1
      - One ring command at a time.
 
-Every request from the fc_clk side is bounded by the 16 slots, so no queue
-can overflow. A discarded frame keeps its slot until its LOOKUP result has
+Every other request from the fc_clk side is bounded by the 16 slots, and the
+LOOKUP queues by the proof below, so no queue can overflow. A discarded frame keeps its slot until its LOOKUP result has
 returned and its ERROR has entered the pipeline. A full event queue therefore
 holds the event-raising operations, then the slots, then the link's credit,
 and no event or request is dropped.
@@ -364,6 +368,234 @@ because that side has already freed every frame of that RX_ID.
 After its reset the fc_clk2 domain writes the all-zero word to address 0 to
 255 of both banks, one address a cycle, which takes 256 fc_clk2 cycles. It
 accepts no request until the sweep has ended.
+
+LOOKUP queue depths
+-------------------
+
+Each receive port sends one LOOKUP a frame to ``fcx_ctx_pipe``, which keeps a
+LOOKUP queue for each port in the fc_clk domain (``g_lookup[p].u_queue``, an
+``fcx_ctx_queue``). The fc_clk2 pipeline takes one LOOKUP a bank in each
+fc_clk2 cycle, port 0 before port 1, and a LOOKUP that arrives with its queue
+empty in the fc_clk cycle before an fc_clk2 edge goes straight into stage R.
+An unbounded proof shows how many entries each queue can hold, counting its
+head register, and the queues are sized to exactly that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Port
+     - Most entries
+     - Depth
+     - When the queue is full
+   * - 0
+     - 1
+     - 1 (``LOOKUP_DEPTH_PORT0``)
+     - Whenever a LOOKUP arrives in the fc_clk cycle after an fc_clk2 edge,
+       in normal traffic and with the first LOOKUP after the sweep
+   * - 1
+     - 2
+     - 2 (``LOOKUP_DEPTH_PORT1``)
+     - Only while an fc_clk2 reset stops the pipeline, in the cycles before
+       ``fc2_up`` falls and the queue is flushed. While ``fc2_up`` is set,
+       port 1 holds at most 1.
+
+Both depths were 8 before. A queue of depth 1 is the head register alone,
+which ``fcx_ctx_queue`` now allows, so port 0's queue has no array and no
+clock gates.
+
+Why the bounds hold
+~~~~~~~~~~~~~~~~~~~
+
+A port issues a LOOKUP when header word 2 of a frame leaves its input
+register and the frame goes on. The shortest such frame has four words, and
+the next frame can start in the cycle after the last word, so LOOKUPs of one
+port are at least four fc_clk cycles (two fc_clk2 cycles) apart.
+
+Port 0 goes first on its bank. A LOOKUP that misses the bypass is queued in
+the fc_clk cycle after an fc_clk2 edge, enters R at the next edge, and its pop
+lands one fc_clk cycle later. The queue is therefore empty again before the
+next LOOKUP of port 0 can arrive.
+
+A LOOKUP of port 1 waits one fc_clk2 cycle when port 0 has one for the same
+bank. Port 0's next LOOKUP comes two fc_clk2 cycles later at the earliest, so
+port 1 is served before its own next LOOKUP arrives. The second entry appears
+only when ``fc2_rst_n`` stops the pipeline while a port 1 LOOKUP waits. The
+pipeline takes nothing from then on, while ``fc2_up`` stays set for up to three
+fc_clk cycles, and one more LOOKUP of port 1 can join the waiting one before
+the flush. Port 0 never waits behind another port, so the pipeline stops with
+a port 0 LOOKUP queued only if it arrived just before, and ``fc2_up`` falls
+before the next one can come.
+
+Assumptions
+~~~~~~~~~~~
+
+The proof rests on these assumptions and no others:
+
+1. ``fc_clk2`` runs at exactly half ``fc_clk``, and every rising edge of
+   ``fc_clk2`` coincides with a rising edge of ``fc_clk``.
+2. ``fc_rst_q`` changes only at ``fc_clk`` edges and ``fc2_rst_q`` only at
+   ``fc_clk2`` edges, as the reset synchronizers make them. Both are asserted
+   at the start and are otherwise free, in any order, at any time and for any
+   length. This is weaker than the interface, which also asks for 50 ns.
+3. On each port, a word with ``rxN_valid`` and ``rxN_start`` never comes
+   inside a frame, that is, after a start and before the word with
+   ``rxN_end``. A frame may start in the cycle after the last one ended, and
+   the MAC may be inside a frame at the start.
+4. ``rxN_byte_en`` is 0xFF on every word of a frame but the last, and a run of
+   ones from lane 0 on the last word.
+5. ``scan_en`` is 0.
+
+``rxN_valid`` is otherwise free, as are ``rxN_end``, ``rxN_data`` and
+``rxN_error``, so the proof covers every frame length, idle cycle, header and
+error.
+
+What the proof contains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - In the proof
+   * - Both ``fcx_rx_port`` instances
+     - RTL. LOOKUP spacing and RX_ID come from them.
+   * - ``fcx_ctx_pipe`` with its queues and both bank pipelines
+     - RTL
+   * - Slot manager inputs of the ports (``slot_free``, ``slot_next``),
+       ``port_enable``, ``head_pop``
+     - Free in every cycle
+   * - Egress ACCOUNT, ERROR and ABORT_DONE operations, ``acct_reserve``,
+       ring commands, ``evq_space``
+     - Free in every cycle. No LOOKUP waits for any of them, since a waiting
+       LOOKUP takes the SRAM port before a write-back, so leaving them free
+       loses nothing and keeps the proof sound.
+   * - Context SRAMs (``fakeram_256x128``)
+     - Read data free in every cycle. Queue occupancy does not depend on the
+       data.
+   * - Clock gate cell
+     - A latch model of the ICG, so the queue entries are clocked as in the
+       design.
+
+The proof checks the RTL depths themselves. It reads ``LOOKUP_DEPTH_PORT0``
+and ``LOOKUP_DEPTH_PORT1`` from ``fcx_ctx_pipe`` and proves that each queue's
+count stays within its depth and that neither queue's own overflow assertion
+fires. The same proof with each bound one lower must fail. A change of depth
+in either direction therefore fails the target.
+
+A separate proof compares ``fcx_ctx_queue`` with a shift-register FIFO at
+depths 1, 2 and 3 (count, head valid and head data), with a cover of a push
+and a pop into a full queue at each depth. It must reject the queue mutant in
+tests/cases/lookup_queue_mutants.
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+You run every proof with::
+
+   make prove-lookup
+
+The target copies rtl/ and formal/ to ``build/formal/lookup`` and runs
+SymbiYosys with two jobs (``LOOKUP_JOBS``). It compares every property's
+result with formal/lookup_expected.txt and fails on any difference,
+including a time-out or an undecided property. ``make test`` runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 28
+
+   * - Task
+     - Engine
+     - Result
+     - Wall time
+   * - prove_port0
+     - ``abc pdr``
+     - proved
+     - 2 s
+   * - prove_port1
+     - ``abc pdr``
+     - proved
+     - 2 s
+   * - below_port0
+     - ``abc pdr``
+     - fails at step 1035
+     - 19 s
+   * - below_port1
+     - ``abc pdr``
+     - fails at step 1043
+     - 20 s
+   * - reach
+     - ``abc pdr``, keep going
+     - see below
+     - 123 s
+   * - FIFO, depths 1 to 3
+     - ``abc pdr``, ``smtbmc`` (yices) for covers
+     - proved, covers at steps 3, 5 and 7
+     - 1 s or less each
+   * - Whole target
+     - two jobs on two CPUs
+     - PASS
+     - 2 min 11 s
+
+One step is half an ``fc_clk`` cycle, since the proof uses a global clock and
+``fc_clk`` toggles on each step. The sweep after reset takes 1024 steps, so
+every trace is at least that long. PDR proves the bounds without a depth
+limit. Each task has a time-out of 240 s (120 s for the FIFO).
+
+The figures above and below come from the last of three runs of
+``make prove-lookup`` on the RTL with these depths. The whole target took
+between 1 min 37 s and 2 min 11 s in those runs, mostly in the reach task.
+PDR can find a different trace in another run, so a step number may move by a
+few steps.
+
+The full points need more than 1,000 steps, which is beyond what the cover
+mode reaches in time (the SMT solver took about a minute a step there). The
+reach task therefore states each point as an assertion that it is never
+reached. The prover must find a trace for a reachable point and prove the
+others unreachable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Point
+     - Condition
+     - Result
+   * - port0_first
+     - Port 0 full with at most its first LOOKUP since ``fc2_up`` rose
+     - reached at step 1035
+   * - port0_later
+     - Port 0 full after four or more LOOKUPs since ``fc2_up`` rose
+     - reached at step 1063
+   * - port0_stopping
+     - Port 0 full with ``fc2_up`` low, before the flush
+     - reached at step 1035
+   * - port1_stopping
+     - Port 1 full with ``fc2_up`` low, before the flush
+     - reached at step 1043
+   * - port1_first, port1_later, port1_running
+     - Port 1 full while ``fc2_up`` is set
+     - proved unreachable
+
+On the previous RTL, with both depths at 8, an earlier form of the same
+harness proved port 0 within 1 entry and port 1 within 2, and the bounds 0 and
+1 failed with traces of 1035 and 1043 steps. That gave the depths above.
+
+What is not proved
+~~~~~~~~~~~~~~~~~~
+
+* A start inside a frame breaks assumption 3, and the interface leaves its
+  outcome free until ``fc_rst_n``. A port can then issue a LOOKUP every three
+  fc_clk cycles. With assumption 3 left out, port 1's queue overflows at
+  depth 2 (trace of 1057 steps) and also at depth 8 (1165 steps), so no depth
+  covers that case, and the previous depths did not either.
+* Scan shift is outside the proof. You must assert all three resets after
+  it.
+* The proof does not show that a LOOKUP is served, only that none is lost to a
+  full queue. The Protocol models guide covers service and ordering.
+* The bounds hold for this pipeline's priority and bypass rules. A change to
+  either needs the proof run again, which ``make prove-lookup`` does.
 
 The fc_clk and fc_clk2 boundary
 ===============================
@@ -609,7 +841,8 @@ Both ports can share one bank without loss when each sends a frame at most
 every 12 fc_clk cycles (six fc_clk2 cycles for two frames), which is a frame
 of 77 bytes or more on the link. Faster traffic on one bank is not lost.
 LOOKUPs take the SRAM port first, so every frame is checked promptly and the
-LOOKUP queues (eight entries a port, one a slot) absorb bursts. ACCOUNTs fall
+LOOKUP queues (one entry for port 0 and two for port 1, see LOOKUP queue
+depths) hold the few that wait. ACCOUNTs fall
 behind, the account queue fills, the egress starts no new frame, slots stay
 taken and the MAC runs out of credit. The link is then throttled to the
 bank's 177.1 million frames a second.
@@ -764,6 +997,9 @@ rounds the outline up to whole rows (0.27 um) and sites (0.054 um), which
 gives 526 rows of 5,260 sites at 52.9%, and adds a margin of 2.16 um on each
 side for the die (288.360 x 146.340 um). The outline is frozen with the RTL
 (see RTL freeze): die_area_um2 is 42,198.6 and core_area_um2 is 40,339.4.
+The flow takes it as fixed rows and sites (``CORE_ROWS`` and ``CORE_SITES``),
+so that a netlist that changes after the freeze fills the same outline. The
+smaller netlist of release 1.3 fills it to 52.0% at the start of placement.
 
 Placement
 ---------
@@ -1319,6 +1555,15 @@ slot) to ``fcx_regs_fc``, which holds one bit a port. A set wins over a clear
 in the same cycle, so no overrun is lost. Release 1.2 is built from release
 1.1's base layers by a metal-only patch, and a full layout of the changed RTL
 is a respin with new base layers.
+
+Release 1.3 is such a respin, and it changes the RTL twice more, to recover
+area and power with the function unchanged. Each change comes from the
+breakdown of the respin's standard-cell area and workload power (runs/
+release-1.3.rst). The egress frame queue and the slot managers' frame fields
+are written through clock gates (see Clocks and modes), and the LOOKUP queues
+are cut from eight entries to the bounds that an unbounded proof gives, one
+on port 0 and two on port 1 (see LOOKUP queue depths). The locked testbench
+passes on both, unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -72,6 +72,13 @@ module fcx_ctx_pipe (
   localparam int ERROR_WIDTH   = 26;
   localparam int ACCOUNT_WIDTH = 30;
 
+  // LOOKUP queue depths, proved exact in formal/. Port 0 goes first, so each
+  // of its LOOKUPs leaves before the next one arrives. A port 1 LOOKUP can
+  // wait a cycle behind port 0. If an fc_clk2 reset stops the pipeline then,
+  // the next one joins it in the cycles before fc2_up falls.
+  localparam int LOOKUP_DEPTH_PORT0 = 1;
+  localparam int LOOKUP_DEPTH_PORT1 = 2;
+
   // Track the fc_clk2 edge from fc_clk
   // The toggle keeps running through an fc_clk2 reset, so the fc_clk side
   // keeps its phase. It stops only while the fc_clk side is in reset, and
@@ -160,7 +167,7 @@ module fcx_ctx_pipe (
   logic [1:0]                   lookup_pop;
   logic [1:0]                   lookup_head_valid;
   logic [1:0][LOOKUP_WIDTH-1:0] lookup_head;
-  // A slot holds at most one LOOKUP, so no one reads the fill count.
+  // No one reads the fill count, which only the proof watches.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][3:0]              lookup_count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -182,12 +189,17 @@ module fcx_ctx_pipe (
                            && !(first_valid && first_bank == lkp_rx_id[1][0]);
 
   for (genvar p = 0; p < 2; p++) begin : g_lookup
-    assign lookup_push[p] = lkp_valid[p] && fc2_up && !bypass_taken[p];
-    assign lookup_pop[p]  = take && lookup_pop_q[p];
+    localparam int DEPTH = (p == 0) ? LOOKUP_DEPTH_PORT0 : LOOKUP_DEPTH_PORT1;
+
+    logic [$clog2(DEPTH + 1)-1:0] count;
+
+    assign lookup_push[p]  = lkp_valid[p] && fc2_up && !bypass_taken[p];
+    assign lookup_pop[p]   = take && lookup_pop_q[p];
+    assign lookup_count[p] = 4'(count);
 
     fcx_ctx_queue #(
       .WIDTH (LOOKUP_WIDTH),
-      .DEPTH (8)
+      .DEPTH (DEPTH)
     ) u_queue (
       .clk        (fc_clk),
       .flush      (flush),
@@ -197,7 +209,7 @@ module fcx_ctx_pipe (
       .pop        (lookup_pop[p]),
       .head_valid (lookup_head_valid[p]),
       .head_data  (lookup_head[p]),
-      .count      (lookup_count[p])
+      .count      (count)
     );
   end
 

@@ -17,12 +17,14 @@ module fcx_ctx_queue #(
 );
 
   // The head register holds the oldest entry, the array the rest, so the far
-  // clock reads the head straight from a flop.
+  // clock reads the head straight from a flop. A queue of one entry is the
+  // head alone.
   localparam int ARRAY_DEPTH = DEPTH - 1;
+  localparam int ARRAY_SIZE = (ARRAY_DEPTH > 0) ? ARRAY_DEPTH : 1;
   localparam int POINTER_WIDTH = (ARRAY_DEPTH > 1) ? $clog2(ARRAY_DEPTH) : 1;
-  localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(ARRAY_DEPTH - 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(ARRAY_SIZE - 1);
 
-  logic [WIDTH-1:0]         entry [ARRAY_DEPTH];
+  logic [WIDTH-1:0]         entry [ARRAY_SIZE];
   logic [POINTER_WIDTH-1:0] write_index;
   logic [POINTER_WIDTH-1:0] read_index;
   logic [COUNT_WIDTH-1:0]   stored;
@@ -36,7 +38,7 @@ module fcx_ctx_queue #(
   assign load_head   = !head_valid || pop;
   assign array_empty = (stored == '0);
   assign array_read  = load_head && !array_empty;
-  assign array_write = push && !(load_head && array_empty);
+  assign array_write = (ARRAY_DEPTH > 0) && push && !(load_head && array_empty);
 
   // Array pointers
   always_ff @(posedge clk) begin
@@ -82,10 +84,20 @@ module fcx_ctx_queue #(
     assign entry[i] = entry_data;
   end
 
+  // Tie off the array of a one-entry queue, which has no clock gate to test
+  if (ARRAY_DEPTH == 0) begin : g_no_array
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_scan_en;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_scan_en = scan_en;
+    assign entry[0]       = '0;
+  end
+
   // Oldest array entry
   always_comb begin
     array_head = '0;
-    for (int i = 0; i < ARRAY_DEPTH; i++) begin
+    for (int i = 0; i < ARRAY_SIZE; i++) begin
       if (read_index == POINTER_WIDTH'(i)) begin
         array_head = entry[i];
       end
