@@ -1,13 +1,15 @@
 # Metal-only ECO on a routed release
 
-# Release 1.2 is release 1.1's base layers with the credit overrun patch. ECO_RELEASE= (empty) patches this
-# checkout's own layout.
-ECO_PATCH ?= eco/credit_overrun.eco
-ECO_RELEASE ?= 1db2396
+# By default the stage patches this checkout's own layout with the neutral patch of release 1.3, so that a
+# metal-only fix can start from that release. ECO_RELEASE=COMMIT patches the layout that a release's commit
+# builds, checked against its digests in eco/ (release 1.2 is ECO_RELEASE=1db2396 with
+# ECO_PATCH=eco/credit_overrun.eco and ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml).
+ECO_PATCH ?= eco/neutral_pair_1.3.eco
+ECO_RELEASE ?=
 ECO_BUILD ?= $(BUILD)/eco
 ECO_CPUS ?= $(BACKEND_CPUS)
 ECO_THREADS ?= $(BACKEND_THREADS)
-ECO_SIGNOFF_CONFIG ?= signoff/fcx-overrun.toml
+ECO_SIGNOFF_CONFIG ?= signoff/fcx-eco.toml
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
 ECO_SIGNOFF_FLAGS ?=
 ECO_BAD_CASES := tests/cases/metal_eco_bad
@@ -156,17 +158,15 @@ metal-eco-bad: $(ECO_START_DEF)
 metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(ECO_THREADS) $(ECO_SIGNOFF_FLAGS)
 
-# Release 1.2, whole: the patched layout's sign-off, the project's own checks on it, its hand-off views and the
-# ECO stage's own checks. These run whatever the verdict, and the target fails if any of them failed.
-RELEASE_SIGNOFF_OUT ?= build/signoff/fcx-overrun
-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+# Release 1.3, whole: this checkout's layout with its sign-off, own checks and hand-off views (signoff-respin),
+# then the neutral patch on that layout with its sign-off, frozen against it, and the ECO stage's own checks.
+# These run whatever the verdicts, and the target fails if any of them failed.
+signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(RELEASE_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
+	$(MAKE) --no-print-directory signoff-respin || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(METAL_ECO_OUT)/$(DESIGN_TOP).def \
-		CHECK_NETLIST=$(METAL_ECO_OUT)/$(DESIGN_TOP).v || status=1; \
-	$(MAKE) --no-print-directory handoff FINAL_DIR=$(METAL_ECO_OUT) || status=1; \
-	$(MAKE) --no-print-directory metal-eco-bad metal-eco-start-bad metal-eco-masks metal-eco-masks-bad || status=1; \
+	$(MAKE) --no-print-directory metal-eco-bad metal-eco-masks metal-eco-masks-bad || status=1; \
 	exit $$status
 
 # free spares by cluster, and around one cluster the nets with their slack
@@ -243,7 +243,7 @@ metal-eco-masks-bad: $(ECO_START_GDS)
 	echo "metal-eco-masks-bad: every case gave its expected result"
 
 # picture of the patched layout with the spares in use marked
-ECO_SPARES_PICTURE ?= runs/fcx-spares-1.2.png
+ECO_SPARES_PICTURE ?= runs/fcx-spares-1.3.png
 $(ECO_SPARES_PICTURE): $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).def $(ECO_START_DEF) $(FLOW_DIR)/spares_picture.py
 	@mkdir -p $(ECO_BUILD)
 	@taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/spares_picture.py --gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds --def $(ECO_START_DEF) \
