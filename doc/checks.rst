@@ -11,7 +11,12 @@ every chain, and a four-state reset simulation. Each is a make target in
 PASS or FAIL. A check that fails, or that can't run because an input, a tool
 or a report section is missing, exits non-zero. Nothing is skipped silently.
 A sixth target, ``path-report``, lists the worst setup and hold paths for
-information and judges no slack.
+information and judges no slack. Three more measure the layout for its
+records: ``power-breakdown`` sums the sign-off command's power and area by
+kind of cell and by unit, ``hold-margins`` measures the error of each
+stage's view of the wires against sign-off's extraction, and
+``hold-cell-trial`` routes the kit's hold cells in dense blocks, an SRAM
+channel and an ECO round.
 
 Running the checks
 ==================
@@ -65,8 +70,9 @@ stage, for example::
      - Worst hold slack of each path class and of all paths at SS, TT and
        FF, the hold buffers of each class and their area, shift hold
        buffers by place
-     - Slack at least 0, hold buffers at most 9% of standard-cell area, no
-       hold buffer in no class, no shift hold buffer in an SRAM channel
+     - Slack at least 0, hold buffers at most 2.5% of standard-cell area
+       and at most 200 on scan shift hops, no hold buffer in no class, no
+       shift hold buffer in an SRAM channel
    * - ``clock-report``
      - Insertion and skew of each clock domain at every corner, skew at the
        fc_clk and fc_clk2 crossing registers
@@ -213,6 +219,12 @@ even where it serves as a delay, so a fix that mends hold should take
 buffer spares. A spare is never counted by the name pattern, and a cell of
 that name that is not a buffer fails the check.
 
+A hold buffer stands on a scan shift hop when its output reaches, through
+buffers alone, only SI pins of scan flops and D pins of lockup latches. One
+that also reaches a port, logic or another pin is not counted there. Every
+session counts them, writes the count as the row ``scan_hops``, and fails
+above 200 (``SCAN_HOP_BUFFERS_MAX``).
+
 Each buffer is attributed to the classes of the endpoints that it serves.
 From the buffer's output the check follows each net through buffers and
 inverters to the first register, latch, SRAM pin or output port. Where such
@@ -253,8 +265,9 @@ Results
 -------
 
 The check fails on a negative worst hold slack in any class or over all
-paths of a mode, on hold buffers over 9% of the standard-cell area, on a
-shift hold buffer in a channel, on a hold buffer in no class, and on a
+paths of a mode, on hold buffers over 2.5% of the standard-cell area, on
+more than 200 hold buffers on scan shift hops, on a shift hold buffer in a
+channel, on a hold buffer in no class, and on a
 class without a timed hold path. The log of each session names the twenty
 worst endpoints below 0 with their slack and startpoint. Each session
 writes its rows, and make joins them into ``build/checks/hold/hold.csv``.
@@ -292,8 +305,9 @@ uncommitted changes where ``git status --porcelain`` lists any) and the run,
 which you name with ``RUN_NAME``. It lists the failures, then gives the
 worst slack and hold buffers of every class at each corner, the shift hold
 buffers by place, the spare hold buffers with their classes at FF, and the
-totals against the 9% limit with the spare buffers among them and the
-buffers in no class. A table that lacks a row or has a line that can't be
+totals against the 2.5% limit with the spare buffers among them, the
+buffers on scan shift hops against their limit of 200, and the buffers in
+no class. A table that lacks a row or has a line that can't be
 parsed, a session log without its count of spare hold buffers, counts that
 differ between sessions, and a failed git command fail the target and
 leave no document. The hand-off takes ``hold.csv`` and ``hold_report.rst``
@@ -334,7 +348,8 @@ Scan shift
 ==========
 
 ``scripts/scan_shift/trace_chains.py`` reads the layout netlist and follows
-each ``scan_in`` through buffers and inverters to a scan input, from the
+each ``scan_in`` through buffers, hold cells and inverters (clock inverters
+too, which placement repair may put on a flop's output) to a scan input, from the
 flop's QN onward, and through each lockup latch, until it reaches the
 ``scan_out`` of the same chain. A chain that stops, branches, loops or ends
 on another chain's output fails, and so does a scan flop on no chain. Spare
@@ -457,6 +472,51 @@ that corner's session. Release 1.0 handed over the files of SS alone, and
 on run 9's layout those moved the functional setup slack at FF by 4.0 ps,
 over the 1 ps. TT is not compared.
 
+Power breakdown
+===============
+
+``make power-breakdown`` reads the final DEF, the kit's LEFs and the
+folder of a sign-off run (``POWER_SIGNOFF``, by default that of
+``make signoff-respin``), and sums the per-instance power of the sign-off
+command's workload (``power/instances.tsv``) and the cells' areas by kind:
+hold buffers on scan shift hops and elsewhere, clock tree buffers and
+inverters, clock gates, clock muxes, registers and logic by unit, the
+LOOKUP queues, spares, port buffers and the SRAMs. It names the bench run
+that gave the activity, and writes ``power_breakdown.csv``,
+``clock_gating.csv`` (registers behind a clock gate, and the ungated ones by
+unit and by bank with their power) and ``power_breakdown.rst`` into
+``build/checks/power``. The sums must equal the sign-off command's power
+figures and its standard-cell area to within 0.001 mW and 0.01 um2, and a
+missing input or a line that does not parse fails it. A cell whose name
+keeps no hierarchy is given the unit that most of its loads belong to.
+
+Hold margins
+============
+
+``make hold-margins`` times the final layout at FF in both modes four
+times, one corner a session, with its wires taken from the placement
+estimate, the global route estimate, the flow's extraction and the sign-off
+command's extraction (``MARGIN_SIGNOFF_SPEF``, the FF file of
+``make signoff-respin``). ``scripts/hold_margins.py`` then gives the error
+of each view against sign-off at the endpoints below 20 ps, as percentiles,
+in ``build/checks/hold_margins/hold_margins.csv``. The specification derives
+each stage's hold margin from these figures (section Hold margins).
+
+Hold cell trial
+===============
+
+``make hold-cell-trial`` copies the routed database of the layout
+(``HOLD_TRIAL_BASE``, by default the detailed route stage's), checks that
+the trial's written-out cell bar frees the flow's hold cells
+(``HOLD_CELLS``) and nothing else, and routes three parts as the flow's
+stages do: dense blocks of each hold cell in the north band, a chain of
+five before each input of the two SRAMs beside one channel, and an ECO
+round with every other cell fixed. Any router marker, unrouted net,
+antenna violation or placement fault fails it. ``make hold-cell-liberty``
+and ``make hold-cell-access`` tabulate the cells' Liberty figures at SS, TT
+and FF and count the router's access points on their pins. The record of
+the trial is runs/hold-cells.rst.
+
 Bad inputs
 ==========
 
@@ -483,12 +543,17 @@ copy of it in ``build/checks/bad``.
        the reset synchronizer. ``hold_report_bad/use_spare_buffers.tcl``
        puts the first free spare buffer by name in front of the D pin of
        the nearest register, and moves the input of the second onto the
-       fc_rst_n port with its output open. Each copy is timed in a folder of its own.
+       fc_rst_n port with its output open.
+       ``hold_report_bad/add_data_buffers.tcl`` puts BUFx4 cells named like
+       hold buffers in front of D pins until they alone are 1.2 times the
+       area limit, and ``hold_report_bad/add_scan_hop_buffers.tcl`` puts 201
+       BUFx2 in front of SI pins. Each copy is timed in a folder of its own.
      - Negative hold slack at FF in func mode. The moved buffer named in a
        channel at FF in shift mode. ``hold_unserved_reset`` named in no
        class at FF in shift mode. Two spare hold buffers at FF, the first
        listed with a class in both modes, the second listed and named in
-       no class.
+       no class. Hold buffers over 2.5% of the area, and more than 200 on
+       scan shift hops, counting every added one.
    * - ``clock-report-bad``
      - ``clock_report_bad/damage_trees.tcl`` collapses the ring_clk tree
        onto its root and delays the context SRAMs' clocks by eight buffers
@@ -497,6 +562,29 @@ copy of it in ``build/checks/bad``.
      - ``scan_shift_bad/fcx.v``, eight chains of three flops, with a scan
        enable tied low in chain 2 and a closed clock gate on chain 5
      - Wrong bits on chain 2, unknown bits on chain 5
+   * - ``power-breakdown-bad``
+     - ``power_breakdown_bad/damage.py`` copies the sign-off folder with
+       line 1001 of the instance table cut to three fields, and again with
+       the clock group left out of the power log
+     - A line that does not parse, a missing power group
+   * - ``hold-margins-bad``
+     - ``hold_margins_bad/*.csv``, tables of a made-up layout written by
+       ``make_tables.py``, with line 4 of one table cut short
+     - Line 4 does not parse
+   * - ``hold-cell-trial-bad``
+     - ``hold_cell_trial/stacked.tcl``, 20 hold cells stacked half a site
+       off the grid and fixed there; ``loose_dont_use.txt``, a bar that also
+       frees HAxp5; a missing and a garbled marker report; a master that the
+       kit lacks
+     - Router markers and a placement fault, a bar that frees more than the
+       hold cells, a marker reader that fails, an access count that fails
+   * - ``check-floorplan-cts-bad``
+     - ``check_floorplan_cts_bad.tcl`` moves a flop from chain 3 to chain
+       4, adds a lockup latch within one clock tree in chain 5 and moves a
+       synchronizer's first stage to the end of chain 6, in a copy of the
+       clock tree stage's DEF
+     - Unbalanced chains, a latch within one tree, a run that ends on a
+       first stage, a change of tree without a latch
    * - ``reset-x-bad``
      - ``reset_x_bad/fcx.sv``, a top whose ``wc_valid`` is never reset
      - ``wc_valid`` is X after the release
@@ -532,8 +620,10 @@ What the checks leave out
   judge the insertion of ring_clk and scan_clk.
 * The scan shift simulation has no delays, so it shows the chains' order,
   polarity and clocking but no shift-mode timing. It does not simulate
-  capture. The balance of the chains is the floorplan check's part, and no
-  check here looks for a lockup latch at each change of domain.
+  capture. The balance of the chains and a lockup latch at each change of
+  clock tree are the floorplan check's part, which CI runs on the placed
+  design and on the clock tree stage's design, where the final order is
+  made.
 * The four-state run releases the three resets together, with idle frame
   inputs and two ring reads. No frame or event passes, so ``wc_*`` and
   ``evt_data`` are judged only for their valids.
