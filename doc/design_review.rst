@@ -9,7 +9,9 @@ DR-10 to DR-14 come from a second reading of the plan, and their fixes are
 part of the specification and the interface. DR-15 to DR-18 cover the
 change of release 1.2, the CREDIT_OVERRUN bits of SLOTS_FREE: DR-15 is the
 case that asked for it, and DR-16 to DR-18 come from a paper review of its
-text, made without the RTL or the testbench. No requirement was eased.
+text, made without the RTL or the testbench. 1.3-P1 to 1.3-P5 come from a
+paper review of the plan of release 1.3, which recovers area and power in a
+respin of the release 1.2 function. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
@@ -237,6 +239,70 @@ runs/.
        Credit overrun and Register ring.
      - errors, resets
      - passes
+
+   * - 1.3-P1
+     - A bound on a LOOKUP queue proved by a bounded check from reset. After
+       every fc2_rst_n the pipeline sweeps 256 fc_clk2 cycles before any
+       LOOKUP is queued, so such a check sees only empty queues at any
+       depth. The earlier argument covered port 0 alone, port 1 gives way
+       to port 0 on a shared bank, and the interface lets a frame start in
+       the cycle after the last one ended.
+     - high
+     - An unbounded proof (PDR) for each port, with both receive ports and
+       the context pipeline in it and only the interface's rules on the MAC
+       stream assumed, bounds port 0's queue at 1 entry and port 1's at 2.
+       The same proofs one entry lower fail, each full queue is reached, and
+       the depths are set to the bounds. Port 1 reaches its second entry
+       only while an fc2 reset stops the pipeline.
+     - prove-lookup (in ``make test``), the testbench, signoff (mutants,
+       gatesim)
+     - proved, passes in run 24
+   * - 1.3-P2
+     - A scan restitch after the clock tree that strands the tree stage's
+       hold buffers on hops that no longer exist, drags a lockup latch onto
+       a leaf (84 ps of shift skew), stops on the tied spare flops, or
+       escapes CI, which checked the chains only on the placement database.
+     - high
+     - The restitch runs in the clock tree stage before any hold repair,
+       keeps each domain run's last flop so that the latch stays one level
+       up its tree, leaves the spares out, and the chain check with one
+       balance rule runs on the clock tree stage's design in CI.
+     - check-floorplan-cts and its bad case, scan-shift, hold report
+       (scan shift hops), route
+     - passes in run 24
+   * - 1.3-P3
+     - Hold cells judged on Liberty alone. HB1xp67 and HB3xp67 were barred
+       for pin access, which Liberty does not show, and hold repair would
+       pack them into the SRAM channels and into the ECO stage, where every
+       other cell is fixed.
+     - medium
+     - A routed trial of dense blocks, one SRAM channel and an ECO round
+       passed with no router marker, besides the Liberty data at SS, TT and
+       FF, and only those two RVT masters are lifted, for hold repair alone.
+     - hold-cell-trial and its bad cases, route, signoff (routing, drc)
+     - passes in run 24
+   * - 1.3-P4
+     - Targets that no bar holds at release. Area and power goals in the
+       project's own configuration could be dropped or loosened, and the
+       hold report failed only above 9%, so 2.5% and 200 scan-hop buffers
+       were not enforced.
+     - medium
+     - The hold report fails above 2.5% and above 200 hold buffers on scan
+       shift hops, each seen to fail on a damaged layout, and area and
+       power are bounded goals in ``signoff/fcx.toml``.
+     - hold-report and hold-report-bad, signoff (goals)
+     - passes in run 24
+   * - 1.3-P5
+     - Hold margins derived nowhere. HOLD_MARGIN (10 ps) and
+       ECO_HOLD_MARGIN (5 ps) were bare settings, so the final need could
+       be read at 5 ps, which leaves nothing for the gap between the flow's
+       and sign-off's extraction or for a later metal fix.
+     - medium
+     - The specification (section Hold margins) derives each stage's
+       margin from the measured error of its view of the wires, the
+       extraction gap and a reserve for a metal fix.
+     - hold-margins, signoff (slack)
+     - passes in run 24
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

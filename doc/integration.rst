@@ -9,21 +9,23 @@ and the logic in the band above them. This guide is written for you as the
 owner of the controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
-its LEF (orientation N). Figures marked run 7 come from the sign-off run of
-that number (see the run record "Scan clock skew and the SRAM channels").
-Releases 1.1 and 1.2 keep its floorplan, pins and clock trees, and their
-run records give their own figures.
+its LEF (orientation N). This guide describes release 1.3, a respin with new
+base layers on the same outline, floorplan and pins. Figures marked run 24
+come from the whole sign-off run of that number, which built the layout of
+release 1.3 (runs/release-1.3.rst), and figures marked run 7 from the
+release 1.0 layout, which release 1.3 keeps where they are marked so.
+Releases 1.1 and 1.2 keep the floorplan, pins and clock trees of run 7, and
+their run records give their own figures.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view from the routed layout into
 ``build/fcx/handoff/``, and builds the layout first if it is missing. For
-release 1.2, ``make signoff`` runs it on the patched layout
-(``FINAL_DIR`` set to the ECO stage's ``metal_eco/`` folder), so the views
-are those of release 1.1's base layers with the credit overrun patch. The
-abstract and the pins are those of release 1.1, because the patch moves no
-pin and adds no cell.
+release 1.3, ``make signoff`` runs it on the block's own final layout. A
+release built by a metal fix hands over the patched layout instead
+(``FINAL_DIR`` set to the ECO stage's ``metal_eco/`` folder), as release
+1.2 did on release 1.1's base layers.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +51,10 @@ pin and adds no cell.
      - ``handoff``
    * - ``fcx.spef``
      - Parasitics extracted from the routed layout
+     - ``handoff``
+   * - ``fcx_scan_chains.txt``
+     - The scan chains in shift order, one flop or lockup latch a line with
+       its chain and domain, as the clock tree stage stitched them
      - ``handoff``
    * - ``fcx_func_ss.sdc``, ``fcx_func_tt.sdc``, ``fcx_func_ff.sdc``,
        ``fcx_shift_ss.sdc``, ``fcx_shift_tt.sdc``, ``fcx_shift_ff.sdc``
@@ -167,9 +173,10 @@ the Liberty views and the ``fcx_func`` files assume.
 Pins
 ====
 
-Pins are placed by script, one interface to an edge. The positions below
-are pin centres read from the routed layout of run 7, and ``fcx.lef`` gives
-the exact shapes. The west and east pins stand above y = 88.32 um, clear of
+Pins are placed by script, one interface to an edge, each interface's pins
+near the registers that they serve, so a respin can move them along their
+edge. The positions below are pin centres read from the routed layout of run
+24, and ``fcx.lef`` gives the exact shapes. The west and east pins stand above y = 88.32 um, clear of
 the SRAM row and its halo, because the SRAMs block M1 to M4. The pitch is
 the distance between neighbouring pin centres, and 0.096 um is two routing
 tracks of M4 or M5.
@@ -188,8 +195,8 @@ tracks of M4 or M5.
      - ``rx0_*``, ``rx1_*``, interleaved
      - 154
      - M4
-     - y 88.332 to 135.660
-     - 0.096 at least, 0.31 mean
+     - y 88.332 to 127.884
+     - 0.096 at least, 0.26 mean
    * - East
      - ``wc_*``
      - 210
@@ -200,8 +207,8 @@ tracks of M4 or M5.
      - ``evt_*``
      - 66
      - M5
-     - x 147.948 to 192.684
-     - 0.096 at least, 0.69 mean
+     - x 147.660 to 208.812
+     - 0.096 at least, 0.94 mean
    * - North
      - ``fc_clk``, ``fc_clk2``
      - 2
@@ -242,7 +249,7 @@ clock pin, so that your registers that exchange data with the block see the
 same arrival as the block's own registers. The port budgets count from the
 mean arrival, which lies between the earliest and latest figures below.
 The figures are late rising
-arrivals with extracted parasitics, from the clock report of run 7. scan_clk
+arrivals with extracted parasitics, from the clock report of run 24. scan_clk
 is measured in shift mode across all three trees that it drives through the
 clock muxes.
 
@@ -257,64 +264,64 @@ clock muxes.
      - Skew (ps)
    * - fc_clk
      - SS
-     - 274.2
-     - 310.5
-     - 36.4
+     - 297.8
+     - 327.5
+     - 29.6
    * - fc_clk
      - TT
-     - 206.8
-     - 236.2
-     - 29.5
+     - 224.2
+     - 248.5
+     - 24.3
    * - fc_clk
      - FF
-     - 169.8
-     - 195.8
-     - 26.0
+     - 181.5
+     - 205.3
+     - 23.8
    * - fc_clk2
      - SS
-     - 293.4
-     - 317.8
-     - 24.4
+     - 328.2
+     - 344.2
+     - 16.0
    * - fc_clk2
      - TT
-     - 217.3
-     - 237.3
-     - 19.9
+     - 239.5
+     - 253.6
+     - 14.1
    * - fc_clk2
      - FF
-     - 175.0
-     - 192.5
-     - 17.5
+     - 183.5
+     - 204.1
+     - 20.6
    * - ring_clk
      - SS
-     - 274.8
-     - 284.9
-     - 10.1
+     - 301.2
+     - 306.1
+     - 4.8
    * - ring_clk
      - TT
-     - 202.0
-     - 210.1
-     - 8.1
+     - 213.5
+     - 227.1
+     - 13.6
    * - ring_clk
      - FF
-     - 160.9
-     - 167.9
-     - 7.0
+     - 165.8
+     - 182.6
+     - 16.8
    * - scan_clk (shift)
      - SS
-     - 351.2
-     - 403.2
-     - 52.1
+     - 367.4
+     - 426.4
+     - 59.0
    * - scan_clk (shift)
      - TT
-     - 274.1
-     - 304.8
-     - 30.7
+     - 285.3
+     - 315.4
+     - 30.1
    * - scan_clk (shift)
      - FF
-     - 228.7
-     - 254.6
-     - 26.0
+     - 235.1
+     - 258.9
+     - 23.8
 
 Routing and power
 =================
@@ -363,9 +370,9 @@ five feed points 4 um apart along its strap.
 The block's share of the static drop is 3% of the supply on each rail,
 21 mV at the TT corner's 0.70 V, counted from these bumps. The drop from
 your supply to the bumps belongs to the top and adds to the block's.
-Budget your own drop on each rail as the chip's limit less 3%. Run 7 read
-1.95% (13.7 mV) on VSS and 1.65% (11.6 mV) on VDD at 66.7 mW of workload
-power. Plan with the full 3% all the same, because that figure is an
+Budget your own drop on each rail as the chip's limit less 3%. Run 24 read
+1.95% (13.6 mV) at 64.1 mW of workload power, and run 7 had read 1.95% on
+VSS and 1.65% on VDD at 66.7 mW. Plan with the full 3% all the same, because that figure is an
 estimate (see `Estimates`_).
 
 Resets
@@ -427,10 +434,11 @@ share a leaf nearly everywhere, so the shift hops need few hold buffers. The
 cut into chains, the lockup latches and the flops that feed them are kept
 from the first stitch. The stage writes the final order to
 ``build/fcx/cts/chains.txt``, one line for each flop or latch with its chain
-and domain, and the later stages do not change it.
+and domain, and the later stages do not change it. The hand-off carries it as
+``fcx_scan_chains.txt``.
 
 Release 1.2 is a metal fix of a layout that was stitched by location alone,
-so its chains keep that order and the lengths below.
+so its chains keep that order (1,667 or 1,668 flops a chain, 13,338 in all).
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and run scan_clk at
 100 MHz. The clock muxes then select scan_clk, and the shift constraints
@@ -453,13 +461,15 @@ Release 1.2 has six flops outside the chains, in spare cells that its metal
 fix uses: ``spare_3_31`` and ``spare_3_32`` (CREDIT_OVERRUN_0 and 1),
 ``spare_25_31`` and ``spare_25_32`` (bits 16 and 17 of the fc_clk
 handshake's write data) and ``spare_24_31`` and ``spare_24_32`` (the same
-bits on the ring_clk side). Model them as non-scan flops that hold an
-unknown value, and mask ``u_ring_node.u_fc_link.ack_rdata[16]`` and
-``ack_rdata[17]`` wherever they capture from them.
+bits on the ring_clk side). On a release 1.2 part, model them as non-scan
+flops that hold an unknown value, and mask
+``u_ring_node.u_fc_link.ack_rdata[16]`` and ``ack_rdata[17]`` wherever they
+capture from them. Release 1.3 builds these bits from its own logic, so all
+its flops but the reset synchronizers are on the chains.
 
-The lengths below come from the stitching log of run 7 and agree with the
-chains traced from the final netlist by the scan shift check of the same
-run (13,338 scan flops in all). Release 1.2 keeps them.
+The chains of release 1.3 below come from the chain listing of run 24 and
+agree with the chains traced from its final netlist by the scan shift check
+(12,848 scan flops in all, 615 hops that change clock leaf).
 
 .. list-table::
    :header-rows: 1
@@ -471,22 +481,17 @@ run (13,338 scan flops in all). Release 1.2 keeps them.
      - Lockup latch
      - Inverted at ``scan_out``
    * - 0
-     - 1,667
-     - 291 ring_clk, 1,376 fc_clk2
+     - 1,606
+     - 293 ring_clk, 1,313 fc_clk2
      - ``scan_lockup_0_0``
-     - yes
+     - no
    * - 1
-     - 1,667
-     - 1,422 fc_clk2, 245 fc_clk
+     - 1,606
+     - 1,485 fc_clk2, 121 fc_clk
      - ``scan_lockup_1_1``
-     - yes
-   * - 2 to 5
-     - 1,667
-     - fc_clk
-     - none
-     - yes
-   * - 6, 7
-     - 1,668
+     - no
+   * - 2 to 7
+     - 1,606
      - fc_clk
      - none
      - no
@@ -502,7 +507,7 @@ used at every corner. These figures rest on it and are estimates:
 * The 10% early and late derate on the SRAMs, which stands in for their
   missing corners and doubles the 5% of the cells.
 * The power of the SRAMs, which the specification sets at 2.5 mW each at
-  full load. The 66.7 mW of run 7 therefore is an estimate too.
+  full load. The 64.1 mW of run 24 therefore is an estimate too.
 * The static drop, which follows from that power.
 
 What was not checked

@@ -1347,6 +1347,10 @@ Only ``ack_rdata[16]`` and ``ack_rdata[17]`` of the fc_clk handshake capture
 from them, so the pattern generator must model the six as non-scan flops that
 hold X and mask those two scan cells wherever they capture an X. The chain
 lengths and flop counts below are those of release 1.1 and do not change.
+Release 1.3 builds those bits from its own logic, scans every flop but the
+reset synchronizers, and has fewer flops, since its LOOKUP queues are
+shorter: 12,848 scan flops (293 on ring_clk, 2,798 on fc_clk2 and 9,757 on
+fc_clk), 1,606 a chain.
 
 The frozen netlist has 13,338 scan flops beside the 6 reset synchronizer
 flops (291 on ring_clk, 2,798 on fc_clk2 and 10,249 on fc_clk), so each chain

@@ -187,10 +187,114 @@ named in the last column.
      - 8,524
      - SIGNOFF PASS, release-1.2.rst
 
+   * - 16
+     - 9b0e8d4, clean clone
+     - run 15 rebuilt, sign-off placement, parasitics, slack and power
+     - +55.7
+     - 0
+     - +12.1
+     - 0
+     - not run
+     - 8,524
+     - PARTIAL, same figures as run 15, release-1.3.rst
+   * - 17
+     - working tree, hold margins 0 / 5 / 5 ps
+     - layout to GDS, flow figures only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 8,465 (flow)
+     - 5,127 hold buffers, no saving, release-1.3.rst
+   * - 18
+     - working tree, repair padding off
+     - sign-off placement, parasitics, slack, power, electrical, clocks
+     - +19.4
+     - 0
+     - +2.4
+     - 0
+     - not run
+     - 8,209
+     - PARTIAL, 1,748 hold buffers, release-1.3.rst
+   * - 19
+     - working tree, scan restitch by clock leaf
+     - layout to GDS, flow figures only
+     - +95.4 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     - not run
+     - 8,181 (flow)
+     - 1,581 hold buffers, release-1.3.rst
+   * - 20
+     - c4ff5a7, hold cells
+     - sign-off placement, parasitics, slack, power, electrical, clocks
+     - +79.9
+     - 0
+     - +3.5
+     - 0
+     - not run
+     - 8,127
+     - PARTIAL, 889 hold buffers, release-1.3.rst
+   * - 21
+     - 3486672, clock gates
+     - sign-off placement, parasitics, slack, power, electrical
+     - not read
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+     - stopped after power, 12.68 mW of standard cells, release-1.3.rst
+   * - 22
+     - 3486672
+     - whole sign-off with --record, checks, hand-off
+     - +70.8
+     - 0
+     - +2.9
+     - 0
+     - 0 / 0
+     - 8,004
+     - SIGNOFF PASS, but the die shrank to 41,893 um2, release-1.3.rst
+   * - 23
+     - ee703ac, frozen outline
+     - layout to GDS, sign-off stopped when the LOOKUP depths came in
+     - +71.5 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - not run
+     - 7,983 (flow)
+     - 838 hold buffers, release-1.3.rst
+   * - 24
+     - ee703ac with the LOOKUP depths (d499d24)
+     - whole sign-off with --record, checks, hand-off
+     - +39.2
+     - 0
+     - +3.0
+     - 0
+     - 0 / 0
+     - 7,752
+     - SIGNOFF PASS, release-1.3.rst
+   * - 25
+     - layout of run 24 with eco/neutral_pair_1.3.eco
+     - whole sign-off of the neutral patch with --record
+     - +39.2
+     - 0
+     - +3.0
+     - 0
+     - 0 / 0
+     - 7,752
+     - SIGNOFF PASS (fcx-eco), 4 nets rerouted, release-1.3.rst
+
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
 run 9. Runs 9 to 14 hold the spare cells, and runs 13 and 14 are release
-1.1's layout with the metal-only patch of release 1.2. ``runs/signoff.csv``
-holds the figures of run 15 for the block's own layout, of run 12 for the
-neutral patch and of run 13 for release 1.2, which the sign-off command's record check
-compares later runs against.
+1.1's layout with the metal-only patch of release 1.2. Runs 16 to 26 build
+release 1.3: from run 24 on the LOOKUP queues hold one and two entries and
+the outline is the frozen one, and in runs 17 to 21 and 23 the columns
+marked (flow) are the flow's own figures after its ECO stage.
+``runs/signoff.csv`` holds the figures of run 24 for the block's own layout,
+of run 25 for the neutral patch on it and of run 13 for release 1.2, which
+the sign-off command's record check compares later runs against.
