@@ -85,9 +85,9 @@ cts: $(BACKEND_BUILD)/cts/cts.odb
 
 # The clock tree stage makes the final scan order, so its output gets the floorplan and scan check too.
 check-floorplan-cts: $(BACKEND_BUILD)/cts/cts.odb
-	@CHECK_DEF=$(BACKEND_BUILD)/cts/cts.def $(PINNED) openroad -exit -no_splash -threads 1 \
+	@CHECK_DEF=$(BACKEND_BUILD)/cts/cts.def CHECK_STAGE=cts $(PINNED) openroad -exit -no_splash -threads 1 \
 		scripts/check_floorplan.tcl > $(BACKEND_BUILD)/cts/check_floorplan.log 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL|check_floorplan|Error)' $(BACKEND_BUILD)/cts/check_floorplan.log; exit $$status
+	status=$$?; grep -E '^(pass|FAIL|note|check_floorplan|Error)' $(BACKEND_BUILD)/cts/check_floorplan.log; exit $$status
 
 # Show that the check fails on damaged chains in a copy of the clock tree stage's design.
 check-floorplan-cts-bad: $(BACKEND_BUILD)/cts/cts.odb
@@ -96,7 +96,7 @@ check-floorplan-cts-bad: $(BACKEND_BUILD)/cts/cts.odb
 		openroad -exit -no_splash -threads 1 tests/cases/check_floorplan_cts_bad.tcl > $(FLOW_BUILD)/check_bad/cts_damage.log 2>&1 \
 		|| { tail -5 $(FLOW_BUILD)/check_bad/cts_damage.log; exit 1; }
 	@grep -E '^(moved|added|swapped)' $(FLOW_BUILD)/check_bad/cts_damage.log
-	@if CHECK_DEF=$(FLOW_BUILD)/check_bad/cts_bad.def $(PINNED) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl \
+	@if CHECK_DEF=$(FLOW_BUILD)/check_bad/cts_bad.def CHECK_STAGE=cts $(PINNED) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl \
 			> $(FLOW_BUILD)/check_bad/cts_check.log 2>&1; then \
 		echo "check-floorplan-cts-bad: the check passed damaged chains"; exit 1; fi
 	@for expected in 'are not balanced' 'scan_lockup_stray in chain 5 stands within one clock tree' "chain 6 ends a run on .*first stage" \
