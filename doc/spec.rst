@@ -1371,7 +1371,10 @@ pairs (3 cells of 14.5 x 28.7 um each). The SRAM channels get none, because
 their rows are kept for the hold buffers at the SRAM pins. A cluster stands at
 the centroid of the registers in its grid cell, in four rows of about 6 um,
 so every register outside the channels lies within 25 um of a cluster's
-centre (20.0 um at most in the placed design). The spare stage places them
+centre (20.0 um at most in the placed design of release 1.0). The floorplan
+check judges that reach on the placed design, since the repairs after the
+clock tree may move a register by a few sites (one register of run 24 stood
+25.0 um from its cluster after the clock tree stage). The spare stage places them
 after scan stitching and fixes them, before detailed placement legalizes the
 rest around them.
 
