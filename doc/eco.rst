@@ -19,20 +19,27 @@ Running the stage
 =================
 
 The stage needs a start layout, which make always builds from committed
-files. By default the start is release 1.1 (commit 1db2396) and the patch is
-the credit overrun patch of release 1.2, so this builds release 1.2::
+files. By default the start is this checkout's own final layout
+(``build/fcx/final/fcx.odb``, release 1.3 at its commit) and the patch is the
+neutral inverter pair of release 1.3, so this patches release 1.3 with a
+change of no function::
 
    make metal-eco
+
+A fix on a released layout names the release's commit. For release 1.3
+that is its commit with ``eco/release-1.3.digests``, and release 1.2 is
+release 1.1 (commit 1db2396) with the credit overrun patch::
+
+   make metal-eco ECO_RELEASE=1db2396 ECO_PATCH=eco/credit_overrun.eco ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml
 
 Make extracts the release's commit with ``git archive`` into
 ``build/eco/release-<commit>/``, runs its own flow there with ``make final``
 in a clean environment, so that no setting of your checkout leaks into it,
 checks the result against the release's digests and patches it. To patch
 another release, name its commit, and with an empty ``ECO_RELEASE`` the
-start is this checkout's own final layout (``build/fcx/final/fcx.odb``)::
+start is this checkout's own final layout::
 
    make metal-eco ECO_RELEASE=<commit> ECO_PATCH=<patch>
-   make metal-eco ECO_RELEASE= ECO_PATCH=eco/neutral_inverter_pair.eco
 
 The commit must hold the spare stage, which release 1.1 is the first to
 have. Note that the stage itself, the patch and the sign-off configuration
@@ -47,17 +54,17 @@ come from your checkout, while the start layout comes from the release.
      - Default
    * - ``ECO_PATCH``
      - The patch file
-     - ``eco/credit_overrun.eco``
+     - ``eco/neutral_pair_1.3.eco``
    * - ``ECO_RELEASE``
      - A commit whose flow builds the start layout, or empty for this
        checkout
-     - ``1db2396`` (release 1.1)
+     - empty
    * - ``ECO_START_DIGESTS``
      - The digest file of the start, or ``none``
      - the file in ``eco/`` that names the release's commit
    * - ``ECO_SIGNOFF_CONFIG``
      - The sign-off configuration of the patched layout
-     - ``signoff/fcx-overrun.toml``
+     - ``signoff/fcx-eco.toml``
    * - ``ECO_CPUS``, ``ECO_THREADS``
      - CPUs and threads of the stage, and of the release's flow
      - ``BACKEND_CPUS``, ``BACKEND_THREADS``
@@ -685,8 +692,10 @@ Sign-off of a patched layout
 ============================
 
 ``make metal-eco-signoff`` runs the sign-off command on the patched layout
-with ``ECO_SIGNOFF_CONFIG``, and ``make signoff`` does it for release 1.2
-together with the project's own checks and the hand-off. Each configuration
+with ``ECO_SIGNOFF_CONFIG``. ``make signoff`` does it for the neutral patch
+of release 1.3 after the block's own sign-off, checks and hand-off, and the
+commit of release 1.2 does it for the credit overrun patch together with the
+project's own checks and the hand-off. Each configuration
 includes the block's locked limits, shares the block's settings
 (``signoff/fcx.common.toml``) and points its files at the patched layout.
 The variable ``layout`` of the configuration names the start's build folder,

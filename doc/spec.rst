@@ -1192,18 +1192,22 @@ The last stage's margin is what the routed design must keep on the flow's
 extraction, and it covers two things that the flow cannot see:
 
 * The gap between the flow's extraction and sign-off's, which reads one FF
-  file for all three corners. The flow sees 0.4 ps more slack at the median
-  and up to 2.5 ps more at the 99.9th percentile, so 2.5 ps is set aside for
-  it. Run 7 shows the same offset on the scan hops, where sign-off found
-  1,700 hops short of 10 ps against 1,586 on the flow's SPEF.
+  file for all three corners. On run 16 the flow sees 0.4 ps more slack at
+  the median and up to 2.5 ps more at the 99.9th percentile. Run 7 shows the
+  same offset on the scan hops, where sign-off found 1,700 hops short of
+  10 ps against 1,586 on the flow's SPEF. On run 24, the layout of release
+  1.3, the endpoints that end within 5 ps of the margin are mostly SRAM
+  write data inputs behind hold cells, and there the flow sees 1.0 ps more
+  at the median and at most 3.0 ps more. So 3 ps is set aside for it.
 * A reserve of 2 ps for the reroutes of a later metal fix. The patch of
   release 1.2 rerouted 66 nets and hung six spare flops on clock leaves, and
   changed no domain's skew by more than 0.7 ps (ring_clk went from 2.4 to
   3.1 ps). A later patch may load a leaf more heavily, so the reserve is about
   three times that.
 
-Together with 0.5 ps of rounding, that gives the final margin of 5 ps
-(``ECO_HOLD_MARGIN``). The final need, against which the hold repair is
+Together that gives the final margin of 5 ps (``ECO_HOLD_MARGIN``), with
+nothing to spare, so a layout whose gap grows past 3 ps must take a larger
+margin. The final need, against which the hold repair is
 judged, is the buffers that the final wires call for to keep every hold
 endpoint at 5 ps or more on the flow's extraction.
 
