@@ -99,9 +99,10 @@ runs/.
        cycle lost a LOOKUP. A pending write-back also delayed the shortest
        frame's first beat to cycle 10.
      - medium
-     - Each port has an eight-entry LOOKUP queue, and a LOOKUP takes the SRAM
-       port before a write-back. The sustained rate of a bank is stated in
-       the specification.
+     - Each port has a LOOKUP queue, and a LOOKUP takes the SRAM port
+       before a write-back. The sustained rate of a bank is stated in the
+       specification. The queues held eight entries until release 1.3, which
+       cuts them to the proven bounds of one and two (1.3-P1).
      - limits (shortest frames, one parity), latency (write-back in the same
        bank), review
      - passes
