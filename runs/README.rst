@@ -288,6 +288,17 @@ named in the last column.
      - 7,752
      - SIGNOFF PASS (fcx-eco), 4 nets rerouted, release-1.3.rst
 
+   * - 26
+     - d3df483 (release 1.3), clean checkout
+     - make signoff with the release bars: whole sign-off, checks, hand-off, neutral patch and its sign-off, ECO stage checks
+     - +39.2
+     - 0
+     - +3.0
+     - 0
+     - 0 / 0
+     - 7,752
+     - SIGNOFF PASS (fcx and fcx-eco), layout byte-identical to run 24, release-1.3.rst, hold-report.rst
+
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
 run 9. Runs 9 to 14 hold the spare cells, and runs 13 and 14 are release

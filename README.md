@@ -11,91 +11,85 @@ are set up over a daisy-chained register ring.
 
 ## Status
 
-This is release 1.2, commit 9b3b32d. It adds CREDIT_OVERRUN_0 and CREDIT_OVERRUN_1 to SLOTS_FREE (bit 16 + p,
-written 1 to clear) and makes bit 31 read 1, so that software can tell a link partner that overruns its credit
-from a disabled port ([doc/interface.rst](doc/interface.rst), section Credit overrun). It is the first RTL change
-since the freeze, and it is built as a metal-only fix: the layout of release 1.1, rebuilt from its commit and
-checked against its digests, with 30 spare cells connected by `eco/credit_overrun.eco`. No cell is added, moved,
-removed or resized, and 12 metal and cut masks (M2 to M7, V1 to V6) change. Run 14, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty home folder, ended `SIGNOFF PASS`
-with 30 checks passed and nothing open, rebuilt run 13's patched layout byte for byte, and passed every own check,
-the hand-off check and the ECO stage's checks
-([runs/release-1.2.rst](runs/release-1.2.rst)). Later commits change documents, run records and the CI script's tool check only. Release
-1.1 is commit 1db2396 ([runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 is commit ff47144
-([runs/release-1.0.rst](runs/release-1.0.rst)).
+This is release 1.3, commit d3df483: a respin of the release 1.2 function with new base layers, made to
+recover standard-cell area and power on the same outline, bars and function. Against run 15, the respin of the
+same function before any recovery, it has 9.1% less standard-cell area, 18.5% less standard-cell power on the
+same workload, and 667 hold buffers (0.61% of standard-cell area) where there were 5,132 (4.67%). Run 26,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty home folder, ended
+`SIGNOFF PASS` for the block with 28 checks passed and its record check within 2% of run 24, rebuilt run 24's
+final DEF and GDS byte for byte, passed every own check and the hand-off check, and ended `SIGNOFF PASS` with 29 checks
+passed for the neutral patch on it ([runs/release-1.3.rst](runs/release-1.3.rst)). Later commits change documents and run
+records only.
 
-What changed from 1.1, and why:
+What changed from 1.2, and why (each change came from the breakdown of run 15's area and power):
 
-- The change itself, with testbench cases that fail on the RTL of release 1.1 and pass now, nine mutants of
-  the new logic that the bench catches, and a bounded proof that a set wins over a clear in one cycle, which
-  the pins show only as the relation between a READ and a WRITE.
-- The metal-only patch on release 1.1's base layers. The ECO guide ([doc/eco.rst](doc/eco.rst)) says how it
-  was derived from the changed RTL and the start's netlist, and which clock leaves the six new flops use. The
-  flops are left out of scan, and the integration guide names the two scan cells that patterns must mask
-  where they capture from them.
-- Capture hold into the synchronizer first stages is timed again. Release 1.1 had taken hold off their D pins
-  in shift mode, which left capture into them untimed. On the 1.1 base three of them then missed, by up to
-  14.7 ps at SS, and four spare buffers of the patch mend them. The hold report counts spare buffers among the
-  hold buffers.
-- The metal ECO stage checks its start against the release's DEF and GDS digests, and compares the release's
-  GDS with the patched one layer by layer.
+- Hold repair no longer pads endpoints that already meet its margin, which had made the stages place 1.87
+  times the buffers that the final wires need. Each stage's hold margin is derived in the specification
+  ([doc/spec.rst](doc/spec.rst), section Hold margins) from the measured error of its view of the wires.
+- The clock tree stage stitches the scan chains again by clock leaf, before any hold repair. Hops that change
+  leaf fell from 8,815 to 615, and hold buffers on scan hops to 9.
+- Hold repair may use the kit's RVT hold cells HB1xp67 and HB3xp67, after a routed trial packed them in
+  dense blocks, an SRAM channel and an ECO round with no router marker ([runs/hold-cells.rst](runs/hold-cells.rst)).
+- The egress frame queue and the slot managers' frame fields are written through clock gates (48 gates over
+  1,312 registers), which took most of the power saving.
+- The LOOKUP queues hold one entry on port 0 and two on port 1, the bounds that an unbounded proof gives
+  (`make prove-lookup`), where they held eight.
+- The flow takes the outline frozen at the RTL freeze as fixed rows and sites, and make signoff also signs
+  off a neutral metal patch on the new layout, so that the next metal fix starts from this release.
 
-The figures below come from run 13, a `make signoff SIGNOFF_FLAGS=--record` in the working checkout at
-commit 819fa8d with document changes not yet committed, which built the same layout as run 14. It ended
-`SIGNOFF PASS`: every check of the sign-off command passed in both modes (func, shift) at every corner, and
-the project's own checks passed on the patched layout.
+The figures below come from run 24, a `make signoff-respin SIGNOFF_FLAGS=--record` in the working checkout,
+which built the same layout as run 26. It ended `SIGNOFF PASS`: every check of the sign-off command passed in
+both modes (func, shift) at every corner, and the project's own checks and the hand-off check passed.
 
-| Target | Required | Measured (run 13) |
+| Target | Required | Measured (run 24) |
 |---|---|---|
-| fc_clk / fc_clk2 | 941.176 / 1882.352 ps | setup met in both modes at SS, TT and FF, worst +52.1 ps at SS from `g_port[1].u_rx_port.in_be_q[7]` to `end_lines[7]` |
-| Hold | at SS, TT and FF | met, worst +9.5 ps (FF, shift mode, into a synchronizer first stage); +11.6 ps in functional mode |
-| Placed cells | about 50,000 (estimate) | 49,394 placed cells with 1,184 spares (30 in use) and 160 tie cells, EVQ_DEPTH 32 |
-| Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um at 52.9%, die 288.360 x 146.340 um (42,198.6 um2, goal at most 42,198.7); 56.4% with the spares |
+| fc_clk / fc_clk2 | 941.176 / 1882.352 ps | setup met in both modes at SS, TT and FF, worst +39.2 ps at SS, in the frame counter of the fc_clk register bank |
+| Hold | at SS, TT and FF | met, worst +3.0 ps (FF, both modes); the flow repairs to 5 ps on its own extraction, which reads up to 3 ps more than sign-off's near the margin |
+| Placed cells | about 50,000 (estimate) | 41,891 with 1,344 spares, EVQ_DEPTH 32; fewer than estimated because the hold buffers, the LOOKUP queues and the hold multiplexers of the gated banks went, and nothing is added to reach a count |
+| Outline | 2:1 at 53% starting utilization | frozen at the RTL freeze: core 284.040 x 142.020 um, die 288.360 x 146.340 um (42,198.6 um2); the netlist of 1.3 fills it to 52.0% at the start of placement, 54.6% at the end |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | 1.95% (13.7 mV) on VSS, at 66.7 mW of workload power |
-| SLVT share | at most 35% of cells | 2.22% |
-| Clock skew | 80 ps in each domain | at SS: fc_clk 30.4, fc_clk2 22.3, ring_clk 3.1 ps; scan_clk 65.2 ps over all three trees in shift mode (32.8 TT, 34.3 FF); sign-off figure clock_skew_ns 61.0 ps |
-| Clock insertion | at most 350 ps on fc_clk and fc_clk2 | fc_clk 310.3, fc_clk2 300.5 ps at SS |
-| Hold buffers | at most 9% of standard-cell area | 5,506 buffers with 4 spares, 4.98% with tap and spare cells counted; none in no class, none on shift paths in the SRAM channels |
+| Static IR drop | 3% per rail, 2.5 mW per SRAM | 1.95% (13.6 mV), at 64.1 mW of workload power |
+| SLVT share | at most 35% of cells | 2.34% |
+| Clock skew | 80 ps in each domain | at SS: fc_clk 29.6, fc_clk2 16.0, ring_clk 4.8 ps; scan_clk 59.0 ps over all three trees in shift mode; sign-off figure clock_skew_ns 54.2 ps |
+| Clock insertion | at most 350 ps on fc_clk and fc_clk2 | latest fc_clk 327.5, fc_clk2 344.2 ps at SS |
+| Hold buffers | at most 9% of standard-cell area; release 1.3: 2.5% and 200 on scan shift hops | 667 buffers, 0.61%, 9 on scan shift hops; none in no class, none on shift paths in the SRAM channels |
+| Standard-cell area | release 1.3: 3% below run 15's 8,523.96 um2 | 7,751.9 um2 (-9.1%) |
+| Standard-cell power | release 1.3: 3% below run 15's 14.707 mW | 11.992 mW (-18.5%), of 64.06 mW with the SRAMs, bench workload run |
 | Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s (bench workload run) |
 | Frame latency | at most 9 fc_clk cycles | 8 cycles (bench latency run) |
 | R_RDY latency | at most 5 cycles | 2 cycles (bench latency run) |
 | Router and DRC markers | none beyond a stock block's | 0 and 0 |
 
-Closed: every check of the sign-off command in both modes and every corner, with the base layers, placement,
-ports, pins, outline, supply masks and clock tree frozen against release 1.1 and 66 nets rerouted; the
-project's own checks on the patched layout (hold report by path class and by place, clock report over each
-whole domain, cell report, scan shift through all 8 chains, four-state reset run); the bench with coverage
-(99.9% of lines, 99.7% of branches), the sign-off command's mutants (29 of 30 and 19 of 20 caught; survivors
-13 and 92 cannot be reached from the pins, tb/README.rst) and the nine credit overrun mutants; the proof of
-the credit overrun bits; the protocol models; the hand-off views of the patched layout with their check; and
-the ECO stage's start check, mask comparison and patch reader with their bad cases.
+Closed: every check of the sign-off command in both modes and every corner, with the area and power goals; the
+neutral patch on the new layout, signed off with the base layers frozen against it (run 25); the project's own
+checks (hold report by path class and by place with its new bars, clock report over each whole domain, cell
+report, scan shift through all 8 chains, four-state reset run); the bench with coverage (99.9% of lines, 99.7% of
+branches) and the sign-off command's mutants (29 of 30 and 19 of 20 caught; the survivors are listed in the run
+log); the proofs of the LOOKUP queue bounds and of the credit overrun bits; the protocol models; the hand-off
+views with their check.
 
-Open: nothing in signoff/pending. The respin of this RTL with new base layers (`make signoff-respin`) was run
-once as run 15, in the working checkout at commit 5523001: `SIGNOFF PASS` for `signoff/fcx.toml` with 28 checks
-passed, setup +55.7 ps at SS, hold +12.1 ps, 49,230 placed cells and 5,132 hold buffers (4.67%), every own
-check and the hand-off check passed. It is not a release, and its figures replace run 9's in runs/signoff.csv
-as the block's record. Of the scan shift hold buffers, most sit between scan
-neighbours on different clock leaves, and stitching the chains again by leaf after the clock tree would likely
-save about 2,900 of them in a respin ([runs/scan-hold-buffers.rst](runs/scan-hold-buffers.rst)).
+Open: nothing in signoff/pending.
 
 Unchecked, and why: the kit's density rules were not run. The SRAM has a typical view only, so every figure on
-a path through an SRAM pin, the SRAM power and the IR drop are estimates. The IR drop rests on a bump model of
-16 um pads fed at five points each. The six flops of the patch are not scanned, and no fault count was run
-for the new logic. The Liberty views model functional mode only and leave out the path exceptions with
-`-through` or `-to`, and shift mode at the top level must be timed flat ([doc/integration.rst](doc/integration.rst)).
+a path through an SRAM pin, the SRAM power and the IR drop are estimates, and the IR drop rests on a bump model
+of 16 um pads fed at five points each. The LOOKUP proofs leave out a start inside a frame, whose outcome the
+interface leaves free, and scan shift. No fault count was run. The Liberty views model functional mode only and
+leave out the path exceptions with `-through` or `-to`, and shift mode at the top level must be timed flat
+([doc/integration.rst](doc/integration.rst)).
 
 ### Building each release
 
 Make `build/` a link to an empty folder first.
 
-- Release 1.2: `make signoff` in this checkout (`SIGNOFF_FLAGS=--release` for the release bars). It extracts
-  commit 1db2396, builds release 1.1's layout there, checks it against `eco/release-1.1.digests`, applies
-  `eco/credit_overrun.eco`, signs off the patched layout with `signoff/fcx-overrun.toml`, runs the own checks
-  and `make handoff` on it, and the ECO stage's bad cases. `make metal-eco` builds the patched layout alone,
-  into `build/eco/release-1db23960c516/build/fcx/metal_eco/`.
-- A respin of this RTL with new base layers: `make gds`, and `make signoff-respin` for its sign-off, checks and
-  hand-off on the checkout's own layout (`signoff/fcx.toml`).
+- Release 1.3: `make signoff` in this checkout (`SIGNOFF_FLAGS=--release` for the release bars). It builds the
+  layout to GDS, signs it off with `signoff/fcx.toml`, runs the own checks and `make handoff`, then applies
+  `eco/neutral_pair_1.3.eco` to that layout, signs the patched layout off with `signoff/fcx-eco.toml` and runs
+  the ECO stage's checks. `make signoff-respin` does the first half alone. The digests of the final DEF and GDS
+  are in `eco/release-1.3.digests`, against which a later metal fix checks its start (`ECO_RELEASE=` the
+  release commit).
+- Release 1.2: check out commit 9b3b32d and run `make signoff` there. It extracts commit 1db2396, builds
+  release 1.1's layout, checks it against `eco/release-1.1.digests` and applies `eco/credit_overrun.eco`
+  ([runs/release-1.2.rst](runs/release-1.2.rst)).
 - Release 1.1 or 1.0: check out commit 1db2396 or ff47144 and run `make signoff` there. Release 1.0 has no
   spare cells.
 
@@ -105,9 +99,10 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the proof of the credit overrun
-bits, then the layout flow of this checkout's RTL through detailed placement with its equivalence proof, the
-early sign-off of the constraints and the floorplan check.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the proofs of the credit overrun
+bits and of the LOOKUP queue bounds, then the layout flow of this checkout's RTL through detailed placement with
+its equivalence proof, the early sign-off of the constraints and the floorplan check, and the clock tree stage
+with the chain check on the final scan order.
 Other targets:
 
 | Target | What it does |
@@ -115,20 +110,22 @@ Other targets:
 | `make bench` / `make bench-sim` | every testbench run in Verilator / in the four-state simulator |
 | `make model` | the Murphi models of the exchange protocol and the context pipeline (needs Debian's rumur) |
 | `make place`, `make gds` | synthesis through detailed placement, and on to GDS |
-| `make signoff` | release 1.2: release 1.1 rebuilt and patched, the whole sign-off, the own checks, the hand-off views and the ECO stage's checks |
-| `make signoff-respin` | this checkout's own layout to GDS, the whole sign-off, the own checks and the hand-off views |
+| `make signoff` | release 1.3: the layout to GDS, the whole sign-off, the own checks, the hand-off views, and the neutral metal patch on the layout with its sign-off and the ECO stage's checks |
+| `make signoff-respin` | the layout to GDS, the whole sign-off, the own checks and the hand-off views |
 | `make prove` | the bounded proof of the credit overrun bits, and its rejection of a mutant |
+| `make prove-lookup` | the unbounded proofs of the LOOKUP queue bounds, the same bounds less one, the full queues, and the queue against a FIFO |
+| `make power-breakdown`, `make hold-margins`, `make hold-cell-trial` | the area and power breakdown of a sign-off run, the error of each stage's view of the wires against sign-off's extraction, and the routed trial of the hold cells |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' constraints at each corner and the hold report in build/fcx/handoff, with `make handoff-check` |
 | `make checks` | the project's own checks on the final layout |
 | `make hold-report`, `make path-report` | the hold report by path class and place, and the five worst setup and hold paths |
 | `make spares-picture` | the final layout's signal wires with the spare clusters marked |
-| `make metal-eco`, `make metal-eco-bad`, `make metal-eco-signoff` | the metal-only ECO stage on a patch (`ECO_PATCH`, `ECO_RELEASE`, by default release 1.2's), its patch reader on every bad patch, and the sign-off of the patched layout with the base layers frozen |
+| `make metal-eco`, `make metal-eco-bad`, `make metal-eco-signoff` | the metal-only ECO stage on a patch (`ECO_PATCH`, `ECO_RELEASE`, by default the neutral patch on this checkout's layout), its patch reader on every bad patch, and the sign-off of the patched layout with the base layers frozen |
 | `make metal-eco-start-bad`, `make metal-eco-masks`, `make metal-eco-masks-bad` | the start check on its bad starts, and the layer by layer comparison of the start's and the patched GDS with its bad cases |
 
 The project needs the `signoff` command, Verilator, OpenROAD, Yosys, SymbiYosys and KLayout, and the synthesis,
 layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst).
-Make `build/` a link to a roomy folder before the first run; a full `make signoff` takes about 30 minutes
-on 8 cores.
+Make `build/` a link to a roomy folder before the first run; a full `make signoff` takes about 45 minutes
+on 12 cores.
 
 ## Where things are
 
