@@ -1,15 +1,40 @@
 # Okeechobee-FCX functional mode
 
+# speed grade
+# Both grades run the same layout. The base grade takes fc_clk at ten times the 106.25 MHz FC reference and
+# the fast grade at eleven; FCX_GRADE chooses one, and the base grade stands when it is unset. The setup
+# uncertainty is 3% of each period, rounded up to 0.01 ps.
+set grade base
+if {[info exists ::env(FCX_GRADE)] && $::env(FCX_GRADE) ne ""} {
+    set grade $::env(FCX_GRADE)
+}
+switch -- $grade {
+    base {
+        set fc_period 941.176
+        set fc_setup_uncertainty 28.24
+        set fc2_setup_uncertainty 56.48
+    }
+    fast {
+        set fc_period 855.615
+        set fc_setup_uncertainty 25.67
+        set fc2_setup_uncertainty 51.34
+    }
+    default {
+        error "func.sdc: unknown speed grade '$grade', expected base or fast"
+    }
+}
+set fc2_period [expr {2 * $fc_period}]
+
 # fc_clk
-create_clock -name fc_clk -period 941.176 -waveform {0 470.588} [get_ports fc_clk]
-set_clock_uncertainty -setup 28.24 [get_clocks fc_clk]
+create_clock -name fc_clk -period $fc_period -waveform [list 0 [expr {$fc_period / 2}]] [get_ports fc_clk]
+set_clock_uncertainty -setup $fc_setup_uncertainty [get_clocks fc_clk]
 set_clock_uncertainty -hold 8 [get_clocks fc_clk]
 
 # fc_clk2
 # fc_clk2 comes from the same PLL as fc_clk with its rising edges on every other fc_clk edge. Both clocks
 # start at 0 on their own ports, so the timer times the 2:1 crossings in both directions as synchronous paths.
-create_clock -name fc_clk2 -period 1882.352 -waveform {0 941.176} [get_ports fc_clk2]
-set_clock_uncertainty -setup 56.48 [get_clocks fc_clk2]
+create_clock -name fc_clk2 -period $fc2_period -waveform [list 0 $fc_period] [get_ports fc_clk2]
+set_clock_uncertainty -setup $fc2_setup_uncertainty [get_clocks fc_clk2]
 set_clock_uncertainty -hold 8 [get_clocks fc_clk2]
 
 # ring_clk
@@ -79,8 +104,8 @@ set_output_delay {*}$ring_clk_ports -min 0 $ring_outputs
 
 # scan ports
 # In functional mode the scan ports carry nothing, because scan_en holds every scan flop on its functional
-# input and scan_mode keeps scan_clk out of the clock muxes. They get a fifth of the fc_clk period, so that the
-# ends of the chains stay constrained.
+# input and scan_mode keeps scan_clk out of the clock muxes. They get 188 ps, a fifth of the base grade's
+# fc_clk period, at both grades, so that the ends of the chains stay constrained.
 set scan_inputs [get_ports {scan_clk scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$fc_clk_ports -max 188 $scan_inputs
@@ -90,16 +115,17 @@ set_output_delay {*}$fc_clk_ports -min 0 $scan_outputs
 
 # ring crossings
 # ring_clk is asynchronous to the fast clocks, and every signal between them passes a two-flop fcx_sync or
-# the data of a handshake that such a synchronizer qualifies. The wires are bounded to one fc_clk period, and
-# hold is left to the synchronizers.
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {fc_clk fc_clk2}]
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks {fc_clk fc_clk2}] -to [get_clocks ring_clk]
+# the data of a handshake that such a synchronizer qualifies. The wires are bounded to one fc_clk period of
+# the grade, and hold is left to the synchronizers.
+set_max_delay $fc_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {fc_clk fc_clk2}]
+set_max_delay $fc_period -ignore_clock_latency -from [get_clocks {fc_clk fc_clk2}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {fc_clk fc_clk2}]
 set_false_path -hold -from [get_clocks {fc_clk fc_clk2}] -to [get_clocks ring_clk]
 
 # asynchronous resets
 # The resets are asserted asynchronously at the clear pins of fcx_reset_sync and released through its flops.
-# Their wires are bounded to one fc_clk period, and hold has no meaning for an asynchronous assertion.
+# Their wires are bounded to one fc_clk period of the grade, and hold has no meaning for an asynchronous
+# assertion.
 set reset_inputs [get_ports {fc_rst_n fc2_rst_n ring_rst_n}]
-set_max_delay 941.176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $fc_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

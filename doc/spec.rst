@@ -102,6 +102,88 @@ end). In the workload of run 16 those 1,312 registers were the largest
 ungated load on fc_clk. The write cache output registers (``wc_*``) stay
 ungated, because the east port's budget counts from their clock arrival.
 
+Speed grades
+============
+
+Parts are sorted by speed into two grades, which share one netlist, one
+layout and one GDS. The base grade runs the controller PLL at ten times the
+106.25 MHz FC reference, and the fast grade at eleven. Both grades are signed
+off on the same files, the base grade against the specification's limits and
+the fast grade against ``signoff/fcx-fast.limits.toml``, which is the
+project's own file and differs from the specification's limits only in the
+periods and setup uncertainties of fc_clk and fc_clk2. The layout is closed
+at the fast grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base grade
+     - Fast grade
+   * - fc_clk, 10 or 11 times 106.25 MHz
+     - 1.0625 GHz, 941.176 ps
+     - 1.16875 GHz, 855.615 ps
+   * - fc_clk2, half of fc_clk, edge-aligned
+     - 531.25 MHz, 1882.352 ps
+     - 584.375 MHz, 1711.230 ps
+   * - Setup uncertainty of fc_clk and fc_clk2
+     - 28.24 and 56.48 ps
+     - 25.67 and 51.34 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - ring_clk and scan_clk
+     - 100 MHz
+     - 100 MHz
+   * - External delay, west, east, north and south
+     - 380, 470, 750 ps and 4 ns
+     - 380, 470, 750 ps and 4 ns
+   * - Block's share at a west, east and north port
+     - 532.9, 442.9 and 1075.9 ps
+     - 449.9, 359.9 and 909.9 ps
+   * - Maximum delay on the ring and reset crossings
+     - 941.176 ps
+     - 855.615 ps
+
+Each setup uncertainty is 3% of its period, rounded up to 0.01 ps, because
+the limits are lower bounds on what the constraints set (0.03 x 855.615 ps
+is 25.668 ps). The external delays are wire and logic outside the block at
+the same SS corner, and the write cache is across the die, so they do not
+shrink with the period. The block's share at a port is the period less the
+setup uncertainty and the external delay, so the whole 85.561 ps by which
+the fc_clk period shrinks comes out of the block's share at the west and
+east ports (449.9 ps = 855.615 - 25.67 - 380 ps), and 171.122 ps less the
+smaller uncertainty at the north ports. The scan ports keep 188 ps in
+functional mode at both grades, since they carry nothing then.
+
+Latencies count in cycles and stay the same at both grades: at most 9 fc_clk
+cycles from frame end to first beat, at most 5 from a freed slot to its
+R_RDY request, and one fc_clk2 cycle for the context update. The payload
+rate stays at least 108.8 Gbit/s, and the fast grade only raises it. Every
+other requirement is the same at both grades: the outline and die area, the
+routing layers, the 3% IR drop (at the fast grade's workload power), the 35%
+SLVT share, 80 ps of skew and 350 ps of insertion in each domain, setup and
+hold in both modes at SS, TT and FF, and the hold report's bars. Hold does
+not depend on the grade, because the hold uncertainty and the edges that
+hold is checked against are the same.
+
+One functional constraint file serves both grades. The variable
+``FCX_GRADE`` (``base`` or ``fast``) chooses the periods, uncertainties and
+maximum delays, and the base grade stands when it is unset. The layout flow
+sets it to ``fast`` (``FLOW_GRADE`` in ``flow/flow.mk``), the sign-off
+configurations set it for each of their modes (``signoff/grade-base.toml``
+and ``signoff/grade-fast.toml``), and the hand-off writes the constraints of
+each grade.
+
+The sign-off command runs the workload at the period of the clock with the
+most registers. At the fast grade the workload run gets the plusarg
+``+period_ns=0.855615``, which the testbench takes ahead of the base period
+that the command appends, so the activity comes from a run at the fast
+clock. The testbench drives the MAC streams and the write cache in clock
+cycles, so each cycle carries the same activity at both grades, and the
+power and the IR drop built on it scale with the clock.
+
 Units
 =====
 

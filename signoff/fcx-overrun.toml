@@ -1,4 +1,4 @@
-include = ["signoff/fcx.limits.toml", "signoff/fcx.common.toml"]
+include = ["signoff/fcx.limits.toml", "signoff/fcx.common.toml", "signoff/grade-base.toml"]
 name = "fcx-overrun"
 
 # the build folder of the start layout, which make passes with -D

@@ -5,14 +5,6 @@ patience = 3
 # fc_clk2 rises on every other fc_clk edge from one PLL, and the two are timed against each other.
 related_clocks = [["fc_clk", "fc_clk2"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # the kit's SRAM, by name
 [[macro]]
 name = "fakeram_256x128"
