@@ -1125,6 +1125,22 @@ free area is 40,339 - 14,045 = 26,294 um\ :sup:`2`, of which the scan-mapped
 cells take 28%, so the channels and the band keep room for repeaters and hold
 buffers.
 
+Placement gate
+~~~~~~~~~~~~~~
+
+Placement is timed with ideal clocks on its global routes, and it must end
+with a setup slack that covers what the later stages lose, or the routed
+design will not close. The loss is measured on release 1.3. Its placed
+design, timed at the fast grade as the placement stage times it, had a worst
+fc_clk slack of +15.7 ps with no endpoint below 0, and sign-off's timing of
+its final layout at the fast grade gave -43.8 ps with 24 endpoints below 0,
+a loss of 59.5 ps (58.3 ps at the base grade, from +97.5 to +39.2 ps). The
+placed design must therefore keep at least 60 ps on fc_clk and fc_clk2 at
+the fast grade (``PLACE_SLACK_GATE``), so a placement at the 5% of the
+period that the earlier releases accepted would fail. ``make place-gate``
+times the placed design and fails below the gate, and CI runs it with a bad
+case whose worst register is moved across the core.
+
 Pins
 ----
 

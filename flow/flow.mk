@@ -10,6 +10,8 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+# The layout closes at the fast speed grade, and both grades are signed off on it.
+FLOW_GRADE ?= fast
 SIGNOFF_CONFIG := signoff/fcx.toml
 PINNED = taskset -c $(FLOW_CPUS)
 
@@ -91,6 +93,7 @@ SPARE_ROWS := 4
 SPARE_REACH := 25
 
 export PLATFORM_DIR DESIGN_TOP FUNC_SDC SHIFT_SDC FLOW_DIR STAGE_HOOKS
+export FCX_GRADE = $(FLOW_GRADE)
 export CORE_UTILIZATION CORE_ROWS CORE_SITES CORE_MARGIN SRAM_CHANNEL MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BAND SCAN_DOMAINS LOCKUP_CELL PLACE_DENSITY PLACE_SETUP_MARGIN LAYOUT_DONT_USE HOLD_CELLS PLACED_UTILIZATION_MAX CLOCK_MUX_CELLS
 export LAYOUT_LIBS = $(SLOW_LIBS)
@@ -115,11 +118,11 @@ define layout_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
+.PHONY: place-gate place-gate-bad synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
 FORCE:
 
 # synthesis
-SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_EFFORT) $(SLOW_LIBS)
+SYNTH_SETTINGS = $(FLOW_GRADE) $(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_EFFORT) $(SLOW_LIBS)
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
 	$(call hash_inputs,$(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS))
 
@@ -137,7 +140,7 @@ synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 
 # floorplan, scan flops and power grid
 LAYOUT_COMMON := $(FLOW_DIR)/common.tcl $(FUNC_SDC)
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ROWS) $(CORE_SITES) $(CORE_MARGIN) $(SRAM_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(CONTEXT_BANKS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CELL_LEFS) $(SLOW_LIBS)
+FLOORPLAN_SETTINGS = $(FLOW_GRADE) $(CORE_UTILIZATION) $(CORE_ROWS) $(CORE_SITES) $(CORE_MARGIN) $(SRAM_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(CONTEXT_BANKS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CELL_LEFS) $(SLOW_LIBS)
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
 
@@ -207,6 +210,30 @@ equiv: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@EQUIV_TOP=$(DESIGN_TOP) EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_RTL="$(RTL_FILES)" EQUIV_STAGES=$(FLOW_BUILD)/synth/stages \
 	EQUIV_RESETS="$(SYNTH_RESETS)" EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) EQUIV_THREADS=$(FLOW_THREADS) $(PINNED) $(EQUIV_RUN) $(FLOW_BUILD)/detail_place/detail_place.v $(FLOW_BUILD)/equiv
 
+# Hold the placed design's setup slack at the grade the layout closes at, with ideal clocks, to the gate that the
+# specification derives from release 1.3's loss between placement and sign-off.
+PLACE_SLACK_GATE ?= 60
+PLACE_GATE_DB ?= $(FLOW_BUILD)/detail_place/detail_place.odb
+PLACE_GATE_OUT ?= $(FLOW_BUILD)/place_gate
+place-gate:
+	@mkdir -p $(PLACE_GATE_OUT)
+	@STAGE_IN=$(PLACE_GATE_DB) CHECK_OUT=$(PLACE_GATE_OUT) PLACE_SLACK_GATE=$(PLACE_SLACK_GATE) $(PINNED) $(PNR_RUN) \
+		scripts/placed_slack.tcl > $(PLACE_GATE_OUT)/place_gate.log 2>&1; \
+	status=$$?; grep -E '^placed slack' $(PLACE_GATE_OUT)/place_gate.log || tail -5 $(PLACE_GATE_OUT)/place_gate.log; exit $$status
+
+# Show that the gate fails on a placed design whose worst register path is stretched across the core.
+place-gate-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/check_bad/place_gate_bad.odb $(PINNED) $(PNR_RUN) tests/cases/place_gate_bad.tcl \
+		> $(FLOW_BUILD)/check_bad/place_gate_damage.log 2>&1 || { tail -5 $(FLOW_BUILD)/check_bad/place_gate_damage.log; exit 1; }
+	@grep '^moved' $(FLOW_BUILD)/check_bad/place_gate_damage.log
+	@if $(MAKE) --no-print-directory place-gate PLACE_GATE_DB=$(FLOW_BUILD)/check_bad/place_gate_bad.odb \
+			PLACE_GATE_OUT=$(FLOW_BUILD)/check_bad/place_gate; then \
+		echo "place-gate-bad: the gate passed a stretched path"; exit 1; fi
+	@grep -q 'placed slack: FAIL fc_clk worst slack' $(FLOW_BUILD)/check_bad/place_gate/place_gate.log || \
+		{ echo "place-gate-bad: no fc_clk failure reported"; exit 1; }
+	@echo "place-gate-bad: the gate rejected the stretched path"
+
 # Check the stage reports that CI holds the flow to.
 flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@CHECK_DEF=$(FLOW_BUILD)/detail_place/detail_place.def $(PINNED) openroad -exit -no_splash -threads 1 \
@@ -224,6 +251,8 @@ flow-ci: flow-check
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan-cts
 	$(MAKE) --no-print-directory check-floorplan-cts-bad
+	$(MAKE) --no-print-directory place-gate
+	$(MAKE) --no-print-directory place-gate-bad
 
 # Show that the floorplan check fails on a damaged copy of the placed design.
 check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
