@@ -11,8 +11,9 @@ every chain, and a four-state reset simulation. Each is a make target in
 PASS or FAIL. A check that fails, or that can't run because an input, a tool
 or a report section is missing, exits non-zero. Nothing is skipped silently.
 A sixth target, ``path-report``, lists the worst setup and hold paths for
-information and judges no slack. Three more measure the layout for its
-records: ``power-breakdown`` sums the sign-off command's power and area by
+information and judges no slack, and ``slack-causes`` sorts the setup
+endpoints that a sign-off run found below 0 by cause and unit. Three more
+measure the layout for its records: ``power-breakdown`` sums the sign-off command's power and area by
 kind of cell and by unit, ``hold-margins`` measures the error of each
 stage's view of the wires against sign-off's extraction, and
 ``hold-cell-trial`` routes the kit's hold cells in dense blocks, an SRAM
@@ -87,9 +88,16 @@ stage, for example::
      - The five worst setup paths at SS in func mode and the five worst
        hold paths at FF in each mode, one for each endpoint
      - None
+   * - ``slack-causes``
+     - The setup endpoints that a sign-off run found below 0 at SS, by
+       cause, unit and slack
+     - None
 
-The insertion and skew limits are those of the specification (section
-Clock plan), the 50 ns reset length is its minimum (section Minimum length),
+Setup depends on the speed grade, so ``path-report`` and ``slack-causes``
+take the constraints of ``FLOW_GRADE`` (``fast`` unless you give ``base``).
+The other checks judge hold, insertion, skew, cells and simulation, which
+are the same at both grades. The insertion and skew limits are those of the
+specification (section Clock plan), the 50 ns reset length is its minimum (section Minimum length),
 and the 8 chains are those of its scan plan. The SLVT and hold-buffer limits
 are targets of the block. The specification sets 53% utilization only at
 the start of placement, so the placed and final layouts are held to the
@@ -416,7 +424,9 @@ Path report
 
 ``make path-report`` runs ``scripts/path_report.tcl`` in three sessions of
 the same kind as the hold report's: setup at SS in func mode, and hold at FF
-in func and in shift mode. Each session takes the worst path to each
+in func and in shift mode (``PATH_SESSIONS``). The sessions time on-chip
+variation with the common part of the clock paths credited, as sign-off
+does. Each session takes the worst path to each
 endpoint in every path group and keeps the five worst, so no endpoint
 appears twice. For each path it writes the startpoint, endpoint, class,
 slack, the times at which the data leave, arrive and are required, and the
@@ -444,12 +454,43 @@ layout would fail it only in these ways. Given a layout that does not
 exist, each session prints ``path report: FAIL no layout at`` and the path,
 and the target exits non-zero.
 
+Slack causes
+============
+
+``make slack-causes`` reads the folder of a sign-off run
+(``CAUSE_SIGNOFF_OUT``, by default the fast grade's of
+``make signoff-respin``), takes the setup endpoints that its timing at SS
+lists below 0 in each mode (``timing/MODE/SS/sta.tsv``) with their slack, and
+times each endpoint's worst path in a session of its own on the run's SS
+parasitics. For each path it gives the cell levels, the delay of cells, of
+wires and of repeaters (buffers and inverters), the distance between its
+ends, the clock arrival at both ends and the largest cell step, and then a
+cause:
+
+* clock, where the launch clock arrives later than the capture clock by
+  more than the miss
+* wire, where wires and repeaters take 30% or more of the data path
+* drive, where one cell takes 25% or more of it
+* depth, otherwise
+
+It writes ``causes.csv`` into ``build/checks/causes`` and prints the counts
+by cause, by unit and in 10 ps bins of slack. Where a run found no endpoint
+below 0, the session lists those below ``CAUSE_SLACK_MAX`` (0 ps). The
+report judges no slack. It fails when the run's parasitics or timing facts
+are missing, when a line of them does not parse, or when an endpoint is not
+in the layout, which ``make slack-causes-bad`` shows with timing facts that
+name a register the layout does not have
+(``tests/cases/slack_causes_bad/unknown_endpoint.tsv``). The project's
+session times some multi-input cells (AO33,
+AO332) up to 10 ps slower than sign-off on the same parasitics, so its own
+slacks, given beside sign-off's, can be lower.
+
 Handed-over constraints
 =======================
 
-``make handoff`` writes each mode's constraints as the timer writes them
-from the routed session of each corner (``fcx_func_ss.sdc`` to
-``fcx_shift_ff.sdc``), with
+``make handoff`` writes each speed grade's constraints for each mode as the
+timer writes them from the routed session of each corner
+(``fcx_base_func_ss.sdc`` to ``fcx_fast_shift_ff.sdc``), with
 every port delay resolved to a number on its reference pin, so that they
 need no file of the sign-off installation. ``make handoff-check``
 (``scripts/handoff_check.sh`` and ``scripts/handoff_check.tcl``) then shows
@@ -457,9 +498,9 @@ that they time the block as the project's own constraints do:
 
 * It fails if a written file sources or includes another file, or names
   the sign-off installation.
-* It times the routed database with the final SPEF in both modes at SS and
-  FF, one mode and corner a session: once with ``constraints/*.sdc`` and
-  once with the written files. Each session with the written files runs in
+* It times the routed database with the final SPEF at both grades in both
+  modes at SS and FF, one grade, mode and corner a session: once with
+  ``constraints/*.sdc`` and once with the written files. Each session with the written files runs in
   a mount namespace of its own with an empty file system over the sign-off
   installation, and fails if anything there is still visible.
 * It fails when the worst setup or hold slack of a pair of sessions differs
@@ -614,8 +655,9 @@ What the checks leave out
 * A hold buffer is attributed to a class by the endpoints that it reaches,
   not by the path that needed it, so a buffer on a shared endpoint counts
   for every class that ends there.
-* The path report's slacks are those of the project's own sessions and can
-  differ from the sign-off command's by a few picoseconds.
+* The path report's and the slack causes' slacks are those of the
+  project's own sessions and can differ from the sign-off command's by up
+  to about 16 ps on paths through AO33 and AO332 cells.
 * The clock report judges rising edges and late arrivals only. It does not
   judge the insertion of ring_clk and scan_clk.
 * The scan shift simulation has no delays, so it shows the chains' order,

@@ -26,14 +26,15 @@ read_spef $::env(HANDOFF_SPEF)
 # the delay's reference pin, so the written file needs nothing from that installation.
 if {[info exists ::env(HANDOFF_MODE)]} {
     set mode $::env(HANDOFF_MODE)
+    set grade $::env(FCX_GRADE)
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
     # write_sdc keeps every kind of constraint that the project's files set, the SRAM's derate on its lib cell
     # and the propagated clocks among them. It leaves out the tree flag and the mean-arrival procedures,
     # which set_propagated_clock and the reference pins replace, so nothing is added back.
-    set written $::env(HANDOFF_WORK)/${top}_${mode}_$corner.written.sdc
+    set written $::env(HANDOFF_WORK)/${top}_${grade}_${mode}_$corner.written.sdc
     write_sdc -digits 6 $written
-    puts "handoff: wrote $written from $::env(HANDOFF_SDC) at $corner"
+    puts "handoff: wrote $written from $::env(HANDOFF_SDC) at $corner, $grade grade"
 } else {
     # functional constraints as handed over, without their driving cells
     # The views model functional mode alone. The level above drives the ports with its own cells, and a

@@ -283,6 +283,55 @@ path-report:
 	if [ $$failed -ne 0 ]; then echo "path report: FAIL"; exit 1; fi; \
 	echo "path report: PASS"
 
+# Setup endpoints by cause, unit and slack, at SS in both modes: those that a sign-off run's timing found below 0,
+# with its slack, and, where it found none, those below CAUSE_SLACK_MAX in this session. The grade is the
+# sign-off run's, given as FLOW_GRADE.
+CAUSE_SIGNOFF_OUT ?= $(SIGNOFF_FAST_OUT)
+CAUSE_SLACK_MAX ?= 0
+# A path counts as wire when wires and repeaters take this share of its data path, and as drive when one cell does.
+CAUSE_WIRE_SHARE := 0.3
+CAUSE_CELL_SHARE := 0.25
+CAUSE_HEADER := mode,corner,slack_ps,startpoint,endpoint,unit,class,cause,levels,cell_ps,wire_ps,repeater_ps,distance_um,launch_ps,capture_ps,largest_cell,largest_cell_ps,session_slack_ps
+
+slack-causes:
+	@mkdir -p $(CHECKS_BUILD)/causes; rm -f $(CHECKS_BUILD)/causes/*; failed=0; \
+	test -r $(CAUSE_SIGNOFF_OUT)/parasitics/SS.spef || { echo "slack causes: FAIL no $(CAUSE_SIGNOFF_OUT)/parasitics/SS.spef"; exit 1; }; \
+	for mode in func shift; do \
+		facts=$(CAUSE_SIGNOFF_OUT)/timing/$$mode/SS/sta.tsv; \
+		test -r $$facts || { echo "slack causes: FAIL no $$facts"; exit 1; }; \
+		awk -F'\t' '$$1 == "slack" && $$2 == "max" && $$5 < 0 { printf "%s %.1f\n", $$6, $$5 * 1000 }' $$facts \
+			> $(CHECKS_BUILD)/causes/endpoints_$$mode.txt; \
+		echo "slack causes: $$mode at SS, $$(wc -l < $(CHECKS_BUILD)/causes/endpoints_$$mode.txt) endpoints below 0 in $$facts"; \
+		endpoints=$(CHECKS_BUILD)/causes/endpoints_$$mode.txt; [ -s $$endpoints ] || endpoints=; \
+		CAUSE_ENDPOINTS=$$endpoints CAUSE_SLACK_MAX=$(CAUSE_SLACK_MAX) CAUSE_WIRE_SHARE=$(CAUSE_WIRE_SHARE) \
+		CAUSE_CELL_SHARE=$(CAUSE_CELL_SHARE) \
+			$(call timing_session,slack_causes.tcl,slack causes,$${mode},SS,$(CHECK_DEF),$(CHECKS_BUILD)/causes,$(CAUSE_SIGNOFF_OUT)/parasitics/SS.spef) \
+			|| failed=1; \
+		grep -E '^slack causes: ([0-9]+ endpoints|cause|unit|slack|FAIL)' $(CHECKS_BUILD)/causes/$${mode}_SS.log; \
+		grep -qE '^slack causes: (PASS|FAIL)' $(CHECKS_BUILD)/causes/$${mode}_SS.log || { tail -5 $(CHECKS_BUILD)/causes/$${mode}_SS.log; failed=1; }; \
+	done; \
+	{ echo "$(CAUSE_HEADER)"; for mode in func shift; do tail -n +2 $(CHECKS_BUILD)/causes/causes_$${mode}_SS.csv 2>/dev/null; done; } \
+		> $(CHECKS_BUILD)/causes/causes.csv; \
+	echo "slack causes: table in $(CHECKS_BUILD)/causes/causes.csv"; \
+	if [ $$failed -ne 0 ]; then echo "slack causes: FAIL"; exit 1; fi; \
+	echo "slack causes: PASS"
+
+# Show that the report fails on timing facts that name an endpoint the layout does not have.
+slack-causes-bad:
+	@test -r $(CAUSE_SIGNOFF_OUT)/parasitics/SS.spef || { echo "slack-causes-bad: FAIL no $(CAUSE_SIGNOFF_OUT)/parasitics/SS.spef"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/bad/causes/run/timing/func/SS $(CHECKS_BUILD)/bad/causes/run/timing/shift/SS \
+		$(CHECKS_BUILD)/bad/causes/run/parasitics
+	@cp tests/cases/slack_causes_bad/unknown_endpoint.tsv $(CHECKS_BUILD)/bad/causes/run/timing/func/SS/sta.tsv
+	@: > $(CHECKS_BUILD)/bad/causes/run/timing/shift/SS/sta.tsv
+	@ln -sfn $(abspath $(CAUSE_SIGNOFF_OUT)/parasitics/SS.spef) $(CHECKS_BUILD)/bad/causes/run/parasitics/SS.spef
+	@if $(MAKE) --no-print-directory slack-causes CAUSE_SIGNOFF_OUT=$(CHECKS_BUILD)/bad/causes/run \
+			CHECKS_BUILD=$(CHECKS_BUILD)/bad/causes > $(CHECKS_BUILD)/bad/causes/report.log 2>&1; then \
+		cat $(CHECKS_BUILD)/bad/causes/report.log; echo "slack-causes-bad: the report passed an unknown endpoint"; exit 1; fi
+	@grep -q 'no_such_register.* is not in the layout' $(CHECKS_BUILD)/bad/causes/report.log || \
+		{ cat $(CHECKS_BUILD)/bad/causes/report.log; echo "slack-causes-bad: no failure for the unknown endpoint"; exit 1; }
+	@grep -E 'FAIL' $(CHECKS_BUILD)/bad/causes/report.log | head -3
+	@echo "slack-causes-bad: the report rejected the unknown endpoint"
+
 # clock insertion and skew
 CLOCK_HEADER := corner,mode,clock,clock_pins,sram_pins,earliest_ps,latest_ps,skew_ps,note
 

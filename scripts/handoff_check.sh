@@ -14,9 +14,10 @@ mkdir -p "$CHECK_OUT"
 rm -f "$CHECK_OUT"/*.log "$CHECK_TABLE"
 
 # Check that each handed-over file is there and reads nothing else.
-for mode in func shift; do
+for grade in $CHECK_GRADES; do
+ for mode in func shift; do
   for corner in $CHECK_CORNERS; do
-    file=$CHECK_SDC_DIR/${top}_${mode}_${corner,,}.sdc
+    file=$CHECK_SDC_DIR/${top}_${grade}_${mode}_${corner,,}.sdc
     if [ ! -r "$file" ]; then
         say "FAIL no $file"
         failed=1
@@ -31,6 +32,7 @@ for mode in func shift; do
         failed=1
     fi
   done
+ done
 done
 if [ $failed -ne 0 ]; then
     say FAIL
@@ -53,15 +55,15 @@ if ! hidden test ! -e "$SIGNOFF_DIR/sdc.tcl"; then
 fi
 say "handed-over sessions run with $SIGNOFF_DIR hidden"
 
-# One session: $1 side (reference or handed), $2 mode, $3 corner, $4 constraints, $5 Liberty files.
+# One session: $1 side (reference or handed), $2 mode, $3 corner, $4 constraints, $5 Liberty files, $6 grade.
 # Prints the setup and hold slack, or nothing.
 session() {
-    local log=$CHECK_OUT/$2_$3_$1.log
+    local log=$CHECK_OUT/$6_$2_$3_$1.log
     local hide=
     if [ "$1" = handed ]; then
         hide=hidden
     fi
-    CHECK_SIDE=$1 CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_SDC=$4 CHECK_LIBS=$5 \
+    FCX_GRADE=$6 CHECK_SIDE=$1 CHECK_MODE=$2 CHECK_CORNER=$3 CHECK_SDC=$4 CHECK_LIBS=$5 \
         $hide $PNR_SESSION "$here/handoff_check.tcl" > "$log" 2>&1
     local status=$?
     grep '^handoff check: FAIL' "$log" >&2
@@ -72,9 +74,10 @@ session() {
     awk -v head="handoff check: $2 $3 $1 setup" 'index($0, head) == 1 { print $(NF - 2), $NF }' "$log"
 }
 
-# Compare both sides at each corner.
-echo "mode,corner,setup_ref_ps,setup_handed_ps,hold_ref_ps,hold_handed_ps,difference_ps" > "$CHECK_TABLE"
-for mode in func shift; do
+# Compare both sides at each grade and corner.
+echo "grade,mode,corner,setup_ref_ps,setup_handed_ps,hold_ref_ps,hold_handed_ps,difference_ps" > "$CHECK_TABLE"
+for grade in $CHECK_GRADES; do
+  for mode in func shift; do
     project=$FUNC_SDC
     if [ $mode = shift ]; then
         project=$SHIFT_SDC
@@ -84,23 +87,26 @@ for mode in func shift; do
         if [ "$corner" = FF ]; then
             libs=$FAST_LIBS
         fi
-        say "$mode at $corner"
-        read -r setup_ref hold_ref < <(session reference $mode $corner "$project" "$libs")
-        read -r setup_handed hold_handed < <(session handed $mode $corner "$CHECK_SDC_DIR/${top}_${mode}_${corner,,}.sdc" "$libs")
+        say "$grade grade, $mode at $corner"
+        read -r setup_ref hold_ref < <(session reference $mode $corner "$project" "$libs" $grade)
+        read -r setup_handed hold_handed < <(session handed $mode $corner \
+            "$CHECK_SDC_DIR/${top}_${grade}_${mode}_${corner,,}.sdc" "$libs" $grade)
         if [ -z "${setup_ref:-}" ] || [ -z "${setup_handed:-}" ]; then
-            say "FAIL $mode $corner: a session gave no slack"
-            echo "$mode,$corner,${setup_ref:-none},${setup_handed:-none},${hold_ref:-none},${hold_handed:-none},none" >> "$CHECK_TABLE"
+            say "FAIL $grade $mode $corner: a session gave no slack"
+            echo "$grade,$mode,$corner,${setup_ref:-none},${setup_handed:-none},${hold_ref:-none},${hold_handed:-none},none" \
+                >> "$CHECK_TABLE"
             failed=1
             continue
         fi
         difference=$(awk -v a="$setup_ref" -v b="$setup_handed" -v c="$hold_ref" -v d="$hold_handed" \
             'function abs(x) { return x < 0 ? -x : x } BEGIN { x = abs(a - b); y = abs(c - d); printf "%.4f", (x > y ? x : y) }')
-        echo "$mode,$corner,$setup_ref,$setup_handed,$hold_ref,$hold_handed,$difference" >> "$CHECK_TABLE"
+        echo "$grade,$mode,$corner,$setup_ref,$setup_handed,$hold_ref,$hold_handed,$difference" >> "$CHECK_TABLE"
         if ! awk -v x="$difference" -v limit="$CHECK_LIMIT" 'BEGIN { exit !(x ~ /^[0-9.]+$/ && x <= limit) }'; then
-            say "FAIL $mode $corner: the slack differs by $difference ps, over $CHECK_LIMIT ps"
+            say "FAIL $grade $mode $corner: the slack differs by $difference ps, over $CHECK_LIMIT ps"
             failed=1
         fi
     done
+  done
 done
 
 # table

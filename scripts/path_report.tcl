@@ -8,6 +8,9 @@ set path_count $::env(PATH_COUNT)
 set stage_count $::env(PATH_STAGES)
 set parasitics [open_corner]
 
+# Time on-chip variation with the common clock path credited, as sign-off does.
+set_operating_conditions -analysis_type on_chip_variation
+
 # clock tree
 foreach clock [all_clocks] {
     has_clock_tree [get_property $clock name] [all_registers -clock $clock -clock_pins] $::env(CLOCK_LEAF_MAX)
