@@ -1303,19 +1303,28 @@ extraction, and it covers two things that the flow cannot see:
   3.1 ps). A later patch may load a leaf more heavily, so the reserve is about
   three times that.
 
-Together that gives the final margin of 5 ps (``ECO_HOLD_MARGIN``), with
-nothing to spare, so a layout whose gap grows past 3 ps must take a larger
-margin. The final need, against which the hold repair is
+Together that gave release 1.3 a final margin of 5 ps, with nothing to
+spare. Release 1.4 measured the gap again on the first layout closed at the
+fast grade (trial 1, the flow of release 1.3 timed at the fast grade). Near
+the margin, where the flow's extraction reads 10 ps or less, it read 1.5 ps
+more than sign-off at the median and up to 3.85 ps more, again at SRAM
+write data inputs behind hold cells (``wd_in[96]`` of bank 5), and its 99.9th
+percentile over all endpoints below 20 ps rose from 2.5 to 4.0 ps. The gap
+has grown past 3 ps, so 4 ps is set aside for it, and with the 2 ps reserve
+the final margin is 6 ps (``ECO_HOLD_MARGIN``). The global route stage takes
+the same 6 ps (``ROUTE_HOLD_MARGIN``) for the reason below. A layout whose gap
+grows past 4 ps must take a larger margin again. The final need, against which the hold repair is
 judged, is the buffers that the final wires call for to keep every hold
-endpoint at 5 ps or more on the flow's extraction.
+endpoint at 6 ps or more on the flow's extraction.
 
 The global route estimate is unbiased within 0.2 ps at the median, and 90%
 of its errors lie within -2.6 and +3.3 ps. A repair to the final margin on
 that view therefore buffers about as many endpoints that the final wires
-would leave above 5 ps as it misses endpoints that they would leave below,
-and the ECO stage mends the second kind on the final wires. A higher margin
-only adds buffers that the final wires do not need, so the global route
-stage repairs to 5 ps as well (``ROUTE_HOLD_MARGIN``).
+would leave above the final margin as it misses endpoints that they would
+leave below, and the ECO stage mends the second kind on the final wires. A
+higher margin only adds buffers that the final wires do not need, so the
+global route stage repairs to the final margin as well
+(``ROUTE_HOLD_MARGIN``).
 
 The placement estimate has tails of -6 to -9 ps at the 0.1% point. A buffer
 put in at the clock tree stage is certain to be needed only where the

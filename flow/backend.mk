@@ -5,6 +5,8 @@ PLACED_DB ?= $(FLOW_BUILD)/detail_place/detail_place.odb
 BACKEND_THREADS ?= 4
 BACKEND_CPUS ?= 8-11
 SIGNOFF_OUT ?= build/signoff/fcx-full
+SIGNOFF_FAST_CONFIG := signoff/fcx-fast.toml
+SIGNOFF_FAST_OUT ?= build/signoff/fcx-fast-full
 SIGNOFF_JOBS ?= 8
 
 # other corners
@@ -24,7 +26,7 @@ PORT_BUFFER := BUFx4_ASAP7_75t_R
 SETUP_MARGIN := 10
 # Hold margins of each stage, derived in the specification (section Hold margins)
 CTS_HOLD_MARGIN := 0
-ROUTE_HOLD_MARGIN := 5
+ROUTE_HOLD_MARGIN := 6
 
 # scan restitch settings
 # Heights in um of the serpentine bands in which the chains visit the clock leaves, by their centres, and the
@@ -45,7 +47,7 @@ VIA_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V
 
 # repair on the routed design
 ECO_SETUP_MARGIN := 15
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN := 6
 
 # fillers and cells without a layout of their own
 # The decap cells serve as the large fillers, since the plain ones are one and two sites wide.
@@ -169,12 +171,14 @@ $(BACKEND_BUILD)/final/spares.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(FL
 
 spares-picture: $(BACKEND_BUILD)/final/spares.png
 
-# A respin: this checkout's own layout with new base layers, its whole sign-off, then the project's own checks
-# and the hand-off views. These run whatever the verdict, and the target fails if any of them failed.
+# A respin: this checkout's own layout with new base layers, its whole sign-off at the base and the fast grade,
+# one after the other, then the project's own checks and the hand-off views. These run whatever the verdicts,
+# and the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
 signoff-respin: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_FAST_CONFIG) --out $(SIGNOFF_FAST_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
