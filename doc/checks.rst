@@ -525,7 +525,9 @@ inverters, clock gates, clock muxes, registers and logic by unit, the
 LOOKUP queues, spares, port buffers and the SRAMs. It names the bench run
 that gave the activity, and writes ``power_breakdown.csv``,
 ``clock_gating.csv`` (registers behind a clock gate, and the ungated ones by
-unit and by bank with their power) and ``power_breakdown.rst`` into
+unit and by bank with their power), ``vt_breakdown.csv`` (cells, share, area
+and power of each threshold flavour, taps and fillers left out) and
+``power_breakdown.rst`` into
 ``build/checks/power``. The sums must equal the sign-off command's power
 figures and its standard-cell area to within 0.001 mW and 0.01 um2, and a
 missing input or a line that does not parse fails it. A cell whose name

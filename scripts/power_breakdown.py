@@ -731,6 +731,26 @@ def main():
             writer.writerow([f"{entry[column]:.5f}" if isinstance(entry[column], float) else entry[column]
                              for column in GATING_COLUMNS])
 
+    # threshold voltage flavours of the standard cells
+    flavours = {}
+    for name, cell in components.items():
+        found = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        if not found or masters[cell]["class"].startswith("BLOCK") or cell.startswith(("TAPCELL", "DECAP", "FILLER")):
+            continue
+        entry = flavours.setdefault(found.group(1), [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += masters[cell]["width"] * masters[cell]["height"]
+        entry[2] += 1000.0 * power[name]["total"] if name in power else 0.0
+    flavour_cells = sum(entry[0] for entry in flavours.values())
+    vt_csv = os.path.join(arguments.out, "vt_breakdown.csv")
+    with open(vt_csv, "w", newline="") as output:
+        writer = csv.writer(output)
+        writer.writerow(["flavour", "cells", "share_pct", "area_um2", "power_mw"])
+        for flavour in ("L", "R", "SL"):
+            count, area, total = flavours.get(flavour, [0, 0.0, 0.0])
+            writer.writerow([f"{flavour}VT", count, f"{100.0 * count / max(flavour_cells, 1):.2f}", f"{area:.2f}",
+                             f"{total:.4f}"])
+
     share = 100.0 * len(gated) / len(registers) if registers else 0.0
     lines = [f"Figures of {arguments.run}, layout ``{arguments.layout}``, with the activity of the bench run",
              f"{workload}.", ""]
@@ -738,6 +758,11 @@ def main():
                             "Macro", "Leakage"],
                            [[row[0], f"{int(row[1]):,}", f"{row[2]:,.1f}"] + [mw(value) for value in row[3:]]
                             for row in table]), ""]
+    lines += [simple_table(["Flavour", "Cells", "Share", "Area (um2)", "Power (mW)"],
+                           [[f"{flavour}VT", f"{flavours.get(flavour, [0])[0]:,}",
+                             f"{100.0 * flavours.get(flavour, [0])[0] / max(flavour_cells, 1):.2f}%",
+                             f"{flavours.get(flavour, [0, 0.0])[1]:,.1f}", mw(flavours.get(flavour, [0, 0.0, 0.0])[2])]
+                            for flavour in ("L", "R", "SL")]), ""]
     lines += [f"Registers behind a clock gate: {len(gated):,} of {len(registers):,} ({share:.1f}%).", ""]
     lines += [simple_table(["Unit", "Ungated registers", "Power (mW)", "Clock pin power (mW)"],
                            [[unit, f"{count:,}", mw(total), mw(pins)]
@@ -748,7 +773,10 @@ def main():
     rst_path = os.path.join(arguments.out, "power_breakdown.rst")
     with open(rst_path, "w") as output:
         output.write("\n".join(lines))
-    say(f"tables in {breakdown_csv}, {gating_csv} and {rst_path}")
+    say(f"tables in {breakdown_csv}, {gating_csv}, {vt_csv} and {rst_path}")
+    for flavour in ("L", "R", "SL"):
+        count, area, total = flavours.get(flavour, [0, 0.0, 0.0])
+        say(f"{flavour}VT cells {count} ({100.0 * count / max(flavour_cells, 1):.2f}%), {area:.1f} um2, {total:.3f} mW")
 
     # summary
     complete = [entry for entry in gating_rows if entry["saving_mw"] is not None]
