@@ -1215,6 +1215,34 @@ skew. The scan clock's way from its port to the muxes is routed and estimated
 as a clock net, because as a signal net its estimate was 60 ps later than
 the extracted wire.
 
+Insertion targets and headroom are the same at both speed grades, because
+the grade changes periods and budgets and not the trees. Both functional
+trees are built to at most 350 ps at SS. fc_clk's tree sets the insertion,
+about 310 ps at SS at its latest register, and fc_clk2's is balanced to it
+by delay buffers at its root. The balance is judged on the clock tree
+stage's placement estimate, in steps of one delay buffer (about 30 ps), so
+fc_clk2 can end up to half a step late, and after routing its tree came out
+a further 10 to 17 ps later against fc_clk than the estimate showed. On
+release 1.3 the third buffer overshot by 10.6 ps, and fc_clk2's latest
+register reached 344.2 ps. The plan therefore keeps fc_clk's latest
+register near 310 ps and leaves at least 20 ps of headroom on both clocks,
+which the clock report shows at every release.
+
+Useful skew lends clock time on fc_clk, within that headroom. At the global
+route stage of the fast grade, the worst setup endpoints below 60 ps take
+their clock through one small buffer (``BUFx2_ASAP7_75t_SL``, about 15 ps at
+SS), where every path out of the register keeps twice that step over the
+path into it and its data input keeps 40 ps of hold slack at FF (a path
+from the register to itself keeps its slack and is left out). The
+registers of one leaf net share the buffer. On the first fast-grade layouts
+these were the write cache retire registers behind ``wc_ready``, whose
+budget from the east port left them the worst endpoints on the global
+routes, and lending to them let the stage's setup repair go on to the
+egress read sequencer. A step of one delay buffer (about 30 ps) gave more
+slack but put fc_clk's latest register at 340.8 ps, so the smaller step is
+used. The ports' registers stay within sign-off's bound of 5% of the period
+or 30 ps from the mean clock arrival.
+
 A lockup latch opens on the falling edge of its clock, so its arrival is
 that of the falling edge. Through the tree at SS the falling edge comes out
 about 48 ps after the rising one, and on a leaf of its own tree the latch

@@ -24,6 +24,14 @@ SCAN_CLOCK_INVERTER := INVx8_ASAP7_75t_SL
 SRAM_CLOCK_PIN := clk
 PORT_BUFFER := BUFx4_ASAP7_75t_R
 SETUP_MARGIN := 10
+# Useful skew: the worst setup endpoints on the global routes, below this slack at the grade the layout closes at,
+# may take their clock one small buffer later, where the paths out of them keep twice the step over the path in
+# and their data inputs keep this much hold slack.
+USEFUL_SKEW_ENDPOINTS := 40
+USEFUL_SKEW_SLACK := 60
+USEFUL_SKEW_CELL := BUFx2_ASAP7_75t_SL
+USEFUL_SKEW_STEP := 15
+USEFUL_SKEW_HOLD := 40
 # Hold margins of each stage, derived in the specification (section Hold margins)
 CTS_HOLD_MARGIN := 0
 ROUTE_HOLD_MARGIN := 6
@@ -56,6 +64,7 @@ FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)
 GDS_ALLOW_EMPTY := fakeram_*
 
 export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN PORT_BUFFER SETUP_MARGIN CTS_HOLD_MARGIN ROUTE_HOLD_MARGIN
+export USEFUL_SKEW_ENDPOINTS USEFUL_SKEW_SLACK USEFUL_SKEW_CELL USEFUL_SKEW_STEP USEFUL_SKEW_HOLD
 export SCAN_LEAF_BAND SCAN_FLOP_BAND
 export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT VIA_RESISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
@@ -109,7 +118,7 @@ check-floorplan-cts-bad: $(BACKEND_BUILD)/cts/cts.odb
 	@echo "check-floorplan-cts-bad: the check found every damage"
 
 # global routing
-ROUTE_SETTINGS = $(CTS_SETTINGS) $(ROUTE_HOLD_MARGIN) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT) $(VIA_RESISTANCE)
+ROUTE_SETTINGS = $(CTS_SETTINGS) $(USEFUL_SKEW_ENDPOINTS) $(USEFUL_SKEW_SLACK) $(USEFUL_SKEW_CELL) $(USEFUL_SKEW_STEP) $(USEFUL_SKEW_HOLD) $(ROUTE_HOLD_MARGIN) $(SCAN_CONTROL_PORTS) $(ROUTE_ADJUSTMENT) $(VIA_RESISTANCE)
 $(BACKEND_BUILD)/global_route/inputs.sha: $(BACKEND_BUILD)/cts/cts.odb FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/global_route.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/global_route*.tcl),$(ROUTE_SETTINGS))
 
