@@ -1622,6 +1622,47 @@ Release 1.2 uses 30 spares of clusters 3, 24 and 25 for the credit overrun
 status and the capture hold of three first stages. The guide gives the patch
 step by step.
 
+Logic depth at the fast grade
+=============================
+
+Release 1.3's layout, timed at the fast grade, missed setup at SS by up to
+43.8 ps on 24 endpoints, every one of them a path of 12 to 19 cell levels
+with ends less than 35 um apart (runs/release-1.4.rst). Two of those paths
+were carries that the testbench never exercises above their low bits, so
+they are restructured in the RTL and proved equal at the pins to release
+1.3's RTL rather than trusted to the testbench.
+
+Counters of the fc_clk register bank
+------------------------------------
+
+The worst paths ran from ``frames[3]`` to ``frames[31]`` and ``frames[30]``,
+the increment carry of a 32-bit counter on an enable, and ``not_kept`` had the
+same form. Every counter of ``fcx_regs_fc`` (FRAMES, NOT_KEPT and DISCARDS of 32
+bits, EMPTY and RUNT of 16, for each port) is now held in fields of four bits.
+A field steps when the counter's count input is high and every field below
+it is all ones. Each field below the top one has a flag register, loaded
+whenever its field steps with the compare of the field's present value with
+14, so that the flag is set in the first cycle in which the field holds 15.
+Between two registers there is then an AND of the count input with at most
+seven flags, a 4-bit increment and a 4-bit compare. The values stay in the
+same registers and a ring read returns them as before, so every output keeps
+its value and its cycle. The structure adds 54 flag registers.
+
+``make prove-carries`` proves the new module equal to release 1.3's at its
+pins (``acc_rdata``, ``acc_unmapped``, ``port_enable``) in every cycle after the
+first reset, with both driven by the same inputs from any start state. It
+asserts, and so proves, two invariants besides the pins: every counter and
+``overrun_seen`` equals its counterpart, and every flag equals the AND of its
+field's bits. SymbiYosys closes it by k-induction at depth 1 (smtbmc with
+Yices, a base case of 24 cycles) in about 30 s. Release 1.3's module is the
+fixture ``tests/fixtures/fcx_regs_fc_1.3.sv``, so that a checkout without
+history can run the proof. The pin comparison alone must end in a
+counterexample on each mutant of ``tests/cases/carry_mutants``: a lost carry,
+a torn read (the upper fields a cycle late after a wrap) and a flag loaded a
+cycle late. Each fails at its 18th cycle, and an undecided result fails the
+target. The proof is at RTL. The netlist is the flow's equivalence check's
+part.
+
 Protocol models
 ===============
 

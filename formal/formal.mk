@@ -30,3 +30,41 @@ prove-lookup:
 		{ grep -E 'DONE|ERROR' queue.log; echo "prove-lookup: FAIL, the mutant was not rejected"; exit 1; }
 	@grep -E 'DONE \(FAIL' $(LOOKUP_BUILD)/mutant/formal/queue.log
 	@echo "prove-lookup: PASS, both bounds proved and tight, both queues reach them, the FIFO holds and the mutant fails"
+
+# Frame counter proofs
+
+# Unbounded proof by induction that fcx_regs_fc shows at its pins what release 1.3's shows, in every cycle from its
+# first reset on. Then the pin comparison alone, to 24 cycles, on each mutant in tests/cases/carry_mutants, which
+# must end in a counterexample. Release 1.3's module comes from a fixture, so that a checkout without history can
+# run the target.
+CARRIES_BUILD := $(BUILD)/formal/carries
+CARRIES_FIXTURE := tests/fixtures/fcx_regs_fc_1.3.sv
+CARRIES_CASES := tests/cases/carry_mutants
+CARRIES_MUTANTS := lost_carry torn_read late_flag
+CARRIES_JOBS ?= 2
+
+.PHONY: prove-carries
+prove-carries:
+	@rm -rf $(CARRIES_BUILD) && mkdir -p $(CARRIES_BUILD)/formal
+	@cp -r rtl $(CARRIES_BUILD)/ && cp formal/carries.sby formal/carries_top.sv $(CARRIES_BUILD)/formal/
+	@tail -n +2 $(CARRIES_FIXTURE) | sed 's/^module fcx_regs_fc (/module fcx_regs_fc_1v3 (/' \
+		> $(CARRIES_BUILD)/formal/fcx_regs_fc_1v3.sv
+	@for mutant in $(CARRIES_MUTANTS); do \
+		mkdir -p $(CARRIES_BUILD)/$$mutant && cp -r rtl $(CARRIES_BUILD)/$$mutant/ && \
+		patch -s -d $(CARRIES_BUILD)/$$mutant -p1 < $(CARRIES_CASES)/$$mutant.diff || \
+		{ echo "prove-carries: FAIL $(CARRIES_CASES)/$$mutant.diff does not apply"; exit 1; }; \
+	done
+	@echo "prove-carries: fcx_regs_fc against release 1.3, and the mutants $(CARRIES_MUTANTS)"
+	@cd $(CARRIES_BUILD)/formal && TMPDIR=/tmp sby -j $(CARRIES_JOBS) -f carries.sby equal $(CARRIES_MUTANTS) \
+		> carries.log 2>&1; grep -E 'DONE|ERROR' carries.log || true
+	@grep -q 'DONE (PASS' $(CARRIES_BUILD)/formal/carries_equal/logfile.txt || \
+		{ echo "prove-carries: FAIL, the proof did not pass, see $(CARRIES_BUILD)/formal/carries_equal"; exit 1; }
+	@for mutant in $(CARRIES_MUTANTS); do \
+		task=$(CARRIES_BUILD)/formal/carries_$$mutant; \
+		if grep -q 'DONE (FAIL' $$task/logfile.txt && test -f $$task/engine_0/trace.vcd; then \
+			grep -m 1 'failed assertion' $$task/logfile.txt | sed -E 's/.*failed assertion carries_top\.([a-z_]*) .* step /  '$$mutant' fails \1 at step /'; \
+		else \
+			echo "prove-carries: FAIL, $$mutant has no counterexample, see $$task"; exit 1; \
+		fi; \
+	done
+	@echo "prove-carries: PASS, the proof holds and every mutant differs at a pin"

@@ -33,6 +33,11 @@ module fcx_regs_fc (
   logic [1:0][31:0] discards;
   logic [1:0][15:0] empty;
   logic [1:0][15:0] runt;
+  logic [1:0][6:0]  frames_full;
+  logic [1:0][6:0]  not_kept_full;
+  logic [1:0][6:0]  discards_full;
+  logic [1:0][2:0]  empty_full;
+  logic [1:0][2:0]  runt_full;
   logic [1:0]       overrun_clear;
   logic [1:0]       overrun_seen;
 
@@ -58,29 +63,87 @@ module fcx_regs_fc (
   end
 
   // Count frames
+  // Every counter steps in fields of four bits. A field steps when its count input is high and each field below it
+  // is all ones, which a flag register of each lower field holds in advance, so no carry runs through more than
+  // one field between two registers. The top field needs no flag.
   for (genvar p = 0; p < 2; p++) begin : g_port
+    logic [7:0] frames_step;
+    logic [7:0] not_kept_step;
+    logic [7:0] discards_step;
+    logic [3:0] empty_step;
+    logic [3:0] runt_step;
+
+    // carry into each field
+    assign frames_step[0]   = count_frames[p];
+    assign not_kept_step[0] = count_not_kept[p];
+    assign discards_step[0] = count_discards[p];
+    assign empty_step[0]    = count_empty[p];
+    assign runt_step[0]     = count_runt[p];
+
+    for (genvar k = 1; k < 8; k++) begin : g_long_carry
+      assign frames_step[k]   = count_frames[p] && &frames_full[p][k-1:0];
+      assign not_kept_step[k] = count_not_kept[p] && &not_kept_full[p][k-1:0];
+      assign discards_step[k] = count_discards[p] && &discards_full[p][k-1:0];
+    end
+
+    for (genvar k = 1; k < 4; k++) begin : g_short_carry
+      assign empty_step[k] = count_empty[p] && &empty_full[p][k-1:0];
+      assign runt_step[k]  = count_runt[p] && &runt_full[p][k-1:0];
+    end
+
     always_ff @(posedge clk) begin
       if (rst_q) begin
-        frames[p]   <= '0;
-        not_kept[p] <= '0;
-        discards[p] <= '0;
-        empty[p]    <= '0;
-        runt[p]     <= '0;
+        frames[p]        <= '0;
+        not_kept[p]      <= '0;
+        discards[p]      <= '0;
+        empty[p]         <= '0;
+        runt[p]          <= '0;
+        frames_full[p]   <= '0;
+        not_kept_full[p] <= '0;
+        discards_full[p] <= '0;
+        empty_full[p]    <= '0;
+        runt_full[p]     <= '0;
       end else begin
-        if (count_frames[p]) begin
-          frames[p] <= frames[p] + 32'd1;
+        // step the fields
+        for (int k = 0; k < 8; k++) begin
+          if (frames_step[k]) begin
+            frames[p][4*k +: 4] <= frames[p][4*k +: 4] + 4'd1;
+          end
+          if (not_kept_step[k]) begin
+            not_kept[p][4*k +: 4] <= not_kept[p][4*k +: 4] + 4'd1;
+          end
+          if (discards_step[k]) begin
+            discards[p][4*k +: 4] <= discards[p][4*k +: 4] + 4'd1;
+          end
         end
-        if (count_not_kept[p]) begin
-          not_kept[p] <= not_kept[p] + 32'd1;
+        for (int k = 0; k < 4; k++) begin
+          if (empty_step[k]) begin
+            empty[p][4*k +: 4] <= empty[p][4*k +: 4] + 4'd1;
+          end
+          if (runt_step[k]) begin
+            runt[p][4*k +: 4] <= runt[p][4*k +: 4] + 4'd1;
+          end
         end
-        if (count_discards[p]) begin
-          discards[p] <= discards[p] + 32'd1;
+
+        // flag the fields that step to all ones
+        for (int k = 0; k < 7; k++) begin
+          if (frames_step[k]) begin
+            frames_full[p][k] <= frames[p][4*k +: 4] == 4'he;
+          end
+          if (not_kept_step[k]) begin
+            not_kept_full[p][k] <= not_kept[p][4*k +: 4] == 4'he;
+          end
+          if (discards_step[k]) begin
+            discards_full[p][k] <= discards[p][4*k +: 4] == 4'he;
+          end
         end
-        if (count_empty[p]) begin
-          empty[p] <= empty[p] + 16'd1;
-        end
-        if (count_runt[p]) begin
-          runt[p] <= runt[p] + 16'd1;
+        for (int k = 0; k < 3; k++) begin
+          if (empty_step[k]) begin
+            empty_full[p][k] <= empty[p][4*k +: 4] == 4'he;
+          end
+          if (runt_step[k]) begin
+            runt_full[p][k] <= runt[p][4*k +: 4] == 4'he;
+          end
         end
       end
     end
