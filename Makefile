@@ -33,4 +33,4 @@ help:
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-test: design-check prove prove-carries prove-lookup flow-ci
+test: design-check prove prove-carries prove-egress prove-lookup flow-ci

@@ -1627,9 +1627,10 @@ Logic depth at the fast grade
 
 Release 1.3's layout, timed at the fast grade, missed setup at SS by up to
 43.8 ps on 24 endpoints, every one of them a path of 12 to 19 cell levels
-with ends less than 35 um apart (runs/release-1.4.rst). Two of those paths
-were carries that the testbench never exercises above their low bits, so
-they are restructured in the RTL and proved equal at the pins to release
+with ends less than 35 um apart (runs/release-1.4.rst). Two kinds of those
+paths were carries that the testbench never exercises above their low bits
+(the workload lasts 33.4 us, and no test sits near a 2^50 address boundary),
+so they are restructured in the RTL and proved equal at the pins to release
 1.3's RTL rather than trusted to the testbench.
 
 Counters of the fc_clk register bank
@@ -1662,6 +1663,46 @@ a torn read (the upper fields a cycle late after a wrap) and a flag loaded a
 cycle late. Each fails at its 18th cycle, and an undecided result fails the
 target. The proof is at RTL. The netlist is the flow's equivalence check's
 part.
+
+Page-number successor of the egress
+-----------------------------------
+
+The write cache address of a beat is the 52-bit page number
+(``addr_high_q``), the line within the 4 KB page (``addr_low_q``, 8 bits) and 4
+zero bits. The page number takes its successor one cycle after a beat that
+leaves the page, from ``addr_high_next_q``, which is formed every cycle from
+``addr_high_q``. In release 1.3 that successor was a 51-bit prefix AND and an
+XOR, 12 levels that missed the fast grade by 21.9 ps. It is now formed from
+8-bit blocks: six flag registers (``addr_block_ones_q``) hold whether each
+block of bits 47:0 is all ones, and a bit of the successor toggles when the
+bits below it in its own block are all ones and the flags of every lower
+block are set, an AND of at most 13 terms.
+
+The flags load under the conditions of ``addr_high_q`` and from the value that
+it loads (``prep_host[63:12]`` or ``addr_high_next_q``), not from ``addr_high_q``
+itself, because the successor can be needed one cycle after a load. A host
+address whose bits 11:4 are 0xFF puts the first beat on the page's last
+line, in the cycle after the last load, and ``addr_step_q`` reads the
+successor in the next. After a step the line is 0, so the next step is 256
+beats away.
+
+``make prove-egress`` proves the new ``fcx_egress`` equal to release 1.3's at
+every output pin in every cycle, both driven by the same inputs, with
+``rst_q`` asserted in the first cycle and free afterwards, and with the
+registers that both designs have powering up equal (the new flags power up
+free). SymbiYosys closes it by k-induction at depth 1 (smtbmc with Yices) on
+a miter that asserts, besides the pins, every shared register and gated clock
+equal, each flag equal to the AND of its block of ``addr_high_q`` whenever a
+step can come, and the new successor equal to release 1.3's whenever
+``addr_step_q`` is set. The induction took 133 to 191 s on two CPUs in its
+runs, and it fails the target after 300 s. Release 1.3's module is the
+fixture ``tests/fixtures/fcx_egress_1.3.sv``, checked against git where the
+checkout has the history. The same miter must end in a counterexample on
+each mutant of ``tests/cases/egress_successor_mutants``: a lost carry into a
+block, flags loaded from the stale page number (a torn read), the successor
+used on line 0 as well, and a line that steps by 2. The proof is two-state,
+so X values after power-up are not covered, and it does not cover a
+power-up without reset in the first cycle.
 
 Protocol models
 ===============

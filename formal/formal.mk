@@ -68,3 +68,51 @@ prove-carries:
 		fi; \
 	done
 	@echo "prove-carries: PASS, the proof holds and every mutant differs at a pin"
+
+# Egress equivalence proof
+
+# An unbounded proof by induction that fcx_egress matches release 1.3 at every pin and shared register in every
+# cycle, from equal power-up values and a reset in the first cycle. The mutants run beside it on the same miter,
+# and each must fail with a counterexample. An undecided or missing result fails the target.
+EGRESS_BUILD := $(BUILD)/formal/egress
+EGRESS_RELEASE := d3df483
+EGRESS_FIXTURE := tests/fixtures/fcx_egress_1.3.sv
+EGRESS_MUTANTS := lost_carry torn_read early_read line_skip
+EGRESS_MUTANT_DIR := tests/cases/egress_successor_mutants
+
+.PHONY: prove-egress
+prove-egress:
+	@rm -rf $(EGRESS_BUILD) && mkdir -p $(EGRESS_BUILD)
+	@for case in good $(EGRESS_MUTANTS); do \
+		mkdir -p $(EGRESS_BUILD)/$$case/formal; cp -r rtl $(EGRESS_BUILD)/$$case/; \
+		cp formal/* $(EGRESS_BUILD)/$$case/formal/; cp $(EGRESS_FIXTURE) $(EGRESS_BUILD)/$$case/formal/fcx_egress_r13.sv; \
+	done
+	@for case in $(EGRESS_MUTANTS); do \
+		patch -s -d $(EGRESS_BUILD)/$$case -p1 < $(EGRESS_MUTANT_DIR)/$$case.diff || \
+			{ echo "prove-egress: FAIL $(EGRESS_MUTANT_DIR)/$$case.diff does not apply"; exit 1; }; \
+	done
+	@if git cat-file -e $(EGRESS_RELEASE)^{commit} 2>/dev/null; then \
+		git show $(EGRESS_RELEASE):rtl/fcx_egress.sv | sed -e 1d -e 's/^module fcx_egress (/module fcx_egress_r13 (/' | \
+			diff -q - <(sed 1d $(EGRESS_FIXTURE)) > /dev/null || \
+			{ echo "prove-egress: FAIL $(EGRESS_FIXTURE) differs from release 1.3"; exit 1; }; \
+		echo "prove-egress: $(EGRESS_FIXTURE) matches release 1.3"; \
+	else \
+		echo "prove-egress: no history in this checkout, $(EGRESS_FIXTURE) taken as release 1.3"; \
+	fi
+	@echo "prove-egress: fcx_egress against release 1.3 by induction, in the background"
+	@cd $(EGRESS_BUILD)/good/formal && TMPDIR=/tmp sby -f egress_equal.sby prove > prove.log 2>&1 & \
+	for case in $(EGRESS_MUTANTS); do \
+		echo "prove-egress: the miter on $(EGRESS_MUTANT_DIR)/$$case.diff"; \
+		( cd $(EGRESS_BUILD)/$$case/formal && TMPDIR=/tmp sby -f egress_equal.sby find > find.log 2>&1 ); \
+		grep -E 'failed assertion' $(EGRESS_BUILD)/$$case/formal/find.log; \
+	done; \
+	wait
+	@grep -E 'DONE' $(EGRESS_BUILD)/good/formal/prove.log; grep -q 'DONE (PASS' $(EGRESS_BUILD)/good/formal/prove.log || \
+		{ echo "prove-egress: FAIL, the proof did not pass, see $(EGRESS_BUILD)/good/formal"; exit 1; }
+	@for case in $(EGRESS_MUTANTS); do \
+		grep -q 'DONE (FAIL' $(EGRESS_BUILD)/$$case/formal/find.log && \
+			grep -q 'counterexample trace' $(EGRESS_BUILD)/$$case/formal/find.log || \
+			{ grep -E 'DONE|ERROR' $(EGRESS_BUILD)/$$case/formal/find.log; \
+			echo "prove-egress: FAIL, $$case.diff was not rejected with a counterexample"; exit 1; }; \
+	done
+	@echo "prove-egress: PASS, every pin matches release 1.3 in every cycle and every mutant fails"

@@ -184,7 +184,11 @@ module fcx_egress (
   logic [51:0]  addr_high_next_q;
   logic [7:0]   addr_low_q;
   logic         addr_step_q;
-  logic [51:0]  addr_ones;
+  logic [5:0]   addr_block_ones_q;
+  logic [5:0]   addr_load_ones;
+  logic [5:0]   addr_next_ones;
+  logic [6:0]   addr_block_carry;
+  logic [50:0]  addr_ones;
   logic [7:0]   lines_left_q;
   logic         first_q;
   logic [63:0]  prep_host;
@@ -754,11 +758,21 @@ module fcx_egress (
     end
   end
 
+  // The all-ones flags of the 8-bit blocks of the page number load with it.
+  // A step can follow a load by one cycle, so the flags are formed from the
+  // values being loaded, not from addr_high_q.
+  for (genvar block = 0; block < 6; block++) begin : g_block_ones
+    assign addr_load_ones[block] = &prep_host[12 + 8 * block +: 8];
+    assign addr_next_ones[block] = &addr_high_next_q[8 * block +: 8];
+  end
+
   always_ff @(posedge clk) begin
     if (fmt_state_q == FMT_WAIT && !prep_q) begin
-      addr_high_q <= prep_host[63:12];
+      addr_high_q       <= prep_host[63:12];
+      addr_block_ones_q <= addr_load_ones;
     end else if (addr_step_q) begin
-      addr_high_q <= addr_high_next_q;
+      addr_high_q       <= addr_high_next_q;
+      addr_block_ones_q <= addr_next_ones;
     end
   end
 
@@ -770,19 +784,22 @@ module fcx_egress (
     end
   end
 
-  // Form the successor with a prefix of AND terms, six gates deep, because
-  // a ripple over 52 bits would fill the cycle.
-  always_comb begin
-    addr_ones = addr_high_q;
-    for (int level = 1; level < 64; level = level * 2) begin
-      for (int i = 51; i >= level; i--) begin
-        addr_ones[i] = addr_ones[i] & addr_ones[i - level];
-      end
-    end
+  // form the successor
+  // A bit toggles when the bits below it in its block and every block
+  // below are all ones. The block terms come from registered flags, so no
+  // AND over the whole page number lies between two registers.
+  assign addr_block_carry[0] = 1'b1;
+
+  for (genvar block = 1; block < 7; block++) begin : g_block_carry
+    assign addr_block_carry[block] = &addr_block_ones_q[block - 1:0];
+  end
+
+  for (genvar i = 0; i < 51; i++) begin : g_addr_ones
+    assign addr_ones[i] = addr_block_carry[i / 8] & (&addr_high_q[i:(i / 8) * 8]);
   end
 
   always_ff @(posedge clk) begin
-    addr_high_next_q <= addr_high_q ^ {addr_ones[50:0], 1'b1};
+    addr_high_next_q <= addr_high_q ^ {addr_ones, 1'b1};
   end
 
   fcx_clock_gate u_prev_gate (
