@@ -20,16 +20,19 @@ Running the stage
 
 The stage needs a start layout, which make always builds from committed
 files. By default the start is this checkout's own final layout
-(``build/fcx/final/fcx.odb``, release 1.3 at its commit) and the patch is the
-neutral inverter pair of release 1.3, so this patches release 1.3 with a
-change of no function::
+(``build/fcx/final/fcx.odb``, release 1.4 at its commit), checked against
+``eco/release-1.4.digests``, and the patch is the neutral inverter pair of
+release 1.4, so this patches release 1.4 with a change of no function::
 
    make metal-eco
 
-A fix on a released layout names the release's commit. For release 1.3
-that is its commit with ``eco/release-1.3.digests``, and release 1.2 is
-release 1.1 (commit 1db2396) with the credit overrun patch::
+A fix on an earlier released layout names the release's commit. Release 1.3
+is commit d3df483 with ``eco/release-1.3.digests`` and its neutral patch
+``eco/neutral_pair_1.3.eco``, and release 1.2 is release 1.1 (commit 1db2396)
+with the credit overrun patch. Both have the base grade alone, so their
+sign-off leaves out the fast grade's configuration::
 
+   make metal-eco-signoff ECO_RELEASE=d3df483 ECO_PATCH=eco/neutral_pair_1.3.eco ECO_SIGNOFF_FAST_CONFIG=
    make metal-eco ECO_RELEASE=1db2396 ECO_PATCH=eco/credit_overrun.eco ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml
 
 Make extracts the release's commit with ``git archive`` into
@@ -54,17 +57,19 @@ come from your checkout, while the start layout comes from the release.
      - Default
    * - ``ECO_PATCH``
      - The patch file
-     - ``eco/neutral_pair_1.3.eco``
+     - ``eco/neutral_pair_1.4.eco``
    * - ``ECO_RELEASE``
      - A commit whose flow builds the start layout, or empty for this
        checkout
      - empty
    * - ``ECO_START_DIGESTS``
      - The digest file of the start, or ``none``
-     - the file in ``eco/`` that names the release's commit
-   * - ``ECO_SIGNOFF_CONFIG``
-     - The sign-off configuration of the patched layout
-     - ``signoff/fcx-eco.toml``
+     - the file in ``eco/`` that names the release's commit, and
+       ``eco/release-1.4.digests`` for this checkout's own layout
+   * - ``ECO_SIGNOFF_CONFIG``, ``ECO_SIGNOFF_FAST_CONFIG``
+     - The sign-off configurations of the patched layout at the base and
+       the fast grade, or an empty fast one for a release of one grade
+     - ``signoff/fcx-eco.toml``, ``signoff/fcx-eco-fast.toml``
    * - ``ECO_CPUS``, ``ECO_THREADS``
      - CPUs and threads of the stage, and of the release's flow
      - ``BACKEND_CPUS``, ``BACKEND_THREADS``
@@ -95,8 +100,9 @@ come from your checkout, while the start layout comes from the release.
      - Shows that the patch reader rejects every bad patch in
        ``tests/cases/metal_eco_bad``
    * - ``metal-eco-signoff``
-     - Runs the sign-off of the patched layout (``ECO_SIGNOFF_CONFIG``)
-       into ``build/eco/signoff``
+     - Runs the sign-off of the patched layout at both grades
+       (``ECO_SIGNOFF_CONFIG`` and ``ECO_SIGNOFF_FAST_CONFIG``) into
+       ``build/eco/signoff`` and ``build/eco/signoff-fast``
    * - ``metal-eco-start-check``, ``metal-eco-start-bad``
      - Checks the start against its digests, and shows that the check
        rejects every bad start in ``tests/cases/metal_eco_start_bad``
@@ -106,9 +112,9 @@ come from your checkout, while the start layout comes from the release.
    * - ``metal-eco-spares-picture``
      - Draws the spares picture with the spares that the patch takes
    * - ``signoff``
-     - Release 1.2 whole: the sign-off of the patched layout, the project's
-       own checks and the hand-off views on it, and the ECO stage's bad
-       cases and mask comparison
+     - Release 1.4 whole: the block's own sign-off at both grades, checks
+       and hand-off, then the neutral patch with its sign-off at both
+       grades, and the ECO stage's bad cases and mask comparison
 
 The patched layout goes to ``metal_eco/`` beside the start's ``final/``
 folder, which is ``build/fcx/metal_eco/`` by default.
@@ -217,8 +223,9 @@ You can name another file with ``ECO_START_DIGESTS``. If no file names the
 commit, the stage stops before the patch and says so. Give
 ``ECO_START_DIGESTS=none`` to patch such a start anyway, and the stage will
 report that the start was not checked. Without ``ECO_RELEASE`` the start is
-your checkout's own layout, which is checked only if you give a digest
-file. The result goes to ``start_check.log`` in ``metal_eco/``, and the
+your checkout's own layout, which is checked against
+``eco/release-1.4.digests`` once that file stands, or against the file you
+give. The result goes to ``start_check.log`` in ``metal_eco/``, and the
 check runs again only when the start, the digest file or the script
 changes.
 
@@ -691,13 +698,19 @@ hold buffers.
 Sign-off of a patched layout
 ============================
 
-``make metal-eco-signoff`` runs the sign-off command on the patched layout
-with ``ECO_SIGNOFF_CONFIG``. ``make signoff`` does it for the neutral patch
-of release 1.3 after the block's own sign-off, checks and hand-off, and the
-commit of release 1.2 does it for the credit overrun patch together with the
-project's own checks and the hand-off. Each configuration
-includes the block's locked limits, shares the block's settings
-(``signoff/fcx.common.toml``) and points its files at the patched layout.
+Both speed grades ship from one mask set, so every metal fix changes both,
+and ``make metal-eco-signoff`` signs the patched layout off at both: with
+``ECO_SIGNOFF_CONFIG`` at the base grade and then with
+``ECO_SIGNOFF_FAST_CONFIG`` at the fast grade. ``make signoff`` does it for
+the neutral patch of release 1.4 after the block's own sign-off, checks and
+hand-off, and the commit of release 1.2 did it for the credit overrun patch
+at its one grade. ``signoff/fcx-eco.toml`` includes the block's locked
+limits and ``signoff/fcx-eco-fast.toml`` the fast grade's limits, each with
+its grade's modes, and both include ``signoff/fcx-eco.common.toml``, which
+holds the one ``[frozen]`` table, the files of the patched layout and the
+metal-only goals, so the two grades judge the same patch against the same
+start. Each configuration also shares the block's settings
+(``signoff/fcx.common.toml``).
 The variable ``layout`` of the configuration names the start's build folder,
 and make passes it (``-D layout=...``).
 

@@ -9,11 +9,12 @@ and the logic in the band above them. This guide is written for you as the
 owner of the controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
-its LEF (orientation N). This guide describes release 1.3, a respin with new
-base layers on the same outline, floorplan and pins. Figures marked run 24
-come from the whole sign-off run of that number, which built the layout of
-release 1.3 (runs/release-1.3.rst), and figures marked run 7 from the
-release 1.0 layout, which release 1.3 keeps where they are marked so.
+its LEF (orientation N). This guide describes release 1.4, which adds a
+fast speed grade on a respin with the same outline, floorplan and pins.
+Figures marked run 33 come from the whole sign-off run of that number, which
+built the layout of release 1.4 (runs/release-1.4.rst), figures marked run
+24 from release 1.3's layout, which release 1.4 keeps where they are marked
+so, and figures marked run 7 from the release 1.0 layout.
 Releases 1.1 and 1.2 keep the floorplan, pins and clock trees of run 7, and
 their run records give their own figures.
 
@@ -22,7 +23,7 @@ Hand-off views
 
 ``make handoff`` writes every view from the routed layout into
 ``build/fcx/handoff/``, and builds the layout first if it is missing. For
-release 1.3, ``make signoff`` runs it on the block's own final layout. A
+release 1.4, ``make signoff`` runs it on the block's own final layout. A
 release built by a metal fix hands over the patched layout instead
 (``FINAL_DIR`` set to the ECO stage's ``metal_eco/`` folder), as release
 1.2 did on release 1.1's base layers.
@@ -56,14 +57,15 @@ release built by a metal fix hands over the patched layout instead
      - The scan chains in shift order, one flop or lockup latch a line with
        its chain and domain, as the clock tree stage stitched them
      - ``handoff``
-   * - ``fcx_func_ss.sdc``, ``fcx_func_tt.sdc``, ``fcx_func_ff.sdc``,
-       ``fcx_shift_ss.sdc``, ``fcx_shift_tt.sdc``, ``fcx_shift_ff.sdc``
-     - The constraints of each mode as the timer writes them from the routed
-       session of each corner. Port delays are resolved to numbers, so the
-       files need nothing outside themselves. Use each corner's file at that
-       corner, because each port budget counts from the register nearest
-       that corner's mean clock arrival, which is not the same register at
-       every corner.
+   * - ``fcx_GRADE_MODE_CORNER.sdc``, for example ``fcx_base_func_ss.sdc``
+       and ``fcx_fast_shift_ff.sdc``, twelve files
+     - The constraints of each speed grade (base, fast) and mode as the
+       timer writes them from the routed session of each corner. Port
+       delays are resolved to numbers, so the files need nothing outside
+       themselves. Use the files of the grade that you time, and each
+       corner's file at that corner, because each port budget counts from
+       the register nearest that corner's mean clock arrival, which is not
+       the same register at every corner.
      - ``handoff``
    * - ``hold.csv``, ``hold_report.rst``
      - Hold report. Worst hold slack of each path class (each clock within
@@ -74,13 +76,16 @@ release built by a metal fix hands over the patched layout instead
        each gap between pairs and the logic band
      - ``hold-report``, which ``handoff`` runs
    * - ``fcx_sdc_check.csv``
-     - Worst setup and hold slack at SS and FF in both modes with the
-       project's constraints and with the handed-over files
+     - Worst setup and hold slack at both grades, at SS and FF in both
+       modes, with the project's constraints and with the handed-over files
      - ``handoff-check``, which ``handoff`` runs
 
 Each Liberty view is written in a session of its own with only that
-corner's libraries loaded, from that corner's functional constraints without
-their driving cells, because your own cells drive the ports.
+corner's libraries loaded, from that corner's functional constraints of the
+base grade without their driving cells, because your own cells drive the
+ports. The views serve both grades: their arcs and checks do not depend on
+the grade, which changes only the periods, the uncertainties and the bounds
+on the asynchronous paths that your own constraints set.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +111,8 @@ their driving cells, because your own cells drive the ports.
 ``make handoff`` ends with ``make handoff-check``. It reads the written
 constraints with the netlist and SPEF in a session that has no access to
 the sign-off installation, and compares the worst setup and hold slack with
-those of the project's own constraints at SS and FF in both modes. The check
+those of the project's own constraints at both grades, at SS and FF in both
+modes. The check
 fails when any of them differs by more than 1 ps. The TT corner is not
 compared.
 
@@ -115,9 +121,12 @@ Timing at the ports
 
 Every interface is timed against one clock, and its budget is the part of
 the period that the block leaves to your logic and wires outside it. The
-same budget applies to inputs and outputs. Budgets count from the mean clock
-arrival at the block's registers, and the minimum input and output delay is
-0.
+same budget applies to inputs and outputs and at both speed grades, because
+the wire and logic outside the block do not get faster with the clock. The
+block's own share at the fast grade is therefore smaller by the whole
+difference in period (specification, section Speed grades). Budgets count
+from the mean clock arrival at the block's registers, and the minimum input
+and output delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +170,14 @@ The Liberty views model functional mode only. For shift mode you have two
 choices:
 
 * Time the block flat from ``fcx.v`` and ``fcx.spef`` with
-  the ``fcx_shift`` file of each corner read at the top. This is the
+  the ``fcx_GRADE_shift`` file of each corner read at the top. This is the
   complete check.
 * Treat the scan ports by their shift budgets. In shift mode scan_clk runs
   at 100 MHz, and every port, ``scan_in`` and ``scan_out`` included, has a
   budget of 2 ns against it.
 
 In functional mode you must hold ``scan_mode`` and ``scan_en`` at 0, as
-the Liberty views and the ``fcx_func`` files assume.
+the Liberty views and the ``fcx_GRADE_func`` files assume.
 
 Pins
 ====

@@ -1,16 +1,20 @@
 # Metal-only ECO on a routed release
 
-# By default the stage patches this checkout's own layout with the neutral patch of release 1.3, so that a
+# By default the stage patches this checkout's own layout with the neutral patch of release 1.4, so that a
 # metal-only fix can start from that release. ECO_RELEASE=COMMIT patches the layout that a release's commit
 # builds, checked against its digests in eco/ (release 1.2 is ECO_RELEASE=1db2396 with
-# ECO_PATCH=eco/credit_overrun.eco and ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml).
-ECO_PATCH ?= eco/neutral_pair_1.3.eco
+# ECO_PATCH=eco/credit_overrun.eco, ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml and ECO_SIGNOFF_FAST_CONFIG=,
+# since release 1.2 has one grade).
+ECO_PATCH ?= eco/neutral_pair_1.4.eco
 ECO_RELEASE ?=
 ECO_BUILD ?= $(BUILD)/eco
 ECO_CPUS ?= $(BACKEND_CPUS)
 ECO_THREADS ?= $(BACKEND_THREADS)
+# Both grades ship from one mask set, so a patch is signed off at both.
 ECO_SIGNOFF_CONFIG ?= signoff/fcx-eco.toml
 ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
+ECO_SIGNOFF_FAST_CONFIG ?= signoff/fcx-eco-fast.toml
+ECO_SIGNOFF_FAST_OUT ?= $(ECO_BUILD)/signoff-fast
 ECO_SIGNOFF_FLAGS ?=
 ECO_BAD_CASES := tests/cases/metal_eco_bad
 # The router may move other nets to make way for the patch's. None may move unless this is raised.
@@ -48,9 +52,12 @@ export ECO_PATCH ECO_START_SPEF ECO_OTHER_NETS_MAX
 # names another file. ECO_START_DIGESTS=none patches a start that no file describes, and says so.
 ECO_START_BAD_CASES := tests/cases/metal_eco_start_bad
 ECO_START_BAD_OUT ?= $(ECO_BUILD)/start_bad
+# This checkout's own layout is release 1.4's, so it is checked against that release's digests once they stand.
 ifeq ($(origin ECO_START_DIGESTS),undefined)
 ifneq ($(ECO_RELEASE),)
 ECO_START_DIGESTS := $(firstword $(shell grep -lE '^commit +$(ECO_RELEASE_COMMIT)' eco/*.digests 2>/dev/null))
+else
+ECO_START_DIGESTS := $(wildcard eco/release-1.4.digests)
 endif
 endif
 ifneq ($(filter-out none,$(ECO_START_DIGESTS)),)
@@ -100,7 +107,7 @@ else
 		"or ECO_START_DIGESTS=none to patch a start that is not checked"; exit 1
 endif
 else
-	@echo "metal eco start: not checked, the start is this checkout's own layout and no ECO_START_DIGESTS is given"
+	@echo "metal eco start: not checked, the start is this checkout's own layout and no digest file of it stands yet"
 endif
 endif
 
@@ -156,15 +163,24 @@ metal-eco-bad: $(ECO_START_DEF)
 
 # sign-off of the patched layout, with the start as the frozen reference and this checkout's synthesis
 metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(ECO_THREADS) $(ECO_SIGNOFF_FLAGS)
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(ECO_THREADS) \
+		$(ECO_SIGNOFF_FLAGS) || status=1; \
+	if [ -n "$(ECO_SIGNOFF_FAST_CONFIG)" ]; then \
+		signoff run $(ECO_SIGNOFF_FAST_CONFIG) --out $(ECO_SIGNOFF_FAST_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(ECO_THREADS) \
+			$(ECO_SIGNOFF_FLAGS) || status=1; \
+	fi; \
+	exit $$status
 
-# Release 1.3, whole: this checkout's layout with its sign-off, own checks and hand-off views (signoff-respin),
-# then the neutral patch on that layout with its sign-off, frozen against it, and the ECO stage's own checks.
-# These run whatever the verdicts, and the target fails if any of them failed.
+# Release 1.4, whole: this checkout's layout with its sign-off at both grades, own checks and hand-off views
+# (signoff-respin), then the neutral patch on that layout with its sign-off at both grades, frozen against it,
+# and the ECO stage's own checks. These run whatever the verdicts, and the target fails if any of them failed.
 signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-respin || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_FAST_CONFIG) --out $(ECO_SIGNOFF_FAST_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-eco-bad metal-eco-masks metal-eco-masks-bad || status=1; \
 	exit $$status
