@@ -11,7 +11,10 @@ change of release 1.2, the CREDIT_OVERRUN bits of SLOTS_FREE: DR-15 is the
 case that asked for it, and DR-16 to DR-18 come from a paper review of its
 text, made without the RTL or the testbench. 1.3-P1 to 1.3-P5 come from a
 paper review of the plan of release 1.3, which recovers area and power in a
-respin of the release 1.2 function. No requirement was eased.
+respin of the release 1.2 function. 1.3-R1 to 1.3-R3 are findings of a
+reading of release 1.3 as released, and 1.4-P1 to 1.4-P5 come from a paper
+review of the plan of release 1.4, which adds a fast speed grade on the same
+layout. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
@@ -304,6 +307,94 @@ runs/.
        extraction gap and a reserve for a metal fix.
      - hold-margins, signoff (slack)
      - passes in run 24
+   * - 1.3-R1
+     - The worst-path record still described run 7's layout, and no record
+       gave the paths of release 1.3, whose worst path the README named.
+     - low
+     - runs/worst-paths.rst gives the worst setup and hold paths of release
+       1.3 at both grades and of release 1.4 at both grades, from the
+       sign-off command's own timing of each layout.
+     - path-report, slack-causes, signoff (slack)
+     - done for runs 26, 27 and 32
+   * - 1.3-R2
+     - Hold at FF ended at +3.0 ps on release 1.3, with the final 5 ps margin
+       spent on an extraction gap of up to 3 ps at SRAM write data inputs
+       behind hold cells, whose hold figure comes from a typical-only view.
+     - medium
+     - The gap was measured again on the first fast-grade layout and had
+       grown to 3.85 ps, so the specification (section Hold margins) sets 4
+       ps aside for it and the final margin is 6 ps. The SRAM figures stay
+       estimates.
+     - hold-margins, hold-report, signoff (slack)
+     - passes in run 32
+   * - 1.3-R3
+     - fc_clk2's latest register was at 344.2 ps of the 350 allowed, because
+       its tree is balanced to fc_clk's in steps of a 30 ps delay buffer.
+     - medium
+     - The clock plan keeps fc_clk's latest register near 310 ps and at
+       least 20 ps of headroom on both clocks at both grades, useful skew
+       lends at most one 15 ps step, and the clock report shows the
+       headroom at every release.
+     - clock-report, signoff (clocks)
+     - passes in run 32
+   * - 1.4-P1
+     - Port budgets scaled with the period. The first plan gave the block
+       484.5 ps inside the west edge and 402.7 ps inside the east edge at
+       the fast grade, where 380 and 470 ps of outside wire and logic leave
+       449.9 and 359.9 ps.
+     - high
+     - The external delays stay 380, 470, 750 ps and 4 ns at both grades,
+       the specification (section Speed grades) derives the smaller shares,
+       and the fast grade's limits differ from the locked ones only in the
+       periods and uncertainties of fc_clk and fc_clk2.
+     - signoff with ``signoff/fcx-fast.toml`` (sdc, slack), handoff-check at
+       both grades
+     - passes in run 32
+   * - 1.4-P2
+     - RTL changes to carries that the locked testbench never exercises. The
+       workload run lasts 33.4 us, so no counter bit above about 9 toggles,
+       and no test sits near a 2^50 address boundary, so a lost or torn
+       carry would pass the testbench, coverage and the netlist's
+       equivalence with the new RTL.
+     - high
+     - Each RTL change is proved equal at the pins to release 1.3's RTL by
+       an unbounded proof, which fails on a mutant of the change (a lost
+       carry, a torn read) and fails when undecided.
+     - prove-carries and prove-egress (in ``make test``), the testbench
+     - proved, passes in run 32
+   * - 1.4-P3
+     - A placement gate that release 1.3 already meets. Release 1.3's
+       +39.2 ps becomes about -44 ps at the fast grade, which a gate at 5%
+       of the period accepts. Placement uses ideal clocks, so it shows no
+       useful skew, and no gate judged hold at the SRAM inputs while sizing
+       and SLVT shorten paths.
+     - medium
+     - The placed design must keep 60 ps at the fast grade, release 1.3's
+       measured loss from placement to sign-off (specification, section
+       Placement gate). Clock ideas are judged after the stage that makes
+       them, and every trial's hold at FF at the SRAM write data inputs is
+       recorded.
+     - place-gate and its bad case (in ``make test``), signoff (slack)
+     - passes in run 32
+   * - 1.4-P4
+     - Area and power goals that let the speed spend the recovery. The
+       goals of 1.3 sat 3% below run 15, so release 1.4 could spend most of
+       what release 1.3 recovered and pass.
+     - medium
+     - The goals are release 1.3's measured 7,751.9 um2 and 11.992 mW plus
+       5%, at the base grade's clock and workload.
+     - signoff (goals)
+     - passes in run 32
+   * - 1.4-P5
+     - A metal fix signed off at one grade only. Both grades ship from one
+       mask set, but the ECO stage signed a patch off under the base grade's
+       limits alone and started from release 1.3's digests.
+     - high
+     - Every patch is signed off at both grades with one frozen table that
+       the two ECO configurations share, and starts from release 1.4's
+       digests. The neutral patch of release 1.4 shows it.
+     - make signoff (fcx-eco and fcx-eco-fast), metal-eco-start-check
+     - passes in run 32
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

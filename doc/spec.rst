@@ -1340,8 +1340,13 @@ write data inputs behind hold cells (``wd_in[96]`` of bank 5), and its 99.9th
 percentile over all endpoints below 20 ps rose from 2.5 to 4.0 ps. The gap
 has grown past 3 ps, so 4 ps is set aside for it, and with the 2 ps reserve
 the final margin is 6 ps (``ECO_HOLD_MARGIN``). The global route stage takes
-the same 6 ps (``ROUTE_HOLD_MARGIN``) for the reason below. A layout whose gap
-grows past 4 ps must take a larger margin again. The final need, against which the hold repair is
+the same 6 ps (``ROUTE_HOLD_MARGIN``) for the reason below. On release
+1.4's own layout (run 32) the gap near the margin is at most 3.0 ps in
+functional mode and 3.2 ps in shift mode, with medians of 1.3 and 1.4 ps, so
+the 4 ps hold. Shift mode has a longer tail over all endpoints below 20 ps,
+up to 8.9 ps at the 99.9th percentile, at the ring handshake's fc_clk
+registers, which keep 15 ps on sign-off's extraction. A layout whose gap
+near the margin grows past 4 ps must take a larger margin again. The final need, against which the hold repair is
 judged, is the buffers that the final wires call for to keep every hold
 endpoint at 6 ps or more on the flow's extraction.
 

@@ -298,6 +298,66 @@ named in the last column.
      - 0 / 0
      - 7,752
      - SIGNOFF PASS (fcx and fcx-eco), layout byte-identical to run 24, release-1.3.rst, hold-report.rst
+   * - 27
+     - d3df483 (release 1.3), layout of run 26
+     - parasitics, slack, clocks and constraint checks at the fast grade
+     - -43.8
+     - -0.414
+     - +3.0
+     - 0
+     - not run
+     - 7,752
+     - 24 endpoints below 0 at SS, all logic depth, release-1.4.rst
+   * - 28
+     - 5c39fe9, trial 1
+     - layout, parasitics and slack at the fast grade
+     - +18.8
+     - 0
+     - +3.4
+     - 0
+     - not run
+     - 7,839
+     - slack PASS, the flow timed at the fast grade, release-1.4.rst
+   * - 29
+     - 3538650, trial 2
+     - layout, parasitics and slack at the fast grade
+     - +17.7
+     - 0
+     - +3.7
+     - 0
+     - not run
+     - 7,841
+     - slack PASS, hold margin 6 ps, release-1.4.rst
+   * - 30
+     - 3538650 with useful skew of one delay buffer, trial 3
+     - layout, parasitics, slack and clocks at the fast grade
+     - +63.0
+     - 0
+     - +3.3
+     - 0
+     - not run
+     - 7,838
+     - slack and clocks PASS, useful skew of one delay buffer, fc_clk at 340.8 ps, not kept, release-1.4.rst
+   * - 31
+     - e1426f2, trial 5
+     - layout, parasitics and slack at the fast grade
+     - +25.0
+     - 0
+     - +2.9
+     - 0
+     - not run
+     - 7,841
+     - slack PASS, useful skew of one small buffer, release-1.4.rst
+   * - 32
+     - 86b84d5, trial 6
+     - layout, parasitics and slack at the fast grade
+     - +46.8
+     - 0
+     - +3.6
+     - 0
+     - not run
+     - 7,763
+     - slack PASS, the layout of release 1.4 (DEF 8f5e7cbe), release-1.4.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -305,7 +365,11 @@ run 9. Runs 9 to 14 hold the spare cells, and runs 13 and 14 are release
 1.1's layout with the metal-only patch of release 1.2. Runs 16 to 26 build
 release 1.3: from run 24 on the LOOKUP queues hold one and two entries and
 the outline is the frozen one, and in runs 17 to 21 and 23 the columns
-marked (flow) are the flow's own figures after its ECO stage.
+marked (flow) are the flow's own figures after its ECO stage. Runs 27 to 33
+build release 1.4, and from run 27 on setup is at the fast grade unless a
+row says otherwise. Runs 28 to 32 are the trials that the commit messages
+number 1, 2, 3, 5 and 6. Trial 4 lent clock time at the clock tree stage,
+ran that stage alone and found no endpoint to lend to, so it has no row.
 ``runs/signoff.csv`` holds the figures of run 24 for the block's own layout,
 of run 25 for the neutral patch on it and of run 13 for release 1.2, which
 the sign-off command's record check compares later runs against.

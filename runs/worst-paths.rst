@@ -2,158 +2,137 @@
 Worst paths
 ===========
 
-These are the worst paths of the final layout, that of runs 7 and 8, whose
-DEF files are identical. The tables come from ``make path-report`` on the
-layout of run 7 (``build/fcx/final/fcx.def`` with the flow's SPEF), which
-keeps one path for each endpoint. The sign-off command extracts its own
-parasitics, so its slacks differ by a few picoseconds. Its own reports of
-run 7 (``timing/func/SS/setup.rpt`` and the hold reports at FF) name the
-same endpoints, and its figures are given beside them.
+These are the worst setup paths at SS in functional mode and the worst hold
+paths at FF of release 1.3's layout and of release 1.4's, each timed at the
+base grade and at the fast grade. The endpoints, their order and their
+slacks come from the sign-off command's own timing of each layout (its
+``timing/MODE/CORNER/sta.tsv``, the worst path to each endpoint). The
+largest steps come from ``make path-report`` on the same layout with the
+sign-off run's SS parasitics, which times some AO33 and AO332 cells up to
+10 ps slower than sign-off, so its slacks on those paths are lower.
 
-Setup at SS, functional mode
-============================
+Release 1.3
+===========
+
+The layout of run 26 (DEF sha256 09cae504), timed at the base grade by run
+26 and at the fast grade by run 27.
+
+Setup at SS, base grade
+-----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 30 14 11 11
+   :widths: 4 34 34 14
 
    * - #
      - Start
      - End
-     - Class
      - Slack (ps)
-     - Sign-off (ps)
    * - 1
-     - ``u_egress.addr_high_q[0]``
-     - ``u_egress.addr_high_next_q[50]``
-     - fc_clk to fc_clk
-     - +37.2
-     - +44.5
+     - ``u_regs_fc.frames[3]``
+     - ``u_regs_fc.frames[31]``
+     - +39.2
    * - 2
-     - ``g_port[1].u_rx_port.rd_ptr_q[0]``
-     - ``u_egress.seq_left_q[3]``
-     - fc_clk to fc_clk
-     - +42.6
-     -
+     - ``u_regs_fc.frames[3]``
+     - ``u_regs_fc.frames[30]``
+     - +39.2
    * - 3
-     - ``g_port[1].u_rx_port.rd_ptr_q[0]``
-     - ``u_egress.seq_line_q[1][6]``
-     - fc_clk to fc_clk
-     - +44.8
-     -
+     - ``g_port[0].u_rx_port.rd_ptr_q[0]``
+     - ``u_egress.read_bank[2]``
+     - +47.5
    * - 4
-     - ``g_port[1].u_rx_port.rd_ptr_q[0]``
-     - ``u_egress.seq_line_q[2][3]``
-     - fc_clk to fc_clk
-     - +45.4
-     -
+     - ``g_port[0].u_rx_port.rd_ptr_q[0]``
+     - ``u_egress.read_addr[1]``
+     - +50.9
    * - 5
-     - ``g_port[1].u_rx_port.rd_ptr_q[0]``
-     - ``u_egress.seq_active_q``
-     - fc_clk to fc_clk
-     - +45.6
-     -
+     - ``g_port[0].u_rx_port.rd_ptr_q[0]``
+     - ``u_egress.read_addr[2]``
+     - +51.3
 
-The critical path is the carry of the egress host-address increment. The
-register holds the high address bits inverted (the scan flop's QN), and the
-carry into bit 50 is the OR of the lower inverted bits, which synthesis built
-as a chain of twelve OR gates ahead of the sum's XOR. From the sign-off
-report::
+The first two are the increment carry of port 1's 32-bit frame counter, 15
+cell levels from bit 3 to bits 30 and 31, whose largest steps are an OR5
+(98.6 ps), an OR3 (63.1 ps), an AND4 (60.9 ps) and an AND3 (58.2 ps) of the
+synthesized carry look-ahead. The next three run from port 0's write buffer
+read pointer through the egress read sequencer's line-ready logic to the
+bank and address registers of the next read, 15 to 17 levels of AO and OA
+cells. The read sequencer is placed at about x = 53 um, next to the ingress
+write buffers, so these paths are short (11 to 17 um between their ends) and
+deep.
 
-     4    2.4646    0.0515    0.1049    0.3891 v u_egress.addr_high_q[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-     3    2.1640    0.0219    0.0517    0.4408 v _52021_/Y (OR2x2_ASAP7_75t_R)
-     5    3.5773    0.0354    0.0665    0.5073 v _52025_/Y (OR3x2_ASAP7_75t_R)
-     ...
-     2    1.9115    0.0338    0.0643    1.0237 v _52120_/Y (OR5x1_ASAP7_75t_L)
-     1    1.5260    0.0280    0.0578    1.0815 v _52130_/Y (OR3x1_ASAP7_75t_R)
-     1    0.6813    0.0286    0.0423    1.1238 v _52131_/Y (XOR2x1_ASAP7_75t_R)
-                                        0.0445   slack (MET)
+Setup at SS, fast grade
+-----------------------
 
-What limits it is logic depth, not wire. The path stays inside the egress,
-and after the register's 105 ps its thirteen gates take 735 ps, nearly
-nine tenths of the data path. If the margin were needed, the first thing to try is a
-parallel-prefix form of that carry (four levels of OR5 and OR3 in place of
-twelve), which synthesis can be asked for without an RTL change, and then
-SLVT on the chain, which has room under the 35% limit (1.82% now).
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 14
 
-Paths 2 to 5 run from port 1's write-buffer read pointer in the west strip
-to the egress read sequencer in the east third. This is the check that a line
-has left its port's write buffer before it is read (design review finding
-DR-2), and it crosses most of the die's width through AO332 and OA332 gates.
-What limits it is the wire of about 150 um and three complex gates. The next
-step would be to place the sequencer's compare next to the ingress and send
-one registered result east. That costs a cycle of frame latency, of which the
-budget leaves one (8 of 9 cycles measured), and needs an RTL change after
-the freeze, so it was not made.
+   * - #
+     - Start
+     - End
+     - Slack (ps)
+   * - 1
+     - ``u_regs_fc.frames[3]``
+     - ``u_regs_fc.frames[31]``
+     - -43.8
+   * - 2
+     - ``u_regs_fc.frames[3]``
+     - ``u_regs_fc.frames[30]``
+     - -43.7
+   * - 3
+     - ``g_port[0].u_rx_port.rd_ptr_q[0]``
+     - ``u_egress.read_bank[2]``
+     - -35.5
+   * - 4
+     - ``g_port[0].u_rx_port.rd_ptr_q[0]``
+     - ``u_egress.read_addr[1]``
+     - -32.1
+   * - 5
+     - ``g_port[0].u_rx_port.rd_ptr_q[0]``
+     - ``u_egress.read_addr[2]``
+     - -31.7
+
+The same paths in the same order, each 83.0 ps worse (85.561 ps less period
+and 2.57 ps less uncertainty). 24 endpoints miss, by 414 ps in all: 19 in the
+egress (the read sequencer and the page-number successor
+``addr_high_next_q``), 4 in the counters of the fc_clk register bank and 1
+from the egress formatter to the context pipeline's stale flags. Every one
+is a path of 12 to 19 levels, which ``make slack-causes`` counts as logic
+depth (runs/release-1.4.rst).
 
 Hold at FF
-==========
+----------
+
+Hold does not depend on the grade. Both modes give the same five endpoints,
+the write data inputs of SRAMs behind their hold buffers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 8 30 30 17 11
+   :widths: 4 38 38 12
 
    * - #
-     - Mode
      - Start
      - End
-     - Class
      - Slack (ps)
    * - 1
-     - func
-     - ``u_ctx_pipe.u_bank_pipe1.d_arg[0]``
-     - ``u_ctx_pipe.u_bank_pipe1.d_arg[2]/SI``
-     - fc_clk2 to fc_clk2
-     - +11.3
+     - ``g_pair[0].u_buf_pair.write_data_q[87]``
+     - ``g_pair[0]...g_bank[0].u_sram.u_ram/wd_in[87]``
+     - +3.0
    * - 2
-     - func
-     - ``u_ctx_pipe.u_account_queue.g_entry[1].entry_data[5]``
-     - ``u_ctx_pipe.op_q_seq_id[1]/SI``
-     - fc_clk to fc_clk
-     - +12.3
+     - ``g_pair[2].u_buf_pair.write_data_q[109]``
+     - ``g_pair[2]...g_bank[0].u_sram.u_ram/wd_in[109]``
+     - +3.9
    * - 3
-     - func
-     - ``u_ctx_pipe.g_lookup[0].u_queue.head_valid``
-     - ``g_port[0].u_rx_port.in_data_q[24]/SI``
-     - fc_clk to fc_clk
-     - +12.3
+     - ``g_pair[2].u_buf_pair.write_data_q[30]``
+     - ``g_pair[2]...g_bank[0].u_sram.u_ram/wd_in[30]``
+     - +3.9
    * - 4
-     - func
-     - ``u_ctx_pipe.u_account_queue.g_entry[2].entry_data[13]``
-     - ``u_ctx_pipe.u_account_queue.head_data[0]/SI``
-     - fc_clk to fc_clk
-     - +12.4
+     - ``g_pair[0].u_buf_pair.write_data_q[123]``
+     - ``g_pair[0]...g_bank[0].u_sram.u_ram/wd_in[123]``
+     - +3.9
    * - 5
-     - func
-     - ``u_egress.look_room_q[3]``
-     - ``u_egress.look_room_q[9]/SI``
-     - fc_clk to fc_clk
-     - +12.4
-   * - 1 to 5
-     - shift
-     - the same five pairs
-     - the same five SI pins
-     - scan shift
-     - +11.3 to +12.4
+     - ``g_pair[2].u_buf_pair.write_data_q[109]``
+     - ``g_pair[2]...g_bank[1].u_sram.u_ram/wd_in[109]``
+     - +4.1
 
-The sign-off command read +11.0 ps for the first pair and +11.8 to +12.2 ps
-for the next ones. Each of these paths is a scan flop's QN wired straight to
-the SI pin of its neighbour in the chain, with no cell between them::
-
-    1. slack 11.3 ps, class other: fc_clk2 to fc_clk2
-       from u_ctx_pipe.u_bank_pipe1.d_arg[0]$_DFF_P_/QN
-       to   u_ctx_pipe.u_bank_pipe1.d_arg[2]$_DFF_P_/SI
-       data leaves at 185.7 ps and arrives at 185.9 ps, required at 174.6 ps, 2 points
-
-Functional mode times the scan inputs as well, so the same pairs lead both
-modes. What sets the slack is the hold repair's margin: the flow aims at
-10 ps at every corner (5 ps in the ECO), and these paths met it with the
-flop's own clock-to-output, so no buffer was added. If more margin were
-needed, the repair margin would be raised for shift hold only, since these
-paths carry no functional data, and the buffers would stay outside the SRAM
-channels as the flow places them now. The hold-buffer share (4.95% of
-standard-cell area) leaves room for that under the 9% limit.
-
-The functional data paths are further from their limit: the worst at FF is
-+18.1 ps at the SRAM pins, +31.9 ps from fc_clk2 to fc_clk and +34.3 ps from
-fc_clk to fc_clk2 (hold report of run 7).
+The SRAM asks for 50 ps of hold, with the 10% derate of its typical-only
+view, so every figure here is an estimate.
