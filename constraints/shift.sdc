@@ -49,7 +49,8 @@ set_output_delay {*}$scan_clk_ports -min 0 $functional_outputs
 
 # asynchronous resets
 # The resets are asserted asynchronously at the clear pins of fcx_reset_sync and released through its flops.
-# Their wires are bounded to one fc_clk period, and hold has no meaning for an asynchronous assertion.
+# Their wires are bounded to 941.176 ps, one fc_clk period of the base grade, at both speed grades, since no
+# functional clock runs while shifting. Hold has no meaning for an asynchronous assertion.
 set reset_inputs [get_ports {fc_rst_n fc2_rst_n ring_rst_n}]
 set_max_delay 941.176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -155,7 +155,9 @@ setup uncertainty and the external delay, so the whole 85.561 ps by which
 the fc_clk period shrinks comes out of the block's share at the west and
 east ports (449.9 ps = 855.615 - 25.67 - 380 ps), and 171.122 ps less the
 smaller uncertainty at the north ports. The scan ports keep 188 ps in
-functional mode at both grades, since they carry nothing then.
+functional mode at both grades, since they carry nothing then. In shift mode
+only scan_clk runs, so the shift constraints are the same at both grades,
+and they bound the reset wires to 941.176 ps at both.
 
 Latencies count in cycles and stay the same at both grades: at most 9 fc_clk
 cycles from frame end to first beat, at most 5 from a freed slot to its

@@ -3,37 +3,71 @@ fcx,bench_bench_payload_gbps,132.8
 fcx,bench_frame_latency_cycles,8
 fcx,bench_payload_gbps,132.8
 fcx,bench_rrdy_latency_cycles,2
-fcx,cell_area_um2,7751.89
+fcx,cell_area_um2,7770.83
 fcx,core_area_um2,40339.4
 fcx,die_area_um2,42198.6
 fcx,excepted_endpoints,284
 fcx,exceptions,12
-fcx,hold_slack_ns,0.003011
+fcx,hold_slack_ns,0.003644
 fcx,max_delays_ns,0.941176
 fcx,period_ns,0.941176
-fcx,power_mw,64.0559
-fcx,setup_slack_ns,0.039228
-fcx,standard_cell_power_mw,11.992
-fcx,synth_cells,35135
-fcx,timed_endpoints,55016
-fcx,wire_length_um,513750
+fcx,power_mw,64.2391
+fcx,setup_slack_ns,0.129779
+fcx,standard_cell_power_mw,12.1798
+fcx,synth_cells,35144
+fcx,timed_endpoints,55256
+fcx,wire_length_um,502735
 fcx-eco,bench_bench_payload_gbps,132.8
 fcx-eco,bench_frame_latency_cycles,8
 fcx-eco,bench_payload_gbps,132.8
 fcx-eco,bench_rrdy_latency_cycles,2
-fcx-eco,cell_area_um2,7751.89
+fcx-eco,cell_area_um2,7770.83
 fcx-eco,core_area_um2,40339.4
 fcx-eco,die_area_um2,42198.6
 fcx-eco,excepted_endpoints,284
 fcx-eco,exceptions,12
-fcx-eco,hold_slack_ns,0.003011
+fcx-eco,hold_slack_ns,0.003644
 fcx-eco,max_delays_ns,0.941176
 fcx-eco,period_ns,0.941176
-fcx-eco,power_mw,64.0559
-fcx-eco,setup_slack_ns,0.039228
-fcx-eco,synth_cells,35135
-fcx-eco,timed_endpoints,55016
-fcx-eco,wire_length_um,513762
+fcx-eco,power_mw,64.2393
+fcx-eco,setup_slack_ns,0.129779
+fcx-eco,synth_cells,35144
+fcx-eco,timed_endpoints,55256
+fcx-eco,wire_length_um,502788
+fcx-eco-fast,bench_bench_payload_gbps,132.8
+fcx-eco-fast,bench_frame_latency_cycles,8
+fcx-eco-fast,bench_payload_gbps,132.8
+fcx-eco-fast,bench_rrdy_latency_cycles,2
+fcx-eco-fast,cell_area_um2,7770.83
+fcx-eco-fast,core_area_um2,40339.4
+fcx-eco-fast,die_area_um2,42198.6
+fcx-eco-fast,excepted_endpoints,284
+fcx-eco-fast,exceptions,12
+fcx-eco-fast,hold_slack_ns,0.003644
+fcx-eco-fast,max_delays_ns,1.79679
+fcx-eco-fast,period_ns,0.855615
+fcx-eco-fast,power_mw,67.8658
+fcx-eco-fast,setup_slack_ns,0.046788
+fcx-eco-fast,synth_cells,35144
+fcx-eco-fast,timed_endpoints,55256
+fcx-eco-fast,wire_length_um,502788
+fcx-fast,bench_bench_payload_gbps,132.8
+fcx-fast,bench_frame_latency_cycles,8
+fcx-fast,bench_payload_gbps,132.8
+fcx-fast,bench_rrdy_latency_cycles,2
+fcx-fast,cell_area_um2,7770.83
+fcx-fast,core_area_um2,40339.4
+fcx-fast,die_area_um2,42198.6
+fcx-fast,excepted_endpoints,284
+fcx-fast,exceptions,12
+fcx-fast,hold_slack_ns,0.003644
+fcx-fast,max_delays_ns,1.79679
+fcx-fast,period_ns,0.855615
+fcx-fast,power_mw,67.8656
+fcx-fast,setup_slack_ns,0.046788
+fcx-fast,synth_cells,35144
+fcx-fast,timed_endpoints,55256
+fcx-fast,wire_length_um,502735
 fcx-overrun,bench_bench_payload_gbps,132.8
 fcx-overrun,bench_frame_latency_cycles,8
 fcx-overrun,bench_payload_gbps,132.8
