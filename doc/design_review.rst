@@ -315,7 +315,7 @@ runs/.
        1.3 at both grades and of release 1.4 at both grades, from the
        sign-off command's own timing of each layout.
      - path-report, slack-causes, signoff (slack)
-     - done for runs 26, 27 and 32
+     - done for runs 26, 27, 32 and 33
    * - 1.3-R2
      - Hold at FF ended at +3.0 ps on release 1.3, with the final 5 ps margin
        spent on an extraction gap of up to 3 ps at SRAM write data inputs
@@ -326,7 +326,7 @@ runs/.
        ps aside for it and the final margin is 6 ps. The SRAM figures stay
        estimates.
      - hold-margins, hold-report, signoff (slack)
-     - passes in run 32
+     - passes in runs 33 and 34
    * - 1.3-R3
      - fc_clk2's latest register was at 344.2 ps of the 350 allowed, because
        its tree is balanced to fc_clk's in steps of a 30 ps delay buffer.
@@ -336,7 +336,7 @@ runs/.
        lends at most one 15 ps step, and the clock report shows the
        headroom at every release.
      - clock-report, signoff (clocks)
-     - passes in run 32
+     - passes in runs 33 and 34
    * - 1.4-P1
      - Port budgets scaled with the period. The first plan gave the block
        484.5 ps inside the west edge and 402.7 ps inside the east edge at
@@ -349,7 +349,7 @@ runs/.
        periods and uncertainties of fc_clk and fc_clk2.
      - signoff with ``signoff/fcx-fast.toml`` (sdc, slack), handoff-check at
        both grades
-     - passes in run 32
+     - passes in runs 33 and 34
    * - 1.4-P2
      - RTL changes to carries that the locked testbench never exercises. The
        workload run lasts 33.4 us, so no counter bit above about 9 toggles,
@@ -361,7 +361,7 @@ runs/.
        an unbounded proof, which fails on a mutant of the change (a lost
        carry, a torn read) and fails when undecided.
      - prove-carries and prove-egress (in ``make test``), the testbench
-     - proved, passes in run 32
+     - proved, passes in runs 33 and 34
    * - 1.4-P3
      - A placement gate that release 1.3 already meets. Release 1.3's
        +39.2 ps becomes about -44 ps at the fast grade, which a gate at 5%
@@ -375,7 +375,7 @@ runs/.
        them, and every trial's hold at FF at the SRAM write data inputs is
        recorded.
      - place-gate and its bad case (in ``make test``), signoff (slack)
-     - passes in run 32
+     - passes in runs 33 and 34
    * - 1.4-P4
      - Area and power goals that let the speed spend the recovery. The
        goals of 1.3 sat 3% below run 15, so release 1.4 could spend most of
@@ -384,7 +384,7 @@ runs/.
      - The goals are release 1.3's measured 7,751.9 um2 and 11.992 mW plus
        5%, at the base grade's clock and workload.
      - signoff (goals)
-     - passes in run 32
+     - passes in runs 33 and 34
    * - 1.4-P5
      - A metal fix signed off at one grade only. Both grades ship from one
        mask set, but the ECO stage signed a patch off under the base grade's
@@ -394,7 +394,7 @@ runs/.
        the two ECO configurations share, and starts from release 1.4's
        digests. The neutral patch of release 1.4 shows it.
      - make signoff (fcx-eco and fcx-eco-fast), metal-eco-start-check
-     - passes in run 32
+     - passes in runs 33 and 34
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

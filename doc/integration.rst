@@ -185,7 +185,7 @@ Pins
 Pins are placed by script, one interface to an edge, each interface's pins
 near the registers that they serve, so a respin can move them along their
 edge. The positions below are pin centres read from the routed layout of run
-24, and ``fcx.lef`` gives the exact shapes. The west and east pins stand above y = 88.32 um, clear of
+33, and ``fcx.lef`` gives the exact shapes. The west and east pins stand above y = 88.32 um, clear of
 the SRAM row and its halo, because the SRAMs block M1 to M4. The pitch is
 the distance between neighbouring pin centres, and 0.096 um is two routing
 tracks of M4 or M5.
@@ -204,8 +204,8 @@ tracks of M4 or M5.
      - ``rx0_*``, ``rx1_*``, interleaved
      - 154
      - M4
-     - y 88.332 to 127.884
-     - 0.096 at least, 0.26 mean
+     - y 88.332 to 131.628
+     - 0.096 at least, 0.28 mean
    * - East
      - ``wc_*``
      - 210
@@ -216,8 +216,8 @@ tracks of M4 or M5.
      - ``evt_*``
      - 66
      - M5
-     - x 147.660 to 208.812
-     - 0.096 at least, 0.94 mean
+     - x 146.700 to 210.156
+     - 0.096 at least, 0.98 mean
    * - North
      - ``fc_clk``, ``fc_clk2``
      - 2
@@ -258,7 +258,7 @@ clock pin, so that your registers that exchange data with the block see the
 same arrival as the block's own registers. The port budgets count from the
 mean arrival, which lies between the earliest and latest figures below.
 The figures are late rising
-arrivals with extracted parasitics, from the clock report of run 24. scan_clk
+arrivals with extracted parasitics, from the clock report of run 33. scan_clk
 is measured in shift mode across all three trees that it drives through the
 clock muxes.
 
@@ -273,64 +273,64 @@ clock muxes.
      - Skew (ps)
    * - fc_clk
      - SS
-     - 297.8
-     - 327.5
-     - 29.6
+     - 271.5
+     - 310.5
+     - 39.0
    * - fc_clk
      - TT
-     - 224.2
-     - 248.5
-     - 24.3
-   * - fc_clk
-     - FF
-     - 181.5
-     - 205.3
-     - 23.8
-   * - fc_clk2
-     - SS
-     - 328.2
-     - 344.2
-     - 16.0
-   * - fc_clk2
-     - TT
-     - 239.5
-     - 253.6
-     - 14.1
-   * - fc_clk2
-     - FF
-     - 183.5
-     - 204.1
-     - 20.6
-   * - ring_clk
-     - SS
-     - 301.2
-     - 306.1
-     - 4.8
-   * - ring_clk
-     - TT
-     - 213.5
-     - 227.1
-     - 13.6
-   * - ring_clk
-     - FF
-     - 165.8
-     - 182.6
-     - 16.8
-   * - scan_clk (shift)
-     - SS
-     - 367.4
-     - 426.4
-     - 59.0
-   * - scan_clk (shift)
-     - TT
-     - 285.3
-     - 315.4
-     - 30.1
-   * - scan_clk (shift)
-     - FF
+     - 205.0
      - 235.1
-     - 258.9
-     - 23.8
+     - 30.0
+   * - fc_clk
+     - FF
+     - 168.4
+     - 193.8
+     - 25.5
+   * - fc_clk2
+     - SS
+     - 269.0
+     - 287.2
+     - 18.2
+   * - fc_clk2
+     - TT
+     - 201.7
+     - 216.2
+     - 14.6
+   * - fc_clk2
+     - FF
+     - 161.2
+     - 176.9
+     - 15.7
+   * - ring_clk
+     - SS
+     - 288.4
+     - 295.3
+     - 6.9
+   * - ring_clk
+     - TT
+     - 202.1
+     - 218.6
+     - 16.6
+   * - ring_clk
+     - FF
+     - 155.3
+     - 175.9
+     - 20.6
+   * - scan_clk (shift)
+     - SS
+     - 339.4
+     - 381.1
+     - 41.7
+   * - scan_clk (shift)
+     - TT
+     - 263.3
+     - 296.7
+     - 33.5
+   * - scan_clk (shift)
+     - FF
+     - 212.0
+     - 247.6
+     - 35.6
 
 Routing and power
 =================
@@ -476,9 +476,9 @@ flops that hold an unknown value, and mask
 capture from them. Release 1.3 builds these bits from its own logic, so all
 its flops but the reset synchronizers are on the chains.
 
-The chains of release 1.3 below come from the chain listing of run 24 and
+The chains of release 1.4 below come from the chain listing of run 33 and
 agree with the chains traced from its final netlist by the scan shift check
-(12,848 scan flops in all, 615 hops that change clock leaf).
+(12,908 scan flops in all, 640 hops that change clock leaf).
 
 .. list-table::
    :header-rows: 1
@@ -490,17 +490,22 @@ agree with the chains traced from its final netlist by the scan shift check
      - Lockup latch
      - Inverted at ``scan_out``
    * - 0
-     - 1,606
-     - 293 ring_clk, 1,313 fc_clk2
+     - 1,613
+     - 293 ring_clk, 1,320 fc_clk2
      - ``scan_lockup_0_0``
      - no
    * - 1
-     - 1,606
-     - 1,485 fc_clk2, 121 fc_clk
+     - 1,613
+     - 1,478 fc_clk2, 135 fc_clk
      - ``scan_lockup_1_1``
      - no
-   * - 2 to 7
-     - 1,606
+   * - 2 and 3
+     - 1,613
+     - fc_clk
+     - none
+     - no
+   * - 4 to 7
+     - 1,614
      - fc_clk
      - none
      - no
@@ -516,7 +521,8 @@ used at every corner. These figures rest on it and are estimates:
 * The 10% early and late derate on the SRAMs, which stands in for their
   missing corners and doubles the 5% of the cells.
 * The power of the SRAMs, which the specification sets at 2.5 mW each at
-  full load. The 64.1 mW of run 24 therefore is an estimate too.
+  full load. The 64.2 mW of run 33 at the base grade and 67.9 mW at the fast
+  grade therefore are estimates too.
 * The static drop, which follows from that power.
 
 What was not checked

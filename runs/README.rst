@@ -358,6 +358,16 @@ named in the last column.
      - not run
      - 7,763
      - slack PASS, the layout of release 1.4 (DEF 8f5e7cbe), release-1.4.rst
+   * - 33
+     - f63fbf7, working checkout
+     - make signoff with --record: whole sign-off at both grades, checks, hand-off, neutral patch and its sign-off at both grades, ECO stage checks
+     - +46.8 (base +129.8)
+     - 0
+     - +3.6
+     - 0
+     - 0 / 0
+     - 7,771
+     - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast), layout of run 32, release-1.4.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -370,6 +380,7 @@ build release 1.4, and from run 27 on setup is at the fast grade unless a
 row says otherwise. Runs 28 to 32 are the trials that the commit messages
 number 1, 2, 3, 5 and 6. Trial 4 lent clock time at the clock tree stage,
 ran that stage alone and found no endpoint to lend to, so it has no row.
-``runs/signoff.csv`` holds the figures of run 24 for the block's own layout,
-of run 25 for the neutral patch on it and of run 13 for release 1.2, which
-the sign-off command's record check compares later runs against.
+``runs/signoff.csv`` holds the figures of run 33 for the block's own layout
+at both grades (``fcx``, ``fcx-fast``) and for the neutral patch on it at
+both grades (``fcx-eco``, ``fcx-eco-fast``), and of run 13 for release 1.2,
+which the sign-off command's record check compares later runs against.

@@ -136,3 +136,93 @@ the write data inputs of SRAMs behind their hold buffers:
 
 The SRAM asks for 50 ps of hold, with the 10% derate of its typical-only
 view, so every figure here is an estimate.
+
+Release 1.4
+===========
+
+The layout of runs 32, 33 and 34 (DEF sha256 8f5e7cbe), timed at the fast
+grade by run 32 and at both grades by run 33. The endpoints are the same at
+both grades, and each base-grade slack is 83.0 ps larger.
+
+Setup at SS
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 32 12 12
+
+   * - #
+     - Start
+     - End
+     - Fast (ps)
+     - Base (ps)
+   * - 1
+     - ``g_port[0].u_rx_port.buf_valid_q[1]``
+     - ``u_egress.seq_line_q[2][5]``
+     - +46.8
+     - +129.8
+   * - 2
+     - ``wc_ready``
+     - ``u_egress.wc_addr[60]``
+     - +51.6
+     - +134.6
+   * - 3
+     - ``wc_ready``
+     - ``u_egress.wc_addr[61]``
+     - +51.6
+     - +134.6
+   * - 4
+     - ``wc_ready``
+     - ``u_egress.wc_addr[63]``
+     - +51.7
+     - +134.7
+   * - 5
+     - ``wc_ready``
+     - ``u_egress.wc_addr[62]``
+     - +51.9
+     - +134.9
+
+The worst path still runs from a port's write buffer into the egress read
+sequencer, now from port 0's line-valid flags to the line register of the
+next read, 17 levels whose largest steps are an AO221 (55.8 ps), an AO32
+(52.5 ps), an AO332 (51.7 ps) and an OA33 (51.6 ps). The next are the write
+cache address registers behind ``wc_ready``, which the east port's budget
+limits. The frame counters and the page-number successor no longer appear:
+``make path-report`` puts the next register paths inside the read sequencer
+(``seq_line_q[0][5]`` to ``fifo_free_q[1]`` and ``seq_left_q``, +48.1 to
++50.9 ps in the project's session).
+
+Hold at FF
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 38 12
+
+   * - #
+     - Start
+     - End
+     - Slack (ps)
+   * - 1
+     - ``g_pair[0].u_buf_pair.write_data_q[12]``
+     - ``g_pair[0]...g_bank[0].u_sram.u_ram/wd_in[12]``
+     - +3.6
+   * - 2
+     - ``g_pair[2].u_buf_pair.write_data_q[67]``
+     - ``g_pair[2]...g_bank[0].u_sram.u_ram/wd_in[67]``
+     - +4.4
+   * - 3
+     - ``g_pair[2].u_buf_pair.write_data_q[67]``
+     - ``g_pair[2]...g_bank[1].u_sram.u_ram/wd_in[67]``
+     - +4.5
+   * - 4
+     - ``g_pair[0].u_buf_pair.write_data_q[19]``
+     - ``g_pair[0]...g_bank[0].u_sram.u_ram/wd_in[19]``
+     - +4.6
+   * - 5
+     - ``g_pair[1].u_buf_pair.write_addr_q[1]``
+     - ``g_pair[1]...g_bank[0].u_sram.u_ram/addr_in[1]``
+     - +4.8
+
+Both modes give the same endpoints at FF, again SRAM inputs behind hold
+buffers, so these figures are estimates too.
