@@ -368,6 +368,16 @@ named in the last column.
      - 0 / 0
      - 7,771
      - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast), layout of run 32, release-1.4.rst
+   * - 34
+     - ad0027c (release 1.4), clean checkout
+     - make signoff with the release bars: whole sign-off at both grades, checks, hand-off, neutral patch and its sign-off at both grades, ECO stage checks
+     - +46.8 (base +129.8)
+     - 0
+     - +3.6
+     - 0
+     - 0 / 0
+     - 7,771
+     - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast), layout byte-identical to run 33, release-1.4.rst, hold-report.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
