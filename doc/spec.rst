@@ -1335,7 +1335,7 @@ extraction, and it covers two things that the flow cannot see:
 
 Together that gave release 1.3 a final margin of 5 ps, with nothing to
 spare. Release 1.4 measured the gap again on the first layout closed at the
-fast grade (trial 1, the flow of release 1.3 timed at the fast grade). Near
+fast grade (run 28, the flow of release 1.3 timed at the fast grade). Near
 the margin, where the flow's extraction reads 10 ps or less, it read 1.5 ps
 more than sign-off at the median and up to 3.85 ps more, again at SRAM
 write data inputs behind hold cells (``wd_in[96]`` of bank 5), and its 99.9th
