@@ -14,7 +14,10 @@ paper review of the plan of release 1.3, which recovers area and power in a
 respin of the release 1.2 function. 1.3-R1 to 1.3-R3 are findings of a
 reading of release 1.3 as released, and 1.4-P1 to 1.4-P5 come from a paper
 review of the plan of release 1.4, which adds a fast speed grade on the same
-layout. No requirement was eased.
+layout. 1.4-R1 to 1.4-R4 are findings of a reading of release 1.4 as
+released, and 1.5-P1 to 1.5-P4 come from a paper review of the plan of
+release 1.5, which adds the derivative ``fcxw`` with four 256 x 256 frame
+buffer SRAMs. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
@@ -395,6 +398,83 @@ runs/.
        digests. The neutral patch of release 1.4 shows it.
      - make signoff (fcx-eco and fcx-eco-fast), metal-eco-start-check
      - passes in runs 33 and 34
+
+   * - 1.4-R1
+     - ``make metal-eco-start-bad`` was written for release 1.1's start and
+       reports FAIL on release 1.4's, since three of its expected messages
+       name release 1.1's layout. The next metal fix starts from 1.4 or
+       from ``fcxw``.
+     - medium
+     - The check takes the release that it starts from and expects the
+       messages of that start's own bad cases.
+     - metal-eco-start-bad on release 1.4's start
+     - open
+   * - 1.4-R2
+     - The fast grade's highest passing clock (808.5 ps) came from the
+       project's own timing session, not from the sign-off command.
+     - low
+     - The sign-off command's slack check is run at that period in a
+       scratch configuration with its own output folder.
+     - signoff (slack) at 808.5 ps
+     - open
+   * - 1.4-R3
+     - Run 32 came out 77 um2 smaller, with 136 fewer hold buffers, than run
+       31, and the cause was not analysed.
+     - low
+     - The derivative's area comparison by unit explains what moves between
+       the two runs and between ``fcx`` and ``fcxw``.
+     - runs/release-1.5.rst
+     - open
+   * - 1.4-R4
+     - Hold at FF ends at +3.6 ps at SRAM write data inputs, where the view
+       is typical only, and the derivative brings a new SRAM pin geometry.
+     - medium
+     - The hold margins are measured again on the derivative's layout
+       (``make hold-margins``), and its hold gap is derived in the
+       specification from that measurement.
+     - hold-margins on fcxw, signoff (hold) on fcxw
+     - open
+   * - 1.5-P1
+     - An area goal that the first plan's registers miss: a write and a read
+       register on every wide bank and three line entries at twice the width
+       add 1,792 scan flops, about 653 um2 or 8.4% of release 1.4's area.
+     - high
+     - Each pair keeps one write, one bypass and one read register at 256
+       bits, each port assembles lines in place in two entries, and the
+       specification derives the flop count before the first synthesis
+       (Derivative fcxw, Flop count).
+     - synthesis of fcxw, signoff (goals) on fcxw
+     - open
+   * - 1.5-P2
+     - A define that the locked bench runner never passes, so every bench,
+       second-simulator and mutant run of the derivative would have
+       simulated release 1.4's eight banks and passed.
+     - high
+     - The derivative is chosen by the file list of design-fcxw.json, every
+       project run of it calls the locked runner with that file, and the
+       wide SRAM's model is the project's own, seen to fail the bench when
+       its write is broken.
+     - bench and mutants on design-fcxw.json, the model's bad case
+     - open
+   * - 1.5-P3
+     - Shared files that move ``fcx``'s DEF: an edit of shared RTL or
+       floorplan scripts renames a net or reorders a query, and release
+       1.4's metal-fix start check stops the first whole sign-off.
+     - high
+     - Release 1.4's start is built from its own commit, and the checkout's
+       ``fcx`` build is compared with release 1.4's digests. A difference
+       makes it a respin, proved equal at the pins and signed off again at
+       both grades.
+     - metal-eco-start-check, the digest comparison in ``make signoff``
+     - open
+   * - 1.5-P4
+     - An outline held only by the project's own configuration, which could
+       grow after the wide channels were judged.
+     - medium
+     - The derivative takes ``fcx``'s frozen outline and pin placement, and
+       its locked limits hold the same die-area goal.
+     - signoff (die area, lock) on fcxw, the pin comparison with ``fcx``
+     - open
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

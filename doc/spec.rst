@@ -1837,3 +1837,256 @@ cells an entry, 32 entries bring the count nearest to 50,000, so EVQ_DEPTH is
 32 (``rtl/fcx.sv``), and the outline is derived at 32. The count measured at
 32 stands in the README, and it replaces the planned 50,000 as the block's
 size.
+
+Derivative fcxw
+===============
+
+The derivative ``fcxw`` serves a controller whose memory library offers a
+256 x 256 SRAM in place of the 256 x 128. Its frame buffer is four
+``fakeram7_256x256`` (33.25 x 84.0 um, single port, no write mask, 525 pins
+on the left edge on M4 at 0.144 um pitch, a typical Liberty view only, with
+the access, setup and hold times of ``fakeram_256x128``). The context store
+stays two ``fakeram_256x128``. Function, pins, clocks, modes, latencies and
+targets are those of ``fcx`` at the base grade, and the locked testbench
+passes on it unchanged. The top module is ``fcx`` in both levels, so the two
+views carry one cell name and must never be placed on one die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - fcx
+     - fcxw
+   * - Frame buffer
+     - 8 x 256 x 128 bits, 4 pairs
+     - 4 x 256 x 256 bits, 2 pairs
+   * - Line, lines in a slot
+     - 16 bytes, 128
+     - 32 bytes, 64
+   * - Line i of slot k = 8p + s
+     - bank i mod 8, address 16k + i div 8
+     - bank i mod 4, address 16k + i div 4
+   * - SRAMs, area
+     - 10, 14,044.8 um\ :sup:`2`
+     - 6, 13,980.9 um\ :sup:`2`
+   * - Signal pins on a pin edge, pitch
+     - 269, 0.288 um
+     - 523 (525 with the supplies), 0.144 um
+   * - Full-load power for the drop analysis
+     - 2.5 mW an SRAM
+     - 5.0 mW a 256 x 256, 2.5 mW a 256 x 128
+   * - Write bus across the SRAM row
+     - 128 bits, one line a cycle
+     - 256 bits, one line in a port's phase cycle
+   * - Read bus to the egress
+     - 128 bits, one line a cycle
+     - 128 bits, a line as two halves in consecutive cycles
+
+The level is chosen by its file list, because the locked bench runner passes
+no define. ``rtl/fcx_cfg_pkg.sv`` holds the frame buffer's parameters for
+``fcx`` and ``rtl/fcxw/fcx_cfg_pkg.sv`` those of ``fcxw``; design.json and
+design-fcxw.json each name one. ``fcx_sram_256x256`` is the only module that
+names the wide SRAM. Its simulation model is the project's own
+(``sim/fakeram7_256x256.sv``, a read returns the old word and a write
+replaces it), named among the bench files of design-fcxw.json, because the
+kit's model ORs a written word into the old one.
+
+Write side
+----------
+
+The SRAM has no write mask, so every write is a whole line. Each port
+assembles a 32-byte line in place in a two-entry line buffer: payload word w
+of a line goes straight into lane w of the entry being filled, and the entry
+is written whole in one of the port's phase cycles (port 0 even, port 1 odd,
+as in ``fcx``). A line needs at least four cycles to fill and waits at most
+two for its phase, so the second entry is always free when the next line
+begins, also when a frame's one-word last line follows a full line at once.
+There is at most one write a cycle, and writes never wait for reads. The
+bytes of the last line past a frame's payload are left as they were and are
+never read as valid, because the egress takes its byte enables from the
+frame length.
+
+Each pair keeps ``fcx``'s structure of one write, one bypass and one read
+register, 256 bits wide. The write register drives the two banks' write
+data, and a read that finds its line in the write register takes it from
+there through the bypass register, as in ``fcx``.
+
+A slot still holds 2,048 bytes. The line counter stops at 64 lines, no later
+line is written, and a longer data field is a length error, as in ``fcx``.
+
+Read side
+---------
+
+The egress needs one 128-bit beat a cycle, which is one 32-byte line every
+other cycle. The read sequencer works in 32-byte lines (bank = line bits 1:0,
+address = slot and line bits 5:2) and issues at most one read every other
+cycle. The pair's read register holds the line and drives the read bus with
+its low half in the first cycle and its high half in the next, so the read
+bus, the prefetch FIFO (eight entries of 128 bits) and the formatter keep
+their width. The FIFO loads halves. A frame's half count is its
+``end_lines`` (16-byte units of the buffer, fill bytes included), the
+sequencer's line count is that count plus one, halved, and when the count is
+odd the high half of the last line is not loaded.
+
+A read goes to a bank that is not written in the cycle in which its address
+reaches the SRAM, except for the line being written, which the pair takes
+from its write register. A line is read only once it has left its port's
+line buffer. The sequencer's window of three lines (read up to two lines
+ahead) stays. The worst case of bank conflicts is a reader that steps
+through the banks in the order in which a port writes them. Its next line
+can then be in the bank being written in the cycle of its read, and in the
+next cycle the other port can write that bank too. With one line ahead, the
+window holds two lines in two different banks, and only one bank is written
+in any cycle, so one of the two can always be read and the reader keeps its
+rate of a line every other cycle. The second line ahead lets the reader pass
+a line that still waits in a line buffer at a frame's end.
+
+From the issue of a read to its high half in the FIFO takes six cycles
+(request register, pair address register, SRAM, pair read register, low half
+in the FIFO, high half in the FIFO). At one read every other cycle, three
+reads are in flight, six halves, and the window's read-ahead adds one line,
+so the eight entries of the FIFO keep the formatter at a beat a cycle.
+
+Latency of the derivative
+-------------------------
+
+Without contention a frame's first beat leaves on the same cycle as in
+``fcx``, because the low half of line 0 reaches the FIFO where ``fcx``'s whole
+line does. The high half follows one cycle later, in time for the second
+beat. The last word of the frame is at the west pins in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Cycle
+     - Longest frame (2,048 bytes, 64 lines)
+     - Shortest frame (one payload word)
+   * - 1
+     - Input register
+     - Input register, line 0 pushed into its line buffer entry
+   * - 2
+     - Frame in the egress queue, read of line 0 requested
+     - Frame in the egress queue, read of line 0 requested for the cycle in
+       which line 0 is granted (this cycle or the next, by phase)
+   * - 3
+     - Pair address register
+     - Pair address register, line 0 in the pair's write register
+   * - 4
+     - SRAM read data
+     - Bypass register
+   * - 5
+     - Pair read register, low half on the read bus
+     - Pair read register, low half on the read bus
+   * - 6
+     - Low half in the FIFO
+     - Low half in the FIFO, LOOKUP result at the formatter in phase B
+   * - 7
+     - First beat at the east pins
+     - First beat at the east pins (cycle 8 in phase A, as in ``fcx``)
+
+Both stay within 9 cycles, with one spare in the worse LOOKUP phase. The
+R_RDY path does not pass the frame buffer and keeps its 4 cycles against 5.
+The latency run of the testbench measures every payload length on ``fcxw``
+as on ``fcx``.
+
+Flop count
+----------
+
+The count below was derived from the RTL plan before the first synthesis of
+``fcxw``. Everything that it does not list is the same as in ``fcx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Registers
+     - fcx
+     - fcxw
+     - Change
+   * - Port line buffers, data (2 ports)
+     - 2 x (64 + 3 x 128) = 896
+     - 2 x 2 x 256 = 1,024
+     - +128
+   * - Port line buffers, tags, valids, pointers, line count
+     - 2 x 46 = 92
+     - 2 x 31 = 62
+     - -30
+   * - Bank pairs (write, bypass, read and control)
+     - 4 x 409 = 1,636
+     - 2 x 794 = 1,588
+     - -48
+   * - Arbiter grant line
+     - 7
+     - 6
+     - -1
+   * - Sequencer lines, counts, read request, tag pipeline, read-bus flag
+     - 73
+     - 79
+     - +6
+   * - Total over the block
+     - 12,914
+     - about 12,969
+     - +55
+
+A synthesized count of fcx is 12,914 registers (release 1.4). The derivative
+thus adds about 0.4% of the flops, and each pair's 768 register bits are the
+same 1,536 in all as in ``fcx``.
+
+Wide channel
+------------
+
+The two banks of a wide pair face each other across a channel that holds the
+pair's 768 register bits and meets 1,046 signal pins (523 on each pin edge).
+On both SRAMs the read data pins fill the lower 36.8 um of the pin edge, the
+write data pins the band from 39.7 to 76.5 um, and the address and controls
+the top. So the write and bypass registers sit beside the write data pins,
+the read multiplexer and read register beside the read data pins, and the
+256 bits of the bypass path cross from one band to the other inside the
+channel.
+
+The pins run on M4 (horizontal, 0.048 um pitch). At 0.144 um a pin takes one
+M4 track in three, and the two banks' pins lie on the same tracks, so the
+pin wires need no more M4 than the pins themselves. The limit is the
+vertical crossing between the bands on M5 (0.048 um pitch) and M3 (0.036 um,
+of which half is left after the cells' own pins): 20.8 + 13.9 = 34.7 tracks
+a micron, of which the grid's M5 straps take a fifth, which leaves 27.8.
+About 280 wires cross (256 bypass bits, the address, enables and clock), and
+at 70% use of the tracks the channel needs 280 / (0.7 x 27.8) = 14.4 um. The
+same count for a pair of ``fcx`` (128 bypass bits, about 150 wires) gives 7.7
+um, against the 10 um that ``fcx`` routes without overflow, a ratio of 1.3.
+The wide channels are 16.0 um (14.4 um and that ratio, rounded to the
+site), and the context pair keeps 10 um.
+
+The cells fit with room for repeaters and hold buffers. A bit of a wide pair
+needs three scan flops (1.094 um\ :sup:`2`), a three-input read multiplexer
+and a share of the half select (0.24 um\ :sup:`2`), 341 um\ :sup:`2` for 256
+bits, and the channel holds 1,344 um\ :sup:`2` (25%). The width is judged on
+the global route's congestion in the channel.
+
+The six SRAMs stand in one row along the south edge as three face-to-face
+pairs, west to east frame buffer banks 0 and 1, the context pair, and banks 2
+and 3, with the left SRAM of each pair mirrored. The row takes 4 x 33.25 + 2
+x 16.72 + 2 x 16.0 + 10.0 = 208.4 um of the 284.04 um core, and the two gaps
+between pairs are 37.8 um each.
+
+Outline and size
+----------------
+
+The derivative is a drop-in: it takes ``fcx``'s frozen outline (core 284.040
+x 142.020 um, 40,339.4 um\ :sup:`2`, die 42,198.6 um\ :sup:`2`) and pin
+placement, and its locked limits hold the same die area. Its SRAMs take 64
+um\ :sup:`2` less than ``fcx``'s. Release 1.4's scan-mapped netlist is
+6,952.1 um\ :sup:`2` at the floorplan (52.1%), and the derivative adds about
+48 um\ :sup:`2` (the added flops, the 256-bit head and write-bus
+multiplexers and the half select, less the narrower read bus merge), so it
+starts at (7,000 + 13,981) / 40,339.4 = 52.0%, against 53%. The figure of
+the first synthesis replaces this estimate in the run record.
+
+The size estimate is ``fcx``'s 42,286 placed cells and 7,770.8 um\ :sup:`2`
+(release 1.4) plus the added logic and about 400 repeaters on the 128 added
+write-bus wires across the SRAM row: about 43,000 placed cells and 7,850 um\
+:sup:`2`, against the goal of 8,159.3 um\ :sup:`2` (release 1.4 plus 5%). The
+standard-cell power is held to 12.789 mW, release 1.4's 12.180 mW at the base
+grade plus 5%.
