@@ -1,12 +1,13 @@
 # Metal-only ECO on a routed release
 
-# By default the stage patches this checkout's own layout with the neutral patch of release 1.4, so that a
-# metal-only fix can start from that release. ECO_RELEASE=COMMIT patches the layout that a release's commit
-# builds, checked against its digests in eco/ (release 1.2 is ECO_RELEASE=1db2396 with
-# ECO_PATCH=eco/credit_overrun.eco, ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml and ECO_SIGNOFF_FAST_CONFIG=,
-# since release 1.2 has one grade).
+# By default the stage patches the layout of release 1.4, built from that release's own commit, with its
+# neutral patch, so that a metal-only fix starts from the released masks whatever this checkout holds.
+# ECO_RELEASE=COMMIT patches the layout that another release's commit builds, checked against its digests in
+# eco/ (release 1.3 is d3df483; release 1.2 is 1db2396 with ECO_PATCH=eco/credit_overrun.eco,
+# ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml and ECO_SIGNOFF_FAST_CONFIG=, since release 1.2 has one grade).
+# ECO_RELEASE= patches this checkout's own layout.
 ECO_PATCH ?= eco/neutral_pair_1.4.eco
-ECO_RELEASE ?=
+ECO_RELEASE ?= ad0027cc40d8
 ECO_BUILD ?= $(BUILD)/eco
 ECO_CPUS ?= $(BACKEND_CPUS)
 ECO_THREADS ?= $(BACKEND_THREADS)
@@ -21,9 +22,8 @@ ECO_BAD_CASES := tests/cases/metal_eco_bad
 ECO_OTHER_NETS_MAX ?= 0
 
 # start layout
-# By default the start is this checkout's own final layout. With ECO_RELEASE the commit is extracted into a
-# folder of its own and its flow builds the start there, in a clean environment, so that no setting of this
-# checkout reaches the release's build.
+# The release's commit is extracted into a folder of its own and its flow builds the start there, in a clean
+# environment, so that no setting of this checkout reaches the release's build.
 ifeq ($(ECO_RELEASE),)
 ECO_LAYOUT_BUILD := $(BACKEND_BUILD)
 else
@@ -52,7 +52,7 @@ export ECO_PATCH ECO_START_SPEF ECO_OTHER_NETS_MAX
 # names another file. ECO_START_DIGESTS=none patches a start that no file describes, and says so.
 ECO_START_BAD_CASES := tests/cases/metal_eco_start_bad
 ECO_START_BAD_OUT ?= $(ECO_BUILD)/start_bad
-# This checkout's own layout is release 1.4's, so it is checked against that release's digests once they stand.
+# This checkout's own layout is checked against release 1.4's digests, which it must equal unless it is a respin.
 ifeq ($(origin ECO_START_DIGESTS),undefined)
 ifneq ($(ECO_RELEASE),)
 ECO_START_DIGESTS := $(firstword $(shell grep -lE '^commit +$(ECO_RELEASE_COMMIT)' eco/*.digests 2>/dev/null))
@@ -110,6 +110,16 @@ else
 	@echo "metal eco start: not checked, the start is this checkout's own layout and no digest file of it stands yet"
 endif
 endif
+
+# this checkout's fcx layout against release 1.4
+# A difference means that a shared file moved release 1.4's layout. The checkout's fcx is then a respin, to be
+# proved equal at the pins to release 1.4's RTL and signed off again at both grades, with digests of its own.
+RELEASE_DIGESTS ?= eco/release-1.4.digests
+.PHONY: layout-release-check
+layout-release-check: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(RELEASE_DIGESTS)
+	@taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/metal_eco_start.py check --digests $(RELEASE_DIGESTS) \
+		--def $(BACKEND_BUILD)/final/$(DESIGN_TOP).def --gds $< | tail -1 | sed 's|^metal eco start: |layout against $(RELEASE_DIGESTS): |'; \
+	exit $${PIPESTATUS[0]}
 
 # Check the patch against the start layout, without changing it.
 metal-eco-check: $(ECO_START_DEF)
@@ -172,11 +182,12 @@ metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESI
 	fi; \
 	exit $$status
 
-# Release 1.4, whole: this checkout's layout with its sign-off at both grades, own checks and hand-off views
-# (signoff-respin), then the neutral patch on that layout with its sign-off at both grades, frozen against it,
-# and the ECO stage's own checks. These run whatever the verdicts, and the target fails if any of them failed.
+# Release 1.4, whole: this checkout's layout compared with release 1.4's digests, its sign-off at both grades,
+# own checks and hand-off views (signoff-respin), then the neutral patch on release 1.4's layout built from its
+# own commit, with its sign-off at both grades, frozen against it, and the ECO stage's own checks. These run whatever the verdicts, and the target fails if any of them failed.
 signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 	@status=0; \
+	$(MAKE) --no-print-directory layout-release-check || status=1; \
 	$(MAKE) --no-print-directory signoff-respin || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_FLAGS) || status=1; \
@@ -195,18 +206,19 @@ metal-eco-spares: $(ECO_START_DEF)
 	status=$$?; grep -E '^(metal eco|  )' $(ECO_BUILD)/spares.log; exit $$status
 
 # Show that the start check rejects every bad start, each with its own reason, and passes the real one. The
-# bad copies are made from the real start, and a case names the real file as "start" and the release's
+# bad copies and bad digest files are made from the real start and the release's digest file, so the check
+# serves whichever release the fix starts from. A case names the real file as "start" and the release's
 # digest file as "release".
 metal-eco-start-bad: $(ECO_START_DEF) $(ECO_START_GDS) $(filter-out none,$(ECO_START_DIGESTS))
 	@[ -f "$(ECO_START_DIGESTS)" ] || { echo "metal-eco-start-bad: FAIL needs the release's digest file, ECO_START_DIGESTS=$(ECO_START_DIGESTS)"; exit 1; }
 	@taskset -c $(ECO_CPUS) python3 $(ECO_START_BAD_CASES)/make_cases.py --def $(ECO_START_DEF) --gds $(ECO_START_GDS) \
-		--out $(ECO_START_BAD_OUT)
+		--digests $(ECO_START_DIGESTS) --out $(ECO_START_BAD_OUT)
 	@commit=$$(awk '$$1 == "commit" { print $$2 }' $(ECO_START_DIGESTS)); failures=0; \
 	while IFS='|' read -r name def gds digests expected; do \
 		case "$$name" in ''|'#'*) continue;; esac; \
 		[ "$$def" = start ] && def=$(ECO_START_DEF) || def=$(ECO_START_BAD_OUT)/$$def; \
 		[ "$$gds" = start ] && gds=$(ECO_START_GDS) || gds=$(ECO_START_BAD_OUT)/$$gds; \
-		[ "$$digests" = release ] && digests=$(ECO_START_DIGESTS) || digests=$(ECO_START_BAD_CASES)/$$digests; \
+		[ "$$digests" = release ] && digests=$(ECO_START_DIGESTS) || digests=$(ECO_START_BAD_OUT)/$$digests; \
 		verdict=$$(taskset -c $(ECO_CPUS) python3 $(FLOW_DIR)/metal_eco_start.py check --digests $$digests \
 			--def $$def --gds $$gds --commit $$commit | tail -1); \
 		if ! echo "$$verdict" | grep -qF -- "$$expected"; then \

@@ -2,6 +2,7 @@
 """Bad start layouts for the metal-only ECO's start check."""
 
 import argparse
+import hashlib
 import os
 import re
 import struct
@@ -83,15 +84,54 @@ def truncate(gds_in, gds_out):
     print(f"make cases: {gds_out} holds the first {size} bytes")
 
 
+def read_digests(path):
+    digests = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if len(words) == 2 and not words[0].startswith("#"):
+                digests[words[0]] = words[1]
+    for key in ("commit", "def_sha256", "gds_content_sha256"):
+        if key not in digests:
+            raise SystemExit(f"make cases: {path} has no {key}")
+    return digests
+
+
+def write_digests(path, title, lines):
+    with open(path, "w") as target:
+        target.write(f"# {title}\n")
+        for key, value in lines:
+            target.write(f"{key} {value}\n")
+    print(f"make cases: {path} holds {title.lower()}")
+
+
+def bad_digests(release, moved_def, out):
+    # derive the bad digest files from the release's own, so that every release's start has its cases
+    digests = read_digests(release)
+    commit = digests["commit"]
+    other_commit = format(int(commit, 16) ^ (0x8 << 156), "040x")
+    with open(moved_def, "rb") as source:
+        other_def = hashlib.sha256(source.read()).hexdigest()
+    write_digests(os.path.join(out, "other_layout.digests"), "The release's commit with another layout's DEF",
+                  [("commit", commit), ("def_sha256", other_def), ("gds_content_sha256", digests["gds_content_sha256"])])
+    write_digests(os.path.join(out, "other_commit.digests"), "The release's layout under another commit",
+                  [("commit", other_commit), ("def_sha256", digests["def_sha256"]),
+                   ("gds_content_sha256", digests["gds_content_sha256"])])
+    write_digests(os.path.join(out, "no_gds_digest.digests"), "The release's digests without the GDS line",
+                  [("commit", commit), ("def_sha256", digests["def_sha256"])])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the start DEF")
     parser.add_argument("--gds", required=True, help="the start GDS")
+    parser.add_argument("--digests", required=True, help="the release's digest file")
     parser.add_argument("--out", required=True, help="folder for the bad copies")
     parser.add_argument("--instance", default="spare_25_0", help="the component to move")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     move_instance(args.def_file, os.path.join(args.out, "moved_instance.def"), args.instance)
+    bad_digests(args.digests, os.path.join(args.out, "moved_instance.def"), args.out)
     move_shape(args.gds, os.path.join(args.out, "moved_shape.gds"))
     redate(args.gds, os.path.join(args.out, "redated.gds"))
     truncate(args.gds, os.path.join(args.out, "truncated.gds"))
