@@ -1,54 +1,60 @@
 // Frame buffer bank arbiter
 
-module fcx_buf_arbiter (
+module fcx_buf_arbiter #(
+  parameter int LINE_BITS        = 128,
+  parameter int LINE_NUMBER_BITS = 7,
+  parameter int BANK_PAIRS       = 4,
+  localparam int PAIR_BITS       = $clog2(BANK_PAIRS),
+  localparam int BANK_BITS       = PAIR_BITS + 1
+) (
   input  logic         clk,
   input  logic         rst_q,
 
   // heads of the port write buffers
-  input  logic [1:0]         head_valid,
-  input  logic [1:0][2:0]    head_slot,
-  input  logic [1:0][6:0]    head_line,
-  input  logic [1:0][127:0]  head_data,
-  output logic [1:0]         head_pop,
-  input  logic [1:0]         next_head_valid,
-  input  logic [1:0][2:0]    next_head_slot,
-  input  logic [1:0][6:0]    next_head_line,
+  input  logic [1:0]                         head_valid,
+  input  logic [1:0][2:0]                    head_slot,
+  input  logic [1:0][LINE_NUMBER_BITS-1:0]   head_line,
+  input  logic [1:0][LINE_BITS-1:0]          head_data,
+  output logic [1:0]                         head_pop,
+  input  logic [1:0]                         next_head_valid,
+  input  logic [1:0][2:0]                    next_head_slot,
+  input  logic [1:0][LINE_NUMBER_BITS-1:0]   next_head_line,
 
   // write granted this cycle, and the bank that the next grant writes
-  output logic         grant_valid_q,
-  output logic [3:0]   grant_slot_q,
-  output logic [6:0]   grant_line_q,
-  output logic         grant_next_valid,
-  output logic [3:0]   grant_next_slot,
-  output logic [6:0]   grant_next_line,
+  output logic                        grant_valid_q,
+  output logic [3:0]                  grant_slot_q,
+  output logic [LINE_NUMBER_BITS-1:0] grant_line_q,
+  output logic                        grant_next_valid,
+  output logic [3:0]                  grant_next_slot,
+  output logic [LINE_NUMBER_BITS-1:0] grant_next_line,
 
   // read request from the egress sequencer
-  input  logic         read_req,
-  input  logic [2:0]   read_bank,
-  input  logic [7:0]   read_addr,
-  input  logic         read_bypass,
+  input  logic                 read_req,
+  input  logic [BANK_BITS-1:0] read_bank,
+  input  logic [7:0]           read_addr,
+  input  logic                 read_bypass,
 
   // bank pairs
-  output logic [3:0]   pair_write_load,
-  output logic         pair_write_bank,
-  output logic [7:0]   pair_write_addr,
-  output logic [127:0] pair_write_data,
-  output logic [3:0]   pair_read_load,
-  output logic         pair_read_bank,
-  output logic [7:0]   pair_read_addr,
-  output logic         pair_read_bypass,
-  input  logic [3:0]         pair_read_valid,
-  input  logic [3:0][127:0]  pair_read_data,
+  output logic [BANK_PAIRS-1:0]        pair_write_load,
+  output logic                         pair_write_bank,
+  output logic [7:0]                   pair_write_addr,
+  output logic [LINE_BITS-1:0]         pair_write_data,
+  output logic [BANK_PAIRS-1:0]        pair_read_load,
+  output logic                         pair_read_bank,
+  output logic [7:0]                   pair_read_addr,
+  output logic                         pair_read_bypass,
+  input  logic [BANK_PAIRS-1:0]        pair_read_valid,
+  input  logic [BANK_PAIRS-1:0][127:0] pair_read_data,
 
   // read bus
   output logic         bus_valid,
   output logic [127:0] bus_data
 );
 
-  logic       phase_q;
-  logic       grant_valid;
-  logic [3:0] grant_slot;
-  logic [6:0] grant_line;
+  logic                        phase_q;
+  logic                        grant_valid;
+  logic [3:0]                  grant_slot;
+  logic [LINE_NUMBER_BITS-1:0] grant_line;
 
   // alternate the write phase
   // Port 0 writes in even cycles and port 1 in odd cycles, so one write bus
@@ -90,18 +96,19 @@ module fcx_buf_arbiter (
   end
 
   // drive the write bus
-  // Line i of slot k goes to bank i mod 8, word 16k + i div 8.
-  for (genvar p = 0; p < 4; p++) begin : g_write
-    assign pair_write_load[p] = grant_valid & (grant_line[2:1] == p[1:0]);
+  // Line i of slot k goes to bank i mod n of the n banks, word
+  // 16k + i div n.
+  for (genvar p = 0; p < BANK_PAIRS; p++) begin : g_write
+    assign pair_write_load[p] = grant_valid & (grant_line[PAIR_BITS:1] == p[PAIR_BITS-1:0]);
   end
 
   assign pair_write_bank = grant_line[0];
-  assign pair_write_addr = {grant_slot, grant_line[6:3]};
+  assign pair_write_addr = {grant_slot, grant_line[LINE_NUMBER_BITS-1:BANK_BITS]};
   assign pair_write_data = head_data[phase_q];
 
   // steer the read request
-  for (genvar p = 0; p < 4; p++) begin : g_read
-    assign pair_read_load[p] = read_req & (read_bank[2:1] == p[1:0]);
+  for (genvar p = 0; p < BANK_PAIRS; p++) begin : g_read
+    assign pair_read_load[p] = read_req & (read_bank[PAIR_BITS:1] == p[PAIR_BITS-1:0]);
   end
 
   assign pair_read_bank   = read_bank[0];
@@ -111,7 +118,7 @@ module fcx_buf_arbiter (
   // merge the read registers
   always_comb begin
     bus_data = '0;
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < BANK_PAIRS; p++) begin
       bus_data = bus_data | ({128{pair_read_valid[p]}} & pair_read_data[p]);
     end
   end

@@ -1,6 +1,12 @@
 // Egress
 
-module fcx_egress (
+module fcx_egress #(
+  parameter int LINE_BITS        = 128,
+  parameter int LINE_NUMBER_BITS = 7,
+  parameter int BANK_PAIRS       = 4,
+  parameter int WRITE_ENTRIES    = 3,
+  localparam int BANK_BITS       = $clog2(2 * BANK_PAIRS)
+) (
   input  logic         clk,
   input  logic         rst_q,
   input  logic         scan_en,
@@ -15,23 +21,23 @@ module fcx_egress (
   input  logic [1:0][7:0]    end_seq_id,
 
   // lines still in the port write buffers
-  input  logic [1:0][2:0]         tag_valid,
-  input  logic [1:0][2:0][2:0]    tag_slot,
-  input  logic [1:0][2:0][6:0]    tag_line,
-  input  logic         grant_valid,
-  input  logic [3:0]   grant_slot,
-  input  logic [6:0]   grant_line,
-  input  logic         grant_next_valid,
-  input  logic [3:0]   grant_next_slot,
-  input  logic [6:0]   grant_next_line,
+  input  logic [1:0][WRITE_ENTRIES-1:0]                       tag_valid,
+  input  logic [1:0][WRITE_ENTRIES-1:0][2:0]                  tag_slot,
+  input  logic [1:0][WRITE_ENTRIES-1:0][LINE_NUMBER_BITS-1:0] tag_line,
+  input  logic                                                grant_valid,
+  input  logic [3:0]                                          grant_slot,
+  input  logic [LINE_NUMBER_BITS-1:0]                         grant_line,
+  input  logic                                                grant_next_valid,
+  input  logic [3:0]                                          grant_next_slot,
+  input  logic [LINE_NUMBER_BITS-1:0]                         grant_next_line,
 
   // bank reads
-  output logic         read_req,
-  output logic [2:0]   read_bank,
-  output logic [7:0]   read_addr,
-  output logic         read_bypass,
-  input  logic         bus_valid,
-  input  logic [127:0] bus_data,
+  output logic                 read_req,
+  output logic [BANK_BITS-1:0] read_bank,
+  output logic [7:0]           read_addr,
+  output logic                 read_bypass,
+  input  logic                 bus_valid,
+  input  logic [127:0]         bus_data,
 
   // slot managers
   output logic [2:0]         look_slot,
@@ -82,6 +88,11 @@ module fcx_egress (
   output logic [15:0]  wc_byte_en
 );
 
+  // A line of two halves takes the read bus for two cycles, and the FIFO
+  // holds halves.
+  localparam int HALVES    = LINE_BITS / 128;
+  localparam int STEP_BITS = $clog2(3 * HALVES + 1);
+
   localparam logic [1:0] OP_ACCOUNT    = 2'd0;
   localparam logic [1:0] OP_ERROR      = 2'd1;
   localparam logic [1:0] OP_PORT_ERROR = 2'd2;
@@ -119,17 +130,19 @@ module fcx_egress (
   logic         arriving_valid;
   logic [3:0]   seq_stored_slot;
   logic [7:0]   seq_stored_lines;
+  logic [7:0]   seq_stored_count;
   frame_t       fmt_stored;
 
   // sequencer
   logic         seq_active_q;
   logic [3:0]   seq_slot_q;
   logic [7:0]   seq_left_q;
-  logic [6:0]   seq_line_q [3];
+  logic [LINE_NUMBER_BITS-1:0] seq_line_q [3];
   logic [1:0]   seq_ahead_q;
   logic [3:0]   seq_tag_q;
+  logic         seq_odd_q;
   logic [3:0]   fifo_free_q;
-  logic [3:0]   fifo_free_next [4];
+  logic [3:0]   fifo_free_next [2 ** STEP_BITS];
   logic         seq_load_stored;
   logic         seq_load_arriving;
   logic [2:0]   active_ok;
@@ -137,23 +150,33 @@ module fcx_egress (
   logic         arriving_ok;
   logic         arriving_bypass;
   logic [1:0]   pick;
-  logic [6:0]   pick_line;
+  logic [LINE_NUMBER_BITS-1:0] pick_line;
   logic         pick_bypass;
+  logic         pick_high;
+  logic [2:0]   pick_tag;
   logic         issue;
+  logic         read_open;
+  logic         read_gap_q;
   logic [2:0]   issued_mask;
   logic [1:0]   step;
   logic [1:0]   ahead_next;
-  logic [6:0]   line_plus [6];
-  logic [6:0]   line_next [3];
+  logic [LINE_NUMBER_BITS-1:0] line_plus [6];
+  logic [LINE_NUMBER_BITS-1:0] line_next [3];
   logic [7:0]   left_minus [4];
   logic [7:0]   left_next;
+  logic [7:0]   arriving_count;
   logic [7:0]   arriving_left;
   logic         arriving_more;
-  logic [1:0]   fifo_step;
+  logic         arriving_halves;
+  logic [STEP_BITS-1:0] step_halves [4];
+  logic [STEP_BITS-1:0] half_step;
+  logic [STEP_BITS-1:0] fifo_step;
 
   // prefetch FIFO
   logic [2:0]   tag_d_q [4];
   logic [3:0]   tag_valid_d_q;
+  logic [4:0]   high_d_q;
+  logic [2:0]   high_tag_q;
   logic [7:0]   fifo_valid_q;
   logic [127:0] fifo_data [8];
   logic [7:0]   fifo_read_q;
@@ -336,6 +359,26 @@ module fcx_egress (
   assign seq_load_stored   = ~seq_active_q & (seq_count_q != 5'd0);
   assign seq_load_arriving = ~seq_active_q & (seq_count_q == 5'd0) & arriving_valid;
 
+  // count the lines to read
+  // A frame's length is kept in halves for the formatter, and a line of two
+  // halves is read whole.
+  assign seq_stored_count = (HALVES > 1) ? 8'(seq_stored_lines[7:1]) + 8'(seq_stored_lines[0]) : seq_stored_lines;
+  assign arriving_count   = (HALVES > 1) ? 8'(arriving.lines[7:1]) + 8'(arriving.lines[0]) : arriving.lines;
+  assign arriving_halves  = arriving.lines != 8'd1;
+
+  // leave the read bus its second cycle
+  // A line in halves holds the bus for two cycles, so no read is issued in
+  // the cycle after a read.
+  assign read_open = (HALVES > 1) ? ~read_gap_q : 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_gap_q <= 1'b0;
+    end else begin
+      read_gap_q <= issue;
+    end
+  end
+
   for (genvar d = 0; d < 3; d++) begin : g_active
     logic in_buffer;
     logic granted;
@@ -347,7 +390,7 @@ module fcx_egress (
       logic [1:0] in_port;
       in_port = 2'b00;
       for (int p = 0; p < 2; p++) begin
-        for (int e = 0; e < 3; e++) begin
+        for (int e = 0; e < WRITE_ENTRIES; e++) begin
           if (tag_valid[p][e] && tag_slot[p][e] == seq_slot_q[2:0] && tag_line[p][e] == seq_line_q[d]) begin
             in_port[p] = 1'b1;
           end
@@ -358,27 +401,30 @@ module fcx_egress (
 
     assign granted   = grant_valid & (grant_slot == seq_slot_q) & (grant_line == seq_line_q[d]);
     assign next_hit  = grant_next_valid & (grant_next_slot == seq_slot_q) & (grant_next_line == seq_line_q[d]);
-    assign bank_busy = grant_next_valid & (grant_next_line[2:0] == seq_line_q[d][2:0]) & ~next_hit;
+    assign bank_busy = grant_next_valid & (grant_next_line[BANK_BITS-1:0] == seq_line_q[d][BANK_BITS-1:0]) & ~next_hit;
 
+    // A candidate needs FIFO room for its own halves and for those of the
+    // lines before it.
     assign active_bypass[d] = next_hit;
-    assign active_ok[d]     = seq_active_q & (seq_left_q > 8'(d)) & (fifo_free_q > 4'(d)) &
-                              (~in_buffer | granted | next_hit) & ~bank_busy;
+    assign active_ok[d]     = seq_active_q & (seq_left_q > 8'(d)) & (fifo_free_q > 4'(HALVES * (d + 1) - 1)) &
+                              (~in_buffer | granted | next_hit) & ~bank_busy & read_open;
   end
 
   always_comb begin
     logic in_buffer;
     logic granted;
     in_buffer = 1'b0;
-    for (int e = 0; e < 3; e++) begin
+    for (int e = 0; e < WRITE_ENTRIES; e++) begin
       if (tag_valid[arriving.slot[3]][e] && tag_slot[arriving.slot[3]][e] == arriving.slot[2:0] &&
-          tag_line[arriving.slot[3]][e] == 7'd0) begin
+          tag_line[arriving.slot[3]][e] == '0) begin
         in_buffer = 1'b1;
       end
     end
-    granted         = grant_valid & (grant_slot == arriving.slot) & (grant_line == 7'd0);
-    arriving_bypass = grant_next_valid & (grant_next_slot == arriving.slot) & (grant_next_line == 7'd0);
-    arriving_ok     = seq_load_arriving & (fifo_free_q != 4'd0) & (~in_buffer | granted | arriving_bypass) &
-                      ~(grant_next_valid & (grant_next_line[2:0] == 3'd0) & ~arriving_bypass);
+    granted         = grant_valid & (grant_slot == arriving.slot) & (grant_line == '0);
+    arriving_bypass = grant_next_valid & (grant_next_slot == arriving.slot) & (grant_next_line == '0);
+    arriving_ok     = seq_load_arriving & ((HALVES > 1) ? (fifo_free_q > 4'd1) : (fifo_free_q != 4'd0)) &
+                      (~in_buffer | granted | arriving_bypass) &
+                      ~(grant_next_valid & (grant_next_line[BANK_BITS-1:0] == '0) & ~arriving_bypass) & read_open;
   end
 
   always_comb begin
@@ -423,11 +469,17 @@ module fcx_egress (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_bank   <= seq_active_q ? pick_line[2:0] : 3'd0;
-      read_addr   <= seq_active_q ? {seq_slot_q, pick_line[6:3]} : {arriving.slot, 4'd0};
+      read_bank   <= seq_active_q ? pick_line[BANK_BITS-1:0] : '0;
+      read_addr   <= seq_active_q ? {seq_slot_q, pick_line[LINE_NUMBER_BITS-1:BANK_BITS]} : {arriving.slot, 4'd0};
       read_bypass <= seq_active_q ? pick_bypass : arriving_bypass;
     end
   end
+
+  // tag the halves of the read
+  // The last line of a frame with an odd number of halves has its low half
+  // alone, and its high half is never loaded.
+  assign pick_high = seq_active_q ? ~(seq_odd_q & (seq_left_q == 8'(pick) + 8'd1)) : arriving_halves;
+  assign pick_tag  = (HALVES > 1) ? 3'(seq_tag_q + {1'b0, pick, 1'b0}) : 3'(seq_tag_q + 4'(pick));
 
   // advance past the issued lines
   // An arriving frame can only have its line 0 issued, so its next state
@@ -450,13 +502,23 @@ module fcx_egress (
     end
   end
 
-  assign fifo_step = seq_active_q ? step : {1'b0, arriving_ok};
+  // count the halves stepped past
+  // Each line has two, except the last line of a frame with an odd number
+  // of halves. The counts are formed from registers alone, so only the
+  // choice by step lies on the issue path.
+  for (genvar k = 0; k < 4; k++) begin : g_step_halves
+    assign step_halves[k] = STEP_BITS'(2 * k) - STEP_BITS'(seq_odd_q & (seq_left_q == 8'(k)));
+  end
+
+  assign half_step = seq_active_q ? step_halves[step] :
+                                    STEP_BITS'({arriving_ok & arriving_halves, arriving_ok & ~arriving_halves});
+  assign fifo_step = (HALVES > 1) ? half_step : seq_active_q ? STEP_BITS'(step) : STEP_BITS'(arriving_ok);
 
   // step the line numbers and counts
   // They are chosen from sums formed in parallel, to keep the adders out of
   // the issue path.
   for (genvar k = 0; k < 6; k++) begin : g_line_plus
-    assign line_plus[k] = seq_line_q[0] + 7'(k);
+    assign line_plus[k] = seq_line_q[0] + LINE_NUMBER_BITS'(k);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_left_minus
@@ -468,10 +530,10 @@ module fcx_egress (
   end
 
   assign left_next     = left_minus[step];
-  assign arriving_left = arriving_ok ? arriving.lines - 8'd1 : arriving.lines;
-  assign arriving_more = ~arriving_ok | (arriving.lines != 8'd1);
+  assign arriving_left = arriving_ok ? arriving_count - 8'd1 : arriving_count;
+  assign arriving_more = ~arriving_ok | (arriving_count != 8'd1);
 
-  for (genvar k = 0; k < 4; k++) begin : g_fifo_free
+  for (genvar k = 0; k < 2 ** STEP_BITS; k++) begin : g_fifo_free
     assign fifo_free_next[k] = fifo_free_q + {3'd0, consume} - 4'(k);
   end
 
@@ -496,17 +558,17 @@ module fcx_egress (
   always_ff @(posedge clk) begin
     if (seq_load_stored) begin
       seq_slot_q    <= seq_stored_slot;
-      seq_left_q    <= seq_stored_lines;
-      seq_line_q[0] <= 7'd0;
-      seq_line_q[1] <= 7'd1;
-      seq_line_q[2] <= 7'd2;
+      seq_left_q    <= seq_stored_count;
+      seq_line_q[0] <= LINE_NUMBER_BITS'(0);
+      seq_line_q[1] <= LINE_NUMBER_BITS'(1);
+      seq_line_q[2] <= LINE_NUMBER_BITS'(2);
       seq_ahead_q   <= 2'b00;
     end else if (seq_load_arriving) begin
       seq_slot_q    <= arriving.slot;
       seq_left_q    <= arriving_left;
-      seq_line_q[0] <= {6'd0, arriving_ok};
-      seq_line_q[1] <= arriving_ok ? 7'd2 : 7'd1;
-      seq_line_q[2] <= arriving_ok ? 7'd3 : 7'd2;
+      seq_line_q[0] <= LINE_NUMBER_BITS'(arriving_ok);
+      seq_line_q[1] <= arriving_ok ? LINE_NUMBER_BITS'(2) : LINE_NUMBER_BITS'(1);
+      seq_line_q[2] <= arriving_ok ? LINE_NUMBER_BITS'(3) : LINE_NUMBER_BITS'(2);
       seq_ahead_q   <= 2'b00;
     end else if (seq_active_q) begin
       seq_left_q    <= left_next;
@@ -514,6 +576,14 @@ module fcx_egress (
       seq_line_q[1] <= line_next[1];
       seq_line_q[2] <= line_next[2];
       seq_ahead_q   <= ahead_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_load_stored) begin
+      seq_odd_q <= seq_stored_lines[0];
+    end else if (seq_load_arriving) begin
+      seq_odd_q <= arriving.lines[0];
     end
   end
 
@@ -527,10 +597,23 @@ module fcx_egress (
   end
 
   always_ff @(posedge clk) begin
-    tag_d_q[0] <= 3'(seq_tag_q + 4'(pick));
+    tag_d_q[0] <= pick_tag;
     tag_d_q[1] <= tag_d_q[0];
     tag_d_q[2] <= tag_d_q[1];
     tag_d_q[3] <= tag_d_q[2];
+  end
+
+  // A high half follows its low half by a cycle, into the next entry.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      high_d_q <= 5'b00000;
+    end else begin
+      high_d_q <= {high_d_q[3:0], issue & pick_high};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    high_tag_q <= tag_d_q[3] + 3'd1;
   end
 
   // reorder the lines
@@ -540,7 +623,9 @@ module fcx_egress (
     logic         entry_clk;
     logic [127:0] data_q;
 
-    assign load = tag_valid_d_q[3] & bus_valid & (tag_d_q[3] == 3'(i));
+    assign load = (HALVES > 1) ?
+                  bus_valid & ((tag_valid_d_q[3] & (tag_d_q[3] == 3'(i))) | (high_d_q[4] & (high_tag_q == 3'(i)))) :
+                  tag_valid_d_q[3] & bus_valid & (tag_d_q[3] == 3'(i));
 
     fcx_clock_gate u_gate (
       .clk       (clk),
@@ -564,6 +649,13 @@ module fcx_egress (
       end else if (consume && fifo_read_q[i]) begin
         fifo_valid_q[i] <= 1'b0;
       end
+    end
+  end
+
+  // A half is loaded only into an entry that the formatter has emptied.
+  if (HALVES > 1) begin : g_half_check
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+      no_overwrite: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(g_fifo[i].load && fifo_valid_q[i]));
     end
   end
 

@@ -1,0 +1,11 @@
+// Frame buffer configuration of fcx
+
+package fcx_cfg_pkg;
+
+  // eight banks of 256 x 128 in four pairs
+  localparam int LINE_BITS        = 128;
+  localparam int LINE_NUMBER_BITS = 7;
+  localparam int BANK_PAIRS       = 4;
+  localparam int WRITE_ENTRIES    = 3;
+
+endpackage
