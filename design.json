@@ -1,6 +1,7 @@
 {
   "top": "fcx",
   "files": [
+    "rtl/fcx_cfg_pkg.sv",
     "rtl/fcx_sync.sv",
     "rtl/fcx_handshake.sv",
     "rtl/fcx_reset_sync.sv",

@@ -1,6 +1,8 @@
 // Okeechobee-FCX receive exchange engine
 
-module fcx (
+module fcx
+  import fcx_cfg_pkg::*;
+(
   // clocks and resets
   input  logic         fc_clk,
   input  logic         fc_clk2,
@@ -59,6 +61,9 @@ module fcx (
   // event queue depth, 8 to 32 accepted
   localparam int EVQ_DEPTH = 32;
 
+  // frame buffer banks, two to a pair
+  localparam int BANK_BITS = $clog2(2 * BANK_PAIRS);
+
   logic fc_core_clk;
   logic fc2_core_clk;
   logic ring_core_clk;
@@ -113,39 +118,39 @@ module fcx (
   logic [1:0]         rrdy_req;
 
   // write buffers and banks
-  logic [1:0]         head_valid;
-  logic [1:0][2:0]    head_slot;
-  logic [1:0][6:0]    head_line;
-  logic [1:0][127:0]  head_data;
-  logic [1:0]         head_pop;
-  logic [1:0]         next_head_valid;
-  logic [1:0][2:0]    next_head_slot;
-  logic [1:0][6:0]    next_head_line;
-  logic [1:0][2:0]         tag_valid;
-  logic [1:0][2:0][2:0]    tag_slot;
-  logic [1:0][2:0][6:0]    tag_line;
-  logic               grant_valid;
-  logic [3:0]         grant_slot;
-  logic [6:0]         grant_line;
-  logic               grant_next_valid;
-  logic [3:0]         grant_next_slot;
-  logic [6:0]         grant_next_line;
-  logic               read_req;
-  logic [2:0]         read_bank;
-  logic [7:0]         read_addr;
-  logic               read_bypass;
-  logic [3:0]         pair_write_load;
-  logic               pair_write_bank;
-  logic [7:0]         pair_write_addr;
-  logic [127:0]       pair_write_data;
-  logic [3:0]         pair_read_load;
-  logic               pair_read_bank;
-  logic [7:0]         pair_read_addr;
-  logic               pair_read_bypass;
-  logic [3:0]         pair_read_valid;
-  logic [3:0][127:0]  pair_read_data;
-  logic               bus_valid;
-  logic [127:0]       bus_data;
+  logic [1:0]                                          head_valid;
+  logic [1:0][2:0]                                     head_slot;
+  logic [1:0][LINE_NUMBER_BITS-1:0]                    head_line;
+  logic [1:0][LINE_BITS-1:0]                           head_data;
+  logic [1:0]                                          head_pop;
+  logic [1:0]                                          next_head_valid;
+  logic [1:0][2:0]                                     next_head_slot;
+  logic [1:0][LINE_NUMBER_BITS-1:0]                    next_head_line;
+  logic [1:0][WRITE_ENTRIES-1:0]                       tag_valid;
+  logic [1:0][WRITE_ENTRIES-1:0][2:0]                  tag_slot;
+  logic [1:0][WRITE_ENTRIES-1:0][LINE_NUMBER_BITS-1:0] tag_line;
+  logic                                                grant_valid;
+  logic [3:0]                                          grant_slot;
+  logic [LINE_NUMBER_BITS-1:0]                         grant_line;
+  logic                                                grant_next_valid;
+  logic [3:0]                                          grant_next_slot;
+  logic [LINE_NUMBER_BITS-1:0]                         grant_next_line;
+  logic                                                read_req;
+  logic [BANK_BITS-1:0]                                read_bank;
+  logic [7:0]                                          read_addr;
+  logic                                                read_bypass;
+  logic [BANK_PAIRS-1:0]                               pair_write_load;
+  logic                                                pair_write_bank;
+  logic [7:0]                                          pair_write_addr;
+  logic [LINE_BITS-1:0]                                pair_write_data;
+  logic [BANK_PAIRS-1:0]                               pair_read_load;
+  logic                                                pair_read_bank;
+  logic [7:0]                                          pair_read_addr;
+  logic                                                pair_read_bypass;
+  logic [BANK_PAIRS-1:0]                               pair_read_valid;
+  logic [BANK_PAIRS-1:0][127:0]                        pair_read_data;
+  logic                                                bus_valid;
+  logic [127:0]                                        bus_data;
 
   // slot managers and egress
   logic [2:0]         look_slot;
@@ -293,7 +298,11 @@ module fcx (
 
   // ingress ports and slot managers
   for (genvar p = 0; p < 2; p++) begin : g_port
-    fcx_rx_port u_rx_port (
+    fcx_rx_port #(
+      .LINE_BITS        (LINE_BITS),
+      .LINE_NUMBER_BITS (LINE_NUMBER_BITS),
+      .WRITE_ENTRIES    (WRITE_ENTRIES)
+    ) u_rx_port (
       .clk             (fc_core_clk),
       .rst_q           (fc_rst_q),
       .scan_en         (scan_en),
@@ -400,7 +409,11 @@ module fcx (
   end
 
   // share the frame buffer
-  fcx_buf_arbiter u_buf_arbiter (
+  fcx_buf_arbiter #(
+    .LINE_BITS        (LINE_BITS),
+    .LINE_NUMBER_BITS (LINE_NUMBER_BITS),
+    .BANK_PAIRS       (BANK_PAIRS)
+  ) u_buf_arbiter (
     .clk              (fc_core_clk),
     .rst_q            (fc_rst_q),
     .head_valid       (head_valid),
@@ -435,8 +448,10 @@ module fcx (
     .bus_data         (bus_data)
   );
 
-  for (genvar b = 0; b < 4; b++) begin : g_pair
-    fcx_buf_pair u_buf_pair (
+  for (genvar b = 0; b < BANK_PAIRS; b++) begin : g_pair
+    fcx_buf_pair #(
+      .LINE_BITS (LINE_BITS)
+    ) u_buf_pair (
       .clk         (fc_core_clk),
       .rst_q       (fc_rst_q),
       .scan_en     (scan_en),
@@ -454,7 +469,12 @@ module fcx (
   end
 
   // format for the write cache
-  fcx_egress u_egress (
+  fcx_egress #(
+    .LINE_BITS        (LINE_BITS),
+    .LINE_NUMBER_BITS (LINE_NUMBER_BITS),
+    .BANK_PAIRS       (BANK_PAIRS),
+    .WRITE_ENTRIES    (WRITE_ENTRIES)
+  ) u_egress (
     .clk              (fc_core_clk),
     .rst_q            (fc_rst_q),
     .scan_en          (scan_en),

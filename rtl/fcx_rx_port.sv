@@ -1,6 +1,10 @@
 // Ingress port
 
-module fcx_rx_port (
+module fcx_rx_port #(
+  parameter int LINE_BITS        = 128,
+  parameter int LINE_NUMBER_BITS = 7,
+  parameter int WRITE_ENTRIES    = 3
+) (
   input  logic         clk,
   input  logic         rst_q,
   input  logic         scan_en,
@@ -48,18 +52,26 @@ module fcx_rx_port (
   output logic         count_runt,
 
   // write buffer
-  output logic         head_valid,
-  output logic [2:0]   head_slot,
-  output logic [6:0]   head_line,
-  output logic [127:0] head_data,
-  input  logic         head_pop,
-  output logic         next_head_valid,
-  output logic [2:0]   next_head_slot,
-  output logic [6:0]   next_head_line,
-  output logic [2:0]        tag_valid,
-  output logic [2:0][2:0]   tag_slot,
-  output logic [2:0][6:0]   tag_line
+  output logic                                           head_valid,
+  output logic [2:0]                                     head_slot,
+  output logic [LINE_NUMBER_BITS-1:0]                    head_line,
+  output logic [LINE_BITS-1:0]                           head_data,
+  input  logic                                           head_pop,
+  output logic                                           next_head_valid,
+  output logic [2:0]                                     next_head_slot,
+  output logic [LINE_NUMBER_BITS-1:0]                    next_head_line,
+  output logic [WRITE_ENTRIES-1:0]                       tag_valid,
+  output logic [WRITE_ENTRIES-1:0][2:0]                  tag_slot,
+  output logic [WRITE_ENTRIES-1:0][LINE_NUMBER_BITS-1:0] tag_line
 );
+
+  // A line holds two payload words in fcx and four in fcxw. Two-word lines
+  // are pushed whole, and longer ones are assembled in place, a lane a word.
+  localparam int LANES       = LINE_BITS / 64;
+  localparam int LANE_BITS   = $clog2(LANES);
+  localparam int ENTRY_BITS  = $clog2(WRITE_ENTRIES);
+  localparam int WHOLE_LINES = (LANES == 2) ? WRITE_ENTRIES : 0;
+  localparam int LANE_LINES  = (LANES == 2) ? 0 : WRITE_ENTRIES;
 
   localparam logic [2:0] END_QUEUE   = 3'd0;
   localparam logic [2:0] END_PORTERR = 3'd1;
@@ -110,20 +122,25 @@ module fcx_rx_port (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic         half_q;
+  logic [LANE_BITS-1:0] lane_q;
+  logic         line_full;
   logic [63:0]  low_q;
   logic         low_clk;
-  logic [7:0]   line_q;
+  logic [LINE_NUMBER_BITS:0] line_q;
   logic         writing;
+  logic         lane_write;
   logic         push;
+  // Lines assembled in place take no whole-line data.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] push_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [2:0]   buf_valid_q;
-  logic [2:0]   buf_slot_q [3];
-  logic [6:0]   buf_line_q [3];
-  logic [127:0] buf_data [3];
-  logic [2:0]   buf_clk;
-  logic [1:0]   wr_ptr_q;
-  logic [1:0]   rd_ptr_q;
+  logic [WRITE_ENTRIES-1:0]    buf_valid_q;
+  logic [2:0]                  buf_slot_q [WRITE_ENTRIES];
+  logic [LINE_NUMBER_BITS-1:0] buf_line_q [WRITE_ENTRIES];
+  logic [LINE_BITS-1:0]        buf_data [WRITE_ENTRIES];
+  logic [ENTRY_BITS-1:0]       wr_ptr_q;
+  logic [ENTRY_BITS-1:0]       rd_ptr_q;
 
   logic         frame_end;
   logic         runt;
@@ -253,18 +270,29 @@ module fcx_rx_port (
   assign lines_end = lines_acc_q + 14'(lanes);
 
   // assemble the lines
-  assign writing = own_q & enable_q & kept_q & ~line_q[7];
-  assign push    = word_take & (word == 2'd3) & writing & (half_q | in_end_q);
+  assign writing    = own_q & enable_q & kept_q & ~line_q[LINE_NUMBER_BITS];
+  assign line_full  = (LANES == 2) ? half_q : (lane_q == LANE_BITS'(LANES - 1));
+  assign lane_write = word_take & (word == 2'd3) & writing;
+  assign push       = lane_write & (line_full | in_end_q);
 
   always_ff @(posedge clk) begin
     if (word_take && word == 2'd2) begin
       half_q <= 1'b0;
-      line_q <= 8'd0;
+      line_q <= '0;
     end else if (word_take && word == 2'd3) begin
       half_q <= ~half_q;
-      if (half_q || in_end_q) begin
-        line_q <= line_q[7] ? line_q : line_q + 8'd1;
+      if (line_full || in_end_q) begin
+        line_q <= line_q[LINE_NUMBER_BITS] ? line_q : line_q + 1'b1;
       end
+    end
+  end
+
+  // count the lanes of a long line
+  always_ff @(posedge clk) begin
+    if (word_take && word == 2'd2) begin
+      lane_q <= '0;
+    end else if (word_take && word == 2'd3) begin
+      lane_q <= lane_q + 1'b1;
     end
   end
 
@@ -283,37 +311,65 @@ module fcx_rx_port (
   assign push_data = half_q ? {in_data_q, low_q} : {64'd0, in_data_q};
 
   // buffer the lines
-  // Three lines cover the wait for the port's write phase.
-  for (genvar e = 0; e < 3; e++) begin : g_buf
+  // Three whole lines cover the wait for the port's write phase, because a
+  // frame's last half line can follow a full line at once. A line that is
+  // assembled in place takes four cycles, so two entries are enough.
+  for (genvar e = 0; e < WHOLE_LINES; e++) begin : g_buf
+    logic entry_clk;
+
     fcx_clock_gate u_buf_gate (
       .clk       (clk),
-      .enable    (push & (wr_ptr_q == 2'(e))),
+      .enable    (push & (wr_ptr_q == ENTRY_BITS'(e))),
       .rst_q     (rst_q),
       .test_en   (scan_en),
-      .gated_clk (buf_clk[e])
+      .gated_clk (entry_clk)
     );
 
-    logic [127:0] data_q;
+    logic [LINE_BITS-1:0] data_q;
 
-    always_ff @(posedge buf_clk[e]) begin
+    always_ff @(posedge entry_clk) begin
       data_q <= push_data;
     end
 
     assign buf_data[e] = data_q;
+  end
 
+  // write each payload word straight into its lane
+  for (genvar e = 0; e < LANE_LINES; e++) begin : g_line
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic        lane_clk;
+      logic [63:0] data_q;
+
+      fcx_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (lane_write & (wr_ptr_q == ENTRY_BITS'(e)) & (lane_q == LANE_BITS'(l))),
+        .rst_q     (rst_q),
+        .test_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        data_q <= in_data_q;
+      end
+
+      assign buf_data[e][64 * l +: 64] = data_q;
+    end
+  end
+
+  for (genvar e = 0; e < WRITE_ENTRIES; e++) begin : g_tag
     always_ff @(posedge clk) begin
-      if (push && wr_ptr_q == 2'(e)) begin
+      if (push && wr_ptr_q == ENTRY_BITS'(e)) begin
         buf_slot_q[e] <= slot_q;
-        buf_line_q[e] <= line_q[6:0];
+        buf_line_q[e] <= line_q[LINE_NUMBER_BITS-1:0];
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
         buf_valid_q[e] <= 1'b0;
-      end else if (push && wr_ptr_q == 2'(e)) begin
+      end else if (push && wr_ptr_q == ENTRY_BITS'(e)) begin
         buf_valid_q[e] <= 1'b1;
-      end else if (head_pop && rd_ptr_q == 2'(e)) begin
+      end else if (head_pop && rd_ptr_q == ENTRY_BITS'(e)) begin
         buf_valid_q[e] <= 1'b0;
       end
     end
@@ -323,51 +379,46 @@ module fcx_rx_port (
     assign tag_line[e]  = buf_line_q[e];
   end
 
-  // A frame's last half line can follow a full line at once, and the third
-  // entry takes it.
   no_overflow: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(push && buf_valid_q[wr_ptr_q]));
+
+  // A lane is written only into an entry that has left for its bank.
+  if (LANE_LINES != 0) begin : g_lane_check
+    no_overwrite: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(lane_write && buf_valid_q[wr_ptr_q]));
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      wr_ptr_q <= 2'd0;
-      rd_ptr_q <= 2'd0;
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
     end else begin
       if (push) begin
-        wr_ptr_q <= (wr_ptr_q == 2'd2) ? 2'd0 : wr_ptr_q + 2'd1;
+        wr_ptr_q <= (wr_ptr_q == ENTRY_BITS'(WRITE_ENTRIES - 1)) ? '0 : wr_ptr_q + 1'b1;
       end
       if (head_pop) begin
-        rd_ptr_q <= (rd_ptr_q == 2'd2) ? 2'd0 : rd_ptr_q + 2'd1;
+        rd_ptr_q <= (rd_ptr_q == ENTRY_BITS'(WRITE_ENTRIES - 1)) ? '0 : rd_ptr_q + 1'b1;
       end
     end
   end
 
   // show the head and the next head
   always_comb begin
-    case (rd_ptr_q)
-      2'd1: begin
-        head_valid = buf_valid_q[1];
-        head_slot  = buf_slot_q[1];
-        head_line  = buf_line_q[1];
-        head_data  = buf_data[1];
+    head_valid = buf_valid_q[0];
+    head_slot  = buf_slot_q[0];
+    head_line  = buf_line_q[0];
+    head_data  = buf_data[0];
+    for (int e = 1; e < WRITE_ENTRIES; e++) begin
+      if (rd_ptr_q == ENTRY_BITS'(e)) begin
+        head_valid = buf_valid_q[e];
+        head_slot  = buf_slot_q[e];
+        head_line  = buf_line_q[e];
+        head_data  = buf_data[e];
       end
-      2'd2: begin
-        head_valid = buf_valid_q[2];
-        head_slot  = buf_slot_q[2];
-        head_line  = buf_line_q[2];
-        head_data  = buf_data[2];
-      end
-      default: begin
-        head_valid = buf_valid_q[0];
-        head_slot  = buf_slot_q[0];
-        head_line  = buf_line_q[0];
-        head_data  = buf_data[0];
-      end
-    endcase
+    end
   end
 
   assign next_head_valid = head_valid | push;
   assign next_head_slot  = head_valid ? head_slot : slot_q;
-  assign next_head_line  = head_valid ? head_line : line_q[6:0];
+  assign next_head_line  = head_valid ? head_line : line_q[LINE_NUMBER_BITS-1:0];
 
   // classify the frame
   // The data field before the last word is a multiple of 8, so it alone

@@ -1,0 +1,21 @@
+// 256 x 256 SRAM
+
+module fcx_sram_256x256 (
+  input  logic         clk,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   addr,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_ram (
+    .rd_out  (read_data),
+    .addr_in (addr),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
