@@ -7,6 +7,7 @@ export BUILD := build
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include scripts/bench_level.mk
 -include model/model.mk
 -include flow/backend.mk
 -include flow/handoff.mk

@@ -1,0 +1,91 @@
+# Bench targets by level
+
+# The locked bench targets run design.json alone. These take the level's design file, design.json for fcx or
+# design-fcxw.json for fcxw, and keep each level's builds apart.
+BENCH_DESIGN ?= design.json
+BENCH_DESIGN_NAME = $(basename $(notdir $(BENCH_DESIGN)))
+BENCH_LEVEL = $(if $(filter design,$(BENCH_DESIGN_NAME)),fcx,$(BENCH_DESIGN_NAME:design-%=%))
+BENCH_LEVEL_BUILD = $(BUILD)/bench/$(BENCH_LEVEL)
+BENCH_WIDE = $(filter fcxw,$(BENCH_LEVEL))
+
+# mutants of each level and the short runs that judge them
+BENCH_MUTANT_JOBS ?= 3
+BENCH_MUTANT_CASES ?= $(if $(BENCH_WIDE),tests/cases/fcxw_mutants,tests/cases/credit_overrun_mutants)
+BENCH_MUTANT_RUNS ?= $(if $(BENCH_WIDE),workload latency,errors resets)
+BENCH_KNOWN_SURVIVORS ?= $(if $(BENCH_WIDE),line_stop_removed)
+SRAM_MODEL_BAD := tests/cases/sram_model_bad
+
+bench_mutants = scripts/bench_mutants.sh --design $(BENCH_DESIGN) --build $(BENCH_LEVEL_BUILD)/$(1) \
+	--runs "$(BENCH_MUTANT_RUNS)" --jobs $(BENCH_MUTANT_JOBS) $(if $(2),--simulator "$(2)")
+known_survivors = $(foreach name,$(BENCH_KNOWN_SURVIVORS),--known-survivor $(name))
+
+.PHONY: bench-level bench-level-sim bench-level-mutants bench-level-mutants-sim bench-fcxw bench-fcxw-sim \
+	bench-mutants-fcxw bench-mutants-fcxw-sim sram-model-bad line-stop-test fcxw-function-check
+
+# BENCH_RTL takes files by base name, and rtl/ holds fcx's fcx_cfg_pkg.sv. A changed copy for fcxw must therefore
+# hold design-fcxw.json's files, as the mutant runner lays them out.
+bench-level:
+	python3 tb/bench.py --design $(BENCH_DESIGN) --build $(BENCH_LEVEL_BUILD) --threads $(BENCH_THREADS) \
+		--only "$(BENCH_ONLY)" --rtl "$(BENCH_RTL)"
+
+bench-level-sim:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	python3 tb/bench.py --design $(BENCH_DESIGN) --build $(BENCH_LEVEL_BUILD)/sim --simulator "$(SIM_RUN)" \
+		--only "$(BENCH_ONLY)" --rtl "$(BENCH_RTL)"
+
+# each diff on its own copy of the level's files, in Verilator or in the simulator
+bench-level-mutants:
+	$(call bench_mutants,mutants) $(known_survivors) $(BENCH_MUTANT_CASES)
+
+bench-level-mutants-sim:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	$(call bench_mutants,mutants-sim,$(SIM_RUN)) $(known_survivors) $(BENCH_MUTANT_CASES)
+
+# the same for fcxw
+bench-fcxw bench-fcxw-sim bench-mutants-fcxw bench-mutants-fcxw-sim sram-model-bad fcxw-function-check: \
+	BENCH_DESIGN = design-fcxw.json
+
+bench-fcxw: bench-level
+bench-fcxw-sim: bench-level-sim
+bench-mutants-fcxw: bench-level-mutants
+bench-mutants-fcxw-sim: bench-level-mutants-sim
+
+# The kit's model of the wide SRAM ORs a write into the old word. The bench must fail on a model that does the
+# same, so that a wrong model among the bench files cannot pass unseen.
+sram-model-bad:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	$(call bench_mutants,sram-model-bad,$(SIM_RUN)) $(SRAM_MODEL_BAD)
+
+# The pins cannot show a line written past the 64-line stop, because that frame is discarded. The unit test
+# counts the lines that leave the port's line buffer, on the RTL and on the mutant without the stop, which it
+# must reject.
+LINE_STOP_BUILD = $(BUILD)/bench/line-stop
+LINE_STOP_MUTANT := tests/cases/fcxw_mutants/line_stop_removed.diff
+LINE_STOP_SOURCES := rtl/fcxw/fcx_cfg_pkg.sv rtl/fcx_clock_gate.sv rtl/fcx_rx_port.sv
+
+define line_stop
+$(SIM_RUN) tb/cells/ICGx1_ASAP7_75t_R.sv $(addprefix $(1)/,$(LINE_STOP_SOURCES)) tests/fcxw/rx_line_stop_tb.sv \
+	--top rx_line_stop_tb > $(2) 2>&1; grep -E '^(frame|MISMATCH|LINE STOP)' $(2)
+endef
+
+line-stop-test:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	@rm -rf $(LINE_STOP_BUILD) && mkdir -p $(LINE_STOP_BUILD)/mutant
+	@cp -r rtl $(LINE_STOP_BUILD)/mutant/
+	@patch -s -p1 -d $(LINE_STOP_BUILD)/mutant < $(LINE_STOP_MUTANT) || \
+		{ echo "line-stop-test: FAIL $(LINE_STOP_MUTANT) does not apply"; exit 1; }
+	@echo "line-stop-test: the fcxw port on the RTL"
+	@$(call line_stop,.,$(LINE_STOP_BUILD)/rtl.log)
+	@grep -qx 'LINE STOP PASS' $(LINE_STOP_BUILD)/rtl.log || { echo "line-stop-test: FAIL on the RTL"; exit 1; }
+	@echo "line-stop-test: the same on $(LINE_STOP_MUTANT)"
+	@$(call line_stop,$(LINE_STOP_BUILD)/mutant,$(LINE_STOP_BUILD)/mutant.log)
+	@grep -qx 'LINE STOP FAIL' $(LINE_STOP_BUILD)/mutant.log || \
+		{ echo "line-stop-test: FAIL, the mutant was not rejected"; exit 1; }
+	@echo "line-stop-test: PASS, the RTL stops at 64 lines and the mutant is rejected"
+
+# Function checks of fcxw for CI: the mutants and the bad SRAM model through the bench in the simulator, in one
+# pass that judges the unchanged files once, then the line stop test
+fcxw-function-check:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	$(call bench_mutants,function-check,$(SIM_RUN)) $(known_survivors) $(BENCH_MUTANT_CASES) $(SRAM_MODEL_BAD)
+	@$(MAKE) --no-print-directory line-stop-test
