@@ -1939,14 +1939,20 @@ can then be in the bank being written in the cycle of its read, and in the
 next cycle the other port can write that bank too. With one line ahead, the
 window holds two lines in two different banks, and only one bank is written
 in any cycle, so one of the two can always be read and the reader keeps its
-rate of a line every other cycle. The second line ahead lets the reader pass
-a line that still waits in a line buffer at a frame's end.
+rate of a line every other cycle. The window keeps ``fcx``'s second line
+ahead, but on ``fcxw`` it needs six free halves of the FIFO, which the reads
+in flight seldom leave, and no bench run of ``fcxw`` reads two lines ahead.
 
 From the issue of a read to its high half in the FIFO takes six cycles
 (request register, pair address register, SRAM, pair read register, low half
-in the FIFO, high half in the FIFO). At one read every other cycle, three
-reads are in flight, six halves, and the window's read-ahead adds one line,
-so the eight entries of the FIFO keep the formatter at a beat a cycle.
+in the FIFO, high half in the FIFO), so three reads in flight hold six of the
+eight halves of the FIFO, and a line read ahead must wait for two more to
+free. The workload run therefore delivers 119.86 Gbit/s on ``fcxw``, about
+145 cycles for a frame of 2,048 bytes, against 132.80 Gbit/s and 131 cycles
+on ``fcx``. In that run the reader waited 856 cycles for FIFO room and 1,413
+for a line's bank or line buffer. The rate stays above the 108.8 Gbit/s of
+both links, which is the requirement, and a FIFO of twelve halves (512 more
+flops, about 190 um\ :sup:`2`) would buy back the difference.
 
 Latency of the derivative
 -------------------------
