@@ -1949,8 +1949,9 @@ in the FIFO, high half in the FIFO), so three reads in flight hold six of the
 eight halves of the FIFO, and a line read ahead must wait for two more to
 free. The workload run therefore delivers 119.86 Gbit/s on ``fcxw``, about
 145 cycles for a frame of 2,048 bytes, against 132.80 Gbit/s and 131 cycles
-on ``fcx``. In that run the reader waited 856 cycles for FIFO room and 1,413
-for a line's bank or line buffer. The rate stays above the 108.8 Gbit/s of
+on ``fcx``. A counter added to a copy of the egress for that run, and not
+kept, saw the reader wait 856 cycles for FIFO room and 1,413 for a line's
+bank or line buffer (261 and 3 on ``fcx``). The rate stays above the 108.8 Gbit/s of
 both links, which is the requirement, and a FIFO of twelve halves (512 more
 flops, about 190 um\ :sup:`2`) would buy back the difference.
 
