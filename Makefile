@@ -18,20 +18,38 @@ export BUILD := build
 -include flow/metal_eco.mk
 -include formal/formal.mk
 
-SIGNOFF_CONFIG := signoff/fcx.toml
-
-.PHONY: help test lock design-check signoff ci
+.PHONY: help test lock design-check signoff signoff-level ci
 
 help:
 	@echo "make test      bench with coverage and mutants, early sign-off of the constraints and the placed design (what CI runs)"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   release 1.3: the layout to GDS, its sign-off, checks and hand-off, and the neutral metal patch on it signed off"
+	@echo "make signoff   both levels: fcx's layout to GDS against release 1.4, its sign-off at both grades, checks, hand-off and neutral metal patch, then fcxw's layout, sign-off, checks and hand-off"
 	@echo "make signoff-respin  the layout to GDS, then its sign-off, checks and hand-off alone"
+	@echo "LEVEL=fcxw     the layout targets for the derivative fcxw in build/fcxw; make signoff LEVEL=fcxw runs its layout, sign-off, checks and hand-off"
 
 # check the locked limits, the bench, its coverage and its mutants through the sign-off command
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-test: design-check prove prove-carries prove-egress prove-lookup flow-ci
+test: design-check prove prove-carries prove-egress prove-lookup flow-ci test-fcxw
+
+# the derivative's checks in CI
+.PHONY: test-fcxw
+test-fcxw:
+	$(MAKE) --no-print-directory LEVEL=fcxw design-check flow-ci
+	$(MAKE) --no-print-directory fcxw-function-check
+
+# every level, or the one that LEVEL names
+ifneq ($(filter command line environment,$(origin LEVEL)),)
+signoff: signoff-level
+else
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+		echo "signoff: level $$level"; \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+endif

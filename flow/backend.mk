@@ -4,9 +4,6 @@ BACKEND_BUILD ?= $(FLOW_BUILD)
 PLACED_DB ?= $(FLOW_BUILD)/detail_place/detail_place.odb
 BACKEND_THREADS ?= 4
 BACKEND_CPUS ?= 8-11
-SIGNOFF_OUT ?= build/signoff/fcx-full
-SIGNOFF_FAST_CONFIG := signoff/fcx-fast.toml
-SIGNOFF_FAST_OUT ?= build/signoff/fcx-fast-full
 SIGNOFF_JOBS ?= 8
 
 # other corners
@@ -61,7 +58,7 @@ ECO_HOLD_MARGIN := 6
 # The decap cells serve as the large fillers, since the plain ones are one and two sites wide.
 FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(vt)))
-GDS_ALLOW_EMPTY := fakeram_*
+GDS_ALLOW_EMPTY := fakeram_* fakeram7_*
 
 export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN PORT_BUFFER SETUP_MARGIN CTS_HOLD_MARGIN ROUTE_HOLD_MARGIN
 export USEFUL_SKEW_ENDPOINTS USEFUL_SKEW_SLACK USEFUL_SKEW_CELL USEFUL_SKEW_STEP USEFUL_SKEW_HOLD
@@ -81,7 +78,7 @@ define backend_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts check-floorplan-cts check-floorplan-cts-bad route final eco gds routed-picture spares-picture signoff-respin
+.PHONY: cts check-floorplan-cts check-floorplan-cts-bad route final eco gds congestion-picture routed-picture spares-picture signoff-respin
 
 # clock tree
 CTS_SETTINGS = $(BACKEND_SETTINGS) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(BALANCED_CLOCKS) $(SCAN_CLOCK_PORT) $(SCAN_CLOCK_INVERTER) $(SRAM_CLOCK_PIN) $(PORT_BUFFER) $(SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS) $(HOLD_CELLS) \
@@ -165,6 +162,24 @@ $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds: $(BACKEND_BUILD)/final/$(DESIGN_TOP).d
 
 gds: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
 
+# congestion map of the global routes
+# OpenROAD routes the DEF again with the flow's layers and adjustment, because the global routes stay in the
+# layout tool's session, and writes the usage of each routing cell. The map shows it with the SRAMs outlined,
+# and its log sums it up for the channel of each SRAM pair.
+$(BACKEND_BUILD)/global_route/congestion.csv: $(BACKEND_BUILD)/global_route/global_route.odb $(FLOW_DIR)/congestion_table.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(BACKEND_BUILD)/global_route/global_route.def CONGESTION_TABLE=$@.part \
+		taskset -c $(BACKEND_CPUS) openroad -gui -no_splash -threads $(BACKEND_THREADS) $(FLOW_DIR)/congestion_table.tcl \
+		> $(BACKEND_BUILD)/global_route/congestion_table.log 2>&1 || { tail -5 $(BACKEND_BUILD)/global_route/congestion_table.log; exit 1; }
+	@test -s $@.part || { tail -5 $(BACKEND_BUILD)/global_route/congestion_table.log; echo "congestion: no table written"; exit 1; }
+	@mv $@.part $@
+
+$(BACKEND_BUILD)/global_route/congestion.png: $(BACKEND_BUILD)/global_route/congestion.csv $(FLOW_DIR)/congestion_map.py
+	@taskset -c $(BACKEND_CPUS) python3 $(FLOW_DIR)/congestion_map.py --table $< --def $(BACKEND_BUILD)/global_route/global_route.def \
+		--lef $(foreach macro,$(SRAM_MASTERS),$(KIT_LEF)/$(macro).lef) --out $@ \
+		> $(BACKEND_BUILD)/global_route/congestion_map.log 2>&1; status=$$?; cat $(BACKEND_BUILD)/global_route/congestion_map.log; exit $$status
+
+congestion-picture: $(BACKEND_BUILD)/global_route/congestion.png
+
 # picture of the routed design
 $(BACKEND_BUILD)/final/routed.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).def $(FLOW_DIR)/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< PICTURE=$@ PICTURE_WIDTH=800 taskset -c $(BACKEND_CPUS) \
@@ -180,14 +195,16 @@ $(BACKEND_BUILD)/final/spares.png: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(FL
 
 spares-picture: $(BACKEND_BUILD)/final/spares.png
 
-# A respin: this checkout's own layout with new base layers, its whole sign-off at the base and the fast grade,
-# one after the other, then the project's own checks and the hand-off views. These run whatever the verdicts,
-# and the target fails if any of them failed.
+# A respin: this checkout's own layout with new base layers, its whole sign-off at each grade of the level, one
+# after the other, then the project's own checks and the hand-off views. These run whatever the verdicts, and
+# the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
 signoff-respin: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_FAST_CONFIG) --out $(SIGNOFF_FAST_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	if [ -n "$(SIGNOFF_FAST_CONFIG)" ]; then \
+		signoff run $(SIGNOFF_FAST_CONFIG) --out $(SIGNOFF_FAST_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

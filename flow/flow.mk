@@ -2,18 +2,24 @@
 
 FLOW_DIR := flow
 BUILD ?= build
-FLOW_BUILD ?= $(BUILD)/fcx
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
 DESIGN_TOP := fcx
-DESIGN_JSON ?= design.json
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-# The layout closes at the fast speed grade, and both grades are signed off on it.
-FLOW_GRADE ?= fast
-SIGNOFF_CONFIG := signoff/fcx.toml
 PINNED = taskset -c $(FLOW_CPUS)
+
+# level
+# fcx and its derivative fcxw share the top module, pins, clocks and constraints. Each level has its own
+# design file list, SRAMs, grade and sign-off configuration in flow/LEVEL.mk, and builds in its own folder.
+LEVEL ?= fcx
+LEVELS := fcx fcxw
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is none of $(LEVELS))
+endif
+include $(FLOW_DIR)/$(LEVEL).mk
+FLOW_BUILD ?= $(BUILD)/$(LEVEL)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,8 +32,8 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
 	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	$(KIT_LIB)/fakeram_256x128.lib
-CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram_256x128.lef
+	$(foreach macro,$(SRAM_MASTERS),$(KIT_LIB)/$(macro).lib)
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(SRAM_MASTERS),$(KIT_LEF)/$(macro).lef)
 
 # synthesis settings
 # The kit's weak cells stay barred as in its own flow. Flops without a scan twin, scan flops, latches and
@@ -46,7 +52,6 @@ CORE_UTILIZATION ?= 0.53
 CORE_ROWS := 526
 CORE_SITES := 5260
 CORE_MARGIN := 2.16
-SRAM_CHANNEL := 10.0
 MACRO_HALO_X := 1.08
 MACRO_HALO_Y := 2.16
 TAP_CELL := TAPCELL_ASAP7_75t_R
@@ -94,7 +99,7 @@ SPARE_REACH := 25
 
 export PLATFORM_DIR DESIGN_TOP FUNC_SDC SHIFT_SDC FLOW_DIR STAGE_HOOKS
 export FCX_GRADE = $(FLOW_GRADE)
-export CORE_UTILIZATION CORE_ROWS CORE_SITES CORE_MARGIN SRAM_CHANNEL MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
+export CORE_UTILIZATION CORE_ROWS CORE_SITES CORE_MARGIN SRAM_MASTERS SRAM_PAIRS SRAM_CHANNEL PIN_PLAN MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BAND SCAN_DOMAINS LOCKUP_CELL PLACE_DENSITY PLACE_SETUP_MARGIN LAYOUT_DONT_USE HOLD_CELLS PLACED_UTILIZATION_MAX CLOCK_MUX_CELLS
 export LAYOUT_LIBS = $(SLOW_LIBS)
 export CELL_LEFS
@@ -119,6 +124,7 @@ define layout_stage
 endef
 
 .PHONY: place-gate place-gate-bad synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
+.PHONY: pin-plan check-pins check-pins-bad
 FORCE:
 
 # synthesis
@@ -142,7 +148,7 @@ synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 LAYOUT_COMMON := $(FLOW_DIR)/common.tcl $(FUNC_SDC)
 FLOORPLAN_SETTINGS = $(FLOW_GRADE) $(CORE_UTILIZATION) $(CORE_ROWS) $(CORE_SITES) $(CORE_MARGIN) $(SRAM_CHANNEL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(CONTEXT_BANKS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CELL_LEFS) $(SLOW_LIBS)
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v FORCE
-	$(call hash_inputs,$< $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
+	$(call hash_inputs,$< $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON) $(PIN_PLAN),$(FLOORPLAN_SETTINGS) $(SRAM_PAIRS))
 
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call layout_stage,floorplan,$(FLOW_BUILD)/synth/$(DESIGN_TOP).v)
@@ -154,7 +160,7 @@ $(FLOW_BUILD)/scan_swap/scan_swap.odb: $(FLOW_BUILD)/scan_swap/inputs.sha
 	$(call layout_stage,scan_swap,$(FLOW_BUILD)/floorplan/floorplan.odb)
 
 $(FLOW_BUILD)/pdn/inputs.sha: $(FLOW_BUILD)/scan_swap/scan_swap.odb FORCE
-	$(call hash_inputs,$< $(FLOW_DIR)/pdn.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS))
+	$(call hash_inputs,$< $(FLOW_DIR)/pdn.tcl $(LAYOUT_COMMON),$(FLOORPLAN_SETTINGS) $(SRAM_MASTERS))
 
 $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
 	$(call layout_stage,pdn,$(FLOW_BUILD)/scan_swap/scan_swap.odb)
@@ -196,6 +202,14 @@ $(FLOW_BUILD)/detail_place/placed.png: $(FLOW_BUILD)/detail_place/detail_place.o
 		$(PINNED) openroad -exit -no_splash -threads 2 $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/detail_place/picture.log 2>&1
 
 picture: $(FLOW_BUILD)/detail_place/placed.png
+
+# pin plan
+# The plan is written from fcx's floorplan, whose pins every level keeps.
+PIN_PLAN_FILE := $(FLOW_DIR)/fcx_pins.txt
+pin-plan:
+	@$(MAKE) --no-print-directory LEVEL=fcx floorplan
+	python3 scripts/pin_plan.py write --def $(BUILD)/fcx/floorplan/floorplan.def \
+		--source "fcx's floorplan, $(BUILD)/fcx/floorplan/floorplan.def" --out $(PIN_PLAN_FILE)
 
 # checks
 early: $(FLOW_BUILD)/detail_place/detail_place.odb
@@ -243,6 +257,29 @@ flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
 		echo "flow check: a constraint matches nothing"; exit 1; fi; \
 	exit $$status
 
+# Hold the placed pins to fcx's, which is built first where it is missing.
+PIN_REFERENCE_DEF ?= $(BUILD)/fcx/detail_place/detail_place.def
+PIN_CHECK_DEF ?= $(FLOW_BUILD)/detail_place/detail_place.def
+PIN_CHECK_LOG ?= $(FLOW_BUILD)/detail_place/check_pins.log
+check-pins: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@test -r $(PIN_REFERENCE_DEF) || $(MAKE) --no-print-directory LEVEL=fcx place
+	@python3 scripts/pin_plan.py check --def $(PIN_CHECK_DEF) --reference $(PIN_REFERENCE_DEF) > $(PIN_CHECK_LOG) 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL' $(PIN_CHECK_LOG) | tail -4; exit $$status
+
+# Show that the pin check fails on a copy of the placed design with a pin moved and one on another layer.
+check-pins-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@python3 tests/cases/pin_check_bad/damage.py --good $(FLOW_BUILD)/detail_place/detail_place.def \
+		--bad $(FLOW_BUILD)/check_bad/pins_bad.def
+	@if $(MAKE) --no-print-directory check-pins PIN_CHECK_DEF=$(FLOW_BUILD)/check_bad/pins_bad.def \
+			PIN_CHECK_LOG=$(FLOW_BUILD)/check_bad/check_pins.log > /dev/null 2>&1; then \
+		echo "check-pins-bad: the check passed damaged pins"; exit 1; fi
+	@for expected in 'FAIL rx0_valid is at M4' 'FAIL evt_valid is at M7' 'FAIL 2 pins differ'; do \
+		grep -q "$$expected" $(FLOW_BUILD)/check_bad/check_pins.log || { echo "check-pins-bad: no failure for '$$expected'"; exit 1; }; \
+	done
+	@grep 'FAIL' $(FLOW_BUILD)/check_bad/check_pins.log
+	@echo "check-pins-bad: the check found every damage"
+
 flow-ci: flow-check
 	$(MAKE) --no-print-directory flow-check-bad
 	$(MAKE) --no-print-directory equiv
@@ -253,6 +290,8 @@ flow-ci: flow-check
 	$(MAKE) --no-print-directory check-floorplan-cts-bad
 	$(MAKE) --no-print-directory place-gate
 	$(MAKE) --no-print-directory place-gate-bad
+	$(MAKE) --no-print-directory check-pins
+	$(MAKE) --no-print-directory check-pins-bad
 
 # Show that the floorplan check fails on a damaged copy of the placed design.
 check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
@@ -262,7 +301,8 @@ check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@if CHECK_DEF=$(FLOW_BUILD)/check_bad/bad.def $(PINNED) openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl \
 			> $(FLOW_BUILD)/check_bad/check.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; fi
-	@for expected in 'is R0, expected MY' 'rx0_valid is on the east edge' 'chain 0 does not reach' 'spare cells stand in SRAM channels'; do \
+	@for expected in 'is R0, expected MY' 'channel of pair 1 is' 'rx0_valid is on the east edge' 'chain 0 does not reach' \
+			'spare cells stand in SRAM channels'; do \
 		grep -q "$$expected" $(FLOW_BUILD)/check_bad/check.log || { echo "check-floorplan-bad: no failure for '$$expected'"; exit 1; }; \
 	done
 	@grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log

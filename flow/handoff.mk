@@ -4,7 +4,6 @@ HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_GRADES := base fast
 HANDOFF_CPUS ?= 0-3
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS)

@@ -184,8 +184,11 @@ metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESI
 
 # Release 1.4, whole: this checkout's layout compared with release 1.4's digests, its sign-off at both grades,
 # own checks and hand-off views (signoff-respin), then the neutral patch on release 1.4's layout built from its
-# own commit, with its sign-off at both grades, frozen against it, and the ECO stage's own checks. These run whatever the verdicts, and the target fails if any of them failed.
-signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+# own commit, with its sign-off at both grades, frozen against it, and the ECO stage's own checks. These run
+# whatever the verdicts, and the target fails if any of them failed. fcxw has no metal patch yet, so its
+# sign-off is the respin's.
+ifeq ($(LEVEL),fcx)
+signoff-level: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 	@status=0; \
 	$(MAKE) --no-print-directory layout-release-check || status=1; \
 	$(MAKE) --no-print-directory signoff-respin || status=1; \
@@ -195,6 +198,9 @@ signoff: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP)
 		$(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-eco-bad metal-eco-masks metal-eco-masks-bad || status=1; \
 	exit $$status
+else
+signoff-level: signoff-respin
+endif
 
 # free spares by cluster, and around one cluster the nets with their slack
 ECO_CLUSTER ?=

@@ -33,8 +33,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # Each SRAM gets its own M5 straps across the M4 supply pins that run over its whole width, joined to the M6
-# straps of the core grid.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo 1.0
+# straps of the core grid. Every SRAM master of the level has its pins at the same pitch.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTERS) -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.4 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -59,7 +59,14 @@ if {$utilization < $least - 0.005 || $utilization > $most} {
 }
 
 # SRAM row
-set expected_count 10
+# SRAM_PAIRS names the group of each pair from west to east, and SRAM_CHANNEL gives one channel for every pair
+# or one for each.
+set pairs $::env(SRAM_PAIRS)
+set channels $::env(SRAM_CHANNEL)
+if {[llength $channels] == 1} {
+    set channels [lrepeat [llength $pairs] $channels]
+}
+set expected_count [expr {2 * [llength $pairs]}]
 if {[llength $macros] != $expected_count} {
     fail "SRAMs: [llength $macros] found, $expected_count expected"
 }
@@ -74,13 +81,25 @@ foreach inst $macros {
 }
 set frame [lsort -dictionary $frame]
 set context [lsort -dictionary $context]
-set expected [concat [lrange $frame 0 3] $context [lrange $frame 4 end]]
+set expected {}
+set frame_bank 0
+set row {}
+foreach group $pairs {
+    lappend expected {*}[lrange [set $group] 0 1]
+    set $group [lrange [set $group] 2 end]
+    if {$group eq "frame"} {
+        lappend row "frame buffer banks $frame_bank and [expr {$frame_bank + 1}]"
+        incr frame_bank 2
+    } else {
+        lappend row "context banks"
+    }
+}
 set by_x [lmap inst [lsort -integer -index 0 [lmap inst $macros {list [lindex [$inst getLocation] 0] $inst}]] {lindex $inst 1}]
 set found [lmap inst $by_x {$inst getName}]
 if {$found ne $expected} {
     fail "SRAM order west to east is $found, expected $expected"
 } else {
-    pass "SRAM order west to east: frame buffer banks 0 to 3, context banks, frame buffer banks 4 to 7"
+    pass "SRAM order west to east: [join $row {, }]"
 }
 set index 0
 foreach inst $by_x {
@@ -101,8 +120,9 @@ foreach inst $by_x {
     if {$index % 2} {
         set western [[lindex $by_x [expr {$index - 1}]] getBBox]
         set channel [um [expr {[$box xMin] - [$western xMax]}]]
-        if {$channel < $::env(SRAM_CHANNEL) || $channel > $::env(SRAM_CHANNEL) + 0.2} {
-            fail [format "channel of pair %d is %.3f um, expected %s um" [expr {$index / 2}] $channel $::env(SRAM_CHANNEL)]
+        set wanted [lindex $channels [expr {$index / 2}]]
+        if {$wanted eq "" || $channel < $wanted || $channel > $wanted + 0.2} {
+            fail [format "channel of pair %d is %.3f um, expected %s um" [expr {$index / 2}] $channel $wanted]
         }
     } elseif {$index > 0} {
         set previous [[lindex $by_x [expr {$index - 1}]] getBBox]

@@ -1,35 +1,32 @@
 # Project checks beyond sign-off
 
 CHECKS_DIR := scripts
-CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_CPUS ?= 13-14
 CHECK_PINNED = taskset -c $(CHECK_CPUS)
-FLOW_BUILD ?= $(BUILD)/fcx
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
 # inputs, the final layout unless given
-CHECK_DEF ?= $(FLOW_BUILD)/final/fcx.def
+CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).def
 # parasitics from the SPEF beside the layout, where there is one
 CHECK_SPEF ?= $(basename $(CHECK_DEF)).spef
-CHECK_NETLIST ?= $(FLOW_BUILD)/final/fcx.v
-RESET_X_NETLIST ?= $(FLOW_BUILD)/synth/fcx.v
+CHECK_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).v
+RESET_X_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 
 # kit views
 CHECK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	$(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 check_libs = $(foreach vt,LVT RVT SLVT,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-CHECK_SRAM_LIB := $(CHECK_LIB_DIR)/fakeram_256x128.lib
-CHECK_SRAM_MODEL := tb/cells/fakeram_256x128.sv
+CHECK_SRAM_LIB := $(foreach macro,$(SRAM_MASTERS),$(CHECK_LIB_DIR)/$(macro).lib)
 export CHECK_LEFS
 
 # limits of the specification
@@ -83,7 +80,7 @@ cell-report-bad:
 SCAN_CHAIN_COUNT ?= 8
 define scan_shift
 SCAN_NETLIST=$(1) SCAN_OUT=$(2) SCAN_CHAINS=$(SCAN_CHAIN_COUNT) SCAN_LIBERTY="$(call check_libs,TT)" \
-	SCAN_SRAM_MODEL=$(CHECK_SRAM_MODEL) SIM_RUN="$(SIM_RUN)" $(CHECK_PINNED) $(CHECKS_DIR)/scan_shift/run_scan_shift.sh
+	SCAN_SRAM_MODELS="$(CHECK_SRAM_MODELS)" SIM_RUN="$(SIM_RUN)" $(CHECK_PINNED) $(CHECKS_DIR)/scan_shift/run_scan_shift.sh
 endef
 
 scan-shift:
@@ -101,7 +98,7 @@ scan-shift-bad:
 	@echo "scan-shift-bad: the check rejected both broken chains"
 
 # four-state reset
-RESET_X_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(wildcard tb/cells/*.sv)
+RESET_X_RTL = $(RTL_FILES) $(sort $(wildcard tb/cells/*.sv) $(CHECK_SRAM_MODELS))
 define reset_x
 RESET_X_OUT=$(2) RESET_X_SOURCES="$(1)" SIM_RUN="$(SIM_RUN)" $(CHECK_PINNED) $(CHECKS_DIR)/reset_x/run_reset_x.sh
 endef
@@ -114,7 +111,7 @@ reset-x-netlist:
 	@test -r $(RESET_X_NETLIST) || { echo "reset-x: FAIL, no netlist at $(RESET_X_NETLIST)"; exit 1; }
 	@python3 $(CHECKS_DIR)/scan_shift/cell_models.py --netlist $(RESET_X_NETLIST) \
 		--out $(CHECKS_BUILD)/reset_x_netlist/cells.v $(call check_libs,TT)
-	@$(call reset_x,$(CHECKS_BUILD)/reset_x_netlist/cells.v $(CHECK_SRAM_MODEL) $(RESET_X_NETLIST),$(CHECKS_BUILD)/reset_x_netlist)
+	@$(call reset_x,$(CHECKS_BUILD)/reset_x_netlist/cells.v $(CHECK_SRAM_MODELS) $(RESET_X_NETLIST),$(CHECKS_BUILD)/reset_x_netlist)
 
 reset-x-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
@@ -165,7 +162,7 @@ hold-report:
 	@( $(call timing_report,hold_report.tcl,hold report,$(CHECKS_BUILD)/hold,$(CHECK_DEF),$(HOLD_HEADER)) ); status=$$?; \
 	python3 $(CHECKS_DIR)/hold_report_rst.py --folder $(CHECKS_BUILD)/hold --layout $(CHECK_DEF) --spef $(CHECK_SPEF) \
 		--run "$(RUN_NAME)" --status $$status --corners "$(CHECK_CORNERS)" --limit $(HOLD_BUFFER_SHARE_MAX) \
-		--scan-hop-limit $(SCAN_HOP_BUFFERS_MAX) || status=1; \
+		--scan-hop-limit $(SCAN_HOP_BUFFERS_MAX) --pairs $(words $(SRAM_PAIRS)) || status=1; \
 	exit $$status
 
 # Each bad layout has a folder of its own, because a shift session reads the functional session's buffer

@@ -1,7 +1,9 @@
 # Handed-over constraints against the project's own
 
 HANDOFF_CHECK_CORNERS := SS FF
-HANDOFF_CHECK_GRADES := base fast
+HANDOFF_CHECK_GRADES = $(HANDOFF_GRADES)
+# the grade whose functional constraints the bad case damages
+HANDOFF_BAD_GRADE = $(lastword $(HANDOFF_CHECK_GRADES))
 HANDOFF_CHECK_LIMIT := 1
 # the sign-off installation, which the handed-over constraints must not need
 SIGNOFF_DIR := /opt/signoff
@@ -33,15 +35,16 @@ handoff-check-bad:
 	done; done; done
 	@mkdir -p $(HANDOFF_BAD)/uncertainty $(HANDOFF_BAD)/source
 	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_*.sdc $(HANDOFF_BAD)/uncertainty/
-	@sed -f $(HANDOFF_BAD_CASES)/drop_uncertainty.sed $(HANDOFF_DIR)/$(DESIGN_TOP)_fast_func_ss.sdc > $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_fast_func_ss.sdc
-	@if cmp -s $(HANDOFF_DIR)/$(DESIGN_TOP)_fast_func_ss.sdc $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_fast_func_ss.sdc; then \
+	@sed -f $(HANDOFF_BAD_CASES)/drop_uncertainty.sed $(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_BAD_GRADE)_func_ss.sdc \
+		> $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_$(HANDOFF_BAD_GRADE)_func_ss.sdc
+	@if cmp -s $(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_BAD_GRADE)_func_ss.sdc $(HANDOFF_BAD)/uncertainty/$(DESIGN_TOP)_$(HANDOFF_BAD_GRADE)_func_ss.sdc; then \
 		echo "handoff-check-bad: FAIL, the damage changed nothing"; exit 1; fi
 	@echo "handoff-check-bad: functional constraints without the setup uncertainty of fc_clk"
 	@if $(call handoff_check,$(HANDOFF_BAD)/uncertainty,$(HANDOFF_BAD)/uncertainty,$(HANDOFF_BAD)/uncertainty/check.csv) \
 		> $(HANDOFF_BAD)/uncertainty.log 2>&1; then \
 		cat $(HANDOFF_BAD)/uncertainty.log; echo "handoff-check-bad: the check passed without the uncertainty"; exit 1; fi
 	@grep -E '^handoff check: FAIL' $(HANDOFF_BAD)/uncertainty.log
-	@grep -q '^handoff check: FAIL fast func SS: the slack differs by' $(HANDOFF_BAD)/uncertainty.log || \
+	@grep -q '^handoff check: FAIL $(HANDOFF_BAD_GRADE) func SS: the slack differs by' $(HANDOFF_BAD)/uncertainty.log || \
 		{ echo "handoff-check-bad: no slack difference reported for func at SS"; exit 1; }
 	@cp $(HANDOFF_DIR)/$(DESIGN_TOP)_*.sdc $(HANDOFF_BAD)/source/
 	@cat $(HANDOFF_BAD_CASES)/source_line.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_base_shift_ss.sdc > $(HANDOFF_BAD)/source/$(DESIGN_TOP)_base_shift_ss.sdc

@@ -338,8 +338,10 @@ if {$mode eq "shift"} {
             [$right_box xMin] [expr {min([$left_box yMax], [$right_box yMax])}]]
         lappend places $place $box "between [get_full_name [sta::db_to_sta_inst $left_inst]] and [get_full_name [sta::db_to_sta_inst $right_inst]]"
     }
-    if {$channel_count != 5 || $gap_count != 4} {
-        fail "the SRAM row has $channel_count channels and $gap_count gaps, not 5 and 4, in [llength $macros] SRAMs"
+    set pairs [llength $::env(SRAM_PAIRS)]
+    if {$channel_count != $pairs || $gap_count != $pairs - 1} {
+        fail "the SRAM row has $channel_count channels and $gap_count gaps, not $pairs and [expr {$pairs - 1}],\
+            in [llength $macros] SRAMs"
     }
 
     foreach {place box note} $places {

@@ -15,8 +15,6 @@ FUNC_CLASSES = ["fc_clk_to_fc_clk", "fc_clk2_to_fc_clk2", "ring_clk_to_ring_clk"
                 "fc_clk2_to_fc_clk", "sram_pins", "ring_sync_first_stage", "west_ports", "east_ports", "north_ports",
                 "south_ports", "scan_ports", "all"]
 SHIFT_CLASSES = ["scan_shift", "shift_functional", "all"]
-PLACES = ["channel_1", "gap_1", "channel_2", "gap_2", "channel_3", "gap_3", "channel_4", "gap_4", "channel_5",
-          "logic_band"]
 CLASS_TITLES = {
     "fc_clk_to_fc_clk": "fc_clk to fc_clk",
     "fc_clk2_to_fc_clk2": "fc_clk2 to fc_clk2",
@@ -68,13 +66,23 @@ def read_table(path):
     return rows
 
 
-def expected_keys(corners):
+def places_of(pairs):
+    """Name the channel of each SRAM pair and the gaps between pairs, west to east, then the logic band."""
+    places = []
+    for pair in range(1, pairs + 1):
+        places.append(f"channel_{pair}")
+        if pair < pairs:
+            places.append(f"gap_{pair}")
+    return places + ["logic_band"]
+
+
+def expected_keys(corners, places):
     keys = []
     for corner in corners:
         keys += [(corner, "func", name, "all") for name in FUNC_CLASSES]
         keys += [(corner, "shift", name, "all") for name in SHIFT_CLASSES + ["other"]]
         keys += [(corner, mode, "scan_hops", "all") for mode in ("func", "shift")]
-        keys += [(corner, "shift", "scan_shift", place) for place in PLACES]
+        keys += [(corner, "shift", "scan_shift", place) for place in places]
     return keys
 
 
@@ -102,14 +110,16 @@ def main():
     parser.add_argument("--corners", required=True)
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--scan-hop-limit", type=int, required=True)
+    parser.add_argument("--pairs", type=int, required=True, help="SRAM pairs in the row")
     arguments = parser.parse_args()
     corners = arguments.corners.split()
+    places = places_of(arguments.pairs)
     output = os.path.join(arguments.folder, "hold_report.rst")
     print(f"hold report: writing {output}")
 
     # table rows and failure lines
     rows = read_table(os.path.join(arguments.folder, os.path.basename(arguments.folder) + ".csv"))
-    missing = [key for key in expected_keys(corners) if key not in rows]
+    missing = [key for key in expected_keys(corners, places) if key not in rows]
     if missing:
         fail(f"the table lacks {len(missing)} rows, first {','.join(missing[0])}")
     failures = []
@@ -195,7 +205,7 @@ def main():
     place_rows = {}
     for corner in corners:
         counts = [(rows[(corner, "shift", "scan_shift", place)]["hold_buffers"],
-                   rows[(corner, "shift", "scan_shift", place)]["buffer_area_um2"]) for place in PLACES]
+                   rows[(corner, "shift", "scan_shift", place)]["buffer_area_um2"]) for place in places]
         place_rows.setdefault(tuple(counts), []).append(corner)
     if len(place_rows) != 1:
         fail("the shift hold buffers by place differ between corners")
@@ -206,7 +216,7 @@ def main():
               "of the core. Placement does not depend on the corner, so the counts are the same in every",
               "session.", ""]
     table = []
-    for place in PLACES:
+    for place in places:
         row = rows[(reference, "shift", "scan_shift", place)]
         limit = "0" if place.startswith("channel") else "none"
         between = row["note"].replace("between ", "").replace("\\", "") if place != "logic_band" else row["note"]

@@ -6,7 +6,7 @@ netlist=${SCAN_NETLIST:?SCAN_NETLIST names the netlist}
 out=${SCAN_OUT:?SCAN_OUT names the build folder}
 chains=${SCAN_CHAINS:?SCAN_CHAINS gives the number of chains}
 liberty=${SCAN_LIBERTY:?SCAN_LIBERTY lists the Liberty files}
-sram_model=${SCAN_SRAM_MODEL:?SCAN_SRAM_MODEL names the SRAM model}
+sram_models=${SCAN_SRAM_MODELS:?SCAN_SRAM_MODELS lists the SRAM models}
 simulator=${SIM_RUN:?SIM_RUN gives the simulator command}
 time_limit=${SCAN_TIME_LIMIT:-1200}
 here=$(dirname "$0")
@@ -30,7 +30,9 @@ python3 "$here/cell_models.py" --netlist "$netlist" --out "$out/cells.v" $libert
 # simulation
 {
     echo "$out/cells.v"
-    echo "$sram_model"
+    for model in $sram_models; do
+        echo "$model"
+    done
     echo "$netlist"
     echo "$here/scan_shift_tb.sv"
 } > "$out/files.f"

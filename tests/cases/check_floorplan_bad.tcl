@@ -20,6 +20,14 @@ $west setPlacementStatus PLACED
 $west setOrient R0
 puts "turned [$west getName] to R0"
 
+# Widen the channel of the second pair by ten sites.
+set east [lindex [lsort -integer -index 0 $macros] 3 1]
+lassign [$east getLocation] x y
+$east setPlacementStatus PLACED
+$east setLocation [expr {$x + 540}] $y
+$east setPlacementStatus FIRM
+puts "moved [$east getName] 0.54 um east"
+
 # Move an ingress pin to the east edge.
 set pin [lindex [[$block findBTerm rx0_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]

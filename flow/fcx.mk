@@ -1,0 +1,30 @@
+# Level fcx
+
+# design
+DESIGN_JSON ?= design.json
+# The layout closes at the fast speed grade, and both grades are signed off on it.
+FLOW_GRADE ?= fast
+
+# SRAMs
+# The kit's SRAM masters, whose views join the cell lists, and the row of pairs along the south edge, west to
+# east, with the channel of every pair in um.
+SRAM_MASTERS := fakeram_256x128
+SRAM_PAIRS := frame frame context frame frame
+SRAM_CHANNEL := 10.0
+
+# pins
+# The floorplan places the pins by its rules.
+PIN_PLAN :=
+
+# sign-off at both grades
+SIGNOFF_CONFIG := signoff/fcx.toml
+SIGNOFF_OUT ?= build/signoff/fcx-full
+SIGNOFF_FAST_CONFIG := signoff/fcx-fast.toml
+SIGNOFF_FAST_OUT ?= build/signoff/fcx-fast-full
+
+# hand-off
+HANDOFF_GRADES := base fast
+
+# checks
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_SRAM_MODELS := tb/cells/fakeram_256x128.sv

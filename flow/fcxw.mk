@@ -1,0 +1,31 @@
+# Level fcxw
+
+# design
+# The derivative has the base grade alone, so its layout closes there.
+DESIGN_JSON ?= design-fcxw.json
+FLOW_GRADE ?= base
+
+# SRAMs
+# Four fakeram7_256x256 hold the frame buffer in two pairs, one at each end of the row, and the context pair
+# stays in the middle. A wide pair's channel takes the 1,046 signal pins of its two SRAMs and the 768 register
+# bits beside them on the M4 and M5 tracks.
+SRAM_MASTERS := fakeram_256x128 fakeram7_256x256
+SRAM_PAIRS := frame context frame
+SRAM_CHANNEL := 16.0 10.0 16.0
+
+# pins
+# The derivative is a drop-in for fcx, so it takes fcx's pins from their plan.
+PIN_PLAN := flow/fcx_pins.txt
+
+# sign-off at the base grade
+SIGNOFF_CONFIG := signoff/fcxw.toml
+SIGNOFF_OUT ?= build/signoff/fcxw-full
+SIGNOFF_FAST_CONFIG :=
+SIGNOFF_FAST_OUT :=
+
+# hand-off
+HANDOFF_GRADES := base
+
+# checks
+CHECKS_BUILD ?= $(BUILD)/fcxw/checks
+CHECK_SRAM_MODELS := tb/cells/fakeram_256x128.sv sim/fakeram7_256x256.sv

@@ -124,6 +124,10 @@ Other targets:
 | `make bench` / `make bench-sim` | every testbench run in Verilator / in the four-state simulator |
 | `make model` | the Murphi models of the exchange protocol and the context pipeline (needs Debian's rumur) |
 | `make place`, `make gds` | synthesis through detailed placement, and on to GDS |
+| `make place LEVEL=fcxw`, `make signoff LEVEL=fcxw` | the same for the derivative fcxw, whose frame buffer is four fakeram7_256x256, in build/fcxw at the base grade; every layout, check and hand-off target takes `LEVEL`, and the settings of each level are in `flow/fcx.mk` and `flow/fcxw.mk` |
+| `make check-pins`, `make check-pins-bad` | the placed pins against fcx's, and the check on a copy with one pin moved and one on another layer |
+| `make pin-plan` | the plan of fcx's pins, `flow/fcx_pins.txt`, written from fcx's floorplan; fcxw places its pins from it |
+| `make congestion-picture` | the congestion map of the global routes and the usage of each routing cell |
 | `make signoff` | release 1.4: the layout to GDS, the whole sign-off at both grades, the own checks, the hand-off views, and the neutral metal patch on the layout with its sign-off at both grades and the ECO stage's checks |
 | `make signoff-respin` | the layout to GDS, the whole sign-off at both grades, the own checks and the hand-off views |
 | `make place-gate`, `make place-gate-bad` | the placed design's setup slack at the fast grade against the 60 ps gate, and the gate on a stretched path |
