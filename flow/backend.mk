@@ -31,7 +31,7 @@ USEFUL_SKEW_STEP := 15
 USEFUL_SKEW_HOLD := 40
 # Hold margins of each stage, derived in the specification (section Hold margins)
 CTS_HOLD_MARGIN := 0
-ROUTE_HOLD_MARGIN := 6
+ROUTE_HOLD_MARGIN ?= 6
 
 # scan restitch settings
 # Heights in um of the serpentine bands in which the chains visit the clock leaves, by their centres, and the
@@ -52,7 +52,7 @@ VIA_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V
 
 # repair on the routed design
 ECO_SETUP_MARGIN := 15
-ECO_HOLD_MARGIN := 6
+ECO_HOLD_MARGIN ?= 6
 
 # fillers and cells without a layout of their own
 # The decap cells serve as the large fillers, since the plain ones are one and two sites wide.

@@ -29,3 +29,10 @@ HANDOFF_GRADES := base
 # checks
 CHECKS_BUILD ?= $(BUILD)/fcxw/checks
 CHECK_SRAM_MODELS := tb/cells/fakeram_256x128.sv sim/fakeram7_256x256.sv
+
+# hold margins
+# The flow's extraction read up to 4.7 ps more hold slack than sign-off's near the margin on the derivative's
+# first routed layout, and sign-off put a west port's input register in shift mode 6.7 ps below the flow, so
+# the global route and ECO stages keep 9 ps: that gap and the 2 ps reserve for a later metal fix.
+ROUTE_HOLD_MARGIN := 9
+ECO_HOLD_MARGIN := 9
