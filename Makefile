@@ -36,10 +36,17 @@ design-check:
 test: design-check prove prove-carries prove-egress prove-lookup flow-ci test-fcxw
 
 # the derivative's checks in CI
+# The frame buffer proofs take one CPU for about five minutes, so they run beside the other checks.
 .PHONY: test-fcxw
 test-fcxw:
-	$(MAKE) --no-print-directory LEVEL=fcxw design-check flow-ci
-	$(MAKE) --no-print-directory fcxw-function-check
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory prove-fcxw > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=fcxw design-check flow-ci || status=1; \
+	$(MAKE) --no-print-directory fcxw-function-check || status=1; \
+	wait $$proof || status=1; \
+	cat $(BUILD)/prove-fcxw.log; \
+	exit $$status
 
 # every level, or the one that LEVEL names
 ifneq ($(filter command line environment,$(origin LEVEL)),)

@@ -116,3 +116,51 @@ prove-egress:
 			echo "prove-egress: FAIL, $$case.diff was not rejected with a counterexample"; exit 1; }; \
 	done
 	@echo "prove-egress: PASS, every pin matches release 1.3 in every cycle and every mutant fails"
+
+# Frame buffer proofs of fcxw
+
+# On fcxw's RTL, two ports, the arbiter and both pairs with free SRAM read data. The write side is proved unbounded by
+# induction: every line is pushed when due, waits at most two cycles and reaches bank L mod 4 at 16S + L div 4 once,
+# a queued frame carries its right length and half count and stays within its slot's 64 lines. A cover task reaches a
+# queued frame at every length mod 32 with every fill. The read side adds the egress and is a bounded proof: no line is
+# read before its write in the frame, each line of a queued frame is read once and the egress loads and consumes
+# exactly the frame's halves. Each mutant in tests/cases/fcxw_proof_mutants must end in a counterexample, on the
+# write side by a bounded search of the same harness. An undecided or missing result fails the target.
+FCXW_BUILD := $(BUILD)/formal/fcxw
+FCXW_CASES := tests/cases/fcxw_proof_mutants
+FCXW_WRITE_MUTANTS := phase_ignored bank_bit slot_spill last_line half_count
+FCXW_READ_MUTANTS := no_bypass odd_high
+FCXW_CPU ?= 11
+
+.PHONY: prove-fcxw
+prove-fcxw:
+	@rm -rf $(FCXW_BUILD) && mkdir -p $(FCXW_BUILD)
+	@for case in good $(FCXW_WRITE_MUTANTS) $(FCXW_READ_MUTANTS); do \
+		mkdir -p $(FCXW_BUILD)/$$case/formal; cp -r rtl $(FCXW_BUILD)/$$case/; \
+		cp formal/fcxw.sby formal/fcxw_cells.v formal/fcxw_top.sv $(FCXW_BUILD)/$$case/formal/; \
+	done
+	@for case in $(FCXW_WRITE_MUTANTS) $(FCXW_READ_MUTANTS); do \
+		patch -s -d $(FCXW_BUILD)/$$case -p1 < $(FCXW_CASES)/$$case.diff || \
+			{ echo "prove-fcxw: FAIL $(FCXW_CASES)/$$case.diff does not apply"; exit 1; }; \
+	done
+	@for task in write reach reads; do \
+		echo "prove-fcxw: $$task"; \
+		( cd $(FCXW_BUILD)/good/formal && TMPDIR=/tmp taskset -c $(FCXW_CPU) sby -j 1 -f fcxw.sby $$task > $$task.log 2>&1 ); \
+		grep -E 'summary: (successful|engine_0)|DONE' $(FCXW_BUILD)/good/formal/$$task.log | sed 's/^SBY [0-9:]* //'; \
+		grep -q 'DONE (PASS' $(FCXW_BUILD)/good/formal/$$task.log || \
+			{ echo "prove-fcxw: FAIL, $$task did not pass, see $(FCXW_BUILD)/good/formal/fcxw_$$task"; exit 1; }; \
+	done
+	@for case in $(FCXW_WRITE_MUTANTS) $(FCXW_READ_MUTANTS); do \
+		case " $(FCXW_WRITE_MUTANTS) " in *" $$case "*) task=write_find ;; *) task=reads ;; esac; \
+		echo "prove-fcxw: $$task on $(FCXW_CASES)/$$case.diff"; \
+		( cd $(FCXW_BUILD)/$$case/formal && TMPDIR=/tmp taskset -c $(FCXW_CPU) sby -j 1 -f fcxw.sby $$task > $$task.log 2>&1 ); \
+		if grep -q 'DONE (FAIL' $(FCXW_BUILD)/$$case/formal/$$task.log && \
+			grep -q 'counterexample trace' $(FCXW_BUILD)/$$case/formal/$$task.log; then \
+			grep -m 1 'failed assertion' $(FCXW_BUILD)/$$case/formal/$$task.log | \
+				sed -E 's/.*failed assertion fcxw_top\.\\?([^ ]*) .* step ([0-9]+).*/  '$$case' fails \1 at step \2/'; \
+		else \
+			grep -E 'DONE|ERROR' $(FCXW_BUILD)/$$case/formal/$$task.log; \
+			echo "prove-fcxw: FAIL, $$case.diff was not rejected with a counterexample"; exit 1; \
+		fi; \
+	done
+	@echo "prove-fcxw: PASS, the write side holds by induction, every tail and fill is reached, the read side holds to its bound and every mutant fails"
