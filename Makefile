@@ -8,6 +8,7 @@ export BUILD := build
 -include flow/flow.mk
 -include tb/bench.mk
 -include scripts/bench_level.mk
+-include scripts/arbiter_test.mk
 -include model/model.mk
 -include flow/backend.mk
 -include flow/handoff.mk
@@ -33,7 +34,7 @@ help:
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-test: design-check prove prove-carries prove-egress prove-lookup flow-ci test-fcxw
+test: design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test test-fcxw
 
 # the derivative's checks in CI
 # The frame buffer proofs take one CPU for about five minutes, so they run beside the other checks.
