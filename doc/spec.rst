@@ -2091,9 +2091,32 @@ multiplexers and the half select, less the narrower read bus merge), so it
 starts at (7,000 + 13,981) / 40,339.4 = 52.0%, against 53%. The figure of
 the first synthesis replaces this estimate in the run record.
 
+The first synthesis of ``fcxw`` counts 12,969 registers, as derived above,
+and its scan-mapped netlist fills the outline to 51.9% at the floorplan
+(52.1% for release 1.4).
+
 The size estimate is ``fcx``'s 42,286 placed cells and 7,770.8 um\ :sup:`2`
 (release 1.4) plus the added logic and about 400 repeaters on the 128 added
 write-bus wires across the SRAM row: about 43,000 placed cells and 7,850 um\
 :sup:`2`, against the goal of 8,159.3 um\ :sup:`2` (release 1.4 plus 5%). The
 standard-cell power is held to 12.789 mW, release 1.4's 12.180 mW at the base
 grade plus 5%.
+
+Hold margins of the derivative
+------------------------------
+
+The wide SRAM brings new pin geometry, so the gap between the flow's
+extraction and sign-off's was measured again on the derivative's first
+routed layout with 6 ps of final margin (``make hold-margins LEVEL=fcxw``,
+run 37). Near the margin, where the flow's extraction reads 10 ps or less,
+the flow read 1.2 ps more than sign-off at the median and up to 3.6 ps more
+in functional mode, at ``wd_in[160]`` of frame buffer bank 1, and 1.4 and 4.7
+ps in shift mode, at port 0's input register ``in_data_q[11]``. The sign-off
+command's own timing of that register put it at +0.17 ps, 6.7 ps below the
+flow's 6.9 ps, because it also models the port's driver. The gap near the
+margin has grown past the 4 ps that ``fcx`` sets aside, so the derivative
+keeps 6.7 ps for it and the same 2 ps reserve for a later metal fix, and its
+global route and ECO stages repair to 9 ps (``ROUTE_HOLD_MARGIN`` and
+``ECO_HOLD_MARGIN`` in ``flow/fcxw.mk``). That took 7 more hold buffers
+(578).
+
