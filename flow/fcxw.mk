@@ -36,3 +36,9 @@ CHECK_SRAM_MODELS := tb/cells/fakeram_256x128.sv sim/fakeram7_256x256.sv
 # the global route and ECO stages keep 9 ps: that gap and the 2 ps reserve for a later metal fix.
 ROUTE_HOLD_MARGIN := 9
 ECO_HOLD_MARGIN := 9
+
+# metal-fix start
+# A metal fix of the derivative starts from its own release layout, checked against its own digests.
+ECO_BUILD := $(BUILD)/fcxw/eco-start
+ECO_RELEASE ?=
+ECO_START_DIGESTS ?= $(wildcard eco/fcxw-1.5.digests)

@@ -32,7 +32,7 @@ ifeq ($(ECO_RELEASE_COMMIT),)
 $(error ECO_RELEASE=$(ECO_RELEASE) names no commit)
 endif
 ECO_RELEASE_DIR := $(ECO_BUILD)/release-$(ECO_RELEASE_COMMIT)
-ECO_LAYOUT_BUILD := $(ECO_RELEASE_DIR)/build/fcx
+ECO_LAYOUT_BUILD := $(ECO_RELEASE_DIR)/build/$(LEVEL)
 endif
 ECO_START := $(ECO_LAYOUT_BUILD)/final/$(DESIGN_TOP).odb
 ECO_START_DEF := $(ECO_LAYOUT_BUILD)/final/$(DESIGN_TOP).def
@@ -72,12 +72,12 @@ $(ECO_RELEASE_DIR)/Makefile:
 
 $(ECO_START_DEF): $(ECO_RELEASE_DIR)/Makefile
 	@echo "metal eco: building the final layout of $(ECO_RELEASE_COMMIT) in $(ECO_RELEASE_DIR)"
-	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory final \
+	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=$(LEVEL) \
 		FLOW_CPUS=$(ECO_CPUS) BACKEND_CPUS=$(ECO_CPUS) FLOW_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(ECO_THREADS)
 
 $(ECO_START_GDS): $(ECO_START_DEF)
 	@echo "metal eco: writing the GDS of $(ECO_RELEASE_COMMIT) in $(ECO_RELEASE_DIR)"
-	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory gds \
+	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory gds LEVEL=$(LEVEL) \
 		FLOW_CPUS=$(ECO_CPUS) BACKEND_CPUS=$(ECO_CPUS) FLOW_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(ECO_THREADS)
 endif
 
