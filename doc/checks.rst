@@ -19,6 +19,13 @@ stage's view of the wires against sign-off's extraction, and
 ``hold-cell-trial`` routes the kit's hold cells in dense blocks, an SRAM
 channel and an ECO round.
 
+Every target takes ``LEVEL`` (``fcx`` unless given, or ``fcxw``), and the
+checks of ``fcxw`` write into ``build/fcxw/checks``. The derivative has its
+own tests besides: its mutants and SRAM model through the testbench
+(``fcxw-function-check``), the 64-line stop of its ingress port
+(``line-stop-test``), its frame buffer proofs (``prove-fcxw``) and the bank
+arbiter's unit test at both levels' sizes (``arbiter-test``).
+
 Running the checks
 ==================
 
@@ -638,6 +645,25 @@ copy of it in ``build/checks/bad``.
    * - ``bench-mutants``
      - The nine diffs in ``credit_overrun_mutants``
      - Each fails the errors or the resets run of the testbench
+   * - ``check-pins-bad``
+     - ``pin_check_bad/damage.py`` moves one pin of a copy of the placed
+       design and puts another on a different layer
+     - Both pins differ from the reference's
+   * - ``bench-mutants-fcxw``, ``fcxw-function-check``
+     - The six diffs in ``fcxw_mutants`` and the wide SRAM model that ORs a
+       write into the old word (``sram_model_bad/or_write.diff``)
+     - Each but ``line_stop_removed`` fails the workload or the latency run
+       on design-fcxw.json
+   * - ``line-stop-test``
+     - ``fcxw_mutants/line_stop_removed.diff``, the 64-line stop taken out
+     - 65 and 66 lines leave the line buffer for 2,056 and 2,112 bytes
+   * - ``arbiter-test``
+     - The three diffs in ``arbiter_mutants``, at both levels' sizes
+     - Pair read loads without a request, writes to the wrong pair, a port
+       that writes out of its phase
+   * - ``prove-fcxw``
+     - The seven diffs in ``fcxw_proof_mutants``
+     - Each ends in a counterexample of the write or the read proof
    * - ``handoff-check-bad``
      - The written functional file without the setup uncertainty of fc_clk
        (``handoff_check_bad/drop_uncertainty.sed``), and the written shift

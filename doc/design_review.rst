@@ -408,7 +408,7 @@ runs/.
      - The check takes the release that it starts from and expects the
        messages of that start's own bad cases.
      - metal-eco-start-bad on release 1.4's start
-     - open
+     - passes on release 1.4's start, built from its commit, and in run 39
    * - 1.4-R2
      - The fast grade's highest passing clock (808.5 ps) came from the
        project's own timing session, not from the sign-off command.
@@ -416,7 +416,7 @@ runs/.
      - The sign-off command's slack check is run at that period in a
        scratch configuration with its own output folder.
      - signoff (slack) at 808.5 ps
-     - open
+     - passes in run 35 (+1.1 ps at SS)
    * - 1.4-R3
      - Run 32 came out 77 um2 smaller, with 136 fewer hold buffers, than run
        31, and the cause was not analysed.
@@ -424,7 +424,7 @@ runs/.
      - The derivative's area comparison by unit explains what moves between
        the two runs and between ``fcx`` and ``fcxw``.
      - runs/release-1.5.rst
-     - open
+     - explained in runs/release-1.5.rst (clock tree stage, SRAM write data)
    * - 1.4-R4
      - Hold at FF ends at +3.6 ps at SRAM write data inputs, where the view
        is typical only, and the derivative brings a new SRAM pin geometry.
@@ -433,7 +433,7 @@ runs/.
        (``make hold-margins``), and its hold gap is derived in the
        specification from that measurement.
      - hold-margins on fcxw, signoff (hold) on fcxw
-     - open
+     - gap of 4.7 ps measured on run 37, margin 9 ps; passes in runs 38 and 39
    * - 1.5-P1
      - An area goal that the first plan's registers miss: a write and a read
        register on every wide bank and three line entries at twice the width
@@ -444,7 +444,7 @@ runs/.
        specification derives the flop count before the first synthesis
        (Derivative fcxw, Flop count).
      - synthesis of fcxw, signoff (goals) on fcxw
-     - open
+     - 12,969 registers as derived; passes in runs 38 and 39
    * - 1.5-P2
      - A define that the locked bench runner never passes, so every bench,
        second-simulator and mutant run of the derivative would have
@@ -455,7 +455,7 @@ runs/.
        wide SRAM's model is the project's own, seen to fail the bench when
        its write is broken.
      - bench and mutants on design-fcxw.json, the model's bad case
-     - open
+     - passes (fcxw-function-check in CI, runs 38 and 39)
    * - 1.5-P3
      - Shared files that move ``fcx``'s DEF: an edit of shared RTL or
        floorplan scripts renames a net or reorders a query, and release
@@ -466,7 +466,7 @@ runs/.
        makes it a respin, proved equal at the pins and signed off again at
        both grades.
      - metal-eco-start-check, the digest comparison in ``make signoff``
-     - open
+     - passes in run 39
    * - 1.5-P4
      - An outline held only by the project's own configuration, which could
        grow after the wide channels were judged.
@@ -474,7 +474,7 @@ runs/.
      - The derivative takes ``fcx``'s frozen outline and pin placement, and
        its locked limits hold the same die-area goal.
      - signoff (die area, lock) on fcxw, the pin comparison with ``fcx``
-     - open
+     - passes in runs 38 and 39, check-pins in CI
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

@@ -5,8 +5,9 @@ Okeechobee-FCX integration
 The controller places four copies of ``fcx`` as hard macros, one for each
 port pair. Every copy is the same flat ASAP7 layout, a die of 288.360 x
 146.340 um with ten ``fakeram_256x128`` SRAMs in a row along its south edge
-and the logic in the band above them. This guide is written for you as the
-owner of the controller's top level.
+and the logic in the band above them. The derivative ``fcxw`` has the same
+die and pins with six SRAMs (see The derivative fcxw). This guide is written
+for you as the owner of the controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
 its LEF (orientation N). This guide describes release 1.4, which adds a
@@ -17,6 +18,32 @@ built the layout of release 1.4 (runs/release-1.4.rst), figures marked run
 so, and figures marked run 7 from the release 1.0 layout.
 Releases 1.1 and 1.2 keep the floorplan, pins and clock trees of run 7, and
 their run records give their own figures.
+
+The derivative fcxw
+===================
+
+Release 1.5 adds ``fcxw``, a derivative for a controller whose memory
+library offers a 256 x 256 SRAM. Its frame buffer is four
+``fakeram7_256x256`` in place of eight ``fakeram_256x128``, and the context
+store stays two ``fakeram_256x128``. Everything you connect is the same as
+for ``fcx`` at the base grade: the die and its outline, every pin's place
+and layer (the derivative takes ``fcx``'s pins from their plan, and ``make
+check-pins LEVEL=fcxw`` compares them), the clocks, modes, resets, port
+budgets, scan chains' ports and the bumps. The derivative has the base grade
+alone. Its hand-off views are written to ``build/fcxw/handoff/`` by ``make
+handoff LEVEL=fcxw``, with the same files as the table below, the
+constraints of the base grade only.
+
+Both levels carry the same cell name, ``fcx``, because the top module is
+the same. Never place the two on one die: a library or netlist that holds
+both cannot tell them apart. Choose one level for a controller and take all
+of its views from that level's folder.
+
+What differs at the pins is timing and power. The derivative's clock
+arrivals, hold figures and power are its own (runs/release-1.5.rst), its
+delivered payload in the workload run is 119.86 Gbit/s against ``fcx``'s
+132.80 (both above the 108.8 Gbit/s of the two links), and its SRAM power
+for the drop analysis is 5.0 mW for each wide SRAM.
 
 Hand-off views
 ==============
