@@ -38,7 +38,8 @@ ROUTE_HOLD_MARGIN := 9
 ECO_HOLD_MARGIN := 9
 
 # metal-fix start
-# A metal fix of the derivative starts from its own release layout, checked against its own digests.
+# A metal fix of the derivative starts from release 1.5's layout, built from that release's commit and checked
+# against its own digests.
 ECO_BUILD := $(BUILD)/fcxw/eco-start
-ECO_RELEASE ?=
+ECO_RELEASE ?= dbe45220966e
 ECO_START_DIGESTS ?= $(wildcard eco/fcxw-1.5.digests)
