@@ -378,6 +378,56 @@ named in the last column.
      - 0 / 0
      - 7,771
      - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast), layout byte-identical to run 33, release-1.4.rst, hold-report.rst
+   * - 35
+     - 7fd302c, release 1.4's layout
+     - the sign-off command's slack check with fc_clk at 808.5 ps, in a scratch configuration
+     - +1.1 (808.5 ps)
+     - 0
+     - +3.6
+     - 
+     - 
+     - 7,771
+     - 42 of 42 slack items passed, release-1.5.rst
+   * - 36
+     - working copy, fcxw
+     - fcxw to GDS with the SRAM derate on fakeram_256x128 alone; slack and electrical checks
+     - +10.8 (placed -4.1)
+     - 0
+     - +3.1
+     - 53
+     - 0
+     - 7,818
+     - placement gate failed, early sign-off failed the constraint check (wide SRAMs at 5%), release-1.5.rst
+   * - 37
+     - working copy, fcxw
+     - fcxw to GDS with the derate on every SRAM; slack and electrical checks, hold margins
+     - +73.8 (placed +76.7)
+     - 0
+     - +0.2
+     - 36
+     - 0
+     - 7,794
+     - passed; gap of 4.7 ps near the hold margin, release-1.5.rst
+   * - 38
+     - 5052745, working checkout, fcxw
+     - whole sign-off of fcxw with --record, 9 ps hold margins
+     - +39.2
+     - 0
+     - +3.3
+     - 19
+     - 0 / 0
+     - 7,772
+     - SIGNOFF PASS (fcxw), release-1.5.rst
+   * - 39
+     - dbe4522 (release 1.5), clean checkout
+     - make signoff with the release bars, both levels: fcx at both grades with checks, hand-off and the neutral patch at both grades on release 1.4's start; fcxw with checks and hand-off
+     - fcx +46.8 (base +129.8), fcxw +39.2
+     - 0
+     - +3.6, +3.3
+     - 25, 19
+     - 0 / 0
+     - 7,771, 7,772
+     - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast, fcxw), fcx byte-identical to release 1.4, fcxw to run 38, release-1.5.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -390,7 +440,11 @@ build release 1.4, and from run 27 on setup is at the fast grade unless a
 row says otherwise. Runs 28 to 32 are the trials that the commit messages
 number 1, 2, 3, 5 and 6. Trial 4 lent clock time at the clock tree stage,
 ran that stage alone and found no endpoint to lend to, so it has no row.
+Runs 35 to 39 build release 1.5. Run 35 times release 1.4's layout at a
+scratch period, and runs 36 to 38 build the derivative ``fcxw`` at the base
+grade (36 and 37 on a working copy of its RTL before its last edits).
 ``runs/signoff.csv`` holds the figures of run 33 for the block's own layout
 at both grades (``fcx``, ``fcx-fast``) and for the neutral patch on it at
 both grades (``fcx-eco``, ``fcx-eco-fast``), and of run 13 for release 1.2,
-which the sign-off command's record check compares later runs against.
+and of run 38 for ``fcxw``, which the sign-off command's record check
+compares later runs against.

@@ -5,99 +5,110 @@ controller, built in ASAP7 at 1.0625 GHz, with a fast speed grade at 1.16875 GHz
 FCP_DATA frames of target write exchanges in a frame buffer of eight 256x128 SRAMs, checks each frame against
 its exchange context (512 contexts in two more SRAMs) and writes the payload to the write cache as 128-bit
 beats aligned to host addresses. Completions and errors leave through a 32-entry event queue, and contexts
-are set up over a daisy-chained register ring.
+are set up over a daisy-chained register ring. The derivative `fcxw` does the same with a frame buffer of four
+256x256 SRAMs, in the same outline and with the same pins, for a controller whose memory library offers that
+SRAM.
 
 <img src="runs/fcx-routed.png" width="480" alt="Routed fcx: the SRAM row along the south edge, logic in the north band">
 
 ## Status
 
-This is release 1.4, commit ad0027c: release 1.3's function with a fast speed grade. The base grade runs the
-controller PLL at ten times the 106.25 MHz FC reference (fc_clk 941.176 ps), the fast grade at eleven (855.615
-ps). Both share one netlist, one layout and one GDS, which are signed off at the base grade against the locked
-limits (`signoff/fcx.toml`, `signoff/fcx.limits.toml`) and at the fast grade against the project's own limits
-(`signoff/fcx-fast.toml`, `signoff/fcx-fast.limits.toml`). The fast grade's limits are the locked ones with only
-the periods and setup uncertainties of fc_clk and fc_clk2 changed; the port delays stay as they are, so the
-block's own share at each port is smaller by the whole difference in period
-([doc/spec.rst](doc/spec.rst), section Speed grades). Run 34, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout with an empty home folder, rebuilt run 33's final DEF and GDS byte for byte and ended `SIGNOFF PASS` at the base
-grade (28 checks) and at the fast grade (28 checks), each with its record check within 2% of run 33, passed
-every own check and the hand-off check at both grades, and ended `SIGNOFF PASS` for the neutral metal patch on
-the layout at both grades (29 checks each) ([runs/release-1.4.rst](runs/release-1.4.rst)). Later
-commits change documents and run records only.
+This is release 1.5, commit dbe4522. It holds two levels, built from one repository:
 
-What changed from 1.3, and why (each change came from a timing report of release 1.3's layout at the fast grade,
-where 24 endpoints missed by up to 43.8 ps, every one a path of 12 to 19 cell levels):
+- `fcx` is release 1.4, unchanged: its synthesized netlist, DEF and GDS are byte for byte those of release 1.4
+  (commit ad0027c, `eco/release-1.4.digests`), and `make signoff` checks that first, so release 1.4 is signed off again as it stands. It is signed off at the
+  base grade against the locked limits (`signoff/fcx.toml`, `signoff/fcx.limits.toml`) and at the fast grade
+  against the project's own limits (`signoff/fcx-fast.toml`, `signoff/fcx-fast.limits.toml`, the locked ones
+  with only the periods and setup uncertainties of fc_clk and fc_clk2 changed), and its neutral metal patch at
+  both grades ([runs/release-1.4.rst](runs/release-1.4.rst)).
+- `fcxw` is the derivative, at the base grade only, signed off against its own locked limits
+  (`signoff/fcxw.toml`, `signoff/fcxw.limits.toml`, which give each 256x256 SRAM 5.0 mW in the drop analysis
+  and hold fcx's die area). It is chosen by its design file list (`design-fcxw.json`), keeps the top module
+  `fcx`, and passes the locked testbench unchanged ([doc/spec.rst](doc/spec.rst), section Derivative fcxw;
+  [runs/release-1.5.rst](runs/release-1.5.rst)).
 
-- One functional constraint file serves both grades through the variable `FCX_GRADE`, and the flow closes the
-  layout at the fast grade. Release 1.3's flow had stopped its repairs at the base period; timed at the fast
-  grade, the unchanged flow already signed off at +18.8 ps.
-- Placement must keep 60 ps of setup slack at the fast grade, release 1.3's measured loss from placement to
-  sign-off (`make place-gate`, in CI with a bad case).
-- The counters of the fc_clk register bank count in 4-bit fields with carry flags formed a cycle ahead, and the
-  egress page-number successor is formed from 8-bit blocks with flags loaded with the page number. The
-  testbench never reaches the high bits of either, so each is proved equal at its pins to release 1.3's RTL by
-  an unbounded proof that fails on its mutants (`make prove-carries`, `make prove-egress`, both in `make test`).
-- At the global route stage the worst setup endpoints take their clock through one small buffer where the paths
-  out of them have room (useful skew), which let the stage's repair reach the egress read sequencer.
-- The flow's extraction read up to 3.85 ps more hold slack than sign-off's near the margin on the first
-  fast-grade layout, so the final hold margin is 6 ps (4 ps for that gap and 2 ps for a metal fix).
-- `make signoff` signs the layout off at both grades, the hand-off writes both grades' constraints, and every
-  metal fix is signed off at both grades with one frozen table shared by the two ECO configurations, starting
-  from `eco/release-1.4.digests`.
+Run 39, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty home folder (123 minutes),
+rebuilt fcx's DEF and GDS byte for byte as release 1.4's and fcxw's as run 38's, and ended `SIGNOFF PASS` for
+every configuration: `fcx` and `fcx-fast` (29 checks each), the neutral patch on release 1.4's layout built from
+its own commit, `fcx-eco` and `fcx-eco-fast` (30 each), and `fcxw` (29), each with its record check, with every
+own check, both hand-off checks and the ECO stage's checks passed ([runs/release-1.5.rst](runs/release-1.5.rst)).
+The digests of fcxw's final DEF and GDS are in `eco/fcxw-1.5.digests`. Later commits change documents, run
+records and that digest file only.
 
-The figures below come from run 33, `make signoff SIGNOFF_FLAGS=--record` in the working checkout, which built
-the same layout as run 34 (DEF sha256 8f5e7cbe).
+What changed from 1.4, and why:
 
-| Target | Required | Measured (run 33) |
-|---|---|---|
-| fc_clk / fc_clk2, base grade | 941.176 / 1882.352 ps | setup met in both modes at SS, TT and FF, worst +129.8 ps at SS, in the egress read sequencer |
-| fc_clk / fc_clk2, fast grade | 855.615 / 1711.230 ps, same port delays | setup met in both modes at SS, TT and FF, worst +46.8 ps at SS (5.5% of the period), same path; the layout would pass up to about 1.237 GHz (808.5 ps) |
-| Hold | at SS, TT and FF | met, worst +3.6 ps (FF, both modes, an SRAM write data input); the flow repairs to 6 ps on its own extraction, which reads up to 3.2 ps more than sign-off's near the margin |
-| Placed cells | about 50,000 (estimate) | 42,286 with 1,344 spares, EVQ_DEPTH 32; fewer than estimated because nothing is added to reach a count |
-| Outline | 2:1 at 53% starting utilization | frozen at the RTL freeze: core 284.040 x 142.020 um, die 288.360 x 146.340 um (42,198.6 um2), 54.6% at the end |
-| Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 |
-| Static IR drop | 3% per rail, 2.5 mW per SRAM | 1.95% (13.7 mV) at the base grade's 64.2 mW, 2.06% (14.4 mV) at the fast grade's 67.9 mW |
-| SLVT share | at most 35% of cells | 4.91% |
-| Clock skew | 80 ps in each domain | at SS: fc_clk 39.0, fc_clk2 18.2, ring_clk 6.9 ps; scan_clk 41.7 ps over all three trees in shift mode |
-| Clock insertion | at most 350 ps on fc_clk and fc_clk2 | latest fc_clk 310.5, fc_clk2 287.2 ps at SS, at both grades |
-| Hold buffers | at most 9% of standard-cell area; 2.5% and 200 on scan shift hops | 932 buffers, 0.80%, 6 on scan shift hops; none in no class, none on shift paths in the SRAM channels |
-| Standard-cell area | release 1.4: at most 8,139.5 um2 (1.3's 7,751.9 plus 5%) | 7,770.8 um2 (+0.24%) |
-| Standard-cell power, base grade | release 1.4: at most 12.592 mW (1.3's 11.992 plus 5%) | 12.180 mW (+1.6%) of 64.24 mW with the SRAMs, bench workload run; 13.22 mW of 67.87 mW at the fast clock |
-| Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s at the base grade, 146.1 at the fast (bench workload run) |
-| Frame latency | at most 9 fc_clk cycles | 8 cycles (bench latency run) |
-| R_RDY latency | at most 5 cycles | 2 cycles (bench latency run) |
-| Router and DRC markers | none beyond a stock block's | 0 and 0 |
+- The frame buffer's parameters come from a configuration package that each level's file list names, so the
+  shared RTL serves both and fcx elaborates exactly as before. The derivative assembles 32-byte lines in place
+  in a two-entry buffer a port, writes a whole line in the port's phase cycle, keeps one write, bypass and read
+  register of 256 bits a pair, and sends a line to the egress as two halves; its flop count (12,969) was
+  derived before its first synthesis and met.
+- The layout flow takes `LEVEL` (fcx or fcxw), each level with its settings in `flow/LEVEL.mk` and its own
+  build folder. fcxw's six SRAMs stand in three face-to-face pairs with 16 um wide channels, derived from their
+  pins and register bits; the channels were judged on the global routes' congestion and kept. fcxw places
+  fcx's pins from their plan (`make check-pins`).
+- The SRAM derate of the constraints matches every SRAM of the kit, because the wide SRAMs had been timed with
+  the cells' 5%.
+- The flow's extraction read up to 4.7 ps more hold slack than sign-off's near the margin on fcxw's first
+  layout, and sign-off timed one port register 6.7 ps below the flow, so fcxw repairs hold to 9 ps.
+- Proofs of the derivative's frame buffer (`make prove-fcxw`): the write side by induction, the read side to
+  18 cycles from reset; six mutants of the derivative's logic and a bad SRAM model are caught by the bench,
+  and a unit test rejects the 64-line stop's mutant. A unit test of the bank arbiter answers a mutant that the
+  sign-off command's draw on fcx left alive.
+- Release 1.4's metal-fix start is built from its own commit, and `make metal-eco-start-bad` takes the
+  release that it starts from. The sign-off command's slack check confirms release 1.4's highest passing clock
+  of 808.5 ps (run 35).
 
-Closed: every check of the sign-off command at both grades, in both modes and every corner, with the
-area and power goals; the neutral patch on the new layout, signed off at both grades with the base layers frozen
-against it (runs 33 and 34); the project's own checks (hold report by path class and by place, clock report over each
-whole domain, cell report, scan shift through all 8 chains, four-state reset runs); the bench with coverage
-(99.9% of lines, 99.7% of branches) and the sign-off command's mutants (29 of 30 and 20 of 20 caught; the
-survivor is listed in the run log); the proofs of the counters and of the egress against release 1.3, of the
-LOOKUP queue bounds and of the credit overrun bits; the placement gate; the protocol models; the hand-off views
-of both grades with their check.
+The figures below come from run 38 for fcxw (`signoff run signoff/fcxw.toml --record` in the working checkout)
+and from run 33 for fcx (release 1.4), against the requirements.
+
+| Target | Required | fcx, release 1.4 (run 33) | fcxw (run 38) |
+|---|---|---|---|
+| Setup, fc_clk / fc_clk2 at 941.176 / 1882.352 ps | met in both modes at SS, TT, FF | worst +129.8 ps at SS; +46.8 ps at the fast grade's 855.615 ps | worst +39.2 ps at SS, in the context pipeline |
+| Hold | at SS, TT and FF | +3.6 ps (FF, SRAM write data) | +3.3 ps (FF, shift mode, a west input register); +6.8 ps in functional mode |
+| Placed cells | about 50,000 (estimate) | 42,286, EVQ_DEPTH 32 | 42,321 |
+| Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.1% at the start | the same outline, 51.9% at the start |
+| Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 |
+| Static IR drop | 3% per rail, 2.5 mW per 128 bits of SRAM access | 1.95% (fast grade 2.06%) | 1.67% |
+| SLVT share | at most 35% of cells | 4.91% | 3.11% |
+| Clock skew, insertion | 80 ps in each domain, at most 350 ps | fc_clk 39.0 ps, latest 310.5 ps; fc_clk2 18.2, 287.2 ps | fc_clk 41.5 ps, latest 310.9 ps; fc_clk2 15.9, 304.6 ps (run 39) |
+| Hold buffers | at most 9% of cell area (2.5% and 200 on scan hops for fcxw) | 932, 0.80%, 6 on scan hops | 578, 0.52%, 27 on scan hops |
+| Standard-cell area | fcx at most 8,139.5 um2; fcxw at most 8,159.3 um2 | 7,770.8 um2 | 7,772.4 um2 |
+| Standard-cell power, base grade | fcx at most 12.592 mW; fcxw at most 12.789 mW | 12.180 mW of 64.24 mW | 11.848 mW of 51.95 mW |
+| Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s | 119.86 Gbit/s |
+| Frame latency, R_RDY latency | at most 9 and 5 cycles | 8, 2 | 8, 2 |
+| Router and DRC markers | none beyond a stock block's | 0 and 0 | 0 and 0 |
+
+Closed: every check of the sign-off command for both levels, in both modes and every corner, with the area and
+power goals; fcx at both grades and its neutral patch at both grades; the project's own checks on both levels
+(hold report by path class and by place, clock report, cell report, scan shift through all 8 chains, four-state
+reset runs) and their hand-off views with their checks; the bench on both levels with coverage and the sign-off
+command's mutants (fcxw: 99.4% of lines, 99.3% of branches, 29 of 30 and 20 of 20 caught); the proofs; the
+placement gate; the protocol models.
 
 Open: nothing in signoff/pending.
 
-Unchecked, and why: the kit's density rules were not run. The SRAM has a typical view only, so every figure on
+Unchecked, and why: the kit's density rules were not run. The SRAMs have typical views only, so every figure on
 a path through an SRAM pin, the SRAM power and the IR drop are estimates, and the IR drop rests on a bump model
-of 16 um pads fed at five points each. Power rests on one workload, and at the fast grade on the same stimulus
-run at the fast clock. The egress proof covers equal power-up values of the registers both designs share and a
-reset in the first cycle, and both new proofs are two-state. The LOOKUP proofs leave out a start inside a frame,
-whose outcome the interface leaves free, and scan shift. No fault count was run. The Liberty views model
-functional mode only and leave out the path exceptions with `-through` or `-to`, and shift mode at the top level
-must be timed flat ([doc/integration.rst](doc/integration.rst)).
+of 16 um pads fed at five points each. Power rests on one workload. The derivative's read side is proved to 18
+cycles from reset only, its proofs leave the data free, and no bench run of fcxw reads two lines ahead. The
+egress proof of release 1.4 covers equal power-up values and a reset in the first cycle, and the proofs are
+two-state. No fault count was run. No metal patch of fcxw was made. The Liberty views model functional mode
+only, and shift mode at the top level must be timed flat ([doc/integration.rst](doc/integration.rst)).
 
 ### Building each release
 
 Make `build/` a link to an empty folder first.
 
-- Release 1.4: `make signoff` in this checkout (`SIGNOFF_FLAGS=--release` for the release bars). It builds the
-  layout to GDS, signs it off with `signoff/fcx.toml` and then `signoff/fcx-fast.toml`, runs the own checks and
-  `make handoff`, then applies `eco/neutral_pair_1.4.eco` to that layout and signs the patched layout off with
-  `signoff/fcx-eco.toml` and `signoff/fcx-eco-fast.toml`, and runs the ECO stage's checks. `make signoff-respin`
-  does the first half alone. The digests of the final DEF and GDS are in `eco/release-1.4.digests`, against
-  which a later metal fix checks its start.
+- Release 1.5: `make signoff` in this checkout (`SIGNOFF_FLAGS=--release` for the release bars) builds and
+  signs off both levels, `make signoff LEVEL=fcx` or `LEVEL=fcxw` one. For fcx it compares the layout with
+  `eco/release-1.4.digests`, signs it off with `signoff/fcx.toml` and `signoff/fcx-fast.toml`, runs the own
+  checks and `make handoff`, then builds release 1.4's layout from commit ad0027c, applies
+  `eco/neutral_pair_1.4.eco`, signs the patched layout off with `signoff/fcx-eco.toml` and
+  `signoff/fcx-eco-fast.toml`, and runs the ECO stage's checks. For fcxw it builds the layout in build/fcxw,
+  signs it off with `signoff/fcxw.toml`, runs the own checks and `make handoff LEVEL=fcxw`. The digests of
+  fcxw's final DEF and GDS are in `eco/fcxw-1.5.digests`, from which a metal fix of fcxw starts.
+- Release 1.4: check out commit ad0027c and run `make signoff` there; its digests are in
+  `eco/release-1.4.digests`.
 - Release 1.3: check out commit d3df483 and run `make signoff` there; its digests are in
   `eco/release-1.3.digests` ([runs/release-1.3.rst](runs/release-1.3.rst)).
 - Release 1.2: check out commit 9b3b32d and run `make signoff` there. It extracts commit 1db2396, builds
@@ -112,11 +123,15 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the proofs of the credit overrun
-bits, of the counters and the egress page-number successor against release 1.3 and of the LOOKUP queue bounds,
-then the layout flow of this checkout's RTL at the fast grade through detailed placement with its equivalence
-proof, the early sign-off of the constraints, the floorplan check and the placement gate with their bad cases,
-and the clock tree stage with the chain check on the final scan order.
+It runs, for fcx, the sign-off command's lock, design, bench, coverage and mutant checks, the proofs of the
+credit overrun bits, of the counters and the egress page-number successor against release 1.3 and of the LOOKUP
+queue bounds, then the layout flow at the fast grade through detailed placement with its equivalence proof, the
+early sign-off of the constraints, the floorplan check and the placement gate with their bad cases, and the
+clock tree stage with the chain check on the final scan order; the bank arbiter test at both levels; and for
+fcxw the same sign-off checks on design-fcxw.json, the flow checks at the base grade with the pin check, the
+derivative's mutants and bad SRAM model through the bench, the line stop test and the frame buffer proofs. It
+took 1,445 s in a CI dry run beside a whole sign-off run.
+
 Other targets:
 
 | Target | What it does |
@@ -128,8 +143,11 @@ Other targets:
 | `make check-pins`, `make check-pins-bad` | the placed pins against fcx's, and the check on a copy with one pin moved and one on another layer |
 | `make pin-plan` | the plan of fcx's pins, `flow/fcx_pins.txt`, written from fcx's floorplan; fcxw places its pins from it |
 | `make congestion-picture` | the congestion map of the global routes and the usage of each routing cell |
-| `make signoff` | release 1.4: the layout to GDS, the whole sign-off at both grades, the own checks, the hand-off views, and the neutral metal patch on the layout with its sign-off at both grades and the ECO stage's checks |
+| `make signoff` | release 1.5, both levels: for fcx the layout to GDS against release 1.4's digests, the whole sign-off at both grades, the own checks, the hand-off views, and the neutral metal patch on release 1.4's layout with its sign-off at both grades and the ECO stage's checks; for fcxw its layout, sign-off, own checks and hand-off |
 | `make signoff-respin` | the layout to GDS, the whole sign-off at both grades, the own checks and the hand-off views |
+| `make bench-fcxw`, `make bench-fcxw-sim`, `make bench-mutants-fcxw`, `make fcxw-function-check` | the locked testbench on design-fcxw.json in Verilator and in the simulator, the derivative's mutants, and the mutants with the bad SRAM model and the line stop test in one pass |
+| `make prove-fcxw`, `make arbiter-test`, `make line-stop-test` | the derivative's frame buffer proofs and their mutants, the bank arbiter's unit test at both levels and the ingress port's 64-line stop |
+| `make layout-release-check` | fcx's layout against release 1.4's digests |
 | `make place-gate`, `make place-gate-bad` | the placed design's setup slack at the fast grade against the 60 ps gate, and the gate on a stretched path |
 | `make prove-carries`, `make prove-egress` | the unbounded proofs of the counters and of the egress against release 1.3's RTL, and their mutants |
 | `make prove` | the bounded proof of the credit overrun bits, and its rejection of a mutant |
@@ -139,13 +157,13 @@ Other targets:
 | `make checks` | the project's own checks on the final layout |
 | `make hold-report`, `make path-report`, `make slack-causes` | the hold report by path class and place, the five worst setup and hold paths, and a sign-off run's failing setup endpoints by cause and unit (setup at `FLOW_GRADE`, `fast` unless given) |
 | `make spares-picture` | the final layout's signal wires with the spare clusters marked |
-| `make metal-eco`, `make metal-eco-bad`, `make metal-eco-signoff` | the metal-only ECO stage on a patch (`ECO_PATCH`, `ECO_RELEASE`, by default the neutral patch on this checkout's layout), its patch reader on every bad patch, and the sign-off of the patched layout with the base layers frozen |
+| `make metal-eco`, `make metal-eco-bad`, `make metal-eco-signoff` | the metal-only ECO stage on a patch (`ECO_PATCH`, `ECO_RELEASE`, by default the neutral patch on release 1.4's layout built from its commit), its patch reader on every bad patch, and the sign-off of the patched layout with the base layers frozen |
 | `make metal-eco-start-bad`, `make metal-eco-masks`, `make metal-eco-masks-bad` | the start check on its bad starts, and the layer by layer comparison of the start's and the patched GDS with its bad cases |
 
 The project needs the `signoff` command, Verilator, OpenROAD, Yosys, SymbiYosys and KLayout, and the synthesis,
 layout, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst).
-Make `build/` a link to a roomy folder before the first run; a full `make signoff` takes about 80 to 90 minutes
-on 15 cores.
+Make `build/` a link to a roomy folder before the first run; a full `make signoff` of both levels takes about
+125 minutes on 15 cores.
 
 ## Where things are
 
@@ -156,4 +174,5 @@ on 15 cores.
 | constraints/ | functional constraints of both grades and shift-mode constraints |
 | flow/, tools/ | one Tcl script per layout stage driven by make, and everything that names a tool |
 | scripts/, tests/cases/ | the project's own checks and the bad inputs that each must reject |
-| signoff/, runs/ | sign-off configurations of both grades and open items, run table and records; `signoff/fcx-fast.limits.toml` is the project's own file, not a locked one |
+| signoff/, runs/ | sign-off configurations of both levels and both grades and open items, run table and records; `signoff/fcx-fast.limits.toml` is the project's own file, not a locked one |
+| sim/ | the project's own simulation model of the wide SRAM, named among design-fcxw.json's bench files |
