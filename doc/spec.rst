@@ -2120,3 +2120,9 @@ global route and ECO stages repair to 9 ps (``ROUTE_HOLD_MARGIN`` and
 ``ECO_HOLD_MARGIN`` in ``flow/fcxw.mk``). That took 7 more hold buffers
 (578).
 
+The derivative's placement gate was 60 ps, ``fcx``'s, until its own loss from
+placement to sign-off was measured. On its release layout (run 38)
+placement's worst slack at the base grade is +87.1 ps and sign-off's +39.2
+ps, a loss of 47.9 ps, so the derivative's placed design must keep 48 ps
+(``PLACE_SLACK_GATE`` in ``flow/fcxw.mk``). ``fcx`` keeps its 60 ps.
+

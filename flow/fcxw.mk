@@ -13,6 +13,11 @@ SRAM_MASTERS := fakeram_256x128 fakeram7_256x256
 SRAM_PAIRS := frame context frame
 SRAM_CHANNEL := 16.0 10.0 16.0
 
+# placement gate
+# On the derivative's release layout (run 38) placement's worst slack at the base grade was +87.1 ps and
+# sign-off's +39.2 ps, a loss of 47.9 ps, so the placed design must keep 48 ps, its own loss in place of fcx's.
+PLACE_SLACK_GATE := 48
+
 # pins
 # The derivative is a drop-in for fcx, so it takes fcx's pins from their plan.
 PIN_PLAN := flow/fcx_pins.txt
