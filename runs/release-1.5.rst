@@ -41,7 +41,9 @@ Run 38 is that layout, built in the working checkout and signed off with
 ``--record``: SIGNOFF PASS with 28 checks passed, setup +39.2 ps at SS and
 hold +3.3 ps at FF (shift mode, ``rx1_data[63]`` into its input register;
 +6.8 ps in functional mode at ``wd_in[232]`` of bank 1). The 9 ps margin
-cost 7 hold buffers over run 37. Setup at SS moved from +73.8 to +39.2 ps,
+cost 7 hold buffers over run 37. Run 38 placed at +87.1 ps at the base grade
+(fc_clk2 +106.3 ps), a loss of 47.9 ps to sign-off, so the derivative's
+placement gate is now 48 ps, its own loss, in place of ``fcx``'s 60 ps. Setup at SS moved from +73.8 to +39.2 ps,
 and its worst path moved into the context pipeline
 (``u_bank_pipe0.d_rx_id[1]`` to ``rec_host_addr[41]``, fc_clk2), which the
 derivative does not change.
