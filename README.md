@@ -130,7 +130,7 @@ early sign-off of the constraints, the floorplan check and the placement gate wi
 clock tree stage with the chain check on the final scan order; the bank arbiter test at both levels; and for
 fcxw the same sign-off checks on design-fcxw.json, the flow checks at the base grade with the pin check, the
 derivative's mutants and bad SRAM model through the bench, the line stop test and the frame buffer proofs. It
-took 1,445 s in a CI dry run beside a whole sign-off run.
+took 1,329 s in a CI dry run of commit 0355db5 with an empty home folder, and 1,445 s in one of the release commit beside a whole sign-off run.
 
 Other targets:
 
