@@ -9,6 +9,7 @@ export BUILD := build
 -include tb/bench.mk
 -include scripts/bench_level.mk
 -include scripts/arbiter_test.mk
+-include scripts/egress_waits.mk
 -include model/model.mk
 -include flow/backend.mk
 -include flow/handoff.mk
@@ -45,6 +46,7 @@ test-fcxw:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=fcxw design-check flow-ci || status=1; \
 	$(MAKE) --no-print-directory fcxw-function-check || status=1; \
+	$(MAKE) --no-print-directory LEVEL=fcxw egress-waits egress-waits-bad || status=1; \
 	wait $$proof || status=1; \
 	cat $(BUILD)/prove-fcxw.log; \
 	exit $$status
