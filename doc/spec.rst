@@ -1923,7 +1923,7 @@ other cycle. The read sequencer works in 32-byte lines (bank = line bits 1:0,
 address = slot and line bits 5:2) and issues at most one read every other
 cycle. The pair's read register holds the line and drives the read bus with
 its low half in the first cycle and its high half in the next, so the read
-bus, the prefetch FIFO (eight entries of 128 bits) and the formatter keep
+bus, the prefetch FIFO (entries of 128 bits) and the formatter keep
 their width. The FIFO loads halves. A frame's half count is its
 ``end_lines`` (16-byte units of the buffer, fill bytes included), the
 sequencer's line count is that count plus one, halved, and when the count is
@@ -1940,20 +1940,103 @@ next cycle the other port can write that bank too. With one line ahead, the
 window holds two lines in two different banks, and only one bank is written
 in any cycle, so one of the two can always be read and the reader keeps its
 rate of a line every other cycle. The window keeps ``fcx``'s second line
-ahead, but on ``fcxw`` it needs six free halves of the FIFO, which the reads
-in flight seldom leave, and no bench run of ``fcxw`` reads two lines ahead.
+ahead, but on ``fcxw`` the reader never takes it. After a read of line 1
+ahead of line 0, the next decision comes two cycles later, in the same
+port's phase. Line 0 is then no longer in its port's buffer, which waits at
+most two cycles for its phase, and the FIFO had room for it when line 1 was
+read. Only a written bank could refuse it again, and a port's next write two
+cycles after a write goes to the next bank of its frame, never to the same
+one. The read-side proof decides this (cover ``read_two_ahead``).
 
-From the issue of a read to its high half in the FIFO takes six cycles
-(request register, pair address register, SRAM, pair read register, low half
-in the FIFO, high half in the FIFO), so three reads in flight hold six of the
-eight halves of the FIFO, and a line read ahead must wait for two more to
-free. The workload run therefore delivers 119.86 Gbit/s on ``fcxw``, about
-145 cycles for a frame of 2,048 bytes, against 132.80 Gbit/s and 131 cycles
-on ``fcx``. A counter added to a copy of the egress for that run, and not
-kept, saw the reader wait 856 cycles for FIFO room and 1,413 for a line's
-bank or line buffer (261 and 3 on ``fcx``). The rate stays above the 108.8 Gbit/s of
-both links, which is the requirement, and a FIFO of twelve halves (512 more
-flops, about 190 um\ :sup:`2`) would buy back the difference.
+Prefetch FIFO depth
+-------------------
+
+Release 1.5 kept ``fcx``'s FIFO of eight entries, and the derivative moved
+119.86 Gbit/s on the workload run against 132.80 on ``fcx``. ``make
+egress-waits LEVEL=fcxw`` counts the reader's waits by cause on that run
+(a counter bound into the egress from outside the RTL and the testbench). A
+wait is a cycle in which the reader could issue a read and issues none, and
+it is put down to the first of FIFO room, the line's bank written in the read
+cycle, and the line still in its port's buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Workload run, 128 frames of 2,048 bytes
+     - fcx
+     - fcxw, 8 entries
+     - fcxw, 12 entries
+   * - Reader waits for FIFO room
+     - 120
+     - 856
+     - see below
+   * - Reader waits for a written bank
+     - 144
+     - 1,413
+     - see below
+   * - Reader waits for a line in its port's buffer
+     - 0
+     - 0
+     - see below
+   * - Reads one line ahead
+     - 986
+     - 635
+     - see below
+   * - Formatter cycles with an empty FIFO in a frame
+     - 11
+     - 1,889
+     - see below
+   * - Payload rate
+     - 132.80 Gbit/s
+     - 119.86 Gbit/s
+     - 132.8 Gbit/s predicted
+
+The formatter starves because the reader cannot make up a lost read. It
+issues at most one read every other cycle, two halves, and the formatter
+takes one half a cycle, so every read that a written bank refuses costs two
+beats unless the line after it can be read in its place. That read one line
+ahead needs room for its own two halves and for the two of the line before
+it, four in all.
+
+A read decided in cycle 0 takes its two halves from the free count in cycle 1.
+Its low half reaches the FIFO in cycle 5 and its high half in cycle 6, the
+formatter takes each in the cycle it arrives, and the free count has them
+back in cycles 6 and 7. At one read every other cycle, a decision thus sees
+five halves held by the reads before it (two each of the last two reads,
+and the high half of the one before). The formatter also stops taking
+halves at a frame boundary, for the cycle in which it loads the next frame
+and while its first beat waits for the LOOKUP result, which is at most three
+cycles in all (the latency table below). In those cycles the reader runs
+on, and its three halves then stay in the FIFO ahead of the formatter. The
+FIFO therefore needs
+
+    5 held in flight + 4 for a read one line ahead + 3 of the formatter's lag = 12 halves.
+
+With eight, a decision in steady flow finds three halves free, enough for
+line 0 and never for a read ahead, so every bank conflict costs two beats,
+which is the 1,413 bank waits and 1,889 starved cycles of the table. With
+twelve, a read ahead is free whenever the reader is no more than three
+halves ahead of the formatter, and when it is further ahead, those halves
+cover the two beats of a refused read. The formatter should then starve only
+before the first frame, and each frame should take the formatter's own
+cycles, as on ``fcx``: 129 beats and the boundary lag, about 131.1 cycles a
+frame on the workload run, which the two levels share, so the derivative's
+rate is predicted at ``fcx``'s 132.8 Gbit/s. Room waits will rise, because
+the reader then waits ahead of the formatter, and they cost nothing.
+
+The FIFO depth is ``FIFO_ENTRIES`` in the configuration package, 8 on
+``fcx`` and 12 on ``fcxw``, and its tags count modulo the depth. The four
+added entries are 512 data flops, 4 valid bits, 4 bits of the one-hot read
+pointer and a fourth tag bit in five tag registers and the sequencer's tag,
+526 flops, 191.7 um\ :sup:`2` as scan flops (0.3645 um\ :sup:`2` each). The
+head multiplexer grows by four inputs on 128 bits, about 40 um\ :sup:`2`,
+and the four clock gates and the load decode add about 4 um\ :sup:`2`.
+That is about 236 um\ :sup:`2` in all, 3.0% of release 1.5's 7,772.4 um\
+:sup:`2`, against the goal of 8,159.3 um\ :sup:`2`. Each entry is clocked
+only when loaded, and the loads per frame do not change, so the power rises
+by the new flops' leakage and the four gates' clocks, an estimated 0.1 mW
+against release 1.5's 11.848 mW and the goal of 12.789 mW.
 
 Latency of the derivative
 -------------------------
@@ -1994,6 +2077,8 @@ beat. The last word of the frame is at the west pins in cycle 0.
      - First beat at the east pins (cycle 8 in phase A, as in ``fcx``)
 
 Both stay within 9 cycles, with one spare in the worse LOOKUP phase. The
+FIFO depth does not enter the table, because an empty FIFO takes the low
+half of line 0 in the cycle it arrives, at any depth. The
 R_RDY path does not pass the frame buffer and keeps its 4 cycles against 5.
 The latency run of the testbench measures every payload length on ``fcxw``
 as on ``fcx``.
@@ -2032,14 +2117,27 @@ The count below was derived from the RTL plan before the first synthesis of
      - 73
      - 79
      - +6
-   * - Total over the block
+   * - Total over the block, release 1.5
      - 12,914
      - about 12,969
      - +55
+   * - Prefetch FIFO, data, valids, read pointer (release 1.6)
+     - 8 x 130 = 1,040
+     - 12 x 130 = 1,560
+     - +520
+   * - Tags, fourth bit (sequencer and five tag registers, release 1.6)
+     - 3 bits each
+     - 4 bits each
+     - +6
+   * - Total over the block, release 1.6
+     - 12,914
+     - about 13,495
+     - +581
 
 A synthesized count of fcx is 12,914 registers (release 1.4). The derivative
-thus adds about 0.4% of the flops, and each pair's 768 register bits are the
-same 1,536 in all as in ``fcx``.
+added about 0.4% of the flops in release 1.5, and its deeper FIFO brings that
+to 4.5%. Each pair's 768 register bits are the same 1,536 in all as in
+``fcx``.
 
 Wide channel
 ------------
