@@ -155,7 +155,7 @@ Figures against release 1.4
      - at most 42,198.7 um2
    * - Registers, placed cells
      - 12,916, 42,286
-     - 12,971, 42,858
+     - 12,971, 42,321
      -
    * - Hold buffers
      - 932 (0.80%), 6 on scan hops
@@ -186,6 +186,10 @@ The derivative's payload rate is lower than ``fcx``'s, because a line holds
 the read bus for two cycles and three reads in flight fill six of the
 FIFO's eight halves (specification, section Read side). It stays above the
 108.8 Gbit/s of both links.
+
+The placed cells are the sign-off command's ``placed_cells`` figure in run
+38's and run 39's report, 42,321, which the cell report gives as logic cells.
+This table first gave 42,858, a figure that no report of either run holds.
 
 Area and power by unit
 ======================
