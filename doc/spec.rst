@@ -1137,11 +1137,18 @@ design, timed at the fast grade as the placement stage times it, had a worst
 fc_clk slack of +15.7 ps with no endpoint below 0, and sign-off's timing of
 its final layout at the fast grade gave -43.8 ps with 24 endpoints below 0,
 a loss of 59.5 ps (58.3 ps at the base grade, from +97.5 to +39.2 ps). The
-placed design must therefore keep at least 60 ps on fc_clk and fc_clk2 at
-the fast grade (``PLACE_SLACK_GATE``), so a placement at the 5% of the
-period that the earlier releases accepted would fail. ``make place-gate``
-times the placed design and fails below the gate, and CI runs it with a bad
-case whose worst register is moved across the core.
+placed design must therefore keep at least 60 ps at the fast grade, so a
+placement at the 5% of the period that the earlier releases accepted would
+fail.
+
+Each functional clock has its own gate (``PLACE_SLACK_GATE_FC_CLK`` and
+``PLACE_SLACK_GATE_FC_CLK2``), because a clock loses what its own paths lose.
+Release 1.3 measured fc_clk alone, so ``fcx`` holds both clocks to 60 ps.
+``make place-gate`` times the placed design and fails where a clock's worst
+slack is below its gate. CI runs it with two bad cases. In the first the
+worst fc_clk register is moved across the core. In the second the cells of
+the worst fc_clk2 path are slowed until that clock lies a few ps under its
+own gate, and the gate must fail on fc_clk2 alone.
 
 Pins
 ----
@@ -2218,9 +2225,30 @@ global route and ECO stages repair to 9 ps (``ROUTE_HOLD_MARGIN`` and
 ``ECO_HOLD_MARGIN`` in ``flow/fcxw.mk``). That took 7 more hold buffers
 (578).
 
-The derivative's placement gate was 60 ps, ``fcx``'s, until its own loss from
-placement to sign-off was measured. On its release layout (run 38)
-placement's worst slack at the base grade is +87.1 ps and sign-off's +39.2
-ps, a loss of 47.9 ps, so the derivative's placed design must keep 48 ps
-(``PLACE_SLACK_GATE`` in ``flow/fcxw.mk``). ``fcx`` keeps its 60 ps.
+The derivative's placement gates are its own losses from placement to
+sign-off, measured for each clock on its release layout (run 38) at the base
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Placed, worst
+     - Sign-off, worst
+     - Gate
+   * - fc_clk
+     - +87.1 ps
+     - +50.2 ps
+     - 37 ps
+   * - fc_clk2
+     - +106.3 ps
+     - +39.2 ps
+     - 68 ps
+
+The gates are set in ``flow/fcxw.mk``. A single gate of 48 ps, the worst
+placed slack less the worst signed-off slack, set one clock's placement
+against the other's sign-off. It would pass fc_clk2 placed at +55 ps, which
+at its loss of 67.1 ps signs off near -12 ps. ``fcx`` keeps 60 ps on both
+clocks.
 

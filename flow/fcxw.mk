@@ -13,10 +13,13 @@ SRAM_MASTERS := fakeram_256x128 fakeram7_256x256
 SRAM_PAIRS := frame context frame
 SRAM_CHANNEL := 16.0 10.0 16.0
 
-# placement gate
-# On the derivative's release layout (run 38) placement's worst slack at the base grade was +87.1 ps and
-# sign-off's +39.2 ps, a loss of 47.9 ps, so the placed design must keep 48 ps, its own loss in place of fcx's.
-PLACE_SLACK_GATE := 48
+# placement gates
+# Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.5's layout
+# (run 38, rebuilt byte for byte in run 39): make place-gate on its placed design against the worst setup slack
+# per clock in its sign-off's timing/func/SS/sta.tsv. fc_clk went from +87.1 to +50.2 ps and fc_clk2 from +106.3
+# to +39.2 ps. The next release layout measures both again.
+PLACE_SLACK_GATE_FC_CLK := 37
+PLACE_SLACK_GATE_FC_CLK2 := 68
 
 # pins
 # The derivative is a drop-in for fcx, so it takes fcx's pins from their plan.

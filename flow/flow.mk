@@ -123,7 +123,7 @@ define layout_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: place-gate place-gate-bad synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
+.PHONY: place-gate place-gate-bad place-gate-clock-bad synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
 .PHONY: pin-plan check-pins check-pins-bad
 FORCE:
 
@@ -224,14 +224,16 @@ equiv: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@EQUIV_TOP=$(DESIGN_TOP) EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_RTL="$(RTL_FILES)" EQUIV_STAGES=$(FLOW_BUILD)/synth/stages \
 	EQUIV_RESETS="$(SYNTH_RESETS)" EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) EQUIV_THREADS=$(FLOW_THREADS) $(PINNED) $(EQUIV_RUN) $(FLOW_BUILD)/detail_place/detail_place.v $(FLOW_BUILD)/equiv
 
-# Hold the placed design's setup slack at the grade the layout closes at, with ideal clocks, to the gate that the
-# specification derives from release 1.3's loss between placement and sign-off.
-PLACE_SLACK_GATE ?= 60
+# Hold the placed design's setup slack at the grade the layout closes at, with ideal clocks, to a gate for each
+# functional clock, which the specification derives from that clock's loss between placement and sign-off.
+PLACE_SLACK_GATE_FC_CLK ?= 60
+PLACE_SLACK_GATE_FC_CLK2 ?= 60
 PLACE_GATE_DB ?= $(FLOW_BUILD)/detail_place/detail_place.odb
 PLACE_GATE_OUT ?= $(FLOW_BUILD)/place_gate
 place-gate:
 	@mkdir -p $(PLACE_GATE_OUT)
-	@STAGE_IN=$(PLACE_GATE_DB) CHECK_OUT=$(PLACE_GATE_OUT) PLACE_SLACK_GATE=$(PLACE_SLACK_GATE) $(PINNED) $(PNR_RUN) \
+	@STAGE_IN=$(PLACE_GATE_DB) CHECK_OUT=$(PLACE_GATE_OUT) PLACE_SLACK_GATE_FC_CLK=$(PLACE_SLACK_GATE_FC_CLK) \
+		PLACE_SLACK_GATE_FC_CLK2=$(PLACE_SLACK_GATE_FC_CLK2) $(PINNED) $(PNR_RUN) \
 		scripts/placed_slack.tcl > $(PLACE_GATE_OUT)/place_gate.log 2>&1; \
 	status=$$?; grep -E '^placed slack' $(PLACE_GATE_OUT)/place_gate.log || tail -5 $(PLACE_GATE_OUT)/place_gate.log; exit $$status
 
@@ -247,6 +249,31 @@ place-gate-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@grep -q 'placed slack: FAIL fc_clk worst slack' $(FLOW_BUILD)/check_bad/place_gate/place_gate.log || \
 		{ echo "place-gate-bad: no fc_clk failure reported"; exit 1; }
 	@echo "place-gate-bad: the gate rejected the stretched path"
+
+# Show that fc_clk2 is held to its own gate: cells of its worst path are slowed until that clock's worst slack lies
+# a few ps under its gate, where fc_clk's gate would pass it on fcxw, and the gate must fail on fc_clk2 alone. CI
+# runs it where the two gates differ.
+# The gate routes the design afresh, and its global routes of the wide channels move with any change to the design,
+# and with them fc_clk's worst slack by up to 85 ps. So the case tries several depths and keeps the first at which
+# the gate fails on fc_clk2 and passes fc_clk.
+PLACE_GATE_BAD_DEPTHS := 12 16 8 14 10
+place-gate-clock-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@bad=$(FLOW_BUILD)/check_bad; log=$$bad/place_gate_clock/place_gate.log; \
+	for depth in $(PLACE_GATE_BAD_DEPTHS); do \
+		GOOD_DB=$< BAD_DB=$$bad/place_gate_clock_bad.odb PLACE_SLACK_GATE_FC_CLK2=$(PLACE_SLACK_GATE_FC_CLK2) BAD_DEPTH=$$depth \
+			$(PINNED) $(PNR_RUN) tests/cases/place_gate_clock_bad.tcl > $$bad/place_gate_clock_damage.log 2>&1 \
+			|| { tail -5 $$bad/place_gate_clock_damage.log; exit 1; }; \
+		grep -E '^(start|swapped|slowed)' $$bad/place_gate_clock_damage.log; \
+		$(MAKE) --no-print-directory place-gate PLACE_GATE_DB=$$bad/place_gate_clock_bad.odb PLACE_GATE_OUT=$$bad/place_gate_clock; \
+		if grep -q 'placed slack: FAIL fc_clk2 worst slack' $$log && ! grep -q 'placed slack: FAIL fc_clk worst slack' $$log; then \
+			break; fi; \
+		echo "place-gate-clock-bad: $$depth ps under fc_clk2's gate does not fail fc_clk2 alone"; \
+	done; \
+	grep -q 'placed slack: FAIL fc_clk2 worst slack' $$log || { echo "place-gate-clock-bad: no fc_clk2 failure reported"; exit 1; }; \
+	if grep -q 'placed slack: FAIL fc_clk worst slack' $$log; then \
+		echo "place-gate-clock-bad: fc_clk failed at every depth, so no case isolates fc_clk2's gate"; exit 1; fi
+	@echo "place-gate-clock-bad: the gate rejected fc_clk2 below its own gate"
 
 # Check the stage reports that CI holds the flow to.
 flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
@@ -290,6 +317,7 @@ flow-ci: flow-check
 	$(MAKE) --no-print-directory check-floorplan-cts-bad
 	$(MAKE) --no-print-directory place-gate
 	$(MAKE) --no-print-directory place-gate-bad
+	$(if $(filter-out $(PLACE_SLACK_GATE_FC_CLK),$(PLACE_SLACK_GATE_FC_CLK2)),$(MAKE) --no-print-directory place-gate-clock-bad)
 	$(MAKE) --no-print-directory check-pins
 	$(MAKE) --no-print-directory check-pins-bad
 

@@ -1,33 +1,44 @@
-# Placed setup slack against the placement gate
+# Placed setup slack against the placement gates
 
 source $::env(FLOW_DIR)/common.tcl
-set gate $::env(PLACE_SLACK_GATE)
 set input $::env(STAGE_IN)
 set failures 0
 if {![file readable $input]} {
     puts "placed slack: FAIL no placed design at $input"
     exit 1
 }
+
+# Each functional clock has its own gate.
+set gates [dict create]
+foreach {clock variable} {fc_clk PLACE_SLACK_GATE_FC_CLK fc_clk2 PLACE_SLACK_GATE_FC_CLK2} {
+    if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+        puts "placed slack: FAIL no gate for $clock ($variable)"
+        exit 1
+    }
+    dict set gates $clock $::env($variable)
+}
+
 open_stage $input
 read_constraints
 set_layers
-puts "placed slack: $input at the $::env(FCX_GRADE) grade, ideal clocks, gate [format %.1f $gate] ps"
+puts [format "placed slack: %s at the %s grade, ideal clocks, gates fc_clk %.1f ps and fc_clk2 %.1f ps" $input \
+    $::env(FCX_GRADE) [dict get $gates fc_clk] [dict get $gates fc_clk2]]
 
 # Estimate the wires from global routes, as placement's last repair saw them.
 global_route
 estimate_parasitics -global_routing
 
-# Report each functional clock's worst slack and the endpoints below 0 and below the gate.
+# Report each functional clock's worst slack and the endpoints below 0 and below its gate.
 set table [open $::env(CHECK_OUT)/placed_slack.csv w]
 puts $table "grade,clock,worst_slack_ps,endpoints_below_0,endpoints_below_gate,gate_ps"
-foreach clock {fc_clk fc_clk2} {
-    set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $gate]
+dict for {clock gate} $gates {
     if {![llength [find_timing_paths -path_group $clock -path_delay max]]} {
         puts "placed slack: FAIL no setup path in group $clock"
         incr failures
         continue
     }
+    set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $gate]
     set worst [get_property [lindex [find_timing_paths -path_group $clock -path_delay max] 0] slack]
     set below_zero 0
     foreach path $paths {
@@ -36,10 +47,10 @@ foreach clock {fc_clk fc_clk2} {
         }
     }
     puts $table [format "%s,%s,%.1f,%d,%d,%.1f" $::env(FCX_GRADE) $clock $worst $below_zero [llength $paths] $gate]
-    puts [format "placed slack: %s worst %.1f ps, %d endpoints below 0, %d below the gate" $clock $worst $below_zero \
-        [llength $paths]]
+    puts [format "placed slack: %s worst %.1f ps, %d endpoints below 0, %d below its gate of %.1f ps" $clock $worst \
+        $below_zero [llength $paths] $gate]
     if {$worst < $gate} {
-        puts [format "placed slack: FAIL %s worst slack %.1f ps is below the gate of %.1f ps" $clock $worst $gate]
+        puts [format "placed slack: FAIL %s worst slack %.1f ps is below its gate of %.1f ps" $clock $worst $gate]
         incr failures
     }
 }

@@ -148,7 +148,7 @@ Other targets:
 | `make bench-fcxw`, `make bench-fcxw-sim`, `make bench-mutants-fcxw`, `make fcxw-function-check` | the locked testbench on design-fcxw.json in Verilator and in the simulator, the derivative's mutants, and the mutants with the bad SRAM model and the line stop test in one pass |
 | `make prove-fcxw`, `make arbiter-test`, `make line-stop-test` | the derivative's frame buffer proofs and their mutants, the bank arbiter's unit test at both levels and the ingress port's 64-line stop |
 | `make layout-release-check` | fcx's layout against release 1.4's digests |
-| `make place-gate`, `make place-gate-bad` | the placed design's setup slack at the fast grade against the 60 ps gate, and the gate on a stretched path |
+| `make place-gate`, `make place-gate-bad`, `make place-gate-clock-bad` | the placed design's setup slack of each clock against its own gate (60 ps on fcx at the fast grade), the gate on a stretched fc_clk path, and on an fc_clk2 path slowed under its gate |
 | `make prove-carries`, `make prove-egress` | the unbounded proofs of the counters and of the egress against release 1.3's RTL, and their mutants |
 | `make prove` | the bounded proof of the credit overrun bits, and its rejection of a mutant |
 | `make prove-lookup` | the unbounded proofs of the LOOKUP queue bounds, the same bounds less one, the full queues, and the queue against a FIFO |
