@@ -13,6 +13,13 @@ SRAM_MASTERS := fakeram_256x128 fakeram7_256x256
 SRAM_PAIRS := frame context frame
 SRAM_CHANNEL := 16.0 10.0 16.0
 
+# clock tree
+# From the clock tree on, timing and repair read late data at the tables' own delays, as sign-off does. At the
+# router's default for this library (0.94 of the tables), repair after the tree swapped the context pipeline's
+# SLVT cells for slower ones on a 1.56 ns path that sign-off then read 95 ps slower, and fc_clk2 lost 67.1 ps from
+# placement to sign-off in release 1.5.
+CTS_LATE_DATA_FACTOR := 1.0
+
 # placement gates
 # Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.5's layout
 # (run 38, rebuilt byte for byte in run 39): make place-gate on its placed design against the worst setup slack
