@@ -473,7 +473,8 @@ module fcx
     .LINE_BITS        (LINE_BITS),
     .LINE_NUMBER_BITS (LINE_NUMBER_BITS),
     .BANK_PAIRS       (BANK_PAIRS),
-    .WRITE_ENTRIES    (WRITE_ENTRIES)
+    .WRITE_ENTRIES    (WRITE_ENTRIES),
+    .FIFO_ENTRIES     (FIFO_ENTRIES)
   ) u_egress (
     .clk              (fc_core_clk),
     .rst_q            (fc_rst_q),

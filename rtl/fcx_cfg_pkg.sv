@@ -8,4 +8,7 @@ package fcx_cfg_pkg;
   localparam int BANK_PAIRS       = 4;
   localparam int WRITE_ENTRIES    = 3;
 
+  // egress prefetch FIFO, entries of 128 bits
+  localparam int FIFO_ENTRIES     = 8;
+
 endpackage

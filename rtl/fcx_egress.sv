@@ -5,6 +5,7 @@ module fcx_egress #(
   parameter int LINE_NUMBER_BITS = 7,
   parameter int BANK_PAIRS       = 4,
   parameter int WRITE_ENTRIES    = 3,
+  parameter int FIFO_ENTRIES     = 8,
   localparam int BANK_BITS       = $clog2(2 * BANK_PAIRS)
 ) (
   input  logic         clk,
@@ -93,6 +94,15 @@ module fcx_egress #(
   localparam int HALVES    = LINE_BITS / 128;
   localparam int STEP_BITS = $clog2(3 * HALVES + 1);
 
+  // FIFO tags
+  // A power-of-two FIFO wraps its tags by truncation, and its sequence tag
+  // keeps a spare top bit, because the egress proof compares it with
+  // release 1.3's. Any other entry count wraps them by a subtraction.
+  localparam int TAG_BITS     = $clog2(FIFO_ENTRIES);
+  localparam int FREE_BITS    = $clog2(FIFO_ENTRIES + 1);
+  localparam bit TAG_WRAP     = 2 ** TAG_BITS != FIFO_ENTRIES;
+  localparam int SEQ_TAG_BITS = TAG_WRAP ? TAG_BITS : TAG_BITS + 1;
+
   localparam logic [1:0] OP_ACCOUNT    = 2'd0;
   localparam logic [1:0] OP_ERROR      = 2'd1;
   localparam logic [1:0] OP_PORT_ERROR = 2'd2;
@@ -139,10 +149,11 @@ module fcx_egress #(
   logic [7:0]   seq_left_q;
   logic [LINE_NUMBER_BITS-1:0] seq_line_q [3];
   logic [1:0]   seq_ahead_q;
-  logic [3:0]   seq_tag_q;
+  logic [SEQ_TAG_BITS-1:0] seq_tag_q;
+  logic [SEQ_TAG_BITS-1:0] seq_tag_next;
   logic         seq_odd_q;
-  logic [3:0]   fifo_free_q;
-  logic [3:0]   fifo_free_next [2 ** STEP_BITS];
+  logic [FREE_BITS-1:0] fifo_free_q;
+  logic [FREE_BITS-1:0] fifo_free_next [2 ** STEP_BITS];
   logic         seq_load_stored;
   logic         seq_load_arriving;
   logic [2:0]   active_ok;
@@ -153,7 +164,7 @@ module fcx_egress #(
   logic [LINE_NUMBER_BITS-1:0] pick_line;
   logic         pick_bypass;
   logic         pick_high;
-  logic [2:0]   pick_tag;
+  logic [TAG_BITS-1:0] pick_tag;
   logic         issue;
   logic         read_open;
   logic         read_gap_q;
@@ -173,13 +184,13 @@ module fcx_egress #(
   logic [STEP_BITS-1:0] fifo_step;
 
   // prefetch FIFO
-  logic [2:0]   tag_d_q [4];
+  logic [TAG_BITS-1:0] tag_d_q [4];
   logic [3:0]   tag_valid_d_q;
   logic [4:0]   high_d_q;
-  logic [2:0]   high_tag_q;
-  logic [7:0]   fifo_valid_q;
-  logic [127:0] fifo_data [8];
-  logic [7:0]   fifo_read_q;
+  logic [TAG_BITS-1:0] high_tag_q;
+  logic [FIFO_ENTRIES-1:0] fifo_valid_q;
+  logic [127:0] fifo_data [FIFO_ENTRIES];
+  logic [FIFO_ENTRIES-1:0] fifo_read_q;
   logic         fifo_head_valid;
   logic [127:0] fifo_head;
   logic         consume;
@@ -479,7 +490,35 @@ module fcx_egress #(
   // The last line of a frame with an odd number of halves has its low half
   // alone, and its high half is never loaded.
   assign pick_high = seq_active_q ? ~(seq_odd_q & (seq_left_q == 8'(pick) + 8'd1)) : arriving_halves;
-  assign pick_tag  = (HALVES > 1) ? 3'(seq_tag_q + {1'b0, pick, 1'b0}) : 3'(seq_tag_q + 4'(pick));
+
+  // step the tags
+  // Tags that wrap at the last entry are chosen from sums formed from the
+  // register alone, so the wrap stays out of the issue path.
+  if (TAG_WRAP) begin : g_tag_wrap
+    logic [TAG_BITS-1:0] pick_plus [4];
+    logic [TAG_BITS-1:0] step_plus [2 ** STEP_BITS];
+
+    function automatic logic [TAG_BITS-1:0] tag_plus(logic [TAG_BITS-1:0] tag, int offset);
+      int sum;
+      sum = int'(tag) + offset;
+      return TAG_BITS'((sum >= FIFO_ENTRIES) ? sum - FIFO_ENTRIES : sum);
+    endfunction
+
+    for (genvar k = 0; k < 4; k++) begin : g_pick_plus
+      assign pick_plus[k] = tag_plus(seq_tag_q, HALVES * k);
+    end
+
+    for (genvar k = 0; k < 2 ** STEP_BITS; k++) begin : g_step_plus
+      assign step_plus[k] = tag_plus(seq_tag_q, k);
+    end
+
+    assign pick_tag     = pick_plus[pick];
+    assign seq_tag_next = step_plus[fifo_step];
+  end else begin : g_tag_carry
+    assign pick_tag     = (HALVES > 1) ? TAG_BITS'(seq_tag_q + {1'b0, pick, 1'b0}) :
+                                         TAG_BITS'(seq_tag_q + SEQ_TAG_BITS'(pick));
+    assign seq_tag_next = seq_tag_q + SEQ_TAG_BITS'(fifo_step);
+  end
 
   // advance past the issued lines
   // An arriving frame can only have its line 0 issued, so its next state
@@ -534,16 +573,16 @@ module fcx_egress #(
   assign arriving_more = ~arriving_ok | (arriving_count != 8'd1);
 
   for (genvar k = 0; k < 2 ** STEP_BITS; k++) begin : g_fifo_free
-    assign fifo_free_next[k] = fifo_free_q + {3'd0, consume} - 4'(k);
+    assign fifo_free_next[k] = fifo_free_q + FREE_BITS'(consume) - FREE_BITS'(k);
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       seq_active_q <= 1'b0;
-      seq_tag_q    <= 4'd0;
-      fifo_free_q   <= 4'd8;
+      seq_tag_q    <= '0;
+      fifo_free_q   <= FREE_BITS'(FIFO_ENTRIES);
     end else begin
-      seq_tag_q  <= seq_tag_q + 4'(fifo_step);
+      seq_tag_q  <= seq_tag_next;
       fifo_free_q <= fifo_free_next[fifo_step];
       if (seq_load_stored) begin
         seq_active_q <= 1'b1;
@@ -613,19 +652,19 @@ module fcx_egress #(
   end
 
   always_ff @(posedge clk) begin
-    high_tag_q <= tag_d_q[3] + 3'd1;
+    high_tag_q <= (tag_d_q[3] == TAG_BITS'(FIFO_ENTRIES - 1)) ? '0 : tag_d_q[3] + TAG_BITS'(1);
   end
 
   // reorder the lines
   // Lines may arrive out of order and are taken out in line order.
-  for (genvar i = 0; i < 8; i++) begin : g_fifo
+  for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_fifo
     logic         load;
     logic         entry_clk;
     logic [127:0] data_q;
 
     assign load = (HALVES > 1) ?
-                  bus_valid & ((tag_valid_d_q[3] & (tag_d_q[3] == 3'(i))) | (high_d_q[4] & (high_tag_q == 3'(i)))) :
-                  tag_valid_d_q[3] & bus_valid & (tag_d_q[3] == 3'(i));
+                  bus_valid & ((tag_valid_d_q[3] & (tag_d_q[3] == TAG_BITS'(i))) | (high_d_q[4] & (high_tag_q == TAG_BITS'(i)))) :
+                  tag_valid_d_q[3] & bus_valid & (tag_d_q[3] == TAG_BITS'(i));
 
     fcx_clock_gate u_gate (
       .clk       (clk),
@@ -654,7 +693,7 @@ module fcx_egress #(
 
   // A half is loaded only into an entry that the formatter has emptied.
   if (HALVES > 1) begin : g_half_check
-    for (genvar i = 0; i < 8; i++) begin : g_entry
+    for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_entry
       no_overwrite: assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !(g_fifo[i].load && fifo_valid_q[i]));
     end
   end
@@ -663,16 +702,16 @@ module fcx_egress #(
   always_comb begin
     fifo_head_valid = |(fifo_valid_q & fifo_read_q);
     fifo_head       = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < FIFO_ENTRIES; i++) begin
       fifo_head = fifo_head | ({128{fifo_read_q[i]}} & fifo_data[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      fifo_read_q <= 8'd1;
+      fifo_read_q <= FIFO_ENTRIES'(1);
     end else if (consume) begin
-      fifo_read_q <= {fifo_read_q[6:0], fifo_read_q[7]};
+      fifo_read_q <= {fifo_read_q[FIFO_ENTRIES-2:0], fifo_read_q[FIFO_ENTRIES-1]};
     end
   end
 

@@ -8,4 +8,8 @@ package fcx_cfg_pkg;
   localparam int BANK_PAIRS       = 2;
   localparam int WRITE_ENTRIES    = 2;
 
+  // Three lines in flight hold six halves of the egress prefetch FIFO, so
+  // it takes twelve entries of 128 bits to leave room for a line read ahead.
+  localparam int FIFO_ENTRIES     = 12;
+
 endpackage
