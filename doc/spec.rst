@@ -1977,27 +1977,31 @@ cycle, and the line still in its port's buffer.
    * - Reader waits for FIFO room
      - 120
      - 856
-     - see below
+     - 97
    * - Reader waits for a written bank
      - 144
      - 1,413
-     - see below
+     - 280
    * - Reader waits for a line in its port's buffer
      - 0
      - 0
-     - see below
+     - 0
    * - Reads one line ahead
      - 986
      - 635
-     - see below
+     - 959
+   * - Reads two lines ahead
+     - 26
+     - 0
+     - 0
    * - Formatter cycles with an empty FIFO in a frame
      - 11
      - 1,889
-     - see below
+     - 2
    * - Payload rate
      - 132.80 Gbit/s
      - 119.86 Gbit/s
-     - 132.8 Gbit/s predicted
+     - 132.89 Gbit/s (132.8 predicted)
 
 The formatter starves because the reader cannot make up a lost read. It
 issues at most one read every other cycle, two halves, and the formatter
@@ -2031,6 +2035,13 @@ cycles, as on ``fcx``: 129 beats and the boundary lag, about 131.1 cycles a
 frame on the workload run, which the two levels share, so the derivative's
 rate is predicted at ``fcx``'s 132.8 Gbit/s. Room waits will rise, because
 the reader then waits ahead of the formatter, and they cost nothing.
+
+The last column is the same run on the RTL with twelve entries. The
+formatter starved for 2 cycles, and the rate is 132.89 Gbit/s against the
+prediction of 132.8 and ``fcx``'s 132.80. Room waits fell to 97 where the
+prediction had them rise, so the reader is less often ahead of the formatter
+by a full FIFO than expected. The 280 bank waits that remain cost at most
+the 2 starved cycles.
 
 The FIFO depth is ``FIFO_ENTRIES`` in the configuration package, 8 on
 ``fcx`` and 12 on ``fcxw``, and its tags count modulo the depth. The four
@@ -2196,7 +2207,9 @@ multiplexers and the half select, less the narrower read bus merge), so it
 starts at (7,000 + 13,981) / 40,339.4 = 52.0%, against 53%. The figure of
 the first synthesis replaces this estimate in the run record.
 
-The first synthesis of ``fcxw`` counts 12,969 registers, as derived above,
+The first synthesis of ``fcxw`` with twelve FIFO entries counts 13,495
+registers, as derived above, and 199.7 um\ :sup:`2` more than with eight.
+The first synthesis of release 1.5 counted 12,969 registers, as derived,
 and its scan-mapped netlist fills the outline to 51.9% at the floorplan
 (52.1% for release 1.4).
 
