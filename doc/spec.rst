@@ -1145,7 +1145,15 @@ Each functional clock has its own gate (``PLACE_SLACK_GATE_FC_CLK`` and
 ``PLACE_SLACK_GATE_FC_CLK2``), because a clock loses what its own paths lose.
 Release 1.3 measured fc_clk alone, so ``fcx`` holds both clocks to 60 ps.
 ``make place-gate`` times the placed design and fails where a clock's worst
-slack is below its gate. CI runs it with two bad cases. In the first the
+slack is below its gate. From release 1.6 it times the design on the
+placement's wire estimate. Until then it ran a global route of its own,
+whose detours in the crowded wide channels of ``fcxw`` move by tens of ps
+from one placement to the next. On release 1.6's ``fcxw`` it ran a FIFO head
+net of 27 um round the context SRAM in 98 um and read fc_clk at -70.0 ps,
+where the placement stage's own last route read +8.1 ps and sign-off +96.4
+ps. On the estimate, release 1.5's ``fcx`` (fast grade) reads +66.2 ps on
+fc_clk and +157.6 ps on fc_clk2, where its global route read +90.1 and
++156.1 ps, so its gate of 60 ps still holds. CI runs it with two bad cases. In the first the
 worst fc_clk register is moved across the core. In the second the cells of
 the worst fc_clk2 path are slowed until that clock lies a few ps under its
 own gate, and the gate must fail on fc_clk2 alone.
@@ -2239,29 +2247,46 @@ global route and ECO stages repair to 9 ps (``ROUTE_HOLD_MARGIN`` and
 (578).
 
 The derivative's placement gates are its own losses from placement to
-sign-off, measured for each clock on its release layout (run 38) at the base
-grade.
+sign-off, measured for each clock on its layout at the base grade. Release
+1.5 measured them on run 38, and release 1.6 again on run 40, with the
+deeper FIFO and the clock tree stage's factor of 1.0 on late data.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
-   * - Clock
+   * - Clock, layout
      - Placed, worst
      - Sign-off, worst
+     - Loss
      - Gate
-   * - fc_clk
-     - +87.1 ps
+   * - fc_clk, run 38
+     - +87.1 ps (global route)
      - +50.2 ps
-     - 37 ps
-   * - fc_clk2
-     - +106.3 ps
+     - 36.9 ps
+     -
+   * - fc_clk2, run 38
+     - +106.3 ps (global route)
      - +39.2 ps
-     - 68 ps
+     - 67.1 ps
+     -
+   * - fc_clk, run 40
+     - +37.3 ps
+     - +96.4 ps
+     - -59.1 ps
+     - 0 ps
+   * - fc_clk2, run 40
+     - +163.7 ps
+     - +94.2 ps
+     - 69.5 ps
+     - 70 ps
 
-The gates are set in ``flow/fcxw.mk``. A single gate of 48 ps, the worst
+fc_clk gains from placement to sign-off on release 1.6's layout, because
+repair after the tree now reads late data as sign-off does, so its gate
+takes no credit for the gain and holds the placed design at 0 ps. The gates
+are set in ``flow/fcxw.mk``. Release 1.5's single gate of 48 ps, the worst
 placed slack less the worst signed-off slack, set one clock's placement
-against the other's sign-off. It would pass fc_clk2 placed at +55 ps, which
-at its loss of 67.1 ps signs off near -12 ps. ``fcx`` keeps 60 ps on both
+against the other's sign-off, and would pass fc_clk2 placed at +55 ps, which
+at its loss of 69.5 ps signs off near -15 ps. ``fcx`` keeps 60 ps on both
 clocks.
 

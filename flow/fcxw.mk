@@ -21,12 +21,12 @@ SRAM_CHANNEL := 16.0 10.0 16.0
 CTS_LATE_DATA_FACTOR := 1.0
 
 # placement gates
-# Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.5's layout
-# (run 38, rebuilt byte for byte in run 39): make place-gate on its placed design against the worst setup slack
-# per clock in its sign-off's timing/func/SS/sta.tsv. fc_clk went from +87.1 to +50.2 ps and fc_clk2 from +106.3
-# to +39.2 ps. The next release layout measures both again.
-PLACE_SLACK_GATE_FC_CLK := 37
-PLACE_SLACK_GATE_FC_CLK2 := 68
+# Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.6's layout
+# (run 40): make place-gate on its placed design against the worst setup slack of the clock in its sign-off.
+# fc_clk went from +37.3 to +96.4 ps, a gain, so its gate is 0. fc_clk2 went from +163.7 to +94.2 ps, a loss of
+# 69.5 ps.
+PLACE_SLACK_GATE_FC_CLK := 0
+PLACE_SLACK_GATE_FC_CLK2 := 70
 
 # pins
 # The derivative is a drop-in for fcx, so it takes fcx's pins from their plan.

@@ -251,11 +251,9 @@ place-gate-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@echo "place-gate-bad: the gate rejected the stretched path"
 
 # Show that fc_clk2 is held to its own gate: cells of its worst path are slowed until that clock's worst slack lies
-# a few ps under its gate, where fc_clk's gate would pass it on fcxw, and the gate must fail on fc_clk2 alone. CI
-# runs it where the two gates differ.
-# The gate routes the design afresh, and its global routes of the wide channels move with any change to the design,
-# and with them fc_clk's worst slack by up to 85 ps. So the case tries several depths and keeps the first at which
-# the gate fails on fc_clk2 and passes fc_clk.
+# a few ps under its gate, where fc_clk's gate would pass it on fcxw, and the gate must fail on fc_clk2 alone. A
+# swap can pull fc_clk down too where the two clocks share cells, so the case tries several depths and keeps the
+# first at which the gate fails on fc_clk2 and passes fc_clk. CI runs it where the two gates differ.
 PLACE_GATE_BAD_DEPTHS := 12 16 8 14 10
 place-gate-clock-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@mkdir -p $(FLOW_BUILD)/check_bad

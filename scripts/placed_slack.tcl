@@ -24,9 +24,10 @@ set_layers
 puts [format "placed slack: %s at the %s grade, ideal clocks, gates fc_clk %.1f ps and fc_clk2 %.1f ps" $input \
     $::env(FCX_GRADE) [dict get $gates fc_clk] [dict get $gates fc_clk2]]
 
-# Estimate the wires from global routes, as placement's last repair saw them.
-global_route
-estimate_parasitics -global_routing
+# Estimate the wires from the placement. A fresh global route of a placed design moves by tens of ps from one
+# run to the next where the wide channels are crowded, and on release 1.6's fcxw it ran a FIFO head net of 27 um
+# round the context SRAM in 98 um, which no later stage kept.
+estimate_parasitics -placement
 
 # Report each functional clock's worst slack and the endpoints below 0 and below its gate.
 set table [open $::env(CHECK_OUT)/placed_slack.csv w]

@@ -7,11 +7,9 @@ set_layers
 set target [expr {$::env(PLACE_SLACK_GATE_FC_CLK2) - $::env(BAD_DEPTH)}]
 set tolerance 3.0
 
-# Time the design on global routes, as the gate does. The routes stay, because the cells only change their
-# threshold voltage: moving a cell instead reroutes far nets, and one register moved 20 um took fc_clk's worst
-# slack on fcxw from 87 to 2 ps through a detour in a wide channel.
-global_route
-estimate_parasitics -global_routing
+# Time the design on the placement's wire estimate, as the gate does. Only threshold voltages change, so the
+# cells keep their places.
+estimate_parasitics -placement
 
 proc worst_slack {clock} {
     return [get_property [lindex [find_timing_paths -path_group $clock -path_delay max] 0] slack]
