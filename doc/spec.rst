@@ -2272,21 +2272,22 @@ deeper FIFO and the clock tree stage's factor of 1.0 on late data.
      -
    * - fc_clk, run 40
      - +37.3 ps
-     - +96.4 ps
-     - -59.1 ps
+     - +94.2 ps
+     - -56.9 ps
      - 0 ps
    * - fc_clk2, run 40
      - +163.7 ps
-     - +94.2 ps
-     - 69.5 ps
-     - 70 ps
+     - +217.3 ps
+     - -53.6 ps
+     - 0 ps
 
-fc_clk gains from placement to sign-off on release 1.6's layout, because
-repair after the tree now reads late data as sign-off does, so its gate
-takes no credit for the gain and holds the placed design at 0 ps. The gates
-are set in ``flow/fcxw.mk``. Release 1.5's single gate of 48 ps, the worst
-placed slack less the worst signed-off slack, set one clock's placement
-against the other's sign-off, and would pass fc_clk2 placed at +55 ps, which
-at its loss of 69.5 ps signs off near -15 ps. ``fcx`` keeps 60 ps on both
-clocks.
+Both clocks gain from placement to sign-off on release 1.6's layout,
+because repair after the tree now reads late data as sign-off does, so each
+gate takes no credit for its gain and holds the placed clock at 0 ps. With
+two equal gates no slack lies between them, and the bad case holds fc_clk2
+alone under its own gate: the cells of its worst path are slowed to -9.8 ps
+while fc_clk keeps +37.3 ps, and the gate fails on fc_clk2 alone. Release
+1.5's single gate of 48 ps, the worst placed slack less the worst signed-off
+slack, set one clock's placement against the other's sign-off. The gates are
+set in ``flow/fcxw.mk``, and ``fcx`` keeps 60 ps on both clocks.
 

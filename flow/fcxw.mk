@@ -23,10 +23,11 @@ CTS_LATE_DATA_FACTOR := 1.0
 # placement gates
 # Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.6's layout
 # (run 40): make place-gate on its placed design against the worst setup slack of the clock in its sign-off.
-# fc_clk went from +37.3 to +96.4 ps, a gain, so its gate is 0. fc_clk2 went from +163.7 to +94.2 ps, a loss of
-# 69.5 ps.
+# fc_clk went from +37.3 to +94.2 ps and fc_clk2 from +163.7 to +217.3 ps. Both gain, so each gate is 0 and takes
+# no credit for the gain.
 PLACE_SLACK_GATE_FC_CLK := 0
-PLACE_SLACK_GATE_FC_CLK2 := 70
+PLACE_SLACK_GATE_FC_CLK2 := 0
+PLACE_GATE_CLOCK_BAD := 1
 
 # pins
 # The derivative is a drop-in for fcx, so it takes fcx's pins from their plan.

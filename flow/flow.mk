@@ -251,9 +251,9 @@ place-gate-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@echo "place-gate-bad: the gate rejected the stretched path"
 
 # Show that fc_clk2 is held to its own gate: cells of its worst path are slowed until that clock's worst slack lies
-# a few ps under its gate, where fc_clk's gate would pass it on fcxw, and the gate must fail on fc_clk2 alone. A
+# a few ps under its gate while fc_clk keeps its own, and the gate must fail on fc_clk2 alone. A
 # swap can pull fc_clk down too where the two clocks share cells, so the case tries several depths and keeps the
-# first at which the gate fails on fc_clk2 and passes fc_clk. CI runs it where the two gates differ.
+# first at which the gate fails on fc_clk2 and passes fc_clk. CI runs it on the level that sets PLACE_GATE_CLOCK_BAD.
 PLACE_GATE_BAD_DEPTHS := 12 16 8 14 10
 place-gate-clock-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@mkdir -p $(FLOW_BUILD)/check_bad
@@ -315,7 +315,7 @@ flow-ci: flow-check
 	$(MAKE) --no-print-directory check-floorplan-cts-bad
 	$(MAKE) --no-print-directory place-gate
 	$(MAKE) --no-print-directory place-gate-bad
-	$(if $(filter-out $(PLACE_SLACK_GATE_FC_CLK),$(PLACE_SLACK_GATE_FC_CLK2)),$(MAKE) --no-print-directory place-gate-clock-bad)
+	$(if $(PLACE_GATE_CLOCK_BAD),$(MAKE) --no-print-directory place-gate-clock-bad)
 	$(MAKE) --no-print-directory check-pins
 	$(MAKE) --no-print-directory check-pins-bad
 
