@@ -85,21 +85,21 @@ fcx-overrun,setup_slack_ns,0.052125
 fcx-overrun,synth_cells,37674
 fcx-overrun,timed_endpoints,56892
 fcx-overrun,wire_length_um,537934
-fcxw,bench_bench_payload_gbps,119.86
+fcxw,bench_bench_payload_gbps,132.89
 fcxw,bench_frame_latency_cycles,8
-fcxw,bench_payload_gbps,119.86
+fcxw,bench_payload_gbps,132.89
 fcxw,bench_rrdy_latency_cycles,2
-fcxw,cell_area_um2,7772.44
+fcxw,cell_area_um2,8054.33
 fcxw,core_area_um2,40339.4
 fcxw,die_area_um2,42198.6
 fcxw,excepted_endpoints,284
 fcxw,exceptions,12
-fcxw,hold_slack_ns,0.003333
+fcxw,hold_slack_ns,0.007486
 fcxw,max_delays_ns,0.941176
 fcxw,period_ns,0.941176
-fcxw,power_mw,51.9461
-fcxw,setup_slack_ns,0.039153
-fcxw,standard_cell_power_mw,11.8475
-fcxw,synth_cells,35002
-fcxw,timed_endpoints,55404
-fcxw,wire_length_um,557951
+fcxw,power_mw,52.3633
+fcxw,setup_slack_ns,0.094213
+fcxw,standard_cell_power_mw,12.264
+fcxw,synth_cells,35897
+fcxw,timed_endpoints,57516
+fcxw,wire_length_um,557882
