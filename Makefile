@@ -38,7 +38,7 @@ design-check:
 test: design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test test-fcxw
 
 # the derivative's checks in CI
-# The frame buffer proofs take one CPU for about five minutes, so they run beside the other checks.
+# The frame buffer proofs take four CPUs for about six minutes, so they run beside the other checks.
 .PHONY: test-fcxw
 test-fcxw:
 	@mkdir -p $(BUILD)

@@ -25,6 +25,8 @@ own tests besides: its mutants and SRAM model through the testbench
 (``fcxw-function-check``), the 64-line stop of its ingress port
 (``line-stop-test``), its frame buffer proofs (``prove-fcxw``) and the bank
 arbiter's unit test at both levels' sizes (``arbiter-test``).
+``egress-waits`` counts the egress reader's waits by cause on the workload
+run of either level for the records, and fails when a wait has no cause.
 
 Running the checks
 ==================
@@ -657,13 +659,22 @@ copy of it in ``build/checks/bad``.
    * - ``line-stop-test``
      - ``fcxw_mutants/line_stop_removed.diff``, the 64-line stop taken out
      - 65 and 66 lines leave the line buffer for 2,056 and 2,112 bytes
+   * - ``egress-waits-bad``
+     - ``egress_waits_bad/unknown_refusal.diff``, a reader that also refuses
+       line 0 with five lines left and five or fewer halves free
+     - Waits without a cause on the workload run of design-fcxw.json
+   * - ``place-gate-clock-bad``
+     - ``place_gate_clock_bad.tcl`` swaps cells of the worst fc_clk2 path
+       for their RVT twins until that clock lies a few ps under its gate,
+       in a copy of fcxw's placed design
+     - fc_clk2 below its own gate, fc_clk passing
    * - ``arbiter-test``
      - The three diffs in ``arbiter_mutants``, at both levels' sizes
      - Pair read loads without a request, writes to the wrong pair, a port
        that writes out of its phase
    * - ``prove-fcxw``
-     - The seven diffs in ``fcxw_proof_mutants``
-     - Each ends in a counterexample of the write or the read proof
+     - The nine diffs in ``fcxw_proof_mutants``
+     - Each fails the property that its line of ``expected.txt`` names
    * - ``handoff-check-bad``
      - The written functional file without the setup uncertainty of fc_clk
        (``handoff_check_bad/drop_uncertainty.sed``), and the written shift

@@ -52,10 +52,12 @@ module fcxw_top
     rst_q <= rst_next;
   end
 
-`ifdef READS
-  // The read proof is bounded, so it spends no steps on a second reset.
+`ifdef TWO_AHEAD
+  // The search for a read two lines ahead spends no steps on a second reset
+  // and keeps both links busy with enabled ports, free slots and no errors.
   always_comb begin
     assume (!rst_next);
+    assume (rx_valid == 2'b11 && rx_error == 2'b00 && port_enable == 2'b11 && slot_free == 2'b11 && fc2_up);
   end
 `endif
 
@@ -244,19 +246,12 @@ module fcxw_top
 
   // watch the bank ports
   logic [BANKS-1:0]      bank_write;
-  logic [BANKS-1:0]      bank_read;
   logic [BANKS-1:0][7:0] bank_addr;
-  logic [BANKS-1:0]      bypass_read;
-  logic [BANKS-1:0][7:0] bypass_addr;
 
   for (genvar q = 0; q < BANK_PAIRS; q++) begin : g_bank_pair
     for (genvar b = 0; b < 2; b++) begin : g_bank
       assign bank_write[2 * q + b]  = g_pair[q].u_buf_pair.bank_write[b];
-      assign bank_read[2 * q + b]   = g_pair[q].u_buf_pair.bank_enable[b] & ~g_pair[q].u_buf_pair.bank_write[b];
       assign bank_addr[2 * q + b]   = g_pair[q].u_buf_pair.bank_addr[b];
-      assign bypass_read[2 * q + b] = g_pair[q].u_buf_pair.addr_valid_q & g_pair[q].u_buf_pair.addr_bypass_q &
-                                      (g_pair[q].u_buf_pair.addr_bank_q == b[0]);
-      assign bypass_addr[2 * q + b] = g_pair[q].u_buf_pair.addr_q;
     end
   end
 
@@ -401,6 +396,37 @@ module fcxw_top
       end_len_q[p]   <= 13'(8 * 32'(word) + 32'($countones(be_q)) - 32'(fill_q));
       end_fill_q[p]  <= fill_q;
       end_words_q[p] <= word + 9'd1;
+    end
+
+    // count the lines pushed in the frame
+    logic [6:0] pushed_q;
+
+    always_ff @(posedge clk) begin
+      if (rst_q || frame_start[p]) begin
+        pushed_q <= '0;
+      end else if (g_port[p].u_rx_port.push) begin
+        pushed_q <= pushed_q + 7'd1;
+      end
+    end
+
+    // push the lines in order into the port's own slot, the first one into an
+    // empty buffer, and queue the frame after its last push
+    // The read proof takes these as the rules of its model of the ports. A
+    // frame can end in a line of fill bytes alone, which is pushed but never
+    // read, so a queued frame has pushed its lines or one more.
+    always_comb begin
+      if (!rst_q && g_port[p].u_rx_port.push) begin
+        lines_in_order: assert ({1'b0, g_port[p].u_rx_port.line_q} == pushed_q && pushed_q < 7'(LINES) &&
+                                g_port[p].u_rx_port.slot_q == slot_q && own_q);
+        if (pushed_q == '0) begin
+          first_line_alone: assert (g_port[p].u_rx_port.buf_valid_q == '0);
+        end
+      end
+      if (!rst_q && end_queue[p]) begin
+        queued_after_lines: assert (!g_port[p].u_rx_port.push && end_slot[p] == slot_q && end_lines[p] != 8'd0 &&
+                                    ((9'(end_lines[p]) + 9'd1) >> 1 == 9'(pushed_q) ||
+                                     (9'(end_lines[p]) + 9'd3) >> 1 == 9'(pushed_q)));
+      end
     end
 
     // pass the right counts with a queued frame
@@ -568,6 +594,7 @@ module fcxw_top
           same_length: assert (g_port[p].u_rx_port.len_acc_q == 14'(8 * 32'(payload)) - 14'(fill_q));
           same_lines: assert (g_port[p].u_rx_port.lines_acc_q == 14'(8 * 32'(payload)) + 14'sd15 - 14'(fill_q));
         end
+        pushes_counted: assert (pushed_q == ((count_q >= 9'd3 && writing) ? g_port[p].u_rx_port.line_q : 7'd0));
         if (in_frame_q && count_q == 9'd511) begin
           long_line: assert (g_port[p].u_rx_port.line_q == 7'(LINES));
           long_data: assert (g_port[p].u_rx_port.data_acc_q[12:11] != 2'd0);
@@ -608,7 +635,7 @@ module fcxw_top
     end
   end
 
-`ifndef READS
+`ifndef TWO_AHEAD
   assign read_req    = 1'b0;
   assign read_bank   = '0;
   assign read_addr   = '0;
@@ -624,7 +651,8 @@ module fcxw_top
     .LINE_BITS        (LINE_BITS),
     .LINE_NUMBER_BITS (LINE_NUMBER_BITS),
     .BANK_PAIRS       (BANK_PAIRS),
-    .WRITE_ENTRIES    (WRITE_ENTRIES)
+    .WRITE_ENTRIES    (WRITE_ENTRIES),
+    .FIFO_ENTRIES     (FIFO_ENTRIES)
   ) u_egress (
     .clk              (clk),
     .rst_q            (rst_q),
@@ -733,168 +761,12 @@ module fcxw_top
     end
   end
 
-  // note each queued frame's halves
-  logic [7:0] halves_q [16];
-  logic [15:0] queued_q;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (end_queue[p]) begin
-        halves_q[{p[0], end_slot[p]}] <= end_lines[p];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [15:0] queued;
-
-    queued = queued_q;
-    for (int p = 0; p < 2; p++) begin
-      if (slot_take[p]) begin
-        queued[{p[0], slot_next[p]}] = 1'b0;
-      end
-      if (end_queue[p]) begin
-        queued[{p[0], end_slot[p]}] = 1'b1;
-      end
-    end
-    if (rst_q) begin
-      queued = '0;
-    end
-    queued_q <= queued;
-  end
-
-  // watch one line of one slot
-  logic [3:0]                  watch_slot;
-  logic [LINE_NUMBER_BITS-1:0] watch_line;
-
-  fcxw_watch u_watch (
-    .slot (watch_slot),
-    .line (watch_line)
-  );
-
-  logic [7:0] watch_addr;
-  logic       watch_take;
-  logic       watch_write;
-  logic [2:0] watch_gen_q;
-  logic       watch_written_q;
-
-  assign watch_addr  = {watch_slot, watch_line[LINE_NUMBER_BITS-1:BANK_BITS]};
-  assign watch_take  = slot_take[watch_slot[3]] & (slot_next[watch_slot[3]] == watch_slot[2:0]);
-  assign watch_write = write_any & (write_port == watch_slot[3]) & shadow_head_valid[write_port] &
-                       (shadow_head_slot[write_port] == watch_slot[2:0]) & (shadow_head_line[write_port] == watch_line) &
-                       (shadow_head_gen[write_port] == watch_gen_q);
-
-  // The frame that takes the slot has the port's next generation.
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      watch_written_q <= 1'b0;
-    end else if (watch_take) begin
-      watch_written_q <= 1'b0;
-      watch_gen_q     <= frame_gen[watch_slot[3]] + 3'd1;
-    end else if (watch_write) begin
-      watch_written_q <= 1'b1;
-    end
-  end
-
-  // read no line before its write in this frame
-  for (genvar k = 0; k < BANKS; k++) begin : g_watch
-    always_comb begin
-      if (!rst_q && watch_line[BANK_BITS-1:0] == BANK_BITS'(k)) begin
-        if (bank_read[k] && bank_addr[k] == watch_addr) begin
-          read_after_write: assert (watch_written_q);
-        end
-        if (bypass_read[k] && bypass_addr[k] == watch_addr) begin
-          bypass_in_write: assert (watch_write);
-        end
-      end
-    end
-  end
-
-  // read each line of a queued frame once, and only those
-  logic [3:0]                  read_slot;
-  logic [LINE_NUMBER_BITS-1:0] read_line;
-  logic [7:0]                  read_halves;
-  logic [7:0]                  read_lines;
-  logic                        read_high;
-  logic [LINES-1:0]            watch_read_q;
-  logic [LINES-1:0]            watch_all;
-
-  assign read_slot   = read_addr[7:4];
-  assign read_line   = {read_addr[3:0], read_bank};
-  assign read_halves = halves_q[read_slot];
-  assign read_lines  = (read_halves + 8'd1) >> 1;
-  assign read_high   = ~(read_halves[0] & (8'(read_line) == read_lines - 8'd1));
-  assign watch_all   = LINES'((65'd1 << halves_q[watch_slot][7:1] + 8'(halves_q[watch_slot][0])) - 65'd1);
-
-  always_comb begin
-    if (!rst_q && read_req) begin
-      read_queued: assert (queued_q[read_slot]);
-      read_in_frame: assert (8'(read_line) < read_lines);
-      if (read_slot == watch_slot) begin
-        read_once: assert (!watch_read_q[read_line]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q || watch_take) begin
-      watch_read_q <= '0;
-    end else if (read_req && read_slot == watch_slot) begin
-      watch_read_q[read_line] <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!rst_q && ((done_valid && done_slot == watch_slot) || (drop_valid && drop_slot == watch_slot))) begin
-      read_every_line: assert (watch_read_q == watch_all);
-    end
-  end
-
-  // load the halves that each read brings, a cycle apart
-  // The low half reaches the FIFO three cycles after the request register
-  // and the high half one cycle later.
-  logic [2:0] low_due_q;
-  logic [3:0] high_due_q;
-  logic [3:0] loads;
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      low_due_q  <= '0;
-      high_due_q <= '0;
-    end else begin
-      low_due_q  <= {low_due_q[1:0], read_req};
-      high_due_q <= {high_due_q[2:0], read_req & read_high};
-    end
-  end
-
-  logic [7:0] fifo_load;
-
-  for (genvar i = 0; i < 8; i++) begin : g_load
-    assign fifo_load[i] = u_egress.g_fifo[i].load;
-  end
-
-  assign loads = 4'($countones(fifo_load));
-
+  // read the window's third line
+  // The check is written as its negation, so that the bounded search ends in
+  // a trace that reaches the read, and the target expects that trace.
   always_comb begin
     if (!rst_q) begin
-      halves_loaded: assert (loads == 4'(low_due_q[2]) + 4'(high_due_q[3]));
-    end
-  end
-
-  // consume exactly the frame's halves
-  logic [7:0] consumed_q;
-
-  always_ff @(posedge clk) begin
-    if (u_egress.fmt_load) begin
-      consumed_q <= 8'd0;
-    end else if (u_egress.consume) begin
-      consumed_q <= consumed_q + 8'd1;
-    end
-  end
-
-  always_comb begin
-    if (!rst_q && u_egress.fmt_pop) begin
-      halves_consumed: assert (consumed_q + 8'(u_egress.consume) == halves_q[u_egress.fmt_q.slot]);
+      read_two_ahead: assert (!(u_egress.issue && u_egress.pick == 2'd2));
     end
   end
 `endif

@@ -119,48 +119,47 @@ prove-egress:
 
 # Frame buffer proofs of fcxw
 
-# On fcxw's RTL, two ports, the arbiter and both pairs with free SRAM read data. The write side is proved unbounded by
-# induction: every line is pushed when due, waits at most two cycles and reaches bank L mod 4 at 16S + L div 4 once,
-# a queued frame carries its right length and half count and stays within its slot's 64 lines. A cover task reaches a
-# queued frame at every length mod 32 with every fill. The read side adds the egress and is a bounded proof: no line is
-# read before its write in the frame, each line of a queued frame is read once and the egress loads and consumes
-# exactly the frame's halves. Each mutant in tests/cases/fcxw_proof_mutants must end in a counterexample, on the
-# write side by a bounded search of the same harness. An undecided or missing result fails the target.
+# The write side runs on fcxw's RTL with two ports, the arbiter and both pairs and is proved unbounded by induction,
+# together with the rules of the ports that the read harness takes as its model. A cover task reaches a queued frame
+# at every length mod 32 with every fill. The read side runs on the egress with the arbiter, both pairs and a model
+# of the ports' line buffers, with a free reset: no line is read before its write, exactly the frame's halves are
+# loaded and consumed, and no FIFO entry is loaded while valid, searched to 24 steps (12 cycles) from any reset. A
+# bounded search on the write harness with the egress must reach a read of the window's third line. Each mutant in
+# tests/cases/fcxw_proof_mutants must fail the property that expected.txt names, in a bounded search of its harness
+# that keeps that property alone. Up to four tasks run at once, and an undecided or missing result fails the target.
+# prove-fcxw-reads is the read side's induction, which does not close within its time-out: it fails and is listed
+# as open.
 FCXW_BUILD := $(BUILD)/formal/fcxw
 FCXW_CASES := tests/cases/fcxw_proof_mutants
-FCXW_WRITE_MUTANTS := phase_ignored bank_bit slot_spill last_line half_count
-FCXW_READ_MUTANTS := no_bypass odd_high
-FCXW_CPU ?= 11
+FCXW_CPUS ?= 11-14
+FCXW_JOBS ?= 4
 
-.PHONY: prove-fcxw
+.PHONY: prove-fcxw prove-fcxw-reads
 prove-fcxw:
-	@rm -rf $(FCXW_BUILD) && mkdir -p $(FCXW_BUILD)
-	@for case in good $(FCXW_WRITE_MUTANTS) $(FCXW_READ_MUTANTS); do \
-		mkdir -p $(FCXW_BUILD)/$$case/formal; cp -r rtl $(FCXW_BUILD)/$$case/; \
-		cp formal/fcxw.sby formal/fcxw_cells.v formal/fcxw_top.sv $(FCXW_BUILD)/$$case/formal/; \
+	@rm -rf $(FCXW_BUILD) && mkdir -p $(FCXW_BUILD)/good
+	@cp -r rtl $(FCXW_BUILD)/good/
+	@grep -v '^#' $(FCXW_CASES)/expected.txt | while read -r mutant task property; do \
+		mkdir -p $(FCXW_BUILD)/$$mutant && cp -r rtl $(FCXW_BUILD)/$$mutant/; \
+		patch -s -d $(FCXW_BUILD)/$$mutant -p1 < $(FCXW_CASES)/$$mutant.diff || \
+			{ echo "prove-fcxw: FAIL $(FCXW_CASES)/$$mutant.diff does not apply"; exit 1; }; \
 	done
-	@for case in $(FCXW_WRITE_MUTANTS) $(FCXW_READ_MUTANTS); do \
-		patch -s -d $(FCXW_BUILD)/$$case -p1 < $(FCXW_CASES)/$$case.diff || \
-			{ echo "prove-fcxw: FAIL $(FCXW_CASES)/$$case.diff does not apply"; exit 1; }; \
-	done
-	@for task in write reach reads; do \
-		echo "prove-fcxw: $$task"; \
-		( cd $(FCXW_BUILD)/good/formal && TMPDIR=/tmp taskset -c $(FCXW_CPU) sby -j 1 -f fcxw.sby $$task > $$task.log 2>&1 ); \
-		grep -E 'summary: (successful|engine_0)|DONE' $(FCXW_BUILD)/good/formal/$$task.log | sed 's/^SBY [0-9:]* //'; \
-		grep -q 'DONE (PASS' $(FCXW_BUILD)/good/formal/$$task.log || \
-			{ echo "prove-fcxw: FAIL, $$task did not pass, see $(FCXW_BUILD)/good/formal/fcxw_$$task"; exit 1; }; \
-	done
-	@for case in $(FCXW_WRITE_MUTANTS) $(FCXW_READ_MUTANTS); do \
-		case " $(FCXW_WRITE_MUTANTS) " in *" $$case "*) task=write_find ;; *) task=reads ;; esac; \
-		echo "prove-fcxw: $$task on $(FCXW_CASES)/$$case.diff"; \
-		( cd $(FCXW_BUILD)/$$case/formal && TMPDIR=/tmp taskset -c $(FCXW_CPU) sby -j 1 -f fcxw.sby $$task > $$task.log 2>&1 ); \
-		if grep -q 'DONE (FAIL' $(FCXW_BUILD)/$$case/formal/$$task.log && \
-			grep -q 'counterexample trace' $(FCXW_BUILD)/$$case/formal/$$task.log; then \
-			grep -m 1 'failed assertion' $(FCXW_BUILD)/$$case/formal/$$task.log | \
-				sed -E 's/.*failed assertion fcxw_top\.\\?([^ ]*) .* step ([0-9]+).*/  '$$case' fails \1 at step \2/'; \
-		else \
-			grep -E 'DONE|ERROR' $(FCXW_BUILD)/$$case/formal/$$task.log; \
-			echo "prove-fcxw: FAIL, $$case.diff was not rejected with a counterexample"; exit 1; \
-		fi; \
-	done
-	@echo "prove-fcxw: PASS, the write side holds by induction, every tail and fill is reached, the read side holds to its bound and every mutant fails"
+	@{ echo "good write pass"; echo "good reads_bmc pass"; echo "good reach pass"; \
+		echo "good two_ahead fail read_two_ahead"; \
+		grep -v '^#' $(FCXW_CASES)/expected.txt | awk '{ print $$1, $$2, "fail", $$3 }'; } > $(FCXW_BUILD)/jobs.txt
+	@echo "prove-fcxw: $$(wc -l < $(FCXW_BUILD)/jobs.txt) tasks, $(FCXW_JOBS) at once on CPUs $(FCXW_CPUS)"
+	@taskset -c $(FCXW_CPUS) xargs -P $(FCXW_JOBS) -L 1 bash formal/fcxw_run.sh $(FCXW_BUILD) < $(FCXW_BUILD)/jobs.txt
+	@while read -r case task expect property; do \
+		cat $(FCXW_BUILD)/$$case/$$task/result 2>/dev/null || echo "FAIL $$case $$task left no result"; \
+	done < $(FCXW_BUILD)/jobs.txt > $(FCXW_BUILD)/results.txt
+	@echo "prove-fcxw: results"; sed 's/^/  /' $(FCXW_BUILD)/results.txt
+	@! grep -q '^FAIL' $(FCXW_BUILD)/results.txt || \
+		{ echo "prove-fcxw: FAIL, see $(FCXW_BUILD)"; exit 1; }
+	@echo "prove-fcxw: PASS, the write side holds by induction, the read side to 24 steps from any reset, every tail and fill is reached, the window's third line is read and every mutant fails its property"
+
+# the read side's induction on its own
+prove-fcxw-reads:
+	@rm -rf $(FCXW_BUILD)-reads && mkdir -p $(FCXW_BUILD)-reads/good && cp -r rtl $(FCXW_BUILD)-reads/good/
+	@taskset -c $(FCXW_CPUS) bash formal/fcxw_run.sh $(FCXW_BUILD)-reads good reads pass > /dev/null
+	@cat $(FCXW_BUILD)-reads/good/reads/result
+	@grep -q '^PASS' $(FCXW_BUILD)-reads/good/reads/result || { echo "prove-fcxw-reads: FAIL"; exit 1; }
+	@echo "prove-fcxw-reads: PASS, the read side holds by induction"
