@@ -1955,13 +1955,16 @@ next cycle the other port can write that bank too. With one line ahead, the
 window holds two lines in two different banks, and only one bank is written
 in any cycle, so one of the two can always be read and the reader keeps its
 rate of a line every other cycle. The window keeps ``fcx``'s second line
-ahead, but on ``fcxw`` the reader never takes it. After a read of line 1
-ahead of line 0, the next decision comes two cycles later, in the same
-port's phase. Line 0 is then no longer in its port's buffer, which waits at
-most two cycles for its phase, and the FIFO had room for it when line 1 was
-read. Only a written bank could refuse it again, and a port's next write two
-cycles after a write goes to the next bank of its frame, never to the same
-one. The read-side proof decides this (cover ``read_two_ahead``).
+ahead. Within a frame a port writes consecutive banks, so after a read of
+line 1 ahead of line 0 the next decision, two cycles later and in the same
+port's phase, finds line 0's bank free, and the workload run never reads two
+lines ahead. At a frame boundary it can: a port may write a frame's last
+line and, two cycles later, line 0 of a one-word frame that began in the
+cycle after, both in bank 0. The read-side proofs reach that case (cover
+``read_two_ahead``, about 24 cycles from reset): a frame of nine halves
+arrives while bank 0 is written, and its line 0 is refused three times for
+bank 0, by that write, by the frame's own last line and by the next frame's
+line 0, so lines 1 and 2 are read ahead of it.
 
 Prefetch FIFO depth
 -------------------
