@@ -20,7 +20,7 @@ bench_mutants = scripts/bench_mutants.sh --design $(BENCH_DESIGN) --build $(BENC
 known_survivors = $(foreach name,$(BENCH_KNOWN_SURVIVORS),--known-survivor $(name))
 
 .PHONY: bench-level bench-level-sim bench-level-mutants bench-level-mutants-sim bench-fcxw bench-fcxw-sim \
-	bench-mutants-fcxw bench-mutants-fcxw-sim sram-model-bad line-stop-test fcxw-function-check
+	bench-mutants-fcxw bench-mutants-fcxw-sim sram-model-bad line-stop-test two-ahead-test fcxw-function-check
 
 # BENCH_RTL takes files by base name, and rtl/ holds fcx's fcx_cfg_pkg.sv. A changed copy for fcxw must therefore
 # hold design-fcxw.json's files, as the mutant runner lays them out.
@@ -83,9 +83,52 @@ line-stop-test:
 		{ echo "line-stop-test: FAIL, the mutant was not rejected"; exit 1; }
 	@echo "line-stop-test: PASS, the RTL stops at 64 lines and the mutant is rejected"
 
+# The bench never has the egress read the third line of its window, which needs a frame's line 0 refused three
+# times at a frame boundary. The unit test drives that case, from the formal cover trace, into the two ports, the
+# arbiter, both pairs and the egress, and checks every half that the formatter takes. It must pass on the RTL
+# and reject each diff of tests/cases/two_ahead_bad, two of which misplace the read's data and one that never
+# reads two lines ahead.
+TWO_AHEAD_BUILD = $(BUILD)/bench/two-ahead
+TWO_AHEAD_MUTANTS ?= $(sort $(wildcard tests/cases/two_ahead_bad/*.diff))
+TWO_AHEAD_SOURCES := rtl/fcxw/fcx_cfg_pkg.sv rtl/fcx_clock_gate.sv rtl/fcx_rx_port.sv rtl/fcx_buf_arbiter.sv \
+	rtl/fcx_sram_256x256.sv rtl/fcx_buf_pair.sv rtl/fcx_egress.sv
+
+# The log must end in the expected verdict, which the test prints after its last cycle, so a run that stops
+# early never counts as a rejected mutant. A mutant may also fail one of the RTL's own assertions, which makes
+# the simulator exit 1, but the RTL must pass with exit 0.
+define two_ahead
+$(SIM_RUN) tb/cells/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x256.sv $(addprefix $(1)/,$(TWO_AHEAD_SOURCES)) \
+	tests/fcxw/two_ahead_tb.sv --top two_ahead_tb > $(2) 2>&1; \
+status=$$?; \
+grep -E '^(cycle|MISMATCH|ERROR|[0-9]+ (reads|of)|TWO AHEAD)' $(2); \
+grep -qx 'TWO AHEAD $(3)' $(2) && { [ $$status = 0 ] || [ $(3) = FAIL ]; }
+endef
+
+two-ahead-test:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
+	@test -n "$(TWO_AHEAD_MUTANTS)" || { echo "two-ahead-test: FAIL, no diffs in tests/cases/two_ahead_bad"; exit 1; }
+	@rm -rf $(TWO_AHEAD_BUILD) && mkdir -p $(TWO_AHEAD_BUILD)
+
+	@# run the RTL
+	@echo "two-ahead-test: the fcxw read path on the RTL"
+	@$(call two_ahead,.,$(TWO_AHEAD_BUILD)/rtl.log,PASS) || \
+		{ echo "two-ahead-test: FAIL on the RTL, see $(TWO_AHEAD_BUILD)/rtl.log"; exit 1; }
+
+	@# run each mutant on its own copy of rtl/
+	@for diff in $(TWO_AHEAD_MUTANTS); do \
+		copy=$(TWO_AHEAD_BUILD)/$$(basename $$diff .diff); \
+		mkdir -p $$copy && cp -r rtl $$copy/; \
+		patch -s -p1 -d $$copy < $$diff || { echo "two-ahead-test: FAIL, $$diff does not apply"; exit 1; }; \
+		echo "two-ahead-test: the same on $$diff"; \
+		$(call two_ahead,$$copy,$$copy.log,FAIL) || \
+			{ echo "two-ahead-test: FAIL, $$diff was not rejected, see $$copy.log"; exit 1; }; \
+	done
+	@echo "two-ahead-test: PASS, the RTL reads two lines ahead with the right data and $(words $(TWO_AHEAD_MUTANTS)) mutants are rejected"
+
 # Function checks of fcxw for CI: the mutants and the bad SRAM model through the bench in the simulator, in one
-# pass that judges the unchanged files once, then the line stop test
+# pass that judges the unchanged files once, then the line stop test and the read two lines ahead
 fcxw-function-check:
 	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not defined"; exit 1; }
 	$(call bench_mutants,function-check,$(SIM_RUN)) $(known_survivors) $(BENCH_MUTANT_CASES) $(SRAM_MODEL_BAD)
 	@$(MAKE) --no-print-directory line-stop-test
+	@$(MAKE) --no-print-directory two-ahead-test
