@@ -39,6 +39,16 @@ module fcxw_read_top
   localparam int ENTRIES   = $bits(u_egress.fifo_valid_q);
   localparam int TAG_BITS  = $clog2(ENTRIES);
 
+  // limit the slots of each port
+  // The induction takes two slots a port, which keeps the egress queue far
+  // from full, and the bounded searches take all eight.
+`ifdef SLOTS
+  localparam int SLOTS = `SLOTS;
+`else
+  localparam int SLOTS = 8;
+`endif
+  localparam logic [15:0] SLOTS_USED = {2{8'((1 << SLOTS) - 1)}};
+
   // run the clock and a free reset
   logic clk;
 
@@ -91,6 +101,7 @@ module fcxw_read_top
       if (!rst_q) begin
         if (start[p]) begin
           assume (!busy_q[start_id] && (!active_q[p] || end_queue[p] || end_drop[p]));
+          assume (32'(start_slot[p]) < SLOTS);
         end
         if (push[p]) begin
           assume (active_q[p] && line_q[p] < (LINE_NUMBER_BITS + 1)'(LINES) && !held_valid_q[p][1]);
@@ -521,12 +532,13 @@ module fcxw_read_top
   logic [ENTRIES-1:0]  fifo_load;
   logic [ENTRIES-1:0]  fifo_valid;
 
-  always_comb begin
-    head_index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (u_egress.fifo_read_q[i]) begin
-        head_index = TAG_BITS'(i);
-      end
+  // Count the read pointer in binary beside the egress's one-hot pointer, so
+  // that no proof step has to decode it.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      head_index <= '0;
+    end else if (u_egress.consume) begin
+      head_index <= (head_index == TAG_BITS'(ENTRIES - 1)) ? '0 : head_index + 1'b1;
     end
   end
 
@@ -650,6 +662,19 @@ module fcxw_read_top
 
   assign watch_lines = (LINE_NUMBER_BITS + 1)'((9'(halves_q[watch_slot]) + 9'd1) >> 1);
 
+  // tie the arbiter's grant register to the head of its phase
+  logic grant_phase;
+
+  assign grant_phase = u_buf_arbiter.phase_q;
+
+  always_comb begin
+    if (!rst_q) begin
+      grant_is_head: assert (grant_valid == held_valid_q[grant_phase][0] &&
+                             (!grant_valid || (grant_slot == {grant_phase, held_slot_q[grant_phase][0]} &&
+                                               grant_line == held_line_q[grant_phase][0])));
+    end
+  end
+
   // keep the model's buffers and slots
   for (genvar p = 0; p < 2; p++) begin : g_port_rules
     logic [3:0]                  held_id;
@@ -682,7 +707,7 @@ module fcxw_read_top
 
   always_comb begin
     if (!rst_q) begin
-      queued_busy: assert ((queued_q & ~busy_q) == '0);
+      queued_busy: assert ((queued_q & ~busy_q) == '0 && (busy_q & ~SLOTS_USED) == '0);
     end
   end
 
@@ -779,24 +804,63 @@ module fcxw_read_top
   end
 
   // leave a queued slot only through the egress's retirement
-  for (genvar s = 0; s < 16; s++) begin : g_slot_rules
-    logic [2:0] places;
+  // A queued slot sits in exactly one place: a live queue entry or one of
+  // the four retiring registers. The rules avoid a count of places, which
+  // the solver cannot carry through a step.
+  logic [3:0]      retire_valid;
+  logic [3:0][3:0] retire_slot;
+
+  assign retire_valid = {drop_valid, done_valid, u_egress.wc_valid & u_egress.wc_last_q,
+                         u_egress.skid_valid_q & u_egress.skid_last_q};
+  assign retire_slot  = {drop_slot, done_slot, u_egress.wc_retire_q.slot, u_egress.skid_retire_q.slot};
+
+  for (genvar r = 0; r < 4; r++) begin : g_retire_rules
+    logic alone;
 
     always_comb begin
-      places = '0;
+      alone = queued_q[retire_slot[r]];
       for (int k = 0; k < 16; k++) begin
-        if (live(4'(k)) && u_egress.queue_q[k].slot == 4'(s)) begin
-          places = places + 3'd1;
+        if (live(4'(k)) && u_egress.queue_q[k].slot == retire_slot[r]) begin
+          alone = 1'b0;
         end
       end
-      places = places + 3'(u_egress.skid_valid_q & u_egress.skid_last_q & (u_egress.skid_retire_q.slot == 4'(s))) +
-               3'(u_egress.wc_valid & u_egress.wc_last_q & (u_egress.wc_retire_q.slot == 4'(s))) +
-               3'(done_valid & (done_slot == 4'(s))) + 3'(drop_valid & (drop_slot == 4'(s)));
+      for (int j = r + 1; j < 4; j++) begin
+        if (retire_valid[j] && retire_slot[j] == retire_slot[r]) begin
+          alone = 1'b0;
+        end
+      end
+      if (!rst_q && retire_valid[r]) begin
+        slot_retiring: assert (alone);
+      end
     end
+  end
+
+  // count the queued slots
+  // The count rules out a push into a full queue without a search over the
+  // queue's slots, which the solver cannot finish.
+  always_comb begin
+    if (!rst_q) begin
+      slot_count: assert (6'(u_egress.fmt_count_q) + 6'($countones(retire_valid)) == 6'($countones(queued_q)));
+    end
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : g_slot_rules
+    logic found;
 
     always_comb begin
-      if (!rst_q) begin
-        slot_in_egress: assert (places == 3'(queued_q[s]));
+      found = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        if (live(4'(k)) && u_egress.queue_q[k].slot == 4'(s)) begin
+          found = 1'b1;
+        end
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (retire_valid[r] && retire_slot[r] == 4'(s)) begin
+          found = 1'b1;
+        end
+      end
+      if (!rst_q && queued_q[s]) begin
+        slot_in_egress: assert (found);
       end
     end
   end
@@ -899,7 +963,7 @@ module fcxw_read_top
 
   always_comb begin
     if (!rst_q) begin
-      ring_read_one_hot: assert ($countones(u_egress.fifo_read_q) == 1);
+      ring_read_one_hot: assert (u_egress.fifo_read_q == ENTRIES'(1) << head_index && 32'(head_index) < ENTRIES);
       ring_free: assert (u_egress.fifo_free_q <= 4'(ENTRIES));
       ring_tags_in_range: assert ((2 ** TAG_BITS == ENTRIES || 32'(u_egress.seq_tag_q) < ENTRIES) &&
                                   (!u_egress.high_d_q[4] || 32'(u_egress.high_tag_q) < ENTRIES) &&
