@@ -23,7 +23,8 @@ ECO_OTHER_NETS_MAX ?= 0
 
 # start layout
 # The release's commit is extracted into a folder of its own and its flow builds the start there, in a clean
-# environment, so that no setting of this checkout reaches the release's build.
+# environment, so that no setting of this checkout reaches the release's build. The folder is no git checkout,
+# so the release's own flow is told to patch nothing, whatever start its settings name.
 ifeq ($(ECO_RELEASE),)
 ECO_LAYOUT_BUILD := $(BACKEND_BUILD)
 else
@@ -72,12 +73,12 @@ $(ECO_RELEASE_DIR)/Makefile:
 
 $(ECO_START_DEF): $(ECO_RELEASE_DIR)/Makefile
 	@echo "metal eco: building the final layout of $(ECO_RELEASE_COMMIT) in $(ECO_RELEASE_DIR)"
-	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=$(LEVEL) \
+	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=$(LEVEL) ECO_RELEASE= \
 		FLOW_CPUS=$(ECO_CPUS) BACKEND_CPUS=$(ECO_CPUS) FLOW_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(ECO_THREADS)
 
 $(ECO_START_GDS): $(ECO_START_DEF)
 	@echo "metal eco: writing the GDS of $(ECO_RELEASE_COMMIT) in $(ECO_RELEASE_DIR)"
-	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory gds LEVEL=$(LEVEL) \
+	@cd $(ECO_RELEASE_DIR) && $(ECO_CLEAN_ENV) $(MAKE) --no-print-directory gds LEVEL=$(LEVEL) ECO_RELEASE= \
 		FLOW_CPUS=$(ECO_CPUS) BACKEND_CPUS=$(ECO_CPUS) FLOW_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(ECO_THREADS)
 endif
 
