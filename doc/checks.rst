@@ -23,8 +23,10 @@ Every target takes ``LEVEL`` (``fcx`` unless given, or ``fcxw``), and the
 checks of ``fcxw`` write into ``build/fcxw/checks``. The derivative has its
 own tests besides: its mutants and SRAM model through the testbench
 (``fcxw-function-check``), the 64-line stop of its ingress port
-(``line-stop-test``), its frame buffer proofs (``prove-fcxw``) and the bank
-arbiter's unit test at both levels' sizes (``arbiter-test``).
+(``line-stop-test``), its read two lines ahead (``two-ahead-test``), its frame
+buffer proofs (``prove-fcxw``, and ``prove-fcxw-reads`` for the read side's
+induction) and the bank arbiter's unit test at both levels' sizes
+(``arbiter-test``).
 ``egress-waits`` counts the egress reader's waits by cause on the workload
 run of either level for the records, and fails when a wait has no cause.
 
@@ -659,6 +661,12 @@ copy of it in ``build/checks/bad``.
    * - ``line-stop-test``
      - ``fcxw_mutants/line_stop_removed.diff``, the 64-line stop taken out
      - 65 and 66 lines leave the line buffer for 2,056 and 2,112 bytes
+   * - ``two-ahead-test``
+     - The three diffs in ``two_ahead_bad``: the tag of a read two lines
+       ahead one entry high, the third window line addressed from the
+       second, and the read two lines ahead taken out
+     - A FIFO entry loaded while valid or halves out of order on design
+       fcxw's read path, or no read two lines ahead
    * - ``egress-waits-bad``
      - ``egress_waits_bad/unknown_refusal.diff``, a reader that also refuses
        line 0 with five lines left and five or fewer halves free

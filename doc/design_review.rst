@@ -17,7 +17,10 @@ review of the plan of release 1.4, which adds a fast speed grade on the same
 layout. 1.4-R1 to 1.4-R4 are findings of a reading of release 1.4 as
 released, and 1.5-P1 to 1.5-P4 come from a paper review of the plan of
 release 1.5, which adds the derivative ``fcxw`` with four 256 x 256 frame
-buffer SRAMs. No requirement was eased.
+buffer SRAMs. 1.5-R1 to 1.5-R4 are findings of a reading of release 1.5 as
+released, and 1.6-P1 to 1.6-P4 come from a paper review of the plan of
+release 1.6, a respin of ``fcxw`` at ``fcx``'s payload rate with its read
+side proved by induction. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
@@ -475,6 +478,80 @@ runs/.
        its locked limits hold the same die-area goal.
      - signoff (die area, lock) on fcxw, the pin comparison with ``fcx``
      - passes in runs 38 and 39, check-pins in CI
+   * - 1.5-R1
+     - The README gives ``fcxw`` 42,321 placed cells and release 1.5's
+       record 42,858.
+     - low
+     - The figure is the sign-off command's ``placed_cells`` of the run's
+       report, and the record is corrected.
+     - runs/release-1.5.rst
+     - 42,321 in the reports of runs 38 and 39; corrected
+   * - 1.5-R2
+     - The reader's wait counts in the specification and the record came
+       from a counter that was not kept, so no run could repeat them.
+     - medium
+     - ``make egress-waits`` counts the waits by cause on the workload run
+       from outside the RTL and the testbench, and fails on a wait without
+       a cause (``make egress-waits-bad``).
+     - egress-waits on both levels, in CI on fcxw
+     - repeats release 1.5's 856 and 1,413; 97 and 280 on twelve entries
+   * - 1.5-R3
+     - The read side's proof is bounded to 18 cycles, assumes no second
+       reset, and accepts a proof mutant on any failed assertion.
+     - medium
+     - The read side is proved by induction on a harness that pushes
+       frames into the egress queue, with resets free, and each mutant
+       must fail the property that it names.
+     - prove-fcxw, prove-fcxw-reads
+     - named mutants and free reset in place; the read side is searched to
+       12 cycles from any reset, and its induction is open (undecided)
+   * - 1.5-R4
+     - The unchanged context pipeline lost at least 90 ps on ``fcxw``, and
+       the record does not say why.
+     - medium
+     - The loss is explained by cause on the layout and fixed where it
+       arises.
+     - slack-causes and the path by stage on release 1.5's layout, run 40
+     - repair after the tree read late data at 0.94 of the tables; fixed
+       by the tree stage's factor of 1.0 on ``fcxw``
+   * - 1.6-P1
+     - A placement gate that subtracts slacks of two clocks, so a relayout
+       with fc_clk2 placed at +55 ps passes it and fails sign-off.
+     - high
+     - A gate for each clock, derived within that clock on the 1.6 layout,
+       with a bad case that lies between the two gates.
+     - place-gate, place-gate-clock-bad (CI on fcxw)
+     - both clocks gain on run 40, so both gates are 0 ps; the bad case
+       (fc_clk2 at -9.8 ps, fc_clk at +37.3 ps) fails on fc_clk2 alone
+   * - 1.6-P2
+     - A read two lines ahead that the workload cannot make, so neither a
+       bench run of it nor a depth derived from it can exist.
+     - high
+     - The depth is derived from the one-ahead read and the formatter's lag
+       at a frame boundary, and the two-ahead read is decided by a cover
+       property and a proof.
+     - specification (Prefetch FIFO depth), prove-fcxw (cover
+       read_two_ahead), two-ahead-test
+     - twelve halves derived and measured; the read two ahead is reached at
+       a frame boundary, so it is not excluded, and the directed test
+       drives it and checks its data
+   * - 1.6-P3
+     - A FIFO mutant that no bounded search from reset reaches, accepted on
+       any failed assertion.
+     - high
+     - A harness that pushes frames straight into the egress queue, resets
+       left free, and each mutant required to fail its named property.
+     - prove-fcxw
+     - free_count fails no_load_while_valid at step 35, every mutant its
+       own property; the induction is open
+   * - 1.6-P4
+     - A rate goal of 131.5 Gbit/s that lets one beat a frame go.
+     - medium
+     - The goal is 132.5 Gbit/s on ``bench_payload_gbps`` in
+       ``signoff/fcxw.toml``, checked against the specification's
+       prediction.
+     - signoff (goals) on fcxw
+     - 132.89 Gbit/s against 132.8 predicted
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

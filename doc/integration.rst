@@ -40,10 +40,11 @@ both cannot tell them apart. Choose one level for a controller and take all
 of its views from that level's folder.
 
 What differs at the pins is timing and power. The derivative's clock
-arrivals, hold figures and power are its own (runs/release-1.5.rst), its
-delivered payload in the workload run is 119.86 Gbit/s against ``fcx``'s
-132.80 (both above the 108.8 Gbit/s of the two links), and its SRAM power
-for the drop analysis is 5.0 mW for each wide SRAM.
+arrivals, hold figures and power are its own (runs/release-1.6.rst), and its
+SRAM power for the drop analysis is 5.0 mW for each wide SRAM. From release
+1.6 its delivered payload in the workload run is 132.89 Gbit/s, as
+``fcx``'s 132.80, so the two levels serve the same traffic. Release 1.5's
+``fcxw`` delivered 119.86 Gbit/s.
 
 Hand-off views
 ==============

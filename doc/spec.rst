@@ -2249,6 +2249,12 @@ global route and ECO stages repair to 9 ps (``ROUTE_HOLD_MARGIN`` and
 ``ECO_HOLD_MARGIN`` in ``flow/fcxw.mk``). That took 7 more hold buffers
 (578).
 
+Release 1.6 measured the gap again on its own layout (run 40): up to 3.4 ps
+in functional mode and 3.8 ps in shift mode (0.999 quantiles of the
+endpoints below 20 ps), and sign-off's worst hold endpoint, context bank
+0's ``wd_in[94]`` at +7.5 ps, lies 1.5 ps under the flow's 9 ps. The
+margins stay at 9 ps.
+
 The derivative's placement gates are its own losses from placement to
 sign-off, measured for each clock on its layout at the base grade. Release
 1.5 measured them on run 38, and release 1.6 again on run 40, with the

@@ -428,6 +428,36 @@ named in the last column.
      - 0 / 0
      - 7,771, 7,772
      - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast, fcxw), fcx byte-identical to release 1.4, fcxw to run 38, release-1.5.rst
+   * - 40
+     - 5d8e33f, working checkout, fcxw
+     - fcxw to GDS with twelve FIFO entries and the tree stage reading late data at 1.0 of the tables; whole sign-off, checks and hand-off
+     - +94.2 (placed +37.3)
+     - 0
+     - +7.5
+     - 63
+     - 0 / 0
+     - 8,054
+     - SIGNOFF FAIL on the record check alone (figures against run 38's row); all own checks and the hand-off check passed, release-1.6.rst
+   * - 41
+     - 8c3c686, working checkout, fcxw
+     - whole sign-off of run 40's layout with --record
+     - +94.2
+     - 0
+     - +7.5
+     - 63
+     - 0 / 0
+     - 8,054
+     - SIGNOFF PASS (fcxw), release-1.6.rst
+   * - 42
+     - b0873d1 (release 1.6), clean checkout
+     - make signoff with the release bars, both levels: fcx at both grades with checks, hand-off and the neutral patch at both grades on release 1.4's start; fcxw with checks and hand-off
+     - fcx +46.8 (base +129.8), fcxw +94.2
+     - 0
+     - +3.6, +7.5
+     - 25, 63
+     - 0 / 0
+     - 7,771, 8,054
+     - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast, fcxw), fcx byte-identical to release 1.4, fcxw to run 40, release-1.6.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -443,8 +473,9 @@ ran that stage alone and found no endpoint to lend to, so it has no row.
 Runs 35 to 39 build release 1.5. Run 35 times release 1.4's layout at a
 scratch period, and runs 36 to 38 build the derivative ``fcxw`` at the base
 grade (36 and 37 on a working copy of its RTL before its last edits).
+Runs 40 to 42 build release 1.6, a respin of ``fcxw``.
 ``runs/signoff.csv`` holds the figures of run 33 for the block's own layout
 at both grades (``fcx``, ``fcx-fast``) and for the neutral patch on it at
 both grades (``fcx-eco``, ``fcx-eco-fast``), and of run 13 for release 1.2,
-and of run 38 for ``fcxw``, which the sign-off command's record check
-compares later runs against.
+and of run 41 for ``fcxw`` (run 38 until release 1.6), which the sign-off
+command's record check compares later runs against.

@@ -13,7 +13,7 @@ SRAM.
 
 ## Status
 
-This is release 1.5, commit dbe4522. It holds two levels, built from one repository:
+This is release 1.6, commit b0873d1. It holds two levels, built from one repository:
 
 - `fcx` is release 1.4, unchanged: its synthesized netlist, DEF and GDS are byte for byte those of release 1.4
   (commit ad0027c, `eco/release-1.4.digests`), and `make signoff` checks that first, so release 1.4 is signed off again as it stands. It is signed off at the
@@ -23,90 +23,98 @@ This is release 1.5, commit dbe4522. It holds two levels, built from one reposit
   both grades ([runs/release-1.4.rst](runs/release-1.4.rst)).
 - `fcxw` is the derivative, at the base grade only, signed off against its own locked limits
   (`signoff/fcxw.toml`, `signoff/fcxw.limits.toml`, which give each 256x256 SRAM 5.0 mW in the drop analysis
-  and hold fcx's die area). It is chosen by its design file list (`design-fcxw.json`), keeps the top module
-  `fcx`, and passes the locked testbench unchanged ([doc/spec.rst](doc/spec.rst), section Derivative fcxw;
-  [runs/release-1.5.rst](runs/release-1.5.rst)).
+  and hold fcx's die area), and from release 1.6 held to fcx's payload rate (132.5 Gbit/s). It is chosen by its
+  design file list (`design-fcxw.json`), keeps the top module `fcx`, and passes the locked testbench unchanged
+  ([doc/spec.rst](doc/spec.rst), section Derivative fcxw; [runs/release-1.6.rst](runs/release-1.6.rst)).
 
-Run 39, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty home folder (123 minutes),
-rebuilt fcx's DEF and GDS byte for byte as release 1.4's and fcxw's as run 38's, and ended `SIGNOFF PASS` for
-every configuration: `fcx` and `fcx-fast` (29 checks each), the neutral patch on release 1.4's layout built from
-its own commit, `fcx-eco` and `fcx-eco-fast` (30 each), and `fcxw` (29), each with its record check, with every
-own check, both hand-off checks and the ECO stage's checks passed ([runs/release-1.5.rst](runs/release-1.5.rst)).
-The digests of fcxw's final DEF and GDS are in `eco/fcxw-1.5.digests`. Later commits change documents, run
-records and that digest file only.
+Run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of b0873d1 with an empty home folder (123
+minutes), rebuilt fcx's DEF and GDS byte for byte as release 1.4's and fcxw's as run 40's, and ended `SIGNOFF
+PASS` for every configuration: `fcx` and `fcx-fast` (29 checks each), the neutral patch on release 1.4's layout
+built from its own commit, `fcx-eco` and `fcx-eco-fast` (30 each), and `fcxw` (29), each with its record check,
+with every own check, both hand-off checks and the ECO stage's checks passed
+([runs/release-1.6.rst](runs/release-1.6.rst)). The digests of fcxw's final DEF and GDS are in
+`eco/fcxw-1.6.digests`, and a metal fix of fcxw starts from them. Later commits add the directed test of the
+read two lines ahead and rules of the read harness, fix the metal-fix start's build of a release whose own
+settings name another start, and change documents and run records.
 
-What changed from 1.4, and why:
+What changed from 1.5, and why:
 
-- The frame buffer's parameters come from a configuration package that each level's file list names, so the
-  shared RTL serves both and fcx elaborates exactly as before. The derivative assembles 32-byte lines in place
-  in a two-entry buffer a port, writes a whole line in the port's phase cycle, keeps one write, bypass and read
-  register of 256 bits a pair, and sends a line to the egress as two halves; its flop count (12,969) was
-  derived before its first synthesis and met.
-- The layout flow takes `LEVEL` (fcx or fcxw), each level with its settings in `flow/LEVEL.mk` and its own
-  build folder. fcxw's six SRAMs stand in three face-to-face pairs with 16 um wide channels, derived from their
-  pins and register bits; the channels were judged on the global routes' congestion and kept. fcxw places
-  fcx's pins from their plan (`make check-pins`).
-- The SRAM derate of the constraints matches every SRAM of the kit, because the wide SRAMs had been timed with
-  the cells' 5%.
-- The flow's extraction read up to 4.7 ps more hold slack than sign-off's near the margin on fcxw's first
-  layout, and sign-off timed one port register 6.7 ps below the flow, so fcxw repairs hold to 9 ps.
-- Proofs of the derivative's frame buffer (`make prove-fcxw`): the write side by induction, the read side to
-  18 cycles from reset; six mutants of the derivative's logic and a bad SRAM model are caught by the bench,
-  and a unit test rejects the 64-line stop's mutant. A unit test of the bank arbiter answers a mutant that the
-  sign-off command's draw on fcx left alive.
-- Release 1.4's metal-fix start is built from its own commit, and `make metal-eco-start-bad` takes the
-  release that it starts from. The sign-off command's slack check confirms release 1.4's highest passing clock
-  of 808.5 ps (run 35).
+- fcxw's payload rate: `make egress-waits` counts the egress reader's waits by cause on the workload run from
+  outside the RTL and the testbench. It put release 1.5's lost rate on 1,413 bank waits that a read one line
+  ahead could not cover, because eight halves of FIFO left three free in steady flow. The specification derived
+  twelve halves (five held in flight, four for a read ahead, three of the formatter's lag at a frame boundary)
+  and predicted fcx's 132.8 Gbit/s before the RTL changed. `FIFO_ENTRIES` is 12 in fcxw's configuration and 8
+  in fcx's, and fcxw now moves 132.89 Gbit/s with 13,495 registers, as derived.
+- The read side of fcxw has a harness of its own that pushes frames into the egress queue, with the reset free
+  (`make prove-fcxw`), and each proof mutant must fail the property that it names, among them a FIFO free count
+  off by one and the change that the sign-off command's mutant draw leaves alive. Its three properties are searched to 12 cycles from any reset; their proof by induction does not close
+  and stays open (`make prove-fcxw-reads` fails).
+- The read two lines ahead was decided, not assumed: a cover search reaches it at a frame boundary, so it is not
+  excluded from coverage, and `make two-ahead-test` drives that case and checks every half that the formatter
+  takes.
+- The context pipeline's path that bounded release 1.5 (+39.2 ps) lost its time at the clock tree stage, whose
+  repair read late data 6% faster than sign-off and swapped the path's fast cells for slow ones. fcxw's tree
+  stage now reads late data at the tables' own delays (`CTS_LATE_DATA_FACTOR`), and the path signs off at
+  +627.0 ps.
+- Each clock has its own placement gate, timed on the placement's wire estimate; on fcxw both clocks gain from
+  placement to sign-off, so both gates are 0 ps, and a bad case fails fc_clk2 alone.
 
-The figures below come from run 38 for fcxw (`signoff run signoff/fcxw.toml --record` in the working checkout)
-and from run 33 for fcx (release 1.4), against the requirements.
+The figures below come from run 41 for fcxw (`signoff run signoff/fcxw.toml --record` in the working checkout,
+on run 40's layout) and from run 33 for fcx (release 1.4), against the requirements.
 
-| Target | Required | fcx, release 1.4 (run 33) | fcxw (run 38) |
+| Target | Required | fcx, release 1.4 (run 33) | fcxw (run 41) |
 |---|---|---|---|
-| Setup, fc_clk / fc_clk2 at 941.176 / 1882.352 ps | met in both modes at SS, TT, FF | worst +129.8 ps at SS; +46.8 ps at the fast grade's 855.615 ps | worst +39.2 ps at SS, in the context pipeline |
-| Hold | at SS, TT and FF | +3.6 ps (FF, SRAM write data) | +3.3 ps (FF, shift mode, a west input register); +6.8 ps in functional mode |
-| Placed cells | about 50,000 (estimate) | 42,286, EVQ_DEPTH 32 | 42,321 |
-| Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.1% at the start | the same outline, 51.9% at the start |
+| Setup, fc_clk / fc_clk2 at 941.176 / 1882.352 ps | met in both modes at SS, TT, FF | worst +129.8 ps at SS; +46.8 ps at the fast grade's 855.615 ps | fc_clk +94.2 ps, fc_clk2 +217.3 ps at SS |
+| Hold | at SS, TT and FF | +3.6 ps (FF, SRAM write data) | +7.5 ps (FF, context SRAM write data, both modes) |
+| Placed cells | about 50,000 (estimate) | 42,286, EVQ_DEPTH 32 | 43,643 |
+| Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.1% at the start | the same outline |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 |
-| Static IR drop | 3% per rail, 2.5 mW per 128 bits of SRAM access | 1.95% (fast grade 2.06%) | 1.67% |
-| SLVT share | at most 35% of cells | 4.91% | 3.11% |
-| Clock skew, insertion | 80 ps in each domain, at most 350 ps | fc_clk 39.0 ps, latest 310.5 ps; fc_clk2 18.2, 287.2 ps | fc_clk 41.5 ps, latest 310.9 ps; fc_clk2 15.9, 304.6 ps (run 39) |
-| Hold buffers | at most 9% of cell area (2.5% and 200 on scan hops for fcxw) | 932, 0.80%, 6 on scan hops | 578, 0.52%, 27 on scan hops |
-| Standard-cell area | fcx at most 8,139.5 um2; fcxw at most 8,159.3 um2 | 7,770.8 um2 | 7,772.4 um2 |
-| Standard-cell power, base grade | fcx at most 12.592 mW; fcxw at most 12.789 mW | 12.180 mW of 64.24 mW | 11.848 mW of 51.95 mW |
-| Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s | 119.86 Gbit/s |
+| Static IR drop | 3% per rail, 2.5 mW per 128 bits of SRAM access | 1.95% (fast grade 2.06%) | 1.71% |
+| SLVT share | at most 35% of cells | 4.91% | 4.25% |
+| Clock skew, insertion | 80 ps in each domain, at most 350 ps | fc_clk 39.0 ps, latest 310.5 ps; fc_clk2 18.2, 287.2 ps | fc_clk 38.3 ps, latest 313.9 ps; fc_clk2 13.6, 305.9 ps |
+| Hold buffers | at most 9% of cell area (2.5% and 200 on scan hops for fcxw) | 932, 0.80%, 6 on scan hops | 747, 0.62%, 40 on scan hops |
+| Standard-cell area | fcx at most 8,139.5 um2; fcxw at most 8,159.3 um2 | 7,770.8 um2 | 8,054.3 um2 |
+| Standard-cell power, base grade | fcx at most 12.592 mW; fcxw at most 12.789 mW | 12.180 mW of 64.24 mW | 12.264 mW of 52.36 mW |
+| Payload rate | at least 108.8 Gbit/s (fcxw: 132.5) | 132.8 Gbit/s | 132.89 Gbit/s |
 | Frame latency, R_RDY latency | at most 9 and 5 cycles | 8, 2 | 8, 2 |
 | Router and DRC markers | none beyond a stock block's | 0 and 0 | 0 and 0 |
 
-Closed: every check of the sign-off command for both levels, in both modes and every corner, with the area and
-power goals; fcx at both grades and its neutral patch at both grades; the project's own checks on both levels
-(hold report by path class and by place, clock report, cell report, scan shift through all 8 chains, four-state
-reset runs) and their hand-off views with their checks; the bench on both levels with coverage and the sign-off
-command's mutants (fcxw: 99.4% of lines, 99.3% of branches, 29 of 30 and 20 of 20 caught); the proofs; the
-placement gate; the protocol models.
+Closed: every check of the sign-off command for both levels, in both modes and every corner, with the area,
+power and rate goals; fcx at both grades and its neutral patch at both grades; the project's own checks on both
+levels (hold report by path class and by place, clock report, cell report, scan shift through all 8 chains,
+four-state reset runs) and their hand-off views with their checks; the bench on both levels with coverage and
+the sign-off command's mutants (fcxw: 99.4% of lines, 99.3% of branches, 29 of 30 and 19 of 20 caught, the one
+control survivor answered by the proof mutant `next_hit_line`); the proofs but the read side's induction; the
+placement gates; the protocol models.
 
-Open: nothing in signoff/pending.
+Open: nothing in signoff/pending. One test of the project fails and is kept as a listed miss: `make
+prove-fcxw-reads`, the proof by induction of fcxw's read side, is undecided at its time-out, so the read side
+rests on a search of 12 cycles from any reset, the mutants, the testbench and the directed test
+([runs/release-1.6.rst](runs/release-1.6.rst), section Read-side proofs). CI runs the bounded search, not the
+induction.
 
 Unchecked, and why: the kit's density rules were not run. The SRAMs have typical views only, so every figure on
 a path through an SRAM pin, the SRAM power and the IR drop are estimates, and the IR drop rests on a bump model
-of 16 um pads fed at five points each. Power rests on one workload. The derivative's read side is proved to 18
-cycles from reset only, its proofs leave the data free, and no bench run of fcxw reads two lines ahead. The
-egress proof of release 1.4 covers equal power-up values and a reset in the first cycle, and the proofs are
-two-state. No fault count was run. No metal patch of fcxw was made. The Liberty views model functional mode
-only, and shift mode at the top level must be timed flat ([doc/integration.rst](doc/integration.rst)).
+of 16 um pads fed at five points each. Power rests on one workload. The derivative's proofs leave the data free.
+The egress proof of release 1.4 covers equal power-up values and a reset in the first cycle, and the proofs are
+two-state. No fault count was run. No metal patch of fcxw was made. fcxw's placement gates rest on one layout,
+on which both clocks gained from placement to sign-off. The Liberty views model functional mode only, and shift
+mode at the top level must be timed flat ([doc/integration.rst](doc/integration.rst)).
 
 ### Building each release
 
 Make `build/` a link to an empty folder first.
 
-- Release 1.5: `make signoff` in this checkout (`SIGNOFF_FLAGS=--release` for the release bars) builds and
+- Release 1.6: `make signoff` in this checkout (`SIGNOFF_FLAGS=--release` for the release bars) builds and
   signs off both levels, `make signoff LEVEL=fcx` or `LEVEL=fcxw` one. For fcx it compares the layout with
   `eco/release-1.4.digests`, signs it off with `signoff/fcx.toml` and `signoff/fcx-fast.toml`, runs the own
   checks and `make handoff`, then builds release 1.4's layout from commit ad0027c, applies
   `eco/neutral_pair_1.4.eco`, signs the patched layout off with `signoff/fcx-eco.toml` and
   `signoff/fcx-eco-fast.toml`, and runs the ECO stage's checks. For fcxw it builds the layout in build/fcxw,
   signs it off with `signoff/fcxw.toml`, runs the own checks and `make handoff LEVEL=fcxw`. The digests of
-  fcxw's final DEF and GDS are in `eco/fcxw-1.5.digests`, from which a metal fix of fcxw starts.
+  fcxw's final DEF and GDS are in `eco/fcxw-1.6.digests`, from which a metal fix of fcxw starts.
+- Release 1.5: check out commit dbe4522 and run `make signoff` there; fcxw's digests of that release are in
+  `eco/fcxw-1.5.digests` ([runs/release-1.5.rst](runs/release-1.5.rst)).
 - Release 1.4: check out commit ad0027c and run `make signoff` there; its digests are in
   `eco/release-1.4.digests`.
 - Release 1.3: check out commit d3df483 and run `make signoff` there; its digests are in
@@ -129,7 +137,8 @@ queue bounds, then the layout flow at the fast grade through detailed placement 
 early sign-off of the constraints, the floorplan check and the placement gate with their bad cases, and the
 clock tree stage with the chain check on the final scan order; the bank arbiter test at both levels; and for
 fcxw the same sign-off checks on design-fcxw.json, the flow checks at the base grade with the pin check, the
-derivative's mutants and bad SRAM model through the bench, the line stop test and the frame buffer proofs. It
+derivative's mutants and bad SRAM model through the bench, the egress wait count with its bad case, the line
+stop test and the frame buffer proofs. It
 took 1,329 s in a CI dry run of commit 0355db5 with an empty home folder, and 1,445 s in one of the release commit beside a whole sign-off run.
 
 Other targets:
@@ -143,12 +152,14 @@ Other targets:
 | `make check-pins`, `make check-pins-bad` | the placed pins against fcx's, and the check on a copy with one pin moved and one on another layer |
 | `make pin-plan` | the plan of fcx's pins, `flow/fcx_pins.txt`, written from fcx's floorplan; fcxw places its pins from it |
 | `make congestion-picture` | the congestion map of the global routes and the usage of each routing cell |
-| `make signoff` | release 1.5, both levels: for fcx the layout to GDS against release 1.4's digests, the whole sign-off at both grades, the own checks, the hand-off views, and the neutral metal patch on release 1.4's layout with its sign-off at both grades and the ECO stage's checks; for fcxw its layout, sign-off, own checks and hand-off |
+| `make signoff` | release 1.6, both levels: for fcx the layout to GDS against release 1.4's digests, the whole sign-off at both grades, the own checks, the hand-off views, and the neutral metal patch on release 1.4's layout with its sign-off at both grades and the ECO stage's checks; for fcxw its layout, sign-off, own checks and hand-off |
 | `make signoff-respin` | the layout to GDS, the whole sign-off at both grades, the own checks and the hand-off views |
 | `make bench-fcxw`, `make bench-fcxw-sim`, `make bench-mutants-fcxw`, `make fcxw-function-check` | the locked testbench on design-fcxw.json in Verilator and in the simulator, the derivative's mutants, and the mutants with the bad SRAM model and the line stop test in one pass |
 | `make prove-fcxw`, `make arbiter-test`, `make line-stop-test` | the derivative's frame buffer proofs and their mutants, the bank arbiter's unit test at both levels and the ingress port's 64-line stop |
 | `make layout-release-check` | fcx's layout against release 1.4's digests |
-| `make place-gate`, `make place-gate-bad`, `make place-gate-clock-bad` | the placed design's setup slack of each clock against its own gate (60 ps on fcx at the fast grade), the gate on a stretched fc_clk path, and on an fc_clk2 path slowed under its gate |
+| `make place-gate`, `make place-gate-bad`, `make place-gate-clock-bad` | the placed design's setup slack of each clock on the placement's wire estimate against its own gate (60 ps on fcx at the fast grade, 0 ps on fcxw), the gate on a stretched fc_clk path, and on an fc_clk2 path slowed under its gate |
+| `make two-ahead-test`, `make prove-fcxw-reads` | the directed test of fcxw's read two lines ahead with its three bad cases, and the read side's proof by induction |
+| `make egress-waits`, `make egress-waits-bad` | the egress reader's waits by cause on the workload run of the level's RTL, and the count's rejection of a reader with a refusal that has no cause |
 | `make prove-carries`, `make prove-egress` | the unbounded proofs of the counters and of the egress against release 1.3's RTL, and their mutants |
 | `make prove` | the bounded proof of the credit overrun bits, and its rejection of a mutant |
 | `make prove-lookup` | the unbounded proofs of the LOOKUP queue bounds, the same bounds less one, the full queues, and the queue against a FIFO |
