@@ -35,20 +35,38 @@ help:
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-test: design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test test-fcxw
+# The derivative's frame buffer proofs take four CPUs for about six minutes, so they run beside the other checks
+# from the start.
+test:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory prove-fcxw > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test || status=1; \
+	$(MAKE) --no-print-directory fcxw-checks || status=1; \
+	wait $$proof || status=1; \
+	cat $(BUILD)/prove-fcxw.log; \
+	exit $$status
 
 # the derivative's checks in CI
-# The frame buffer proofs take four CPUs for about six minutes, so they run beside the other checks.
-.PHONY: test-fcxw
+.PHONY: test-fcxw fcxw-checks
 test-fcxw:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory prove-fcxw > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory LEVEL=fcxw design-check flow-ci || status=1; \
-	$(MAKE) --no-print-directory fcxw-function-check || status=1; \
-	$(MAKE) --no-print-directory LEVEL=fcxw egress-waits egress-waits-bad || status=1; \
+	$(MAKE) --no-print-directory fcxw-checks || status=1; \
 	wait $$proof || status=1; \
 	cat $(BUILD)/prove-fcxw.log; \
+	exit $$status
+
+# The wait count and its bad case build apart, so they run side by side.
+fcxw-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=fcxw design-check flow-ci || status=1; \
+	$(MAKE) --no-print-directory fcxw-function-check || status=1; \
+	$(MAKE) --no-print-directory LEVEL=fcxw egress-waits > $(BUILD)/egress-waits.log 2>&1 & waits=$$!; \
+	$(MAKE) --no-print-directory LEVEL=fcxw egress-waits-bad || status=1; \
+	wait $$waits || status=1; \
+	cat $(BUILD)/egress-waits.log; \
 	exit $$status
 
 # every level, or the one that LEVEL names
