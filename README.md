@@ -35,7 +35,8 @@ with every own check, both hand-off checks and the ECO stage's checks passed
 ([runs/release-1.6.rst](runs/release-1.6.rst)). The digests of fcxw's final DEF and GDS are in
 `eco/fcxw-1.6.digests`, and a metal fix of fcxw starts from them. Later commits add the directed test of the
 read two lines ahead and rules of the read harness, fix the metal-fix start's build of a release whose own
-settings name another start, and change documents and run records.
+settings name another start, start the derivative's proofs with the other checks in CI, and change documents
+and run records.
 
 What changed from 1.5, and why:
 
@@ -138,8 +139,9 @@ early sign-off of the constraints, the floorplan check and the placement gate wi
 clock tree stage with the chain check on the final scan order; the bank arbiter test at both levels; and for
 fcxw the same sign-off checks on design-fcxw.json, the flow checks at the base grade with the pin check, the
 derivative's mutants and bad SRAM model through the bench, the egress wait count with its bad case, the line
-stop test and the frame buffer proofs. It
-took 1,329 s in a CI dry run of commit 0355db5 with an empty home folder, and 1,445 s in one of the release commit beside a whole sign-off run.
+stop test, the directed test of the read two lines ahead and the frame buffer proofs (the read side to 12 cycles
+from any reset; its induction, `make prove-fcxw-reads`, is not in CI, since it is undecided). It took 1,630 s in a CI dry run of commit bf95ff9 alone with an empty home folder, somewhat over the 25 minutes
+aimed at, and 1,948 s on commit 7a86bb0, before the derivative's proofs were started with the other checks.
 
 Other targets:
 
