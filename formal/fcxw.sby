@@ -2,7 +2,6 @@
 write
 reach
 write_find
-reads
 reads_bmc
 reads_find
 two_ahead
@@ -14,8 +13,6 @@ reach: mode cover
 reach: depth 30
 write_find: mode bmc
 write_find: depth 40
-reads: mode prove
-reads: depth 4
 reads_bmc: mode bmc
 reads_bmc: depth 24
 reads_find: mode bmc
@@ -30,7 +27,6 @@ reads_bmc: timeout 600
 write: smtbmc yices
 reach: smtbmc yices
 write_find: abc bmc3
-reads: smtbmc yices
 reads_bmc: abc bmc3
 reads_find: abc bmc3
 two_ahead: abc bmc3
@@ -41,14 +37,12 @@ write: read_slang --top fcxw_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_rx_port.sv
 write_find: read_slang -DRULES_ONLY --top fcxw_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_rx_port.sv fcx_buf_arbiter.sv fcx_buf_pair.sv fcxw_top.sv
 reach: read_slang -DREACH --top fcxw_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_rx_port.sv fcx_buf_arbiter.sv fcx_buf_pair.sv fcxw_top.sv
 two_ahead: read_slang -DRULES_ONLY -DTWO_AHEAD --top fcxw_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_rx_port.sv fcx_buf_arbiter.sv fcx_buf_pair.sv fcx_egress.sv fcxw_top.sv
-reads: read_slang --allow-hierarchical-const --top fcxw_read_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_buf_arbiter.sv fcx_buf_pair.sv fcx_egress.sv fcxw_read_top.sv
 reads_bmc: read_slang --allow-hierarchical-const --top fcxw_read_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_buf_arbiter.sv fcx_buf_pair.sv fcx_egress.sv fcxw_read_top.sv
 reads_find: read_slang --allow-hierarchical-const --top fcxw_read_top fcx_cfg_pkg.sv fcx_clock_gate.sv fcx_buf_arbiter.sv fcx_buf_pair.sv fcx_egress.sv fcxw_read_top.sv
 reach: prep -top fcxw_top
 write: prep -top fcxw_top
 write_find: prep -top fcxw_top
 two_ahead: prep -top fcxw_top
-reads: prep -top fcxw_read_top
 reads_bmc: prep -top fcxw_read_top
 reads_find: prep -top fcxw_read_top
 # The witness tools cannot map a free input made from an undefined value, so

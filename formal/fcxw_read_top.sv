@@ -3,6 +3,9 @@
 module fcxw_read_top
   import fcx_cfg_pkg::*;
 (
+`ifdef ONE_CLOCK
+  input logic             clock_input,
+`endif
   input logic             rst_next,
 
   input logic [1:0]       start,
@@ -39,22 +42,18 @@ module fcxw_read_top
   localparam int ENTRIES   = $bits(u_egress.fifo_valid_q);
   localparam int TAG_BITS  = $clog2(ENTRIES);
 
-  // limit the slots of each port
-  // The induction takes two slots a port, which keeps the egress queue far
-  // from full, and the bounded searches take all eight.
-`ifdef SLOTS
-  localparam int SLOTS = `SLOTS;
-`else
-  localparam int SLOTS = 8;
-`endif
-  localparam logic [15:0] SLOTS_USED = {2{8'((1 << SLOTS) - 1)}};
-
   // run the clock and a free reset
+  // The induction takes the clock from a port, because its model has the
+  // clock gates' flops turned into enable flops and every step is a cycle.
   logic clk;
 
+`ifdef ONE_CLOCK
+  assign clk = clock_input;
+`else
   fcxw_clock u_clock (
     .clk (clk)
   );
+`endif
 
   logic rst_q = 1'b1;
 
@@ -101,7 +100,6 @@ module fcxw_read_top
       if (!rst_q) begin
         if (start[p]) begin
           assume (!busy_q[start_id] && (!active_q[p] || end_queue[p] || end_drop[p]));
-          assume (32'(start_slot[p]) < SLOTS);
         end
         if (push[p]) begin
           assume (active_q[p] && line_q[p] < (LINE_NUMBER_BITS + 1)'(LINES) && !held_valid_q[p][1]);
@@ -531,17 +529,19 @@ module fcxw_read_top
   logic [TAG_BITS:0]   owned;
   logic [ENTRIES-1:0]  fifo_load;
   logic [ENTRIES-1:0]  fifo_valid;
+  logic                consume;
 
   // Count the read pointer in binary beside the egress's one-hot pointer, so
   // that no proof step has to decode it.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       head_index <= '0;
-    end else if (u_egress.consume) begin
+    end else if (consume) begin
       head_index <= (head_index == TAG_BITS'(ENTRIES - 1)) ? '0 : head_index + 1'b1;
     end
   end
 
+  assign consume    = u_egress.consume;
   assign owned      = (TAG_BITS + 1)'(ENTRIES) - (TAG_BITS + 1)'(u_egress.fifo_free_q);
   assign fifo_valid = u_egress.fifo_valid_q;
 
@@ -564,40 +564,105 @@ module fcxw_read_top
     return TAG_BITS'(value);
   endfunction
 
-  // note the half that each entry is reserved for
-  // A read's halves go to the entries after the halves already owned, two a
-  // line of the window, so the entry follows from the free count alone.
+  // view the entries by their position after the read pointer
+  // The egress's one-hot read pointer turns each entry's flags into the
+  // flags of its position without any sum.
+  logic [ENTRIES-1:0] valid_at;
+  logic [ENTRIES-1:0] load_at;
+
+  always_comb begin
+    valid_at = '0;
+    load_at  = '0;
+    for (int p = 0; p < ENTRIES; p++) begin
+      for (int h = 0; h < ENTRIES; h++) begin
+        if (u_egress.fifo_read_q[h] && fifo_valid[(h + p) % ENTRIES]) begin
+          valid_at[p] = 1'b1;
+        end
+        if (u_egress.fifo_read_q[h] && fifo_load[(h + p) % ENTRIES]) begin
+          load_at[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // note the half that each position is reserved for
+  // A read's halves go to the positions after the halves already owned, two
+  // a line of the window. The notes move down a position at each consume,
+  // with the read pointer. A note also keeps its frame's half count and
+  // marks the frame's last half.
   logic                 ghost_valid_q [ENTRIES];
   logic [3:0]           ghost_queue_q [ENTRIES];
   logic [3:0]           ghost_slot_q [ENTRIES];
   logic [7:0]           ghost_half_q [ENTRIES];
-  logic [TAG_BITS-1:0]  issue_index;
+  logic                 ghost_last_q [ENTRIES];
+  logic [7:0]           ghost_lines_q [ENTRIES];
+  logic [TAG_BITS:0]    issue_position;
   logic [3:0]           issue_queue;
   logic [3:0]           issue_slot;
   logic [7:0]           issue_half;
+  logic                 issue_low_last;
+  logic                 issue_high_last;
+  logic [7:0]           issue_lines;
 
-  assign issue_index = ring(SUM_BITS'(head_index) + SUM_BITS'(owned) + SUM_BITS'({u_egress.pick, 1'b0}));
-  assign issue_queue = u_egress.seq_active_q ? u_egress.queue_seq_q - 4'd1 : u_egress.queue_seq_q;
-  assign issue_slot  = u_egress.seq_active_q ? u_egress.seq_slot_q : u_egress.arriving.slot;
-  assign issue_half  = u_egress.seq_active_q ? 8'({u_egress.pick_line, 1'b0}) : 8'd0;
+  assign issue_position  = owned + (TAG_BITS + 1)'({u_egress.pick, 1'b0});
+  assign issue_queue     = u_egress.seq_active_q ? u_egress.queue_seq_q - 4'd1 : u_egress.queue_seq_q;
+  assign issue_slot      = u_egress.seq_active_q ? u_egress.seq_slot_q : u_egress.arriving.slot;
+  assign issue_half      = u_egress.seq_active_q ? 8'({u_egress.pick_line, 1'b0}) : 8'd0;
+  assign issue_lines     = u_egress.seq_active_q ? u_egress.queue_q[issue_queue].lines : u_egress.arriving.lines;
+  assign issue_low_last  = ~u_egress.pick_high;
+  assign issue_high_last = u_egress.seq_active_q ? (u_egress.seq_left_q == 8'(u_egress.pick) + 8'd1) :
+                                                   (u_egress.arriving_count == 8'd1);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (rst_q) begin
-        ghost_valid_q[i] <= 1'b0;
-      end else if (u_egress.issue && TAG_BITS'(i) == issue_index) begin
-        ghost_valid_q[i] <= 1'b1;
-        ghost_queue_q[i] <= issue_queue;
-        ghost_slot_q[i]  <= issue_slot;
-        ghost_half_q[i]  <= issue_half;
-      end else if (u_egress.issue && u_egress.pick_high && TAG_BITS'(i) == ring(SUM_BITS'(issue_index) + 1'b1)) begin
-        ghost_valid_q[i] <= 1'b1;
-        ghost_queue_q[i] <= issue_queue;
-        ghost_slot_q[i]  <= issue_slot;
-        ghost_half_q[i]  <= issue_half + 8'd1;
-      end else if (u_egress.consume && TAG_BITS'(i) == head_index) begin
-        ghost_valid_q[i] <= 1'b0;
+    for (int p = 0; p < ENTRIES; p++) begin
+      logic       valid;
+      logic [3:0] queue;
+      logic [3:0] slot;
+      logic [7:0] half;
+      logic       last;
+      logic [7:0] lines;
+
+      if (consume) begin
+        valid = (p + 1 < ENTRIES) ? ghost_valid_q[(p + 1) % ENTRIES] : 1'b0;
+        queue = ghost_queue_q[(p + 1) % ENTRIES];
+        slot  = ghost_slot_q[(p + 1) % ENTRIES];
+        half  = ghost_half_q[(p + 1) % ENTRIES];
+        last  = ghost_last_q[(p + 1) % ENTRIES];
+        lines = ghost_lines_q[(p + 1) % ENTRIES];
+      end else begin
+        valid = ghost_valid_q[p];
+        queue = ghost_queue_q[p];
+        slot  = ghost_slot_q[p];
+        half  = ghost_half_q[p];
+        last  = ghost_last_q[p];
+        lines = ghost_lines_q[p];
       end
+      if (u_egress.issue && issue_position == (TAG_BITS + 1)'(p) + (TAG_BITS + 1)'(consume)) begin
+        valid = 1'b1;
+        queue = issue_queue;
+        slot  = issue_slot;
+        half  = issue_half;
+        last  = issue_low_last;
+        lines = issue_lines;
+      end
+      if (u_egress.issue && u_egress.pick_high &&
+          issue_position + 1'b1 == (TAG_BITS + 1)'(p) + (TAG_BITS + 1)'(consume)) begin
+        valid = 1'b1;
+        queue = issue_queue;
+        slot  = issue_slot;
+        half  = issue_half + 8'd1;
+        last  = issue_high_last;
+        lines = issue_lines;
+      end
+      if (rst_q) begin
+        valid = 1'b0;
+      end
+      ghost_valid_q[p] <= valid;
+      ghost_queue_q[p] <= queue;
+      ghost_slot_q[p]  <= slot;
+      ghost_half_q[p]  <= half;
+      ghost_last_q[p]  <= last;
+      ghost_lines_q[p] <= lines;
     end
   end
 
@@ -607,7 +672,7 @@ module fcxw_read_top
   always_ff @(posedge clk) begin
     if (u_egress.fmt_load) begin
       consumed_q <= 8'd0;
-    end else if (u_egress.consume) begin
+    end else if (consume) begin
       consumed_q <= consumed_q + 8'd1;
     end
   end
@@ -627,17 +692,17 @@ module fcxw_read_top
 
   always_comb begin
     load_right = 1'b1;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (fifo_load[i] && !(ghost_valid_q[i] && ghost_slot_q[i] == due_slot && ghost_half_q[i] == due_half)) begin
+    for (int p = 0; p < ENTRIES; p++) begin
+      if (load_at[p] && !(ghost_valid_q[p] && ghost_slot_q[p] == due_slot && ghost_half_q[p] == due_half)) begin
         load_right = 1'b0;
       end
     end
   end
 
   assign load_count_right = $countones(fifo_load) == 32'(low_due) + 32'(high_due);
-  assign consume_right    = ~u_egress.consume | (ghost_valid_q[head_index] & (ghost_slot_q[head_index] == fmt_slot) &
-                                                 (ghost_half_q[head_index] == consumed_q) & queued_q[fmt_slot]);
-  assign leave_right      = ~u_egress.fmt_pop | (consumed_q + 8'(u_egress.consume) == halves_q[fmt_slot]);
+  assign consume_right    = ~consume | (ghost_valid_q[0] & (ghost_slot_q[0] == fmt_slot) &
+                                        (ghost_half_q[0] == consumed_q) & queued_q[fmt_slot]);
+  assign leave_right      = ~u_egress.fmt_pop | (consumed_q + 8'(consume) == halves_q[fmt_slot]);
 
   always_comb begin
     if (!rst_q) begin
@@ -707,7 +772,7 @@ module fcxw_read_top
 
   always_comb begin
     if (!rst_q) begin
-      queued_busy: assert ((queued_q & ~busy_q) == '0 && (busy_q & ~SLOTS_USED) == '0);
+      queued_busy: assert ((queued_q & ~busy_q) == '0);
     end
   end
 
@@ -879,7 +944,7 @@ module fcxw_read_top
       window_frame: assert (live(seq_index) && u_egress.queue_q[seq_index].slot == seq_slot &&
                             u_egress.seq_odd_q == seq_halves[0]);
       window_lines: assert (u_egress.seq_left_q != 8'd0 &&
-                            8'(u_egress.seq_line_q[0]) + u_egress.seq_left_q == seq_lines &&
+                            9'(u_egress.seq_line_q[0]) + 9'(u_egress.seq_left_q) == 9'(seq_lines) &&
                             u_egress.seq_line_q[1] == u_egress.seq_line_q[0] + 1'b1 &&
                             u_egress.seq_line_q[2] == u_egress.seq_line_q[0] + 2'd2);
       window_ahead: assert ((!u_egress.seq_ahead_q[0] || (u_egress.seq_left_q >= 8'd2 && u_egress.fifo_free_q >= 4'd4)) &&
@@ -896,7 +961,7 @@ module fcxw_read_top
 
   always_comb begin
     if (!rst_q && fmt_busy) begin
-      formatter_frame: assert (u_egress.fmt_count_q != 5'd0 && u_egress.queue_q[u_egress.queue_fmt_q].slot == fmt_slot &&
+      formatter_frame: assert (u_egress.seq_count_q < u_egress.fmt_count_q && u_egress.queue_q[u_egress.queue_fmt_q].slot == fmt_slot &&
                                consumed_q <= fmt_halves && u_egress.lines_left_q == fmt_halves - consumed_q);
       formatter_state: assert ((u_egress.fmt_state_q != 2'd1 || consumed_q == 8'd0) &&
                                (u_egress.fmt_state_q != 2'd3 || u_egress.lines_left_q != 8'd0) &&
@@ -906,43 +971,33 @@ module fcxw_read_top
   end
 
   // keep the FIFO's ring
-  // The entries from the read pointer on are owned by halves already
+  // The positions from the read pointer on are owned by halves already
   // stepped past, in the order of the frames and their halves, and after
-  // them come the window's lines, two entries each.
+  // them come the window's lines, two positions each.
   logic [3:0] fmt_next_queue;
-  logic [3:0] fmt_next_slot;
   logic [7:0] fmt_next_half;
   logic [3:0] seq_next_queue;
-  logic [3:0] seq_next_slot;
   logic [7:0] seq_next_half;
-  logic       seq_next_known;
   logic [1:0] window_halves [3];
   logic [2:0] window_issued;
 
   always_comb begin
     if (fmt_busy && consumed_q < fmt_halves) begin
       fmt_next_queue = u_egress.queue_fmt_q;
-      fmt_next_slot  = fmt_slot;
       fmt_next_half  = consumed_q;
     end else if (fmt_busy) begin
       fmt_next_queue = u_egress.queue_fmt_q + 4'd1;
-      fmt_next_slot  = u_egress.queue_q[u_egress.queue_fmt_q + 4'd1].slot;
       fmt_next_half  = 8'd0;
     end else begin
       fmt_next_queue = u_egress.queue_fmt_q;
-      fmt_next_slot  = u_egress.queue_q[u_egress.queue_fmt_q].slot;
       fmt_next_half  = 8'd0;
     end
     if (u_egress.seq_active_q) begin
       seq_next_queue = seq_index;
-      seq_next_slot  = seq_slot;
       seq_next_half  = 8'({u_egress.seq_line_q[0], 1'b0});
-      seq_next_known = 1'b1;
     end else begin
       seq_next_queue = u_egress.queue_seq_q;
-      seq_next_slot  = u_egress.queue_q[u_egress.queue_seq_q].slot;
       seq_next_half  = 8'd0;
-      seq_next_known = u_egress.seq_count_q != 5'd0;
     end
     for (int d = 0; d < 3; d++) begin
       window_halves[d] = (u_egress.seq_odd_q && u_egress.seq_left_q == 8'(d + 1)) ? 2'd1 : 2'd2;
@@ -970,59 +1025,39 @@ module fcxw_read_top
                                   tags_in_range);
       ring_tag: assert (ring(SUM_BITS'(u_egress.seq_tag_q)) == ring(SUM_BITS'(head_index) + SUM_BITS'(owned)));
       if (owned == '0) begin
-        ring_meets_window: assert (fmt_next_queue == seq_next_queue && fmt_next_half == seq_next_half &&
-                                   (!seq_next_known || fmt_next_slot == seq_next_slot));
+        ring_meets_window: assert (fmt_next_queue == seq_next_queue && fmt_next_half == seq_next_half);
       end
     end
   end
 
-  // find the half after each entry's
+  // find the half after each position's
   logic [3:0] next_queue [ENTRIES];
-  logic [3:0] next_slot [ENTRIES];
   logic [7:0] next_half [ENTRIES];
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (ghost_half_q[i] + 8'd1 < halves_q[ghost_slot_q[i]]) begin
-        next_queue[i] = ghost_queue_q[i];
-        next_slot[i]  = ghost_slot_q[i];
-        next_half[i]  = ghost_half_q[i] + 8'd1;
-      end else begin
-        next_queue[i] = ghost_queue_q[i] + 4'd1;
-        next_slot[i]  = u_egress.queue_q[ghost_queue_q[i] + 4'd1].slot;
-        next_half[i]  = 8'd0;
-      end
+    for (int p = 0; p < ENTRIES; p++) begin
+      next_queue[p] = ghost_last_q[p] ? ghost_queue_q[p] + 4'd1 : ghost_queue_q[p];
+      next_half[p]  = ghost_last_q[p] ? 8'd0 : ghost_half_q[p] + 8'd1;
     end
   end
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_ring_rules
-    logic [TAG_BITS:0]   position;
-    logic [TAG_BITS:0]   offset;
-    logic                in_owned;
-    logic [2:0]          in_line;
-    logic                reserved;
-    logic [7:0]          line_half;
-    logic [1:0]          line_pick;
-    logic [TAG_BITS-1:0] previous;
-    logic [3:0]          succ_queue;
-    logic [3:0]          succ_slot;
-    logic [7:0]          succ_half;
-    logic [2:0]          pending;
+  for (genvar p = 0; p < ENTRIES; p++) begin : g_ring_rules
+    logic [TAG_BITS:0] offset;
+    logic              in_owned;
+    logic [2:0]        in_line;
+    logic              reserved;
+    logic [7:0]        line_half;
 
-    assign position = (TAG_BITS + 1)'(ring(SUM_BITS'(i + ENTRIES) - SUM_BITS'(head_index)));
-    assign offset   = position - owned;
-    assign in_owned = position < owned;
-    assign previous = ring(SUM_BITS'(i + ENTRIES - 1));
+    assign offset   = (TAG_BITS + 1)'(p) - owned;
+    assign in_owned = (TAG_BITS + 1)'(p) < owned;
 
     always_comb begin
       in_line   = '0;
-      line_pick = '0;
       line_half = '0;
       for (int d = 0; d < 3; d++) begin
         if (!in_owned && u_egress.seq_active_q && u_egress.seq_left_q > 8'(d) &&
             offset >= (TAG_BITS + 1)'(2 * d) && offset < (TAG_BITS + 1)'(2 * d) + (TAG_BITS + 1)'(window_halves[d])) begin
           in_line[d] = 1'b1;
-          line_pick  = 2'(d);
           line_half  = 8'({u_egress.seq_line_q[d], 1'b0}) + 8'(offset - (TAG_BITS + 1)'(2 * d));
         end
       end
@@ -1030,50 +1065,30 @@ module fcxw_read_top
 
     assign reserved = in_owned | |(in_line & window_issued);
 
-    assign succ_queue = next_queue[previous];
-    assign succ_slot  = next_slot[previous];
-    assign succ_half  = next_half[previous];
-
-    // count the loads on their way to the entry
-    always_comb begin
-      pending = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (u_egress.tag_valid_d_q[k] && ring(SUM_BITS'(u_egress.tag_d_q[k])) == TAG_BITS'(i)) begin
-          pending = pending + 3'd1;
-        end
-        if (u_egress.high_d_q[k] && ring(SUM_BITS'(u_egress.tag_d_q[k]) + 1'b1) == TAG_BITS'(i)) begin
-          pending = pending + 3'd1;
-        end
-      end
-      if (u_egress.high_d_q[4] && ring(SUM_BITS'(u_egress.high_tag_q)) == TAG_BITS'(i)) begin
-        pending = pending + 3'd1;
-      end
-    end
-
     always_comb begin
       if (!rst_q) begin
-        ring_reserved: assert (ghost_valid_q[i] == reserved);
-        ring_valid: assert (!fifo_valid[i] || reserved);
-        ring_pending: assert (pending == '0 || (pending == 3'd1 && reserved && !fifo_valid[i]));
-        if (in_owned && position == '0) begin
-          ring_first: assert (ghost_queue_q[i] == fmt_next_queue && ghost_slot_q[i] == fmt_next_slot &&
-                              ghost_half_q[i] == fmt_next_half);
+        ring_reserved: assert (ghost_valid_q[p] == reserved);
+        ring_valid: assert (!valid_at[p] || reserved);
+        if (in_owned && p == 0) begin
+          ring_first: assert (ghost_queue_q[p] == fmt_next_queue && ghost_half_q[p] == fmt_next_half);
         end
-        if (in_owned && position != '0) begin
-          ring_next: assert (ghost_queue_q[i] == succ_queue && ghost_slot_q[i] == succ_slot && ghost_half_q[i] == succ_half);
+        if (in_owned && p != 0) begin
+          ring_next: assert (ghost_queue_q[p] == next_queue[(p + ENTRIES - 1) % ENTRIES] &&
+                             ghost_half_q[p] == next_half[(p + ENTRIES - 1) % ENTRIES]);
         end
-        if (in_owned && position == owned - 1'b1) begin
-          ring_to_window: assert (next_queue[i] == seq_next_queue && next_half[i] == seq_next_half &&
-                                  (!seq_next_known || next_slot[i] == seq_next_slot));
+        if (in_owned && (TAG_BITS + 1)'(p) == owned - 1'b1) begin
+          ring_to_window: assert (next_queue[p] == seq_next_queue && next_half[p] == seq_next_half);
         end
         if (|(in_line & window_issued)) begin
-          ring_ahead: assert (ghost_queue_q[i] == seq_index && ghost_slot_q[i] == seq_slot && ghost_half_q[i] == line_half);
+          ring_ahead: assert (ghost_queue_q[p] == seq_index && ghost_slot_q[p] == seq_slot && ghost_half_q[p] == line_half);
         end
-        if (ghost_valid_q[i]) begin
-          ring_half: assert (ghost_half_q[i] < halves_q[ghost_slot_q[i]] && queued_q[ghost_slot_q[i]]);
-          ring_frame: assert ({1'b0, 4'(ghost_queue_q[i] - u_egress.queue_fmt_q)} <
-                              u_egress.fmt_count_q - u_egress.seq_count_q &&
-                              u_egress.queue_q[ghost_queue_q[i]].slot == ghost_slot_q[i]);
+        if (ghost_valid_q[p]) begin
+          ring_frame_live: assert ({1'b0, 4'(ghost_queue_q[p] - u_egress.queue_fmt_q)} <
+                                   u_egress.fmt_count_q - u_egress.seq_count_q);
+          ring_frame_slot: assert (u_egress.queue_q[ghost_queue_q[p]].slot == ghost_slot_q[p] &&
+                                   u_egress.queue_q[ghost_queue_q[p]].lines == ghost_lines_q[p]);
+          ring_frame_bound: assert (ghost_half_q[p] < ghost_lines_q[p]);
+          ring_frame_last: assert (ghost_last_q[p] == (ghost_half_q[p] + 8'd1 == ghost_lines_q[p]));
         end
       end
     end
@@ -1109,31 +1124,90 @@ module fcxw_read_top
     end
   end
 
-  // tie the read pipeline to the reserved entries
-  for (genvar k = 0; k < 5; k++) begin : g_pipe_rules
-    logic                high;
-    logic [TAG_BITS-1:0] low_entry;
-    logic [TAG_BITS-1:0] high_entry;
+  // keep the pairs' own rules at every step
+  for (genvar q = 0; q < BANK_PAIRS; q++) begin : g_pair_own
+    always_comb begin
+      if (!rst_q) begin
+        pair_bypass: assert (!(g_pair[q].u_buf_pair.addr_valid_q && g_pair[q].u_buf_pair.addr_bypass_q) ||
+                             (g_pair[q].u_buf_pair.write_valid_q &&
+                              g_pair[q].u_buf_pair.write_bank_q == g_pair[q].u_buf_pair.addr_bank_q &&
+                              g_pair[q].u_buf_pair.write_addr_q == g_pair[q].u_buf_pair.addr_q));
+        pair_collision: assert (!(g_pair[q].u_buf_pair.write_valid_q && g_pair[q].u_buf_pair.addr_valid_q &&
+                                  g_pair[q].u_buf_pair.write_bank_q == g_pair[q].u_buf_pair.addr_bank_q &&
+                                  !g_pair[q].u_buf_pair.addr_bypass_q));
+      end
+    end
+  end
 
-    assign high      = 9'({read_line_d[k], 1'b1}) < 9'(halves_q[read_slot_d[k]]);
-    assign low_entry  = ring(SUM_BITS'(u_egress.tag_d_q[k < 4 ? k : 0]));
-    assign high_entry = (k < 4) ? ring(SUM_BITS'(low_entry) + 1'b1) : ring(SUM_BITS'(u_egress.high_tag_q));
+  // follow each read's position to its entry
+  // A read's low half is reserved at the position where it was issued, and
+  // the position moves down at each consume.
+  logic [TAG_BITS:0] read_position_d [5];
+
+  always_ff @(posedge clk) begin
+    read_position_d[0] <= issue_position - (TAG_BITS + 1)'(consume);
+    for (int k = 1; k < 5; k++) begin
+      read_position_d[k] <= read_position_d[k - 1] - (TAG_BITS + 1)'(consume);
+    end
+  end
+
+  // tie the read pipeline to the reserved positions
+  // Each half on its way is reserved at its position, its entry is not yet
+  // valid and no two halves on their way share a position.
+  logic [9:0]              way_valid;
+  logic [9:0][TAG_BITS:0]  way_position;
+
+  for (genvar k = 0; k < 5; k++) begin : g_pipe_rules
+    logic              high;
+    logic [TAG_BITS:0] low_position;
+    logic [TAG_BITS:0] high_position;
+
+    assign high          = 9'({read_line_d[k], 1'b1}) < 9'(halves_q[read_slot_d[k]]);
+    assign low_position  = read_position_d[k];
+    assign high_position = read_position_d[k] + 1'b1;
+    assign way_valid[2 * k]        = (k < 4) && read_valid_d[k];
+    assign way_position[2 * k]     = low_position;
+    assign way_valid[2 * k + 1]    = read_valid_d[k] && high;
+    assign way_position[2 * k + 1] = high_position;
 
     always_comb begin
       if (!rst_q) begin
         if (k < 4) begin
           pipe_low: assert (u_egress.tag_valid_d_q[k < 4 ? k : 0] == read_valid_d[k]);
           if (read_valid_d[k]) begin
-            pipe_low_entry: assert (ghost_valid_q[low_entry] && ghost_slot_q[low_entry] == read_slot_d[k] &&
-                                    ghost_half_q[low_entry] == 8'({read_line_d[k], 1'b0}));
+            pipe_low_entry: assert (32'(low_position) < ENTRIES &&
+                                    u_egress.tag_d_q[k < 4 ? k : 0] == ring(SUM_BITS'(head_index) + SUM_BITS'(low_position)) &&
+                                    ghost_valid_q[low_position] && !valid_at[low_position] &&
+                                    ghost_slot_q[low_position] == read_slot_d[k] &&
+                                    ghost_half_q[low_position] == 8'({read_line_d[k], 1'b0}));
           end
         end
         pipe_high: assert (u_egress.high_d_q[k] == (read_valid_d[k] && high));
         if (read_valid_d[k] && high) begin
-          pipe_high_entry: assert (ghost_valid_q[high_entry] && ghost_slot_q[high_entry] == read_slot_d[k] &&
-                                   ghost_half_q[high_entry] == 8'({read_line_d[k], 1'b1}));
+          pipe_high_entry: assert (32'(high_position) < ENTRIES &&
+                                   (k < 4 ? u_egress.tag_d_q[k < 4 ? k : 0] == ring(SUM_BITS'(head_index) + SUM_BITS'(low_position)) :
+                                            u_egress.high_tag_q == ring(SUM_BITS'(head_index) + SUM_BITS'(high_position))) &&
+                                   ghost_valid_q[high_position] && !valid_at[high_position] &&
+                                   ghost_slot_q[high_position] == read_slot_d[k] &&
+                                   ghost_half_q[high_position] == 8'({read_line_d[k], 1'b1}));
         end
       end
+    end
+  end
+
+  always_comb begin
+    logic distinct;
+
+    distinct = 1'b1;
+    for (int a = 0; a < 10; a++) begin
+      for (int b = a + 1; b < 10; b++) begin
+        if (way_valid[a] && way_valid[b] && way_position[a] == way_position[b]) begin
+          distinct = 1'b0;
+        end
+      end
+    end
+    if (!rst_q) begin
+      pipe_distinct: assert (distinct);
     end
   end
 

@@ -123,18 +123,17 @@ prove-egress:
 # together with the rules of the ports that the read harness takes as its model. A cover task reaches a queued frame
 # at every length mod 32 with every fill. The read side runs on the egress with the arbiter, both pairs and a model
 # of the ports' line buffers, with a free reset: no line is read before its write, exactly the frame's halves are
-# loaded and consumed, and no FIFO entry is loaded while valid, searched to 24 steps (12 cycles) from any reset. A
-# bounded search on the write harness with the egress must reach a read of the window's third line. Each mutant in
+# loaded and consumed, and no FIFO entry is loaded while valid. prove-fcxw searches them to 24 steps (12 cycles) from
+# any reset, and prove-fcxw-reads proves them with every rule of the read harness by induction. A bounded search on
+# the write harness with the egress must reach a read of the window's third line. Each mutant in
 # tests/cases/fcxw_proof_mutants must fail the property that expected.txt names, in a bounded search of its harness
 # that keeps that property alone. Up to four tasks run at once, and an undecided or missing result fails the target.
-# prove-fcxw-reads is the read side's induction, which does not close within its time-out: it fails and is listed
-# as open.
 FCXW_BUILD := $(BUILD)/formal/fcxw
 FCXW_CASES := tests/cases/fcxw_proof_mutants
 FCXW_CPUS ?= 11-14
 FCXW_JOBS ?= 4
 
-.PHONY: prove-fcxw prove-fcxw-reads
+.PHONY: prove-fcxw prove-fcxw-reads prove-fcxw-reads-bad
 prove-fcxw:
 	@rm -rf $(FCXW_BUILD) && mkdir -p $(FCXW_BUILD)/good
 	@cp -r rtl $(FCXW_BUILD)/good/
@@ -156,10 +155,21 @@ prove-fcxw:
 		{ echo "prove-fcxw: FAIL, see $(FCXW_BUILD)"; exit 1; }
 	@echo "prove-fcxw: PASS, the write side holds by induction, the read side to 24 steps from any reset, every tail and fill is reached, the window's third line is read and every mutant fails its property"
 
-# the read side's induction on its own
+# the read side's induction
+# Each task of formal/fcxw_reads.sby proves one group of the read harness's rules for a cycle from every rule in the
+# cycles before, and the groups must cover every rule once. The bad cases are proof mutants, each of which must leave
+# a task unproved at a named rule.
+FCXW_READ_BAD ?= free_count next_hit_line
+
 prove-fcxw-reads:
-	@rm -rf $(FCXW_BUILD)-reads && mkdir -p $(FCXW_BUILD)-reads/good && cp -r rtl $(FCXW_BUILD)-reads/good/
-	@taskset -c $(FCXW_CPUS) bash formal/fcxw_run.sh $(FCXW_BUILD)-reads good reads pass > /dev/null
-	@cat $(FCXW_BUILD)-reads/good/reads/result
-	@grep -q '^PASS' $(FCXW_BUILD)-reads/good/reads/result || { echo "prove-fcxw-reads: FAIL"; exit 1; }
-	@echo "prove-fcxw-reads: PASS, the read side holds by induction"
+	@bash formal/fcxw_reads.sh $(FCXW_BUILD)-reads good $(FCXW_CPUS) $(FCXW_JOBS) || \
+		{ echo "prove-fcxw-reads: FAIL, see $(FCXW_BUILD)-reads"; exit 1; }
+	@echo "prove-fcxw-reads: PASS, every rule of the read side holds by induction"
+
+prove-fcxw-reads-bad:
+	@for mutant in $(FCXW_READ_BAD); do \
+		bash formal/fcxw_reads.sh $(FCXW_BUILD)-reads-bad $$mutant $(FCXW_CPUS) $(FCXW_JOBS) $(FCXW_CASES)/$$mutant.diff; \
+		grep -qE '^FAIL .* not proved .*DONE \((FAIL|UNKNOWN).* [a-z_]+' $(FCXW_BUILD)-reads-bad/$$mutant/results.txt || \
+			{ echo "prove-fcxw-reads-bad: FAIL, $$mutant left no task unproved at a named rule"; exit 1; }; \
+	done
+	@echo "prove-fcxw-reads-bad: PASS, every mutant leaves a task unproved at a named rule"
