@@ -35,11 +35,12 @@ help:
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-# The derivative's frame buffer proofs take four CPUs for about six minutes, so they run beside the other checks
-# from the start.
+# The derivative's frame buffer proofs and the read side's induction take four CPUs for about 15 minutes, so they
+# run beside the other checks from the start.
 test:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory prove-fcxw > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
+	@{ status=0; $(MAKE) --no-print-directory prove-fcxw || status=1; \
+		$(MAKE) --no-print-directory prove-fcxw-reads || status=1; exit $$status; } > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test || status=1; \
 	$(MAKE) --no-print-directory fcxw-checks || status=1; \
@@ -51,7 +52,8 @@ test:
 .PHONY: test-fcxw fcxw-checks
 test-fcxw:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory prove-fcxw > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
+	@{ status=0; $(MAKE) --no-print-directory prove-fcxw || status=1; \
+		$(MAKE) --no-print-directory prove-fcxw-reads || status=1; exit $$status; } > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory fcxw-checks || status=1; \
 	wait $$proof || status=1; \
