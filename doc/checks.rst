@@ -25,7 +25,7 @@ own tests besides: its mutants and SRAM model through the testbench
 (``fcxw-function-check``), the 64-line stop of its ingress port
 (``line-stop-test``), its read two lines ahead (``two-ahead-test``), its frame
 buffer proofs (``prove-fcxw``, and ``prove-fcxw-reads`` for the read side's
-induction) and the bank arbiter's unit test at both levels' sizes
+induction, with ``prove-fcxw-reads-bad`` for its bad cases) and the bank arbiter's unit test at both levels' sizes
 (``arbiter-test``).
 ``egress-waits`` counts the egress reader's waits by cause on the workload
 run of either level for the records, and fails when a wait has no cause.

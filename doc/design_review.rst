@@ -502,9 +502,10 @@ runs/.
      - The read side is proved by induction on a harness that pushes
        frames into the egress queue, with resets free, and each mutant
        must fail the property that it names.
-     - prove-fcxw, prove-fcxw-reads
-     - named mutants and free reset in place; the read side is searched to
-       12 cycles from any reset, and its induction is open (undecided)
+     - prove-fcxw, prove-fcxw-reads, prove-fcxw-reads-bad
+     - named mutants and free reset in place; every rule of the read side
+       is proved by induction for eight slots a port (commit 7456515,
+       runs/fcxw-read-induction.rst)
    * - 1.5-R4
      - The unchanged context pipeline lost at least 90 ps on ``fcxw``, and
        the record does not say why.
@@ -543,7 +544,8 @@ runs/.
        left free, and each mutant required to fail its named property.
      - prove-fcxw
      - free_count fails no_load_while_valid at step 35, every mutant its
-       own property; the induction is open
+       own property; the induction proves the three properties, and
+       free_count and next_hit_line each leave tasks of it unproved
    * - 1.6-P4
      - A rate goal of 131.5 Gbit/s that lets one beat a frame go.
      - medium

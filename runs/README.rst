@@ -479,3 +479,6 @@ at both grades (``fcx``, ``fcx-fast``) and for the neutral patch on it at
 both grades (``fcx-eco``, ``fcx-eco-fast``), and of run 13 for release 1.2,
 and of run 41 for ``fcxw`` (run 38 until release 1.6), which the sign-off
 command's record check compares later runs against.
+
+Proofs that decided something have records of their own:
+``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.

@@ -4,7 +4,8 @@ Release 1.6
 
 Release 1.6 is a respin of the derivative ``fcxw`` that brings its payload
 rate to ``fcx``'s and gives its read side a proof harness of its own, whose
-induction is still open (section Read-side proofs). ``fcx`` stays
+induction was still open at the release (section Read-side proofs) and
+closes from commit 7456515 on (``fcxw-read-induction.rst``). ``fcx`` stays
 release 1.4: its synthesized netlist, DEF and GDS are byte for byte those of
 release 1.4, and ``make signoff`` checks that before it signs ``fcx`` off.
 Run 40 builds the derivative's layout, run 41 signs it off with
@@ -298,9 +299,11 @@ chain the FIFO's entries through their positions modulo 12 to the
 sequencer's window and the frames' halves give no answer. One split found a
 real gap in the harness, the arbiter's grant register against the head of
 the line buffer in the current phase, and a rule now closes it. The read
-side therefore stands on the bounded search of 24 steps from any reset, in
-CI, the mutants, the testbench and the directed test below, and its
-induction is open.
+side therefore stood at the release on the bounded search of 24 steps from
+any reset, in CI, the mutants, the testbench and the directed test below.
+Its induction closes from commit 7456515 on, with the rules by position,
+one step a cycle and a task for each group of rules
+(``fcxw-read-induction.rst``).
 
 The read two lines ahead was decided, not assumed. The specification's
 first argument held within a frame only. A cover search on the write
@@ -443,10 +446,11 @@ What was not checked
 - The kit's density rules were not run, and no fault count was made.
 - No metal patch of ``fcxw`` was made, so its spare clusters are placed and
   checked but unused.
-- The read side of the derivative's frame buffer is not proved by
-  induction: ``make prove-fcxw-reads`` is undecided at its time-out and
-  fails, and the read side rests on a search of 12 cycles from any reset,
-  the mutants, the testbench and the directed test. The proofs leave data
+- At the release, the read side of the derivative's frame buffer was not
+  proved by induction: ``make prove-fcxw-reads`` was undecided at its
+  time-out and failed, and the read side rested on a search of 12 cycles
+  from any reset, the mutants, the testbench and the directed test. The
+  induction closes from commit 7456515 on (``fcxw-read-induction.rst``). The proofs leave data
   words free, and the read harness's port model is written after
   ``fcx_rx_port`` and not proved equal to it.
 - The directed test of the read two lines ahead holds the formatter always

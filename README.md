@@ -35,8 +35,9 @@ with every own check, both hand-off checks and the ECO stage's checks passed
 ([runs/release-1.6.rst](runs/release-1.6.rst)). The digests of fcxw's final DEF and GDS are in
 `eco/fcxw-1.6.digests`, and a metal fix of fcxw starts from them. Later commits add the directed test of the
 read two lines ahead and rules of the read harness, fix the metal-fix start's build of a release whose own
-settings name another start, start the derivative's proofs with the other checks in CI, and change documents
-and run records.
+settings name another start, start the derivative's proofs with the other checks in CI, prove the derivative's
+read side by induction (from commit 7456515, [runs/fcxw-read-induction.rst](runs/fcxw-read-induction.rst)), and
+change documents and run records. The design and its layouts are those of release 1.6.
 
 What changed from 1.5, and why:
 
@@ -48,8 +49,10 @@ What changed from 1.5, and why:
   in fcx's, and fcxw now moves 132.89 Gbit/s with 13,495 registers, as derived.
 - The read side of fcxw has a harness of its own that pushes frames into the egress queue, with the reset free
   (`make prove-fcxw`), and each proof mutant must fail the property that it names, among them a FIFO free count
-  off by one and the change that the sign-off command's mutant draw leaves alive. Its three properties are searched to 12 cycles from any reset; their proof by induction does not close
-  and stays open (`make prove-fcxw-reads` fails).
+  off by one and the change that the sign-off command's mutant draw leaves alive. At the release its three
+  properties were searched to 12 cycles from any reset and their induction was open. From commit 7456515 on,
+  `make prove-fcxw-reads` proves them by induction with every rule of the harness, for eight slots a port and a
+  free reset.
 - The read two lines ahead was decided, not assumed: a cover search reaches it at a frame boundary, so it is not
   excluded from coverage, and `make two-ahead-test` drives that case and checks every half that the formatter
   takes.
@@ -85,18 +88,17 @@ power and rate goals; fcx at both grades and its neutral patch at both grades; t
 levels (hold report by path class and by place, clock report, cell report, scan shift through all 8 chains,
 four-state reset runs) and their hand-off views with their checks; the bench on both levels with coverage and
 the sign-off command's mutants (fcxw: 99.4% of lines, 99.3% of branches, 29 of 30 and 19 of 20 caught, the one
-control survivor answered by the proof mutant `next_hit_line`); the proofs but the read side's induction; the
-placement gates; the protocol models.
+control survivor answered by the proof mutant `next_hit_line`); every proof, the read side's induction included;
+the placement gates; the protocol models.
 
-Open: nothing in signoff/pending. One test of the project fails and is kept as a listed miss: `make
-prove-fcxw-reads`, the proof by induction of fcxw's read side, is undecided at its time-out, so the read side
-rests on a search of 12 cycles from any reset, the mutants, the testbench and the directed test
-([runs/release-1.6.rst](runs/release-1.6.rst), section Read-side proofs). CI runs the bounded search, not the
-induction.
+Open: nothing in signoff/pending, and no test of the project fails. The read side's induction, which release 1.6
+left open, closes from commit 7456515 on ([runs/fcxw-read-induction.rst](runs/fcxw-read-induction.rst)), and CI
+runs it.
 
 Unchecked, and why: the kit's density rules were not run. The SRAMs have typical views only, so every figure on
 a path through an SRAM pin, the SRAM power and the IR drop are estimates, and the IR drop rests on a bump model
-of 16 um pads fed at five points each. Power rests on one workload. The derivative's proofs leave the data free.
+of 16 um pads fed at five points each. Power rests on one workload. The derivative's proofs leave the data free,
+and the read side's port model is written from the write side's rules, not proved equal to the ingress port.
 The egress proof of release 1.4 covers equal power-up values and a reset in the first cycle, and the proofs are
 two-state. No fault count was run. No metal patch of fcxw was made. fcxw's placement gates rest on one layout,
 on which both clocks gained from placement to sign-off. The Liberty views model functional mode only, and shift
@@ -139,8 +141,8 @@ early sign-off of the constraints, the floorplan check and the placement gate wi
 clock tree stage with the chain check on the final scan order; the bank arbiter test at both levels; and for
 fcxw the same sign-off checks on design-fcxw.json, the flow checks at the base grade with the pin check, the
 derivative's mutants and bad SRAM model through the bench, the egress wait count with its bad case, the line
-stop test, the directed test of the read two lines ahead and the frame buffer proofs (the read side to 12 cycles
-from any reset; its induction, `make prove-fcxw-reads`, is not in CI, since it is undecided). It took 1,630 s in a CI dry run of commit bf95ff9 alone with an empty home folder, somewhat over the 25 minutes
+stop test, the directed test of the read two lines ahead and the frame buffer proofs with the read side's
+induction (`make prove-fcxw-reads`). It took 1,630 s in a CI dry run of commit bf95ff9 alone with an empty home folder, somewhat over the 25 minutes
 aimed at, and 1,948 s on commit 7a86bb0, before the derivative's proofs were started with the other checks.
 
 Other targets:
@@ -160,7 +162,7 @@ Other targets:
 | `make prove-fcxw`, `make arbiter-test`, `make line-stop-test` | the derivative's frame buffer proofs and their mutants, the bank arbiter's unit test at both levels and the ingress port's 64-line stop |
 | `make layout-release-check` | fcx's layout against release 1.4's digests |
 | `make place-gate`, `make place-gate-bad`, `make place-gate-clock-bad` | the placed design's setup slack of each clock on the placement's wire estimate against its own gate (60 ps on fcx at the fast grade, 0 ps on fcxw), the gate on a stretched fc_clk path, and on an fc_clk2 path slowed under its gate |
-| `make two-ahead-test`, `make prove-fcxw-reads` | the directed test of fcxw's read two lines ahead with its three bad cases, and the read side's proof by induction |
+| `make two-ahead-test`, `make prove-fcxw-reads`, `make prove-fcxw-reads-bad` | the directed test of fcxw's read two lines ahead with its three bad cases, the read side's proof by induction, and two proof mutants that must each leave a task of that proof unproved |
 | `make egress-waits`, `make egress-waits-bad` | the egress reader's waits by cause on the workload run of the level's RTL, and the count's rejection of a reader with a refusal that has no cause |
 | `make prove-carries`, `make prove-egress` | the unbounded proofs of the counters and of the egress against release 1.3's RTL, and their mutants |
 | `make prove` | the bounded proof of the credit overrun bits, and its rejection of a mutant |
