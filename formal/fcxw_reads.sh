@@ -45,4 +45,12 @@ else
   fi
 fi
 sed 's/^/  /' $work/results.txt
-! grep -q '^FAIL' $work/results.txt
+
+# pass only on a proof of every task and the cover of the rules
+tasks=$(wc -l < $work/tasks.txt 2>/dev/null)
+passed=$(grep -c '^PASS' $work/results.txt 2>/dev/null)
+if [ "${tasks:-0}" -gt 0 ] && [ "${passed:-0}" -eq $(( tasks + 1 )) ]; then
+  exit 0
+fi
+echo "prove-fcxw-reads: ${passed:-0} of $(( ${tasks:-0} + 1 )) results passed on $case"
+exit 1

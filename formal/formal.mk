@@ -128,7 +128,8 @@ prove-egress:
 # the write harness with the egress must reach a read of the window's third line. Each mutant in
 # tests/cases/fcxw_proof_mutants must fail the property that expected.txt names, in a bounded search of its harness
 # that keeps that property alone. Up to four tasks run at once, and an undecided or missing result fails the target.
-FCXW_BUILD := $(BUILD)/formal/fcxw
+# The fcxw proofs run beside the bench's own proof, which empties $(BUILD)/formal, so they build elsewhere.
+FCXW_BUILD := $(BUILD)/proofs/fcxw
 FCXW_CASES := tests/cases/fcxw_proof_mutants
 FCXW_CPUS ?= 11-14
 FCXW_JOBS ?= 4
@@ -151,7 +152,7 @@ prove-fcxw:
 		cat $(FCXW_BUILD)/$$case/$$task/result 2>/dev/null || echo "FAIL $$case $$task left no result"; \
 	done < $(FCXW_BUILD)/jobs.txt > $(FCXW_BUILD)/results.txt
 	@echo "prove-fcxw: results"; sed 's/^/  /' $(FCXW_BUILD)/results.txt
-	@! grep -q '^FAIL' $(FCXW_BUILD)/results.txt || \
+	@test -s $(FCXW_BUILD)/results.txt && ! grep -q '^FAIL' $(FCXW_BUILD)/results.txt || \
 		{ echo "prove-fcxw: FAIL, see $(FCXW_BUILD)"; exit 1; }
 	@echo "prove-fcxw: PASS, the write side holds by induction, the read side to 24 steps from any reset, every tail and fill is reached, the window's third line is read and every mutant fails its property"
 
