@@ -26,6 +26,12 @@ module two_ahead_tb;
   logic [1:0][23:0] look_room = {2{24'hFF_FFFF}};
   logic [1:0][3:0]  look_code = '0;
 
+  // write cache side, always ready
+  logic         wc_valid;
+  logic [63:0]  wc_addr;
+  logic [127:0] wc_data;
+  logic [15:0]  wc_byte_en;
+
   // connect the ports, the arbiter, the pairs and the egress
   logic [1:0][15:0]                                    hdr_rx_id;
   logic [1:0][7:0]                                     hdr_seq_id;
@@ -250,11 +256,11 @@ module two_ahead_tb;
     .op_code          (),
     .op_seq_id        (),
     .op_slot          (),
-    .wc_valid         (),
+    .wc_valid         (wc_valid),
     .wc_ready         (1'b1),
-    .wc_addr          (),
-    .wc_data          (),
-    .wc_byte_en       ()
+    .wc_addr          (wc_addr),
+    .wc_data          (wc_data),
+    .wc_byte_en       (wc_byte_en)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -273,6 +279,7 @@ module two_ahead_tb;
   int frame_slot   [FRAMES];
   int frame_words  [FRAMES];
   int frame_halves [FRAMES];
+  int frame_length [FRAMES];
   int frames_made = 0;
 
   function automatic logic [63:0] payload(int frame, int word);
@@ -301,6 +308,7 @@ module two_ahead_tb;
     frame_slot[number]   = 8 * port + slot;
     frame_words[number]  = words;
     frame_halves[number] = (length + 15) / 16;
+    frame_length[number] = length;
     frames_made++;
 
     // header words, then the payload
@@ -402,6 +410,51 @@ module two_ahead_tb;
     end
   end
 
+  // check every beat to the write cache
+  // The host address is 16-byte aligned, so beat k carries half k at the address after beat k-1's, and the last
+  // beat's byte enables end at the frame's length. Lanes without an enable are zero.
+  int beat_frame = 0;
+  int beat_index = 0;
+  int beats = 0;
+
+  always @(posedge clk) begin
+    logic [127:0] expected;
+    logic [15:0]  enables;
+    logic [63:0]  address;
+    if (!rst_q && wc_valid) begin
+      beats++;
+      if (beat_frame >= FRAMES) begin
+        $display("MISMATCH cycle %0d: a beat after the last frame, %h at %h", cycle, wc_data, wc_addr);
+        errors++;
+      end else begin
+        enables = 16'hFFFF;
+        if (beat_index == frame_halves[beat_frame] - 1 && frame_length[beat_frame] % 16 != 0) begin
+          enables = 16'((1 << (frame_length[beat_frame] % 16)) - 1);
+        end
+        for (int l = 0; l < 2; l++) begin
+          expected[64 * l +: 64] = payload(beat_frame, 2 * beat_index + l);
+        end
+        for (int b = 0; b < 16; b++) begin
+          if (!enables[b]) begin
+            expected[8 * b +: 8] = 8'd0;
+          end
+        end
+        address = look_host_addr[frame_port[beat_frame]] + 64'(16 * beat_index);
+        if (wc_addr !== address || wc_byte_en !== enables || wc_data !== expected) begin
+          $display("MISMATCH cycle %0d: beat %0d of frame %0d is %h at %h with enables %h, expected %h at %h with %h",
+                   cycle, beat_index, beat_frame, wc_data, wc_addr, wc_byte_en, expected, address, enables);
+          errors++;
+        end
+        beat_index++;
+        if (beat_index == frame_halves[beat_frame]) begin
+          $display("cycle %0d: frame %0d sent, %0d beats", cycle, beat_frame, beat_index);
+          beat_frame++;
+          beat_index = 0;
+        end
+      end
+    end
+  end
+
   // drive the schedule
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -443,13 +496,15 @@ module two_ahead_tb;
     end
 
     $display("%0d reads, %0d of them two lines ahead", reads, two_ahead);
-    $display("%0d of %0d frames queued, %0d halves taken in %0d frames", queued, FRAMES, taken, taken_frame);
+    $display("%0d of %0d frames queued, %0d halves taken in %0d frames, %0d beats sent in %0d frames", queued, FRAMES,
+             taken, taken_frame, beats, beat_frame);
     if (two_ahead == 0) begin
       $display("MISMATCH the egress never read two lines ahead");
       errors++;
     end
-    if (queued != FRAMES || taken_frame != FRAMES || taken_half != 0) begin
-      $display("MISMATCH %0d frames queued and %0d taken whole, expected %0d", queued, taken_frame, FRAMES);
+    if (queued != FRAMES || taken_frame != FRAMES || taken_half != 0 || beat_frame != FRAMES || beat_index != 0) begin
+      $display("MISMATCH %0d frames queued, %0d taken whole and %0d sent whole, expected %0d", queued, taken_frame,
+               beat_frame, FRAMES);
       errors++;
     end
 
