@@ -320,8 +320,10 @@ with distinct payload words, sees the read of line 2 in cycle 25 and line 0
 after it, and checks every half that the formatter takes against its frame,
 in order, for all five frames of the case. It rejects a tag of that read
 one entry high, a third line addressed from the second and a sequencer that
-never reads two ahead. It holds the formatter always ready and does not
-check the write cache's beats.
+never reads two ahead. It holds the formatter always ready. At the release
+it did not check the write cache's beats. From commit e0c9008 on it checks
+each beat's address, byte enables and data as well, and rejects a fourth
+bad case, a formatter that enables every byte of a frame's last beat.
 
 Figures against release 1.5
 ===========================
@@ -454,8 +456,9 @@ What was not checked
   words free, and the read harness's port model is written after
   ``fcx_rx_port`` and not proved equal to it.
 - The directed test of the read two lines ahead holds the formatter always
-  ready and checks the halves that the formatter takes, not the write
-  cache's beats. The sign-off command's coverage does not count it.
+  ready, and at the release it checked the halves that the formatter takes,
+  not the write cache's beats (checked from commit e0c9008 on). The sign-off
+  command's coverage does not count it.
 - The placement gates rest on one layout of the derivative at this factor
   on late data. Both clocks gained there, so the gates are 0 ps, and a
   relayout that loses from placement to sign-off would be caught at

@@ -162,7 +162,7 @@ Other targets:
 | `make prove-fcxw`, `make arbiter-test`, `make line-stop-test` | the derivative's frame buffer proofs and their mutants, the bank arbiter's unit test at both levels and the ingress port's 64-line stop |
 | `make layout-release-check` | fcx's layout against release 1.4's digests |
 | `make place-gate`, `make place-gate-bad`, `make place-gate-clock-bad` | the placed design's setup slack of each clock on the placement's wire estimate against its own gate (60 ps on fcx at the fast grade, 0 ps on fcxw), the gate on a stretched fc_clk path, and on an fc_clk2 path slowed under its gate |
-| `make two-ahead-test`, `make prove-fcxw-reads`, `make prove-fcxw-reads-bad` | the directed test of fcxw's read two lines ahead with its three bad cases, the read side's proof by induction, and two proof mutants that must each leave a task of that proof unproved |
+| `make two-ahead-test`, `make prove-fcxw-reads`, `make prove-fcxw-reads-bad` | the directed test of fcxw's read two lines ahead, which checks every half taken and every write cache beat, with its four bad cases, the read side's proof by induction, and two proof mutants that must each leave a task of that proof unproved |
 | `make egress-waits`, `make egress-waits-bad` | the egress reader's waits by cause on the workload run of the level's RTL, and the count's rejection of a reader with a refusal that has no cause |
 | `make prove-carries`, `make prove-egress` | the unbounded proofs of the counters and of the egress against release 1.3's RTL, and their mutants |
 | `make prove` | the bounded proof of the credit overrun bits, and its rejection of a mutant |
