@@ -122,6 +122,20 @@ and requires a task that fails at a named rule. It passed:
      - ``watch_request`` and ``request_bypass``, the rules that tie a read
        request to its line's write, each in an induction step
 
+In CI
+=====
+
+A CI dry run of commit 11cd95b passed with the induction unproved: the
+bench's own proof empties ``build/formal`` when it starts, which it did
+while the induction ran beside it, and the target printed a pass with its
+results gone. Commit db89eaa builds the derivative's proofs in
+``build/proofs`` and passes the induction only when every task and the
+cover of the rules report a pass. A run whose folder was removed after 25 s
+then failed. The CI dry run of db89eaa from a clean clone with an empty
+home folder passed in 1,516 s, and its induction proved all 50 tasks and
+covered the 256 rules in 1,633 s of solver time on four CPUs, the longest
+task 97 s.
+
 What was not checked
 ====================
 

@@ -142,8 +142,11 @@ clock tree stage with the chain check on the final scan order; the bank arbiter 
 fcxw the same sign-off checks on design-fcxw.json, the flow checks at the base grade with the pin check, the
 derivative's mutants and bad SRAM model through the bench, the egress wait count with its bad case, the line
 stop test, the directed test of the read two lines ahead and the frame buffer proofs with the read side's
-induction (`make prove-fcxw-reads`). It took 1,630 s in a CI dry run of commit bf95ff9 alone with an empty home folder, somewhat over the 25 minutes
-aimed at, and 1,948 s on commit 7a86bb0, before the derivative's proofs were started with the other checks.
+induction (`make prove-fcxw-reads`). It took 1,516 s in a CI dry run of commit db89eaa alone with an empty home
+folder, about the 25 minutes aimed at, of which the induction took 1,633 s of solver time on its four CPUs beside
+the other checks. A dry run of 11cd95b before it passed with the induction's results removed by the bench's own
+proof, which empties `build/formal`, and db89eaa moved the derivative's proofs to `build/proofs` and made the
+induction fail when any result is missing.
 
 Other targets:
 
