@@ -28,3 +28,13 @@ HANDOFF_GRADES := base fast
 # checks
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_SRAM_MODELS := tb/cells/fakeram_256x128.sv
+
+# bump array
+# Each rail has a bump every second M9 strap west to east (43.2 um) and every 36 um south to north, the two
+# rails 18.4 um apart.
+BUMP_FILE := signoff/fcx.bumps.toml
+BUMP_ORIGIN_VDD := 9.36
+BUMP_ORIGIN_VSS := 27.76
+BUMP_COLUMN_PITCH := 43.2
+BUMP_ROW_PITCH := 36
+BUMP_TOP_ROW := 128

@@ -10,10 +10,11 @@ SHIFT_SDC := constraints/shift.sdc
 PINNED = taskset -c $(FLOW_CPUS)
 
 # level
-# fcx and its derivative fcxw share the top module, pins, clocks and constraints. Each level has its own
-# design file list, SRAMs, grade and sign-off configuration in flow/LEVEL.mk, and builds in its own folder.
+# fcx and its derivatives fcxw and fcxc share the top module, pins, clocks and constraints. Each level has its
+# own design file list, SRAMs, outline, grade and sign-off configuration in flow/LEVEL.mk, and builds in its own
+# folder.
 LEVEL ?= fcx
-LEVELS := fcx fcxw
+LEVELS := fcx fcxw fcxc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL=$(LEVEL) is none of $(LEVELS))
 endif
@@ -47,11 +48,13 @@ SYNTH_RESETS := fc_rst_n fc2_rst_n ring_rst_n
 EQUIV_RESET_CYCLES := 8
 
 # floorplan settings
+# The outline frozen at the RTL freeze: 526 rows of 5,260 sites, a core of 284.040 x 142.020 um, whose core is
+# 2:1. A level with an outline of its own sets these first, and names the rectangle that its slot makes 2:1.
 CORE_UTILIZATION ?= 0.53
-# The outline frozen at the RTL freeze: 526 rows of 5,260 sites, a core of 284.040 x 142.020 um.
-CORE_ROWS := 526
-CORE_SITES := 5260
-CORE_MARGIN := 2.16
+CORE_ROWS ?= 526
+CORE_SITES ?= 5260
+CORE_MARGIN ?= 2.16
+OUTLINE_SHAPE ?= core
 MACRO_HALO_X := 1.08
 MACRO_HALO_Y := 2.16
 TAP_CELL := TAPCELL_ASAP7_75t_R
@@ -99,7 +102,7 @@ SPARE_REACH := 25
 
 export PLATFORM_DIR DESIGN_TOP FUNC_SDC SHIFT_SDC FLOW_DIR STAGE_HOOKS
 export FCX_GRADE = $(FLOW_GRADE)
-export CORE_UTILIZATION CORE_ROWS CORE_SITES CORE_MARGIN SRAM_MASTERS SRAM_PAIRS SRAM_CHANNEL PIN_PLAN MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
+export CORE_UTILIZATION CORE_ROWS CORE_SITES CORE_MARGIN OUTLINE_SHAPE SRAM_MASTERS SRAM_PAIRS SRAM_CHANNEL PIN_PLAN MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE CONTEXT_BANKS
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BAND SCAN_DOMAINS LOCKUP_CELL PLACE_DENSITY PLACE_SETUP_MARGIN LAYOUT_DONT_USE HOLD_CELLS PLACED_UTILIZATION_MAX CLOCK_MUX_CELLS
 export LAYOUT_LIBS = $(SLOW_LIBS)
 export CELL_LEFS
@@ -124,10 +127,11 @@ define layout_stage
 endef
 
 .PHONY: place-gate place-gate-bad place-gate-clock-bad synth floorplan place early check-floorplan check-floorplan-bad equiv flow-ci picture flow-check flow-check-bad FORCE
-.PHONY: pin-plan check-pins check-pins-bad
+.PHONY: pin-plan check-pins check-pins-bad check-floorplan-outline-bad
 FORCE:
 
 # synthesis
+ifeq ($(SYNTH_FROM),)
 SYNTH_SETTINGS = $(FLOW_GRADE) $(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_EFFORT) $(SLOW_LIBS)
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
 	$(call hash_inputs,$(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS))
@@ -141,6 +145,21 @@ $(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/synth/inputs.sha
 	$(PINNED) $(SYNTH_RUN) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/synth/synth.log; exit 1; }; \
 	echo "flow: synthesis done in $$(( $$(date +%s) - start )) s"
 	@grep -E '^(cells|registers|area|worst slack)' $(FLOW_BUILD)/synth/synth.log
+endif
+
+# A level that takes another level's netlist builds that level's synthesis, checks it against the netlist's
+# digest and copies the synthesis folder, so that the floorplan starts from the same file byte for byte.
+ifneq ($(SYNTH_FROM),)
+$(FLOW_BUILD)/synth/$(DESIGN_TOP).v: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(SYNTH_FROM) FLOW_BUILD=$(BUILD)/$(SYNTH_FROM) synth
+	@from=$(BUILD)/$(SYNTH_FROM)/synth; \
+	digest=$$(sha256sum < $$from/$(DESIGN_TOP).v | cut -d' ' -f1); \
+	if [ "$$digest" != "$(SYNTH_SHA256)" ]; then \
+		echo "flow: FAIL $$from/$(DESIGN_TOP).v has sha256 $$digest, not $(SYNTH_SHA256)"; exit 1; fi; \
+	echo "flow: $(SYNTH_FROM)'s netlist has sha256 $(SYNTH_SHA256)"; \
+	if ! cmp -s $$from/$(DESIGN_TOP).v $@; then \
+		rm -rf $(@D); mkdir -p $(dir $(@D)); cp -r $$from $(@D); echo "flow: took $(SYNTH_FROM)'s synthesis into $(@D)"; fi
+endif
 
 synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 
@@ -166,6 +185,16 @@ $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
 	$(call layout_stage,pdn,$(FLOW_BUILD)/scan_swap/scan_swap.odb)
 
 floorplan: $(FLOW_BUILD)/pdn/pdn.odb
+
+# bump array
+# The drop analysis feeds the grid from bumps on the M9 straps of the level's own grid. The level sets where
+# the array starts and its top row, and the generated file joins its sign-off configurations.
+.PHONY: bump-array
+bump-array: $(FLOW_BUILD)/pdn/pdn.odb
+	@test -n "$(BUMP_FILE)" || { echo "bump-array: LEVEL=$(LEVEL) sets no BUMP_FILE"; exit 1; }
+	python3 scripts/bump_array.py --def $(FLOW_BUILD)/pdn/pdn.def --level $(LEVEL) \
+		$(foreach net,VDD VSS,--origin $(net) $(BUMP_ORIGIN_$(net))) --column-pitch $(BUMP_COLUMN_PITCH) \
+		--row-pitch $(BUMP_ROW_PITCH) --top-row $(BUMP_TOP_ROW) --out $(BUMP_FILE)
 
 # placement
 PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) $(PLACE_DENSITY) $(PLACE_SETUP_MARGIN) $(LAYOUT_DONT_USE) $(CLOCK_MUX_CELLS) $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_DOMAINS) $(LOCKUP_CELL)
@@ -204,12 +233,14 @@ $(FLOW_BUILD)/detail_place/placed.png: $(FLOW_BUILD)/detail_place/detail_place.o
 picture: $(FLOW_BUILD)/detail_place/placed.png
 
 # pin plan
-# The plan is written from fcx's floorplan, whose pins every level keeps.
+# The plan is written from fcx's floorplan, whose pins fcxw keeps.
+ifneq ($(PIN_CHECK),order)
 PIN_PLAN_FILE := $(FLOW_DIR)/fcx_pins.txt
 pin-plan:
 	@$(MAKE) --no-print-directory LEVEL=fcx floorplan
 	python3 scripts/pin_plan.py write --def $(BUILD)/fcx/floorplan/floorplan.def \
 		--source "fcx's floorplan, $(BUILD)/fcx/floorplan/floorplan.def" --out $(PIN_PLAN_FILE)
+endif
 
 # checks
 early: $(FLOW_BUILD)/detail_place/detail_place.odb
@@ -282,6 +313,42 @@ flow-check: $(FLOW_BUILD)/detail_place/detail_place.odb
 		echo "flow check: a constraint matches nothing"; exit 1; fi; \
 	exit $$status
 
+ifeq ($(PIN_CHECK),order)
+# Hold the placed pins to the level's own plan, and each edge to the order and layers of the plan that it was
+# spaced from.
+PIN_CHECK_DEF ?= $(FLOW_BUILD)/detail_place/detail_place.def
+PIN_CHECK_LOG ?= $(FLOW_BUILD)/detail_place/check_pins.log
+PIN_SRAM_LEFS := $(foreach macro,$(SRAM_MASTERS),$(KIT_LEF)/$(macro).lef)
+check-pins: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@python3 scripts/pin_plan.py order --def $(PIN_CHECK_DEF) --plan $(PIN_PLAN) --reference-plan $(PIN_PLAN_FROM) \
+		--lef $(PIN_SRAM_LEFS) --halo-y $(MACRO_HALO_Y) > $(PIN_CHECK_LOG) 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL|order' $(PIN_CHECK_LOG) | tail -6; exit $$status
+
+# Show that the pin check fails on a copy of the placed design with two west pins swapped, and on one with an
+# east pin lowered beside the SRAM row.
+check-pins-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@python3 tests/cases/pin_order_bad/damage.py --good $(FLOW_BUILD)/detail_place/detail_place.def \
+		--reference-plan $(PIN_PLAN_FROM) --swapped $(FLOW_BUILD)/check_bad/pins_swapped.def \
+		--lowered $(FLOW_BUILD)/check_bad/pins_lowered.def
+	@for case in swapped:'west edge order differs' lowered:'faces the SRAM row'; do \
+		name=$${case%%:*}; expected=$${case#*:}; log=$(FLOW_BUILD)/check_bad/check_pins_$$name.log; \
+		if $(MAKE) --no-print-directory check-pins PIN_CHECK_DEF=$(FLOW_BUILD)/check_bad/pins_$$name.def \
+				PIN_CHECK_LOG=$$log > /dev/null 2>&1; then \
+			echo "check-pins-bad: the check passed the $$name pins"; exit 1; fi; \
+		grep -q "$$expected" $$log || { echo "check-pins-bad: no failure for '$$expected'"; exit 1; }; \
+		grep 'FAIL' $$log | head -3; \
+	done
+	@echo "check-pins-bad: the check found every damage"
+
+# Space the plan's pins again for the level's own floorplan, built once without a plan.
+PIN_PLAN_BUILD := $(BUILD)/$(LEVEL)-pin-plan
+pin-plan:
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) PIN_PLAN= FLOW_BUILD=$(PIN_PLAN_BUILD) $(PIN_PLAN_BUILD)/floorplan/floorplan.odb
+	python3 scripts/pin_plan.py respace --plan $(PIN_PLAN_FROM) --def $(PIN_PLAN_BUILD)/floorplan/floorplan.def \
+		--lef $(PIN_SRAM_LEFS) --level $(LEVEL) --source "$(LEVEL)'s floorplan without a plan" \
+		--halo-x $(MACRO_HALO_X) --halo-y $(MACRO_HALO_Y) --out $(PIN_PLAN)
+else
 # Hold the placed pins to fcx's, which is built first where it is missing.
 PIN_REFERENCE_DEF ?= $(BUILD)/fcx/detail_place/detail_place.def
 PIN_CHECK_DEF ?= $(FLOW_BUILD)/detail_place/detail_place.def
@@ -305,6 +372,8 @@ check-pins-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@grep 'FAIL' $(FLOW_BUILD)/check_bad/check_pins.log
 	@echo "check-pins-bad: the check found every damage"
 
+endif
+
 flow-ci: flow-check
 	$(MAKE) --no-print-directory flow-check-bad
 	$(MAKE) --no-print-directory equiv
@@ -316,6 +385,7 @@ flow-ci: flow-check
 	$(MAKE) --no-print-directory place-gate
 	$(MAKE) --no-print-directory place-gate-bad
 	$(if $(PLACE_GATE_CLOCK_BAD),$(MAKE) --no-print-directory place-gate-clock-bad)
+	$(if $(OUTLINE_BAD_ROWS),$(MAKE) --no-print-directory check-floorplan-outline-bad)
 	$(MAKE) --no-print-directory check-pins
 	$(MAKE) --no-print-directory check-pins-bad
 
@@ -333,6 +403,21 @@ check-floorplan-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	done
 	@grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log
 	@echo "check-floorplan-bad: the check found every damage"
+
+# Show that the floorplan check holds the level to its own outline: the level's floorplan is built again in
+# another level's rows and sites, and the check must fail on the die. CI runs it on the level that sets
+# OUTLINE_BAD_ROWS and OUTLINE_BAD_SITES.
+OUTLINE_BAD_BUILD := $(BUILD)/$(LEVEL)-outline-bad
+check-floorplan-outline-bad:
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) CORE_ROWS=$(OUTLINE_BAD_ROWS) CORE_SITES=$(OUTLINE_BAD_SITES) \
+		FLOW_BUILD=$(OUTLINE_BAD_BUILD) $(OUTLINE_BAD_BUILD)/floorplan/floorplan.odb
+	@if CHECK_DEF=$(OUTLINE_BAD_BUILD)/floorplan/floorplan.def $(PINNED) openroad -exit -no_splash -threads 1 \
+			scripts/check_floorplan.tcl > $(OUTLINE_BAD_BUILD)/check.log 2>&1; then \
+		echo "check-floorplan-outline-bad: the check passed $(LEVEL) in $(OUTLINE_BAD_ROWS) rows of $(OUTLINE_BAD_SITES) sites"; exit 1; fi
+	@grep -q "outline: die .*, the level's outline is" $(OUTLINE_BAD_BUILD)/check.log || \
+		{ echo "check-floorplan-outline-bad: no failure on the outline"; tail -5 $(OUTLINE_BAD_BUILD)/check.log; exit 1; }
+	@grep '^FAIL outline' $(OUTLINE_BAD_BUILD)/check.log
+	@echo "check-floorplan-outline-bad: the check rejected $(LEVEL) in another outline"
 
 # Show that the flow checks fail on a damaged copy of the placed design and a constraint that matches nothing.
 flow-check-bad: $(FLOW_BUILD)/detail_place/detail_place.odb

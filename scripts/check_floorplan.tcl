@@ -24,15 +24,37 @@ proc um {dbu} {
 }
 
 # outline
+# The die must be the level's own outline, its rows and sites inside the margin, and the rectangle that the
+# level's slot makes 2:1 (its core, or its die) must be 2:1 west to east.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 2.0) > 0.02} {
-    fail [format "outline: core %.1f x %.1f um is %.3f:1, not 2:1 west to east" $core_width $core_height $aspect]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set margin $::env(CORE_MARGIN)
+set want_width [expr {$::env(CORE_SITES) * 0.054 + 2 * $margin}]
+set want_height [expr {$::env(CORE_ROWS) * 0.270 + 2 * $margin}]
+if {abs($die_width - $want_width) > 0.0005 || abs($die_height - $want_height) > 0.0005} {
+    fail [format "outline: die %.3f x %.3f um, the level's outline is %.3f x %.3f um" $die_width $die_height \
+        $want_width $want_height]
 } else {
-    pass [format "outline: core %.1f x %.1f um, %.3f:1 west to east" $core_width $core_height $aspect]
+    pass [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, as the level sets" $die_width $die_height \
+        $core_width $core_height]
+}
+if {$::env(OUTLINE_SHAPE) eq "die"} {
+    set shape_width $die_width
+    set shape_height $die_height
+} else {
+    set shape_width $core_width
+    set shape_height $core_height
+}
+set aspect [expr {$shape_width / $shape_height}]
+if {abs($aspect - 2.0) > 0.02} {
+    fail [format "outline: %s %.1f x %.1f um is %.3f:1, not 2:1 west to east" $::env(OUTLINE_SHAPE) $shape_width \
+        $shape_height $aspect]
+} else {
+    pass [format "outline: %s %.1f x %.1f um, %.3f:1 west to east" $::env(OUTLINE_SHAPE) $shape_width $shape_height $aspect]
 }
 
 # utilization

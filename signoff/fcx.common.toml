@@ -1,5 +1,5 @@
 # Settings of the block shared by its sign-off configurations
-include = ["signoff/block.common.toml"]
+include = ["signoff/block.common.toml", "signoff/fcx.bumps.toml"]
 design = "design.json"
 
 # the kit's SRAM, by name

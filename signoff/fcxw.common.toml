@@ -1,5 +1,5 @@
 # Settings of the derivative fcxw shared by its sign-off configurations
-include = ["signoff/block.common.toml"]
+include = ["signoff/block.common.toml", "signoff/fcx.bumps.toml"]
 design = "design-fcxw.json"
 
 # the kit's SRAMs, by name
