@@ -2300,3 +2300,215 @@ while fc_clk keeps +37.3 ps, and the gate fails on fc_clk2 alone. Release
 slack, set one clock's placement against the other's sign-off. The gates are
 set in ``flow/fcxw.mk``, and ``fcx`` keeps 60 ps on both clocks.
 
+
+Derivative fcxc
+===============
+
+The derivative ``fcxc`` is ``fcx`` laid out again for a smaller slot in the
+level above: a die of 259.200 x 129.600 um (33,592.3 um\ :sup:`2`, 79.6% of
+``fcx``'s 42,198.6 um\ :sup:`2`), 2:1 with the long side west to east.
+Function, RTL, synthesized netlist (release 1.4's, sha256 3dfba993), SRAMs,
+clocks, modes, port budgets and both speed grades are ``fcx``'s, so the
+locked testbench, its coverage and its mutants are those of ``fcx``. The
+flow checks the netlist's digest and takes ``fcx``'s synthesis rather than
+running it again. The level is set in ``flow/fcxc.mk``, and its sign-off
+configurations are ``signoff/fcxc.toml`` and ``signoff/fcxc-fast.toml``.
+``fcxc`` and ``fcx`` carry one cell name and the same pins, so only one of
+them can be placed on a die.
+
+Outline of the slot
+-------------------
+
+Inside ``fcx``'s margin of 2.16 um the core is 254.880 x 125.280 um, 4,720
+sites by 464 rows, 31,931.4 um\ :sup:`2`. The slot's die is 2:1, so the
+core is 2.034:1, and the floorplan check holds the level's die, not its
+core, to 2:1 and to its own rows and sites. The scan-mapped netlist
+(6,952.1 um\ :sup:`2`) and the SRAMs (14,044.8 um\ :sup:`2`) fill the core
+to 65.8% at the start of placement. The slot sets this figure in place of
+the 53% of the requirements, which ``fcx`` keeps.
+
+The same netlist must also stay within the flow's ceiling of 70% of the
+core for logic, taps and SRAMs at every later stage. That leaves
+0.70 x 31,931.4 - 14,044.8 = 8,307.2 um\ :sup:`2` for standard cells and
+taps, and about 8,117 um\ :sup:`2` without the 190 um\ :sup:`2` of taps. The
+standard-cell area goal is therefore 8,110 um\ :sup:`2`, release 1.4's
+7,770.8 um\ :sup:`2` plus 4.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - fcx
+     - fcxc
+   * - Die (um)
+     - 288.360 x 146.340
+     - 259.200 x 129.600
+   * - Core (um), rows x sites
+     - 284.040 x 142.020, 526 x 5,260
+     - 254.880 x 125.280, 464 x 4,720
+   * - Utilization at the start of placement
+     - 52.1%
+     - 65.8%
+   * - Gap between SRAM pairs
+     - 16.7 um
+     - 9.31 to 9.36 um
+   * - North band above the row and its halo
+     - 55.9 um
+     - 39.1 um
+   * - Free area (core less SRAMs and halos)
+     - about 24,100 um\ :sup:`2`
+     - about 15,700 um\ :sup:`2`
+   * - Movable cells over the free rows
+     - 0.29
+     - 0.45
+
+Regions and their density
+-------------------------
+
+The SRAM row is ``fcx``'s: five upright face-to-face pairs along the south
+edge, 217.2 um wide with 10 um channels, in ``fcx``'s order. The outer pairs
+sit on the core's corners, so the four gaps between pairs shrink from 16.7
+to 9.31 to 9.36 um, of which 7.2 um is left beside the halos. The north
+band runs from 88.32 um (the row's 84 um and its 2.16 um halo above the
+core's margin) to the core's top at 127.44 um.
+
+The expected density of each region comes from ``fcx``'s placed and routed
+layout (release 1.4, measured by region at its ECO stage): the band held
+5,265 um\ :sup:`2` of cells, each channel 99 to 298 um\ :sup:`2` (the write,
+address and read registers beside the SRAM pins and their hold buffers) and
+the gaps 290 to 523 um\ :sup:`2` each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Region
+     - Size in fcxc
+     - fcx at its ECO stage
+     - Expected in fcxc
+   * - North band
+     - 254.9 x 39.1 um, 9,971 um\ :sup:`2`
+     - 0.33
+     - 0.53 to 0.58
+   * - Each channel
+     - 7.8 x 86.2 um, 676 um\ :sup:`2`
+     - 0.15 to 0.44
+     - as ``fcx``
+   * - Each gap
+     - 7.2 x 86.2 um, 620 um\ :sup:`2`
+     - 0.23 to 0.42 (14.5 um wide)
+     - up to 0.6
+
+The gaps keep half of ``fcx``'s room, so ``fcx``'s gap logic (1,507
+um\ :sup:`2` in all) no longer fits at ``fcx``'s density. About 500
+um\ :sup:`2` of it must move into the band, which gives the band's 0.58.
+
+Placement target
+~~~~~~~~~~~~~~~~
+
+``fcx`` places at a target density of 0.45, well above its uniform 0.29, so
+the placer kept the band's logic together. In the slot the movable cells
+fill the free rows to 0.446 on average. At a target of 0.45 the placer would
+have to spread the cells evenly, and about 2,600 um\ :sup:`2` of band logic
+would go into the channels and gaps, up to 86 um from the band, into the
+rows that the hold buffers at the SRAM pins need. ``fcxc`` places at 0.60:
+the band's own logic at placement (about 5,200 um\ :sup:`2` with the gap
+logic that moves up) covers 0.52 of it on average, and the target leaves
+the context pipeline and the egress, its densest parts, about 15% above the
+mean before the clock tree, repair and hold buffers add their 6%. No
+partial blockage is set in the channels at first. The placement density
+map shows whether band logic reaches the channels, and a blockage that
+keeps half of each channel for the SRAM pins' hold buffers follows only if
+it does.
+
+Buses across the row
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block M1 to M4, so wires between the channels cross the row on M6
+(horizontal, 0.064 um pitch) and in the gaps. Over the row's 84 um, M6 has
+1,312 tracks. The grid's M6 straps (two of 0.288 um with 0.096 um between
+them every 5.4 um) take about 12 tracks in every 84, so 1,125 are free, and
+about 844 at the 75% that global routing counts. On ``fcx``'s layout, 470
+to 667 signal nets have pins below the band on both sides of a gap (the
+most between the fourth and fifth pairs), so they must cross the row or
+climb to the band and back. The row, the netlist and the channels are
+``fcx``'s, so the count is the same in the slot, and it takes at most 79%
+of the M6 tracks over the row. The narrower gaps hold fewer repeaters, and
+the global route's congestion in the gaps decides whether they suffice.
+
+Pins
+~~~~
+
+Each interface keeps its edge and ``fcx``'s pin order along that edge, so
+the level above routes to the same order. ``fcx``'s plan cannot be moved as
+it stands: its west pins reach y 131.63 um, above the slot's 129.6 um, and
+its ring and scan pins would face banks 2, 6 and 7. ``make pin-plan
+LEVEL=fcxc`` (``scripts/pin_plan.py respace``) writes ``flow/fcxc_pins.txt``
+from ``flow/fcx_pins.txt`` and a floorplan of the slot. It keeps each step
+of one pin pitch (0.096 um on M4 and M5) and shrinks the wider steps of an
+edge evenly until the edge fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Edge
+     - Pins
+     - In the slot
+     - Room
+   * - West
+     - 154
+     - M4, 88.33 to 128.41 um, ``fcx``'s wider steps shrunk
+     - 14.7 um packed, 40.3 um beside the band
+   * - East
+     - 210
+     - M4, 88.33 to 108.40 um, as in ``fcx``
+     - 20.1 um packed, 40.3 um beside the band
+   * - North
+     - 68
+     - M5, moved with the die's centre, fc_clk and fc_clk2 at 129.13 and
+       130.09 um
+     - 66.4 um of 259.2 um
+   * - South
+     - 41
+     - M5, the ring and resets centred in the first gap (49.26 to 51.28
+       um), the scan ports in the last (205.12 to 212.17 um)
+     - 7.2 um in each gap
+
+Every west and east pin stands beside the band on M4, none facing the SRAM
+row. The pin check holds the placed pins to the plan and each edge to
+``fcx``'s order and layers, and fails on two swapped pins and on a side pin
+below the band.
+
+Supply drop
+~~~~~~~~~~~
+
+The grid keeps ``fcx``'s layers and pitches. ``make bump-array`` writes each
+level's bump sources from the M9 straps of its own grid:
+``signoff/fcx.bumps.toml`` (the array of ``fcx`` and ``fcxw``, which the
+generator gives again unchanged) and ``signoff/fcxc.bumps.toml``. The slot's
+array keeps ``fcx``'s origin and pitches, a bump every 43.2 um west to east
+and every 36 um south to north on each rail, so each rail has 18 bumps
+against ``fcx``'s 28 on VDD and 24 on VSS. Its rows are moved so that the top
+one stands in the middle of the north band (y 108 um, then 72 and 36 um),
+where the logic draws its current, since ``fcx``'s rows at 20, 56 and 92 um
+would leave the band with none.
+
+The netlist and its workload are ``fcx``'s, so the current is the same and
+the drop scales with the current a bump carries. ``fcx`` measured 1.95% at
+the base grade and 2.06% at the fast grade on its worst rail (VSS, 24
+bumps), which predicts 1.95 x 24 / 18 = 2.6% and 2.75% in the slot at
+``fcx``'s array origin, against 3%. The top row in the band shortens the
+band's path to a bump, so the measured drop is expected at or below that
+prediction. The run record compares the two.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The layout closes at the fast grade and both grades are signed off on it,
+as ``fcx``'s. The band is 17 um lower and 29 um narrower, so the trees are
+shorter, and insertion stays within 350 ps with 20 ps kept. Each clock's
+placement gate is measured again on the first routed layout, and ``fcx``'s
+60 ps serves until then. The hold margins are measured with ``make
+hold-margins LEVEL=fcxc``.
