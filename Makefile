@@ -27,26 +27,38 @@ help:
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   both levels: fcx's layout to GDS against release 1.4, its sign-off at both grades, checks, hand-off and neutral metal patch, then fcxw's layout, sign-off, checks and hand-off"
+	@echo "make signoff   every level: fcx's layout to GDS against release 1.4, its sign-off at both grades, checks, hand-off and neutral metal patch, beside fcxw's and then fcxc's layout, sign-off, checks and hand-off"
 	@echo "make signoff-respin  the layout to GDS, then its sign-off, checks and hand-off alone"
 	@echo "LEVEL=fcxw     the layout targets for the derivative fcxw in build/fcxw; make signoff LEVEL=fcxw runs its layout, sign-off, checks and hand-off"
+	@echo "LEVEL=fcxc     the same for the compact derivative fcxc in build/fcxc, at both grades"
 
 # check the locked limits, the bench, its coverage and its mutants through the sign-off command
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 # The derivative's frame buffer proofs and the read side's induction take four CPUs for about 15 minutes, so they
-# run beside the other checks from the start.
+# run beside the other checks from the start. The compact derivative's flow checks start once fcx's synthesis,
+# whose netlist it takes, is built, and run on three CPUs of their own.
 test:
 	@mkdir -p $(BUILD)
 	@{ status=0; $(MAKE) --no-print-directory prove-fcxw || status=1; \
 		$(MAKE) --no-print-directory prove-fcxw-reads || status=1; exit $$status; } > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
 	status=0; \
+	$(MAKE) --no-print-directory LEVEL=fcx synth || status=1; \
+	$(MAKE) --no-print-directory fcxc-checks > $(BUILD)/fcxc-checks.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test || status=1; \
 	$(MAKE) --no-print-directory fcxw-checks || status=1; \
+	wait $$compact || status=1; \
+	cat $(BUILD)/fcxc-checks.log; \
 	wait $$proof || status=1; \
 	cat $(BUILD)/prove-fcxw.log; \
 	exit $$status
+
+# the compact derivative's floorplan, pin and flow checks in CI
+FCXC_CHECK_CPUS ?= 8-10
+.PHONY: fcxc-checks
+fcxc-checks:
+	@$(MAKE) --no-print-directory LEVEL=fcxc FLOW_CPUS=$(FCXC_CHECK_CPUS) BACKEND_CPUS=$(FCXC_CHECK_CPUS) flow-ci
 
 # the derivative's checks in CI
 .PHONY: test-fcxw fcxw-checks
@@ -72,14 +84,33 @@ fcxw-checks:
 	exit $$status
 
 # every level, or the one that LEVEL names
+# fcx, with its metal patch, takes about as long as fcxw and fcxc together, so the levels run in two lanes of
+# eight CPUs side by side, each lane's log prefixed with its levels. fcx's synthesis comes first, because
+# fcxc takes its netlist.
+SIGNOFF_LANE_A := fcx
+SIGNOFF_LANE_B := fcxw fcxc
+SIGNOFF_LANE_A_CPUS := FLOW_CPUS=0-7 BACKEND_CPUS=4-7 CHECK_CPUS=6-7
+SIGNOFF_LANE_B_CPUS := FLOW_CPUS=7-14 BACKEND_CPUS=11-14 CHECK_CPUS=13-14
 ifneq ($(filter command line environment,$(origin LEVEL)),)
 signoff: signoff-level
 else
 signoff:
-	@status=0; \
-	for level in $(LEVELS); do \
-		echo "signoff: level $$level"; \
-		$(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory LEVEL=fcx synth
+	@lane() { \
+		status=0; \
+		for level in $$3; do \
+			echo "signoff: level $$level"; \
+			taskset -c $$2 $(MAKE) --no-print-directory signoff-level LEVEL=$$level $$4 || status=1; \
+		done; \
+		echo $$status > $(BUILD)/signoff-lane-$$1.status; \
+	}; \
+	rm -f $(BUILD)/signoff-lane-*.status; \
+	lane a 0-7 "$(SIGNOFF_LANE_A)" "$(SIGNOFF_LANE_A_CPUS)" 2>&1 | sed -u 's/^/[$(SIGNOFF_LANE_A)] /' & \
+	lane b 7-14 "$(SIGNOFF_LANE_B)" "$(SIGNOFF_LANE_B_CPUS)" 2>&1 | sed -u 's/^/[$(SIGNOFF_LANE_B)] /' & \
+	wait; \
+	for name in a b; do \
+		[ "$$(cat $(BUILD)/signoff-lane-$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: lane $$name failed"; exit 1; }; \
 	done; \
-	exit $$status
+	echo "signoff: every level passed its targets"
 endif

@@ -147,11 +147,15 @@ $(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/synth/inputs.sha
 	@grep -E '^(cells|registers|area|worst slack)' $(FLOW_BUILD)/synth/synth.log
 endif
 
-# A level that takes another level's netlist builds that level's synthesis, checks it against the netlist's
-# digest and copies the synthesis folder, so that the floorplan starts from the same file byte for byte.
+# A level that takes another level's netlist checks that level's synthesis against the netlist's digest, builds
+# it where it is missing or differs, and copies the synthesis folder, so that the floorplan starts from the same
+# file byte for byte. A netlist with the digest is the one wanted, so a level whose synthesis is already built
+# is not made again, and two levels' checks can run side by side.
 ifneq ($(SYNTH_FROM),)
 $(FLOW_BUILD)/synth/$(DESIGN_TOP).v: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(SYNTH_FROM) FLOW_BUILD=$(BUILD)/$(SYNTH_FROM) synth
+	@from=$(BUILD)/$(SYNTH_FROM)/synth; \
+	if [ "$$(sha256sum < $$from/$(DESIGN_TOP).v 2>/dev/null | cut -d' ' -f1)" != "$(SYNTH_SHA256)" ]; then \
+		$(MAKE) --no-print-directory LEVEL=$(SYNTH_FROM) FLOW_BUILD=$(BUILD)/$(SYNTH_FROM) synth; fi
 	@from=$(BUILD)/$(SYNTH_FROM)/synth; \
 	digest=$$(sha256sum < $$from/$(DESIGN_TOP).v | cut -d' ' -f1); \
 	if [ "$$digest" != "$(SYNTH_SHA256)" ]; then \
