@@ -1966,6 +1966,104 @@ arrives while bank 0 is written, and its line 0 is refused three times for
 bank 0, by that write, by the frame's own last line and by the next frame's
 line 0, so lines 1 and 2 are read ahead of it.
 
+Free slots
+----------
+
+Both frame buffer harnesses of ``fcxw`` (``formal/fcxw_top.sv`` and
+``formal/fcxw_read_top.sv``) assume that a frame starts only in a slot that
+no frame holds. A slot is held from its take (``slot_take`` on
+``slot_next``) until its port ends the frame without queueing it
+(``end_valid`` without ``end_queue``), or until the egress reports the frame
+done (``done_valid``) or dropped (``drop_valid``). The harnesses keep that
+held set themselves and assume that ``slot_next`` is outside it whenever
+``slot_free`` is high. ``make prove-slot-free`` proves this rule on the RTL
+by k-induction (SymbiYosys, smtbmc with Yices), so the assumption no longer
+rests on the slot managers' description alone.
+
+The harness of the proof (``formal/slot_free_top.sv``) holds both
+``fcx_rx_port`` instances and both ``fcx_slot_mgr`` instances, connected and
+parameterized as ``fcx.sv`` connects them (``PORT`` = p). The slot manager
+takes no frame buffer parameter, so it is the same module in both levels,
+and only the ports differ. The task ``fcx`` reads ``rtl/fcx_cfg_pkg.sv`` and
+the task ``fcxw`` reads ``rtl/fcxw/fcx_cfg_pkg.sv``. The held set is written
+in the same form as in the two frame buffer harnesses, and the reset is
+free in every cycle.
+
+Nothing else is assumed. The MAC streams are free and need not keep the MAC
+rules. ``port_enable``, ``fc2_up`` and ``head_pop`` are free, and so are
+every input from the context pipeline (results, sweeps, ERROR completions,
+``err_credit``) and from the egress (``start_valid``, ``done_valid``,
+``drop_valid`` and their slots, ``look_slot``). The proof therefore needs no
+rule about which unit frees a slot or how often. A done or drop for a slot
+that is not held, or a second one, can only shrink the held set, and the
+slot manager's own rule is checked against every such input. ``scan_en`` is
+held at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule (each port)
+     - Holds in every cycle out of reset
+   * - ``offer_not_held``
+     - When ``slot_free`` is high, slot ``slot_next`` is not held.
+   * - ``held_busy`` (each slot)
+     - A held slot is busy in its slot manager (``busy_q``).
+   * - ``held_ended_queued`` (each slot)
+     - A held slot whose frame has ended (``ended_q``) is queued
+       (``queued_q``).
+   * - ``end_kind_queue``
+     - At a frame end, ``end_queue`` is high exactly when ``end_kind`` is
+       ``END_QUEUE``.
+
+The rule holds because the slot manager frees a slot only after its frame
+has ended, and then only when the slot is not queued or in the cycle of its
+done or drop. A slot's ``queued_q`` is set by an ``END_QUEUE`` end and
+cleared only by a done or drop, and the port raises ``end_queue`` for
+exactly those ends, so every end that leaves a slot unqueued also removes it
+from the held set. The slot manager may hold a slot longer (for its LOOKUP
+result, its ERROR operation and its check), which keeps ``busy_q`` set
+longer and the rule true. ``held_busy`` and ``held_ended_queued`` make the
+rule inductive, and without either one the induction is undecided.
+``end_kind_queue`` follows from the port's registers one cycle back, so the
+induction does not need it, and it is kept to name the port's part of the
+rule.
+
+Flops behind clock gates become enable flops of the main clock
+(``formal/gates_to_enables.py``), as in the read side's induction, so a step
+is a cycle. Those flops hold only frame fields, LOOKUP results and line
+buffer data. The port's own assertions on its line buffer (``no_overflow``,
+``no_overwrite``) rest on the bank arbiter, which is not in this harness, so
+they are removed here, and the write harness of ``fcxw`` proves them. The
+base case runs 12 cycles from reset, and in the run of
+``runs/slot-free-proof.rst`` the induction closed in one step. Each task
+proves 36 rules, and the target fails unless both tasks pass with all 36, so
+an undecided proof, a time-out, a crash or a missing result fails it. You
+run it on two CPUs (``SLOT_FREE_CPUS``, 11-12)::
+
+   make prove-slot-free
+   make prove-slot-free-bad
+
+``prove-slot-free-bad`` applies each diff in ``tests/cases/slot_free_bad``
+to a copy of the RTL, and each must fail its named rule in a trace from
+reset at both levels. In that run ``early_offer``, which offers a slot in
+the cycle in which it is freed, failed ``offer_not_held`` at step 7.
+``queued_free``, which frees a slot without the egress's done or drop,
+failed ``held_busy`` at step 8.
+
+What stays open:
+
+* The two frame buffer harnesses still assume the rule. They are joined to
+  this proof by argument, not by one proof: the held set is written in the
+  same form in all three, the write harness uses the same ports, and this
+  proof leaves the egress free.
+* The read harness frees a slot on its port model's ``end_drop``, which is
+  written from the write side's rules and is not proved equal to
+  ``end_valid`` without ``end_queue`` of ``fcx_rx_port``.
+* The proof shows that no held slot is offered, not that a slot is ever
+  freed. A slot manager that never returns a slot passes it.
+* The proof is two-state, at RTL, in functional mode, with data free.
+
 Prefetch FIFO depth
 -------------------
 

@@ -174,3 +174,45 @@ prove-fcxw-reads-bad:
 			{ echo "prove-fcxw-reads-bad: FAIL, $$mutant left no task unproved at a named rule"; exit 1; }; \
 	done
 	@echo "prove-fcxw-reads-bad: PASS, every mutant leaves a task unproved at a named rule"
+
+# Free-slot rule of the slot managers
+
+# An unbounded proof by induction that neither slot manager offers a slot that a frame still holds, by the rule that
+# both fcxw frame buffer harnesses assume, with the frame buffer parameters of each level (tasks fcx and fcxw). Each
+# slot manager mutant in tests/cases/slot_free_bad must fail the rule that expected.txt names in a trace from reset,
+# at both levels. An undecided, timed-out or missing result fails the target.
+SLOT_FREE_BUILD := $(BUILD)/proofs/slot_free
+SLOT_FREE_CASES := tests/cases/slot_free_bad
+SLOT_FREE_CPUS ?= 11-12
+SLOT_FREE_JOBS ?= 2
+
+.PHONY: prove-slot-free prove-slot-free-bad
+prove-slot-free:
+	@rm -rf $(SLOT_FREE_BUILD)/good && mkdir -p $(SLOT_FREE_BUILD)/good
+	@printf 'good fcx\ngood fcxw\n' > $(SLOT_FREE_BUILD)/good/jobs.txt
+	@echo "prove-slot-free: tasks fcx and fcxw, $(SLOT_FREE_JOBS) at once on CPUs $(SLOT_FREE_CPUS)"
+	@taskset -c $(SLOT_FREE_CPUS) xargs -P $(SLOT_FREE_JOBS) -L 1 bash formal/slot_free_run.sh $(SLOT_FREE_BUILD) \
+		< $(SLOT_FREE_BUILD)/good/jobs.txt
+	@while read -r case task; do \
+		cat $(SLOT_FREE_BUILD)/$$case/$$task/result 2>/dev/null || echo "FAIL $$case $$task left no result"; \
+	done < $(SLOT_FREE_BUILD)/good/jobs.txt > $(SLOT_FREE_BUILD)/good/results.txt
+	@echo "prove-slot-free: results"; sed 's/^/  /' $(SLOT_FREE_BUILD)/good/results.txt
+	@test $$(grep -c '^PASS' $(SLOT_FREE_BUILD)/good/results.txt) -eq 2 || \
+		{ echo "prove-slot-free: FAIL, see $(SLOT_FREE_BUILD)/good"; exit 1; }
+	@echo "prove-slot-free: PASS, neither slot manager offers a held slot, at both levels"
+
+prove-slot-free-bad:
+	@rm -rf $(SLOT_FREE_BUILD)/bad && mkdir -p $(SLOT_FREE_BUILD)/bad
+	@grep -v '^#' $(SLOT_FREE_CASES)/expected.txt | while read -r mutant property; do \
+		for task in fcx fcxw; do echo "$$mutant $$task $(SLOT_FREE_CASES)/$$mutant.diff $$property"; done; \
+	done > $(SLOT_FREE_BUILD)/bad/jobs.txt
+	@echo "prove-slot-free-bad: $$(wc -l < $(SLOT_FREE_BUILD)/bad/jobs.txt) runs, $(SLOT_FREE_JOBS) at once on CPUs $(SLOT_FREE_CPUS)"
+	@taskset -c $(SLOT_FREE_CPUS) xargs -P $(SLOT_FREE_JOBS) -L 1 bash formal/slot_free_run.sh $(SLOT_FREE_BUILD)/bad \
+		< $(SLOT_FREE_BUILD)/bad/jobs.txt
+	@while read -r mutant task diff property; do \
+		cat $(SLOT_FREE_BUILD)/bad/$$mutant/$$task/result 2>/dev/null || echo "FAIL $$mutant $$task left no result"; \
+	done < $(SLOT_FREE_BUILD)/bad/jobs.txt > $(SLOT_FREE_BUILD)/bad/results.txt
+	@echo "prove-slot-free-bad: results"; sed 's/^/  /' $(SLOT_FREE_BUILD)/bad/results.txt
+	@test -s $(SLOT_FREE_BUILD)/bad/results.txt && ! grep -q '^FAIL' $(SLOT_FREE_BUILD)/bad/results.txt || \
+		{ echo "prove-slot-free-bad: FAIL, see $(SLOT_FREE_BUILD)/bad"; exit 1; }
+	@echo "prove-slot-free-bad: PASS, every mutant fails its named rule from reset at both levels"

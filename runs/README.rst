@@ -482,3 +482,5 @@ command's record check compares later runs against.
 
 Proofs that decided something have records of their own:
 ``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.
+``slot-free-proof.rst`` proves the slot managers' free-slot rule, which
+both frame buffer harnesses of ``fcxw`` assume.

@@ -143,7 +143,11 @@ What was not checked
 - The read harness's port model is written after ``fcx_rx_port`` from the
   write side's rules, which the write harness proves, and is not proved
   equal to it. The slot managers' rule that a frame starts only in a free
-  slot is assumed, as in release 1.5.
+  slot is assumed in the harness. ``make prove-slot-free`` now proves that
+  rule on the real ports and slot managers by induction
+  (``slot-free-proof.rst``). The two proofs are joined by the held set,
+  written in the same form in the read harness and in that proof's own, not
+  by one proof.
 - The one-clock model rests on the gate model in ``formal/fcxw_cells.v``,
   not on the library's clock gate cell, as the other fcxw proofs do.
 - The split rests on the construction in ``formal/split_induction.py``,
