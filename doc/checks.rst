@@ -681,7 +681,7 @@ copy of it in ``build/checks/bad``.
      - Pair read loads without a request, writes to the wrong pair, a port
        that writes out of its phase
    * - ``prove-fcxw``
-     - The nine diffs in ``fcxw_proof_mutants``
+     - The sixteen diffs in ``fcxw_proof_mutants``
      - Each fails the property that its line of ``expected.txt`` names
    * - ``handoff-check-bad``
      - The written functional file without the setup uncertainty of fc_clk

@@ -1966,6 +1966,121 @@ arrives while bank 0 is written, and its line 0 is refused three times for
 bank 0, by that write, by the frame's own last line and by the next frame's
 line 0, so lines 1 and 2 are read ahead of it.
 
+Port model of the read-side proof
+---------------------------------
+
+The frame buffer is proved in two harnesses. The write harness
+(``formal/fcxw_top.sv``) holds both ``fcx_rx_port`` instances, the arbiter
+and both pairs, and ``make prove-fcxw`` proves it by induction (task
+``write``). The read harness (``formal/fcxw_read_top.sv``) holds the arbiter,
+the pairs and the egress, and a model of the ports' line buffers stands in
+for the ports. Its induction (``make prove-fcxw-reads``) assumes the model's
+rules, so it covers the real ports only as far as every behaviour of a port
+is one that the model allows.
+
+The write harness runs the same model beside each port. The model takes the
+port's slot takes as its starts (with ``slot_next`` as the slot), its pushes,
+its frame ends and the arbiter's pops, and a frame end without ``end_queue``
+is the model's ``end_drop``. Each rule that the read harness assumes of the
+model is asserted on the port, and ``model_frame`` and ``model_open`` tie the
+model's frame to the harness's reference so that the rules are inductive.
+These rules are proved in every cycle outside reset, with the reset free and
+with the MAC stream rules of the write harness assumed (no start inside a
+frame, byte enables as in the interface). ``slot_free``, ``slot_next``,
+``port_enable`` and ``fc2_up`` are free, so no rule rests on the slot
+managers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Rule of the model
+     - In ``fcxw_read_top.sv``
+     - Established on ``fcx_rx_port`` by
+   * - A frame starts only in a slot that no frame of its port holds
+     - assumption on ``start``, ``busy_q``
+     - Not by the write proof. The slot managers' free-slot rule is proved
+       on ``fcx_slot_mgr`` by ``make prove-slot-free``. The model frees a
+       slot at a frame end without ``end_queue`` or at the egress's done or
+       drop, which is no later than ``fcx_slot_mgr`` frees it
+       (``free_now``). That comparison is read from the RTL and not proved.
+   * - A port starts a frame only once its previous frame has ended or ends
+       in the same cycle
+     - assumption on ``start``, ``active_q``
+     - ``port_starts``
+   * - A line is pushed only inside a started frame, never in the cycle of
+       that frame's end
+     - assumptions on ``push`` and on the ends
+     - ``port_pushes``
+   * - A frame's lines are pushed in order from line 0, below line 64, into
+       the frame's own slot
+     - ``slot_q``, ``line_q``, assumption on ``push``
+     - ``lines_in_order`` against the reference's count, and
+       ``port_pushes``, which also holds the port's ``slot_q`` and
+       ``line_q`` equal to the model's at each push
+   * - No line is pushed into a full buffer
+     - assumption on ``push``
+     - ``no_overflow`` (in ``fcx_rx_port``), ``port_pushes``
+   * - Line 0 is pushed only into an empty buffer
+     - assumption on ``push``
+     - ``first_line_alone``, ``port_pushes``
+   * - A frame ends once, after its start
+     - assumption on the ends, ``active_q``
+     - ``port_ends``
+   * - ``end_queue`` comes only with a frame end, so a frame is never both
+       queued and dropped
+     - assumption on ``end_queue``
+     - ``port_queues``
+   * - A queued frame has a half count above 0, and its line count (the
+       halves plus one, halved) is the number of lines pushed or one less
+     - assumption on ``end_queue``
+     - ``queued_after_lines``, ``port_queues``. ``halves_right`` ties the
+       count to the frame's length.
+   * - ``end_slot`` is the ending frame's slot
+     - ``end_slot``
+     - ``queued_after_lines`` at a queued end, ``port_ends`` at every end.
+       The egress reads ``end_slot`` only with ``end_queue``.
+   * - The line buffer holds two entries in push order, is popped at its
+       head by ``head_pop`` and shows its entries as tags
+     - ``held_valid_q``, ``held_slot_q``, ``held_line_q``, ``tag_*``
+     - ``port_buffer``: the port's entries, read from its read pointer,
+       are the model's in order. The model numbers its tags by age and the
+       port by place, and the egress searches them as a set, so the order
+       does not matter. That is read from ``fcx_egress`` and not proved.
+   * - The buffer's head is its first entry
+     - ``head_valid``, ``head_slot``, ``head_line`` of the arbiter
+     - ``port_buffer``
+   * - The next head is the first entry, or else the line pushed in the
+       cycle
+     - ``next_head_*``
+     - ``port_buffer``, while ``next_head_valid`` is set. Without it the
+       port shows its own ``slot_q`` and ``line_q``, which a frame without a
+       slot or a frame that is not kept changes and the model does not. The
+       arbiter and the egress use the next head only with its valid, which
+       is read from the RTL and not proved.
+   * - The line data are 0
+     - ``head_data``
+     - Not proved. A cone query of the read harness with the data free
+       found no assertion or assumption that depends on it
+       (``runs/port-model.rst``), but no kept check repeats it.
+
+The model leaves a frame's length, RX_ID and SEQ_ID free, puts no spacing
+between starts, pushes and ends, and does not tie a queued end to
+``fc2_up``, so it allows every value and timing of the port in these.
+
+Each ``port_`` rule and each tie fails on a mutant of ``fcx_rx_port`` in
+``tests/cases/fcxw_proof_mutants``, in a bounded search that keeps that rule
+alone (task ``write_find`` for the rules, ``tie_find`` for the ties). The
+read proof therefore holds for the real ports, with these limits:
+
+* The slot managers' free-slot rule holds only by ``make prove-slot-free``,
+  and the model's slot release is compared with ``fcx_slot_mgr``'s by
+  reading the RTL.
+* The next head without its valid, the order of the tags and the line data
+  are left out of the model on a reading of the arbiter and the egress,
+  not by a proof.
+* Both proofs assume the MAC stream rules and ``scan_en`` at 0.
+
 Prefetch FIFO depth
 -------------------
 

@@ -472,6 +472,118 @@ module fcxw_top
       end
     end
 
+    // run the read harness's model of this port beside it
+    // The read proof drives its egress from this model in place of the
+    // ports. The model takes the port's own starts, pushes, ends and pops,
+    // and each rule that the read harness assumes of it is asserted here on
+    // the port.
+    logic       model_push;
+    logic       model_active_q;
+    logic [2:0] model_slot_q;
+    logic [6:0] model_line_q;
+    logic [1:0] model_valid_q;
+    logic [2:0] model_slots_q [2];
+    logic [5:0] model_lines_q [2];
+
+    assign model_push = g_port[p].u_rx_port.push;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        model_active_q <= 1'b0;
+      end else if (slot_take[p]) begin
+        model_active_q <= 1'b1;
+      end else if (end_valid[p]) begin
+        model_active_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_take[p]) begin
+        model_slot_q <= slot_next[p];
+        model_line_q <= '0;
+      end else if (model_push) begin
+        model_line_q <= model_line_q + 7'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      logic [1:0] valid;
+      logic [2:0] slots [2];
+      logic [5:0] lines [2];
+
+      valid = model_valid_q;
+      slots = model_slots_q;
+      lines = model_lines_q;
+      if (head_pop[p]) begin
+        valid    = {1'b0, valid[1]};
+        slots[0] = slots[1];
+        lines[0] = lines[1];
+      end
+      if (model_push) begin
+        if (!valid[0]) begin
+          valid[0] = 1'b1;
+          slots[0] = model_slot_q;
+          lines[0] = model_line_q[5:0];
+        end else begin
+          valid[1] = 1'b1;
+          slots[1] = model_slot_q;
+          lines[1] = model_line_q[5:0];
+        end
+      end
+      if (rst_q) begin
+        valid = 2'b00;
+      end
+      model_valid_q <= valid;
+      model_slots_q <= slots;
+      model_lines_q <= lines;
+    end
+
+    // start, push and end only as the model allows
+    always_comb begin
+      if (!rst_q && slot_take[p]) begin
+        port_starts: assert (!model_active_q || end_valid[p]);
+      end
+      if (!rst_q && model_push) begin
+        port_pushes: assert (model_active_q && !end_valid[p] && model_line_q < 7'(LINES) && !model_valid_q[1] &&
+                             (model_line_q != '0 || model_valid_q == 2'b00) &&
+                             g_port[p].u_rx_port.slot_q == model_slot_q &&
+                             g_port[p].u_rx_port.line_q == model_line_q);
+      end
+      if (!rst_q && end_valid[p]) begin
+        port_ends: assert (model_active_q && end_slot[p] == model_slot_q);
+      end
+      if (!rst_q && end_queue[p]) begin
+        port_queues: assert (end_valid[p] && end_lines[p] != 8'd0 &&
+                             ((9'(end_lines[p]) + 9'd1) >> 1 == 9'(model_line_q) ||
+                              (9'(end_lines[p]) + 9'd3) >> 1 == 9'(model_line_q)));
+      end
+    end
+
+    // show the model's buffer at the port's outputs
+    // The port keeps its entries in a ring and the model in a shift
+    // register, so the ring is read from its read pointer. The next head is
+    // compared only while valid, because the arbiter and the egress use it
+    // only then.
+    logic model_head;
+
+    assign model_head = g_port[p].u_rx_port.rd_ptr_q;
+
+    always_comb begin
+      if (!rst_q) begin
+        port_buffer: assert (tag_valid[p][model_head] == model_valid_q[0] && tag_valid[p][~model_head] == model_valid_q[1] &&
+                             (!model_valid_q[0] || (tag_slot[p][model_head] == model_slots_q[0] &&
+                                                    tag_line[p][model_head] == model_lines_q[0])) &&
+                             (!model_valid_q[1] || (tag_slot[p][~model_head] == model_slots_q[1] &&
+                                                    tag_line[p][~model_head] == model_lines_q[1])) &&
+                             head_valid[p] == model_valid_q[0] &&
+                             (!model_valid_q[0] || (head_slot[p] == model_slots_q[0] && head_line[p] == model_lines_q[0])) &&
+                             next_head_valid[p] == (model_valid_q[0] | model_push) &&
+                             (!next_head_valid[p] ||
+                              (next_head_slot[p] == (model_valid_q[0] ? model_slots_q[0] : model_slot_q) &&
+                               next_head_line[p] == (model_valid_q[0] ? model_lines_q[0] : model_line_q[5:0]))));
+      end
+    end
+
     // keep the pushed lines in order until they reach their banks
     logic [1:0]      shadow_valid_q;
     logic [2:0]      shadow_slot_q [2];
@@ -600,6 +712,18 @@ module fcxw_top
           long_data: assert (g_port[p].u_rx_port.data_acc_q[12:11] != 2'd0);
         end
         same_phase: assert (u_buf_arbiter.phase_q == phase_q);
+      end
+    end
+
+    // tie the model's frame to the reference
+    always_comb begin
+      if (!rst_q) begin
+        if (in_frame_q && own_q) begin
+          model_frame: assert (model_active_q && !end_valid[p] && model_slot_q == slot_q && model_line_q == pushed_q);
+        end
+        if (model_active_q) begin
+          model_open: assert ((in_frame_q && own_q) || end_valid[p]);
+        end
       end
     end
 

@@ -482,3 +482,5 @@ command's record check compares later runs against.
 
 Proofs that decided something have records of their own:
 ``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.
+``port-model.rst`` proves the rules of that proof's port model on the ingress
+port.

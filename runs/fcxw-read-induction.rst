@@ -141,9 +141,11 @@ What was not checked
 
 - The proofs leave data words free, so they cover control, not data.
 - The read harness's port model is written after ``fcx_rx_port`` from the
-  write side's rules, which the write harness proves, and is not proved
-  equal to it. The slot managers' rule that a frame starts only in a free
-  slot is assumed, as in release 1.5.
+  write side's rules, and this record does not prove it against the port.
+  ``port-model.rst`` records that proof, rule by rule in the write harness,
+  and its limits. The slot managers' rule that a frame starts only in a
+  free slot is assumed in the read harness, and ``make prove-slot-free``
+  proves it on ``fcx_slot_mgr``.
 - The one-clock model rests on the gate model in ``formal/fcxw_cells.v``,
   not on the library's clock gate cell, as the other fcxw proofs do.
 - The split rests on the construction in ``formal/split_induction.py``,

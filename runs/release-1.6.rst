@@ -454,7 +454,8 @@ What was not checked
   from any reset, the mutants, the testbench and the directed test. The
   induction closes from commit 7456515 on (``fcxw-read-induction.rst``). The proofs leave data
   words free, and the read harness's port model is written after
-  ``fcx_rx_port`` and not proved equal to it.
+  ``fcx_rx_port`` and not proved equal to it. Its rules are proved on the
+  port later, with the limits in ``port-model.rst``.
 - The directed test of the read two lines ahead holds the formatter always
   ready, and at the release it checked the halves that the formatter takes,
   not the write cache's beats (checked from commit e0c9008 on). The sign-off

@@ -97,8 +97,11 @@ runs it.
 
 Unchecked, and why: the kit's density rules were not run. The SRAMs have typical views only, so every figure on
 a path through an SRAM pin, the SRAM power and the IR drop are estimates, and the IR drop rests on a bump model
-of 16 um pads fed at five points each. Power rests on one workload. The derivative's proofs leave the data free,
-and the read side's port model is written from the write side's rules, not proved equal to the ingress port.
+of 16 um pads fed at five points each. Power rests on one workload. The derivative's proofs leave the data free.
+The write side's proof holds every rule that the read side's port model assumes on the ingress port itself, except
+the free-slot rule, which rests on the slot managers' own proof (`make prove-slot-free`). Three points of the model
+are not proved: the next head without its valid and the order of the buffer's tags rest on a reading of the RTL,
+and the line data on a one-off query that found them outside every rule ([runs/port-model.rst](runs/port-model.rst)).
 The egress proof of release 1.4 covers equal power-up values and a reset in the first cycle, and the proofs are
 two-state. No fault count was run. No metal patch of fcxw was made. fcxw's placement gates rest on one layout,
 on which both clocks gained from placement to sign-off. The Liberty views model functional mode only, and shift
