@@ -483,4 +483,5 @@ command's record check compares later runs against.
 Proofs that decided something have records of their own:
 ``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.
 ``slot-free-proof.rst`` proves the slot managers' free-slot rule, which
-both frame buffer harnesses of ``fcxw`` assume.
+both frame buffer harnesses of ``fcxw`` assume. ``port-model.rst`` proves
+the rules of the read induction's port model on the ingress port.

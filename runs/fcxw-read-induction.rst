@@ -141,13 +141,13 @@ What was not checked
 
 - The proofs leave data words free, so they cover control, not data.
 - The read harness's port model is written after ``fcx_rx_port`` from the
-  write side's rules, which the write harness proves, and is not proved
-  equal to it. The slot managers' rule that a frame starts only in a free
-  slot is assumed in the harness. ``make prove-slot-free`` now proves that
-  rule on the real ports and slot managers by induction
-  (``slot-free-proof.rst``). The two proofs are joined by the held set,
-  written in the same form in the read harness and in that proof's own, not
-  by one proof.
+  write side's rules. ``port-model.rst`` records the proof of those rules
+  on the real port, rule by rule in the write harness, and its limits. The
+  slot managers' rule that a frame starts only in a free slot is assumed in
+  the harness, and ``make prove-slot-free`` proves it on the real ports and
+  slot managers by induction (``slot-free-proof.rst``). The two proofs are
+  joined by the held set, written in the same form in the read harness and
+  in that proof's own, not by one proof.
 - The one-clock model rests on the gate model in ``formal/fcxw_cells.v``,
   not on the library's clock gate cell, as the other fcxw proofs do.
 - The split rests on the construction in ``formal/split_induction.py``,
