@@ -2044,15 +2044,28 @@ cover the two beats of a refused read. The formatter should then starve only
 before the first frame, and each frame should take the formatter's own
 cycles, as on ``fcx``: 129 beats and the boundary lag, about 131.1 cycles a
 frame on the workload run, which the two levels share, so the derivative's
-rate is predicted at ``fcx``'s 132.8 Gbit/s. Room waits will rise, because
-the reader then waits ahead of the formatter, and they cost nothing.
+rate is predicted at ``fcx``'s 132.8 Gbit/s.
+
+The reader still waits at any depth, because it reads a full frame's 64
+lines in 128 cycles and the formatter takes about 131. It gains three
+halves a frame on the formatter, so it runs as far ahead as the FIFO lets
+it and then waits, either at a bank conflict that leaves fewer than four
+halves free for the read ahead, or when line 0 itself finds fewer than two.
+About three waits a frame therefore remain while the formatter does not
+starve, and they cost nothing. This section first predicted that room waits
+would rise above the 856 of eight entries. That was wrong, because most of
+those 856 came from lost reads, not from a reader ahead of the formatter.
+The formatter starved while it waited for a refused line, the halves of the
+line read ahead in its place held their entries, and the next reads found
+the FIFO full.
 
 The last column is the same run on the RTL with twelve entries. The
 formatter starved for 2 cycles, and the rate is 132.89 Gbit/s against the
-prediction of 132.8 and ``fcx``'s 132.80. Room waits fell to 97 where the
-prediction had them rise, so the reader is less often ahead of the formatter
-by a full FIFO than expected. The 280 bank waits that remain cost at most
-the 2 starved cycles.
+prediction of 132.8 and ``fcx``'s 132.80. The reader waited 377 times, 2.9
+a frame. Of the 280 bank waits, 256 found two or three halves free, and the
+97 room waits came when the formatter stopped at a frame boundary. The run
+record of release 1.6 gives the counts behind this (section Prediction and
+result).
 
 The FIFO depth is ``FIFO_ENTRIES`` in the configuration package, 8 on
 ``fcx`` and 12 on ``fcxw``, and its tags count modulo the depth. The four

@@ -112,9 +112,83 @@ cycle 7, or 8 in the worse LOOKUP phase, against 9, and R_RDY takes 4
 cycles against 5. The testbench's latency run measures every payload length
 on the RTL with twelve entries at 8 cycles at most, and R_RDY at 2.
 
-Only the room waits went the other way, and their cause was not analysed.
-They cost no beat, since the formatter starved for 2 cycles in all. The
-synthesized netlist of ``fcx`` is still release
+Only the room waits went the other way. ``make LEVEL=fcxw egress-waits`` on
+commit 0e04460, whose RTL and counter are those of b0873d1, counts 97 room
+and 280 bank waits again, and the same count on release 1.5's RTL from
+commit dbe4522 counts 856 and 1,413. For these runs a monitor, which is not
+kept, was bound beside the counter and logged every decision of the reader.
+With twelve entries the waits are the reader's surplus. The reader reads a
+frame's 64 lines in 128 cycles, while the fed formatter spends 131.04 cycles
+a frame (one to load it, 1.02 waiting for the LOOKUP result and 129 beats,
+of which one takes no half), so the reader must lose about three cycles a
+frame at any depth that keeps the formatter fed. It loses them at the top of
+the FIFO. Most decisions find four halves free, a bank wait comes
+when only two or three are free, too few for a read ahead, and a room wait
+comes when the formatter stops at a frame boundary. With eight entries most
+room waits followed a lost read. The formatter starved while it waited for
+the refused line, and the halves of the line read ahead in its place held
+their entries until the FIFO was full. Trials with ten and sixteen entries
+in a scratch copy of the RTL keep the room waits near one a frame, and with
+sixteen the waits in all stay at 2.9 a frame. The specification's argument
+is corrected in section Prefetch FIFO depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Workload run, ``fcxw``
+     - 8 entries (dbe4522)
+     - 10 entries (trial)
+     - 12 entries (0e04460)
+     - 16 entries (trial)
+   * - Reader waits (a frame)
+     - 2,269 (17.7)
+     - 1,177 (9.2)
+     - 377 (2.9)
+     - 369 (2.9)
+   * - Room waits
+     - 856
+     - 128
+     - 97
+     - 111
+   * - Room waits within 6 cycles after the formatter starved
+     - 613
+     - 0
+     - 0
+     - 0
+   * - Room waits within 6 cycles after a frame boundary
+     - 243
+     - 128
+     - 97
+     - 111
+   * - Bank waits
+     - 1,413
+     - 1,049
+     - 280
+     - 258
+   * - Bank waits with two or three halves free
+     - 1,409
+     - 1,017
+     - 256
+     - 236
+   * - Halves free at the reader's decisions, most often
+     - 2 (5,590 of 10,460)
+     - 3 (4,076 of 9,368)
+     - 4 (6,406 of 8,567)
+     - 4 (6,260 of 8,558)
+   * - Formatter cycles with an empty FIFO in a frame
+     - 1,889
+     - 799
+     - 2
+     - 2
+   * - Payload rate
+     - 119.86 Gbit/s
+     - 126.87 Gbit/s
+     - 132.89 Gbit/s
+     - 132.89 Gbit/s
+
+The room waits cost no beat, since the formatter starved for 2 cycles in
+all. The synthesized netlist of ``fcx`` is still release
 1.4's (sha256 3dfba993), since ``FIFO_ENTRIES`` is 8 there and its tag
 arithmetic keeps its old expressions where the depth is a power of two.
 
@@ -459,6 +533,10 @@ What was not checked
   ready, and at the release it checked the halves that the formatter takes,
   not the write cache's beats (checked from commit e0c9008 on). The sign-off
   command's coverage does not count it.
+- The split of the reader's waits by the formatter's state and the free
+  count comes from a monitor that is not kept, and the trials with ten and
+  sixteen entries ran the workload alone, on RTL that was not otherwise
+  checked.
 - The placement gates rest on one layout of the derivative at this factor
   on late data. Both clocks gained there, so the gates are 0 ps, and a
   relayout that loses from placement to sign-off would be caught at
