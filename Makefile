@@ -46,7 +46,7 @@ test:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=fcx synth || status=1; \
 	$(MAKE) --no-print-directory fcxc-checks > $(BUILD)/fcxc-checks.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup flow-ci arbiter-test || status=1; \
+	$(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup prove-slot-free prove-slot-free-bad flow-ci arbiter-test || status=1; \
 	$(MAKE) --no-print-directory fcxw-checks || status=1; \
 	wait $$compact || status=1; \
 	cat $(BUILD)/fcxc-checks.log; \

@@ -19,8 +19,13 @@ stage's view of the wires against sign-off's extraction, and
 ``hold-cell-trial`` routes the kit's hold cells in dense blocks, an SRAM
 channel and an ECO round.
 
-Every target takes ``LEVEL`` (``fcx`` unless given, or ``fcxw``), and the
-checks of ``fcxw`` write into ``build/fcxw/checks``. The derivative has its
+Every target takes ``LEVEL`` (``fcx`` unless given, ``fcxw`` or ``fcxc``),
+and the checks of ``fcxw`` and ``fcxc`` write into ``build/fcxw/checks`` and
+``build/fcxc/checks``. ``fcxc`` has fcx's function and netlist, so it shares
+fcx's testbench runs, and its own checks are those of its layout. The
+slot managers' free-slot rule is proved at both levels' sizes
+(``prove-slot-free``, with two mutants in ``prove-slot-free-bad``). The
+derivative ``fcxw`` has its
 own tests besides: its mutants and SRAM model through the testbench
 (``fcxw-function-check``), the 64-line stop of its ingress port
 (``line-stop-test``), its read two lines ahead (``two-ahead-test``), its frame
