@@ -30,6 +30,14 @@ SRAM_CHANNEL := 10.0
 # evenly into the channels and gaps. A higher target lets the band keep its logic.
 PLACE_DENSITY := 0.60
 
+# placement gates
+# Each clock keeps its own loss from placement to sign-off at the fast grade, measured on fcxc's first layout
+# (runs 43 and 44): make place-gate on its placed design against the worst setup slack of the clock in its
+# fast-grade sign-off. fc_clk went from +53.9 to +12.8 ps and fc_clk2 from +110.5 to +69.0 ps, so each gate is
+# its loss rounded up.
+PLACE_SLACK_GATE_FC_CLK := 42
+PLACE_SLACK_GATE_FC_CLK2 := 42
+
 # pins
 # Each edge keeps fcx's order, spaced again for the slot by make pin-plan LEVEL=fcxc.
 PIN_PLAN := flow/fcxc_pins.txt
