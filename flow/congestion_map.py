@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=float, default=4.0, help="pixels a micron")
+    parser.add_argument("--label", default="congestion map", help="what the table holds, for the report's lines")
     args = parser.parse_args()
 
     # usage by routing cell
@@ -73,20 +74,20 @@ def main():
         reader = csv.reader(file)
         header = next(reader, None)
         if not header or len(header) != 5:
-            print(f"congestion map: FAIL {args.table} has no table of five columns")
+            print(f"{args.label}: FAIL {args.table} has no table of five columns")
             return 1
         for number, row in enumerate(reader, start=2):
             try:
                 cells.append(tuple(float(value) for value in row))
             except ValueError:
-                print(f"congestion map: FAIL line {number} of {args.table} does not parse")
+                print(f"{args.label}: FAIL line {number} of {args.table} does not parse")
                 return 1
     if not cells:
-        print(f"congestion map: FAIL {args.table} is empty")
+        print(f"{args.label}: FAIL {args.table} is empty")
         return 1
     die, srams = read_srams(args.def_file, args.lef)
     if not srams or len(srams) % 2:
-        print(f"congestion map: FAIL {len(srams)} SRAMs found in {args.def_file}, not pairs")
+        print(f"{args.label}: FAIL {len(srams)} SRAMs found in {args.def_file}, not pairs")
         return 1
 
     # picture, north up, SRAMs outlined in white
@@ -107,19 +108,20 @@ def main():
             for column in (int(x0 * args.scale), int(x1 * args.scale)):
                 pixels[(height - 1 - row) * width + min(column, width - 1)] = (255, 255, 255)
     write_png(args.out, pixels, width, height)
-    print(f"congestion map: wrote {args.out}, {width} x {height} pixels")
+    print(f"{args.label}: wrote {args.out}, {width} x {height} pixels")
 
     # channels between the SRAMs of each pair, west to east
-    print(f"congestion map: {len(cells)} routing cells, mean {statistics.mean(c[4] for c in cells):.1f}%, "
+    unit = "routing cells" if args.label == "congestion map" else "bins"
+    print(f"{args.label}: {len(cells)} {unit}, mean {statistics.mean(c[4] for c in cells):.1f}%, "
           f"max {max(c[4] for c in cells):.1f}%, {sum(c[4] > 100 for c in cells)} over capacity")
     for pair in range(len(srams) // 2):
         west, east = srams[2 * pair], srams[2 * pair + 1]
         inside = [c[4] for c in cells if c[0] >= west[2] - 0.3 and c[2] <= east[0] + 0.3
                   and c[1] >= west[1] and c[3] <= west[3]]
         if not inside:
-            print(f"congestion map: FAIL no routing cell in the channel of pair {pair}")
+            print(f"{args.label}: FAIL no routing cell in the channel of pair {pair}")
             return 1
-        print(f"congestion map: channel of pair {pair}, {east[0] - west[2]:.3f} um wide: {len(inside)} cells, "
+        print(f"{args.label}: channel of pair {pair}, {east[0] - west[2]:.3f} um wide: {len(inside)} cells, "
               f"mean {statistics.mean(inside):.1f}%, max {max(inside):.1f}%, {sum(v > 90 for v in inside)} over 90%, "
               f"{sum(v > 100 for v in inside)} over capacity")
     return 0

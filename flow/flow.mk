@@ -236,6 +236,20 @@ $(FLOW_BUILD)/detail_place/placed.png: $(FLOW_BUILD)/detail_place/detail_place.o
 
 picture: $(FLOW_BUILD)/detail_place/placed.png
 
+# density map of the placed design, by bins of ten rows and by region
+DENSITY_BIN := 2.7
+.PHONY: density-picture
+$(FLOW_BUILD)/detail_place/density.csv: $(FLOW_BUILD)/detail_place/detail_place.odb $(FLOW_DIR)/density_table.tcl
+	@STAGE_IN=$< DENSITY_TABLE=$@ DENSITY_BIN=$(DENSITY_BIN) $(PINNED) $(PNR) -exit -no_splash -threads 1 \
+		$(FLOW_DIR)/density_table.tcl > $(FLOW_BUILD)/detail_place/density.log 2>&1 || { tail -5 $(FLOW_BUILD)/detail_place/density.log; exit 1; }
+	@grep '^density' $(FLOW_BUILD)/detail_place/density.log
+
+$(FLOW_BUILD)/detail_place/density.png: $(FLOW_BUILD)/detail_place/density.csv $(FLOW_DIR)/congestion_map.py
+	@$(PINNED) python3 $(FLOW_DIR)/congestion_map.py --table $< --def $(FLOW_BUILD)/detail_place/detail_place.def \
+		--lef $(foreach macro,$(SRAM_MASTERS),$(KIT_LEF)/$(macro).lef) --label "density map" --out $@
+
+density-picture: $(FLOW_BUILD)/detail_place/density.png
+
 # pin plan
 # The plan is written from fcx's floorplan, whose pins fcxw keeps.
 ifneq ($(PIN_CHECK),order)
