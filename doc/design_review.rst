@@ -20,7 +20,10 @@ release 1.5, which adds the derivative ``fcxw`` with four 256 x 256 frame
 buffer SRAMs. 1.5-R1 to 1.5-R4 are findings of a reading of release 1.5 as
 released, and 1.6-P1 to 1.6-P4 come from a paper review of the plan of
 release 1.6, a respin of ``fcxw`` at ``fcx``'s payload rate with its read
-side proved by induction. No requirement was eased.
+side proved by induction. 1.6-R1 to 1.6-R4 are findings of a reading of
+release 1.6 as released, and 1.7-P1 to 1.7-P5 come from a paper review of
+the plan of release 1.7, which adds the compact derivative ``fcxc``. No
+requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
@@ -554,6 +557,87 @@ runs/.
        prediction.
      - signoff (goals) on fcxw
      - 132.89 Gbit/s against 132.8 predicted
+   * - 1.6-R1
+     - The reader's waits for FIFO room fell from 856 to 97 where the
+       specification predicted them to rise, and the cause was not analysed.
+     - low
+     - The waits were counted by cause at 8, 10, 12 and 16 entries, and the
+       specification's argument was corrected: the reader has about 3
+       cycles a frame to spare at any depth that feeds the formatter, and at
+       eight entries most room waits followed lost reads.
+     - egress-waits, specification (Prefetch FIFO depth)
+     - 97 room waits at twelve entries, all within 6 cycles of a frame
+       boundary (runs/release-1.6.rst)
+   * - 1.6-R2
+     - The slot managers' rule that a frame starts only in a free slot is
+       assumed in both frame buffer harnesses and proved in neither.
+     - medium
+     - The rule is proved on ``fcx_slot_mgr`` by induction at both levels'
+       sizes, with two mutants that fail it by name.
+     - prove-slot-free, prove-slot-free-bad (CI)
+     - 36 rules a level proved; early_offer and queued_free fail their
+       named rules from reset
+   * - 1.6-R3
+     - The read harness's port model is not shown to allow every behaviour
+       of ``fcx_rx_port``.
+     - medium
+     - Each constraint of the model is proved on the real port in the write
+       harness, with a new mutant for each new rule, or listed with its
+       reason.
+     - prove-fcxw (CI), specification (Port model of the read-side proof)
+     - five rules and two ties proved, seven mutants fail them; the next
+       head without its valid, tag order and line data are listed
+   * - 1.6-R4
+     - The README had grown to 18 KB.
+     - low
+     - The README keeps what the design is, the picture, a table for each
+       level, status, testing and building, and the history moved to
+       runs/history.rst.
+     - README.md
+     - under 8 KB
+   * - 1.7-P1
+     - An outline that the flow's fixed rows and sites never let reach the
+       floorplan, and a core check that rejects the slot's 2.034:1 core.
+     - high
+     - Rows, sites and margin are settings of each level that the flow sets
+       only where the level does not. The check holds each die to its own
+       outline and the level's chosen rectangle to 2:1.
+     - check-floorplan, check-floorplan-outline-bad (CI on fcxc)
+     - fcxc's die 259.200 x 129.600 um passes, fcxc built in fcx's outline
+       fails on the die; fcx's layout is unchanged
+   * - 1.7-P2
+     - An area goal of 8,159.3 um2 that puts the layout at 70.1% against
+       the flow's ceiling of 70%.
+     - high
+     - The goal is 8,110 um2, derived from the ceiling in the specification.
+     - signoff (goals) on fcxc, cell-report
+     - see runs/release-1.7.rst
+   * - 1.7-P3
+     - A placement target of 0.45, equal to the slot's uniform density,
+       which spreads band logic into the SRAM channels.
+     - high
+     - fcxc places at 0.60, derived from the band's area and logic, and
+       judged on the density by region.
+     - specification (Placement target), runs/release-1.7.rst
+     - see runs/release-1.7.rst
+   * - 1.7-P4
+     - Side pins on M6 facing the SRAM row, and fcx's pin plan, which does
+       not fit the slot.
+     - high
+     - A generator spaces fcx's plan again for the slot in fcx's order, with
+       every side pin on M4 beside the band and the south groups in the
+       gaps. The pin check holds each edge to fcx's order.
+     - check-pins, check-pins-bad (CI on fcxc)
+     - every edge in fcx's order; two swapped pins and a side pin below the
+       band are rejected
+   * - 1.7-P5
+     - CI already at 1,516 s against its aim of 20 minutes, with fcxc adding
+       its own synthesis and flow.
+     - medium
+     - fcxc takes fcx's netlist after the digest check, and its checks run
+       beside the others on CPUs of their own.
+     - make test
+     - see runs/release-1.7.rst
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under
