@@ -85,6 +85,41 @@ fcx-overrun,setup_slack_ns,0.052125
 fcx-overrun,synth_cells,37674
 fcx-overrun,timed_endpoints,56892
 fcx-overrun,wire_length_um,537934
+fcxc,bench_bench_payload_gbps,132.8
+fcxc,bench_frame_latency_cycles,8
+fcxc,bench_payload_gbps,132.8
+fcxc,bench_rrdy_latency_cycles,2
+fcxc,cell_area_um2,7746.89
+fcxc,core_area_um2,31931.4
+fcxc,die_area_um2,33592.3
+fcxc,excepted_endpoints,284
+fcxc,exceptions,12
+fcxc,hold_slack_ns,0.003863
+fcxc,max_delays_ns,0.941176
+fcxc,period_ns,0.941176
+fcxc,power_mw,64.223
+fcxc,setup_slack_ns,0.095763
+fcxc,standard_cell_power_mw,12.1608
+fcxc,synth_cells,35144
+fcxc,timed_endpoints,55256
+fcxc,wire_length_um,471397
+fcxc-fast,bench_bench_payload_gbps,132.8
+fcxc-fast,bench_frame_latency_cycles,8
+fcxc-fast,bench_payload_gbps,132.8
+fcxc-fast,bench_rrdy_latency_cycles,2
+fcxc-fast,cell_area_um2,7746.89
+fcxc-fast,core_area_um2,31931.4
+fcxc-fast,die_area_um2,33592.3
+fcxc-fast,excepted_endpoints,284
+fcxc-fast,exceptions,12
+fcxc-fast,hold_slack_ns,0.003863
+fcxc-fast,max_delays_ns,1.79679
+fcxc-fast,period_ns,0.855615
+fcxc-fast,power_mw,67.8463
+fcxc-fast,setup_slack_ns,0.012772
+fcxc-fast,synth_cells,35144
+fcxc-fast,timed_endpoints,55256
+fcxc-fast,wire_length_um,471397
 fcxw,bench_bench_payload_gbps,132.89
 fcxw,bench_frame_latency_cycles,8
 fcxw,bench_payload_gbps,132.89
