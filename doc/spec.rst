@@ -2736,5 +2736,9 @@ The layout closes at the fast grade and both grades are signed off on it,
 as ``fcx``'s. The band is 17 um lower and 29 um narrower, so the trees are
 shorter, and insertion stays within 350 ps with 20 ps kept. Each clock's
 placement gate is measured again on the first routed layout, and ``fcx``'s
-60 ps serves until then. The hold margins are measured with ``make
-hold-margins LEVEL=fcxc``.
+60 ps serves until then. On that layout both clocks lost about 41 ps from
+placement to the fast grade's sign-off (fc_clk +53.9 to +12.8 ps, fc_clk2
++110.5 to +69.0 ps), so each gate is 42 ps. The hold margins are measured
+with ``make hold-margins LEVEL=fcxc``, and the routed flow reads at most
+5.6 ps more hold slack than sign-off, within the final margin of 6 ps that
+``fcxc`` keeps from ``fcx``.

@@ -458,6 +458,26 @@ named in the last column.
      - 0 / 0
      - 7,771, 8,054
      - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast, fcxw), fcx byte-identical to release 1.4, fcxw to run 40, release-1.6.rst
+   * - 43
+     - b8a1cde, working checkout, fcxc
+     - fcxc to GDS in the slot, placement target 0.60; sign-off at the base grade, checks, hold margins
+     - +95.8 (placed +53.9 fast)
+     - 0
+     - +3.9
+     - 27
+     - 0 / 0
+     - 7,747
+     - SIGNOFF FAIL on the record check alone (no row for fcxc); every own check passed, release-1.7.rst
+   * - 44
+     - 14b4873, working checkout, fcxc
+     - whole sign-off of run 43's layout at both grades with --record
+     - fast +12.8 (base +95.8)
+     - 0
+     - +3.9
+     - 27
+     - 0 / 0
+     - 7,747
+     - SIGNOFF PASS (fcxc, fcxc-fast), release-1.7.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -482,6 +502,7 @@ command's record check compares later runs against.
 
 Proofs that decided something have records of their own:
 ``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.
+``release-1.7.rst`` records the compact derivative ``fcxc``.
 ``slot-free-proof.rst`` proves the slot managers' free-slot rule, which
 both frame buffer harnesses of ``fcxw`` assume. ``port-model.rst`` proves
 the rules of the read induction's port model on the ingress port.

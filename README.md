@@ -8,7 +8,8 @@ and writes the payload to the write cache as 128-bit beats aligned to host addre
 leave through a 32-entry event queue, and contexts are set up over a daisy-chained register ring. The
 derivative `fcxw` does the same with a frame buffer of four 256x256 SRAMs, in the same outline and with the
 same pins, for a controller whose memory library offers that SRAM ([doc/spec.rst](doc/spec.rst), section
-Derivative fcxw).
+Derivative fcxw). The compact derivative `fcxc` is `fcx`'s netlist laid out again in a die of 259.2 x 129.6
+um, the slot of a smaller level above (section Derivative fcxc).
 
 <img src="runs/fcx-routed.png" width="480" alt="Routed fcx: the SRAM row along the south edge, logic in the north band">
 
@@ -62,6 +63,28 @@ layout).
 | Standard-cell power | at most 12.789 mW | 12.264 mW (52.36 mW with SRAMs) |
 | Payload rate | at least 132.5 Gbit/s | 132.89 Gbit/s |
 | Frame, R_RDY latency | at most 9, 5 cycles | 8, 2 |
+| Router, DRC markers | none beyond a stock block's | 0, 0 |
+
+### fcxc
+
+`fcxc` takes `fcx`'s synthesized netlist (release 1.4's, checked by its sha256) and is signed off on one layout
+at the base grade against its own locked limits and at the fast grade against `signoff/fcxc-fast.limits.toml`.
+The figures are from runs 43 and 44 ([runs/release-1.7.rst](runs/release-1.7.rst)).
+
+<img src="runs/fcxc-routed.png" width="400" alt="Routed fcxc: the same SRAM row in the slot of 259.2 x 129.6 um">
+
+| Target | Required | Measured |
+|---|---|---|
+| Setup | met in both modes at SS, TT, FF | base +95.8 ps, fast grade fc_clk +12.8 ps, fc_clk2 +69.0 ps |
+| Hold | met at SS, TT, FF | +3.9 ps (FF, shift mode) |
+| Outline | the slot, at most 33,592.4 um2 | die 259.200 x 129.600 um, 65.8% at the start |
+| Static IR drop | 3% a rail | 1.93% (fast grade 2.07%) |
+| SLVT share | at most 35% | 3.90% |
+| Clock skew, latest insertion | 80 ps, 330 ps | fc_clk 42.5 and 320.4 ps, fc_clk2 15.6 and 298.2 ps |
+| Hold buffers | at most 2.5%, 200 on scan hops | 861 (0.82%), 15 on scan hops |
+| Standard-cell area | at most 8,110 um2 | 7,746.9 um2 |
+| Standard-cell power, base grade | at most 12.789 mW | 12.161 mW (64.22 mW with SRAMs) |
+| Payload rate, latencies | as `fcx` | 132.8 Gbit/s, 8 and 2 cycles |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
 
 ### Closed and open
