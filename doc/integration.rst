@@ -6,8 +6,9 @@ The controller places four copies of ``fcx`` as hard macros, one for each
 port pair. Every copy is the same flat ASAP7 layout, a die of 288.360 x
 146.340 um with ten ``fakeram_256x128`` SRAMs in a row along its south edge
 and the logic in the band above them. The derivative ``fcxw`` has the same
-die and pins with six SRAMs (see The derivative fcxw). This guide is written
-for you as the owner of the controller's top level.
+die and pins with six SRAMs (see The derivative fcxw), and the compact
+derivative ``fcxc`` is ``fcx``'s netlist in a smaller die (see The compact
+derivative fcxc). This guide is written for you as the owner of the controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
 its LEF (orientation N). This guide describes release 1.4, which adds a
@@ -45,6 +46,70 @@ SRAM power for the drop analysis is 5.0 mW for each wide SRAM. From release
 1.6 its delivered payload in the workload run is 132.89 Gbit/s, as
 ``fcx``'s 132.80, so the two levels serve the same traffic. Release 1.5's
 ``fcxw`` delivered 119.86 Gbit/s.
+
+The compact derivative fcxc
+===========================
+
+Release 1.7 adds ``fcxc`` for a controller whose slot for the block is
+259.200 x 129.600 um. It is ``fcx``'s function and synthesized netlist, with
+the same SRAMs, clocks, modes, resets, port budgets and both speed grades,
+laid out again in the smaller die. What you connect differs from ``fcx`` in
+the die, the pin positions and the bumps. Its hand-off views are written to
+``build/fcxc/handoff/`` by ``make handoff LEVEL=fcxc``, with the same files
+as the table below at both grades, and its LEF has the slot's size.
+
+``fcxc``, ``fcx`` and ``fcxw`` carry one cell name, ``fcx``, and the same
+ports. Never place two of them on one die, and take every view of a
+controller's copies from one level's folder.
+
+Every interface keeps its edge and ``fcx``'s order of pins along that edge,
+so the routes above the block keep their order. The positions are those of
+``flow/fcxc_pins.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Edge
+     - Pins
+     - Position in fcxc
+   * - West
+     - 154
+     - M4, y 88.332 to 128.412 um, ``fcx``'s runs of 0.096 um kept and its
+       wider steps shrunk
+   * - East
+     - 210
+     - M4, y 88.332 to 108.396 um, as in ``fcx``
+   * - North
+     - 68
+     - M5, x 129.132 to 195.564 um, fc_clk at 129.132 and fc_clk2 at
+       130.092 um
+   * - South
+     - 41
+     - M5, the ring pins, ring_clk and the resets at x 49.260 to 51.276 um,
+       the scan ports at x 205.116 to 212.172 um
+
+Each rail of ``fcxc`` has 18 bumps on the M9 straps (``signoff/fcxc.bumps.toml``),
+``fcx``'s columns without those that fall outside the slot, in rows moved
+so that the top one stands in the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bump array of fcxc
+     - VDD
+     - VSS
+   * - Columns (x, um)
+     - 9.36 to 225.36, 6 columns
+     - 27.76 to 243.76, 6 columns
+   * - Rows (y of the pad centre, um)
+     - 36, 72, 108
+     - 36, 72, 108
+
+Run 43 read 1.93% on VDD and 1.82% on VSS at the base grade, and run 44
+2.07% and 1.97% at the fast grade (runs/release-1.7.rst), against the same
+block share of 3%.
 
 Hand-off views
 ==============
