@@ -8,7 +8,8 @@ port pair. Every copy is the same flat ASAP7 layout, a die of 288.360 x
 and the logic in the band above them. The derivative ``fcxw`` has the same
 die and pins with six SRAMs (see The derivative fcxw), and the compact
 derivative ``fcxc`` is ``fcx``'s netlist in a smaller die (see The compact
-derivative fcxc). This guide is written for you as the owner of the controller's top level.
+derivative fcxc). This guide is written for you as the owner of the
+controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
 its LEF (orientation N). This guide describes release 1.4, which adds a
