@@ -71,3 +71,10 @@ CHECK_SRAM_MODELS := tb/cells/fakeram_256x128.sv
 # A bad case builds the level in fcx's rows and sites, which the floorplan check must reject.
 OUTLINE_BAD_ROWS := 526
 OUTLINE_BAD_SITES := 5260
+
+# metal-fix start
+# A metal fix of fcxc starts from release 1.7's layout, built from that release's commit and checked against its
+# own digests.
+ECO_BUILD := $(BUILD)/fcxc/eco-start
+ECO_RELEASE ?= 2bbc6f7a954f
+ECO_START_DIGESTS ?= $(wildcard eco/fcxc-1.7.digests)
