@@ -154,7 +154,7 @@ endif
 ifneq ($(SYNTH_FROM),)
 $(FLOW_BUILD)/synth/$(DESIGN_TOP).v: FORCE
 	@from=$(BUILD)/$(SYNTH_FROM)/synth; \
-	if [ "$$(sha256sum < $$from/$(DESIGN_TOP).v 2>/dev/null | cut -d' ' -f1)" != "$(SYNTH_SHA256)" ]; then \
+	if [ "$$(sha256sum $$from/$(DESIGN_TOP).v 2>/dev/null | cut -d' ' -f1)" != "$(SYNTH_SHA256)" ]; then \
 		$(MAKE) --no-print-directory LEVEL=$(SYNTH_FROM) FLOW_BUILD=$(BUILD)/$(SYNTH_FROM) synth; fi
 	@from=$(BUILD)/$(SYNTH_FROM)/synth; \
 	digest=$$(sha256sum < $$from/$(DESIGN_TOP).v | cut -d' ' -f1); \

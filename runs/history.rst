@@ -204,11 +204,30 @@ Make targets
    * - ``make pin-plan``
      - the plan of ``fcx``'s pins, ``flow/fcx_pins.txt``, written from
        ``fcx``'s floorplan. ``fcxw`` places its pins from it
+   * - ``make place LEVEL=fcxc``, ``make signoff LEVEL=fcxc``
+     - the same for the compact derivative ``fcxc``, ``fcx``'s netlist in
+       the slot of 259.2 x 129.6 um, at both grades (``flow/fcxc.mk``)
+   * - ``make pin-plan LEVEL=fcxc``, ``make check-pins LEVEL=fcxc``
+     - ``fcxc``'s plan, ``flow/fcxc_pins.txt``, spaced again from
+       ``fcx``'s in its order, and the check that holds the placed pins to
+       it and each edge to ``fcx``'s order, with two bad cases
+   * - ``make bump-array``
+     - the level's bump sources for the drop analysis, from the M9 straps of
+       its own grid (``signoff/fcx.bumps.toml``, ``signoff/fcxc.bumps.toml``)
+   * - ``make density-picture``, ``make check-floorplan-outline-bad``
+     - the placed design's cell density by bin and by region, and the bad
+       case that builds ``fcxc`` in ``fcx``'s outline
+   * - ``make prove-slot-free``, ``make prove-slot-free-bad``, ``make
+       fcxc-checks``
+     - the slot managers' free-slot proof at both levels' sizes with its
+       mutants, and ``fcxc``'s flow checks as CI runs them
    * - ``make congestion-picture``
      - the congestion map of the global routes and the usage of each routing
        cell
    * - ``make signoff``
-     - release 1.6, both levels. For ``fcx``: the layout to GDS against
+     - release 1.7, every level in two lanes, ``fcx`` beside ``fcxw`` and
+       then ``fcxc``, the last with its sign-off at both grades, own checks
+       and hand-off. Release 1.6 built both levels. For ``fcx``: the layout to GDS against
        release 1.4's digests, the whole sign-off at both grades, the own
        checks, the hand-off views, and the neutral metal patch on release
        1.4's layout with its sign-off at both grades and the ECO stage's
