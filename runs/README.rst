@@ -478,6 +478,16 @@ named in the last column.
      - 0 / 0
      - 7,747
      - SIGNOFF PASS (fcxc, fcxc-fast), release-1.7.rst
+   * - 45
+     - 2bbc6f7 (release 1.7), clean checkout
+     - make signoff with the release bars, all three levels in two lanes: fcx at both grades with checks, hand-off and the neutral patch at both grades; fcxw and then fcxc at both grades, each with checks and hand-off
+     - fcx +46.8, fcxw +94.2, fcxc +12.8 (fast grade where there is one)
+     - 0
+     - +3.6, +7.5, +3.9
+     - 25, 63, 27
+     - 0 / 0
+     - 7,771, 8,054, 7,747
+     - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast, fcxw, fcxc, fcxc-fast) in 105 minutes, fcx byte-identical to release 1.4, fcxw to release 1.6, fcxc to run 43, release-1.7.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of

@@ -11,7 +11,9 @@ derives the slot (section Derivative fcxc) before the first placement, and
 this record compares that derivation with the layout. Run 43 builds the
 first layout and signs it off at the base grade, run 44 signs it off at both
 grades with ``--record``, and run 45, ``make signoff`` with the release bars
-from a clean checkout, decides the release.
+from a clean checkout, decides the release. Release 1.7 is commit 2bbc6f7.
+Later commits record the start of a metal fix of ``fcxc`` and change make
+targets, CI's order and documents, and no layout.
 
 First layout
 ============
@@ -94,6 +96,18 @@ held in reserve was therefore not set. In the gaps, which the slot narrows
 to 7.2 um beside the halos, the final layout holds 0 to 14 hold buffers,
 234 to 437 buffers and inverters and 126 spare cells (three clusters) each,
 against 1 to 24, 300 to 614 and 126 in ``fcx``'s gaps.
+
+Spare cells
+-----------
+
+The spare clusters are placed again for the slot by the same grid of about
+30 um over the band and the gaps: 9 x 2 clusters in the band and 3 in each
+gap, 30 clusters against ``fcx``'s 32. That is 1,110 spare cells and 152.7
+um\ :sup:`2`, 2.09% of the standard-cell area, against ``fcx``'s 2.22%, with
+the same mix in each cluster. Every register outside the channels lies
+within 22.3 um of a cluster (limit 25 um). A grid that gave 32 clusters
+does not exist for the slot: a pitch that splits the band into ten columns
+also splits each gap into four rows, 36 clusters and 2.5%.
 
 Routing
 -------
@@ -214,6 +228,37 @@ class at every corner, 861 buffers, 15 on scan hops) and the clock report.
 sign-off's at FF below 20 ps of slack: the routed flow reads at most 5.6 ps
 more than sign-off (0.999 quantile), within ``fcx``'s final margin of 6 ps,
 and the global route up to 16.5 ps more, as in ``fcx``.
+
+Release run
+===========
+
+Run 45 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 2bbc6f7 with an empty home folder. ``make signoff`` now runs the
+levels in two lanes of eight CPUs, ``fcx`` with its metal patch in one and
+``fcxw`` and then ``fcxc`` in the other, so the three levels took 105
+minutes, against the 123 minutes of release 1.6's two levels in a row.
+
+.. code-block:: text
+
+   [fcxw fcxc] SIGNOFF PASS fcxw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   [fcx] SIGNOFF PASS fcx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   [fcx] SIGNOFF PASS fcx-fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   [fcxw fcxc] SIGNOFF PASS fcxc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   [fcxw fcxc] SIGNOFF PASS fcxc-fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   [fcx] SIGNOFF PASS fcx-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   [fcx] SIGNOFF PASS fcx-eco-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: every level passed its targets
+
+``fcx``'s layout matched ``eco/release-1.4.digests``, ``fcxw``'s DEF that
+of release 1.6, and ``fcxc``'s DEF and GDS those of run 43, which
+``eco/fcxc-1.7.digests`` holds. Every own check and the hand-off check passed
+on every level, ``fcxc``'s at both grades. The lock check was not
+applicable, because the clone stood apart from the locked files. ``signoff
+lock`` passes in the working checkout, and CI runs the check.
+
+``make metal-eco-start-bad LEVEL=fcxc`` built commit 2bbc6f7's layout again
+in a clean extraction, matched the digests and rejected the seven bad starts.
+No metal patch of ``fcxc`` was made.
 
 What was not checked
 ====================

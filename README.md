@@ -15,10 +15,11 @@ um, the slot of a smaller level above (section Derivative fcxc).
 
 ## Status
 
-This is release 1.6, commit b0873d1. Run 42, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout,
-ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcx-eco`, `fcx-eco-fast` and `fcxw`
-([runs/release-1.6.rst](runs/release-1.6.rst)). The design and layouts of later commits are those of release
-1.6. The release history and the earlier releases are in [runs/history.rst](runs/history.rst).
+This is release 1.7, commit 2bbc6f7. Run 45, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an
+empty home folder, ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcx-eco`, `fcx-eco-fast`, `fcxw`, `fcxc` and
+`fcxc-fast` in 105 minutes ([runs/release-1.7.rst](runs/release-1.7.rst)). `fcx` is release 1.4 and `fcxw`
+release 1.6 byte for byte, and `fcxc` is new. Later commits change no layout. The release history and the
+earlier releases are in [runs/history.rst](runs/history.rst).
 
 ### fcx
 
@@ -89,31 +90,30 @@ The figures are from runs 43 and 44 ([runs/release-1.7.rst](runs/release-1.7.rst
 
 ### Closed and open
 
-Run 42 on b0873d1 passed every check of the sign-off command for both levels, in both modes and every
-corner, with the area, power and rate goals, `fcx` and its neutral patch at both grades, and the project's own
-checks and hand-off views of both levels. The bench passes on both levels with coverage and mutants (`fcxw` in
-run 41: 99.4% of lines, 99.3% of branches, 29 of 30 and 19 of 20 caught). Every proof and the placement gates
-passed in the CI dry run of commit db89eaa.
+Run 45 on 2bbc6f7 passed every check of the sign-off command for all three levels, in both modes and every
+corner, with the area, power and rate goals, `fcx` and its neutral patch at both grades, `fcxc` at both grades,
+and the project's own checks and hand-off views of every level. The bench passes with coverage and mutants on
+`fcx`'s netlist, which `fcxc` shares, and on `fcxw`. The sign-off command's lock check was not applicable in
+run 45, whose clone stood apart from the locked files; `signoff lock` passes in the working checkout and CI
+runs it.
 
-Nothing is open. `signoff/pending` is empty and no test fails. The read side's induction of `fcxw`, open at
-the release, is proved from commit 7456515 on ([runs/fcxw-read-induction.rst](runs/fcxw-read-induction.rst)).
-What was not checked is listed in [runs/release-1.6.rst](runs/release-1.6.rst) and
+Nothing is open. `signoff/pending` is empty and no test fails. What was not checked is listed in
+[runs/release-1.7.rst](runs/release-1.7.rst), [runs/release-1.6.rst](runs/release-1.6.rst) and
 [runs/history.rst](runs/history.rst).
 
 ## Building a release
 
 Make `build/` a link to an empty folder first.
 
-- Release 1.6: `make signoff` in this checkout builds and signs off both levels (`SIGNOFF_FLAGS=--release` for
-  the release bars, `LEVEL=fcx` or `LEVEL=fcxw` for one). For `fcx` it checks the layout against
-  `eco/release-1.4.digests` and signs off release 1.4's neutral patch. `fcxw`'s digests are in
-  `eco/fcxw-1.6.digests`.
+- Release 1.7: `make signoff` in this checkout builds and signs off all three levels in two lanes of eight CPUs
+  (`SIGNOFF_FLAGS=--release` for the release bars, `LEVEL=fcx`, `LEVEL=fcxw` or `LEVEL=fcxc` for one). For
+  `fcx` it checks the layout against `eco/release-1.4.digests` and signs off release 1.4's neutral patch.
+  `fcxw`'s digests are in `eco/fcxw-1.6.digests` and `fcxc`'s in `eco/fcxc-1.7.digests`.
+- Release 1.6: check out commit b0873d1 and run `make signoff` there.
 - Release 1.5: check out commit dbe4522 and run `make signoff` there. `fcxw`'s digests are in
   `eco/fcxw-1.5.digests` ([runs/release-1.5.rst](runs/release-1.5.rst)).
 - Release 1.4: check out commit ad0027c and run `make signoff` there. Its digests are in
   `eco/release-1.4.digests`.
-
-A full `make signoff` of both levels takes about 125 minutes on 15 cores.
 
 ## Testing
 
