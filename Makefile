@@ -37,29 +37,37 @@ design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 # CI runs in two lanes once fcx's synthesis, whose netlist fcxc takes, is built. The first, on CPUs 0-7, holds
-# fcx: the sign-off command's bench checks, the proofs and the flow through the clock tree with its checks. The
-# second, on CPUs 8-14, runs fcxw's frame buffer proofs and the read side's induction on four CPUs beside fcxc's
-# flow checks on three, and then fcxw's own checks. Each lane's lines carry its name.
+# fcx's bench checks, proofs and flow through the clock tree with its checks, and beside them on three of its
+# CPUs fcxc's flow checks. The second, on CPUs 8-14, runs fcxw's frame buffer proofs and the read side's
+# induction on four CPUs beside fcxw's own checks. Each lane's lines carry its name.
 TEST_FIRST_LANE := FLOW_CPUS=0-7 BACKEND_CPUS=4-7 CHECK_CPUS=6-7 SLOT_FREE_CPUS=6-7
 TEST_SECOND_LANE := FLOW_CPUS=8-14 BACKEND_CPUS=11-14 CHECK_CPUS=13-14
 test:
 	@mkdir -p $(BUILD)
-	@rm -f $(BUILD)/test-lane-*.status
+	@rm -f $(BUILD)/test-lane-*.status $(BUILD)/test-fcxc.status
 	@$(MAKE) --no-print-directory LEVEL=fcx synth
-	@second() { \
+	@first() { \
+		status=0; \
+		{ $(MAKE) --no-print-directory fcxc-checks FCXC_CHECK_CPUS=5-7; echo $$? > $(BUILD)/test-fcxc.status; } 2>&1 | \
+			sed -u 's/^/[fcxc] /' & compact=$$!; \
+		taskset -c 0-7 $(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup \
+			prove-slot-free prove-slot-free-bad flow-ci arbiter-test $(TEST_FIRST_LANE) 2>&1 | sed -u 's/^/[fcx] /'; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		wait $$compact; \
+		[ "$$(cat $(BUILD)/test-fcxc.status 2>/dev/null)" = 0 ] || { echo "test: fcxc's checks failed"; status=1; }; \
+		echo $$status > $(BUILD)/test-lane-first.status; \
+	}; \
+	second() { \
 		status=0; \
 		{ proof=0; $(MAKE) --no-print-directory prove-fcxw || proof=1; \
 			$(MAKE) --no-print-directory prove-fcxw-reads || proof=1; exit $$proof; } > $(BUILD)/prove-fcxw.log 2>&1 & proof=$$!; \
-		$(MAKE) --no-print-directory fcxc-checks || status=1; \
 		taskset -c 8-14 $(MAKE) --no-print-directory fcxw-checks $(TEST_SECOND_LANE) || status=1; \
 		wait $$proof || status=1; \
 		cat $(BUILD)/prove-fcxw.log; \
 		echo $$status > $(BUILD)/test-lane-second.status; \
 	}; \
-	second 2>&1 | sed -u 's/^/[fcxw, fcxc] /' & \
-	{ taskset -c 0-7 $(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup prove-slot-free \
-		prove-slot-free-bad flow-ci arbiter-test $(TEST_FIRST_LANE); echo $$? > $(BUILD)/test-lane-first.status; } 2>&1 | \
-		sed -u 's/^/[fcx] /'; \
+	second 2>&1 | sed -u 's/^/[fcxw] /' & \
+	first; \
 	wait; \
 	for lane in first second; do \
 		[ "$$(cat $(BUILD)/test-lane-$$lane.status 2>/dev/null)" = 0 ] || { echo "test: the $$lane lane failed"; exit 1; }; \
