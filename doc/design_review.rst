@@ -611,15 +611,17 @@ runs/.
      - high
      - The goal is 8,110 um2, derived from the ceiling in the specification.
      - signoff (goals) on fcxc, cell-report
-     - see runs/release-1.7.rst
+     - 7,746.9 um2 and 68.86% of the core in run 45
    * - 1.7-P3
      - A placement target of 0.45, equal to the slot's uniform density,
        which spreads band logic into the SRAM channels.
      - high
      - fcxc places at 0.60, derived from the band's area and logic, and
        judged on the density by region.
-     - specification (Placement target), runs/release-1.7.rst
-     - see runs/release-1.7.rst
+     - specification (Placement target), density-picture
+     - band 0.51 placed, 0.52 final; the channels took more than expected
+       (up to 0.62) and still held the SRAM pins' hold buffers, so no
+       blockage was set
    * - 1.7-P4
      - Side pins on M6 facing the SRAM row, and fcx's pin plan, which does
        not fit the slot.
@@ -637,7 +639,7 @@ runs/.
      - fcxc takes fcx's netlist after the digest check, and its checks run
        beside the others on CPUs of their own.
      - make test
-     - see runs/release-1.7.rst
+     - 1,038 s in the dry run of a385085, with CI in two lanes of CPUs
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

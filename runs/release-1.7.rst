@@ -260,6 +260,20 @@ lock`` passes in the working checkout, and CI runs the check.
 in a clean extraction, matched the digests and rejected the seven bad starts.
 No metal patch of ``fcxc`` was made.
 
+CI
+==
+
+``fcxc``'s flow, floorplan, pin and outline checks joined ``make test``. The
+first dry run, of commit 55cf935 with them run beside the other checks,
+passed in 1,628 s, 12 s above the 1,516 to 1,616 s of release 1.6's dry
+runs. Commit 40a49eb split ``make test`` into two lanes of CPUs, ``fcx``'s
+checks on CPUs 0-7 and the derivatives' on CPUs 8-14, and passed in 1,375 s,
+but its second lane ran 23 minutes against the first's 17. Commit a385085
+moved ``fcxc``'s checks onto three of the first lane's CPUs and started
+``fcxw``'s checks at once beside its proofs, and passed in 1,038 s (17.3
+minutes) from a clean clone with an empty home folder, within the aim of 20
+minutes for the first time.
+
 What was not checked
 ====================
 

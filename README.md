@@ -121,10 +121,12 @@ CI runs the test command:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the proofs, the
-layout flow through the clock tree stage with its gates and bad cases, and for `fcxw` the egress wait count,
-the directed tests and the read side's induction. It took 1,516 s in a CI dry run of commit db89eaa. The full
-list and the other make targets are in [runs/history.rst](runs/history.rst).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on `fcx` and `fcxw`, the proofs,
+the layout flow of every level through the clock tree stage with its gates and bad cases, `fcxc`'s outline and
+pin checks, and for `fcxw` the egress wait count, the directed tests and the read side's induction, in two lanes
+of CPUs. It took 1,038 s (17.3 minutes, against an aim of 20) in a CI dry run of commit a385085 from a clean
+clone with an empty home folder. The full list and the other make targets are in
+[runs/history.rst](runs/history.rst).
 
 ## Tools
 
