@@ -78,6 +78,7 @@ The figures are from runs 43 and 44 ([runs/release-1.7.rst](runs/release-1.7.rst
 |---|---|---|
 | Setup | met in both modes at SS, TT, FF | base +95.8 ps, fast grade fc_clk +12.8 ps, fc_clk2 +69.0 ps |
 | Hold | met at SS, TT, FF | +3.9 ps (FF, shift mode) |
+| Placed cells | about 50,000 | 41,721 |
 | Outline | the slot, at most 33,592.4 um2 | die 259.200 x 129.600 um, 65.8% at the start |
 | Static IR drop | 3% a rail | 1.93% (fast grade 2.07%) |
 | SLVT share | at most 35% | 3.90% |
