@@ -599,17 +599,27 @@ follows.
 2. Every frame of that RX_ID that holds a slot and has not started egress is
    discarded without an event and counted in DISCARDS, and returns its
    credit. This includes frames whose LOOKUP result is still on its way, even
-   when that LOOKUP came after the ABORT.
+   when that LOOKUP came after the ABORT. A frame whose ERROR operation has
+   already left its slot keeps it: its event, and its flag where its code
+   sets one, come before ABORTED.
 3. Frames of that RX_ID that had started egress are delivered in full. Their
    ACCOUNTs are dropped and counted in ACCOUNT_DROPS.
 4. Once no frame of that RX_ID is in egress, the ABORTED event is raised. It
    comes after every event raised by the frames that the ABORT ended.
 
-From the pins, each frame of that RX_ID that is in the block around the
-ABORT is either delivered (with its ACCOUNT dropped) or discarded without an
-event, and which of the two is free. A frame whose first word arrives after
-CTX_STATUS has shown the ABORT finished is discarded with code 3 until you arm
-the RX_ID again.
+From the pins, the ABORT runs from the WRITE to CTX_CMD until the READ of
+CTX_STATUS that shows it finished. A frame of that RX_ID that was in the
+block when the ABORT was written, and whose first beat appears on ``wc_*``
+while the ABORT runs, is either delivered (with its ACCOUNT dropped) or
+discarded without an event, and which of the two is free. A frame whose
+first beat has not appeared on ``wc_*`` when CTX_STATUS shows the ABORT
+finished is discarded. A frame whose first word arrives while the ABORT runs
+is discarded silently or with code 3. A frame whose first word arrives after
+CTX_STATUS has shown the ABORT finished is discarded with code 3 until you
+arm the RX_ID again.
+
+One ABORT runs at a time. An ABORT written while an earlier ABORT waits for
+its ABORTED event stays busy until that event is raised.
 
 After the ABORTED event nothing of the old exchange changes the context, so
 you can arm the RX_ID again. An ABORT of a context that is not valid runs the
@@ -745,23 +755,25 @@ Rules
 * A WRITE response is sent after the write has taken effect in the register's
   domain.
 * At most one request may be outstanding on the ring. The controller waits for
-  the response before it sends the next request. A packet that arrives while
-  the node is carrying out a request for itself, from that request's first
-  byte until the last byte of its response, is dropped and counted in
-  RING_DROPS.
+  the response before it sends the next request. A packet whose first byte
+  arrives while the node is carrying out a request for itself, from that
+  request's first byte until two ring_clk cycles before the last byte of its
+  response, is dropped and counted in RING_DROPS. A later packet is passed on
+  after the response.
 * While the ``ring_clk`` domain is in reset, ``ring_out_valid`` is 0 and
   nothing is passed on.
 
 Addresses 0x0000 to 0x00FF belong to the ``fc_clk`` domain and 0x0100 to
-0x01FF to the ``fc_clk2`` domain. While a domain is in reset, a request to any
-address of its range ends with 0xC1 or 0xC2, whether the address is mapped or
-not. A request that is running when that domain enters reset ends either
-normally or with the error response, and a WRITE that ends with the error
-response may or may not have taken effect. The node learns the state of the
-other domains through two-flop synchronizers, so a request that starts within
-3 ring_clk cycles after a domain leaves reset can also end either way. Such a
-request that ends with the error response has not taken effect. The node
-never ends a request on a time-out.
+0x01FF to the ``fc_clk2`` domain. A request whose last byte arrives while its
+address's domain is in reset ends with 0xC1 or 0xC2, whether the address is
+mapped or not. A request that is running when that domain enters reset ends
+either normally or with the error response, and a WRITE that ends with the
+error response may or may not have taken effect. The node learns the state of
+the other domains through two-flop synchronizers, so a request whose last
+byte arrives within 3 ring_clk cycles after the domain leaves reset can also
+end either way. Such a request that ends with the error response has not
+taken effect. A request with another command is answered 0xC3, whatever the
+state of the domains. The node never ends a request on a time-out.
 
 Registers
 =========
@@ -795,7 +807,7 @@ of the domain that it lives in.
      - 0x3
      - Bit p enables port p. A change applies from the next frame whose first
        word arrives after the WRITE response. A disabled port drops every
-       frame and still returns its credits.
+       frame and still returns its credits. Bits 31:2 read 0.
    * - 0x0010, 0x0014
      - FRAMES_0, FRAMES_1
      - RO
@@ -900,7 +912,8 @@ nothing. An error response carries data 0 and tells nothing.
      - WO
      -
      - Bits 1:0 command (1 ARM, 2 READ, 3 ABORT), bits 24:16 RX_ID. A WRITE
-       starts the command. A WRITE with command 0 does nothing.
+       starts the command. A WRITE with command 0 does nothing, busy or not,
+       and leaves the refused bit as it is. Other bits are ignored.
    * - 0x0104
      - CTX_STATUS
      - RO
@@ -917,7 +930,8 @@ nothing. An error response carries data 0 and tells nothing.
      - EVQ_COUNT
      - RO
      - 0
-     - Event queue entries in use, whether reserved or holding an event
+     - Event queue entries in use, whether reserved or holding an event.
+       The event presented on ``evt_*`` counts until it is taken.
    * - 0x0124
      - ACCOUNT_DROPS
      - RO
@@ -951,7 +965,9 @@ A context command is posted and then polled. You write CTX_DATA (for ARM),
 then CTX_CMD, and read CTX_STATUS until busy is 0. A READ leaves the word in
 CTX_DATA. A WRITE to CTX_CMD while busy is 1 is refused. The command is
 ignored and the refused bit is set. The next accepted CTX_CMD clears it. A
-command written during the sweep after a reset runs when the sweep ends.
+command written during the sweep after a reset runs when the sweep ends. A
+command waits while LOOKUPs and event operations keep its bank busy, so it
+has no bound while frames flood that bank.
 
 While busy is 1, the outcome of a WRITE to CTX_DATA is free. A running ARM
 may write the old or the new value, and a running READ may overwrite it.
@@ -1012,8 +1028,8 @@ before edge 4 is ignored. At edges 4 and 5 the outcome is free.
   sweep takes 256 ``fc_clk2`` cycles from the cycle in which the domain
   leaves reset, and CTX_STATUS shows sweeping meanwhile. Context commands
   wait until it ends.
-* Frames whose header arrived before the ``fc_clk2`` domain came up again,
-  and that have not started egress, are discarded without an event and
+* Frames whose header arrived before the sweep has ended, and that have not
+  started egress, are discarded without an event and
   counted in DISCARDS. Each returns its credit. This includes frames whose
   lookup had already returned, so that no frame is delivered with a context
   from before the reset.
@@ -1021,7 +1037,7 @@ before edge 4 is ignored. At edges 4 and 5 the outcome is free.
   after ``fc2_rst_n`` falls may be delivered or discarded, and the choice is
   free. After that window no frame starts egress until the sweep has ended.
 * A frame that had started egress is delivered in full, and its ACCOUNT is
-  dropped.
+  dropped. ACCOUNTs dropped by the reset are not counted in ACCOUNT_DROPS.
 * While the domain is in reset or sweeping, no event of any kind is raised.
   Frames that would raise one are discarded silently and counted in DISCARDS.
 * Frames whose header arrives after CTX_STATUS has shown sweeping = 0 are
@@ -1102,7 +1118,8 @@ one given here, or the order is free.
    * - Overruns on both ports in one cycle
      - Both bits are set.
    * - Packets arriving while the node answers
-     - Dropped and counted in RING_DROPS.
+     - Dropped and counted in RING_DROPS, or passed on after the response
+       when the first byte comes in its last two cycles (see `Rules`_).
    * - Event queue full
      - No event is lost. Egress and then credit stop, and ring commands go on
        (see `Events`_).

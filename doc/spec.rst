@@ -896,8 +896,12 @@ read and a write), and so does a discarded one (LOOKUP, and an ERROR with a
 read and a write). Rule 3 also spaces writing operations three cycles apart,
 and a LOOKUP fits in the cycle in which an ACCOUNT is in D.
 
-A bank therefore keeps up with 531.25 / 3 = 177.1 million frames a second.
-The shortest frame (48 bytes on the link) arrives every 7.5 fc_clk cycles, or
+A LOOKUP that enters R in the cycle in which an ACCOUNT's write-back waits in
+W costs two more cycles, because the write waits a cycle (rule 1) and the
+next ACCOUNT a cycle more (rule 3). With shortest frames on both ports to one
+bank this happens to every other frame, so two frames take seven cycles and
+a bank keeps up with 531.25 / 3.5 = 151.8 million frames a second. The
+shortest frame (48 bytes on the link) arrives every 7.5 fc_clk cycles, or
 3.75 fc_clk2 cycles, a port, 141.7 million frames a second.
 
 .. list-table::
@@ -911,25 +915,29 @@ The shortest frame (48 bytes on the link) arrives every 7.5 fc_clk cycles, or
    * - Both ports, RX_IDs spread over both banks
      - 141.7 M/s
      - 80%
-     - all
+     - nearly all
    * - One port, one bank
      - 141.7 M/s
      - 80%
-     - all
+     - nearly all
    * - Both ports, one bank (RX_IDs of one parity)
      - 283.3 M/s
      - 160%
-     - 177.1 M/s
+     - 151.8 M/s
 
-Both ports can share one bank without loss when each sends a frame at most
-every 12 fc_clk cycles (six fc_clk2 cycles for two frames), which is a frame
-of 77 bytes or more on the link. Faster traffic on one bank is not lost.
-LOOKUPs take the SRAM port first, so every frame is checked promptly and the
-LOOKUP queues (one entry for port 0 and two for port 1, see LOOKUP queue
-depths) hold the few that wait. ACCOUNTs fall
-behind, the account queue fills, the egress starts no new frame, slots stay
-taken and the MAC runs out of credit. The link is then throttled to the
-bank's 177.1 million frames a second.
+A bank that serves one port's shortest frames is busy 80% of its cycles, and
+up to 93% when LOOKUPs meet waiting write-backs. The queues absorb most of
+the bursts, but the link can wait a few cycles for credit. Both
+ports can share one bank without waiting when each sends a frame at most
+every 14 fc_clk cycles (seven fc_clk2 cycles for two frames), which is a
+frame of 90 bytes or more on the link. Faster traffic on one bank is not
+lost. LOOKUPs take the SRAM port first, so every frame is checked promptly
+and the LOOKUP queues (one entry for port 0 and two for port 1, see LOOKUP
+queue depths) hold the few that wait. ACCOUNTs fall behind, the account
+queue fills, the egress starts no new frame, slots stay taken and the MAC
+runs out of credit. The link is then throttled to the bank's 151.8 million
+frames a second. The full-size payload rate does not depend on the context
+banks, because a full-size frame arrives at most every 330 fc_clk cycles a port.
 
 Latency
 =======

@@ -82,7 +82,7 @@ The figures are from runs 43 and 44 ([runs/release-1.7.rst](runs/release-1.7.rst
 | Outline | the slot, at most 33,592.4 um2 | die 259.200 x 129.600 um, 65.8% at the start |
 | Static IR drop | 3% a rail | 1.93% (fast grade 2.07%) |
 | SLVT share | at most 35% | 3.90% |
-| Clock skew, latest insertion | 80 ps, 330 ps | fc_clk 42.5 and 320.4 ps, fc_clk2 15.6 and 298.2 ps |
+| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 42.5 and 320.4 ps, fc_clk2 15.6 and 298.2 ps |
 | Hold buffers | at most 2.5%, 200 on scan hops | 861 (0.82%), 15 on scan hops |
 | Standard-cell area | at most 8,110 um2 | 7,746.9 um2 |
 | Standard-cell power, base grade | at most 12.789 mW | 12.161 mW (64.22 mW with SRAMs) |
