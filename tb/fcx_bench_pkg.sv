@@ -149,8 +149,20 @@ package fcx_bench_pkg;
     bit          no_start;
     int          restart_word;
     int          abort_count;
+    bit          held_at_abort;
     longint      start_cycle;
+    longint      header_cycle;
     longint      end_cycle;
+
+    // The MAC stops before word pause_word until fc_cycle reaches resume_at, for ever while
+    // resume_at is -1
+    int          pause_word;
+    longint      resume_at;
+
+    // what the model saw of it on wc_*
+    bit          delivered;
+    longint      first_beat_cycle;
+    longint      last_beat_cycle;
 
     function new(int port_number);
       serial = serial_count++;
@@ -167,9 +179,20 @@ package fcx_bench_pkg;
       no_start = 0;
       restart_word = -1;
       abort_count = 0;
+      held_at_abort = 0;
       start_cycle = -1;
+      header_cycle = -1;
       end_cycle = -1;
       start_at = -1;
+      pause_word = -1;
+      resume_at = -1;
+      delivered = 0;
+      first_beat_cycle = -1;
+      last_beat_cycle = -1;
+    endfunction
+
+    function bit paused(int word_index, longint cycle);
+      return word_index == pause_word && (resume_at < 0 || cycle < resume_at);
     endfunction
 
     function int words();

@@ -18,6 +18,8 @@ package fcx_ref_model_pkg;
     bit [15:0]   beat_enable[$];
     int          next_beat;
     bit          maybe;
+    bit          presented;
+    bit          discard_sure;
     bit          account_sure;
     bit          account_lost;
     longint      fc2_fall_cycle;
@@ -32,6 +34,8 @@ package fcx_ref_model_pkg;
       start_addr = address;
       next_beat = 0;
       maybe = 0;
+      presented = 0;
+      discard_sure = 0;
       account_sure = 1;
       account_lost = 0;
       fc2_fall_cycle = -1;
@@ -227,7 +231,7 @@ package fcx_ref_model_pkg;
       abort_count[rx_id]++;
       foreach (egress[i])
         if (egress[i].rx_id == rx_id) begin
-          egress[i].maybe = 1;
+          egress[i].maybe = !egress[i].presented;
           egress[i].account_sure = 0;
           account_drops_high++;
         end
@@ -248,9 +252,16 @@ package fcx_ref_model_pkg;
       account_drops_high += 4;
     endfunction
 
+    // A frame whose first beat was not yet on wc_* when CTX_STATUS showed the ABORT finished had
+    // not started egress when the ABORT acted, so it must be discarded
     function void abort_done(int rx_id);
       ctx[rx_id].valid = 1'b0;
       abort_pending[rx_id] = 0;
+      foreach (egress[i])
+        if (egress[i].rx_id == rx_id && !egress[i].presented) begin
+          egress[i].maybe = 1;
+          egress[i].discard_sure = 1;
+        end
     endfunction
 
     function void expect_aborted(int rx_id);
@@ -350,6 +361,20 @@ package fcx_ref_model_pkg;
       discards[port]++;
       if (!fc2_running)
         return -1;
+
+      // A frame that held a slot when its ABORT was written raises no event. It may still be delivered
+      // while the ABORT runs, but one that ends after the ABORT has finished is discarded.
+      if (frame.held_at_abort && rx_id < CONTEXTS) begin
+        if (!abort_pending[rx_id])
+          return -1;
+        discards[port]--;
+        item = new(frame, ctx[rx_id].host_addr + 64'(frame.offset()), cycle);
+        item.maybe = 1;
+        item.account_sure = 0;
+        egress.push_back(item);
+        account_drops_high++;
+        return -1;
+      end
       if (rx_id < CONTEXTS && (abort_pending[rx_id] || frame.abort_count != abort_count[rx_id]))
         frame.racy = 1;
       if (rx_id >= CONTEXTS) begin
@@ -422,6 +447,31 @@ package fcx_ref_model_pkg;
 
     // Beats seen on wc_*
 
+    // A beat that appears on wc_* with no frame under way is the first beat of the frame at the head
+    // of the egress, and that frame has started egress. Frames ahead of it that do not match were
+    // discarded.
+    function void beat_presented(bit [63:0] address, bit [127:0] data, bit [15:0] enable, longint cycle);
+      if (current != null)
+        return;
+      while (egress.size() > 0) begin
+        fcx_expected_frame head = egress[0];
+        if (head.beat_matches(0, address, data, enable)) begin
+          if (head.discard_sure)
+            fcx_log::error($sformatf("%s started egress after CTX_STATUS showed the ABORT of rx_id %0d finished",
+                                     head.frame.describe(), head.rx_id));
+          head.presented = 1;
+          head.maybe = 0;
+          head.discard_sure = 0;
+          head.frame.first_beat_cycle = cycle;
+          return;
+        end
+        if (!head.maybe)
+          return;
+        void'(egress.pop_front());
+        discard_resolved(head);
+      end
+    endfunction
+
     function void beat(bit [63:0] address, bit [127:0] data, bit [15:0] enable, longint cycle,
                        longint valid_since);
       if (current == null) begin
@@ -462,6 +512,8 @@ package fcx_ref_model_pkg;
       end
       current.next_beat++;
       if (current.next_beat == current.beats()) begin
+        current.frame.delivered = 1;
+        current.frame.last_beat_cycle = cycle;
         frame_done(current, cycle);
         current = null;
       end
@@ -640,9 +692,10 @@ package fcx_ref_model_pkg;
     // Frames not yet in egress are discarded, and every context is swept to zero
     function void fc2_reset(longint cycle);
       foreach (egress[i]) begin
-        egress[i].maybe = 1;
+        egress[i].maybe = !egress[i].presented;
         egress[i].account_lost = 1;
-        egress[i].fc2_fall_cycle = cycle;
+        if (!egress[i].presented)
+          egress[i].fc2_fall_cycle = cycle;
       end
       if (current != null)
         current.account_lost = 1;

@@ -350,7 +350,8 @@ module fcx_tb;
         last = fcx_random::chance(25);
         error = fcx_random::chance(10);
       end
-      else if (frame != null && !(mac_word[p] > 0 && fcx_random::chance(frame.hole_percent))) begin
+      else if (frame != null && !frame.paused(mac_word[p], fc_cycle) &&
+               !(mac_word[p] > 0 && fcx_random::chance(frame.hole_percent))) begin
         valid = 1'b1;
         start = (mac_word[p] == 0 && !frame.no_start) || mac_word[p] == frame.restart_word;
         last = mac_word[p] == frame.words() - 1;
@@ -359,6 +360,8 @@ module fcx_tb;
         error = last && frame.mac_error;
         if (mac_word[p] == 0 && !frame.unmodelled)
           model.frame_first_word(frame, fc_cycle);
+        if (mac_word[p] == 2)
+          frame.header_cycle = fc_cycle;
         if (mac_word[p] == 2 && !frame.unmodelled)
           model.frame_header(frame);
         if (last) begin
@@ -409,6 +412,7 @@ module fcx_tb;
   longint      wc_valid_since = 0;
   int          wc_burst_count = 0;
   longint      beats_taken = 0;
+  longint      wc_release_cycle = -1;
 
   function automatic bit next_ready(ready_mode_t mode, int percent, ref int burst_count);
     case (mode)
@@ -446,8 +450,11 @@ module fcx_tb;
       fcx_log::error($sformatf("partial beat on wc_*: addr %h be %h", wc_addr, wc_byte_en));
 
     if (wc_valid === 1'b1 && fc_judged && !fc_in_reset()) begin
-      if (!wc_waiting)
+      if (!wc_waiting) begin
         wc_valid_since = cycle;
+        if (!outcome_free)
+          model.beat_presented(wc_addr, wc_data, wc_byte_en, cycle);
+      end
       else if (wc_addr !== wc_held_addr || wc_data !== wc_held_data || wc_byte_en !== wc_held_enable)
         fcx_log::error($sformatf("wc beat changed while it waited for wc_ready: addr %h to %h", wc_held_addr, wc_addr));
       if (wc_ready) begin
@@ -469,7 +476,11 @@ module fcx_tb;
       wc_waiting = 0;
     end
 
-    wc_ready <= next_ready(wc_mode, wc_percent, wc_burst_count);
+    // hold wc_ready low until a chosen cycle, so that a waiting beat is taken exactly then
+    if (wc_release_cycle >= 0)
+      wc_ready <= fc_cycle >= wc_release_cycle;
+    else
+      wc_ready <= next_ready(wc_mode, wc_percent, wc_burst_count);
   end
 
   // Exchange processor taking events
@@ -842,8 +853,11 @@ module fcx_tb;
                 fc_cycle - model.done_cycle[model.done_cycle.size() - 1] < 200)
               model.abort_in_flight(rx_id);
             for (int p = 0; p < 2; p++) begin
-              if (mac_frame[p] != null && int'(mac_frame[p].rx_id()) == rx_id)
+              if (mac_frame[p] != null && int'(mac_frame[p].rx_id()) == rx_id) begin
                 model.abort_in_flight(rx_id);
+                if (mac_word[p] > 0)
+                  mac_frame[p].held_at_abort = 1;
+              end
               for (int i = 0; i < mac_queue[p].size(); i++)
                 if (int'(mac_queue[p][i].rx_id()) == rx_id)
                   model.abort_in_flight(rx_id);
