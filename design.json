@@ -80,6 +80,7 @@
       "+test=errors",
       "+test=limits",
       "+test=ring",
+      "+test=aborts",
       "+test=resets",
       "+test=crossings",
       "+test=review",

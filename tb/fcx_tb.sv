@@ -1139,6 +1139,7 @@ module fcx_tb;
       "errors":    test_errors();
       "limits":    test_limits();
       "ring":      test_ring();
+      "aborts":    test_aborts();
       "resets":    test_resets();
       "crossings": test_crossings();
       "random":    test_random();

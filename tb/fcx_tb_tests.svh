@@ -1066,8 +1066,18 @@
     ctx_check(92);
     ctx_check(94);
 
-    phase("check counters");
+    cycle_limit = 2000000;
+    set_ready(READY_ALWAYS);
     set_event_ready(READY_ALWAYS);
+    choose_abort_phases();
+
+    finding("abort_pending_lookup", "a frame that took its slot before the ABORT, paused after word 0 until the ABORT has finished, and with word 2 arriving 80 to 140 cycles after the ABORT's first ring byte");
+    abort_pending_lookup("abort_pending_lookup", 80, 140);
+
+    finding("abort_skid_start", "an ABORT 30 to 60 cycles after the rx_end of a frame whose beat waits in the egress behind another beat on wc_*");
+    skid_cases("abort_skid_start", 1);
+
+    phase("check counters");
     check_counters();
   endtask
 
@@ -1534,6 +1544,13 @@
       drain($sformatf("recovery from reset %0d", round));
       check_counters();
     end
+
+    cycle_limit = 1000000;
+    finding("fc2_reset_skid_start", "fc2_rst_n 30 to 60 cycles after the rx_end of a frame whose beat waits in the egress behind another beat on wc_*, with wc_ready raised at the release or after the sweep");
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    skid_cases("fc2_reset_skid_start", 0);
+    check_counters();
 
     overrun_reset_cases();
     scan_clock_phase();
@@ -2211,6 +2228,486 @@
     model_cases();
     exchange_cases();
     second_reading_cases();
+
+    phase("check counters");
+    check_counters();
+  endtask
+
+  // aborts: ABORT and fc2_rst_n against frames at the write cache and in the slot manager
+
+  int     abort_phase[2] = '{-1, -1};
+  longint abort_first_byte = -1;
+
+  // Find a ring_clk edge well inside an fc_clk cycle in each half of the fc_clk2 cycle. An edge's
+  // place in the fc_clk cycle also fixes its half, and it repeats exactly every 471 ring_clk cycles.
+  task automatic choose_abort_phases();
+    int period_ps = int'(period_ns * 1000.0);
+    for (int i = 0; i < 1000 && (abort_phase[0] < 0 || abort_phase[1] < 0); i++) begin
+      @(posedge ring_clk);
+      if (fc_phase_ps() >= 200 && fc_phase_ps() <= period_ps - 250 && abort_phase[fc_clk2 ? 0 : 1] < 0)
+        abort_phase[fc_clk2 ? 0 : 1] = fc_phase_ps();
+    end
+    if (abort_phase[0] < 0 || abort_phase[1] < 0)
+      fcx_log::error("no ring_clk edge fell inside both halves of an fc_clk2 cycle");
+    else
+      fcx_log::note($sformatf("ABORT requests start on ring_clk edges %0d ps and %0d ps after an fc_clk2 edge",
+                              abort_phase[0], abort_phase[1] + period_ps));
+  endtask
+
+  // Choose between two texts. A conditional operator on two string literals pads the shorter one.
+  function automatic string either(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic string phase_text(int half);
+    return $sformatf("ring_clk %0d ps after fc_clk2", abort_phase[half] + (half ? int'(period_ns * 1000.0) : 0));
+  endfunction
+
+  // Post an ABORT with its first ring byte at the chosen phase. From that byte's cycle, release
+  // wc_ready so that the waiting beat is taken release_after cycles later, and resume a paused frame
+  // resume cycles later, where either is 0 or more.
+  task automatic phased_abort(int rx_id, int half, int release_after, fcx_frame paused = null, int resume = -1);
+    int launches = ring_launches;
+    ring_launch_phase = abort_phase[half];
+    fork
+      ctx_abort(rx_id);
+      begin
+        for (int i = 0; i < 600 && ring_launches == launches; i++)
+          @(posedge ring_clk);
+        ring_launch_phase = -1;
+        if (ring_launches == launches)
+          fcx_log::error($sformatf("no ABORT request left at %s in 600 ring_clk cycles", phase_text(half)));
+        abort_first_byte = ring_first_sent_fc;
+        if (release_after >= 0)
+          wc_release_cycle = abort_first_byte + release_after;
+        if (paused != null && resume >= 0)
+          paused.resume_at = abort_first_byte + resume;
+      end
+    join
+  endtask
+
+  task automatic wait_presented(fcx_frame frame, int max_cycles = 400);
+    for (int i = 0; i < max_cycles && frame.first_beat_cycle < 0; i++)
+      @(posedge fc_clk);
+    if (frame.first_beat_cycle < 0)
+      fcx_log::error($sformatf("%s never appeared on wc_*", frame.describe()));
+  endtask
+
+  function automatic longint event_cycle(int rx_id, int kind, int code, int from);
+    for (int i = from; i < model.seen_log.size(); i++)
+      if (int'(model.seen_log[i].rx_id) == rx_id && int'(model.seen_log[i].kind) == kind &&
+          int'(model.seen_log[i].code) == code)
+        return model.seen_cycle[i];
+    return -1;
+  endfunction
+
+  // Wait until the MAC is idle, no frame is left in the model's egress, every credit is back and the
+  // ABORTED event of an exchange has come
+  task automatic wait_aborted(int rx_id, int from, int max_cycles, output bit seen);
+    int waited = 0;
+    while (!(all_quiet() && events_of(rx_id, EVT_ABORTED, 0, from) != 0) && waited < max_cycles) begin
+      @(posedge fc_clk);
+      waited++;
+    end
+    seen = events_of(rx_id, EVT_ABORTED, 0, from) != 0;
+  endtask
+
+  // Report a failed trial of a case. The first two are mismatches and later ones notes, because the
+  // case ends with one mismatch that lists every failed trial.
+  function automatic void case_failure(string text, int earlier);
+    if (earlier < 2)
+      fcx_log::error(text);
+    else
+      fcx_log::note(text);
+  endfunction
+
+  // Read FRAMES and DISCARDS of a port and compare them with the frames seen on wc_*. After a
+  // mismatch the model takes the block's counts, so that each later trial is judged alone.
+  task automatic counts_agree(string name, string where, int port, int earlier, output bit agreed);
+    bit [31:0] frames_read;
+    bit [31:0] discards_read;
+    model.settle();
+    reg_read(REG_FRAMES + 16'(4 * port), frames_read);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_read);
+    agreed = frames_read == model.frames[port] && discards_read == model.discards[port];
+    if (!agreed) begin
+      case_failure($sformatf("case %s: %s: FRAMES_%0d reads %0d and DISCARDS_%0d %0d, but the frames seen on wc_* give %0d and %0d",
+                             name, where, port, frames_read, port, discards_read, model.frames[port],
+                             model.discards[port]), earlier);
+      model.frames[port] = frames_read;
+      model.discards[port] = discards_read;
+    end
+  endtask
+
+  // Report a trial whose ABORTED never came, show that a later ABORT of an idle RX_ID stays busy,
+  // and bring the block back with fc_rst_n and fc2_rst_n, the only way out of that state
+  task automatic abort_stuck(string name, string where, int rx_id, int idle_id, int failures);
+    bit [31:0] status;
+    if (failures <= 2) begin
+      fcx_log::error($sformatf("case %s: %s: CTX_STATUS showed the ABORT of rx_id %0d finished%s, but no ABORTED event came in 3,000 cycles",
+                               name, where, rx_id, either(model.frames_pending() == 0 && mac_idle_now() &&
+                                                          credit[0] == SLOTS_PER_PORT && credit[1] == SLOTS_PER_PORT,
+                                                          " and its frames left", " and frames are still in the block")));
+      model.expect_event(EVT_ABORTED, 0, 0, idle_id, 0, "ABORT of an idle RX_ID", 1, 1);
+      reg_write(REG_CTX_CMD, {7'b0, 9'(idle_id), 14'b0, 2'(CMD_ABORT)});
+      for (int i = 0; i < 40; i++) begin
+        reg_read(REG_CTX_STATUS, status);
+        if (!status[0])
+          break;
+      end
+      if (status[0])
+        fcx_log::error($sformatf("case %s: a later ABORT of idle rx_id %0d is still busy after 40 polls (CTX_STATUS %h)",
+                                 name, idle_id, status));
+    end
+    else
+      fcx_log::note($sformatf("case %s: %s: no ABORTED event for rx_id %0d", name, where, rx_id));
+    pulse_resets(1, 1, 0);
+    wait_fc2_up();
+  endtask
+
+  function automatic string offsets_text(int offsets[$]);
+    string text = "";
+    foreach (offsets[i])
+      text = {text, either(i == 0, "", " "), $sformatf("%0d", offsets[i])};
+    return text;
+  endfunction
+
+  // End a case swept at both phases with one line
+  function automatic void case_summary(string name, int failed[2][$], int first, int last);
+    if (failed[0].size() + failed[1].size() == 0)
+      fcx_log::note($sformatf("case %s: k %0d to %0d passed at both phases", name, first, last));
+    else
+      fcx_log::error($sformatf("case %s: failed at k = %s on port 0 (%s) and k = %s on port 1 (%s)", name,
+                               offsets_text(failed[0]), phase_text(0), offsets_text(failed[1]), phase_text(1)));
+  endfunction
+
+  // A one-beat frame of the aborted exchange waits on wc_* and is taken k cycles after the ABORT's
+  // first ring byte. With ahead set, a one-beat frame of another exchange waits in its place, and
+  // the aborted exchange's frame follows it as soon as it is taken, so that its beat is presented
+  // as the ABORT acts.
+  task automatic abort_at_write_cache(string name, bit ahead, int first, int last);
+    int failed[2][$];
+
+    for (int half = 0; half < 2; half++) begin
+      int       port = half;
+      int       rx_id = 40 + port;
+      int       other = 42 + port;
+      int       idle_id = 46 + port;
+      context_t word = new_context(port, random_host(0), 1 << 20);
+
+      ctx_arm(other, new_context(port, random_host(0), 1 << 20));
+      for (int k = first; k <= last; k++) begin
+        fcx_frame frame = data_frame(port, rx_id, 16 * k, 1 + k % 16, 0, either(ahead, "behind a waiting beat",
+                                                                                      "waiting on wc_*"));
+        fcx_frame lead = data_frame(port, other, 16 * k, 1 + (k + 7) % 16, 0, "waiting on wc_* ahead");
+        fcx_frame head = ahead ? lead : frame;
+        string    where = $sformatf("port %0d, k %0d, %s", port, k, phase_text(half));
+        int       mark = model.seen_log.size();
+        bit       seen;
+        bit       agreed;
+
+        ctx_arm(rx_id, word);
+        set_ready(READY_LOW);
+        if (ahead)
+          send(lead);
+        send(frame);
+        wait_presented(head);
+        phased_abort(rx_id, half, k);
+        wait_aborted(rx_id, mark, 3000, seen);
+        wc_release_cycle = -1;
+        set_ready(READY_ALWAYS);
+        if (head.last_beat_cycle != abort_first_byte + k)
+          fcx_log::error($sformatf("case %s: %s: the waiting beat was taken %0d cycles after the first byte", name,
+                                   where, head.last_beat_cycle - abort_first_byte));
+
+        if (!seen) begin
+          failed[half].push_back(k);
+          abort_stuck(name, where, rx_id, idle_id, failed[0].size() + failed[1].size());
+          ctx_arm(other, new_context(port, random_host(0), 1 << 20));
+          continue;
+        end
+        if (event_cycle(rx_id, EVT_ABORTED, 0, mark) < frame.last_beat_cycle)
+          fcx_log::error($sformatf("case %s: %s: ABORTED came before the last beat of the frame", name, where));
+        if (ahead) begin
+          counts_agree(name, where, port, failed[0].size() + failed[1].size(), agreed);
+          if (!agreed)
+            failed[half].push_back(k);
+        end
+      end
+    end
+    case_summary(name, failed, first, last);
+    drain({"case ", name});
+  endtask
+
+  // A frame of another exchange with three to six beats waits on wc_*, and a one-beat frame of the
+  // aborted exchange waits behind it. The last beat of the frame ahead is taken k cycles after the
+  // ABORT's first ring byte. The frame behind may be delivered or discarded, but counted once.
+  task automatic abort_behind_long_frame(string name, int first, int last);
+    int failed[2][$];
+
+    for (int half = 0; half < 2; half++) begin
+      int       port = half;
+      int       rx_id = 40 + port;
+      int       other = 42 + port;
+      int       idle_id = 46 + port;
+      context_t word = new_context(port, random_host(0), 1 << 20);
+
+      ctx_arm(other, new_context(port, random_host(0), 1 << 20));
+      for (int k = first; k <= last; k++) begin
+        int       beats = 3 + k % 4;
+        fcx_frame lead = data_frame(port, other, 4096 + 128 * k, 16 * beats, 0, "waiting on wc_* ahead");
+        fcx_frame frame = data_frame(port, rx_id, 16 * k, 1 + k % 16, 0, "behind a waiting frame");
+        string    where = $sformatf("port %0d, k %0d, %s", port, k, phase_text(half));
+        int       mark = model.seen_log.size();
+        bit       seen;
+        bit       agreed;
+
+        ctx_arm(rx_id, word);
+        set_ready(READY_LOW);
+        send(lead);
+        send(frame);
+        wait_presented(lead);
+        phased_abort(rx_id, half, k - beats + 1);
+        wait_aborted(rx_id, mark, 3000, seen);
+        wc_release_cycle = -1;
+        set_ready(READY_ALWAYS);
+        if (lead.last_beat_cycle != abort_first_byte + k)
+          fcx_log::note($sformatf("case %s: %s: the last beat ahead was taken %0d cycles after the first byte", name,
+                                  where, lead.last_beat_cycle - abort_first_byte));
+
+        if (!seen) begin
+          failed[half].push_back(k);
+          abort_stuck(name, where, rx_id, idle_id, failed[0].size() + failed[1].size());
+          ctx_arm(other, new_context(port, random_host(0), 1 << 20));
+          continue;
+        end
+        counts_agree(name, {where, either(frame.delivered, ", frame behind delivered", ", frame behind discarded")}, port,
+                     failed[0].size() + failed[1].size(), agreed);
+        if (!agreed)
+          failed[half].push_back(k);
+      end
+    end
+    case_summary(name, failed, first, last);
+    drain({"case ", name});
+  endtask
+
+  // A frame of the aborted exchange has taken its slot before the ABORT, and its LOOKUP comes later.
+  // It must be discarded without an event, and ABORTED must wait until it has gone. In the first
+  // form only word 0 has arrived, and the rest follows once CTX_STATUS shows the ABORT finished. In
+  // the second, word 2, which issues the LOOKUP, arrives k cycles after the ABORT's first ring byte.
+  task automatic abort_pending_lookup(string name, int first, int last);
+    int failed[2][$];
+    int seen_error = 0;
+    int seen_missing = 0;
+    int seen_early = 0;
+
+    for (int port = 0; port < 2; port++) begin
+      int       rx_id = 40 + port;
+      fcx_frame frame = data_frame(port, rx_id, 0, 8, 0, "word 0 only at the ABORT");
+      int       mark = model.seen_log.size();
+      bit       seen;
+      bit       agreed;
+      longint   aborted;
+
+      ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+      set_ready(READY_ALWAYS);
+      frame.pause_word = 1;
+      send(frame);
+      while (frame.start_cycle < 0)
+        @(posedge fc_clk);
+      wait_fc(4);
+      model.expect_event(EVT_ERROR, ERR_NOT_ARMED, port, rx_id, 0, "frame that held a slot", 1, 1);
+      ctx_abort(rx_id);
+      for (int i = 0; i < 2000 && events_of(rx_id, EVT_ABORTED, 0, mark) == 0; i++)
+        @(posedge fc_clk);
+      if (events_of(rx_id, EVT_ABORTED, 0, mark) != 0)
+        fcx_log::error($sformatf("case %s: port %0d: ABORTED for rx_id %0d came while its frame that took a slot before the ABORT had sent word 0 alone",
+                                 name, port, rx_id));
+      frame.resume_at = fc_cycle;
+      wait_aborted(rx_id, mark, 3000, seen);
+      wait_fc(100);
+      aborted = event_cycle(rx_id, EVT_ABORTED, 0, mark);
+      if (events_of(rx_id, EVT_ERROR, ERR_NOT_ARMED, mark) != 0)
+        fcx_log::error($sformatf("case %s: port %0d: the frame that took a slot before the ABORT was discarded with ERROR code 3%s",
+                                 name, port, either(aborted >= 0 && aborted < event_cycle(rx_id, EVT_ERROR, ERR_NOT_ARMED, mark),
+                                                    ", after ABORTED", "")));
+      if (!seen)
+        fcx_log::error($sformatf("case %s: port %0d: no ABORTED for rx_id %0d in 3,000 cycles after its frame ended",
+                                 name, port, rx_id));
+      else if (frame.delivered)
+        fcx_log::error($sformatf("case %s: port %0d: the frame that ended after the ABORT finished was delivered", name,
+                                 port));
+      counts_agree(name, $sformatf("port %0d, frame resumed after the ABORT", port), port, 0, agreed);
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      int       port = half;
+      int       rx_id = 40 + port;
+      context_t word = new_context(port, random_host(0), 1 << 20);
+
+      for (int k = first; k <= last; k++) begin
+        fcx_frame frame = data_frame(port, rx_id, 16 * k, 1 + k % 16, 0, "LOOKUP after the ABORT");
+        string    where = $sformatf("port %0d, k %0d, %s", port, k, phase_text(half));
+        int       mark = model.seen_log.size();
+        bit       seen;
+        bit       agreed;
+        bit       bad = 0;
+        longint   aborted;
+        longint   gone;
+
+        ctx_arm(rx_id, word);
+        frame.pause_word = 2;
+        send(frame);
+        while (frame.start_cycle < 0)
+          @(posedge fc_clk);
+        wait_fc(4);
+        model.expect_event(EVT_ERROR, ERR_NOT_ARMED, port, rx_id, 0, "frame that held a slot", 1, 1);
+        phased_abort(rx_id, half, -1, frame, k);
+        wait_aborted(rx_id, mark, 3000, seen);
+        wait_fc(100);
+        if (frame.header_cycle != abort_first_byte + k)
+          fcx_log::error($sformatf("case %s: %s: word 2 arrived %0d cycles after the first byte", name, where,
+                                   frame.header_cycle - abort_first_byte));
+
+        aborted = event_cycle(rx_id, EVT_ABORTED, 0, mark);
+        gone = frame.delivered ? frame.last_beat_cycle : frame.end_cycle;
+        if (events_of(rx_id, EVT_ERROR, ERR_NOT_ARMED, mark) != 0) begin
+          bad = 1;
+          case_failure($sformatf("case %s: %s: the frame was discarded with ERROR code 3, %0d cycles after ABORTED",
+                                 name, where, event_cycle(rx_id, EVT_ERROR, ERR_NOT_ARMED, mark) - aborted),
+                       seen_error++);
+        end
+        if (!seen) begin
+          bad = 1;
+          case_failure($sformatf("case %s: %s: no ABORTED for rx_id %0d in 3,000 cycles", name, where, rx_id),
+                       seen_missing++);
+        end
+        else if (aborted < gone) begin
+          bad = 1;
+          case_failure($sformatf("case %s: %s: ABORTED came %0d cycles before the frame had gone", name, where,
+                                 gone - aborted), seen_early++);
+        end
+        counts_agree(name, where, port, failed[0].size() + failed[1].size(), agreed);
+        if (bad || !agreed)
+          failed[half].push_back(k);
+        if (!seen) begin
+          pulse_resets(1, 1, 0);
+          wait_fc2_up();
+        end
+      end
+    end
+    case_summary(name, failed, first, last);
+    drain({"case ", name});
+  endtask
+
+  // A one-beat frame of exchange A waits on wc_*, and a one-beat frame of exchange B has ended
+  // behind it, so that B's first beat waits inside the egress. An fc2_rst_n or an ABORT of B then
+  // comes a number of cycles after B's last word, and wc_ready rises at once or well after. B has not
+  // started egress and must be discarded.
+  task automatic skid_trial(string name, bit by_abort, int port, int delay, bit late, int earlier, output bit bad);
+    int        a_id = 144 + port;
+    int        b_id = 146 + port;
+    context_t  word = new_context(port, random_host(0), 1 << 20);
+    fcx_frame  a_frame = data_frame(port, a_id, 16 * delay, 1 + delay % 16, 0, "A, waiting on wc_*");
+    fcx_frame  b_frame = data_frame(port, b_id, 16 * delay, 1 + (delay + late) % 16, 0, "B, behind A's beat");
+    string     where = $sformatf("port %0d, %s %0d cycles after B's rx_end, wc_ready %s", port,
+                                 either(by_abort, "ABORT written", "fc2_rst_n"), delay, either(late, "late", "at once"));
+    int        mark = model.seen_log.size();
+    bit        agreed;
+    longint    fall;
+
+    bad = 0;
+    ctx_arm(a_id, word);
+    ctx_arm(b_id, word);
+    set_ready(READY_LOW);
+    send(a_frame);
+    send(b_frame);
+    while (b_frame.end_cycle < 0)
+      @(posedge fc_clk);
+    wait_fc(delay - int'(fc_cycle - b_frame.end_cycle));
+    fall = fc_cycle;
+    if (by_abort) begin
+      ctx_abort(b_id);
+
+      // the model's own report of a late start is replaced by the case's
+      foreach (model.egress[i])
+        if (model.egress[i].frame == b_frame)
+          model.egress[i].discard_sure = 0;
+      if (late)
+        wait_fc(400);
+      set_ready(READY_ALWAYS);
+    end
+    else begin
+      pulse_resets(0, 1, 0);
+
+      // the model's own bound on a late start is replaced by the case's report
+      foreach (model.egress[i])
+        if (model.egress[i].frame == b_frame)
+          model.egress[i].fc2_fall_cycle = -1;
+      if (!late)
+        set_ready(READY_ALWAYS);
+      wait_fc2_up();
+      set_ready(READY_ALWAYS);
+    end
+    wait_frames_out(3000);
+    if (by_abort) begin
+      bit seen;
+      wait_aborted(b_id, mark, 3000, seen);
+      if (!seen) begin
+        case_failure($sformatf("case %s: %s: no ABORTED for rx_id %0d", name, where, b_id), earlier);
+        bad = 1;
+      end
+    end
+    if (b_frame.delivered) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: B delivered at host address %h, its first beat on wc_* %0d cycles after the %s",
+                             name, where, word.host_addr + 64'(16 * delay), b_frame.first_beat_cycle - fall,
+                             either(by_abort, "ABORT was written", "fall")), earlier);
+    end
+    if (!a_frame.delivered) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: A, whose beat waited on wc_*, was not delivered", name, where), earlier);
+    end
+    counts_agree(name, where, port, earlier, agreed);
+    if (!agreed)
+      bad = 1;
+  endtask
+
+  task automatic skid_cases(string name, bit by_abort);
+    int failed[$];
+
+    for (int delay = 30; delay <= 60; delay++)
+      for (int late = 0; late < 2; late++) begin
+        bit bad;
+        skid_trial(name, by_abort, delay % 2, delay, late, failed.size(), bad);
+        if (bad)
+          failed.push_back(2 * delay + late);
+      end
+    if (failed.size() > 0) begin
+      string text = "";
+      foreach (failed[i])
+        text = {text, either(i == 0, "", " "), $sformatf("%0d%s", failed[i] / 2, either(failed[i] % 2, "L", ""))};
+      fcx_log::error($sformatf("case %s: failed at delays %s (L: wc_ready late)", name, text));
+    end
+    else
+      fcx_log::note($sformatf("case %s: delays 30 to 60, wc_ready at once and late, passed", name));
+    drain({"case ", name});
+  endtask
+
+  task automatic test_aborts();
+    cycle_limit = 3000000;
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    choose_abort_phases();
+
+    finding("abort_sweep_freed_slot", "a one-beat frame of the aborted RX_ID waits on wc_* and is taken 80 to 140 cycles after the ABORT's first ring byte");
+    abort_at_write_cache("abort_sweep_freed_slot", 0, 80, 140);
+
+    finding("abort_ahead_released", "a beat of another RX_ID waits ahead and is taken 80 to 140 cycles after the ABORT's first ring byte, so that the aborted RX_ID's frame starts as the ABORT acts");
+    abort_at_write_cache("abort_ahead_released", 1, 80, 140);
+
+    finding("abort_delivered_and_discarded", "the last beat of a frame of three to six beats ahead leaves 80 to 150 cycles after the ABORT's first ring byte, with a one-beat frame of the aborted RX_ID behind it");
+    abort_behind_long_frame("abort_delivered_and_discarded", 80, 150);
 
     phase("check counters");
     check_counters();
