@@ -116,6 +116,53 @@
       end
   endtask
 
+  // Send a lone frame of every payload length on both ports, starting in both parities of fc_clk,
+  // each at its own host alignment, and count per port the lengths whose first beat comes in the
+  // worst cycle of all
+  task automatic every_length_sweep();
+    int     latency[2][SLOT_BYTES + 1];
+    longint offset[2] = '{4 << 20, 4 << 20};
+    int     worst = -1;
+
+    for (int length = 1; length <= SLOT_BYTES; length++)
+      for (int p = 0; p < 2; p++) begin
+        latency[p][length] = -1;
+        for (int parity = 0; parity < 2; parity++) begin
+          int       alignment = (5 * length + 3 * p + 7 * parity) % 16;
+          fcx_frame frame = data_frame(p, 200 + p, offset[p] + alignment, length);
+          lone_frame(frame, parity);
+          if (frame.first_beat_cycle - frame.end_cycle > latency[p][length])
+            latency[p][length] = int'(frame.first_beat_cycle - frame.end_cycle);
+          offset[p] += (length + 31) / 16 * 16;
+        end
+        if (latency[p][length] > worst)
+          worst = latency[p][length];
+        if (length % 512 == 0 && p == 1)
+          phase($sformatf("payloads up to %0d bytes measured, worst %0d cycles", length, worst));
+      end
+
+    // count and list the lengths that reach the worst cycle
+    for (int p = 0; p < 2; p++) begin
+      int    count = 0;
+      int    from = -1;
+      string ranges = "";
+      for (int length = 1; length <= SLOT_BYTES + 1; length++) begin
+        bit hit = length <= SLOT_BYTES && latency[p][length] == worst;
+        if (hit) begin
+          count++;
+          if (from < 0)
+            from = length;
+        end
+        else if (from >= 0) begin
+          ranges = {ranges, either(ranges == "", "", " "), from == length - 1 ? $sformatf("%0d", from) :
+                    $sformatf("%0d-%0d", from, length - 1)};
+          from = -1;
+        end
+      end
+      $display("latency port %0d: %0d of %0d payload lengths reach cycle %0d: %s", p, count, SLOT_BYTES, worst, ranges);
+    end
+  endtask
+
   task automatic test_latency();
     longint offset;
 
@@ -151,6 +198,10 @@
         wait_fc(2);
         offset += 128;
       end
+
+    phase("every payload length from 1 to 2,048 bytes, both ports and both write phases");
+    cycle_limit = 2500000;
+    every_length_sweep();
 
     phase($sformatf("frame latency %0d to %0d cycles, R_RDY latency up to %0d cycles",
                     model.min_frame_latency, model.max_frame_latency, model.max_rrdy_latency));
