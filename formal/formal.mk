@@ -72,11 +72,14 @@ prove-carries:
 # Egress equivalence proof
 
 # An unbounded proof by induction that fcx_egress matches release 1.3 at every pin and shared register in every
-# cycle, from equal power-up values and a reset in the first cycle. The mutants run beside it on the same miter,
-# and each must fail with a counterexample. An undecided or missing result fails the target.
+# cycle, from equal power-up values and a reset in the first cycle. Release 1.3 takes the later rules for an ABORT
+# and for the start of egress from a patch on a copy of its fixture, so the proof compares the page number carry
+# alone. The mutants run beside it on the same miter, and each must fail with a counterexample. An undecided or
+# missing result fails the target.
 EGRESS_BUILD := $(BUILD)/formal/egress
 EGRESS_RELEASE := d3df483
 EGRESS_FIXTURE := tests/fixtures/fcx_egress_1.3.sv
+EGRESS_FIXTURE_PATCH := tests/fixtures/fcx_egress_1.3_abort_start.diff
 EGRESS_MUTANTS := lost_carry torn_read early_read line_skip
 EGRESS_MUTANT_DIR := tests/cases/egress_successor_mutants
 
@@ -86,6 +89,8 @@ prove-egress:
 	@for case in good $(EGRESS_MUTANTS); do \
 		mkdir -p $(EGRESS_BUILD)/$$case/formal; cp -r rtl $(EGRESS_BUILD)/$$case/; \
 		cp formal/* $(EGRESS_BUILD)/$$case/formal/; cp $(EGRESS_FIXTURE) $(EGRESS_BUILD)/$$case/formal/fcx_egress_r13.sv; \
+		patch -s $(EGRESS_BUILD)/$$case/formal/fcx_egress_r13.sv < $(EGRESS_FIXTURE_PATCH) || \
+			{ echo "prove-egress: FAIL $(EGRESS_FIXTURE_PATCH) does not apply"; exit 1; }; \
 	done
 	@for case in $(EGRESS_MUTANTS); do \
 		patch -s -d $(EGRESS_BUILD)/$$case -p1 < $(EGRESS_MUTANT_DIR)/$$case.diff || \

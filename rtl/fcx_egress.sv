@@ -778,23 +778,27 @@ module fcx_egress #(
   assign cur_addr  = prep_q ? {(addr_step_q ? addr_high_next_q : addr_high_q), addr_low_q} : prep_host[63:4];
 
   // hold back a frame that an ABORT catches
-  // The slot manager discards it a few cycles later. A frame whose LOOKUP
-  // result is still to come is not caught.
+  // The slot manager discards it a few cycles later, with or without its
+  // LOOKUP result.
   assign sweep_hit = sweep_valid & (sweep_rx_id == fmt_q.rx_id);
 
   always_ff @(posedge clk) begin
     if (rst_q || fmt_load) begin
       doomed_q <= 1'b0;
-    end else if (sweep_hit && (prep_q || look_sel_q)) begin
+    end else if (sweep_hit) begin
       doomed_q <= 1'b1;
     end
   end
 
   // issue a beat
+  // A first beat goes only into an empty output register, so a frame starts
+  // egress in the cycle its first beat is loaded there, and start_valid
+  // tells the slot managers so. The test is on the registered wc_valid, so
+  // wc_ready stays off the formatter.
   assign out_free   = ~wc_valid | wc_ready;
   assign beat_room  = ~skid_valid_q;
   assign beat_first = (fmt_state_q == FMT_WAIT) & cur_ok & ~(look_ok_q & look_dead_q) & ~doomed_q & ~sweep_hit &
-                      fc2_up & acct_space & beat_room & fifo_head_valid;
+                      fc2_up & acct_space & ~wc_valid & fifo_head_valid;
   assign beat       = beat_first |
                       ((fmt_state_q == FMT_SEND) & beat_room & (fifo_head_valid | (lines_left_q == 8'd0)));
   assign beat_last  = beat & (cur_extra ? (lines_left_q == 8'd0) : (lines_left_q == 8'd1));
