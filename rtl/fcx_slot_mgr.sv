@@ -69,6 +69,7 @@ module fcx_slot_mgr #(
   localparam logic [2:0] END_PORTERR = 3'd1;
   localparam logic [2:0] END_ERROR   = 3'd2;
   localparam logic [2:0] END_DISCARD = 3'd3;
+  localparam logic [2:0] END_DROP    = 3'd4;
 
   logic [7:0]   busy_q;
   logic [7:0]   ended_q;
@@ -82,6 +83,8 @@ module fcx_slot_mgr #(
   logic [7:0]   err_need_q;
   logic [7:0]   err_wait_q;
   logic [7:0]   member_q;
+  logic [7:0]   header_q;
+  logic [7:0]   sweep_wait_q;
   logic [7:0]   checked_q;
   logic [7:0]   checked2_q;
   logic [3:0]   code_low_q  [8];
@@ -98,6 +101,7 @@ module fcx_slot_mgr #(
   logic [23:0]  room_q      [8];
 
   logic         fc2_up_q;
+  logic [8:0]   sweep_rx_id_q;
   logic         fc2_fall;
   logic [7:0]   free_now;
   logic [7:0]   discard_new;
@@ -129,6 +133,15 @@ module fcx_slot_mgr #(
 
   assign fc2_fall = fc2_up_q & ~fc2_up;
 
+  // keep the RX_ID of the last sweep
+  // A frame that held its slot before the sweep but had no header yet is
+  // judged against it when the header arrives.
+  always_ff @(posedge clk) begin
+    if (sweep_valid) begin
+      sweep_rx_id_q <= sweep_rx_id;
+    end
+  end
+
   // offer the lowest free slot
   always_comb begin
     slot_free = 1'b0;
@@ -152,7 +165,10 @@ module fcx_slot_mgr #(
     logic drop;
     logic grant;
     logic err_done;
+    logic dropped;
     logic sweep;
+    logic sweep_early;
+    logic catch;
     logic stale;
     logic [3:0] code_res;
     logic [3:0] code_room;
@@ -168,8 +184,21 @@ module fcx_slot_mgr #(
     assign drop     = drop_valid & (drop_slot == {PORT, 3'(e)});
     assign grant    = err_take & (err_pick == 3'(e));
     assign err_done = err_done_valid & (err_done_slot == {PORT, 3'(e)}) & err_wait_q[e] & fc2_up;
-    assign sweep    = sweep_valid & busy_q[e] & res_done_q[e] & (rx_id_q[e][15:9] == 7'd0) & (rx_id_q[e][8:0] == sweep_rx_id);
-    assign stale    = fc2_fall & busy_q[e] & (lookup_sent_q[e] | (hdr & hdr_lookup)) & ~started_q[e] & ~start;
+    assign stale    = fc2_fall & busy_q[e] & ~free_now[e] & (lookup_sent_q[e] | (hdr & hdr_lookup)) & ~started_q[e] &
+                      ~start;
+
+    // match an abort
+    // A sweep catches every frame of its RX_ID that holds a slot, with or
+    // without its LOOKUP result, except one that its port has dropped. A
+    // frame whose header is still to come is held as a member until the
+    // header shows whether it is one.
+    assign dropped     = (ended_q[e] & ~queued_q[e] & ~verdict_wait_q[e] & ~discard_q[e]) |
+                         (fin & (end_kind == END_DROP));
+    assign sweep       = sweep_valid & busy_q[e] & ~free_now[e] & ~dropped &
+                         (lookup_sent_q[e] ? (rx_id_q[e][8:0] == sweep_rx_id) :
+                                             (hdr & hdr_lookup & (hdr_rx_id[8:0] == sweep_rx_id)));
+    assign sweep_early = sweep_valid & busy_q[e] & ~free_now[e] & ~header_q[e] & ~hdr;
+    assign catch       = hdr & sweep_wait_q[e] & hdr_lookup & (hdr_rx_id[8:0] == sweep_rx_id_q);
 
     // take the lowest code
     assign code_res  = (res_code_q[e] != 4'd0) ? res_code_q[e] : 4'd15;
@@ -198,7 +227,7 @@ module fcx_slot_mgr #(
                          ~err_need_q[e] & ~err_wait_q[e] & ~(verdict_wait_q[e] & ~discard_q[e]);
 
     assign discard_new[e] = ~discard_q[e] & busy_q[e] &
-                            (verdict_bad[e] | stale | (sweep & ~started_q[e] & ~start) |
+                            (verdict_bad[e] | stale | (sweep & ~started_q[e] & ~start) | catch |
                              (fin & ((end_kind == END_PORTERR) | (end_kind == END_DISCARD))));
 
     // update the state flags
@@ -216,6 +245,8 @@ module fcx_slot_mgr #(
         err_need_q[e]     <= 1'b0;
         err_wait_q[e]     <= 1'b0;
         member_q[e]       <= 1'b0;
+        header_q[e]       <= 1'b0;
+        sweep_wait_q[e]   <= 1'b0;
         checked_q[e]      <= 1'b0;
         checked2_q[e]     <= 1'b0;
         verdict_wait_q[e] <= 1'b0;
@@ -233,6 +264,8 @@ module fcx_slot_mgr #(
         err_need_q[e]     <= 1'b0;
         err_wait_q[e]     <= 1'b0;
         member_q[e]       <= 1'b0;
+        header_q[e]       <= 1'b0;
+        sweep_wait_q[e]   <= 1'b0;
         checked_q[e]      <= 1'b0;
         checked2_q[e]     <= 1'b0;
         verdict_wait_q[e] <= 1'b0;
@@ -241,9 +274,8 @@ module fcx_slot_mgr #(
         checked_q[e]  <= busy_q[e] & ended_q[e] & res_done_q[e];
         checked2_q[e] <= checked_q[e];
 
-        if (free_now[e]) begin
-          busy_q[e]   <= 1'b0;
-          member_q[e] <= 1'b0;
+        if (hdr) begin
+          header_q[e] <= 1'b1;
         end
 
         if (hdr && hdr_lookup) begin
@@ -306,6 +338,22 @@ module fcx_slot_mgr #(
           end
         end
 
+        if (sweep_early) begin
+          member_q[e]     <= 1'b1;
+          sweep_wait_q[e] <= 1'b1;
+        end
+
+        // judge a frame swept before its header
+        if (hdr && sweep_wait_q[e]) begin
+          sweep_wait_q[e] <= 1'b0;
+          if (catch) begin
+            discard_q[e] <= 1'b1;
+            silent_q[e]  <= 1'b1;
+          end else begin
+            member_q[e] <= 1'b0;
+          end
+        end
+
         if (grant) begin
           err_need_q[e] <= 1'b0;
           err_wait_q[e] <= 1'b1;
@@ -316,16 +364,28 @@ module fcx_slot_mgr #(
         end
 
         // The context pipeline drops every queued request when its domain
-        // resets, so nothing is waited for after a fall of fc2_up.
+        // resets, so nothing is waited for after a fall of fc2_up. A running
+        // ABORT is abandoned with it.
         if (fc2_fall) begin
           lookup_wait_q[e] <= 1'b0;
           err_need_q[e]    <= 1'b0;
           err_wait_q[e]    <= 1'b0;
+          member_q[e]      <= 1'b0;
+          sweep_wait_q[e]  <= 1'b0;
         end
 
         if (stale) begin
           discard_q[e] <= 1'b1;
           silent_q[e]  <= 1'b1;
+        end
+
+        // free the slot
+        // This comes last, so that no sweep, epoch change or error of the
+        // same cycle leaves state on a free slot.
+        if (free_now[e]) begin
+          busy_q[e]       <= 1'b0;
+          member_q[e]     <= 1'b0;
+          sweep_wait_q[e] <= 1'b0;
         end
       end
     end
