@@ -132,3 +132,32 @@ fcxw-function-check:
 	$(call bench_mutants,function-check,$(SIM_RUN)) $(known_survivors) $(BENCH_MUTANT_CASES) $(SRAM_MODEL_BAD)
 	@$(MAKE) --no-print-directory line-stop-test
 	@$(MAKE) --no-print-directory two-ahead-test
+
+# The first-beat latency of every payload length, 1 to 2,048 bytes, on both ports in both write phases. The run
+# takes about 12 s, so it stands outside the sign-off runs, which hold a window of the lengths that reach the
+# worst cycle. The bad case is a log in which one length reaches cycle 10 and port 1's count is missing.
+LATENCY_LENGTHS_BUILD = $(BENCH_LEVEL_BUILD)/lengths
+LATENCY_LENGTHS_BAD := tests/cases/latency_lengths_bad/lengths.log
+.PHONY: latency-lengths latency-lengths-bad
+latency-lengths:
+	@mkdir -p $(LATENCY_LENGTHS_BUILD)
+	@python3 scripts/latency_lengths.py --design $(BENCH_DESIGN) --out $(LATENCY_LENGTHS_BUILD)/design.json
+	@python3 tb/bench.py --design $(LATENCY_LENGTHS_BUILD)/design.json --build $(LATENCY_LENGTHS_BUILD) \
+		--threads $(BENCH_THREADS) > $(LATENCY_LENGTHS_BUILD)/bench.log 2>&1; \
+	status=$$?; tail -3 $(LATENCY_LENGTHS_BUILD)/bench.log; \
+	python3 scripts/latency_lengths.py --log $(LATENCY_LENGTHS_BUILD)/logs/test_lengths.log || exit 1; \
+	exit $$status
+
+latency-lengths-bad:
+	@if python3 scripts/latency_lengths.py --log $(LATENCY_LENGTHS_BAD) > $(BUILD)/latency-lengths-bad.log; then \
+		cat $(BUILD)/latency-lengths-bad.log; echo "latency-lengths-bad: the check passed a bad log"; exit 1; fi
+	@for expected in 'cycle 10, past the bound of 9' 'no count of lengths for port 1'; do \
+		grep -q "$$expected" $(BUILD)/latency-lengths-bad.log || \
+			{ echo "latency-lengths-bad: no failure for '$$expected'"; exit 1; }; \
+	done
+	@grep FAIL $(BUILD)/latency-lengths-bad.log
+	@echo "latency-lengths-bad: the check rejected the bad log"
+
+latency-lengths-fcxw: BENCH_DESIGN = design-fcxw.json
+latency-lengths-fcxw: latency-lengths
+.PHONY: latency-lengths-fcxw

@@ -1136,6 +1136,7 @@ module fcx_tb;
     case (test_name)
       "workload":  test_workload();
       "latency":   test_latency();
+      "lengths":   test_lengths();
       "errors":    test_errors();
       "limits":    test_limits();
       "ring":      test_ring();

@@ -116,15 +116,15 @@
       end
   endtask
 
-  // Send a lone frame of every payload length on both ports, starting in both parities of fc_clk,
-  // each at its own host alignment, and count per port the lengths whose first beat comes in the
-  // worst cycle of all
-  task automatic every_length_sweep();
+  // Send a lone frame of each payload length from first to last on both ports, starting in both
+  // parities of fc_clk, each at its own host alignment, and count per port the lengths whose first
+  // beat comes in the worst cycle of all
+  task automatic length_sweep(int first, int last);
     int     latency[2][SLOT_BYTES + 1];
     longint offset[2] = '{4 << 20, 4 << 20};
     int     worst = -1;
 
-    for (int length = 1; length <= SLOT_BYTES; length++)
+    for (int length = first; length <= last; length++)
       for (int p = 0; p < 2; p++) begin
         latency[p][length] = -1;
         for (int parity = 0; parity < 2; parity++) begin
@@ -146,8 +146,8 @@
       int    count = 0;
       int    from = -1;
       string ranges = "";
-      for (int length = 1; length <= SLOT_BYTES + 1; length++) begin
-        bit hit = length <= SLOT_BYTES && latency[p][length] == worst;
+      for (int length = first; length <= last + 1; length++) begin
+        bit hit = length <= last && latency[p][length] == worst;
         if (hit) begin
           count++;
           if (from < 0)
@@ -159,8 +159,28 @@
           from = -1;
         end
       end
-      $display("latency port %0d: %0d of %0d payload lengths reach cycle %0d: %s", p, count, SLOT_BYTES, worst, ranges);
+      $display("latency port %0d: %0d of %0d payload lengths reach cycle %0d: %s", p, count, last - first + 1, worst,
+               ranges);
     end
+  endtask
+
+  // lengths: every payload length alone, outside the sign-off runs because it takes about 12 s
+  task automatic test_lengths();
+    phase("arm one exchange on each port");
+    for (int p = 0; p < 2; p++)
+      ctx_arm(200 + p, new_context(p, random_host(0), 24'hff_ffff));
+    model.measure_frame_latency = 1;
+    set_ready(READY_ALWAYS);
+
+    phase("every payload length from 1 to 2,048 bytes, both ports and both write phases");
+    cycle_limit = 2500000;
+    length_sweep(1, SLOT_BYTES);
+
+    phase($sformatf("frame latency %0d to %0d cycles", model.min_frame_latency, model.max_frame_latency));
+    figure_int("frame_latency_cycles", model.max_frame_latency);
+    model.measure_frame_latency = 0;
+    drain("lengths frames");
+    check_counters();
   endtask
 
   task automatic test_latency();
@@ -199,9 +219,8 @@
         offset += 128;
       end
 
-    phase("every payload length from 1 to 2,048 bytes, both ports and both write phases");
-    cycle_limit = 2500000;
-    every_length_sweep();
+    phase("payloads of 129 to 144 bytes, whose last line is in line 0's bank, both ports and write phases");
+    length_sweep(129, 144);
 
     phase($sformatf("frame latency %0d to %0d cycles, R_RDY latency up to %0d cycles",
                     model.min_frame_latency, model.max_frame_latency, model.max_rrdy_latency));
