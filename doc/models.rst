@@ -345,15 +345,15 @@ because software may arm the RX_ID again before the frame's last beat is
 accepted, and ``wc_ready`` may stay low for as long as the write cache
 likes.
 
-E4. A sweep discards, silently, the frames of its RX_ID that have their
-LOOKUP result and have not started egress. A frame whose result is still
-pending was looked up after the ABORT, so its result carries code 3 and it
-is discarded with an ERROR.
+E4. A sweep discards, silently, every frame of its RX_ID that holds a slot
+and has not started egress, also one whose LOOKUP result is still pending.
+That result was looked up after the ABORT and carries code 3, and it raises
+no ERROR. A fall of ``fc2_up`` abandons the ABORT and forgets the frames
+that it caught.
 
-E5. ABORT_DONE is pushed only when no frame of its RX_ID is in egress, and
-it enters the context pipeline only after every ACCOUNT and ERROR queued
-before it. Waiting longer (until no frame of the RX_ID holds a slot) is
-also safe.
+E5. ABORT_DONE is pushed only when no frame of its RX_ID is in egress and
+no frame that the sweep caught holds a slot, and it enters the context
+pipeline only after every ACCOUNT and ERROR queued before it.
 
 E6. A frame with ``rxN_error`` sends one PORT_ERROR, unless a sweep or an
 epoch change has already discarded it.
@@ -399,6 +399,9 @@ Properties
      - While an ABORTED event is queued, no frame of its RX_ID is in egress
        and no ACCOUNT of it is queued. Software accepts ABORTED only after
        its own ABORT.
+   * - No ERROR from a frame that an ABORT ended
+     - No ERROR or PORT_ERROR in the error queue comes from a frame that a
+       sweep caught.
    * - No deadlock
      - From every state, a state with every slot free and every queue empty
        can be reached while the consumer reads (liveness).
@@ -423,9 +426,9 @@ Results
      - Rules fired
      - Time
    * - Design
-     - 8,580,786
-     - 31,655,504
-     - 170 s
+     - 7,840,534
+     - 28,454,440
+     - 129 s
 
 Counterexamples
 ---------------
@@ -464,6 +467,11 @@ Counterexamples
      - A frame's ACCOUNT waits in the account queue (for example behind a
        full event queue) when the ABORT runs. ABORT_DONE overtakes it, and
        ABORTED comes before the ACCOUNT.
+   * - ``SWEEP_PENDING`` false (no E4)
+     - none
+     - A frame's LOOKUP waits in its queue when the ABORT's sweep arrives.
+       The sweep leaves the frame, whose result then carries code 3, and
+       the frame raises an ERROR although the ABORT ended it.
    * - ``RING_AFTER_LOOKUP`` false (no A1)
      - exch_wrong_port_header_then_arm
      - A frame on the wrong port arrives for an RX_ID that is not armed,
@@ -482,6 +490,9 @@ What the model leaves out
   exchange never overruns it in the model.
 * READ, which changes no state at the message level. The context pipeline
   model covers it.
+* A frame's slot taken before its header. In the model the header arrives
+  with the first word, so no sweep meets a frame whose RX_ID is still
+  unknown.
 * ``fc_rst_n`` and ``ring_rst_n``, and the reset of fc_clk2 while ``fc2_up``
   is already low. The fall of ``fc2_up`` is modelled as part of the reset.
 * The cycle timing of the crossing and of the context pipeline, which the
@@ -521,16 +532,19 @@ can run one variant by hand, for example::
      - fails after 174 states
    * - ``exchange``, ``FLUSH_AT_FALL`` false
      - LOOKUP result for a slot that does not expect it
-     - fails after 218 states
+     - fails after 408 states
    * - ``exchange``, ``DROP_STALE_ACCOUNT`` false
      - bytes of an earlier arming credited to a new arming
-     - fails after 395,219 states
+     - fails after 416,244 states
    * - ``exchange``, ``DONE_AFTER_EGRESS`` false
      - ABORTED only after the last ACCOUNT of the exchange
-     - fails after 258,009 states
+     - fails after 281,893 states
    * - ``exchange``, ``DONE_AFTER_QUEUES`` false
      - ABORTED only after the last ACCOUNT of the exchange
-     - fails after 392,875 states
+     - fails after 408,886 states
+   * - ``exchange``, ``SWEEP_PENDING`` false
+     - no ERROR from a frame that an ABORT ended
+     - fails after 10,639 states
 
 With two threads, the number of states at which a failing run stops changes
 a little from run to run.

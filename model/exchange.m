@@ -23,6 +23,7 @@ const
   DROP_STALE_ACCOUNT: true;
   DONE_AFTER_EGRESS: true;
   DONE_AFTER_QUEUES: true;
+  SWEEP_PENDING: true;
 
   -- Timing assumption, not a rule: a ring command issued after a header
   -- reaches the context pipeline after that header's LOOKUP.
@@ -56,6 +57,7 @@ type
     queued: boolean;
     started: boolean;
     stale: boolean;
+    caught: boolean;
   end;
 
   lookup_rec: record
@@ -84,6 +86,7 @@ type
     rx: rx_t;
     gen: gen_t;
     code: code_t;
+    caught: boolean;
   end;
 
   done_rec: record
@@ -174,6 +177,7 @@ begin
   undefine slot[k].queued;
   undefine slot[k].started;
   undefine slot[k].stale;
+  undefine slot[k].caught;
   credit[k] := 1;
 end;
 
@@ -226,6 +230,7 @@ begin
   error_queue[error_count].tag := slot[k].tag;
   error_queue[error_count].rx := slot[k].rx;
   error_queue[error_count].gen := slot[k].gen;
+  error_queue[error_count].caught := slot[k].caught;
   if port_error then
     undefine error_queue[error_count].code;
   else
@@ -254,6 +259,11 @@ end;
 function in_egress(rx: rx_t): boolean;
 begin
   return egress_busy & slot[egress_slot].rx = rx;
+end;
+
+function caught_held(rx: rx_t): boolean;
+begin
+  return exists k: slot_t do slot[k].busy & slot[k].caught & slot[k].rx = rx end;
 end;
 
 function account_queued(rx: rx_t): boolean;
@@ -380,6 +390,7 @@ ruleset k: slot_t; r: rx_t; o: ro_t; stray: boolean do
     slot[k].queued := false;
     slot[k].started := false;
     slot[k].stale := false;
+    slot[k].caught := false;
     undefine slot[k].code;
 
     -- issue the LOOKUP, or discard while fc_clk2 is down
@@ -445,9 +456,12 @@ begin
 
   if r.sweep then
     for j: slot_t do
-      if slot[j].busy & slot[j].rx = r.rx & !slot[j].started
-         & !slot[j].discarded & slot[j].lookup != L_PENDING then
-        discard(j);
+      if slot[j].busy & slot[j].rx = r.rx then
+        slot[j].caught := true;
+        if !slot[j].started & !slot[j].discarded
+           & (SWEEP_PENDING | slot[j].lookup != L_PENDING) then
+          discard(j);
+        end;
       end;
     end;
     abort_wait[r.rx] := true;
@@ -543,7 +557,7 @@ end;
 ruleset r: rx_t do
   rule "ABORT_DONE pushed"
     abort_wait[r] & !done_busy & fc2_up
-    & (DONE_AFTER_EGRESS -> !in_egress(r))
+    & (DONE_AFTER_EGRESS -> (!in_egress(r) & !caught_held(r)))
   ==>
   begin
     abort_wait[r] := false;
@@ -809,9 +823,10 @@ begin
   undefine command;
   undefine command_rx;
 
-  -- start a new epoch on the fc_clk side
+  -- start a new epoch on the fc_clk side, which forgets the ABORT
   for k: slot_t do
     if slot[k].busy then
+      slot[k].caught := false;
       if slot[k].started then
         slot[k].stale := true;
       else
@@ -856,6 +871,11 @@ invariant "bytes_rcvd plus queued ACCOUNTs equals the accepted payload"
 invariant "complete exactly at burst length"
   forall r: rx_t do
     context[r].valid -> (context[r].complete = (context[r].bytes = BURST))
+  end;
+
+invariant "no ERROR from a frame that an ABORT ended"
+  forall i: 0..SLOTS-1 do
+    i < error_count -> !error_queue[i].caught
   end;
 
 invariant "ABORTED only after the last ACCOUNT of the exchange"

@@ -35,3 +35,5 @@ model-broken:
 	  --expect "ABORTED only after the last ACCOUNT of the exchange" model/exchange.m
 	$(MODEL_CHECK) --name exchange_done_overtakes --set DONE_AFTER_QUEUES=false \
 	  --expect "ABORTED only after the last ACCOUNT of the exchange" model/exchange.m
+	$(MODEL_CHECK) --name exchange_sweep_not_pending --set SWEEP_PENDING=false \
+	  --expect "no ERROR from a frame that an ABORT ended" model/exchange.m
