@@ -449,6 +449,26 @@ sweep and answer with ABORT_DONE. If the fc_clk side goes down while an ABORT
 waits for its ABORT_DONE, the pipeline raises the ABORTED event itself,
 because that side has already freed every frame of that RX_ID.
 
+On the fc_clk side a sweep catches every frame of its RX_ID that holds a
+slot and has issued a LOOKUP, and discards silently each one that has not
+started egress, whether its LOOKUP result has returned or not. A frame whose
+header has not yet arrived is held as caught until the header shows whether
+it carries that RX_ID. The egress sends ABORT_DONE only once no caught frame
+holds a slot. A LOOKUP still pending at the sweep reads the invalidated
+context, because of the ordered stream, and software arms the RX_ID again
+only after ABORTED, so its result carries code 3 and cannot start the frame
+in the egress. A fall of ``fc2_up`` abandons the ABORT, and the slot
+managers forget which frames it caught.
+
+A frame has started egress when its first beat is loaded into the ``wc_*``
+output register. The formatter loads a first beat only while that register
+is empty, never into the skid register behind it, and ``start_valid`` tells
+the slot managers of the start in the next cycle. A sweep of the frame's
+RX_ID or a low ``fc2_up`` blocks the load in its own cycle, and a frame
+loaded in an earlier cycle is spared by both units alike.
+With ``wc_ready`` high the register is empty again before the next frame's
+first beat is ready, so the payload rate is unchanged.
+
 After its reset the fc_clk2 domain writes the all-zero word to address 0 to
 255 of both banks, one address a cycle, which takes 256 fc_clk2 cycles. It
 accepts no request until the sweep has ended.
@@ -1719,7 +1739,10 @@ step can come, and the new successor equal to release 1.3's whenever
 ``addr_step_q`` is set. The induction took 133 to 191 s on two CPUs in its
 runs, and it fails the target after 300 s. Release 1.3's module is the
 fixture ``tests/fixtures/fcx_egress_1.3.sv``, checked against git where the
-checkout has the history. The same miter must end in a counterexample on
+checkout has the history. The target compares a copy of it that takes the
+later rules for an ABORT and for the start of egress from
+``tests/fixtures/fcx_egress_1.3_abort_start.diff``, so the proof still
+compares the page number carry alone. The same miter must end in a counterexample on
 each mutant of ``tests/cases/egress_successor_mutants``: a lost carry into a
 block, flags loaded from the stale page number (a torn read), the successor
 used on line 0 as well, and a line that steps by 2. The proof is two-state,
