@@ -348,7 +348,6 @@ module fcx_slot_mgr #(
           sweep_wait_q[e] <= 1'b0;
           if (catch) begin
             discard_q[e] <= 1'b1;
-            silent_q[e]  <= 1'b1;
           end else begin
             member_q[e] <= 1'b0;
           end
