@@ -465,9 +465,9 @@ output register. The formatter loads a first beat only while that register
 is empty, never into the skid register behind it, and ``start_valid`` tells
 the slot managers of the start in the next cycle. A sweep of the frame's
 RX_ID or a low ``fc2_up`` blocks the load in its own cycle, and a frame
-loaded in an earlier cycle is spared by both units alike.
-With ``wc_ready`` high the register is empty again before the next frame's
-first beat is ready, so the payload rate is unchanged.
+loaded in an earlier cycle is spared by both units alike. With
+``wc_ready`` high the register is empty again before the next frame's first
+beat is ready, so the rule costs no payload rate.
 
 After its reset the fc_clk2 domain writes the all-zero word to address 0 to
 255 of both banks, one address a cycle, which takes 256 fc_clk2 cycles. It
@@ -1741,8 +1741,8 @@ runs, and it fails the target after 300 s. Release 1.3's module is the
 fixture ``tests/fixtures/fcx_egress_1.3.sv``, checked against git where the
 checkout has the history. The target compares a copy of it that takes the
 later rules for an ABORT and for the start of egress from
-``tests/fixtures/fcx_egress_1.3_abort_start.diff``, so the proof still
-compares the page number carry alone. The same miter must end in a counterexample on
+``tests/fixtures/fcx_egress_1.3_abort_start.diff``, so the proof compares
+the page number carry alone. The same miter must end in a counterexample on
 each mutant of ``tests/cases/egress_successor_mutants``: a lost carry into a
 block, flags loaded from the stale page number (a torn read), the successor
 used on line 0 as well, and a line that steps by 2. The proof is two-state,
