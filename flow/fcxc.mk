@@ -7,9 +7,9 @@ DESIGN_JSON ?= design.json
 FLOW_GRADE ?= fast
 
 # netlist
-# Release 1.4's synthesized netlist, taken from fcx's synthesis after its digest is checked.
+# fcx's synthesized netlist, taken from fcx's synthesis after its digest is checked.
 SYNTH_FROM := fcx
-SYNTH_SHA256 := 3dfba993f56d38281f0c8205f954ad4e3a7918b504803c4c02a156ed3c2d0805
+SYNTH_SHA256 := b519645debbb3ba7f16d4a8b11d8c5c03b0f42fe33e0e3cb94d4b157f46dbd00
 
 # outline
 # The slot is a die of 259.200 x 129.600 um, 2:1 west to east. Inside fcx's margin of 2.16 um the core is
