@@ -27,7 +27,7 @@ help:
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   every level: fcx's layout to GDS against release 1.4, its sign-off at both grades, checks, hand-off and neutral metal patch, beside fcxw's and then fcxc's layout, sign-off, checks and hand-off"
+	@echo "make signoff   every level: fcx's layout to GDS, its sign-off at both grades, checks and hand-off, beside fcxw's and then fcxc's"
 	@echo "make signoff-respin  the layout to GDS, then its sign-off, checks and hand-off alone"
 	@echo "LEVEL=fcxw     the layout targets for the derivative fcxw in build/fcxw; make signoff LEVEL=fcxw runs its layout, sign-off, checks and hand-off"
 	@echo "LEVEL=fcxc     the same for the compact derivative fcxc in build/fcxc, at both grades"
@@ -104,11 +104,11 @@ fcxw-checks:
 	exit $$status
 
 # every level, or the one that LEVEL names
-# fcx, with its metal patch, takes about as long as fcxw and fcxc together, so the levels run in two lanes of
-# eight CPUs side by side, each lane's log prefixed with its levels. fcx's synthesis comes first, because
-# fcxc takes its netlist.
-SIGNOFF_LANE_A := fcx
-SIGNOFF_LANE_B := fcxw fcxc
+# fcx and fcxc are signed off at two grades and fcxw at one, so the levels run in two lanes of eight CPUs side
+# by side, fcx then fcxw in one and fcxc in the other, each lane's log prefixed with its levels. fcx's synthesis
+# comes first, because fcxc takes its netlist.
+SIGNOFF_LANE_A := fcx fcxw
+SIGNOFF_LANE_B := fcxc
 SIGNOFF_LANE_A_CPUS := FLOW_CPUS=0-7 BACKEND_CPUS=4-7 CHECK_CPUS=6-7 HANDOFF_CPUS=0-3
 SIGNOFF_LANE_B_CPUS := FLOW_CPUS=7-14 BACKEND_CPUS=11-14 CHECK_CPUS=13-14 HANDOFF_CPUS=11-14
 ifneq ($(filter command line environment,$(origin LEVEL)),)

@@ -112,9 +112,7 @@ else
 endif
 endif
 
-# this checkout's fcx layout against release 1.4
-# A difference means that a shared file moved release 1.4's layout. The checkout's fcx is then a respin, to be
-# proved equal at the pins to release 1.4's RTL and signed off again at both grades, with digests of its own.
+# this checkout's layout against a release's digests (release 1.4's fcx unless RELEASE_DIGESTS names another)
 RELEASE_DIGESTS ?= eco/release-1.4.digests
 .PHONY: layout-release-check
 layout-release-check: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(RELEASE_DIGESTS)
@@ -183,25 +181,11 @@ metal-eco-signoff: $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESI
 	fi; \
 	exit $$status
 
-# Release 1.4, whole: this checkout's layout compared with release 1.4's digests, its sign-off at both grades,
-# own checks and hand-off views (signoff-respin), then the neutral patch on release 1.4's layout built from its
-# own commit, with its sign-off at both grades, frozen against it, and the ECO stage's own checks. These run
-# whatever the verdicts, and the target fails if any of them failed. fcxw has no metal patch yet, so its
-# sign-off is the respin's.
-ifeq ($(LEVEL),fcx)
-signoff-level: $(BACKEND_BUILD)/final/$(DESIGN_TOP).gds $(METAL_ECO_OUT)/$(DESIGN_TOP).gds $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
-	@status=0; \
-	$(MAKE) --no-print-directory layout-release-check || status=1; \
-	$(MAKE) --no-print-directory signoff-respin || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_FAST_CONFIG) --out $(ECO_SIGNOFF_FAST_OUT) -D layout=$(ECO_LAYOUT_BUILD) -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory metal-eco-bad metal-eco-masks metal-eco-masks-bad || status=1; \
-	exit $$status
-else
+# Each level's release is its own layout, signed off at each of its grades with its own checks and hand-off
+# views. Release 1.4's neutral patch on fcx (eco/neutral_pair_1.4.eco, signoff/fcx-eco.toml, fcx-eco-fast.toml)
+# and the check of fcx's layout against release 1.4's digests run from release 1.7's commit, 2bbc6f7, where fcx
+# is still release 1.4: make signoff LEVEL=fcx there.
 signoff-level: signoff-respin
-endif
 
 # free spares by cluster, and around one cluster the nets with their slack
 ECO_CLUSTER ?=
