@@ -605,7 +605,9 @@ follows.
 3. Frames of that RX_ID that had started egress are delivered in full. Their
    ACCOUNTs are dropped and counted in ACCOUNT_DROPS.
 4. Once no frame of that RX_ID is in egress, the ABORTED event is raised. It
-   comes after every event raised by the frames that the ABORT ended.
+   comes after every event raised by the frames that the ABORT ended. A
+   frame that holds a slot but whose header bytes 16 to 23 have not arrived
+   holds the event back until they show its RX_ID.
 
 From the pins, the ABORT runs from the WRITE to CTX_CMD until the READ of
 CTX_STATUS that shows it finished. A frame of that RX_ID that was in the

@@ -1749,7 +1749,7 @@ runs, and it fails the target after 300 s. Release 1.3's module is the
 fixture ``tests/fixtures/fcx_egress_1.3.sv``, checked against git where the
 checkout has the history. The target compares a copy of it that takes the
 later rules for an ABORT and for the start of egress from
-``tests/fixtures/fcx_egress_1.3_abort_start.diff``, so the proof compares
+``tests/cases/egress_1.3_abort_start.diff``, so the proof compares
 the page number carry alone. The same miter must end in a counterexample on
 each mutant of ``tests/cases/egress_successor_mutants``: a lost carry into a
 block, flags loaded from the stale page number (a torn read), the successor

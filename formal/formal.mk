@@ -79,7 +79,7 @@ prove-carries:
 EGRESS_BUILD := $(BUILD)/formal/egress
 EGRESS_RELEASE := d3df483
 EGRESS_FIXTURE := tests/fixtures/fcx_egress_1.3.sv
-EGRESS_FIXTURE_PATCH := tests/fixtures/fcx_egress_1.3_abort_start.diff
+EGRESS_FIXTURE_PATCH := tests/cases/egress_1.3_abort_start.diff
 EGRESS_MUTANTS := lost_carry torn_read early_read line_skip
 EGRESS_MUTANT_DIR := tests/cases/egress_successor_mutants
 
