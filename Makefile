@@ -51,7 +51,7 @@ test:
 		{ $(MAKE) --no-print-directory fcxc-checks FCXC_CHECK_CPUS=5-7; echo $$? > $(BUILD)/test-fcxc.status; } 2>&1 | \
 			sed -u 's/^/[fcxc] /' & compact=$$!; \
 		taskset -c 0-7 $(MAKE) --no-print-directory design-check prove prove-carries prove-egress prove-lookup \
-			prove-slot-free prove-slot-free-bad flow-ci arbiter-test $(TEST_FIRST_LANE) 2>&1 | sed -u 's/^/[fcx] /'; \
+			prove-slot-free prove-slot-free-bad flow-ci arbiter-test latency-lengths-bad $(TEST_FIRST_LANE) 2>&1 | sed -u 's/^/[fcx] /'; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 		wait $$compact; \
 		[ "$$(cat $(BUILD)/test-fcxc.status 2>/dev/null)" = 0 ] || { echo "test: fcxc's checks failed"; status=1; }; \

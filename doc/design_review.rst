@@ -22,13 +22,15 @@ released, and 1.6-P1 to 1.6-P4 come from a paper review of the plan of
 release 1.6, a respin of ``fcxw`` at ``fcx``'s payload rate with its read
 side proved by induction. 1.6-R1 to 1.6-R4 are findings of a reading of
 release 1.6 as released, and 1.7-P1 to 1.7-P5 come from a paper review of
-the plan of release 1.7, which adds the compact derivative ``fcxc``. No
-requirement was eased.
+the plan of release 1.7, which adds the compact derivative ``fcxc``. 1.7-R1
+to 1.7-R5 are findings of a check of release 1.7 at its pins against the
+interface guide, mended in release 1.8. No requirement was eased.
 
 Each finding names the testbench runs and flow stages that cover it. The
 testbench runs are those of the testbench guide (workload, latency, errors,
-limits, ring, resets, crossings, review and random), and every directed case
-appears in the run's log as ``case DR-1`` to ``case DR-14``. The flow stages
+limits, ring, aborts, resets, crossings, review and random), and every
+directed case appears in the run's log as ``case DR-1`` to ``case DR-14``
+or by its own name. The flow stages
 are floorplan, place, route and signoff. The status column gives the result
 of ``make bench`` at the RTL freeze and of the whole sign-off runs recorded in
 runs/.
@@ -640,6 +642,48 @@ runs/.
        beside the others on CPUs of their own.
      - make test
      - 1,038 s in the dry run of a385085, with CI in two lanes of CPUs
+   * - 1.7-R1
+     - A sweep that meets a slot in the cycle in which its last beat frees it
+       leaves the free slot marked as the ABORT's, so ABORTED never comes
+       and every later ABORT stays busy.
+     - high
+     - The free comes last in the slot's update, so no sweep, epoch change
+       or error of that cycle leaves state on a free slot.
+     - aborts (abort_sweep_freed_slot, abort_ahead_released)
+     - passes in run 46, failed on release 1.7
+   * - 1.7-R2
+     - A frame caught by a sweep in the cycle after it enters the formatter
+       is delivered and also counted as discarded.
+     - medium
+     - The formatter holds back every frame of a swept RX_ID, as the slot
+       manager discards it.
+     - aborts (abort_delivered_and_discarded)
+     - passes in run 46, failed on release 1.7
+   * - 1.7-R3
+     - A frame whose LOOKUP result or header is still to come escapes the
+       ABORT and raises code 3 after ABORTED.
+     - medium
+     - The sweep catches every frame of its RX_ID that holds a slot, and
+       ABORT_DONE waits for it. A slot without its header waits for it.
+     - ring (abort_pending_lookup), make model
+     - passes in run 46, failed on release 1.7
+   * - 1.7-R4
+     - A first beat loaded into the skid register behind a waiting beat
+       counts as started, so a sweep or ``fc2_rst_n`` spares it and it is
+       delivered with an old context.
+     - high
+     - A first beat is loaded only into the empty output register, which
+       is when the frame starts.
+     - ring (abort_skid_start), resets (fc2_reset_skid_start)
+     - passes in run 46, failed on release 1.7
+   * - 1.7-R5
+     - Frames whose last line goes to line 0's bank reach cycle 9, where the
+       specification claimed 8 with a cycle to spare.
+     - low
+     - The specification gives 9 as the worst case, and the lengths run
+       measures every payload length.
+     - latency, make latency-lengths
+     - 240 lengths a port at cycle 9 in run 46, within the bound
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,
 zero-length payloads and fill bytes are specified in the interface, under

@@ -1000,10 +1000,17 @@ Short payloads (one to five beats, in either write phase) meet the same
 bound, because a line that is still in the pair's write register is read
 from there.
 
-The table is the budget. Where the floorplan needs a register, such as the
-read request register between the read sequencer and the pair, a stage moves
-a cycle later and uses one of the spare cycles. The latency run of the
-testbench measures every payload length against the bound of 9 cycles.
+The table is the budget. The read request is registered between the read
+sequencer and the pair, so every stage from the pair address register on
+moves a cycle later and the first beat comes in cycle 8. A frame whose last
+line goes to line 0's bank waits one cycle more when that line is written in
+the cycle in which line 0 would be read, and its first beat comes in cycle 9,
+the bound. On ``fcx`` these are payloads of 128m + 1 to 128m + 16 bytes for
+m = 1 to 15, each in one of the two write phases. A frame of one line reads
+line 0 from the pair's write register and does not wait. ``make
+latency-lengths`` sends every payload length from 1 to 2,048 bytes on both
+ports in both write phases, and in run 46 the first beats came in cycles 8
+to 9, with 240 of the 2,048 lengths a port in cycle 9.
 
 The LOOKUP runs beside the payload, and the formatter is the only stage that
 waits for it. For the shortest frame (three header words and one payload
@@ -1035,8 +1042,8 @@ start of odd cycles.
      - 8
      - Output register, ``wc_valid`` high
 
-The first beat is therefore valid by cycle 8 in the worse phase, with one
-cycle to spare. A LOOKUP that waited behind a write-back would lose a whole
+The shortest frame's first beat is therefore valid by cycle 8 in the worse
+phase. A LOOKUP that waited behind a write-back would lose a whole
 fc_clk2 cycle and reach cycle 10, which is why a LOOKUP takes the SRAM port
 first.
 
