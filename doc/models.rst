@@ -468,7 +468,7 @@ Counterexamples
        full event queue) when the ABORT runs. ABORT_DONE overtakes it, and
        ABORTED comes before the ACCOUNT.
    * - ``SWEEP_PENDING`` false (no E4)
-     - none
+     - abort_pending_lookup
      - A frame's LOOKUP waits in its queue when the ABORT's sweep arrives.
        The sweep leaves the frame, whose result then carries code 3, and
        the frame raises an ERROR although the ABORT ended it.
