@@ -1,22 +1,22 @@
 name,figure,value
 fcx,bench_bench_payload_gbps,132.8
-fcx,bench_frame_latency_cycles,8
+fcx,bench_frame_latency_cycles,9
 fcx,bench_payload_gbps,132.8
 fcx,bench_rrdy_latency_cycles,2
-fcx,cell_area_um2,7770.83
+fcx,cell_area_um2,7880.52
 fcx,core_area_um2,40339.4
 fcx,die_area_um2,42198.6
 fcx,excepted_endpoints,284
 fcx,exceptions,12
-fcx,hold_slack_ns,0.003644
+fcx,hold_slack_ns,0.003787
 fcx,max_delays_ns,0.941176
 fcx,period_ns,0.941176
-fcx,power_mw,64.2391
-fcx,setup_slack_ns,0.129779
-fcx,standard_cell_power_mw,12.1798
-fcx,synth_cells,35144
-fcx,timed_endpoints,55256
-fcx,wire_length_um,502735
+fcx,power_mw,64.3447
+fcx,setup_slack_ns,0.093865
+fcx,standard_cell_power_mw,12.2885
+fcx,synth_cells,35531
+fcx,timed_endpoints,55456
+fcx,wire_length_um,507328
 fcx-eco,bench_bench_payload_gbps,132.8
 fcx-eco,bench_frame_latency_cycles,8
 fcx-eco,bench_payload_gbps,132.8
@@ -52,22 +52,22 @@ fcx-eco-fast,synth_cells,35144
 fcx-eco-fast,timed_endpoints,55256
 fcx-eco-fast,wire_length_um,502788
 fcx-fast,bench_bench_payload_gbps,132.8
-fcx-fast,bench_frame_latency_cycles,8
+fcx-fast,bench_frame_latency_cycles,9
 fcx-fast,bench_payload_gbps,132.8
 fcx-fast,bench_rrdy_latency_cycles,2
-fcx-fast,cell_area_um2,7770.83
+fcx-fast,cell_area_um2,7880.52
 fcx-fast,core_area_um2,40339.4
 fcx-fast,die_area_um2,42198.6
 fcx-fast,excepted_endpoints,284
 fcx-fast,exceptions,12
-fcx-fast,hold_slack_ns,0.003644
+fcx-fast,hold_slack_ns,0.003787
 fcx-fast,max_delays_ns,1.79679
 fcx-fast,period_ns,0.855615
-fcx-fast,power_mw,67.8656
-fcx-fast,setup_slack_ns,0.046788
-fcx-fast,synth_cells,35144
-fcx-fast,timed_endpoints,55256
-fcx-fast,wire_length_um,502735
+fcx-fast,power_mw,67.9872
+fcx-fast,setup_slack_ns,0.010874
+fcx-fast,synth_cells,35531
+fcx-fast,timed_endpoints,55456
+fcx-fast,wire_length_um,507328
 fcx-overrun,bench_bench_payload_gbps,132.8
 fcx-overrun,bench_frame_latency_cycles,8
 fcx-overrun,bench_payload_gbps,132.8
@@ -86,55 +86,55 @@ fcx-overrun,synth_cells,37674
 fcx-overrun,timed_endpoints,56892
 fcx-overrun,wire_length_um,537934
 fcxc,bench_bench_payload_gbps,132.8
-fcxc,bench_frame_latency_cycles,8
+fcxc,bench_frame_latency_cycles,9
 fcxc,bench_payload_gbps,132.8
 fcxc,bench_rrdy_latency_cycles,2
-fcxc,cell_area_um2,7746.89
+fcxc,cell_area_um2,7828.59
 fcxc,core_area_um2,31931.4
 fcxc,die_area_um2,33592.3
 fcxc,excepted_endpoints,284
 fcxc,exceptions,12
-fcxc,hold_slack_ns,0.003863
+fcxc,hold_slack_ns,0.002816
 fcxc,max_delays_ns,0.941176
 fcxc,period_ns,0.941176
-fcxc,power_mw,64.223
-fcxc,setup_slack_ns,0.095763
-fcxc,standard_cell_power_mw,12.1608
-fcxc,synth_cells,35144
-fcxc,timed_endpoints,55256
-fcxc,wire_length_um,471397
+fcxc,power_mw,64.2931
+fcxc,setup_slack_ns,0.108976
+fcxc,standard_cell_power_mw,12.2293
+fcxc,synth_cells,35531
+fcxc,timed_endpoints,55456
+fcxc,wire_length_um,474846
 fcxc-fast,bench_bench_payload_gbps,132.8
-fcxc-fast,bench_frame_latency_cycles,8
+fcxc-fast,bench_frame_latency_cycles,9
 fcxc-fast,bench_payload_gbps,132.8
 fcxc-fast,bench_rrdy_latency_cycles,2
-fcxc-fast,cell_area_um2,7746.89
+fcxc-fast,cell_area_um2,7828.59
 fcxc-fast,core_area_um2,31931.4
 fcxc-fast,die_area_um2,33592.3
 fcxc-fast,excepted_endpoints,284
 fcxc-fast,exceptions,12
-fcxc-fast,hold_slack_ns,0.003863
+fcxc-fast,hold_slack_ns,0.002816
 fcxc-fast,max_delays_ns,1.79679
 fcxc-fast,period_ns,0.855615
-fcxc-fast,power_mw,67.8463
-fcxc-fast,setup_slack_ns,0.012772
-fcxc-fast,synth_cells,35144
-fcxc-fast,timed_endpoints,55256
-fcxc-fast,wire_length_um,471397
+fcxc-fast,power_mw,67.9423
+fcxc-fast,setup_slack_ns,0.025985
+fcxc-fast,synth_cells,35531
+fcxc-fast,timed_endpoints,55456
+fcxc-fast,wire_length_um,474846
 fcxw,bench_bench_payload_gbps,132.89
-fcxw,bench_frame_latency_cycles,8
+fcxw,bench_frame_latency_cycles,9
 fcxw,bench_payload_gbps,132.89
 fcxw,bench_rrdy_latency_cycles,2
-fcxw,cell_area_um2,8054.33
+fcxw,cell_area_um2,8140.67
 fcxw,core_area_um2,40339.4
 fcxw,die_area_um2,42198.6
 fcxw,excepted_endpoints,284
 fcxw,exceptions,12
-fcxw,hold_slack_ns,0.007486
+fcxw,hold_slack_ns,0.007427
 fcxw,max_delays_ns,0.941176
 fcxw,period_ns,0.941176
-fcxw,power_mw,52.3633
-fcxw,setup_slack_ns,0.094213
-fcxw,standard_cell_power_mw,12.264
-fcxw,synth_cells,35897
-fcxw,timed_endpoints,57516
-fcxw,wire_length_um,557882
+fcxw,power_mw,52.552
+fcxw,setup_slack_ns,0.054687
+fcxw,standard_cell_power_mw,12.4518
+fcxw,synth_cells,36391
+fcxw,timed_endpoints,57716
+fcxw,wire_length_um,591437
