@@ -220,6 +220,22 @@ proc repair_shift_hold {margin} {
     if {[llength $scan_buffers]} {
         remove_buffers [get_cells $scan_buffers]
     }
+
+    # move the buffers that stay above the SRAM row
+    # remove_buffers keeps a buffer that a port drives (RSZ-0097), and a scan input pin can face a channel. Such
+    # a buffer moves to the row above its channel, where the scan input's wire runs anyway, and the detailed
+    # placement below legalizes it there.
+    foreach name [channel_scan_buffers] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        foreach channel [channel_rows] {
+            lassign $channel left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                $inst setLocation $x $top
+                puts "hold buffer $name driven by a port moved out of its SRAM channel"
+            }
+        }
+    }
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
