@@ -682,7 +682,7 @@ runs/.
      - low
      - The specification gives 9 as the worst case, and the lengths run
        measures every payload length.
-     - latency, make latency-lengths
+     - latency, make bench-long
      - 240 lengths a port at cycle 9 in run 46, within the bound
 
 Cases that the review did not reach are settled elsewhere. Duplicate frames,

@@ -1007,9 +1007,9 @@ line goes to line 0's bank waits one cycle more when that line is written in
 the cycle in which line 0 would be read, and its first beat comes in cycle 9,
 the bound. On ``fcx`` these are payloads of 128m + 1 to 128m + 16 bytes for
 m = 1 to 15, each in one of the two write phases. A frame of one line reads
-line 0 from the pair's write register and does not wait. ``make
-latency-lengths`` sends every payload length from 1 to 2,048 bytes on both
-ports in both write phases, and in run 46 the first beats came in cycles 8
+line 0 from the pair's write register and does not wait. The lengths run
+of ``make bench-long`` sends every payload length from 1 to 2,048 bytes on
+both ports in both write phases, and in run 46 the first beats came in cycles 8
 to 9, with 240 of the 2,048 lengths a port in cycle 9.
 
 The LOOKUP runs beside the payload, and the formatter is the only stage that

@@ -133,20 +133,28 @@ fcxw-function-check:
 	@$(MAKE) --no-print-directory line-stop-test
 	@$(MAKE) --no-print-directory two-ahead-test
 
-# The first-beat latency of every payload length, 1 to 2,048 bytes, on both ports in both write phases. The run
-# takes about 12 s, so it stands outside the sign-off runs, which hold a window of the lengths that reach the
-# worst cycle. The bad case is a log in which one length reaches cycle 10 and port 1's count is missing.
-LATENCY_LENGTHS_BUILD = $(BENCH_LEVEL_BUILD)/lengths
+# Long runs outside sign-off: the first-beat latency of every payload length, 1 to 2,048 bytes, on both ports
+# in both write phases, and the ABORT cases over the whole ranges of k and delays, of which the sign-off runs
+# take a window. Together they take about 45 s, past the 40 s that the sign-off command repeats for every
+# netlist and mutant. Every run must pass, and the lengths run must meet 9 cycles with both ports counted. The
+# bad case of that check is a log in which one length reaches cycle 10 and port 1's count is missing.
+BENCH_LONG_BUILD = $(BENCH_LEVEL_BUILD)/long
+BENCH_LONG_RUNS := +test=lengths "+test=ring +sweeps=full" "+test=aborts +sweeps=full" "+test=resets +sweeps=full"
 LATENCY_LENGTHS_BAD := tests/cases/latency_lengths_bad/lengths.log
-.PHONY: latency-lengths latency-lengths-bad
-latency-lengths:
-	@mkdir -p $(LATENCY_LENGTHS_BUILD)
-	@python3 scripts/latency_lengths.py --design $(BENCH_DESIGN) --out $(LATENCY_LENGTHS_BUILD)/design.json
-	@python3 tb/bench.py --design $(LATENCY_LENGTHS_BUILD)/design.json --build $(LATENCY_LENGTHS_BUILD) \
-		--threads $(BENCH_THREADS) > $(LATENCY_LENGTHS_BUILD)/bench.log 2>&1; \
-	status=$$?; tail -3 $(LATENCY_LENGTHS_BUILD)/bench.log; \
-	python3 scripts/latency_lengths.py --log $(LATENCY_LENGTHS_BUILD)/logs/test_lengths.log || exit 1; \
-	exit $$status
+.PHONY: bench-long bench-long-fcxw latency-lengths-bad
+bench-long:
+	@mkdir -p $(BENCH_LONG_BUILD)
+	@python3 scripts/latency_lengths.py --design $(BENCH_DESIGN) --out $(BENCH_LONG_BUILD)/design.json \
+		--runs $(BENCH_LONG_RUNS)
+	@python3 tb/bench.py --design $(BENCH_LONG_BUILD)/design.json --build $(BENCH_LONG_BUILD) \
+		--threads $(BENCH_THREADS) > $(BENCH_LONG_BUILD)/bench.log 2>&1; \
+	status=$$?; grep -E '^(run|  PASS|  FAIL|  MISMATCH|bench time)' $(BENCH_LONG_BUILD)/bench.log; \
+	python3 scripts/latency_lengths.py --log $(BENCH_LONG_BUILD)/logs/test_lengths.log || exit 1; \
+	[ $$status -eq 0 ] || { echo "bench-long: FAIL, a long run failed"; exit 1; }; \
+	echo "bench-long: PASS"
+
+bench-long-fcxw: BENCH_DESIGN = design-fcxw.json
+bench-long-fcxw: bench-long
 
 latency-lengths-bad:
 	@if python3 scripts/latency_lengths.py --log $(LATENCY_LENGTHS_BAD) > $(BUILD)/latency-lengths-bad.log; then \
@@ -157,7 +165,3 @@ latency-lengths-bad:
 	done
 	@grep FAIL $(BUILD)/latency-lengths-bad.log
 	@echo "latency-lengths-bad: the check rejected the bad log"
-
-latency-lengths-fcxw: BENCH_DESIGN = design-fcxw.json
-latency-lengths-fcxw: latency-lengths
-.PHONY: latency-lengths-fcxw

@@ -49,9 +49,9 @@ CLOCK_LEAF_MAX ?= 100
 CHECK_CORNERS := SS TT FF
 
 .PHONY: checks checks-bad cell-report cell-report-bad scan-shift scan-shift-bad reset-x reset-x-netlist reset-x-bad \
-	hold-report hold-report-bad clock-report clock-report-bad path-report latency-lengths-level
+	hold-report hold-report-bad clock-report clock-report-bad path-report bench-long-level
 
-checks: cell-report scan-shift reset-x reset-x-netlist hold-report clock-report $(if $(filter fcx fcxw,$(LEVEL)),latency-lengths-level)
+checks: cell-report scan-shift reset-x reset-x-netlist hold-report clock-report $(if $(filter fcx fcxw,$(LEVEL)),bench-long-level)
 checks-bad: cell-report-bad scan-shift-bad reset-x-bad hold-report-bad clock-report-bad
 
 cell-report cell-report-bad hold-report hold-report-bad clock-report clock-report-bad path-report: FLOW_THREADS = $(CHECK_THREADS)
@@ -388,7 +388,7 @@ hold-margins-bad:
 	@cat $(CHECKS_BUILD)/bad/hold_margins/summary.log
 	@echo "hold-margins-bad: the summary rejected the table"
 
-# every payload length's latency on the level's RTL
-# fcxc takes fcx's netlist, so fcx's run measures its RTL.
-latency-lengths-level:
-	@$(CHECK_PINNED) $(MAKE) --no-print-directory latency-lengths BENCH_DESIGN=$(DESIGN_JSON) BENCH_THREADS=$(CHECK_THREADS)
+# the long bench runs on the level's RTL
+# fcxc takes fcx's netlist, so fcx's runs cover its RTL.
+bench-long-level:
+	@$(CHECK_PINNED) $(MAKE) --no-print-directory bench-long BENCH_DESIGN=$(DESIGN_JSON) BENCH_THREADS=$(CHECK_THREADS)

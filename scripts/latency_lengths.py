@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Latency over every payload length."""
+"""Long bench runs: latency over every payload length."""
 
 import argparse
 import json
@@ -7,13 +7,13 @@ import re
 import sys
 
 
-def write_design(source, out):
+def write_design(source, out, runs):
     with open(source) as handle:
         design = json.load(handle)
-    design["bench"]["plusargs"] = ["+test=lengths"]
+    design["bench"]["plusargs"] = runs
     with open(out, "w") as handle:
         json.dump(design, handle, indent=2)
-    print("latency-lengths: wrote %s from %s with the lengths run alone" % (out, source))
+    print("bench-long: wrote %s from %s with the runs %s" % (out, source, ", ".join(runs)))
 
 
 def check(log, bound, lengths):
@@ -60,14 +60,15 @@ def check(log, bound, lengths):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", help="write a design file with the lengths run alone from this one")
+    parser.add_argument("--design", help="write a design file with the long runs from this one")
+    parser.add_argument("--runs", nargs="*", default=["+test=lengths"], help="the runs' plusargs")
     parser.add_argument("--out", help="the design file to write")
     parser.add_argument("--log", help="check this run's log")
     parser.add_argument("--bound", type=int, default=9)
     parser.add_argument("--lengths", type=int, default=2048)
     options = parser.parse_args()
     if options.design:
-        write_design(options.design, options.out)
+        write_design(options.design, options.out, options.runs)
         return 0
     return check(options.log, options.bound, options.lengths)
 

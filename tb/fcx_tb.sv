@@ -100,6 +100,7 @@ module fcx_tb;
   int     seed = 1;
   real    period_ns = 0.941176;
   longint cycle_limit = 500000;
+  bit     full_sweeps = 0;
   fcx_ref_model model;
 
 
@@ -1129,6 +1130,7 @@ module fcx_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("max_errors=%d", fcx_log::max_errors));
+    full_sweeps = $test$plusargs("sweeps=full");
     fcx_random::seed(seed);
     model = new();
     $display("run %s, seed %0d, fc_clk period %0.6f ns", test_name, seed, period_ns);

@@ -1141,8 +1141,8 @@
     set_event_ready(READY_ALWAYS);
     choose_abort_phases();
 
-    finding("abort_pending_lookup", "a frame that took its slot before the ABORT, paused after word 0 until the ABORT has finished, and with word 2 arriving 80 to 140 cycles after the ABORT's first ring byte");
-    abort_pending_lookup("abort_pending_lookup", 80, 140);
+    finding("abort_pending_lookup", $sformatf("a frame that took its slot before the ABORT, paused after word 0 until the ABORT has finished, and with word 2 arriving %0d to %0d cycles after the ABORT's first ring byte", sweep_first(80), sweep_last(140)));
+    abort_pending_lookup("abort_pending_lookup", sweep_first(80), sweep_last(140));
 
     finding("abort_skid_start", "an ABORT 30 to 60 cycles after the rx_end of a frame whose beat waits in the egress behind another beat on wc_*");
     skid_cases("abort_skid_start", 1);
@@ -2743,10 +2743,22 @@
       bad = 1;
   endtask
 
+  // ABORT sweep windows
+  // The sign-off runs sweep k over 100 to 130, which holds every window in which release 1.7 failed, and every
+  // third delay. +sweeps=full takes the whole ranges of the cases, for the long runs outside sign-off.
+  function automatic int sweep_first(int first);
+    return full_sweeps ? first : 100;
+  endfunction
+
+  function automatic int sweep_last(int last);
+    return full_sweeps ? last : 130;
+  endfunction
+
   task automatic skid_cases(string name, bit by_abort);
     int failed[$];
+    int step = full_sweeps ? 1 : 3;
 
-    for (int delay = 30; delay <= 60; delay++)
+    for (int delay = 30; delay <= 60; delay += step)
       for (int late = 0; late < 2; late++) begin
         bit bad;
         skid_trial(name, by_abort, delay % 2, delay, late, failed.size(), bad);
@@ -2760,7 +2772,7 @@
       fcx_log::error($sformatf("case %s: failed at delays %s (L: wc_ready late)", name, text));
     end
     else
-      fcx_log::note($sformatf("case %s: delays 30 to 60, wc_ready at once and late, passed", name));
+      fcx_log::note($sformatf("case %s: delays 30 to 60 in steps of %0d, wc_ready at once and late, passed", name, step));
     drain({"case ", name});
   endtask
 
@@ -2770,14 +2782,14 @@
     set_event_ready(READY_ALWAYS);
     choose_abort_phases();
 
-    finding("abort_sweep_freed_slot", "a one-beat frame of the aborted RX_ID waits on wc_* and is taken 80 to 140 cycles after the ABORT's first ring byte");
-    abort_at_write_cache("abort_sweep_freed_slot", 0, 80, 140);
+    finding("abort_sweep_freed_slot", $sformatf("a one-beat frame of the aborted RX_ID waits on wc_* and is taken %0d to %0d cycles after the ABORT's first ring byte", sweep_first(80), sweep_last(140)));
+    abort_at_write_cache("abort_sweep_freed_slot", 0, sweep_first(80), sweep_last(140));
 
-    finding("abort_ahead_released", "a beat of another RX_ID waits ahead and is taken 80 to 140 cycles after the ABORT's first ring byte, so that the aborted RX_ID's frame starts as the ABORT acts");
-    abort_at_write_cache("abort_ahead_released", 1, 80, 140);
+    finding("abort_ahead_released", $sformatf("a beat of another RX_ID waits ahead and is taken %0d to %0d cycles after the ABORT's first ring byte, so that the aborted RX_ID's frame starts as the ABORT acts", sweep_first(80), sweep_last(140)));
+    abort_at_write_cache("abort_ahead_released", 1, sweep_first(80), sweep_last(140));
 
-    finding("abort_delivered_and_discarded", "the last beat of a frame of three to six beats ahead leaves 80 to 150 cycles after the ABORT's first ring byte, with a one-beat frame of the aborted RX_ID behind it");
-    abort_behind_long_frame("abort_delivered_and_discarded", 80, 150);
+    finding("abort_delivered_and_discarded", $sformatf("the last beat of a frame of three to six beats ahead leaves %0d to %0d cycles after the ABORT's first ring byte, with a one-beat frame of the aborted RX_ID behind it", sweep_first(80), sweep_last(150)));
+    abort_behind_long_frame("abort_delivered_and_discarded", sweep_first(80), sweep_last(150));
 
     phase("check counters");
     check_counters();
