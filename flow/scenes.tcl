@@ -225,6 +225,7 @@ proc repair_shift_hold {margin} {
     # remove_buffers keeps a buffer that a port drives (RSZ-0097), and a scan input pin can face a channel. Such
     # a buffer moves to the row above its channel, where the scan input's wire runs anyway, and the detailed
     # placement below legalizes it there.
+    set moved {}
     foreach name [channel_scan_buffers] {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
@@ -232,13 +233,14 @@ proc repair_shift_hold {margin} {
             lassign $channel left bottom right top
             if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
                 $inst setLocation $x $top
+                lappend moved $inst
                 puts "hold buffer $name driven by a port moved out of its SRAM channel"
             }
         }
     }
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
             $inst setPlacementStatus FIRM
             lappend held $inst
         }
