@@ -1167,28 +1167,27 @@ Placement gate
 
 Placement is timed with ideal clocks on its global routes, and it must end
 with a setup slack that covers what the later stages lose, or the routed
-design will not close. The loss is measured on release 1.3. Its placed
-design, timed at the fast grade as the placement stage times it, had a worst
-fc_clk slack of +15.7 ps with no endpoint below 0, and sign-off's timing of
-its final layout at the fast grade gave -43.8 ps with 24 endpoints below 0,
-a loss of 59.5 ps (58.3 ps at the base grade, from +97.5 to +39.2 ps). The
-placed design must therefore keep at least 60 ps at the fast grade, so a
-placement at the 5% of the period that the earlier releases accepted would
-fail.
+design will not close. The loss is the placed slack less the slack that
+sign-off's timing of the final layout gives at the fast grade.
 
 Each functional clock has its own gate (``PLACE_SLACK_GATE_FC_CLK`` and
 ``PLACE_SLACK_GATE_FC_CLK2``), because a clock loses what its own paths lose.
-Release 1.3 measured fc_clk alone, so ``fcx`` holds both clocks to 60 ps.
-``make place-gate`` times the placed design and fails where a clock's worst
-slack is below its gate. From release 1.6 it times the design on the
-placement's wire estimate. Until then it ran a global route of its own,
-whose detours in the crowded wide channels of ``fcxw`` move by tens of ps
-from one placement to the next. On release 1.6's ``fcxw`` it ran a FIFO head
-net of 27 um round the context SRAM in 98 um and read fc_clk at -70.0 ps,
-where the placement stage's own last route read +8.1 ps and sign-off +96.4
-ps. On the estimate, release 1.5's ``fcx`` (fast grade) reads +66.2 ps on
-fc_clk and +157.6 ps on fc_clk2, where its global route read +90.1 and
-+156.1 ps, so its gate of 60 ps still holds. CI runs it with two bad cases. In the first the
+The loss changes with the netlist and its placement, so each layout measures
+it again. Release 1.8's layout of ``fcx`` placed at +39.7 ps on fc_clk and
++123.0 ps on fc_clk2, and signed off at the fast grade at +10.9 and +75.8 ps
+(run 46), losses of 28.8 and 47.2 ps, so ``fcx``'s gates are 29 and 48 ps
+(``flow/fcx.mk``). Its worst placed paths are the ``wc_ready`` input paths
+of the egress, and its worst signed-off path runs from the ABORT sweep's
+RX_ID to the slot managers' error flags.
+
+``make place-gate`` times the placed design on the placement's wire
+estimate and fails where a clock's worst slack is below its gate. A global
+route of its own would not serve, because its detours in the crowded wide
+channels of ``fcxw`` move by tens of ps from one placement to the next. On
+release 1.6's ``fcxw`` such a route ran a FIFO head net of 27 um round the
+context SRAM in 98 um and read fc_clk at -70.0 ps, where the placement
+stage's own last route read +8.1 ps and sign-off +96.4 ps. CI runs the gate
+with two bad cases. In the first the
 worst fc_clk register is moved across the core. In the second the cells of
 the worst fc_clk2 path are slowed until that clock lies a few ps under its
 own gate, and the gate must fail on fc_clk2 alone.
@@ -2562,7 +2561,7 @@ alone under its own gate: the cells of its worst path are slowed to -9.8 ps
 while fc_clk keeps +37.3 ps, and the gate fails on fc_clk2 alone. Release
 1.5's single gate of 48 ps, the worst placed slack less the worst signed-off
 slack, set one clock's placement against the other's sign-off. The gates are
-set in ``flow/fcxw.mk``, and ``fcx`` keeps 60 ps on both clocks.
+set in ``flow/fcxw.mk``.
 
 
 Derivative fcxc
@@ -2773,8 +2772,7 @@ Clocks and timing
 The layout closes at the fast grade and both grades are signed off on it,
 as ``fcx``'s. The band is 17 um lower and 29 um narrower, so the trees are
 shorter, and insertion stays within 350 ps with 20 ps kept. Each clock's
-placement gate is measured again on the first routed layout, and ``fcx``'s
-60 ps serves until then. On that layout both clocks lost about 41 ps from
+placement gate is measured on the routed layout. On release 1.7's layout both clocks lost about 41 ps from
 placement to the fast grade's sign-off (fc_clk +53.9 to +12.8 ps, fc_clk2
 +110.5 to +69.0 ps), so each gate is 42 ps. The hold margins are measured
 with ``make hold-margins LEVEL=fcxc``, and the routed flow reads at most

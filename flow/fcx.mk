@@ -16,6 +16,11 @@ SRAM_CHANNEL := 10.0
 # The floorplan places the pins by its rules.
 PIN_PLAN :=
 
+# placement gates
+# What each clock lost from placement to the fast grade's sign-off on release 1.8's layout.
+PLACE_SLACK_GATE_FC_CLK := 29
+PLACE_SLACK_GATE_FC_CLK2 := 48
+
 # sign-off at both grades
 SIGNOFF_CONFIG := signoff/fcx.toml
 SIGNOFF_OUT ?= build/signoff/fcx-full
