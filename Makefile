@@ -27,7 +27,7 @@ help:
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     Murphi models of the exchange protocol and the context pipeline"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   every level: fcx's layout to GDS, its sign-off at both grades, checks and hand-off, beside fcxw's and then fcxc's"
+	@echo "make signoff   every level in a lane of its own: layout to GDS, sign-off at each grade, checks and hand-off"
 	@echo "make signoff-respin  the layout to GDS, then its sign-off, checks and hand-off alone"
 	@echo "LEVEL=fcxw     the layout targets for the derivative fcxw in build/fcxw; make signoff LEVEL=fcxw runs its layout, sign-off, checks and hand-off"
 	@echo "LEVEL=fcxc     the same for the compact derivative fcxc in build/fcxc, at both grades"
@@ -104,33 +104,27 @@ fcxw-checks:
 	exit $$status
 
 # every level, or the one that LEVEL names
-# fcx and fcxc are signed off at two grades and fcxw at one, so the levels run in two lanes of eight CPUs side
-# by side, fcx then fcxw in one and fcxc in the other, each lane's log prefixed with its levels. fcx's synthesis
-# comes first, because fcxc takes its netlist.
-SIGNOFF_LANE_A := fcx fcxw
-SIGNOFF_LANE_B := fcxc
-SIGNOFF_LANE_A_CPUS := FLOW_CPUS=0-7 BACKEND_CPUS=4-7 CHECK_CPUS=6-7 HANDOFF_CPUS=0-3
-SIGNOFF_LANE_B_CPUS := FLOW_CPUS=7-14 BACKEND_CPUS=11-14 CHECK_CPUS=13-14 HANDOFF_CPUS=11-14
+# Each level runs in a lane of five CPUs of its own, side by side, with its log prefixed with its name. fcx's
+# synthesis comes first, because fcxc takes its netlist.
+SIGNOFF_LEVELS := fcx fcxw fcxc
+SIGNOFF_LANE_fcx := 0-4
+SIGNOFF_LANE_fcxw := 5-9
+SIGNOFF_LANE_fcxc := 10-14
+# The thread counts of the flow stay as they are, so that the layouts repeat exactly.
+signoff_lane_cpus = FLOW_CPUS=$(1) BACKEND_CPUS=$(1) CHECK_CPUS=$(1) HANDOFF_CPUS=$(1) SIGNOFF_JOBS=5
 ifneq ($(filter command line environment,$(origin LEVEL)),)
 signoff: signoff-level
 else
 signoff:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory LEVEL=fcx synth
-	@lane() { \
-		status=0; \
-		for level in $$3; do \
-			echo "signoff: level $$level"; \
-			taskset -c $$2 $(MAKE) --no-print-directory signoff-level LEVEL=$$level $$4 || status=1; \
-		done; \
-		echo $$status > $(BUILD)/signoff-lane-$$1.status; \
-	}; \
-	rm -f $(BUILD)/signoff-lane-*.status; \
-	lane a 0-7 "$(SIGNOFF_LANE_A)" "$(SIGNOFF_LANE_A_CPUS)" 2>&1 | sed -u 's/^/[$(SIGNOFF_LANE_A)] /' & \
-	lane b 7-14 "$(SIGNOFF_LANE_B)" "$(SIGNOFF_LANE_B_CPUS)" 2>&1 | sed -u 's/^/[$(SIGNOFF_LANE_B)] /' & \
+	@rm -f $(BUILD)/signoff-lane-*.status; \
+	$(foreach level,$(SIGNOFF_LEVELS),{ taskset -c $(SIGNOFF_LANE_$(level)) $(MAKE) --no-print-directory signoff-level \
+		LEVEL=$(level) $(call signoff_lane_cpus,$(SIGNOFF_LANE_$(level))); \
+		echo $$? > $(BUILD)/signoff-lane-$(level).status; } 2>&1 | sed -u 's/^/[$(level)] /' & ) \
 	wait; \
-	for name in a b; do \
-		[ "$$(cat $(BUILD)/signoff-lane-$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: lane $$name failed"; exit 1; }; \
+	for level in $(SIGNOFF_LEVELS); do \
+		[ "$$(cat $(BUILD)/signoff-lane-$$level.status 2>/dev/null)" = 0 ] || { echo "signoff: $$level failed"; exit 1; }; \
 	done; \
 	echo "signoff: every level passed its targets"
 endif
