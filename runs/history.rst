@@ -7,6 +7,18 @@ make targets, which the README leaves out. Each release has its own record
 in this folder, and the run table (``README.rst``) names the run behind
 every figure.
 
+Release 1.7
+===========
+
+Release 1.7 is commit 2bbc6f7 and holds three levels. ``fcx`` is release
+1.4 byte for byte with its neutral metal patch, ``fcxw`` is release 1.6 byte
+for byte, and ``fcxc`` is ``fcx``'s netlist of release 1.4 in the slot of
+259.200 x 129.600 um. Run 45, ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout, ended ``SIGNOFF PASS`` for ``fcx``, ``fcx-fast``,
+``fcx-eco``, ``fcx-eco-fast``, ``fcxw``, ``fcxc`` and ``fcxc-fast``
+(``release-1.7.rst``). Its RTL has the four faults of ABORT and of the start
+of egress that release 1.8 mends (``release-1.8.rst``).
+
 Release 1.6
 ===========
 
@@ -126,6 +138,12 @@ Building each release
 
 Make ``build/`` a link to an empty folder first.
 
+- Release 1.7: check out commit 2bbc6f7 and run ``make signoff`` there. It
+  compares ``fcx``'s layout with ``eco/release-1.4.digests``, signs off
+  release 1.4's neutral patch (``eco/neutral_pair_1.4.eco``,
+  ``signoff/fcx-eco.toml``, ``signoff/fcx-eco-fast.toml``) and builds
+  ``fcxw`` and ``fcxc``, whose digests are in ``eco/fcxw-1.6.digests`` and
+  ``eco/fcxc-1.7.digests``.
 - Release 1.6: ``make signoff`` in its checkout (``SIGNOFF_FLAGS=--release``
   for the release bars) builds and signs off both levels, and ``make signoff
   LEVEL=fcx`` or ``LEVEL=fcxw`` one. For ``fcx`` it compares the layout with
@@ -188,6 +206,10 @@ Make targets
      - What it does
    * - ``make bench``, ``make bench-sim``
      - every testbench run in Verilator, and in the four-state simulator
+   * - ``make bench-long``, ``make bench-long-fcxw``
+     - the long runs outside sign-off: every payload length's first-beat
+       latency, and the ABORT cases over their whole ranges, on ``fcx`` or
+       ``fcxw`` (``latency-lengths-bad`` is its check's bad case)
    * - ``make model``
      - the Murphi models of the exchange protocol and the context pipeline
        (needs Debian's rumur)

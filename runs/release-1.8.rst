@@ -1,0 +1,186 @@
+===========
+Release 1.8
+===========
+
+Release 1.8 mends four faults of the ABORT and of the start of egress that a
+check of release 1.7 at its pins against the interface guide found, lays
+out ``fcx``, ``fcxw`` and ``fcxc`` again from the mended RTL and signs them
+off. Nothing else in the function changes. Each fault got a case in the
+testbench first, written from the interface guide, and each case failed on
+release 1.7's RTL. The design review lists them as 1.7-R1 to 1.7-R4, and
+1.7-R5 is the first-beat latency, which reaches the bound of 9 cycles for
+some payload lengths where the specification claimed 8.
+
+Run 46 signed off the three new layouts at the base grade and ``fcx`` at
+the fast grade with ``--record``. Run 47 recorded ``fcxc`` at the fast grade
+and ``fcxw`` on its layout after the hold-buffer fix, with the checks whose
+figures the record holds. Run 48 decides the release (see Release run).
+
+Faults on release 1.7
+=====================
+
+The cases and the lines that they printed on release 1.7 (commit 2bbc6f7's
+RTL with the new testbench) are these, the same on ``fcx`` and ``fcxw``. k
+counts fc_clk cycles from the cycle in which the testbench drives the first
+byte of the CTX_CMD WRITE of the ABORT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Case
+     - Finding
+     - Failing lines on release 1.7
+   * - abort_sweep_freed_slot
+     - 1.7-R1
+     - ``port 0, k 119 ...: CTX_STATUS showed the ABORT of rx_id 40 finished
+       and its frames left, but no ABORTED event came in 3,000 cycles`` and
+       ``a later ABORT of idle rx_id 46 is still busy after 40 polls
+       (CTX_STATUS 00000001)``. Port 1 failed at k 118.
+   * - abort_ahead_released
+     - 1.7-R1
+     - The same at k 118 and 117.
+   * - abort_delivered_and_discarded
+     - 1.7-R2
+     - ``port 0, k 119 ..., frame behind delivered: FRAMES_0 reads 5 and
+       DISCARDS_0 2, but the frames seen on wc_* give 5 and 1``. ABORTED was
+       lost at k 116 (port 0) and 115 (port 1).
+   * - abort_pending_lookup
+     - 1.7-R3
+     - ``ABORTED for rx_id 40 came while its frame that took a slot before
+       the ABORT had sent word 0 alone`` and ``the frame that took a slot
+       before the ABORT was discarded with ERROR code 3, after ABORTED``.
+       With word 2 at k 108 to 140 the frame raised code 3 about 6 cycles
+       after ABORTED.
+   * - abort_skid_start
+     - 1.7-R4
+     - ``port 0, ABORT written 30 cycles after B's rx_end, wc_ready at once:
+       B delivered at host address 058aecba9ba1f810``, at every delay from
+       30 to 60 with ``wc_ready`` raised at once or late.
+   * - fc2_reset_skid_start
+     - 1.7-R4
+     - ``port 0, fc2_rst_n 30 cycles after B's rx_end, wc_ready at once: B
+       delivered at host address 081ea79da14e2660, its first beat on wc_* 55
+       cycles after the fall``, at every delay.
+
+Causes and mends
+================
+
+1.7-R1. In ``fcx_slot_mgr`` the free of a slot came before the sweep's
+update in the same cycle, so a sweep in the cycle in which ``done_valid``
+freed the slot left ``member_q`` set on a free slot. ``abort_member`` stayed
+high, the egress never sent ABORT_DONE, and the context pipeline refused
+every later ABORT. The free now comes last in the slot's update and clears
+every flag of the slot. A fall of ``fc2_up`` in the freeing cycle could also
+discard and count a slot that was being freed, so the sweep and the epoch
+change now skip a slot that is freed in their cycle. No error update can
+meet a free.
+
+1.7-R2. The formatter marked a frame doomed on a sweep only while it held
+the frame's LOOKUP result (``prep_q`` or ``look_sel_q``), so in the cycle
+after a load it let the frame start from the view of the slot before the
+sweep, while the slot manager discarded it on the same sweep. The formatter
+now holds back every frame of a swept RX_ID, and the slot manager discards
+every unstarted frame of it, so both decide from the same state.
+
+1.7-R3. A sweep matched only slots whose LOOKUP result had returned. It now
+catches every frame of its RX_ID that holds a slot and has sent its LOOKUP,
+with or without the result, and a slot whose header has not arrived is held
+as a member, with the sweep's RX_ID kept, until its header shows whether it
+is one. ABORT_DONE waits for every member. The exchange model's sweep
+(``SWEEP_PENDING``) does the same, and the variant with the old rule fails
+the new property that no frame that an ABORT ended raises an ERROR.
+
+1.7-R4. When the output register held a beat that ``wc_ready`` had not
+taken, the formatter loaded the next frame's first beat into the skid
+register and told the slot managers that the frame had started. A first
+beat is now loaded only while ``wc_valid`` is low, straight into the output
+register, in the cycle in which ``start_valid`` marks the start. The test
+reads the registered ``wc_valid``, so ``wc_ready`` reaches no new logic.
+
+``prove-egress`` compares the egress with release 1.3's by induction, to
+hold the page-number carry of release 1.4. It now applies the same change
+(``tests/cases/egress_1.3_abort_start.diff``) to a copy of release 1.3's
+egress, and the fixture stays as released. Every proof, its mutants and the
+Murphi models passed on the mended RTL, and the bench passed on ``fcx`` and
+``fcxw`` with the payload rates unchanged (132.8 and 132.89 Gbit/s).
+
+The mutant draw of the sign-off command on the first version of the mend
+left alive a change to one assignment of ``silent_q`` for a frame caught at
+its header. ``silent_q`` is read only where ``discard_q`` is 0, so that
+assignment served nothing, and the mend's last version does without it.
+
+Latency
+=======
+
+The lengths run sends a lone frame of every payload length from 1 to 2,048
+bytes on both ports in both write phases. On ``fcx`` the first beats came in
+cycles 8 and 9, and 240 of the 2,048 lengths a port reached cycle 9:
+payloads of 128m + 1 to 128m + 16 bytes for m = 1 to 15, whose last line
+goes to line 0's bank, each in one of the two write phases. FRAMES_FCXW_LENGTHS
+
+Testbench time
+==============
+
+The sweeps of the new cases took the runs of design.json from about 10 s to
+50 s, and under the sign-off command to 46 s, past the 40 s that it repeats
+for every netlist and mutant. In run 46 the gate-level runs of the aborts
+run took over four minutes each, and ``fcx``'s sign-off at the base grade
+took 2,500 s to the end of its DRC check. The lengths run and the full
+ranges of the ABORT sweeps therefore moved to ``make bench-long``, which
+each level's own checks run, and the runs of design.json sweep k over 100
+to 130, which holds every window in which release 1.7 failed, and every
+third delay. BENCH_TIME_AFTER
+
+Layout
+======
+
+The netlist grew by 387 cells and 50 registers (synthesis: 35,541 cells
+against 35,154), the new per-slot flags and the kept sweep RX_ID. The flow
+and its settings are release 1.7's, and each level was laid out again from
+the start.
+
+PLACEGATE_TEXT
+
+On ``fcxw``, the hold report of run 46 failed on one shift hold buffer in
+channel 3: ``hold report: FAIL 1 shift hold buffers stand in SRAM channels,
+for example hold11589 at x 240.408 y 2.430 in channel_3``. It buffers
+``scan_in[2]``, whose pin faces channel 3 in ``fcxw``'s row, straight from
+the port, and ``remove_buffers`` keeps a buffer that a port drives
+(``RSZ-0097 Instance hold11589 cannot be removed``). Shift hold repair now
+moves such a buffer to the row above its channel before it legalizes, and
+the hold report passed with no shift hold buffer in a channel. ``fcx``'s
+layout is the same byte for byte with the change, FCXC_SAME_TEXT
+
+FIGURES_TABLE
+
+Release run
+===========
+
+RELEASE_TEXT
+
+What was not checked
+====================
+
+* The four cases sweep k at two ring_clk phases, one a port. Faults 1 and 2
+  failed at one or two k values a port on release 1.7, and phases that were
+  not tried may have windows of their own.
+* The form of fault 3 without a pause cannot be judged from the pins,
+  because when the ABORT reaches the frames is not visible there. A frame
+  whose first word reaches the pins about a cycle before the sweep reaches
+  the slot manager, or later, is discarded with code 3 after ABORTED, which
+  the interface guide allows for a frame whose first word arrives while the
+  ABORT runs.
+* A slot whose header has not arrived holds ABORTED, and every later context
+  command, until that header arrives, whatever RX_ID it carries. The
+  interface guide says so.
+* A kept frame with an empty payload that a sweep or an epoch change
+  discards before its end is counted in both DISCARDS and EMPTY. This
+  existed before for sweeps after the LOOKUP result and for epoch changes,
+  and the mend widens it to sweeps before the result. It is not mended in
+  this release, which adds nothing beyond the four faults.
+* Mutants that the sign-off command's draw leaves alive: MUTANT_TEXT
+* SRAM views are typical only, so SRAM timing, power and drop are
+  estimates. Power comes from one workload. No density rules, no fault
+  count. The hold margins of the three levels were not measured again with
+  ``make hold-margins``.
