@@ -2772,9 +2772,10 @@ Clocks and timing
 The layout closes at the fast grade and both grades are signed off on it,
 as ``fcx``'s. The band is 17 um lower and 29 um narrower, so the trees are
 shorter, and insertion stays within 350 ps with 20 ps kept. Each clock's
-placement gate is measured on the routed layout. On release 1.7's layout both clocks lost about 41 ps from
-placement to the fast grade's sign-off (fc_clk +53.9 to +12.8 ps, fc_clk2
-+110.5 to +69.0 ps), so each gate is 42 ps. The hold margins are measured
+placement gate is measured on the routed layout. On release 1.8's layout
+fc_clk lost 44.5 ps from placement to the fast grade's sign-off (+70.5 to
++26.0 ps, runs 46 and 47), so its gate is 45 ps. fc_clk2 gained (+91.5 to
++113.4 ps), so its gate holds the placed clock at 0 ps. The hold margins are measured
 with ``make hold-margins LEVEL=fcxc``, and the routed flow reads at most
 5.6 ps more hold slack than sign-off, within the final margin of 6 ps that
 ``fcxc`` keeps from ``fcx``.

@@ -31,12 +31,12 @@ SRAM_CHANNEL := 10.0
 PLACE_DENSITY := 0.60
 
 # placement gates
-# Each clock keeps its own loss from placement to sign-off at the fast grade, measured on fcxc's first layout
-# (runs 43 and 44): make place-gate on its placed design against the worst setup slack of the clock in its
-# fast-grade sign-off. fc_clk went from +53.9 to +12.8 ps and fc_clk2 from +110.5 to +69.0 ps, so each gate is
-# its loss rounded up.
-PLACE_SLACK_GATE_FC_CLK := 42
-PLACE_SLACK_GATE_FC_CLK2 := 42
+# Each clock keeps its own loss from placement to sign-off at the fast grade, measured on release 1.8's layout
+# (runs 46 and 47): make place-gate on its placed design against the worst setup slack of the clock in its
+# fast-grade sign-off. fc_clk went from +70.5 to +26.0 ps, a loss rounded up to 45 ps. fc_clk2 went from +91.5
+# to +113.4 ps, and a gain earns no credit, so its gate holds the placed clock at 0 ps.
+PLACE_SLACK_GATE_FC_CLK := 45
+PLACE_SLACK_GATE_FC_CLK2 := 0
 
 # pins
 # Each edge keeps fcx's order, spaced again for the slot by make pin-plan LEVEL=fcxc.
