@@ -2776,6 +2776,6 @@ placement gate is measured on the routed layout. On release 1.8's layout
 fc_clk lost 44.5 ps from placement to the fast grade's sign-off (+70.5 to
 +26.0 ps, runs 46 and 47), so its gate is 45 ps. fc_clk2 gained (+91.5 to
 +113.4 ps), so its gate holds the placed clock at 0 ps. The hold margins are measured
-with ``make hold-margins LEVEL=fcxc``, and the routed flow reads at most
-5.6 ps more hold slack than sign-off, within the final margin of 6 ps that
+with ``make hold-margins LEVEL=fcxc``, and on release 1.7's layout the routed
+flow read at most 5.6 ps more hold slack than sign-off, within the final margin of 6 ps that
 ``fcxc`` keeps from ``fcx``.
