@@ -2571,6 +2571,10 @@
     int seen_missing = 0;
     int seen_early = 0;
 
+    // hold none to seven frames of another RX_ID ahead, so that the paused frame takes each slot in turn
+    for (int port = 0; port < 2; port++)
+      ctx_arm(50 + port, new_context(port, random_host(0), 1 << 20));
+    for (int slot = 0; slot < SLOTS_PER_PORT; slot++)
     for (int port = 0; port < 2; port++) begin
       int       rx_id = 40 + port;
       fcx_frame frame = data_frame(port, rx_id, 0, 8, 0, "word 0 only at the ABORT");
@@ -2580,7 +2584,9 @@
       longint   aborted;
 
       ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
-      set_ready(READY_ALWAYS);
+      set_ready(slot == 0 ? READY_ALWAYS : READY_LOW);
+      for (int i = 0; i < slot; i++)
+        send_data(port, 50 + port, 64 * (8 * slot + i), 16, 0, "held by wc_ready");
       frame.pause_word = 1;
       send(frame);
       while (frame.start_cycle < 0)
@@ -2594,6 +2600,7 @@
         fcx_log::error($sformatf("case %s: port %0d: ABORTED for rx_id %0d came while its frame that took a slot before the ABORT had sent word 0 alone",
                                  name, port, rx_id));
       frame.resume_at = fc_cycle;
+      set_ready(READY_ALWAYS);
       wait_aborted(rx_id, mark, 3000, seen);
       wait_fc(100);
       aborted = event_cycle(rx_id, EVT_ABORTED, 0, mark);
@@ -2607,7 +2614,9 @@
       else if (frame.delivered)
         fcx_log::error($sformatf("case %s: port %0d: the frame that ended after the ABORT finished was delivered", name,
                                  port));
-      counts_agree(name, $sformatf("port %0d, frame resumed after the ABORT", port), port, 0, agreed);
+      wait_frames_out(4000);
+      counts_agree(name, $sformatf("port %0d, frame resumed after the ABORT behind %0d held frames", port, slot), port,
+                   0, agreed);
     end
 
     for (int half = 0; half < 2; half++) begin
