@@ -2368,12 +2368,16 @@ beat. The last word of the frame is at the west pins in cycle 0.
      - First beat at the east pins
      - First beat at the east pins (cycle 8 in phase A, as in ``fcx``)
 
-Both stay within 9 cycles, with one spare in the worse LOOKUP phase. The
-FIFO depth does not enter the table, because an empty FIFO takes the low
-half of line 0 in the cycle it arrives, at any depth. The
-R_RDY path does not pass the frame buffer and keeps its 4 cycles against 5.
-The latency run of the testbench measures every payload length on ``fcxw``
-as on ``fcx``.
+The table is the budget, and as in ``fcx`` the registered read request moves
+the stages from the pair address register on a cycle later. As in ``fcx``, a
+frame whose last line goes to line 0's bank waits a cycle more when that
+line is written in the cycle in which line 0 would be read, and its first
+beat comes in cycle 9, the bound. On ``fcxw`` these are payloads of 128m + 1
+to 128m + 32 bytes for m = 1 to 15, 480 of the 2,048 lengths a port in the
+lengths run of ``make bench-long-fcxw``. The FIFO depth does not enter the
+table, because an empty FIFO takes the low half of line 0 in the cycle it
+arrives, at any depth. The R_RDY path does not pass the frame buffer and
+keeps its 4 cycles against 5.
 
 Flop count
 ----------

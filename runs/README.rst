@@ -488,6 +488,27 @@ named in the last column.
      - 0 / 0
      - 7,771, 8,054, 7,747
      - SIGNOFF PASS (fcx, fcx-fast, fcx-eco, fcx-eco-fast, fcxw, fcxc, fcxc-fast) in 105 minutes, fcx byte-identical to release 1.4, fcxw to release 1.6, fcxc to run 43, release-1.7.rst
+   * - 46
+     - bf4abaf
+     - the mended RTL laid out again at every level, sign-off with ``--record``: fcx at both grades, fcxw and fcxc at the base grade
+     - fcx +93.9 (fast +10.9), fcxw +61.1, fcxc +109.0
+     - 0
+     - +3.8, +8.4, +2.8
+     - see release-1.8.rst
+     - 0 / 0
+     - 7,881, 8,141, 7,829
+     - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc); fcxw's own hold report failed on one shift hold buffer in an SRAM channel, release-1.8.rst
+   * - 47
+     - 16f587f (fcxw), 6257bf3 (fcxc)
+     - ``--only`` the checks that the record holds, with ``--record``: fcxc at the fast grade, and fcxw's layout with the hold buffer moved
+     - fcxc fast +26.0, fcxw +54.7
+     - 0
+     - +2.8, +7.4
+     - 
+     - 
+     - 7,829, 8,141
+     - SIGNOFF PARTIAL as asked (12 checks each), figures recorded, release-1.8.rst
+RELEASE_ROW
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -503,16 +524,18 @@ ran that stage alone and found no endpoint to lend to, so it has no row.
 Runs 35 to 39 build release 1.5. Run 35 times release 1.4's layout at a
 scratch period, and runs 36 to 38 build the derivative ``fcxw`` at the base
 grade (36 and 37 on a working copy of its RTL before its last edits).
-Runs 40 to 42 build release 1.6, a respin of ``fcxw``.
-``runs/signoff.csv`` holds the figures of run 33 for the block's own layout
-at both grades (``fcx``, ``fcx-fast``) and for the neutral patch on it at
-both grades (``fcx-eco``, ``fcx-eco-fast``), and of run 13 for release 1.2,
-and of run 41 for ``fcxw`` (run 38 until release 1.6), which the sign-off
+Runs 40 to 42 build release 1.6, a respin of ``fcxw``, runs 43 to 45
+release 1.7 and runs 46 to 48 release 1.8.
+``runs/signoff.csv`` holds the figures of runs 46 and 47 for release 1.8's
+layouts (``fcx``, ``fcx-fast``, ``fcxw``, ``fcxc``, ``fcxc-fast``), of run 33
+for release 1.4's neutral patch at both grades (``fcx-eco``,
+``fcx-eco-fast``) and of run 13 for release 1.2, which the sign-off
 command's record check compares later runs against.
 
 Proofs that decided something have records of their own:
 ``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.
-``release-1.7.rst`` records the compact derivative ``fcxc``.
+``release-1.7.rst`` records the compact derivative ``fcxc``, and
+``release-1.8.rst`` the mends of ABORT and of the start of egress.
 ``slot-free-proof.rst`` proves the slot managers' free-slot rule, which
 both frame buffer harnesses of ``fcxw`` assume. ``port-model.rst`` proves
 the rules of the read induction's port model on the ingress port.

@@ -110,6 +110,17 @@ left alive a change to one assignment of ``silent_q`` for a frame caught at
 its header. ``silent_q`` is read only where ``discard_q`` is 0, so that
 assignment served nothing, and the mend's last version does without it.
 
+Mutants
+=======
+
+In run 46 the sign-off command's mutant draw left alive, among others,
+``g_port[0].u_slot_mgr.sweep_wait_q[2] stuck at 0`` (control draw, survivor
+91 on both levels). The case abort_pending_lookup paused its frame in the
+lowest free slot only. It now holds none to seven frames of another RX_ID
+ahead on ``wc_ready``, so that the paused frame takes each slot of each
+port, and the mutant, built by hand, fails it with ``the frame that took a
+slot before the ABORT was discarded with ERROR code 3``.
+
 Latency
 =======
 
@@ -117,7 +128,12 @@ The lengths run sends a lone frame of every payload length from 1 to 2,048
 bytes on both ports in both write phases. On ``fcx`` the first beats came in
 cycles 8 and 9, and 240 of the 2,048 lengths a port reached cycle 9:
 payloads of 128m + 1 to 128m + 16 bytes for m = 1 to 15, whose last line
-goes to line 0's bank, each in one of the two write phases. FRAMES_FCXW_LENGTHS
+goes to line 0's bank, each in one of the two write phases. On ``fcxw`` 480 lengths a port reached
+cycle 9, payloads of 128m + 1 to 128m + 32 bytes for m = 1 to 15. Release
+1.7 reached the same cycles, and the old latency run, which sent lone frames
+of 1 to 80 bytes and of 2,048 bytes, met none of those lengths, so it read
+8. The latency run now holds the window of 129 to 144 bytes, so that the
+sign-off figure reads 9.
 
 Testbench time
 ==============
@@ -130,7 +146,9 @@ took 2,500 s to the end of its DRC check. The lengths run and the full
 ranges of the ABORT sweeps therefore moved to ``make bench-long``, which
 each level's own checks run, and the runs of design.json sweep k over 100
 to 130, which holds every window in which release 1.7 failed, and every
-third delay. BENCH_TIME_AFTER
+third delay. In a run of ``make bench`` beside other
+work the aborts run then took 7.1 s of CPU time against 16.4 s before, and
+the ring run 5.7 s with its case now in every slot (see Mutants).
 
 Layout
 ======
@@ -140,7 +158,40 @@ against 35,154), the new per-slot flags and the kept sweep RX_ID. The flow
 and its settings are release 1.7's, and each level was laid out again from
 the start.
 
-PLACEGATE_TEXT
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - fcx fc_clk
+     - fcx fc_clk2
+     - fcxc fc_clk
+     - fcxc fc_clk2
+   * - Placement, fast grade, wires estimated (``make place-gate``)
+     - +39.7 ps
+     - +123.0 ps
+     - +70.5 ps
+     - +91.5 ps
+   * - Sign-off, fast grade (runs 46 and 47)
+     - +10.9 ps
+     - +75.8 ps
+     - +26.0 ps
+     - +113.4 ps
+   * - Sign-off, base grade (run 46)
+     - +93.9 ps
+     - +156.2 ps
+     - +109.0 ps
+     - +193.8 ps
+
+``fcx``'s gate of 60 ps, release 1.3's loss, failed this placement at 39.7
+ps, and its sign-off passes, so each level's gates are now its own losses
+on release 1.8's layout: 29 and 48 ps on ``fcx``, 45 ps and 0 on ``fcxc``
+(fc_clk2 gained). ``fcx``'s worst placed paths are the ``wc_ready`` inputs of
+the egress. Its worst signed-off path is new: from the ABORT sweep's RX_ID
+(``u_ctx_pipe.sweep_rx_id``) through the slot manager's sweep match to
+``err_need_q``, 787 ps of logic at the base grade, which the mend of 1.7-R3
+lengthened. ``fcxw`` (base grade, ``fcx``'s outline) placed at +79.9 and
++167.9 ps and keeps its gates of 0.
 
 On ``fcxw``, the hold report of run 46 failed on one shift hold buffer in
 channel 3: ``hold report: FAIL 1 shift hold buffers stand in SRAM channels,
@@ -150,7 +201,8 @@ the port, and ``remove_buffers`` keeps a buffer that a port drives
 (``RSZ-0097 Instance hold11589 cannot be removed``). Shift hold repair now
 moves such a buffer to the row above its channel before it legalizes, and
 the hold report passed with no shift hold buffer in a channel. ``fcx``'s
-layout is the same byte for byte with the change, FCXC_SAME_TEXT
+layout is the same byte for byte with the change, and so is
+``fcxc``'s, so runs 46 and 47 stand for them.
 
 FIGURES_TABLE
 
@@ -179,7 +231,15 @@ What was not checked
   existed before for sweeps after the LOOKUP result and for epoch changes,
   and the mend widens it to sweeps before the result. It is not mended in
   this release, which adds nothing beyond the four faults.
-* Mutants that the sign-off command's draw leaves alive: MUTANT_TEXT
+* Mutants that the sign-off command's draw leaves alive: ``scan_mode`` of
+  the fc_clk2 clock mux stuck at 0 (all draw), ``read_req`` stuck at 1 in
+  the arbiter's pair read load on ``fcx``, the next grant's line compare
+  stuck at 1 on ``fcxw``, which its proof answers (``next_hit_line``), and
+  ``started_q`` stuck at 0 in the logic of ``silent_q``. ``silent_q`` is read
+  only by a failed check, and a frame that has started egress has passed
+  its check, so the change shows nowhere (read from the RTL, not proved). No
+  test was written for the last, and none for the first two in this
+  release.
 * SRAM views are typical only, so SRAM timing, power and drop are
   estimates. Power comes from one workload. No density rules, no fault
   count. The hold margins of the three levels were not measured again with

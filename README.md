@@ -15,106 +15,107 @@ um, the slot of a smaller level above (section Derivative fcxc).
 
 ## Status
 
-This is release 1.7, commit 2bbc6f7. Run 45, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an
-empty home folder, ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcx-eco`, `fcx-eco-fast`, `fcxw`, `fcxc` and
-`fcxc-fast` in 105 minutes ([runs/release-1.7.rst](runs/release-1.7.rst)). `fcx` is release 1.4 and `fcxw`
-release 1.6 byte for byte, and `fcxc` is new. Later commits change no layout. The release history and the
-earlier releases are in [runs/history.rst](runs/history.rst).
+This is release 1.8, commit RELCOMMIT. It mends four faults of the ABORT and of the start of egress that release
+1.7 had, and lays out and signs off all three levels again. Run 48, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout with an empty home folder, ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcxw`, `fcxc` and
+`fcxc-fast` in RELMIN minutes ([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits change only
+documents. The earlier releases are in [runs/history.rst](runs/history.rst).
 
 ### fcx
 
-`fcx` is release 1.4 (commit ad0027c), byte for byte, signed off at the base grade against the locked limits
-and at the fast grade against `signoff/fcx-fast.limits.toml`. The figures are from run 33.
+`fcx` is signed off at the base grade against the locked limits and at the fast grade against
+`signoff/fcx-fast.limits.toml`. The figures are from run 48.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup, fc_clk 941.176 ps, fc_clk2 1,882.352 ps | met in both modes at SS, TT, FF | worst +129.8 ps at SS, +46.8 ps at the fast grade's 855.615 ps |
-| Hold | met at SS, TT, FF | +3.6 ps (FF, SRAM write data) |
-| Placed cells | about 50,000 | 42,286 (EVQ_DEPTH 32) |
-| Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.1% at the start |
+| Setup, fc_clk 941.176 ps, fc_clk2 1,882.352 ps | met in both modes at SS, TT, FF | fc_clk +93.9 ps, fc_clk2 +156.2 ps at SS; fast grade's 855.615 ps +10.9 and +75.8 ps |
+| Hold | met at SS, TT, FF | +3.8 ps (FF) |
+| Placed cells | about 50,000 | 43,440 (EVQ_DEPTH 32) |
+| Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.2% at the start |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 |
-| Static IR drop | 3% a rail, 2.5 mW per 128 bits of SRAM access | 1.95% (fast grade 2.06%) |
-| SLVT share | at most 35% | 4.91% |
-| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 39.0 and 310.5 ps, fc_clk2 18.2 and 287.2 ps |
-| Hold buffers | at most 9% of cell area | 932 (0.80%), 6 on scan hops |
-| Standard-cell area | at most 8,139.5 um2 | 7,770.8 um2 |
-| Standard-cell power, base grade | at most 12.592 mW | 12.180 mW (64.24 mW with SRAMs) |
+| Static IR drop | 3% a rail, 2.5 mW per 128 bits of SRAM access | 1.97% (fast grade 2.08%) |
+| SLVT share | at most 35% | FCX_SLVT |
+| Clock skew, latest insertion | 80 ps, 350 ps | FCX_CLOCKS |
+| Hold buffers | at most 9% of cell area | FCX_HOLD |
+| Standard-cell area | at most 8,139.5 um2 | 7,880.5 um2 |
+| Standard-cell power, base grade | at most 12.592 mW | 12.289 mW (64.34 mW with SRAMs) |
 | Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s |
-| Frame, R_RDY latency | at most 9, 5 cycles | 8, 2 |
+| Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 240 of 2,048 payload lengths a port) |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
 
 ### fcxw
 
 `fcxw` is chosen by `design-fcxw.json`, keeps the top module `fcx`, and is signed off at the base grade against
-its own locked limits. The figures are from run 41 (`signoff run signoff/fcxw.toml --record` on run 40's
-layout).
+its own locked limits. The figures are from run 48.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup | met in both modes at SS, TT, FF | fc_clk +94.2 ps, fc_clk2 +217.3 ps at SS |
-| Hold | met at SS, TT, FF | +7.5 ps (FF, context SRAM write data, both modes) |
-| Placed cells | about 50,000 | 43,643 |
-| Outline | fcx's die area | fcx's outline, 42,198.6 um2 |
+| Setup | met in both modes at SS, TT, FF | FCXW_SETUP |
+| Hold | met at SS, TT, FF | FCXW_HOLD_SLACK |
+| Placed cells | about 50,000 | FCXW_CELLS |
+| Outline | fcx's die area | fcx's outline, 42,198.6 um2, 52.6% at the start |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 |
-| Static IR drop | 3% a rail, 5.0 mW a 256x256 SRAM | 1.71% |
-| SLVT share | at most 35% | 4.25% |
-| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 38.3 and 313.9 ps, fc_clk2 13.6 and 305.9 ps |
-| Hold buffers | at most 2.5%, 200 on scan hops | 747 (0.62%), 40 on scan hops |
-| Standard-cell area | at most 8,159.3 um2 | 8,054.3 um2 |
-| Standard-cell power | at most 12.789 mW | 12.264 mW (52.36 mW with SRAMs) |
+| Static IR drop | 3% a rail, 5.0 mW a 256x256 SRAM | FCXW_IR |
+| SLVT share | at most 35% | FCXW_SLVT |
+| Clock skew, latest insertion | 80 ps, 350 ps | FCXW_CLOCKS |
+| Hold buffers | at most 2.5%, 200 on scan hops | FCXW_HOLD |
+| Standard-cell area | at most 8,159.3 um2 | FCXW_AREA |
+| Standard-cell power | at most 12.789 mW | FCXW_POWER |
 | Payload rate | at least 132.5 Gbit/s | 132.89 Gbit/s |
-| Frame, R_RDY latency | at most 9, 5 cycles | 8, 2 |
+| Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 480 of 2,048 payload lengths a port) |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
 
 ### fcxc
 
-`fcxc` takes `fcx`'s synthesized netlist (release 1.4's, checked by its sha256) and is signed off on one layout
-at the base grade against its own locked limits and at the fast grade against `signoff/fcxc-fast.limits.toml`.
-The figures are from runs 43 and 44 ([runs/release-1.7.rst](runs/release-1.7.rst)).
+`fcxc` takes `fcx`'s synthesized netlist, checked by its sha256, and is signed off on one layout at the base
+grade against its own locked limits and at the fast grade against `signoff/fcxc-fast.limits.toml`. The figures
+are from run 48.
 
 <img src="runs/fcxc-routed.png" width="400" alt="Routed fcxc: the same SRAM row in the slot of 259.2 x 129.6 um">
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup | met in both modes at SS, TT, FF | base +95.8 ps, fast grade fc_clk +12.8 ps, fc_clk2 +69.0 ps |
-| Hold | met at SS, TT, FF | +3.9 ps (FF, shift mode) |
-| Placed cells | about 50,000 | 41,721 |
-| Outline | the slot, at most 33,592.4 um2 | die 259.200 x 129.600 um, 65.8% at the start |
-| Static IR drop | 3% a rail | 1.93% (fast grade 2.07%) |
-| SLVT share | at most 35% | 3.90% |
-| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 42.5 and 320.4 ps, fc_clk2 15.6 and 298.2 ps |
-| Hold buffers | at most 2.5%, 200 on scan hops | 861 (0.82%), 15 on scan hops |
-| Standard-cell area | at most 8,110 um2 | 7,746.9 um2 |
-| Standard-cell power, base grade | at most 12.789 mW | 12.161 mW (64.22 mW with SRAMs) |
-| Payload rate, latencies | as `fcx` | 132.8 Gbit/s, 8 and 2 cycles |
+| Setup | met in both modes at SS, TT, FF | base fc_clk +109.0 ps, fc_clk2 +193.8 ps; fast grade +26.0 and +113.4 ps |
+| Hold | met at SS, TT, FF | +2.8 ps (FF) |
+| Placed cells | about 50,000 | 42,907 |
+| Outline | the slot, at most 33,592.4 um2 | die 259.200 x 129.600 um, 65.9% at the start |
+| Static IR drop | 3% a rail | 1.92% (fast grade FCXC_IRFAST) |
+| SLVT share | at most 35% | FCXC_SLVT |
+| Clock skew, latest insertion | 80 ps, 350 ps | FCXC_CLOCKS |
+| Hold buffers | at most 2.5%, 200 on scan hops | FCXC_HOLD |
+| Standard-cell area | at most 8,110 um2 | 7,828.6 um2 |
+| Standard-cell power, base grade | at most 12.789 mW | 12.229 mW (64.29 mW with SRAMs) |
+| Payload rate, latencies | as `fcx` | 132.8 Gbit/s, 9 and 2 cycles |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
 
 ### Closed and open
 
-Run 45 on 2bbc6f7 passed every check of the sign-off command for all three levels, in both modes and every
-corner, with the area, power and rate goals, `fcx` and its neutral patch at both grades, `fcxc` at both grades,
-and the project's own checks and hand-off views of every level. The bench passes with coverage and mutants on
-`fcx`'s netlist, which `fcxc` shares, and on `fcxw`. The sign-off command's lock check was not applicable in
-run 45, whose clone stood apart from the locked files; `signoff lock` passes in the working checkout and CI
-runs it.
+Run 48 on RELCOMMIT passed every check of the sign-off command for all three levels, in both modes and every
+corner, with the area, power and rate goals, `fcx` and `fcxc` at both grades, and the project's own checks and
+hand-off views of every level. The bench passes on `fcx`'s netlist, which `fcxc` shares, and on `fcxw`, with
+coverage and the sign-off command's mutants (29 of 30 and 18 of 20 caught on `fcx`). The four faults of release
+1.7 each have a case that failed on release 1.7 and passes now. `make bench-long` runs every payload length's
+latency and the ABORT cases over their whole ranges.
 
-Nothing is open. `signoff/pending` is empty and no test fails. What was not checked is listed in
-[runs/release-1.7.rst](runs/release-1.7.rst), [runs/release-1.6.rst](runs/release-1.6.rst) and
-[runs/history.rst](runs/history.rst).
+`signoff/pending` is empty and no test fails. Open, and listed with what was not checked in
+[runs/release-1.8.rst](runs/release-1.8.rst):
+
+- A kept frame with an empty payload that an ABORT or a reset of the fc_clk2 domain discards before its end is
+  counted in both DISCARDS and EMPTY.
+- A slot whose header has not arrived holds ABORTED, and every later context command, until that header
+  arrives.
+- Three control mutants of the draw survive on `fcx` (two on `fcxw`), listed with their reasons in the record.
 
 ## Building a release
 
 Make `build/` a link to an empty folder first.
 
-- Release 1.7: `make signoff` in this checkout builds and signs off all three levels in two lanes of eight CPUs
-  (`SIGNOFF_FLAGS=--release` for the release bars, `LEVEL=fcx`, `LEVEL=fcxw` or `LEVEL=fcxc` for one). For
-  `fcx` it checks the layout against `eco/release-1.4.digests` and signs off release 1.4's neutral patch.
-  `fcxw`'s digests are in `eco/fcxw-1.6.digests` and `fcxc`'s in `eco/fcxc-1.7.digests`.
-- Release 1.6: check out commit b0873d1 and run `make signoff` there.
-- Release 1.5: check out commit dbe4522 and run `make signoff` there. `fcxw`'s digests are in
-  `eco/fcxw-1.5.digests` ([runs/release-1.5.rst](runs/release-1.5.rst)).
-- Release 1.4: check out commit ad0027c and run `make signoff` there. Its digests are in
-  `eco/release-1.4.digests`.
+- Release 1.8: `make signoff` in this checkout builds and signs off all three levels, each in a lane of five
+  CPUs (`SIGNOFF_FLAGS=--release` for the release bars, `LEVEL=fcx`, `LEVEL=fcxw` or `LEVEL=fcxc` for one).
+- Release 1.7: check out commit 2bbc6f7 and run `make signoff` there. It also signs off release 1.4's neutral
+  metal patch (`eco/neutral_pair_1.4.eco`, `signoff/fcx-eco.toml`, `signoff/fcx-eco-fast.toml`), which the
+  new layout of `fcx` no longer takes, and compares `fcx` with `eco/release-1.4.digests`.
+- Release 1.6 and earlier: [runs/history.rst](runs/history.rst).
 
 ## Testing
 
@@ -125,9 +126,7 @@ CI runs the test command:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on `fcx` and `fcxw`, the proofs,
 the layout flow of every level through the clock tree stage with its gates and bad cases, `fcxc`'s outline and
 pin checks, and for `fcxw` the egress wait count, the directed tests and the read side's induction, in two lanes
-of CPUs. It took 1,038 s (17.3 minutes, against an aim of 20) in a CI dry run of commit a385085 from a clean
-clone with an empty home folder. The full list and the other make targets are in
-[runs/history.rst](runs/history.rst).
+of CPUs. CITIME The full list and the other make targets are in [runs/history.rst](runs/history.rst).
 
 ## Tools
 
