@@ -12,12 +12,13 @@ derivative fcxc). This guide is written for you as the owner of the
 controller's top level.
 
 Coordinates are in um from the lower-left corner of the block as drawn in
-its LEF (orientation N). This guide describes release 1.4, which adds a
-fast speed grade on a respin with the same outline, floorplan and pins.
-Figures marked run 33 come from the whole sign-off run of that number, which
-built the layout of release 1.4 (runs/release-1.4.rst), figures marked run
-24 from release 1.3's layout, which release 1.4 keeps where they are marked
-so, and figures marked run 7 from the release 1.0 layout.
+its LEF (orientation N). The outline, floorplan, pins, budgets and hand-off
+views are those of release 1.8, which lays out the mended RTL of every level
+again with release 1.4's floorplan and pins. Each layout figure names the
+run that measured it. Figures marked run 33 come from release 1.4's layout
+(runs/release-1.4.rst), figures marked run 24 from release 1.3's and run 7
+from release 1.0's, and release 1.8's own figures are in its record
+(runs/release-1.8.rst).
 Releases 1.1 and 1.2 keep the floorplan, pins and clock trees of run 7, and
 their run records give their own figures.
 
@@ -116,8 +117,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes every view from the routed layout into
-``build/fcx/handoff/``, and builds the layout first if it is missing. For
-release 1.4, ``make signoff`` runs it on the block's own final layout. A
+``build/fcx/handoff/``, and builds the layout first if it is missing.
+``make signoff`` runs it on each level's own final layout. A
 release built by a metal fix hands over the patched layout instead
 (``FINAL_DIR`` set to the ECO stage's ``metal_eco/`` folder), as release
 1.2 did on release 1.1's base layers.

@@ -2574,7 +2574,7 @@ Derivative fcxc
 The derivative ``fcxc`` is ``fcx`` laid out again for a smaller slot in the
 level above: a die of 259.200 x 129.600 um (33,592.3 um\ :sup:`2`, 79.6% of
 ``fcx``'s 42,198.6 um\ :sup:`2`), 2:1 with the long side west to east.
-Function, RTL, synthesized netlist (release 1.4's, sha256 3dfba993), SRAMs,
+Function, RTL, synthesized netlist (its sha256 in ``flow/fcxc.mk``), SRAMs,
 clocks, modes, port budgets and both speed grades are ``fcx``'s, so the
 locked testbench, its coverage and its mutants are those of ``fcx``. The
 flow checks the netlist's digest and takes ``fcx``'s synthesis rather than
