@@ -21,6 +21,14 @@ PIN_PLAN :=
 PLACE_SLACK_GATE_FC_CLK := 29
 PLACE_SLACK_GATE_FC_CLK2 := 48
 
+# metal-fix start
+# A metal fix of fcx starts from release 1.8's layout, built from that release's commit and checked against its
+# own digests. Release 1.4's neutral patch, the stage's default patch, applies to release 1.4's layout alone
+# (ECO_RELEASE=ad0027cc40d8).
+ECO_BUILD := $(BUILD)/eco-start
+ECO_RELEASE ?= eac8df6f416d
+ECO_START_DIGESTS ?= $(wildcard eco/fcx-1.8.digests)
+
 # sign-off at both grades
 SIGNOFF_CONFIG := signoff/fcx.toml
 SIGNOFF_OUT ?= build/signoff/fcx-full

@@ -1,7 +1,8 @@
 # Metal-only ECO on a routed release
 
-# By default the stage patches the layout of release 1.4, built from that release's own commit, with its
-# neutral patch, so that a metal-only fix starts from the released masks whatever this checkout holds.
+# The stage patches the layout of the release that the level's settings name, built from that release's own
+# commit, so that a metal-only fix starts from the released masks whatever this checkout holds. Each level
+# names release 1.8. The default patch is release 1.4's neutral patch, which applies to release 1.4's layout.
 # ECO_RELEASE=COMMIT patches the layout that another release's commit builds, checked against its digests in
 # eco/ (release 1.3 is d3df483; release 1.2 is 1db2396 with ECO_PATCH=eco/credit_overrun.eco,
 # ECO_SIGNOFF_CONFIG=signoff/fcx-overrun.toml and ECO_SIGNOFF_FAST_CONFIG=, since release 1.2 has one grade).
