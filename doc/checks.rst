@@ -34,6 +34,11 @@ induction, with ``prove-fcxw-reads-bad`` for its bad cases) and the bank arbiter
 (``arbiter-test``).
 ``egress-waits`` counts the egress reader's waits by cause on the workload
 run of either level for the records, and fails when a wait has no cause.
+``bench-long`` (``bench-long-fcxw``) runs the testbench's long runs, which the
+sign-off command does not repeat: every payload length's first-beat latency
+and the ABORT cases over their whole ranges. It fails unless every run
+passes and every length meets 9 cycles with both ports counted, and each
+level's ``checks`` run it.
 
 Running the checks
 ==================
@@ -688,6 +693,10 @@ copy of it in ``build/checks/bad``.
    * - ``prove-fcxw``
      - The sixteen diffs in ``fcxw_proof_mutants``
      - Each fails the property that its line of ``expected.txt`` names
+   * - ``latency-lengths-bad``
+     - ``latency_lengths_bad/lengths.log``, a lengths run's log with one
+       length at cycle 10 and port 1's count taken out
+     - A first beat past the bound of 9 cycles, and no count for port 1
    * - ``handoff-check-bad``
      - The written functional file without the setup uncertainty of fc_clk
        (``handoff_check_bad/drop_uncertainty.sed``), and the written shift
