@@ -2619,6 +2619,34 @@
                    0, agreed);
     end
 
+    // a frame of another RX_ID paused before its header across the ABORT is delivered
+    for (int port = 0; port < 2; port++) begin
+      int       rx_id = 40 + port;
+      fcx_frame frame = data_frame(port, 50 + port, 1 << 16, 8, 0, "another RX_ID, word 0 only at the ABORT");
+      int       mark = model.seen_log.size();
+      bit       seen;
+      bit       agreed;
+
+      ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+      set_ready(READY_ALWAYS);
+      frame.pause_word = 1;
+      send(frame);
+      while (frame.start_cycle < 0)
+        @(posedge fc_clk);
+      wait_fc(4);
+      ctx_abort(rx_id);
+      frame.resume_at = fc_cycle;
+      wait_aborted(rx_id, mark, 3000, seen);
+      wait_frames_out(4000);
+      if (!seen)
+        fcx_log::error($sformatf("case %s: port %0d: no ABORTED for rx_id %0d after a frame of rx_id %0d ended",
+                                 name, port, rx_id, 50 + port));
+      if (!frame.delivered)
+        fcx_log::error($sformatf("case %s: port %0d: the frame of rx_id %0d, paused before its header across the ABORT of rx_id %0d, was not delivered",
+                                 name, port, 50 + port, rx_id));
+      counts_agree(name, $sformatf("port %0d, frame of another RX_ID resumed after the ABORT", port), port, 0, agreed);
+    end
+
     for (int half = 0; half < 2; half++) begin
       int       port = half;
       int       rx_id = 40 + port;
