@@ -2775,7 +2775,8 @@ Clocks and timing
 
 The layout closes at the fast grade and both grades are signed off on it,
 as ``fcx``'s. The band is 17 um lower and 29 um narrower, so the trees are
-shorter, and insertion stays within 350 ps with 20 ps kept. Each clock's
+shorter, and insertion stays within 350 ps (fc_clk2's latest arrival is
+340.2 ps at SS on release 1.8's layout, run 48). Each clock's
 placement gate is measured on the routed layout. On release 1.8's layout
 fc_clk lost 44.5 ps from placement to the fast grade's sign-off (+70.5 to
 +26.0 ps, runs 46 and 47), so its gate is 45 ps. fc_clk2 gained (+91.5 to

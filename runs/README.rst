@@ -494,7 +494,7 @@ named in the last column.
      - fcx +93.9 (fast +10.9), fcxw +61.1, fcxc +109.0
      - 0
      - +3.8, +8.4, +2.8
-     - see release-1.8.rst
+     - 19, -, 25
      - 0 / 0
      - 7,881, 8,141, 7,829
      - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc); fcxw's own hold report failed on one shift hold buffer in an SRAM channel, release-1.8.rst
@@ -508,7 +508,16 @@ named in the last column.
      - 
      - 7,829, 8,141
      - SIGNOFF PARTIAL as asked (12 checks each), figures recorded, release-1.8.rst
-RELEASE_ROW
+   * - 48
+     - eac8df6 (release 1.8), clean checkout
+     - make signoff with the release bars, each level in a lane of five CPUs: fcx and fcxc at both grades, fcxw at the base grade, each with checks, long bench runs and hand-off
+     - fcx +93.9 (fast +10.9), fcxw +54.7, fcxc +109.0 (fast +26.0)
+     - 0
+     - +3.8, +7.4, +2.8
+     - 19, 75, 25
+     - 0 / 0
+     - 7,881, 8,141, 7,829
+     - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc, fcxc-fast) in 106 minutes, layouts byte-identical to runs 46 and 47, release-1.8.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of

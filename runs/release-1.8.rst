@@ -204,12 +204,130 @@ the hold report passed with no shift hold buffer in a channel. ``fcx``'s
 layout is the same byte for byte with the change, and so is
 ``fcxc``'s, so runs 46 and 47 stand for them.
 
-FIGURES_TABLE
+Figures against release 1.7
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure (sign-off)
+     - fcx 1.7
+     - fcx 1.8
+     - fcxw 1.7
+     - fcxw 1.8
+     - fcxc 1.7
+     - fcxc 1.8
+   * - Setup at SS, base grade
+     - +129.8 ps
+     - +93.9 ps
+     - +94.2 ps
+     - +54.7 ps
+     - +95.8 ps
+     - +109.0 ps
+   * - Setup, fast grade
+     - +46.8 ps
+     - +10.9 ps
+     -
+     -
+     - +12.8 ps
+     - +26.0 ps
+   * - Hold at FF
+     - +3.6 ps
+     - +3.8 ps
+     - +7.5 ps
+     - +7.4 ps
+     - +3.9 ps
+     - +2.8 ps
+   * - Standard-cell area
+     - 7,770.8 um2
+     - 7,880.5 um2
+     - 8,054.3 um2
+     - 8,140.7 um2
+     - 7,746.9 um2
+     - 7,828.6 um2
+   * - Standard-cell power, base grade
+     - 12.180 mW
+     - 12.289 mW
+     - 12.264 mW
+     - 12.452 mW
+     - 12.161 mW
+     - 12.229 mW
+   * - Placed cells
+     - 42,286
+     - 43,440
+     - 43,643
+     - 44,579
+     - 41,721
+     - 42,907
+   * - Frame latency (cycles)
+     - 8 (as measured then)
+     - 9
+     - 8 (as measured then)
+     - 9
+     - 8 (as measured then)
+     - 9
+
+The 1.7 figures are those of the README of release 1.7 (runs 33, 41, 43 and
+44), and the 1.8 figures those of runs 46 and 47, whose layouts run 48
+built again byte for byte. ``fcxw``'s area is 18.6 um2 under its goal of
+8,159.3 um2.
 
 Release run
 ===========
 
-RELEASE_TEXT
+Run 48 is ``make signoff SIGNOFF_FLAGS=--release`` on commit eac8df6 from
+a clean clone, beside the locked files, with an empty home folder, in three
+lanes of five CPUs, one a level, while a CI dry run ran beside it at a lower
+priority. It ended ``SIGNOFF PASS`` for ``fcx``, ``fcx-fast``, ``fcxw``,
+``fcxc`` and ``fcxc-fast``, each with the lock and record checks, in
+106 minutes. It built the three layouts byte for byte as runs 46 and 47
+had (final DEF sha256 baba2d73 for ``fcx``, d333791e for ``fcxw`` and
+5d112ea7 for ``fcxc``), and ``eco/fcx-1.8.digests``, ``fcxw-1.8.digests``
+and ``fcxc-1.8.digests`` hold them as the start of a metal fix.
+
+.. code-block:: text
+
+    [fcx] SIGNOFF PASS fcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [fcx] SIGNOFF PASS fcx-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [fcxw] SIGNOFF PASS fcxw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [fcxc] SIGNOFF PASS fcxc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [fcxc] SIGNOFF PASS fcxc-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: every level passed its targets
+    release run: rc=0 in 6351 s
+
+The project's own checks passed at every level: cell report, scan shift
+through 8 chains, the four-state reset runs on RTL and netlist, the hold
+report by class and place, the clock report and the hand-off views with
+their check. ``bench-long`` passed on ``fcx`` and ``fcxw``: every payload
+length met 9 cycles (first beats in cycles 8 and 9) with 240 and 480
+lengths a port at cycle 9, and the ABORT cases passed over their whole
+ranges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Own check (run 48)
+     - fcx
+     - fcxw
+     - fcxc
+   * - SLVT share
+     - 2.72%
+     - 4.50%
+     - 4.57%
+   * - fc_clk skew and latest insertion at SS
+     - 55.4 and 328.1 ps
+     - 38.5 and 327.4 ps
+     - 36.6 and 329.4 ps
+   * - fc_clk2 skew and latest insertion at SS
+     - 29.7 and 306.7 ps
+     - 15.0 and 321.7 ps
+     - 25.0 and 340.2 ps
+   * - Hold buffers, share, on scan hops
+     - 915, 0.82%, 9
+     - 924, 0.80%, 68
+     - 1,286, 1.27%, 26
 
 What was not checked
 ====================

@@ -15,10 +15,10 @@ um, the slot of a smaller level above (section Derivative fcxc).
 
 ## Status
 
-This is release 1.8, commit RELCOMMIT. It mends four faults of the ABORT and of the start of egress that release
+This is release 1.8, commit eac8df6. It mends four faults of the ABORT and of the start of egress that release
 1.7 had, and lays out and signs off all three levels again. Run 48, `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout with an empty home folder, ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcxw`, `fcxc` and
-`fcxc-fast` in RELMIN minutes ([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits change only
+`fcxc-fast` in 106 minutes ([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits change only
 documents. The earlier releases are in [runs/history.rst](runs/history.rst).
 
 ### fcx
@@ -34,9 +34,9 @@ documents. The earlier releases are in [runs/history.rst](runs/history.rst).
 | Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.2% at the start |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 |
 | Static IR drop | 3% a rail, 2.5 mW per 128 bits of SRAM access | 1.97% (fast grade 2.08%) |
-| SLVT share | at most 35% | FCX_SLVT |
-| Clock skew, latest insertion | 80 ps, 350 ps | FCX_CLOCKS |
-| Hold buffers | at most 9% of cell area | FCX_HOLD |
+| SLVT share | at most 35% | 2.72% |
+| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 55.4 and 328.1 ps, fc_clk2 29.7 and 306.7 ps |
+| Hold buffers | at most 9% of cell area | 915 (0.82%), 9 on scan hops |
 | Standard-cell area | at most 8,139.5 um2 | 7,880.5 um2 |
 | Standard-cell power, base grade | at most 12.592 mW | 12.289 mW (64.34 mW with SRAMs) |
 | Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s |
@@ -50,17 +50,17 @@ its own locked limits. The figures are from run 48.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup | met in both modes at SS, TT, FF | FCXW_SETUP |
-| Hold | met at SS, TT, FF | FCXW_HOLD_SLACK |
-| Placed cells | about 50,000 | FCXW_CELLS |
+| Setup | met in both modes at SS, TT, FF | fc_clk +54.7 ps, fc_clk2 +181.8 ps at SS |
+| Hold | met at SS, TT, FF | +7.4 ps (FF) |
+| Placed cells | about 50,000 | 44,573 |
 | Outline | fcx's die area | fcx's outline, 42,198.6 um2, 52.6% at the start |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 |
-| Static IR drop | 3% a rail, 5.0 mW a 256x256 SRAM | FCXW_IR |
-| SLVT share | at most 35% | FCXW_SLVT |
-| Clock skew, latest insertion | 80 ps, 350 ps | FCXW_CLOCKS |
-| Hold buffers | at most 2.5%, 200 on scan hops | FCXW_HOLD |
-| Standard-cell area | at most 8,159.3 um2 | FCXW_AREA |
-| Standard-cell power | at most 12.789 mW | FCXW_POWER |
+| Static IR drop | 3% a rail, 5.0 mW a 256x256 SRAM | 1.67% |
+| SLVT share | at most 35% | 4.50% |
+| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 38.5 and 327.4 ps, fc_clk2 15.0 and 321.7 ps |
+| Hold buffers | at most 2.5%, 200 on scan hops | 924 (0.80%), 68 on scan hops |
+| Standard-cell area | at most 8,159.3 um2 | 8,140.7 um2 |
+| Standard-cell power | at most 12.789 mW | 12.452 mW (52.55 mW with SRAMs) |
 | Payload rate | at least 132.5 Gbit/s | 132.89 Gbit/s |
 | Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 480 of 2,048 payload lengths a port) |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
@@ -79,10 +79,10 @@ are from run 48.
 | Hold | met at SS, TT, FF | +2.8 ps (FF) |
 | Placed cells | about 50,000 | 42,907 |
 | Outline | the slot, at most 33,592.4 um2 | die 259.200 x 129.600 um, 65.9% at the start |
-| Static IR drop | 3% a rail | 1.92% (fast grade FCXC_IRFAST) |
-| SLVT share | at most 35% | FCXC_SLVT |
-| Clock skew, latest insertion | 80 ps, 350 ps | FCXC_CLOCKS |
-| Hold buffers | at most 2.5%, 200 on scan hops | FCXC_HOLD |
+| Static IR drop | 3% a rail | 1.92% (fast grade 2.06%) |
+| SLVT share | at most 35% | 4.57% |
+| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 36.6 and 329.4 ps, fc_clk2 25.0 and 340.2 ps |
+| Hold buffers | at most 2.5%, 200 on scan hops | 1,286 (1.27%), 26 on scan hops |
 | Standard-cell area | at most 8,110 um2 | 7,828.6 um2 |
 | Standard-cell power, base grade | at most 12.789 mW | 12.229 mW (64.29 mW with SRAMs) |
 | Payload rate, latencies | as `fcx` | 132.8 Gbit/s, 9 and 2 cycles |
@@ -90,7 +90,7 @@ are from run 48.
 
 ### Closed and open
 
-Run 48 on RELCOMMIT passed every check of the sign-off command for all three levels, in both modes and every
+Run 48 on eac8df6 passed every check of the sign-off command for all three levels, in both modes and every
 corner, with the area, power and rate goals, `fcx` and `fcxc` at both grades, and the project's own checks and
 hand-off views of every level. The bench passes on `fcx`'s netlist, which `fcxc` shares, and on `fcxw`, with
 coverage and the sign-off command's mutants (29 of 30 and 18 of 20 caught on `fcx`). The four faults of release
