@@ -18,8 +18,9 @@ um, the slot of a smaller level above (section Derivative fcxc).
 This is release 1.8, commit eac8df6. It mends four faults of the ABORT and of the start of egress that release
 1.7 had, and lays out and signs off all three levels again. Run 48, `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout with an empty home folder, ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcxw`, `fcxc` and
-`fcxc-fast` in 106 minutes ([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits change only
-documents. The earlier releases are in [runs/history.rst](runs/history.rst).
+`fcxc-fast` in 106 minutes ([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits add a bench case,
+the digests from which a metal fix starts, pictures and documents, and change no layout. The earlier releases
+are in [runs/history.rst](runs/history.rst).
 
 ### fcx
 
@@ -104,7 +105,8 @@ latency and the ABORT cases over their whole ranges.
   counted in both DISCARDS and EMPTY.
 - A slot whose header has not arrived holds ABORTED, and every later context command, until that header
   arrives.
-- Three control mutants of the draw survive on `fcx` (two on `fcxw`), listed with their reasons in the record.
+- Three mutants of the sign-off command's draw survive on each level, one of the whole draw and two of the
+  control draw, listed with their reasons in the record.
 
 ## Building a release
 
