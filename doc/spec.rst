@@ -1750,8 +1750,9 @@ free). SymbiYosys closes it by k-induction at depth 1 (smtbmc with Yices) on
 a miter that asserts, besides the pins, every shared register and gated clock
 equal, each flag equal to the AND of its block of ``addr_high_q`` whenever a
 step can come, and the new successor equal to release 1.3's whenever
-``addr_step_q`` is set. The induction took 133 to 191 s on two CPUs in its
-runs, and it fails the target after 300 s. Release 1.3's module is the
+``addr_step_q`` is set. With release 1.8's egress the induction took 314 s
+beside CI's other checks, and it fails the target after 900 s. Release 1.3's
+module is the
 fixture ``tests/fixtures/fcx_egress_1.3.sv``, checked against git where the
 checkout has the history. The target compares a copy of it that takes the
 later rules for an ABORT and for the start of egress from

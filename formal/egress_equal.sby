@@ -8,7 +8,7 @@ prove: depth 1
 find: mode bmc
 find: depth 40
 multiclock on
-prove: timeout 300
+prove: timeout 900
 find: timeout 150
 
 [engines]
