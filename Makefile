@@ -36,7 +36,8 @@ help:
 design-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-# CI runs in two lanes once fcx's synthesis, whose netlist fcxc takes, is built. The first, on CPUs 0-7, holds
+# CI runs in two lanes once fcx's placement is built, whose netlist fcxc takes and whose pins fcxw's pin check
+# reads, so that no lane builds fcx beside another. The first, on CPUs 0-7, holds
 # fcx's bench checks, proofs and flow through the clock tree with its checks, and beside them on three of its
 # CPUs fcxc's flow checks. The second, on CPUs 8-14, runs fcxw's frame buffer proofs and the read side's
 # induction on four CPUs beside fcxw's own checks. Each lane's lines carry its name.
@@ -45,7 +46,7 @@ TEST_SECOND_LANE := FLOW_CPUS=8-14 BACKEND_CPUS=11-14 CHECK_CPUS=13-14
 test:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/test-lane-*.status $(BUILD)/test-fcxc.status
-	@$(MAKE) --no-print-directory LEVEL=fcx synth
+	@$(MAKE) --no-print-directory LEVEL=fcx place
 	@first() { \
 		status=0; \
 		{ $(MAKE) --no-print-directory fcxc-checks FCXC_CHECK_CPUS=5-7; echo $$? > $(BUILD)/test-fcxc.status; } 2>&1 | \

@@ -25,6 +25,7 @@ two_ahead: depth 56
 multiclock on
 timeout 300
 reads_bmc: timeout 600
+two_ahead: timeout 900
 
 [engines]
 write: smtbmc yices

@@ -329,6 +329,25 @@ ranges.
      - 924, 0.80%, 68
      - 1,286, 1.27%, 26
 
+CI
+==
+
+A CI dry run of eac8df6, started beside run 48 at a lower priority, failed:
+``prove-fcxw-reads`` stopped three of its 50 tasks at their time-out of
+1,800 s (``FAIL good ring_frame_5 not proved in 1804 s: ... DONE (TIMEOUT,
+rc=8)``), on CPUs that the release run held. A dry run of 393cb2a alone
+proved all 50 tasks, but ``prove-egress`` stopped at its time-out of 300 s
+(``[egress_equal_prove] DONE (TIMEOUT, rc=8)``). The same induction, run
+again beside that dry run with a longer time-out, closed in 314 s
+(``DONE (PASS, rc=0)``), so its time-out is now 900 s. A dry run of d55f63b
+passed its first lane, with ``prove-egress`` closed, and failed its second
+twice. ``fcxw``'s pin check read ``fcx``'s placement while the first lane was
+still building it (``pin check: FAIL 385 pins differ``), and the search for
+a read two lines ahead in ``prove-fcxw`` stopped at 300 s (``FAIL good
+two_ahead did not fail read_two_ahead in 301 s``), where alone it found its
+trace in 199 s. ``make test`` now builds ``fcx``'s placement before its
+lanes start, and that search has 900 s. CI_RESULT
+
 What was not checked
 ====================
 
