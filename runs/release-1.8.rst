@@ -6,8 +6,8 @@ Release 1.8 mends four faults of the ABORT and of the start of egress that a
 check of release 1.7 at its pins against the interface guide found, lays
 out ``fcx``, ``fcxw`` and ``fcxc`` again from the mended RTL and signs them
 off. Nothing else in the function changes. Each fault got a case in the
-testbench first, written from the interface guide, and each case failed on
-release 1.7's RTL. The design review lists them as 1.7-R1 to 1.7-R4, and
+testbench, written from the interface guide apart from the mend, and each
+case failed on release 1.7's RTL before the mend was merged. The design review lists them as 1.7-R1 to 1.7-R4, and
 1.7-R5 is the first-beat latency, which reaches the bound of 9 cycles for
 some payload lengths where the specification claimed 8.
 
