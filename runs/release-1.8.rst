@@ -351,6 +351,18 @@ lanes start, and that search has 900 s. CI_RESULT
 What was not checked
 ====================
 
+* ``fcx``'s pins. ``flow/fcx.mk`` leaves the pins to the floorplan's rules,
+  which place them from the netlist, and release 1.8's netlist moved 385 of
+  them from release 1.4's plan (``flow/fcx_pins.txt``), for example
+  ``wc_data[5]`` from y 94.464 to 96.000 um on the east edge. ``fcxw`` keeps
+  that plan, so the two levels of release 1.8 are not drop-ins for each
+  other, and the integration guide's pin plan is ``fcxw``'s and
+  ``fcxc``'s order, not ``fcx``'s positions. The sign-off command does not
+  compare levels, and the CI dry runs of d55f63b and a26af59 found it (``pin
+  check: FAIL 385 pins differ``). It stands in ``signoff/pending``
+  (``check-pins-fcxw``), and CI reports the check as a listed miss. ``fcx``
+  placed from the plan needs a new layout and its sign-off at both grades.
+
 * The four cases sweep k at two ring_clk phases, one a port. Faults 1 and 2
   failed at one or two k values a port on release 1.7, and phases that were
   not tried may have windows of their own.

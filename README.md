@@ -98,8 +98,13 @@ coverage and the sign-off command's mutants (29 of 30 and 18 of 20 caught on `fc
 1.7 each have a case that failed on release 1.7 and passes now. `make bench-long` runs every payload length's
 latency and the ABORT cases over their whole ranges.
 
-`signoff/pending` is empty and no test fails. Open, and listed with what was not checked in
-[runs/release-1.8.rst](runs/release-1.8.rst):
+Open, and listed with what was not checked in [runs/release-1.8.rst](runs/release-1.8.rst):
+
+- `fcx`'s pins moved. Its floorplan places them by its rules from the netlist, and with release 1.8's netlist
+  385 of them moved from release 1.4's plan (`flow/fcx_pins.txt`), which `fcxw` keeps and the integration guide
+  gives. `fcx` and `fcxw` of release 1.8 are therefore not drop-ins for each other. CI's pin check of `fcxw`
+  against `fcx` fails, and stands as a listed miss in `signoff/pending`. The next work is `fcx` placed from
+  that plan and signed off again.
 
 - A kept frame with an empty payload that an ABORT or a reset of the fc_clk2 domain discards before its end is
   counted in both DISCARDS and EMPTY.
