@@ -376,12 +376,14 @@ check-pins: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@python3 scripts/pin_plan.py check --def $(PIN_CHECK_DEF) --reference $(PIN_REFERENCE_DEF) > $(PIN_CHECK_LOG) 2>&1; \
 	status=$$?; grep -E 'PASS|FAIL' $(PIN_CHECK_LOG) | tail -4; exit $$status
 
-# Show that the pin check fails on a copy of the placed design with a pin moved and one on another layer.
+# Show that the pin check fails on a copy of the placed design with a pin moved and one on another layer. The
+# copy is compared with the level's own placement, so that the two damaged pins are all that differ.
 check-pins-bad: $(FLOW_BUILD)/detail_place/detail_place.odb
 	@mkdir -p $(FLOW_BUILD)/check_bad
 	@python3 tests/cases/pin_check_bad/damage.py --good $(FLOW_BUILD)/detail_place/detail_place.def \
 		--bad $(FLOW_BUILD)/check_bad/pins_bad.def
 	@if $(MAKE) --no-print-directory check-pins PIN_CHECK_DEF=$(FLOW_BUILD)/check_bad/pins_bad.def \
+			PIN_REFERENCE_DEF=$(FLOW_BUILD)/detail_place/detail_place.def \
 			PIN_CHECK_LOG=$(FLOW_BUILD)/check_bad/check_pins.log > /dev/null 2>&1; then \
 		echo "check-pins-bad: the check passed damaged pins"; exit 1; fi
 	@for expected in 'FAIL rx0_valid is at M4' 'FAIL evt_valid is at M7' 'FAIL 2 pins differ'; do \
