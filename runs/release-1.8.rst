@@ -346,7 +346,7 @@ still building it (``pin check: FAIL 385 pins differ``), and the search for
 a read two lines ahead in ``prove-fcxw`` stopped at 300 s (``FAIL good
 two_ahead did not fail read_two_ahead in 301 s``), where alone it found its
 trace in 199 s. ``make test`` now builds ``fcx``'s placement before its
-lanes start, and that search has 900 s. CI_RESULT
+lanes start, and that search has 900 s. The dry run of 6cb40d0 passed in 1,335 s, with ``fcxw``'s pin check reported as a listed miss (see What was not checked).
 
 What was not checked
 ====================
