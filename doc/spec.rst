@@ -1173,12 +1173,11 @@ sign-off's timing of the final layout gives at the fast grade.
 Each functional clock has its own gate (``PLACE_SLACK_GATE_FC_CLK`` and
 ``PLACE_SLACK_GATE_FC_CLK2``), because a clock loses what its own paths lose.
 The loss changes with the netlist and its placement, so each layout measures
-it again. Release 1.8's layout of ``fcx`` placed at +39.7 ps on fc_clk and
-+123.0 ps on fc_clk2, and signed off at the fast grade at +10.9 and +75.8 ps
-(run 46), losses of 28.8 and 47.2 ps, so ``fcx``'s gates are 29 and 48 ps
-(``flow/fcx.mk``). Its worst placed paths are the ``wc_ready`` input paths
-of the egress, and its worst signed-off path runs from the ABORT sweep's
-RX_ID to the slot managers' error flags.
+it again. Release 1.8's layout of ``fcx``, with the pins of the plan (see
+Pins), placed at +20.4 ps on fc_clk and +148.0 ps on fc_clk2, and signed off
+at the fast grade at +9.0 and +125.1 ps (run 49), losses of 11.4 and 22.9
+ps, so ``fcx``'s gates are 12 and 23 ps (``flow/fcx.mk``). Its worst paths,
+placed and signed off, are the ``wc_ready`` input paths of the egress.
 
 ``make place-gate`` times the placed design on the placement's wire
 estimate and fails where a clock's worst slack is below its gate. A global
@@ -1198,7 +1197,11 @@ Pins
 Pins are placed by script from their prefixes, one interface on each edge.
 The west and east pins stand only beside the north band, above the SRAM halo,
 because an SRAM blocks M1 to M4 and the wires of a pin facing it would have
-to go around it.
+to go around it. The script placed them at release 1.4, and ``make
+pin-plan`` wrote them to ``flow/fcx_pins.txt``. ``fcxw`` and, from release
+1.8, ``fcx`` take their pins from that plan, not from the rules, because
+the placer spaces the pins from the netlist as well, and a new netlist
+would move them. The table gives the plan.
 
 .. list-table::
    :header-rows: 1

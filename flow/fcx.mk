@@ -13,13 +13,15 @@ SRAM_PAIRS := frame frame context frame frame
 SRAM_CHANNEL := 10.0
 
 # pins
-# The floorplan places the pins by its rules.
-PIN_PLAN :=
+# fcx keeps the pins of release 1.4's plan, written from its floorplan then, so that fcx and fcxw stay drop-ins
+# for each other whatever the netlist.
+PIN_PLAN := flow/fcx_pins.txt
 
 # placement gates
-# What each clock lost from placement to the fast grade's sign-off on release 1.8's layout.
-PLACE_SLACK_GATE_FC_CLK := 29
-PLACE_SLACK_GATE_FC_CLK2 := 48
+# What each clock lost from placement to the fast grade's sign-off on release 1.8's layout with release 1.4's
+# pins.
+PLACE_SLACK_GATE_FC_CLK := 12
+PLACE_SLACK_GATE_FC_CLK2 := 23
 
 # metal-fix start
 # A metal fix of fcx starts from release 1.8's layout, built from that release's commit and checked against its

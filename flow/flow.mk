@@ -251,7 +251,8 @@ $(FLOW_BUILD)/detail_place/density.png: $(FLOW_BUILD)/detail_place/density.csv $
 density-picture: $(FLOW_BUILD)/detail_place/density.png
 
 # pin plan
-# The plan is written from fcx's floorplan, whose pins fcxw keeps.
+# The plan is written from fcx's floorplan. It was written at release 1.4, and fcx and fcxw keep it; fcx's
+# floorplan, which now takes it, writes it again unchanged.
 ifneq ($(PIN_CHECK),order)
 PIN_PLAN_FILE := $(FLOW_DIR)/fcx_pins.txt
 pin-plan:

@@ -3,20 +3,20 @@ fcx,bench_bench_payload_gbps,132.8
 fcx,bench_frame_latency_cycles,9
 fcx,bench_payload_gbps,132.8
 fcx,bench_rrdy_latency_cycles,2
-fcx,cell_area_um2,7880.52
+fcx,cell_area_um2,7844.51
 fcx,core_area_um2,40339.4
 fcx,die_area_um2,42198.6
 fcx,excepted_endpoints,284
 fcx,exceptions,12
-fcx,hold_slack_ns,0.003787
+fcx,hold_slack_ns,0.004748
 fcx,max_delays_ns,0.941176
 fcx,period_ns,0.941176
-fcx,power_mw,64.3447
-fcx,setup_slack_ns,0.093865
-fcx,standard_cell_power_mw,12.2885
+fcx,power_mw,64.391
+fcx,setup_slack_ns,0.091965
+fcx,standard_cell_power_mw,12.3327
 fcx,synth_cells,35531
 fcx,timed_endpoints,55456
-fcx,wire_length_um,507328
+fcx,wire_length_um,501379
 fcx-eco,bench_bench_payload_gbps,132.8
 fcx-eco,bench_frame_latency_cycles,8
 fcx-eco,bench_payload_gbps,132.8
@@ -55,19 +55,19 @@ fcx-fast,bench_bench_payload_gbps,132.8
 fcx-fast,bench_frame_latency_cycles,9
 fcx-fast,bench_payload_gbps,132.8
 fcx-fast,bench_rrdy_latency_cycles,2
-fcx-fast,cell_area_um2,7880.52
+fcx-fast,cell_area_um2,7844.51
 fcx-fast,core_area_um2,40339.4
 fcx-fast,die_area_um2,42198.6
 fcx-fast,excepted_endpoints,284
 fcx-fast,exceptions,12
-fcx-fast,hold_slack_ns,0.003787
+fcx-fast,hold_slack_ns,0.004748
 fcx-fast,max_delays_ns,1.79679
 fcx-fast,period_ns,0.855615
-fcx-fast,power_mw,67.9872
-fcx-fast,setup_slack_ns,0.010874
+fcx-fast,power_mw,68.022
+fcx-fast,setup_slack_ns,0.008973
 fcx-fast,synth_cells,35531
 fcx-fast,timed_endpoints,55456
-fcx-fast,wire_length_um,507328
+fcx-fast,wire_length_um,501379
 fcx-overrun,bench_bench_payload_gbps,132.8
 fcx-overrun,bench_frame_latency_cycles,8
 fcx-overrun,bench_payload_gbps,132.8
