@@ -53,6 +53,10 @@ VIA_RESISTANCE := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V
 # repair on the routed design
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN ?= 6
+# The latest clock arrival at SS that a register behind a buffer of lent clock time may keep, in ps, 5 ps under
+# the clock report's insertion limit, and the sizes that such a buffer may take.
+ECO_LENT_CLOCK_MAX := 345
+ECO_LENT_CLOCK_CELLS := $(foreach size,2 3 4f 6f 12f,BUFx$(size)_ASAP7_75t_SL)
 
 # fillers and cells without a layout of their own
 # The decap cells serve as the large fillers, since the plain ones are one and two sites wide.
@@ -63,7 +67,7 @@ GDS_ALLOW_EMPTY := fakeram_* fakeram7_*
 export TYPICAL_LIBS FAST_LIBS CTS_BUFFER CTS_MAX_SKEW CTS_DELAY_CELL BALANCED_CLOCKS SCAN_CLOCK_PORT SCAN_CLOCK_INVERTER SRAM_CLOCK_PIN PORT_BUFFER SETUP_MARGIN CTS_HOLD_MARGIN ROUTE_HOLD_MARGIN
 export USEFUL_SKEW_ENDPOINTS USEFUL_SKEW_SLACK USEFUL_SKEW_CELL USEFUL_SKEW_STEP USEFUL_SKEW_HOLD
 export SCAN_LEAF_BAND SCAN_FLOP_BAND CTS_LATE_DATA_FACTOR
-export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT VIA_RESISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+export SCAN_CONTROL_PORTS ROUTE_ADJUSTMENT VIA_RESISTANCE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS ECO_LENT_CLOCK_MAX ECO_LENT_CLOCK_CELLS
 
 BACKEND_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 BACKEND_SETTINGS = $(PLACE_SETTINGS) $(TYPICAL_LIBS) $(FAST_LIBS)
@@ -132,7 +136,7 @@ $(BACKEND_BUILD)/detail_route/detail_route.odb: $(BACKEND_BUILD)/detail_route/in
 route: $(BACKEND_BUILD)/detail_route/detail_route.odb
 
 # repair on the routed design
-ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LENT_CLOCK_MAX) $(ECO_LENT_CLOCK_CELLS)
 $(BACKEND_BUILD)/eco/inputs.sha: $(BACKEND_BUILD)/detail_route/detail_route.odb FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/eco.tcl $(BACKEND_COMMON) $(wildcard $(STAGE_HOOKS)/eco*.tcl),$(ECO_SETTINGS))
 

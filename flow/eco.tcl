@@ -45,6 +45,40 @@ proc route_changes {reports round} {
 # at its end and the rest keep their wires.
 global_route -start_incremental
 set held [hold_cells]
+
+# keep lent clock time within the insertion limit
+# The route stage lends clock time to the worst setup endpoints through small buffers, before the clock tree
+# is routed. Where the registers behind such a buffer now take their clock later than ECO_LENT_CLOCK_MAX at
+# SS, the buffer takes the size of ECO_LENT_CLOCK_CELLS that gives them the earliest latest arrival, and keeps
+# the rest of the time that it lends.
+proc lent_clock_latest {inst} {
+    set latest -1.0e9
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$pin isInputSignal]} continue
+        set arrival [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+foreach inst [$block getInsts] {
+    if {![string match useful_skew* [$inst getName]]} continue
+    set latest [lent_clock_latest $inst]
+    if {$latest <= $::env(ECO_LENT_CLOCK_MAX)} continue
+    set best [[$inst getMaster] getName]
+    set best_latest $latest
+    foreach cell $::env(ECO_LENT_CLOCK_CELLS) {
+        replace_cell [get_cells [$inst getName]] $cell
+        set arrival [lent_clock_latest $inst]
+        if {$arrival < $best_latest} {
+            set best $cell
+            set best_latest $arrival
+        }
+    }
+    replace_cell [get_cells [$inst getName]] $best
+    $inst setPlacementStatus PLACED
+    puts [format "lent clock: %s takes %s, latest arrival %.1f to %.1f ps" [$inst getName] $best $latest $best_latest]
+}
+
 repair_design
 repair_scan_controls
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
