@@ -1,8 +1,8 @@
 # Start layout of the block fcx, release 1.8
-# The final DEF and GDS of fcx that the flow of commit 5d7a46d builds, as run 50 (make signoff from a clean
+# The final DEF and GDS of fcx that the flow of commit 68c920b builds, as run 51 (make signoff from a clean
 # checkout) built them. The DEF is compared byte for byte, and the GDS writer writes no dates, so the content
 # sha256 of the GDS is its sha256. Both were taken with "python3 flow/metal_eco_start.py digest" on fcx.def and
-# fcx.gds of run 50.
-commit 5d7a46d9c4b52ea3be02a7caa234abc1c70a17b8
-def_sha256 d69b722a678c0122637ca800e92ce99867c9919e77d351bb06fcced1eaf00381
-gds_content_sha256 0991953bc7ad284da30f07655105ab2b108cfbac3268128bd3047a80ac3acde3
+# fcx.gds of run 51.
+commit 68c920bd166f9266fdac5d84f06b09fcfd060195
+def_sha256 0f3048afde19fae07080cff4bacb659cc3fb57f1d5da90834492af904f4bfca6
+gds_content_sha256 246797bc7e4bd2def0e2bf6a7f11907d57cc8db06fd859c86700977a210901e1

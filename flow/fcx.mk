@@ -20,7 +20,7 @@ PIN_PLAN := flow/fcx_pins.txt
 # placement gates
 # What each clock lost from placement to the fast grade's sign-off on release 1.8's layout with release 1.4's
 # pins.
-PLACE_SLACK_GATE_FC_CLK := 12
+PLACE_SLACK_GATE_FC_CLK := 13
 PLACE_SLACK_GATE_FC_CLK2 := 23
 
 # metal-fix start
@@ -28,7 +28,7 @@ PLACE_SLACK_GATE_FC_CLK2 := 23
 # own digests. Release 1.4's neutral patch, the stage's default patch, applies to release 1.4's layout alone
 # (ECO_RELEASE=ad0027cc40d8).
 ECO_BUILD := $(BUILD)/eco-start
-ECO_RELEASE ?= 5d7a46d9c4b5
+ECO_RELEASE ?= 68c920bd166f
 ECO_START_DIGESTS ?= $(wildcard eco/fcx-1.8.digests)
 
 # sign-off at both grades

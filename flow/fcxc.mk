@@ -76,5 +76,5 @@ OUTLINE_BAD_SITES := 5260
 # A metal fix of fcxc starts from release 1.8's layout, built from that release's commit and checked against its
 # own digests.
 ECO_BUILD := $(BUILD)/fcxc/eco-start
-ECO_RELEASE ?= 5d7a46d9c4b5
+ECO_RELEASE ?= 68c920bd166f
 ECO_START_DIGESTS ?= $(wildcard eco/fcxc-1.8.digests)

@@ -57,5 +57,5 @@ ECO_HOLD_MARGIN := 9
 # A metal fix of the derivative starts from release 1.8's layout, built from that release's commit and checked
 # against its own digests.
 ECO_BUILD := $(BUILD)/fcxw/eco-start
-ECO_RELEASE ?= 5d7a46d9c4b5
+ECO_RELEASE ?= 68c920bd166f
 ECO_START_DIGESTS ?= $(wildcard eco/fcxw-1.8.digests)
