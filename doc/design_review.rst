@@ -347,7 +347,10 @@ runs/.
        lends at most one 15 ps step, and the clock report shows the
        headroom at every release.
      - clock-report, signoff (clocks)
-     - passes in runs 33 and 34
+     - passes in runs 33 and 34. On release 1.8 the 350 ps limit holds at
+       every level, but the headroom is not met: ``fcx`` keeps 5.3 ps on
+       fc_clk and 6.9 ps on fc_clk2 (run 51), ``fcxc`` 9.8 ps on fc_clk2
+       (run 48). Open.
    * - 1.4-P1
      - Port budgets scaled with the period. The first plan gave the block
        484.5 ps inside the west edge and 402.7 ps inside the east edge at

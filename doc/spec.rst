@@ -1175,8 +1175,8 @@ Each functional clock has its own gate (``PLACE_SLACK_GATE_FC_CLK`` and
 The loss changes with the netlist and its placement, so each layout measures
 it again. Release 1.8's layout of ``fcx``, with the pins of the plan (see
 Pins), placed at +20.4 ps on fc_clk and +148.0 ps on fc_clk2, and signed off
-at the fast grade at +9.0 and +125.1 ps (run 49), losses of 11.4 and 22.9
-ps, so ``fcx``'s gates are 12 and 23 ps (``flow/fcx.mk``). Its worst paths,
+at the fast grade at +7.8 and +125.1 ps (run 51), losses of 12.6 and 22.9
+ps, so ``fcx``'s gates are 13 and 23 ps (``flow/fcx.mk``). Its worst paths,
 placed and signed off, are the ``wc_ready`` input paths of the egress.
 
 ``make place-gate`` times the placed design on the placement's wire
@@ -1296,6 +1296,21 @@ egress read sequencer. A step of one delay buffer (about 30 ps) gave more
 slack but put fc_clk's latest register at 340.8 ps, so the smaller step is
 used. The ports' registers stay within sign-off's bound of 5% of the period
 or 30 ps from the mean clock arrival.
+
+The route stage lends before the clock tree is routed, so it does not see
+the routed arrivals. On release 1.8's layout of ``fcx`` with release 1.4's
+pins, fc_clk's tree came out later than on run 46's layout, whose pins had
+moved (mean register arrival at SS on the clock tree stage's estimate 316.3
+ps against 281.5 ps), with more buffer levels on its way to the east edge,
+and six output registers behind one lending buffer reached 351.7 ps (run
+50). The routed-design
+repair therefore gives each lending buffer whose registers pass 345 ps at
+SS (``ECO_LENT_CLOCK_MAX``) the size, of ``BUFx2``, ``BUFx3``, ``BUFx4f``,
+``BUFx6f`` and ``BUFx12f``, that gives them the earliest latest arrival,
+and so keeps part of the time that it lends. On that layout five buffers
+changed size and fc_clk's latest register came to 344.7 ps (run 51). The headroom of
+20 ps planned above is not met on that layout: it keeps 5.3 ps on fc_clk
+and 6.9 ps on fc_clk2 (fc_clk2's latest register at 343.1 ps).
 
 A lockup latch opens on the falling edge of its clock, so its arrival is
 that of the falling edge. Through the tree at SS the falling edge comes out

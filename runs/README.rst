@@ -518,6 +518,36 @@ named in the last column.
      - 0 / 0
      - 7,881, 8,141, 7,829
      - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc, fcxc-fast) in 106 minutes, layouts byte-identical to runs 46 and 47, release-1.8.rst
+   * - 49
+     - 5d7a46d, working checkout, fcx
+     - fcx laid out again with release 1.4's pins, whole sign-off at both grades with ``--record``
+     - +92.0 (fast +9.0)
+     - 0
+     - +4.7
+     - 9
+     - 0 / 0
+     - 7,845
+     - SIGNOFF PASS (fcx, fcx-fast), release-1.8.rst
+   * - 50
+     - 5d7a46d, clean checkout
+     - make signoff with the release bars, each level in a lane of five CPUs, with checks, long bench runs and hand-off
+     - fcx +92.0 (fast +9.0), fcxw +54.7, fcxc +109.0 (fast +26.0)
+     - 0
+     - +4.7, +7.4, +2.8
+     - 9, 70, 25
+     - 0 / 0
+     - 7,845, 8,141, 7,829
+     - SIGNOFF PASS (all five) in 88 minutes; fcx's clock report failed (fc_clk insertion 351.7 ps), release-1.8.rst
+   * - 51
+     - 68c920b (release 1.8), clean checkout
+     - as run 50, with the buffers of lent clock time sized on the routed design
+     - fcx +90.8 (fast +7.8), fcxw +54.7, fcxc +109.0 (fast +26.0)
+     - 0
+     - +4.7, +7.4, +2.8
+     - 9, 70, 25
+     - 0 / 0
+     - 7,845, 8,141, 7,829
+     - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc, fcxc-fast) and every own check in 86 minutes, fcxw and fcxc byte-identical to run 48, release-1.8.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -534,9 +564,11 @@ Runs 35 to 39 build release 1.5. Run 35 times release 1.4's layout at a
 scratch period, and runs 36 to 38 build the derivative ``fcxw`` at the base
 grade (36 and 37 on a working copy of its RTL before its last edits).
 Runs 40 to 42 build release 1.6, a respin of ``fcxw``, runs 43 to 45
-release 1.7 and runs 46 to 48 release 1.8.
-``runs/signoff.csv`` holds the figures of runs 46 and 47 for release 1.8's
-layouts (``fcx``, ``fcx-fast``, ``fcxw``, ``fcxc``, ``fcxc-fast``), of run 33
+release 1.7 and runs 46 to 51 release 1.8.
+``runs/signoff.csv`` holds the figures of run 49 for release 1.8's ``fcx``
+at both grades (``fcx``, ``fcx-fast``), which run 51's layout met within the
+record check's bounds, of runs 46 and 47 for ``fcxw``, ``fcxc`` and
+``fcxc-fast``, of run 33
 for release 1.4's neutral patch at both grades (``fcx-eco``,
 ``fcx-eco-fast``) and of run 13 for release 1.2, which the sign-off
 command's record check compares later runs against.

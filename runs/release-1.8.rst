@@ -14,7 +14,12 @@ some payload lengths where the specification claimed 8.
 Run 46 signed off the three new layouts at the base grade and ``fcx`` at
 the fast grade with ``--record``. Run 47 recorded ``fcxc`` at the fast grade
 and ``fcxw`` on its layout after the hold-buffer fix, with the checks whose
-figures the record holds. Run 48 decides the release (see Release run).
+figures the record holds. Run 48 on eac8df6 passed, but its ``fcx`` had
+moved its pins from release 1.4's plan. Run 49 laid out ``fcx`` again from
+that plan and recorded it at both grades (see fcx's pins), run 50 on
+5d7a46d failed the project's clock report on that layout, and run 51 on
+68c920b, with the buffers of lent clock time sized on the routed design
+(see fcx's clock insertion), decides the release (see Release run).
 
 Faults on release 1.7
 =====================
@@ -204,6 +209,108 @@ the hold report passed with no shift hold buffer in a channel. ``fcx``'s
 layout is the same byte for byte with the change, and so is
 ``fcxc``'s, so runs 46 and 47 stand for them.
 
+fcx's pins
+----------
+
+Release 1.4 wrote ``fcx``'s pins to a plan, ``flow/fcx_pins.txt``, from
+its floorplan's placement of them. ``fcxw`` takes its pins from that plan,
+while ``fcx`` left them to the floorplan's rules, which space the pins from
+the netlist as well. Release 1.8's netlist moved 385 of the 473 pins, for
+example ``wc_data[5]`` from y 94.464 to 96.000 um on the east edge, so the
+``fcx`` of runs 46 to 48 was no drop-in for ``fcxw`` or for ``fcx``'s
+earlier releases. The sign-off command does not compare levels. CI's pin
+check of ``fcxw`` against ``fcx``'s placement found it (``pin check: FAIL
+385 pins differ``).
+
+Commit 5d7a46d gives ``fcx`` the plan (``PIN_PLAN`` in ``flow/fcx.mk``).
+The floorplan placed every pin from it (``placed 473 pins from
+flow/fcx_pins.txt``), and ``make pin-plan`` wrote the plan again from that
+floorplan unchanged. Run 49 laid out ``fcx`` again from the same netlist
+(sha256 b519645d) with the flow's settings otherwise unchanged, and signed
+it off at both grades with ``--record`` on the working tree that became
+5d7a46d (``SIGNOFF PASS fcx: 28 passed``, ``SIGNOFF PASS fcx-fast: 28
+passed``). ``fcxw``'s pin check against the new placement passed (``pin
+check: PASS every pin equals the reference's``). ``fcxw`` and ``fcxc`` do
+not read ``fcx``'s pins, so their layouts do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - fcx
+     - fc_clk, run 46
+     - fc_clk, run 49
+     - fc_clk2, run 46
+     - fc_clk2, run 49
+   * - Placement, fast grade, wires estimated (``make place-gate``)
+     - +39.7 ps
+     - +20.4 ps
+     - +123.0 ps
+     - +148.0 ps
+   * - Sign-off, fast grade
+     - +10.9 ps
+     - +9.0 ps
+     - +75.8 ps
+     - +125.1 ps
+   * - Sign-off, base grade
+     - +93.9 ps
+     - +92.0 ps
+     - +156.2 ps
+     - +205.6 ps
+
+With the plan's pins the worst paths at both stages are the ``wc_ready``
+inputs of the egress, to ``wc_retire_q`` and the output registers (+9.0 ps
+at SS at the fast grade, to ``u_egress.wc_retire_q[6]``). The losses from
+placement are 11.4 and 22.9 ps, so ``fcx``'s placement gates are now 12 and
+23 ps. Hold is +4.7 ps at FF, the standard-cell area 7,844.5 um2 (36.0 um2
+less) and its power 12.333 mW at the base grade (0.044 mW more).
+
+fcx's clock insertion (runs 50 and 51)
+---------------------------------------
+
+Run 50, ``make signoff SIGNOFF_FLAGS=--release`` on 5d7a46d from a clean
+clone, built run 49's ``fcx`` layout byte for byte and ``fcxw``'s and
+``fcxc``'s as run 48 had, and ended ``SIGNOFF PASS`` for all five
+configurations. The project's clock report failed on ``fcx`` alone:
+
+.. code-block:: text
+
+    [fcx] clock report: SS,func,fc_clk,9877,8,305.0,351.7,46.8,parasitics extracted
+    [fcx] clock report: FAIL fc_clk at SS: insertion 351.7 ps at u_egress.wc_data[115]$_SDFFE_PP0P_/CLK, over 350 ps
+
+Six output registers of the egress (``wc_data[3]``, ``[4]``, ``[48]``,
+``[86]``, ``[107]`` and ``[115]``) were over 350 ps, all behind one
+``BUFx2`` that the global route stage had put in their clock to lend them
+time (``useful_skew12497``). fc_clk's tree came out about 35 ps later than on
+the layout of run 46: its mean register arrival on the clock tree stage's
+estimate was 316.3 ps at SS against 281.5 ps, with more buffer levels on the
+way to the east edge, and the lending buffer added the rest. The lending
+step does not see the routed tree, so the routed-design repair now sizes each
+lending buffer whose registers pass 345 ps at SS to the one of ``BUFx2``,
+``BUFx3``, ``BUFx4f``, ``BUFx6f`` and ``BUFx12f`` that gives them the
+earliest latest arrival (commit 68c920b). Sizes were tried on run 49's
+routed layout first, timed with its extraction: ``BUFx4``, ``BUFx5``,
+``BUFx8``, ``BUFx10``, ``BUFx12`` and ``BUFx16f`` each made the registers of
+``useful_skew12496`` later than ``BUFx2`` did, and ``BUFx24`` gained 0.5 ps
+on those of ``useful_skew12497`` against 8.2 ps for ``BUFx12f``, so only
+``BUFx3`` and the ``f`` sizes are offered. On ``fcx`` five buffers changed
+size:
+
+.. code-block:: text
+
+    lent clock: useful_skew12494 takes BUFx6f_ASAP7_75t_SL, latest arrival 347.6 to 342.9 ps
+    lent clock: useful_skew12496 takes BUFx6f_ASAP7_75t_SL, latest arrival 347.8 to 344.5 ps
+    lent clock: useful_skew12497 takes BUFx12f_ASAP7_75t_SL, latest arrival 351.6 to 343.4 ps
+    lent clock: useful_skew12499 takes BUFx6f_ASAP7_75t_SL, latest arrival 347.7 to 344.4 ps
+    lent clock: useful_skew12501 takes BUFx6f_ASAP7_75t_SL, latest arrival 345.2 to 340.2 ps
+
+The clock report then gave fc_clk 305.0 to 344.7 ps (skew 39.8 ps) and
+fc_clk2 327.5 to 343.1 ps. ``fcxw``'s and ``fcxc``'s registers stay under
+345 ps, so their layouts do not change: ``fcxc`` built with the new stage
+gave the same final DEF (sha256 5d112ea7), and run 51 built both again byte
+for byte. The limit holds, but the clock plan's 20 ps of headroom does not:
+5.3 ps on fc_clk and 6.9 ps on fc_clk2 (see What was not checked).
+
 Figures against release 1.7
 ---------------------------
 
@@ -220,44 +327,44 @@ Figures against release 1.7
      - fcxc 1.8
    * - Setup at SS, base grade
      - +129.8 ps
-     - +93.9 ps
+     - +90.8 ps
      - +94.2 ps
      - +54.7 ps
      - +95.8 ps
      - +109.0 ps
    * - Setup, fast grade
      - +46.8 ps
-     - +10.9 ps
+     - +7.8 ps
      -
      -
      - +12.8 ps
      - +26.0 ps
    * - Hold at FF
      - +3.6 ps
-     - +3.8 ps
+     - +4.7 ps
      - +7.5 ps
      - +7.4 ps
      - +3.9 ps
      - +2.8 ps
    * - Standard-cell area
      - 7,770.8 um2
-     - 7,880.5 um2
+     - 7,845.0 um2
      - 8,054.3 um2
      - 8,140.7 um2
      - 7,746.9 um2
      - 7,828.6 um2
    * - Standard-cell power, base grade
      - 12.180 mW
-     - 12.289 mW
+     - 12.354 mW
      - 12.264 mW
      - 12.452 mW
      - 12.161 mW
      - 12.229 mW
    * - Placed cells
      - 42,286
-     - 43,440
+     - 42,993
      - 43,643
-     - 44,579
+     - 44,573
      - 41,721
      - 42,907
    * - Frame latency (cycles)
@@ -269,22 +376,26 @@ Figures against release 1.7
      - 9
 
 The 1.7 figures are those of the README of release 1.7 (runs 33, 41, 43 and
-44), and the 1.8 figures those of runs 46 and 47, whose layouts run 48
+44). The 1.8 figures of ``fcx`` are those of run 51, and those of ``fcxw``
+and ``fcxc`` those of runs 46 and 47, whose layouts runs 48, 50 and 51
 built again byte for byte. ``fcxw``'s area is 18.6 um2 under its goal of
 8,159.3 um2.
 
 Release run
 ===========
 
-Run 48 is ``make signoff SIGNOFF_FLAGS=--release`` on commit eac8df6 from
+Run 51 is ``make signoff SIGNOFF_FLAGS=--release`` on commit 68c920b from
 a clean clone, beside the locked files, with an empty home folder, in three
-lanes of five CPUs, one a level, while a CI dry run ran beside it at a lower
-priority. It ended ``SIGNOFF PASS`` for ``fcx``, ``fcx-fast``, ``fcxw``,
-``fcxc`` and ``fcxc-fast``, each with the lock and record checks, in
-106 minutes. It built the three layouts byte for byte as runs 46 and 47
-had (final DEF sha256 baba2d73 for ``fcx``, d333791e for ``fcxw`` and
-5d112ea7 for ``fcxc``), and ``eco/fcx-1.8.digests``, ``fcxw-1.8.digests``
-and ``fcxc-1.8.digests`` hold them as the start of a metal fix.
+lanes of five CPUs, one a level, with nothing else running. It ended
+``SIGNOFF PASS`` for ``fcx``, ``fcx-fast``, ``fcxw``, ``fcxc`` and
+``fcxc-fast``, each with the lock and record checks, in 86 minutes. The
+record check held ``fcx``'s figures to run 49's in ``runs/signoff.csv``.
+It built ``fcx``'s layout with release 1.4's pins and the sized buffers of
+lent clock time (final DEF sha256 0f3048af, as the working build had made
+it), and ``fcxw``'s and ``fcxc``'s byte for byte as runs 48 and 50 had
+(d333791e and 5d112ea7).
+``eco/fcx-1.8.digests``, ``fcxw-1.8.digests`` and ``fcxc-1.8.digests`` hold
+the three as the start of a metal fix and name 68c920b.
 
 .. code-block:: text
 
@@ -294,7 +405,13 @@ and ``fcxc-1.8.digests`` hold them as the start of a metal fix.
     [fcxc] SIGNOFF PASS fcxc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     [fcxc] SIGNOFF PASS fcxc-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff: every level passed its targets
-    release run: rc=0 in 6351 s
+    release: rc=0 in 5160 s
+
+Run 48, the same command on eac8df6, had passed in 106 minutes with a CI
+dry run beside it, on the ``fcx`` layout whose pins had moved (final DEF
+sha256 baba2d73). Run 50 on 5d7a46d passed the sign-off command on every
+configuration in 88 minutes and failed ``fcx``'s clock report alone (see
+fcx's clock insertion).
 
 The project's own checks passed at every level: cell report, scan shift
 through 8 chains, the four-state reset runs on RTL and netlist, the hold
@@ -308,24 +425,24 @@ ranges.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Own check (run 48)
+   * - Own check (run 51)
      - fcx
      - fcxw
      - fcxc
    * - SLVT share
-     - 2.72%
+     - 5.77%
      - 4.50%
      - 4.57%
    * - fc_clk skew and latest insertion at SS
-     - 55.4 and 328.1 ps
+     - 39.8 and 344.7 ps
      - 38.5 and 327.4 ps
      - 36.6 and 329.4 ps
    * - fc_clk2 skew and latest insertion at SS
-     - 29.7 and 306.7 ps
+     - 15.7 and 343.1 ps
      - 15.0 and 321.7 ps
      - 25.0 and 340.2 ps
    * - Hold buffers, share, on scan hops
-     - 915, 0.82%, 9
+     - 1,046, 0.95%, 11
      - 924, 0.80%, 68
      - 1,286, 1.27%, 26
 
@@ -351,17 +468,17 @@ lanes start, and that search has 900 s. The dry run of 6cb40d0 passed in 1,335 s
 What was not checked
 ====================
 
-* ``fcx``'s pins. ``flow/fcx.mk`` leaves the pins to the floorplan's rules,
-  which place them from the netlist, and release 1.8's netlist moved 385 of
-  them from release 1.4's plan (``flow/fcx_pins.txt``), for example
-  ``wc_data[5]`` from y 94.464 to 96.000 um on the east edge. ``fcxw`` keeps
-  that plan, so the two levels of release 1.8 are not drop-ins for each
-  other, and the integration guide's pin plan is ``fcxw``'s and
-  ``fcxc``'s order, not ``fcx``'s positions. The sign-off command does not
-  compare levels, and the CI dry runs of d55f63b and a26af59 found it (``pin
-  check: FAIL 385 pins differ``). It stands in ``signoff/pending``
-  (``check-pins-fcxw``), and CI reports the check as a listed miss. ``fcx``
-  placed from the plan needs a new layout and its sign-off at both grades.
+* The clock plan's headroom. The plan keeps at least 20 ps under the 350 ps
+  insertion limit on both functional clocks. On release 1.8, ``fcx`` keeps
+  5.3 ps on fc_clk and 6.9 ps on fc_clk2 (run 51) and ``fcxc`` 9.8 ps on
+  fc_clk2 (runs 48 and 51). ``fcx``'s tree came out about 35 ps later with
+  release 1.4's pins than on run 46's layout, and why the tree builder gave
+  it more levels was not found. Building it shallower would need a new
+  layout of ``fcx`` and its sign-off, which this release does not hold.
+* The sizing of the buffers of lent clock time is judged at SS on the flow's
+  own extraction before the routed-design repair routes the changed nets
+  again; the clock report on the final layout is what holds the limit. Its
+  cell list was chosen from one trial on run 49's layout.
 
 * The four cases sweep k at two ring_clk phases, one a port. Faults 1 and 2
   failed at one or two k values a port on release 1.7, and phases that were

@@ -15,31 +15,32 @@ um, the slot of a smaller level above (section Derivative fcxc).
 
 ## Status
 
-This is release 1.8, commit eac8df6. It mends four faults of the ABORT and of the start of egress that release
-1.7 had, and lays out and signs off all three levels again. Run 48, `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout with an empty home folder, ended `SIGNOFF PASS` for `fcx`, `fcx-fast`, `fcxw`, `fcxc` and
-`fcxc-fast` in 106 minutes ([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits add a bench case,
-the digests from which a metal fix starts, pictures and documents, and change no layout. The earlier releases
-are in [runs/history.rst](runs/history.rst).
+This is release 1.8, commit 68c920b. It mends four faults of the ABORT and of the start of egress that release
+1.7 had, and lays out and signs off all three levels again, `fcx` with release 1.4's pins. Run 51, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty home folder, ended `SIGNOFF PASS` for `fcx`,
+`fcx-fast`, `fcxw`, `fcxc` and `fcxc-fast`, with every check of the project's own, in 86 minutes
+([runs/release-1.8.rst](runs/release-1.8.rst)). Later commits add the digests from which a metal fix starts,
+set `fcx`'s placement gate from run 51, and bring the documents and pictures up to date; they change no
+layout. The earlier releases are in [runs/history.rst](runs/history.rst).
 
 ### fcx
 
 `fcx` is signed off at the base grade against the locked limits and at the fast grade against
-`signoff/fcx-fast.limits.toml`. The figures are from run 48.
+`signoff/fcx-fast.limits.toml`. The figures are from run 51.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup, fc_clk 941.176 ps, fc_clk2 1,882.352 ps | met in both modes at SS, TT, FF | fc_clk +93.9 ps, fc_clk2 +156.2 ps at SS; fast grade's 855.615 ps +10.9 and +75.8 ps |
-| Hold | met at SS, TT, FF | +3.8 ps (FF) |
-| Placed cells | about 50,000 | 43,440 (EVQ_DEPTH 32) |
+| Setup, fc_clk 941.176 ps, fc_clk2 1,882.352 ps | met in both modes at SS, TT, FF | fc_clk +90.8 ps, fc_clk2 +205.6 ps at SS; fast grade's 855.615 ps +7.8 and +125.1 ps |
+| Hold | met at SS, TT, FF | +4.7 ps (FF) |
+| Placed cells | about 50,000 | 42,993 (EVQ_DEPTH 32) |
 | Outline | 2:1 at 53% starting utilization | core 284.040 x 142.020 um, die 42,198.6 um2, 52.2% at the start |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 |
-| Static IR drop | 3% a rail, 2.5 mW per 128 bits of SRAM access | 1.97% (fast grade 2.08%) |
-| SLVT share | at most 35% | 2.72% |
-| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 55.4 and 328.1 ps, fc_clk2 29.7 and 306.7 ps |
-| Hold buffers | at most 9% of cell area | 915 (0.82%), 9 on scan hops |
-| Standard-cell area | at most 8,139.5 um2 | 7,880.5 um2 |
-| Standard-cell power, base grade | at most 12.592 mW | 12.289 mW (64.34 mW with SRAMs) |
+| Static IR drop | 3% a rail, 2.5 mW per 128 bits of SRAM access | 1.96% (fast grade 2.06%) |
+| SLVT share | at most 35% | 5.77% |
+| Clock skew, latest insertion | 80 ps, 350 ps | fc_clk 39.8 and 344.7 ps, fc_clk2 15.7 and 343.1 ps |
+| Hold buffers | at most 9% of cell area | 1,046 (0.95%), 11 on scan hops |
+| Standard-cell area | at most 8,139.5 um2 | 7,845.0 um2 |
+| Standard-cell power, base grade | at most 12.592 mW | 12.354 mW (64.41 mW with SRAMs) |
 | Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s |
 | Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 240 of 2,048 payload lengths a port) |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
@@ -47,7 +48,7 @@ are in [runs/history.rst](runs/history.rst).
 ### fcxw
 
 `fcxw` is chosen by `design-fcxw.json`, keeps the top module `fcx`, and is signed off at the base grade against
-its own locked limits. The figures are from run 48.
+its own locked limits. The figures are from run 51, whose layout is run 48's byte for byte.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -70,7 +71,7 @@ its own locked limits. The figures are from run 48.
 
 `fcxc` takes `fcx`'s synthesized netlist, checked by its sha256, and is signed off on one layout at the base
 grade against its own locked limits and at the fast grade against `signoff/fcxc-fast.limits.toml`. The figures
-are from run 48.
+are from run 51, whose layout is run 48's byte for byte.
 
 <img src="runs/fcxc-routed.png" width="400" alt="Routed fcxc: the same SRAM row in the slot of 259.2 x 129.6 um">
 
@@ -91,27 +92,26 @@ are from run 48.
 
 ### Closed and open
 
-Run 48 on eac8df6 passed every check of the sign-off command for all three levels, in both modes and every
+Run 51 on 68c920b passed every check of the sign-off command for all three levels, in both modes and every
 corner, with the area, power and rate goals, `fcx` and `fcxc` at both grades, and the project's own checks and
 hand-off views of every level. The bench passes on `fcx`'s netlist, which `fcxc` shares, and on `fcxw`, with
-coverage and the sign-off command's mutants (29 of 30 and 18 of 20 caught on `fcx`). The four faults of release
-1.7 each have a case that failed on release 1.7 and passes now. `make bench-long` runs every payload length's
-latency and the ABORT cases over their whole ranges.
+coverage and the sign-off command's mutants (29 of 30 and 18 of 20 caught on every level). The four faults of
+release 1.7 each have a case that failed on release 1.7 and passes now. `make bench-long` runs every payload
+length's latency and the ABORT cases over their whole ranges. `fcx` takes its pins from release 1.4's plan
+(`flow/fcx_pins.txt`), as `fcxw` does, so the two are drop-ins for each other, and CI's pin check of `fcxw`
+against `fcx` passes.
 
 Open, and listed with what was not checked in [runs/release-1.8.rst](runs/release-1.8.rst):
 
-- `fcx`'s pins moved. Its floorplan places them by its rules from the netlist, and with release 1.8's netlist
-  385 of them moved from release 1.4's plan (`flow/fcx_pins.txt`), which `fcxw` keeps and the integration guide
-  gives. `fcx` and `fcxw` of release 1.8 are therefore not drop-ins for each other. CI's pin check of `fcxw`
-  against `fcx` fails, and stands as a listed miss in `signoff/pending`. The next work is `fcx` placed from
-  that plan and signed off again.
-
+- The clock plan keeps 20 ps of headroom under the 350 ps insertion limit. `fcx` keeps 5.3 ps on fc_clk and
+  6.9 ps on fc_clk2, and `fcxc` 9.8 ps on fc_clk2. The limit holds at every level.
 - A kept frame with an empty payload that an ABORT or a reset of the fc_clk2 domain discards before its end is
   counted in both DISCARDS and EMPTY.
 - A slot whose header has not arrived holds ABORTED, and every later context command, until that header
   arrives.
 - Three mutants of the sign-off command's draw survive on each level, one of the whole draw and two of the
   control draw, listed with their reasons in the record.
+- CI takes longer than its aim of 20 minutes.
 
 ## Building a release
 
@@ -119,6 +119,9 @@ Make `build/` a link to an empty folder first.
 
 - Release 1.8: `make signoff` in this checkout builds and signs off all three levels, each in a lane of five
   CPUs (`SIGNOFF_FLAGS=--release` for the release bars, `LEVEL=fcx`, `LEVEL=fcxw` or `LEVEL=fcxc` for one).
+  Commit eac8df6 (run 48) signed off an earlier layout of `fcx` whose pins had moved from release 1.4's plan,
+  and commit 5d7a46d (run 50) one whose clock passed the insertion limit; 68c920b replaces both. `fcxw`'s and
+  `fcxc`'s layouts are the same at all three commits.
 - Release 1.7: check out commit 2bbc6f7 and run `make signoff` there. It also signs off release 1.4's neutral
   metal patch (`eco/neutral_pair_1.4.eco`, `signoff/fcx-eco.toml`, `signoff/fcx-eco-fast.toml`), which the
   new layout of `fcx` no longer takes, and compares `fcx` with `eco/release-1.4.digests`.
