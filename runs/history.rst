@@ -225,7 +225,8 @@ Make targets
        pin moved and one on another layer
    * - ``make pin-plan``
      - the plan of ``fcx``'s pins, ``flow/fcx_pins.txt``, written from
-       ``fcx``'s floorplan. ``fcxw`` places its pins from it
+       ``fcx``'s floorplan. ``fcxw`` and, from release 1.8, ``fcx`` place
+       their pins from it
    * - ``make place LEVEL=fcxc``, ``make signoff LEVEL=fcxc``
      - the same for the compact derivative ``fcxc``, ``fcx``'s netlist in
        the slot of 259.2 x 129.6 um, at both grades (``flow/fcxc.mk``)
