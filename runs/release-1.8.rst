@@ -463,7 +463,12 @@ still building it (``pin check: FAIL 385 pins differ``), and the search for
 a read two lines ahead in ``prove-fcxw`` stopped at 300 s (``FAIL good
 two_ahead did not fail read_two_ahead in 301 s``), where alone it found its
 trace in 199 s. ``make test`` now builds ``fcx``'s placement before its
-lanes start, and that search has 900 s. The dry run of 6cb40d0 passed in 1,335 s, with ``fcxw``'s pin check reported as a listed miss (see What was not checked).
+lanes start, and that search has 900 s. The dry run of 6cb40d0 passed in
+1,335 s, with ``fcxw``'s pin check reported as a listed miss, because
+``fcx``'s pins had moved (see fcx's pins). The dry run of 4949dc0, with
+``fcx`` on release 1.4's pins, passed in 1,130 s with nothing else running,
+``fcxw``'s pin check included (``[fcxw] pin check: PASS every pin equals
+the reference's``).
 
 What was not checked
 ====================

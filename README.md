@@ -111,7 +111,8 @@ Open, and listed with what was not checked in [runs/release-1.8.rst](runs/releas
   arrives.
 - Three mutants of the sign-off command's draw survive on each level, one of the whole draw and two of the
   control draw, listed with their reasons in the record.
-- CI takes longer than its aim of 20 minutes.
+- CI's time varies from run to run: 1,130 s in the dry run of 4949dc0, against 1,503 s in the CI of the
+  previous landing, so it may pass the aim of 20 minutes.
 
 ## Building a release
 
@@ -136,7 +137,9 @@ CI runs the test command:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on `fcx` and `fcxw`, the proofs,
 the layout flow of every level through the clock tree stage with its gates and bad cases, `fcxc`'s outline and
 pin checks, and for `fcxw` the egress wait count, the directed tests and the read side's induction, in two lanes
-of CPUs. It passed in 1,335 s (22.2 minutes, against an aim of 20) in a CI dry run of commit 6cb40d0 from a clean clone with an empty home folder, with fcxw's pin check reported as the listed miss. The full list and the other make targets are in [runs/history.rst](runs/history.rst).
+of CPUs. It passed in 1,130 s (18.8 minutes, against an aim of 20) in a CI dry run of commit 4949dc0 from a clean
+clone with an empty home folder, `fcxw`'s pin check against `fcx` included. The full list and the other make
+targets are in [runs/history.rst](runs/history.rst).
 
 ## Tools
 
