@@ -395,7 +395,13 @@ lent clock time (final DEF sha256 0f3048af, as the working build had made
 it), and ``fcxw``'s and ``fcxc``'s byte for byte as runs 48 and 50 had
 (d333791e and 5d112ea7).
 ``eco/fcx-1.8.digests``, ``fcxw-1.8.digests`` and ``fcxc-1.8.digests`` hold
-the three as the start of a metal fix and name 68c920b.
+the three as the start of a metal fix and name 68c920b. ``make
+metal-eco-start-check`` and ``make metal-eco-start-bad`` were then run for
+each level at 4949dc0, each in a lane of five CPUs. Each built its start
+from 68c920b in a folder of its own, with the stage's thread count of 4,
+and matched its digests (``metal eco start: PASS the start matches
+eco/fcx-1.8.digests``, and the same for ``fcxw`` and ``fcxc``), and every
+bad start was rejected with its reason.
 
 .. code-block:: text
 
