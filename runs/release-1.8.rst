@@ -519,5 +519,10 @@ What was not checked
   release.
 * SRAM views are typical only, so SRAM timing, power and drop are
   estimates. Power comes from one workload. No density rules, no fault
-  count. The hold margins of the three levels were not measured again with
-  ``make hold-margins``.
+  count. ``make hold-margins`` was run again on ``fcx``'s layout of run 51
+  alone, against run 51's FF extraction: over the 819 functional and 846
+  shift endpoints below 20 ps, the flow's extraction sees at most 3.40 and
+  3.50 ps more hold slack than sign-off at the 99.9th percentile (median
+  +0.79 and +0.87 ps), within the 4 ps that the routed-design margin sets
+  aside for it. The margins of ``fcxw`` and ``fcxc`` were not measured
+  again.
