@@ -1005,11 +1005,12 @@ sequencer and the pair, so every stage from the pair address register on
 moves a cycle later and the first beat comes in cycle 8. A frame whose last
 line goes to line 0's bank waits one cycle more when that line is written in
 the cycle in which line 0 would be read, and its first beat comes in cycle 9,
-the bound. On ``fcx`` these are payloads of 128m + 1 to 128m + 16 bytes for
-m = 1 to 15, each in one of the two write phases. A frame of one line reads
+the bound. On ``fcx`` these are data fields (payload and fill bytes) of
+128m + 1 to 128m + 16 bytes for m = 1 to 15, each in one of the two write
+phases. A frame of one line reads
 line 0 from the pair's write register and does not wait. The lengths run
-of ``make bench-long`` sends every payload length from 1 to 2,048 bytes on
-both ports in both write phases, and in run 46 the first beats came in cycles 8
+of ``make bench-long`` sends every payload length from 1 to 2,048 bytes, with
+no fill bytes, on both ports in both write phases, and in run 46 the first beats came in cycles 8
 to 9, with 240 of the 2,048 lengths a port in cycle 9.
 
 The LOOKUP runs beside the payload, and the formatter is the only stage that
@@ -2391,9 +2392,9 @@ The table is the budget, and as in ``fcx`` the registered read request moves
 the stages from the pair address register on a cycle later. As in ``fcx``, a
 frame whose last line goes to line 0's bank waits a cycle more when that
 line is written in the cycle in which line 0 would be read, and its first
-beat comes in cycle 9, the bound. On ``fcxw`` these are payloads of 128m + 1
-to 128m + 32 bytes for m = 1 to 15, 480 of the 2,048 lengths a port in the
-lengths run of ``make bench-long-fcxw``. The FIFO depth does not enter the
+beat comes in cycle 9, the bound. On ``fcxw`` these are data fields of
+128m + 1 to 128m + 32 bytes for m = 1 to 15, 480 of the 2,048 lengths a port
+in the lengths run of ``make bench-long-fcxw``, which sends no fill bytes. The FIFO depth does not enter the
 table, because an empty FIFO takes the low half of line 0 in the cycle it
 arrives, at any depth. The R_RDY path does not pass the frame buffer and
 keeps its 4 cycles against 5.

@@ -42,7 +42,7 @@ layout. The earlier releases are in [runs/history.rst](runs/history.rst).
 | Standard-cell area | at most 8,139.5 um2 | 7,845.0 um2 |
 | Standard-cell power, base grade | at most 12.592 mW | 12.354 mW (64.41 mW with SRAMs) |
 | Payload rate | at least 108.8 Gbit/s | 132.8 Gbit/s |
-| Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 240 of 2,048 payload lengths a port) |
+| Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 240 of 2,048 payload lengths a port, sent without fill bytes) |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
 
 ### fcxw
@@ -64,7 +64,7 @@ its own locked limits. The figures are from run 51, whose layout is run 48's byt
 | Standard-cell area | at most 8,159.3 um2 | 8,140.7 um2 |
 | Standard-cell power | at most 12.789 mW | 12.452 mW (52.55 mW with SRAMs) |
 | Payload rate | at least 132.5 Gbit/s | 132.89 Gbit/s |
-| Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 480 of 2,048 payload lengths a port) |
+| Frame, R_RDY latency | at most 9, 5 cycles | 9, 2 (9 for 480 of 2,048 payload lengths a port, sent without fill bytes) |
 | Router, DRC markers | none beyond a stock block's | 0, 0 |
 
 ### fcxc
@@ -107,8 +107,7 @@ Open, and listed with what was not checked in [runs/release-1.8.rst](runs/releas
   6.9 ps on fc_clk2, and `fcxc` 9.8 ps on fc_clk2. The limit holds at every level.
 - A kept frame with an empty payload that an ABORT or a reset of the fc_clk2 domain discards before its end is
   counted in both DISCARDS and EMPTY.
-- A slot whose header has not arrived holds ABORTED, and every later context command, until that header
-  arrives.
+- A slot whose header has not arrived holds ABORTED, and a later ABORT, until that header arrives.
 - Three mutants of the sign-off command's draw survive on each level, one of the whole draw and two of the
   control draw, listed with their reasons in the record.
 - CI's time varies from run to run: 1,130 s in the dry run of 4949dc0, against 1,503 s in the CI of the
