@@ -80,6 +80,7 @@ module fcx_slot_mgr #(
   logic [7:0]   started_q;
   logic [7:0]   discard_q;
   logic [7:0]   silent_q;
+  logic [7:0]   held_q;
   logic [7:0]   err_need_q;
   logic [7:0]   err_wait_q;
   logic [7:0]   member_q;
@@ -165,11 +166,15 @@ module fcx_slot_mgr #(
     logic drop;
     logic grant;
     logic err_done;
-    logic dropped;
+    logic kept_end;
+    logic unkept;
     logic sweep;
     logic sweep_early;
     logic catch;
     logic stale;
+    logic swept;
+    logic settled;
+    logic act;
     logic [3:0] code_res;
     logic [3:0] code_room;
     logic [3:0] code_end;
@@ -184,21 +189,28 @@ module fcx_slot_mgr #(
     assign drop     = drop_valid & (drop_slot == {PORT, 3'(e)});
     assign grant    = err_take & (err_pick == 3'(e));
     assign err_done = err_done_valid & (err_done_slot == {PORT, 3'(e)}) & err_wait_q[e] & fc2_up;
-    assign stale    = fc2_fall & busy_q[e] & ~free_now[e] & (lookup_sent_q[e] | (hdr & hdr_lookup)) & ~started_q[e] &
-                      ~start;
+    assign kept_end = fin & ((end_kind == END_QUEUE) | (end_kind == END_ERROR));
+    assign unkept   = (ended_q[e] & ~verdict_wait_q[e] & ~started_q[e]) | (fin & ~kept_end);
+    assign stale    = fc2_fall & busy_q[e] & ~free_now[e] & ~unkept & (lookup_sent_q[e] | (hdr & hdr_lookup)) &
+                      ~started_q[e] & ~start;
 
     // match an abort
-    // A sweep catches every frame of its RX_ID that holds a slot, with or
-    // without its LOOKUP result, except one that its port has dropped. A
-    // frame whose header is still to come is held as a member until the
-    // header shows whether it is one.
-    assign dropped     = (ended_q[e] & ~queued_q[e] & ~verdict_wait_q[e] & ~discard_q[e]) |
-                         (fin & (end_kind == END_DROP));
-    assign sweep       = sweep_valid & busy_q[e] & ~free_now[e] & ~dropped &
+    // A sweep catches every kept frame of its RX_ID that holds a slot, with
+    // or without its LOOKUP result. A frame whose header is still to come is
+    // held as a member until the header shows whether it is one.
+    assign sweep       = sweep_valid & busy_q[e] & ~free_now[e] & ~unkept &
                          (lookup_sent_q[e] ? (rx_id_q[e][8:0] == sweep_rx_id) :
                                              (hdr & hdr_lookup & (hdr_rx_id[8:0] == sweep_rx_id)));
     assign sweep_early = sweep_valid & busy_q[e] & ~free_now[e] & ~header_q[e] & ~hdr;
-    assign catch       = hdr & sweep_wait_q[e] & hdr_lookup & (hdr_rx_id[8:0] == sweep_rx_id_q);
+    assign catch       = hdr & sweep_wait_q[e] & hdr_lookup & ~unkept & (hdr_rx_id[8:0] == sweep_rx_id_q);
+
+    // hold a silent discard until the frame ends
+    // A frame that ends with an empty payload or rxN_error is classified by
+    // its end, so a sweep or an epoch change before then only takes effect
+    // once the end shows the frame kept.
+    assign swept   = stale | (sweep & ~started_q[e] & ~start) | catch;
+    assign settled = ended_q[e] | fin;
+    assign act     = (swept & settled) | (held_q[e] & kept_end);
 
     // take the lowest code
     assign code_res  = (res_code_q[e] != 4'd0) ? res_code_q[e] : 4'd15;
@@ -227,7 +239,7 @@ module fcx_slot_mgr #(
                          ~err_need_q[e] & ~err_wait_q[e] & ~(verdict_wait_q[e] & ~discard_q[e]);
 
     assign discard_new[e] = ~discard_q[e] & busy_q[e] &
-                            (verdict_bad[e] | stale | (sweep & ~started_q[e] & ~start) | catch |
+                            (verdict_bad[e] | act |
                              (fin & ((end_kind == END_PORTERR) | (end_kind == END_DISCARD))));
 
     // update the state flags
@@ -242,6 +254,7 @@ module fcx_slot_mgr #(
         started_q[e]      <= 1'b0;
         discard_q[e]      <= 1'b0;
         silent_q[e]       <= 1'b0;
+        held_q[e]         <= 1'b0;
         err_need_q[e]     <= 1'b0;
         err_wait_q[e]     <= 1'b0;
         member_q[e]       <= 1'b0;
@@ -261,6 +274,7 @@ module fcx_slot_mgr #(
         started_q[e]      <= 1'b0;
         discard_q[e]      <= 1'b0;
         silent_q[e]       <= 1'b0;
+        held_q[e]         <= 1'b0;
         err_need_q[e]     <= 1'b0;
         err_wait_q[e]     <= 1'b0;
         member_q[e]       <= 1'b0;
@@ -328,14 +342,9 @@ module fcx_slot_mgr #(
           err_need_q[e] <= ~silent_q[e] & fc2_up;
         end
 
-        // discard on an abort
+        // join an abort
         if (sweep) begin
           member_q[e] <= 1'b1;
-          if (!started_q[e] && !start) begin
-            discard_q[e]  <= 1'b1;
-            silent_q[e]   <= 1'b1;
-            err_need_q[e] <= 1'b0;
-          end
         end
 
         if (sweep_early) begin
@@ -346,9 +355,7 @@ module fcx_slot_mgr #(
         // judge a frame swept before its header
         if (hdr && sweep_wait_q[e]) begin
           sweep_wait_q[e] <= 1'b0;
-          if (catch) begin
-            discard_q[e] <= 1'b1;
-          end else begin
+          if (!catch) begin
             member_q[e] <= 1'b0;
           end
         end
@@ -373,9 +380,15 @@ module fcx_slot_mgr #(
           sweep_wait_q[e]  <= 1'b0;
         end
 
-        if (stale) begin
-          discard_q[e] <= 1'b1;
-          silent_q[e]  <= 1'b1;
+        // discard on an abort or a new epoch
+        if (swept && !settled) begin
+          held_q[e] <= 1'b1;
+        end
+
+        if (act) begin
+          discard_q[e]  <= 1'b1;
+          silent_q[e]   <= 1'b1;
+          err_need_q[e] <= 1'b0;
         end
 
         // free the slot
