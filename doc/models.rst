@@ -355,8 +355,8 @@ E5. ABORT_DONE is pushed only when no frame of its RX_ID is in egress and
 no frame that the sweep caught holds a slot, and it enters the context
 pipeline only after every ACCOUNT and ERROR queued before it.
 
-E6. A frame with ``rxN_error`` sends one PORT_ERROR, unless a sweep or an
-epoch change has already discarded it.
+E6. A frame with ``rxN_error`` sends one PORT_ERROR if it ends while
+``fc2_up`` is set, whatever a sweep or an epoch change did before its end.
 
 E7. ACCOUNT, ERROR, PORT_ERROR and ABORT_DONE wait for a free event entry.
 LOOKUP, ARM and ABORT never do.

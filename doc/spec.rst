@@ -453,7 +453,10 @@ On the fc_clk side a sweep catches every frame of its RX_ID that holds a
 slot and has issued a LOOKUP, and discards silently each one that has not
 started egress, whether its LOOKUP result has returned or not. A frame whose
 header has not yet arrived is held as caught until the header shows whether
-it carries that RX_ID. The egress sends ABORT_DONE only once no caught frame
+it carries that RX_ID. The slot manager marks a caught frame that has not
+ended and discards it at its last word, and only if the port ends it as a
+kept frame. A frame that ends with an empty payload or with ``rxN_error`` is
+counted, and raises its PORT_ERROR, as its end says. The egress sends ABORT_DONE only once no caught frame
 holds a slot. A LOOKUP still pending at the sweep reads the invalidated
 context, because of the ordered stream, and software arms the RX_ID again
 only after ABORTED, so its result carries code 3 and cannot start the frame
@@ -877,9 +880,11 @@ The outcome at the pins is given in the interface. It comes about as follows.
 * ``fc2_rst_n``. The event queue and the context pipeline clear, and after
   release the sweep runs. ``fc2_up`` falls as soon as ``fc2_rst_q`` is high,
   and each fall starts a new epoch on the fc_clk side. Every frame carries
-  the epoch in which its LOOKUP was issued. A frame of an earlier epoch that
-  has not started egress is discarded, whether its result is pending or not,
-  and its slot is freed with an R_RDY. While ``fc2_up`` is low, headers issue
+  the epoch in which its LOOKUP was issued. A kept frame of an earlier epoch
+  that has not started egress is discarded, whether its result is pending or
+  not, and its slot is freed with an R_RDY. A frame that has not ended at the
+  fall is discarded at its last word, unless its end drops it or reports
+  ``rxN_error``. While ``fc2_up`` is low, headers issue
   no LOOKUP and their frames are discarded the same way. A frame already in
   egress finishes, and its ACCOUNT is dropped inside ``fcx_ctx_pipe``.
 * ``ring_rst_n``. The ring node forwards nothing and its halves of both

@@ -230,7 +230,7 @@ begin
   error_queue[error_count].tag := slot[k].tag;
   error_queue[error_count].rx := slot[k].rx;
   error_queue[error_count].gen := slot[k].gen;
-  error_queue[error_count].caught := slot[k].caught;
+  error_queue[error_count].caught := slot[k].caught & !port_error;
   if port_error then
     undefine error_queue[error_count].code;
   else
@@ -418,11 +418,15 @@ ruleset k: slot_t; mac: boolean do
     end;
 
     -- run the end checks, lowest code first
-    if slot[k].discarded then
-      try_free(k);
-    elsif mac then
-      send_error(k, true);
+    -- rxN_error decides the frame whatever a sweep or an epoch change did
+    -- before its end.
+    if mac then
+      if fc2_up then
+        send_error(k, true);
+      end;
       discard(k);
+    elsif slot[k].discarded then
+      try_free(k);
     elsif slot[k].lookup = L_BAD then
       send_error(k, false);
       discard(k);
