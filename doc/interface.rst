@@ -596,10 +596,12 @@ follows.
 
 1. The context's valid bit is cleared, and CTX_STATUS shows the command
    finished.
-2. Every frame of that RX_ID that holds a slot and has not started egress is
-   discarded without an event and counted in DISCARDS, and returns its
-   credit. This includes frames whose LOOKUP result is still on its way, even
-   when that LOOKUP came after the ABORT. A frame whose ERROR operation has
+2. Every kept frame of that RX_ID that holds a slot and has not started
+   egress is discarded without an event and counted in DISCARDS, and returns
+   its credit. This includes frames whose LOOKUP result is still on its way,
+   even when that LOOKUP came after the ABORT. A frame that rules 1 to 5 of
+   `Classification`_ drop or discard at its last word is counted, and raises
+   its PORT_ERROR event, as that rule says. A frame whose ERROR operation has
    already left its slot keeps it: its event, and its flag where its code
    sets one, come before ABORTED.
 3. Frames of that RX_ID that had started egress are delivered in full. Their
@@ -1030,11 +1032,13 @@ before edge 4 is ignored. At edges 4 and 5 the outcome is free.
   sweep takes 256 ``fc_clk2`` cycles from the cycle in which the domain
   leaves reset, and CTX_STATUS shows sweeping meanwhile. Context commands
   wait until it ends.
-* Frames whose header arrived before the sweep has ended, and that have not
-  started egress, are discarded without an event and
-  counted in DISCARDS. Each returns its credit. This includes frames whose
-  lookup had already returned, so that no frame is delivered with a context
-  from before the reset.
+* Kept frames whose header arrived before the sweep has ended, and that have
+  not started egress, are discarded without an event and counted in
+  DISCARDS. Each returns its credit. This includes frames whose lookup had
+  already returned, so that no frame is delivered with a context from before
+  the reset. A frame that rules 1 to 5 of `Classification`_ drop or discard
+  at its last word is counted by that rule, and raises its PORT_ERROR event
+  if that word comes after the sweep has ended.
 * A frame whose first beat appears on ``wc_*`` within 10 ``fc_clk`` cycles
   after ``fc2_rst_n`` falls may be delivered or discarded, and the choice is
   free. After that window no frame starts egress until the sweep has ended.
