@@ -9,7 +9,7 @@ FLOW_GRADE ?= fast
 # netlist
 # fcx's synthesized netlist, taken from fcx's synthesis after its digest is checked.
 SYNTH_FROM := fcx
-SYNTH_SHA256 := b519645debbb3ba7f16d4a8b11d8c5c03b0f42fe33e0e3cb94d4b157f46dbd00
+SYNTH_SHA256 := ed27928bac897e63fcaf2db2df154b6b2063409f68c02ed3579e7c7a59a20f27
 
 # outline
 # The slot is a die of 259.200 x 129.600 um, 2:1 west to east. Inside fcx's margin of 2.16 um the core is
