@@ -11,6 +11,18 @@ stage_hook cts
 set block [ord::get_db_block]
 set reports $::env(STAGE_OUT)
 
+# speed up the clock muxes
+# Each clock tree starts at the AO22 of its scan clock mux. As an RVT cell it took 47 ps at SS and gave the
+# root buffer a slow edge, so it takes the SLVT cell of the same function before the trees are built.
+foreach inst [get_cells $::env(CLOCK_MUX_CELLS)] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![string match AO22* [[$db_inst getMaster] getName]]} continue
+    $db_inst setDoNotTouch 0
+    $db_inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_MUX_MASTER)]
+    $db_inst setDoNotTouch 1
+    puts "clock mux [$db_inst getName] takes $::env(CLOCK_MUX_MASTER)"
+}
+
 # take the SRAM clock pins off their nets
 # The tree builder would give the SRAMs a tree of their own, clocked well before their registers. Each SRAM
 # clock pin is taken off its net here, with the register next to it on that net, and hung on the register
