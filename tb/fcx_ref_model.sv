@@ -343,9 +343,11 @@ package fcx_ref_model_pkg;
         runt[port]++;
         return -1;
       end
+      // A MAC error is judged at the last word, so only a reset or sweep under way then silences its
+      // event. A header that arrived before an fc2_rst_n does not.
       if (frame.mac_error) begin
         discards[port]++;
-        if (!fc2_running)
+        if (!fc2_up)
           return -1;
         expect_event(EVT_PORT_ERROR, ERR_MAC, port, rx_id, 0, frame.describe(), 0, frame.racy);
         return ERR_MAC;
