@@ -1622,6 +1622,13 @@
     skid_cases("fc2_reset_skid_start", 0);
     check_counters();
 
+    finding("fc2_reset_empty_payload", "a frame of one to three fill bytes and no payload, paused after word 2 across fc2_rst_n and its sweep, counts in EMPTY alone");
+    classified_cases("fc2_reset_empty_payload", 0, 0, 2, 2);
+
+    finding("fc2_reset_port_error", "a frame of 8 to 39 bytes of payload, paused after word 2 across fc2_rst_n and its sweep, ends with a MAC error and raises PORT_ERROR code 1");
+    classified_cases("fc2_reset_port_error", 0, 1, 2, 2);
+    check_counters();
+
     overrun_reset_cases();
     scan_clock_phase();
   endtask
@@ -2813,6 +2820,165 @@
     drain({"case ", name});
   endtask
 
+  // Classification at the last word
+
+  // A frame of the aborted or swept RX_ID pauses before word pause_word, across an ABORT of that
+  // RX_ID or an fc2_rst_n pulse, and its last word comes once CTX_STATUS shows the command or the
+  // sweep finished. An empty payload and a MAC error decide the frame's count and event, because
+  // the frame is classified at its last word. The silent discards of ABORT and fc2_rst_n apply
+  // only to kept frames.
+  task automatic classified_trial(string name, bit by_abort, bit mac_error, int port, int fill, int length,
+                                  int pause_word, int earlier, output bit bad);
+    int        rx_id = 300 + port;
+    fcx_frame  frame = fcx_frame::data_frame(port, rx_id, 0, length, fcx_random::range(0, 255), fill);
+    string     where = $sformatf("port %0d, %0s, paused after word %0d", port,
+                                 either(mac_error, $sformatf("payload %0d bytes with MAC error", length),
+                                        $sformatf("fill %0d and empty payload", fill)), pause_word - 1);
+    int        mark = model.seen_log.size();
+    longint    beats = beats_taken;
+    int        want_discards = mac_error;
+    int        want_empty = !mac_error;
+    int        port_errors = 0;
+    int        aborted = 0;
+    int        others = 0;
+    bit [31:0] frames_before;
+    bit [31:0] discards_before;
+    bit [31:0] empty_before;
+    bit [31:0] frames_after;
+    bit [31:0] discards_after;
+    bit [31:0] empty_after;
+    bit [31:0] status;
+
+    bad = 0;
+
+    // take the counters before
+    reg_read(REG_FRAMES + 16'(4 * port), frames_before);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_before);
+    reg_read(REG_EMPTY_RUNT + 16'(4 * port), empty_before);
+
+    // hold the frame at its pause
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    frame.label = either(by_abort, "across the ABORT", "across fc2_rst_n");
+    frame.mac_error = mac_error;
+    frame.pause_word = pause_word;
+    send(frame);
+    while (mac_frame[port] != frame || mac_word[port] != pause_word)
+      @(posedge fc_clk);
+    wait_fc(8);
+
+    // run the ABORT or the reset and its sweep to the end
+    if (by_abort) begin
+      ctx_abort(rx_id);
+      wait_fc(200);
+      if (pause_word <= 2 && events_of(rx_id, EVT_ABORTED, 0, mark) != 0) begin
+        bad = 1;
+        case_failure($sformatf("case %s: %s: ABORTED came before the header's RX_ID had arrived", name, where),
+                     earlier);
+      end
+    end
+    else begin
+      pulse_resets(0, 1, 0);
+      wait_fc2_up();
+    end
+
+    // send the rest and let every event and credit come
+    frame.resume_at = fc_cycle;
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    for (int i = 0; i < 2000 && ((mac_error && events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) == 0) ||
+                                 (by_abort && events_of(rx_id, EVT_ABORTED, 0, mark) == 0)); i++)
+      @(posedge fc_clk);
+    wait_frames_out(3000);
+    wait_fc(200);
+
+    // count once, in the class of the last word
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+    reg_read(REG_EMPTY_RUNT + 16'(4 * port), empty_after);
+    if (frames_after != frames_before || discards_after - discards_before != want_discards ||
+        16'(empty_after - empty_before) != want_empty) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and EMPTY +%0d, expected +0, +%0d and +%0d",
+                             name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                             16'(empty_after - empty_before), want_discards, want_empty), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.discards[port] = discards_after;
+    model.empty[port] = empty_after[15:0];
+
+    // one PORT_ERROR of the header's RX_ID for a MAC error, one ABORTED for an ABORT, and nothing else
+    for (int i = mark; i < model.seen_log.size(); i++)
+      if (int'(model.seen_log[i].rx_id) == rx_id) begin
+        if (model.seen_log[i].kind == EVT_PORT_ERROR && model.seen_log[i].code == ERR_MAC &&
+            model.seen_log[i].port == 1'(port))
+          port_errors++;
+        else if (model.seen_log[i].kind == EVT_ABORTED)
+          aborted++;
+        else
+          others++;
+      end
+    if (port_errors != int'(mac_error) || aborted != int'(by_abort) || others != 0) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d PORT_ERROR code 1, %0d ABORTED and %0d other events of rx_id %0d, expected %0d, %0d and 0",
+                             name, where, port_errors, aborted, others, rx_id, mac_error, by_abort), earlier);
+    end
+
+    // drop what the model still waits for, once reported, so that the next trial stands alone
+    for (int i = model.events.size() - 1; i >= 0; i--)
+      if (int'(model.events[i].value.rx_id) == rx_id)
+        model.events.delete(i);
+
+    // no beat, every credit back, no command left busy
+    if (beats_taken != beats) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d beats on wc_*", name, where, beats_taken - beats), earlier);
+    end
+    if (credit[port] != SLOTS_PER_PORT) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: port %0d has %0d of %0d credits back", name, where, port, credit[port],
+                             SLOTS_PER_PORT), earlier);
+    end
+    reg_read(REG_CTX_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: CTX_STATUS reads %h after the frame", name, where, status), earlier);
+    end
+
+    // an ABORT that never ended leaves the block stuck until both resets
+    if (by_abort && aborted == 0) begin
+      pulse_resets(1, 1, 0);
+      wait_fc2_up();
+    end
+  endtask
+
+  // Empty payloads of one to three fill bytes, or MAC errors on payloads of 8 to 39 bytes, on both
+  // ports, each paused after the given words
+  task automatic classified_cases(string name, bit by_abort, bit mac_error, int first_pause, int last_pause);
+    int lengths[4] = '{8, 13, 26, 39};
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < (mac_error ? 4 : 3); i++)
+        for (int pause = first_pause; pause <= last_pause; pause++) begin
+          bit bad;
+          if (mac_error)
+            classified_trial(name, by_abort, 1, port, -1, lengths[i], pause + 1, failed, bad);
+          else
+            classified_trial(name, by_abort, 0, port, i + 1, 0, pause + 1, failed, bad);
+          trials++;
+          if (bad)
+            failed++;
+        end
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
   task automatic test_aborts();
     cycle_limit = 3000000;
     set_ready(READY_ALWAYS);
@@ -2827,6 +2993,12 @@
 
     finding("abort_delivered_and_discarded", $sformatf("the last beat of a frame of three to six beats ahead leaves %0d to %0d cycles after the ABORT's first ring byte, with a one-beat frame of the aborted RX_ID behind it", sweep_first(80), sweep_last(150)));
     abort_behind_long_frame("abort_delivered_and_discarded", sweep_first(80), sweep_last(150));
+
+    finding("abort_empty_payload", "a frame of one to three fill bytes and no payload, paused after word 0, 1 or 2 across an ABORT of its RX_ID, counts in EMPTY alone");
+    classified_cases("abort_empty_payload", 1, 0, 0, 2);
+
+    finding("abort_port_error", "a frame of 8 to 39 bytes of payload, paused after word 2 across an ABORT of its RX_ID, ends with a MAC error and raises PORT_ERROR code 1");
+    classified_cases("abort_port_error", 1, 1, 2, 2);
 
     phase("check counters");
     check_counters();
