@@ -344,12 +344,13 @@ package fcx_ref_model_pkg;
         return -1;
       end
       // A MAC error is judged at the last word, so only a reset or sweep under way then silences its
-      // event. A header that arrived before an fc2_rst_n does not.
+      // event. A header that arrived before an fc2_rst_n does not, and an ABORT of the RX_ID that the
+      // untrusted header names never makes the event optional.
       if (frame.mac_error) begin
         discards[port]++;
         if (!fc2_up)
           return -1;
-        expect_event(EVT_PORT_ERROR, ERR_MAC, port, rx_id, 0, frame.describe(), 0, frame.racy);
+        expect_event(EVT_PORT_ERROR, ERR_MAC, port, rx_id, 0, frame.describe());
         return ERR_MAC;
       end
       if (!frame.is_kept_type()) begin
