@@ -1629,6 +1629,10 @@
     classified_cases("fc2_reset_port_error", 0, 1, 2, 2);
     check_counters();
 
+    finding("fc2_reset_last_word", "the last word of an empty payload or a MAC-error frame comes in each fc_clk cycle of a window around the fall of fc2_rst_n");
+    last_word_cases("fc2_reset_last_word", 0, -30, 30, full_sweeps ? 20 : 4, full_sweeps ? 20 : 4);
+    check_counters();
+
     overrun_reset_cases();
     scan_clock_phase();
   endtask
@@ -2979,6 +2983,287 @@
     drain({"case ", name});
   endtask
 
+  // Last word against the command
+
+  typedef enum int {LAST_KEPT, LAST_EMPTY, LAST_MAC_ERROR} last_kind_t;
+
+  function automatic string last_kind_text(last_kind_t kind);
+    case (kind)
+      LAST_KEPT:  return "kept frame";
+      LAST_EMPTY: return "empty payload";
+      default:    return "MAC error";
+    endcase
+  endfunction
+
+  // Read FRAMES, DISCARDS and EMPTY_RUNT of a port into the model, which the trials below take as
+  // their counts before
+  task automatic take_counts(int port);
+    bit [31:0] value;
+    reg_read(REG_FRAMES + 16'(4 * port), value);
+    model.frames[port] = value;
+    reg_read(REG_DISCARDS + 16'(4 * port), value);
+    model.discards[port] = value;
+    reg_read(REG_EMPTY_RUNT + 16'(4 * port), value);
+    model.empty[port] = value[15:0];
+  endtask
+
+  // A frame of rx_id 300 + port stops before its last word, which then arrives offset cycles after
+  // the first byte of the ABORT's WRITE or after the fall of fc2_rst_n. A kept frame there is
+  // delivered only if the command has not reached it yet. An empty payload or a MAC error must
+  // count exactly once, in EMPTY or DISCARDS, whatever the offset.
+  task automatic last_word_trial(string name, bit by_abort, last_kind_t kind, int port, int offset, int earlier,
+                                 output bit bad, output bit delivered, output int latency);
+    int          rx_id = 300 + port;
+    int          lengths[4] = '{8, 13, 26, 39};
+    int          length = kind == LAST_KEPT ? 8 : kind == LAST_EMPTY ? 0 : lengths[(offset % 4 + 4) % 4];
+    int          fill = kind == LAST_EMPTY ? 1 + (offset % 3 + 3) % 3 : -1;
+    fcx_frame    frame = fcx_frame::data_frame(port, rx_id, 0, length, fcx_random::range(0, 255), fill);
+    string       where = $sformatf("port %0d, %0s, last word at %0d", port, last_kind_text(kind), offset);
+    int          mark = model.seen_log.size();
+    longint      beats = beats_taken;
+    int unsigned frames_before = model.frames[port];
+    int unsigned discards_before = model.discards[port];
+    int unsigned empty_before = model.empty[port];
+    int          want_discards = kind == LAST_MAC_ERROR;
+    int          want_empty = kind == LAST_EMPTY;
+    int          port_errors = 0;
+    int          aborted = 0;
+    int          others = 0;
+    longint      from;
+    bit [31:0]   frames_after;
+    bit [31:0]   discards_after;
+    bit [31:0]   empty_after;
+    bit [31:0]   status;
+
+    bad = 0;
+    delivered = 0;
+    latency = -1;
+
+    // hold the frame before its last word
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    frame.label = {"last word ", either(by_abort, "across the ABORT", "across fc2_rst_n")};
+    frame.mac_error = kind == LAST_MAC_ERROR;
+    frame.pause_word = frame.words() - 1;
+    send(frame);
+    while (mac_frame[port] != frame || mac_word[port] != frame.pause_word)
+      @(posedge fc_clk);
+    wait_fc(8);
+
+    // time the last word from the ABORT's first byte, or from the fall in the port's half of fc_clk2
+    if (by_abort) begin
+      phased_abort(rx_id, port, -1, frame, offset);
+      from = abort_first_byte;
+    end
+    else begin
+      int edges;
+      @(posedge fc_clk);
+      #0.2;
+      edges = 40 + int'((fc_clk2 === 1'b1) != (port == 0));
+      from = fc_cycle + edges - 1;
+      frame.resume_at = from + offset;
+      repeat (edges)
+        @(posedge fc_clk);
+      pulse_resets(0, 1, 0);
+      wait_fc2_up();
+    end
+
+    // let the frame, its events and its credit come
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    if (frame.end_cycle - from != offset) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the last word came %0d cycles after the %s", name, where,
+                             frame.end_cycle - from, either(by_abort, "first byte", "fall")), earlier);
+    end
+    wait_frames_out(3000);
+    for (int i = 0; i < 3000 && ((by_abort && events_of(rx_id, EVT_ABORTED, 0, mark) == 0) ||
+                                 (by_abort && kind == LAST_MAC_ERROR &&
+                                  events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) == 0)); i++)
+      @(posedge fc_clk);
+    wait_fc(100);
+    delivered = frame.delivered;
+    if (delivered)
+      latency = int'(frame.first_beat_cycle - frame.end_cycle);
+
+    // count once, in the class of the last word
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+    reg_read(REG_EMPTY_RUNT + 16'(4 * port), empty_after);
+    if (kind == LAST_KEPT) begin
+      want_discards = !delivered;
+      if (frames_after - frames_before != int'(delivered) || discards_after - discards_before != want_discards ||
+          16'(empty_after[15:0] - 16'(empty_before)) != 0) begin
+        bad = 1;
+        case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and EMPTY +%0d for a frame %0s",
+                               name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                               16'(empty_after[15:0] - 16'(empty_before)), either(delivered, "delivered", "discarded")),
+                     earlier);
+      end
+    end
+    else if (frames_after != frames_before || discards_after - discards_before != want_discards ||
+             16'(empty_after[15:0] - 16'(empty_before)) != want_empty) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and EMPTY +%0d, expected +0, +%0d and +%0d",
+                             name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                             16'(empty_after[15:0] - 16'(empty_before)), want_discards, want_empty), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.discards[port] = discards_after;
+    model.empty[port] = empty_after[15:0];
+
+    // sort the events of the RX_ID
+    for (int i = mark; i < model.seen_log.size(); i++)
+      if (int'(model.seen_log[i].rx_id) == rx_id) begin
+        if (model.seen_log[i].kind == EVT_PORT_ERROR && model.seen_log[i].code == ERR_MAC &&
+            model.seen_log[i].port == 1'(port))
+          port_errors++;
+        else if (model.seen_log[i].kind == EVT_ABORTED)
+          aborted++;
+        else
+          others++;
+      end
+
+    // require PORT_ERROR across an ABORT, and none once fc2_rst_n has fallen
+    if (by_abort && (port_errors != int'(kind == LAST_MAC_ERROR) || aborted != 1 || others != 0)) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d PORT_ERROR code 1, %0d ABORTED and %0d other events of rx_id %0d, expected %0d, 1 and 0",
+                             name, where, port_errors, aborted, others, rx_id, kind == LAST_MAC_ERROR), earlier);
+    end
+    if (!by_abort && (port_errors > int'(kind == LAST_MAC_ERROR && offset <= 0) || aborted != 0 || others != 0)) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d PORT_ERROR code 1, %0d ABORTED and %0d other events of rx_id %0d, expected at most %0d, 0 and 0",
+                             name, where, port_errors, aborted, others, rx_id, kind == LAST_MAC_ERROR && offset <= 0),
+                   earlier);
+    end
+    if (by_abort && delivered && event_cycle(rx_id, EVT_ABORTED, 0, mark) >= 0 &&
+        event_cycle(rx_id, EVT_ABORTED, 0, mark) < frame.last_beat_cycle) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ABORTED came before the last beat of the delivered frame", name, where),
+                   earlier);
+    end
+
+    // drop what the model still waits for, once reported, so that the next trial stands alone
+    for (int i = model.events.size() - 1; i >= 0; i--)
+      if (int'(model.events[i].value.rx_id) == rx_id)
+        model.events.delete(i);
+
+    // no beat but the kept frame's, every credit back, no command left busy
+    if (kind != LAST_KEPT && beats_taken != beats) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d beats on wc_*", name, where, beats_taken - beats), earlier);
+    end
+    if (credit[port] != SLOTS_PER_PORT) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: port %0d has %0d of %0d credits back", name, where, port, credit[port],
+                             SLOTS_PER_PORT), earlier);
+    end
+    reg_read(REG_CTX_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: CTX_STATUS reads %h after the frame", name, where, status), earlier);
+    end
+
+    // an ABORT that never ended leaves the block stuck until both resets
+    if (by_abort && aborted == 0) begin
+      pulse_resets(1, 1, 0);
+      wait_fc2_up();
+      take_counts(port);
+    end
+  endtask
+
+  // Find by bisection the first offset at which a kept frame's last word comes too late for the
+  // frame to be delivered. The offsets low and high must fall on either side of it.
+  task automatic find_reach(string name, bit by_abort, int port, int low, int high, output int reach,
+                            output int latency);
+    bit bad;
+    bit delivered;
+    int probe_latency;
+
+    reach = -1000;
+    latency = -1;
+    last_word_trial(name, by_abort, LAST_KEPT, port, low, 0, bad, delivered, probe_latency);
+    if (!delivered || bad) begin
+      fcx_log::error($sformatf("case %s: port %0d: a kept frame whose last word came at %0d was not delivered",
+                               name, port, low));
+      return;
+    end
+    latency = probe_latency;
+    last_word_trial(name, by_abort, LAST_KEPT, port, high, 0, bad, delivered, probe_latency);
+    if (delivered || bad) begin
+      fcx_log::error($sformatf("case %s: port %0d: a kept frame whose last word came at %0d was delivered",
+                               name, port, high));
+      return;
+    end
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      last_word_trial(name, by_abort, LAST_KEPT, port, middle, 0, bad, delivered, probe_latency);
+      if (bad) begin
+        fcx_log::error($sformatf("case %s: port %0d: the search for the window failed at %0d", name, port, middle));
+        return;
+      end
+      if (delivered) begin
+        low = middle;
+        latency = probe_latency;
+      end
+      else
+        high = middle;
+    end
+    reach = high;
+  endtask
+
+  // Sweep the last word of an empty payload and of a MAC-error frame, one fc_clk cycle per trial,
+  // over a window around the cycle in which the ABORT or fc2_rst_n reaches the frame. Port 0 is
+  // timed in the first half of the fc_clk2 cycle and port 1 in the second.
+  task automatic last_word_cases(string name, bit by_abort, int low, int high, int ahead, int behind);
+    int failed[2][$];
+    int reach[2];
+    int first[2] = '{0, 0};
+    int last[2] = '{0, 0};
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      int latency;
+
+      take_counts(port);
+      find_reach(name, by_abort, port, low, high, reach[port], latency);
+      if (reach[port] == -1000) begin
+        failed[port].push_back(low);
+        continue;
+      end
+
+      // the command reaches the slot no earlier than the first discarded kept frame's last word and
+      // no later than the cycle in which its first beat would have come
+      first[port] = reach[port] - ahead;
+      last[port] = reach[port] + latency + behind;
+      fcx_log::note($sformatf("case %s: port %0d: a kept frame is delivered with its last word at %0d, first beat %0d cycles later, and discarded at %0d",
+                              name, port, reach[port] - 1, latency, reach[port]));
+      fcx_log::note($sformatf("case %s: port %0d: trials %0d to %0d, before the command at %0d to %0d, at it from %0d to %0d and after it at %0d to %0d",
+                              name, port, first[port], last[port], first[port], reach[port] - 1, reach[port],
+                              reach[port] + latency - 1, reach[port] + latency, last[port]));
+
+      for (int offset = first[port]; offset <= last[port]; offset++)
+        for (int kind = LAST_EMPTY; kind <= LAST_MAC_ERROR; kind++) begin
+          bit bad;
+          bit delivered;
+          int ignored;
+          last_word_trial(name, by_abort, last_kind_t'(kind), port, offset, failed[0].size() + failed[1].size(),
+                          bad, delivered, ignored);
+          trials++;
+          if (bad)
+            failed[port].push_back(offset);
+        end
+    end
+    if (failed[0].size() + failed[1].size() == 0)
+      fcx_log::note($sformatf("case %s: %0d trials passed, last words at %0d to %0d on port 0 and %0d to %0d on port 1",
+                              name, trials, first[0], last[0], first[1], last[1]));
+    else
+      fcx_log::error($sformatf("case %s: failed at %s on port 0 and %s on port 1", name, offsets_text(failed[0]),
+                               offsets_text(failed[1])));
+    drain({"case ", name});
+  endtask
+
   task automatic test_aborts();
     cycle_limit = 3000000;
     set_ready(READY_ALWAYS);
@@ -2999,6 +3284,9 @@
 
     finding("abort_port_error", "a frame of 8 to 39 bytes of payload, paused after word 2 across an ABORT of its RX_ID, ends with a MAC error and raises PORT_ERROR code 1");
     classified_cases("abort_port_error", 1, 1, 2, 2);
+
+    finding("abort_last_word", "the last word of an empty payload or a MAC-error frame of the aborted RX_ID comes in each fc_clk cycle of a window around the ABORT's arrival at its slot");
+    last_word_cases("abort_last_word", 1, 40, 220, full_sweeps ? 20 : 4, full_sweeps ? 20 : 4);
 
     phase("check counters");
     check_counters();
