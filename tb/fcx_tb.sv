@@ -414,6 +414,7 @@ module fcx_tb;
   int          wc_burst_count = 0;
   longint      beats_taken = 0;
   longint      wc_release_cycle = -1;
+  longint      wc_beat_limit = -1;
 
   function automatic bit next_ready(ready_mode_t mode, int percent, ref int burst_count);
     case (mode)
@@ -477,9 +478,12 @@ module fcx_tb;
       wc_waiting = 0;
     end
 
-    // hold wc_ready low until a chosen cycle, so that a waiting beat is taken exactly then
+    // hold wc_ready low until a chosen cycle, so that a waiting beat is taken exactly then, or once
+    // beats_taken reaches a limit, so that a frame stops after a chosen beat
     if (wc_release_cycle >= 0)
       wc_ready <= fc_cycle >= wc_release_cycle;
+    else if (wc_beat_limit >= 0)
+      wc_ready <= beats_taken < wc_beat_limit;
     else
       wc_ready <= next_ready(wc_mode, wc_percent, wc_burst_count);
   end

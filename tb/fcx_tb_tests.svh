@@ -3264,6 +3264,116 @@
     drain({"case ", name});
   endtask
 
+  // ABORT against a frame in egress
+
+  // A frame of two to five beats has started egress, and wc_ready is held low after the first
+  // taken beats when the ABORT of its RX_ID is written. The frame must be delivered in full with
+  // its ACCOUNT dropped, and ABORTED must wait for its last beat.
+  task automatic abort_egress_trial(string name, int port, int beats, int taken, int earlier, output bit bad);
+    int          rx_id = 304 + port;
+    fcx_frame    frame = data_frame(port, rx_id, 16 * beats * taken, 16 * beats, 0, "in egress at the ABORT");
+    string       where = $sformatf("port %0d, %0d beats, %0d taken", port, beats, taken);
+    int          mark = model.seen_log.size();
+    int unsigned frames_before = model.frames[port];
+    int unsigned discards_before = model.discards[port];
+    bit [31:0]   drops_before;
+    bit [31:0]   drops_after;
+    bit [31:0]   frames_after;
+    bit [31:0]   discards_after;
+    longint      aborted;
+    bit          seen;
+
+    bad = 0;
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    reg_read(REG_ACCOUNT_DROPS, drops_before);
+
+    // let the first beats go and hold the next one on wc_*
+    wc_beat_limit = beats_taken + taken;
+    send(frame);
+    for (int i = 0; i < 400 && !(frame.first_beat_cycle >= 0 && beats_taken == wc_beat_limit && wc_waiting); i++)
+      @(posedge fc_clk);
+    if (frame.first_beat_cycle < 0 || beats_taken != wc_beat_limit) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame did not stop after its first beats (%0d taken)", name, where,
+                             beats_taken - (wc_beat_limit - taken)), earlier);
+    end
+    wait_fc(4);
+
+    // abort, and see ABORTED held back while the rest waits
+    ctx_abort(rx_id);
+    wait_fc(300);
+    if (events_of(rx_id, EVT_ABORTED, 0, mark) != 0 || frame.last_beat_cycle >= 0) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ABORTED came while beat %0d of %0d waited on wc_*", name, where,
+                             taken + 1, beats), earlier);
+    end
+
+    // release the rest and let ABORTED follow
+    wc_beat_limit = -1;
+    wait_aborted(rx_id, mark, 3000, seen);
+    wait_fc(50);
+    aborted = event_cycle(rx_id, EVT_ABORTED, 0, mark);
+    if (!frame.delivered) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame in egress was not delivered in full", name, where), earlier);
+    end
+    if (!seen) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: no ABORTED for rx_id %0d after the last beat", name, where, rx_id),
+                   earlier);
+    end
+    else if (aborted <= frame.last_beat_cycle) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ABORTED came %0d cycles before the last beat", name, where,
+                             frame.last_beat_cycle - aborted), earlier);
+    end
+
+    // one frame counted, its ACCOUNT dropped
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+    reg_read(REG_ACCOUNT_DROPS, drops_after);
+    if (frames_after - frames_before != 1 || discards_after != discards_before || drops_after - drops_before != 1) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and ACCOUNT_DROPS +%0d, expected +1, +0 and +1",
+                             name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                             drops_after - drops_before), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.discards[port] = discards_after;
+    model.account_drops_low = drops_after;
+    model.account_drops_high = drops_after;
+
+    if (!seen) begin
+      pulse_resets(1, 1, 0);
+      wait_fc2_up();
+    end
+  endtask
+
+  task automatic abort_egress_cases(string name);
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      take_counts(port);
+      for (int beats = 2; beats <= 5; beats++)
+        for (int taken = 0; taken < beats; taken++) begin
+          bit bad;
+          abort_egress_trial(name, port, beats, taken, failed, bad);
+          trials++;
+          if (bad)
+            failed++;
+        end
+    end
+    wc_beat_limit = -1;
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
   task automatic test_aborts();
     cycle_limit = 3000000;
     set_ready(READY_ALWAYS);
@@ -3287,6 +3397,9 @@
 
     finding("abort_last_word", "the last word of an empty payload or a MAC-error frame of the aborted RX_ID comes in each fc_clk cycle of a window around the ABORT's arrival at its slot");
     last_word_cases("abort_last_word", 1, 40, 220, full_sweeps ? 20 : 4, full_sweeps ? 20 : 4);
+
+    finding("abort_egress_held", "a frame of two to five beats of the aborted RX_ID has started egress and waits on a low wc_ready after none to four beats");
+    abort_egress_cases("abort_egress_held");
 
     phase("check counters");
     check_counters();
