@@ -1615,7 +1615,7 @@
       check_counters();
     end
 
-    cycle_limit = 1000000;
+    cycle_limit = 2000000;
     finding("fc2_reset_skid_start", "fc2_rst_n 30 to 60 cycles after the rx_end of a frame whose beat waits in the egress behind another beat on wc_*, with wc_ready raised at the release or after the sweep");
     set_ready(READY_ALWAYS);
     set_event_ready(READY_ALWAYS);
@@ -1631,6 +1631,10 @@
 
     finding("fc2_reset_last_word", "the last word of an empty payload or a MAC-error frame comes in each fc_clk cycle of a window around the fall of fc2_rst_n");
     last_word_cases("fc2_reset_last_word", 0, -30, 30, full_sweeps ? 20 : 4, full_sweeps ? 20 : 4);
+    check_counters();
+
+    finding("fc2_reset_egress_held", "a frame of two or three beats has started egress and waits on a low wc_ready across fc2_rst_n and its sweep, and its RX_ID is armed again before the rest is taken");
+    fc2_reset_egress_cases("fc2_reset_egress_held");
     check_counters();
 
     overrun_reset_cases();
@@ -3361,6 +3365,91 @@
         for (int taken = 0; taken < beats; taken++) begin
           bit bad;
           abort_egress_trial(name, port, beats, taken, failed, bad);
+          trials++;
+          if (bad)
+            failed++;
+        end
+    end
+    wc_beat_limit = -1;
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
+  // The same frame in egress across fc2_rst_n. Its RX_ID is armed again after the sweep and before
+  // the rest is taken. The frame must be delivered in full, and its ACCOUNT dropped without a count
+  // in ACCOUNT_DROPS and without a change to the new context.
+  task automatic fc2_reset_egress_trial(string name, int port, int beats, int taken, int earlier, output bit bad);
+    int          rx_id = 304 + port;
+    fcx_frame    frame = data_frame(port, rx_id, 16 * beats * taken, 16 * beats, 0, "in egress at fc2_rst_n");
+    string       where = $sformatf("port %0d, %0d beats, %0d taken", port, beats, taken);
+    int unsigned frames_before = model.frames[port];
+    int          mark;
+    bit [31:0]   drops_before;
+    bit [31:0]   drops_after;
+    bit [31:0]   frames_after;
+    bit [127:0]  word;
+
+    bad = 0;
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+
+    // let the first beats go and hold the next one on wc_*
+    wc_beat_limit = beats_taken + taken;
+    send(frame);
+    for (int i = 0; i < 400 && !(frame.first_beat_cycle >= 0 && beats_taken == wc_beat_limit && wc_waiting); i++)
+      @(posedge fc_clk);
+    if (frame.first_beat_cycle < 0 || beats_taken != wc_beat_limit) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame did not stop after its first beats (%0d taken)", name, where,
+                             beats_taken - (wc_beat_limit - taken)), earlier);
+    end
+    wait_fc(4);
+
+    // reset, arm the RX_ID again and release the rest
+    pulse_resets(0, 1, 0);
+    wait_fc2_up();
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    reg_read(REG_ACCOUNT_DROPS, drops_before);
+    mark = model.seen_log.size();
+    wc_beat_limit = -1;
+    wait_frames_out(3000);
+    wait_fc(200);
+
+    // delivered once, its ACCOUNT gone without a trace
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_ACCOUNT_DROPS, drops_after);
+    ctx_read(rx_id, word);
+    if (!frame.delivered || frames_after - frames_before != 1) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame in egress was %0s and FRAMES_%0d grew by %0d", name, where,
+                             either(frame.delivered, "delivered", "not delivered"), port,
+                             frames_after - frames_before), earlier);
+    end
+    if (drops_after != drops_before || word[111:88] != 24'd0 || events_of(rx_id, EVT_COMPLETE, 0, mark) +
+        events_of(rx_id, EVT_ERROR, ERR_OVERRUN, mark) != 0) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ACCOUNT_DROPS +%0d and bytes_rcvd %0d of the new context, expected +0 and 0",
+                             name, where, drops_after - drops_before, word[111:88]), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.account_drops_low = drops_after;
+    model.account_drops_high = drops_after;
+  endtask
+
+  task automatic fc2_reset_egress_cases(string name);
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      take_counts(port);
+      for (int beats = 2; beats <= 3; beats++)
+        for (int taken = 0; taken < beats; taken++) begin
+          bit bad;
+          fc2_reset_egress_trial(name, port, beats, taken, failed, bad);
           trials++;
           if (bad)
             failed++;
