@@ -3463,6 +3463,58 @@
     drain({"case ", name});
   endtask
 
+  // A MAC-error frame of the aborted RX_ID sends its first word k cycles after the first byte of
+  // the ABORT's WRITE, so that its header arrives while the ABORT runs. Its header is not trusted,
+  // so its PORT_ERROR must come whatever the ABORT did.
+  task automatic abort_port_error_arriving(string name);
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      int rx_id = 300 + port;
+
+      take_counts(port);
+      for (int k = 20; k <= 200; k += 45) begin
+        fcx_frame    frame = data_frame(port, rx_id, 0, 13 + k % 27, 0, "MAC error arriving during the ABORT");
+        int          mark = model.seen_log.size();
+        int unsigned discards_before = model.discards[port];
+        bit [31:0]   discards_after;
+        bit          seen;
+
+        ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+        frame.mac_error = 1;
+        frame.pause_word = 0;
+        send(frame);
+        phased_abort(rx_id, port, -1, frame, k);
+        wait_aborted(rx_id, mark, 3000, seen);
+        for (int i = 0; i < 2000 && events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) == 0; i++)
+          @(posedge fc_clk);
+        reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+        trials++;
+        if (!seen || events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) != 1 || discards_after - discards_before != 1) begin
+          case_failure($sformatf("case %s: port %0d, first word at %0d: %0d PORT_ERROR code 1, ABORTED %0s and DISCARDS_%0d +%0d",
+                                 name, port, frame.start_cycle - abort_first_byte,
+                                 events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark), either(seen, "seen", "missing"),
+                                 port, discards_after - discards_before), failed);
+          failed++;
+        end
+        model.discards[port] = discards_after;
+        if (!seen) begin
+          pulse_resets(1, 1, 0);
+          wait_fc2_up();
+          take_counts(port);
+        end
+      end
+    end
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
   task automatic test_aborts();
     cycle_limit = 3000000;
     set_ready(READY_ALWAYS);
@@ -3489,6 +3541,9 @@
 
     finding("abort_egress_held", "a frame of two to five beats of the aborted RX_ID has started egress and waits on a low wc_ready after none to four beats");
     abort_egress_cases("abort_egress_held");
+
+    finding("abort_port_error_arriving", "a MAC-error frame of the aborted RX_ID sends its first word 20 to 200 cycles after the ABORT's first ring byte");
+    abort_port_error_arriving("abort_port_error_arriving");
 
     phase("check counters");
     check_counters();
