@@ -3272,11 +3272,14 @@
 
   // A frame of two to five beats has started egress, and wc_ready is held low after the first
   // taken beats when the ABORT of its RX_ID is written. The frame must be delivered in full with
-  // its ACCOUNT dropped, and ABORTED must wait for its last beat.
-  task automatic abort_egress_trial(string name, int port, int beats, int taken, int earlier, output bit bad);
+  // its ACCOUNT dropped, and ABORTED must wait for its last beat. One-beat frames of another RX_ID
+  // wait ahead of it as it arrives, so that it takes slot ahead while the block gives out the
+  // lowest free slot first.
+  task automatic abort_egress_trial(string name, int port, int ahead, int beats, int taken, int earlier,
+                                    output bit bad);
     int          rx_id = 304 + port;
     fcx_frame    frame = data_frame(port, rx_id, 16 * beats * taken, 16 * beats, 0, "in egress at the ABORT");
-    string       where = $sformatf("port %0d, %0d beats, %0d taken", port, beats, taken);
+    string       where = $sformatf("port %0d, slot %0d, %0d beats, %0d taken", port, ahead, beats, taken);
     int          mark = model.seen_log.size();
     int unsigned frames_before = model.frames[port];
     int unsigned discards_before = model.discards[port];
@@ -3291,15 +3294,20 @@
     ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
     reg_read(REG_ACCOUNT_DROPS, drops_before);
 
-    // let the first beats go and hold the next one on wc_*
-    wc_beat_limit = beats_taken + taken;
+    // hold every beat until the frame has arrived, then let the first ones go
+    wc_beat_limit = beats_taken;
+    for (int i = 0; i < ahead; i++)
+      send_data(port, 308 + port, 16 * i, 16, 0, "ahead of the frame in egress");
     send(frame);
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    wc_beat_limit = beats_taken + ahead + taken;
     for (int i = 0; i < 400 && !(frame.first_beat_cycle >= 0 && beats_taken == wc_beat_limit && wc_waiting); i++)
       @(posedge fc_clk);
     if (frame.first_beat_cycle < 0 || beats_taken != wc_beat_limit) begin
       bad = 1;
       case_failure($sformatf("case %s: %s: the frame did not stop after its first beats (%0d taken)", name, where,
-                             beats_taken - (wc_beat_limit - taken)), earlier);
+                             beats_taken - (wc_beat_limit - ahead - taken)), earlier);
     end
     wait_fc(4);
 
@@ -3336,11 +3344,12 @@
     reg_read(REG_FRAMES + 16'(4 * port), frames_after);
     reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
     reg_read(REG_ACCOUNT_DROPS, drops_after);
-    if (frames_after - frames_before != 1 || discards_after != discards_before || drops_after - drops_before != 1) begin
+    if (frames_after - frames_before != ahead + 1 || discards_after != discards_before ||
+        drops_after - drops_before != 1) begin
       bad = 1;
-      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and ACCOUNT_DROPS +%0d, expected +1, +0 and +1",
+      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and ACCOUNT_DROPS +%0d, expected +%0d, +0 and +1",
                              name, where, port, frames_after - frames_before, port, discards_after - discards_before,
-                             drops_after - drops_before), earlier);
+                             drops_after - drops_before, ahead + 1), earlier);
     end
     model.frames[port] = frames_after;
     model.discards[port] = discards_after;
@@ -3360,15 +3369,18 @@
     set_ready(READY_ALWAYS);
     set_event_ready(READY_ALWAYS);
     for (int port = 0; port < 2; port++) begin
+      ctx_arm(308 + port, new_context(port, random_host(0), 1 << 20));
       take_counts(port);
-      for (int beats = 2; beats <= 5; beats++)
-        for (int taken = 0; taken < beats; taken++) begin
-          bit bad;
-          abort_egress_trial(name, port, beats, taken, failed, bad);
-          trials++;
-          if (bad)
-            failed++;
-        end
+      for (int ahead = 0; ahead < SLOTS_PER_PORT; ahead++)
+        for (int beats = 2; beats <= 5; beats++)
+          for (int taken = 0; taken < beats; taken++)
+            if (ahead == 0 || (beats == 2 && taken == ahead % 2)) begin
+              bit bad;
+              abort_egress_trial(name, port, ahead, beats, taken, failed, bad);
+              trials++;
+              if (bad)
+                failed++;
+            end
     end
     wc_beat_limit = -1;
     if (failed > 0)
@@ -3381,10 +3393,11 @@
   // The same frame in egress across fc2_rst_n. Its RX_ID is armed again after the sweep and before
   // the rest is taken. The frame must be delivered in full, and its ACCOUNT dropped without a count
   // in ACCOUNT_DROPS and without a change to the new context.
-  task automatic fc2_reset_egress_trial(string name, int port, int beats, int taken, int earlier, output bit bad);
+  task automatic fc2_reset_egress_trial(string name, int port, int ahead, int beats, int taken, int earlier,
+                                        output bit bad);
     int          rx_id = 304 + port;
     fcx_frame    frame = data_frame(port, rx_id, 16 * beats * taken, 16 * beats, 0, "in egress at fc2_rst_n");
-    string       where = $sformatf("port %0d, %0d beats, %0d taken", port, beats, taken);
+    string       where = $sformatf("port %0d, slot %0d, %0d beats, %0d taken", port, ahead, beats, taken);
     int unsigned frames_before = model.frames[port];
     int          mark;
     bit [31:0]   drops_before;
@@ -3395,15 +3408,20 @@
     bad = 0;
     ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
 
-    // let the first beats go and hold the next one on wc_*
-    wc_beat_limit = beats_taken + taken;
+    // hold every beat until the frame has arrived, then let the first ones go
+    wc_beat_limit = beats_taken;
+    for (int i = 0; i < ahead; i++)
+      send_data(port, 308 + port, 16 * i, 16, 0, "ahead of the frame in egress");
     send(frame);
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    wc_beat_limit = beats_taken + ahead + taken;
     for (int i = 0; i < 400 && !(frame.first_beat_cycle >= 0 && beats_taken == wc_beat_limit && wc_waiting); i++)
       @(posedge fc_clk);
     if (frame.first_beat_cycle < 0 || beats_taken != wc_beat_limit) begin
       bad = 1;
       case_failure($sformatf("case %s: %s: the frame did not stop after its first beats (%0d taken)", name, where,
-                             beats_taken - (wc_beat_limit - taken)), earlier);
+                             beats_taken - (wc_beat_limit - ahead - taken)), earlier);
     end
     wait_fc(4);
 
@@ -3421,7 +3439,7 @@
     reg_read(REG_FRAMES + 16'(4 * port), frames_after);
     reg_read(REG_ACCOUNT_DROPS, drops_after);
     ctx_read(rx_id, word);
-    if (!frame.delivered || frames_after - frames_before != 1) begin
+    if (!frame.delivered || frames_after - frames_before != ahead + 1) begin
       bad = 1;
       case_failure($sformatf("case %s: %s: the frame in egress was %0s and FRAMES_%0d grew by %0d", name, where,
                              either(frame.delivered, "delivered", "not delivered"), port,
@@ -3446,14 +3464,19 @@
     set_event_ready(READY_ALWAYS);
     for (int port = 0; port < 2; port++) begin
       take_counts(port);
-      for (int beats = 2; beats <= 3; beats++)
-        for (int taken = 0; taken < beats; taken++) begin
-          bit bad;
-          fc2_reset_egress_trial(name, port, beats, taken, failed, bad);
-          trials++;
-          if (bad)
-            failed++;
-        end
+      for (int ahead = 0; ahead < SLOTS_PER_PORT; ahead++)
+        for (int beats = 2; beats <= 3; beats++)
+          for (int taken = 0; taken < beats; taken++)
+            if (ahead == 0 || (beats == 2 && taken == ahead % 2)) begin
+              bit bad;
+
+              // the sweep leaves the RX_ID of the frames ahead invalid
+              ctx_arm(308 + port, new_context(port, random_host(0), 1 << 20));
+              fc2_reset_egress_trial(name, port, ahead, beats, taken, failed, bad);
+              trials++;
+              if (bad)
+                failed++;
+            end
     end
     wc_beat_limit = -1;
     if (failed > 0)
