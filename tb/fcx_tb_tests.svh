@@ -1615,7 +1615,7 @@
       check_counters();
     end
 
-    cycle_limit = 1000000;
+    cycle_limit = 2000000;
     finding("fc2_reset_skid_start", "fc2_rst_n 30 to 60 cycles after the rx_end of a frame whose beat waits in the egress behind another beat on wc_*, with wc_ready raised at the release or after the sweep");
     set_ready(READY_ALWAYS);
     set_event_ready(READY_ALWAYS);
@@ -1627,6 +1627,14 @@
 
     finding("fc2_reset_port_error", "a frame of 8 to 39 bytes of payload, paused after word 2 across fc2_rst_n and its sweep, ends with a MAC error and raises PORT_ERROR code 1");
     classified_cases("fc2_reset_port_error", 0, 1, 2, 2);
+    check_counters();
+
+    finding("fc2_reset_last_word", "the last word of an empty payload or a MAC-error frame comes in each fc_clk cycle of a window around the fall of fc2_rst_n");
+    last_word_cases("fc2_reset_last_word", 0, -30, 30, full_sweeps ? 20 : 4, full_sweeps ? 20 : 4);
+    check_counters();
+
+    finding("fc2_reset_egress_held", "a frame of two or three beats has started egress and waits on a low wc_ready across fc2_rst_n and its sweep, and its RX_ID is armed again before the rest is taken");
+    fc2_reset_egress_cases("fc2_reset_egress_held");
     check_counters();
 
     overrun_reset_cases();
@@ -2979,6 +2987,557 @@
     drain({"case ", name});
   endtask
 
+  // Last word against the command
+
+  typedef enum int {LAST_KEPT, LAST_EMPTY, LAST_MAC_ERROR} last_kind_t;
+
+  function automatic string last_kind_text(last_kind_t kind);
+    case (kind)
+      LAST_KEPT:  return "kept frame";
+      LAST_EMPTY: return "empty payload";
+      default:    return "MAC error";
+    endcase
+  endfunction
+
+  // Read FRAMES, DISCARDS and EMPTY_RUNT of a port into the model, which the trials below take as
+  // their counts before
+  task automatic take_counts(int port);
+    bit [31:0] value;
+    reg_read(REG_FRAMES + 16'(4 * port), value);
+    model.frames[port] = value;
+    reg_read(REG_DISCARDS + 16'(4 * port), value);
+    model.discards[port] = value;
+    reg_read(REG_EMPTY_RUNT + 16'(4 * port), value);
+    model.empty[port] = value[15:0];
+  endtask
+
+  // A frame of rx_id 300 + port stops before its last word, which then arrives offset cycles after
+  // the first byte of the ABORT's WRITE or after the fall of fc2_rst_n. A kept frame there is
+  // delivered only if the command has not reached it yet. An empty payload or a MAC error must
+  // count exactly once, in EMPTY or DISCARDS, whatever the offset.
+  task automatic last_word_trial(string name, bit by_abort, last_kind_t kind, int port, int offset, int earlier,
+                                 output bit bad, output bit delivered, output int latency);
+    int          rx_id = 300 + port;
+    int          lengths[4] = '{8, 13, 26, 39};
+    int          length = kind == LAST_KEPT ? 8 : kind == LAST_EMPTY ? 0 : lengths[(offset % 4 + 4) % 4];
+    int          fill = kind == LAST_EMPTY ? 1 + (offset % 3 + 3) % 3 : -1;
+    fcx_frame    frame = fcx_frame::data_frame(port, rx_id, 0, length, fcx_random::range(0, 255), fill);
+    string       where = $sformatf("port %0d, %0s, last word at %0d", port, last_kind_text(kind), offset);
+    int          mark = model.seen_log.size();
+    longint      beats = beats_taken;
+    int unsigned frames_before = model.frames[port];
+    int unsigned discards_before = model.discards[port];
+    int unsigned empty_before = model.empty[port];
+    int          want_discards = kind == LAST_MAC_ERROR;
+    int          want_empty = kind == LAST_EMPTY;
+    int          port_errors = 0;
+    int          aborted = 0;
+    int          others = 0;
+    longint      from;
+    bit [31:0]   frames_after;
+    bit [31:0]   discards_after;
+    bit [31:0]   empty_after;
+    bit [31:0]   status;
+
+    bad = 0;
+    delivered = 0;
+    latency = -1;
+
+    // hold the frame before its last word
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    frame.label = {"last word ", either(by_abort, "across the ABORT", "across fc2_rst_n")};
+    frame.mac_error = kind == LAST_MAC_ERROR;
+    frame.pause_word = frame.words() - 1;
+    send(frame);
+    while (mac_frame[port] != frame || mac_word[port] != frame.pause_word)
+      @(posedge fc_clk);
+    wait_fc(8);
+
+    // time the last word from the ABORT's first byte, or from the fall in the port's half of fc_clk2
+    if (by_abort) begin
+      phased_abort(rx_id, port, -1, frame, offset);
+      from = abort_first_byte;
+    end
+    else begin
+      int edges;
+      @(posedge fc_clk);
+      #0.2;
+      edges = 40 + int'((fc_clk2 === 1'b1) != (port == 0));
+      from = fc_cycle + edges - 1;
+      frame.resume_at = from + offset;
+      repeat (edges)
+        @(posedge fc_clk);
+      pulse_resets(0, 1, 0);
+      wait_fc2_up();
+    end
+
+    // let the frame, its events and its credit come
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    if (frame.end_cycle - from != offset) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the last word came %0d cycles after the %s", name, where,
+                             frame.end_cycle - from, either(by_abort, "first byte", "fall")), earlier);
+    end
+    wait_frames_out(3000);
+    for (int i = 0; i < 3000 && ((by_abort && events_of(rx_id, EVT_ABORTED, 0, mark) == 0) ||
+                                 (by_abort && kind == LAST_MAC_ERROR &&
+                                  events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) == 0)); i++)
+      @(posedge fc_clk);
+    wait_fc(100);
+    delivered = frame.delivered;
+    if (delivered)
+      latency = int'(frame.first_beat_cycle - frame.end_cycle);
+
+    // count once, in the class of the last word
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+    reg_read(REG_EMPTY_RUNT + 16'(4 * port), empty_after);
+    if (kind == LAST_KEPT) begin
+      want_discards = !delivered;
+      if (frames_after - frames_before != int'(delivered) || discards_after - discards_before != want_discards ||
+          16'(empty_after[15:0] - 16'(empty_before)) != 0) begin
+        bad = 1;
+        case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and EMPTY +%0d for a frame %0s",
+                               name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                               16'(empty_after[15:0] - 16'(empty_before)), either(delivered, "delivered", "discarded")),
+                     earlier);
+      end
+    end
+    else if (frames_after != frames_before || discards_after - discards_before != want_discards ||
+             16'(empty_after[15:0] - 16'(empty_before)) != want_empty) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and EMPTY +%0d, expected +0, +%0d and +%0d",
+                             name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                             16'(empty_after[15:0] - 16'(empty_before)), want_discards, want_empty), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.discards[port] = discards_after;
+    model.empty[port] = empty_after[15:0];
+
+    // sort the events of the RX_ID
+    for (int i = mark; i < model.seen_log.size(); i++)
+      if (int'(model.seen_log[i].rx_id) == rx_id) begin
+        if (model.seen_log[i].kind == EVT_PORT_ERROR && model.seen_log[i].code == ERR_MAC &&
+            model.seen_log[i].port == 1'(port))
+          port_errors++;
+        else if (model.seen_log[i].kind == EVT_ABORTED)
+          aborted++;
+        else
+          others++;
+      end
+
+    // require PORT_ERROR across an ABORT, and none once fc2_rst_n has fallen
+    if (by_abort && (port_errors != int'(kind == LAST_MAC_ERROR) || aborted != 1 || others != 0)) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d PORT_ERROR code 1, %0d ABORTED and %0d other events of rx_id %0d, expected %0d, 1 and 0",
+                             name, where, port_errors, aborted, others, rx_id, kind == LAST_MAC_ERROR), earlier);
+    end
+    if (!by_abort && (port_errors > int'(kind == LAST_MAC_ERROR && offset <= 0) || aborted != 0 || others != 0)) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d PORT_ERROR code 1, %0d ABORTED and %0d other events of rx_id %0d, expected at most %0d, 0 and 0",
+                             name, where, port_errors, aborted, others, rx_id, kind == LAST_MAC_ERROR && offset <= 0),
+                   earlier);
+    end
+    if (by_abort && delivered && event_cycle(rx_id, EVT_ABORTED, 0, mark) >= 0 &&
+        event_cycle(rx_id, EVT_ABORTED, 0, mark) < frame.last_beat_cycle) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ABORTED came before the last beat of the delivered frame", name, where),
+                   earlier);
+    end
+
+    // drop what the model still waits for, once reported, so that the next trial stands alone
+    for (int i = model.events.size() - 1; i >= 0; i--)
+      if (int'(model.events[i].value.rx_id) == rx_id)
+        model.events.delete(i);
+
+    // no beat but the kept frame's, every credit back, no command left busy
+    if (kind != LAST_KEPT && beats_taken != beats) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: %0d beats on wc_*", name, where, beats_taken - beats), earlier);
+    end
+    if (credit[port] != SLOTS_PER_PORT) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: port %0d has %0d of %0d credits back", name, where, port, credit[port],
+                             SLOTS_PER_PORT), earlier);
+    end
+    reg_read(REG_CTX_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: CTX_STATUS reads %h after the frame", name, where, status), earlier);
+    end
+
+    // an ABORT that never ended leaves the block stuck until both resets
+    if (by_abort && aborted == 0) begin
+      pulse_resets(1, 1, 0);
+      wait_fc2_up();
+      take_counts(port);
+    end
+  endtask
+
+  // Find by bisection the first offset at which a kept frame's last word comes too late for the
+  // frame to be delivered. The offsets low and high must fall on either side of it.
+  task automatic find_reach(string name, bit by_abort, int port, int low, int high, output int reach,
+                            output int latency);
+    bit bad;
+    bit delivered;
+    int probe_latency;
+
+    reach = -1000;
+    latency = -1;
+    last_word_trial(name, by_abort, LAST_KEPT, port, low, 0, bad, delivered, probe_latency);
+    if (!delivered || bad) begin
+      fcx_log::error($sformatf("case %s: port %0d: a kept frame whose last word came at %0d was not delivered",
+                               name, port, low));
+      return;
+    end
+    latency = probe_latency;
+    last_word_trial(name, by_abort, LAST_KEPT, port, high, 0, bad, delivered, probe_latency);
+    if (delivered || bad) begin
+      fcx_log::error($sformatf("case %s: port %0d: a kept frame whose last word came at %0d was delivered",
+                               name, port, high));
+      return;
+    end
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      last_word_trial(name, by_abort, LAST_KEPT, port, middle, 0, bad, delivered, probe_latency);
+      if (bad) begin
+        fcx_log::error($sformatf("case %s: port %0d: the search for the window failed at %0d", name, port, middle));
+        return;
+      end
+      if (delivered) begin
+        low = middle;
+        latency = probe_latency;
+      end
+      else
+        high = middle;
+    end
+    reach = high;
+  endtask
+
+  // Sweep the last word of an empty payload and of a MAC-error frame, one fc_clk cycle per trial,
+  // over a window around the cycle in which the ABORT or fc2_rst_n reaches the frame. Port 0 is
+  // timed in the first half of the fc_clk2 cycle and port 1 in the second.
+  task automatic last_word_cases(string name, bit by_abort, int low, int high, int ahead, int behind);
+    int failed[2][$];
+    int reach[2];
+    int first[2] = '{0, 0};
+    int last[2] = '{0, 0};
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      int latency;
+
+      take_counts(port);
+      find_reach(name, by_abort, port, low, high, reach[port], latency);
+      if (reach[port] == -1000) begin
+        failed[port].push_back(low);
+        continue;
+      end
+
+      // the command reaches the slot no earlier than the first discarded kept frame's last word and
+      // no later than the cycle in which its first beat would have come
+      first[port] = reach[port] - ahead;
+      last[port] = reach[port] + latency + behind;
+      fcx_log::note($sformatf("case %s: port %0d: a kept frame is delivered with its last word at %0d, first beat %0d cycles later, and discarded at %0d",
+                              name, port, reach[port] - 1, latency, reach[port]));
+      fcx_log::note($sformatf("case %s: port %0d: trials %0d to %0d, before the command at %0d to %0d, at it from %0d to %0d and after it at %0d to %0d",
+                              name, port, first[port], last[port], first[port], reach[port] - 1, reach[port],
+                              reach[port] + latency - 1, reach[port] + latency, last[port]));
+
+      for (int offset = first[port]; offset <= last[port]; offset++)
+        for (int kind = LAST_EMPTY; kind <= LAST_MAC_ERROR; kind++) begin
+          bit bad;
+          bit delivered;
+          int ignored;
+          last_word_trial(name, by_abort, last_kind_t'(kind), port, offset, failed[0].size() + failed[1].size(),
+                          bad, delivered, ignored);
+          trials++;
+          if (bad)
+            failed[port].push_back(offset);
+        end
+    end
+    if (failed[0].size() + failed[1].size() == 0)
+      fcx_log::note($sformatf("case %s: %0d trials passed, last words at %0d to %0d on port 0 and %0d to %0d on port 1",
+                              name, trials, first[0], last[0], first[1], last[1]));
+    else
+      fcx_log::error($sformatf("case %s: failed at %s on port 0 and %s on port 1", name, offsets_text(failed[0]),
+                               offsets_text(failed[1])));
+    drain({"case ", name});
+  endtask
+
+  // ABORT against a frame in egress
+
+  // A frame of two to five beats has started egress, and wc_ready is held low after the first
+  // taken beats when the ABORT of its RX_ID is written. The frame must be delivered in full with
+  // its ACCOUNT dropped, and ABORTED must wait for its last beat. One-beat frames of another RX_ID
+  // wait ahead of it as it arrives, so that it takes slot ahead while the block gives out the
+  // lowest free slot first.
+  task automatic abort_egress_trial(string name, int port, int ahead, int beats, int taken, int earlier,
+                                    output bit bad);
+    int          rx_id = 304 + port;
+    fcx_frame    frame = data_frame(port, rx_id, 16 * beats * taken, 16 * beats, 0, "in egress at the ABORT");
+    string       where = $sformatf("port %0d, slot %0d, %0d beats, %0d taken", port, ahead, beats, taken);
+    int          mark = model.seen_log.size();
+    int unsigned frames_before = model.frames[port];
+    int unsigned discards_before = model.discards[port];
+    bit [31:0]   drops_before;
+    bit [31:0]   drops_after;
+    bit [31:0]   frames_after;
+    bit [31:0]   discards_after;
+    longint      aborted;
+    bit          seen;
+
+    bad = 0;
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    reg_read(REG_ACCOUNT_DROPS, drops_before);
+
+    // hold every beat until the frame has arrived, then let the first ones go
+    wc_beat_limit = beats_taken;
+    for (int i = 0; i < ahead; i++)
+      send_data(port, 308 + port, 16 * i, 16, 0, "ahead of the frame in egress");
+    send(frame);
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    wc_beat_limit = beats_taken + ahead + taken;
+    for (int i = 0; i < 400 && !(frame.first_beat_cycle >= 0 && beats_taken == wc_beat_limit && wc_waiting); i++)
+      @(posedge fc_clk);
+    if (frame.first_beat_cycle < 0 || beats_taken != wc_beat_limit) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame did not stop after its first beats (%0d taken)", name, where,
+                             beats_taken - (wc_beat_limit - ahead - taken)), earlier);
+    end
+    wait_fc(4);
+
+    // abort, and see ABORTED held back while the rest waits
+    ctx_abort(rx_id);
+    wait_fc(300);
+    if (events_of(rx_id, EVT_ABORTED, 0, mark) != 0 || frame.last_beat_cycle >= 0) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ABORTED came while beat %0d of %0d waited on wc_*", name, where,
+                             taken + 1, beats), earlier);
+    end
+
+    // release the rest and let ABORTED follow
+    wc_beat_limit = -1;
+    wait_aborted(rx_id, mark, 3000, seen);
+    wait_fc(50);
+    aborted = event_cycle(rx_id, EVT_ABORTED, 0, mark);
+    if (!frame.delivered) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame in egress was not delivered in full", name, where), earlier);
+    end
+    if (!seen) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: no ABORTED for rx_id %0d after the last beat", name, where, rx_id),
+                   earlier);
+    end
+    else if (aborted <= frame.last_beat_cycle) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ABORTED came %0d cycles before the last beat", name, where,
+                             frame.last_beat_cycle - aborted), earlier);
+    end
+
+    // one frame counted, its ACCOUNT dropped
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+    reg_read(REG_ACCOUNT_DROPS, drops_after);
+    if (frames_after - frames_before != ahead + 1 || discards_after != discards_before ||
+        drops_after - drops_before != 1) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: FRAMES_%0d +%0d, DISCARDS_%0d +%0d and ACCOUNT_DROPS +%0d, expected +%0d, +0 and +1",
+                             name, where, port, frames_after - frames_before, port, discards_after - discards_before,
+                             drops_after - drops_before, ahead + 1), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.discards[port] = discards_after;
+    model.account_drops_low = drops_after;
+    model.account_drops_high = drops_after;
+
+    if (!seen) begin
+      pulse_resets(1, 1, 0);
+      wait_fc2_up();
+    end
+  endtask
+
+  task automatic abort_egress_cases(string name);
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      ctx_arm(308 + port, new_context(port, random_host(0), 1 << 20));
+      take_counts(port);
+      for (int ahead = 0; ahead < SLOTS_PER_PORT; ahead++)
+        for (int beats = 2; beats <= 5; beats++)
+          for (int taken = 0; taken < beats; taken++)
+            if (ahead == 0 || (beats == 2 && taken == ahead % 2)) begin
+              bit bad;
+              abort_egress_trial(name, port, ahead, beats, taken, failed, bad);
+              trials++;
+              if (bad)
+                failed++;
+            end
+    end
+    wc_beat_limit = -1;
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
+  // The same frame in egress across fc2_rst_n. Its RX_ID is armed again after the sweep and before
+  // the rest is taken. The frame must be delivered in full, and its ACCOUNT dropped without a count
+  // in ACCOUNT_DROPS and without a change to the new context.
+  task automatic fc2_reset_egress_trial(string name, int port, int ahead, int beats, int taken, int earlier,
+                                        output bit bad);
+    int          rx_id = 304 + port;
+    fcx_frame    frame = data_frame(port, rx_id, 16 * beats * taken, 16 * beats, 0, "in egress at fc2_rst_n");
+    string       where = $sformatf("port %0d, slot %0d, %0d beats, %0d taken", port, ahead, beats, taken);
+    int unsigned frames_before = model.frames[port];
+    int          mark;
+    bit [31:0]   drops_before;
+    bit [31:0]   drops_after;
+    bit [31:0]   frames_after;
+    bit [127:0]  word;
+
+    bad = 0;
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+
+    // hold every beat until the frame has arrived, then let the first ones go
+    wc_beat_limit = beats_taken;
+    for (int i = 0; i < ahead; i++)
+      send_data(port, 308 + port, 16 * i, 16, 0, "ahead of the frame in egress");
+    send(frame);
+    while (frame.end_cycle < 0)
+      @(posedge fc_clk);
+    wc_beat_limit = beats_taken + ahead + taken;
+    for (int i = 0; i < 400 && !(frame.first_beat_cycle >= 0 && beats_taken == wc_beat_limit && wc_waiting); i++)
+      @(posedge fc_clk);
+    if (frame.first_beat_cycle < 0 || beats_taken != wc_beat_limit) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame did not stop after its first beats (%0d taken)", name, where,
+                             beats_taken - (wc_beat_limit - ahead - taken)), earlier);
+    end
+    wait_fc(4);
+
+    // reset, arm the RX_ID again and release the rest
+    pulse_resets(0, 1, 0);
+    wait_fc2_up();
+    ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+    reg_read(REG_ACCOUNT_DROPS, drops_before);
+    mark = model.seen_log.size();
+    wc_beat_limit = -1;
+    wait_frames_out(3000);
+    wait_fc(200);
+
+    // delivered once, its ACCOUNT gone without a trace
+    reg_read(REG_FRAMES + 16'(4 * port), frames_after);
+    reg_read(REG_ACCOUNT_DROPS, drops_after);
+    ctx_read(rx_id, word);
+    if (!frame.delivered || frames_after - frames_before != ahead + 1) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: the frame in egress was %0s and FRAMES_%0d grew by %0d", name, where,
+                             either(frame.delivered, "delivered", "not delivered"), port,
+                             frames_after - frames_before), earlier);
+    end
+    if (drops_after != drops_before || word[111:88] != 24'd0 || events_of(rx_id, EVT_COMPLETE, 0, mark) +
+        events_of(rx_id, EVT_ERROR, ERR_OVERRUN, mark) != 0) begin
+      bad = 1;
+      case_failure($sformatf("case %s: %s: ACCOUNT_DROPS +%0d and bytes_rcvd %0d of the new context, expected +0 and 0",
+                             name, where, drops_after - drops_before, word[111:88]), earlier);
+    end
+    model.frames[port] = frames_after;
+    model.account_drops_low = drops_after;
+    model.account_drops_high = drops_after;
+  endtask
+
+  task automatic fc2_reset_egress_cases(string name);
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      take_counts(port);
+      for (int ahead = 0; ahead < SLOTS_PER_PORT; ahead++)
+        for (int beats = 2; beats <= 3; beats++)
+          for (int taken = 0; taken < beats; taken++)
+            if (ahead == 0 || (beats == 2 && taken == ahead % 2)) begin
+              bit bad;
+
+              // the sweep leaves the RX_ID of the frames ahead invalid
+              ctx_arm(308 + port, new_context(port, random_host(0), 1 << 20));
+              fc2_reset_egress_trial(name, port, ahead, beats, taken, failed, bad);
+              trials++;
+              if (bad)
+                failed++;
+            end
+    end
+    wc_beat_limit = -1;
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
+  // A MAC-error frame of the aborted RX_ID sends its first word k cycles after the first byte of
+  // the ABORT's WRITE, so that its header arrives while the ABORT runs. Its header is not trusted,
+  // so its PORT_ERROR must come whatever the ABORT did.
+  task automatic abort_port_error_arriving(string name);
+    int failed = 0;
+    int trials = 0;
+
+    set_ready(READY_ALWAYS);
+    set_event_ready(READY_ALWAYS);
+    for (int port = 0; port < 2; port++) begin
+      int rx_id = 300 + port;
+
+      take_counts(port);
+      for (int k = 20; k <= 200; k += 45) begin
+        fcx_frame    frame = data_frame(port, rx_id, 0, 13 + k % 27, 0, "MAC error arriving during the ABORT");
+        int          mark = model.seen_log.size();
+        int unsigned discards_before = model.discards[port];
+        bit [31:0]   discards_after;
+        bit          seen;
+
+        ctx_arm(rx_id, new_context(port, random_host(0), 1 << 20));
+        frame.mac_error = 1;
+        frame.pause_word = 0;
+        send(frame);
+        phased_abort(rx_id, port, -1, frame, k);
+        wait_aborted(rx_id, mark, 3000, seen);
+        for (int i = 0; i < 2000 && events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) == 0; i++)
+          @(posedge fc_clk);
+        reg_read(REG_DISCARDS + 16'(4 * port), discards_after);
+        trials++;
+        if (!seen || events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark) != 1 || discards_after - discards_before != 1) begin
+          case_failure($sformatf("case %s: port %0d, first word at %0d: %0d PORT_ERROR code 1, ABORTED %0s and DISCARDS_%0d +%0d",
+                                 name, port, frame.start_cycle - abort_first_byte,
+                                 events_of(rx_id, EVT_PORT_ERROR, ERR_MAC, mark), either(seen, "seen", "missing"),
+                                 port, discards_after - discards_before), failed);
+          failed++;
+        end
+        model.discards[port] = discards_after;
+        if (!seen) begin
+          pulse_resets(1, 1, 0);
+          wait_fc2_up();
+          take_counts(port);
+        end
+      end
+    end
+    if (failed > 0)
+      fcx_log::error($sformatf("case %s: %0d of %0d trials failed", name, failed, trials));
+    else
+      fcx_log::note($sformatf("case %s: %0d trials passed", name, trials));
+    drain({"case ", name});
+  endtask
+
   task automatic test_aborts();
     cycle_limit = 3000000;
     set_ready(READY_ALWAYS);
@@ -2999,6 +3558,15 @@
 
     finding("abort_port_error", "a frame of 8 to 39 bytes of payload, paused after word 2 across an ABORT of its RX_ID, ends with a MAC error and raises PORT_ERROR code 1");
     classified_cases("abort_port_error", 1, 1, 2, 2);
+
+    finding("abort_last_word", "the last word of an empty payload or a MAC-error frame of the aborted RX_ID comes in each fc_clk cycle of a window around the ABORT's arrival at its slot");
+    last_word_cases("abort_last_word", 1, 40, 220, full_sweeps ? 20 : 4, full_sweeps ? 20 : 4);
+
+    finding("abort_egress_held", "a frame of two to five beats of the aborted RX_ID has started egress and waits on a low wc_ready after none to four beats");
+    abort_egress_cases("abort_egress_held");
+
+    finding("abort_port_error_arriving", "a MAC-error frame of the aborted RX_ID sends its first word 20 to 200 cycles after the ABORT's first ring byte");
+    abort_port_error_arriving("abort_port_error_arriving");
 
     phase("check counters");
     check_counters();
