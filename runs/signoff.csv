@@ -3,20 +3,20 @@ fcx,bench_bench_payload_gbps,132.8
 fcx,bench_frame_latency_cycles,9
 fcx,bench_payload_gbps,132.8
 fcx,bench_rrdy_latency_cycles,2
-fcx,cell_area_um2,7844.51
+fcx,cell_area_um2,7949.79
 fcx,core_area_um2,40339.4
 fcx,die_area_um2,42198.6
 fcx,excepted_endpoints,284
 fcx,exceptions,12
-fcx,hold_slack_ns,0.004748
+fcx,hold_slack_ns,0.001952
 fcx,max_delays_ns,0.941176
 fcx,period_ns,0.941176
-fcx,power_mw,64.391
-fcx,setup_slack_ns,0.091965
-fcx,standard_cell_power_mw,12.3327
-fcx,synth_cells,35531
-fcx,timed_endpoints,55456
-fcx,wire_length_um,501379
+fcx,power_mw,64.5624
+fcx,setup_slack_ns,0.13125
+fcx,standard_cell_power_mw,12.5074
+fcx,synth_cells,35828
+fcx,timed_endpoints,55520
+fcx,wire_length_um,523607
 fcx-eco,bench_bench_payload_gbps,132.8
 fcx-eco,bench_frame_latency_cycles,8
 fcx-eco,bench_payload_gbps,132.8
@@ -55,19 +55,19 @@ fcx-fast,bench_bench_payload_gbps,132.8
 fcx-fast,bench_frame_latency_cycles,9
 fcx-fast,bench_payload_gbps,132.8
 fcx-fast,bench_rrdy_latency_cycles,2
-fcx-fast,cell_area_um2,7844.51
+fcx-fast,cell_area_um2,7949.79
 fcx-fast,core_area_um2,40339.4
 fcx-fast,die_area_um2,42198.6
 fcx-fast,excepted_endpoints,284
 fcx-fast,exceptions,12
-fcx-fast,hold_slack_ns,0.004748
+fcx-fast,hold_slack_ns,0.001952
 fcx-fast,max_delays_ns,1.79679
 fcx-fast,period_ns,0.855615
-fcx-fast,power_mw,68.022
-fcx-fast,setup_slack_ns,0.008973
-fcx-fast,synth_cells,35531
-fcx-fast,timed_endpoints,55456
-fcx-fast,wire_length_um,501379
+fcx-fast,power_mw,68.2013
+fcx-fast,setup_slack_ns,0.040764
+fcx-fast,synth_cells,35828
+fcx-fast,timed_endpoints,55520
+fcx-fast,wire_length_um,523607
 fcx-overrun,bench_bench_payload_gbps,132.8
 fcx-overrun,bench_frame_latency_cycles,8
 fcx-overrun,bench_payload_gbps,132.8
@@ -89,52 +89,52 @@ fcxc,bench_bench_payload_gbps,132.8
 fcxc,bench_frame_latency_cycles,9
 fcxc,bench_payload_gbps,132.8
 fcxc,bench_rrdy_latency_cycles,2
-fcxc,cell_area_um2,7828.59
+fcxc,cell_area_um2,7822.11
 fcxc,core_area_um2,31931.4
 fcxc,die_area_um2,33592.3
 fcxc,excepted_endpoints,284
 fcxc,exceptions,12
-fcxc,hold_slack_ns,0.002816
+fcxc,hold_slack_ns,0.004302
 fcxc,max_delays_ns,0.941176
 fcxc,period_ns,0.941176
-fcxc,power_mw,64.2931
-fcxc,setup_slack_ns,0.108976
-fcxc,standard_cell_power_mw,12.2293
-fcxc,synth_cells,35531
-fcxc,timed_endpoints,55456
-fcxc,wire_length_um,474846
+fcxc,power_mw,64.4214
+fcxc,setup_slack_ns,0.094743
+fcxc,standard_cell_power_mw,12.3619
+fcxc,synth_cells,35828
+fcxc,timed_endpoints,55520
+fcxc,wire_length_um,481554
 fcxc-fast,bench_bench_payload_gbps,132.8
 fcxc-fast,bench_frame_latency_cycles,9
 fcxc-fast,bench_payload_gbps,132.8
 fcxc-fast,bench_rrdy_latency_cycles,2
-fcxc-fast,cell_area_um2,7828.59
+fcxc-fast,cell_area_um2,7822.11
 fcxc-fast,core_area_um2,31931.4
 fcxc-fast,die_area_um2,33592.3
 fcxc-fast,excepted_endpoints,284
 fcxc-fast,exceptions,12
-fcxc-fast,hold_slack_ns,0.002816
+fcxc-fast,hold_slack_ns,0.004302
 fcxc-fast,max_delays_ns,1.79679
 fcxc-fast,period_ns,0.855615
-fcxc-fast,power_mw,67.9423
-fcxc-fast,setup_slack_ns,0.025985
-fcxc-fast,synth_cells,35531
-fcxc-fast,timed_endpoints,55456
-fcxc-fast,wire_length_um,474846
+fcxc-fast,power_mw,68.0518
+fcxc-fast,setup_slack_ns,0.011752
+fcxc-fast,synth_cells,35828
+fcxc-fast,timed_endpoints,55520
+fcxc-fast,wire_length_um,481554
 fcxw,bench_bench_payload_gbps,132.89
 fcxw,bench_frame_latency_cycles,9
 fcxw,bench_payload_gbps,132.89
 fcxw,bench_rrdy_latency_cycles,2
-fcxw,cell_area_um2,8140.67
+fcxw,cell_area_um2,8079.67
 fcxw,core_area_um2,40339.4
 fcxw,die_area_um2,42198.6
 fcxw,excepted_endpoints,284
 fcxw,exceptions,12
-fcxw,hold_slack_ns,0.007427
+fcxw,hold_slack_ns,0.005437
 fcxw,max_delays_ns,0.941176
 fcxw,period_ns,0.941176
-fcxw,power_mw,52.552
-fcxw,setup_slack_ns,0.054687
-fcxw,standard_cell_power_mw,12.4518
-fcxw,synth_cells,36391
-fcxw,timed_endpoints,57716
-fcxw,wire_length_um,591437
+fcxw,power_mw,52.3604
+fcxw,setup_slack_ns,0.088657
+fcxw,standard_cell_power_mw,12.2601
+fcxw,synth_cells,36257
+fcxw,timed_endpoints,57780
+fcxw,wire_length_um,577867
