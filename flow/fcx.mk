@@ -18,10 +18,12 @@ SRAM_CHANNEL := 10.0
 PIN_PLAN := flow/fcx_pins.txt
 
 # placement gates
-# What each clock lost from placement to the fast grade's sign-off on release 1.8's layout with release 1.4's
-# pins.
-PLACE_SLACK_GATE_FC_CLK := 13
-PLACE_SLACK_GATE_FC_CLK2 := 23
+# Each clock keeps its own loss from placement to sign-off at the fast grade, measured on release 1.9's layout
+# (run 52): make place-gate on its placed design against the worst setup slack of the clock in its fast-grade
+# sign-off. fc_clk went from +31.1 to +48.3 ps, and a gain earns no credit, so its gate is 0. fc_clk2 went from
+# +82.4 to +40.8 ps, a loss rounded up to 42 ps.
+PLACE_SLACK_GATE_FC_CLK := 0
+PLACE_SLACK_GATE_FC_CLK2 := 42
 
 # metal-fix start
 # A metal fix of fcx starts from release 1.8's layout, built from that release's commit and checked against its

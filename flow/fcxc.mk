@@ -31,12 +31,12 @@ SRAM_CHANNEL := 10.0
 PLACE_DENSITY := 0.60
 
 # placement gates
-# Each clock keeps its own loss from placement to sign-off at the fast grade, measured on release 1.8's layout
-# (runs 46 and 47): make place-gate on its placed design against the worst setup slack of the clock in its
-# fast-grade sign-off. fc_clk went from +70.5 to +26.0 ps, a loss rounded up to 45 ps. fc_clk2 went from +91.5
-# to +113.4 ps, and a gain earns no credit, so its gate holds the placed clock at 0 ps.
-PLACE_SLACK_GATE_FC_CLK := 45
-PLACE_SLACK_GATE_FC_CLK2 := 0
+# Each clock keeps its own loss from placement to sign-off at the fast grade, measured on release 1.9's layout
+# (run 52): make place-gate on its placed design against the worst setup slack of the clock in its fast-grade
+# sign-off. fc_clk went from +57.7 to +11.8 ps, a loss rounded up to 46 ps, and fc_clk2 from +133.3 to +42.5 ps,
+# a loss rounded up to 91 ps.
+PLACE_SLACK_GATE_FC_CLK := 46
+PLACE_SLACK_GATE_FC_CLK2 := 91
 
 # pins
 # Each edge keeps fcx's order, spaced again for the slot by make pin-plan LEVEL=fcxc.

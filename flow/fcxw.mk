@@ -21,9 +21,9 @@ SRAM_CHANNEL := 16.0 10.0 16.0
 CTS_LATE_DATA_FACTOR := 1.0
 
 # placement gates
-# Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.6's layout
-# (run 40): make place-gate on its placed design against the worst setup slack of the clock in its sign-off.
-# fc_clk went from +37.3 to +94.2 ps and fc_clk2 from +163.7 to +217.3 ps. Both gain, so each gate is 0 and takes
+# Each clock keeps its own loss from placement to sign-off at the base grade, measured on release 1.9's layout
+# (run 52): make place-gate on its placed design against the worst setup slack of the clock in its sign-off.
+# fc_clk went from +86.7 to +88.7 ps and fc_clk2 from +196.5 to +210.8 ps. Both gain, so each gate is 0 and takes
 # no credit for the gain.
 PLACE_SLACK_GATE_FC_CLK := 0
 PLACE_SLACK_GATE_FC_CLK2 := 0
