@@ -1277,16 +1277,20 @@ the extracted wire.
 
 Insertion targets and headroom are the same at both speed grades, because
 the grade changes periods and budgets and not the trees. Both functional
-trees are built to at most 350 ps at SS. fc_clk's tree sets the insertion,
-about 310 ps at SS at its latest register, and fc_clk2's is balanced to it
-by delay buffers at its root. The balance is judged on the clock tree
-stage's placement estimate, in steps of one delay buffer (about 30 ps), so
-fc_clk2 can end up to half a step late, and after routing its tree came out
-a further 10 to 17 ps later against fc_clk than the estimate showed. On
-release 1.3 the third buffer overshot by 10.6 ps, and fc_clk2's latest
-register reached 344.2 ps. The plan therefore keeps fc_clk's latest
-register near 310 ps and leaves at least 20 ps of headroom on both clocks,
-which the clock report shows at every release.
+trees are built to at most 350 ps at SS. Each tree starts at the AO22 of its
+scan clock mux, which the RTL names as an RVT cell. That cell took 47 ps at
+SS and handed the root buffer a slow edge, so the clock tree stage swaps it
+for the SLVT cell of the same function (``CLOCK_MUX_MASTER``) before the
+trees are built. fc_clk's tree sets the insertion, and fc_clk2's is
+balanced to it by delay buffers at its root. The balance is judged on the
+clock tree stage's placement estimate, in steps of one delay buffer (about
+30 ps), so fc_clk2 can end up to half a step late, and after routing its
+tree has come out a further 10 to 17 ps later against fc_clk than the
+estimate showed. The plan therefore keeps at least 20 ps of headroom under
+the limit on both clocks, which the clock report shows at every release.
+On release 1.9's layouts fc_clk's latest register is at 323.3 ps on
+``fcx``, 305.6 ps on ``fcxw`` and 309.1 ps on ``fcxc``, and fc_clk2's at
+299.5, 267.5 and 288.4 ps (run 52).
 
 Useful skew lends clock time on fc_clk, within that headroom. At the global
 route stage of the fast grade, the worst setup endpoints below 60 ps take
@@ -1294,29 +1298,22 @@ their clock through one small buffer (``BUFx2_ASAP7_75t_SL``, about 15 ps at
 SS), where every path out of the register keeps twice that step over the
 path into it and its data input keeps 40 ps of hold slack at FF (a path
 from the register to itself keeps its slack and is left out). The
-registers of one leaf net share the buffer. On the first fast-grade layouts
-these were the write cache retire registers behind ``wc_ready``, whose
-budget from the east port left them the worst endpoints on the global
-routes, and lending to them let the stage's setup repair go on to the
-egress read sequencer. A step of one delay buffer (about 30 ps) gave more
-slack but put fc_clk's latest register at 340.8 ps, so the smaller step is
-used. The ports' registers stay within sign-off's bound of 5% of the period
-or 30 ps from the mean clock arrival.
+registers of one leaf net share the buffer. These are mostly the write
+cache retire and data registers behind ``wc_ready``, whose budget from the
+east port leaves them the worst endpoints on the global routes, and lending
+to them lets the stage's setup repair go on to the egress read sequencer. A
+step of one delay buffer (about 30 ps) gave more slack but put fc_clk's
+latest register at 340.8 ps, so the smaller step is used. The ports'
+registers stay within sign-off's bound of 5% of the period or 30 ps from the
+mean clock arrival.
 
 The route stage lends before the clock tree is routed, so it does not see
-the routed arrivals. On release 1.8's layout of ``fcx`` with release 1.4's
-pins, fc_clk's tree came out later than on run 46's layout, whose pins had
-moved (mean register arrival at SS on the clock tree stage's estimate 316.3
-ps against 281.5 ps), with more buffer levels on its way to the east edge,
-and six output registers behind one lending buffer reached 351.7 ps (run
-50). The routed-design
-repair therefore gives each lending buffer whose registers pass 345 ps at
-SS (``ECO_LENT_CLOCK_MAX``) the size, of ``BUFx2``, ``BUFx3``, ``BUFx4f``,
-``BUFx6f`` and ``BUFx12f``, that gives them the earliest latest arrival,
-and so keeps part of the time that it lends. On that layout five buffers
-changed size and fc_clk's latest register came to 344.7 ps (run 51). The headroom of
-20 ps planned above is not met on that layout: it keeps 5.3 ps on fc_clk
-and 6.9 ps on fc_clk2 (fc_clk2's latest register at 343.1 ps).
+the routed arrivals. The routed-design repair therefore gives each lending
+buffer whose registers pass 345 ps at SS (``ECO_LENT_CLOCK_MAX``) the size,
+of ``BUFx2``, ``BUFx3``, ``BUFx4f``, ``BUFx6f`` and ``BUFx12f``, that gives
+them the earliest latest arrival, and so keeps part of the time that it
+lends. On release 1.9's layouts no lending buffer passes 345 ps, and the
+repair changes none.
 
 A lockup latch opens on the falling edge of its clock, so its arrival is
 that of the falling edge. Through the tree at SS the falling edge comes out
