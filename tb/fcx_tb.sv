@@ -162,10 +162,11 @@ module fcx_tb;
   longint fc_edge_ps = 0;
 
   // Take $realtime into a variable first, because the simulator converts it wrongly inside a
-  // longer expression
+  // longer expression. Round it with a cast to longint, because $rtoi returns a 32-bit integer and
+  // overflows after 2.147 ms.
   function automatic longint now_ps();
     real now = $realtime;
-    return longint'($rtoi(now * 1000.0 + 0.5));
+    return longint'(now * 1000.0);
   endfunction
 
   always @(posedge fc_clk)
@@ -173,6 +174,20 @@ module fcx_tb;
 
   function automatic int fc_phase_ps();
     return int'(now_ps() - fc_edge_ps);
+  endfunction
+
+  // half of the fc_clk2 cycle, 0 while fc_clk2 is high
+  function automatic int fc2_half();
+    return fc_clk2 ? 0 : 1;
+  endfunction
+
+  function automatic int distance(int a, int b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // keep launch edges well clear of both fc_clk edges
+  function automatic bit phase_inside(int phase);
+    return phase >= 200 && phase <= int'(period_ns * 1000.0) - 250;
   endfunction
 
   // Count clock edges since each reset input last moved. Inside a process woken by an edge, the
@@ -540,6 +555,8 @@ module fcx_tb;
   bit          ring_send_in_reset = 0;
   int          ring_timeouts = 0;
   int          ring_launch_phase = -1;
+  int          ring_launch_half = -1;
+  int          ring_launch_nearest = -1;
   int          ring_launches = 0;
   longint      ring_first_sent_fc = 0;
 
@@ -579,7 +596,7 @@ module fcx_tb;
               (ring_send_in_reset || (ring_rst_n === 1'b1 && ring_edges() >= 5));
 
     // hold a packet's first byte for a ring_clk edge at the chosen point of the fc_clk cycle
-    if (sending && ring_launch_phase >= 0 && ring_send_first[0] && fc_phase_ps() != ring_launch_phase)
+    if (sending && ring_launch_phase >= 0 && ring_send_first[0] && !ring_launch_edge())
       sending = 0;
     if (sending) begin
       ring_in_valid <= ring_send_valid.pop_front();
@@ -597,6 +614,24 @@ module fcx_tb;
       ring_in_data <= 8'(fcx_random::next());
     end
   end
+
+  // Launch only on the chosen phase in the chosen half of the fc_clk2 cycle, and note the nearest
+  // phase seen there for the report of a launch that never came
+  function automatic bit ring_launch_edge();
+    int phase = fc_phase_ps();
+
+    if (fc2_half() != ring_launch_half)
+      return 0;
+    if (ring_launch_nearest < 0 || distance(phase, ring_launch_phase) < distance(ring_launch_nearest, ring_launch_phase))
+      ring_launch_nearest = phase;
+    return phase == ring_launch_phase;
+  endfunction
+
+  function automatic void ring_launch_at(int phase, int half);
+    ring_launch_phase = phase;
+    ring_launch_half = half;
+    ring_launch_nearest = -1;
+  endfunction
 
   function automatic void ring_queue(bit [63:0] packet);
     for (int i = 0; i < 8; i++) begin

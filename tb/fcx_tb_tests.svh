@@ -331,6 +331,7 @@
 
   longint overrun_offset[2] = '{131072, 131072};
   int     overrun_phase = -1;
+  int     overrun_half = -1;
 
   // Check every bit of SLOTS_FREE against the given free slots and the model's overrun bits
   task automatic slots_expect(int free0, int free1);
@@ -386,14 +387,16 @@
     drain(what);
   endtask
 
-  // Wait for a ring_clk edge well inside an fc_clk cycle, and keep its place in the cycle for every
-  // probe. The phase repeats exactly only every few hundred ring_clk cycles, because both periods
-  // are whole picoseconds.
+  // Wait for a ring_clk edge well inside an fc_clk cycle, and keep its place in the fc_clk2 cycle
+  // for every probe. The phase repeats exactly every 471 ring_clk cycles, because both periods are
+  // whole picoseconds.
   task automatic choose_ring_phase();
     for (int i = 0; i < 100 && overrun_phase < 0; i++) begin
       @(posedge ring_clk);
-      if (fc_phase_ps() >= 200 && fc_phase_ps() <= int'(period_ns * 1000.0) - 250)
+      if (phase_inside(fc_phase_ps())) begin
         overrun_phase = fc_phase_ps();
+        overrun_half = fc2_half();
+      end
     end
     if (overrun_phase < 0)
       fcx_log::error("no ring_clk edge fell inside an fc_clk cycle");
@@ -415,7 +418,7 @@
     set = 0;
     overrun_clear(2'b01);
     launches = ring_launches;
-    ring_launch_phase = overrun_phase;
+    ring_launch_at(overrun_phase, overrun_half);
     fork
       ring_access(write ? RING_WRITE : RING_READ, REG_SLOTS_FREE, write ? 32'h0001_0000 : 32'h0, response, value);
       begin
@@ -423,7 +426,8 @@
           @(posedge ring_clk);
         ring_launch_phase = -1;
         if (ring_launches == launches)
-          fcx_log::error($sformatf("no ring_clk edge came %0d ps after an fc_clk edge in 1,000 cycles", overrun_phase));
+          fcx_log::error($sformatf("no ring_clk edge came %0d ps after an fc_clk edge in 1,000 cycles (nearest %0d ps)",
+                                   overrun_phase, ring_launch_nearest));
         start = ring_first_sent_fc + delay;
         frame.start_at = start;
         send(frame);
@@ -2323,14 +2327,14 @@
   int     abort_phase[2] = '{-1, -1};
   longint abort_first_byte = -1;
 
-  // Find a ring_clk edge well inside an fc_clk cycle in each half of the fc_clk2 cycle. An edge's
-  // place in the fc_clk cycle also fixes its half, and it repeats exactly every 471 ring_clk cycles.
+  // Find a ring_clk edge well inside an fc_clk cycle in each half of the fc_clk2 cycle. Each repeats
+  // exactly every 471 ring_clk cycles.
   task automatic choose_abort_phases();
     int period_ps = int'(period_ns * 1000.0);
     for (int i = 0; i < 1000 && (abort_phase[0] < 0 || abort_phase[1] < 0); i++) begin
       @(posedge ring_clk);
-      if (fc_phase_ps() >= 200 && fc_phase_ps() <= period_ps - 250 && abort_phase[fc_clk2 ? 0 : 1] < 0)
-        abort_phase[fc_clk2 ? 0 : 1] = fc_phase_ps();
+      if (phase_inside(fc_phase_ps()) && abort_phase[fc2_half()] < 0)
+        abort_phase[fc2_half()] = fc_phase_ps();
     end
     if (abort_phase[0] < 0 || abort_phase[1] < 0)
       fcx_log::error("no ring_clk edge fell inside both halves of an fc_clk2 cycle");
@@ -2353,7 +2357,7 @@
   // resume cycles later, where either is 0 or more.
   task automatic phased_abort(int rx_id, int half, int release_after, fcx_frame paused = null, int resume = -1);
     int launches = ring_launches;
-    ring_launch_phase = abort_phase[half];
+    ring_launch_at(abort_phase[half], half);
     fork
       ctx_abort(rx_id);
       begin
@@ -2361,7 +2365,8 @@
           @(posedge ring_clk);
         ring_launch_phase = -1;
         if (ring_launches == launches)
-          fcx_log::error($sformatf("no ABORT request left at %s in 600 ring_clk cycles", phase_text(half)));
+          fcx_log::error($sformatf("no ABORT request left at %s in 600 ring_clk cycles (nearest %0d ps)",
+                                   phase_text(half), ring_launch_nearest + (half ? int'(period_ns * 1000.0) : 0)));
         abort_first_byte = ring_first_sent_fc;
         if (release_after >= 0)
           wc_release_cycle = abort_first_byte + release_after;
