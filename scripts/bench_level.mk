@@ -135,7 +135,7 @@ fcxw-function-check:
 
 # Long runs outside sign-off: the first-beat latency of every payload length, 1 to 2,048 bytes, on both ports
 # in both write phases, and the ABORT cases over the whole ranges of k and delays, of which the sign-off runs
-# take a window. Together they take about 45 s, past the 40 s that the sign-off command repeats for every
+# take a window. Together they take about 65 s, past the 40 s that the sign-off command repeats for every
 # netlist and mutant. Every run must pass, and the lengths run must meet 9 cycles with both ports counted. The
 # bad case of that check is a log in which one length reaches cycle 10 and port 1's count is missing.
 BENCH_LONG_BUILD = $(BENCH_LEVEL_BUILD)/long

@@ -3544,7 +3544,7 @@
   endtask
 
   task automatic test_aborts();
-    cycle_limit = 3000000;
+    cycle_limit = full_sweeps ? 4500000 : 3000000;
     set_ready(READY_ALWAYS);
     set_event_ready(READY_ALWAYS);
     choose_abort_phases();
