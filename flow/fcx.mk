@@ -26,12 +26,12 @@ PLACE_SLACK_GATE_FC_CLK := 0
 PLACE_SLACK_GATE_FC_CLK2 := 42
 
 # metal-fix start
-# A metal fix of fcx starts from release 1.8's layout, built from that release's commit and checked against its
-# own digests. Release 1.4's neutral patch, the stage's default patch, applies to release 1.4's layout alone
-# (ECO_RELEASE=ad0027cc40d8).
+# A metal fix of fcx starts from release 1.9's layout, built from that release's commit and checked against its
+# own digests. Release 1.8's layouts start a fix with ECO_RELEASE=68c920bd166f and eco/*-1.8.digests. Release
+# 1.4's neutral patch, the stage's default patch, applies to release 1.4's layout alone (ECO_RELEASE=ad0027cc40d8).
 ECO_BUILD := $(BUILD)/eco-start
-ECO_RELEASE ?= 68c920bd166f
-ECO_START_DIGESTS ?= $(wildcard eco/fcx-1.8.digests)
+ECO_RELEASE ?= 1acd8f9ed4a5
+ECO_START_DIGESTS ?= $(wildcard eco/fcx-1.9.digests)
 
 # sign-off at both grades
 SIGNOFF_CONFIG := signoff/fcx.toml

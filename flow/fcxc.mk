@@ -73,8 +73,8 @@ OUTLINE_BAD_ROWS := 526
 OUTLINE_BAD_SITES := 5260
 
 # metal-fix start
-# A metal fix of fcxc starts from release 1.8's layout, built from that release's commit and checked against its
+# A metal fix of fcxc starts from release 1.9's layout, built from that release's commit and checked against its
 # own digests.
 ECO_BUILD := $(BUILD)/fcxc/eco-start
-ECO_RELEASE ?= 68c920bd166f
-ECO_START_DIGESTS ?= $(wildcard eco/fcxc-1.8.digests)
+ECO_RELEASE ?= 1acd8f9ed4a5
+ECO_START_DIGESTS ?= $(wildcard eco/fcxc-1.9.digests)

@@ -54,8 +54,8 @@ ROUTE_HOLD_MARGIN := 9
 ECO_HOLD_MARGIN := 9
 
 # metal-fix start
-# A metal fix of the derivative starts from release 1.8's layout, built from that release's commit and checked
+# A metal fix of the derivative starts from release 1.9's layout, built from that release's commit and checked
 # against its own digests.
 ECO_BUILD := $(BUILD)/fcxw/eco-start
-ECO_RELEASE ?= 68c920bd166f
-ECO_START_DIGESTS ?= $(wildcard eco/fcxw-1.8.digests)
+ECO_RELEASE ?= 1acd8f9ed4a5
+ECO_START_DIGESTS ?= $(wildcard eco/fcxw-1.9.digests)
