@@ -7,6 +7,20 @@ make targets, which the README leaves out. Each release has its own record
 in this folder, and the run table (``README.rst``) names the run behind
 every figure.
 
+Release 1.8
+===========
+
+Release 1.8 is commit 68c920b and holds the three levels laid out again from
+RTL that mends four faults of ABORT and of the start of egress, ``fcx`` with
+release 1.4's pins. Run 51, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout, ended ``SIGNOFF PASS`` for ``fcx``, ``fcx-fast``, ``fcxw``,
+``fcxc`` and ``fcxc-fast`` (``release-1.8.rst``), and
+``eco/fcx-1.8.digests``, ``fcxw-1.8.digests`` and ``fcxc-1.8.digests`` hold
+its layouts as the start of a metal fix. Its RTL has the fault of the
+classification across an ABORT or ``fc2_rst_n`` that release 1.9 mends
+(``release-1.9.rst``), and its ``fcx`` kept 5.3 ps of the clock plan's 20 ps
+of headroom under the insertion limit.
+
 Release 1.7
 ===========
 
