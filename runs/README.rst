@@ -548,6 +548,26 @@ named in the last column.
      - 0 / 0
      - 7,845, 8,141, 7,829
      - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc, fcxc-fast) and every own check in 86 minutes, fcxw and fcxc byte-identical to run 48, release-1.8.rst
+   * - 52
+     - abacf69, working checkout (fcxc-fast ran after d19b369's bench cases were merged)
+     - the three levels laid out again from the mended RTL with the SLVT clock mux cell, whole sign-off of every configuration with ``--record``, checks and hand-off, fcx and fcxw side by side, then fcxc
+     - fcx +131.3 (fast +40.8), fcxw +88.7, fcxc +94.7 (fast +11.8)
+     - 0
+     - +2.0, +5.4, +4.3
+     - 9, 35, 23
+     - 0 / 0
+     - 7,950, 8,080, 7,822
+     - SIGNOFF PASS (all five), figures recorded, release-1.9.rst
+   * - 53
+     - 1acd8f9 (release 1.9), clean checkout
+     - make signoff with the release bars, each level in a lane of five CPUs, with checks, long bench runs and hand-off
+     - fcx +131.3 (fast +40.8), fcxw +88.7, fcxc +94.7 (fast +11.8)
+     - 0
+     - +2.0, +5.4, +4.3
+     - 9, 35, 23
+     - 0 / 0
+     - 7,950, 8,080, 7,822
+     - SIGNOFF PASS (fcx, fcx-fast, fcxw, fcxc, fcxc-fast) and every own check in 119 minutes, layouts byte-identical to run 52, release-1.9.rst
 
 Runs 0 to 4 have the event queue at 16 entries, runs 5 to 11 at 32 (the RTL
 freeze). Run 8 rebuilt the layout of run 7 byte for byte, and run 11 that of
@@ -564,19 +584,21 @@ Runs 35 to 39 build release 1.5. Run 35 times release 1.4's layout at a
 scratch period, and runs 36 to 38 build the derivative ``fcxw`` at the base
 grade (36 and 37 on a working copy of its RTL before its last edits).
 Runs 40 to 42 build release 1.6, a respin of ``fcxw``, runs 43 to 45
-release 1.7 and runs 46 to 51 release 1.8.
-``runs/signoff.csv`` holds the figures of run 49 for release 1.8's ``fcx``
-at both grades (``fcx``, ``fcx-fast``), which run 51's layout met within the
-record check's bounds, of runs 46 and 47 for ``fcxw``, ``fcxc`` and
-``fcxc-fast``, of run 33
+release 1.7, runs 46 to 51 release 1.8 and runs 52 and 53 release 1.9.
+``runs/signoff.csv`` holds the figures of run 52 for release 1.9's three
+levels at every grade (``fcx``, ``fcx-fast``, ``fcxw``, ``fcxc``,
+``fcxc-fast``), which run 53's layouts met within the record check's
+bounds, of run 33
 for release 1.4's neutral patch at both grades (``fcx-eco``,
 ``fcx-eco-fast``) and of run 13 for release 1.2, which the sign-off
 command's record check compares later runs against.
 
 Proofs that decided something have records of their own:
 ``fcxw-read-induction.rst`` closes the induction of ``fcxw``'s read side.
-``release-1.7.rst`` records the compact derivative ``fcxc``, and
-``release-1.8.rst`` the mends of ABORT and of the start of egress.
+``release-1.7.rst`` records the compact derivative ``fcxc``,
+``release-1.8.rst`` the mends of ABORT and of the start of egress, and
+``release-1.9.rst`` the mend of the classification across an ABORT or
+``fc2_rst_n``.
 ``slot-free-proof.rst`` proves the slot managers' free-slot rule, which
 both frame buffer harnesses of ``fcxw`` assume. ``port-model.rst`` proves
 the rules of the read induction's port model on the ingress port.
