@@ -335,8 +335,16 @@ ABORT, reset and last-word cases passed over their whole ranges.
 CI
 ==
 
-The parts of ``make test`` that the changes touch were run on their own
-before the release run: the placement gates of every level with their bad
+A CI dry run of 9399a2a (the release's layouts, digests, pictures and
+history) from a clean clone with an empty home folder, with nothing else
+running, passed in 1,873 s (``ci: rc=0 in 1873 s``, ``test: both lanes
+passed``), ``fcxw``'s pin check against ``fcx`` included (``pin check: PASS
+every pin equals the reference's``). That is 31 minutes against the aim of
+20. The sign-off command's bench took 51 s on ``fcx`` and 53 s on ``fcxw``
+there (``over 40 s makes gatesim and mutants slow``), and its mutant check
+446 and 456 s, so the cases of this release cost CI most of its extra
+time. The parts of ``make test`` that the changes touch had also been run
+on their own before the release run: the placement gates of every level with their bad
 cases at the new gates (``placed slack: PASS``, ``place-gate-bad: the gate
 rejected the stretched path``, and on ``fcxw`` ``place-gate-clock-bad``),
 ``make model``, every proof with its bad cases, ``arbiter-test``,
@@ -372,6 +380,8 @@ What was not checked
   sets aside for it, so a path repaired to that margin could sign off at
   about 1.8 ps. ``fcxw``'s margin is 9 ps. Sign-off's hold passes at every
   level, and the margin was not raised in this release.
+* CI's time, 1,873 s in the dry run of 9399a2a, is over its aim of 20
+  minutes. No run was shortened in this release.
 * SRAM views are typical only, so SRAM timing, power and drop are
   estimates. Power comes from one workload. No density rules, no fault
   count.

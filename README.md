@@ -108,7 +108,8 @@ Open, and listed with what was not checked in [runs/release-1.9.rst](runs/releas
 - The flow's extraction sees up to 4.2 ps more hold slack than sign-off at the 99.9th percentile on `fcx`'s
   layout, against the 4 ps that its routed-design hold margin sets aside for it. Sign-off's hold passes at every
   level.
-- CI's time varies from run to run and may pass the aim of 20 minutes.
+- CI took 31 minutes in the dry run of 9399a2a, over the aim of 20. The bench's runs take 51 s under the sign-off
+  command there, over the 40 s that it repeats for every mutant and netlist.
 
 ## Building a release
 
@@ -135,7 +136,7 @@ CI runs the test command:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on `fcx` and `fcxw`, the proofs,
 the layout flow of every level through the clock tree stage with its gates and bad cases, `fcxc`'s outline and
 pin checks, and for `fcxw` the egress wait count, the directed tests and the read side's induction, in two lanes
-of CPUs. It passed in 1,130 s (18.8 minutes, against an aim of 20) in a CI dry run of commit 4949dc0 from a clean
+of CPUs. It passed in 1,873 s (31 minutes, against an aim of 20) in a CI dry run of commit 9399a2a from a clean
 clone with an empty home folder, `fcxw`'s pin check against `fcx` included. The full list and the other make
 targets are in [runs/history.rst](runs/history.rst).
 
